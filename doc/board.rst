@@ -384,8 +384,18 @@ eye after training            ``E = UI - t_tx - t_isi - t_rx``                1.
 margin each side of centre    ``M = (E - t_tap - t_drift) / 2``               0.497 ns
 delay range beyond one UI     ``R = n_tap * t_tap * (1 - k_tap) - UI``        0.240 ns
 pair skew in bits             ``b = ceil((2 * s_pair + S_eclk) / UI)``        1 bit
-IDDRX2F to link fabric        nextpnr setup and hold slack of link            routed
+IDDRX2F to link fabric        ``8 ns - S_link - t_su - (t_co + t_route)``     routed
 ============================  ==============================================  =========
+
+nextpnr does not time the 80 paths from the IDDRX2F outputs (RXDATA0 to
+RXDATA3) to their first fabric registers, so the release run bounds them from
+the routed delay file. Each path takes the larger of the database's 0.353 ns
+and the routed file's clock-to-output figure, its routed wire delay and the
+register's setup, against the 8 ns link period less an assumed clock skew
+``S_link`` of 0.5 ns between the I/O cells' SCLK and the fabric registers,
+because nextpnr gives the global clock nets no delay. Hold is checked the
+same way against the shortest delays. A missing path, a path with more than
+one load and a negative slack all fail the check.
 
 No Lattice document found for this plan gives the DELAYF step, and the
 Project Trellis timing database has no DELAYF entry. 25 ps is the figure that

@@ -294,6 +294,8 @@ def main():
             budgets[seed], _ = script_check(record, f"interface budgets, seed {seed}",
                                             f"python3 scripts/io_budget.py --dir {folder}",
                                             f"budget-seed{seed}")
+            script_check(record, f"gearing outputs, seed {seed}",
+                         f"python3 scripts/gearing_check.py --dir {folder}", f"gearing-seed{seed}")
             crossings[seed], _ = script_check(record, f"clock crossings, seed {seed}",
                                               f"python3 scripts/cdc_check.py --dir {folder}",
                                               f"cdc-seed{seed}")
@@ -329,6 +331,7 @@ def main():
         ("Timing summary, seed 1", f"{OUT}/timing-seed{COMMITTED_SEED}.log", None, 14),
         ("Interface budgets, seed 1", f"{OUT}/budget-seed{COMMITTED_SEED}.log", r"ns  worst|FAIL|^[A-Z]", 16),
         ("Clock crossings, seed 1", f"{OUT}/cdc-seed{COMMITTED_SEED}.log", None, 40),
+        ("Gearing outputs, seed 1", f"{OUT}/gearing-seed{COMMITTED_SEED}.log", None, 6),
         ("Bitstream", f"{OUT}/ecppack.log", None, 6),
     ])
     # the summary is rewritten so that it also lists the placement picture check

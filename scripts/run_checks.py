@@ -15,6 +15,11 @@ CHECKS = {
     "common": ("make --no-print-directory common-test", None),
     "pins": ("make --no-print-directory pins", None),
     "pins-bad": ("python3 scripts/check_pins.py tests/cases/pins_bad.lpf", "FAIL sb_out_p: LOCATE H5"),
+    "gearing": ("python3 scripts/gearing_check.py --pairs 1 --sdf tests/cases/gearing/pair_good.sdf", None),
+    "gearing-missing": ("python3 scripts/gearing_check.py --pairs 1 --sdf tests/cases/gearing/pair_missing.sdf",
+                        "FAIL pair 0 RXDATA2: 0 loads"),
+    "gearing-late": ("python3 scripts/gearing_check.py --pairs 1 --sdf tests/cases/gearing/pair_late.sdf",
+                     "FAIL pair 0 RXDATA1: setup slack"),
     "synth": ("make --no-print-directory synth", None),
     "pack": ("make --no-print-directory pack", None),
     "tb": ("make --no-print-directory tb", None),
@@ -24,7 +29,8 @@ CHECKS = {
 
 # each inner list runs in order, the lists side by side
 SETS = {
-    "ci": [["tools", "lint", "pins", "pins-bad", "model", "common"], ["synth", "pack"], ["tb"], ["faults"]],
+    "ci": [["tools", "lint", "pins", "pins-bad", "gearing", "gearing-missing", "gearing-late",
+            "model", "common"], ["synth", "pack"], ["tb"], ["faults"]],
     "fault": [["pins", "lint", "tb-fast"]],
 }
 
