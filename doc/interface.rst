@@ -955,14 +955,23 @@ after the first lane lock.
 The source switches its own table at the end of its sequence whether or not
 the demux saw it. Until the source sends the sequence again, the units whose
 slots differ between the pending and active tables would therefore receive
-the wrong symbols and report CRC errors that the source reads as its own. After
-a link-down that starts while the pending table differs from the active one
-(DEMUX_STATUS bit 8), those units are held void until the next switch. A void
-unit counts only SLOTS and never a CRC error, and after the switch it waits for
-FS. The condition covers a sequence that link-down cuts and one that falls
-wholly inside a link-down period, which the demux cannot see. The link-down
-after a single header error already lasts up to one SR period (244 µs), far
-longer than the four MTPs (0.95 µs) of a sequence.
+the wrong symbols and report CRC errors that the source reads as its own. The
+demux therefore collects a hold mask over every link-down period. Let ``c`` be
+the core cycle of ``core_loss`` and ``f`` the cycle in which the first word
+after the relock is delivered (word 0 of an SR MTP). In every cycle from
+``c + 1`` to ``f + 1``, each unit whose first slot or slot count differs
+between the pending and active tables (DEMUX_STATUS bit 8 shows that any
+does) is added to the mask. A unit in the mask is held void from the start of
+the period until word 0 of the next switch MTP. A void unit counts only SLOTS
+and never a CRC error, is not captured, and after the switch it waits for FS.
+
+Because payloads are contiguous, a unit's slots differ exactly when its first
+slot or count differs. The mask covers a sequence that link-down cuts, an
+allocation written and triggered wholly inside the period, which the demux
+cannot see, and an allocation that lands inside the period and is undone
+before the relock after the source has switched to it. The link-down after a
+single header error already lasts up to one SR period (244 µs), far longer
+than the four MTPs (0.95 µs) of a sequence.
 
 Payload allocation
 ------------------

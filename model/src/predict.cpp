@@ -163,6 +163,31 @@ HeaderErrorPrediction predict_header_errors(const FrontEnd& front_end, uint64_t 
   return prediction;
 }
 
+std::vector<uint32_t> pack_capture_records(unsigned unit, const std::vector<uint16_t>& symbols,
+                                           uint32_t first_sequence) {
+  if (unit >= kMaxStreams) throw std::invalid_argument("capture records: unit outside 0..15");
+  std::vector<uint32_t> words;
+  uint32_t sequence = first_sequence;
+  for (size_t first = 0; first < symbols.size(); first += kRecordSymbols) {
+    size_t count = std::min<size_t>(kRecordSymbols, symbols.size() - first);
+    words.push_back(kRecordTag << 28 | unit << 24 | static_cast<uint32_t>(count - 1) << 16 | (sequence & 0xFFFFu));
+    ++sequence;
+
+    // data words, zero after the last symbol
+    size_t data = words.size();
+    words.resize(data + kRecordDataWords, 0);
+    for (size_t j = 0; j < count; ++j) {
+      uint16_t symbol = symbols[first + j];
+      if (symbol > 0x1FFu) throw std::invalid_argument("capture records: symbol wider than 9 bits");
+      for (unsigned bit = 0; bit < 9; ++bit) {
+        size_t payload_bit = 9 * j + bit;
+        if ((symbol >> bit) & 1u) words[data + payload_bit / 32] |= 1u << (payload_bit % 32);
+      }
+    }
+  }
+  return words;
+}
+
 bool StreamStats::operator==(const StreamStats& other) const {
   return frames == other.frames && crc_errors == other.crc_errors && voided == other.voided &&
          line_length_errors == other.line_length_errors && line_count_errors == other.line_count_errors &&
@@ -209,6 +234,12 @@ void ReceiverModel::set_unit_config(unsigned owner, const UnitConfig& config) {
   units_[owner].configured = true;
 }
 
+// each call starts the recorded streams afresh
+void ReceiverModel::record_streams(uint32_t unit_mask) {
+  recorded_units_ = unit_mask & 0xFFFFu;
+  for (auto& symbols : recorded_) symbols.clear();
+}
+
 void ReceiverModel::update() {
   const auto& blocks = front_end_.blocks();
   while (next_block_ < blocks.size()) {
@@ -244,16 +275,20 @@ uint32_t ReceiverModel::changed_units() const {
   return mask;
 }
 
+// units whose slots the pending table changes stay void until the next switch
+void ReceiverModel::collect_hold() {
+  uint32_t changed = changed_units();
+  for (unsigned owner = 1; owner <= kMaxStreams; ++owner)
+    if ((changed >> (owner - 1)) & 1u) units_[owner].held_void = true;
+  stats_.held_void |= changed;
+}
+
 void ReceiverModel::leave_locked() {
   if (locked_) {
     ++stats_.link_downs;
     void_units(0xFFFFu);
-
-    // units whose slots the pending table changes stay void until the next switch
-    uint32_t changed = changed_units();
-    for (unsigned owner = 1; owner <= kMaxStreams; ++owner)
-      if ((changed >> (owner - 1)) & 1u) units_[owner].held_void = true;
-    stats_.held_void |= changed;
+    collecting_hold_ = true;
+    collect_hold();
   }
   locked_ = false;
   word_in_mtp_ = 0;
@@ -278,6 +313,9 @@ void ReceiverModel::write_marker(int lane) {
 void ReceiverModel::process_block(size_t index, bool partial) {
   const BlockRecord& block = front_end_.blocks()[index];
   current_block_ = index;
+
+  // the source can switch unseen in any block of a link-down period
+  if (collecting_hold_) collect_hold();
   if (block.clock_start) {
     restart_alignment();
     waiting_training_ = false;
@@ -422,6 +460,7 @@ void ReceiverModel::drain() {
         ready &= !lane.fifo.empty();
       }
       if (ready) {
+        collecting_hold_ = false;
         locked_ = true;
         word_in_mtp_ = 0;
         mtps_since_lock_ = 0;
@@ -568,6 +607,7 @@ void ReceiverModel::unit_symbol(unsigned owner, uint16_t symbol, uint64_t time) 
   Unit& unit = units_[owner];
   StreamStats& stats = stats_.streams[owner];
   if (unit.held_void) return;
+  if (symbol != kSymFill && ((recorded_units_ >> (owner - 1)) & 1u)) recorded_[owner].push_back(symbol);
   if (symbol == kSymFill) {
     ++stats.fill;
     return;

@@ -1,4 +1,6 @@
+#include <algorithm>
 #include <cstdio>
+#include <map>
 
 #include "harness.hpp"
 #include "moreen/predict.hpp"
@@ -75,6 +77,64 @@ struct Rig {
            total(&StreamStats::line_count_errors) + total(&StreamStats::framing_errors);
   }
 };
+
+SlotTable busy_table_resized() {
+  SlotTable table = busy_source(16).table;
+  table.release(1);
+  table.assign(1, 1, 4);
+  table.release(2);
+  table.assign(2, 5, 16);
+  return table;
+}
+
+// one link-down period made by training blocks, with pending tables set to land in chosen blocks
+struct WindowRun {
+  uint64_t start_block = 0;
+  uint64_t lock_block = 0;
+  uint32_t held = 0;
+  bool landed = true;
+};
+
+WindowRun window_run(const std::map<uint64_t, SlotTable>& landing) {
+  Rig rig(busy_source(16), FrontEndConfig());
+  WindowRun run;
+  auto step = [&] {
+    uint64_t next = rig.front_end.block_index();
+    auto found = landing.find(next);
+    if (found != landing.end()) rig.source.set_pending_table(found->second);
+    rig.run_blocks(1);
+    if (found != landing.end()) run.landed &= rig.source.pending_at(rig.front_end.blocks()[next].source_column) == found->second;
+  };
+  rig.align_after(2);
+  for (int b = 0; b < 40; ++b) step();
+  rig.front_end.set_latched_aligned(false);
+  for (int b = 0; b < 10 && rig.receiver.locked(); ++b) step();
+  run.start_block = rig.front_end.blocks().back().index;
+  for (int b = 0; b < 3; ++b) step();
+  rig.front_end.set_latched_aligned(true);
+  for (int b = 0; b < 40 && !rig.receiver.locked(); ++b) step();
+  run.lock_block = rig.front_end.blocks().back().index;
+  for (int b = 0; b < 4; ++b) step();
+  run.held = rig.receiver.stats().held_void;
+  return run;
+}
+
+std::vector<uint16_t> unpack_records(const std::vector<uint32_t>& words, unsigned unit) {
+  std::vector<uint16_t> symbols;
+  for (size_t at = 0; at + kRecordWords <= words.size(); at += kRecordWords) {
+    if (words[at] >> 28 != kRecordTag || ((words[at] >> 24) & 0xFu) != unit) break;
+    unsigned count = ((words[at] >> 16) & 0xFFu) + 1;
+    for (unsigned j = 0; j < count; ++j) {
+      uint16_t symbol = 0;
+      for (unsigned bit = 0; bit < 9; ++bit) {
+        unsigned b = 9 * j + bit;
+        symbol = static_cast<uint16_t>(symbol | ((words[at + 1 + b / 32] >> (b % 32)) & 1u) << bit);
+      }
+      symbols.push_back(symbol);
+    }
+  }
+  return symbols;
+}
 
 }  // namespace
 
@@ -633,4 +693,178 @@ TEST_CASE(receiver_random_configurations) {
     matching += equal;
   }
   CHECK_EQ(matching, runs);
+}
+
+TEST_CASE(receiver_allocation_inside_link_down_holds_changed_units) {
+  Rig rig(busy_source(32), FrontEndConfig());
+  rig.align_after(2);
+  rig.run_blocks(60);
+  const auto& stats = rig.receiver.stats();
+  CHECK(rig.receiver.locked());
+
+  // training blocks make a period as long as the test needs
+  rig.front_end.set_latched_aligned(false);
+  rig.run_blocks(1);
+  CHECK(!rig.receiver.locked());
+  CHECK_EQ(stats.link_downs, 1u);
+  CHECK_EQ(stats.held_void, 0u);
+  auto at_start = stats.streams;
+
+  // allocation written and switched by the source inside the period
+  rig.source.set_pending_table(busy_table_resized());
+  uint64_t first = rig.source.request_act();
+  rig.run_blocks(6);
+  const MtpRecord* switch_mtp = rig.source.find_mtp(first + kActMtps);
+  CHECK(switch_mtp && switch_mtp->switched);
+  CHECK(!rig.receiver.locked());
+  rig.front_end.set_latched_aligned(true);
+  rig.run_blocks(40);
+  CHECK(rig.receiver.locked());
+  CHECK_EQ(stats.link_downs, 1u);
+  CHECK_EQ(stats.act_switches + stats.act_errors, 0u);
+  bool saw_act = false;
+  for (const auto& mtp : rig.receiver.received()) saw_act |= mtp.header == kSymAct;
+  CHECK(!saw_act);
+
+  // held units count SLOTS only
+  CHECK_EQ(stats.held_void, 0x3u);
+  for (unsigned owner : {1u, 2u}) {
+    StreamStats held = stats.streams[owner];
+    CHECK(held.slots > at_start[owner].slots + 400);
+    held.slots = at_start[owner].slots;
+    CHECK(held == at_start[owner]);
+  }
+  CHECK(stats.streams[4].frames > at_start[4].frames + 10);
+  CHECK_EQ(rig.errors(), 0u);
+
+  // the source repeats the sequence, and the units resume at FS
+  rig.receiver.record_streams(0x3);
+  rig.run_blocks(2);
+  bool silent = rig.receiver.stream_symbols(1).empty() && rig.receiver.stream_symbols(2).empty();
+  CHECK(silent);
+  rig.source.request_act();
+  rig.run_blocks(60);
+  CHECK_EQ(stats.act_switches, 1u);
+  CHECK_EQ(stats.held_void, 0u);
+  CHECK_EQ(rig.errors(), 0u);
+  for (unsigned owner : {1u, 2u}) {
+    uint64_t gained = stats.streams[owner].frames - at_start[owner].frames;
+    const auto& symbols = rig.receiver.stream_symbols(owner);
+    uint64_t starts = static_cast<uint64_t>(std::count(symbols.begin(), symbols.end(), kSymFs));
+    CHECK(gained > 5 && gained <= starts && starts <= gained + 1);
+    CHECK_EQ(stats.streams[owner].voided, at_start[owner].voided);
+  }
+}
+
+TEST_CASE(receiver_link_down_without_allocation_holds_nothing) {
+  Rig rig(busy_source(32), FrontEndConfig());
+  rig.align_after(2);
+  rig.run_blocks(60);
+  const auto& stats = rig.receiver.stats();
+  rig.front_end.inject_header_error(1, rig.front_end.block_index() + 1, 0x1);
+  rig.run_blocks(30);
+  CHECK(rig.receiver.locked());
+  CHECK_EQ(stats.link_downs, 1u);
+  CHECK_EQ(stats.held_void, 0u);
+
+  // an allocation after the relock is switched as usual and holds nothing
+  uint64_t frames_one = stats.streams[1].frames, frames_two = stats.streams[2].frames;
+  rig.source.set_pending_table(busy_table_resized());
+  rig.run_blocks(5);
+  CHECK_EQ(stats.held_void, 0u);
+  rig.source.request_act();
+  rig.run_blocks(40);
+  CHECK_EQ(stats.act_switches, 1u);
+  CHECK_EQ(stats.held_void, 0u);
+  CHECK_EQ(rig.errors(), 0u);
+  CHECK(stats.streams[1].frames > frames_one + 10 && stats.streams[2].frames > frames_two + 2);
+}
+
+TEST_CASE(receiver_hold_window_from_start_block_to_lock_block) {
+  SlotTable changed = busy_table_resized();
+  SlotTable same = busy_source(16).table;
+  WindowRun probe = window_run({});
+  CHECK_EQ(probe.held, 0u);
+  CHECK(probe.lock_block > probe.start_block + 4);
+  uint64_t start = probe.start_block, lock = probe.lock_block;
+
+  // a pending table that differs in one block only
+  std::vector<uint64_t> blocks = {start - 1, start, start + 2, lock, lock + 1};
+  std::vector<uint64_t> held;
+  bool same_period = true;
+  for (uint64_t block : blocks) {
+    WindowRun run = window_run({{block, changed}, {block + 1, same}});
+    held.push_back(run.held);
+    same_period &= run.landed && run.start_block == start && run.lock_block == lock;
+  }
+  CHECK(same_period);
+  CHECK_EQ(held, (std::vector<uint64_t>{0, 0x3, 0x3, 0x3, 0}));
+}
+
+TEST_CASE(capture_record_packing) {
+  std::vector<uint16_t> symbols(259, 0);
+  symbols[3] = 0x1FF;
+  symbols[7] = 0x101;
+  symbols[128] = 0x0F0;
+  symbols[255] = 0x155;
+  symbols[256] = kSymFs;
+  symbols[257] = kSymLs;
+  symbols[258] = 0x0A5;
+  auto words = pack_capture_records(6, symbols, 0xFFFF);
+
+  // symbols 3 and 7 straddle data words, and the sequence wraps
+  std::vector<uint64_t> expected(2 * kRecordWords, 0);
+  expected[0] = 0xA6FFFFFF;
+  expected[1] = 0xF8000000;
+  expected[2] = 0x8000000F;
+  expected[3] = 0x00000080;
+  expected[1 + 36] = 0x000000F0;
+  expected[1 + 71] = 0xAA800000;
+  expected[73] = 0xA6020000;
+  expected[74] = 0x0297F75C;
+  CHECK_EQ(std::vector<uint64_t>(words.begin(), words.end()), expected);
+  CHECK_EQ(pack_capture_records(0, {}).size(), 0u);
+  CHECK_EQ(pack_capture_records(15, std::vector<uint16_t>(512, 0x1FF)).size(), 2u * kRecordWords);
+}
+
+TEST_CASE(receiver_stream_symbols_follow_the_source) {
+  FrontEndConfig config;
+  config.lane_skew_symbols[2] = 33;
+  config.symbol_rate_ppm = -3000;
+  Rig rig(busy_source(16), config);
+  rig.receiver.record_streams(0x5);
+  rig.align_after(3);
+  rig.run_blocks(120);
+
+  // a second source from the same settings gives the plain symbols of every MTP
+  MstSource shadow(busy_source(16));
+  add_streams(shadow);
+  uint64_t first = rig.receiver.received().front().source_mtp;
+  std::array<std::vector<uint16_t>, kMaxStreams + 1> expected;
+  while (shadow.column() < rig.source.column()) {
+    shadow.next_column();
+    if (shadow.column() % kSlotsPerMtp != 1 || shadow.mtps().back().index < first) continue;
+    const SlotTable& table = shadow.table_of_epoch(shadow.mtps().back().epoch);
+    const auto& plain = shadow.last_mtp_plain();
+    for (int slot = 1; slot < kSlotsPerMtp; ++slot)
+      for (int lane = 0; lane < kLanes; ++lane)
+        if (table.slot_owner[slot] && plain[lane][slot] != kSymFill) expected[table.slot_owner[slot]].push_back(plain[lane][slot]);
+  }
+
+  std::vector<uint64_t> matching;
+  for (unsigned owner = 1; owner <= 4; ++owner) {
+    const auto& symbols = rig.receiver.stream_symbols(owner);
+    bool prefix = symbols.size() <= expected[owner].size() &&
+                  std::equal(symbols.begin(), symbols.end(), expected[owner].begin());
+    matching.push_back(prefix && symbols.size() > 1000);
+  }
+  CHECK_EQ(matching, (std::vector<uint64_t>{1, 0, 1, 0}));
+  CHECK(rig.receiver.stream_symbols(2).empty());
+
+  // the records give the stream back
+  const auto& three = rig.receiver.stream_symbols(3);
+  auto records = pack_capture_records(2, three, 40);
+  CHECK_EQ(records.size(), (three.size() + kRecordSymbols - 1) / kRecordSymbols * kRecordWords);
+  CHECK(unpack_records(records, 2) == three);
+  CHECK_EQ(records[kRecordWords] & 0xFFFFu, 41u);
 }

@@ -139,6 +139,15 @@ class Deframer {
   unsigned since_header_ = 0;
 };
 
+// capture records of one stream unit from its symbols after FILL removal, a partial last record zero-filled
+constexpr uint32_t kRecordTag = 0xA;
+constexpr unsigned kRecordSymbols = 256;
+constexpr unsigned kRecordDataWords = 72;
+constexpr unsigned kRecordWords = 1 + kRecordDataWords;
+
+std::vector<uint32_t> pack_capture_records(unsigned unit, const std::vector<uint16_t>& symbols,
+                                           uint32_t first_sequence = 0);
+
 struct ReceivedMtp {
   uint64_t source_mtp = 0;
   uint16_t header = 0;
@@ -160,6 +169,10 @@ class ReceiverModel {
   bool aligned() const { return aligned_; }
   bool locked() const { return locked_; }
   size_t lane_level(int lane) const { return lanes_.at(lane).fifo.size(); }
+
+  // streams as the capture takes them, for the units of the mask (bit n is unit n, owner n + 1)
+  void record_streams(uint32_t unit_mask);
+  const std::vector<uint16_t>& stream_symbols(unsigned owner) const { return recorded_.at(owner); }
 
  private:
   struct Lane {
@@ -195,6 +208,7 @@ class ReceiverModel {
   void drain();
   void leave_locked();
   uint32_t changed_units() const;
+  void collect_hold();
   void restart_alignment();
   void clear_lanes();
   void core_word(const std::array<LaneWord, kLanes>& words);
@@ -210,6 +224,7 @@ class ReceiverModel {
   bool waiting_training_ = false;
   std::array<Lane, kLanes> lanes_;
   bool locked_ = false;
+  bool collecting_hold_ = false;
   unsigned word_in_mtp_ = 0;
   uint64_t mtps_since_lock_ = 0;
   unsigned act_run_ = 0;
@@ -221,6 +236,8 @@ class ReceiverModel {
   ReceiverStats stats_;
   ReceiverStats snapshot_;
   std::vector<ReceivedMtp> received_;
+  uint32_t recorded_units_ = 0;
+  std::array<std::vector<uint16_t>, kMaxStreams + 1> recorded_;
 };
 
 }  // namespace moreen
