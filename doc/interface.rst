@@ -136,7 +136,8 @@ Code  State                     Left when
 ====  ========================  ===============================================
 0     no clock                  the clock has been present for 10 µs
 1     restart                   the edge-clock restart is done
-2     wait                      8,000 link cycles have passed
+2     wait                      8,000 link cycles have passed, or 16 in a
+                                retry (to 4 in a retry that keeps the eye)
 3     tap scan                  every tap is scanned
 4     word and block alignment  every pair is centred and delayed (to 1 if a
                                 pair fails)
@@ -185,8 +186,27 @@ mismatch. It runs these steps:
 4. Word and block alignment.
 5. Verify.
 
-A failure in step 4 or 5 repeats the steps from step 1. Such a retry is not a
-new start of alignment for REALIGN_TIME.
+A failure in step 4 or 5 starts a retry. A retry is not a new start of
+alignment for REALIGN_TIME and starts no link-down period. It runs step 1 and
+then waits 16 link cycles instead of the 8,000 of step 2, because the front end
+is already sending training blocks (see Realignment time).
+
+A retry keeps the eye that the attempt before it measured when that attempt
+found a passing tap on every pair and did not keep its own eye from an earlier
+attempt. It then goes from the wait straight to word and block alignment,
+moves every pair up to its kept centre and searches, delays and verifies as
+usual. Otherwise the retry scans all taps again. The link reset of step 1
+loads every delay to tap 0, so the eye is held in the training logic and not
+in the delay lines. An eye serves at most two attempts in a row, so an eye
+measured on wrong data is replaced by the second retry at the latest.
+
+======================================  =====================================
+Attempt that failed                     Next retry
+======================================  =====================================
+scanned, a pair had no passing tap      scans again
+scanned, every pair had a passing tap   keeps the eye
+kept the eye                            scans again
+======================================  =====================================
 
 Tap scan
 --------
@@ -258,9 +278,23 @@ block, advances its HEADER_ERRORS counter and writes a loss marker into its
 lane FIFO. Four consecutive header errors on one lane group restart alignment.
 A good header or a training block ends the run.
 
-The first training block that follows any other block writes a loss marker
-into the lane FIFO as well, because the front end has stopped the lane's
-symbol stream there. Further training blocks write none.
+The first training or idle block that follows a data block, or a block with a
+header error, writes a loss marker into the lane FIFO. Further training and
+idle blocks write none. The front end stops the lane's symbol stream at such a
+block, and when the source returns it restarts each lane a few symbols ahead
+of an MTP header of its own choosing, so the stream after the idle blocks does
+not continue the one before them. Without the marker the deframer would go on
+counting MTP slots through the idle blocks, take the first header after the
+return for an MTP length error and hand the lane lock an error word, which the
+lane alignment monitor reports as a lane mismatch and answers with a full
+realignment.
+
+With the marker, a source that stops and restarts its lanes while the
+forwarded clock runs costs one link-down period and no realignment.
+LOSS_MARKERS advances by four. When the lanes are locked, the marker unlocks
+them (7 to 6) and LINK_LOSS advances by one. The deframers start again at the
+first MTP header after the return. The lanes lock again at the next SR on every lane, at most
+244.0 + 1.0 = 245.0 µs after the first data block, with no tap scan.
 
 Deframer
 --------
@@ -348,7 +382,8 @@ Link-down
 ---------
 
 A link-down period starts at clock loss, a link reset, a restart of alignment,
-a loss marker or a lane mismatch, and ends when the lanes lock. LINK_LOSS
+a loss marker read while the lanes are locked or a lane mismatch, and ends
+when the lanes lock. LINK_LOSS
 advances whenever the receiver leaves state 6 or 7 for a lower state and when a
 loss marker takes it from 7 to 6. Each step down counts, so four header
 errors while the lanes are locked count twice (7 to 6 at the loss marker, then
@@ -362,40 +397,130 @@ MTP count restart at the SR that locks the lanes. A single header error
 therefore costs at most one SR period of link-down on every stream and no
 false CRC error.
 
+Link events
+-----------
+
+The receiver reports the start of every link-down period and every lane lock
+to the event log (event codes ``0x01`` and ``0x02``) through these core-domain
+outputs:
+
+==================  ===  ======================================================
+Port                Dir  Meaning
+==================  ===  ======================================================
+down_start          out  one-cycle pulse at the start of a link-down period,
+                         whether or not the lanes are locked
+down_cause[3:0]     out  with ``down_start``: 0 clock loss, 1 link reset,
+                         2 header errors, 3 loss marker, 4 lane mismatch,
+                         5 core reset
+down_group[3:0]     out  with ``down_start``: lane group for causes 2 and 3,
+                         otherwise 0
+lock_event          out  one-cycle pulse when the lanes lock
+realign_time[31:0]  out  REALIGN_TIME as it reads after that lock, valid with
+                         ``lock_event``
+==================  ===  ======================================================
+
+``down_start`` is asserted for each of these, also while a link-down period is
+already in progress:
+
+=====  ======================================================================
+Cause  Asserted when
+=====  ======================================================================
+0      the clock watch marks the clock lost in any state other than 0
+1      a link soft reset takes states 2 to 7 to 1
+2      four consecutive header errors take state 6 or 7 to 1
+3      a loss marker is read while the lanes are locked (7 to 6)
+4      the lane alignment monitor finds a mismatch (7 to 1)
+5      the core reset ends, because the receiver starts again from state 0
+=====  ======================================================================
+
+Loss markers read while the lanes are unlocked start no period, and a retry
+starts none. Causes that meet in one core cycle give one pulse with the lowest
+code. For cause 2, ``down_group`` is the lowest lane group that has reached
+four header errors when the restart is taken. For cause 3 it is the lowest
+lane whose head holds a marker. A header error on a locked lane therefore
+gives cause 3 at its marker, and four of them give cause 2 as well, in the
+same way as LINK_LOSS counts both steps down.
+
+``down_start`` comes in the same core cycle as ``core_loss`` when the
+sequencer takes the lanes down (causes 0, 1, 2 and 4) and one core cycle after
+it for a loss marker. Cause 5 comes in the second core cycle after the core
+reset is released. ``lock_event`` comes in the core cycle after
+``lanes_locked_core`` rises. ``realign_time`` then holds the new REALIGN_TIME
+after an alignment, and the unchanged value after a lock that follows a loss
+marker, because REALIGN_TIME measures alignments only.
+
 Realignment time
 ----------------
 
-The requirement is lanes locked within 1 ms of the forwarded clock's return.
-REALIGN_TIME measures it in core cycles from the first toggle of the run that
-marks the clock present, or from the last start of alignment when the clock
-did not stop. A retry after a failed step does not restart it, and it stops
-at ``2^32 - 1``.
+The requirement is lanes locked within 1 ms of the forwarded clock's return,
+also after two failed alignment or verify attempts. REALIGN_TIME measures it
+in core cycles from the first toggle of the run that marks the clock present,
+or from the last start of alignment when the clock did not stop. A retry does
+not restart it, and it stops at ``2^32 - 1``.
 
-=============================================  =========  ====================
-Step                                           Worst µs   From
-=============================================  =========  ====================
-clock present                                  10.1       900 core cycles,
-                                                          first toggle, sync
-edge-clock restart                             1.4        120 core cycles,
-                                                          reset release
-wait                                           64.1       8,000 link cycles,
-                                                          sync
-tap scan                                       139.5      128 x 136 link
-                                                          cycles, one pass
-word and block alignment                       46.8       5,850 link cycles
-verify                                         8.7        17 blocks
-aligned reaches the front end                  42.8       see below
-front end switches to data                     0.5        next block
-SR on every lane                               244.0      1,024 MTPs, 242.7 µs
-                                                          at 270 Msymbol/s,
-                                                          x 1.0054
-lane skew and crossing                         1.0        256 symbols
-total                                          558.9
-=============================================  =========  ====================
+The worst case with two failures is two scans that each leave a pair without a
+passing tap. The first failure sends the retry to a new scan, the second
+failure does the same because that retry scanned, and the third attempt then
+runs in full:
 
-The total leaves 441 µs of the 1 ms. A failed alignment or verify repeats
-steps 1 to 5 (260.5 µs), which still ends at 819.4 µs. A second failure would
-end beyond the 1 ms.
+================================================  =========  ====================
+Step                                              Worst µs   From
+================================================  =========  ====================
+clock present                                     10.1       900 core cycles,
+                                                             first toggle, sync
+first attempt: edge-clock restart                 1.4        120 core cycles,
+                                                             reset release
+first attempt: wait                               64.1       8,000 link cycles,
+                                                             sync
+first attempt: tap scan                           139.5      128 x 136 link
+                                                             cycles, one pass
+first attempt: centre step fails                  0.5        two passes, 44 link
+                                                             cycles, sync
+first retry: edge-clock restart                   1.4        120 core cycles
+first retry: wait                                 0.2        16 link cycles,
+                                                             sync
+first retry: tap scan                             139.5      as above
+first retry: centre step fails                    0.5        as above
+second retry: edge-clock restart                  1.4        120 core cycles
+second retry: wait                                0.2        16 link cycles
+second retry: tap scan                            139.5      as above
+second retry: word and block alignment            46.8       5,850 link cycles
+second retry: verify                              8.7        17 blocks
+aligned reaches the front end                     42.8       see below
+front end switches to data                        0.5        next block
+SR on every lane                                  244.0      1,024 MTPs, 242.7 µs
+                                                             at 270 Msymbol/s,
+                                                             x 1.0054
+lane skew and crossing                            1.0        256 symbols
+total                                             842.1
+================================================  =========  ====================
+
+A failure in step 4 after the centre step, or in step 5, ends an attempt no
+later than a full attempt would end, so every other order of two failures is
+shorter:
+
+==================================================  ========  ========
+Failed attempts and retries                         Attempts  Total
+                                                    µs        µs
+==================================================  ========  ========
+no failure                                          260.5     558.9
+scan fails, retry scans                             402.1     700.5
+verify fails, retry keeps the eye                   317.6     616.0
+scan fails, retry scans and fails in verify,        459.2     757.6
+retry keeps the eye
+verify fails, retry keeps the eye and fails, retry  514.2     812.6
+scans
+scan fails, retry scans and fails in the centre     543.7     842.1
+step, retry scans
+==================================================  ========  ========
+
+An attempt with the wait and a scan takes 1.4 + 64.1 + 139.5 + 46.8 + 8.7 =
+260.5 µs, a retry that scans 1.4 + 0.2 + 139.5 + 46.8 + 8.7 = 196.6 µs and a
+retry that keeps the eye 1.4 + 0.2 + 46.8 + 8.7 = 57.1 µs. The steps that do
+not repeat (clock present, the aligned state reaching the front end, the
+switch to data, SR and skew) add 298.4 µs. Even with every attempt counted at
+its full length, two failures end at 298.4 + 260.5 + 196.6 + 196.6 =
+952.1 µs, within the 1 ms.
 
 The status figures come from the sideband link. An output frame is at most 22
 bytes (an AUX reply with 16 data bytes), 15.6 µs at 11.25 Mb/s, and a status
@@ -409,8 +534,15 @@ follows after 20 µs of idle output, which gives 15.6 + 3.6 + 20 + 3.6 =
 The same arithmetic gives the worst status delay that the wait must cover when
 unaligned is reported: 42.8 µs with one lost frame, plus 0.5 µs until the
 front end's next block boundary, is 43.3 µs against the 64 µs wait. Without a
-lost frame it is 19.7 µs. Two frames lost in a row give 66.9 µs, which would
-leave about three taps scanned on data blocks.
+lost frame it is 19.7 µs. The wait is needed only in the first attempt of an
+alignment. Unaligned is reported from the start of that attempt until the
+lanes are aligned, and a retry starts at least 205 µs after it, so the front
+end is already sending training blocks and does not stop before aligned is
+reported. Two frames lost in a row give 66.9 µs, which would leave
+about three taps of the first scan on data blocks. Such an eye can be short or
+off centre. If the attempt fails, the next retry may keep it, and the retry
+after that scans on training blocks only, which the two failures of the table
+cover.
 
 The architecture's estimate of under 100 µs counted 32 cycles per tap, no
 wait, about 1 µs of word and block alignment and no SR. The figures above

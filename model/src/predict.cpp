@@ -129,26 +129,26 @@ bool check_burst(const BurstPrediction& prediction, const std::vector<LinkWord>&
 HeaderErrorPrediction predict_header_errors(const FrontEnd& front_end, uint64_t first_block, uint64_t end_block) {
   HeaderErrorPrediction prediction;
   std::array<unsigned, kLaneGroups> run{};
-  std::array<bool, kLaneGroups> training;
-  training.fill(true);
+  std::array<bool, kLaneGroups> stopped;
+  stopped.fill(true);
   for (const auto& block : front_end.blocks()) {
     if (block.index >= end_block) break;
     if (block.clock_start) {
-      training.fill(true);
+      stopped.fill(true);
       run.fill(0);
     }
     bool counted = block.index >= first_block;
     for (int g = 0; g < kLaneGroups; ++g) {
       HeaderStatus status = check_header(block.header[g]);
 
-      // the first training block after any other block leaves a loss marker
-      if (status == HeaderStatus::training) {
-        if (counted && !training[g]) ++prediction.loss_markers;
-        training[g] = true;
+      // first training or idle block after a data or bad block
+      if (status == HeaderStatus::training || status == HeaderStatus::idle) {
+        if (counted && !stopped[g]) ++prediction.loss_markers;
+        stopped[g] = true;
         run[g] = 0;
         continue;
       }
-      training[g] = false;
+      stopped[g] = false;
       if (!counted) continue;
       if (!header_error(status)) {
         run[g] = 0;
@@ -259,7 +259,7 @@ void ReceiverModel::clear_lanes() {
     lane.fifo.clear();
     lane.deframer.restart();
     lane.bad_headers = 0;
-    lane.training = true;
+    lane.stopped = true;
   }
 }
 
@@ -340,13 +340,13 @@ void ReceiverModel::process_block(size_t index, bool partial) {
   for (int g = 0; g < kLaneGroups; ++g) {
     HeaderStatus status = check_header(block.header[g]);
     Lane& lane = lanes_[g];
-    if (status == HeaderStatus::training) {
+    if (status == HeaderStatus::training || status == HeaderStatus::idle) {
       lane.bad_headers = 0;
-      if (!lane.training) write_marker(g);
-      lane.training = true;
+      if (!lane.stopped) write_marker(g);
+      lane.stopped = true;
       continue;
     }
-    lane.training = false;
+    lane.stopped = false;
     if (header_error(status)) {
       ++stats_.header_errors[g];
       write_marker(g);
@@ -354,7 +354,7 @@ void ReceiverModel::process_block(size_t index, bool partial) {
       continue;
     }
     lane.bad_headers = 0;
-    data[g] = status == HeaderStatus::data;
+    data[g] = true;
   }
   drain();
   if (realign) {

@@ -136,6 +136,27 @@ std::vector<uint16_t> unpack_records(const std::vector<uint32_t>& words, unsigne
   return symbols;
 }
 
+// MTP of the first SR that every lane sends from the given block on
+uint64_t first_sr_from(const FrontEnd& front_end, uint64_t block_index) {
+  const BlockRecord& block = front_end.blocks().at(block_index);
+  uint64_t column = 0;
+  for (int lane = 0; lane < kLanes; ++lane)
+    column = std::max(column, front_end.lane_column(lane, block.first_symbol[lane]));
+  uint64_t mtp = front_end.source().mtp_of_column(column + kSlotsPerMtp - 1);
+  unsigned interval = front_end.source().sr_interval();
+  return (mtp + interval - 1) / interval * interval;
+}
+
+FrontEndConfig skewed_front_end() {
+  FrontEndConfig config;
+  config.lane_skew_symbols[1] = 17;
+  config.lane_skew_symbols[3] = 40;
+  config.lane_start_phase[0] = 1;
+  config.lane_start_phase[1] = 3;
+  config.lane_start_phase[3] = 2;
+  return config;
+}
+
 }  // namespace
 
 TEST_CASE(logger_line_packing) {
@@ -486,6 +507,78 @@ TEST_CASE(receiver_training_block_leaves_markers) {
   CHECK(rig.total(&StreamStats::frames) > frames + 20);
 }
 
+TEST_CASE(receiver_source_stop_while_locked) {
+  Rig rig(busy_source(64), skewed_front_end());
+  rig.align_after(2);
+  rig.run_blocks(80);
+  CHECK(rig.receiver.locked());
+  const auto& stats = rig.receiver.stats();
+  uint64_t frames = rig.total(&StreamStats::frames);
+
+  // idle blocks with the clock running: one marker per lane, 7 to 6
+  rig.front_end.set_source_active(false);
+  rig.run_blocks(1);
+  CHECK(!rig.receiver.locked());
+  CHECK_EQ(stats.loss_markers, 4u);
+  CHECK_EQ(stats.link_losses, 1u);
+  CHECK_EQ(stats.link_downs, 1u);
+  rig.run_blocks(20);
+  CHECK_EQ(stats.loss_markers, 4u);
+  CHECK_EQ(stats.link_losses, 1u);
+
+  // the source returns and the lanes lock at the first SR sent on every lane
+  uint64_t back = rig.front_end.block_index();
+  size_t before = rig.receiver.received().size();
+  rig.front_end.set_source_active(true);
+  rig.run_blocks(80);
+  CHECK(rig.receiver.aligned() && rig.receiver.locked());
+  CHECK_EQ(stats.loss_markers, 4u);
+  CHECK_EQ(stats.link_losses, 1u);
+  CHECK_EQ(stats.link_downs, 1u);
+  CHECK_EQ(stats.lane_mismatches, 0u);
+  CHECK_EQ(stats.alignment_restarts, 0u);
+  CHECK_EQ(stats.realign_count, 1u);
+  const auto& received = rig.receiver.received();
+  CHECK(received.size() > before);
+  if (received.size() <= before) return;
+  CHECK_EQ(received[before].header, kSymSr);
+  CHECK_EQ(received[before].source_mtp, first_sr_from(rig.front_end, back));
+  CHECK_EQ(rig.errors(), 0u);
+  CHECK(rig.total(&StreamStats::frames) > frames + 20);
+}
+
+TEST_CASE(receiver_source_stop_while_unlocked) {
+  Rig rig(busy_source(64), skewed_front_end());
+  rig.align_after(2);
+  rig.run_blocks(3);
+  CHECK(rig.receiver.aligned() && !rig.receiver.locked());
+  const auto& stats = rig.receiver.stats();
+
+  // markers are counted and discarded, and no period starts
+  rig.front_end.set_source_active(false);
+  rig.run_blocks(1);
+  CHECK_EQ(stats.loss_markers, 4u);
+  CHECK_EQ(stats.link_losses, 0u);
+  CHECK_EQ(stats.link_downs, 0u);
+  rig.run_blocks(10);
+  CHECK_EQ(stats.loss_markers, 4u);
+
+  uint64_t back = rig.front_end.block_index();
+  rig.front_end.set_source_active(true);
+  rig.run_blocks(80);
+  CHECK(rig.receiver.locked());
+  CHECK_EQ(stats.loss_markers, 4u);
+  CHECK_EQ(stats.link_losses + stats.link_downs, 0u);
+  CHECK_EQ(stats.lane_mismatches + stats.alignment_restarts, 0u);
+  CHECK_EQ(stats.realign_count, 1u);
+  const auto& received = rig.receiver.received();
+  CHECK(!received.empty());
+  if (received.empty()) return;
+  CHECK_EQ(received.front().header, kSymSr);
+  CHECK_EQ(received.front().source_mtp, first_sr_from(rig.front_end, back));
+  CHECK_EQ(rig.errors(), 0u);
+}
+
 TEST_CASE(header_prediction_counts_training_markers) {
   MstSource source;
   FrontEnd front_end(FrontEndConfig(), source);
@@ -500,6 +593,47 @@ TEST_CASE(header_prediction_counts_training_markers) {
   CHECK_EQ(prediction.loss_markers, 5u);
   CHECK_EQ(prediction.errors[1], 1u);
   CHECK_EQ(predict_header_errors(front_end, 11, 23).loss_markers, 1u);
+}
+
+TEST_CASE(idle_markers_predicted_and_received) {
+  Rig rig(busy_source(16), FrontEndConfig());
+  rig.front_end.set_latched_aligned(true);
+  rig.run_blocks(30);
+  CHECK(rig.receiver.locked());
+
+  // stop, then training and idle blocks that follow no data block
+  uint64_t first = rig.front_end.block_index();
+  rig.front_end.set_source_active(false);
+  rig.run_blocks(3);
+  CHECK_EQ(predict_header_errors(rig.front_end, first, first + 1).loss_markers, 4u);
+  CHECK_EQ(rig.receiver.stats().loss_markers, 4u);
+  rig.front_end.set_latched_aligned(false);
+  rig.run_blocks(2);
+  rig.front_end.set_latched_aligned(true);
+  rig.run_blocks(2);
+  auto stopped = predict_header_errors(rig.front_end, first, rig.front_end.block_index());
+  CHECK_EQ(stopped.loss_markers, 4u);
+  CHECK_EQ(rig.receiver.stats().loss_markers, 4u);
+
+  // a header error just before the next stop leaves two markers on its lane
+  rig.front_end.set_source_active(true);
+  rig.run_blocks(40);
+  CHECK(rig.receiver.locked());
+  uint64_t bad = rig.front_end.block_index();
+  rig.front_end.inject_header_error(1, bad, 0x2);
+  rig.run_blocks(1);
+  rig.front_end.set_source_active(false);
+  rig.run_blocks(4);
+  auto prediction = predict_header_errors(rig.front_end, first, rig.front_end.block_index());
+  CHECK_EQ(prediction.loss_markers, 9u);
+  CHECK_EQ(std::vector<uint64_t>(prediction.errors.begin(), prediction.errors.end()),
+           (std::vector<uint64_t>{0, 1, 0, 0}));
+  CHECK_EQ(predict_header_errors(rig.front_end, bad + 1, rig.front_end.block_index()).loss_markers, 4u);
+  const auto& stats = rig.receiver.stats();
+  CHECK_EQ(stats.loss_markers, 9u);
+  CHECK_EQ(stats.link_losses, 2u);
+  CHECK_EQ(stats.link_downs, 2u);
+  CHECK_EQ(stats.lane_mismatches + stats.alignment_restarts, 0u);
 }
 
 TEST_CASE(header_prediction_finishes_realign_block) {

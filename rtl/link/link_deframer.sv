@@ -103,8 +103,9 @@ module link_deframer (
     shift_2 <= shift_1[1:0];
   end
 
-  // a training block that follows data blocks is not a header error, but its
-  // symbols are lost all the same and it leaves a loss marker
+  // a training or idle block that follows data blocks is not a header error,
+  // but the front end restarts the lane's symbols after it at an MTP header of
+  // its own choosing, so it leaves a loss marker
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       block_valid  <= 1'b0;
@@ -124,7 +125,7 @@ module link_deframer (
         block_valid <= active_1 && header_ok_1;
         remaining   <= (active_1 && data_ok_1) ? word_1[7:0] : 8'd0;
         if (active_1) begin
-          if (training_1) begin
+          if (training_1 || (header_ok_1 && !data_ok_1)) begin
             error_run <= '0;
             marker_2  <= data_seen;
             data_seen <= 1'b0;

@@ -15,6 +15,8 @@ module link_lane_lock #(
   output logic [143:0]             core_symbols,
   output logic                     core_mtp_start,
   output logic                     core_loss,
+  output logic                     marker_loss,
+  output logic [1:0]               marker_lane,
   output logic                     locked,
   output logic [2:0]               markers,
   output logic                     mismatch
@@ -85,14 +87,17 @@ module link_lane_lock #(
       core_valid     <= 1'b0;
       core_mtp_start <= 1'b0;
       core_loss      <= 1'b0;
+      marker_loss    <= 1'b0;
+      marker_lane    <= '0;
       markers        <= '0;
       mismatch       <= 1'b0;
     end else begin
-      core_valid <= 1'b0;
-      core_loss  <= 1'b0;
-      mismatch   <= 1'b0;
-      markers    <= 3'(consume[0] & loss[0]) + 3'(consume[1] & loss[1])
-                  + 3'(consume[2] & loss[2]) + 3'(consume[3] & loss[3]);
+      core_valid  <= 1'b0;
+      core_loss   <= 1'b0;
+      marker_loss <= 1'b0;
+      mismatch    <= 1'b0;
+      markers     <= 3'(consume[0] & loss[0]) + 3'(consume[1] & loss[1])
+                   + 3'(consume[2] & loss[2]) + 3'(consume[3] & loss[3]);
 
       if (hold) begin
         locked    <= 1'b0;
@@ -101,9 +106,11 @@ module link_lane_lock #(
         if (all_at_reset) locked <= 1'b1;
       end else if (all_ready) begin
         if (damaged) begin
-          locked    <= 1'b0;
-          core_loss <= 1'b1;
-          mismatch  <= loss == 4'd0;
+          locked      <= 1'b0;
+          core_loss   <= 1'b1;
+          marker_loss <= loss != 4'd0;
+          marker_lane <= loss[0] ? 2'd0 : (loss[1] ? 2'd1 : (loss[2] ? 2'd2 : 2'd3));
+          mismatch    <= loss == 4'd0;
         end else begin
           core_valid     <= 1'b1;
           core_mtp_start <= start != 4'd0;

@@ -23,6 +23,12 @@ module link_rx (
   output logic         clock_running_core,
   output logic         link_in_reset_core,
 
+  output logic         down_start,
+  output logic [3:0]   down_cause,
+  output logic [3:0]   down_group,
+  output logic         lock_event,
+  output logic [31:0]  realign_time,
+
   input  logic         reg_req,
   input  logic         reg_write,
   input  logic [15:0]  reg_addr,
@@ -73,10 +79,18 @@ module link_rx (
     end
   end
 
+  // retry mode, stable from before the link reset is asserted until the next
+  // attempt ends, so its synchronizer is reset at power-on only
+  logic retry_core, keep_eye_core, retry_mode, keep_eye_mode;
+
+  sync_bits #(.WIDTH(2)) u_mode_sync (
+    .clk(clk_link), .rst(rst_link_por), .d({retry_core, keep_eye_core}), .q({retry_mode, keep_eye_mode})
+  );
+
   // training and alignment
   logic [79:0]  train_word;
   logic [5:0]   word_index;
-  logic         aligned, train_failed;
+  logic         aligned, train_failed, eye_found;
   logic [2:0]   train_progress;
   logic         result_write;
   logic [4:0]   result_pair;
@@ -86,6 +100,9 @@ module link_rx (
     .clk             (clk_link),
     .rst             (rst_link),
     .pair_bits       (pair_bits),
+    .retry           (retry_mode),
+    .keep_eye        (keep_eye_mode),
+    .eye_found       (eye_found),
     .delay_loadn     (delay_loadn),
     .delay_move      (delay_move),
     .delay_direction (delay_direction),
@@ -182,27 +199,27 @@ module link_rx (
   // restart requests
   // a retry after a failed step is kept apart from a realignment, because only
   // a realignment restarts the alignment time
-  logic retry_link, realign_link;
+  logic retry_link;
 
   always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link) begin
-      retry_link   <= 1'b0;
-      realign_link <= 1'b0;
-    end else begin
-      if (train_failed) retry_link   <= 1'b1;
-      if (realign != 0) realign_link <= 1'b1;
-    end
+    if (rst_link)          retry_link <= 1'b0;
+    else if (train_failed) retry_link <= 1'b1;
   end
 
   // link to core crossings
-  logic        toggle_core, retry_core, realign_core, result_empty;
+  // each deframer's realign flag crosses on its own and stays set until the
+  // link reset, so any group seen set is one that asked for the realignment
+  logic        toggle_core, retry_request_core, eye_found_core, result_empty;
+  logic [3:0]  realign_core;
   logic [2:0]  progress_core;
   logic [3:0]  header_error_core;
   logic [25:0] result_record;
 
   sync_bits u_toggle_sync  (.clk(clk_core), .rst(rst_core), .d(clock_toggle), .q(toggle_core));
-  sync_bits u_retry_sync   (.clk(clk_core), .rst(rst_core), .d(retry_link),   .q(retry_core));
-  sync_bits u_realign_sync (.clk(clk_core), .rst(rst_core), .d(realign_link), .q(realign_core));
+  sync_bits u_retry_sync   (.clk(clk_core), .rst(rst_core), .d(retry_link),   .q(retry_request_core));
+  sync_bits u_eye_sync     (.clk(clk_core), .rst(rst_core), .d(eye_found),    .q(eye_found_core));
+
+  sync_bits #(.WIDTH(4)) u_realign_sync (.clk(clk_core), .rst(rst_core), .d(realign), .q(realign_core));
 
   // training progress is Gray coded, so every sample is the old or the new step
   sync_bits #(.WIDTH(3)) u_progress_sync (
@@ -241,29 +258,37 @@ module link_rx (
 
   // clock watcher and restart
   logic        lanes_locked, lane_mismatch, clock_running, restarting;
-  logic        alignment_done;
+  logic        restart_down, alignment_done;
+  logic [2:0]  restart_cause;
   logic [31:0] alignment_time;
 
   link_sequencer u_sequencer (
     .clk             (clk_core),
     .rst             (rst_core),
     .clock_toggle    (toggle_core),
-    .realign_request (realign_core),
-    .retry_request   (retry_core),
+    .realign_request (realign_core != 4'd0),
+    .retry_request   (retry_request_core),
     .lane_mismatch   (lane_mismatch),
     .soft_reset      (link_soft_reset),
     .lanes_locked    (lanes_locked),
+    .eye_found       (eye_found_core),
     .link_hold       (link_hold),
     .eclk_stop       (eclk_stop),
     .io_reset        (io_reset),
     .clock_running   (clock_running),
     .restarting      (restarting),
+    .retry           (retry_core),
+    .keep_eye        (keep_eye_core),
+    .down_start      (restart_down),
+    .down_cause      (restart_cause),
     .alignment_done  (alignment_done),
     .alignment_time  (alignment_time)
   );
 
   // lane deskew
   logic [2:0] markers;
+  logic       marker_loss;
+  logic [1:0] marker_lane;
 
   link_lane_lock u_lock (
     .clk            (clk_core),
@@ -277,6 +302,8 @@ module link_rx (
     .core_symbols   (core_symbols),
     .core_mtp_start (core_mtp_start),
     .core_loss      (core_loss),
+    .marker_loss    (marker_loss),
+    .marker_lane    (marker_lane),
     .locked         (lanes_locked),
     .markers        (markers),
     .mismatch       (lane_mismatch)
@@ -321,6 +348,46 @@ module link_rx (
 
   assign lanes_locked_core  = lanes_locked;
   assign clock_running_core = clock_running;
+
+  // link-down and lock events
+  // the header error group is registered from the sample that raised the
+  // request, so it arrives together with the sequencer's registered event.
+  // Causes that meet in one cycle give one event with the lowest code.
+  logic       after_reset, locked_seen;
+  logic [1:0] realign_group;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      after_reset   <= 1'b1;
+      locked_seen   <= 1'b0;
+      realign_group <= '0;
+      down_start    <= 1'b0;
+      down_cause    <= '0;
+      down_group    <= '0;
+      lock_event    <= 1'b0;
+    end else begin
+      after_reset   <= 1'b0;
+      locked_seen   <= lanes_locked;
+      lock_event    <= lanes_locked && !locked_seen;
+      realign_group <= realign_core[0] ? 2'd0 : (realign_core[1] ? 2'd1 : (realign_core[2] ? 2'd2 : 2'd3));
+      down_start    <= after_reset || restart_down || marker_loss;
+      if (after_reset) begin
+        down_cause <= 4'd5;
+        down_group <= '0;
+      end else if (restart_down && restart_cause < 3'd3) begin
+        down_cause <= {1'b0, restart_cause};
+        down_group <= (restart_cause == 3'd2) ? {2'd0, realign_group} : 4'd0;
+      end else if (marker_loss) begin
+        down_cause <= 4'd3;
+        down_group <= {2'd0, marker_lane};
+      end else begin
+        down_cause <= {1'b0, restart_cause};
+        down_group <= '0;
+      end
+    end
+  end
+
+  assign realign_time = alignment_time;
 
   link_regs u_regs (
     .clk            (clk_core),

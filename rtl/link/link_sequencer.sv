@@ -11,12 +11,17 @@ module link_sequencer #(
   input  logic        lane_mismatch,
   input  logic        soft_reset,
   input  logic        lanes_locked,
+  input  logic        eye_found,
 
   output logic        link_hold,
   output logic        eclk_stop,
   output logic        io_reset,
   output logic        clock_running,
   output logic        restarting,
+  output logic        retry,
+  output logic        keep_eye,
+  output logic        down_start,
+  output logic [2:0]  down_cause,
   output logic        alignment_done,
   output logic [31:0] alignment_time
 );
@@ -53,18 +58,25 @@ module link_sequencer #(
   // restart sequence
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state     <= S_NO_CLOCK;
-      count     <= '0;
-      steady    <= '0;
-      link_hold <= 1'b1;
-      eclk_stop <= 1'b0;
-      io_reset  <= 1'b0;
+      state      <= S_NO_CLOCK;
+      count      <= '0;
+      steady     <= '0;
+      link_hold  <= 1'b1;
+      eclk_stop  <= 1'b0;
+      io_reset   <= 1'b0;
+      retry      <= 1'b0;
+      keep_eye   <= 1'b0;
+      down_start <= 1'b0;
+      down_cause <= '0;
     end else begin
-      count <= count + 7'd1;
+      count      <= count + 7'd1;
+      down_start <= 1'b0;
 
       case (state)
         S_NO_CLOCK: begin
           link_hold <= 1'b1;
+          retry     <= 1'b0;
+          keep_eye  <= 1'b0;
           if (quiet) steady <= '0;
           else       steady <= steady + 10'd1;
           if (steady == 10'(STEADY_CYCLES - 1)) begin
@@ -75,8 +87,10 @@ module link_sequencer #(
 
         S_ENTER: begin
           if (lost_now) begin
-            steady <= '0;
-            state  <= S_NO_CLOCK;
+            steady     <= '0;
+            down_start <= 1'b1;
+            down_cause <= 3'd0;
+            state      <= S_NO_CLOCK;
           end else if (count == 7'd7) begin
             eclk_stop <= 1'b1;
             count     <= '0;
@@ -111,22 +125,38 @@ module link_sequencer #(
         // release once the divided clock runs
         S_HOLD: begin
           if (count >= 7'd16 && lost_now) begin
-            steady <= '0;
-            state  <= S_NO_CLOCK;
+            steady     <= '0;
+            down_start <= 1'b1;
+            down_cause <= 3'd0;
+            state      <= S_NO_CLOCK;
           end else if (count >= 7'd63 && !quiet) begin
             link_hold <= 1'b0;
             state     <= S_RUN;
           end
         end
 
+        // a retry keeps the eye of an attempt that found one and did not
+        // keep it itself, so every second attempt at least scans afresh
         S_RUN: begin
           if (lost_now) begin
-            link_hold <= 1'b1;
-            steady    <= '0;
-            state     <= S_NO_CLOCK;
-          end else if (realign_request || retry_request || lane_mismatch || soft_reset) begin
+            link_hold  <= 1'b1;
+            steady     <= '0;
+            down_start <= 1'b1;
+            down_cause <= 3'd0;
+            state      <= S_NO_CLOCK;
+          end else if (realign_request || lane_mismatch || soft_reset) begin
+            link_hold  <= 1'b1;
+            count      <= '0;
+            retry      <= 1'b0;
+            keep_eye   <= 1'b0;
+            down_start <= 1'b1;
+            down_cause <= soft_reset ? 3'd1 : (realign_request ? 3'd2 : 3'd4);
+            state      <= S_ENTER;
+          end else if (retry_request) begin
             link_hold <= 1'b1;
             count     <= '0;
+            retry     <= 1'b1;
+            keep_eye  <= eye_found && !keep_eye;
             state     <= S_ENTER;
           end
         end

@@ -1,10 +1,16 @@
 module link_train #(
-  parameter int WAIT_CYCLES = 8000,
-  parameter int MAX_SKEW    = 16
+  parameter int WAIT_CYCLES  = 8000,
+  parameter int RETRY_CYCLES = 16,
+  parameter int MAX_SKEW     = 16
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic [79:0] pair_bits,
+
+  // retry start, held through the link reset
+  input  logic        retry,
+  input  logic        keep_eye,
+  output logic        eye_found,
 
   output logic        delay_loadn,
   output logic [19:0] delay_move,
@@ -128,8 +134,12 @@ module link_train #(
     );
   end
 
+  // the eye is cleared as the scan starts and not during the wait, because a
+  // retry that keeps it starts in the wait while its mode is still crossing
+  logic eye_clear;
+
   always_ff @(posedge clk) begin
-    if (state == T_WAIT) begin
+    if (eye_clear) begin
       for (int i = 0; i < PAIRS; i++) eye[i] <= '0;
     end else if (eye_rotate) begin
       for (int i = 0; i < PAIRS - 1; i++) eye[i] <= eye[i+1];
@@ -304,6 +314,8 @@ module link_train #(
       filled         <= 1'b0;
       tap_end        <= 1'b0;
       blocks         <= '0;
+      eye_clear      <= 1'b0;
+      eye_found      <= 1'b0;
       delay_loadn    <= 1'b0;
       aligned        <= 1'b0;
       check_clear    <= 1'b0;
@@ -312,6 +324,7 @@ module link_train #(
     end else begin
       check_clear  <= 1'b0;
       move_all     <= 1'b0;
+      eye_clear    <= 1'b0;
       count        <= count + 14'd1;
 
       // one pass over the pairs
@@ -335,13 +348,21 @@ module link_train #(
       end
 
       case (state)
+        // a retry skips the wait, and one that keeps the eye skips the scan
         T_WAIT: begin
           delay_loadn <= 1'b0;
-          if (count == 14'(WAIT_CYCLES - 1)) begin
-            delay_loadn <= 1'b1;
-            tap         <= '0;
-            sub         <= '0;
-            state       <= T_SCAN;
+          if (count == 14'(WAIT_CYCLES - 1) || (retry && count == 14'(RETRY_CYCLES - 1))) begin
+            tap <= '0;
+            sub <= '0;
+            if (retry && keep_eye) begin
+              count     <= '0;
+              eye_found <= 1'b1;
+              state     <= T_LOAD;
+            end else begin
+              delay_loadn <= 1'b1;
+              eye_clear   <= 1'b1;
+              state       <= T_SCAN;
+            end
           end
         end
 
@@ -381,8 +402,9 @@ module link_train #(
           if (tracking && !eye_head.best_found) begin
             state <= T_FAILED;
           end else if (!tracking) begin
-            count <= '0;
-            state <= T_LOAD;
+            count     <= '0;
+            eye_found <= 1'b1;
+            state     <= T_LOAD;
           end
         end
 

@@ -64,6 +64,7 @@ module moreen_top (
     .link_word, .link_valid, .link_block_start, .link_data_block,
     .core_valid, .core_symbols, .core_mtp_start, .core_loss,
     .aligned_core, .lanes_locked_core, .clock_running_core, .link_in_reset_core,
+    .down_start(), .down_cause(), .down_group(), .lock_event(), .realign_time(),
     .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
     .reg_wdata(core_reg_wdata), .reg_ack(link_reg_ack), .reg_err(link_reg_err),
     .reg_rdata(link_reg_rdata)

@@ -179,7 +179,7 @@ class ReceiverModel {
     std::deque<LaneWord> fifo;
     Deframer deframer;
     unsigned bad_headers = 0;
-    bool training = true;
+    bool stopped = true;
     Scrambler descrambler;
   };
 
