@@ -1,0 +1,174 @@
+module stats_log #(
+  parameter int EVENT_PORTS = 10,
+  parameter int EARLY_PORTS = 5
+) (
+  input  logic                      clk_core,
+  input  logic                      rst_core,
+
+  input  logic                      reg_req,
+  input  logic                      reg_write,
+  input  logic [15:0]               reg_addr,
+  input  logic [31:0]               reg_wdata,
+  output logic                      reg_ack,
+  output logic                      reg_err,
+  output logic [31:0]               reg_rdata,
+
+  output logic                      stat_snapshot,
+  output logic                      stat_clear,
+
+  input  logic [15:0]               ev_crc,
+  input  logic [15:0]               ev_void,
+  input  logic [15:0]               ev_void_cause,
+  input  logic [15:0]               ev_framing,
+  input  logic [15:0]               ev_frame_time,
+  input  logic [15:0]               ev_line_time,
+  input  logic [15:0]               ev_line_count,
+  input  logic [15:0]               ev_line_length,
+  input  logic [EVENT_PORTS-1:0]    event_valid,
+  input  logic [8*EVENT_PORTS-1:0]  event_code,
+  input  logic [24*EVENT_PORTS-1:0] event_data
+);
+
+  localparam logic [7:0] PAGE = 8'h08;
+
+  localparam logic [5:0] STAT_CONTROL = 6'd0;
+  localparam logic [5:0] TIME_LOW     = 6'd1;
+  localparam logic [5:0] TIME_HIGH    = 6'd2;
+  localparam logic [5:0] EVENT_COUNT  = 6'd3;
+  localparam logic [5:0] EVENT_LOST   = 6'd4;
+  localparam logic [5:0] EVENT_HEAD0  = 6'd5;
+  localparam logic [5:0] EVENT_HEAD1  = 6'd6;
+  localparam logic [5:0] EVENT_HEAD2  = 6'd7;
+  localparam logic [5:0] EVENT_POP    = 6'd8;
+
+  // time since the core reset
+  logic [39:0] time_now;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) time_now <= '0;
+    else          time_now <= time_now + 40'd1;
+  end
+
+  // request decode
+  // control writes are decoded in the request cycle so that the pulses and
+  // the log flush leave straight from a register
+  logic       own_page, request_1, write_1, mapped_1;
+  logic [5:0] index_1;
+  logic       flush, pop_1;
+  logic [10:0] count_1;
+  logic [10:0] log_count;
+
+  assign own_page = reg_req && reg_addr[15:8] == PAGE;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      request_1     <= 1'b0;
+      write_1       <= 1'b0;
+      mapped_1      <= 1'b0;
+      index_1       <= '0;
+      count_1       <= '0;
+      stat_snapshot <= 1'b0;
+      stat_clear    <= 1'b0;
+      flush         <= 1'b0;
+      pop_1         <= 1'b0;
+    end else begin
+      request_1     <= own_page;
+      stat_snapshot <= own_page && reg_write && reg_addr[7:0] == {STAT_CONTROL, 2'b00} && reg_wdata[0];
+      stat_clear    <= own_page && reg_write && reg_addr[7:0] == {STAT_CONTROL, 2'b00} && reg_wdata[1];
+      flush         <= own_page && reg_write && reg_addr[7:0] == {STAT_CONTROL, 2'b00} && reg_wdata[2];
+      pop_1         <= own_page && reg_write && reg_addr[7:0] == {EVENT_POP, 2'b00} && reg_wdata[0];
+      if (reg_req) begin
+        write_1  <= reg_write;
+        index_1  <= reg_addr[7:2];
+        mapped_1 <= reg_addr[1:0] == 2'd0 && reg_addr[7:2] <= EVENT_POP;
+        count_1  <= log_count;
+      end
+    end
+  end
+
+  // event queue
+  logic        entry_valid, dropped;
+  logic [71:0] entry;
+  logic [7:0]  dropped_count;
+
+  stats_queue #(.EVENT_PORTS(EVENT_PORTS), .EARLY_PORTS(EARLY_PORTS)) u_queue (
+    .clk(clk_core), .rst(rst_core), .flush(flush), .time_now(time_now),
+    .ev_crc, .ev_void, .ev_void_cause, .ev_framing, .ev_frame_time, .ev_line_time,
+    .ev_line_count, .ev_line_length, .event_valid, .event_code, .event_data,
+    .entry_valid, .entry, .dropped, .dropped_count
+  );
+
+  // log
+  (* ram_style = "block" *) logic [71:0] log_memory [1024];
+  logic [10:0] log_write, log_read;
+  logic [71:0] head;
+  logic        log_full, log_drop;
+
+  assign log_count = log_write - log_read;
+  assign log_full  = log_count[10];
+  assign log_drop  = entry_valid && log_full;
+
+  always_ff @(posedge clk_core) begin
+    if (entry_valid && !log_full && !flush) log_memory[log_write[9:0]] <= entry;
+  end
+
+  // the head is read every cycle. A read that meets a write of the same entry
+  // returns old data, so the slice uses the count of the request cycle, at
+  // which the head entry had already been written
+  always_ff @(posedge clk_core) head <= log_memory[log_read[9:0]];
+
+  logic [31:0] lost;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      log_write <= '0;
+      log_read  <= '0;
+      lost      <= '0;
+    end else if (flush) begin
+      log_write <= '0;
+      log_read  <= '0;
+      lost      <= '0;
+    end else begin
+      if (entry_valid && !log_full) log_write <= log_write + 11'd1;
+      if (pop_1 && count_1 != 11'd0) log_read <= log_read + 11'd1;
+      lost <= lost + (dropped ? 32'(dropped_count) : 32'd0) + 32'(log_drop);
+    end
+  end
+
+  // answer
+  logic [7:0] time_high;
+  logic       head_valid;
+  logic       unused;
+
+  assign head_valid = count_1 != 11'd0;
+  assign unused     = ^reg_wdata[31:3];
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      reg_ack   <= 1'b0;
+      reg_err   <= 1'b0;
+      reg_rdata <= '0;
+      time_high <= '0;
+    end else begin
+      reg_ack <= request_1;
+      reg_err <= request_1 && !mapped_1;
+      if (request_1) begin
+        reg_rdata <= '0;
+        if (mapped_1 && !write_1) begin
+          case (index_1)
+            TIME_LOW:    reg_rdata <= time_now[31:0];
+            TIME_HIGH:   reg_rdata <= {24'd0, time_high};
+            EVENT_COUNT: reg_rdata <= {21'd0, count_1};
+            EVENT_LOST:  reg_rdata <= lost;
+            EVENT_HEAD0: reg_rdata <= head_valid ? head[31:0] : 32'd0;
+            EVENT_HEAD1: reg_rdata <= head_valid ? head[63:32] : 32'd0;
+            EVENT_HEAD2: reg_rdata <= head_valid ? {24'd0, head[71:64]} : 32'd0;
+            default:     ;
+          endcase
+        end
+        if (mapped_1 && !write_1 && index_1 == TIME_LOW) time_high <= time_now[39:32];
+      end
+    end
+  end
+
+endmodule
