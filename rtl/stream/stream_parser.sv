@@ -1,0 +1,781 @@
+module stream_parser (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         checks,
+  input  logic [17:0]  line_bytes,
+  input  logic [15:0]  line_count,
+  input  logic [31:0]  frame_time_min,
+  input  logic [31:0]  frame_time_max,
+  input  logic [31:0]  line_time_min,
+  input  logic [31:0]  line_time_max,
+
+  input  logic         token_valid,
+  input  logic         token_event,
+  input  logic [2:0]   token_flags,
+  input  logic [143:0] token_symbols,
+  output logic         advance,
+
+  output logic         cap_valid,
+  output logic [4:0]   cap_count,
+  output logic [143:0] cap_symbols,
+  output logic         frame_start,
+  output logic         in_frame,
+
+  output logic         inc_frames,
+  output logic         inc_crc_errors,
+  output logic         inc_voided,
+  output logic         void_cause,
+  output logic [1:0]   inc_line_length,
+  output logic         inc_line_count,
+  output logic [1:0]   inc_framing,
+  output logic         inc_frame_time,
+  output logic         inc_line_time
+);
+
+  localparam logic [8:0] FS   = 9'h15C;
+  localparam logic [8:0] LS   = 9'h1FB;
+  localparam logic [8:0] FE   = 9'h1FD;
+  localparam logic [8:0] FILL = 9'h1FE;
+
+  // token flags
+  localparam int DOWN    = 2;
+  localparam int RESTART = 1;
+  localparam int CLEAR   = 0;
+
+  // frame states, C0 to C3 count the CRC bytes after FE
+  localparam logic [2:0] WAIT    = 3'd0;
+  localparam logic [2:0] BETWEEN = 3'd1;
+  localparam logic [2:0] F0      = 3'd2;
+  localparam logic [2:0] FL      = 3'd3;
+  localparam logic [2:0] C0      = 3'd4;
+
+  // adder written as gates, for shallow lookup tables instead of a short carry chain
+  function automatic logic [4:0] add(input logic [4:0] a, input logic [4:0] b);
+    logic [4:0] sum;
+    logic       carry;
+    carry = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry;
+      carry  = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
+  // slot of a compacted symbol, from the symbols kept before slots 1 to 3
+  function automatic logic at_least(input logic [3:0] a, input logic [3:0] b);
+    logic borrow;
+    borrow = 1'b0;
+    for (int i = 0; i < 4; i++) borrow = (!a[i] & (b[i] | borrow)) | (a[i] & b[i] & borrow);
+    return !borrow;
+  endfunction
+
+  function automatic logic [1:0] slot_of(input logic [3:0] position, input logic [3:0] bound [3]);
+    logic [2:0] past;
+    for (int j = 0; j < 3; j++) past[j] = at_least(position, bound[j]);
+    return {(past[0] & past[1]) | (past[0] & past[2]) | (past[1] & past[2]), ^past};
+  endfunction
+
+  function automatic logic [3:0] index_of(input logic [15:0] onehot);
+    logic [3:0] r;
+    r = 4'd0;
+    for (int p = 0; p < 16; p++) r = r | (onehot[p] ? 4'(p) : 4'd0);
+    return r;
+  endfunction
+
+  // compaction, stalled together with the splitter
+  logic [15:0] keep;
+  logic [4:0]  kept [3];
+  logic [3:0]  bound [3];
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) keep[p] = token_symbols[9*p +: 9] != FILL;
+    for (int j = 0; j < 3; j++)
+      kept[j] = add(add(5'(keep[4*j]), 5'(keep[4*j+1])), add(5'(keep[4*j+2]), 5'(keep[4*j+3])));
+    bound[0] = 4'(kept[0]);
+    bound[1] = 4'(add(kept[0], kept[1]));
+    bound[2] = 4'(add(add(kept[0], kept[1]), kept[2]));
+  end
+
+  logic [143:0] compacted;
+  logic [15:0]  compacted_valid;
+  logic [4:0]   compacted_count;
+
+  stream_compact #(.WIDTH(9)) compact (
+    .clk       (clk),
+    .enable    (advance),
+    .in_data   (token_symbols),
+    .in_keep   (keep),
+    .out_data  (compacted),
+    .out_valid (compacted_valid),
+    .out_count (compacted_count)
+  );
+
+  logic [3:0] k_valid, k_event;
+  logic [2:0] k_flags [4];
+  logic [3:0] k_bound [4][3];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      k_valid <= '0;
+      k_event <= '0;
+      k_flags <= '{default: '0};
+    end else if (advance) begin
+      k_valid    <= {k_valid[2:0], token_valid};
+      k_event    <= {k_event[2:0], token_event};
+      k_flags[0] <= token_flags;
+      for (int i = 1; i < 4; i++) k_flags[i] <= k_flags[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      k_bound[0] <= bound;
+      for (int i = 1; i < 4; i++) k_bound[i] <= k_bound[i-1];
+    end
+  end
+
+  // symbol classes and pass boundaries of the compacted word
+  logic [8:0]  word_symbol [16];
+  logic [15:0] is_fs, is_ls, is_fe, is_other, is_data, splits;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      word_symbol[p] = compacted[9*p +: 9];
+      is_fs[p]       = compacted_valid[p] && word_symbol[p] == FS;
+      is_ls[p]       = compacted_valid[p] && word_symbol[p] == LS;
+      is_fe[p]       = compacted_valid[p] && word_symbol[p] == FE;
+      is_data[p]     = compacted_valid[p] && !word_symbol[p][8];
+      is_other[p]    = compacted_valid[p] && word_symbol[p][8] && !is_fs[p] && !is_ls[p] && !is_fe[p];
+    end
+  end
+
+  logic        d_valid, d_event;
+  logic [2:0]  d_flags;
+  logic [3:0]  d_bound [3];
+  logic [4:0]  d_count;
+  logic [7:0]  d_byte [16];
+  logic [15:0] d_fs, d_ls, d_fe, d_other, d_data, d_present;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      d_valid <= 1'b0;
+      d_event <= 1'b0;
+      d_flags <= '0;
+    end else if (advance) begin
+      d_valid <= k_valid[3];
+      d_event <= k_event[3];
+      d_flags <= k_flags[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int p = 0; p < 16; p++) d_byte[p] <= compacted[9*p +: 8];
+      d_bound   <= k_bound[3];
+      d_count   <= k_event[3] ? 5'd0 : compacted_count;
+      d_present <= k_event[3] ? 16'd0 : compacted_valid;
+      d_fs      <= is_fs;
+      d_ls      <= is_ls;
+      d_fe      <= is_fe;
+      d_other   <= is_other;
+      d_data    <= is_data;
+    end
+  end
+
+  // a pass starts at every FS and at every LS that follows another LS of the
+  // same pass, found group by group with kept group terms for a shallow scan
+  (* keep *) logic [2:0] group_seen;
+  (* keep *) logic [2:1] group_cut;
+  (* keep *) logic [3:0] seen_into;
+  logic [15:0] seen_before;
+
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      logic seen;
+      seen = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        if (d_fs[4*g + r]) seen = 1'b0;
+        else if (d_ls[4*g + r]) seen = 1'b1;
+      end
+      group_seen[g] = seen;
+    end
+    for (int g = 1; g < 3; g++) group_cut[g] = d_fs[4*g +: 4] != 4'd0;
+    seen_into[0] = 1'b0;
+    seen_into[1] = group_seen[0];
+    seen_into[2] = group_seen[1] || (group_seen[0] && !group_cut[1]);
+    seen_into[3] = group_seen[2] || (group_seen[1] && !group_cut[2]) || (group_seen[0] && !group_cut[1] && !group_cut[2]);
+    for (int g = 0; g < 4; g++) begin
+      logic seen;
+      seen = seen_into[g];
+      for (int r = 0; r < 4; r++) begin
+        seen_before[4*g + r] = seen;
+        if (d_fs[4*g + r]) seen = 1'b0;
+        else if (d_ls[4*g + r]) seen = 1'b1;
+      end
+    end
+    splits = (d_fs | (d_ls & seen_before)) & ~16'd1;
+  end
+
+  // splitter, the pass start kept one-hot
+  logic        s_valid, s_event, s_first;
+  logic [2:0]  s_flags;
+  logic [7:0]  s_byte [16];
+  logic [3:0]  s_bound [3];
+  logic [4:0]  s_count;
+  logic [15:0] s_fs, s_ls, s_fe, s_other, s_data, s_present, s_rest, s_at;
+  logic        s_more;
+
+  logic [15:0] next_cut, in_range, from_start, rest_upto, at_upto;
+  logic        more, led;
+
+  stream_prefix rest_prefix (
+    .bits     (s_rest),
+    .any_upto (rest_upto),
+    .first    (next_cut)
+  );
+
+  stream_prefix at_prefix (
+    .bits     (s_at),
+    .any_upto (at_upto),
+    .first    ()
+  );
+
+  logic [3:0]  cursor;
+  logic [4:0]  pass_start, pass_end;
+
+  always_comb begin
+    more       = s_more;
+    led        = (s_fs & s_at) != 16'd0;
+    cursor     = index_of(s_at);
+    pass_start = 5'(cursor) + 5'(led);
+    pass_end   = more ? 5'(index_of(next_cut)) : s_count;
+    from_start = at_upto & ~(led ? s_at : 16'd0);
+    in_range   = from_start & (more ? ~rest_upto : s_present);
+    advance    = !s_valid || !more;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s_valid <= 1'b0;
+      s_event <= 1'b0;
+      s_first <= 1'b0;
+      s_flags <= '0;
+      s_at    <= 16'd1;
+      s_rest  <= '0;
+      s_more  <= 1'b0;
+    end else if (advance) begin
+      s_valid <= d_valid;
+      s_event <= d_event;
+      s_flags <= d_flags;
+      s_first <= 1'b1;
+      s_at    <= 16'd1;
+      s_rest  <= d_event ? 16'd0 : splits;
+      s_more  <= !d_event && splits != 16'd0;
+    end else begin
+      s_first <= 1'b0;
+      s_at    <= next_cut;
+      s_rest  <= s_rest & ~next_cut;
+      s_more  <= (s_rest & ~next_cut) != 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s_byte    <= d_byte;
+      s_bound   <= d_bound;
+      s_count   <= d_count;
+      s_present <= d_present;
+      s_fs      <= d_fs;
+      s_ls      <= d_ls;
+      s_fe      <= d_fe;
+      s_other   <= d_other;
+      s_data    <= d_data;
+    end
+  end
+
+  // capture output, once per word
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cap_valid <= 1'b0;
+    end else begin
+      cap_valid <= advance && k_valid[3] && !k_event[3] && compacted_count != 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cap_count <= compacted_count;
+    for (int p = 0; p < 16; p++)
+      if (compacted_valid[p]) cap_symbols[9*p +: 9] <= compacted[9*p +: 9];
+      else                    cap_symbols[9*p +: 9] <= FILL;
+  end
+
+  // pass registers
+  logic         p_valid, p_event, p_tick, p_led;
+  logic [2:0]   p_flags;
+  logic [1:0]   p_led_tag;
+  logic [4:0]   p_start, p_end;
+  logic [15:0]  p_data, p_ls, p_fe, p_other;
+  logic [3:0]   p_bound [3];
+  logic [127:0] p_bytes;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      p_valid <= 1'b0;
+      p_event <= 1'b0;
+      p_tick  <= 1'b0;
+      p_led   <= 1'b0;
+      p_flags <= '0;
+    end else begin
+      p_valid <= s_valid;
+      p_event <= s_valid && s_event;
+      p_tick  <= s_valid && !s_event && s_first;
+      p_led   <= s_valid && !s_event && led;
+      p_flags <= s_flags;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p_led_tag <= slot_of(cursor, s_bound);
+    p_start   <= pass_start;
+    p_end     <= pass_end;
+    p_data    <= s_data & in_range;
+    p_ls      <= s_ls & in_range;
+    p_fe      <= s_fe & in_range;
+    p_other   <= s_other & in_range;
+    p_bound   <= s_bound;
+    for (int p = 0; p < 16; p++) p_bytes[8*p +: 8] <= s_byte[p];
+  end
+
+  // first symbols of each kind in the pass
+  logic         u_valid, u_event, u_tick, u_led;
+  logic [2:0]   u_flags;
+  logic [1:0]   u_led_tag;
+  logic [4:0]   u_start, u_end;
+  logic [15:0]  u_data, u_ls, u_control, u_present, u_head, u_fe_first, u_before_fe, u_before_other;
+  logic [3:0]   u_bound [3];
+  logic [127:0] u_bytes;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      u_valid <= 1'b0;
+      u_event <= 1'b0;
+      u_tick  <= 1'b0;
+      u_led   <= 1'b0;
+      u_flags <= '0;
+    end else begin
+      u_valid <= p_valid;
+      u_event <= p_event;
+      u_tick  <= p_tick;
+      u_led   <= p_led;
+      u_flags <= p_flags;
+    end
+  end
+
+  logic [15:0] present_first, fe_upto, fe_first, other_upto;
+
+  stream_prefix present_prefix (
+    .bits     (p_ls | p_fe | p_other | p_data),
+    .any_upto (),
+    .first    (present_first)
+  );
+
+  stream_prefix fe_prefix (
+    .bits     (p_fe),
+    .any_upto (fe_upto),
+    .first    (fe_first)
+  );
+
+  stream_prefix other_prefix (
+    .bits     (p_other),
+    .any_upto (other_upto),
+    .first    ()
+  );
+
+  always_ff @(posedge clk) begin
+    u_led_tag      <= p_led_tag;
+    u_start        <= p_start;
+    u_end          <= p_end;
+    u_bound        <= p_bound;
+    u_bytes        <= p_bytes;
+    u_data         <= p_data;
+    u_ls           <= p_ls;
+    u_control      <= p_ls | p_fe | p_other;
+    u_present      <= p_ls | p_fe | p_other | p_data;
+    u_head         <= present_first;
+    u_fe_first     <= fe_first;
+    u_before_fe    <= ~fe_upto;
+    u_before_other <= ~other_upto;
+  end
+
+  // outcome of the pass for every state at its start
+  logic [2:0]  next_state [8];
+  logic [7:0]  violation, crc_end;
+  logic [15:0] crc_mask [5];
+  logic        ls_taken, fe_reached, data_first;
+  logic [3:0]  ls_index, fe_index;
+
+  always_comb begin
+    logic [15:0] after_fe [6];
+    logic [15:0] window [5];
+    logic [4:0]  has;
+    logic        nonempty, other_before_fe, fe_present, control_in_crc;
+    logic [2:0]  data_next;
+    logic        data_violation, data_end;
+
+    nonempty        = u_present != 16'd0;
+    data_first      = (u_head & u_data) != 16'd0;
+    fe_present      = u_fe_first != 16'd0;
+    other_before_fe = (u_control & ~u_ls & u_before_fe & ~u_fe_first) != 16'd0;
+    for (int j = 0; j < 6; j++) after_fe[j] = u_fe_first << j;
+    control_in_crc  = (u_control & (after_fe[1] | after_fe[2] | after_fe[3] | after_fe[4])) != 16'd0;
+
+    // data phase, from F0 or FL
+    data_violation = 1'b0;
+    data_end       = 1'b0;
+    if (other_before_fe) begin
+      data_next      = WAIT;
+      data_violation = 1'b1;
+    end else if (!fe_present) begin
+      data_next = FL;
+    end else if (control_in_crc) begin
+      data_next      = WAIT;
+      data_violation = 1'b1;
+    end else if ((u_present & after_fe[4]) != 16'd0) begin
+      data_end       = 1'b1;
+      data_violation = (u_present & after_fe[5]) != 16'd0;
+      data_next      = data_violation ? WAIT : BETWEEN;
+    end else begin
+      data_next = C0 + 3'((u_present & after_fe[1]) != 16'd0) + 3'((u_present & after_fe[2]) != 16'd0)
+                     + 3'((u_present & after_fe[3]) != 16'd0);
+    end
+
+    next_state[WAIT] = WAIT;
+    violation[WAIT]  = 1'b0;
+    crc_end[WAIT]    = 1'b0;
+
+    next_state[BETWEEN] = nonempty ? WAIT : BETWEEN;
+    violation[BETWEEN]  = nonempty;
+    crc_end[BETWEEN]    = 1'b0;
+
+    next_state[F0] = !nonempty ? F0 : data_first ? WAIT : data_next;
+    violation[F0]  = nonempty && (data_first || data_violation);
+    crc_end[F0]    = nonempty && !data_first && data_end;
+
+    next_state[FL] = data_next;
+    violation[FL]  = data_violation;
+    crc_end[FL]    = data_end;
+
+    // CRC bytes still due after FE
+    for (int j = 0; j < 5; j++) has[j] = (u_present & (u_head << j)) != 16'd0;
+    window[0] = 16'd0;
+    for (int j = 1; j < 5; j++) window[j] = window[j-1] | (u_head << (j - 1));
+    for (int k = 0; k < 4; k++) begin
+      int due;
+      due = 4 - k;
+      if ((u_control & window[due]) != 16'd0) begin
+        next_state[4+k] = WAIT;
+        violation[4+k]  = 1'b1;
+        crc_end[4+k]    = 1'b0;
+      end else if (has[due]) begin
+        next_state[4+k] = WAIT;
+        violation[4+k]  = 1'b1;
+        crc_end[4+k]    = 1'b1;
+      end else if (has[due-1]) begin
+        next_state[4+k] = BETWEEN;
+        violation[4+k]  = 1'b0;
+        crc_end[4+k]    = 1'b1;
+      end else begin
+        next_state[4+k] = 3'(C0 + k) + 3'(has[0]) + 3'(has[1]) + 3'(has[2]);
+        violation[4+k]  = 1'b0;
+        crc_end[4+k]    = 1'b0;
+      end
+    end
+
+    // CRC input, exact only for a frame that completes
+    crc_mask[0] = u_data & ~(~u_before_fe << 5);
+    for (int k = 0; k < 4; k++) crc_mask[1+k] = u_data & window[4-k];
+
+    // lines, with at most one LS in a pass
+    ls_taken   = (u_ls & u_before_fe & u_before_other) != 16'd0;
+    ls_index   = index_of(u_ls);
+    fe_reached = fe_present && !other_before_fe;
+    fe_index   = index_of(u_fe_first);
+  end
+
+  logic         q_valid, q_event, q_tick, q_led;
+  logic [2:0]   q_flags;
+  logic [1:0]   q_led_tag;
+  logic [2:0]   q_next [8];
+  logic [7:0]   q_violation, q_crc_end;
+  logic [15:0]  q_mask [5];
+  logic         q_ls_taken, q_fe_reached, q_data_first;
+  logic [3:0]   q_ls_index, q_fe_index;
+  logic [1:0]   q_ls_tag;
+  logic [4:0]   q_start, q_end;
+  logic [127:0] q_bytes;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      q_valid <= 1'b0;
+      q_event <= 1'b0;
+      q_tick  <= 1'b0;
+      q_led   <= 1'b0;
+      q_flags <= '0;
+    end else begin
+      q_valid <= u_valid;
+      q_event <= u_event;
+      q_tick  <= u_tick;
+      q_led   <= u_led;
+      q_flags <= u_flags;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    q_led_tag    <= u_led_tag;
+    q_next       <= next_state;
+    q_violation  <= violation;
+    q_crc_end    <= crc_end;
+    q_mask       <= crc_mask;
+    q_ls_taken   <= ls_taken;
+    q_fe_reached <= fe_reached;
+    q_data_first <= data_first;
+    q_ls_index   <= ls_index;
+    q_fe_index   <= fe_index;
+    q_ls_tag     <= slot_of(ls_index, u_bound);
+    q_start      <= u_start;
+    q_end        <= u_end;
+    q_bytes      <= u_bytes;
+  end
+
+  // frame state loop
+  logic [2:0] state, state_in, state_led;
+
+  always_comb begin
+    state_in  = q_event ? WAIT : state;
+    state_led = q_led ? F0 : state_in;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state <= WAIT;
+    end else if (q_valid) begin
+      if (q_event)     state <= WAIT;
+      else if (checks) state <= q_next[state_led];
+    end
+  end
+
+  assign in_frame = state >= F0;
+
+  // checks that follow the state
+  logic         r_valid, r_event, r_tick, r_led, r_check;
+  logic [2:0]   r_flags;
+  logic [1:0]   r_led_tag;
+  logic [2:0]   r_before, r_state;
+  logic [7:0]   r_violation, r_crc_end;
+  logic [15:0]  r_mask [5];
+  logic         r_ls_taken, r_fe_reached, r_data_first;
+  logic [4:0]   r_ls_offset, r_fe_offset, r_span, r_ls_rest, r_fe_line;
+  logic [1:0]   r_ls_tag;
+  logic [127:0] r_bytes;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      r_valid     <= 1'b0;
+      r_event     <= 1'b0;
+      r_tick      <= 1'b0;
+      r_led       <= 1'b0;
+      r_check     <= 1'b0;
+      r_flags     <= '0;
+      inc_voided  <= 1'b0;
+      void_cause  <= 1'b0;
+      frame_start <= 1'b0;
+    end else begin
+      r_valid     <= q_valid;
+      r_event     <= q_event;
+      r_tick      <= q_tick;
+      r_led       <= q_led;
+      r_check     <= q_valid && !q_event && checks;
+      r_flags     <= q_flags;
+      inc_voided  <= q_valid && q_event && (q_flags[DOWN] || q_flags[RESTART]) && state >= F0 && checks;
+      void_cause  <= !q_flags[DOWN];
+      frame_start <= q_valid && q_led;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_led_tag    <= q_led_tag;
+    r_before     <= state_in;
+    r_state      <= state_led;
+    r_violation  <= q_violation;
+    r_crc_end    <= q_crc_end;
+    r_mask       <= q_mask;
+    r_ls_taken   <= q_ls_taken;
+    r_fe_reached <= q_fe_reached;
+    r_data_first <= q_data_first;
+    r_ls_offset  <= 5'(q_ls_index) - q_start;
+    r_fe_offset  <= 5'(q_fe_index) - q_start;
+    r_span       <= q_end - q_start;
+    r_ls_rest    <= q_end - 5'(q_ls_index) - 5'd1;
+    r_fe_line    <= 5'(q_fe_index) - 5'(q_ls_index) - 5'd1;
+    r_ls_tag     <= q_ls_tag;
+    r_bytes      <= q_bytes;
+  end
+
+  logic        data_phase, ls_accepted, fe_hit, line_open;
+  logic [16:0] lines_base, lines;
+
+  always_comb begin
+    data_phase  = r_check && (r_state == FL || (r_state == F0 && !r_data_first));
+    ls_accepted = data_phase && r_ls_taken;
+    fe_hit      = data_phase && r_fe_reached;
+    line_open   = r_state == FL;
+    lines_base  = r_led ? 17'd0 : lines;
+  end
+
+  // line and timing references
+  logic [17:0] carry;
+  logic        frame_reference, line_reference;
+  logic [1:0]  frame_tag, line_tag;
+  logic [30:0] frame_age, line_age, frame_age_now, line_age_now;
+  logic [30:0] frame_age_next, line_age_next;
+
+  always_comb begin
+    frame_age_now = r_tick ? frame_age_next : frame_age;
+    line_age_now  = r_tick ? line_age_next : line_age;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lines           <= '0;
+      carry           <= '0;
+      frame_reference <= 1'b0;
+      line_reference  <= 1'b0;
+      frame_tag       <= '0;
+      line_tag        <= '0;
+      frame_age       <= '0;
+      line_age        <= '0;
+      frame_age_next  <= 31'd1;
+      line_age_next   <= 31'd1;
+    end else if (r_valid) begin
+      // the age one word on is kept ready, so no adder sits in front of the intervals
+      frame_age      <= r_check && r_led ? 31'd0 : frame_age_now;
+      line_age       <= ls_accepted ? 31'd0 : line_age_now;
+      frame_age_next <= r_check && r_led ? 31'd1 : r_tick && frame_age_next != '1 ? frame_age_next + 31'd1 : frame_age_next;
+      line_age_next  <= ls_accepted ? 31'd1 : r_tick && line_age_next != '1 ? line_age_next + 31'd1 : line_age_next;
+      if (r_event && r_flags[CLEAR]) begin
+        frame_reference <= 1'b0;
+        line_reference  <= 1'b0;
+      end
+      if (r_check && r_led) begin
+        frame_reference <= 1'b1;
+        frame_tag       <= r_led_tag;
+        line_reference  <= ls_accepted;
+      end else if (ls_accepted) begin
+        line_reference <= 1'b1;
+      end
+      if (ls_accepted) line_tag <= r_ls_tag;
+      if (r_check) lines <= lines_base == '1 ? lines_base : lines_base + 17'(ls_accepted);
+      if (ls_accepted) carry <= 18'(r_ls_rest);
+      else if (carry < 18'h3FFE0) carry <= carry + 18'(r_span);
+      else carry <= '1;
+    end
+  end
+
+  // results of the pass
+  logic [33:0]  t_frame_interval, t_line_interval;
+  logic         t_frame_check, t_line_check;
+  logic [18:0]  t_length_a, t_length_b;
+  logic         t_check_a, t_check_b, t_fe;
+  logic [16:0]  t_lines;
+  logic         t_framing_led, t_framing_pass;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      t_frame_check  <= 1'b0;
+      t_line_check   <= 1'b0;
+      t_check_a      <= 1'b0;
+      t_check_b      <= 1'b0;
+      t_fe           <= 1'b0;
+      t_framing_led  <= 1'b0;
+      t_framing_pass <= 1'b0;
+    end else begin
+      t_frame_check  <= r_valid && r_check && r_led && frame_reference;
+      t_line_check   <= r_valid && ls_accepted && line_reference && !r_led;
+      t_check_a      <= r_valid && ls_accepted && line_open;
+      t_check_b      <= r_valid && fe_hit && (ls_accepted || line_open);
+      t_fe           <= r_valid && fe_hit;
+      t_framing_led  <= r_valid && r_check && r_led && r_before >= F0;
+      t_framing_pass <= r_valid && r_check && r_violation[r_state];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t_frame_interval <= {frame_age_now, 2'(r_led_tag)} - 34'(frame_tag);
+    t_line_interval  <= {line_age_now, 2'(r_ls_tag)} - 34'(line_tag);
+    t_length_a       <= 19'(carry) + 19'(r_ls_offset);
+    t_length_b       <= ls_accepted ? 19'(r_fe_line) : 19'(carry) + 19'(r_fe_offset);
+    t_lines          <= lines_base + 17'(ls_accepted);
+  end
+
+  // CRC of the data bytes and the received CRC
+  logic [15:0] mask_now;
+  logic        crc_pass_end;
+
+  always_comb begin
+    case (r_state)
+      F0, FL:  mask_now = r_mask[0];
+      3'd4:    mask_now = r_mask[1];
+      3'd5:    mask_now = r_mask[2];
+      3'd6:    mask_now = r_mask[3];
+      3'd7:    mask_now = r_mask[4];
+      default: mask_now = 16'd0;
+    endcase
+    crc_pass_end = r_check && r_crc_end[r_state];
+  end
+
+  logic crc_valid, crc_ok;
+
+  stream_crc frame_crc (
+    .clk          (clk),
+    .rst          (rst),
+    .in_valid     (r_valid && !r_event),
+    .in_bytes     (r_bytes),
+    .in_mask      (mask_now),
+    .in_init      (r_led),
+    .in_done      (crc_pass_end),
+    .result_valid (crc_valid),
+    .result_ok    (crc_ok)
+  );
+
+  // window comparisons
+  function automatic logic outside(input logic [33:0] interval, input logic [31:0] minimum,
+                                   input logic [31:0] maximum);
+    return (minimum != 32'd0 || maximum != 32'd0) && (interval < 34'(minimum) || interval > 34'(maximum));
+  endfunction
+
+  logic length_checked;
+  assign length_checked = line_bytes != 18'd0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      inc_frames      <= 1'b0;
+      inc_crc_errors  <= 1'b0;
+      inc_line_length <= '0;
+      inc_line_count  <= 1'b0;
+      inc_framing     <= '0;
+      inc_frame_time  <= 1'b0;
+      inc_line_time   <= 1'b0;
+    end else begin
+      inc_frames      <= crc_valid && crc_ok;
+      inc_crc_errors  <= crc_valid && !crc_ok;
+      inc_line_length <= 2'(t_check_a && length_checked && t_length_a != 19'(line_bytes))
+                       + 2'(t_check_b && length_checked && t_length_b != 19'(line_bytes));
+      inc_line_count  <= t_fe && length_checked && t_lines != 17'(line_count);
+      inc_framing     <= 2'(t_framing_led) + 2'(t_framing_pass);
+      inc_frame_time  <= t_frame_check && outside(t_frame_interval, frame_time_min, frame_time_max);
+      inc_line_time   <= t_line_check && outside(t_line_interval, line_time_min, line_time_max);
+    end
+  end
+
+endmodule
