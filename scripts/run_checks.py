@@ -22,6 +22,7 @@ CHECKS = {
                      "FAIL pair 0 RXDATA1: setup slack"),
     "synth": ("make --no-print-directory synth", None),
     "pack": ("make --no-print-directory pack", None),
+    "units": ("python3 tb/unit/run_units.py", None),
     "tb": ("make --no-print-directory tb", None),
     "tb-fast": ("make --no-print-directory tb-fast", None),
     "faults": ("make --no-print-directory faults", None),
@@ -30,7 +31,7 @@ CHECKS = {
 # each inner list runs in order, the lists side by side
 SETS = {
     "ci": [["tools", "lint", "pins", "pins-bad", "gearing", "gearing-missing", "gearing-late",
-            "model", "common"], ["synth", "pack"], ["tb"], ["faults"]],
+            "model", "common", "units"], ["synth", "pack"], ["tb"], ["faults"]],
     "fault": [["pins", "lint", "tb-fast"]],
 }
 

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import glob
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+
+def rtl(*folders):
+    return sorted(f for folder in folders for f in glob.glob(os.path.join("rtl", folder, "*.sv")))
+
+
+# name: top module, sources, run arguments, whether it links the model library, text of a pass
+UNITS = {
+    "transport": ("transport_demux_tb", rtl("transport") + ["tb/unit/transport_demux_tb.sv",
+                                                             "tb/unit/transport_demux_tb.cpp"],
+                  ["+seed=1", "+cycles=200000"], True, "PASS transport_demux_tb"),
+    "stream": ("stream_unit_tb", rtl("stream") + ["tb/unit/stream_unit_tb.sv", "tb/unit/stream_unit_tb.cpp"],
+               [], True, None),
+    "stats": ("stats_log_tb", rtl("stats") + ["tb/unit/stats_log_tb.sv"], ["+seed=1"], False, "PASS stats_log"),
+}
+
+
+def build(name, build_dir, model_lib):
+    top, sources, _, uses_model, _ = UNITS[name]
+    obj = os.path.join(build_dir, name)
+    os.makedirs(obj, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", "0", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", top, "-Mdir", obj, "-o", "sim"]
+    if uses_model:
+        command += ["-CFLAGS", f"-std=c++17 -O1 -I{os.path.join(ROOT, 'model/include')}",
+                    "-LDFLAGS", os.path.abspath(model_lib)]
+    command += sources
+    with open(os.path.join(build_dir, f"{name}-build.log"), "w") as log:
+        code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT).returncode
+    return code == 0, os.path.join(obj, "sim")
+
+
+def run(name, build_dir, model_lib, timeout):
+    start = time.time()
+    built, binary = build(name, build_dir, model_lib)
+    if not built:
+        return name, False, f"build failed, see {build_dir}/{name}-build.log", time.time() - start
+    _, _, arguments, _, pass_text = UNITS[name]
+    log_path = os.path.join(build_dir, f"{name}.log")
+    try:
+        result = subprocess.run([binary] + arguments, capture_output=True, text=True, timeout=timeout, cwd=ROOT)
+        output = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        output, code = f"timed out after {timeout} s\n", "timeout"
+    with open(log_path, "w") as log:
+        log.write(output)
+    failed = [line for line in output.splitlines() if "FAIL" in line]
+    passed = code == 0 and not failed and (pass_text is None or pass_text in output)
+    if pass_text is None and "PASS" not in output:
+        passed = False
+    detail = failed[0] if failed else ("" if passed else f"exit {code}, no pass line, see {log_path}")
+    return name, passed, detail, time.time() - start
+
+
+def main():
+    parser = argparse.ArgumentParser(description="unit testbenches of the full product")
+    parser.add_argument("--build", default="build/units")
+    parser.add_argument("--model-lib", default="build/units/model/libmoreen_model.a")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    os.chdir(ROOT)
+    names = args.names or list(UNITS)
+    unknown = [name for name in names if name not in UNITS]
+    if unknown:
+        sys.exit(f"run_units: unknown unit {unknown[0]}")
+    os.makedirs(args.build, exist_ok=True)
+    code = subprocess.run(["make", "--no-print-directory", "-f", "model/model.mk",
+                           f"MODEL_BUILD={os.path.dirname(args.model_lib)}", "model-lib"]).returncode
+    if code != 0:
+        sys.exit("run_units: the model library did not build")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda name: run(name, args.build, args.model_lib, args.timeout), names))
+    for name, passed, detail, seconds in results:
+        print(f"{'PASS' if passed else 'FAIL'} {name} ({seconds:.0f} s)" + (f": {detail}" if detail else ""))
+    failed = sum(1 for r in results if not r[1])
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
