@@ -6,7 +6,7 @@ SEED    ?= 1
 SEEDS   := 1 2 3 4
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 
-.PHONY: test lint model-test common-test pins synth pack cdc tb tb-fast faults fault-check \
+.PHONY: test lint model-test common-test pins firmware synth pack cdc tb tb-fast faults fault-check \
         pnr pnr-check pnr-seeds bit release model clean
 
 # checks
@@ -28,19 +28,25 @@ common-test:
 pins:
 	python3 scripts/check_pins.py $(LPF)
 
-tb:
+tb: firmware
 	$(MAKE) --no-print-directory -f tb/tb.mk test-ci JOBS=6
 
-tb-fast:
+tb-fast: firmware
 	$(MAKE) --no-print-directory -f tb/tb.mk test-ci-fast JOBS=6
 
 faults:
 	python3 scripts/faults.py run
 
+# control core program, loaded into its block rams by synthesis and simulation
+FIRMWARE := build/firmware/firmware_instruction.hex build/firmware/firmware_data.hex
+
+firmware:
+	$(MAKE) --no-print-directory -C firmware BUILD=$(abspath build/firmware) all
+
 # implementation
-synth:
+synth: firmware
 	@mkdir -p build/synth
-	scripts/stage.py synth --in $(RTL) flow/synth.tcl --out build/synth/moreen_top.json -- \
+	scripts/stage.py synth --in $(RTL) $(FIRMWARE) flow/synth.tcl --out build/synth/moreen_top.json -- \
 	  yosys -q -l build/synth/yosys.log -c flow/synth.tcl
 	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D|EHXPLLL)$$" build/synth/stat.txt
 

@@ -23,6 +23,7 @@ CHECKS = {
     "synth": ("make --no-print-directory synth", None),
     "pack": ("make --no-print-directory pack", None),
     "units": ("python3 tb/unit/run_units.py", None),
+    "host": ("python3 -m unittest discover -s tests/cases/host", None),
     "tb": ("make --no-print-directory tb", None),
     "tb-fast": ("make --no-print-directory tb-fast", None),
     "faults": ("make --no-print-directory faults", None),
@@ -31,7 +32,7 @@ CHECKS = {
 # each inner list runs in order, the lists side by side
 SETS = {
     "ci": [["tools", "lint", "pins", "pins-bad", "gearing", "gearing-missing", "gearing-late",
-            "model", "common", "units"], ["synth", "pack"], ["tb"], ["faults"]],
+            "model", "common", "host", "units"], ["synth", "pack"], ["tb"], ["faults"]],
     "fault": [["pins", "lint", "tb-fast"]],
 }
 

@@ -6,7 +6,16 @@ NETLIST     ?= $(TB_BUILD)/gate/moreen_top_syn.v
 
 ECP5_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 TB_SOURCES  := tb/sdram_x16.sv tb/usb_bridge.sv tb/tb_top.sv
-TB_DEPENDS  := $(TB_SOURCES) tb/tb_tests.svh tb/tb_model.cpp $(ECP5_MODELS) $(MODEL_LIB)
+TB_CPP      := tb/tb_model.cpp tb/tb_transport.cpp $(wildcard tb/tb_source.cpp)
+TB_DEPENDS  := $(TB_SOURCES) $(wildcard tb/*.svh) $(TB_CPP) $(ECP5_MODELS) $(MODEL_LIB)
+
+# probes into units that the top level instantiates; a test that needs a
+# missing unit fails instead of skipping
+TOP_TEXT    := $(shell cat rtl/top/moreen_top.sv)
+TB_DEFINES  := $(if $(findstring stream_block,$(TOP_TEXT)),-DTB_STREAM_PROBES) \
+               $(if $(findstring alloc_done,$(TOP_TEXT)),-DTB_DEMUX_PROBES) \
+               $(if $(and $(wildcard tb/tb_tests_link.svh),$(findstring lock_event,$(shell cat rtl/link/link_rx.sv))),-DTB_LINK_TESTS) \
+               $(if $(and $(wildcard tb/tb_control.svh),$(wildcard tb/tb_source.cpp)),-DTB_CONTROL_TESTS)
 
 # the placeholder top stands in while the real top is being written
 ifeq ($(PLACEHOLDER),1)
@@ -16,7 +25,7 @@ else
 RTL_SOURCES := $(sort $(wildcard rtl/*/*.sv))
 endif
 
-VERILATOR_FLAGS := --binary --timing -j 0 --top-module tb_top -Itb \
+VERILATOR_FLAGS := --binary --timing -j 0 --top-module tb_top -Itb $(TB_DEFINES) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   --output-split 20000 --output-split-cfuncs 2000 \
   -CFLAGS "-std=c++17 -O1 -I$(abspath model/include)" -LDFLAGS "$(abspath $(MODEL_LIB))" \
@@ -38,7 +47,7 @@ FORCE:
 $(TB_BUILD)/obj/tb_sim: $(TB_DEPENDS) $(RTL_SOURCES)
 	@mkdir -p $(TB_BUILD)/obj
 	verilator $(VERILATOR_FLAGS) -Mdir $(TB_BUILD)/obj -o tb_sim \
-	  $(ECP5_MODELS) $(RTL_SOURCES) $(TB_SOURCES) tb/tb_model.cpp > $(TB_BUILD)/verilator.log 2>&1 \
+	  $(ECP5_MODELS) $(RTL_SOURCES) $(TB_SOURCES) $(TB_CPP) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/verilator.log; exit 1; }
 
 test-ci: tb
@@ -97,7 +106,7 @@ $(TB_BUILD)/gate/cells_sim_nobram.v: $(ECP5_SIM)
 
 $(TB_BUILD)/gate/tb_sim: $(NETLIST) $(TB_DEPENDS) tb/gate_cells.v $(TB_BUILD)/gate/gate_taps.svh $(TB_BUILD)/gate/cells_sim_nobram.v
 	verilator $(VERILATOR_FLAGS) -DGATE_LEVEL -I$(TB_BUILD)/gate -I$(dir $(ECP5_SIM)) -Wno-UNOPTFLAT -Mdir $(TB_BUILD)/gate/obj -o ../tb_sim \
-	  $(TB_BUILD)/gate/cells_sim_nobram.v $(GATE_MODELS) tb/gate_cells.v $(NETLIST) $(TB_SOURCES) tb/tb_model.cpp > $(TB_BUILD)/gate/verilator.log 2>&1 \
+	  $(TB_BUILD)/gate/cells_sim_nobram.v $(GATE_MODELS) tb/gate_cells.v $(NETLIST) $(TB_SOURCES) $(TB_CPP) > $(TB_BUILD)/gate/verilator.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/gate/verilator.log; exit 1; }
 
 gate-smoke: $(TB_BUILD)/gate/tb_sim
@@ -116,7 +125,7 @@ x-check: $(TB_BUILD)/xcheck/x_check
 $(TB_BUILD)/cov/tb_sim: $(TB_DEPENDS) $(RTL_SOURCES)
 	@mkdir -p $(TB_BUILD)/cov
 	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(TB_BUILD)/cov/obj -o ../tb_sim \
-	  $(ECP5_MODELS) $(RTL_SOURCES) $(TB_SOURCES) tb/tb_model.cpp > $(TB_BUILD)/cov/verilator.log 2>&1 \
+	  $(ECP5_MODELS) $(RTL_SOURCES) $(TB_SOURCES) $(TB_CPP) > $(TB_BUILD)/cov/verilator.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/cov/verilator.log; exit 1; }
 
 coverage: $(TB_BUILD)/cov/tb_sim

@@ -75,32 +75,43 @@ void push_until(int64_t edge) {
 
 }  // namespace
 
+MstSource* tb_bench_source() { return bench.source.get(); }
+
+FrontEnd* tb_bench_front_end() { return bench.front_end.get(); }
+
+const std::vector<uint32_t>& tb_bench_captured() { return bench.captured; }
+
+void tb_bench_report(const std::exception& error, const char* where) { report(error, where); }
+
 extern "C" {
 
 int tb_model_failed() { return failed_call ? 1 : 0; }
 
 void tb_fe_create(int seed, double symbol_ppm, double downspread, int phases, int skew0, int skew1, int skew2,
-                  int skew3, double jitter_ps, int sr_interval) {
+                  int skew3, double jitter_ps, int sr_interval, int plain_source) {
   try {
     MstSourceConfig source_config;
     source_config.seed = static_cast<uint64_t>(seed);
     if (sr_interval > 0) source_config.sr_interval = static_cast<unsigned>(sr_interval);
     bench.source = std::make_unique<MstSource>(source_config);
 
-    // two streams so that payload slots carry varied data
+    // two streams so that payload slots carry varied data; the transport
+    // tests start with an empty table, as the image does after reset
     StreamConfig stream;
     stream.width = 16;
     stream.height = 4;
     stream.seed = static_cast<uint64_t>(seed) * 3 + 1;
-    bench.source->set_stream(1, stream);
-    stream.seed += 7;
-    stream.width = 24;
-    bench.source->set_stream(2, stream);
-    SlotTable table;
-    table.assign(1, 1, 20);
-    table.assign(2, 30, 12);
-    bench.source->set_pending_table(table);
-    bench.source->request_act();
+    if (!plain_source) {
+      bench.source->set_stream(1, stream);
+      stream.seed += 7;
+      stream.width = 24;
+      bench.source->set_stream(2, stream);
+      SlotTable table;
+      table.assign(1, 1, 20);
+      table.assign(2, 30, 12);
+      bench.source->set_pending_table(table);
+      bench.source->request_act();
+    }
 
     FrontEndConfig config;
     config.seed = static_cast<uint64_t>(seed);
@@ -331,6 +342,23 @@ void tb_sb_last_frame(long long* start_ps, long long* end_ps) {
 }
 
 int tb_sb_half_cell() { return bench.sideband->next_half_cell(); }
+
+// a native AUX write from the source through the front end's sideband
+void tb_sb_aux_write(int address, int length, int byte0, int byte1, int byte2) {
+  try {
+    AuxRequest request;
+    request.command = kAuxNativeWrite;
+    request.address = static_cast<uint32_t>(address) & 0xFFFFFu;
+    request.length = static_cast<unsigned>(length);
+    int bytes[3] = {byte0, byte1, byte2};
+    for (int i = 0; i < length && i < 3; ++i) request.data.push_back(static_cast<uint8_t>(bytes[i]));
+    bench.sideband->queue_aux_request(request);
+  } catch (const std::exception& error) {
+    report(error, "tb_sb_aux_write");
+  }
+}
+
+long long tb_sb_aux_replies() { return static_cast<long long>(bench.sideband->aux_replies()); }
 
 // scoreboard
 void tb_capture_reset() { bench.captured.clear(); }

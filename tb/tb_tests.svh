@@ -104,8 +104,12 @@
     if (data != 32'h12345678) error($sformatf("SCRATCH reads %08h after writing 12345678", data));
     reg_read(16'h0018, data, status);
     if (status != 1) error($sformatf("read of unmapped 0018 status %0d", status));
-    reg_read(16'h0500, data, status);
-    if (status != 1) error($sformatf("read of unmapped 0500 status %0d", status));
+    reg_read(16'h0528, data, status);
+    if (status != 1) error($sformatf("read of unmapped 0528 status %0d", status));
+    reg_read(16'h0A00, data, status);
+    if (status != 1) error($sformatf("read of unmapped 0a00 status %0d", status));
+    reg_read(16'h1400, data, status);
+    if (status != 1) error($sformatf("read of unmapped 1400 status %0d", status));
     // a dump of no words still gets its response
     dump(32'h100, 0, status, words);
     if (status != 0 && status != 3) error($sformatf("dump of 0 words answered status %0d", status));
@@ -524,6 +528,9 @@
         if (tail.size() == 0) found = 1;
         else begin
           position = 0;
+          // a dump that ended before the reset also sent its trailer
+          if (data_bytes == 4 * count && tail.size() >= 6 && tail[0] == 8'h84 && tail[1] == tag_dump && tail[2] == 0 &&
+              {tail[5], tail[4], tail[3]} == 24'(count)) position += 6;
           if (position + 3 <= tail.size() && tail[position] == 8'h82 && tail[position + 1] == tag_reset) position += 3;
           if (position + 7 <= tail.size() && tail[position] == 8'h81 && tail[position + 1] == tag_id && tail[position + 2] == 0 &&
               {tail[position + 6], tail[position + 5], tail[position + 4], tail[position + 3]} == 32'h4D535442) position += 7;
@@ -545,6 +552,59 @@
     read_reg(SCRATCH, data);
     if (data != 32'h600DF00D) error($sformatf("SCRATCH reads %08h after the usb reset", data));
     check_dump(32'h500000, count, pass);
+  endtask
+
+  // an sdram reset from the other register bus master cuts a dump after its
+  // header; the host sees the words that came from SDRAM, zeros, and a
+  // trailer that counts the first
+  task automatic test_dump_sdram_reset();
+    byte unsigned tag;
+    byte unsigned log[$];
+    int count = 8192, valid, bad = 0, size;
+    int unsigned word;
+    real waited;
+    bring_up();
+    fill_sdram(32'h600000, count, 32'h5A5A0F0F);
+    u_bridge.stall_mode = 1;
+    raw_log.delete();
+    raw_logging = 1;
+    tag = new_tag();
+    send('{8'h03, tag, 8'h00, 8'h00, 8'h60, count[7:0], count[15:8], count[23:16]});
+    while (u_bridge.host_available() < 6 + 4 * 1000) @(posedge bridge_clk);
+    u_sdram_low.expect_reinit();
+    u_sdram_high.expect_reinit();
+    @(posedge dut.clk_cpu);
+    force dut.soft_reset = 4'b0100;
+    @(posedge dut.clk_cpu);
+    release dut.soft_reset;
+    size = 6 + 4 * count + 6;
+    #(100000000);
+    u_bridge.stall_mode = 0;
+    for (int i = 0; i < 200 && u_bridge.host_available() < size; i++) #(10000000);
+    #(20000000);
+    while (u_bridge.host_available() > 0) void'(take_byte());
+    log = raw_log;
+    raw_logging = 0;
+    if (log.size() != size || log[0] != 8'h83 || log[1] != tag || log[2] != 0 || {log[5], log[4], log[3]} != 24'(count)) begin
+      error($sformatf("sdram reset in a dump: %0d bytes, header %02h %02h %02h", log.size(), log[0], log[1], log[2]));
+      return;
+    end
+    if (log[size - 6] != 8'h84 || log[size - 5] != tag || log[size - 4] != 4) begin
+      error($sformatf("sdram reset in a dump: trailer %02h %02h status %0d", log[size - 6], log[size - 5], log[size - 4]));
+      return;
+    end
+    valid = {log[size - 1], log[size - 2], log[size - 3]};
+    if (valid < 1000 || valid >= count) error($sformatf("sdram reset in a dump: valid count %0d", valid));
+    for (int i = 0; i < count; i++) begin
+      int unsigned expected = (i < valid) ? (i * 32'h9E3779B1) ^ 32'h5A5A0F0F ^ ((32'h600000 + i) << 7) : 0;
+      word = {log[6 + 4 * i + 3], log[6 + 4 * i + 2], log[6 + 4 * i + 1], log[6 + 4 * i]};
+      if (word != expected) begin
+        if (bad < 4) error($sformatf("sdram reset in a dump: word %0d is %08h, expected %08h (valid count %0d)", i, word, expected, valid));
+        bad++;
+      end
+    end
+    $display("sdram reset in a dump: %0d of %0d words came from SDRAM, trailer status 4", valid, count);
+    wait_register(SDRAM_STATUS, 32'h1, 32'h1, 600.0, waited);
   endtask
 
   task automatic test_sb_frame_interval();
@@ -707,6 +767,15 @@
       error($sformatf("first new irq_count %0d, so the four requests did not meet one header interval", changed));
   endtask
 
+  // tests whose source starts with no stream and an empty table, as the
+  // image's table is after reset
+  function automatic int transport_test(input string name);
+    string names[$] = '{"full_rate_16", "full_rate_63", "act_switches", "act_unit_reuse", "loss_marker_streams",
+                        "late_switch", "back_to_back_act", "write_in_mtp", "stale_updated", "capture_2gbps", "enumerate_topology"};
+    foreach (names[i]) if (names[i] == name) return 1;
+    return 0;
+  endfunction
+
   task automatic run_test();
     case (test_name)
       "smoke": test_smoke();
@@ -724,10 +793,39 @@
       "domain_reset_core": test_domain_reset_core();
       "domain_reset_sdram": test_domain_reset_sdram();
       "domain_reset_usb": test_domain_reset_usb();
+      "dump_sdram_reset": test_dump_sdram_reset();
       "sb_frame_interval": test_sb_frame_interval();
       "sb_irq_count_lost_frame": test_sb_irq_count_lost_frame();
       "drift_limits": test_drift_limits();
       "group_skew": test_group_skew();
+      "full_rate_16": test_full_rate(0);
+      "full_rate_63": test_full_rate(1);
+      "act_switches": test_act_switches();
+      "act_unit_reuse": test_act_unit_reuse();
+      "loss_marker_streams": test_loss_marker_streams();
+      "late_switch": test_late_switch();
+      "back_to_back_act": test_back_to_back_act();
+      "write_in_mtp": test_write_in_mtp();
+      "stale_updated": test_stale_updated();
+      "capture_2gbps": test_capture_2gbps();
+`ifdef TB_LINK_TESTS
+      "link_realign_two_failures": test_link_realign_two_failures();
+      "link_idle_return": test_link_idle_return();
+      "link_events": test_link_events();
+`else
+      "link_realign_two_failures", "link_idle_return", "link_events":
+        error("the receiver's event outputs are not in the image, so the link tests were not built");
+`endif
+`ifdef TB_CONTROL_TESTS
+      "enumerate_topology", "reply_timing", "sb_reply_poll_and_irq", "sb_unread_down_rep", "ack_after_copy",
+      "repeated_request", "repeated_clear", "second_reply_held", "three_requests", "lost_irq_frame",
+      "two_announcements", "irq_recovery_bound", "control_source_check": run_control_test();
+`else
+      "enumerate_topology", "reply_timing", "sb_reply_poll_and_irq", "sb_unread_down_rep", "ack_after_copy",
+      "repeated_request", "repeated_clear", "second_reply_held", "three_requests", "lost_irq_frame",
+      "two_announcements", "irq_recovery_bound", "control_source_check":
+        error("the control tests were not built");
+`endif
       default: error($sformatf("unknown test %s", test_name));
     endcase
   endtask

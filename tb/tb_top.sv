@@ -5,7 +5,8 @@ module tb_top;
   import "DPI-C" function int  tb_model_failed();
   import "DPI-C" function void tb_fe_create(input int seed, input real symbol_ppm, input real downspread,
                                             input int phases, input int skew0, input int skew1, input int skew2,
-                                            input int skew3, input real jitter_ps, input int sr_interval);
+                                            input int skew3, input real jitter_ps, input int sr_interval,
+                                            input int plain_source);
   import "DPI-C" function void tb_pair_skew(input int pair, input real skew_ps);
   import "DPI-C" function int  tb_fe_edge(input longint edge_index, input bit [139:0] taps, input int sample);
   import "DPI-C" function void tb_fe_stop_clock(input longint cycles);
@@ -323,6 +324,8 @@ module tb_top;
     byte unsigned status;
     int unsigned  data;
     int unsigned  count;
+    byte unsigned trailer_status;
+    int unsigned  valid;
     real          time_us;
   } response_t;
 
@@ -334,6 +337,9 @@ module tb_top;
   longint       dump_bytes_seen = 0;
   byte unsigned raw_log [$];
   bit           raw_logging = 0;
+  byte unsigned trailer_tag = 0, trailer_status = 0;
+  int unsigned  trailer_words = 0;
+  longint       trailers = 0;
 
   function automatic byte unsigned take_byte();
     byte unsigned value;
@@ -359,6 +365,8 @@ module tb_top;
       r.opcode = opcode;
       r.data = 0;
       r.count = 0;
+      r.trailer_status = 0;
+      r.valid = 0;
       case (opcode)
         8'h81: begin
           wait_bytes(6);
@@ -381,10 +389,34 @@ module tb_top;
             dump_words.push_back({b3, b2, b1, b0});
             dump_bytes_seen += 4;
           end
+          // trailer: 0x84, tag, status, valid count
+          wait_bytes(6);
+          b0 = take_byte();
+          if (b0 != 8'h84) error($sformatf("host: dump data followed by %02h, not the trailer", b0));
+          b1 = take_byte();
+          if (b1 != r.tag) error($sformatf("host: trailer tag %02h after header tag %02h", b1, r.tag));
+          r.trailer_status = take_byte();
+          b0 = take_byte(); b1 = take_byte(); b2 = take_byte();
+          r.valid = {b2, b1, b0};
+          if (r.status != 0 && (r.trailer_status != r.status || r.valid != 0))
+            error($sformatf("host: trailer status %0d valid %0d after header status %0d", r.trailer_status, r.valid, r.status));
+          if (r.status == 0 && !((r.trailer_status == 0 && r.valid == r.count) || (r.trailer_status == 4 && r.valid < r.count)))
+            error($sformatf("host: trailer status %0d with %0d of %0d words valid", r.trailer_status, r.valid, r.count));
         end
         8'hFF: begin
           wait_bytes(2);
           r.tag = take_byte(); r.status = take_byte();
+        end
+        // a dump's trailer follows its data and answers no request of its own
+        8'h84: begin
+          wait_bytes(5);
+          b0 = take_byte(); b1 = take_byte();
+          trailer_tag = b0;
+          trailer_status = b1;
+          b0 = take_byte(); b1 = take_byte(); b2 = take_byte();
+          trailer_words = {b2, b1, b0};
+          trailers++;
+          continue;
         end
         default: begin
           error($sformatf("host: response starts with byte %02h", opcode));
@@ -476,14 +508,23 @@ module tb_top;
   task automatic dump(input int address, input int count, output int status, output int unsigned words[$]);
     response_t r;
     bit ok;
+    longint trailer_count;
     byte unsigned tag = new_tag();
     real limit = 500.0 + count * 0.2;
     dump_words.delete();
     expected_tags.push_back(tag);
     send('{8'h03, tag, address[7:0], address[15:8], address[23:16], count[7:0], count[15:8], count[23:16]});
+    trailer_count = trailers;
     wait_response(tag, limit, r, ok);
     words = dump_words;
     dump_words.delete();
+
+    // a trailer, where the image sends one, must name this dump and all its words
+    #(2000000);
+    if (trailers != trailer_count && ok && r.status == 0 &&
+        (trailer_tag != tag || trailer_status != 0 || trailer_words != count))
+      error($sformatf("host: dump of %0d words ended with trailer tag %02h status %0d for %0d words", count,
+                      trailer_tag, trailer_status, trailer_words));
     if (!ok) begin
       error($sformatf("host: dump of %0d words at %06h got no response in %0.0f us", count, address, limit));
       status = -1;
@@ -492,6 +533,7 @@ module tb_top;
       if (r.opcode != 8'h83) error($sformatf("host: dump answered with %02h", r.opcode));
       if (r.status == 0 && r.count != count) error($sformatf("host: dump returned count %0d for %0d", r.count, count));
       if (r.status != 0 && r.count != 0) error($sformatf("host: dump with status %0d returned count %0d", r.status, r.count));
+      if (r.trailer_status == 4) error($sformatf("host: dump padded after %0d of %0d words", r.valid, r.count));
     end
   endtask
 
@@ -656,8 +698,19 @@ module tb_top;
     end
   endtask
 
-  // tests
+  // tests; the link tests probe the receiver, which a netlist does not have
+`ifdef GATE_LEVEL
+`undef TB_LINK_TESTS
+`endif
   `include "tb_tests.svh"
+  `include "tb_transport.svh"
+  `include "tb_capture.svh"
+`ifdef TB_LINK_TESTS
+  `include "tb_tests_link.svh"
+`endif
+`ifdef TB_CONTROL_TESTS
+  `include "tb_control.svh"
+`endif
 
   // run
   initial begin
@@ -687,7 +740,7 @@ module tb_top;
     void'($value$plusargs("phases=%d", phases));
 
     tb_fe_create(seed, symbol_ppm, downspread, phases, skew_symbols[0], skew_symbols[1], skew_symbols[2],
-                 skew_symbols[3], jitter_ps, sr_interval);
+                 skew_symbols[3], jitter_ps, sr_interval, transport_test(test_name));
     tb_sb_configure(sb_half_ps, 20.1e6);
     configure_test();
     fe_started = 1;

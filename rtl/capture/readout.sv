@@ -21,6 +21,12 @@ module readout (
   input  logic [23:0] log_start,
   input  logic [23:0] log_words,
 
+  // capture state for the same rule
+  input  logic        cap_busy,
+  input  logic        cap_ring,
+  input  logic [23:0] cap_start,
+  input  logic [23:0] cap_words,
+
   // sdram read port
   output logic        rd_req_valid,
   input  logic        rd_req_ready,
@@ -39,10 +45,13 @@ module readout (
   typedef enum logic [2:0] {R_IDLE, R_OFFSET, R_END, R_RULE, R_HEADER, R_STREAM} state_t;
   state_t state;
 
-  // request and logger snapshot
+  // request and snapshots of the logger and the capture
   logic [23:0] count, start, words, offset;
   logic [24:0] range_end;
   logic        busy, ring, refused, live, sdram_ready;
+  logic [23:0] cap_start_q, cap_words_q, cap_offset;
+  logic [24:0] cap_range_end;
+  logic        cap_busy_q, cap_ring_q;
 
   // reading
   logic [23:0] req_addr, req_left, out_left;
@@ -112,6 +121,12 @@ module readout (
       range_end     <= '0;
       busy          <= 1'b0;
       ring          <= 1'b0;
+      cap_start_q   <= '0;
+      cap_words_q   <= '0;
+      cap_offset    <= '0;
+      cap_range_end <= '0;
+      cap_busy_q    <= 1'b0;
+      cap_ring_q    <= 1'b0;
       sdram_ready   <= 1'b0;
       refused       <= 1'b0;
       req_addr      <= '0;
@@ -129,7 +144,8 @@ module readout (
       live <= 1'b1;
 
       case (state)
-        // the logger state is taken in the cycle the dump is accepted, and
+        // the logger and capture states are taken in the cycle the dump is
+        // accepted, and
         // with no read outstanding the read port is ready exactly when SDRAM
         // is initialized
         R_IDLE:
@@ -141,6 +157,10 @@ module readout (
             ring        <= log_ring;
             start       <= log_start;
             words       <= log_words;
+            cap_busy_q  <= cap_busy;
+            cap_ring_q  <= cap_ring;
+            cap_start_q <= cap_start;
+            cap_words_q <= cap_words;
             sdram_ready <= rd_req_ready;
             state       <= R_OFFSET;
           end
@@ -148,17 +168,20 @@ module readout (
         // a one-shot capture may be read below its committed pointer, taken
         // as an offset from its start so that a range may wrap
         R_OFFSET: begin
-          offset <= req_addr - start;
-          state  <= R_END;
+          offset     <= req_addr - start;
+          cap_offset <= req_addr - cap_start_q;
+          state      <= R_END;
         end
 
         R_END: begin
-          range_end <= {1'b0, offset} + {1'b0, count};
-          state     <= R_RULE;
+          range_end     <= {1'b0, offset} + {1'b0, count};
+          cap_range_end <= {1'b0, cap_offset} + {1'b0, count};
+          state         <= R_RULE;
         end
 
         R_RULE: begin
-          refused <= !sdram_ready || (busy && (ring || (count != '0 && range_end > {1'b0, words})));
+          refused <= !sdram_ready || (busy && (ring || (count != '0 && range_end > {1'b0, words})))
+                     || (cap_busy_q && (cap_ring_q || (count != '0 && cap_range_end > {1'b0, cap_words_q})));
           state   <= R_HEADER;
         end
 

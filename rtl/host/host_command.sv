@@ -40,16 +40,18 @@ module host_command (
   localparam logic [7:0] OP_READ  = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h02;
   localparam logic [7:0] OP_DUMP  = 8'h03;
+  localparam logic [7:0] TRAILER  = 8'h84;
 
   localparam logic [7:0] STATUS_BUS_ERROR = 8'd1;
   localparam logic [7:0] STATUS_UNKNOWN   = 8'd2;
+  localparam logic [7:0] STATUS_PADDED    = 8'd4;
 
   localparam logic [15:0] RESET_CONTROL = 16'h000C;
   localparam int          RESET_USB_BIT = 3;
 
   typedef enum logic [3:0] {
     CMD_START, CMD_OPCODE, CMD_ARGS, CMD_ISSUE, CMD_WAIT_REGISTER,
-    CMD_WAIT_HEADER, CMD_DATA, CMD_SKIP, CMD_REPLY, CMD_HALT
+    CMD_WAIT_HEADER, CMD_DATA, CMD_SKIP, CMD_TRAILER, CMD_REPLY, CMD_HALT
   } cmd_state_t;
 
   cmd_state_t state;
@@ -104,6 +106,14 @@ module host_command (
   logic [23:0] words_left;
   logic        tail_seen, abort;
 
+  // trailer
+  logic [7:0]  header_status, trailer_status;
+  logic [23:0] valid_words;
+  logic        padded;
+
+  assign trailer_status = (header_status != 8'd0) ? header_status
+                        : padded                  ? STATUS_PADDED : 8'd0;
+
   assign entry_first  = dump_data[32];
   assign entry_last   = dump_data[33];
   assign entry_status = dump_data[31:24];
@@ -111,7 +121,7 @@ module host_command (
 
   // a response always carries the word count of its header. after an sdram
   // reset or an early last flag the remaining words go out as zeros, so the
-  // host keeps its framing.
+  // host keeps its framing, and the trailer tells it where the zeros began.
   logic data_slot, data_fill;
   assign data_slot = (state == CMD_DATA) && out_free && (words_left != 24'd0);
   assign data_fill = abort || tail_seen;
@@ -216,21 +226,32 @@ module host_command (
         dump_data_pop = !abort && !sdram_in_reset && !dump_data_empty;
       end
 
+      CMD_TRAILER: begin
+        if (out_free) begin
+          out_load       = 1'b1;
+          out_load_bytes = {8'd0, valid_words, trailer_status, tag, TRAILER};
+          out_load_count = 3'd6;
+        end
+      end
+
       default: ;
     endcase
   end
 
   always_ff @(posedge clk_usb or posedge rst_usb) begin
     if (rst_usb) begin
-      state      <= CMD_START;
-      opcode     <= '0;
-      arg_index  <= '0;
-      arg_last   <= '0;
-      out_bytes  <= '0;
-      out_left   <= '0;
-      words_left <= '0;
-      tail_seen  <= 1'b0;
-      abort      <= 1'b0;
+      state         <= CMD_START;
+      opcode        <= '0;
+      arg_index     <= '0;
+      arg_last      <= '0;
+      out_bytes     <= '0;
+      out_left      <= '0;
+      words_left    <= '0;
+      tail_seen     <= 1'b0;
+      abort         <= 1'b0;
+      header_status <= '0;
+      valid_words   <= '0;
+      padded        <= 1'b0;
       for (int i = 0; i < 7; i++) arg[i] <= '0;
     end else begin
       // serializer
@@ -250,7 +271,12 @@ module host_command (
       end
 
       case (state)
-        CMD_START: state <= CMD_OPCODE;
+        CMD_START: begin
+          header_status <= '0;
+          valid_words   <= '0;
+          padded        <= 1'b0;
+          state         <= CMD_OPCODE;
+        end
 
         CMD_OPCODE: begin
           if (rx_valid) begin
@@ -273,9 +299,14 @@ module host_command (
         end
 
         CMD_ISSUE: begin
-          if (out_load)           state <= CMD_REPLY;
-          else if (dump_req_push) state <= CMD_WAIT_HEADER;
-          else if (reg_req_push)  state <= CMD_WAIT_REGISTER;
+          if (out_load) begin
+            header_status <= STATUS_BUS_ERROR;
+            state         <= CMD_TRAILER;
+          end else if (dump_req_push) begin
+            state <= CMD_WAIT_HEADER;
+          end else if (reg_req_push) begin
+            state <= CMD_WAIT_REGISTER;
+          end
         end
 
         CMD_WAIT_REGISTER: begin
@@ -287,27 +318,35 @@ module host_command (
 
         CMD_WAIT_HEADER: begin
           if (out_load && (abort || sdram_in_reset)) begin
-            state <= CMD_REPLY;
+            header_status <= STATUS_BUS_ERROR;
+            state         <= CMD_TRAILER;
           end else if (out_load) begin
-            words_left <= entry_count;
-            tail_seen  <= entry_last;
-            state      <= CMD_DATA;
+            header_status <= entry_status;
+            words_left    <= entry_count;
+            tail_seen     <= entry_last;
+            state         <= CMD_DATA;
           end
         end
 
         CMD_DATA: begin
           if (data_slot && out_load) begin
             words_left <= words_left - 24'd1;
+            if (dump_data_pop) valid_words <= valid_words + 24'd1;
+            else               padded      <= 1'b1;
             if (dump_data_pop && entry_last) tail_seen <= 1'b1;
           end
           if (words_left == 24'd0 && out_left == 3'd0) begin
-            if (tail_seen || abort) state <= CMD_START;
+            if (tail_seen || abort) state <= CMD_TRAILER;
             else                    state <= CMD_SKIP;
           end
         end
 
         CMD_SKIP: begin
-          if (abort || sdram_in_reset || (dump_data_pop && entry_last)) state <= CMD_START;
+          if (abort || sdram_in_reset || (dump_data_pop && entry_last)) state <= CMD_TRAILER;
+        end
+
+        CMD_TRAILER: begin
+          if (out_load) state <= CMD_REPLY;
         end
 
         CMD_REPLY: begin

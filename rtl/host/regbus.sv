@@ -28,6 +28,14 @@ module regbus #(
   output logic [31:0] ctrl_rsp_rdata,
   output logic [7:0]  ctrl_rsp_tag,
 
+  output logic        cpu_reg_req,
+  output logic        cpu_reg_write,
+  output logic [15:0] cpu_reg_addr,
+  output logic [31:0] cpu_reg_wdata,
+  input  logic        cpu_reg_ack,
+  input  logic        cpu_reg_err,
+  input  logic [31:0] cpu_reg_rdata,
+
   input  logic [3:0]  clock_status,
   input  logic [3:0]  domain_in_reset,
   output logic [3:0]  soft_reset,
@@ -138,16 +146,26 @@ module regbus #(
 
   logic to_core, to_sdram;
 
-  assign to_core   = (page == 8'h01) || (page == 8'h02);
+  // core pages: link, sideband, demux, message engine, capture, statistics and
+  // the sixteen stream units at 0x10 to 0x13
+  assign to_core   = (page == 8'h01) || (page == 8'h02) || (page >= 8'h05 && page <= 8'h08)
+                  || (page >= 8'h10 && page <= 8'h13);
   assign to_sdram  = (page == 8'h03) || (page == 8'h04);
   assign core_req  = (state == BUS_DECODE) && to_core && !resets_seen[CORE];
   assign sdram_req = (state == BUS_DECODE) && to_sdram && !resets_seen[SDRAM];
 
-  logic        answer_err;
+  // control core page, same domain
+  assign cpu_reg_req   = (state == BUS_DECODE) && (page == 8'h09);
+  assign cpu_reg_write = cur_write;
+  assign cpu_reg_addr  = cur_addr;
+  assign cpu_reg_wdata = cur_wdata;
+
+  logic        answer_ack, answer_err;
   logic [31:0] answer_rdata;
 
-  assign answer_err   = core_ack ? core_err : sdram_err;
-  assign answer_rdata = core_ack ? core_rdata : sdram_rdata;
+  assign answer_ack   = core_ack || sdram_ack || cpu_reg_ack;
+  assign answer_err   = core_ack ? core_err : sdram_ack ? sdram_err : cpu_reg_err;
+  assign answer_rdata = core_ack ? core_rdata : sdram_ack ? sdram_rdata : cpu_reg_rdata;
 
   // responses
   assign host_rsp_valid  = (state == BUS_RESPOND) && !cur_ctrl;
@@ -202,13 +220,13 @@ module regbus #(
               if (cur_write && cur_addr[7:0] == 8'h0C) soft_reset <= cur_wdata[3:0];
               if (cur_write && cur_addr[7:0] == 8'h14) scratch <= cur_wdata;
             end
-          end else if (core_req || sdram_req) begin
+          end else if (core_req || sdram_req || cpu_reg_req) begin
             state <= BUS_WAIT;
           end
         end
 
         BUS_WAIT: begin
-          if (core_ack || sdram_ack) begin
+          if (answer_ack) begin
             cur_status <= answer_err ? STATUS_BUS_ERROR : STATUS_DONE;
             cur_rdata  <= answer_err ? '0 : answer_rdata;
             state      <= BUS_RESPOND;

@@ -17,13 +17,21 @@ module sdram_ctrl #(
   input  logic        rst_sdram,
   input  logic        clk_sdram_shift,
 
-  // write port
+  // write port of the raw logger
   input  logic        wr_valid,
   output logic        wr_ready,
   input  logic [23:0] wr_addr,
   input  logic [31:0] wr_data,
   input  logic        wr_urgent,
   output logic        wr_done,
+
+  // write port of the capture
+  input  logic        cap_wr_valid,
+  output logic        cap_wr_ready,
+  input  logic [23:0] cap_wr_addr,
+  input  logic [31:0] cap_wr_data,
+  input  logic        cap_wr_urgent,
+  output logic        cap_wr_done,
 
   // read port
   input  logic        rd_req_valid,
@@ -101,16 +109,26 @@ module sdram_ctrl #(
 
   // write queue, closed until calibration is done
   logic        calibrated;
-  logic        q_valid, q_same_row, q_pop;
+  logic        q_valid, q_same_row, q_pop, q_source, q_ready;
   logic [23:0] q_addr;
   logic [31:0] q_data;
+  logic        any_urgent;
 
+  // the logger and the capture never run together; the logger keeps the
+  // port whenever both offer a word, and each write is tagged with its
+  // source so that only its own port sees it done
   sdram_write_queue u_queue (
     .clk(clk_sdram), .rst(rst_sdram), .enable(calibrated),
-    .in_valid(wr_valid), .in_ready(wr_ready), .in_addr(wr_addr), .in_data(wr_data),
+    .in_valid(wr_valid || cap_wr_valid), .in_ready(q_ready),
+    .in_addr(wr_valid ? wr_addr : cap_wr_addr), .in_data(wr_valid ? wr_data : cap_wr_data),
+    .in_source(!wr_valid),
     .out_valid(q_valid), .out_addr(q_addr), .out_data(q_data), .out_same_row(q_same_row),
-    .out_pop(q_pop)
+    .out_source(q_source), .out_pop(q_pop)
   );
+
+  assign wr_ready     = q_ready;
+  assign cap_wr_ready = q_ready && !wr_valid;
+  assign any_urgent   = wr_urgent || cap_wr_urgent;
 
   // bank state and timers
   logic [3:0]    bank_open;
@@ -186,12 +204,12 @@ module sdram_ctrl #(
   logic        pick_write, pick_read, la_zone, la_wanted, la_go, job_rw_ok;
   logic        eligible, write_yield, write_exit, read_exit;
 
-  assign pick_write  = q_valid && (wr_urgent || !rd_pending || !last_job_write);
-  assign pick_read   = rd_pending && !wr_urgent && !pick_write;
+  assign pick_write  = q_valid && (any_urgent || !rd_pending || !last_job_write);
+  assign pick_read   = rd_pending && !any_urgent && !pick_write;
   assign la_zone     = job_write ? (q_addr[8:5] == 4'hF) : (rd_addr[8:5] == 4'hF);
   assign la_wanted   = la_zone && !la_hit && (la_open ? pre_ok[la_bank] : (act_ok[la_bank] && rrd_ok));
   assign eligible    = q_same_row || first_write;
-  assign write_yield = rd_pending && !wr_urgent && (!q_valid || burst_long);
+  assign write_yield = rd_pending && !any_urgent && (!q_valid || burst_long);
   assign write_exit  = refresh_due || (q_valid && !eligible) || write_yield;
   assign read_exit   = refresh_due || !rd_pending || rd_row_end;
 
@@ -577,9 +595,11 @@ module sdram_ctrl #(
     if (rst_sdram) begin
       rd_data_valid <= 1'b0;
       wr_done       <= 1'b0;
+      cap_wr_done   <= 1'b0;
     end else begin
       rd_data_valid <= port_token[latency];
-      wr_done       <= q_pop;
+      wr_done       <= q_pop && !q_source;
+      cap_wr_done   <= q_pop && q_source;
     end
   end
 

@@ -7,11 +7,13 @@ module sdram_write_queue (
   output logic        in_ready,
   input  logic [23:0] in_addr,
   input  logic [31:0] in_data,
+  input  logic        in_source,
 
   output logic        out_valid,
   output logic [23:0] out_addr,
   output logic [31:0] out_data,
   output logic        out_same_row,
+  output logic        out_source,
   input  logic        out_pop
 );
 
@@ -21,7 +23,7 @@ module sdram_write_queue (
   logic [1:0]  count, count_next;
   logic [23:0] tail_addr;
   logic [31:0] tail_data;
-  logic        tail_same_row;
+  logic        tail_same_row, tail_source;
   logic        last_valid;
   logic [14:0] last_row;
   logic        push, pop, in_same_row;
@@ -59,15 +61,18 @@ module sdram_write_queue (
       out_addr     <= in_addr;
       out_data     <= in_data;
       out_same_row <= in_same_row;
+      out_source   <= in_source;
     end else if (pop) begin
       out_addr     <= tail_addr;
       out_data     <= tail_data;
       out_same_row <= tail_same_row;
+      out_source   <= tail_source;
     end
     if (push && count == 2'd1 && !pop) begin
       tail_addr     <= in_addr;
       tail_data     <= in_data;
       tail_same_row <= in_same_row;
+      tail_source   <= in_source;
     end
   end
 

@@ -15,7 +15,8 @@ module sideband_rx (
   output logic       aux_valid,
   output logic [7:0] aux_data,
   output logic       aux_end,
-  output logic       aux_good
+  output logic       aux_good,
+  output logic       aux_toggle
 );
 
   localparam int MAX_PAYLOAD = 20;
@@ -59,7 +60,7 @@ module sideband_rx (
   logic [2:0]  bit_count;
   logic [4:0]  byte_index;
   logic [4:0]  remaining;
-  logic [4:0]  header;
+  logic [5:0]  header;
   logic [7:0]  crc, crc_next;
   logic        byte_done;
   logic        in_payload, in_check;
@@ -75,6 +76,8 @@ module sideband_rx (
                       ((header[2:0] == TYPE_STATUS) && (byte_value != 8'd1));
 
   sideband_crc8 u_crc (.crc_in(crc), .data(byte_value), .crc_out(crc_next));
+
+  assign aux_toggle = header[5];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -136,7 +139,7 @@ module sideband_rx (
             crc        <= crc_next;
 
             if (byte_index == 5'd0) begin
-              header <= byte_value[4:0];
+              header <= byte_value[5:0];
               if (header_bad) begin
                 frame_bad <= 1'b1;
                 state     <= RX_WAIT_IDLE;

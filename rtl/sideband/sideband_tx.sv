@@ -12,6 +12,7 @@ module sideband_tx #(
   output logic       reply_ready,
   input  logic [7:0] reply_data,
   input  logic       reply_last,
+  input  logic       reply_coming,
 
   output logic       line,
   output logic       frame_sent,
@@ -91,7 +92,9 @@ module sideband_tx #(
 
   // a changed header field goes out in a status frame as soon as the gap
   // allows, so a new irq_count or alignment state never waits for the idle timer
-  assign start_status = (state == TX_IDLE) && (gap >= GW'(GAP_CYCLES)) &&
+  // no status frame starts while a reply is being prepared, so the reply never
+  // waits behind one
+  assign start_status = (state == TX_IDLE) && (gap >= GW'(GAP_CYCLES)) && !reply_coming &&
                         ((gap == GW'(IDLE_CYCLES)) || fresh || (fields != sent_fields));
 
   // next byte, chosen at the end of the current one

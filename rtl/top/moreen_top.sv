@@ -50,6 +50,9 @@ module moreen_top (
   logic         core_valid, core_mtp_start, core_loss;
   logic [143:0] core_symbols;
   logic         aligned_core, lanes_locked_core, clock_running_core, link_in_reset_core;
+  logic         down_start, lock_event;
+  logic [3:0]   down_cause, down_group;
+  logic [31:0]  realign_time;
 
   logic         core_reg_req, core_reg_write;
   logic [15:0]  core_reg_addr;
@@ -64,33 +67,172 @@ module moreen_top (
     .link_word, .link_valid, .link_block_start, .link_data_block,
     .core_valid, .core_symbols, .core_mtp_start, .core_loss,
     .aligned_core, .lanes_locked_core, .clock_running_core, .link_in_reset_core,
-    .down_start(), .down_cause(), .down_group(), .lock_event(), .realign_time(),
+    .down_start, .down_cause, .down_group, .lock_event, .realign_time,
     .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
     .reg_wdata(core_reg_wdata), .reg_ack(link_reg_ack), .reg_err(link_reg_err),
     .reg_rdata(link_reg_rdata)
   );
 
-  // sideband
+  // sideband framing
+  logic       aux_reply_valid, aux_reply_ready, aux_reply_last;
+  logic [7:0] aux_reply_data;
+  logic       aux_request_valid, aux_request_end, aux_request_good, aux_request_toggle;
+  logic [7:0] aux_request_data;
+  logic [3:0] front_end_lanes;
+  logic       announce;
+
   sideband u_sideband (
     .clk_core, .rst_core,
     .sb_in_pad(sb_in_p), .sb_out_pad(sb_out_p),
     .aligned_core,
-    .aux_reply_valid(1'b0), .aux_reply_ready(), .aux_reply_data(8'd0), .aux_reply_last(1'b0),
-    .aux_request_valid(), .aux_request_data(), .aux_request_end(), .aux_request_good(),
+    .aux_reply_valid, .aux_reply_ready, .aux_reply_data, .aux_reply_last,
+    .aux_request_valid, .aux_request_data, .aux_request_end, .aux_request_good, .aux_request_toggle,
+    .front_end_lanes, .announce,
     .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
     .reg_wdata(core_reg_wdata), .reg_ack(sideband_reg_ack), .reg_err(sideband_reg_err),
     .reg_rdata(sideband_reg_rdata)
   );
 
+  // event ports of the statistics unit
+  localparam int EVENT_PORTS = 10;
+
+  logic [EVENT_PORTS-1:0]    event_valid;
+  logic [8*EVENT_PORTS-1:0]  event_code;
+  logic [24*EVENT_PORTS-1:0] event_data;
+  logic                      stat_snapshot, stat_clear;
+
+  // message engine
+  logic       alloc_valid, alloc_done, alloc_rejected, act_switch, link_down_start;
+  logic [7:0] alloc_id, alloc_start, alloc_count;
+  logic [5:0] pending_id_slot, pending_id;
+  logic       engine_reg_ack, engine_reg_err;
+  logic [31:0] engine_reg_rdata;
+
+  msg_engine u_engine (
+    .clk_core, .rst_core,
+    .aux_request_valid, .aux_request_data, .aux_request_end, .aux_request_good, .aux_request_toggle,
+    .aux_reply_valid, .aux_reply_data, .aux_reply_last, .aux_reply_ready,
+    .front_end_lanes, .announce,
+    .alloc_valid, .alloc_id, .alloc_start, .alloc_count,
+    .alloc_done, .alloc_rejected, .act_switch,
+    .pending_id_slot, .pending_id,
+    .event_reply_valid(event_valid[5]), .event_reply_code(event_code[8*5 +: 8]),
+    .event_reply_data(event_data[24*5 +: 24]),
+    .event_up_valid(event_valid[6]), .event_up_code(event_code[8*6 +: 8]), .event_up_data(event_data[24*6 +: 24]),
+    .event_error_valid(event_valid[7]), .event_error_code(event_code[8*7 +: 8]),
+    .event_error_data(event_data[24*7 +: 24]),
+    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
+    .reg_wdata(core_reg_wdata), .reg_ack(engine_reg_ack), .reg_err(engine_reg_err),
+    .reg_rdata(engine_reg_rdata)
+  );
+
+  // transport demux and slot table
+  localparam int TP_WIDTH = 208;
+
+  logic [4*TP_WIDTH-1:0]  unit_tp;
+  logic [95:0]            unit_payload_id, unit_slot_count;
+  logic                   transport_reg_ack, transport_reg_err;
+  logic [31:0]            transport_reg_rdata;
+
+  transport #(.STAGES(2), .TP_WIDTH(TP_WIDTH), .UNITS(4)) u_transport (
+    .clk(clk_core), .rst(rst_core),
+    .core_valid, .core_symbols, .core_mtp_start, .core_loss, .lanes_locked_core,
+    .down_start, .down_cause, .down_group, .lock_event, .realign_time,
+    .alloc_valid, .alloc_id, .alloc_start, .alloc_count, .alloc_done, .alloc_rejected, .act_switch,
+    .pending_id_slot, .pending_id, .link_down_start,
+    .unit_payload_id, .unit_slot_count, .unit_tp,
+    .stat_snapshot, .stat_clear,
+    .event_valid(event_valid[4:0]), .event_code(event_code[39:0]), .event_data(event_data[119:0]),
+    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
+    .reg_wdata(core_reg_wdata), .reg_ack(transport_reg_ack), .reg_err(transport_reg_err),
+    .reg_rdata(transport_reg_rdata)
+  );
+
+  // stream units, four engines of four streams each
+  logic [15:0]       cap_valid, frame_start;
+  logic [16*5-1:0]   cap_count;
+  logic [16*144-1:0] cap_symbols;
+  logic [15:0]       ev_crc, ev_framing, ev_frame_time, ev_line_time, ev_line_count, ev_line_length;
+  logic [15:0]       ev_void, ev_void_cause;
+  logic              streams_reg_ack, streams_reg_err;
+  logic [31:0]       streams_reg_rdata;
+  logic [111:0]      stream_payload_id;
+
+  for (genvar n = 0; n < 16; n++) begin : g_payload
+    assign stream_payload_id[7*n +: 7] = {1'b0, unit_payload_id[6*n +: 6]};
+  end
+
+  stream_block #(.TP_WIDTH(TP_WIDTH)) u_streams (
+    .clk_core, .rst_core,
+    .engine_tp(unit_tp), .unit_payload_id(stream_payload_id), .unit_slot_count,
+    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
+    .reg_wdata(core_reg_wdata), .reg_ack(streams_reg_ack), .reg_err(streams_reg_err),
+    .reg_rdata(streams_reg_rdata),
+    .stat_snapshot, .stat_clear,
+    .cap_valid, .cap_count, .cap_symbols, .frame_start,
+    .ev_crc, .ev_framing, .ev_frame_time, .ev_line_time, .ev_line_count, .ev_line_length,
+    .ev_void, .ev_void_cause
+  );
+
+  // statistics and event log
+  logic        stats_reg_ack, stats_reg_err;
+  logic [31:0] stats_reg_rdata;
+
+  stats_log #(.EVENT_PORTS(EVENT_PORTS)) u_stats (
+    .clk_core, .rst_core,
+    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
+    .reg_wdata(core_reg_wdata), .reg_ack(stats_reg_ack), .reg_err(stats_reg_err),
+    .reg_rdata(stats_reg_rdata),
+    .stat_snapshot, .stat_clear,
+    .ev_crc, .ev_void, .ev_void_cause, .ev_framing, .ev_frame_time, .ev_line_time, .ev_line_count,
+    .ev_line_length,
+    .event_valid, .event_code, .event_data
+  );
+
+  // capture signals
+  logic        capture_reg_ack, capture_reg_err;
+  logic [31:0] capture_reg_rdata;
+  logic        cap_wr_valid, cap_wr_ready, cap_wr_urgent, cap_wr_done;
+  logic [23:0] cap_wr_addr;
+  logic [31:0] cap_wr_data;
+  logic        cap_busy, cap_ring;
+  logic [23:0] cap_start, cap_words;
+  logic        log_busy, log_ring;
+  logic [23:0] log_start, log_words;
+  logic [31:0] logger_reg_wdata;
+
   // core register slices answer only their own page
-  // a slice may hold read data between its answers, so data counts only with its ack
+  // a slice may hold read data between its answers, so data counts only with
+  // its ack, and the merged answer is registered once on its way to the crossing
   logic        core_reg_ack, core_reg_err;
   logic [31:0] core_reg_rdata;
+  logic        slice_ack, slice_err;
+  logic [31:0] slice_rdata;
 
-  assign core_reg_ack   = link_reg_ack | sideband_reg_ack;
-  assign core_reg_err   = (link_reg_ack & link_reg_err) | (sideband_reg_ack & sideband_reg_err);
-  assign core_reg_rdata = ({32{link_reg_ack}} & link_reg_rdata)
-                        | ({32{sideband_reg_ack}} & sideband_reg_rdata);
+  always_comb begin
+    slice_ack   = link_reg_ack | sideband_reg_ack | engine_reg_ack | transport_reg_ack | capture_reg_ack
+                | stats_reg_ack | streams_reg_ack;
+    slice_err   = (link_reg_ack & link_reg_err) | (sideband_reg_ack & sideband_reg_err)
+                | (engine_reg_ack & engine_reg_err) | (transport_reg_ack & transport_reg_err)
+                | (capture_reg_ack & capture_reg_err) | (stats_reg_ack & stats_reg_err)
+                | (streams_reg_ack & streams_reg_err);
+    slice_rdata = ({32{link_reg_ack}} & link_reg_rdata) | ({32{sideband_reg_ack}} & sideband_reg_rdata)
+                | ({32{engine_reg_ack}} & engine_reg_rdata) | ({32{transport_reg_ack}} & transport_reg_rdata)
+                | ({32{capture_reg_ack}} & capture_reg_rdata) | ({32{stats_reg_ack}} & stats_reg_rdata)
+                | ({32{streams_reg_ack}} & streams_reg_rdata);
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      core_reg_ack   <= 1'b0;
+      core_reg_err   <= 1'b0;
+      core_reg_rdata <= '0;
+    end else begin
+      core_reg_ack   <= slice_ack;
+      core_reg_err   <= slice_err;
+      core_reg_rdata <= slice_rdata;
+    end
+  end
 
   // register bus
   logic        host_req_valid, host_req_ready, host_req_write;
@@ -100,6 +242,17 @@ module moreen_top (
   logic        host_rsp_valid, host_rsp_ready;
   logic [7:0]  host_rsp_status, host_rsp_tag;
   logic [31:0] host_rsp_rdata;
+
+  logic        ctrl_req_valid, ctrl_req_ready, ctrl_req_write;
+  logic [15:0] ctrl_req_addr;
+  logic [31:0] ctrl_req_wdata;
+  logic [7:0]  ctrl_req_tag;
+  logic        ctrl_rsp_valid, ctrl_rsp_ready;
+  logic [7:0]  ctrl_rsp_status, ctrl_rsp_tag;
+  logic [31:0] ctrl_rsp_rdata;
+  logic        cpu_reg_req, cpu_reg_write, cpu_reg_ack, cpu_reg_err;
+  logic [15:0] cpu_reg_addr;
+  logic [31:0] cpu_reg_wdata, cpu_reg_rdata;
 
   logic        sdram_reg_req, sdram_reg_write;
   logic [15:0] sdram_reg_addr;
@@ -112,9 +265,9 @@ module moreen_top (
     .host_req_valid, .host_req_ready, .host_req_write, .host_req_addr, .host_req_wdata,
     .host_req_tag, .host_rsp_valid, .host_rsp_ready, .host_rsp_status, .host_rsp_rdata,
     .host_rsp_tag,
-    .ctrl_req_valid(1'b0), .ctrl_req_ready(), .ctrl_req_write(1'b0), .ctrl_req_addr(16'd0),
-    .ctrl_req_wdata(32'd0), .ctrl_req_tag(8'd0), .ctrl_rsp_valid(), .ctrl_rsp_ready(1'b1),
-    .ctrl_rsp_status(), .ctrl_rsp_rdata(), .ctrl_rsp_tag(),
+    .ctrl_req_valid, .ctrl_req_ready, .ctrl_req_write, .ctrl_req_addr, .ctrl_req_wdata, .ctrl_req_tag,
+    .ctrl_rsp_valid, .ctrl_rsp_ready, .ctrl_rsp_status, .ctrl_rsp_rdata, .ctrl_rsp_tag,
+    .cpu_reg_req, .cpu_reg_write, .cpu_reg_addr, .cpu_reg_wdata, .cpu_reg_ack, .cpu_reg_err, .cpu_reg_rdata,
     .clock_status({clock_running_core, pll_locked}),
     .domain_in_reset({rst_usb, rst_sdram, rst_core, link_in_reset_core}),
     .soft_reset,
@@ -124,6 +277,18 @@ module moreen_top (
     .clk_sdram, .rst_sdram,
     .sdram_reg_req, .sdram_reg_write, .sdram_reg_addr, .sdram_reg_wdata,
     .sdram_reg_ack, .sdram_reg_err, .sdram_reg_rdata
+  );
+
+  // control core
+  control_core #(
+    .INSTRUCTION_INIT("build/firmware/firmware_instruction.hex"),
+    .DATA_INIT("build/firmware/firmware_data.hex")
+  ) u_control (
+    .clk_cpu, .rst_cpu,
+    .reg_req(cpu_reg_req), .reg_write(cpu_reg_write), .reg_addr(cpu_reg_addr), .reg_wdata(cpu_reg_wdata),
+    .reg_ack(cpu_reg_ack), .reg_err(cpu_reg_err), .reg_rdata(cpu_reg_rdata),
+    .ctrl_req_valid, .ctrl_req_ready, .ctrl_req_write, .ctrl_req_addr, .ctrl_req_wdata, .ctrl_req_tag,
+    .ctrl_rsp_valid, .ctrl_rsp_ready, .ctrl_rsp_status, .ctrl_rsp_rdata, .ctrl_rsp_tag
   );
 
   // host bridge
@@ -147,12 +312,26 @@ module moreen_top (
     .dump_data_valid, .dump_data_ready, .dump_data, .dump_data_level()
   );
 
+  // capture
+  capture u_capture (
+    .clk_core, .rst_core,
+    .cap_valid, .cap_count, .cap_symbols, .frame_start, .ev_crc, .act_switch, .link_down_start,
+    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
+    .reg_wdata(core_reg_wdata), .reg_ack(capture_reg_ack), .reg_err(capture_reg_err),
+    .reg_rdata(capture_reg_rdata),
+    .event_valid(event_valid[9:8]), .event_code(event_code[79:64]), .event_data(event_data[239:192]),
+    .clk_sdram, .rst_sdram,
+    .wr_valid(cap_wr_valid), .wr_ready(cap_wr_ready), .wr_addr(cap_wr_addr), .wr_data(cap_wr_data),
+    .wr_urgent(cap_wr_urgent), .wr_done(cap_wr_done),
+    .cap_busy, .cap_ring, .cap_start, .cap_words,
+    .log_busy, .log_reg_addr(sdram_reg_addr), .log_reg_wdata(sdram_reg_wdata),
+    .log_reg_wdata_masked(logger_reg_wdata)
+  );
+
   // raw logger
   logic        wr_valid, wr_ready, wr_urgent, wr_done;
   logic [23:0] wr_addr;
   logic [31:0] wr_data;
-  logic        log_busy, log_ring;
-  logic [23:0] log_start, log_words;
   logic        logger_reg_ack, logger_reg_err, sdram_ctrl_reg_ack, sdram_ctrl_reg_err;
   logic [31:0] logger_reg_rdata, sdram_ctrl_reg_rdata;
 
@@ -163,7 +342,7 @@ module moreen_top (
     .wr_valid, .wr_ready, .wr_addr, .wr_data, .wr_urgent, .wr_done,
     .log_busy, .log_ring, .log_start, .log_words,
     .reg_req(sdram_reg_req), .reg_write(sdram_reg_write), .reg_addr(sdram_reg_addr),
-    .reg_wdata(sdram_reg_wdata), .reg_ack(logger_reg_ack), .reg_err(logger_reg_err),
+    .reg_wdata(logger_reg_wdata), .reg_ack(logger_reg_ack), .reg_err(logger_reg_err),
     .reg_rdata(logger_reg_rdata)
   );
 
@@ -179,6 +358,7 @@ module moreen_top (
     .dump_count(dump_req_count), .dump_tag(dump_req_tag),
     .out_valid(dump_data_valid), .out_ready(dump_data_ready), .out_data(dump_data), .out_tag(),
     .log_busy, .log_ring, .log_start, .log_words,
+    .cap_busy, .cap_ring, .cap_start, .cap_words,
     .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_count, .rd_data_valid, .rd_data
   );
 
@@ -188,6 +368,7 @@ module moreen_top (
   sdram_ctrl #(.CAPTURE_FALLING(1'b0)) u_sdram (
     .clk_sdram, .rst_sdram, .clk_sdram_shift,
     .wr_valid, .wr_ready, .wr_addr, .wr_data, .wr_urgent, .wr_done,
+    .cap_wr_valid, .cap_wr_ready, .cap_wr_addr, .cap_wr_data, .cap_wr_urgent, .cap_wr_done,
     .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_count, .rd_data_valid, .rd_data,
     .initialized(sdram_initialized),
     .reg_req(sdram_reg_req), .reg_write(sdram_reg_write), .reg_addr(sdram_reg_addr),

@@ -1,6 +1,7 @@
 module transport #(
   parameter int STAGES   = 2,
-  parameter int TP_WIDTH = 208
+  parameter int TP_WIDTH = 208,
+  parameter int UNITS    = 16
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -29,7 +30,7 @@ module transport #(
   output logic [95:0]            unit_payload_id,
   output logic [95:0]            unit_slot_count,
 
-  output logic [16*TP_WIDTH-1:0] unit_tp,
+  output logic [UNITS*TP_WIDTH-1:0] unit_tp,
 
   input  logic                   stat_snapshot,
   input  logic                   stat_clear,
@@ -88,7 +89,7 @@ module transport #(
     .reg_rdata         (reg_rdata)
   );
 
-  transport_fanout #(.STAGES(STAGES), .WIDTH(TP_WIDTH), .UNITS(16)) u_fanout (
+  transport_fanout #(.STAGES(STAGES), .WIDTH(TP_WIDTH), .UNITS(UNITS)) u_fanout (
     .clk         (clk),
     .bundle      (tp),
     .unit_bundle (unit_tp)

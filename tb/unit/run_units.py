@@ -5,6 +5,7 @@ import glob
 import os
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -22,15 +23,39 @@ UNITS = {
     "stream": ("stream_unit_tb", rtl("stream") + ["tb/unit/stream_unit_tb.sv", "tb/unit/stream_unit_tb.cpp"],
                [], True, None),
     "stats": ("stats_log_tb", rtl("stats") + ["tb/unit/stats_log_tb.sv"], ["+seed=1"], False, "PASS stats_log"),
+    "capture": ("capture_tb", rtl("common") + sorted(glob.glob("rtl/capture/capture*.sv")) + ["tb/unit/capture_tb.sv"],
+                [], False, "PASS capture_tb"),
+    "engine": ("msg_engine_tb", ["rtl/common/sync_bits.sv", "rtl/sideband/msg_pkg.sv"]
+               + [f for f in rtl("sideband") if not f.endswith("msg_pkg.sv")] + ["tb/unit/msg_engine_tb.sv"],
+               [], False, "PASS"),
+    "host-dump": ("host_dump_tb", ["rtl/host/host_command.sv", "tb/unit/host_dump_tb.sv"], [], False, "PASS host_dump"),
+    "cpu-selftest": ("cpu_tb", ["rtl/host/regbus.sv"] + rtl("common", "cpu") + ["tb/unit/cpu_tb.sv"],
+                     ["+program=selftest", "+images={firmware}"], False, "cpu_tb: 1 passed, 0 failed"),
+    "cpu-firmware": ("cpu_tb", ["rtl/host/regbus.sv"] + rtl("common", "cpu") + ["tb/unit/cpu_tb.sv"],
+                     ["+program=firmware", "+images={firmware}"], False, "cpu_tb: 1 passed, 0 failed"),
 }
+
+
+BUILDS = {}
+BUILD_LOCK = threading.Lock()
 
 
 def build(name, build_dir, model_lib):
     top, sources, _, uses_model, _ = UNITS[name]
+    with BUILD_LOCK:
+        entry = BUILDS.setdefault(top, {"lock": threading.Lock(), "result": None})
+    with entry["lock"]:
+        if entry["result"] is None:
+            entry["result"] = compile_bench(top, sources, uses_model, build_dir, model_lib)
+    return entry["result"]
+
+
+def compile_bench(top, sources, uses_model, build_dir, model_lib):
+    name = top
     obj = os.path.join(build_dir, name)
     os.makedirs(obj, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "0", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", top, "-Mdir", obj, "-o", "sim"]
+               "--timescale", "1ns/1ps", "-Itb/unit", "--top-module", top, "-Mdir", obj, "-o", "sim"]
     if uses_model:
         command += ["-CFLAGS", f"-std=c++17 -O1 -I{os.path.join(ROOT, 'model/include')}",
                     "-LDFLAGS", os.path.abspath(model_lib)]
@@ -44,8 +69,9 @@ def run(name, build_dir, model_lib, timeout):
     start = time.time()
     built, binary = build(name, build_dir, model_lib)
     if not built:
-        return name, False, f"build failed, see {build_dir}/{name}-build.log", time.time() - start
+        return name, False, f"build failed, see {build_dir}/{UNITS[name][0]}-build.log", time.time() - start
     _, _, arguments, _, pass_text = UNITS[name]
+    arguments = [a.format(firmware=os.path.abspath(os.path.join(build_dir, "firmware"))) for a in arguments]
     log_path = os.path.join(build_dir, f"{name}.log")
     try:
         result = subprocess.run([binary] + arguments, capture_output=True, text=True, timeout=timeout, cwd=ROOT)
@@ -81,6 +107,11 @@ def main():
                            f"MODEL_BUILD={os.path.dirname(args.model_lib)}", "model-lib"]).returncode
     if code != 0:
         sys.exit("run_units: the model library did not build")
+    firmware = os.path.abspath(os.path.join(args.build, "firmware"))
+    code = subprocess.run(["make", "--no-print-directory", "-C", "firmware", f"BUILD={firmware}", "all",
+                           "selftest"]).returncode
+    if code != 0:
+        sys.exit("run_units: the firmware did not build")
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda name: run(name, args.build, args.model_lib, args.timeout), names))
     for name, passed, detail, seconds in results:

@@ -19,9 +19,10 @@ using namespace moreen;
 
 namespace {
 
-// must match the UNIT parameter of the testbench
+// the unit that each case aims at, with every other unit checked as well
 constexpr unsigned kUnit = 5;
 constexpr unsigned kOwner = kUnit + 1;
+constexpr unsigned kUnits = 16;
 
 // one stream unit, following the rules of ReceiverModel's units symbol by symbol
 struct Reference {
@@ -153,6 +154,7 @@ struct Scenario {
   unsigned busy_percent = 75;
   bool bursts = false;
   std::vector<uint64_t> corrupt;
+  std::vector<std::pair<unsigned, StreamConfig>> configs;
   uint32_t mutate_ppm = 0;
   unsigned restart_mtp = 0;
   unsigned move_mtp = 0;
@@ -175,7 +177,8 @@ struct Word {
 struct Bench {
   Scenario scenario;
   std::unique_ptr<MstSource> source;
-  Reference reference;
+  std::array<Reference, kUnits> references;
+  std::array<UnitConfig, kUnits> configs{};
   uint64_t random = 1;
   std::deque<Word> words;
   uint64_t words_since_lock = 0;
@@ -188,9 +191,10 @@ struct Bench {
   uint64_t mtps_made = 0;
   uint64_t last_sent_mtp = 0;
   bool lock_gap = false;
-  std::deque<std::vector<uint16_t>> caps;
-  uint64_t cap_errors = 0;
-  uint64_t caps_seen = 0;
+  std::array<std::deque<std::vector<uint16_t>>, kUnits> caps;
+  std::array<uint64_t, kUnits> cap_errors{};
+  std::array<uint64_t, kUnits> caps_seen{};
+  bool case_pass = true;
   uint64_t mutations = 0;
   uint64_t held_words = 0;
   bool reset_due = false;
@@ -367,6 +371,66 @@ void build_scenarios() {
   s.mtps = 200;
   s.expect_overflow = true;
   scenarios.push_back(s);
+
+  // one unit on every four slots, so that each engine serves four streams
+  s = Scenario();
+  s.name = "sixteen streams at once, four per engine, bursts";
+  for (unsigned unit = 0; unit < kUnits; ++unit) s.table.assign(unit + 1, 1 + 4 * unit, unit == 15 ? 3 : 4);
+  s.stream.width = 8;
+  s.stream.height = 2;
+  s.corrupt = {1, 4, 5};
+  s.window_frames = s.window_lines = true;
+  s.bursts = true;
+  s.mtps = 300;
+  s.compare_ideal = true;
+  for (unsigned unit = 0; unit < kUnits; ++unit) {
+    StreamConfig other;
+    other.pixel_format = unit % 5;
+    if (unit % 5 == 2 || unit % 5 == 3)
+      other.width = 4 * (1 + unit % 3);
+    else if (unit % 5 == 1)
+      other.width = 2 * (1 + unit % 4);
+    else
+      other.width = 2 + unit;
+    other.height = 1 + unit % 3;
+    other.seed = unit + 1;
+    s.configs.push_back({unit, other});
+  }
+  scenarios.push_back(s);
+
+  // link-downs void the open frames of many units in one cycle, and the
+  // restart of one unit leaves the other three of its engine running
+  s.name = "sixteen streams, link-downs and a restart";
+  s.bursts = false;
+  s.sr_interval = 16;
+  s.downs = {{40, 3}, {150, 9}};
+  s.restart_mtp = 100;
+  s.compare_ideal = false;
+  s.mtps = 260;
+  scenarios.push_back(s);
+
+  // word 1 holds slots of units 1, 5, 9 and 13, which share one engine
+  s = Scenario();
+  s.name = "four segments of one word in one engine";
+  s.table = make_table({{{2, 1, 4}}, {{kOwner, 5, 1}}, {{10, 6, 1}}, {{14, 7, 14}}, {{1, 21, 10}}, {{4, 31, 10}},
+                        {{7, 41, 10}}, {{8, 51, 13}}});
+  s.stream.pixel_format = kBytes;
+  s.stream.width = 2;
+  s.stream.height = 2;
+  s.corrupt = {2, 7};
+  s.window_frames = s.window_lines = true;
+  s.bursts = true;
+  s.mtps = 400;
+  s.compare_ideal = true;
+  {
+    StreamConfig small;
+    small.pixel_format = kBytes;
+    small.width = 3;
+    small.height = 1;
+    small.seed = 10;
+    s.configs.push_back({9, small});
+  }
+  scenarios.push_back(s);
 }
 
 void make_mtp() {
@@ -439,36 +503,39 @@ void make_mtp() {
   ++b.mtps_made;
 }
 
-// reference processing of one word, as the receiver does it
+// reference processing of one word, as the receiver does it, where only the
+// aimed unit is ever held
 void reference_word(const Word& word, bool held) {
   Bench& b = bench;
-  Reference& r = b.reference;
-  if (word.switched) {
-    if ((word.restart >> kUnit) & 1u) {
-      r.void_frame();
-      r.frame_reference = false;
-      r.line_reference = false;
+  for (unsigned unit = 0; unit < kUnits; ++unit) {
+    Reference& r = b.references[unit];
+    if (word.switched) {
+      if ((word.restart >> unit) & 1u) {
+        r.void_frame();
+        r.frame_reference = false;
+        r.line_reference = false;
+      }
+      if (r.held) {
+        r.held = false;
+        r.drop();
+      }
+    } else {
+      r.held = unit == kUnit && held;
     }
-    if (r.held) {
-      r.held = false;
-      r.drop();
+    std::vector<uint16_t> cap;
+    for (unsigned k = 0; k < 4; ++k) {
+      unsigned slot = 4 * word.index + k;
+      uint64_t time = 4 * b.words_since_lock + k;
+      if (slot == 0 || word.owner[k] != unit + 1) continue;
+      ++r.stats.slots;
+      for (int lane = 0; lane < kLanes; ++lane) {
+        uint16_t symbol = word.symbols[4 * lane + k];
+        r.symbol(symbol, time);
+        if (!r.held && symbol != kSymFill) cap.push_back(symbol);
+      }
     }
-  } else {
-    r.held = held;
+    if (!cap.empty()) b.caps[unit].push_back(cap);
   }
-  std::vector<uint16_t> cap;
-  for (unsigned k = 0; k < 4; ++k) {
-    unsigned slot = 4 * word.index + k;
-    uint64_t time = 4 * b.words_since_lock + k;
-    if (slot == 0 || word.owner[k] != kOwner) continue;
-    ++r.stats.slots;
-    for (int lane = 0; lane < kLanes; ++lane) {
-      uint16_t symbol = word.symbols[4 * lane + k];
-      r.symbol(symbol, time);
-      if (!r.held && symbol != kSymFill) cap.push_back(symbol);
-    }
-  }
-  if (!cap.empty()) b.caps.push_back(cap);
   ++b.words_since_lock;
 }
 
@@ -476,7 +543,7 @@ void reference_word(const Word& word, bool held) {
 
 extern "C" {
 
-int tb_case_begin(int index, int* config, int* size, int* frame_min, int* frame_max, int* line_min, int* line_max) {
+int tb_case_begin(int index) {
   build_scenarios();
   if (index < 0 || static_cast<size_t>(index) >= scenarios.size()) return 0;
   bench = Bench();
@@ -494,14 +561,21 @@ int tb_case_begin(int index, int* config, int* size, int* frame_min, int* frame_
   source_config.table = s.table;
   b.source = std::make_unique<MstSource>(source_config);
   b.source->set_stream(kOwner, s.stream);
-  if (s.other_streams)
-    for (unsigned owner = 1; owner <= kMaxStreams; ++owner)
-      if (owner != kOwner && s.table.slots_of(owner)) {
-        StreamConfig other;
-        other.width = 4 + owner;
-        other.seed = owner;
-        b.source->set_stream(owner, other);
-      }
+  for (unsigned unit = 0; unit < kUnits; ++unit) {
+    UnitConfig& config = b.configs[unit];
+    config.width = 0;
+    unsigned owner = unit + 1;
+    if (owner == kOwner || !s.other_streams || !s.table.slots_of(owner)) continue;
+    StreamConfig other;
+    other.width = 4 + owner;
+    other.seed = owner;
+    for (const auto& entry : s.configs)
+      if (entry.first == unit) other = entry.second;
+    b.source->set_stream(owner, other);
+    config.pixel_format = other.pixel_format;
+    config.width = other.width;
+    config.height = other.height;
+  }
   for (uint64_t frame : s.corrupt) b.source->corrupt_frame(kOwner, frame, static_cast<uint32_t>(frame * 7 + 3), 0x10);
 
   // windows around the nominal intervals, so that the paced streams miss them now and then
@@ -529,15 +603,21 @@ int tb_case_begin(int index, int* config, int* size, int* frame_min, int* frame_
     s.unit.line_time_min = s.windows[2];
     s.unit.line_time_max = s.windows[3];
   }
-  b.reference.config = s.unit;
-  *config = (s.unit.checks ? 1 : 0) | static_cast<int>(s.unit.pixel_format << 1);
-  *size = static_cast<int>((s.unit.height << 16) | s.unit.width);
-  *frame_min = static_cast<int>(s.unit.frame_time_min);
-  *frame_max = static_cast<int>(s.unit.frame_time_max);
-  *line_min = static_cast<int>(s.unit.line_time_min);
-  *line_max = static_cast<int>(s.unit.line_time_max);
+  b.configs[kUnit] = s.unit;
+  for (unsigned unit = 0; unit < kUnits; ++unit) b.references[unit].config = b.configs[unit];
   std::printf("case %d: %s\n", index, s.name.c_str());
   return 1;
+}
+
+// register values of one unit for the case
+void tb_unit_config(int unit, int* config, int* size, int* frame_min, int* frame_max, int* line_min, int* line_max) {
+  const UnitConfig& c = bench.configs[static_cast<unsigned>(unit) % kUnits];
+  *config = (c.checks ? 1 : 0) | static_cast<int>(c.pixel_format << 1);
+  *size = static_cast<int>((c.height << 16) | c.width);
+  *frame_min = static_cast<int>(c.frame_time_min);
+  *frame_max = static_cast<int>(c.frame_time_max);
+  *line_min = static_cast<int>(c.line_time_min);
+  *line_max = static_cast<int>(c.line_time_max);
 }
 
 // inputs of the next core cycle, 0 when the case has ended
@@ -571,7 +651,7 @@ int tb_cycle(svBit* valid, svBitVecVal* word, svBitVecVal* symbols, svBitVecVal*
       b.idle_left = 40;
       *down = 1;
       *locked = 0;
-      b.reference.void_frame();
+      for (auto& r : b.references) r.void_frame();
       return 1;
     }
   }
@@ -589,8 +669,10 @@ int tb_cycle(svBit* valid, svBitVecVal* word, svBitVecVal* symbols, svBitVecVal*
     }
     b.locked = true;
     b.words_since_lock = 0;
-    b.reference.frame_reference = false;
-    b.reference.line_reference = false;
+    for (auto& r : b.references) {
+      r.frame_reference = false;
+      r.line_reference = false;
+    }
     if (s.hold_after_last_down && b.down_index == s.downs.size()) b.hold = true;
     *locked = 1;
     *hold = b.hold ? (1u << kUnit) : 0;
@@ -600,10 +682,12 @@ int tb_cycle(svBit* valid, svBitVecVal* word, svBitVecVal* symbols, svBitVecVal*
   if (s.reset_mtp && !b.reset_done && b.words.front().mtp == s.reset_mtp && b.words.front().index == 5) {
     b.reset_done = true;
     b.reset_due = true;
-    Reference fresh;
-    fresh.config = s.unit;
-    b.reference = fresh;
-    b.caps.clear();
+    for (unsigned unit = 0; unit < kUnits; ++unit) {
+      Reference fresh;
+      fresh.config = b.configs[unit];
+      b.references[unit] = fresh;
+      b.caps[unit].clear();
+    }
     return 1;
   }
 
@@ -644,9 +728,10 @@ int tb_reset_due() {
   return due ? 1 : 0;
 }
 
-void tb_cap(int count, const svBitVecVal* symbols) {
+void tb_cap(int unit, int count, const svBitVecVal* symbols) {
   Bench& b = bench;
-  ++b.caps_seen;
+  unsigned u = static_cast<unsigned>(unit) % kUnits;
+  ++b.caps_seen[u];
   std::vector<uint16_t> got;
   for (int i = 0; i < count; ++i) {
     uint16_t symbol = 0;
@@ -658,77 +743,106 @@ void tb_cap(int count, const svBitVecVal* symbols) {
     uint16_t symbol = 0;
     for (int bit = 0; bit < 9; ++bit)
       if ((symbols[(9 * i + bit) / 32] >> ((9 * i + bit) % 32)) & 1u) symbol |= 1u << bit;
-    if (symbol != kSymFill) ++b.cap_errors;
+    if (symbol != kSymFill) ++b.cap_errors[u];
   }
-  if (b.caps.empty() || b.caps.front() != got) {
-    if (b.cap_errors < 3 && !b.scenario.expect_overflow) std::printf("  capture word %llu differs\n", static_cast<unsigned long long>(b.caps_seen));
-    ++b.cap_errors;
+  if (b.caps[u].empty() || b.caps[u].front() != got) {
+    if (b.cap_errors[u] < 3 && !b.scenario.expect_overflow)
+      std::printf("  unit %u: capture word %llu differs\n", u, static_cast<unsigned long long>(b.caps_seen[u]));
+    ++b.cap_errors[u];
   }
-  if (!b.caps.empty()) b.caps.pop_front();
+  if (!b.caps[u].empty()) b.caps[u].pop_front();
 }
 
-// expected counter by register order from FRAMES
-long long tb_expected(int index) {
-  const StreamStats& st = bench.reference.stats;
+namespace {
+
+// the units that share an engine with the aimed unit see its overflow
+bool shares_engine(unsigned unit) { return unit % 4 == kUnit % 4; }
+
+}  // namespace
+
+// expected counter of a unit by register order from FRAMES
+long long tb_expected(int unit, int index) {
+  const StreamStats& st = bench.references[static_cast<unsigned>(unit) % kUnits].stats;
   const uint64_t values[] = {st.frames,          st.crc_errors,      st.voided,
                              st.line_length_errors, st.line_count_errors, st.framing_errors,
                              st.frame_time_errors,  st.line_time_errors,  st.slots};
   return static_cast<long long>(values[index] & 0xFFFFFFFFu);
 }
 
-// 1 when the case passed
-int tb_case_end(const svBitVecVal* counters, int overflow, int event_counts_ok) {
+// 1 when the unit passed. The aimed unit prints every counter, the others
+// only what differs.
+int tb_unit_end(int unit, const svBitVecVal* counters, int overflow, int event_counts_ok) {
   Bench& b = bench;
   const Scenario& s = b.scenario;
+  unsigned u = static_cast<unsigned>(unit) % kUnits;
   static const char* names[] = {"FRAMES", "CRC_ERRORS", "VOIDED", "LINE_LENGTH_ERRORS", "LINE_COUNT_ERRORS",
                                 "FRAMING_ERRORS", "FRAME_TIME_ERRORS", "LINE_TIME_ERRORS", "SLOTS"};
   bool pass = true;
-  if (s.expect_overflow) {
-    std::printf("  overflow flag %d (expected 1)\n", overflow);
+  bool loud = u == kUnit;
+  if (s.expect_overflow && shares_engine(u)) {
+    if (loud || overflow != 1) std::printf("  unit %u: overflow flag %d (expected 1)\n", u, overflow);
     pass = overflow == 1;
   } else {
     if (overflow) {
-      std::printf("  overflow flag set\n");
+      std::printf("  unit %u: overflow flag set\n", u);
       pass = false;
     }
     for (int i = 0; i < 9; ++i) {
-      long long want = tb_expected(i);
+      long long want = tb_expected(unit, i);
       long long got = counters[i];
       bool same = static_cast<uint32_t>(want) == static_cast<uint32_t>(got);
-      std::printf("  %-19s %10lld %10lld%s\n", names[i], static_cast<long long>(static_cast<uint32_t>(got)), want,
-                  same ? "" : "  MISMATCH");
+      if (loud || !same)
+        std::printf("  %s%-19s %10lld %10lld%s\n", loud ? "" : ("unit " + std::to_string(u) + " ").c_str(), names[i],
+                    static_cast<long long>(static_cast<uint32_t>(got)), want, same ? "" : "  MISMATCH");
       pass &= same;
     }
-    if (b.cap_errors || !b.caps.empty()) {
-      std::printf("  capture: %llu words differ, %zu expected words missing\n",
-                  static_cast<unsigned long long>(b.cap_errors), b.caps.size());
+    if (b.cap_errors[u] || !b.caps[u].empty()) {
+      std::printf("  unit %u capture: %llu words differ, %zu expected words missing\n", u,
+                  static_cast<unsigned long long>(b.cap_errors[u]), b.caps[u].size());
       pass = false;
     }
     if (!event_counts_ok) {
-      std::printf("  event pulses disagree with the counters\n");
+      std::printf("  unit %u: event pulses disagree with the counters\n", u);
       pass = false;
     }
   }
 
   // the reference against the model's own prediction for an undamaged link
-  if (s.compare_ideal) {
+  if (s.compare_ideal && (loud || b.references[u].stats.slots != 0)) {
     auto ideal = ideal_stream_stats(*b.source, 0, b.last_sent_mtp + 1);
-    const StreamStats& want = ideal[kOwner];
-    const StreamStats& got = b.reference.stats;
+    const StreamStats& want = ideal[u + 1];
+    const StreamStats& got = b.references[u].stats;
     bool same = want.frames == got.frames && want.crc_errors == got.crc_errors && want.voided == got.voided &&
                 want.slots == got.slots && want.fill == got.fill;
-    std::printf("  model ideal_stream_stats: frames %llu, CRC errors %llu, voided %llu, slots %llu, fill %llu%s\n",
-                static_cast<unsigned long long>(want.frames), static_cast<unsigned long long>(want.crc_errors),
-                static_cast<unsigned long long>(want.voided), static_cast<unsigned long long>(want.slots),
-                static_cast<unsigned long long>(want.fill), same ? "" : "  MISMATCH");
+    if (loud || !same)
+      std::printf("  unit %u model ideal_stream_stats: frames %llu, CRC errors %llu, voided %llu, slots %llu, fill %llu%s\n",
+                  u, static_cast<unsigned long long>(want.frames), static_cast<unsigned long long>(want.crc_errors),
+                  static_cast<unsigned long long>(want.voided), static_cast<unsigned long long>(want.slots),
+                  static_cast<unsigned long long>(want.fill), same ? "" : "  MISMATCH");
     pass &= same;
   }
+  if (!pass) b.case_pass = false;
+  return pass ? 1 : 0;
+}
+
+// 1 when every unit of the case passed
+int tb_case_end() {
+  Bench& b = bench;
+  const Scenario& s = b.scenario;
+  unsigned active = 0;
+  uint64_t frames = 0;
+  for (const auto& r : b.references)
+    if (r.stats.slots) {
+      ++active;
+      frames += r.stats.frames;
+    }
+  std::printf("  %u units with slots, %llu frames expected in all\n", active, static_cast<unsigned long long>(frames));
   if (b.held_words) std::printf("  %llu words held\n", static_cast<unsigned long long>(b.held_words));
   if (s.mutate_ppm) std::printf("  %llu symbols damaged\n", static_cast<unsigned long long>(b.mutations));
-  if (b.reference.fill_in_crc)
-    std::printf("  %llu FILL symbols among CRC bytes\n", static_cast<unsigned long long>(b.reference.fill_in_crc));
-  std::printf("  %s\n", pass ? "PASS" : "FAIL");
-  if (!pass) ++b.failures;
-  return pass ? 1 : 0;
+  if (b.references[kUnit].fill_in_crc)
+    std::printf("  %llu FILL symbols among CRC bytes\n", static_cast<unsigned long long>(b.references[kUnit].fill_in_crc));
+  std::printf("  %s\n", b.case_pass ? "PASS" : "FAIL");
+  if (!b.case_pass) ++b.failures;
+  return b.case_pass ? 1 : 0;
 }
 }

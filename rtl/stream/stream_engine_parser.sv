@@ -1,36 +1,39 @@
-module stream_parser (
+module stream_engine_parser (
   input  logic         clk,
   input  logic         rst,
 
-  input  logic         checks,
-  input  logic [17:0]  line_bytes,
-  input  logic [15:0]  line_count,
-  input  logic [31:0]  frame_time_min,
-  input  logic [31:0]  frame_time_max,
-  input  logic [31:0]  line_time_min,
-  input  logic [31:0]  line_time_max,
+  input  logic [3:0]   checks,
+  input  logic [71:0]  line_bytes,
+  input  logic [63:0]  line_count,
+  input  logic [127:0] frame_time_min,
+  input  logic [127:0] frame_time_max,
+  input  logic [127:0] line_time_min,
+  input  logic [127:0] line_time_max,
 
   input  logic         token_valid,
   input  logic         token_event,
-  input  logic [2:0]   token_flags,
+  input  logic [5:0]   token_flags,
+  input  logic [1:0]   token_stream,
+  input  logic         token_tick,
+  input  logic [15:0]  token_keep,
   input  logic [143:0] token_symbols,
   output logic         advance,
 
-  output logic         cap_valid,
+  output logic [3:0]   cap_valid,
   output logic [4:0]   cap_count,
   output logic [143:0] cap_symbols,
-  output logic         frame_start,
-  output logic         in_frame,
+  output logic [3:0]   frame_start,
+  output logic [3:0]   in_frame,
 
-  output logic         inc_frames,
-  output logic         inc_crc_errors,
-  output logic         inc_voided,
-  output logic         void_cause,
-  output logic [1:0]   inc_line_length,
-  output logic         inc_line_count,
-  output logic [1:0]   inc_framing,
-  output logic         inc_frame_time,
-  output logic         inc_line_time
+  output logic [3:0]   inc_frames,
+  output logic [3:0]   inc_crc_errors,
+  output logic [3:0]   inc_voided,
+  output logic [3:0]   void_cause,
+  output logic [7:0]   inc_line_length,
+  output logic [3:0]   inc_line_count,
+  output logic [7:0]   inc_framing,
+  output logic [3:0]   inc_frame_time,
+  output logic [3:0]   inc_line_time
 );
 
   localparam logic [8:0] FS   = 9'h15C;
@@ -38,10 +41,9 @@ module stream_parser (
   localparam logic [8:0] FE   = 9'h1FD;
   localparam logic [8:0] FILL = 9'h1FE;
 
-  // token flags
-  localparam int DOWN    = 2;
-  localparam int RESTART = 1;
-  localparam int CLEAR   = 0;
+  // token flags, with one restart bit per stream below them
+  localparam int DOWN  = 5;
+  localparam int CLEAR = 4;
 
   // frame states, C0 to C3 count the CRC bytes after FE
   localparam logic [2:0] WAIT    = 3'd0;
@@ -51,7 +53,7 @@ module stream_parser (
   localparam logic [2:0] C0      = 3'd4;
 
   // adder written as gates, for shallow lookup tables instead of a short carry chain
-  function automatic logic [4:0] add(input logic [4:0] a, input logic [4:0] b);
+  function automatic logic [4:0] add5(input logic [4:0] a, input logic [4:0] b);
     logic [4:0] sum;
     logic       carry;
     carry = 1'b0;
@@ -89,12 +91,12 @@ module stream_parser (
   logic [3:0]  bound [3];
 
   always_comb begin
-    for (int p = 0; p < 16; p++) keep[p] = token_symbols[9*p +: 9] != FILL;
+    keep = token_keep;
     for (int j = 0; j < 3; j++)
-      kept[j] = add(add(5'(keep[4*j]), 5'(keep[4*j+1])), add(5'(keep[4*j+2]), 5'(keep[4*j+3])));
+      kept[j] = add5(add5(5'(keep[4*j]), 5'(keep[4*j+1])), add5(5'(keep[4*j+2]), 5'(keep[4*j+3])));
     bound[0] = 4'(kept[0]);
-    bound[1] = 4'(add(kept[0], kept[1]));
-    bound[2] = 4'(add(add(kept[0], kept[1]), kept[2]));
+    bound[1] = 4'(add5(kept[0], kept[1]));
+    bound[2] = 4'(add5(add5(kept[0], kept[1]), kept[2]));
   end
 
   logic [143:0] compacted;
@@ -111,20 +113,28 @@ module stream_parser (
     .out_count (compacted_count)
   );
 
-  logic [3:0] k_valid, k_event;
-  logic [2:0] k_flags [4];
+  logic [3:0] k_valid, k_event, k_tick;
+  logic [5:0] k_flags [4];
+  logic [1:0] k_stream [4];
   logic [3:0] k_bound [4][3];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      k_valid <= '0;
-      k_event <= '0;
-      k_flags <= '{default: '0};
+      k_valid  <= '0;
+      k_event  <= '0;
+      k_tick   <= '0;
+      k_flags  <= '{default: '0};
+      k_stream <= '{default: '0};
     end else if (advance) begin
-      k_valid    <= {k_valid[2:0], token_valid};
-      k_event    <= {k_event[2:0], token_event};
-      k_flags[0] <= token_flags;
-      for (int i = 1; i < 4; i++) k_flags[i] <= k_flags[i-1];
+      k_valid     <= {k_valid[2:0], token_valid};
+      k_event     <= {k_event[2:0], token_event};
+      k_tick      <= {k_tick[2:0], token_tick};
+      k_flags[0]  <= token_flags;
+      k_stream[0] <= token_stream;
+      for (int i = 1; i < 4; i++) begin
+        k_flags[i]  <= k_flags[i-1];
+        k_stream[i] <= k_stream[i-1];
+      end
     end
   end
 
@@ -150,8 +160,9 @@ module stream_parser (
     end
   end
 
-  logic        d_valid, d_event;
-  logic [2:0]  d_flags;
+  logic        d_valid, d_event, d_tick;
+  logic [5:0]  d_flags;
+  logic [1:0]  d_stream;
   logic [3:0]  d_bound [3];
   logic [4:0]  d_count;
   logic [7:0]  d_byte [16];
@@ -159,13 +170,17 @@ module stream_parser (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      d_valid <= 1'b0;
-      d_event <= 1'b0;
-      d_flags <= '0;
+      d_valid  <= 1'b0;
+      d_event  <= 1'b0;
+      d_tick   <= 1'b0;
+      d_flags  <= '0;
+      d_stream <= '0;
     end else if (advance) begin
-      d_valid <= k_valid[3];
-      d_event <= k_event[3];
-      d_flags <= k_flags[3];
+      d_valid  <= k_valid[3];
+      d_event  <= k_event[3];
+      d_tick   <= k_tick[3];
+      d_flags  <= k_flags[3];
+      d_stream <= k_stream[3];
     end
   end
 
@@ -218,8 +233,9 @@ module stream_parser (
   end
 
   // splitter, the pass start kept one-hot
-  logic        s_valid, s_event, s_first;
-  logic [2:0]  s_flags;
+  logic        s_valid, s_event, s_first, s_tick;
+  logic [5:0]  s_flags;
+  logic [1:0]  s_stream;
   logic [7:0]  s_byte [16];
   logic [3:0]  s_bound [3];
   logic [4:0]  s_count;
@@ -257,17 +273,21 @@ module stream_parser (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      s_valid <= 1'b0;
-      s_event <= 1'b0;
-      s_first <= 1'b0;
-      s_flags <= '0;
+      s_valid  <= 1'b0;
+      s_event  <= 1'b0;
+      s_first  <= 1'b0;
+      s_tick   <= 1'b0;
+      s_flags  <= '0;
+      s_stream <= '0;
       s_at    <= 16'd1;
       s_rest  <= '0;
       s_more  <= 1'b0;
     end else if (advance) begin
-      s_valid <= d_valid;
-      s_event <= d_event;
-      s_flags <= d_flags;
+      s_valid  <= d_valid;
+      s_event  <= d_event;
+      s_tick   <= d_tick;
+      s_flags  <= d_flags;
+      s_stream <= d_stream;
       s_first <= 1'b1;
       s_at    <= 16'd1;
       s_rest  <= d_event ? 16'd0 : splits;
@@ -294,12 +314,13 @@ module stream_parser (
     end
   end
 
-  // capture output, once per word
+  // capture output, once per segment
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      cap_valid <= 1'b0;
+      cap_valid <= '0;
     end else begin
-      cap_valid <= advance && k_valid[3] && !k_event[3] && compacted_count != 5'd0;
+      for (int i = 0; i < 4; i++)
+        cap_valid[i] <= advance && k_valid[3] && !k_event[3] && compacted_count != 5'd0 && k_stream[3] == 2'(i);
     end
   end
 
@@ -312,7 +333,8 @@ module stream_parser (
 
   // pass registers
   logic         p_valid, p_event, p_tick, p_led;
-  logic [2:0]   p_flags;
+  logic [5:0]   p_flags;
+  logic [1:0]   p_stream;
   logic [1:0]   p_led_tag;
   logic [4:0]   p_start, p_end;
   logic [15:0]  p_data, p_ls, p_fe, p_other;
@@ -329,13 +351,14 @@ module stream_parser (
     end else begin
       p_valid <= s_valid;
       p_event <= s_valid && s_event;
-      p_tick  <= s_valid && !s_event && s_first;
+      p_tick  <= s_valid && !s_event && s_first && s_tick;
       p_led   <= s_valid && !s_event && led;
       p_flags <= s_flags;
     end
   end
 
   always_ff @(posedge clk) begin
+    p_stream  <= s_stream;
     p_led_tag <= slot_of(cursor, s_bound);
     p_start   <= pass_start;
     p_end     <= pass_end;
@@ -349,7 +372,8 @@ module stream_parser (
 
   // first symbols of each kind in the pass
   logic         u_valid, u_event, u_tick, u_led;
-  logic [2:0]   u_flags;
+  logic [5:0]   u_flags;
+  logic [1:0]   u_stream;
   logic [1:0]   u_led_tag;
   logic [4:0]   u_start, u_end;
   logic [15:0]  u_data, u_ls, u_control, u_present, u_head, u_fe_first, u_before_fe, u_before_other;
@@ -393,6 +417,7 @@ module stream_parser (
   );
 
   always_ff @(posedge clk) begin
+    u_stream       <= p_stream;
     u_led_tag      <= p_led_tag;
     u_start        <= p_start;
     u_end          <= p_end;
@@ -504,7 +529,8 @@ module stream_parser (
   end
 
   logic         q_valid, q_event, q_tick, q_led;
-  logic [2:0]   q_flags;
+  logic [5:0]   q_flags;
+  logic [1:0]   q_stream;
   logic [1:0]   q_led_tag;
   logic [2:0]   q_next [8];
   logic [7:0]   q_violation, q_crc_end;
@@ -532,6 +558,7 @@ module stream_parser (
   end
 
   always_ff @(posedge clk) begin
+    q_stream     <= u_stream;
     q_led_tag    <= u_led_tag;
     q_next       <= next_state;
     q_violation  <= violation;
@@ -548,28 +575,39 @@ module stream_parser (
     q_bytes      <= u_bytes;
   end
 
-  // frame state loop
-  logic [2:0] state, state_in, state_led;
+  // frame state loop, one state per stream
+  logic [2:0] state [4];
+  logic [2:0] state_in, state_led;
+  logic [3:0] affected;
+  logic       checks_now;
 
   always_comb begin
-    state_in  = q_event ? WAIT : state;
-    state_led = q_led ? F0 : state_in;
+    checks_now = checks[q_stream];
+    state_in   = q_event ? WAIT : state[q_stream];
+    state_led  = q_led ? F0 : state_in;
+    for (int i = 0; i < 4; i++) affected[i] = q_flags[DOWN] || q_flags[CLEAR] || q_flags[i];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state <= WAIT;
+      state <= '{default: WAIT};
     end else if (q_valid) begin
-      if (q_event)     state <= WAIT;
-      else if (checks) state <= q_next[state_led];
+      if (q_event) begin
+        for (int i = 0; i < 4; i++) if (affected[i]) state[i] <= WAIT;
+      end else if (checks_now) begin
+        state[q_stream] <= q_next[state_led];
+      end
     end
   end
 
-  assign in_frame = state >= F0;
+  always_comb begin
+    for (int i = 0; i < 4; i++) in_frame[i] = state[i] >= F0;
+  end
 
   // checks that follow the state
   logic         r_valid, r_event, r_tick, r_led, r_check;
-  logic [2:0]   r_flags;
+  logic [5:0]   r_flags;
+  logic [1:0]   r_stream;
   logic [1:0]   r_led_tag;
   logic [2:0]   r_before, r_state;
   logic [7:0]   r_violation, r_crc_end;
@@ -587,23 +625,26 @@ module stream_parser (
       r_led       <= 1'b0;
       r_check     <= 1'b0;
       r_flags     <= '0;
-      inc_voided  <= 1'b0;
-      void_cause  <= 1'b0;
-      frame_start <= 1'b0;
+      inc_voided  <= '0;
+      void_cause  <= '0;
+      frame_start <= '0;
     end else begin
       r_valid     <= q_valid;
       r_event     <= q_event;
       r_tick      <= q_tick;
       r_led       <= q_led;
-      r_check     <= q_valid && !q_event && checks;
+      r_check     <= q_valid && !q_event && checks_now;
       r_flags     <= q_flags;
-      inc_voided  <= q_valid && q_event && (q_flags[DOWN] || q_flags[RESTART]) && state >= F0 && checks;
-      void_cause  <= !q_flags[DOWN];
-      frame_start <= q_valid && q_led;
+      for (int i = 0; i < 4; i++) begin
+        inc_voided[i]  <= q_valid && q_event && (q_flags[DOWN] || q_flags[i]) && state[i] >= F0 && checks[i];
+        void_cause[i]  <= !q_flags[DOWN];
+        frame_start[i] <= q_valid && q_led && q_stream == 2'(i);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    r_stream     <= q_stream;
     r_led_tag    <= q_led_tag;
     r_before     <= state_in;
     r_state      <= state_led;
@@ -622,73 +663,97 @@ module stream_parser (
     r_bytes      <= q_bytes;
   end
 
+  // lines and byte carry of the pass's stream
+  logic [16:0] lines [4];
+  logic [17:0] byte_carry [4];
   logic        data_phase, ls_accepted, fe_hit, line_open;
-  logic [16:0] lines_base, lines;
+  logic [16:0] lines_base;
+  logic [17:0] carry_now;
 
   always_comb begin
     data_phase  = r_check && (r_state == FL || (r_state == F0 && !r_data_first));
     ls_accepted = data_phase && r_ls_taken;
     fe_hit      = data_phase && r_fe_reached;
     line_open   = r_state == FL;
-    lines_base  = r_led ? 17'd0 : lines;
-  end
-
-  // line and timing references
-  logic [17:0] carry;
-  logic        frame_reference, line_reference;
-  logic [1:0]  frame_tag, line_tag;
-  logic [30:0] frame_age, line_age, frame_age_now, line_age_now;
-  logic [30:0] frame_age_next, line_age_next;
-
-  always_comb begin
-    frame_age_now = r_tick ? frame_age_next : frame_age;
-    line_age_now  = r_tick ? line_age_next : line_age;
+    lines_base  = r_led ? 17'd0 : lines[r_stream];
+    carry_now   = byte_carry[r_stream];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      lines           <= '0;
-      carry           <= '0;
-      frame_reference <= 1'b0;
-      line_reference  <= 1'b0;
-      frame_tag       <= '0;
-      line_tag        <= '0;
-      frame_age       <= '0;
-      line_age        <= '0;
-      frame_age_next  <= 31'd1;
-      line_age_next   <= 31'd1;
-    end else if (r_valid) begin
-      // the age one word on is kept ready, so no adder sits in front of the intervals
-      frame_age      <= r_check && r_led ? 31'd0 : frame_age_now;
-      line_age       <= ls_accepted ? 31'd0 : line_age_now;
-      frame_age_next <= r_check && r_led ? 31'd1 : r_tick && frame_age_next != '1 ? frame_age_next + 31'd1 : frame_age_next;
-      line_age_next  <= ls_accepted ? 31'd1 : r_tick && line_age_next != '1 ? line_age_next + 31'd1 : line_age_next;
-      if (r_event && r_flags[CLEAR]) begin
-        frame_reference <= 1'b0;
-        line_reference  <= 1'b0;
-      end
-      if (r_check && r_led) begin
-        frame_reference <= 1'b1;
-        frame_tag       <= r_led_tag;
-        line_reference  <= ls_accepted;
-      end else if (ls_accepted) begin
-        line_reference <= 1'b1;
-      end
-      if (ls_accepted) line_tag <= r_ls_tag;
-      if (r_check) lines <= lines_base == '1 ? lines_base : lines_base + 17'(ls_accepted);
-      if (ls_accepted) carry <= 18'(r_ls_rest);
-      else if (carry < 18'h3FFE0) carry <= carry + 18'(r_span);
-      else carry <= '1;
+      lines <= '{default: '0};
+      byte_carry <= '{default: '0};
+    end else if (r_valid && !r_event) begin
+      if (r_check) lines[r_stream] <= lines_base == '1 ? lines_base : lines_base + 17'(ls_accepted);
+      if (ls_accepted) byte_carry[r_stream] <= 18'(r_ls_rest);
+      else if (carry_now < 18'h3FFE0) byte_carry[r_stream] <= carry_now + 18'(r_span);
+      else byte_carry[r_stream] <= '1;
     end
   end
 
-  // results of the pass
+  // time references. Times count words of the transport, shared by the four
+  // streams, and each reference keeps the word and slot of its symbol. Every
+  // 2^31 words a reference ages by one step, and one that is two steps old is
+  // beyond every window, so the 32-bit difference never wraps unseen.
+  logic [31:0] words, words_now;
+  logic        wrapped;
+  logic [3:0]  frame_reference, line_reference;
+  logic [33:0] frame_time [4];
+  logic [33:0] line_time [4];
+  logic [1:0]  frame_steps [4];
+  logic [1:0]  line_steps [4];
+  logic [3:0]  cleared;
+
+  always_comb begin
+    words_now = r_tick ? words + 32'd1 : words;
+    wrapped   = r_tick && words_now[30:0] == 31'd0;
+    for (int i = 0; i < 4; i++) cleared[i] = r_event && (r_flags[CLEAR] || r_flags[i]);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      words           <= '0;
+      frame_reference <= '0;
+      line_reference  <= '0;
+      frame_steps     <= '{default: '0};
+      line_steps      <= '{default: '0};
+    end else if (r_valid) begin
+      words <= words_now;
+      for (int i = 0; i < 4; i++) begin
+        if (wrapped && frame_steps[i] != 2'd2) frame_steps[i] <= frame_steps[i] + 2'd1;
+        if (wrapped && line_steps[i] != 2'd2)  line_steps[i]  <= line_steps[i] + 2'd1;
+        if (cleared[i]) begin
+          frame_reference[i] <= 1'b0;
+          line_reference[i]  <= 1'b0;
+        end
+      end
+      if (r_check && r_led) begin
+        frame_reference[r_stream] <= 1'b1;
+        frame_steps[r_stream]     <= 2'd0;
+        line_reference[r_stream]  <= ls_accepted;
+      end else if (ls_accepted) begin
+        line_reference[r_stream] <= 1'b1;
+      end
+      if (ls_accepted) line_steps[r_stream] <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_valid && r_check && r_led) frame_time[r_stream] <= {words_now, r_led_tag};
+    if (r_valid && ls_accepted)      line_time[r_stream]  <= {words_now, r_ls_tag};
+  end
+
+  // results of the pass, with the stream's configuration
   logic [33:0]  t_frame_interval, t_line_interval;
-  logic         t_frame_check, t_line_check;
+  logic         t_frame_check, t_line_check, t_frame_far, t_line_far;
   logic [18:0]  t_length_a, t_length_b;
   logic         t_check_a, t_check_b, t_fe;
   logic [16:0]  t_lines;
   logic         t_framing_led, t_framing_pass;
+  logic [1:0]   t_stream;
+  logic [17:0]  t_line_bytes;
+  logic [15:0]  t_line_count;
+  logic [31:0]  t_frame_min, t_frame_max, t_line_min, t_line_max;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -700,8 +765,8 @@ module stream_parser (
       t_framing_led  <= 1'b0;
       t_framing_pass <= 1'b0;
     end else begin
-      t_frame_check  <= r_valid && r_check && r_led && frame_reference;
-      t_line_check   <= r_valid && ls_accepted && line_reference && !r_led;
+      t_frame_check  <= r_valid && r_check && r_led && frame_reference[r_stream];
+      t_line_check   <= r_valid && ls_accepted && line_reference[r_stream] && !r_led;
       t_check_a      <= r_valid && ls_accepted && line_open;
       t_check_b      <= r_valid && fe_hit && (ls_accepted || line_open);
       t_fe           <= r_valid && fe_hit;
@@ -711,11 +776,20 @@ module stream_parser (
   end
 
   always_ff @(posedge clk) begin
-    t_frame_interval <= {frame_age_now, 2'(r_led_tag)} - 34'(frame_tag);
-    t_line_interval  <= {line_age_now, 2'(r_ls_tag)} - 34'(line_tag);
-    t_length_a       <= 19'(carry) + 19'(r_ls_offset);
-    t_length_b       <= ls_accepted ? 19'(r_fe_line) : 19'(carry) + 19'(r_fe_offset);
+    t_frame_interval <= {words_now, r_led_tag} - frame_time[r_stream];
+    t_line_interval  <= {words_now, r_ls_tag} - line_time[r_stream];
+    t_frame_far      <= frame_steps[r_stream] == 2'd2;
+    t_line_far       <= line_steps[r_stream] == 2'd2;
+    t_length_a       <= 19'(carry_now) + 19'(r_ls_offset);
+    t_length_b       <= ls_accepted ? 19'(r_fe_line) : 19'(carry_now) + 19'(r_fe_offset);
     t_lines          <= lines_base + 17'(ls_accepted);
+    t_stream         <= r_stream;
+    t_line_bytes     <= line_bytes[18*r_stream +: 18];
+    t_line_count     <= line_count[16*r_stream +: 16];
+    t_frame_min      <= frame_time_min[32*r_stream +: 32];
+    t_frame_max      <= frame_time_max[32*r_stream +: 32];
+    t_line_min       <= line_time_min[32*r_stream +: 32];
+    t_line_max       <= line_time_max[32*r_stream +: 32];
   end
 
   // CRC of the data bytes and the received CRC
@@ -734,47 +808,62 @@ module stream_parser (
     crc_pass_end = r_check && r_crc_end[r_state];
   end
 
-  logic crc_valid, crc_ok;
+  logic       crc_valid, crc_ok;
+  logic [1:0] crc_stream;
 
-  stream_crc frame_crc (
-    .clk          (clk),
-    .rst          (rst),
-    .in_valid     (r_valid && !r_event),
-    .in_bytes     (r_bytes),
-    .in_mask      (mask_now),
-    .in_init      (r_led),
-    .in_done      (crc_pass_end),
-    .result_valid (crc_valid),
-    .result_ok    (crc_ok)
+  stream_engine_crc frame_crc (
+    .clk           (clk),
+    .rst           (rst),
+    .in_valid      (r_valid && !r_event),
+    .in_stream     (r_stream),
+    .in_bytes      (r_bytes),
+    .in_mask       (mask_now),
+    .in_init       (r_led),
+    .in_done       (crc_pass_end),
+    .result_valid  (crc_valid),
+    .result_stream (crc_stream),
+    .result_ok     (crc_ok)
   );
 
   // window comparisons
-  function automatic logic outside(input logic [33:0] interval, input logic [31:0] minimum,
+  function automatic logic outside(input logic [33:0] interval, input logic far, input logic [31:0] minimum,
                                    input logic [31:0] maximum);
-    return (minimum != 32'd0 || maximum != 32'd0) && (interval < 34'(minimum) || interval > 34'(maximum));
+    return (minimum != 32'd0 || maximum != 32'd0) && (far || interval < 34'(minimum) || interval > 34'(maximum));
   endfunction
 
-  logic length_checked;
-  assign length_checked = line_bytes != 18'd0;
+  logic length_checked, length_a_bad, length_b_bad, count_bad, frame_late, line_late;
+
+  always_comb begin
+    length_checked = t_line_bytes != 18'd0;
+    length_a_bad   = t_check_a && length_checked && t_length_a != 19'(t_line_bytes);
+    length_b_bad   = t_check_b && length_checked && t_length_b != 19'(t_line_bytes);
+    count_bad      = t_fe && length_checked && t_lines != 17'(t_line_count);
+    frame_late     = t_frame_check && outside(t_frame_interval, t_frame_far, t_frame_min, t_frame_max);
+    line_late      = t_line_check && outside(t_line_interval, t_line_far, t_line_min, t_line_max);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      inc_frames      <= 1'b0;
-      inc_crc_errors  <= 1'b0;
+      inc_frames      <= '0;
+      inc_crc_errors  <= '0;
       inc_line_length <= '0;
-      inc_line_count  <= 1'b0;
+      inc_line_count  <= '0;
       inc_framing     <= '0;
-      inc_frame_time  <= 1'b0;
-      inc_line_time   <= 1'b0;
+      inc_frame_time  <= '0;
+      inc_line_time   <= '0;
     end else begin
-      inc_frames      <= crc_valid && crc_ok;
-      inc_crc_errors  <= crc_valid && !crc_ok;
-      inc_line_length <= 2'(t_check_a && length_checked && t_length_a != 19'(line_bytes))
-                       + 2'(t_check_b && length_checked && t_length_b != 19'(line_bytes));
-      inc_line_count  <= t_fe && length_checked && t_lines != 17'(line_count);
-      inc_framing     <= 2'(t_framing_led) + 2'(t_framing_pass);
-      inc_frame_time  <= t_frame_check && outside(t_frame_interval, frame_time_min, frame_time_max);
-      inc_line_time   <= t_line_check && outside(t_line_interval, line_time_min, line_time_max);
+      for (int i = 0; i < 4; i++) begin
+        logic crc_here, pass_here;
+        crc_here  = crc_valid && crc_stream == 2'(i);
+        pass_here = t_stream == 2'(i);
+        inc_frames[i]          <= crc_here && crc_ok;
+        inc_crc_errors[i]      <= crc_here && !crc_ok;
+        inc_line_length[2*i+:2] <= pass_here ? 2'(length_a_bad) + 2'(length_b_bad) : 2'd0;
+        inc_line_count[i]      <= pass_here && count_bad;
+        inc_framing[2*i+:2]    <= pass_here ? 2'(t_framing_led) + 2'(t_framing_pass) : 2'd0;
+        inc_frame_time[i]      <= pass_here && frame_late;
+        inc_line_time[i]       <= pass_here && line_late;
+      end
     end
   end
 

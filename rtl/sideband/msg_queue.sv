@@ -1,0 +1,230 @@
+module msg_queue (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        header_valid,
+  input  logic [3:0]  lct,
+  input  logic [55:0] rad,
+  input  logic        broadcast,
+  input  logic        path,
+  input  logic        somt,
+  input  logic        eomt,
+  input  logic        seqno,
+  input  logic [5:0]  body_length,
+  input  logic        body_valid,
+  input  logic [5:0]  body_index,
+  input  logic [7:0]  body_data,
+  input  logic        chunk_end,
+  input  logic        chunk_good,
+  input  logic [31:0] stamp,
+
+  output logic        order_error,
+  output logic        room_error,
+  output logic        accepted,
+
+  input  logic [9:0]  request_address,
+  output logic [7:0]  request_data,
+
+  output logic        execute_valid,
+  output logic [2:0]  execute_slot,
+  output logic        execute_reply_slot,
+  output logic [3:0]  execute_lct,
+  output logic [55:0] execute_rad,
+  output logic        execute_broadcast,
+  output logic        execute_crc_bad,
+  output logic        execute_too_long,
+  output logic [7:0]  execute_length,
+  input  logic        execute_done,
+  input  logic [8:0]  execute_reply_length,
+  input  logic [6:0]  execute_id,
+  input  logic        execute_nak,
+
+  output logic        head_valid,
+  output logic        head_reply_slot,
+  output logic [3:0]  head_lct,
+  output logic [55:0] head_rad,
+  output logic        head_path,
+  output logic        head_seqno,
+  output logic [8:0]  head_reply_length,
+  output logic [6:0]  head_id,
+  output logic        head_nak,
+  output logic [31:0] head_stamp,
+  input  logic        pop,
+
+  output logic        held
+);
+
+  // message assembly, one per sequence number
+  logic [1:0]  active, crc_bad, too_long;
+  logic [2:0]  slot [2];
+  logic [7:0]  length [2];
+  logic [3:0]  message_lct [2];
+  logic [55:0] message_rad [2];
+  logic [1:0]  message_broadcast, message_path;
+  logic [7:0]  slot_busy;
+  logic [2:0]  free_slot;
+  logic        chunk_taken, chunk_seqno, chunk_eomt;
+  logic [8:0]  write_index, total;
+
+  always_comb begin
+    free_slot = '0;
+    for (int i = 7; i >= 0; i--) if (!slot_busy[i]) free_slot = 3'(i);
+  end
+
+  assign write_index = 9'(length[chunk_seqno]) + 9'(body_index);
+  assign total       = 9'(length[chunk_seqno]) + 9'(body_length) - 9'd1;
+
+  msg_ram #(.DEPTH(1024), .WIDTH(8)) u_requests (
+    .clk,
+    .write(body_valid && chunk_taken && write_index < 9'd128),
+    .write_address({slot[chunk_seqno], write_index[6:0]}),
+    .write_data(body_data),
+    .read_address(request_address),
+    .read_data(request_data)
+  );
+
+  // queue of at most three requests: the one in DOWN_REP, a held reply and
+  // one waiting for its answer
+  logic [1:0]  head, tail, execute_index;
+  logic [1:0]  count, answered;
+  logic [2:0]  entry_slot [4];
+  logic [3:0]  entry_lct [4];
+  logic [55:0] entry_rad [4];
+  logic [3:0]  entry_broadcast, entry_path, entry_seqno, entry_crc_bad, entry_too_long, entry_nak;
+  logic [7:0]  entry_length [4];
+  logic [31:0] entry_stamp [4];
+  logic [8:0]  entry_reply_length [4];
+  logic [6:0]  entry_id [4];
+  logic        push;
+
+  assign execute_index      = head + answered;
+  assign execute_valid      = (count > answered) && (answered < 2'd2);
+  assign execute_slot       = entry_slot[execute_index];
+  assign execute_reply_slot = execute_index[0];
+  assign execute_lct        = entry_lct[execute_index];
+  assign execute_rad        = entry_rad[execute_index];
+  assign execute_broadcast  = entry_broadcast[execute_index];
+  assign execute_crc_bad    = entry_crc_bad[execute_index];
+  assign execute_too_long   = entry_too_long[execute_index];
+  assign execute_length     = entry_length[execute_index];
+
+  assign head_valid        = (answered != 2'd0);
+  assign head_reply_slot   = head[0];
+  assign head_lct          = entry_lct[head];
+  assign head_rad          = entry_rad[head];
+  assign head_path         = entry_path[head];
+  assign head_seqno        = entry_seqno[head];
+  assign head_reply_length = entry_reply_length[head];
+  assign head_id           = entry_id[head];
+  assign head_nak          = entry_nak[head];
+  assign head_stamp        = entry_stamp[head];
+  assign held              = (answered == 2'd2);
+
+  assign push = chunk_end && chunk_taken && chunk_eomt && (count != 2'd3);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      active            <= '0;
+      crc_bad           <= '0;
+      too_long          <= '0;
+      slot              <= '{default: '0};
+      length            <= '{default: '0};
+      message_lct       <= '{default: '0};
+      message_rad       <= '{default: '0};
+      message_broadcast <= '0;
+      message_path      <= '0;
+      slot_busy         <= '0;
+      chunk_taken       <= 1'b0;
+      chunk_seqno       <= 1'b0;
+      chunk_eomt        <= 1'b0;
+      order_error       <= 1'b0;
+      room_error        <= 1'b0;
+      accepted          <= 1'b0;
+      head              <= '0;
+      tail              <= '0;
+      count             <= '0;
+      answered          <= '0;
+      entry_slot        <= '{default: '0};
+      entry_lct         <= '{default: '0};
+      entry_rad         <= '{default: '0};
+      entry_broadcast   <= '0;
+      entry_path        <= '0;
+      entry_seqno       <= '0;
+      entry_crc_bad     <= '0;
+      entry_too_long    <= '0;
+      entry_nak         <= '0;
+      entry_length      <= '{default: '0};
+      entry_stamp       <= '{default: '0};
+      entry_reply_length <= '{default: '0};
+      entry_id          <= '{default: '0};
+    end else begin
+      order_error <= 1'b0;
+      room_error  <= 1'b0;
+      accepted    <= 1'b0;
+
+      // a new message replaces one of the same seqno, which counts as an error
+      if (header_valid) begin
+        chunk_seqno <= seqno;
+        chunk_eomt  <= eomt;
+        chunk_taken <= somt || active[seqno];
+        if (somt) begin
+          order_error <= active[seqno];
+          if (active[seqno]) slot_busy[slot[seqno]] <= 1'b0;
+          slot_busy[free_slot]       <= 1'b1;
+          active[seqno]              <= 1'b1;
+          slot[seqno]                <= free_slot;
+          length[seqno]              <= '0;
+          crc_bad[seqno]             <= 1'b0;
+          too_long[seqno]            <= 1'b0;
+          message_lct[seqno]         <= lct;
+          message_rad[seqno]         <= rad;
+          message_broadcast[seqno]   <= broadcast;
+          message_path[seqno]        <= path;
+        end else if (!active[seqno]) begin
+          order_error <= 1'b1;
+        end
+      end
+
+      if (body_valid && chunk_taken && write_index >= 9'd128) too_long[chunk_seqno] <= 1'b1;
+
+      if (chunk_end && chunk_taken) begin
+        chunk_taken <= 1'b0;
+        length[chunk_seqno] <= (total > 9'd255) ? 8'd255 : total[7:0];
+        if (!chunk_good) crc_bad[chunk_seqno] <= 1'b1;
+        if (chunk_eomt) begin
+          active[chunk_seqno] <= 1'b0;
+          if (count == 2'd3) begin
+            room_error <= 1'b1;
+            slot_busy[slot[chunk_seqno]] <= 1'b0;
+          end else begin
+            accepted                 <= 1'b1;
+            entry_slot[tail]         <= slot[chunk_seqno];
+            entry_lct[tail]          <= message_lct[chunk_seqno];
+            entry_rad[tail]          <= message_rad[chunk_seqno];
+            entry_broadcast[tail]    <= message_broadcast[chunk_seqno];
+            entry_path[tail]         <= message_path[chunk_seqno];
+            entry_seqno[tail]        <= chunk_seqno;
+            entry_crc_bad[tail]      <= crc_bad[chunk_seqno] || !chunk_good;
+            entry_too_long[tail]     <= too_long[chunk_seqno] || total > 9'd128;
+            entry_length[tail]       <= (total > 9'd128) ? 8'd128 : total[7:0];
+            entry_stamp[tail]        <= stamp;
+          end
+        end
+      end
+
+      // answers and the request slots they free
+      if (execute_done) begin
+        slot_busy[entry_slot[execute_index]]  <= 1'b0;
+        entry_reply_length[execute_index]     <= execute_reply_length;
+        entry_id[execute_index]               <= execute_id;
+        entry_nak[execute_index]              <= execute_nak;
+      end
+
+      tail     <= tail + 2'(push);
+      head     <= head + 2'(pop);
+      count    <= count + 2'(push) - 2'(pop);
+      answered <= answered + 2'(execute_done) - 2'(pop);
+    end
+  end
+
+endmodule

@@ -1,0 +1,35 @@
+# Top-level testbench lists
+
+The lists name the runs of the top-level testbench (`tb/tb_top.sv`), one run a line: a label, the plusargs and the runner's fields (`limit=` wall-clock seconds, `expect=fail`, `match=`). `ci.list` holds the short forms that `make test` runs, `full.list` the full-length forms for a release, `selftest.list` the planted errors that every check must report, and `gate.list` the smoke run on the synthesized netlist.
+
+## Transport tests
+
+The transport tests start the reference model's source with no stream and an empty table, as the image's tables are after reset. After lane lock the testbench configures the sixteen stream units, drives the payload allocation registers and sends ACT sequences from the source with the same table. The allocation registers are driven through the register bus (DPCD_ADDRESS, then DPCD_DATA writes of 0x001C0 to 0x001C2) until the sideband engine's AUX path is used for them. Table updated and ACT handled are read back through DPCD_DATA.
+
+Every test ends by clearing the table with an ACT, so that no unit has slots, and then takes a STAT_CONTROL snapshot. Every counter of every stream unit (FRAMES, CRC_ERRORS, VOIDED, the length, framing and interval errors, and SLOTS) must then equal the reference model's `ReceiverModel` for the same front-end traffic. MTP_COUNT, SR_COUNT and ACT_SWITCHES must agree with the model's list of received MTPs, and ACT_ERRORS, LINK_DOWNS, RESTART_LAST, the epoch, ALLOC_WRITES, ALLOC_ERRORS, LOSS_MARKERS and LANE_MISMATCH with its totals.
+
+A probe on the transport inputs of all sixteen stream units checks every core word while the lanes are locked. All sixteen units must see the same word in the same cycle. Each MTP must be tagged from one table only, with one epoch, and its tags must equal the table in force. A switch must be marked on word 0 of exactly the MTP that follows the fourth ACT in the model, with the epoch advanced by one and the restart mask of the allocations written since the last switch. After a link-down the hold mask must name the units whose slots differ between the pending and active tables. A test whose units are not in the image fails; it is never skipped.
+
+| Test | Shows |
+|---|---|
+| `full_rate_16` | 1.08 Gsymbol/s with sixteen streams in all 63 slots, with no FILL and two planted CRC errors per unit. Units carry frame and line windows that are met or missed, a wider line, an extra line and checks switched off. No loss marker, link loss or link-down occurs, and the full form spans 500 µs (two SR periods). |
+| `full_rate_63` | The same with one stream in all 63 slots (252 symbols per MTP). |
+| `act_switches` | Random allocations (new, resize, move, delete, clear, reuse of a freed unit in the same epoch, rejected writes) with an ACT after each group and frames running on every stream. There is no false CRC error at any switch. The short form makes 24 switches, the full form 1,000. |
+| `act_unit_reuse` | A deleted payload's unit takes a new ID in the same epoch beside a resize. Only that unit's restart bit is set, it voids its open frame, and the resized and moved streams keep theirs. |
+| `loss_marker_streams` | A header error with the streams running voids every open frame without a CRC error, and the lanes lock again at the next SR. A second header error while a resize is pending, with the source's ACT inside the link-down, holds the changed units void (SLOTS only) until the next ACT, and ACT handled stays clear. |
+| `late_switch` | Word 0 of the switch MTP is the first word tagged from the new table, because the switch moves slot 3 between two units. A write whose final DPCD_DATA access is timed from the predicted wire time of the switch MTP lands between the fourth ACT and the switch edge (part of this switch) or at or after the edge (left for the next). The outcome is checked against the landing cycle probed at the demux (alloc_done against act_switch), and a write whose alloc_done falls in the cycle of act_switch counts as landed at the edge. |
+| `back_to_back_act` | An ACT sequence that starts in the switch MTP of the previous one makes a second switch, with no ACT error. |
+| `write_in_mtp` | An allocation without ACT stays in the pending table for at least 80 MTPs. The epoch, ACT_SWITCHES and the tags do not move. |
+| `stale_updated` | Table updated reads 1 only once the pending table holds the last write, and ACT handled reads 0 from an allocation write to the next switch. The clear bits of PAYLOAD_TABLE_UPDATE_STATUS are checked as well. |
+| `capture_2gbps` | Units 0 to 4 deliver 2.005 Gb/s of 9-bit symbols into a one-shot capture while the host reads the committed words at 30 MB/s on average. The records must match a packing of the model's stream symbols bit for bit, with no record dropped. The SDRAM must be busy in at most 70 % of its cycles, counted at the parts' pins from the first capture write to the last. A busy cycle carries a command, lies in its tRCD, tRP, tRFC or burst, or carries read data. The short form fills 24,576 words and the full form 13,107,200 words (50 MB, about 206 ms). |
+| `link_realign_two_failures`, `link_idle_return` | Tests of the link receiver's retries and of idle blocks, hooked in when the receiver has its event outputs. |
+
+The model gives a unit the geometry of each stream that replaces its own at a switch, with checks on and no interval windows. The streams of `full_rate_16` and `full_rate_63` therefore start at once on the source (they have no slots until the first switch), so the units keep their windows, wrong sizes and disabled checks. The other tests program each unit with its streams' own geometry.
+
+The full form of `capture_2gbps` reads the words written after the capture from the SDRAM model directly, because the host would need over a second of simulated time for 50 MB. The words read during the capture come through the host as in the short form. A dump's trailer (`0x84`, tag, status, word count), where the image sends one, must name the dump and all its words.
+
+The stale-updated case of the message model writes ID 2 at start slot 1 while ID 1 holds slot 1. In the image that write is rejected, because a new payload must start at the first free slot, so the test writes ID 2 at slot 2.
+
+## Planted errors
+
+Each transport test run with `+inject=flip_expected` alters one expected counter (unit 3's CRC_ERRORS) and must fail. `+inject=tp_flip` alters one tag of every switch MTP before the probe's check, and the capture test with `+inject=flip_expected` alters one symbol of the fourth record.
