@@ -1,0 +1,326 @@
+============================================
+MST branch emulator: host program user guide
+============================================
+
+The host program ``host/moreen.py`` drives the image over the USB FIFO bridge.
+It sends the read, write and dump commands of the interface manual (Host
+interface, Commands) and builds every operation from them: registers by name,
+the topology that the control core loads, HPD, stream captures, counters, the
+event log and the raw logger. It needs Python 3.11 and its standard library.
+PyYAML is used only for topology files in YAML, and pyftdi only for an
+``ftdi://`` device.
+
+The program sends one command at a time and checks the tag, the response code
+and, for a dump, the trailer of every response. A dump whose trailer reports
+padding (status 4) keeps only the words that came from SDRAM, and the program
+says so. Each command prints its results as plain text, and an error ends the
+command with a line that starts with ``error:`` and an exit status of 1.
+
+The example sessions below were made by running the program against its fake
+device (``--device fake``). The fake answers the command protocol from a
+register map and SDRAM held in memory, starts with two streams and a few log
+entries, and finishes a capture or a logger run as soon as it is triggered.
+Its figures are therefore made up, and a real image gives other values.
+
+Connecting
+==========
+
+The program talks to a device given with ``--device`` or in the
+``MOREEN_DEVICE`` environment variable:
+
+=======================  =====================================================
+Device                   Transport
+=======================  =====================================================
+a path (``/dev/...``)    a character device or pipe that carries the bridge's
+                         bytes in both directions
+``ftdi://...``           the FT245-style synchronous FIFO through pyftdi, for
+                         example ``ftdi://ftdi:232h/1``
+``fake``                 the simulated image, for trying the commands
+=======================  =====================================================
+
+Every response must arrive within ``--timeout`` seconds (2 by default).
+``moreen.py --help`` lists the commands and ``moreen.py COMMAND --help`` gives
+the options of one of them. ``moreen.py registers`` lists the register names
+without a device.
+
+Each run of the program opens the device, carries out one command and closes
+it. The ``shell`` command keeps the device open and reads one command a line
+from the terminal or from standard input. The fake keeps its state only
+within one run, so the sessions below use ``shell``.
+
+First commands
+==============
+
+``info`` shows the identity and the state of the clocks, the link, SDRAM and
+the control core. ``read`` takes register names, stream unit registers as
+``NAME.n``, or byte addresses. A register that does not exist, or whose
+domain is in reset, reads with status 1.
+
+.. code-block:: text
+
+   $ host/moreen.py --device fake info
+   ID             0x4D535442
+   VERSION        108
+   CLOCK_STATUS   0xF  (PLL A, PLL B, PLL C, forwarded clock)
+   LINK_STATUS    0x77  (state 7; pairs aligned, lanes locked, clock running)
+   SDRAM_STATUS   0x00A50001  (initialized, 165 refreshes)
+   CPU_FIRMWARE   0x00000101  (version 1; ready)
+   $ host/moreen.py --device fake read LINK_STATUS SB_STATUS CRC_ERRORS.3 0x0018
+   LINK_STATUS          0x00000077  119
+   SB_STATUS            0x000000F2  242
+   CRC_ERRORS.3         0x00000000  0
+   0x0018               status 1  (no register, or its domain is in reset)
+   $ host/moreen.py --device fake write SCRATCH 0x600DF00D
+   SCRATCH <- 0x600DF00D
+   $ host/moreen.py --device fake write LINK_LOSS 0
+   error: LINK_LOSS is read-only; the image would ignore the write (use --force to send it)
+
+CRC_ERRORS.3 reads 0 here although the fake's unit 3 has counted a CRC error,
+because counter reads return the copy taken at the last snapshot (see Reading
+counters and events). ``dump ADDRESS COUNT`` prints SDRAM words with their
+addresses.
+
+On the raw logger image the pages from ``0x05xx`` up answer with status 1,
+so only ``info``, ``read``, ``write``, ``dump``, ``hpd --direct`` and
+``logger`` apply there.
+
+Loading a topology
+==================
+
+The topology is written in JSON (``.json``) or YAML (any other name) as a list
+of nodes. Node 0 is the branch that the source sees. Every other node names
+its parent, which must be a branch listed before it, and the output port of
+the parent that it hangs on.
+
+=================  ===========================================================
+Field              Meaning
+=================  ===========================================================
+``name``           optional, lets later nodes give it as their parent
+``kind``           ``branch`` or ``sink``
+``ports``          a branch's ports including input port 0, 2 to 15
+``parent``         parent node, by number or name (not for node 0)
+``port``           output port of the parent, 1 to its ports - 1
+``pbn``            full PBN of the link into the node (2560)
+``dpcd_revision``  DPCD revision (``0x12``)
+``guid``           16 bytes in hex (made from the node number if left out)
+``sdp_streams``,   the node's SDP stream and sink counts, 0 to 15 (0)
+``sdp_sinks``
+``edid``           a sink's EDID, in hex or as a file name, up to 256 bytes
+``dpcd``           bytes of the 64-byte DPCD image to change, by offset
+``plugged``        false for a sink or branch that is unplugged at load (true)
+=================  ===========================================================
+
+Sinks that give the same EDID share one copy, and at most 16 different EDIDs
+fit. The DPCD image of each node starts with its revision, a rate of 2.7 Gb/s,
+four lanes with enhanced framing, 0.5 % downspread and its GUID at
+``0x30``, and a branch also has MSTM_CAP set. This file describes a branch
+with a monitor on port 1 and a second branch on port 2, whose own monitor is
+unplugged at load (``tests/cases/host/topology.yaml``):
+
+.. code-block:: yaml
+
+   nodes:
+     - name: root
+       kind: branch
+       ports: 4
+       pbn: 2560
+     - name: monitor-a
+       kind: sink
+       parent: root
+       port: 1
+       pbn: 1280
+       sdp_streams: 1
+       sdp_sinks: 1
+       edid: "00FFFFFFFFFFFF00 3669 0100 01000000 0121 0104"
+     - name: hub
+       kind: branch
+       parent: root
+       port: 2
+       ports: 3
+       pbn: 1280
+     - name: monitor-b
+       kind: sink
+       parent: hub
+       port: 1
+       pbn: 640
+       edid: "00FFFFFFFFFFFF00 3669 0200 02000000 0121 0104"
+       plugged: false
+
+``topology check`` converts the file and checks it with the rules that the
+firmware applies, without a device. ``topology load`` writes the description
+into the control core's data memory at ``0x14000`` through
+CPU_MEMORY_ADDRESS and CPU_MEMORY_DATA, sends LOAD_TOPOLOGY through the
+mailbox and waits for its result. The firmware then sets HPD. ``plug`` and
+``unplug`` change one node and notify the source, and ``hpd on``, ``hpd off``
+and ``hpd irq`` drive HPD and IRQ_HPD.
+
+.. code-block:: text
+
+   $ host/moreen.py --device fake shell < topology-session.txt
+   moreen> topology check tests/cases/host/topology.yaml
+   4 nodes, 2 EDIDs, 912 bytes
+     node  0  branch  on source, 4 ports, PBN 2560
+     node  1  sink    on node 0 port 1, EDID 0, PBN 1280
+     node  2  branch  on node 0 port 2, 3 ports, PBN 1280
+     node  3  sink    on node 2 port 1, EDID 1, PBN 640, unplugged
+   moreen> topology load tests/cases/host/topology.yaml
+   topology loaded: 4 nodes, 2 EDIDs, 912 bytes; HPD set
+   moreen> read CPU_FIRMWARE SB_CONTROL
+   CPU_FIRMWARE         0x00000701  1793
+   SB_CONTROL           0x00000001  1
+   moreen> plug 3
+   node 3 plugged, source notified
+   moreen> hpd irq
+   IRQ_HPD pulse requested
+
+A mailbox command that fails ends with its result and meaning, for example
+``error: mailbox command 2 failed: 5, no topology loaded`` for a plug before
+any topology is loaded. ``mailbox`` sends any mailbox command by name or
+number and prints its result.
+
+Arming and reading a capture
+============================
+
+``capture arm`` writes CAP_SELECT, CAP_TRIGGER, CAP_POST, CAP_START and
+CAP_END and then arms the capture. It refuses to arm while the raw logger
+runs.
+
+====================  ========================================================
+Option                Register and meaning
+====================  ========================================================
+``--units 0,3``       CAP_SELECT, units as a list, a range (``0-7``) or
+                      ``all``
+``--trigger crc``     CAP_TRIGGER bits 3:0, one of ``none`` (forced only),
+                      ``fs``, ``crc``, ``link-down`` and ``act``
+``--trigger-unit 3``  CAP_TRIGGER bits 11:8, the unit for ``fs`` and ``crc``
+``--ring``            CAP_CONTROL bit 3, record from the arm and stop
+                      CAP_POST words after the trigger
+``--post``            CAP_POST, in SDRAM words (73 words a record)
+``--start``,          CAP_START and CAP_END, the ring in SDRAM words, equal
+``--end``             for all 64 MB
+``--force``           trigger at once
+====================  ========================================================
+
+``capture wait`` polls CAP_STATUS until the capture is done. ``capture dump``
+takes a finished capture only, because the image refuses dumps of a running
+ring and limits those of a running one-shot capture to its committed words.
+It reads the whole records that the ring holds, oldest first. In a ring that
+has wrapped, the oldest whole record is found from CAP_RECORDS, because
+records follow each other every 73 words from CAP_START. The program checks
+each record header (tag ``4'hA``, unit, count and sequence), checks that the
+symbols past the count are 0 and prints per unit the records, symbols,
+sequence numbers and any gap. A gap is a run of records that the capture
+dropped (CAP_DROPPED counts their symbols). ``--symbols`` prints the symbols
+of every record, with the framing symbols by name, and ``--output`` writes
+them to a file. The record at CAP_TRIGGER_POINTER is marked as the trigger.
+
+.. code-block:: text
+
+   moreen> capture arm --units 0,3 --trigger crc --trigger-unit 3 --ring --post 146 --start 0x100000 --end 0x100200
+   capture armed on units 0,3, trigger crc unit 3, ring with 146 words after the trigger; CAP_STATUS 0x1C (triggered, done, wrapped)
+   moreen> capture wait
+   CAP_STATUS 0x1C (triggered, done, wrapped), records 12, dropped symbols 0
+   ring 0x100000 to 0x100200, write pointer 0x10016C, trigger pointer 0x1001B6
+   moreen> capture dump --output capture.txt
+   CAP_STATUS 0x1C (triggered, done, wrapped), records 12, dropped symbols 0
+   ring 0x100000 to 0x100200, write pointer 0x10016C, trigger pointer 0x1001B6
+   7 records decoded
+   unit  records  symbols  sequences      missing
+      0        3      612      3 to     5        0
+      3        4      868      2 to     5        0
+   symbols written to capture.txt
+
+The ring of 512 words holds 7 whole records of the 12 written, so the first
+record read starts at ``0x10016D``, one word above the write pointer. The
+file starts like this:
+
+.. code-block:: text
+
+   record 0x10016D unit 3 sequence 2 count 256
+       30   31   32   33   34   35   36   37   38   LS   3A   3B   3C   3D   3E   3F
+       40   41   42   43   44   45   46   47   48   49   4A   4B   4C   LS   4E   4F
+
+Reading counters and events
+===========================
+
+``counters`` writes STAT_CONTROL bit 0, so that every demux and stream unit
+counter is copied in one core cycle, and then reads the copies. With
+``--clear`` the same write also clears the counters, and no event is missed
+between two such reads. STREAM_STATUS is read live and gives the unit's VC
+payload ID and slot count. ``--units`` picks units and ``--nonzero`` leaves out
+units whose counters are all 0.
+
+.. code-block:: text
+
+   moreen> counters --nonzero
+   snapshot taken
+   MTP_COUNT 4210000  SR_COUNT 4111  ACT_SWITCHES 2  ACT_ERRORS 0  ALLOC_WRITES 2  ALLOC_ERRORS 0  LINK_DOWNS 1
+   unit  VCID  slots     FRAMES        CRC     VOIDED   LINE_LEN   LINE_CNT    FRAMING    FRAME_T     LINE_T      SLOTS
+      0     1     12        240          0          1          0          0          0          0          0  184320000
+      3     2     20        239          1          0          0          0          0          0          0  307200000
+
+``events`` reads the oldest entry of the event log from EVENT_HEAD0 to
+EVENT_HEAD2, removes it with EVENT_POP and repeats until the log is empty or
+``--max`` entries are read. ``--keep`` reads the oldest entry without removing
+it. The time is given in core cycles since the core reset and in seconds at
+90 MHz, and the data is decoded by event code. The control core can read the
+same log, and an entry is removed by whichever master pops it first, so only
+one of them should read the log at a time.
+
+.. code-block:: text
+
+   moreen> events
+      core cycles            time  code  event                    data
+          1250000      0.013889 s  0x05  allocation               ID 1, start 1, count 12
+          1400000      0.015556 s  0x05  allocation               ID 2, start 13, count 20
+          1612345      0.017915 s  0x03  ACT switch               restart mask 0x0009, epoch 1
+         90000000      1.000000 s  0x01  link-down                loss marker, lane group 1
+         90000000      1.000000 s  0x11  frame voided             unit 0, link-down
+         90050301      1.000559 s  0x02  lanes locked             REALIGN_TIME 50301 cycles (558.9 us)
+        301777215      3.353080 s  0x10  CRC error                unit 3
+   7 events read, 0 left in the log, 0 lost
+
+Raw logger
+==========
+
+``logger run`` arms the raw logger, waits for LOG_STATUS bit 2 and dumps what
+it recorded. ``--mode burst`` records ``--burst`` link words of 80 bits and
+``--mode lane`` the 20-bit words of the lane group given by ``--group``.
+``--ring`` makes a lane capture wrap until ``logger stop``. The words are
+printed one hex value a line, or written to ``--output``. The steps can also
+be run alone with ``logger arm``, ``logger wait``, ``logger stop`` and
+``logger dump``.
+
+.. code-block:: text
+
+   moreen> logger run --mode burst --burst 1408 --output burst.txt
+   logger armed, burst mode, 1408 link words, LOG_STATUS 0x04 (done)
+   LOG_STATUS 0x04 (done), LOG_WORDS 3520, LOG_DROPPED 0
+   1408 link words written to burst.txt
+   moreen> logger run --mode lane --group 2 --show 4
+   logger armed, lane mode lane group 2, LOG_STATUS 0x04 (done)
+   LOG_STATUS 0x04 (done), LOG_WORDS 60, LOG_DROPPED 0
+   20000
+   20001
+   20002
+   20003
+   ... 92 more (give --output FILE to keep them all)
+
+A burst of 1,408 link words fills 704 lines of five SDRAM words, which is the
+3,520 of LOG_WORDS.
+
+Tests
+=====
+
+The unit tests need no hardware and run from the repository root with
+
+.. code-block:: text
+
+   python3 -m unittest discover -s tests/cases/host
+
+They check the fake device against the byte layout of the Commands table,
+the bridge's checks of tags, response codes and dump trailers, the decoding of
+hand-made capture records and event entries, the topology description and the
+program's commands against the fake. ``python3 tests/cases/host/mutants.py``
+plants one fault at a time in a copy of the program and checks that every
+fault makes a test fail and that every test fails under some fault.
