@@ -15,7 +15,12 @@ TOP_TEXT    := $(shell cat rtl/top/moreen_top.sv)
 TB_DEFINES  := $(if $(findstring stream_block,$(TOP_TEXT)),-DTB_STREAM_PROBES) \
                $(if $(findstring alloc_done,$(TOP_TEXT)),-DTB_DEMUX_PROBES) \
                $(if $(and $(wildcard tb/tb_tests_link.svh),$(findstring lock_event,$(shell cat rtl/link/link_rx.sv))),-DTB_LINK_TESTS) \
-               $(if $(and $(wildcard tb/tb_control.svh),$(wildcard tb/tb_source.cpp)),-DTB_CONTROL_TESTS)
+               $(if $(filter 1,$(CONTROL_TESTS)),-DTB_CONTROL_TESTS)
+
+# the control-path tests triple Verilator's build time, so only the full list
+# (CONTROL_TESTS=1) builds them, into a folder of its own
+CONTROL_TESTS ?=
+SIM_DIR     := $(TB_BUILD)/obj$(if $(filter 1,$(CONTROL_TESTS)),-control)
 
 # the placeholder top stands in while the real top is being written
 ifeq ($(PLACEHOLDER),1)
@@ -35,7 +40,7 @@ COVERAGE_SKIP := $(abspath tb) $(abspath sim)
 
 .PHONY: tb test-ci test-ci-fast test-full selftest gate-smoke x-check coverage model-lib clean-tb
 
-tb: $(TB_BUILD)/obj/tb_sim
+tb: $(SIM_DIR)/tb_sim
 
 # a private build of the model, so that other builds of it never race this one;
 # the model's own make decides whether it is out of date
@@ -44,22 +49,22 @@ model-lib $(MODEL_LIB): FORCE
 
 FORCE:
 
-$(TB_BUILD)/obj/tb_sim: $(TB_DEPENDS) $(RTL_SOURCES)
-	@mkdir -p $(TB_BUILD)/obj
-	verilator $(VERILATOR_FLAGS) -Mdir $(TB_BUILD)/obj -o tb_sim \
+$(SIM_DIR)/tb_sim: $(TB_DEPENDS) $(RTL_SOURCES)
+	@mkdir -p $(SIM_DIR)
+	verilator $(VERILATOR_FLAGS) -Mdir $(SIM_DIR) -o tb_sim \
 	  $(ECP5_MODELS) $(RTL_SOURCES) $(TB_SOURCES) $(TB_CPP) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/verilator.log; exit 1; }
 
 test-ci: tb
-	python3 tb/run_tests.py --sim $(TB_BUILD)/obj/tb_sim --list tests/cases/tb/ci.list --logs $(TB_BUILD)/logs/ci --jobs $(JOBS) $(RUN_FLAGS)
+	python3 tb/run_tests.py --sim $(SIM_DIR)/tb_sim --list tests/cases/tb/ci.list --logs $(TB_BUILD)/logs/ci --jobs $(JOBS) $(RUN_FLAGS)
 
 # stops at the first error, for the planted-fault copies
 test-ci-fast: tb
-	python3 tb/run_tests.py --sim $(TB_BUILD)/obj/tb_sim --list tests/cases/tb/ci.list --logs $(TB_BUILD)/logs/ci --jobs $(JOBS) \
+	python3 tb/run_tests.py --sim $(SIM_DIR)/tb_sim --list tests/cases/tb/ci.list --logs $(TB_BUILD)/logs/ci --jobs $(JOBS) \
 	  --fail-fast --extra +stop_on_error=1
 
 test-full: tb
-	python3 tb/run_tests.py --sim $(TB_BUILD)/obj/tb_sim --list tests/cases/tb/full.list --logs $(TB_BUILD)/logs/full --jobs $(JOBS)
+	python3 tb/run_tests.py --sim $(SIM_DIR)/tb_sim --list tests/cases/tb/full.list --logs $(TB_BUILD)/logs/full --jobs $(JOBS)
 
 # every check of the models and of the scoreboard must fail on a planted error
 $(TB_BUILD)/unit/sdram_vl: tb/unit/sdram_model_tb.sv tb/sdram_x16.sv
@@ -79,7 +84,7 @@ $(TB_BUILD)/unit/ecp5_iv: tb/unit/ecp5_models_tb.sv $(ECP5_MODELS)
 	iverilog -g2012 -o $@ $^
 
 selftest: $(TB_BUILD)/unit/sdram_vl $(TB_BUILD)/unit/usb_vl $(TB_BUILD)/unit/ecp5_iv tb
-	python3 tb/run_tests.py --unit-dir $(TB_BUILD)/unit --sim $(TB_BUILD)/obj/tb_sim \
+	python3 tb/run_tests.py --unit-dir $(TB_BUILD)/unit --sim $(SIM_DIR)/tb_sim \
 	  --list tests/cases/tb/selftest.list --logs $(TB_BUILD)/logs/selftest --jobs $(JOBS)
 
 # smoke on the synthesized netlist: ECP5 logic cells from Yosys, I/O and clock
@@ -137,4 +142,4 @@ coverage: $(TB_BUILD)/cov/tb_sim
 	python3 tb/coverage_report.py $(TB_BUILD)/cov/total.dat rtl
 
 clean-tb:
-	rm -rf $(TB_BUILD)/obj $(TB_BUILD)/gate $(TB_BUILD)/xcheck $(TB_BUILD)/cov $(TB_BUILD)/unit $(TB_BUILD)/logs
+	rm -rf $(TB_BUILD)/obj $(TB_BUILD)/obj-control $(TB_BUILD)/gate $(TB_BUILD)/xcheck $(TB_BUILD)/cov $(TB_BUILD)/unit $(TB_BUILD)/logs
