@@ -296,13 +296,22 @@ Region             Beside           Logic
 =================  ===============  =========================================================
 X1-X20, Y45-Y94    bank 6           gearing (in the I/O cells), training and alignment,
                                     deframers, lane FIFO write side
-X1-X12, Y10-Y44    bank 7           sideband engine
-X20-X50, Y35-Y60   left of centre   demux and slot-table head
-one per quadrant   die quadrants    stream units, four per quadrant, each region fed by its
-                                    own broadcast stage
-X50-X82, Y1-Y12    banks 0 and 1    SDRAM controller, logger write side
+X1-X12, Y10-Y44    bank 7           sideband framer and message engine
+X20-X50, Y35-Y60   left of centre   demux, slot-table head and first broadcast stage
+X50-X75, Y35-Y60   centre           statistics and event log
+one per quadrant   die quadrants    one stream engine and its capture port, fed by its own
+                                    broadcast stage
+X50-X82, Y13-Y30   below banks 0    capture control and packer
+                   and 1
+X50-X82, Y1-Y12    banks 0 and 1    SDRAM controller, logger write side, capture writer,
+                                    readout
 X95-X124, Y80-Y94  bank 4, PLL C    host bridge, register bus, control core
 =================  ===============  =========================================================
+
+The statistics unit takes event flags from all four stream engines, so it is
+placed at the centre, where the quadrants meet. The capture packer reads
+the capture ports of every quadrant and hands its records to the writer beside
+the SDRAM controller, so the crossing into the sdram domain stays short.
 
 Clock crossings
 ===============
@@ -329,7 +338,19 @@ usb     sdram    dump requests                    asynchronous FIFO, Gray pointe
 cpu     core,    soft reset requests              toggle, two flip-flops            8.0 ns      -
         sdram,
         usb
-core    sdram    capture records                  asynchronous FIFO, Gray pointers  8.0 ns      -
+core    sdram    capture records, ring start and  asynchronous FIFO, Gray pointers  8.0 ns      -
+                 end
+sdram   core     capture buffers returned, end    asynchronous FIFO, Gray pointers  8.0 ns      -
+                 written
+core    sdram    capture staging words            dual-clock block RAM, read only   none        -
+                                                  after the record's FIFO entry
+core    sdram    capture running, ring bit        two flip-flops, ring set a core   8.0 ns      -
+                                                  cycle before running rises
+sdram   core     capture write pointer            toggle handshake, held data       11.1 ns     -
+sdram   core     logger running                   two flip-flops                    11.1 ns     -
+sdram   core     sdram reset to the capture       reset synchronizer                none        -
+core    sdram    core reset to the capture        reset synchronizer                none        -
+                 writer
 sdram   usb      readout data                     asynchronous FIFO, Gray pointers  8.0 ns      -
 usb     cpu      host commands                    asynchronous FIFO, Gray pointers  16.7 ns     -
 cpu     usb      responses                        asynchronous FIFO, Gray pointers  16.7 ns     -
@@ -337,14 +358,19 @@ cpu     core     register bus request, data       request and acknowledge       
 core    cpu      register bus response            request and acknowledge           20.0 ns     -
 cpu     sdram    register bus request, data       request and acknowledge           8.0 ns      -
 sdram   cpu      register bus response            request and acknowledge           20.0 ns     -
-core    cpu      interrupts, event time base      two flip-flops, handshake         20.0 ns     -
 any     any      FIFO flush request, acknowledge  two flip-flops                    one period  -
 lock    all      power-on reset release           reset synchronizer                none        -
 ======  =======  ===============================  ================================  ==========  ======
 
-The capture records and the event time base belong to the full product. The
-flush handshake of every asynchronous FIFO is bounded by the period of the
-side that receives it.
+The flush handshake of every asynchronous FIFO is bounded by the period of the
+side that receives it. The staging block RAM needs no bound, because a record
+buffer is read only after its FIFO entry has crossed, at least two sdram
+cycles after its last write, and is written again only after it has come back
+through the returned-buffer FIFO. The demux, the stream units, the message
+engine, the statistics unit and the capture's control and packer run in the
+core domain, and the control core runs in the cpu domain with the register
+bus, its timer and its mailbox, so none of them adds a crossing beyond those
+of the capture.
 
 Timing budgets
 ==============

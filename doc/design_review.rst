@@ -5,18 +5,21 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it. Rows R1 to R10 are the findings of the review of the architecture, and
 rows S1 to S6 the cases of a second reading of the plan. The interface manual
-gives the rules and derivations behind each fix. A test named here belongs to
-the top-level testbench, and its result is kept with the run records. Rows
-marked not built yet belong to the full product and name the test that is
-planned for it. Where a protocol model confirmed a fix, the row says so and
-names the model's counterexample cases, each of which is a directed test of
-the full product.
+gives the rules and derivations behind each fix. A tb test belongs to the
+top-level testbench and is run from its CI or release list, a unit testbench
+is run by the unit runner, and their results are kept with the run records.
+The control-path tests and ``link_events`` are in the release list only, and
+no run of them is recorded except the one of ``irq_recovery_bound`` named
+below, so a row that rests on them says that it is not covered yet. Where a
+protocol model confirmed a fix, the row names the model's counterexample
+cases, each of which is a directed test.
 
 ====  ==================================  ========  ================================  ==============================
 Case  Failing case                        Severity  Fix                               Covered by
 ====  ==================================  ========  ================================  ==============================
 R1    The cable is pulled, the watcher    high      The toggle divider runs on the    tb tests ``clock_stop_5ms``,
-      resets the link domain and with it            CLKDIVF output and is reset only  ``domain_reset_link``
+      resets the link domain and with it            CLKDIVF output and is reset only  ``domain_reset_link``,
+                                                                                      ``link_realign_two_failures``
       the toggle counter it watches, so             at power-on. The link reset is
       the link stays in reset for ever              released after the edge-clock
       after the clock returns. A link               restart.
@@ -57,29 +60,38 @@ R7    A status frame every 10 µs cannot   medium    The alignment state is in e
       frames, so a front end that stops             output sends a status frame
       training when the request lapses              every 20 µs and the front end
       cuts the tap scan short.                      latches the last state.
-R8    The reply budget ended at the       medium    A reply starts when its first     not built yet, planned tb test
-      start of IRQ_HPD, a pulse of 0.5              chunk is readable with            ``sb_reply_poll_and_irq``. The
-      to 1 ms that an interrupt-driven              DOWN_REP_MSG_RDY set (75.6 µs     message model confirms that
-      source sees only when it ends.                worst case). IRQ_HPD is started   polling and interrupt-driven
-                                                    at that moment and the pulse is   sources both reach every
-                                                    recorded as an external figure.   reply, without timing.
-R9    A second request sent before the    medium    The engine holds a second reply   not built yet, planned tb test
-      first reply is read cannot be                 and posts it within 200 µs of     ``sb_unread_down_rep``.
-      answered within 200 µs, because               the box being freed (64.9 µs      Confirmed by the message
-      the source decides when it frees              worst case).                      model, cases
-      the box.                                                                        ``second-reply-held`` and
-                                                                                      ``three-requests``.
+R8    The reply budget ended at the       medium    A reply starts when its first     engine unit testbench, which
+      start of IRQ_HPD, a pulse of 0.5              chunk is readable with            times every chunk it reads
+      to 1 ms that an interrupt-driven              DOWN_REP_MSG_RDY set (75.6 µs     against the 3,000-cycle
+      source sees only when it ends.                worst case). IRQ_HPD is started   bound. The 75.6 µs at the pins
+                                                    at that moment and the pulse is   is not covered yet: tb tests
+                                                    recorded as an external figure.   ``sb_reply_poll_and_irq`` and
+                                                                                      ``reply_timing`` have no
+                                                                                      recorded run. The message
+                                                                                      model confirms that polling
+                                                                                      and interrupt-driven sources
+                                                                                      both reach every reply,
+                                                                                      without timing.
+R9    A second request sent before the    medium    The engine holds a second reply   engine unit testbench, test
+      first reply is read cannot be                 and posts it within 200 µs of     ``room`` and the replayed
+      answered within 200 µs, because               the box being freed (64.9 µs      message model cases
+      the source decides when it frees              worst case).                      ``second-reply-held`` and
+      the box.                                                                        ``three-requests``. The
+                                                                                      64.9 µs at the pins is not
+                                                                                      covered yet: tb test
+                                                                                      ``sb_unread_down_rep`` has no
+                                                                                      recorded run.
 R10   The all-lane logger burst is about  low       No requirement fails. The limit   tb test ``logger_burst_limit``
       11 µs, shorter than one                       is derived (22 blocks fit, 23
       realignment.                                  overflow) and the logger counts
                                                     dropped words.
-S1    One header error drops a block on   high      A loss marker replaces the        tb test ``header_count_flips``
+S1    One header error drops a block on   high      A loss marker replaces the        tb tests ``header_count_flips``
       one lane, which then pairs its                dropped block in the lane FIFO.   (loss markers, link loss),
-      data with older data from the                 Reading it sends link-down to     stream counters not built yet
-      other lanes until the next SR, so             all streams, which void their     (planned tb test
-      every stream reports CRC errors               open frames, and the lanes        ``loss_marker_streams``)
-      for up to 243 µs. The plan did not            relock at the next SR.
-      hold.
+      data with older data from the                 Reading it sends link-down to     ``loss_marker_streams`` (voids,
+      other lanes until the next SR, so             all streams, which void their     no CRC error, relock at SR,
+      every stream reports CRC errors               open frames, and the lanes        hold across the link-down) and
+      for up to 243 µs. The plan did not            relock at the next SR.            ``link_idle_return`` (idle
+      hold.                                                                           blocks)
 S2    After a cable between the boards    high      The front end trains while its    tb test
       is refitted the front end still               latched state is unaligned. The   ``fe_reconnect_live_data``
       sends data, and the tap scan                  receiver reports unaligned for
@@ -92,19 +104,31 @@ S3    TXE# high for one clock refuses B1  high      The falling-edge TXE# sample
       B2, B1. The plan did not hold.                is on offer when TXE# rises and
                                                     it is offered again before any
                                                     later byte.
-S4    At a switch a stream unit cannot    high      A 16-bit restart mask is kept     not built yet, planned tb test
-      tell a new stream on its index                with the pending table and        ``act_unit_reuse``. Confirmed
-      from its own stream resized, so it            broadcast with the first word     by the slot-table model, cases
-      either joins two streams or loses             after the switch. Only the units  ``restart-in-switch-cycle``
-      a good frame. The plan did not                in the mask void their state.     and ``same-cycle-write``.
-      hold.
-S5    An IRQ_HPD command frame lost to a  medium    An IRQ_HPD sequence count is in   built in the first image,
-      check error is never repeated, and            every output frame header and     tb test
-      later announcements ride a pulse              the front end starts a pulse      ``sb_irq_count_lost_frame``.
-      that does not exist. The plan did             when it changes, so the next      Confirmed by the message
-      not hold.                                     frame recovers a lost one.        model, cases
-                                                                                      ``lost-irq-frame`` and
-                                                                                      ``two-announcements``.
+S4    At a switch a stream unit cannot    high      A 16-bit restart mask is kept     tb tests ``act_unit_reuse``,
+      tell a new stream on its index                with the pending table and        ``act_switches`` and
+      from its own stream resized, so it            broadcast with the first word     ``late_switch``, and the
+      either joins two streams or loses             after the switch. Only the units  transport and stream unit
+      a good frame. The plan did not                in the mask void their state.     testbenches. Confirmed by the
+      hold.                                                                           slot-table model, cases
+                                                                                      ``restart-in-switch-cycle``
+                                                                                      and ``same-cycle-write``,
+                                                                                      which ``late_switch`` covers
+                                                                                      at the switch edge.
+S5    An IRQ_HPD command frame lost to a  medium    An IRQ_HPD sequence count is in   tb test
+      check error is never repeated, and            every output frame header and     ``sb_irq_count_lost_frame``,
+      later announcements ride a pulse              the front end starts a pulse      and the engine unit testbench
+      that does not exist. The plan did             when it changes, so the next      replays the message model
+      not hold.                                     frame recovers a lost one.        cases ``lost-irq-frame`` and
+                                                                                      ``two-announcements``. The
+                                                                                      bound of Lost announcement is
+                                                                                      not met: tb test
+                                                                                      ``irq_recovery_bound`` (idle
+                                                                                      form, two of four corners)
+                                                                                      fails, because the next frame
+                                                                                      starts 1,801 core cycles
+                                                                                      after the lost one instead of
+                                                                                      1,800. Its busy form and the
+                                                                                      other corners were not run.
 S6    Lane group 1 arrives one bit after  high      Training blocks start together    tb test ``group_skew``
       group 0 and with one divider phase            on all lane groups, and cycle
       falls a link cycle later, so the              skew is measured across all 20
@@ -116,22 +140,34 @@ S6    Lane group 1 arrives one bit after  high      Training blocks start togeth
 Model-derived tests
 ===================
 
-The other counterexamples of the protocol models are directed tests of the
-full product as well:
+The other counterexamples of the protocol models are directed tests as well:
 
-===========================  ===================================================
-Case                         Checks
-===========================  ===================================================
-``ack-after-copy``           the reply to the write that completes a DOWN_REQ
-                             chunk leaves only after the chunk is copied out
-``repeated-request``         a request repeated after a lost reply is answered
-                             again and not executed twice (AUX toggle)
-``repeated-clear``           a repeated clear of DOWN_REP_MSG_RDY clears nothing
-``stale-updated``            table updated reads 1 only once the last
-                             allocation written has landed, and ACT handled
-                             reads 0 from that write to the next switch
-``back-to-back-act``         an ACT header in the switch MTP starts a new run
-``late-switch``              word 0 of the switch MTP is the first word tagged
-                             from the new table
-``write-in-mtp``             an allocation without ACT stays in the pending table
-===========================  ===================================================
+===========================  ==================================  ==============================
+Case                         Checks                              Covered by
+===========================  ==================================  ==============================
+``ack-after-copy``           the reply to the write that         engine unit testbench (replay)
+                             completes a DOWN_REQ chunk leaves
+                             only after the chunk is copied out
+``repeated-request``         a request repeated after a lost     engine unit testbench (replay,
+                             reply is answered again and not     test ``toggle``)
+                             executed twice (AUX toggle)
+``repeated-clear``           a repeated clear of                 engine unit testbench (replay)
+                             DOWN_REP_MSG_RDY clears nothing
+``stale-updated``            table updated reads 1 only once     tb test ``stale_updated``,
+                             the last allocation written has     engine unit testbench (replay)
+                             landed, and ACT handled reads 0
+                             from that write to the next switch
+``back-to-back-act``         an ACT header in the switch MTP     tb test ``back_to_back_act``
+                             starts a new run
+``late-switch``              word 0 of the switch MTP is the     tb test ``late_switch``
+                             first word tagged from the new
+                             table
+``write-in-mtp``             an allocation without ACT stays in  tb test ``write_in_mtp``
+                             the pending table
+===========================  ==================================  ==============================
+
+The tb tests ``ack_after_copy``, ``repeated_request``, ``repeated_clear``,
+``second_reply_held``, ``three_requests``, ``lost_irq_frame`` and
+``two_announcements`` repeat the message cases at the pins. They and
+``link_events``, which checks the receiver's link-down and lock events, are in
+the release list and have no recorded run yet.

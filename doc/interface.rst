@@ -6,9 +6,11 @@ The image runs on an LFE5U-85F, speed grade 8, CABGA554. It receives a
 four-lane HBR DisplayPort link and its AUX channel through a front-end board
 that forwards both over LVDS, aligns and deskews the lanes, and returns raw
 link words, captures, statistics and events to a host over a USB FIFO bridge.
-This manual defines everything that can be seen at the image's ports and
-registers. The first image is the raw link logger. Sections that describe
-units of the full product are marked as such and are not built in the logger.
+Between lane lock and the host it descrambles the transport, applies the
+source's slot allocations, checks sixteen streams, answers the source's AUX
+and sideband messages, and runs a RISC-V control core that loads the emulated
+topology. This manual defines everything that can be seen at the image's
+ports and registers, and the image contains every unit that it describes.
 
 Front-end link
 ==============
@@ -122,7 +124,7 @@ limits a block holds 138.24 x (1 - 0.0054) = 137.49 and
 Link receiver
 =============
 
-The receiver is complete in the first image. Its datapath runs in the link
+The receiver's datapath runs in the link
 domain on the divided forwarded clock. Its control, status and lane FIFO read
 side run in the core domain, because the forwarded clock can stop.
 
@@ -718,9 +720,26 @@ changes grow by 9/8. The writes then take 2.281 Gb/s (57.0 %) and the total
 The logger's lane mode writes 2.5 Gb/s, a figure set by the link. With refresh
 and row changes it takes 65.5 % of the cycles, and a dump alongside it raises
 the load to 73.0 %. That exceeds the 70 % budget but not the SDRAM. The
-logger's writes come first while its buffer is more than half full or a burst
-is being captured (LOG_STATUS bit 1 in burst mode), and otherwise writes and
-dump reads take turns, so the dump slows down and no link word is lost.
+controller picks between writes and dump reads as follows, so the dump slows
+down and no link word is lost:
+
+=========================================  ===================================
+Condition                                  Outcome
+=========================================  ===================================
+logger buffer over half full, or a burst   writes first
+being captured (LOG_STATUS bit 1 in burst
+mode)
+four or more capture records waiting for   writes first
+the writer
+otherwise                                  writes and reads take turns. A
+                                           write job yields to a waiting read
+                                           after 64 writes or when the queue
+                                           runs empty, and a read job serves
+                                           one request of up to 64 words.
+=========================================  ===================================
+
+Four waiting records are 292 words, 2.3 µs of writes. The capture at 2 Gb/s
+with a 30 MB/s dump takes 61.1 % of the cycles, so taking turns serves both.
 
 Readout
 -------
@@ -804,8 +823,9 @@ have ended. It is a status frame unless an AUX reply is waiting.
 
 The image advances ``irq_count`` by one for every announcement, which is each
 setting of DOWN_REP_MSG_RDY or UP_REQ_MSG_RDY and each write of 1 to
-SB_CONTROL bit 1. The flag is always set before the count advances, so a
-source that reads the DPCD after HPD rises finds it. A down reply and an up
+SB_CONTROL bit 1. Announcements that meet in one core cycle advance it by one
+step each. The flag is always set before the count advances, so a source that
+reads the DPCD after HPD rises finds it. A down reply and an up
 request can both be announced between two output frames, so ``irq_count`` is
 two bits wide. The count is never more than three steps ahead of the value in
 the last header sent. An announcement beyond that leaves it unchanged, because
@@ -885,8 +905,6 @@ toggle, only when no good reply has arrived within a time-out longer than
 request it executed last, and answers any other request with its stored reply
 again. The first request after a core reset is executed whatever its toggle.
 
-The first image counts AUX requests in SB_RX_FRAMES and does not answer them.
-
 Frame timing
 ------------
 
@@ -910,6 +928,51 @@ and gap) + 17.78 µs + 2 µs (image) + 15.82 µs (output frame in progress and
 gap) + 15.64 µs + 20 µs (front end, assumed) = 95.7 µs, well inside the 400 µs
 reply timeout of a DisplayPort source. The receiver accepts bit rates within
 2 % of 11.25 Mb/s.
+
+Lost announcement
+-----------------
+
+When the front end discards the frame that carries a new ``irq_count`` for a
+check error, the next good frame carries the same count and starts the
+IRQ_HPD pulse instead, so a lost frame delays the pulse and never loses it.
+Output timings are counted in core cycles. PLL A passes on the frequency error
+of the 25 MHz oscillator, for which 100 ppm is assumed, and the front end
+samples the output with its own clock, which is within the 100 ppm of the
+Front-end link limits. Both are applied in the direction that lengthens the
+delay, so every worst figure is the nominal one multiplied by 1.0001.
+
+==============================  ============  ===========  =============
+Quantity                        Core cycles   Nominal µs   Worst µs
+==============================  ============  ===========  =============
+idle interval before a status   1,800         20.000       20.002
+frame
+status frame, 5 bytes           320           3.556        3.556
+AUX reply, 16 data bytes        1,408         15.644       15.646
+front-end sample, a quarter of  (own clock)   0.011        0.011
+a half cell
+front end starts IRQ_HPD                      1.000        1.000
+(assumed)
+==============================  ============  ===========  =============
+
+Times below are taken at ``sb_out_p`` from the end of the check byte of the
+lost frame. The next frame starts no later than the end of the idle interval,
+and earlier when an AUX reply is waiting or another change is announced.
+
+=====================================  ==============  ===============
+Event after the lost frame ends        Idle output µs  Busy output µs
+=====================================  ==============  ===============
+next frame starts, at the latest       20.002          20.002
+next frame ends                        23.558          35.648
+front end has sampled its last cell    23.569          35.659
+IRQ_HPD starts                         24.569          36.659
+=====================================  ==============  ===============
+
+On an idle output the next frame is a status frame, which gives the 23.56 µs
+of Reply timing. When an AUX reply is waiting, the worst case is a reply that
+starts just before the idle interval ends. The 20 µs of Output frame header
+is read in the image's own clock and holds to within 2 ns at the slowest
+oscillator, so the front end's own check of the status interval must allow
+at least 20.004 µs of its clock.
 
 Host interface
 ==============
@@ -942,17 +1005,36 @@ Command      Opcode  Request bytes after opcode and tag             Response
 ===========  ======  =============================================  ============================================
 read         0x01    address (2)                                    0x81, tag, status, data (4)
 write        0x02    address (2), data (4)                          0x82, tag, status
-dump         0x03    word address (3), word count (3)               0x83, tag, status, count (3), data
+dump         0x03    word address (3), word count (3)               0x83, tag, status, count (3), data, then the
+                                                                    trailer 0x84, tag, status, valid count (3)
 ===========  ======  =============================================  ============================================
 
 Every request is ``opcode, tag`` followed by the listed bytes. The tag is
-returned unchanged. A dump returns ``count`` 32-bit SDRAM words, each
-little-endian, starting at ``word address`` and wrapping at the end of the
-64 MB. A dump with a non-zero status returns a count of 0 and no data. Once
-its header has been sent, a dump always sends the count it announced. If the
-sdram domain is reset or the readout ends the dump early, the remaining words
-are sent as zeros. A byte that is not a known opcode is answered with
-``0xFF, byte, 2`` and dropped.
+returned unchanged, in the trailer as well. A dump returns ``count`` 32-bit
+SDRAM words, each little-endian, starting at ``word address`` and wrapping at
+the end of the 64 MB. A dump with a non-zero status returns a count of 0 and
+no data. A byte that is not a known opcode is answered with ``0xFF, byte, 2``
+and dropped.
+
+Every dump response ends with its trailer, so it is always
+``12 + 4 x count`` bytes long. Once its header has been sent, a dump always
+sends the count it announced. If the sdram domain is reset or the readout ends
+the dump early, the remaining words are sent as zeros, and the trailer tells
+the host where they begin:
+
+==============================  ==============  ============================
+Dump                            Trailer status  Valid count
+==============================  ==============  ============================
+every word came from SDRAM      0               ``count``
+zeros sent after the first      4               words before the first
+``valid count`` words                           zero, below ``count``
+header status 1 or 3            as the header   0
+==============================  ==============  ============================
+
+The valid count is the number of words, counted from the first, that the
+bridge took from the readout before it began to pad. A word counts as soon as
+it is taken, so an sdram reset that arrives after the last word has been taken
+leaves the trailer at status 0.
 
 ======  ===============================================================
 Status  Meaning
@@ -960,7 +1042,10 @@ Status  Meaning
 0       done
 1       bus error: no register at the address, or its domain is in reset
 2       unknown opcode
-3       refused: the dump range is not readable now (see raw logger)
+3       refused: the dump range is not readable now (see Raw logger,
+        Dumps)
+4       padded: the dump words after the valid count are zeros and did
+        not come from SDRAM (trailer only)
 ======  ===============================================================
 
 Order and timing
@@ -973,9 +1058,10 @@ answers within 16 of its own cycles. An access that gets no answer within
 4,096 cpu cycles (81.9 µs) is answered with status 1. The crossing then holds
 its request low for at least 8 cpu cycles, so the target drops a late answer
 instead of giving it to the next access. A dump with a count of 0 that is not
-refused returns status 0, a count of 0 and no data.
+refused returns status 0, a count of 0, no data and the trailer
+``0x84, tag, 0, 0``.
 
-In the full product the control core is a second master of the register bus.
+The control core is a second master of the register bus.
 The bus carries one access at a time. When both masters wait, the one not
 served last goes first (round robin), so each has at most one access
 outstanding. The accesses of one master keep their order, and the order
@@ -986,14 +1072,15 @@ never a mix.
 Known limitation
 ----------------
 
-The zeros that pad a dump after an sdram reset or an early end cannot be told
-apart from data by the host.
+The trailer marks padding only. The words before the valid count are the
+SDRAM contents at the time they were read. After an sdram reset those
+contents are undefined (see Resets), so a dump that starts after the reset
+returns them with trailer status 0. The host tells such words from a capture
+only by its own record of the resets it made, or from RESET_STATUS and
+SDRAM_STATUS.
 
 MST transport
 =============
-
-The first image stops at lane lock (see Link receiver). Everything in this
-section after lane lock belongs to the full product.
 
 Symbols
 -------
@@ -1110,9 +1197,14 @@ Payload allocation
 
 The pending table changes only through the payload allocation registers of
 the DPCD (``0x001C0`` ID, ``0x001C1`` start slot, ``0x001C2`` slot count). An
-allocation is applied when an AUX write that includes ``0x001C2`` completes,
-with the three values then held. Table updated and ACT handled follow the
-rules of Protocol model results. The payloads stay contiguous from slot 1.
+allocation is applied, with the three values then held, when an AUX native
+write that includes ``0x001C2`` has written all of its bytes and at every
+DPCD_DATA write to ``0x001C2``. A DPCD_DATA write to ``0x001C0`` or
+``0x001C1`` applies nothing. Table updated and ACT handled follow the rules of
+Protocol model results. A write of 1 to PAYLOAD_TABLE_UPDATE_STATUS bit 0 or
+bit 1 in the cycle in which the image sets that bit leaves it set, and an
+allocation applied in the cycle of ``act_switch`` leaves ACT handled clear.
+The payloads stay contiguous from slot 1.
 
 =========================  ====================================================
 Write (ID, start, count)   Effect on the pending table
@@ -1129,7 +1221,8 @@ ID 0, start 0, count 63    the table is cleared and every unit becomes free.
 
 For a known ID the start slot is ignored. A count of 0 for an unknown ID is
 accepted and changes nothing. A write with an ID of 0 (other than the clear)
-or above 63, a start slot of 0, a new ID whose start is not the first free
+or above 63, a start slot of 0 (checked before the ID is looked up, so a known
+ID with start slot 0 is rejected as well), a new ID whose start is not the first free
 slot, a result that needs more than 63 slots, or a new ID when all sixteen
 units are taken is rejected. A rejected write leaves the table unchanged,
 still sets table updated, and is counted in ALLOC_ERRORS and logged. The DPCD
@@ -1144,6 +1237,45 @@ VOIDED, never as a CRC error) and waits for FS. Every other unit continues
 across the switch with its new slots, so a stream that is only moved or
 resized keeps its open frame. A unit given a new payload in the same epoch in
 which its old payload was deleted therefore never joins the two streams.
+
+The demux computes one allocation at a time. It reports an accepted
+allocation (``alloc_done``) 69 core cycles after the engine applies it
+(``alloc_valid``) and a rejected one after 6, and one further allocation waits
+meanwhile, so every report comes at most 136 core cycles after its
+``alloc_valid``. A third allocation that arrives while one waits replaces the
+waiting one, which then neither lands nor is reported, and table updated
+stays clear until a core reset. An AUX write
+lasts far longer than 136 core cycles, so only DPCD_DATA writes can do this,
+and writes of ``0x001C2`` through DPCD_DATA must be at least 136 core cycles
+apart.
+
+Demux timing
+------------
+
+A core word that link_rx presents in core cycle ``c`` reaches the demux's
+broadcast register in cycle ``c + 3`` and the transport input of every stream
+engine in cycle ``c + 5``, through two register stages of the fan-out, so all
+four engines see the same word in the same cycle. The demux reports to the message
+engine, the capture and the event log through these core-domain strobes:
+
+===================  ===========================================================
+Strobe               Cycle
+===================  ===========================================================
+``act_switch``       one cycle after the switch edge, so it leads the switch
+                     word at the broadcast register by one cycle
+``alloc_done``       one cycle after the allocation lands or is rejected, with
+                     ``alloc_rejected``
+``link_down_start``  one cycle after ``core_loss``. The units get link-down two
+                     cycles later at the broadcast register, after the last word
+                     delivered before the period.
+===================  ===========================================================
+
+``link_down_start`` and LINK_DOWNS follow ``core_loss`` only, so they count
+the periods that start while the lanes are locked. A period that link_rx
+reports while the lanes are unlocked is only logged (event ``0x01``). Because
+a period ends only at a lane lock, every period after the first lock starts
+while the lanes are locked. The run and an armed switch are cleared while the
+lanes are unlocked and in the cycle of ``core_loss``.
 
 Protocol model results
 ----------------------
@@ -1175,10 +1307,11 @@ two.
   its own bit.
 - One allocation lands in the pending table, with its restart bit, in a single
   cycle.
-- An AUX write that includes ``0x001C2`` clears table updated and ACT handled
-  when it is received. Table updated is set when the allocation has landed in
-  the pending table (or has been rejected), and ACT handled at the next
-  switch.
+- An allocation clears table updated and ACT handled in the cycle in which it
+  is applied. Table updated is set when the allocation has landed in the
+  pending table (or has been rejected) and no later allocation is outstanding,
+  so it never reports an allocation that a later write has replaced. ACT
+  handled is set at the next switch.
 
 The model has 4 slots, 2 core words per MTP and 2 units instead of 64, 16 and
 16, so its restart mask has 2 bits. Its ACT sequence is one marked MTP header,
@@ -1186,13 +1319,19 @@ and its allocations cover one slot each, so a resize is a move. It tags each
 word straight into the quadrant register. Scrambler reset, link-down, the lane
 alignment monitor, the payload processing of the units and resets are not
 modelled, so the void rule of Slot table and the switch is not checked by it.
-Each counterexample is a directed test of the full product (see Design
-review).
+Each counterexample is a directed test (see Design review).
 
 Streams
 =======
 
-This section belongs to the full product.
+The sixteen stream units are built as four stream engines. Engine ``e`` (0 to
+3) serves units ``e``, ``e + 4``, ``e + 8`` and ``e + 12``, which are its
+streams 0 to 3, and takes a whole core word in one core cycle, so a unit that
+owns all 63 slots still receives 16 symbols in a cycle. Every valid word
+enters a buffer of 512 words in the engine, which lets the checks take more
+than one core cycle for some words (see Throughput) without stalling the
+transport. Each engine keeps its own time count, frame state, line count, CRC
+and time references for each of its streams.
 
 VC payload
 ----------
@@ -1273,15 +1412,103 @@ next FS. Every time slot tagged with the unit's index while the lanes are
 locked counts in SLOTS, which is the slot accounting that the reference model
 predicts. With STREAM_CONFIG bit 0 clear a unit counts only SLOTS.
 
+CRC_ERRORS, VOIDED, LINE_COUNT_ERRORS, FRAME_TIME_ERRORS and LINE_TIME_ERRORS
+match their event log entries one for one. LINE_LENGTH_ERRORS and
+FRAMING_ERRORS count every error, but one pass (see Throughput) gives at most
+one entry of each, so two errors in one pass (a line length error at an LS
+and at FE, or an FS inside a frame and a later framing error) give one entry.
+
+Throughput
+----------
+
+An engine checks a word once for each of its streams that owns slots in it,
+in ascending stream order, and at least once. Each check is a pass of one
+core cycle over that stream's symbols of the word. A further pass is needed
+for an FS that is not the first symbol that the stream keeps in the word, and
+for each LS after the first LS since the start of the word or the last FS. A
+link-down, a restart, a lane lock and an overflow take one core cycle each.
+
+An MTP of 16 words arrives every 21.33 core cycles, and each engine must keep
+up on its own. Because a payload is a contiguous run of slots, two streams of
+one engine share a word only where the run of one ends and the next begins,
+so an MTP costs engine ``e`` at most 16 + ``s_e`` passes, where ``s_e`` (0 to
+3) is the number of pairs of its streams, adjacent in slot order, whose runs
+meet inside one word. Its extra passes must therefore average at most
+5.33 - ``s_e`` per MTP. Consecutive new payloads get consecutive units, so
+three payloads of at least one slot lie between two streams of one engine and
+``s_e`` is 0. After deletions a later payload can take a lower unit, and
+``s_e`` can reach 3 when all four streams of an engine lie close together
+with boundaries inside words.
+
+With lines of at least 15 bytes no word holds two LS of one stream, and the
+extra passes are the frame starts. A stream with ``k`` slots whose frames
+average ``F`` symbols (FS to the last CRC byte, FILL not counted) starts at
+most 4k / F frames per MTP, and the sum of 4k / F over the streams of engine
+``e`` must be at most 5.33 - ``s_e``. A single stream on all 63 slots with
+frames of at least 48 symbols starts at most 252 / 48 = 5.25 frames per MTP
+and keeps up, as does any set of streams whose frames are at least 48 symbols
+when ``s_e`` is 0. With ``s_e`` = 3 and the engine's streams on all 63 slots,
+frames must average at least 252 / 2.33 = 108 symbols. The smallest frame of
+the reference model's default stream (8 x 2 pixels, RGB) has 56 symbols.
+Shorter lines add a pass for every further LS. A stream on seven slots with
+10-symbol frames of two 1-byte lines keeps up when no other stream of its
+engine meets it in a word, but not when one does (``s_e`` = 1).
+
+The buffer takes up the difference between the averages. In a burst of
+consecutive words from the lanes it grows by the extra passes only, for
+example by 4.5 words per MTP for 56-symbol frames on 63 slots, so it fills
+after about 1,800 words.
+
+Overflow
+--------
+
+When a word arrives at a full buffer, or a fifth transport event (link-down,
+switch or lane lock) waits while four are queued, the word or event is
+dropped and STREAM_STATUS bit 1 is set for all four units of the engine.
+Every stream of the engine then drops its open frame without a count, clears
+its frame and line references and waits for FS, so no frame is checked across
+the gap. The bit stays set until the counters are cleared (STAT_CONTROL
+bit 1), and the counters of a unit whose bit is set may differ from the
+reference model.
+
+Stream registers
+----------------
+
+STREAM_CONFIG resets to 0, so the checks are off until they are enabled, and
+its bits 31:4 read 0. An engine answers the pages of its four units four core
+cycles after the request. A write to STREAM_CONFIG, STREAM_SIZE or a time
+window applies to the words that the engine checks after it, including the
+words still in its buffer.
+
+The counters and STREAM_STATUS bit 0 follow the transport by the pipeline of
+the engine. A word that reaches an empty buffer as the engine's only pass is
+counted in FRAMES or CRC_ERRORS by a snapshot taken 23 core cycles after the
+word reaches the engine, and in the other counters after 17, and each pass
+ahead of it in the engine adds a cycle. A snapshot taken sooner does not yet
+include that word. The copy of a snapshot is complete in the cycle of the
+snapshot. A core reset empties the buffers and clears the counters, the
+registers and the frame states, so every stream then waits for FS.
+
 AUX and DPCD
 ============
 
-This section belongs to the full product. The sideband message engine answers
-native AUX reads and writes from the DPCD space below. Every native AUX
-request gets ACK. I2C over AUX gets ACK with I2C NACK, because the branch that
-the image presents has no I2C device of its own, and an address-only I2C
-transaction gets ACK with I2C ACK. Addresses not listed read as 0 and ignore
-writes.
+The sideband message engine answers native AUX reads and writes from the DPCD
+space below. A request frame is executed when its check byte is good. A native
+read of ``n`` bytes reads ``n`` consecutive DPCD addresses, and a native write
+writes the data bytes that the frame carries, at most ``length`` of them.
+Addresses wrap at ``0xFFFFF``. Every native AUX request gets ACK, and native
+commands other than read and write have no effect. A request frame with fewer
+than four payload bytes is answered with ACK and no data. I2C over AUX gets
+ACK with I2C NACK, because the branch that the image presents has no I2C
+device of its own, and an address-only I2C transaction gets ACK with I2C ACK.
+Addresses not listed read as 0 and ignore writes.
+
+The stored reply of the toggle rule (see AUX frames) is the last reply frame
+sent, and a repeated request gets it byte for byte. The repeat of a write that completed a
+DOWN_REQ chunk therefore adds nothing to the box, and a repeated clear of
+DOWN_REP_MSG_RDY frees no second chunk. While a good request frame waits for
+its reply the framer starts no status frame, so the reply never waits behind
+one.
 
 ==========  ================================  ====  ==============================
 Address     Name                              Type  Contents
@@ -1292,10 +1519,12 @@ Address     Name                              Type  Contents
                                                     framing)
 0x00003     MAX_DOWNSPREAD                    R     0x01 (0.5 % downspread)
 0x00005     DOWNSTREAMPORT_PRESENT            R     0x01
-0x00007     DOWN_STREAM_PORT_COUNT            R     output ports of node 0
+0x00007     DOWN_STREAM_PORT_COUNT            R     present output ports of
+                                                    node 0
 0x00021     MSTM_CAP                          R     0x01
-0x00030-3F  GUID                              RW    node 0's GUID, a write
-                                                    replaces it
+0x00030-3F  GUID                              RW    bytes 4 to 19 of node 0's
+                                                    record in the topology
+                                                    memory
 0x00100-07  link configuration                RW    stored, no effect
 0x00111     MSTM_CTRL                         RW    bit 0 MST_EN, 1 UP_REQ_EN, 2
                                                     UPSTREAM_IS_SRC
@@ -1304,7 +1533,8 @@ Address     Name                              Type  Contents
 0x001C1     PAYLOAD_ALLOCATE_START_TIME_SLOT  RW    start slot
 0x001C2     PAYLOAD_ALLOCATE_TIME_SLOT_COUNT  RW    slot count, a write applies
                                                     the allocation
-0x00200     SINK_COUNT                        R     bits 5:0 number of sink nodes
+0x00200     SINK_COUNT                        R     bits 5:0 node records of
+                                                    kind 3
 0x00201     DEVICE_SERVICE_IRQ_VECTOR         RW    bits 4 and 5 as ESI0, write 1
                                                     to clear
 0x00202-03  LANE0_1_STATUS, LANE2_3_STATUS    R     0x7 in a lane's nibble while
@@ -1330,15 +1560,29 @@ Address     Name                              Type  Contents
 0x0200C-0F  lane status copies                R     as 0x00202 to 0x00205
 ==========  ================================  ====  ==============================
 
+SINK_COUNT and DOWN_STREAM_PORT_COUNT follow TOPOLOGY_DATA writes only. After
+a core reset they read 0 until the topology is written again, although the
+topology memory keeps its contents. DOWN_STREAM_PORT_COUNT counts the ports of
+node 0 that are present and not input ports, among the first ``ports`` of its
+record.
+
+The AUX request and the register bus (DPCD_ADDRESS and DPCD_DATA) share one
+DPCD port. A DPCD_DATA access has exactly the effect of a one-byte AUX access
+to the same address, boxes and flags included, and is answered within 7 core
+cycles, because the AUX request has priority and issues at most one byte
+access every second cycle.
+
 Message boxes
 -------------
 
 A chunk written into DOWN_REQ or UP_REP starts at offset 0, and its bytes
-arrive in order over one or more AUX writes. The header length follows from
-LCT in byte 0, and the chunk is complete when the byte at offset
-``header length + body length - 1`` is written. A write that skips bytes or
-runs past the end of the chunk is a protocol error and drops the chunk. Reads
-of DOWN_REP and UP_REQ past the end of the chunk return 0.
+arrive in order over one or more AUX writes. A write at offset 0 always starts
+a new chunk. The header length follows from LCT in byte 0, and the chunk is
+complete when the byte at offset ``header length + body length - 1`` is
+written. It is checked and copied out two core cycles after that write, and
+the reply to the AUX write leaves afterwards. Reads of DOWN_REP and UP_REQ
+past the end of the chunk return 0. The outcome of a bad chunk is given in
+Sideband messages, Chunk errors.
 
 DOWN_REP holds one reply chunk at a time, announced by DOWN_REP_MSG_RDY. The
 source reads it and writes 1 to the flag, which frees the box. UP_REQ and
@@ -1346,8 +1590,6 @@ UP_REQ_MSG_RDY work the same way for up requests.
 
 Sideband messages
 =================
-
-This section belongs to the full product.
 
 Header
 ------
@@ -1394,9 +1636,11 @@ Routing
 A request with LCT 1 is addressed to node 0, the branch that the image
 presents to the source. Otherwise the engine walks the topology from node 0,
 taking the child at each RAD port. A hop to a missing port, a path through a
-sink, or a path that ends on a sink gets a NAK with reason 4. A broadcast
-request is answered once, by node 0. A reply carries the LCT and RAD of its
-request, LCR 0, broadcast 0, the request's path bit and seqno.
+sink, or a path that ends on a sink gets a NAK with reason 4 and the GUID of
+the last branch that the walk reached (node 0 if it failed at the first hop).
+A broadcast request is answered once, by node 0, whatever its LCT. A reply
+carries the LCT and RAD of its request, LCR 0, broadcast 0, the request's path
+bit and seqno.
 
 Down requests
 -------------
@@ -1434,32 +1678,69 @@ ID     Request                  Request body after ID        Reply body after ID
 0x25   POWER_DOWN_PHY           {port 7:4}                   {port 7:4}
 =====  =======================  ===========================  ====================================
 
-A port must exist on the addressed branch. The engine keeps the PBN of every
-VC payload ID. The available PBN is node 0's full PBN minus the sum of all of
+A port must exist on the addressed branch for every request with a port
+field, and REMOTE_DPCD_READ, REMOTE_DPCD_WRITE, REMOTE_I2C_READ and
+REMOTE_I2C_WRITE also need a child node at the port, otherwise the reason is
+4. LINK_ADDRESS lists the present ports in port order, its port count is the
+number listed, and an output port with no child gives 18 zero bytes for the
+peer fields. The full PBN of a port is that of its child's record, 0 without a
+child. The engine keeps the PBN of every VC payload ID. The available PBN is node 0's full PBN minus the sum of all of
 them, and ENUM_PATH_RESOURCES reports the smaller of that and the port's full
 PBN. ALLOCATE_PAYLOAD sets the ID's PBN, frees it with PBN 0, and fails with
 reason 10 if the increase exceeds the available PBN. CLEAR_PAYLOAD_ID_TABLE
-frees every ID. These messages never change the slot table, which only the
-DPCD allocation registers change.
+frees every ID. ALLOCATE_PAYLOAD and QUERY_PAYLOAD with an ID of 0 or above 63
+get reason 4. These messages never change the slot table, which only the DPCD
+allocation registers change.
 
 REMOTE_DPCD_READ returns bytes of the port's node from its 64-byte DPCD image
 for addresses ``0x00000`` to ``0x0003F`` and 0 elsewhere. REMOTE_DPCD_WRITE and
 REMOTE_I2C_WRITE are acknowledged and change nothing. REMOTE_I2C_READ serves
-device 0x50 from the node's 256-byte EDID. A write to 0x50 sets the offset, a
-read returns ``count`` bytes from it, wrapping at 256, and a write to segment
-pointer 0x30 other than 0 or any other device gets reason 9.
+device 0x50 from the node's 256-byte EDID. Each request starts at EDID offset
+0, a write to 0x50 with at least one data byte sets the offset to its first
+byte, and the read returns ``count`` bytes from it, wrapping at 256. A write to
+segment pointer 0x30 other than 0, any other device, or a node with no EDID
+(an EDID index of 16 or more counts as none) gets reason 9.
 
 A NAK body is the ID with bit 7 set, the addressed branch's GUID (16), the
 reason and one byte of 0. The reasons used are 3 (body CRC failure), 4 (bad
 parameter: unknown request, bad path or port, request longer than 128 body
-bytes), 9 (I2C NAK) and 10 (allocation failure). A chunk whose header CRC-4
-fails is dropped and counted, because its reply could not be addressed.
+bytes), 9 (I2C NAK) and 10 (allocation failure). Request bytes past the end
+of the body read as 0.
 
-A chunk without SOMT and no message in assembly, or with SOMT while one with
-the same seqno is in assembly, is a protocol error. A request that finds the
-engine already holding three (see Protocol model results) is dropped as a
-protocol error. All protocol errors are counted in MSG_PROTOCOL_ERRORS and
-logged.
+A reply chunk carries at most ``48 - H - 1`` reply bytes, where ``H`` is its
+header length, so every chunk but the last is exactly 48 bytes long, and the
+box bytes after the chunk are written with 0. The longest reply, a
+LINK_ADDRESS of a branch with 15 output ports, has 1 + 16 + 1 + 15 x 20 =
+318 bytes.
+
+Chunk errors
+------------
+
+DOWN_REQ and UP_REP each have their own chunk checker. A message is assembled
+per seqno, so chunks of seqno 0 and seqno 1 can interleave. Its header fields
+are those of its SOMT chunk, and it is complete with its EOMT chunk. A chunk
+whose header cannot be trusted is dropped without a reply, because the reply
+could not be addressed.
+
+=====================================  ===============  ====  ==============================
+Chunk                                  Outcome          Kind  Counted in
+=====================================  ===============  ====  ==============================
+header CRC-4 fails, LCT 0, or body     dropped          0     MSG_HEADER_ERRORS
+length 0
+header plus body beyond 48 bytes       dropped          4     MSG_PROTOCOL_ERRORS
+write that skips bytes, or after the   dropped until    4     MSG_PROTOCOL_ERRORS
+chunk is complete                      offset 0
+body CRC-8 fails (DOWN_REQ)            NAK reason 3     1     MSG_PROTOCOL_ERRORS,
+                                                              MSG_BODY_ERRORS
+body CRC-8 fails (UP_REP)              dropped          1     MSG_PROTOCOL_ERRORS
+no SOMT and no message in assembly     dropped          2     MSG_PROTOCOL_ERRORS
+SOMT with the same seqno in assembly   replaces it      2     MSG_PROTOCOL_ERRORS
+request finds three held (see          dropped          3     MSG_PROTOCOL_ERRORS
+Protocol model results)
+=====================================  ===============  ====  ==============================
+
+The kind is that of event ``0x22``. Only the first bad write of a chunk raises
+an event.
 
 Reply timing
 ------------
@@ -1470,6 +1751,9 @@ the first chunk readable within 3,000 core cycles (33.33 µs) of the check byte
 of the input frame that completes the request, if DOWN_REP is free. Every
 further chunk is readable within 3,000 core cycles of the frame that frees the
 box. IRQ_HPD is announced at the moment the chunk becomes readable.
+REPLY_TIME is measured from the check byte of the frame that carried the
+request's EOMT chunk to its first chunk, so the time of a held reply includes
+the hold.
 
 Measured from the end of the request's last AUX write at the front end:
 
@@ -1525,12 +1809,21 @@ Up requests
 
 The control core writes a complete up-request chunk, with header and both
 CRCs, into the engine's up buffer (UP_ADDRESS, UP_DATA) and posts it with
-UP_CONTROL. The engine copies it into UP_REQ when that box is free, sets
-UP_REQ_MSG_RDY and announces IRQ_HPD. A post while MSTM_CTRL bit 1 (UP_REQ_EN)
-is clear is refused (UP_STATUS bit 3). The source's reply chunk written to
-UP_REP is checked like a request and is then readable through UP_DATA, with
-UP_STATUS bit 1 set. The control core composes CONNECTION_STATUS_NOTIFY (0x02)
-and RESOURCE_STATUS_NOTIFY (0x13) and is never on the path of a down reply.
+UP_CONTROL. A post while MSTM_CTRL bit 1 (UP_REQ_EN) is clear, with a length
+of 0 or above 48, or while an earlier post waits for UP_REQ is refused
+(UP_STATUS bit 3). Otherwise UP_STATUS bits 1 to 3 are cleared, and the engine
+copies the chunk into UP_REQ when that box is free, writes the box bytes after
+it with 0, sets UP_REQ_MSG_RDY and announces IRQ_HPD. UP_STATUS bit 0 is set
+from the post until the source clears UP_REQ_MSG_RDY. UP_DATA moves four bytes
+in five core cycles.
+
+The source's reply chunk written to UP_REP is checked like a request. UP_REP
+is written into one half of a copy while the control core reads the other
+through UP_DATA. A chunk with good CRCs swaps the halves and sets UP_STATUS
+bit 1, and bit 2 is bit 7 of its first body byte. SOMT, EOMT and seqno of
+UP_REP are not checked. The control core composes CONNECTION_STATUS_NOTIFY
+(0x02) and RESOURCE_STATUS_NOTIFY (0x13), with the bodies given in Control
+core.
 
 Output link order
 -----------------
@@ -1608,26 +1901,355 @@ loses no input frame, because both only delay other events. Liveness is
 checked once without allocations and once without up requests, never with
 both. Sources that break the DisplayPort rules, with more than two requests
 outstanding or an allocation written between ACT and ACT handled, are not
-modelled. Each counterexample is a directed test of the full product (see
-Design review).
+modelled. Each counterexample is a directed test (see Design review).
+
+Control core
+============
+
+The control core is a RISC-V processor in the cpu domain (50 MHz). Its
+firmware loads the emulated topology, drives HPD, composes up requests and
+copies statistics for the host. It has its own 16 KB instruction memory and
+32 KB data memory, is the second master of the register bus, and is reached by
+the host through page ``0x09xx``, which answers within 4 cpu cycles. It is
+never on the path of a down reply.
+
+Core
+----
+
+The core executes RV32I with Zicsr in machine mode only. An ALU, CSR, branch
+or jump instruction takes 2 cycles, and a load or store takes 3 cycles to
+either memory or to the core registers. A load or store in the register bus
+window holds the core until the bus answers. FENCE and FENCE.I are executed as
+no-operations. WFI holds the core until an interrupt is pending and enabled in
+``mie``, whatever the state of ``mstatus.MIE``. The core starts at address 0
+when it leaves reset. An exception takes one cycle more than the instruction
+it replaces.
+
+=============  ==========  ==============================================
+CSR            Name        Contents
+=============  ==========  ==============================================
+0x300          mstatus     bit 3 MIE, bit 7 MPIE, bits 12:11 MPP read 3
+0x301          misa        ``32'h40000100`` (RV32I), writes ignored
+0x304          mie         bit 7 MTIE, bit 11 MEIE
+0x305          mtvec       bits 31:2 trap address, direct mode only
+0x340          mscratch    no function
+0x341          mepc        bits 31:2, bits 1:0 read 0
+0x342          mcause      bit 31 interrupt, bits 3:0 code
+0x343          mtval       reads 0
+0x344          mip         bit 7 MTIP, bit 11 MEIP, read-only
+0xB00, 0xB80   mcycle,     cycles since the core left reset, low and high
+               mcycleh     word
+0xC00, 0xC80   cycle,      read-only copies of mcycle and mcycleh
+               cycleh
+0xC01, 0xC81   time,       TIME in microseconds, read-only
+               timeh
+0xF11 to       mvendorid   read 0 (mvendorid, marchid, mimpid, mhartid,
+0xF15          and others  mconfigptr)
+=============  ==========  ==============================================
+
+Any other CSR, and a write to a read-only CSR, is an illegal instruction.
+There is no ``instret`` counter.
+
+==========  ==================================  ==============================
+mcause      Trap                                mepc
+==========  ==================================  ==============================
+0           jump or taken branch to an address  the jump or branch
+            with bit 1 set
+2           illegal instruction                 the instruction
+3           EBREAK                              the instruction
+4           misaligned load                     the load
+6           misaligned store                    the store
+11          ECALL                               the instruction
+bit 31, 7   timer interrupt                     the next instruction
+bit 31, 11  external interrupt (mailbox)        the next instruction
+==========  ==================================  ==============================
+
+A trapped instruction writes no register and no memory. An interrupt is
+taken before an instruction starts, and the external interrupt goes first when
+both are pending.
+
+Memory map
+----------
+
+Bits 31:18 of a data address are ignored, so the map repeats every 256 KB.
+Instructions are always fetched from the instruction memory, whatever bits
+31:14 of the address hold.
+
+======================  =====================  ================================
+Core address            Contents               Access
+======================  =====================  ================================
+0x00000 to 0x0FFFF      instruction memory     fetch only. Loads return 0 and
+                        (16 KB)                stores are ignored.
+0x10000 to 0x1FFFF      data memory (32 KB),   bytes, halfwords and words
+                        repeated every 32 KB
+0x20000 to 0x2FFFF      core registers,        words
+                        repeated every 64
+                        bytes
+0x30000 to 0x3FFFF      register bus window    word at bus address
+                                               ``address - 0x30000``
+======================  =====================  ================================
+
+The two memories fill 24 block RAMs, 8 for the instruction memory and 16 for
+the data memory. The firmware uses the data memory as follows and keeps no
+initialized variables, because a restart of the core does not reload the
+data memory:
+
+==================  ======  ==================================================
+Data address        Size    Use
+==================  ======  ==================================================
+0x10000             16 KB   firmware constants and variables
+0x14000             8 KB    topology description written by the host
+0x16000             4 KB    statistics copy
+0x17000             4 KB    stack
+==================  ======  ==================================================
+
+A load in the register bus window reads the 32-bit register at bus address
+bits 15:2 and returns the addressed byte or halfword of it. A word store
+writes the register. A byte or halfword store is not carried out and is
+recorded with status 1. The bus takes the request after at most one host
+access and answers within 4,096 cpu cycles (see Host interface, Order and
+timing). The status of every access is kept in BUS_STATUS, a non-zero status
+advances CPU_BUS_ERRORS, and a read that fails returns 0.
+
+Core registers
+--------------
+
+Only word accesses are defined. Offsets are from ``0x20000``, and offsets
+``0x28`` to ``0x3C`` read 0 and ignore writes.
+
+=======  ====================  ====  ==========================================
+Offset   Name                  Type  Contents
+=======  ====================  ====  ==========================================
+0x00     TIMER_COMPARE_LOW     RW    bits 31:0 of the timer compare value
+0x04     TIMER_COMPARE_HIGH    RW    bits 63:32, all ones after power-on
+0x08     BUS_STATUS            RW    7:0 status of the last window access, 8
+                                     an access failed since last cleared
+                                     (write 1 to clear)
+0x0C     FIRMWARE_STATUS       RW    shown to the host in CPU_FIRMWARE
+0x10     MAILBOX_COMMAND       R     the host's MAILBOX_COMMAND
+0x14     MAILBOX_ARGUMENT      R     the host's MAILBOX_ARGUMENT
+0x18     MAILBOX_RESULT        RW    shown to the host in MAILBOX_RESULT
+0x1C     MAILBOX_CONTROL       RW    read: bit 0 busy, 1 doorbell pending.
+                                     Write: bit 0 clears the doorbell, bit 1
+                                     completes the command
+0x20     TIME_LOW              R     bits 31:0 of TIME
+0x24     TIME_HIGH             R     bits 63:32 of TIME
+=======  ====================  ====  ==========================================
+
+TIME counts microseconds (50 cpu cycles) from power-on. The timer interrupt
+is pending while TIME is at least the compare value, from one cycle after
+either changes. The external interrupt is pending while the doorbell is.
+
+Mailbox
+-------
+
+The host sends one command at a time:
+
+1. The host writes MAILBOX_COMMAND and MAILBOX_ARGUMENT.
+2. A write of 1 to MAILBOX_STATUS bit 0 rings the doorbell. The mailbox
+   becomes busy, done is cleared and the core's external interrupt is raised.
+3. The firmware clears the doorbell, carries out the command, writes its
+   result to MAILBOX_RESULT and completes it. The mailbox is then not busy
+   and done is set.
+4. The host polls MAILBOX_STATUS until done is set and reads MAILBOX_RESULT.
+
+While the mailbox is busy, a ring or a write to MAILBOX_COMMAND or
+MAILBOX_ARGUMENT is answered with status 1 and has no effect. A ring in the
+same cycle as the core clears the doorbell keeps the doorbell set.
+
+=======  =================  ========  ========================================
+Command  Name               Argument  Result
+=======  =================  ========  ========================================
+0x00     PING               none      firmware version (1)
+0x01     LOAD_TOPOLOGY      none      0 done, or an error below
+0x02     PLUG               node      0 done, or an error below
+0x03     UNPLUG             node      0 done, or an error below
+0x04     SNAPSHOT           none      counter words copied (178)
+0x05     SET_HPD            bit 0     0 done, 4 bus error
+0x06     SNAPSHOT_PERIOD    µs        0, then a snapshot every period (0
+                                      stops them)
+other                                 ``32'hFFFFFFFF``
+=======  =================  ========  ========================================
+
+======  ====================================================================
+Result  Meaning
+======  ====================================================================
+1       description header wrong (magic, version, counts or length)
+2       a node entry is wrong (kind, port count or EDID index)
+3       a link is wrong (parent, port, or two nodes on one port)
+4       a register bus access failed
+5       no topology loaded
+6       node number 0 or not described
+7       up request refused (UP_STATUS bit 3)
+8       no UP_REP within 10 ms of a post
+9       UP_REP was a NAK
+======  ====================================================================
+
+LOAD_TOPOLOGY checks the whole description before it writes anything. It
+then writes all 32 node records, all 32 DPCD images (zeros for nodes that are
+not described) and the described EDIDs into the topology memory, and sets
+SB_CONTROL bit 0 (HPD). PLUG and UNPLUG rewrite the parent's port entry and
+post a CONNECTION_STATUS_NOTIFY and then a RESOURCE_STATUS_NOTIFY.
+
+Topology description
+--------------------
+
+The host writes the description into the data memory at ``0x14000`` through
+CPU_MEMORY_ADDRESS and CPU_MEMORY_DATA. Multi-byte fields are little-endian.
+It has a 16-byte header, ``N`` node entries of 32 bytes, ``N`` DPCD images of
+64 bytes and ``E`` EDIDs of 256 bytes, so it is at most
+16 + 32 x 96 + 16 x 256 = 7,184 bytes.
+
+=======  =========================================================
+Byte     Header field
+=======  =========================================================
+0-3      magic ``32'h4F504F54`` (the bytes ``TOPO``)
+4        version, 1
+5        node count ``N``, 1 to 32
+6        EDID count ``E``, 0 to 16
+8-11     total length, ``16 + 96N + 256E``
+=======  =========================================================
+
+Node entry ``n`` is at ``16 + 32n``, its DPCD image at ``16 + 32N + 64n``
+and EDID ``e`` at ``16 + 96N + 256e``. Unlisted bytes are 0.
+
+=======  =========================================================
+Byte     Node entry field
+=======  =========================================================
+0        kind: 2 MST branch, 3 SST sink
+1        ports of a branch including input port 0, 2 to 15, and 0 for
+         a sink
+2        DPCD revision
+3        EDID index of a sink, 0xFF for none
+4-19     GUID
+20-21    full PBN of the link into the node
+22       {SDP streams 7:4, SDP sinks 3:0}
+23       parent node, 0xFF for node 0
+24       port of the parent, 1 to ports - 1
+25       bit 0 plugged at load (node 0 always is)
+=======  =========================================================
+
+Node 0 must be a branch. Every other node's parent must be a branch with a
+lower node number, and no two nodes may share a parent port. The firmware
+copies bytes 0 to 22 into the node record (the PBN big-endian, as in the
+messages) and fills the port entries of each branch:
+
+====================================  ============  ======  ===========
+Port of branch ``b``                  Bits 7:0      Peer    Child
+====================================  ============  ======  ===========
+0 (input)                             present,      1 (0)   0xFF
+                                      input, MCS,   or 2
+                                      DDPS
+output with a plugged branch          present,      2       the node
+                                      MCS, DDPS
+output with a plugged sink            present,      3       the node
+                                      DDPS
+output with nothing plugged           present       0       0xFF
+at or above the port count            0             0       0xFF
+====================================  ============  ======  ===========
+
+The peer of port 0 is the source (1) for node 0 and an MST branch (2) for
+every other branch. Records of nodes that are not described are all zero.
+
+Up request bodies
+-----------------
+
+The message tables of Sideband messages do not give these bodies, so the
+layout below is the image's own, following the DisplayPort MST message model.
+A plug or unplug of node ``c`` with parent ``p`` on port ``q`` sends two
+messages of one chunk each. Their header has LCT = 1 + the hops from node 0
+to ``p``, LCR = LCT - 1, the RAD of ``p`` as in Routing, broadcast and path 0,
+SOMT and EOMT set, and a seqno that alternates from message to message,
+starting at 0 when the firmware starts.
+
+=======  ===========================================================
+Byte     CONNECTION_STATUS_NOTIFY body
+=======  ===========================================================
+0        0x02
+1        {port ``q`` 7:4}
+2-17     GUID of node ``c``
+18       {DisplayPort plug 5, messaging 4, peer device type 2:0} from
+         the new port entry
+19       CRC-8
+=======  ===========================================================
+
+=======  ===========================================================
+Byte     RESOURCE_STATUS_NOTIFY body
+=======  ===========================================================
+0        0x13
+1        {port ``q`` 7:4}
+2-17     GUID of node ``c``
+18-19    available PBN, the full PBN of node ``c`` on a plug and 0 on
+         an unplug
+20       CRC-8
+=======  ===========================================================
+
+Statistics copy
+---------------
+
+SNAPSHOT, and each period of SNAPSHOT_PERIOD, writes STAT_CONTROL bit 0 and
+then reads the counters below into the data memory at ``0x16000`` (186 words,
+744 bytes). The sequence word is 0 while a copy is being written and takes
+its new value last, so a host that reads the same non-zero sequence word
+before and after the other words has read one whole copy.
+
+=============  ==============================================================
+Word           Contents
+=============  ==============================================================
+0              sequence number, 1 for the first copy after the firmware
+               starts
+1, 2           TIME at the snapshot, low and high word
+3              counter words, 178
+4              reads that failed (read as 0)
+8 to 11        LINK_LOSS, REALIGN_COUNT, REALIGN_TIME, LANE_MISMATCH
+               (read live)
+12 to 16       HEADER_ERRORS0 to 3, LOSS_MARKERS (read live)
+17 to 19       SB_TX_FRAMES, SB_RX_FRAMES, SB_RX_ERRORS
+20 to 28       MTP_COUNT to LINK_DOWNS (``0x0504`` to ``0x0524``)
+29 to 36       MSG_DOWN_REQUESTS to REPLY_TIME_MAX (``0x0604`` to ``0x0620``)
+37             AUX_REQUESTS
+38, 39         CAP_RECORDS, CAP_DROPPED
+40, 41         EVENT_COUNT, EVENT_LOST
+42 + 9u to     stream unit ``u``: FRAMES to SLOTS (offsets ``0x1C`` to
+50 + 9u        ``0x3C``)
+=============  ==============================================================
+
+Reset and halt
+--------------
+
+The power-on reset clears the core, the page and core registers and the
+timer, and leaves the memories as configured. The memory images built from
+the firmware are the power-on contents of both memories, so the host loads
+firmware only to replace it: it halts the core, writes both memories and sets
+CPU_CONTROL bit 0. CPU_CONTROL bit 0 at 0 holds the core alone in reset. A
+write of 1 to bit 1 resets it for one cycle, after which it starts at address
+0 if bit 0 is 1. A halt or restart keeps both memories, the page registers,
+the mailbox, TIME and the timer compare value. An access of the core to the
+register bus that a halt cuts short is still completed on the bus, and its
+answer is dropped.
 
 Capture
 =======
 
-This section belongs to the full product. The capture unit records the
-streams selected in CAP_SELECT into a ring in SDRAM from CAP_START up to
-CAP_END - 1. It takes each selected unit's stream after descrambling, with
-FILL removed and the framing symbols kept, as 9-bit symbols.
+The capture unit records the streams selected in CAP_SELECT into a ring in
+SDRAM from CAP_START up to CAP_END - 1. It takes each selected unit's stream
+after descrambling, with FILL removed and the framing symbols kept, as 9-bit
+symbols, whether or not the unit's checks are enabled. Held slots and words
+lost to an overflow of the unit's engine are not captured. A capture port
+beside each stream engine keeps a queue of 128 rows for each of the engine's
+four units, a packer in the core domain packs the rows into one open record
+per unit, and a writer in the sdram domain sends every finished record to the
+controller's capture write port. The ring holds ``(CAP_END - CAP_START) mod 2^24`` words,
+and CAP_END equal to CAP_START means the whole SDRAM.
 
 Records
 -------
 
-Each selected unit fills its own record of 256 symbols. A full record is
-written as one header word followed by 72 data words. Symbol ``j`` of the
-record is at payload bits ``9j+8`` to ``9j``, and payload bit ``b`` is bit
-``b mod 32`` of data word ``b / 32``, so 32 symbols fill 9 words. When a
-capture ends, every partial record is written with its remaining symbols set
-to 0. A record may wrap from the end of the ring to CAP_START.
+Each selected unit fills its own record of 256 symbols. A record is always
+written as one header word followed by 72 data words, 73 words in all. Symbol
+``j`` of the record is at payload bits ``9j+8`` to ``9j``, and payload bit
+``b`` is bit ``b mod 32`` of data word ``b / 32``, so 32 symbols fill 9 words.
+A partial record has its symbols after the last set to 0.
 
 =======  ================  ================================================
 Bits     Field             Header word
@@ -1639,16 +2261,46 @@ Bits     Field             Header word
                            65,536
 =======  ================  ================================================
 
+Records are placed in the ring in the order in which they are finished, each
+73 words after the one before, wrapping from CAP_END - 1 to CAP_START, so a
+record may wrap within itself. The records of one unit have ascending sequence
+numbers.
+
+A unit's row is the symbols that it presents in one core cycle, 1 to 16 of
+them. Rows enter the unit's queue while the unit is set in CAP_SELECT and the
+capture takes rows, which it does from the third core cycle after the event
+that starts it (the register request of an arm in ring mode or of a forced
+trigger, or the cycle of the trigger) until the second core cycle after the
+event that ends it. A row is recorded whole or dropped with its record, never
+split. The packer serves the sixteen queues in round-robin order and packs
+up to four symbols per core cycle, 3.24 Gb/s at 90 MHz.
+
 Trigger and ring
 ----------------
 
 A write of 1 to CAP_CONTROL bit 0 arms the capture. With the ring bit set the
-capture writes from the arm, wrapping at CAP_END, and the trigger records the
-write pointer in CAP_TRIGGER_POINTER. The capture then stops after CAP_POST
-further words, so the ring holds the history before the trigger as well as
-the words after it. With the ring bit clear the capture starts at the trigger
-and stops when the ring is full. CAP_CONTROL bit 1 stops a capture at once and
-bit 2 forces the trigger.
+capture writes from the arm, wrapping at CAP_END. The trigger stores in
+CAP_TRIGGER_POINTER the address of the first record finished after it. That
+record and the ones after it may hold symbols taken shortly before the
+trigger, from rows still queued and from records open at the trigger. The
+unit stops taking rows once the records placed after the trigger hold at
+least CAP_POST words, at once with CAP_POST = 0, so the ring receives CAP_POST
+words rounded up to whole records, then the rows still queued, then at most
+one partial record per selected unit.
+
+With the ring bit clear the capture starts taking rows at the trigger.
+Records are placed while at least 73 words of the ring are unused. The first
+record that finds fewer ends the capture, and that record, the rows still
+queued and the open records are discarded and not counted in CAP_DROPPED. A
+full one-shot ring thus holds ``floor(size / 73)`` records and leaves at most
+72 words unused.
+
+CAP_CONTROL bit 1 stops a capture and bit 2 forces the trigger. After a stop
+or CAP_POST the unit packs the rows still queued and places the open record of
+every unit that holds at least one symbol, subject to the room rule of a
+one-shot ring. CAP_STATUS bit 3 is set when the controller has reported every
+word of the capture written. A stop or a forced trigger while no capture runs
+is ignored, and an arm with bit 2 set in the same write triggers at once.
 
 ======  ============================================================
 Code    Trigger source (CAP_TRIGGER bits 3:0)
@@ -1658,43 +2310,148 @@ Code    Trigger source (CAP_TRIGGER bits 3:0)
 2       CRC error on the unit in bits 11:8
 3       start of a link-down period
 4       ACT switch
-5-15    reserved, 5 is kept for a CRC mismatch across a set of
-        streams
+5-15    reserved, only the forced trigger (5 is kept for a CRC
+        mismatch across a set of streams)
 ======  ============================================================
 
 A capture continues through link-down, during which the streams carry no
-symbols. If the selected streams deliver more than the SDRAM budget, or the
-crossing into the sdram domain is full, whole records are dropped. Their
-symbols are counted in CAP_DROPPED and the unit's sequence numbers skip, so no
-gap is silent. The dump rule of the raw logger applies to the capture ring,
-and only one of the capture and the raw logger runs at a time. An arm of one
-while the other runs is ignored.
+symbols. The trigger sends event ``0x30`` three core cycles after it.
+
+Drops
+-----
+
+A record is dropped whole when a row finds its unit's queue full or when the
+record's first symbol finds no free record buffer. A queue that was full gets
+a marker with the count of the symbols it lost once it has room, and the
+packer then drops the unit's open record and every record that the lost
+symbols reach. A port writes one row or one marker per core cycle, so a due
+marker waits while a row of another unit of its engine arrives, and goes out
+at the latest with its own unit's next row, which is then counted in it as
+lost. Markers of several units due in a cycle without a row go out lowest
+stream first. A unit's sequence number advances for every record dropped, so
+its written records skip one number for each.
+
+CAP_DROPPED counts every symbol of a dropped record that its unit presented
+while the capture took its rows, 256 for a complete record and fewer for one
+open at the end. Unless a one-shot ring fills, the symbols taken equal the
+symbols in the written records plus CAP_DROPPED. The first record dropped in a
+cycle sets CAP_STATUS bit 5 and sends event ``0x31``. A unit's lost count
+saturates at ``2^24 - 1`` symbols, which takes a writer held up for more than
+11 ms.
+
+Depths
+------
+
+At 2 Gb/s of 9-bit symbols (222 Msymbol/s) the selected streams own at most 13
+slots, since a slot carries 1.08 Gsymbol/s / 64 = 16.9 Msymbol/s. The units
+then present at most 13 rows and 52 symbols per MTP, which an engine hands
+over in no fewer than 16 core cycles, and the packer needs at most 13 chunks
+of four symbols for them plus one for each record that ends inside a chunk.
+A port's four block RAMs in their 512 x 36 mode hold 512 rows of 144 bits,
+128 for each unit. A unit with ``k`` contiguous slots touches at most
+``floor((k + 2) / 4) + 1`` core words of an MTP, so a unit of at most 13 slots
+presents at most 4 rows in 16 core cycles, and its queue takes 512 core cycles
+(5.7 µs) to fill. The capture unit has 28 record buffers.
+
+With four units selected, 24 buffers are free for finished records and the
+packer waits when 16 records are queued for the writer. At 2.028 Gb/s a
+record is finished every 1.15 µs, so that queue fills in 18 µs, and the unit
+queues then last another 5.7 µs. SDRAM may thus stop taking capture writes
+for 24 µs, or 19 µs with sixteen units selected (12 queued records), before a
+record is dropped. The longest pause in normal operation is a read job of the
+readout, 64 words and two turnarounds, under 0.7 µs.
+
+Capture and logger
+------------------
+
+The raw logger and the capture use the controller's two write ports, which
+feed one write queue, and only one of them runs at a time. An arm of the
+capture while LOG_STATUS shows the logger armed, capturing or draining is
+ignored. While a capture runs, bit 0 of every write to LOG_CONTROL is cleared
+on its way to the logger, so the logger ignores the arm and takes the other
+bits as usual. Each unit sees the running flag of an earlier arm of the other,
+because the register bus completes an access before the next one begins. The
+controller's choice between writes and dump reads is given in SDRAM,
+Bandwidth.
+
+The dump rule of the raw logger applies to the capture ring with CAP_START as
+its start. The readout takes the capture as running from the arm until
+CAP_STATUS bit 3 is set, and its committed part as the words from CAP_START
+whose writes the controller has reported done. The committed count is 0 from
+the arm until the writer has the capture's start. The running flag reaches
+the readout at most 32 ns after the arm is answered, sooner than a dump
+request can follow it.
+
+Control and status
+------------------
+
+Writes to CAP_CONTROL bit 3, CAP_SELECT, CAP_TRIGGER, CAP_POST, CAP_START and
+CAP_END while a capture runs are ignored, and these registers reset to 0. An
+arm clears CAP_STATUS bits 2 to 5, CAP_RECORDS, CAP_DROPPED and
+CAP_TRIGGER_POINTER.
+
+===  ============  ========================================================
+Bit  CAP_STATUS    Set while
+===  ============  ========================================================
+0    armed         the capture waits for its trigger
+1    capturing     the capture runs and is not a one-shot waiting for its
+                   trigger (in ring mode from the arm)
+2    triggered     since the trigger of this capture
+3    done          the capture has ended and every word is written
+4    wrapped       the ring pointer has wrapped at CAP_END (ring mode)
+5    dropped       a record of this capture was dropped
+===  ============  ========================================================
+
+CAP_WRITE_POINTER is the word after the last one that the controller has
+reported written, so every word from CAP_START below it is committed. It
+reaches the core domain within 0.1 µs.
+
+A core reset ends a running capture at once, clears its registers and status,
+and holds the writer in reset, which drops the record it is copying. The
+committed count and the running flag seen by the readout return to 0. An
+sdram reset ends a running capture as well. Records not yet written are lost
+without a count, the rows still queued in the ports are discarded, and
+CAP_STATUS bit 3 is set. While the sdram domain is in reset an arm is ignored.
 
 Statistics
 ==========
 
-This section belongs to the full product. Every counter is 32 bits wide and
-wraps. The per-stream counters are in the stream unit pages (see Streams,
-Checks) and the transport counters in the demux page. A write of 1 to
-STAT_CONTROL bit 0 copies every counter of these pages in one core cycle, and
-reads of them return that copy, so counters read together are consistent.
-Bit 1 clears the counters. An increment in the cycle of a clear survives it.
-The receiver counters of page ``0x01xx`` are read live.
+Every counter is 32 bits wide and wraps. The per-stream counters are in the
+stream unit pages (see Streams, Checks) and the transport counters in the
+demux page. Reads of these counters return the copy taken by the last
+snapshot, so counters read together are consistent, and they read 0 before the
+first snapshot after a core reset. DEMUX_STATUS, RESTART_PENDING,
+RESTART_LAST, the unit and slot tables and STREAM_STATUS are read live, and so
+are the receiver counters of page ``0x01xx``.
+
+STAT_CONTROL is write-only and reads 0. The bits of one write act together in
+the core cycle after the write reaches the statistics unit, and bits 31:3 are
+ignored.
+
+===  ============================================================================
+Bit  Action
+===  ============================================================================
+0    snapshot: every counter of the demux and stream unit pages is copied
+1    clear: those counters are set to 0, and an increment of the same cycle
+     survives (the counter becomes the increment)
+2    clear log: the log and its queue are emptied and EVENT_LOST is set to 0.
+     Events of the same cycle and later are kept.
+===  ============================================================================
+
+With bits 0 and 1 in one write, the copy holds the counts up to that cycle and
+the counters start again from the increments of that cycle, so no event is
+missed between two such writes. EVENT_COUNT, EVENT_LOST and the time are not
+counters in this sense and change only by bit 2, a pop or a core reset.
 
 Event log
 =========
 
-This section belongs to the full product. Events are kept in a log of 1,024
-entries of 72 bits. When the log is full, new events are dropped and counted
-in EVENT_LOST. Events of the same core cycle enter in ascending code order.
-EVENT_HEAD0 to EVENT_HEAD2 show the oldest entry and a write to EVENT_POP
-removes it.
+Events are kept in a log of 1,024 entries of 72 bits.
 
 =======  ============  ====================================================
 Bits     Field         Entry
 =======  ============  ====================================================
-71:32    time          core cycles since the core reset, 40 bits (3.4
-                       hours)
+71:32    time          core cycles since the core reset, 40 bits
 31:24    code          event code, below
 23:0     data          by code
 =======  ============  ====================================================
@@ -1720,10 +2477,102 @@ Code    Event                   Data
 0x22    sideband protocol       3:0 kind (0 header CRC, 1 body CRC, 2 chunk
         error                   order, 3 no room for a request, 4 box
                                 write)
-0x30    capture triggered       none
-0x31    capture records         15:0 symbols, saturated
-        dropped
+0x30    capture triggered       23:0 CAP_TRIGGER_POINTER
+0x31    capture records         19:16 unit, 15:0 sequence number of the
+        dropped                 first record dropped in the cycle
 ======  ======================  ============================================
+
+Event time
+----------
+
+The time counts core cycles from the end of the core reset. The first core
+cycle after the reset is time 0, and the 40 bits wrap to 0 after ``2^40``
+cycles, 12,217 s (3.39 hours). Every entry carries the time of the core cycle
+in which its event reached the statistics unit. The receiver's and the demux's
+events reach it one core cycle after their strobe (``down_start``,
+``lock_event``, ``act_switch``, ``alloc_done``), and an ACT error two core
+cycles after link_rx presents the header that ends the run.
+
+A read of TIME_LOW returns bits 31:0 of the time in the core cycle after the
+request reaches the unit and copies bits 39:32 into TIME_HIGH, which keeps
+them until the next read of TIME_LOW. TIME_HIGH reads 0 until the first
+TIME_LOW read after a core reset.
+
+Order of entries
+----------------
+
+The events of one core cycle enter the log together, before any event of a
+later cycle, so the times in the log never decrease except at the wrap. Within
+a cycle the entries are in ascending code order, within a code in ascending
+unit order, and for one unit in ascending order of data bit 4. A cycle that
+carries a link-down, voids of units 3 and 0, and a line count and a line
+length error of unit 2 gives five entries in this order:
+
+=====  ======  =========================================
+Entry  Code    Data
+=====  ======  =========================================
+1      0x01    cause and lane group
+2      0x11    ``24'h000000`` (unit 0, link-down)
+3      0x11    ``24'h000003`` (unit 3, link-down)
+4      0x14    ``24'h000002`` (unit 2, line length)
+5      0x14    ``24'h000012`` (unit 2, line count)
+=====  ======  =========================================
+
+Burst limit
+-----------
+
+Each core cycle that carries at least one event takes one of 16 places in a
+queue, whatever its number of events, which can be 1 to 122 (seven flags of
+each of the 16 units and ten other events). The log is written at one event
+per core cycle, starting 4 core cycles after the first event cycle of a busy
+stretch, and a place is given back when the last event of its cycle has been
+written. An event is in the log, and counted in EVENT_COUNT, at the earliest
+in the seventh core cycle after its own.
+
+No event is lost while every 90 consecutive core cycles (1 µs) carry at most
+86 events, in at most 16 different cycles. Writing starts at cycle ``s + 4``,
+where ``s`` is the first cycle of a busy stretch, and by cycle ``s + 4 + n``
+``n + 1`` events have been written, while only the events of cycles ``s`` to
+``s + n`` can have been waiting. Cycles ``s`` to ``s + 85`` lie within one
+window of 90 cycles and carry at most 86 events, so the stretch ends by cycle
+``s + 89``. Any cycle whose events still wait when a new cycle arrives thus
+lies in the same 90 cycles as the new one, and the second bound leaves the new
+cycle a free place.
+
+=============================================  ======  ===========  ============================
+Burst in one core cycle                        Events  Written in   Within 1 µs
+=============================================  ======  ===========  ============================
+link-down with 16 voids, the link-down event,  24      24 cycles,   62 events in 15 further
+capture trigger and six other events                   267 ns       cycles still fit
+every flag of every unit and every other       122     122 cycles,  above the limit, kept when
+event                                                  1.36 µs      it finds a free place
+=============================================  ======  ===========  ============================
+
+A link-down therefore loses nothing even when it repeats every microsecond.
+Beyond the limit, a cycle that finds all 16 places taken is dropped whole and
+its events are added to EVENT_LOST. A cycle of 71 events followed at once by
+16 cycles of one event each (17 cycles in 1 µs) loses the last of them, and
+EVENT_LOST becomes 1. An event written while the log holds 1,024 entries is
+dropped and added to EVENT_LOST as well. The log thus keeps the order above,
+with whole cycles missing where the queue was full and single events missing
+where the log was full.
+
+Reading the log
+---------------
+
+EVENT_COUNT gives the number of entries, 0 to 1,024. EVENT_HEAD0 to
+EVENT_HEAD2 show the oldest entry and read 0 while the log is empty. Reading
+them removes nothing. A write with bit 0 set to EVENT_POP removes the oldest
+entry, and has no effect on an empty log. An entry leaves the log only by a
+pop, a clear or a core reset, so a reader that has seen a non-zero
+EVENT_COUNT can read the three head registers in any order and then pop, and
+gets one whole entry. A pop removes the entry that is oldest when it is
+carried out, so only one of the host and the control core should read the log
+at a time. Otherwise one can pop an entry that the other has read in part.
+
+A core reset empties the log and the queue, sets EVENT_LOST and TIME_HIGH to
+0 and restarts the time at 0. Events signalled while the core domain is in
+reset are ignored.
 
 Resets
 ======
@@ -1761,35 +2610,39 @@ Reset    Cleared inside the domain             Seen by the other domains
 =======  ====================================  ======================================
 link     receiver datapath, deframers, lane    core: alignment restarts from step 1,
          FIFO write sides, logger buffer       lane FIFOs read empty, link-down to
-         write side                            every stream. sdram: a running capture
-                                               ends with LOG_STATUS bit 5. Words not
-                                               yet in SDRAM are lost, and a burst
-                                               capture counts them in LOG_DROPPED.
-                                               Front end: unaligned is reported, so
-                                               it trains. cpu and usb: nothing, page
-                                               0x01 stays readable.
+         write side                            every stream. sdram: a running logger
+                                               capture ends with LOG_STATUS bit 5.
+                                               Words not yet in SDRAM are lost, and a
+                                               burst capture counts them in
+                                               LOG_DROPPED. Front end: unaligned is
+                                               reported, so it trains. cpu and usb:
+                                               nothing, page 0x01 stays readable.
 core     receiver control and counters, lane   link: held in reset and realigned from
-         FIFO read sides, sideband, and in     state 0 after the reset. sdram: a
-         the full product the demux, slot      running capture ends with LOG_STATUS
-         tables, stream units, DPCD, message   bit 5. Front end: the output is idle
-         boxes, statistics, event log and      during the reset and then carries
-         capture packing                       aligned 0 and hpd 0, so the source
-                                               sees an unplug. Input frames in
-                                               progress are lost and the source
-                                               retries them. cpu: core pages answer
-                                               status 1 during the reset.
+         FIFO read sides, sideband, demux,     state 0 after the reset. sdram: a
+         slot tables, stream units, DPCD,      running logger capture ends with
+         message engine (the topology memory   LOG_STATUS bit 5, and the capture
+         keeps its contents), statistics,      writer is held in reset (see Capture,
+         event log, capture control and        Control and status). Front end: the
+         packing                               output is idle during the reset and
+                                               then carries aligned 0 and hpd 0, so
+                                               the source sees an unplug. Input
+                                               frames in progress are lost and the
+                                               source retries them. cpu: core pages
+                                               answer status 1 during the reset.
 cpu      register bus, system registers,       never reset alone (see above)
          control core
 sdram    controller, logger registers and      link: the logger buffer is full, so
-         drain, readout. The parts are         words are dropped. usb: a dump sent
-         initialized again without the         during the reset, or hit by it before
-         power-up wait, so SDRAM_STATUS bit 0  its header, gets status 1 and a count
-         is set again within 1 µs of the end   of 0. A dump hit after its header
-         of the reset. Calibration writes      sends its remaining words as zeros.
-         SDRAM words 0 and 1 at every          cpu: sdram pages answer status 1
-         initialization, so those two words    during the reset.
-         are not preserved. The other SDRAM
-         contents are undefined afterwards.
+         drain, capture writer, readout.       words are dropped. core: a running
+         The parts are initialized again       capture ends. usb: a dump sent during
+         without the power-up wait, so         the reset, or hit by it before its
+         SDRAM_STATUS bit 0 is set again       header, gets status 1 and a count of
+         within 1 µs of the end of the         0, and its trailer repeats status 1.
+         reset. Calibration writes SDRAM       A dump hit after its header sends its
+         words 0 and 1 at every                remaining words as zeros, and its
+         initialization, so those two words    trailer gives status 4 and the number
+         are not preserved. The other SDRAM    of words that came from SDRAM. cpu:
+         contents are undefined afterwards.    sdram pages answer status 1 during
+                                               the reset.
 usb      host bridge                           cpu: both command FIFOs are flushed,
                                                and the response to a command taken
                                                before the reset is discarded when it
@@ -1797,10 +2650,19 @@ usb      host bridge                           cpu: both command FIFOs are flush
                                                is flushed, and a dump in progress is
                                                read to its end and its words are
                                                discarded. Host: responses not yet
-                                               sent are lost, and the image reads
-                                               the next byte from the bridge as an
-                                               opcode.
+                                               sent are lost, trailers included, so
+                                               a host that has seen no trailer for a
+                                               dump takes the whole response as
+                                               lost. The image reads the next byte
+                                               from the bridge as an opcode.
 =======  ====================================  ======================================
+
+The message engine's core reset empties the request queue, the boxes and the
+assembly, clears the flags, the allocation registers, MSTM_CTRL, the link
+configuration and the PBN of every ID, and forgets the stored reply, so the
+first request after the reset is executed whatever its toggle. The control
+core can also be held or restarted alone through CPU_CONTROL (see Control
+core, Reset and halt), which is not a reset of the cpu domain.
 
 A host write that sets RESET_CONTROL bit 3 gets no response. The image reads
 no further byte from the bridge until the usb reset has passed, so the host
@@ -1892,13 +2754,16 @@ SDRAM words         capture or logger writes,     a dump is refused while a ring
                     dump                          capture runs and limited to
                                                   committed words during a one-shot
                                                   capture
-SDRAM cycles        capture or logger writes,     logger writes first while its
-                    dump                          buffer is over half full or a
-                                                  burst is being captured,
-                                                  otherwise writes and reads take
-                                                  turns
+SDRAM cycles        capture or logger writes,     as in SDRAM, Bandwidth
+                    dump
 SDRAM ring          capture, raw logger           one at a time, an arm of the
                                                   second is ignored
+allocation          allocation writes less than   the third replaces the waiting
+requests            136 core cycles apart         one, which never lands
+table status        clear by a write, set by the  a set in the same cycle wins,
+(DPCD 0x002C0)      demux                         except that an allocation in the
+                                                  cycle of ``act_switch`` leaves ACT
+                                                  handled clear
 output link         AUX reply, status frame,      replies in request order, status
                     announcements                 frames when idle, announcements in
                                                   the next header
@@ -1908,8 +2773,24 @@ irq_count           down reply, up request,       one step for each announcement
 DPCD                AUX access, DPCD_DATA access  one access per core cycle, the AUX
                                                   access first in the same cycle
 counters            increment, clear              the increment survives the clear
-event log           events of one cycle           ascending code order
+counters            snapshot and clear in one     the copy takes the counts before
+                    write                         the clear
+event log           events of one cycle           ascending code, then unit or port,
+                                                  then data bit 4
+event log head      host and control core reads   one access at a time, a pop
+                    and pops                      removes the entry that is oldest
+                                                  when it is carried out
+TIME_HIGH           TIME_LOW reads of host and    the last TIME_LOW read sets
+                    control core                  TIME_HIGH, the order between
+                                                  masters is free
 RESET_CONTROL       host, control core            both take effect
+data memory         core load or store, host      the core first. The core never
+                    CPU_MEMORY_DATA               takes two cycles running, so the
+                                                  host access follows within one
+                                                  cycle.
+instruction         core fetch, host              the host only while the core is
+memory              CPU_MEMORY_DATA               halted, else status 1
+mailbox doorbell    host ring, core clear         the ring wins
 ==================  ============================  ==================================
 
 Register map
@@ -1922,11 +2803,9 @@ has no effect. An address that is not a multiple of 4, and one that its page
 leaves unused (``0x0018`` to ``0x00FF``, for example), has no register. A
 write to a read-only register is answered with status 0 and has no effect. A
 read returns 0 in every write-only register or bit (RESET_CONTROL, SB_CONTROL
-bit 1).
-
-Pages ``0x05xx`` and above belong to the full product. In the first image
-they have no registers and answer with status 1. Counters are 32 bits wide and
-wrap.
+bit 1, STAT_CONTROL, EVENT_POP, UP_CONTROL). Counters are 32 bits wide and
+wrap, and those of the demux and stream unit pages read the snapshot copy
+(see Statistics).
 
 System (cpu domain)
 -------------------
@@ -2013,9 +2892,10 @@ Demux and slot table (core domain)
 =======  ====================  ====  =============================================
 Address  Name                  Type  Contents
 =======  ====================  ====  =============================================
-0x0500   DEMUX_STATUS          R     bit 0 lanes locked, 1 ACT run in progress,
-                                     7:4 epoch, 8 pending table differs from
-                                     active
+0x0500   DEMUX_STATUS          R     bit 0 lanes locked (one core cycle late),
+                                     1 ACT run in progress or switch armed, 7:4
+                                     epoch, 8 a unit's first slot or count
+                                     differs between pending and active
 0x0504   MTP_COUNT             R     MTPs received while locked
 0x0508   SR_COUNT              R     SR MTPs received while locked
 0x050C   ACT_SWITCHES          R     switches made
@@ -2079,7 +2959,8 @@ Capture (core domain)
 Address  Name                  Type  Contents
 =======  ====================  ====  =============================================
 0x0700   CAP_CONTROL           RW    bit 0 arm (write 1), 1 stop (write 1), 2
-                                     force trigger (write 1), 3 ring
+                                     force trigger (write 1), 3 ring. Reads
+                                     back bit 3 only.
 0x0704   CAP_SELECT            RW    15:0 stream units captured
 0x0708   CAP_TRIGGER           RW    3:0 source, 11:8 unit (see Capture)
 0x070C   CAP_POST              RW    SDRAM words written after the trigger in ring
@@ -2088,10 +2969,11 @@ Address  Name                  Type  Contents
 0x0714   CAP_END               RW    23:0 word after the last word of the ring
 0x0718   CAP_STATUS            R     bit 0 armed, 1 capturing, 2 triggered, 3
                                      done, 4 wrapped, 5 records dropped
-0x071C   CAP_WRITE_POINTER     R     23:0 next word to be written, up to 1 µs old
-                                     while capturing
-0x0720   CAP_TRIGGER_POINTER   R     23:0 write pointer at the trigger
-0x0724   CAP_RECORDS           R     records written
+0x071C   CAP_WRITE_POINTER     R     23:0 word after the last one reported
+                                     written, up to 0.1 µs old
+0x0720   CAP_TRIGGER_POINTER   R     23:0 first record finished after the
+                                     trigger (ring mode)
+0x0724   CAP_RECORDS           R     records placed in the ring
 0x0728   CAP_DROPPED           R     symbols in dropped records
 =======  ====================  ====  =============================================
 
@@ -2102,16 +2984,49 @@ Statistics and event log (core domain)
 Address  Name                  Type  Contents
 =======  ====================  ====  =============================================
 0x0800   STAT_CONTROL          W     bit 0 snapshot, 1 clear counters, 2 clear
-                                     event log
+                                     event log (see Statistics)
 0x0804   TIME_LOW              R     31:0 of the event time, a read latches
                                      TIME_HIGH
-0x0808   TIME_HIGH             R     7:0 bits 39:32 of the event time
-0x080C   EVENT_COUNT           R     entries in the log
-0x0810   EVENT_LOST            R     events dropped while the log was full
-0x0814   EVENT_HEAD0           R     bits 31:0 of the oldest entry
-0x0818   EVENT_HEAD1           R     bits 63:32 of the oldest entry
-0x081C   EVENT_HEAD2           R     7:0 bits 71:64 of the oldest entry
-0x0820   EVENT_POP             W     write 1 to remove the oldest entry
+0x0808   TIME_HIGH             R     7:0 bits 39:32 of the event time at the last
+                                     TIME_LOW read
+0x080C   EVENT_COUNT           R     10:0 entries in the log, 0 to 1,024
+0x0810   EVENT_LOST            R     events dropped by a full queue or a full log
+0x0814   EVENT_HEAD0           R     bits 31:0 of the oldest entry (code 31:24,
+                                     data 23:0), 0 when empty
+0x0818   EVENT_HEAD1           R     bits 63:32 of the oldest entry (time 31:0),
+                                     0 when empty
+0x081C   EVENT_HEAD2           R     7:0 bits 71:64 of the oldest entry (time
+                                     39:32), 0 when empty
+0x0820   EVENT_POP             W     bit 0 write 1 to remove the oldest entry
+=======  ====================  ====  =============================================
+
+Control core (cpu domain)
+-------------------------
+
+=======  ====================  ====  =============================================
+Address  Name                  Type  Contents
+=======  ====================  ====  =============================================
+0x0900   CPU_CONTROL           RW    bit 0 run (1 after power-on), bit 1 write 1
+                                     to restart the core
+0x0904   CPU_STATUS            R     bit 0 running, 1 waiting in WFI, 2 BUS_STATUS
+                                     bit 8
+0x0908   CPU_PC                R     address of the instruction in progress
+0x090C   CPU_FIRMWARE          R     FIRMWARE_STATUS: bits 7:0 version, 8 ready,
+                                     9 topology loaded, 10 HPD set, or after a
+                                     firmware fault ``16'hDEAD`` in 31:16 and
+                                     the mcause in 15:0
+0x0910   MAILBOX_COMMAND       RW    command, status 1 for a write while busy
+0x0914   MAILBOX_ARGUMENT      RW    argument, status 1 for a write while busy
+0x0918   MAILBOX_RESULT        R     result of the last command
+0x091C   MAILBOX_STATUS        RW    read: bit 0 busy, 1 done. Write 1 to bit 0
+                                     to ring, status 1 while busy
+0x0920   CPU_MEMORY_ADDRESS    RW    17:2 core address of the next
+                                     CPU_MEMORY_DATA access
+0x0924   CPU_MEMORY_DATA       RW    the word at CPU_MEMORY_ADDRESS, which then
+                                     advances by 4. Status 1, with no effect and
+                                     no advance, outside both memories or in the
+                                     instruction memory while the core runs
+0x0928   CPU_BUS_ERRORS        R     window accesses of the core that failed
 =======  ====================  ====  =============================================
 
 Stream unit n (core domain)
@@ -2129,8 +3044,10 @@ Offset   Name                  Type  Contents
 0x0C     FRAME_TIME_MAX        RW    time slots
 0x10     LINE_TIME_MIN         RW    time slots
 0x14     LINE_TIME_MAX         RW    time slots
-0x18     STREAM_STATUS         R     bit 0 in a frame, 14:8 VC payload ID in the
-                                     active table, 21:16 slots in the active table
+0x18     STREAM_STATUS         R     bit 0 in a frame, 1 buffer overflow of the
+                                     engine since the last counter clear, 14:8
+                                     VC payload ID in the active table, 21:16
+                                     slots in the active table
 0x1C     FRAMES                R     frames with a matching CRC
 0x20     CRC_ERRORS            R     frames with a CRC mismatch
 0x24     VOIDED                R     frames voided by link-down or a restart bit
@@ -2175,3 +3092,11 @@ MST source:
   SR MTP.
 - A replaced or deleted stream restarts at FS, and frames follow each other
   with no FILL between them.
+
+Receiver model:
+
+- The model collects the units to hold void once per front-end block, from
+  the block in which a link-down period starts while the lanes are locked to
+  the relock, where the image collects them in every core cycle. The two
+  differ only for an allocation that lands and is undone again within one
+  block (512 ns), which the AUX path cannot do.
