@@ -816,7 +816,8 @@ Bits   Field       Meaning
 
 Every output frame carries the current alignment state, HPD level and
 IRQ_HPD count in its header. The image sends a status frame when the output
-has been idle for 20 µs since the end of the last frame, and once after a core
+has been idle for 1,799 core cycles (19.99 µs, at most 20 µs, see Lost
+announcement) since the end of the last frame, and once after a core
 reset. When ``aligned``, ``hpd`` or ``irq_count`` changes, the next frame
 carries the change and starts as soon as the frame in progress and the gap
 have ended. It is a status frame unless an AUX reply is waiting.
@@ -944,7 +945,7 @@ delay, so every worst figure is the nominal one multiplied by 1.0001.
 ==============================  ============  ===========  =============
 Quantity                        Core cycles   Nominal µs   Worst µs
 ==============================  ============  ===========  =============
-idle interval before a status   1,800         20.000       20.002
+idle interval before a status   1,799         19.989       19.991
 frame
 status frame, 5 bytes           320           3.556        3.556
 AUX reply, 16 data bytes        1,408         15.644       15.646
@@ -961,18 +962,18 @@ and earlier when an AUX reply is waiting or another change is announced.
 =====================================  ==============  ===============
 Event after the lost frame ends        Idle output µs  Busy output µs
 =====================================  ==============  ===============
-next frame starts, at the latest       20.002          20.002
-next frame ends                        23.558          35.648
-front end has sampled its last cell    23.569          35.659
-IRQ_HPD starts                         24.569          36.659
+next frame starts, at the latest       19.991          19.991
+next frame ends                        23.547          35.637
+front end has sampled its last cell    23.558          35.648
+IRQ_HPD starts                         24.558          36.648
 =====================================  ==============  ===============
 
-On an idle output the next frame is a status frame, which gives the 23.56 µs
-of Reply timing. When an AUX reply is waiting, the worst case is a reply that
-starts just before the idle interval ends. The 20 µs of Output frame header
-is read in the image's own clock and holds to within 2 ns at the slowest
-oscillator, so the front end's own check of the status interval must allow
-at least 20.004 µs of its clock.
+On an idle output the next frame is a status frame, which stays inside the
+23.56 µs of Reply timing. When an AUX reply is waiting, the worst case is a
+reply that starts just before the idle interval ends. The idle interval is
+1,799 core cycles rather than 1,800 so that the 20 µs of Output frame header
+holds at the slowest oscillator (19.991 µs), and the front end's own check of
+the status interval must allow at least 19.993 µs of its clock.
 
 Host interface
 ==============

@@ -81,19 +81,35 @@ module capture (
   sync_bits u_log_sync (.clk(clk_core), .rst(rst_core), .d(log_busy), .q(log_busy_seen));
   reset_sync u_sdram_down (.clk(clk_core), .arst(rst_sdram), .rst(sdram_down));
 
-  // ports
-  logic [15:0]   port_enable, port_pop, port_ready, port_ready_two, port_idle;
-  logic [2303:0] port_row;
+  // ports, one for each stream engine
+  // unit n is stream n / 4 of engine n mod 4, and an engine drives the same
+  // count and symbols to its four units, so the copy of unit e is taken
+  logic [15:0]  port_enable, port_pop, port_ready, port_ready_two;
+  logic [3:0]   port_idle;
+  logic [575:0] port_row;
+  logic         unused;
 
-  for (genvar u = 0; u < 16; u++) begin : g_port
+  for (genvar e = 0; e < 4; e++) begin : g_port
+    logic [3:0] enable_e, valid_e, pop_e, ready_e, ready_two_e;
+
+    for (genvar i = 0; i < 4; i++) begin : g_stream
+      assign enable_e[i]             = port_enable[e + 4*i];
+      assign valid_e[i]              = cap_valid[e + 4*i];
+      assign pop_e[i]                = port_pop[e + 4*i];
+      assign port_ready[e + 4*i]     = ready_e[i];
+      assign port_ready_two[e + 4*i] = ready_two_e[i];
+    end
+
     capture_port u_port (
       .clk_core, .rst_core,
-      .enable(port_enable[u]), .cap_valid(cap_valid[u]), .cap_count(cap_count[5*u +: 5]),
-      .cap_symbols(cap_symbols[144*u +: 144]),
-      .pop(port_pop[u]), .ready(port_ready[u]), .ready_two(port_ready_two[u]), .idle(port_idle[u]),
-      .row(port_row[144*u +: 144])
+      .enable(enable_e), .cap_valid(valid_e), .cap_count(cap_count[5*e +: 5]),
+      .cap_symbols(cap_symbols[144*e +: 144]),
+      .pop(pop_e), .ready(ready_e), .ready_two(ready_two_e), .idle(port_idle[e]),
+      .row(port_row[144*e +: 144])
     );
   end
+
+  assign unused = ^{cap_count[79:20], cap_symbols[2303:576]};
 
   // packer
   logic        pack_clear, pack_flush, pack_flushed, pack_empty;

@@ -11,7 +11,7 @@ module capture_pack (
   input  logic [15:0]   port_ready,
   input  logic [15:0]   port_ready_two,
   output logic [15:0]   port_pop,
-  input  logic [2303:0] port_row,
+  input  logic [575:0]  port_row,
 
   // staging, 28 buffers of 64 entries of four symbols, even entries in
   // one bank and odd ones in the other, with an enable for each symbol
@@ -88,7 +88,7 @@ module capture_pack (
     end else begin
       pop_q <= issue ? 16'd1 << grant_unit : '0;
       if (issue) begin
-        above_mask <= ~((16'd2 << grant_unit) - 16'd1);
+        above_mask <= 16'hFFFE << grant_unit;
       end
       flight_valid   <= {flight_valid[2:0], issue};
       flight_unit[0] <= grant_unit;
@@ -100,19 +100,16 @@ module capture_pack (
 
   assign port_pop = pop_q;
 
-  // only the popped port drives its row, and the or is split in two
-  // registered levels because the ports lie across the die
-  logic [143:0] group_or [4];
+  // only the popped port drives its row, and the rows pass two registered
+  // levels because the ports lie beside their engines across the die
+  logic [143:0] port_row_q [4];
   logic [143:0] row_or;
 
   always_ff @(posedge clk_core) begin
-    for (int g = 0; g < 4; g++) begin
-      group_or[g] <= port_row[576*g +: 144] | port_row[576*g + 144 +: 144]
-                   | port_row[576*g + 288 +: 144] | port_row[576*g + 432 +: 144];
-    end
+    for (int g = 0; g < 4; g++) port_row_q[g] <= port_row[144*g +: 144];
   end
 
-  assign row_or = group_or[0] | group_or[1] | group_or[2] | group_or[3];
+  assign row_or = port_row_q[0] | port_row_q[1] | port_row_q[2] | port_row_q[3];
 
   // landing queue in distributed ram
   logic [147:0] landing [16];
@@ -263,6 +260,20 @@ module capture_pack (
   assign whole_row_end  = p + 9'(left);
   assign whole_row_ends = space[8:5] == '0 && space[4:0] <= left;
 
+  // the tail after a chunk is picked by the chunk size from five values
+  // formed from the space alone, so the record position adder stays off
+  // the path into the tail register
+  logic [2:0] tail_taken;
+  logic [2:0] tail_after [5];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      if (space[8:3] != '0 || 4'(space[2:0]) >= 4'(4 + k)) tail_after[k] = 3'd4;
+      else tail_after[k] = space[2:0] - 3'(k);
+    end
+    tail_taken = tail_after[take];
+  end
+
   // the chunk turned so that symbol k lands in lane (p + k) mod 4; lanes
   // from p mod 4 up go to this entry, the rest to the next
   always_comb begin
@@ -323,6 +334,7 @@ module capture_pack (
       number_next     = number + 16'(marker_sum[24:8]);
       p_next          = {1'b0, marker_sum[7:0]};
       space_next      = 9'd256 - {1'b0, marker_sum[7:0]};
+      tail_next       = tail_of({1'b0, marker_sum[7:0]});
       dropping_next   = marker_sum[7:0] != '0;
     end else if (!(ends_record && !dropping && has_buffer && (hold != '0 || (room && queue_full)))) begin
       // a record's first symbol takes a buffer, or drops the record when
@@ -343,6 +355,7 @@ module capture_pack (
 
       p_next     = p + 9'(take);
       space_next = space - 9'(take);
+      tail_next  = tail_taken;
       left_next  = left - 5'(take);
       sub_next  = sub + 2'(take);
       chunk_done = 2'(sub) + 2'(take) == 2'd0 || left == 5'(take);
@@ -353,6 +366,7 @@ module capture_pack (
       if (!writing && !whole_row_ends) begin
         p_next     = whole_row_end;
         space_next = space - 9'(left);
+        tail_next  = tail_of(whole_row_end);
         drop_sum = 25'(left);
         row_done = 1'b1;
       end
@@ -362,6 +376,7 @@ module capture_pack (
       if (ends_record) begin
         p_next          = '0;
         space_next      = 9'd256;
+        tail_next       = 3'd4;
         has_buffer_next = 1'b0;
         dropping_next   = 1'b0;
         number_next     = number + 16'd1;
@@ -374,8 +389,6 @@ module capture_pack (
         end
       end
     end
-
-    tail_next = tail_of(p_next);
   end
 
   // row loading and unit switching

@@ -2,76 +2,117 @@ module capture_port (
   input  logic         clk_core,
   input  logic         rst_core,
 
-  input  logic         enable,
-  input  logic         cap_valid,
+  input  logic [3:0]   enable,
+  input  logic [3:0]   cap_valid,
   input  logic [4:0]   cap_count,
   input  logic [143:0] cap_symbols,
 
-  input  logic         pop,
-  output logic         ready,
-  output logic         ready_two,
+  input  logic [3:0]   pop,
+  output logic [3:0]   ready,
+  output logic [3:0]   ready_two,
   output logic         idle,
   output logic [143:0] row
 );
 
-  localparam int DEPTH_LOG2 = 9;
-  localparam int PW         = DEPTH_LOG2 + 1;
+  localparam int QUEUE_LOG2 = 7;
+  localparam int PW         = QUEUE_LOG2 + 1;
   localparam logic [8:0] FILL = 9'h1FE;
   localparam logic [23:0] LOST_MAX = 24'hFFFFFF;
 
-  // rows, and a marker row for symbols lost while full
+  // one queue of 128 rows for each stream of the engine, and the stream
+  // number is the top of the row address
   // a marker has FILL in position 0, which no stream row has, and the lost
   // count in bits 32:9
-  (* no_rw_check *) logic [143:0] mem [1 << DEPTH_LOG2];
-  logic [143:0]  write_row, read_row;
-  logic [DEPTH_LOG2-1:0] write_ptr, write_addr, read_ptr;
-  logic [PW-1:0] level, level_next, readable, readable_next;
-  logic          write_pending, popped;
-  logic [23:0]   lost, lost_sum;
-  logic [24:0]   lost_add;
-  logic          take, store_row, store_marker, store, full, lost_any;
+  (* no_rw_check *) logic [143:0] mem [4 << QUEUE_LOG2];
+  logic [143:0]          write_row, read_row;
+  logic [QUEUE_LOG2+1:0] write_addr, read_addr;
+  logic [QUEUE_LOG2-1:0] write_ptr [4];
+  logic [QUEUE_LOG2-1:0] read_ptr [4];
+  logic [QUEUE_LOG2-1:0] write_next, read_next;
+  logic [PW-1:0]         level [4];
+  logic [PW-1:0]         level_next [4];
+  logic [3:0]            lost_any, lost_any_next, full, due, first_due, store, row_store, marker_store, lose;
+  logic [23:0]           lost [4];
+  logic [23:0]           lost_sum;
+  logic [24:0]           lost_add;
+  logic [1:0]            stream, pop_stream;
+  logic                  taken, store_marker, popped, write_pending, level_zero;
 
-  assign full         = level[DEPTH_LOG2];
-  assign take         = enable && cap_valid;
-  assign store_row    = take && !full && !lost_any;
-  assign store_marker = !full && lost_any;
-  assign store        = store_row || store_marker;
-  assign lost_add     = {1'b0, lost} + 25'(cap_count);
-  assign lost_sum     = !(take && (full || lost_any)) ? lost : (lost_add[24] ? LOST_MAX : lost_add[23:0]);
+  for (genvar i = 0; i < 4; i++) begin : g_full
+    assign full[i] = level[i][QUEUE_LOG2];
+  end
 
-  assign level_next    = level + PW'(store) - PW'(pop);
-  // rows count as readable once written into the block ram
-  assign readable_next = readable + PW'(write_pending) - PW'(pop);
+  // a row is stored, or lost while its queue is full or a marker is due;
+  // a marker waits while rows of other streams arrive, and a row of its
+  // own stream that arrives meanwhile is counted in it
+  assign due          = lost_any & ~full;
+  assign first_due    = due & ~{due[2:0], 1'b0} & ~{due[1:0], 2'b0} & ~{due[0], 3'b0};
+  assign row_store    = enable & cap_valid & ~full & ~lost_any;
+  assign marker_store = due & (cap_valid | (cap_valid == '0 ? first_due : 4'b0000));
+  assign lose         = enable & cap_valid & (full | lost_any);
+  assign store        = row_store | marker_store;
+  assign store_marker = marker_store != '0;
+  assign taken        = (enable & cap_valid) != '0;
+
+  // the stream of the cycle is the one presenting a row, else the first
+  // one with a marker due; the engine sets at most one cap_valid bit
+  always_comb begin
+    stream = '0;
+    for (int i = 3; i >= 0; i--) if (first_due[i]) stream = 2'(i);
+    for (int i = 0; i < 4; i++) if (cap_valid[i]) stream = 2'(i);
+    pop_stream = '0;
+    for (int i = 0; i < 4; i++) if (pop[i]) pop_stream = 2'(i);
+  end
+
+  assign lost_add = {1'b0, lost[stream]} + (taken ? 25'(cap_count) : 25'd0);
+  assign lost_sum = lost_add[24] ? LOST_MAX : lost_add[23:0];
+
+  assign write_next = write_ptr[stream] + 1'b1;
+  assign read_next  = read_ptr[pop_stream] + 1'b1;
+
+  always_comb begin
+    level_zero = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      level_next[i]    = level[i] + PW'(store[i]) - PW'(pop[i]);
+      lost_any_next[i] = (lost_any[i] || lose[i]) && !marker_store[i];
+      if (level[i] != '0) level_zero = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      write_ptr     <= '0;
       write_addr    <= '0;
-      read_ptr      <= '0;
-      level         <= '0;
-      readable      <= '0;
       write_pending <= 1'b0;
-      lost          <= '0;
-      lost_any      <= 1'b0;
-      ready         <= 1'b0;
-      ready_two     <= 1'b0;
+      ready         <= '0;
+      ready_two     <= '0;
       idle          <= 1'b1;
       popped        <= 1'b0;
-    end else begin
-      write_pending <= store;
-      if (store) begin
-        write_ptr  <= write_ptr + 1'b1;
-        write_addr <= write_ptr;
+      lost_any      <= '0;
+      for (int i = 0; i < 4; i++) begin
+        write_ptr[i] <= '0;
+        read_ptr[i]  <= '0;
+        level[i]     <= '0;
+        lost[i]      <= '0;
       end
-      if (pop) read_ptr <= read_ptr + 1'b1;
-      level     <= level_next;
-      readable  <= readable_next;
-      lost      <= store_marker ? '0 : lost_sum;
-      lost_any  <= !store_marker && (lost_any || (take && full));
-      ready     <= readable_next != '0;
-      ready_two <= readable_next[PW-1:1] != '0;
-      idle      <= level_next == '0 && !lost_any && !(take && full);
-      popped    <= pop;
+    end else begin
+      write_pending <= store != '0;
+      write_addr    <= {stream, write_ptr[stream]};
+      popped        <= pop != '0;
+      // idle is a cycle late, which is safe because the capture reads it
+      // only once the enables have been low for several cycles
+      idle          <= level_zero && lost_any == '0;
+      lost_any      <= lost_any_next;
+      for (int i = 0; i < 4; i++) begin
+        if (store[i]) write_ptr[i] <= write_next;
+        if (pop[i]) read_ptr[i] <= read_next;
+        level[i] <= level_next[i];
+        if (marker_store[i]) lost[i] <= '0;
+        else if (lose[i]) lost[i] <= lost_sum;
+        // a row counts as readable once written into the block ram, a cycle
+        // after it is counted in the level
+        ready[i]     <= level[i] > PW'(pop[i]);
+        ready_two[i] <= level[i] > PW'(pop[i]) + PW'(1);
+      end
     end
   end
 
@@ -89,12 +130,14 @@ module capture_port (
     if (write_pending) mem[write_addr] <= write_row;
   end
 
+  assign read_addr = {pop_stream, read_ptr[pop_stream]};
+
   always_ff @(posedge clk_core) begin
-    read_row <= mem[read_ptr];
+    read_row <= mem[read_addr];
   end
 
-  // the output is zero unless this port was popped, so the capture can or
-  // the sixteen ports together
+  // the output is zero unless this port was popped, so the packer can or
+  // the four ports together
   always_ff @(posedge clk_core) begin
     if (!popped) row <= '0;
     else         row <= read_row;

@@ -99,6 +99,16 @@ module capture_tb;
     end
   end
 
+  // port coverage: markers, and markers that wait while another stream of
+  // the same port stores a row
+  int markers_stored = 0, markers_waited = 0;
+
+  always @(posedge clk_core) begin
+    if (u_dut.g_port[3].u_port.store_marker) markers_stored++;
+    if ((u_dut.g_port[3].u_port.due & ~u_dut.g_port[3].u_port.row_store) != '0
+        && u_dut.g_port[3].u_port.row_store != '0) markers_waited++;
+  end
+
   // register access
   task automatic reg_access(input logic write, input logic [15:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata, output logic err);
@@ -152,12 +162,17 @@ module capture_tb;
   // stream model
   // every unit sends its own numbered symbols; slot owners give 4 symbols
   // per slot and core word, and FILL thins some of them out
+  // as in the stream engines, unit n is stream n / 4 of engine n mod 4, an
+  // engine presents one token a cycle in stream order, and its count and
+  // symbols go to all four of its units
   int          owner [64];
   int          fill_percent = 0;
   int unsigned sent [16];
   logic [8:0]  taken [16][$];
   bit          streams_on = 1'b0;
   int          words_sent = 0;
+  int          token_unit [4][$];
+  int          token_count [4][$];
 
   function automatic logic [8:0] symbol_of(input int unit, input int unsigned n);
     logic [8:0] s;
@@ -177,26 +192,44 @@ module capture_tb;
       @(negedge clk_core);
       cap_valid = '0;
       cap_symbols = '1;
+
+      // tokens of a new core word
       if (streams_on && $urandom_range(0, 99) < 75) begin
         int w;
         w = words_sent % 16;
         words_sent++;
-        for (int u = 0; u < 16; u++) begin
-          int n;
-          n = 0;
-          for (int k = 0; k < 4; k++) if (owner[4*w + k] == u && 4*w + k != 0) n += 4;
-          for (int k = 0; k < n && n > 1; k++) if ($urandom_range(0, 99) < fill_percent) n--;
-          if (n > 0) begin
-            cap_valid[u] = 1'b1;
-            cap_count[5*u +: 5] = 5'(n);
-            for (int i = 0; i < 16; i++) begin
-              cap_symbols[144*u + 9*i +: 9] = (i < n) ? symbol_of(u, sent[u] + i) : 9'h1FE;
+        for (int e = 0; e < 4; e++) begin
+          for (int i = 0; i < 4; i++) begin
+            int u, n;
+            u = e + 4*i;
+            n = 0;
+            for (int k = 0; k < 4; k++) if (owner[4*w + k] == u && 4*w + k != 0) n += 4;
+            for (int k = 0; k < n && n > 1; k++) if ($urandom_range(0, 99) < fill_percent) n--;
+            if (n > 0) begin
+              token_unit[e].push_back(u);
+              token_count[e].push_back(n);
             end
-            if (u_dut.port_enable[u]) begin
-              for (int i = 0; i < n; i++) taken[u].push_back(symbol_of(u, sent[u] + i));
-            end
-            sent[u] += n;
           end
+        end
+      end
+
+      // each engine presents at most one token
+      for (int e = 0; e < 4; e++) begin
+        if (token_unit[e].size() != 0 && $urandom_range(0, 99) < 90) begin
+          int u, n;
+          logic [143:0] symbols;
+          u = token_unit[e].pop_front();
+          n = token_count[e].pop_front();
+          for (int i = 0; i < 16; i++) symbols[9*i +: 9] = (i < n) ? symbol_of(u, sent[u] + i) : 9'h1FE;
+          cap_valid[u] = 1'b1;
+          for (int i = 0; i < 4; i++) begin
+            cap_count[5*(e + 4*i) +: 5]       = 5'(n);
+            cap_symbols[144*(e + 4*i) +: 144] = symbols;
+          end
+          if (u_dut.port_enable[u]) begin
+            for (int i = 0; i < n; i++) taken[u].push_back(symbol_of(u, sent[u] + i));
+          end
+          sent[u] += n;
         end
       end
     end
@@ -403,9 +436,10 @@ module capture_tb;
       streams_off();
       set_slots(7, 1, 40);
       set_slots(2, 41, 3);
+      set_slots(3, 44, 4);
       fill_percent = 0;
       ready_percent = 60;
-      reg_set(CAP_SELECT, 32'h0000_0084);
+      reg_set(CAP_SELECT, 32'h0000_008C);
       reg_set(CAP_TRIGGER, 32'h0000_0004);
       reg_set(CAP_START, 32'h0);
       reg_set(CAP_END, 32'h0);
@@ -426,7 +460,10 @@ module capture_tb;
       check_accounting(dropped);
       check(seen_sequence[7].size() > 0 && seen_sequence[7][$] >= seen_sequence[7].size(),
             "t3 no sequence skipped");
-      $display("t3 overload: %0d records, %0d symbols dropped", records, dropped);
+      check(markers_stored != 0, "t3 no marker stored");
+      check(markers_waited != 0, "t3 no marker waited for a row of another stream");
+      $display("t3 overload: %0d records, %0d symbols dropped, %0d markers, %0d waits", records, dropped,
+               markers_stored, markers_waited);
       ready_percent = 85;
     end
 

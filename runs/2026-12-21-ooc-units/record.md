@@ -14,7 +14,8 @@ TRELLIS_DPR16X4, as placed in TRELLIS_COMB.
 | link receiver (link domain) | 166 | 187.76 | 188.04 | (above) | | | | |
 | demux, slot table and fan-out | 120 | 139.04 | 137.74 | 4,819 | 5,000 | 8,339 | 0 | 4 |
 | stream checker, 16 streams in four engines | 120 | 122.73 | 121.18 | 38,480 | 28,800 | 25,547 | 20 | 64 |
-| capture, core domain | 120 | 103.99 | 99.97 | 7,110 | 3,500 | 8,286 | 68 | 8 |
+| capture with 16 ports, core domain | 120 | 103.99 | 99.97 | 7,110 | 3,500 | 8,286 | 68 | 8 |
+| capture with 4 ports, core domain | 120 | 107.81 | 102.22 | 5,978 | 3,500 | 4,429 | 20 | 8 |
 | capture writer, sdram domain | 166 | 176.09 | 181.46 | 764 | (above) | | 4 | |
 | statistics and event log | 120 | 128.01 | 128.83 | 2,331 | 3,000 | 1,120 | 4 | 8 |
 | message engine | 120 | 111.88 | 114.44 | 5,373 | 2,500 | 2,747 | 10 | 16 |
@@ -31,7 +32,10 @@ capture on both seeds miss the one-third margin, although each is above
   write data (`u_post.per_chunk` through a carry chain and five LUTs,
   routing 4.3 ns of 8.9 ns).
 - capture: the packer's per-chunk arithmetic (record position, symbols
-  taken, drop count), about 3 ns of logic and 6.7 ns of routing.
+  taken, drop count), about 3 ns of logic and 6.7 ns of routing with sixteen
+  ports. With four ports the tail register's next value is picked from five
+  precomputed values, and the worst paths are the packer's step into its
+  context RAM write data (9.28 ns) and a 10-LUT decision (9.78 ns).
 
 ```
 demux      Info: Max frequency for clock 'clk': 139.04 MHz (PASS at 120.00 MHz)
