@@ -8,9 +8,10 @@ rows S1 to S6 the cases of a second reading of the plan. The interface manual
 gives the rules and derivations behind each fix. A tb test belongs to the
 top-level testbench and is run from its CI or release list, a unit testbench
 is run by the unit runner, and their results are kept with the run records.
-The control-path tests and ``link_events`` are in the release list only, and
-no run of them is recorded except the one of ``irq_recovery_bound`` named
-below, so a row that rests on them says that it is not covered yet. Where a
+The control-path tests and ``link_events`` are in the release list only. One
+run of their short forms is recorded (run 2026-12-21-control-tests), in
+which ``enumerate_topology``, ``lost_irq_frame`` and ``two_announcements``
+fail. Where a
 protocol model confirmed a fix, the row names the model's counterexample
 cases, each of which is a directed test.
 
@@ -64,10 +65,10 @@ R8    The reply budget ended at the       medium    A reply starts when its firs
       start of IRQ_HPD, a pulse of 0.5              chunk is readable with            times every chunk it reads
       to 1 ms that an interrupt-driven              DOWN_REP_MSG_RDY set (75.6 µs     against the 3,000-cycle
       source sees only when it ends.                worst case). IRQ_HPD is started   bound. The 75.6 µs at the pins
-                                                    at that moment and the pulse is   is not covered yet: tb tests
+                                                    at that moment and the pulse is   is covered by tb tests
                                                     recorded as an external figure.   ``sb_reply_poll_and_irq`` and
-                                                                                      ``reply_timing`` have no
-                                                                                      recorded run. The message
+                                                                                      ``reply_timing`` (worst reply
+                                                                                      start 49.3 µs). The message
                                                                                       model confirms that polling
                                                                                       and interrupt-driven sources
                                                                                       both reach every reply,
@@ -120,15 +121,15 @@ S5    An IRQ_HPD command frame lost to a  medium    An IRQ_HPD sequence count is
       that does not exist. The plan did             when it changes, so the next      replays the message model
       not hold.                                     frame recovers a lost one.        cases ``lost-irq-frame`` and
                                                                                       ``two-announcements``. The
-                                                                                      bound of Lost announcement is
-                                                                                      not met: tb test
+                                                                                      bound of Lost announcement:
+                                                                                      tb test
                                                                                       ``irq_recovery_bound`` (idle
                                                                                       form, two of four corners)
-                                                                                      fails, because the next frame
-                                                                                      starts 1,801 core cycles
-                                                                                      after the lost one instead of
-                                                                                      1,800. Its busy form and the
-                                                                                      other corners were not run.
+                                                                                      passes since the framer waits
+                                                                                      1,799 cycles; it failed at
+                                                                                      1,800 (1,801 measured). Its
+                                                                                      busy form and the other
+                                                                                      corners were not run.
 S6    Lane group 1 arrives one bit after  high      Training blocks start together    tb test ``group_skew``
       group 0 and with one divider phase            on all lane groups, and cycle
       falls a link cycle later, so the              skew is measured across all 20
@@ -168,6 +169,8 @@ Case                         Checks                              Covered by
 
 The tb tests ``ack_after_copy``, ``repeated_request``, ``repeated_clear``,
 ``second_reply_held``, ``three_requests``, ``lost_irq_frame`` and
-``two_announcements`` repeat the message cases at the pins. They and
-``link_events``, which checks the receiver's link-down and lock events, are in
-the release list and have no recorded run yet.
+``two_announcements`` repeat the message cases at the pins, and
+``link_events`` checks the receiver's link-down and lock events. All are in
+the release list. In the recorded run all pass except ``lost_irq_frame`` and
+``two_announcements``, whose LINK_ADDRESS replies differ from the test's
+topology.

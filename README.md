@@ -81,18 +81,20 @@ the commit or run that made them.
 | Requirement | Result | Run |
 |---|---|---|
 | every unit of the product in the image | link receiver, demux and slot table, sixteen streams in four checker engines, message engine, control core, capture and SDRAM controller, host bridge and register bus, statistics and event log | commit c07bff2 |
-| 1.08 Gsymbol/s through the 16-symbol core with sixteen streams, and with one stream in all 63 slots, no lane FIFO overflow | `full_rate_16` and `full_rate_63` pass, every counter of every unit equal to the model's, with planted CRC errors; full form over two SR periods (501 µs) | testbench, short list at c07bff2 |
-| a slot-allocation change takes effect on the marked MTP for all sixteen streams together, no mixed table | `act_switches` short form (24 switches) with random allocations and a per-word probe at every stream engine's input, no false CRC error; the full form's 1,000 switches (110,760 MTPs probed) passed on the image with sixteen single-stream units, before the four-engine checker | short list at c07bff2; full form on the tree before it |
-| directed tests of the review table | `act_unit_reuse`, `loss_marker_streams`, `late_switch`, `back_to_back_act`, `write_in_mtp`, `stale_updated` pass | short list at c07bff2 |
-| capture of 2 Gb/s with 30 MB/s host readout inside 70 % of the SDRAM peak | `capture_2gbps`: 336 records bit-exact, SDRAM busy 62.2 % of cycles, 2.04 Gb/s written, host 29.6 MB/s | short list at c07bff2 |
+| 1.08 Gsymbol/s through the 16-symbol core with sixteen streams, and with one stream in all 63 slots, no lane FIFO overflow | `full_rate_16` and `full_rate_63` pass, every counter of every unit equal to the model's, with planted CRC errors; full forms over 501 µs of link time (two SR periods, 3,039 and 2,862 MTPs probed) | CI short list and full forms at 80d2482 |
+| a slot-allocation change takes effect on the marked MTP for all sixteen streams together, no mixed table | `act_switches` full form: 1,000 switches in 26.4 ms of link time (670 new, 577 resized, 303 deleted, 245 reused, 45 cleared, 188 rejected allocations), 111,494 MTPs probed at every stream engine's input with one table and one epoch each, 0 stream unit counters different from the model | full form at 80d2482 |
+| directed tests of the review table | `act_unit_reuse`, `loss_marker_streams`, `late_switch`, `back_to_back_act`, `write_in_mtp`, `stale_updated` pass | CI short list at 80d2482 |
+| capture of 2 Gb/s with 30 MB/s host readout inside 70 % of the SDRAM peak | `capture_2gbps`: 336 records bit-exact, no symbol dropped, SDRAM busy in 61.1 % of its cycles, 2.01 Gb/s of writes while the host read 29.7 MB/s | CI short list at 80d2482 |
 | realignment within 1 ms of the clock's return, also after two failed attempts | 842.1 µs worst case by the specification's budget; `link_realign_two_failures` locks 700.9 µs after the clock returns with two forced verify failures | commit 0558813 |
 | a source that stops and returns on idle blocks relocks without realignment | `link_idle_return`: lanes locked 127.6 to 205.9 µs after the source returns, no tap scan | commit 0558813 |
 | a dump's padding after an sdram reset can be told from data | the dump response ends with a trailer giving the count of words read from SDRAM; `dump_sdram_reset` | commit c07bff2 |
-| every sideband request's reply starts within 200 µs | engine unit testbench: worst chunk readable 256 core cycles after the completing frame (limit 3,000); top level: LINK_ADDRESS reply start within 36.08 µs and REMOTE_DPCD_READ within 21.28 µs of the last AUX write, held reply within 20.30 µs of the freeing clear | engine unit testbench at c07bff2; control tests on the tree before it, with the same engine |
+| every sideband request's reply starts within 200 µs | `reply_timing` from the pins: worst reply start 49.29 µs after the request's last AUX write for every request type under the test's load, held reply within 38.30 µs of the freeing clear; engine unit testbench: worst chunk readable 256 core cycles after the completing frame (limit 3,000) | runs/2026-12-21-control-tests (tree of 1c3b331), unit testbench at c07bff2 |
+| a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` at both tested corners: the next frame starts 19.9909 µs after the lost one at -100 ppm, within 20 µs | runs/2026-12-21-control-tests |
+| the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep` pass | runs/2026-12-21-control-tests |
 | an RV32I control core written here, with firmware in C built in CI | 161 self-test cases from the unprivileged specification pass; the firmware fills the topology memory, posts plug and unplug up requests and takes statistics snapshots in its unit testbench | unit testbenches at c07bff2 |
 | gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on the logger image (worst setup slack 4.392 ns, hold 0.593 ns); the check fails on a missing and a late path | commit ad695f5 on the seed-1 result of 8976f20 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` |
-| planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI `faults` |
+| planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI at 80d2482 |
 
 Resources after synthesis and packing (CI run of b8900f1, capture with
 sixteen ports): 56,133 LUT4, 4,943 CCU2C, 576 TRELLIS_DPR16X4, 51,733
@@ -115,14 +117,15 @@ context. Per unit, out of context (runs/2026-12-21-ooc-units):
 
 | Issue | Reason |
 |---|---|
-| the complete image does not route, so every clock, hold, interface budget, crossing bound, gearing bound on the complete image and the bitstream are open | it packs to 86 % of TRELLIS_COMB (72,568 of 83,640) against the requirement's total of about 60 %; the static placer placed it (estimates core 65.4, link 78.4, sdram 76.5 MHz) and the router had 306,700 arcs left after 16 minutes; the analytic placer cannot legalize it; the first image with sixteen single-stream units needed 150 % (runs/2026-12-21-synth-full-16units, runs/2026-12-21-pnr-seed1-complete) |
+| the complete image does not route, so every clock, hold, interface budget, crossing bound, gearing bound on the complete image and the bitstream are open | it packs to 86 % of TRELLIS_COMB (72,568 of 83,640) against the requirement's total of about 60 %; the static placer placed it (estimates core 65.4, link 78.4, sdram 76.5 MHz) and the router still had 303,200 arcs left after 53 minutes; the analytic placer cannot legalize it; the first image with sixteen single-stream units needed 150 % (runs/2026-12-21-synth-full-16units, runs/2026-12-21-pnr-seed1-complete) |
 | the stream checker takes 38,480 LUT4 against the estimate of 28,800 for sixteen units | four engines of four streams replaced sixteen single-stream units of 5,775 LUT4 each; the 16-symbol compaction and the 128-bit CRC tree remain in each engine |
 | an engine falls behind when several of its streams meet in one core word with short frames | each engine's extra parsing passes must average at most 5.33 per MTP less the number of its streams whose slot runs meet in a word (up to 3 after deletions); a word that meets a full buffer sets STREAM_STATUS bit 1 and the engine drops the open frame; the stream testbench's 10-symbol-frame case fails at five times its length |
-| the capture unit takes 5,978 LUT4 and 20 block RAMs against 3,500 and 8, and misses its one-third margin alone (107.8 and 102.2 MHz against 120) | four ports, one per stream engine, replaced sixteen (7,110 LUT4, 68 block RAMs); the packer's per-chunk arithmetic is the critical path and is not yet pipelined; the four-port capture has passed its unit testbench but not yet the top-level `capture_2gbps` |
+| the capture unit takes 5,978 LUT4 and 20 block RAMs against 3,500 and 8, and misses its one-third margin alone (107.8 and 102.2 MHz against 120) | four ports, one per stream engine, replaced sixteen (7,110 LUT4, 68 block RAMs); the packer's per-chunk arithmetic is the critical path and is not yet pipelined |
 | the message engine misses its one-third margin alone | 111.9 and 114.4 MHz against 120 (above the 90 MHz clock) in the reply poster's chunk arithmetic |
 | the link receiver misses its margin alone on one of three seeds | 118.3 MHz on seed 2, in the lane-lock decision into the FIFO read address, unchanged by the rework |
-| CI takes longer than 20 minutes | the Verilator build of the complete testbench takes 10 to 16 minutes, and each planted-fault copy builds it again |
-| the control-path tests `enumerate_topology`, `reply_timing`, `lost_irq_frame` and `two_announcements` have not run, and `irq_recovery_bound` fails | written from the specification after the units; the recovery test found the idle status frame one core cycle past 20 µs, which the framer now fixes (1,799 idle cycles), not yet rerun |
+| CI takes longer than 20 minutes: 26 min 28 s from a clean checkout of 80d2482 | the Verilator build of the complete testbench takes 10 to 16 minutes, and each planted-fault copy builds it again |
+| the control-path tests `enumerate_topology`, `lost_irq_frame` and `two_announcements` fail | `enumerate_topology` enumerates the three-level topology from the pins and allocates sixteen payloads, then reads SINK_COUNT 5 where it expects 4 and finds interval, length or count errors in eight stream units that the model does not; the other two read a LINK_ADDRESS reply that differs from their topology; not yet diagnosed (runs/2026-12-21-control-tests) |
+| the control-path tests are built only for the full list, and their full forms have not run | with them the testbench takes Verilator about three times as long to build (54 against 16 minutes under load) |
 | nextpnr gives the global clock network no delay and does not time paths between I/O cells and the fabric | clock-tree delay and skew in the USB, SDRAM and gearing budgets stay assumed |
 | the SDRAM and USB output-enable paths are in no budget | the drive registers sit in the fabric because the ECP5 has no single-data-rate tristate register in the I/O cell |
 | write-to-read paths inside LUT RAM and block RAM of the asynchronous FIFOs are listed but not bounded | nextpnr reports no routed path through the memory |

@@ -24,12 +24,14 @@ Info: Max frequency for clock '$glbnet$clk_sdram': 76.52 MHz (FAIL at 125.00 MHz
 Info: Max frequency for clock  '$glbnet$clk_core': 65.43 MHz (FAIL at 90.00 MHz)
 ```
 
-The router made little progress: after 16 minutes of its first pass it had
-routed 74,000 arcs with 47,100 of them ripped up again, and the count of
-arcs remaining stayed near 306,700.
+The router made little progress: after 53 minutes of its first pass it had
+routed 128,000 arcs with 77,440 of them ripped up again, and the count of
+arcs remaining had fallen only from 310,100 to 303,200. The run was stopped
+there.
 
 ```
 Info:      74000 |    26899      47100 |  443   557 |    306656|      20.16     973.38|
+Info:     128000 |    50559      77440 |  431   569 |    303246|      54.21    3152.31|
 ```
 
 A second run of the same netlist with `--placer heap --seed 2` stopped in
