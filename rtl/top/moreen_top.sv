@@ -43,8 +43,6 @@ module moreen_top (
   );
 
   // link receiver
-  // the deskewed core words feed the transport demux of the full product and
-  // have no load in the logger image
   logic [79:0]  link_word;
   logic         link_valid, link_block_start, link_data_block;
   logic         core_valid, core_mtp_start, core_loss;

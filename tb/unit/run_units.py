@@ -51,8 +51,7 @@ def build(name, build_dir, model_lib):
 
 
 def compile_bench(top, sources, uses_model, build_dir, model_lib):
-    name = top
-    obj = os.path.join(build_dir, name)
+    obj = os.path.join(build_dir, top)
     os.makedirs(obj, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "0", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-Itb/unit", "--top-module", top, "-Mdir", obj, "-o", "sim"]
@@ -60,7 +59,7 @@ def compile_bench(top, sources, uses_model, build_dir, model_lib):
         command += ["-CFLAGS", f"-std=c++17 -O1 -I{os.path.join(ROOT, 'model/include')}",
                     "-LDFLAGS", os.path.abspath(model_lib)]
     command += sources
-    with open(os.path.join(build_dir, f"{name}-build.log"), "w") as log:
+    with open(os.path.join(build_dir, f"{top}-build.log"), "w") as log:
         code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT).returncode
     return code == 0, os.path.join(obj, "sim")
 
@@ -82,9 +81,7 @@ def run(name, build_dir, model_lib, timeout):
     with open(log_path, "w") as log:
         log.write(output)
     failed = [line for line in output.splitlines() if "FAIL" in line]
-    passed = code == 0 and not failed and (pass_text is None or pass_text in output)
-    if pass_text is None and "PASS" not in output:
-        passed = False
+    passed = code == 0 and not failed and (pass_text or "PASS") in output
     detail = failed[0] if failed else ("" if passed else f"exit {code}, no pass line, see {log_path}")
     return name, passed, detail, time.time() - start
 
