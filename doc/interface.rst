@@ -2347,7 +2347,7 @@ At 2 Gb/s of 9-bit symbols (222 Msymbol/s) the selected streams own at most 13
 slots, since a slot carries 1.08 Gsymbol/s / 64 = 16.9 Msymbol/s. The units
 then present at most 13 rows and 52 symbols per MTP, which an engine hands
 over in no fewer than 16 core cycles, and the packer needs at most 13 chunks
-of four symbols for them plus one for each record that ends inside a chunk.
+of four symbols for them plus three cycles for each record that ends among them.
 A port's four block RAMs in their 512 x 36 mode hold 512 rows of 144 bits,
 128 for each unit. A unit with ``k`` contiguous slots touches at most
 ``floor((k + 2) / 4) + 1`` core words of an MTP, so a unit of at most 13 slots

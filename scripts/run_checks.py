@@ -33,7 +33,8 @@ CHECKS = {
 SETS = {
     "ci": [["tools", "lint", "pins", "pins-bad", "gearing", "gearing-missing", "gearing-late",
             "model", "common", "host", "units"], ["synth", "pack"], ["tb"], ["faults"]],
-    "fault": [["pins", "lint", "tb-fast"]],
+    # cheap checks first, so that a fault they catch never builds the testbench
+    "fault": [["pins", "lint", "common", "tb-fast"]],
 }
 
 

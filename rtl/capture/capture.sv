@@ -68,8 +68,9 @@ module capture (
 
   logic        armed, taking, triggered, done, wrapped, dropped_any, force_pending;
   logic        room_q, discard;
-  logic [24:0] offset, remaining;
-  logic [31:0] post_words;
+  logic [24:0] remaining, ring_less, ring_size;
+  logic [23:0] ring_pointer, wrap_step;
+  logic [31:0] post_left;
   logic [23:0] trigger_pointer, write_pointer;
   logic [31:0] records, dropped;
   logic [2:0]  settle;
@@ -327,22 +328,24 @@ module capture (
 
   // ring bookkeeping
   // records are 73 words and are placed in the order they finish, so the
-  // sdram side follows the same pointer; offset and remaining words are
-  // both kept so that no step needs more than one adder
-  logic        fire, end_now, wrap_now, pointer_due;
-  logic [24:0] ring_less;
-  logic [31:0] post_next;
+  // sdram side follows the same pointer; the pointer and the words left
+  // before the wrap are both kept so that no step needs more than one adder
+  logic fire, end_now, wrap_now, pointer_due, remaining_low, post_last;
 
-  assign wrap_now  = record_written && cfg_ring && remaining <= RECORD;
-  assign fire      = state == S_RUN && armed && (force_trigger || force_pending || source_hit);
-  assign post_next = post_words + (record_written && triggered ? 32'd73 : 32'd0);
+  assign ring_size     = {cfg_end == cfg_start, cfg_end - cfg_start};
+  assign remaining_low = remaining[24:7] == '0;
+  assign wrap_now      = record_written && cfg_ring && remaining_low && remaining[6:0] <= RECORD[6:0];
+  assign fire          = state == S_RUN && armed && (force_trigger || force_pending || source_hit);
+
+  // the words still due after the trigger count down a record at a time
+  assign post_last = post_left[31:7] == '0 && post_left[6:0] <= RECORD[6:0];
 
   always_comb begin
     end_now = 1'b0;
     if (state == S_RUN) begin
       if (stop) end_now = 1'b1;
       if (fire && cfg_ring && cfg_post == '0) end_now = 1'b1;
-      if (triggered && cfg_ring && post_next >= cfg_post) end_now = 1'b1;
+      if (triggered && cfg_ring && record_written && post_last) end_now = 1'b1;
     end
   end
 
@@ -359,11 +362,12 @@ module capture (
       force_pending   <= 1'b0;
       remaining       <= '0;
       ring_less       <= '0;
+      ring_pointer    <= '0;
+      wrap_step       <= '0;
       pointer_due     <= 1'b0;
       room_q          <= 1'b0;
       discard         <= 1'b0;
-      offset          <= '0;
-      post_words      <= '0;
+      post_left       <= '0;
       trigger_pointer <= '0;
       records         <= '0;
       dropped         <= '0;
@@ -379,25 +383,25 @@ module capture (
       control_push <= 1'b0;
       pack_clear   <= 1'b0;
       event_valid  <= {drop_event, pointer_due};
-      event_data   <= {4'd0, drop_unit, drop_sequence, cfg_start + offset[23:0]};
+      event_data   <= {4'd0, drop_unit, drop_sequence, ring_pointer};
 
       // the packer keeps finished records three cycles apart, so the room
       // flag a cycle late is never stale when read
       if (wrap_now) begin
-        offset    <= RECORD - remaining;
-        remaining <= remaining + ring_less;
-        wrapped   <= 1'b1;
+        ring_pointer <= ring_pointer + wrap_step;
+        remaining    <= remaining + ring_less;
+        wrapped      <= 1'b1;
       end else if (record_written) begin
-        offset    <= offset + RECORD;
-        remaining <= remaining - RECORD;
+        ring_pointer <= ring_pointer + 24'(RECORD);
+        remaining    <= remaining - RECORD;
       end
-      room_q     <= cfg_ring || remaining >= RECORD;
-      post_words <= post_next;
+      room_q <= cfg_ring || !remaining_low || remaining[6:0] >= RECORD[6:0];
+      if (record_written && triggered) post_left <= post_left - 32'(RECORD);
 
       // the trigger pointer is taken a cycle late, once a record finished in
-      // the trigger cycle is counted in the offset
+      // the trigger cycle is counted in the pointer
       pointer_due <= fire;
-      if (pointer_due) trigger_pointer <= cfg_start + offset[23:0];
+      if (pointer_due) trigger_pointer <= ring_pointer;
       if (record_written) records <= records + 32'd1;
       dropped <= dropped + 32'(dropped_add);
       if (drop_event) dropped_any <= 1'b1;
@@ -415,13 +419,13 @@ module capture (
             dropped_any     <= 1'b0;
             force_pending   <= access_data[2];
             discard         <= 1'b0;
-            offset          <= '0;
-            post_words      <= '0;
+            ring_pointer    <= cfg_start;
             trigger_pointer <= '0;
             records         <= '0;
             dropped         <= '0;
-            remaining       <= {cfg_end - cfg_start == '0, cfg_end - cfg_start};
-            ring_less       <= {cfg_end - cfg_start == '0, cfg_end - cfg_start} - RECORD;
+            remaining       <= ring_size;
+            ring_less       <= ring_size - RECORD;
+            wrap_step       <= 24'(RECORD) - ring_size[23:0];
             room_q          <= 1'b1;
             pack_clear      <= 1'b1;
             state           <= S_ARM_START;
@@ -446,7 +450,7 @@ module capture (
             force_pending   <= 1'b0;
             armed           <= 1'b0;
             triggered       <= 1'b1;
-            post_words      <= '0;
+            post_left       <= cfg_post;
             if (!cfg_ring) taking <= 1'b1;
           end
           if (end_now || ring_full) begin

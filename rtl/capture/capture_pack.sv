@@ -38,6 +38,8 @@ module capture_pack (
 );
 
   localparam int BUFFERS = 28;
+  localparam int CREDITS = 8;
+  localparam logic [8:0] FILL = 9'h1FE;
 
   // the clear comes from the control across the unit, so it is registered
   // here first; the control holds it for as long as rows may still land
@@ -47,8 +49,6 @@ module capture_pack (
     if (rst_core) clear <= 1'b0;
     else          clear <= clear_in;
   end
-  localparam int CREDITS = 8;
-  localparam logic [8:0] FILL = 9'h1FE;
 
   // arbiter
   // rows land four cycles after their pop, and the credits keep the
@@ -59,7 +59,6 @@ module capture_pack (
   logic        issue, land_take, credit_ok;
   logic [3:0]  flight_valid;
   logic [3:0]  flight_unit [4];
-
   logic [15:0] above_mask;
 
   assign eligible = port_ready & ~(pop_q & ~port_ready_two);
@@ -87,9 +86,7 @@ module capture_pack (
       for (int i = 0; i < 4; i++) flight_unit[i] <= '0;
     end else begin
       pop_q <= issue ? 16'd1 << grant_unit : '0;
-      if (issue) begin
-        above_mask <= 16'hFFFE << grant_unit;
-      end
+      if (issue) above_mask <= 16'hFFFE << grant_unit;
       flight_valid   <= {flight_valid[2:0], issue};
       flight_unit[0] <= grant_unit;
       flight_unit[1] <= flight_unit[0];
@@ -100,29 +97,60 @@ module capture_pack (
 
   assign port_pop = pop_q;
 
-  // only the popped port drives its row, and the rows pass two registered
-  // levels because the ports lie beside their engines across the die
-  logic [143:0] port_row_q [4];
+  // only the popped port drives its row, so the four are ored on their way
+  // into the register that brings them across the die
   logic [143:0] row_or;
+  logic [4:0]   row_count;
 
   always_ff @(posedge clk_core) begin
-    for (int g = 0; g < 4; g++) port_row_q[g] <= port_row[144*g +: 144];
+    row_or <= port_row[143:0] | port_row[287:144] | port_row[431:288] | port_row[575:432];
   end
 
-  assign row_or = port_row_q[0] | port_row_q[1] | port_row_q[2] | port_row_q[3];
+  // the symbol count of a row is the position of its first FILL, and a row
+  // that starts with FILL is a marker; the search runs over four groups of
+  // four symbols side by side
+  logic [15:0] is_fill;
+  logic [3:0]  group_fill;
+  logic [1:0]  group_first [4];
+  logic [1:0]  group;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) is_fill[i] = row_or[9*i +: 9] == FILL;
+    for (int g = 0; g < 4; g++) begin
+      group_fill[g]  = is_fill[4*g +: 4] != '0;
+      group_first[g] = is_fill[4*g] ? 2'd0 : is_fill[4*g+1] ? 2'd1 : is_fill[4*g+2] ? 2'd2 : 2'd3;
+    end
+    group     = group_fill[0] ? 2'd0 : group_fill[1] ? 2'd1 : group_fill[2] ? 2'd2 : 2'd3;
+    row_count = group_fill == '0 ? 5'd16 : {1'b0, group, group_first[group]};
+  end
 
   // landing queue in distributed ram
-  logic [147:0] landing [16];
-  logic [3:0]   land_write, land_read;
-  logic [4:0]   land_level;
-  logic [147:0] land_head;
-  logic         land_valid;
+  // the row is kept in four chunk memories that the chunk stage reads in
+  // place; unit, count and a marker's lost count go to the row stage
+  logic [3:0]  land_write, land_read;
+  logic [4:0]  land_level;
+  logic        land_valid;
+  logic [32:0] land_info [16];
+  logic [32:0] land_head;
+  logic [3:0]  lay_slot;
+  logic [1:0]  lay_chunk;
+  logic [35:0] chunk_out [4];
 
-  always_ff @(posedge clk_core) begin
-    if (flight_valid[3]) landing[land_write] <= {flight_unit[3], row_or};
+  for (genvar c = 0; c < 4; c++) begin : g_chunk
+    logic [35:0] chunks [16];
+
+    always_ff @(posedge clk_core) begin
+      if (flight_valid[3]) chunks[land_write] <= row_or[36*c +: 36];
+    end
+
+    assign chunk_out[c] = chunks[lay_slot];
   end
 
-  assign land_head  = landing[land_read];
+  always_ff @(posedge clk_core) begin
+    if (flight_valid[3]) land_info[land_write] <= {flight_unit[3], row_count, row_or[32:9]};
+  end
+
+  assign land_head  = land_info[land_read];
   assign land_valid = land_level != '0;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -141,400 +169,334 @@ module capture_pack (
     end
   end
 
-  // head register
-  // the symbol count of a row is the position of its first FILL, and a row
-  // that starts with FILL is a marker
-  logic [143:0] head_row;
-  logic [3:0]   head_unit;
-  logic [4:0]   head_count;
-  logic         head_valid, head_take;
-  logic [4:0]   land_count;
+  // head of the row stage
+  logic        head_valid, head_marker, head_take;
+  logic [3:0]  head_unit, head_slot, land_unit;
+  logic [4:0]  head_count;
+  logic [23:0] head_lost;
 
-  always_comb begin
-    land_count = 5'd16;
-    for (int i = 15; i >= 0; i--) if (land_head[9*i +: 9] == FILL) land_count = 5'(i);
-  end
-
-  assign land_take = land_valid && (clear || !head_valid || head_take);
-
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
-      head_valid <= 1'b0;
-      head_row   <= '0;
-      head_unit  <= '0;
-      head_count <= '0;
-    end else if (clear) begin
-      head_valid <= 1'b0;
-    end else begin
-      if (land_take) begin
-        head_valid <= 1'b1;
-        head_row   <= land_head[143:0];
-        head_unit  <= land_head[147:144];
-        head_count <= land_count;
-      end else if (head_take) begin
-        head_valid <= 1'b0;
-      end
-    end
-  end
+  assign land_unit = land_head[32:29];
 
   // context of each unit
-  // p symbols in the open record; the staging holds everything else
+  // p symbols in the open record, whose buffer is valid with has_buffer;
+  // p is 0 exactly when neither has_buffer nor dropping is set
   typedef struct packed {
-    logic [8:0]  p;
+    logic [7:0]  p;
     logic [4:0]  buffer;
     logic        has_buffer;
     logic        dropping;
     logic [15:0] number;
   } context_t;
 
-  context_t    contexts [16];
-  logic [15:0] context_valid;
-  context_t    loaded, stored;
-
-  // tail is what the open record still takes, capped at one chunk, and
-  // space the same uncapped
-  logic [8:0]  p, p_next, space, space_next;
-  logic [2:0]  tail, tail_next;
-  logic [4:0]  buffer, buffer_next;
-  logic        has_buffer, has_buffer_next;
-  logic        dropping, dropping_next;
-  logic [15:0] number, number_next;
-  logic [3:0]  unit;
-  logic        live;
-
-  // row being packed, shifted down a chunk of four symbols at a time
-  logic [143:0] row;
-  logic [4:0]   left, left_next;
-  logic [1:0]   sub, sub_next;
-  logic         row_valid, row_marker, row_done, chunk_done;
-  logic         marker_ready;
-  logic [24:0]  marker_sum;
-
-  // pool
-  logic [BUFFERS-1:0] pool_free;
-  logic [4:0]         pool_first;
-  logic               pool_any, allocate, release_buffer;
-
-  always_comb begin
-    pool_first = '0;
-    pool_any   = 1'b0;
-    for (int i = BUFFERS - 1; i >= 0; i--) begin
-      if (pool_free[i]) begin
-        pool_first = 5'(i);
-        pool_any   = 1'b1;
-      end
-    end
-  end
-
-  function automatic logic [2:0] tail_of(input logic [8:0] count);
-    return (!count[8] && count[7:2] == 6'h3F) ? 3'd4 - 3'(count[1:0]) : 3'd4;
-  endfunction
-
-  // flush walk over the sixteen units
+  // flush walk over the sixteen units, which uses the head unit as its index
   typedef enum logic [1:0] {F_IDLE, F_LOAD, F_WORK, F_DONE} flush_state_t;
   flush_state_t flush_state;
-  logic [3:0]   flush_unit;
+  context_t     flush_context;
+  logic         flush_record, flush_go;
 
-  // packer step
-  logic [2:0]  take, chunk_left;
-  logic [1:0]  lane, turn;
-  logic [35:0] rotated;
-  logic [3:0]  lanes_now, lanes_next;
-  logic [5:0]  entry;
-  logic [4:0]  active_buffer;
-  logic        ends_record, writing, starting, whole_row_ends;
-  logic [1:0]  hold;
-  logic [8:0]  whole_row_end;
-  logic [24:0] drop_sum;
-  logic        drop_start, queue_push_c, record_written_c, full_c;
-  logic [32:0] record_c;
-  logic [4:0]  release_index;
+  // the state of a row's unit is read when the row enters the head, and
+  // written back a cycle after its step from the register that holds it
+  // meanwhile, so no adder drives the memory
+  // after a clear the memory is wiped over 16 cycles, during which no row
+  // enters the head
+  context_t   contexts [16];
+  context_t   last_state, source, next_state, stored;
+  logic       live, wipe;
+  logic [3:0] last_unit, wipe_unit, read_unit, write_unit;
+  logic [7:0] p;
 
-  assign chunk_left   = (left < 5'(3'd4 - 3'(sub))) ? 3'(left) : 3'd4 - 3'(sub);
-  assign take         = (tail < chunk_left) ? tail : chunk_left;
-  assign ends_record  = p[8:2] == 7'd63 && 5'(tail) <= left && tail <= 3'd4 - 3'(sub);
-  assign lane         = p[1:0];
-  assign turn         = lane - sub;
-  assign entry        = p[7:2];
-  assign starting     = p == '0 && !has_buffer && !dropping;
-  assign whole_row_end  = p + 9'(left);
-  assign whole_row_ends = space[8:5] == '0 && space[4:0] <= left;
-
-  // the tail after a chunk is picked by the chunk size from five values
-  // formed from the space alone, so the record position adder stays off
-  // the path into the tail register
-  logic [2:0] tail_taken;
-  logic [2:0] tail_after [5];
-
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      if (space[8:3] != '0 || 4'(space[2:0]) >= 4'(4 + k)) tail_after[k] = 3'd4;
-      else tail_after[k] = space[2:0] - 3'(k);
-    end
-    tail_taken = tail_after[take];
-  end
-
-  // the chunk turned so that symbol k lands in lane (p + k) mod 4; lanes
-  // from p mod 4 up go to this entry, the rest to the next
-  always_comb begin
-    case (turn)
-      2'd1:    rotated = {row[26:0], row[35:27]};
-      2'd2:    rotated = {row[17:0], row[35:18]};
-      2'd3:    rotated = {row[8:0], row[35:9]};
-      default: rotated = row[35:0];
-    endcase
-    lanes_now  = 4'b0000;
-    lanes_next = 4'b0000;
-    for (int k = 0; k < 4; k++) begin
-      if (3'(k) < take) begin
-        if (3'(lane) + 3'(k) < 3'd4) lanes_now[2'(lane + 2'(k))] = 1'b1;
-        else lanes_next[2'(lane + 2'(k))] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    p_next           = p;
-    space_next       = space;
-    tail_next        = tail;
-    buffer_next      = buffer;
-    has_buffer_next  = has_buffer;
-    dropping_next    = dropping;
-    number_next      = number;
-    left_next        = left;
-    sub_next         = sub;
-    row_done         = 1'b0;
-    chunk_done       = 1'b0;
-    writing          = 1'b0;
-    allocate         = 1'b0;
-    release_buffer   = 1'b0;
-    release_index    = buffer;
-    drop_sum         = '0;
-    drop_start       = 1'b0;
-    queue_push_c     = 1'b0;
-    record_written_c = 1'b0;
-    full_c           = 1'b0;
-    record_c         = {buffer, unit, 8'd255, number};
-    active_buffer    = buffer;
-
-    if (!live || !row_valid || flush_state != F_IDLE) begin
-      row_done = 1'b0;
-    end else if (row_marker && !marker_ready) begin
-      row_done = 1'b0;
-    end else if (row_marker) begin
-      // lost symbols drop the open record and every record they reach
-      row_done = 1'b1;
-      if (!dropping) begin
-        drop_start = 1'b1;
-        drop_sum   = 25'(p);
-      end
-      drop_sum        = drop_sum + {1'b0, row[32:9]};
-      release_buffer  = has_buffer;
-      has_buffer_next = 1'b0;
-      number_next     = number + 16'(marker_sum[24:8]);
-      p_next          = {1'b0, marker_sum[7:0]};
-      space_next      = 9'd256 - {1'b0, marker_sum[7:0]};
-      tail_next       = tail_of({1'b0, marker_sum[7:0]});
-      dropping_next   = marker_sum[7:0] != '0;
-    end else if (!(ends_record && !dropping && has_buffer && (hold != '0 || (room && queue_full)))) begin
-      // a record's first symbol takes a buffer, or drops the record when
-      // none is free
-      if (starting) begin
-        if (pool_any) begin
-          allocate        = 1'b1;
-          has_buffer_next = 1'b1;
-          buffer_next     = pool_first;
-          active_buffer   = pool_first;
-        end else begin
-          dropping_next = 1'b1;
-          drop_start    = 1'b1;
-        end
-      end
-      writing = !(dropping || (starting && !pool_any));
-      if (!writing) drop_sum = 25'(take);
-
-      p_next     = p + 9'(take);
-      space_next = space - 9'(take);
-      tail_next  = tail_taken;
-      left_next  = left - 5'(take);
-      sub_next  = sub + 2'(take);
-      chunk_done = 2'(sub) + 2'(take) == 2'd0 || left == 5'(take);
-      row_done   = left <= 5'(3'd4 - 3'(sub)) && left <= 5'(tail);
-
-      // a dropped record is skipped a row per cycle up to its last row, so
-      // that the packer outruns an overloaded port
-      if (!writing && !whole_row_ends) begin
-        p_next     = whole_row_end;
-        space_next = space - 9'(left);
-        tail_next  = tail_of(whole_row_end);
-        drop_sum = 25'(left);
-        row_done = 1'b1;
-      end
-
-      // the last symbol of a record queues it; a record that finds no room
-      // in a one-shot ring ends the capture and is not counted
-      if (ends_record) begin
-        p_next          = '0;
-        space_next      = 9'd256;
-        tail_next       = 3'd4;
-        has_buffer_next = 1'b0;
-        dropping_next   = 1'b0;
-        number_next     = number + 16'd1;
-        if (writing && room) begin
-          queue_push_c     = 1'b1;
-          record_written_c = 1'b1;
-        end else if (writing) begin
-          release_buffer = 1'b1;
-          full_c         = 1'b1;
-        end
-      end
-    end
-  end
-
-  // row loading and unit switching
-  logic     same_unit, switch_now, flush_switch, flush_record;
-  logic [3:0] load_unit;
-
-  assign same_unit  = live && head_unit == unit;
-  assign head_take  = head_valid && flush_state == F_IDLE && !clear && (!row_valid || row_done);
-  assign flush_switch = flush_state == F_LOAD;
-  assign switch_now = !clear && ((head_take && !same_unit) || flush_switch);
-  assign load_unit  = flush_switch ? flush_unit : head_unit;
-
-  always_comb begin
-    stored.p          = p_next;
-    stored.buffer     = buffer_next;
-    stored.has_buffer = has_buffer_next;
-    stored.dropping   = dropping_next;
-    stored.number     = number_next;
-    if (context_valid[load_unit]) loaded = contexts[load_unit];
-    else loaded = '0;
-  end
-
-  // the flush parks the live unit before it walks the contexts, so a load
-  // never needs the context being written
-  logic park;
-
-  assign park = flush_state == F_IDLE && flush && empty && live;
+  assign read_unit  = flush_state == F_IDLE ? land_unit : head_unit;
+  assign write_unit = wipe ? wipe_unit : last_unit;
 
   always_ff @(posedge clk_core) begin
-    if ((switch_now || park) && live) contexts[unit] <= stored;
+    if (wipe || (live && !clear)) contexts[write_unit] <= wipe ? '0 : last_state;
   end
 
-  // a partial record goes out at the end with its count, and the writer
-  // fills its missing symbols with zeros
-  assign flush_record = flush_state == F_WORK && live && p != '0 && has_buffer && !dropping && hold == '0;
+  assign stored = (live && last_unit == read_unit) ? last_state : contexts[read_unit];
+  assign p      = source.p;
+
+  // pool
+  // the first free buffer is registered, so a row that may take a buffer
+  // waits a cycle after each allocation
+  logic [BUFFERS-1:0] pool_free;
+  logic [4:0]         pool_first;
+  logic               pool_any, allocated;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      p             <= '0;
-      tail          <= 3'd4;
-      space         <= 9'd256;
-      buffer        <= '0;
-      has_buffer    <= 1'b0;
-      dropping      <= 1'b0;
-      number        <= '0;
-      unit          <= '0;
-      live          <= 1'b0;
-      row           <= '0;
-      left          <= '0;
-      sub           <= '0;
-      row_valid     <= 1'b0;
-      row_marker    <= 1'b0;
+      pool_first <= '0;
+      pool_any   <= 1'b0;
+    end else begin
+      pool_first <= '0;
+      pool_any   <= 1'b0;
+      for (int i = BUFFERS - 1; i >= 0; i--) begin
+        if (pool_free[i]) begin
+          pool_first <= 5'(i);
+          pool_any   <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // chunk stage
+  logic        lay_valid, lay_last, lay_push, lay_full, lay_write_a, lay_write_b;
+  logic [4:0]  lay_left;
+  logic [1:0]  lay_turn;
+  logic [6:0]  lay_entry;
+  logic [4:0]  lay_buffer_a, lay_buffer_b;
+  logic [32:0] lay_record;
+  logic        push_pending;
+  logic [1:0]  hold;
+
+  assign lay_last = lay_left <= 5'd4;
+
+  // row stage
+  // a row whose unit may end a record waits while a finished record is on
+  // its way out or the room flag is not yet settled
+  logic        marker_ready, stall, near, fresh;
+  logic [24:0] marker_sum;
+  logic [15:0] number_up, number_marker;
+  logic [8:0]  sum;
+  logic        ends, b_start, got_buffer, lost_buffer;
+  logic        a_drop, a_write, b_write;
+  logic [4:0]  a_buffer, a_count, b_count;
+  logic [24:0] drop_sum;
+  logic        drop_start;
+  logic [15:0] sequence_now;
+
+  assign near      = source.p[7:4] == 4'hF;
+  assign fresh     = !source.has_buffer && !source.dropping;
+  assign stall     = (lay_valid && !lay_last) || (head_marker && !marker_ready) || (allocated && (fresh || near))
+                     || (near && (push_pending || hold != '0 || (room && queue_full)));
+  assign head_take = head_valid && !clear && flush_state == F_IDLE && !stall;
+  assign land_take = land_valid && (clear || (!wipe && (!head_valid || head_take)));
+
+  assign sum         = {1'b0, p} + {4'd0, head_count};
+  assign ends        = sum[8];
+  assign b_start     = ends && sum[3:0] != '0;
+  assign got_buffer  = (fresh || b_start) && pool_any;
+  assign lost_buffer = (fresh || b_start) && !pool_any;
+  assign a_drop      = source.dropping || (fresh && !pool_any);
+  assign a_write     = !a_drop;
+  assign b_write     = b_start && pool_any;
+  assign a_buffer    = fresh ? pool_first : source.buffer;
+  assign b_count     = sum[4:0];
+  assign a_count     = ends ? head_count - b_count : head_count;
+  assign number_up   = source.number + 16'd1;
+  assign number_marker = source.number + 16'(marker_sum[24:8]);
+
+  always_comb begin
+    next_state   = source;
+    drop_sum     = '0;
+    drop_start   = 1'b0;
+    sequence_now = source.number;
+    if (head_marker) begin
+      // lost symbols drop the open record and every record they reach
+      next_state.p          = marker_sum[7:0];
+      next_state.number     = number_marker;
+      next_state.has_buffer = 1'b0;
+      next_state.dropping   = marker_sum[7:0] != '0;
+      drop_start            = !source.dropping;
+      drop_sum              = source.dropping ? {1'b0, head_lost} : marker_sum;
+    end else begin
+      // a record's first symbol takes a buffer, or drops the record when
+      // none is free
+      next_state.p          = sum[7:0];
+      next_state.number     = ends ? number_up : source.number;
+      next_state.buffer     = got_buffer ? pool_first : source.buffer;
+      next_state.has_buffer = got_buffer || (source.has_buffer && !ends);
+      next_state.dropping   = lost_buffer || (source.dropping && !ends);
+      drop_start            = lost_buffer;
+      drop_sum              = 25'(a_drop ? a_count : 5'd0) + 25'(b_start && !pool_any ? b_count : 5'd0);
+      if (b_start) sequence_now = number_up;
+    end
+  end
+
+  // a marker gives back the open record's buffer, and so does a record that
+  // finds no room in a one-shot ring; a row ends a record only when it is
+  // not fresh, so both use the buffer of the context
+  logic       release_buffer;
+  logic [4:0] release_index;
+
+  assign release_buffer = (head_take && source.has_buffer && (head_marker || (ends && !room)))
+                          || (flush_go && flush_record && !room);
+  assign release_index  = flush_state == F_WORK ? flush_context.buffer : source.buffer;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      head_valid    <= 1'b0;
+      head_marker   <= 1'b0;
+      head_unit     <= '0;
+      head_slot     <= '0;
+      head_count    <= '0;
+      head_lost     <= '0;
+      source        <= '0;
       marker_ready  <= 1'b0;
       marker_sum    <= '0;
-      context_valid <= '0;
-      pool_free     <= '1;
-      flush_state   <= F_IDLE;
-      flush_unit    <= '0;
-    end else if (clear) begin
-      p             <= '0;
-      tail          <= 3'd4;
-      space         <= 9'd256;
       live          <= 1'b0;
-      row_valid     <= 1'b0;
-      context_valid <= '0;
+      last_unit     <= '0;
+      last_state    <= '0;
+      wipe          <= 1'b0;
+      wipe_unit     <= '0;
+      allocated     <= 1'b0;
       pool_free     <= '1;
       flush_state   <= F_IDLE;
-      flush_unit    <= '0;
+      flush_context <= '0;
+      push_pending  <= 1'b0;
+      lay_valid     <= 1'b0;
+      lay_slot      <= '0;
+      lay_chunk     <= '0;
+      lay_left      <= '0;
+      lay_turn      <= '0;
+      lay_entry     <= '0;
+      lay_buffer_a  <= '0;
+      lay_buffer_b  <= '0;
+      lay_write_a   <= 1'b0;
+      lay_write_b   <= 1'b0;
+      lay_push      <= 1'b0;
+      lay_full      <= 1'b0;
+      lay_record    <= '0;
     end else begin
-      if (switch_now) begin
-        if (live) context_valid[unit] <= 1'b1;
-        unit       <= load_unit;
+      // head, with its unit's state taken from this cycle's step when the
+      // unit is the same
+      if (land_take) begin
+        head_unit   <= land_unit;
+        head_count  <= land_head[28:24];
+        head_marker <= land_head[28:24] == '0;
+        head_lost   <= land_head[23:0];
+        head_slot   <= land_read;
+        source      <= (head_take && head_unit == land_unit) ? next_state : stored;
+      end
+      if (land_take && !clear) head_valid <= 1'b1;
+      else if (head_take || clear) head_valid <= 1'b0;
+
+      // a marker's sum is formed in its first cycle and used in a later one
+      marker_ready <= head_valid && head_marker && !head_take && !clear && flush_state == F_IDLE;
+      marker_sum   <= {1'b0, head_lost} + 25'(p);
+
+      // row step
+      allocated <= head_take && got_buffer;
+      if (head_take) begin
         live       <= 1'b1;
-        p          <= loaded.p;
-        tail       <= tail_of(loaded.p);
-        space      <= 9'd256 - loaded.p;
-        buffer     <= loaded.buffer;
-        has_buffer <= loaded.has_buffer;
-        dropping   <= loaded.dropping;
-        number     <= loaded.number;
-      end else if (flush_record && (!room || !queue_full)) begin
-        p          <= '0;
-        tail       <= 3'd4;
-        space      <= 9'd256;
-        has_buffer <= 1'b0;
-        number     <= number + 16'd1;
-      end else begin
-        p          <= p_next;
-        tail       <= tail_next;
-        space      <= space_next;
-        buffer     <= buffer_next;
-        has_buffer <= has_buffer_next;
-        dropping   <= dropping_next;
-        number     <= number_next;
+        last_unit  <= head_unit;
+        last_state <= next_state;
       end
 
-      // a marker's sum is formed in its first cycle and used in its second
-      marker_ready <= row_valid && row_marker && !marker_ready && !head_take;
-      marker_sum   <= {1'b0, row[32:9]} + 25'(p);
+      if (head_take && !head_marker && ends && a_write) push_pending <= 1'b1;
+      else if (lay_valid && lay_last) push_pending <= 1'b0;
 
-      if (head_take) begin
-        row        <= head_row;
-        left       <= head_count;
-        sub        <= '0;
-        row_valid  <= 1'b1;
-        row_marker <= head_count == '0;
+      if (wipe_unit == 4'd15) wipe <= 1'b0;
+      wipe_unit <= wipe_unit + 4'd1;
+
+      // chunk stage, loaded in the cycle of its last chunk at the latest
+      if (head_take && !head_marker) begin
+        lay_valid    <= a_write || b_write;
+        lay_slot     <= head_slot;
+        lay_chunk    <= '0;
+        lay_left     <= head_count;
+        lay_turn     <= p[1:0];
+        lay_entry    <= {1'b0, p[7:2]};
+        lay_buffer_a <= a_buffer;
+        lay_buffer_b <= pool_first;
+        lay_write_a  <= a_write;
+        lay_write_b  <= b_write;
+        lay_push     <= ends && a_write && room;
+        lay_full     <= ends && a_write && !room;
+        lay_record   <= {a_buffer, head_unit, 8'd255, source.number};
+      end else if (lay_valid && !lay_last) begin
+        lay_chunk <= lay_chunk + 2'd1;
+        lay_left  <= lay_left - 5'd4;
+        lay_entry <= lay_entry + 7'd1;
       end else begin
-        if (row_done) row_valid <= 1'b0;
-        if (chunk_done) row <= {36'd0, row[143:36]};
-        left <= left_next;
-        sub  <= chunk_done ? 2'd0 : sub_next;
+        lay_valid <= 1'b0;
       end
 
       for (int i = 0; i < BUFFERS; i++) begin
-        if (allocate && pool_first == 5'(i)) pool_free[i] <= 1'b0;
-        if ((release_buffer && release_index == 5'(i)) || (flush_record && !room && buffer == 5'(i))
-            || (free_valid && free_buffer == 5'(i)))
+        if (head_take && got_buffer && pool_first == 5'(i)) pool_free[i] <= 1'b0;
+        if ((release_buffer && release_index == 5'(i)) || (free_valid && free_buffer == 5'(i)))
           pool_free[i] <= 1'b1;
       end
 
+      // flush
       case (flush_state)
         F_IDLE:
-          if (park) begin
-            context_valid[unit] <= 1'b1;
-            live                <= 1'b0;
-          end else if (flush && empty) begin
+          if (flush && empty && !wipe) begin
             flush_state <= F_LOAD;
-            flush_unit  <= '0;
+            head_unit   <= '0;
           end
-        F_LOAD:
-          flush_state <= F_WORK;
+        F_LOAD: begin
+          flush_context <= stored;
+          flush_state   <= F_WORK;
+        end
         F_WORK:
-          if ((!flush_record && hold == '0) || (flush_record && (!room || !queue_full))) begin
-            if (flush_unit == 4'd15) flush_state <= F_DONE;
+          if (flush_go) begin
+            if (head_unit == 4'd15) flush_state <= F_DONE;
             else begin
-              flush_unit  <= flush_unit + 4'd1;
+              head_unit   <= head_unit + 4'd1;
               flush_state <= F_LOAD;
             end
           end
         default: ;
       endcase
+
+      if (clear) begin
+        head_valid   <= 1'b0;
+        marker_ready <= 1'b0;
+        live         <= 1'b0;
+        wipe         <= 1'b1;
+        wipe_unit    <= '0;
+        allocated    <= 1'b0;
+        pool_free    <= '1;
+        flush_state  <= F_IDLE;
+        push_pending <= 1'b0;
+        lay_valid    <= 1'b0;
+      end
     end
   end
 
-  assign empty   = outstanding == '0 && land_level == '0 && !head_valid && !row_valid;
+  // a partial record goes out at the end with its count, and the writer
+  // fills its missing symbols with zeros
+  assign flush_record = flush_state == F_WORK && flush_context.p != '0 && flush_context.has_buffer
+                        && !flush_context.dropping;
+  assign flush_go     = flush_state == F_WORK && hold == '0 && (!flush_record || !room || !queue_full);
+
+  assign empty   = outstanding == '0 && land_level == '0 && !head_valid && !lay_valid;
   assign flushed = flush_state == F_DONE;
+
+  // chunk stage output
+  // the chunk is turned so that symbol k lands in lane (p + k) mod 4; lanes
+  // from p mod 4 up go to this entry, the rest to the next, and an odd
+  // entry's successor is the next even one
+  logic [35:0] chunk, rotated;
+  logic [3:0]  lanes_now, lanes_next, lanes_even, lanes_odd;
+  logic [5:0]  pair_even, pair_odd;
+  logic        even_ok, odd_ok;
+
+  assign chunk = chunk_out[lay_chunk];
+
+  always_comb begin
+    case (lay_turn)
+      2'd1:    rotated = {chunk[26:0], chunk[35:27]};
+      2'd2:    rotated = {chunk[17:0], chunk[35:18]};
+      2'd3:    rotated = {chunk[8:0], chunk[35:9]};
+      default: rotated = chunk;
+    endcase
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [1:0] symbol;
+      logic       present;
+      symbol  = 2'(lane) - lay_turn;
+      present = lay_left > 5'(symbol);
+      lanes_now[lane]  = present && 2'(lane) >= lay_turn;
+      lanes_next[lane] = present && 2'(lane) < lay_turn;
+    end
+  end
+
+  assign pair_even  = lay_entry[6:1] + 6'(lay_entry[0]);
+  assign pair_odd   = lay_entry[6:1];
+  assign lanes_even = lay_entry[0] ? lanes_next : lanes_now;
+  assign lanes_odd  = lay_entry[0] ? lanes_now : lanes_next;
+  assign even_ok    = lay_valid && !clear && (pair_even[5] ? lay_write_b : lay_write_a);
+  assign odd_ok     = lay_valid && !clear && (pair_odd[5] ? lay_write_b : lay_write_a);
 
   // staging and queue writes go out registered
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -547,31 +509,40 @@ module capture_pack (
       queue_push        <= 1'b0;
       queue_record      <= '0;
       record_written    <= 1'b0;
+      full              <= 1'b0;
       dropped_add       <= '0;
       drop_event        <= 1'b0;
       drop_unit         <= '0;
       drop_sequence     <= '0;
-      full              <= 1'b0;
       hold              <= '0;
     end else begin
-      // an odd entry's successor is the next even one
-      stage_even_enable <= (writing && !clear) ? (entry[0] ? lanes_next : lanes_now) : 4'b0000;
-      stage_odd_enable  <= (writing && !clear) ? (entry[0] ? lanes_now : lanes_next) : 4'b0000;
-      stage_even_addr   <= {active_buffer, entry[5:1] + 5'(entry[0])};
-      stage_odd_addr    <= {active_buffer, entry[5:1]};
+      stage_even_enable <= even_ok ? lanes_even : 4'b0000;
+      stage_odd_enable  <= odd_ok ? lanes_odd : 4'b0000;
+      stage_even_addr   <= {pair_even[5] ? lay_buffer_b : lay_buffer_a, pair_even[4:0]};
+      stage_odd_addr    <= {pair_odd[5] ? lay_buffer_b : lay_buffer_a, pair_odd[4:0]};
       stage_data        <= rotated;
-      queue_push        <= !clear && (queue_push_c || (flush_record && room && !queue_full));
-      queue_record      <= flush_record ? {buffer, unit, 8'(p - 9'd1), number} : record_c;
-      record_written    <= !clear && (record_written_c || (flush_record && room && !queue_full));
-      dropped_add       <= clear ? '0 : drop_sum;
-      drop_event        <= !clear && drop_start;
-      full              <= !clear && (full_c || (flush_record && !room));
-      drop_unit         <= unit;
-      drop_sequence     <= number;
+
+      // a record leaves with the staging write of its last chunk
+      if (flush_state == F_WORK) begin
+        queue_push     <= flush_go && flush_record && room;
+        record_written <= flush_go && flush_record && room;
+        full           <= flush_go && flush_record && !room;
+        queue_record   <= {flush_context.buffer, head_unit, flush_context.p - 8'd1, flush_context.number};
+      end else begin
+        queue_push     <= !clear && lay_valid && lay_last && lay_push;
+        record_written <= !clear && lay_valid && lay_last && lay_push;
+        full           <= !clear && lay_valid && lay_last && lay_full;
+        queue_record   <= lay_record;
+      end
+
+      dropped_add   <= (head_take && !clear) ? drop_sum : '0;
+      drop_event    <= head_take && !clear && drop_start;
+      drop_unit     <= head_unit;
+      drop_sequence <= sequence_now;
 
       // the room flag follows a finished record two cycles late, so the
       // next record waits that long
-      if (queue_push_c || full_c || flush_record) hold <= 2'd2;
+      if ((lay_valid && lay_last && (lay_push || lay_full)) || (flush_go && flush_record)) hold <= 2'd2;
       else if (hold != '0) hold <= hold - 2'd1;
     end
   end

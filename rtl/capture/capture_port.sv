@@ -33,8 +33,12 @@ module capture_port (
   logic [PW-1:0]         level_next [4];
   logic [3:0]            lost_any, lost_any_next, full, due, first_due, store, row_store, marker_store, lose;
   logic [23:0]           lost [4];
-  logic [23:0]           lost_sum;
+  logic [23:0]           lost_base, lost_sum;
   logic [24:0]           lost_add;
+  logic [1:0]            count_stream;
+  logic [4:0]            count_add;
+  logic                  count_first, count_lose, count_marker;
+  logic [143:0]          write_data;
   logic [1:0]            stream, pop_stream;
   logic                  taken, store_marker, popped, write_pending, level_zero;
 
@@ -64,8 +68,32 @@ module capture_port (
     for (int i = 0; i < 4; i++) if (pop[i]) pop_stream = 2'(i);
   end
 
-  assign lost_add = {1'b0, lost[stream]} + (taken ? 25'(cap_count) : 25'd0);
-  assign lost_sum = lost_add[24] ? LOST_MAX : lost_add[23:0];
+  // lost counts in distributed ram, updated a cycle after the loss and read
+  // as 0 at the stream's first loss because a core reset leaves the memory
+  // as it was; a marker takes the sum on its way into the block ram
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      count_stream <= '0;
+      count_add    <= '0;
+      count_first  <= 1'b0;
+      count_lose   <= 1'b0;
+      count_marker <= 1'b0;
+    end else begin
+      count_stream <= stream;
+      count_add    <= taken ? cap_count : 5'd0;
+      count_first  <= !lost_any[stream];
+      count_lose   <= lose != '0;
+      count_marker <= store_marker;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (count_lose && !count_marker) lost[count_stream] <= lost_sum;
+  end
+
+  assign lost_base = count_first ? 24'd0 : lost[count_stream];
+  assign lost_add  = {1'b0, lost_base} + 25'(count_add);
+  assign lost_sum  = lost_add[24] ? LOST_MAX : lost_add[23:0];
 
   assign write_next = write_ptr[stream] + 1'b1;
   assign read_next  = read_ptr[pop_stream] + 1'b1;
@@ -73,7 +101,7 @@ module capture_port (
   always_comb begin
     level_zero = 1'b1;
     for (int i = 0; i < 4; i++) begin
-      level_next[i]    = level[i] + PW'(store[i]) - PW'(pop[i]);
+      level_next[i]    = level[i] + (pop[i] ? '1 : PW'(1));
       lost_any_next[i] = (lost_any[i] || lose[i]) && !marker_store[i];
       if (level[i] != '0) level_zero = 1'b0;
     end
@@ -92,7 +120,6 @@ module capture_port (
         write_ptr[i] <= '0;
         read_ptr[i]  <= '0;
         level[i]     <= '0;
-        lost[i]      <= '0;
       end
     end else begin
       write_pending <= store != '0;
@@ -105,29 +132,26 @@ module capture_port (
       for (int i = 0; i < 4; i++) begin
         if (store[i]) write_ptr[i] <= write_next;
         if (pop[i]) read_ptr[i] <= read_next;
-        level[i] <= level_next[i];
-        if (marker_store[i]) lost[i] <= '0;
-        else if (lose[i]) lost[i] <= lost_sum;
+        if (store[i] != pop[i]) level[i] <= level_next[i];
         // a row counts as readable once written into the block ram, a cycle
         // after it is counted in the level
-        ready[i]     <= level[i] > PW'(pop[i]);
-        ready_two[i] <= level[i] > PW'(pop[i]) + PW'(1);
+        ready[i]     <= pop[i] ? level[i][PW-1:1] != '0 : level[i] != '0;
+        ready_two[i] <= pop[i] ? level[i][PW-1:2] != '0 || level[i][1:0] == 2'd3 : level[i][PW-1:1] != '0;
       end
     end
   end
 
-  // marker fields are loaded through the register reset, so the row path
-  // has no multiplexer in front of the block ram
+  // marker fields are loaded through the register reset, and only the lost
+  // count passes a multiplexer in front of the block ram
   always_ff @(posedge clk_core) begin
-    if (store_marker) begin
-      write_row <= {111'd0, lost_sum, FILL};
-    end else begin
-      write_row <= cap_symbols;
-    end
+    if (store_marker) write_row <= {135'd0, FILL};
+    else              write_row <= cap_symbols;
   end
 
+  assign write_data = {write_row[143:33], count_marker ? lost_sum : write_row[32:9], write_row[8:0]};
+
   always_ff @(posedge clk_core) begin
-    if (write_pending) mem[write_addr] <= write_row;
+    if (write_pending) mem[write_addr] <= write_data;
   end
 
   assign read_addr = {pop_stream, read_ptr[pop_stream]};
