@@ -29,10 +29,44 @@ module link_lane_lock #(
   // each head is classified as it is loaded, to keep the block RAM outputs
   // out of the read decisions
   logic [155:0] head;
-  logic [3:0]   head_valid, consume, waited;
+  logic [3:0]   head_valid, consume;
   logic [3:0]   start, scrambler_reset, act, loss, error;
+  logic [3:0]   at_reset, waited;
+  logic         locked_read;
 
-  assign fifo_read = consume | ~head_valid;
+  // read decision
+  // the FIFO read enable steers the block RAM read address, so it is two
+  // LUTs of registers. It ignores hold, because every hold ends in a flush
+  // that would discard the words anyway.
+  logic searching;
+
+  assign searching = !locked && at_reset != 4'hF;
+  assign fifo_read = ~head_valid | {4{locked_read}} | ({4{searching}} & ~(at_reset & ~waited));
+  assign consume   = hold ? 4'd0 : fifo_read & head_valid;
+
+  logic [3:0] valid_next;
+  logic       locked_next, all_ready, damaged;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (hold)              valid_next[i] = 1'b0;
+      else if (fifo_read[i]) valid_next[i] = !fifo_empty[i];
+      else                   valid_next[i] = head_valid[i];
+    end
+  end
+
+  assign all_ready = (head_valid == 4'hF);
+  assign damaged   = (loss != 4'd0) || (error != 4'd0)
+                  || (start != 4'd0 && start != 4'hF)
+                  || (scrambler_reset != 4'd0 && scrambler_reset != 4'hF)
+                  || (act != 4'd0 && act != 4'hF);
+
+  always_comb begin
+    locked_next = locked;
+    if (hold)           locked_next = 1'b0;
+    else if (!locked)   locked_next = (at_reset == 4'hF);
+    else if (all_ready) locked_next = !damaged;
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
@@ -49,38 +83,26 @@ module link_lane_lock #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      head_valid <= '0;
-      waited     <= '0;
+      head_valid  <= '0;
+      at_reset    <= '0;
+      waited      <= '0;
+      locked_read <= 1'b0;
     end else begin
+      head_valid  <= valid_next;
+      locked_read <= locked_next && valid_next == 4'hF;
       for (int i = 0; i < 4; i++) begin
-        if (hold)              head_valid[i] <= 1'b0;
-        else if (fifo_read[i]) head_valid[i] <= !fifo_empty[i];
+        if (hold) begin
+          at_reset[i] <= 1'b0;
+        end else if (fifo_read[i]) begin
+          at_reset[i] <= !fifo_empty[i] && fifo_data[39*i + 36] && !fifo_data[39*i + 37]
+                      && fifo_data[39*i +: 9] == SR;
+        end
         waited[i] <= fifo_level[LEVEL_WIDTH*i +: LEVEL_WIDTH] >= LEVEL_WIDTH'(WAIT_LEVEL);
       end
     end
   end
 
-  logic [3:0] at_reset;
-  logic       all_ready, all_at_reset, mismatch_now, damaged;
-
-  assign at_reset     = head_valid & scrambler_reset & ~error;
-  assign all_ready    = (head_valid == 4'hF);
-  assign all_at_reset = (at_reset == 4'hF);
-  assign mismatch_now = (error != 4'd0)
-                     || (start != 4'd0 && start != 4'hF)
-                     || (scrambler_reset != 4'd0 && scrambler_reset != 4'hF)
-                     || (act != 4'd0 && act != 4'hF);
-  assign damaged      = (loss != 4'd0) || mismatch_now;
-
-  // each lane discards up to its next scrambler reset, and a lane that has
-  // waited there while its FIFO filled gives that reset up as unmatched
-  always_comb begin
-    if (hold)              consume = 4'd0;
-    else if (locked)       consume = {4{all_ready}};
-    else if (all_at_reset) consume = 4'd0;
-    else                   consume = head_valid & (~at_reset | waited);
-  end
-
+  // lock and output
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       locked         <= 1'b0;
@@ -92,6 +114,7 @@ module link_lane_lock #(
       markers        <= '0;
       mismatch       <= 1'b0;
     end else begin
+      locked      <= locked_next;
       core_valid  <= 1'b0;
       core_loss   <= 1'b0;
       marker_loss <= 1'b0;
@@ -100,13 +123,9 @@ module link_lane_lock #(
                    + 3'(consume[2] & loss[2]) + 3'(consume[3] & loss[3]);
 
       if (hold) begin
-        locked    <= 1'b0;
         core_loss <= locked;
-      end else if (!locked) begin
-        if (all_at_reset) locked <= 1'b1;
-      end else if (all_ready) begin
+      end else if (locked && all_ready) begin
         if (damaged) begin
-          locked      <= 1'b0;
           core_loss   <= 1'b1;
           marker_loss <= loss != 4'd0;
           marker_lane <= loss[0] ? 2'd0 : (loss[1] ? 2'd1 : (loss[2] ? 2'd2 : 2'd3));

@@ -17,7 +17,8 @@ module link_pair (
 
   // alignment
   input  logic [1:0] bit_phase,
-  input  logic [4:0] cycle_delay,
+  input  logic [3:0] cycle_delay,
+  input  logic       undelayed,
   input  logic [3:0] line_write,
   output logic [3:0] aligned,
 
@@ -47,7 +48,24 @@ module link_pair (
 
   // run of correct predictions
   // the run is 4 * words + tail bits. Pass is set once 4 * words + tail +
-  // leading reaches 240 and then holds, which lets the word count wrap.
+  // leading reaches 240 and then holds. A count of 60 words is always seen
+  // first at 59 with a whole correct word, so only 59 is decoded. Words count
+  // in a maximal-length LFSR from 1, so the count needs no adder and may wrap
+  // once pass is set.
+  localparam logic [5:0] WORDS_0  = 6'h01;
+  localparam logic [5:0] WORDS_59 = lfsr_state(59);
+
+  function automatic logic [5:0] lfsr_next(input logic [5:0] value);
+    return {value[4:0], value[5] ^ value[4]};
+  endfunction
+
+  function automatic logic [5:0] lfsr_state(input int steps);
+    logic [5:0] value;
+    value = WORDS_0;
+    for (int n = 0; n < steps; n++) value = lfsr_next(value);
+    return value;
+  endfunction
+
   logic [5:0] words;
   logic [1:0] tail, trailing;
   logic [2:0] leading;
@@ -62,22 +80,22 @@ module link_pair (
     for (int k = 3; k >= 1; k--) begin
       if (correct[k] && trailing == 2'(3 - k)) trailing = 2'(4 - k);
     end
-    reached = (words >= 6'd60) || (words == 6'd59 && ({1'b0, tail} + leading >= 3'd4));
+    reached = (words == WORDS_59) && ({1'b0, tail} + leading >= 3'd4);
     broken  = (correct != 4'hF);
   end
 
   always_ff @(posedge clk) begin
     if (check_clear) begin
-      words <= '0;
+      words <= WORDS_0;
       tail  <= '0;
       pass  <= 1'b0;
     end else if (check_enable) begin
       if (reached) pass <= 1'b1;
       if (broken) begin
-        words <= '0;
+        words <= WORDS_0;
         tail  <= trailing;
       end else begin
-        words <= words + 6'd1;
+        words <= lfsr_next(words);
       end
     end
   end
@@ -102,12 +120,13 @@ module link_pair (
 
   // cycle delay
   // a delay of 16 reads the entry that is being overwritten, which still
-  // holds the word written 16 cycles earlier
+  // holds the word written 16 cycles earlier, and a delay of 0 bypasses the
+  // line
   (* ram_style = "distributed" *) logic [3:0] line [16];
 
   always_ff @(posedge clk) begin
     line[line_write] <= shifted;
-    aligned          <= (cycle_delay == 5'd0) ? shifted : line[line_write - cycle_delay[3:0]];
+    aligned          <= undelayed ? shifted : line[line_write - cycle_delay];
     verify_error     <= (aligned != expected);
   end
 

@@ -37,6 +37,7 @@ module link_sequencer #(
   logic        toggle_seen;
   logic        timing;
   logic [31:0] timer;
+  logic [32:0] timer_step;
 
   // clock watcher
   always_ff @(posedge clk or posedge rst) begin
@@ -171,7 +172,10 @@ module link_sequencer #(
 
   // alignment time
   // counted from the first cycle of the steady run that ends a clock loss,
-  // and not restarted by a retry after a training failure
+  // and not restarted by a retry after a training failure. The carry out of
+  // the increment stops the count at all ones.
+  assign timer_step = {1'b0, timer} + 33'd1;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       timing         <= 1'b1;
@@ -182,12 +186,12 @@ module link_sequencer #(
       alignment_done <= 1'b0;
       if (state == S_NO_CLOCK) begin
         timing <= 1'b1;
-        timer  <= quiet ? 32'd0 : timer + 32'd1;
+        timer  <= quiet ? 32'd0 : timer_step[31:0];
       end else if (state == S_RUN && (realign_request || lane_mismatch || soft_reset) && !lost_now) begin
         timing <= 1'b1;
         timer  <= '0;
       end else begin
-        if (timer != '1) timer <= timer + 32'd1;
+        if (!timer_step[32]) timer <= timer_step[31:0];
         if (timing && state == S_RUN && lanes_locked) begin
           timing         <= 1'b0;
           alignment_done <= 1'b1;

@@ -126,7 +126,8 @@ module link_train #(
       .move_one     (move_one),
       .move         (delay_move[i]),
       .bit_phase    (pair_align.phase),
-      .cycle_delay  (pair_align.position[4:0]),
+      .cycle_delay  (pair_align.position[3:0]),
+      .undelayed    (pair_align.position[5]),
       .line_write   (cycle_phase[3:0]),
       .aligned      (word[4*i +: 4]),
       .expected     (expected),
@@ -250,7 +251,8 @@ module link_train #(
     end
   end
 
-  assign align_next = (state == T_DELAY) ? {align_head.phase, delay_now}
+  // once delayed, position bit 5 marks an undelayed pair
+  assign align_next = (state == T_DELAY) ? {align_head.phase, delay_now == 6'd0, delay_now[4:0]}
                     : align_rotate ? align_head : {match_phase, match_position};
 
   // results, one record per pair as its delay is set
@@ -349,11 +351,13 @@ module link_train #(
 
       case (state)
         // a retry skips the wait, and one that keeps the eye skips the scan
+        // tap and sub are not looked at in the wait and load states, so they
+        // are held at 0 there with no decode of the count
         T_WAIT: begin
           delay_loadn <= 1'b0;
+          tap         <= '0;
+          sub         <= '0;
           if (count == 14'(WAIT_CYCLES - 1) || (retry && count == 14'(RETRY_CYCLES - 1))) begin
-            tap <= '0;
-            sub <= '0;
             if (retry && keep_eye) begin
               count     <= '0;
               eye_found <= 1'b1;
@@ -411,9 +415,9 @@ module link_train #(
         // back to tap 0 and up to the centres
         T_LOAD: begin
           delay_loadn <= 1'b0;
+          tap         <= '0;
           if (count == 14'd3) begin
             delay_loadn <= 1'b1;
-            tap         <= '0;
             state       <= T_CENTRE;
           end
         end
