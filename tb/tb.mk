@@ -117,14 +117,8 @@ $(TB_BUILD)/gate/tb_sim: $(NETLIST) $(TB_DEPENDS) tb/gate_cells.v $(TB_BUILD)/ga
 gate-smoke: $(TB_BUILD)/gate/tb_sim
 	python3 tb/run_tests.py --sim $(TB_BUILD)/gate/tb_sim --list tests/cases/tb/gate.list --logs $(TB_BUILD)/logs/gate --jobs 1
 
-# four-state reset and idle under Icarus
-$(TB_BUILD)/xcheck/x_check: tb/x_check_tb.sv $(ECP5_MODELS) $(RTL_SOURCES)
-	@mkdir -p $(TB_BUILD)/xcheck
-	iverilog -g2012 -o $@ -s x_check_tb $^ > $(TB_BUILD)/xcheck/iverilog.log 2>&1 || { tail -40 $(TB_BUILD)/xcheck/iverilog.log; exit 1; }
-
-x-check: $(TB_BUILD)/xcheck/x_check
-	vvp -n $< | tee $(TB_BUILD)/xcheck/run.log
-	@grep -q "^PASS x_check" $(TB_BUILD)/xcheck/run.log
+# four-state run from reset through lane lock and stream frames under Icarus
+include tb/x_check.mk
 
 # line coverage of the RTL over the ci list
 $(TB_BUILD)/cov/tb_sim: $(TB_DEPENDS) $(RTL_SOURCES)
