@@ -119,8 +119,7 @@ def testbench(record, results, timeout):
             record.add(f"testbench {target}", False, "tb/tb.mk has no such target")
             results[target] = ("missing", None, log)
             continue
-        extra = " CONTROL_TESTS=1" if target == "test-full" else ""
-        code = run(f"make --no-print-directory -f tb/tb.mk {target}{extra}", log, timeout)
+        code = run(f"make --no-print-directory -f tb/tb.mk {target}", log, timeout)
         figure = None
         if target == "coverage":
             for line in reversed(tail(os.path.join(ROOT, log), 40)):

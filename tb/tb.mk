@@ -15,12 +15,8 @@ TOP_TEXT    := $(shell cat rtl/top/moreen_top.sv)
 TB_DEFINES  := $(if $(findstring stream_block,$(TOP_TEXT)),-DTB_STREAM_PROBES) \
                $(if $(findstring alloc_done,$(TOP_TEXT)),-DTB_DEMUX_PROBES) \
                $(if $(and $(wildcard tb/tb_tests_link.svh),$(findstring lock_event,$(shell cat rtl/link/link_rx.sv))),-DTB_LINK_TESTS) \
-               $(if $(filter 1,$(CONTROL_TESTS)),-DTB_CONTROL_TESTS)
-
-# the control-path tests triple Verilator's build time, so only the full list
-# (CONTROL_TESTS=1) builds them, into a folder of its own
-CONTROL_TESTS ?=
-SIM_DIR     := $(TB_BUILD)/obj$(if $(filter 1,$(CONTROL_TESTS)),-control)
+               $(if $(and $(wildcard tb/tb_control.svh),$(wildcard tb/tb_source.cpp)),-DTB_CONTROL_TESTS)
+SIM_DIR     := $(TB_BUILD)/obj
 
 # the placeholder top stands in while the real top is being written
 ifeq ($(PLACEHOLDER),1)
@@ -30,11 +26,16 @@ else
 RTL_SOURCES := $(sort $(wildcard rtl/*/*.sv))
 endif
 
-VERILATOR_FLAGS := --binary --timing -j 0 --top-module tb_top -Itb $(TB_DEFINES) \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+# Every task of the testbench is kept out of line (no_inline_task), because
+# Verilator would otherwise inline all of them into one coroutine that takes
+# gcc many minutes. IMPURE only notes that those tasks use module variables.
+# Life analysis is off because Verilator 5.046 folds variables that a loop
+# with a timing control and a break or continue changes into the constants
+# they had before the loop.
+VERILATOR_FLAGS := --binary --timing -j 0 --top-module tb_top -Itb $(TB_DEFINES) -fno-life \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-IMPURE \
   --output-split 20000 --output-split-cfuncs 2000 \
-  -CFLAGS "-std=c++17 -O1 -I$(abspath model/include)" -LDFLAGS "$(abspath $(MODEL_LIB))" \
-  -MAKEFLAGS "-f $(abspath tb/verilator_fast.mk)"
+  -CFLAGS "-std=c++17 -O1 -I$(abspath model/include)" -LDFLAGS "$(abspath $(MODEL_LIB))"
 
 COVERAGE_SKIP := $(abspath tb) $(abspath sim)
 
@@ -136,4 +137,4 @@ coverage: $(TB_BUILD)/cov/tb_sim
 	python3 tb/coverage_report.py $(TB_BUILD)/cov/total.dat rtl
 
 clean-tb:
-	rm -rf $(TB_BUILD)/obj $(TB_BUILD)/obj-control $(TB_BUILD)/gate $(TB_BUILD)/xcheck $(TB_BUILD)/cov $(TB_BUILD)/unit $(TB_BUILD)/logs
+	rm -rf $(TB_BUILD)/obj $(TB_BUILD)/gate $(TB_BUILD)/xcheck $(TB_BUILD)/cov $(TB_BUILD)/unit $(TB_BUILD)/logs

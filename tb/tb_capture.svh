@@ -56,6 +56,7 @@
   // 2 Gb/s of selected stream payload into a one-shot ring while the host
   // reads the committed words at 30 MB/s
   task automatic test_capture_2gbps();
+    /*verilator no_inline_task*/
     int counts[16];
     int select = 32'h1F;
     int ring_words = long_run ? 13107200 : 24576;

@@ -173,6 +173,7 @@ struct Source {
   std::vector<uint8_t> body;
   std::vector<uint8_t> chunk;
   std::vector<uint8_t> message;
+  std::vector<uint8_t> stashed;
   std::vector<uint8_t> expected;
   std::vector<uint8_t> up_chunk;
   std::vector<uint8_t> up_body;
@@ -630,6 +631,17 @@ int tb_src_chunk_take(int* rad) {
 }
 
 void tb_src_message_clear() { source.message.clear(); }
+
+// an up request read between two chunks of a reply sets the reply's bytes aside
+void tb_src_message_stash() {
+  source.stashed.swap(source.message);
+  source.message.clear();
+}
+
+void tb_src_message_unstash() {
+  source.message.swap(source.stashed);
+  source.stashed.clear();
+}
 
 int tb_src_message_size() { return static_cast<int>(source.message.size()); }
 

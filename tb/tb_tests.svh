@@ -1,10 +1,11 @@
-  // per-test set-up old_counts the front end starts
+  // per-test set-up before the front end starts
   real group_skew_ps = 0.0;
   real pair_skew_max_ps = 6000.0;
   int  phase_first = 0;
   int  phase_count = 4;
 
   task automatic configure_test();
+    /*verilator no_inline_task*/
     int unsigned skew_seed;
     real skew;
     void'($value$plusargs("group_skew_ps=%f", group_skew_ps));
@@ -41,6 +42,7 @@
   end
 
   task automatic snapshot_counters(output int unsigned values[16]);
+    /*verilator no_inline_task*/
     read_reg(LINK_LOSS, values[0]);
     read_reg(REALIGN_COUNT, values[1]);
     read_reg(LANE_MISMATCH, values[2]);
@@ -52,11 +54,13 @@
   endtask
 
   task automatic fill_sdram(input int start, input int count, input int unsigned salt);
+    /*verilator no_inline_task*/
     for (int i = 0; i < count; i++)
       sdram_poke((start + i) & 24'hFFFFFF, (i * 32'h9E3779B1) ^ salt ^ ((start + i) << 7));
   endtask
 
   task automatic check_dump(input int start, input int count, output bit pass);
+    /*verilator no_inline_task*/
     int unsigned words[$];
     int status, bad = 0;
     dump(start, count, status, words);
@@ -80,12 +84,14 @@
 
   // links realigned after a disturbance, time from `since` in us
   task automatic wait_relock(input real since, input real limit_us, output real took_us);
+    /*verilator no_inline_task*/
     real waited;
     wait_register(LINK_STATUS, 32'h3, 32'h3, limit_us, waited);
     took_us = now_us() - since;
   endtask
 
   task automatic test_smoke();
+    /*verilator no_inline_task*/
     int unsigned words[$];
     int unsigned data;
     int status;
@@ -134,11 +140,13 @@
   endtask
 
   task automatic test_logger_lane();
+    /*verilator no_inline_task*/
     bit pass;
     for (int g = 0; g < 4; g++) capture_lane(g, long_run ? 200.0 : 10.0, 32'h10000 * g + 32'h40, pass);
   endtask
 
   task automatic test_logger_burst();
+    /*verilator no_inline_task*/
     bit pass;
     int unsigned dropped;
     int lengths[$] = long_run ? '{1, 2, 63, 64, 65, 640, 1000, 1408} : '{65, 640, 1408};
@@ -150,6 +158,7 @@
   endtask
 
   task automatic test_logger_burst_limit();
+    /*verilator no_inline_task*/
     bit pass;
     int unsigned dropped;
     bring_up();
@@ -166,6 +175,7 @@
   endtask
 
   task automatic test_usb_txe_stall();
+    /*verilator no_inline_task*/
     bit pass;
     int count = long_run ? 262144 : 16384;
     real start;
@@ -183,6 +193,7 @@
   endtask
 
   task automatic test_usb_txe_single_clock();
+    /*verilator no_inline_task*/
     bit pass;
     int count = long_run ? 65536 : 8192;
     bring_up();
@@ -197,6 +208,7 @@
   endtask
 
   task automatic test_usb_window_edges();
+    /*verilator no_inline_task*/
     bit pass;
     int unsigned data;
     bring_up();
@@ -218,6 +230,7 @@
   endtask
 
   task automatic wait_cycle_after(input longint block);
+    /*verilator no_inline_task*/
     longint target = tb_fe_block_cycle(block) + 64;
     while (target < 64 || fe_now_cycle() <= target) begin
       #(1000000);
@@ -226,6 +239,7 @@
   endtask
 
   task automatic test_header_count_flips();
+    /*verilator no_inline_task*/
     int unsigned old_counts[16], new_counts[16];
     longint first_block, block, realign;
     int predicted[4], markers, group;
@@ -284,6 +298,7 @@
   endtask
 
   task automatic test_start_phase();
+    /*verilator no_inline_task*/
     int unsigned old_counts[16], new_counts[16], data;
     real since, took, worst = 0.0;
     int done = 0;
@@ -311,6 +326,7 @@
   endtask
 
   task automatic test_clock_stop();
+    /*verilator no_inline_task*/
     int unsigned old_counts[16], new_counts[16], data, realign_cycles;
     real stop_us = long_run ? 5000.0 : 150.0;
     real back, took;
@@ -341,6 +357,7 @@
   endtask
 
   task automatic test_fe_reconnect();
+    /*verilator no_inline_task*/
     real pull_us = long_run ? 2000.0 : 120.0;
     real back, took;
     int centre, other, width, tap, off = 0;
@@ -380,6 +397,7 @@
   // or status 1 without, never partly done
   task automatic sweep_first_cycle(input int domain_bit, input int address, input int unsigned reset_value,
                                    input int unsigned mask, input int steps);
+    /*verilator no_inline_task*/
     int unsigned data, value;
     int status, statuses_one = 0, statuses_zero = 0;
     byte unsigned tag_reset, tag_write, tag_read;
@@ -420,6 +438,7 @@
   endtask
 
   task automatic test_domain_reset_link();
+    /*verilator no_inline_task*/
     int unsigned data, status;
     real since, took;
     bit pass;
@@ -442,6 +461,7 @@
   endtask
 
   task automatic test_domain_reset_core();
+    /*verilator no_inline_task*/
     int unsigned data;
     real since, took;
     bit pass;
@@ -458,6 +478,7 @@
   localparam int SB_CONTROL_ADDRESS = 16'h0210;
 
   task automatic test_domain_reset_sdram();
+    /*verilator no_inline_task*/
     longint sent_at;
     bit initialized_again;
     int unsigned data, status;
@@ -490,6 +511,7 @@
   endtask
 
   task automatic test_domain_reset_usb();
+    /*verilator no_inline_task*/
     byte unsigned tag_dump, tag_reset, tag_id, tag_scratch;
     byte unsigned log[$];
     int count = 4096, position, data_bytes;
@@ -554,10 +576,24 @@
     check_dump(32'h500000, count, pass);
   endtask
 
+  // a force inside a task kept out of line does not build (BLKANDNBLK), so
+  // a process of its own holds the reset
+  bit sdram_reset_forced = 0;
+
+  initial begin : sdram_reset_force
+    forever begin
+      wait (sdram_reset_forced);
+      force dut.soft_reset = 4'b0100;
+      wait (!sdram_reset_forced);
+      release dut.soft_reset;
+    end
+  end
+
   // an sdram reset from the other register bus master cuts a dump after its
   // header; the host sees the words that came from SDRAM, zeros, and a
   // trailer that counts the first
   task automatic test_dump_sdram_reset();
+    /*verilator no_inline_task*/
     byte unsigned tag;
     byte unsigned log[$];
     int count = 8192, valid, bad = 0, size;
@@ -574,9 +610,9 @@
     u_sdram_low.expect_reinit();
     u_sdram_high.expect_reinit();
     @(posedge dut.clk_cpu);
-    force dut.soft_reset = 4'b0100;
+    sdram_reset_forced = 1;
     @(posedge dut.clk_cpu);
-    release dut.soft_reset;
+    sdram_reset_forced = 0;
     size = 6 + 4 * count + 6;
     #(100000000);
     u_bridge.stall_mode = 0;
@@ -608,6 +644,7 @@
   endtask
 
   task automatic test_sb_frame_interval();
+    /*verilator no_inline_task*/
     longint max_gap, frames, bad_frames, gaps_over, violations;
     real since, took;
     bring_up();
@@ -627,6 +664,7 @@
   endtask
 
   task automatic test_drift_limits();
+    /*verilator no_inline_task*/
     bit pass, all = 1;
     int unsigned old_counts[16], new_counts[16];
     bring_up();
@@ -646,6 +684,7 @@
   endtask
 
   task automatic test_group_skew();
+    /*verilator no_inline_task*/
     bit pass, all;
     int unsigned dropped, data;
     bring_up();
@@ -666,6 +705,7 @@
   localparam real SB_STATUS_FRAME_US = 40.0 / 11.25;
 
   task automatic wait_pulses(input longint count, input real limit_us, output bit reached);
+    /*verilator no_inline_task*/
     real start = now_us();
     reached = 0;
     while (now_us() - start < limit_us) begin
@@ -678,6 +718,7 @@
   endtask
 
   task automatic test_sb_irq_count_lost_frame();
+    /*verilator no_inline_task*/
     longint pulses, changes, drops, drop_end, start_ps, end_ps, first_pulses;
     int drop_header, count, expected, changed;
     real start, delay_us, gap_us, latency_us, limit_us, send_at;
@@ -777,6 +818,7 @@
   endfunction
 
   task automatic run_test();
+    /*verilator no_inline_task*/
     case (test_name)
       "smoke": test_smoke();
       "logger_lane": begin bring_up(); test_logger_lane(); end

@@ -37,6 +37,7 @@
 
   // verify fails when word 0 of one training block differs on lane group 1
   task automatic spoil_verify(input real limit_us, output bit done);
+    /*verilator no_inline_task*/
     real start = now_us();
     int failures = link_failures;
     done = 0;
@@ -53,6 +54,7 @@
   endtask
 
   task automatic test_link_realign_two_failures();
+    /*verilator no_inline_task*/
     int unsigned old_counts[16], new_counts[16], realign_cycles;
     int downs, locks, failures, scans_before, scans_between;
     real back, took;
@@ -101,6 +103,7 @@
   endtask
 
   task automatic test_link_idle_return();
+    /*verilator no_inline_task*/
     int unsigned old_counts[16], new_counts[16], data;
     int downs, scans, locks;
     real since, took, idle_us;
@@ -144,6 +147,7 @@
 
   // causes 1, 2 and 4, each checked against the events it must give
   task automatic expect_downs(input string what, input int first, input int causes[$], input int groups[$]);
+    /*verilator no_inline_task*/
     bit good = (link_downs.size() - first == causes.size());
     for (int i = 0; good && i < causes.size(); i++)
       good = (link_downs[first + i].cause == causes[i] && link_downs[first + i].group == groups[i]);
@@ -152,6 +156,7 @@
   endtask
 
   task automatic test_link_events();
+    /*verilator no_inline_task*/
     int downs, locks;
     longint block;
     real since, took;
@@ -187,14 +192,17 @@
   endtask
 `else
   task automatic test_link_realign_two_failures();
+    /*verilator no_inline_task*/
     error("the link tests look into the receiver, so they run on the RTL build only");
   endtask
 
   task automatic test_link_idle_return();
+    /*verilator no_inline_task*/
     error("the link tests look into the receiver, so they run on the RTL build only");
   endtask
 
   task automatic test_link_events();
+    /*verilator no_inline_task*/
     error("the link tests look into the receiver, so they run on the RTL build only");
   endtask
 `endif

@@ -69,6 +69,7 @@ module tb_top;
   int stop_on_error = 0;
 
   task automatic error(input string message);
+    /*verilator no_inline_task*/
     errors++;
     if (errors <= 40) $display("%0t ps ERROR %s", $time, message);
     if (stop_on_error != 0) finish_test();
@@ -159,6 +160,7 @@ module tb_top;
   endfunction
 
   task automatic sdram_poke(int word_address, logic [31:0] value);
+    /*verilator no_inline_task*/
     int index = sdram_index(word_address);
     u_sdram_high.mem[index] = value[31:16];
     u_sdram_low.mem[index] = value[15:0];
@@ -434,6 +436,7 @@ module tb_top;
   end
 
   task automatic send(input byte unsigned bytes[$]);
+    /*verilator no_inline_task*/
     foreach (bytes[i]) u_bridge.host_send(bytes[i]);
   endtask
 
@@ -444,6 +447,7 @@ module tb_top;
   endfunction
 
   task automatic wait_response(input byte unsigned tag, input real limit_us, output response_t r, output bit ok);
+    /*verilator no_inline_task*/
     real deadline = now_us() + limit_us;
     ok = 0;
     while (now_us() < deadline) begin
@@ -459,6 +463,7 @@ module tb_top;
   endtask
 
   task automatic reg_read(input int address, output int unsigned data, output int status);
+    /*verilator no_inline_task*/
     response_t r;
     bit ok;
     byte unsigned tag = new_tag();
@@ -477,6 +482,7 @@ module tb_top;
   endtask
 
   task automatic reg_write(input int address, input int unsigned value, output int status);
+    /*verilator no_inline_task*/
     response_t r;
     bit ok;
     byte unsigned tag = new_tag();
@@ -494,18 +500,21 @@ module tb_top;
 
   // a read whose status must be 0
   task automatic read_reg(input int address, output int unsigned data);
+    /*verilator no_inline_task*/
     int status;
     reg_read(address, data, status);
     if (status != 0) error($sformatf("register %04h read status %0d", address, status));
   endtask
 
   task automatic write_reg(input int address, input int unsigned value);
+    /*verilator no_inline_task*/
     int status;
     reg_write(address, value, status);
     if (status != 0) error($sformatf("register %04h write status %0d", address, status));
   endtask
 
   task automatic dump(input int address, input int count, output int status, output int unsigned words[$]);
+    /*verilator no_inline_task*/
     response_t r;
     bit ok;
     longint trailer_count;
@@ -539,6 +548,7 @@ module tb_top;
 
   task automatic wait_register(input int address, input int unsigned mask, input int unsigned value,
                                input real limit_us, output real waited_us);
+    /*verilator no_inline_task*/
     int unsigned data;
     int status;
     real start = now_us();
@@ -570,6 +580,7 @@ module tb_top;
   int  diagnose_without_sdram_status = 0;
 
   task automatic show_pairs();
+    /*verilator no_inline_task*/
     int unsigned data;
     int status;
     for (int pair = 0; pair < 20; pair++) begin
@@ -580,6 +591,7 @@ module tb_top;
   endtask
 
   task automatic bring_up();
+    /*verilator no_inline_task*/
     int unsigned data;
     real waited;
     #(20000000);
@@ -597,12 +609,14 @@ module tb_top;
 
   // captures
   task automatic arm_logger(input int unsigned control, output longint arm_low, output longint arm_high);
+    /*verilator no_inline_task*/
     arm_low = fe_now_cycle() - 96;
     write_reg(LOG_CONTROL, control | 32'h1);
     arm_high = fe_now_cycle() + 16;
   endtask
 
   task automatic wait_done(input real limit_us, output int unsigned status);
+    /*verilator no_inline_task*/
     real start = now_us();
     status = 0;
     while (now_us() - start < limit_us) begin
@@ -616,6 +630,7 @@ module tb_top;
   // dump a finished lane capture and match it against the front end
   task automatic check_lane_capture(input int group, input int start, input longint arm_low, input longint arm_high,
                                     input real duration_us, input bit ended_by_loss, output bit pass);
+    /*verilator no_inline_task*/
     longint located;
     int unsigned status, words, dropped;
     int unsigned data[$];
@@ -652,6 +667,7 @@ module tb_top;
   endtask
 
   task automatic capture_lane(input int group, input real duration_us, input int start, output bit pass);
+    /*verilator no_inline_task*/
     longint arm_low, arm_high;
     int unsigned status;
     write_reg(LOG_START, start);
@@ -663,6 +679,7 @@ module tb_top;
   endtask
 
   task automatic capture_burst(input int requested, input int start, output bit pass, output int unsigned dropped);
+    /*verilator no_inline_task*/
     longint arm_low, arm_high, located;
     int unsigned status, words;
     int unsigned data[$];
@@ -762,6 +779,7 @@ module tb_top;
   initial wall_start = $realtime;
 
   task automatic finish_test();
+    /*verilator no_inline_task*/
     int total;
     u_sdram_low.final_checks();
     u_sdram_high.final_checks();

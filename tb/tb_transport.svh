@@ -79,6 +79,7 @@
   endfunction
 
   task automatic run_batch(input access_t list[$], output int unsigned data[$], output int status[$]);
+    /*verilator no_inline_task*/
     byte unsigned packet[$];
     byte unsigned tags[$];
     response_t r;
@@ -116,6 +117,7 @@
 
   // a batch whose every access must answer status 0
   task automatic batch(input access_t list[$], output int unsigned data[$]);
+    /*verilator no_inline_task*/
     int status[$];
     int bad = 0;
     run_batch(list, data, status);
@@ -129,11 +131,13 @@
   endtask
 
   task automatic batch_writes(input access_t list[$]);
+    /*verilator no_inline_task*/
     int unsigned data[$];
     batch(list, data);
   endtask
 
   task automatic dpcd_read(input int address, input int count, output int unsigned bytes[$]);
+    /*verilator no_inline_task*/
     access_t list[$];
     int unsigned data[$];
     list.push_back(wr(DPCD_ADDRESS, address));
@@ -149,6 +153,7 @@
   string alloc_path = "register";
 
   task automatic allocate(input int id, input int start, input int count, output bit accepted);
+    /*verilator no_inline_task*/
     int result;
     if (alloc_path == "aux") begin
       longint replies = tb_sb_aux_replies();
@@ -164,6 +169,7 @@
 
   // PAYLOAD_TABLE_UPDATE_STATUS bit 0 (table updated) or 1 (ACT handled)
   task automatic wait_update_status(input int bit_index, input real limit_us, output real waited_us);
+    /*verilator no_inline_task*/
     int unsigned bytes[$];
     real start = now_us();
     waited_us = -1.0;
@@ -181,6 +187,7 @@
 
   // ACT sequence from the source with the image's pending table, then ACT handled
   task automatic act_and_wait(output longint first_mtp);
+    /*verilator no_inline_task*/
     real waited;
     first_mtp = tb_source_act(0);
     wait_update_status(1, 200.0, waited);
@@ -248,6 +255,7 @@
   // misses, a line window every line misses, a wider line, an extra line, and
   // a unit with its checks off
   task automatic add_checks(input int n, input int slots);
+    /*verilator no_inline_task*/
     int frame_interval = 16 * frame_symbols(unit_plan[n]) / slots;
     int line_interval = 16 * (1 + line_bytes_of(unit_plan[n].format, unit_plan[n].width)) / slots;
     case (n % 4)
@@ -274,6 +282,7 @@
 
   // unit registers, the model's unit configuration and the source's geometry
   task automatic configure_units();
+    /*verilator no_inline_task*/
     access_t list[$];
     for (int n = 0; n < 16; n++) begin
       unit_plan_t plan = unit_plan[n];
@@ -294,6 +303,7 @@
   // the model's pending table against PENDING_SLOTS, PENDING_UNITS and the
   // DPCD VC payload ID table
   task automatic check_pending_table(input string when);
+    /*verilator no_inline_task*/
     access_t list[$];
     int unsigned data[$], ids[$];
     int bad = 0;
@@ -325,6 +335,7 @@
 
   // ACTIVE_SLOTS and every unit's STREAM_STATUS against the table in force
   task automatic check_active_table(input string when);
+    /*verilator no_inline_task*/
     access_t list[$];
     int unsigned data[$];
     int bad = 0;
@@ -357,6 +368,7 @@
   longint model_markers_before, model_mismatches_before;
 
   task automatic note_link_counters();
+    /*verilator no_inline_task*/
     access_t list[$] = '{rd(LOSS_MARKERS), rd(LINK_LOSS), rd(LANE_MISMATCH), rd(REALIGN_COUNT)};
     int unsigned data[$];
     longint link_losses, act_errors, link_downs, switches, mtps;
@@ -369,6 +381,7 @@
   endtask
 
   task automatic compare_counters(input string label, input int ignore_units, output int mismatches);
+    /*verilator no_inline_task*/
     access_t list[$];
     int unsigned data[$];
     longint expected[9];
@@ -461,6 +474,7 @@
   end
 
   task automatic run_for(input real duration_us);
+    /*verilator no_inline_task*/
     #(duration_us * 1.0e6);
     tb_model_step();
   endtask
@@ -556,6 +570,7 @@
   // bring-up for the transport tests: the units are configured and every
   // stream is planned, no slot is allocated yet
   task automatic transport_bring_up();
+    /*verilator no_inline_task*/
     int unsigned data;
     int status;
     tb_transport_start(seed);
@@ -578,6 +593,7 @@
 
   // allocate every unit its share of slots from slot 1, in unit order
   task automatic allocate_units(input int counts[16], input int first_id);
+    /*verilator no_inline_task*/
     bit accepted;
     int start = 1;
     real waited;
@@ -592,6 +608,7 @@
 
   // two planted CRC errors in frames that the source has not begun
   task automatic plant_crc_errors(input int units, input int first, input int step);
+    /*verilator no_inline_task*/
     for (int n = 0; n < 16; n++) begin
       longint frame;
       if (!((units >> n) & 1)) continue;
@@ -603,6 +620,7 @@
 
   // clear the table, switch and let the counters settle
   task automatic clear_and_switch();
+    /*verilator no_inline_task*/
     bit accepted;
     longint first;
     real waited;
@@ -614,6 +632,7 @@
   endtask
 
   task automatic test_full_rate(input int single);
+    /*verilator no_inline_task*/
     int counts[16];
     int unsigned earlier[$], later[$];
     real traffic_us, start_us;
@@ -671,6 +690,7 @@
 
   // random allocations, ACT after each group of writes
   task automatic random_allocations(input int writes_wanted, inout int kinds[6]);
+    /*verilator no_inline_task*/
     int ids[$];
     bit accepted;
     int id, count, used, choice;
@@ -717,6 +737,7 @@
   endtask
 
   task automatic test_act_switches();
+    /*verilator no_inline_task*/
     int switches = long_run ? 1000 : 24;
     int kinds[6] = '{0, 0, 0, 0, 0, 0};
     int mismatches;
@@ -746,6 +767,7 @@
 
   // a deleted payload's unit gets a new ID in the same epoch, beside a resize
   task automatic test_act_unit_reuse();
+    /*verilator no_inline_task*/
     int counts[16] = '{default: 0};
     bit accepted;
     longint first;
@@ -784,10 +806,12 @@
   // header errors with the streams running: every unit voids, none reports a
   // CRC error, and an ACT sent during the link-down is made up by the next one
   task automatic wait_block_started(input longint block);
+    /*verilator no_inline_task*/
     while (tb_fe_block() <= block) #(100000);
   endtask
 
   task automatic test_loss_marker_streams();
+    /*verilator no_inline_task*/
     int counts[16];
     bit accepted;
     longint first, block, next_mtp;
@@ -842,6 +866,7 @@
 
   // an allocation without ACT stays pending while MTPs pass
   task automatic test_write_in_mtp();
+    /*verilator no_inline_task*/
     int counts[16] = '{default: 0};
     bit accepted;
     longint first;
@@ -878,6 +903,7 @@
 
   // the second ACT sequence starts in the switch MTP of the first
   task automatic test_back_to_back_act();
+    /*verilator no_inline_task*/
     int counts[16] = '{default: 0};
     bit accepted;
     longint first, second;
@@ -915,6 +941,7 @@
 
   // table updated and ACT handled follow the last allocation written
   task automatic test_stale_updated();
+    /*verilator no_inline_task*/
     int counts[16] = '{default: 0};
     bit accepted;
     longint first;
@@ -1004,6 +1031,7 @@
   // a write that lands while the switch edge approaches: W, a new ID on a
   // free unit, is sent so that it lands `target` core cycles from the edge
   task automatic test_late_switch();
+    /*verilator no_inline_task*/
     int counts[16] = '{default: 0};
     int targets[$] = long_run ? '{-10, -10, -14, -6, -2, -1, 0, 0, 1, 4, -10} : '{-10, -8, 0, 0, 2, -10};
     bit accepted;
