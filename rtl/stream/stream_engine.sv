@@ -237,47 +237,36 @@ module stream_engine #(
     end
   end
 
-  // configuration per stream
+  // configuration per stream. The parser keeps its own copies of the line
+  // shape and the windows, and the line length of a format and width is
+  // worked out once per write.
+  logic        access, access_write, access_aligned;
+  logic [1:0]  access_stream;
+  logic [3:0]  access_offset;
+  logic [31:0] access_data;
   logic [3:0]  config_bits [4];
-  logic [31:0] size [4];
-  logic [31:0] frame_time_min [4], frame_time_max [4], line_time_min [4], line_time_max [4];
-  logic [17:0] line_bytes [4];
   logic [3:0]  checks;
-  logic [71:0] line_bytes_all;
-  logic [63:0] line_count_all;
-  logic [127:0] frame_min_all, frame_max_all, line_min_all, line_max_all;
-
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
-      line_bytes <= '{default: '0};
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        logic [15:0] width;
-        logic [13:0] quarter;
-        width   = size[i][15:0];
-        quarter = width[15:2];
-        case (config_bits[i][3:1])
-          3'd0:    line_bytes[i] <= 18'(width) + 18'({width, 1'b0});
-          3'd1:    line_bytes[i] <= width[0] ? 18'd0 : 18'({width, 1'b0});
-          3'd2:    line_bytes[i] <= width[1:0] != 2'd0 ? 18'd0 : 18'({quarter, 4'd0}) - 18'(quarter);
-          3'd3:    line_bytes[i] <= width[1:0] != 2'd0 ? 18'd0 : 18'({quarter, 3'd0}) + 18'(quarter);
-          3'd4:    line_bytes[i] <= 18'(width);
-          default: line_bytes[i] <= 18'd0;
-        endcase
-      end
-    end
-  end
+  logic        shape_write;
+  logic [1:0]  shape_stream;
+  logic [2:0]  shape_format;
+  logic [31:0] shape_size;
+  logic [17:0] line_bytes;
+  logic        window_write;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      checks[i]                = config_bits[i][0];
-      line_bytes_all[18*i +: 18] = line_bytes[i];
-      line_count_all[16*i +: 16] = size[i][31:16];
-      frame_min_all[32*i +: 32]  = frame_time_min[i];
-      frame_max_all[32*i +: 32]  = frame_time_max[i];
-      line_min_all[32*i +: 32]   = line_time_min[i];
-      line_max_all[32*i +: 32]   = line_time_max[i];
-    end
+    logic [15:0] width;
+    logic [13:0] quarter;
+    width   = shape_size[15:0];
+    quarter = width[15:2];
+    case (shape_format)
+      3'd0:    line_bytes = 18'(width) + 18'({width, 1'b0});
+      3'd1:    line_bytes = width[0] ? 18'd0 : 18'({width, 1'b0});
+      3'd2:    line_bytes = width[1:0] != 2'd0 ? 18'd0 : 18'({quarter, 4'd0}) - 18'(quarter);
+      3'd3:    line_bytes = width[1:0] != 2'd0 ? 18'd0 : 18'({quarter, 3'd0}) + 18'(quarter);
+      3'd4:    line_bytes = 18'(width);
+      default: line_bytes = 18'd0;
+    endcase
+    for (int i = 0; i < 4; i++) checks[i] = config_bits[i][0];
   end
 
   // parser
@@ -288,13 +277,15 @@ module stream_engine #(
   stream_engine_parser parser (
     .clk             (clk_core),
     .rst             (rst_core),
-    .checks          (checks),
-    .line_bytes      (line_bytes_all),
-    .line_count      (line_count_all),
-    .frame_time_min  (frame_min_all),
-    .frame_time_max  (frame_max_all),
-    .line_time_min   (line_min_all),
-    .line_time_max   (line_max_all),
+    .checks           (checks),
+    .shape_write      (shape_write),
+    .shape_stream     (shape_stream),
+    .shape_line_bytes (line_bytes),
+    .shape_line_count (shape_size[31:16]),
+    .window_write     (window_write),
+    .window_index     ({access_offset[2], access_stream}),
+    .window_bound     (access_offset[0]),
+    .window_value     (access_data),
     .token_valid     (word_valid),
     .token_event     (word_event),
     .token_flags     (word_flags),
@@ -375,29 +366,29 @@ module stream_engine #(
     .read_data     (counter_data)
   );
 
-  // SLOTS advances with almost every word, so it keeps its own registers
+  // SLOTS advances with almost every word, so it keeps its own registers.
+  // Their reset is synchronous, so that the clear of bits 31:3 and the reset
+  // share the flip-flops' own reset input.
   logic [31:0] slots [4];
   logic [31:0] slots_copy [4];
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
-      slots      <= '{default: '0};
-      slots_copy <= '{default: '0};
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        slots[i] <= stat_clear ? 32'(in_slots[i]) : slots[i] + 32'(in_slots[i]);
-        if (stat_snapshot) slots_copy[i] <= slots[i];
-      end
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] sum;
+      sum = slots[i] + 32'(in_slots[i]);
+      if (rst_core || stat_clear) slots[i][31:3] <= '0;
+      else                        slots[i][31:3] <= sum[31:3];
+      if (rst_core)               slots[i][2:0]  <= '0;
+      else if (stat_clear)        slots[i][2:0]  <= in_slots[i];
+      else                        slots[i][2:0]  <= sum[2:0];
+      if (rst_core)               slots_copy[i]  <= '0;
+      else if (stat_snapshot)     slots_copy[i]  <= slots[i];
     end
   end
 
   assign clear_overflow = stat_clear;
 
   // register pages of the four units, answered four cycles after the request
-  logic        access, access_write, access_aligned;
-  logic [1:0]  access_stream;
-  logic [3:0]  access_offset;
-  logic [31:0] access_data;
   logic        answer, answer_err, answer_counter;
   logic        settled, settled_err, settled_counter;
   logic [31:0] answer_data, settled_data;
@@ -428,64 +419,101 @@ module stream_engine #(
     end
   end
 
+  // writable registers (offsets 0 to 5) of the four streams in block RAM,
+  // at offset x 4 + stream. A write reads the stream's STREAM_SIZE in the
+  // same cycle for the line shape, which reaches the parser two cycles later.
+  (* ram_style = "block", no_rw_check *) logic [31:0] image [32];
+  logic [31:0] image_written;
+  logic [4:0]  image_index;
+  logic        image_hit, image_write;
+  logic [31:0] image_word;
+
+  always_comb begin
+    image_index  = {access_offset[2:1], access_offset[0] || access_write, access_stream};
+    image_hit    = access_offset <= 4'd5;
+    image_write  = access && access_aligned && access_write && image_hit;
+    window_write = image_write && access_offset >= 4'd2;
+  end
+
+  always_ff @(posedge clk_core) begin
+    image_word <= image[image_index];
+    if (image_write) image[{access_offset[2:0], access_stream}] <= access_data;
+  end
+
+  logic shape_load;
+
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      answer         <= 1'b0;
-      answer_err     <= 1'b0;
-      answer_counter <= 1'b0;
-      settled        <= 1'b0;
-      settled_err    <= 1'b0;
+      answer          <= 1'b0;
+      answer_err      <= 1'b0;
+      answer_counter  <= 1'b0;
+      settled         <= 1'b0;
+      settled_err     <= 1'b0;
       settled_counter <= 1'b0;
-      counter_read   <= 1'b0;
-      counter_index  <= '0;
-      reg_ack        <= 1'b0;
-      reg_err        <= 1'b0;
-      config_bits    <= '{default: '0};
-      size           <= '{default: '0};
-      frame_time_min <= '{default: '0};
-      frame_time_max <= '{default: '0};
-      line_time_min  <= '{default: '0};
-      line_time_max  <= '{default: '0};
+      counter_read    <= 1'b0;
+      counter_index   <= '0;
+      reg_ack         <= 1'b0;
+      reg_err         <= 1'b0;
+      config_bits     <= '{default: '0};
+      image_written   <= '0;
+      shape_load      <= 1'b0;
+      shape_write     <= 1'b0;
     end else begin
-      counter_read   <= page_hit && reg_addr[1:0] == 2'd0 && !reg_write && request_offset >= 4'd7
-                        && request_offset != 4'd15;
-      counter_index  <= {reg_addr[9:8], 3'(request_offset - 4'd7)};
-      answer         <= access;
-      answer_err     <= access && !access_aligned;
-      answer_counter <= counter_read;
-      settled        <= answer;
-      settled_err    <= answer_err;
+      counter_read    <= page_hit && reg_addr[1:0] == 2'd0 && !reg_write && request_offset >= 4'd7
+                         && request_offset != 4'd15;
+      counter_index   <= {reg_addr[9:8], 3'(request_offset - 4'd7)};
+      answer          <= access;
+      answer_err      <= access && !access_aligned;
+      answer_counter  <= counter_read;
+      settled         <= answer;
+      settled_err     <= answer_err;
       settled_counter <= answer_counter;
-      reg_ack        <= settled;
-      reg_err        <= settled_err;
-      if (access && access_aligned && access_write) begin
-        case (access_offset)
-          4'd0: config_bits[access_stream]    <= access_data[3:0];
-          4'd1: size[access_stream]           <= access_data;
-          4'd2: frame_time_min[access_stream] <= access_data;
-          4'd3: frame_time_max[access_stream] <= access_data;
-          4'd4: line_time_min[access_stream]  <= access_data;
-          4'd5: line_time_max[access_stream]  <= access_data;
-          default: ;
-        endcase
+      reg_ack         <= settled;
+      reg_err         <= settled_err;
+      shape_load      <= image_write && access_offset <= 4'd1;
+      shape_write     <= shape_load;
+      if (image_write) begin
+        image_written[{access_offset[2:0], access_stream}] <= 1'b1;
+        if (access_offset == 4'd0) config_bits[access_stream] <= access_data[3:0];
       end
     end
   end
 
+  // line shape from the written word and the stored other one
+  logic [1:0]  load_stream;
+  logic [2:0]  load_format;
+  logic        load_written, load_stored;
+  logic [31:0] load_data;
+
   always_ff @(posedge clk_core) begin
-    case (access_offset)
-      4'd0:    answer_data <= 32'(config_bits[access_stream]);
-      4'd1:    answer_data <= size[access_stream];
-      4'd2:    answer_data <= frame_time_min[access_stream];
-      4'd3:    answer_data <= frame_time_max[access_stream];
-      4'd4:    answer_data <= line_time_min[access_stream];
-      4'd5:    answer_data <= line_time_max[access_stream];
-      4'd6:    answer_data <= {10'd0, slot_count[6*access_stream +: 6], 1'b0, payload_id[7*access_stream +: 7], 6'd0,
-                               overflow, in_frame[access_stream]};
-      default: answer_data <= slots_copy[access_stream];
-    endcase
-    settled_data <= answer_data;
-    reg_rdata    <= settled_counter ? counter_data : settled_data;
+    load_stream  <= access_stream;
+    load_format  <= access_offset == 4'd0 ? access_data[3:1] : config_bits[access_stream][3:1];
+    load_written <= access_offset == 4'd1;
+    load_stored  <= image_written[image_index];
+    load_data    <= access_data;
+    shape_stream <= load_stream;
+    shape_format <= load_format;
+    if (load_written)     shape_size <= load_data;
+    else if (load_stored) shape_size <= image_word;
+    else                  shape_size <= 32'd0;
+  end
+
+  // answer, with STREAM_CONFIG bits 31:4 and unwritten registers read as 0
+  logic answer_image, answer_config;
+
+  always_ff @(posedge clk_core) begin
+    answer_image  <= image_hit;
+    answer_config <= access_offset == 4'd0;
+    if (access_offset == 4'd6)
+      answer_data <= {10'd0, slot_count[6*access_stream +: 6], 1'b0, payload_id[7*access_stream +: 7], 6'd0,
+                      overflow, in_frame[access_stream]};
+    else
+      answer_data <= slots_copy[access_stream];
+    if (!answer_image)      settled_data <= answer_data;
+    else if (!load_stored)  settled_data <= 32'd0;
+    else if (answer_config) settled_data <= {28'd0, image_word[3:0]};
+    else                    settled_data <= image_word;
+    reg_rdata <= settled_counter ? counter_data : settled_data;
   end
 
 endmodule

@@ -79,24 +79,18 @@ module stream_engine_crc (
 
   localparam columns_t COLUMNS = crc_columns();
 
-  // the data bytes are reduced one stage ahead, so that only the placed
-  // register bytes and one more term remain in the loop
+  // data bytes and placement of the pass being loaded
   logic [127:0] data_bytes;
-  logic [31:0]  data_part;
   logic [3:0]   place [16];
   logic [3:0]   tail;
   logic         load_valid, load_done;
   logic [1:0]   load_stream;
 
-  always_comb begin
-    for (int p = 0; p < 16; p++)
-      data_bytes[8*p +: 8] = packed_valid[15-p] ? packed_reversed[8*(15-p) +: 8] : 8'h00;
-  end
-
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 32; b++) data_part[b] <= ^(data_bytes & COLUMNS[128*b +: 128]);
-    for (int p = 0; p < 16; p++)
+    for (int p = 0; p < 16; p++) begin
+      data_bytes[8*p +: 8] <= packed_valid[15-p] ? packed_reversed[8*(15-p) +: 8] : 8'h00;
       for (int k = 0; k < 4; k++) place[p][k] <= packed_count == 5'(16 + k - p);
+    end
     for (int k = 0; k < 4; k++) tail[k] <= packed_count == 5'(k);
     load_stream <= side_stream[3];
   end
@@ -111,18 +105,18 @@ module stream_engine_crc (
     end
   end
 
-  // update loop
+  // update loop, with the state placed over the data so that one tree serves both
   logic [31:0]  crc, next_crc;
-  logic [127:0] placed;
+  logic [127:0] merged;
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       logic [7:0] state_byte;
       state_byte = 8'h00;
       for (int k = 0; k < 4; k++) state_byte = state_byte | (place[p][k] ? crc[8*k +: 8] : 8'h00);
-      placed[8*p +: 8] = state_byte;
+      merged[8*p +: 8] = data_bytes[8*p +: 8] ^ state_byte;
     end
-    for (int b = 0; b < 32; b++) next_crc[b] = ^(placed & COLUMNS[128*b +: 128]) ^ data_part[b];
+    for (int b = 0; b < 32; b++) next_crc[b] = ^(merged & COLUMNS[128*b +: 128]);
     for (int k = 0; k < 4; k++) if (tail[k]) next_crc = next_crc ^ (crc >> (8 * k));
   end
 
@@ -131,7 +125,7 @@ module stream_engine_crc (
   // update for a pass of the same stream, or else the stream's saved value.
   // A result is saved one cycle after its update, to keep the saved copies
   // out of the loop, and is forwarded in that cycle.
-  (* ram_style = "logic" *) logic [31:0] saved [4];
+  logic [31:0] saved [4];
   logic [31:0] checked, alternative;
   logic        update_done, write_pending;
   logic [1:0]  update_stream;

@@ -3,12 +3,14 @@ module stream_engine_parser (
   input  logic         rst,
 
   input  logic [3:0]   checks,
-  input  logic [71:0]  line_bytes,
-  input  logic [63:0]  line_count,
-  input  logic [127:0] frame_time_min,
-  input  logic [127:0] frame_time_max,
-  input  logic [127:0] line_time_min,
-  input  logic [127:0] line_time_max,
+  input  logic         shape_write,
+  input  logic [1:0]   shape_stream,
+  input  logic [17:0]  shape_line_bytes,
+  input  logic [15:0]  shape_line_count,
+  input  logic         window_write,
+  input  logic [2:0]   window_index,
+  input  logic         window_bound,
+  input  logic [31:0]  window_value,
 
   input  logic         token_valid,
   input  logic         token_event,
@@ -663,7 +665,8 @@ module stream_engine_parser (
     r_bytes      <= q_bytes;
   end
 
-  // lines and byte carry of the pass's stream
+  // lines and byte carry of the pass's stream. The line count is set at FS
+  // and the byte carry at LS before either is checked, so they need no reset.
   logic [16:0] lines [4];
   logic [17:0] byte_carry [4];
   logic        data_phase, ls_accepted, fe_hit, line_open;
@@ -679,11 +682,8 @@ module stream_engine_parser (
     carry_now   = byte_carry[r_stream];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      lines <= '{default: '0};
-      byte_carry <= '{default: '0};
-    end else if (r_valid && !r_event) begin
+  always_ff @(posedge clk) begin
+    if (r_valid && !r_event) begin
       if (r_check) lines[r_stream] <= lines_base == '1 ? lines_base : lines_base + 17'(ls_accepted);
       if (ls_accepted) byte_carry[r_stream] <= 18'(r_ls_rest);
       else if (carry_now < 18'h3FFE0) byte_carry[r_stream] <= carry_now + 18'(r_span);
@@ -743,9 +743,48 @@ module stream_engine_parser (
     if (r_valid && ls_accepted)      line_time[r_stream]  <= {words_now, r_ls_tag};
   end
 
-  // results of the pass, with the stream's configuration
-  logic [33:0]  t_frame_interval, t_line_interval;
-  logic         t_frame_check, t_line_check, t_frame_far, t_line_far;
+  // line shape and time windows of the four streams. An entry that has not
+  // been written since the reset reads as 0 through its flag, because the
+  // distributed RAM itself is never reset.
+  logic [33:0] shape [4];
+  logic [31:0] window_low [8];
+  logic [31:0] window_high [8];
+  logic [3:0]  shape_written;
+  logic [7:0]  low_written, high_written, low_set, high_set;
+
+  always_ff @(posedge clk) begin
+    if (shape_write) shape[shape_stream] <= {shape_line_count, shape_line_bytes};
+    if (window_write && !window_bound) window_low[window_index] <= window_value;
+    if (window_write && window_bound)  window_high[window_index] <= window_value;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      shape_written <= '0;
+      low_written   <= '0;
+      high_written  <= '0;
+      low_set       <= '0;
+      high_set      <= '0;
+    end else begin
+      if (shape_write) shape_written[shape_stream] <= 1'b1;
+      if (window_write && !window_bound) begin
+        low_written[window_index] <= 1'b1;
+        low_set[window_index]     <= window_value != 32'd0;
+      end
+      if (window_write && window_bound) begin
+        high_written[window_index] <= 1'b1;
+        high_set[window_index]     <= window_value != 32'd0;
+      end
+    end
+  end
+
+  // results of the pass, with the stream's configuration. A pass checks
+  // either the frame interval (at its FS) or the line interval, never both,
+  // so one subtraction and one window serve the two.
+  logic [2:0]   window;
+  logic [33:0]  t_interval;
+  logic         t_time_check, t_time_line, t_far, t_window_on;
+  logic [31:0]  t_window_low, t_window_high;
   logic [18:0]  t_length_a, t_length_b;
   logic         t_check_a, t_check_b, t_fe;
   logic [16:0]  t_lines;
@@ -753,20 +792,20 @@ module stream_engine_parser (
   logic [1:0]   t_stream;
   logic [17:0]  t_line_bytes;
   logic [15:0]  t_line_count;
-  logic [31:0]  t_frame_min, t_frame_max, t_line_min, t_line_max;
+
+  assign window = {!r_led, r_stream};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      t_frame_check  <= 1'b0;
-      t_line_check   <= 1'b0;
+      t_time_check   <= 1'b0;
       t_check_a      <= 1'b0;
       t_check_b      <= 1'b0;
       t_fe           <= 1'b0;
       t_framing_led  <= 1'b0;
       t_framing_pass <= 1'b0;
     end else begin
-      t_frame_check  <= r_valid && r_check && r_led && frame_reference[r_stream];
-      t_line_check   <= r_valid && ls_accepted && line_reference[r_stream] && !r_led;
+      t_time_check   <= r_valid && (r_led ? r_check && frame_reference[r_stream]
+                                          : ls_accepted && line_reference[r_stream]);
       t_check_a      <= r_valid && ls_accepted && line_open;
       t_check_b      <= r_valid && fe_hit && (ls_accepted || line_open);
       t_fe           <= r_valid && fe_hit;
@@ -776,20 +815,18 @@ module stream_engine_parser (
   end
 
   always_ff @(posedge clk) begin
-    t_frame_interval <= {words_now, r_led_tag} - frame_time[r_stream];
-    t_line_interval  <= {words_now, r_ls_tag} - line_time[r_stream];
-    t_frame_far      <= frame_steps[r_stream] == 2'd2;
-    t_line_far       <= line_steps[r_stream] == 2'd2;
-    t_length_a       <= 19'(carry_now) + 19'(r_ls_offset);
-    t_length_b       <= ls_accepted ? 19'(r_fe_line) : 19'(carry_now) + 19'(r_fe_offset);
-    t_lines          <= lines_base + 17'(ls_accepted);
-    t_stream         <= r_stream;
-    t_line_bytes     <= line_bytes[18*r_stream +: 18];
-    t_line_count     <= line_count[16*r_stream +: 16];
-    t_frame_min      <= frame_time_min[32*r_stream +: 32];
-    t_frame_max      <= frame_time_max[32*r_stream +: 32];
-    t_line_min       <= line_time_min[32*r_stream +: 32];
-    t_line_max       <= line_time_max[32*r_stream +: 32];
+    t_time_line   <= !r_led;
+    t_interval    <= {words_now, r_led ? r_led_tag : r_ls_tag} - (r_led ? frame_time[r_stream] : line_time[r_stream]);
+    t_far         <= (r_led ? frame_steps[r_stream] : line_steps[r_stream]) == 2'd2;
+    t_window_low  <= low_written[window] ? window_low[window] : 32'd0;
+    t_window_high <= high_written[window] ? window_high[window] : 32'd0;
+    t_window_on   <= low_set[window] || high_set[window];
+    t_length_a    <= 19'(carry_now) + 19'(r_ls_offset);
+    t_length_b    <= ls_accepted ? 19'(r_fe_line) : 19'(carry_now) + 19'(r_fe_offset);
+    t_lines       <= lines_base + 17'(ls_accepted);
+    t_stream      <= r_stream;
+    t_line_bytes  <= shape_written[r_stream] ? shape[r_stream][17:0] : 18'd0;
+    t_line_count  <= shape_written[r_stream] ? shape[r_stream][33:18] : 16'd0;
   end
 
   // CRC of the data bytes and the received CRC
@@ -826,20 +863,15 @@ module stream_engine_parser (
   );
 
   // window comparisons
-  function automatic logic outside(input logic [33:0] interval, input logic far, input logic [31:0] minimum,
-                                   input logic [31:0] maximum);
-    return (minimum != 32'd0 || maximum != 32'd0) && (far || interval < 34'(minimum) || interval > 34'(maximum));
-  endfunction
-
-  logic length_checked, length_a_bad, length_b_bad, count_bad, frame_late, line_late;
+  logic length_checked, length_a_bad, length_b_bad, count_bad, late;
 
   always_comb begin
     length_checked = t_line_bytes != 18'd0;
     length_a_bad   = t_check_a && length_checked && t_length_a != 19'(t_line_bytes);
     length_b_bad   = t_check_b && length_checked && t_length_b != 19'(t_line_bytes);
     count_bad      = t_fe && length_checked && t_lines != 17'(t_line_count);
-    frame_late     = t_frame_check && outside(t_frame_interval, t_frame_far, t_frame_min, t_frame_max);
-    line_late      = t_line_check && outside(t_line_interval, t_line_far, t_line_min, t_line_max);
+    late           = t_time_check && t_window_on
+                     && (t_far || t_interval < 34'(t_window_low) || t_interval > 34'(t_window_high));
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -861,8 +893,8 @@ module stream_engine_parser (
         inc_line_length[2*i+:2] <= pass_here ? 2'(length_a_bad) + 2'(length_b_bad) : 2'd0;
         inc_line_count[i]      <= pass_here && count_bad;
         inc_framing[2*i+:2]    <= pass_here ? 2'(t_framing_led) + 2'(t_framing_pass) : 2'd0;
-        inc_frame_time[i]      <= pass_here && frame_late;
-        inc_line_time[i]       <= pass_here && line_late;
+        inc_frame_time[i]      <= pass_here && late && !t_time_line;
+        inc_line_time[i]       <= pass_here && late && t_time_line;
       end
     end
   end
