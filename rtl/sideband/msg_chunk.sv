@@ -33,6 +33,7 @@ module msg_chunk (
 
   chunk_state_t state;
   logic [5:0]   next_offset, header_length, chunk_last;
+  logic [3:0]   header_last, length_offset;
   logic [3:0]   crc4, crc4_byte, crc4_first;
   logic [7:0]   crc8;
   logic [3:0]   lct_in;
@@ -48,6 +49,8 @@ module msg_chunk (
       state         <= CHUNK_IDLE;
       next_offset   <= '0;
       header_length <= '0;
+      header_last   <= '0;
+      length_offset <= '0;
       chunk_last    <= '0;
       crc4          <= '0;
       crc8          <= '0;
@@ -81,8 +84,9 @@ module msg_chunk (
         if (write_offset == 6'd0) begin
           state         <= CHUNK_HEADER;
           lct           <= lct_in;
-          rad           <= '0;
           header_length <= 6'd3 + 6'(lct_in[3:1]);
+          header_last   <= 4'd2 + 4'(lct_in[3:1]);
+          length_offset <= 4'd1 + 4'(lct_in[3:1]);
           crc4          <= crc4_first;
           crc8          <= '0;
         end else if (state == CHUNK_DROPPED) begin
@@ -91,7 +95,7 @@ module msg_chunk (
           write_error <= 1'b1;
           state       <= CHUNK_DROPPED;
         end else if (state == CHUNK_HEADER) begin
-          if (write_offset == header_length - 6'd1) begin
+          if (write_offset == 6'(header_last)) begin
             somt  <= write_data[7];
             eomt  <= write_data[6];
             seqno <= write_data[4];
@@ -108,7 +112,7 @@ module msg_chunk (
             end
           end else begin
             crc4 <= crc4_byte;
-            if (write_offset == header_length - 6'd2) begin
+            if (write_offset == 6'(length_offset)) begin
               broadcast   <= write_data[7];
               path        <= write_data[6];
               body_length <= write_data[5:0];

@@ -51,14 +51,16 @@ module msg_engine (
   assign rst = rst_core;
 
   // cycle count, stamped at the check byte of every good request frame
-  logic [31:0] now, request_stamp;
+  logic [31:0] now, now_next, request_stamp;
+
+  assign now_next = now + 32'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       now           <= '0;
       request_stamp <= '0;
     end else begin
-      now <= now + 32'd1;
+      now <= now_next;
       if (aux_request_end && aux_request_good) request_stamp <= now;
     end
   end
@@ -189,16 +191,24 @@ module msg_engine (
   logic [14:0] output_port_map;
   logic [3:0]  node0_ports;
   logic [3:0]  pair;
+  logic        sink_new, sink_old;
 
-  assign pair = topology_address[3:0] - 4'd8;
+  assign pair     = topology_address[3:0] - 4'd8;
+  assign sink_new = (reg_wdata[7:0] == 8'd3);
+  assign sink_old = sink_nodes[topology_address[8:4]];
 
+  // the count follows each kind write, so no adder tree over every node
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sink_nodes      <= '0;
+      sink_count      <= '0;
       output_port_map <= '0;
       node0_ports     <= '0;
     end else if (register_topology_request && register_topology_write && topology_address[10:9] == 2'd0) begin
-      if (topology_address[3:0] == 4'd0) sink_nodes[topology_address[8:4]] <= (reg_wdata[7:0] == 8'd3);
+      if (topology_address[3:0] == 4'd0) begin
+        sink_nodes[topology_address[8:4]] <= sink_new;
+        sink_count <= sink_count + 6'(sink_new) - 6'(sink_old);
+      end
       if (topology_address[8:0] == 9'd0) node0_ports <= reg_wdata[11:8];
       if (topology_address[8:3] == 6'd1) begin
         output_port_map[{pair[2:0], 1'b0}] <= reg_wdata[7] && !reg_wdata[6];
@@ -208,9 +218,7 @@ module msg_engine (
   end
 
   always_comb begin
-    sink_count   = '0;
     output_ports = '0;
-    for (int n = 0; n < 32; n++) sink_count = sink_count + 6'(sink_nodes[n]);
     for (int p = 0; p < 15; p++) output_ports = output_ports + 4'(output_port_map[p] && (4'(p) < node0_ports));
   end
 
@@ -361,7 +369,12 @@ module msg_engine (
   logic [31:0] reply_time, reply_time_max, reply_elapsed;
   logic        reply_time_clear;
 
-  assign reply_elapsed = now - head_stamp;
+  // the reply time is taken a cycle ahead from the next count, so its
+  // comparison with REPLY_TIME_MAX starts from a register
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reply_elapsed <= '0;
+    else     reply_elapsed <= now_next - head_stamp;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -393,16 +406,16 @@ module msg_engine (
       if (body_error) body_errors <= body_errors + 32'd1;
 
       event_reply_valid <= reply_started;
-      event_reply_data  <= {(reply_elapsed > 32'hFFFF) ? 16'hFFFF : reply_elapsed[15:0], head_nak, head_id};
       if (reply_started) begin
-        down_replies <= down_replies + 32'd1;
-        reply_time   <= reply_elapsed;
+        event_reply_data <= {(reply_elapsed[31:16] != 16'd0) ? 16'hFFFF : reply_elapsed[15:0], head_nak, head_id};
+        down_replies     <= down_replies + 32'd1;
+        reply_time       <= reply_elapsed;
       end
       if (reply_time_clear) reply_time_max <= '0;
       else if (reply_started && reply_elapsed > reply_time_max) reply_time_max <= reply_elapsed;
 
       event_up_valid <= up_posted;
-      event_up_data  <= {17'd0, up_posted_id};
+      if (up_posted) event_up_data <= {17'd0, up_posted_id};
     end
   end
 

@@ -25,68 +25,43 @@ module msg_post (
 
   import msg_pkg::*;
 
-  typedef enum logic [2:0] {P_IDLE, P_HEADER, P_BODY, P_CHECK, P_FILL, P_POSTED} post_state_t;
+  typedef enum logic [2:0] {P_IDLE, P_SIZE, P_HEADER, P_BODY, P_CHECK, P_FILL, P_POSTED} post_state_t;
 
   post_state_t state;
-  logic [8:0]  chunk_offset, remaining, part;
-  logic [5:0]  header_length, per_chunk, index, body_issue;
+  logic [8:0]  chunk_offset, source, remaining;
+  logic [5:0]  per_chunk, part, body_left, index;
+  logic [7:0]  length_byte;
+  logic [2:0]  header_left;
   logic        first, last;
   logic [3:0]  crc4;
   logic [7:0]  crc8;
   logic        body_valid, body_valid_2;
-  logic [5:0]  body_index, body_index_2;
   logic [7:0]  body_byte;
-  logic        box_write;
-  logic [5:0]  box_address;
-  logic [7:0]  box_data, header_byte;
+  logic [7:0]  header_byte, rad_byte;
+  logic [2:0]  rad_next;
   logic [3:0]  flags;
 
-  // chunk geometry, held from the start of a build until its box is freed
-  always_ff @(posedge clk) begin
-    if (state == P_IDLE) begin
-      header_length <= 6'd3 + 6'(head_lct[3:1]);
-      per_chunk     <= 6'd47 - 6'd3 - 6'(head_lct[3:1]);
-      remaining     <= head_reply_length - chunk_offset;
-    end
-  end
+  // box writes leave from registers, one cycle after their step
+  logic        box_write;
+  logic [5:0]  box_address;
+  logic [7:0]  box_data;
 
-  assign last  = (remaining <= 9'(per_chunk));
-  assign part  = last ? remaining : 9'(per_chunk);
   assign first = (chunk_offset == 9'd0);
   assign flags = {first, last, 1'b0, head_seqno};
 
+  // header bytes counted down to the CRC-4 byte
   always_comb begin
     if (index == 6'd0) header_byte = {head_lct, 4'd0};
-    else if (index == header_length - 6'd2) header_byte = {1'b0, head_path, part[5:0] + 6'd1};
-    else if (index == header_length - 6'd1) header_byte = {flags, crc4_nibble(crc4, flags)};
-    else header_byte = head_rad[8*(3'd7 - index[2:0]) +: 8];
+    else if (header_left == 3'd1) header_byte = length_byte;
+    else if (header_left == 3'd0) header_byte = {flags, crc4_nibble(crc4, flags)};
+    else header_byte = rad_byte;
   end
 
-  assign reply_read_address = {head_reply_slot, chunk_offset + 9'(body_issue)};
+  // the RAD byte of the next header step is picked a cycle early, away from
+  // the distributed RAM reads behind head_rad
+  assign rad_next = index[2:0] + 3'd1;
 
-  always_comb begin
-    box_write   = 1'b0;
-    box_address = index;
-    box_data    = 8'h00;
-    case (state)
-      P_HEADER: begin
-        box_write = 1'b1;
-        box_data  = header_byte;
-      end
-      P_BODY: begin
-        box_write   = body_valid_2;
-        box_address = header_length + body_index_2;
-        box_data    = body_byte;
-      end
-      P_CHECK: begin
-        box_write   = 1'b1;
-        box_address = header_length + 6'(part);
-        box_data    = crc8;
-      end
-      P_FILL: box_write = 1'b1;
-      default: ;
-    endcase
-  end
+  assign reply_read_address = {head_reply_slot, source};
 
   msg_ram #(.DEPTH(64), .WIDTH(8)) u_down_rep (
     .clk,
@@ -98,15 +73,24 @@ module msg_post (
     if (rst) begin
       state        <= P_IDLE;
       chunk_offset <= '0;
+      source       <= '0;
+      remaining    <= '0;
+      per_chunk    <= '0;
+      part         <= '0;
+      last         <= 1'b0;
+      body_left    <= '0;
+      length_byte  <= '0;
       index        <= '0;
-      body_issue   <= '0;
+      header_left  <= '0;
       body_valid   <= 1'b0;
-      body_index   <= '0;
       body_valid_2 <= 1'b0;
-      body_index_2 <= '0;
       body_byte    <= '0;
+      rad_byte     <= '0;
       crc4         <= '0;
       crc8         <= '0;
+      box_write    <= 1'b0;
+      box_address  <= '0;
+      box_data     <= '0;
       pop          <= 1'b0;
       down_rep_set <= 1'b0;
       started      <= 1'b0;
@@ -114,48 +98,74 @@ module msg_post (
       pop          <= 1'b0;
       down_rep_set <= 1'b0;
       started      <= 1'b0;
-      body_valid   <= 1'b0;
+      box_write    <= 1'b0;
 
-      // the block RAM output is registered before the box and the check
+      // reply bytes are ready two cycles after their address
+      body_valid   <= 1'b0;
       body_valid_2 <= body_valid;
-      body_index_2 <= body_index;
       body_byte    <= reply_read_data;
+      rad_byte     <= head_rad[8*(3'd7 - rad_next) +: 8];
 
       case (state)
         P_IDLE: begin
-          index <= '0;
-          crc4  <= '0;
-          crc8  <= '0;
-          if (head_valid && !down_rep_ready && !pop) state <= P_HEADER;
+          per_chunk <= 6'd44 - 6'(head_lct[3:1]);
+          remaining <= head_reply_length - chunk_offset;
+          source    <= chunk_offset;
+          index     <= '0;
+          crc4      <= '0;
+          crc8      <= '0;
+          if (head_valid && !down_rep_ready && !pop) state <= P_SIZE;
+        end
+
+        // chunk size, a cycle away from the box writes
+        P_SIZE: begin
+          last        <= (remaining <= 9'(per_chunk));
+          part        <= (remaining <= 9'(per_chunk)) ? remaining[5:0] : per_chunk;
+          header_left <= 3'd2 + head_lct[3:1];
+          state       <= P_HEADER;
         end
 
         P_HEADER: begin
-          crc4  <= crc4_nibble(crc4_nibble(crc4, header_byte[7:4]), header_byte[3:0]);
-          index <= index + 6'd1;
-          if (index == header_length - 6'd1) begin
-            body_issue <= '0;
-            state      <= P_BODY;
-          end
+          box_write   <= 1'b1;
+          box_address <= index;
+          box_data    <= header_byte;
+          crc4        <= crc4_nibble(crc4_nibble(crc4, header_byte[7:4]), header_byte[3:0]);
+          index       <= index + 6'd1;
+          header_left <= header_left - 3'd1;
+          body_left   <= part;
+          length_byte <= {1'b0, head_path, part + 6'd1};
+          if (header_left == 3'd0) state <= P_BODY;
         end
 
-        // reply bytes are ready two cycles after their address
         P_BODY: begin
-          if (9'(body_issue) != part) begin
-            body_issue <= body_issue + 6'd1;
+          if (body_left != 6'd0) begin
+            source     <= source + 9'd1;
+            body_left  <= body_left - 6'd1;
             body_valid <= 1'b1;
-            body_index <= body_issue;
           end
-          if (body_valid_2) crc8 <= crc8_byte(crc8, body_byte);
-          if (9'(body_issue) == part && !body_valid && !body_valid_2) state <= P_CHECK;
+          if (body_valid_2) begin
+            box_write   <= 1'b1;
+            box_address <= index;
+            box_data    <= body_byte;
+            index       <= index + 6'd1;
+            crc8        <= crc8_byte(crc8, body_byte);
+          end
+          if (body_left == 6'd0 && !body_valid && !body_valid_2) state <= P_CHECK;
         end
 
         P_CHECK: begin
-          index <= header_length + 6'(part) + 6'd1;
-          state <= P_FILL;
+          box_write   <= 1'b1;
+          box_address <= index;
+          box_data    <= crc8;
+          index       <= index + 6'd1;
+          state       <= P_FILL;
         end
 
         P_FILL: begin
-          index <= index + 6'd1;
+          box_write   <= 1'b1;
+          box_address <= index;
+          box_data    <= 8'h00;
+          index       <= index + 6'd1;
           if (index >= 6'd47) begin
             down_rep_set <= 1'b1;
             started      <= first;
@@ -169,7 +179,7 @@ module msg_post (
               pop          <= 1'b1;
               chunk_offset <= '0;
             end else begin
-              chunk_offset <= chunk_offset + 9'(per_chunk);
+              chunk_offset <= source;
             end
             state <= P_IDLE;
           end

@@ -58,9 +58,6 @@ module msg_queue (
   logic [1:0]  active, crc_bad, too_long;
   logic [2:0]  slot [2];
   logic [7:0]  length [2];
-  logic [3:0]  message_lct [2];
-  logic [55:0] message_rad [2];
-  logic [1:0]  message_broadcast, message_path;
   logic [7:0]  slot_busy;
   logic [2:0]  free_slot;
   logic        chunk_taken, chunk_seqno, chunk_eomt;
@@ -87,76 +84,72 @@ module msg_queue (
   // one waiting for its answer
   logic [1:0]  head, tail, execute_index;
   logic [1:0]  count, answered;
-  logic [2:0]  entry_slot [4];
-  logic [3:0]  entry_lct [4];
-  logic [55:0] entry_rad [4];
-  logic [3:0]  entry_broadcast, entry_path, entry_seqno, entry_crc_bad, entry_too_long, entry_nak;
-  logic [7:0]  entry_length [4];
-  logic [31:0] entry_stamp [4];
-  logic [8:0]  entry_reply_length [4];
-  logic [6:0]  entry_id [4];
-  logic        push;
+  logic        push, push_crc_bad, push_too_long;
+  logic [7:0]  push_length;
+  logic [2:0]  head_slot;
 
-  assign execute_index      = head + answered;
-  assign execute_valid      = (count > answered) && (answered < 2'd2);
-  assign execute_slot       = entry_slot[execute_index];
+  assign execute_index = head + answered;
+  assign execute_valid = (count > answered) && (answered < 2'd2);
+  assign head_valid    = (answered != 2'd0);
+  assign held          = (answered == 2'd2);
+
+  assign push          = chunk_end && chunk_taken && chunk_eomt && (count != 2'd3);
+  assign push_crc_bad  = crc_bad[chunk_seqno] || !chunk_good;
+  assign push_too_long = too_long[chunk_seqno] || total > 9'd128;
+  assign push_length   = (total > 9'd128) ? 8'd128 : total[7:0];
+
+  // a request keeps its slot, and so its route, until its last reply chunk
+  // is freed, so at most five of the eight slots are ever busy
+  logic [61:0] route [8];
+
+  always_ff @(posedge clk) begin
+    if (header_valid && somt) route[free_slot] <= {lct, rad, broadcast, path};
+  end
+
+  assign {execute_lct, execute_rad, execute_broadcast} = route[execute_slot][61:1];
+  assign {head_lct, head_rad}                          = route[head_slot][61:2];
+  assign head_path                                     = route[head_slot][0];
+
+  // entry fields in distributed RAM, one table per reader
+  logic [12:0] entry_request [4];
+  logic [35:0] entry_post [4];
+  logic [16:0] entry_reply [4];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_request[tail] <= {slot[chunk_seqno], push_crc_bad, push_too_long, push_length};
+      entry_post[tail]    <= {slot[chunk_seqno], chunk_seqno, stamp};
+    end
+    if (execute_done) entry_reply[execute_index] <= {execute_reply_length, execute_id, execute_nak};
+  end
+
+  assign {execute_slot, execute_crc_bad, execute_too_long, execute_length} = entry_request[execute_index];
+  assign {head_slot, head_seqno, head_stamp}                               = entry_post[head];
+  assign {head_reply_length, head_id, head_nak}                            = entry_reply[head];
+
   assign execute_reply_slot = execute_index[0];
-  assign execute_lct        = entry_lct[execute_index];
-  assign execute_rad        = entry_rad[execute_index];
-  assign execute_broadcast  = entry_broadcast[execute_index];
-  assign execute_crc_bad    = entry_crc_bad[execute_index];
-  assign execute_too_long   = entry_too_long[execute_index];
-  assign execute_length     = entry_length[execute_index];
-
-  assign head_valid        = (answered != 2'd0);
-  assign head_reply_slot   = head[0];
-  assign head_lct          = entry_lct[head];
-  assign head_rad          = entry_rad[head];
-  assign head_path         = entry_path[head];
-  assign head_seqno        = entry_seqno[head];
-  assign head_reply_length = entry_reply_length[head];
-  assign head_id           = entry_id[head];
-  assign head_nak          = entry_nak[head];
-  assign head_stamp        = entry_stamp[head];
-  assign held              = (answered == 2'd2);
-
-  assign push = chunk_end && chunk_taken && chunk_eomt && (count != 2'd3);
+  assign head_reply_slot    = head[0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      active            <= '0;
-      crc_bad           <= '0;
-      too_long          <= '0;
-      slot              <= '{default: '0};
-      length            <= '{default: '0};
-      message_lct       <= '{default: '0};
-      message_rad       <= '{default: '0};
-      message_broadcast <= '0;
-      message_path      <= '0;
-      slot_busy         <= '0;
-      chunk_taken       <= 1'b0;
-      chunk_seqno       <= 1'b0;
-      chunk_eomt        <= 1'b0;
-      order_error       <= 1'b0;
-      room_error        <= 1'b0;
-      accepted          <= 1'b0;
-      head              <= '0;
-      tail              <= '0;
-      count             <= '0;
-      answered          <= '0;
-      entry_slot        <= '{default: '0};
-      entry_lct         <= '{default: '0};
-      entry_rad         <= '{default: '0};
-      entry_broadcast   <= '0;
-      entry_path        <= '0;
-      entry_seqno       <= '0;
-      entry_crc_bad     <= '0;
-      entry_too_long    <= '0;
-      entry_nak         <= '0;
-      entry_length      <= '{default: '0};
-      entry_stamp       <= '{default: '0};
-      entry_reply_length <= '{default: '0};
-      entry_id          <= '{default: '0};
+      active      <= '0;
+      crc_bad     <= '0;
+      too_long    <= '0;
+      for (int i = 0; i < 2; i++) begin
+        slot[i]   <= '0;
+        length[i] <= '0;
+      end
+      slot_busy   <= '0;
+      chunk_taken <= 1'b0;
+      chunk_seqno <= 1'b0;
+      chunk_eomt  <= 1'b0;
+      order_error <= 1'b0;
+      room_error  <= 1'b0;
+      accepted    <= 1'b0;
+      head        <= '0;
+      tail        <= '0;
+      count       <= '0;
+      answered    <= '0;
     end else begin
       order_error <= 1'b0;
       room_error  <= 1'b0;
@@ -170,16 +163,12 @@ module msg_queue (
         if (somt) begin
           order_error <= active[seqno];
           if (active[seqno]) slot_busy[slot[seqno]] <= 1'b0;
-          slot_busy[free_slot]       <= 1'b1;
-          active[seqno]              <= 1'b1;
-          slot[seqno]                <= free_slot;
-          length[seqno]              <= '0;
-          crc_bad[seqno]             <= 1'b0;
-          too_long[seqno]            <= 1'b0;
-          message_lct[seqno]         <= lct;
-          message_rad[seqno]         <= rad;
-          message_broadcast[seqno]   <= broadcast;
-          message_path[seqno]        <= path;
+          slot_busy[free_slot] <= 1'b1;
+          active[seqno]        <= 1'b1;
+          slot[seqno]          <= free_slot;
+          length[seqno]        <= '0;
+          crc_bad[seqno]       <= 1'b0;
+          too_long[seqno]      <= 1'b0;
         end else if (!active[seqno]) begin
           order_error <= 1'b1;
         end
@@ -197,28 +186,12 @@ module msg_queue (
             room_error <= 1'b1;
             slot_busy[slot[chunk_seqno]] <= 1'b0;
           end else begin
-            accepted                 <= 1'b1;
-            entry_slot[tail]         <= slot[chunk_seqno];
-            entry_lct[tail]          <= message_lct[chunk_seqno];
-            entry_rad[tail]          <= message_rad[chunk_seqno];
-            entry_broadcast[tail]    <= message_broadcast[chunk_seqno];
-            entry_path[tail]         <= message_path[chunk_seqno];
-            entry_seqno[tail]        <= chunk_seqno;
-            entry_crc_bad[tail]      <= crc_bad[chunk_seqno] || !chunk_good;
-            entry_too_long[tail]     <= too_long[chunk_seqno] || total > 9'd128;
-            entry_length[tail]       <= (total > 9'd128) ? 8'd128 : total[7:0];
-            entry_stamp[tail]        <= stamp;
+            accepted <= 1'b1;
           end
         end
       end
 
-      // answers and the request slots they free
-      if (execute_done) begin
-        slot_busy[entry_slot[execute_index]]  <= 1'b0;
-        entry_reply_length[execute_index]     <= execute_reply_length;
-        entry_id[execute_index]               <= execute_id;
-        entry_nak[execute_index]              <= execute_nak;
-      end
+      if (pop) slot_busy[head_slot] <= 1'b0;
 
       tail     <= tail + 2'(push);
       head     <= head + 2'(pop);
