@@ -585,31 +585,29 @@
 
   // three requests are held, a fourth is dropped
   task automatic test_room();
-    route_t route;
+    route_t route, first, second, third;
     int kinds3;
     int requests_before, requests_after, held;
     logic [31:0] status;
     $display("test room");
     kinds3 = events_error[3];
     read_counter(16'h0604, requests_before);
-    route = route_to(1, 0, 0);
-    send_request(route, '{8'h24, 8'h10});
-    route.seqno = 1;
-    send_request(route, '{8'h25, 8'h10});
-    route.seqno = 0;
-    send_request(route, '{8'h24, 8'h20});
+    // three routes, so that every reply header is checked against its own request
+    first  = route_to(1, 0, 0);
+    second = route_to(2, 8'h10, 1);
+    third  = route_to(3, 8'h11, 0);
+    send_request(first, '{8'h24, 8'h10});
+    send_request(second, '{8'h25, 8'h10});
+    send_request(third, '{8'h24, 8'h20});
     repeat (3000) @(posedge clk);
     reg_read32(16'h0600, status);
     check(status[3] && status[1], "MSG_STATUS shows a held reply and DOWN_REP_MSG_RDY");
-    route.seqno = 1;
+    route = route_to(1, 0, 1);
     send_request(route, '{8'h25, 8'h20});
     check(events_error[3] == kinds3 + 1, "a fourth request is dropped as a protocol error");
-    route.seqno = 0;
-    expect_reply(route, model_reply(route, '{8'h24, 8'h10}, 0), "first of three");
-    route.seqno = 1;
-    expect_reply(route, model_reply(route, '{8'h25, 8'h10}, 0), "second of three");
-    route.seqno = 0;
-    expect_reply(route, model_reply(route, '{8'h24, 8'h20}, 0), "third of three");
+    expect_reply(first, model_reply(first, '{8'h24, 8'h10}, 0), "first of three");
+    expect_reply(second, model_reply(second, '{8'h25, 8'h10}, 0), "second of three");
+    expect_reply(third, model_reply(third, '{8'h24, 8'h20}, 0), "third of three");
     read_counter(16'h0604, requests_after);
     check(requests_after - requests_before == 3, "MSG_DOWN_REQUESTS counts accepted requests");
     reg_read32(16'h061C, status);
