@@ -335,9 +335,9 @@ link    sdram    raw logger words                 asynchronous FIFO, Gray pointe
 link    sdram    logger end record                asynchronous FIFO, Gray pointers  8.0 ns      -
 sdram   link     logger configuration record      asynchronous FIFO, Gray pointers  8.0 ns      -
 usb     sdram    dump requests                    asynchronous FIFO, Gray pointers  8.0 ns      -
-cpu     core,    soft reset requests              toggle, two flip-flops            8.0 ns      -
-        sdram,
-        usb
+cpu     core     soft reset requests              toggle, two flip-flops            11.1 ns     -
+cpu     sdram    soft reset requests              toggle, two flip-flops            8.0 ns      -
+cpu     usb      soft reset requests              toggle, two flip-flops            16.7 ns     -
 core    sdram    capture records, ring start and  asynchronous FIFO, Gray pointers  8.0 ns      -
                  end
 sdram   core     capture buffers returned, end    asynchronous FIFO, Gray pointers  8.0 ns      -
@@ -347,6 +347,8 @@ core    sdram    capture staging words            dual-clock block RAM, read onl
 core    sdram    capture running, ring bit        two flip-flops, ring set a core   8.0 ns      -
                                                   cycle before running rises
 sdram   core     capture write pointer            toggle handshake, held data       11.1 ns     -
+core    sdram    capture write pointer            two flip-flops                    8.0 ns      -
+                 acknowledge
 sdram   core     logger running                   two flip-flops                    11.1 ns     -
 sdram   core     sdram reset to the capture       reset synchronizer                none        -
 core    sdram    core reset to the capture        reset synchronizer                none        -

@@ -8,12 +8,10 @@ rows S1 to S6 the cases of a second reading of the plan. The interface manual
 gives the rules and derivations behind each fix. A tb test belongs to the
 top-level testbench and is run from its CI or release list, a unit testbench
 is run by the unit runner, and their results are kept with the run records.
-The control-path tests and ``link_events`` are in the release list only. One
-run of their short forms is recorded (run 2026-12-21-control-tests), in
-which ``enumerate_topology``, ``lost_irq_frame`` and ``two_announcements``
-fail. Where a
-protocol model confirmed a fix, the row names the model's counterexample
-cases, each of which is a directed test.
+The short forms of the control-path tests and ``link_events`` are in the CI
+list, and their full forms in the release list (run 2026-12-21-tb-build).
+Where a protocol model confirmed a fix, the row names the model's
+counterexample cases, each of which is a directed test.
 
 ====  ==================================  ========  ================================  ==============================
 Case  Failing case                        Severity  Fix                               Covered by

@@ -14,6 +14,346 @@ ASYNC_INPUTS = {"sb_in_p"}
 # clock pairs from one PLL with a fixed phase, timed in the SDRAM budget
 RELATED = {("sdram_shift", "sdram"), ("sdram", "sdram_shift")}
 IOLOGIC_TYPES = {"IDDRX1F", "IDDRX2F", "ODDRX1F", "ODDRX2F"}
+COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
+# register outputs that one proof may range over; a larger cone is undecided and fails
+LEAF_LIMIT = 16
+HANDSHAKE = "toggle handshake, held data"
+STAGING = "dual-clock block RAM, FIFO-passed buffers"
+
+
+class Undecided(Exception):
+    pass
+
+
+def truth_table(value):
+    if isinstance(value, int):
+        return value
+    text = str(value)
+    if not text or set(text) - {"0", "1"}:
+        raise Undecided(f"truth table {text}")
+    return int(text, 2)
+
+
+def pattern(index, count):
+    width = 1 << index
+    table = ((1 << width) - 1) << width
+    span = width * 2
+    while span < (1 << count):
+        table |= table << span
+        span *= 2
+    return table
+
+
+class Logic:
+    """next-state functions of registers as truth tables over the register outputs of their cones"""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+
+    def cell_of(self, bit):
+        driver = self.netlist.driver.get(bit)
+        return (driver[0], driver[1]) if driver else (None, None)
+
+    def leaves(self, bits):
+        found, seen, stack = [], set(), list(bits)
+        while stack:
+            bit = stack.pop()
+            if isinstance(bit, str) or bit in seen:
+                continue
+            seen.add(bit)
+            name, _ = self.cell_of(bit)
+            cell = self.netlist.cells[name] if name else None
+            if cell is not None and cell["type"] in COMBINATIONAL:
+                for port, connected in cell["connections"].items():
+                    if cell["port_directions"].get(port) == "input":
+                        stack.extend(connected)
+            else:
+                found.append(bit)
+        return sorted(found)
+
+    def evaluate(self, bit, values, full):
+        if isinstance(bit, str):
+            if bit in ("0", "1"):
+                return full if bit == "1" else 0
+            raise Undecided(f"undriven input {bit}")
+        if bit in values:
+            return values[bit]
+        name, port = self.cell_of(bit)
+        cell = self.netlist.cells[name]
+        connections = cell["connections"]
+
+        def pin(label):
+            return self.evaluate(connections[label][0], values, full) if label in connections else 0
+
+        def mux(select, low, high):
+            return (select & high) | (~select & full & low)
+
+        def lut(init, a, b, c, d):
+            level = [full if (init >> k) & 1 else 0 for k in range(16)]
+            for select in (d, c, b, a):
+                half = len(level) // 2
+                level = [mux(select, level[k], level[k + half]) for k in range(half)]
+            return level[0]
+
+        kind = cell["type"]
+        if kind == "LUT4":
+            result = lut(truth_table(cell["parameters"]["INIT"]), pin("A"), pin("B"), pin("C"), pin("D"))
+        elif kind == "PFUMX":
+            result = mux(pin("C0"), pin("BLUT"), pin("ALUT"))
+        elif kind == "L6MUX21":
+            result = mux(pin("SD"), pin("D0"), pin("D1"))
+        elif kind == "CCU2C":
+            carry = pin("CIN")
+            outputs = {}
+            for half in "01":
+                init = truth_table(cell["parameters"][f"INIT{half}"])
+                inject = cell["parameters"].get(f"INJECT1_{half}", "YES") == "YES"
+                four = lut(init, *(pin(p + half) for p in "ABCD"))
+                two = 0 if inject else lut(init & 15, pin("A" + half), pin("B" + half), 0, 0)
+                outputs["S" + half] = four ^ (0 if inject else carry)
+                carry = (~four & full & two) | (four & carry)
+            outputs["COUT"] = carry
+            result = outputs[port]
+        else:
+            raise Undecided(f"{kind} {name} in a cone")
+        values[bit] = result
+        return result
+
+    def register(self, name):
+        """(data pins, function of the evaluated pins giving the next state) of one TRELLIS_FF"""
+        cell = self.netlist.cells[name]
+        if cell["type"] != "TRELLIS_FF":
+            raise Undecided(f"{cell['type']} {name} as a register")
+        # yosys marks a string parameter that reads like a number with a trailing space
+        parameters = {key: str(value).strip() for key, value in cell["parameters"].items()}
+        connections = cell["connections"]
+        pins = {"Q": connections["Q"][0], "DI": connections["DI"][0]}
+        if parameters.get("CEMUX", "CE") in ("CE", "INV") and "CE" in connections:
+            pins["CE"] = connections["CE"][0]
+        if parameters.get("SRMODE") == "LSR_OVER_CE" and "LSR" in connections:
+            pins["LSR"] = connections["LSR"][0]
+
+        def step(value, full):
+            enable = value("CE") if "CE" in pins else full
+            if parameters.get("CEMUX") == "INV":
+                enable = ~enable & full
+            elif parameters.get("CEMUX", "CE") not in ("CE", "1"):
+                raise Undecided(f"CEMUX {parameters.get('CEMUX')} of {name}")
+            result = (enable & value("DI")) | (~enable & full & value("Q"))
+            if "LSR" in pins:
+                reset = value("LSR")
+                if parameters.get("LSRMUX") == "INV":
+                    reset = ~reset & full
+                level = full if parameters.get("REGSET") == "SET" else 0
+                result = (reset & level) | (~reset & full & result)
+            return result
+        return pins, step
+
+    def tables(self, registers, extra=()):
+        """leaf bits, next-state tables of the registers, and a function giving the table of any bit"""
+        steps = {name: self.register(name) for name in registers}
+        leaves = self.leaves([b for pins, _ in steps.values() for b in pins.values()] + list(extra))
+        if len(leaves) > LEAF_LIMIT:
+            raise Undecided(f"{len(leaves)} register outputs in the cone of {sorted(registers)[0]}")
+        count = len(leaves)
+        full = (1 << (1 << count)) - 1
+        values = {bit: pattern(index, count) for index, bit in enumerate(leaves)}
+
+        def table(bit):
+            return self.evaluate(bit, values, full)
+        following = {name: step(lambda label, pins=pins: table(pins[label]), full)
+                     for name, (pins, step) in steps.items()}
+        return leaves, following, table, full
+
+
+def depends(function, index, count, full):
+    """assignments, with variable index at 0, at which the function changes with that variable"""
+    mask = pattern(index, count)
+    return ((function & mask) >> (1 << index)) ^ (function & ~mask & full)
+
+
+def register_driving(netlist, bit):
+    driver = netlist.driver.get(bit)
+    if driver and driver[1] == "Q" and netlist.cells[driver[0]]["type"] == "TRELLIS_FF":
+        return driver[0]
+    return None
+
+
+def plain_stage(netlist, name):
+    """a flip-flop that takes its D pin unchanged on every edge"""
+    parameters = {key: str(value).strip() for key, value in netlist.cells[name]["parameters"].items()}
+    enable = netlist.cells[name]["connections"].get("CE", ["1"])[0]
+    return (parameters.get("CEMUX") == "1" or enable == "1") and parameters.get("SRMODE") == "ASYNC"
+
+
+def synchronized_from(netlist, domain_of, bit, domain):
+    """source register of the two-flop synchronizer in domain whose second stage drives bit"""
+    last = register_driving(netlist, bit)
+    if last is None or domain_of(last) != domain:
+        return None
+    first = register_driving(netlist, netlist.cells[last]["connections"]["DI"][0])
+    if first is None or domain_of(first) != domain or not (plain_stage(netlist, first) and plain_stage(netlist, last)):
+        return None
+    if [sink for sink, _, _ in netlist.sinks.get(netlist.cells[first]["connections"]["Q"][0], [])] != [last]:
+        return None
+    source = register_driving(netlist, netlist.cells[first]["connections"]["DI"][0])
+    if source is None or domain_of(source) in (domain, None):
+        return None
+    return source
+
+
+def synchronized_to(netlist, domain_of, name, domain):
+    """output bit of the two-flop synchronizer into domain whose first stage takes register name"""
+    for sink, port, _ in netlist.sinks.get(netlist.cells[name]["connections"]["Q"][0], []):
+        if port != "DI" or netlist.cells[sink]["type"] != "TRELLIS_FF":
+            continue
+        for last, _, _ in netlist.sinks.get(netlist.cells[sink]["connections"]["Q"][0], []):
+            bit = netlist.cells[last]["connections"]["Q"][0]
+            if netlist.cells[last]["type"] == "TRELLIS_FF" and \
+                    synchronized_from(netlist, domain_of, bit, domain) == name:
+                return bit
+    return None
+
+
+def held_handshake(crossing, netlist, logic, domain_of):
+    """reason why the crossing is not data held under a toggle handshake, or None when it is
+
+    The destination must take the held registers only while the toggle seen through a two-flop
+    synchronizer differs from its acknowledge register, which moves only to the seen toggle and
+    returns through another two-flop synchronizer. On the source side a held register changes
+    only together with the toggle, and the toggle only once its acknowledge has come back."""
+    dest, there, here = crossing.dest_cell, crossing.dest_domain, crossing.source_domain
+    if netlist.cells[dest]["type"] != "TRELLIS_FF":
+        return "no synchronizer"
+    holds = list(crossing.sources)
+    if any(netlist.cells.get(h, {}).get("type") != "TRELLIS_FF" or domain_of(h) != here for h in holds):
+        return "no synchronizer"
+    leaves, following, table, full = logic.tables([dest])
+    count = len(leaves)
+    hold_bits = {netlist.cells[h]["connections"]["Q"][0] for h in holds}
+    taken = 0
+    for index, bit in enumerate(leaves):
+        if bit in hold_bits:
+            taken |= depends(following[dest], index, count, full)
+    toggles = [(bit, synchronized_from(netlist, domain_of, bit, there)) for bit in leaves]
+    toggles = [(bit, source) for bit, source in toggles if source and domain_of(source) == here]
+    if not toggles:
+        return "no synchronizer"
+    problems = []
+    for seen, toggle in toggles:
+        for acknowledge in leaves:
+            owner = register_driving(netlist, acknowledge)
+            if acknowledge == seen or acknowledge in hold_bits or owner is None or domain_of(owner) != there:
+                continue
+            closed = ~(table(seen) ^ table(acknowledge)) & full
+            if taken & closed:
+                continue
+            _, after, ack_table, _ = logic.tables([owner], extra=[seen, acknowledge])
+            moved = after[owner]
+            if (moved ^ ack_table(acknowledge)) & (moved ^ ack_table(seen)):
+                problems.append(f"acknowledge {label_bit(netlist, acknowledge)} does not follow the seen toggle")
+                continue
+            returned = synchronized_to(netlist, domain_of, owner, here)
+            if returned is None:
+                problems.append(f"acknowledge {label_bit(netlist, acknowledge)} has no two-flop synchronizer back")
+                continue
+            toggle_bit = netlist.cells[toggle]["connections"]["Q"][0]
+            for hold in holds:
+                _, after, source_table, _ = logic.tables([toggle, hold], extra=[returned, toggle_bit])
+                hold_bit = netlist.cells[hold]["connections"]["Q"][0]
+                flipped = after[toggle] ^ source_table(toggle_bit)
+                if (after[hold] ^ source_table(hold_bit)) & ~flipped:
+                    problems.append(f"held register {label_bit(netlist, hold_bit)} changes without the toggle")
+                    break
+                if flipped & (source_table(returned) ^ source_table(toggle_bit)):
+                    problems.append("the toggle moves before its acknowledge has returned")
+                    break
+            else:
+                return None
+    if problems:
+        return "held data without a complete toggle handshake: " + problems[0]
+    return "held data taken while the toggle handshake is closed"
+
+
+def label_bit(netlist, bit):
+    for path, index in netlist.names.get(bit, []):
+        return ".".join(path) + f"[{index}]"
+    return f"net {bit}"
+
+
+def fed_within(netlist, domain_of, bits, domain, targets):
+    """whether any register of targets is in the fan-in of bits through logic and registers of domain"""
+    seen, stack = set(), [b for b in bits if not isinstance(b, str)]
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            continue
+        name = driver[0]
+        cell = netlist.cells[name]
+        if name in targets:
+            return True
+        if cell["type"] in COMBINATIONAL:
+            pins = [b for p, c in cell["connections"].items() if cell["port_directions"].get(p) == "input" for b in c]
+        elif cell["type"] in synth_netlist.CLOCKED:
+            pins = []
+            for clock, _, data, _, outputs in netlist.clocked_ports(name):
+                if netlist.domain(clock) == domain and any(b == bit for _, b in outputs):
+                    pins.extend(b for _, b in data)
+        else:
+            continue
+        stack.extend(b for b in pins if not isinstance(b, str) and b not in seen)
+    return False
+
+
+def staging_ram(crossing, netlist, logic, domain_of, fifo_outputs):
+    """reason why a block RAM on two clocks is not a staging RAM of FIFO-passed buffers, or None
+
+    One port writes and its data outputs are unused, the other never writes. A register on the
+    read address loads only from the read data of an asynchronous FIFO from the writing domain,
+    and the write address has the read data of an asynchronous FIFO back from the reading domain
+    in its fan-in."""
+    name = crossing.dest_cell
+    cell = netlist.cells[name]
+    connections = cell["connections"]
+    writing = [side for side in "AB" if connections.get("WE" + side, ["0"])[0] != "0"]
+    if len(writing) != 1:
+        return "block RAM with ports on two clocks that is not one write and one read port"
+    write_side = writing[0]
+    read_side = "B" if write_side == "A" else "A"
+    # in the 36-bit mode port A writes all 36 bits and both data outputs belong to port B
+    wide = synth_netlist.param_int(cell["parameters"].get("DATA_WIDTH_A", 0)) == 36
+    unused = (wide and write_side == "A") or all(
+        not netlist.sinks.get(b) for p, bits in connections.items()
+        if p.startswith("DO" + write_side) for b in bits if not isinstance(b, str))
+    if not unused:
+        return "block RAM with ports on two clocks whose writing port is also read"
+    writer = netlist.domain(connections["CLK" + write_side][0])
+    reader = netlist.domain(connections["CLK" + read_side][0])
+
+    address = [b for p, bits in connections.items() if p.startswith("AD" + read_side) for b in bits]
+    tokens = []
+    for leaf in logic.leaves(address):
+        owner = register_driving(netlist, leaf)
+        if owner is None or domain_of(owner) != reader:
+            continue
+        pins, _ = logic.register(owner)
+        for source in logic.leaves([pins["DI"]]):
+            if register_driving(netlist, source) not in fifo_outputs.get((writer, reader), ()):
+                continue
+            _, after, table, _ = logic.tables([owner], extra=[source])
+            if not ((after[owner] ^ table(leaf)) & (after[owner] ^ table(source))):
+                tokens.append(owner)
+                break
+    if not tokens:
+        return f"block RAM read in {reader} at an address that no {writer} to {reader} FIFO entry gives"
+    address = [b for p, bits in connections.items() if p.startswith("AD" + write_side) for b in bits]
+    if not fed_within(netlist, domain_of, address, writer, fifo_outputs.get((reader, writer), set())):
+        return f"block RAM written in {writer} at an address that no {reader} to {writer} FIFO entry gives"
+    return None
 
 
 class Crossing:
@@ -332,6 +672,34 @@ def main():
     crossings = find_crossings(netlist, registers, cones)
     for crossing in crossings:
         classify(crossing, netlist, hierarchy)
+
+    # mechanisms proved on the logic, after the FIFO reads they rely on are known
+    logic = Logic(netlist)
+    fifo_outputs = {}
+    for crossing in crossings:
+        if crossing.mechanism == "async_fifo memory read":
+            fifo_outputs.setdefault((crossing.source_domain, crossing.dest_domain), set()).add(crossing.dest_cell)
+
+    def domain_of(name):
+        groups = registers.get(name)
+        return groups[0][0] if groups and len(groups) == 1 else None
+    for crossing in crossings:
+        if crossing.mechanism is not None or crossing.kind not in ("data", "memory ports"):
+            continue
+        try:
+            if crossing.kind == "memory ports":
+                reason = staging_ram(crossing, netlist, logic, domain_of, fifo_outputs)
+                mechanism = STAGING
+            else:
+                reason = held_handshake(crossing, netlist, logic, domain_of)
+                mechanism = HANDSHAKE
+        except Undecided as error:
+            reason = f"undecided ({error})"
+        if reason is None:
+            crossing.mechanism, crossing.reason = mechanism, ""
+        elif reason != "no synchronizer":
+            crossing.reason = f"{reason}, at {crossing.dest_name}"
+    for crossing in crossings:
         crossing.bound = bound_for(crossing)
 
     sdf = args.sdf or (args.dir and os.path.join(args.dir, "moreen.sdf"))
@@ -342,6 +710,12 @@ def main():
             design = routed_timing.RoutedDesign(sdf)
             if design.unparsed:
                 failures.append(f"{sdf}: {len(design.unparsed)} unparsed lines")
+            placed = set(design.cell_type)
+            absent = sorted({sdf_name(netlist, cell) for crossing in crossings if crossing.bound is not None
+                             for cell in [crossing.dest_cell] + crossing.sources if cell in netlist.cells} - placed)
+            if absent:
+                failures.append(f"{len(absent)} crossing cells of the netlist are not in {sdf}, so the two are not "
+                                f"from one run (e.g. {absent[0]})")
             routed_delays(crossings, design, netlist)
     elif not args.structural:
         failures.append("no routed design given, so the routed delays of the crossings are not bounded")
@@ -362,7 +736,12 @@ def main():
         note = ""
         if mechanism == "UNSYNCHRONIZED":
             result = "FAIL"
-            for c in members[:10]:
+            # one line for each distinct reason first, so that no kind of fault hides behind another
+            reasons = {}
+            for c in members:
+                reasons.setdefault(c.reason.split(":")[0].split(", at ")[0], c)
+            shown = list(reasons.values()) + [c for c in members if c not in reasons.values()]
+            for c in shown[:max(10, len(reasons))]:
                 more = f" and {len(c.sources) - 2} more" if len(c.sources) > 2 else ""
                 failures.append(f"{source} -> {dest}: {c.reason}, input {c.dest_port}, from "
                                 f"{', '.join(c.source_names[:2])}{more}")

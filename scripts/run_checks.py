@@ -20,8 +20,12 @@ CHECKS = {
                         "FAIL pair 0 RXDATA2: 0 loads"),
     "gearing-late": ("python3 scripts/gearing_check.py --pairs 1 --sdf tests/cases/gearing/pair_late.sdf",
                      "FAIL pair 0 RXDATA1: setup slack"),
+    "cdc-case": ("tests/cases/cdc/check.sh cdc_good", None),
+    "cdc-planted": ("tests/cases/cdc/check.sh cdc_planted",
+                    "FAIL sdram -> core: held data without a complete toggle handshake"),
     "synth": ("make --no-print-directory synth", None),
     "pack": ("make --no-print-directory pack", None),
+    "cdc": ("make --no-print-directory cdc", None),
     "units": ("python3 tb/unit/run_units.py", None),
     "host": ("python3 -m unittest discover -s tests/cases/host", None),
     "tb": ("make --no-print-directory tb", None),
@@ -32,7 +36,7 @@ CHECKS = {
 # each inner list runs in order, the lists side by side
 SETS = {
     "ci": [["tools", "lint", "pins", "pins-bad", "gearing", "gearing-missing", "gearing-late",
-            "model", "common", "host", "units"], ["synth", "pack"], ["tb"], ["faults"]],
+            "cdc-case", "cdc-planted", "model", "common", "host", "units"], ["synth", "pack", "cdc"], ["tb"], ["faults"]],
     # cheap checks first, so that a fault they catch never builds the testbench
     "fault": [["pins", "lint", "common", "tb-fast"]],
 }
