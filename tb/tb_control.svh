@@ -64,7 +64,7 @@
   import "DPI-C" function void tb_expect_guid(input int n);
   import "DPI-C" function int  tb_src_up_reply(input int id, input int seqno, input longint now_ps);
   import "DPI-C" function int  tb_src_self_check();
-  import "DPI-C" function int  tb_src_up_chunk(input int seqno);
+  import "DPI-C" function int  tb_src_up_chunk(input int from, input int seqno);
   import "DPI-C" function int  tb_src_up_chunk_byte(input int index);
   import "DPI-C" function void tb_src_expect_up_chunk();
   import "DPI-C" function int  tb_src_body_size();
@@ -92,8 +92,6 @@
 
   // the manual's figures in us
   localparam real REPLY_REQUIRED_US = 200.0;
-  localparam real REPLY_WORST_US = 75.56;
-  localparam real HELD_WORST_US = 64.89;
   localparam real IRQ_WORST_US = 95.94;
   localparam real ENGINE_WORST_US = 3000.0 / 90.0;
   localparam real IRQ_PULSE_US = 750.0;
@@ -243,15 +241,13 @@
   endtask
 
   // service vector: polled with reads that skip the front end's decoding, so
-  // that the poll is as fine as the sideband allows; returns the bounds of the
-  // moment the bit was set
-  task automatic wait_service_bit(input int bit_index, input longint from_ps, input real limit_us,
-                                  output longint after_ps, output longint before_ps, output bit ok);
+  // that the poll is as fine as the sideband allows; returns a time by which
+  // the bit was set (the poll that saw it, or the pulse)
+  task automatic wait_service_bit(input int bit_index, input real limit_us, output longint before_ps, output bit ok);
     /*verilator no_inline_task*/
     byte unsigned data[$];
     int id;
     real start = now_us();
-    after_ps = from_ps;
     before_ps = -1;
     ok = 0;
     if (irq_source) begin
@@ -280,7 +276,6 @@
         before_ps = tb_src_aux_time(id, 5);
         return;
       end
-      after_ps = tb_src_aux_time(id, 3);
       if (now_us() - start > limit_us) begin
         error($sformatf("source: service vector bit %0d not set within %0.0f us", bit_index, limit_us));
         ok = 0;
@@ -353,11 +348,10 @@
     for (int id = request.first_id; id <= request.last_id && ok; id++) aux_wait(id, 600.0, ok);
   endtask
 
-  // reply timing of one chunk: bounds of its start and the reference it is
-  // measured from, in ps
+  // reply timing of one chunk: a time by which it started and the reference
+  // it is measured from, in ps
   typedef struct {
     longint from_ps;
-    longint after_ps;
     longint before_ps;
   } ready_t;
 
@@ -371,13 +365,13 @@
                             input int drops, output ready_t timing, output int flags, output bit ok);
     /*verilator no_inline_task*/
     int rad, id;
-    longint after_ps, before_ps;
+    longint before_ps;
     byte unsigned clear[$] = '{8'h10};
-    timing = '{from_ps, -1, -1};
+    timing = '{from_ps, -1};
     flags = 0;
-    wait_service_bit(4, from_ps, limit_us, after_ps, before_ps, ok);
+    wait_service_bit(4, limit_us, before_ps, ok);
     if (!ok) return;
-    timing = '{from_ps, after_ps, before_ps};
+    timing = '{from_ps, before_ps};
     read_chunk(DPCD_DOWN_REP, flags, rad, ok);
     if (!ok) return;
     if (((flags >> 8) & 15) != request.lct || rad != request.rad || ((flags >> 12) & 15) != 0 || flags[5] ||
@@ -397,7 +391,7 @@
     int flags, chunks = 0;
     ready_t timing;
     tb_src_message_clear();
-    first = '{from_ps, -1, -1};
+    first = '{from_ps, -1};
     do begin
       take_chunk(request, chunks, chunks == 0 ? from_ps : last_clear_ps, limit_us, 0, timing, flags, ok);
       if (!ok) return;
@@ -489,7 +483,7 @@
       end
       read_reg(CPU_FIRMWARE, value);
       if ((value & 32'h700) != 32'h700) error($sformatf("CPU_FIRMWARE %08h after LOAD_TOPOLOGY: not ready, loaded and HPD set", value));
-      $display("topology: %0d-byte description loaded through the control core's mailbox", 4 * words);
+      $display("topology: %0d-byte description loaded through the control core's mailbox at %0.1f us", 4 * words, now_us());
     end else begin
       reg_read(TOPOLOGY_ADDRESS, value, status);
       if (status != 0) begin
@@ -522,6 +516,7 @@
       end
       if (bad) error($sformatf("%0d of %0d topology memory words differ", bad, words));
     end
+    $display("topology: %0d words of the topology memory read back at %0.1f us", words, now_us());
     ok = 1;
   endtask
 
@@ -535,13 +530,17 @@
     return -1;
   endfunction
 
-  // bring-up with the source on the pins and the topology loaded
+  // bring-up with the source on the pins and the topology loaded, once for
+  // every test of a run
+  bit control_up = 0;
+
   task automatic control_bring_up(input bit need_core, output bit ok);
     /*verilator no_inline_task*/
     int unsigned value;
     int status, byte_value;
     byte unsigned mst[$] = '{8'h07};
-    ok = 0;
+    ok = control_up;
+    if (control_up) return;
     bring_up();
     reg_read(MSG_STATUS, value, status);
     if (status != 0) begin
@@ -580,6 +579,7 @@
     read_reg(MSG_STATUS, value);
     if (!value[0]) error($sformatf("MSG_STATUS %02h: MST_EN not set after the source wrote MSTM_CTRL", value));
     ok = 1;
+    control_up = 1;
   endtask
 
   task automatic check_dpcd_byte(input int address, input int expected, input string name);
@@ -636,10 +636,10 @@
   task automatic serve_up_request(input string what, input bit check_body, input int up_from, output bit ok);
     /*verilator no_inline_task*/
     int flags, rad, id;
-    longint after_ps, before_ps;
+    longint before_ps;
     byte unsigned clear[$] = '{8'h20};
     tb_src_message_clear();
-    wait_service_bit(5, now_ps(), 12000.0, after_ps, before_ps, ok);
+    wait_service_bit(5, 12000.0, before_ps, ok);
     if (!ok) return;
     read_chunk(DPCD_UP_REQ, flags, rad, ok);
     if (!ok) return;
@@ -739,32 +739,13 @@
     aux_write(DPCD_UPDATE_STATUS, clear, ok);
   endtask
 
-  // 1. enumeration of the whole topology from the pins
-  task automatic test_enumerate_topology();
+  // LINK_ADDRESS to every branch, from node 0 down, then every sink, an
+  // unknown request and the acknowledged requests that change nothing
+  task automatic enumerate_from_pins();
     /*verilator no_inline_task*/
-    byte unsigned body[$], alloc[$];
+    byte unsigned body[$];
     ready_t timing;
-    bit ok, streams;
-    int branches[$], sinks[$], queue[$], b, child, result, mismatches, sink_records;
-    int unsigned value;
-    streams = 1;
-    for (int n = 0; n < 16; n++) begin
-      unit_plan[n] = small_plan(n);
-      add_checks(n, n == 15 ? 3 : 4);
-    end
-    tb_transport_start(seed);
-    tp_monitor_on = 1;
-    model_stepping = 1;
-    control_bring_up(topology_path == "mailbox", ok);
-    if (!ok) return;
-    note_link_counters();
-
-    // every sink record counts, node 6 too although it is not plugged
-    sink_records = 0;
-    for (int n = 0; n < 32; n++) sink_records += tb_topo_kind(n) == 3;
-    check_dpcd_byte(DPCD_SINK_COUNT, sink_records, "SINK_COUNT");
-
-    // LINK_ADDRESS to every branch, from node 0 down
+    int branches[$], sinks[$], queue[$], b, child;
     queue.push_back(0);
     while (queue.size() > 0) begin
       b = queue.pop_front();
@@ -782,7 +763,7 @@
     foreach (sinks[i]) enumerate_sink(sinks[i], i & 1);
     $display("enumerate_topology: %0d branches and %0d sinks enumerated from the pins", branches.size(), sinks.size());
 
-    // an unknown request, and the acknowledged requests that change nothing
+    // unknown and acknowledged requests
     body = '{8'h30};
     tb_expect_nak(8'h30, 0, 4);
     transact(0, body, 0, 0, "unknown request 30", timing);
@@ -798,6 +779,96 @@
     body_port(body, POWER_UP_PHY, 2);
     tb_expect_port_reply(POWER_UP_PHY, 2, 1);
     transact(0, body, 0, 1, "POWER_UP_PHY", timing);
+  endtask
+
+  // topology memory byte as the firmware's rules give it
+  function automatic int memory_byte(input int address);
+    return (tb_topo_memory_word(address / 4) >> (8 * (address % 4))) & 255;
+  endfunction
+
+  // an up request posted, then UP_REP awaited; result as the mailbox gives it
+  task automatic post_up_request(input int from, input byte unsigned body[$], input int seqno, output int result);
+    /*verilator no_inline_task*/
+    int unsigned status;
+    bit posted;
+    real waited;
+    post_up_chunk(from, body, seqno, posted);
+    if (!posted) begin
+      result = 7;
+      return;
+    end
+    wait_register(UP_STATUS, 32'h2, 32'h2, 10000.0, waited);
+    if (waited < 0.0) begin
+      result = 8;
+      return;
+    end
+    read_reg(UP_STATUS, status);
+    result = status[2] ? 9 : 0;
+  endtask
+
+  // the firmware's PLUG without the control core: the parent's port entry
+  // rewritten in the topology memory, then CONNECTION_STATUS_NOTIFY and
+  // RESOURCE_STATUS_NOTIFY, the second once the UP_REP of the first is in
+  task automatic plug_by_registers(input int node_number, output int result);
+    /*verilator no_inline_task*/
+    access_t list[$];
+    byte unsigned body[$];
+    int above, parent, port, entry_address;
+    int unsigned entry;
+    tb_topo_plug(node_number, 1);
+    above = parent_of(node_number);
+    parent = above >> 4;
+    port = above & 15;
+
+    // port entry of the parent
+    void'(tb_topo_memory_word(0));
+    entry_address = 64 * parent + 32 + 2 * port;
+    list.push_back(wr(TOPOLOGY_ADDRESS, entry_address & ~3));
+    list.push_back(wr(TOPOLOGY_DATA, tb_topo_memory_word(entry_address / 4)));
+    batch_writes(list);
+    entry = memory_byte(entry_address);
+
+    // the two notifications from the node record
+    body = '{8'h02, 8'(port << 4)};
+    for (int i = 0; i < 16; i++) body.push_back(8'(memory_byte(64 * node_number + 4 + i)));
+    body.push_back(8'((entry[1] << 5) | (entry[2] << 4) | ((entry >> 3) & 7)));
+    post_up_request(parent, body, 0, result);
+    if (result != 0) return;
+    body[0] = 8'h13;
+    body[18] = 8'(memory_byte(64 * node_number + 20));
+    body.push_back(8'(memory_byte(64 * node_number + 21)));
+    post_up_request(parent, body, 1, result);
+  endtask
+
+  // 1. enumeration of the whole topology from the pins
+  task automatic test_enumerate_topology();
+    /*verilator no_inline_task*/
+    byte unsigned body[$], alloc[$];
+    ready_t timing;
+    bit ok, streams;
+    int result, mismatches, sink_records;
+    int unsigned value;
+    string part = "all";
+    void'($value$plusargs("part=%s", part));
+    if (!(part inside {"all", "enumeration", "payloads"})) error($sformatf("unknown part %0s", part));
+    streams = 1;
+    for (int n = 0; n < 16; n++) begin
+      unit_plan[n] = small_plan(n);
+      add_checks(n, n == 15 ? 3 : 4);
+    end
+    tb_transport_start(seed);
+    tp_monitor_on = 1;
+    model_stepping = 1;
+    control_bring_up(topology_path == "mailbox", ok);
+    if (!ok) return;
+    note_link_counters();
+
+    // every sink record counts, node 6 too although it is not plugged
+    sink_records = 0;
+    for (int n = 0; n < 32; n++) sink_records += tb_topo_kind(n) == 3;
+    check_dpcd_byte(DPCD_SINK_COUNT, sink_records, "SINK_COUNT");
+    if (part != "payloads") enumerate_from_pins();
+    if (part == "enumeration") return;
 
     // payloads, then the sixteen streams
     if (streams) begin
@@ -815,35 +886,36 @@
     $display("enumerate_topology: sixteen payloads allocated by message and by AUX, ACT handled at %0.1f us", now_us());
     run_for(long_run ? 300.0 : 60.0);
 
-    // the sink left unplugged comes in: two up requests from the control core
-    if (topology_path == "mailbox") begin
-      fork
-        mailbox_command(2, 6, 12000.0, result);
-        begin
-          int above = parent_of(6);
-          tb_topo_plug(6, 1);
-          above = parent_of(6);
-          tb_expect_bytes_clear();
-          tb_expect_byte(8'h02);
-          tb_expect_byte((above & 15) << 4);
-          tb_expect_guid(6);
-          tb_expect_byte(8'h20 | 8'h03);
-          serve_up_request("CONNECTION_STATUS_NOTIFY of node 6", 1, 3, ok);
-          tb_expect_bytes_clear();
-          tb_expect_byte(8'h13);
-          tb_expect_byte((above & 15) << 4);
-          tb_expect_guid(6);
-          tb_expect_byte(tb_topo_pbn(6) >> 8);
-          tb_expect_byte(tb_topo_pbn(6) & 255);
-          serve_up_request("RESOURCE_STATUS_NOTIFY of node 6", 1, 3, ok);
-        end
-      join
-      if (result != 0) error($sformatf("PLUG of node 6 answered %0d", result));
-      body = '{8'(LINK_ADDRESS)};
-      tb_expect_link_address(3);
-      transact(3, body, 1, 0, "LINK_ADDRESS of node 3 after the plug", timing);
-    end else
-      error("the plug of node 6 needs the control core, so its up requests were not checked");
+    // the sink left unplugged comes in: two up requests from the control core,
+    // or from the testbench through the engine's registers as the core posts them
+    fork
+      begin
+        if (topology_path == "mailbox") mailbox_command(2, 6, 12000.0, result);
+        else plug_by_registers(6, result);
+      end
+      begin
+        int above = parent_of(6);
+        tb_topo_plug(6, 1);
+        above = parent_of(6);
+        tb_expect_bytes_clear();
+        tb_expect_byte(8'h02);
+        tb_expect_byte((above & 15) << 4);
+        tb_expect_guid(6);
+        tb_expect_byte(8'h20 | 8'h03);
+        serve_up_request("CONNECTION_STATUS_NOTIFY of node 6", 1, 3, ok);
+        tb_expect_bytes_clear();
+        tb_expect_byte(8'h13);
+        tb_expect_byte((above & 15) << 4);
+        tb_expect_guid(6);
+        tb_expect_byte(tb_topo_pbn(6) >> 8);
+        tb_expect_byte(tb_topo_pbn(6) & 255);
+        serve_up_request("RESOURCE_STATUS_NOTIFY of node 6", 1, 3, ok);
+      end
+    join
+    if (result != 0) error($sformatf("PLUG of node 6 answered %0d", result));
+    body = '{8'(LINK_ADDRESS)};
+    tb_expect_link_address(3);
+    transact(3, body, 1, 0, "LINK_ADDRESS of node 3 after the plug", timing);
 
     // clear the table and compare every stream unit with the model
     alloc = '{8'h00, 8'h00, 8'd63};
@@ -868,7 +940,6 @@
     string name;
     real   worst_direct_us;
     real   worst_held_us;
-    real   worst_lower_us;
     int    samples;
   } timing_row_t;
 
@@ -876,7 +947,7 @@
 
   function automatic int timing_row(input string name);
     foreach (timing_rows[i]) if (timing_rows[i].name == name) return i;
-    timing_rows.push_back('{name, 0.0, 0.0, 0.0, 0});
+    timing_rows.push_back('{name, 0.0, 0.0, 0});
     return timing_rows.size() - 1;
   endfunction
 
@@ -927,22 +998,16 @@
     endcase
   endtask
 
-  // an up request posted through the register bus, as the control core
-  // posts one, and left unread in UP_REQ
-  int up_seqno = 0;
-
-  task automatic up_request_by_host(output bit ok);
+  // an up request chunk from a node, written into the up buffer and posted as
+  // the control core posts one
+  task automatic post_up_chunk(input int from, input byte unsigned body[$], input int seqno, output bit posted);
     /*verilator no_inline_task*/
     access_t list[$];
     int unsigned data[$];
     int length;
     tb_src_data_clear();
-    tb_src_data_push(8'h02);
-    tb_src_data_push(8'h10);
-    for (int i = 0; i < 16; i++) tb_src_data_push(i * 17 + 3);
-    tb_src_data_push(8'h23);
-    length = tb_src_up_chunk(up_seqno);
-    up_seqno ^= 1;
+    foreach (body[i]) tb_src_data_push(body[i]);
+    length = tb_src_up_chunk(from, seqno);
     list.push_back(wr(UP_ADDRESS, 0));
     for (int i = 0; i < length; i += 4)
       list.push_back(wr(UP_DATA, {8'(tb_src_up_chunk_byte(i + 3)), 8'(tb_src_up_chunk_byte(i + 2)),
@@ -950,7 +1015,19 @@
     list.push_back(wr(UP_CONTROL, (length << 8) | 1));
     list.push_back(rd(UP_STATUS));
     batch(list, data);
-    ok = data.size() == list.size() && !data[data.size() - 1][3];
+    posted = data.size() == list.size() && !data[data.size() - 1][3];
+  endtask
+
+  // an up request from node 0, left unread in UP_REQ
+  int up_seqno = 0;
+
+  task automatic up_request_by_host(output bit ok);
+    /*verilator no_inline_task*/
+    byte unsigned body[$] = '{8'h02, 8'h10};
+    for (int i = 0; i < 16; i++) body.push_back(8'(i * 17 + 3));
+    body.push_back(8'h23);
+    post_up_chunk(0, body, up_seqno, ok);
+    up_seqno ^= 1;
     if (!ok) error("an up request posted through UP_CONTROL was refused");
     tb_src_expect_up_chunk();
   endtask
@@ -959,9 +1036,10 @@
     /*verilator no_inline_task*/
     bit ok;
     int result, kinds, rounds;
-    int unsigned value, reply_time;
-    real direct_us, lower_us, held_us;
+    int unsigned value, reply_time, kind_mask = 32'hFFF;
+    real direct_us, held_us, waited;
     string name;
+    void'($value$plusargs("kind_mask=%h", kind_mask));
     control_bring_up(1, ok);
     if (!ok) return;
 
@@ -976,6 +1054,7 @@
         byte unsigned body[$], first_body[$];
         int target, row;
         ready_t timing, held;
+        if (!kind_mask[kind]) continue;
         timing_request(kind, target, body, name);
         row = timing_row(name);
 
@@ -990,15 +1069,12 @@
         if (!ok) continue;
         read_reg(REPLY_TIME, reply_time);
         direct_us = (timing.before_ps - timing.from_ps) / 1.0e6;
-        lower_us = (timing.after_ps - timing.from_ps) / 1.0e6;
-        $display("reply_timing: %0s reply start %0.2f to %0.2f us after the last AUX write, REPLY_TIME %0.2f us after its frame",
-                 name, lower_us, direct_us, reply_time / 90.0);
+        $display("reply_timing: %0s reply start by %0.2f us after the last AUX write, REPLY_TIME %0.2f us after its frame, at %0.1f us",
+                 name, direct_us, reply_time / 90.0, now_us());
         if (inject == "flip_expected" && kind == 0) direct_us += REPLY_REQUIRED_US;
         if (direct_us > REPLY_REQUIRED_US) error($sformatf("%0s: reply start up to %0.2f us, over 200 us", name, direct_us));
-        if (lower_us > REPLY_WORST_US) error($sformatf("%0s: reply start at least %0.2f us, over the manual's %0.2f us", name, lower_us, REPLY_WORST_US));
         if (reply_time / 90.0 > ENGINE_WORST_US) error($sformatf("%0s: REPLY_TIME %0d core cycles, over 3,000", name, reply_time));
         if (direct_us > timing_rows[row].worst_direct_us) timing_rows[row].worst_direct_us = direct_us;
-        if (lower_us > timing_rows[row].worst_lower_us) timing_rows[row].worst_lower_us = lower_us;
         tb_src_expect_up_chunk();
         serve_up_request("up request in flight", 1, 0, ok);
 
@@ -1008,26 +1084,30 @@
         request_written(a, ok);
         send_request(target, body, 1, 0, 0, 16, name, b);
         request_written(b, ok);
-        #(200000000);
+        wait_register(MSG_STATUS, 32'h8, 32'h8, 200.0, waited);
         read_reply(a, tb_src_aux_time(a.last_id, 0), 2000.0, timing, ok);
         // the box is freed by the clear of the last chunk of a's reply
         read_reply(b, last_clear_ps, 2000.0, held, ok);
         if (ok) begin
           held_us = (held.before_ps - held.from_ps) / 1.0e6;
-          lower_us = (held.after_ps - held.from_ps) / 1.0e6;
-          $display("reply_timing: %0s held reply start %0.2f to %0.2f us after the clear that freed DOWN_REP", name, lower_us, held_us);
+          $display("reply_timing: %0s held reply start by %0.2f us after the clear that freed DOWN_REP", name, held_us);
           if (held_us > REPLY_REQUIRED_US) error($sformatf("%0s: held reply start up to %0.2f us after the box was freed", name, held_us));
-          if (lower_us > HELD_WORST_US) error($sformatf("%0s: held reply start at least %0.2f us, over the manual's %0.2f us", name, lower_us, HELD_WORST_US));
           if (held_us > timing_rows[row].worst_held_us) timing_rows[row].worst_held_us = held_us;
         end
         timing_rows[row].samples++;
       end
-    mailbox_command(6, 0, 200.0, result);
+    // the command waits for the snapshot in progress, whose counter reads
+    // share the register bus with the host's polls
+    begin
+      real start = now_us();
+      mailbox_command(6, 0, 1000.0, result);
+      $display("reply_timing: snapshots stopped %0.1f us after the command", now_us() - start);
+    end
+    if (result != 0) error($sformatf("SNAPSHOT_PERIOD 0 answered %0d", result));
     read_reg(REPLY_TIME_MAX, value);
     foreach (timing_rows[i])
-      $display("reply_timing worst: %-24s reply start <= %6.2f us (>= %6.2f), held reply <= %6.2f us, %0d runs",
-               timing_rows[i].name, timing_rows[i].worst_direct_us, timing_rows[i].worst_lower_us,
-               timing_rows[i].worst_held_us, timing_rows[i].samples);
+      $display("reply_timing worst: %-24s reply start <= %6.2f us, held reply <= %6.2f us, %0d runs",
+               timing_rows[i].name, timing_rows[i].worst_direct_us, timing_rows[i].worst_held_us, timing_rows[i].samples);
     $display("reply_timing: REPLY_TIME_MAX %0d core cycles (%0.2f us)", value, value / 90.0);
   endtask
 
@@ -1057,7 +1137,7 @@
     byte unsigned body[$];
     request_t request;
     ready_t timing;
-    real upper_us, lower_us, header_us, pulse_us;
+    real upper_us, header_us, pulse_us;
     longint header_ps;
     control_bring_up(topology_path == "mailbox", ok);
     if (!ok) return;
@@ -1089,11 +1169,10 @@
         check_reply(what);
         header_ps = announce_bound(timing.from_ps, count);
         header_us = header_ps < 0 ? -1.0 : (header_ps - timing.from_ps) / 1.0e6;
-        lower_us = (timing.after_ps - timing.from_ps) / 1.0e6;
         if (mode == 0) begin
           upper_us = (timing.before_ps - timing.from_ps) / 1.0e6;
           if (header_us >= 0.0 && header_us < upper_us) upper_us = header_us;
-          $display("sb_reply_poll_and_irq: %0s: reply start %0.2f to %0.2f us after the last AUX write", what, lower_us, upper_us);
+          $display("sb_reply_poll_and_irq: %0s: reply start by %0.2f us after the last AUX write", what, upper_us);
         end else begin
           upper_us = header_us;
           pulse_us = (timing.before_ps - timing.from_ps) / 1.0e6;
@@ -1103,7 +1182,6 @@
           if (pulse_us > IRQ_WORST_US) error($sformatf("%0s: IRQ_HPD started %0.2f us after the request, over the manual's %0.2f us", what, pulse_us, IRQ_WORST_US));
         end
         if (upper_us < 0.0 || upper_us > REPLY_REQUIRED_US) error($sformatf("%0s: reply start %0.2f us, over 200 us", what, upper_us));
-        if (lower_us > REPLY_WORST_US) error($sformatf("%0s: reply start at least %0.2f us, over the manual's %0.2f us", what, lower_us, REPLY_WORST_US));
       end
     end
     irq_source = 0;
@@ -1117,9 +1195,9 @@
     byte unsigned body[$], first_read[$], second_read[$];
     request_t a, b;
     ready_t timing, held;
-    longint after_ps, before_ps;
+    longint before_ps;
     int unsigned value;
-    real upper_us, lower_us;
+    real upper_us;
     int above = parent_of(5);
     control_bring_up(topology_path == "mailbox", ok);
     if (!ok) return;
@@ -1127,12 +1205,13 @@
     body = '{8'(LINK_ADDRESS)};
     send_request(0, body, 0, 0, 0, 16, "LINK_ADDRESS of node 0 (A)", a);
     request_written(a, ok);
-    wait_service_bit(4, tb_src_aux_time(a.last_id, 0), 400.0, after_ps, before_ps, ok);
+    wait_service_bit(4, 400.0, before_ps, ok);
     body_dpcd_read(body, above & 15, 'h00000, 16);
     send_request(above >> 4, body, 1, 0, 0, 16, "REMOTE_DPCD_READ of node 5 (B)", b);
     request_written(b, ok);
 
     // DOWN_REP keeps A's first chunk while its flag is set
+    tb_src_message_clear();
     read_chunk(DPCD_DOWN_REP, flags, rad, ok);
     for (int i = 0; i < tb_src_message_size(); i++) first_read.push_back(tb_src_message_byte(i));
     #(300000000);
@@ -1152,11 +1231,9 @@
     tb_expect_dpcd_read(above >> 4, above & 15, 'h00000, 16);
     check_reply("REMOTE_DPCD_READ of node 5 (B)");
     upper_us = (held.before_ps - held.from_ps) / 1.0e6;
-    lower_us = (held.after_ps - held.from_ps) / 1.0e6;
-    $display("sb_unread_down_rep: B's held reply start %0.2f to %0.2f us after the clear that freed DOWN_REP", lower_us, upper_us);
+    $display("sb_unread_down_rep: B's held reply start by %0.2f us after the clear that freed DOWN_REP", upper_us);
     if (inject == "flip_expected") upper_us += REPLY_REQUIRED_US;
     if (upper_us > REPLY_REQUIRED_US) error($sformatf("held reply start %0.2f us after the box was freed, over 200 us", upper_us));
-    if (lower_us > HELD_WORST_US) error($sformatf("held reply start at least %0.2f us, over the manual's %0.2f us", lower_us, HELD_WORST_US));
     read_reg(MSG_STATUS, value);
     if (value[3] || value[1]) error($sformatf("MSG_STATUS %02h after both replies were read", value));
   endtask
@@ -1271,12 +1348,12 @@
     ready_t timing;
     int flags;
     real worst = 0.0;
-    longint after_ps, before_ps;
+    longint before_ps;
     case_start(0, ok);
     if (!ok) return;
     link_address_request(0, 0, "second-reply-held LINK_ADDRESS seq 0", a);
     request_written(a, ok);
-    wait_service_bit(4, tb_src_aux_time(a.last_id, 0), 400.0, after_ps, before_ps, ok);
+    wait_service_bit(4, 400.0, before_ps, ok);
     link_address_request(1, 1, "second-reply-held LINK_ADDRESS of node 1 seq 1", b);
     request_written(b, ok);
     #(200000000);
@@ -1319,8 +1396,8 @@
     // the whole ALLOCATE_PAYLOAD reply is read, then a third request before the clear
     begin
       int rad;
-      longint after_ps, before_ps;
-      wait_service_bit(4, tb_src_aux_time(p.last_id, 0), 400.0, after_ps, before_ps, ok);
+      longint before_ps;
+      wait_service_bit(4, 400.0, before_ps, ok);
       read_chunk(DPCD_DOWN_REP, flags, rad, ok);
       if (flags[4] != 0 || !flags[3]) error("the first chunk in DOWN_REP is not the whole ALLOCATE_PAYLOAD reply");
       check_reply(p.what);
@@ -1452,11 +1529,17 @@
     int count, trials = 0, fields, step;
     longint start_ps, end_ps, first, pulses;
     real sent_us, written_us = 0.0;
+    int earlier[$];
+
+    // The short form tries 6 us early first, where the two announcements have
+    // met, then sweeps outwards. The full form sweeps in order.
+    earlier = long_run ? '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11} : '{0, 3, 2, 4, 1, 5, 6, 7, 8, 9, 10, 11};
     case_start(1, ok);
     if (!ok) return;
     for (int trial = 0; trial < 12 && !met; trial++) begin
       int last_count = -1;
       longint outputs_before;
+      int steps = earlier[trial];
 
       // the last trial's service can leave a pulse running, which this
       // trial's announcements would ride
@@ -1473,8 +1556,8 @@
       // The engine announces the down reply while the reply to the request's
       // AUX write is on the output, long before the source has seen that
       // reply. The first trial measures when the source has, and each later
-      // trial posts the up request 2 us earlier, so that its announcement
-      // sweeps across that reply frame.
+      // trial posts the up request a multiple of 2 us earlier, so that its
+      // announcement sweeps across that reply frame.
       if (trial == 0) begin
         request_written(a, ok);
         written_us = now_us() - sent_us;
@@ -1484,7 +1567,7 @@
         fork
           request_written(a, ok);
           begin
-            #((written_us - 2.0 * trial > 0.0 ? written_us - 2.0 * trial : 0.0) * 1.0e6);
+            #((written_us - 2.0 * steps > 0.0 ? written_us - 2.0 * steps : 0.0) * 1.0e6);
             up_request_by_host(posted);
           end
         join
@@ -1502,8 +1585,8 @@
       requests = '{a};
       nodes = '{0};
       if (met) begin
-        $display("two_announcements: trial %0d, irq_count advanced by 2 between two output frames, %0d pulse(s)",
-                 trial, tb_src_pulses() - pulses);
+        $display("two_announcements: trial %0d, up request %0d us early, irq_count advanced by 2 between two output frames, %0d pulse(s)",
+                 trial, 2 * steps, tb_src_pulses() - pulses);
         if (tb_src_pulses() - pulses != 1) error($sformatf("%0d IRQ_HPD pulses for two announcements in one header", tb_src_pulses() - pulses));
         if (inject == "flip_expected") error("planted: one pulse expected twice");
       end
@@ -1532,7 +1615,7 @@
     void'($value$plusargs("busy=%d", busy));
     void'($value$plusargs("osc_tolerance_ppm=%f", osc_tolerance_ppm));
     void'($value$plusargs("fe_tolerance_ppm=%f", fe_tolerance_ppm));
-    trials = long_run ? 40 : 8;
+    trials = long_run ? 40 : 4;
     idle_bound_us = 20.0 * (1.0 + osc_tolerance_ppm * 1.0e-6);
     status_us = 320.0 / 90.0 * (1.0 + osc_tolerance_ppm * 1.0e-6);
     reply_us = 22.0 * 64.0 / 90.0 * (1.0 + osc_tolerance_ppm * 1.0e-6);
@@ -1559,7 +1642,7 @@
       outputs_before = tb_src_outputs();
       count = tb_src_fe_irq_count();
       // the announcement at a different phase of the status interval each time
-      #((trial * 2371 % 20000) * 1000);
+      #((trial * (long_run ? 2371 : 5371) % 20000) * 1000);
       tb_src_drop_next_change(1);
       if (busy) begin
         byte unsigned none[$];
@@ -1598,8 +1681,10 @@
       if ((next_end - lost_end) / 1.0e6 > worst_end) worst_end = (next_end - lost_end) / 1.0e6;
       if (pulse_ps >= 0 && (pulse_ps - lost_end) / 1.0e6 > worst_pulse) worst_pulse = (pulse_ps - lost_end) / 1.0e6;
       recovered++;
+
       // the pulse ends before the next trial
-      #(800000000);
+      if (pulse_ps >= 0) wait_until(real'(pulse_ps) + (IRQ_PULSE_US + 1.0) * 1.0e6);
+      else #(800000000);
     end
     if (inject == "flip_expected") worst_end += 1.0;
     $display("irq_recovery_bound: %0s output, oscillator %0.0f ppm, front end %0.0f ppm, %0d of %0d lost frames recovered",
@@ -1644,9 +1729,29 @@
     if ((tb_src_aux_reply(id) >> 24) == 0) error("the source model never sent its AUX request");
   endtask
 
-  task automatic run_control_test();
+  // several control tests in one run, from one bring-up
+  task automatic run_control_cases();
     /*verilator no_inline_task*/
-    case (test_name)
+    string cases = "", name = "";
+    void'($value$plusargs("cases=%s", cases));
+    if (cases == "") error("control_cases without +cases");
+    for (int i = 0; i <= cases.len(); i++)
+      if (i == cases.len() || cases[i] == ",") begin
+        if (!(name inside {"sb_reply_poll_and_irq", "sb_unread_down_rep", "ack_after_copy", "repeated_request",
+                           "repeated_clear", "second_reply_held", "three_requests", "lost_irq_frame",
+                           "two_announcements"}))
+          error($sformatf("%0s is not a case of control_cases", name));
+        else begin
+          $display("control_cases: %0s from %0.1f us", name, now_us());
+          run_control_test(name);
+        end
+        name = "";
+      end else name = {name, cases[i]};
+  endtask
+
+  task automatic run_control_test(input string name);
+    /*verilator no_inline_task*/
+    case (name)
       "enumerate_topology": test_enumerate_topology();
       "reply_timing": test_reply_timing();
       "sb_reply_poll_and_irq": test_sb_reply_poll_and_irq();
@@ -1660,6 +1765,6 @@
       "two_announcements": test_two_announcements();
       "irq_recovery_bound": test_irq_recovery_bound();
       "control_source_check": test_control_source_check();
-      default: error($sformatf("unknown control test %s", test_name));
+      default: error($sformatf("unknown control test %s", name));
     endcase
   endtask

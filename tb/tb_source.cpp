@@ -903,10 +903,14 @@ int tb_src_up_reply(int id, int seqno, long long now_ps) {
   }
 }
 
-// an up request chunk from node 0 with the body pushed before
-int tb_src_up_chunk(int seqno) {
+// an up request chunk from node `from` with the body pushed before
+int tb_src_up_chunk(int from, int seqno) {
   try {
     MessageHeader h;
+    int rad = 0;
+    h.lct = static_cast<unsigned>(tb_topo_route(from, &rad));
+    h.lcr = h.lct - 1;
+    h.rad = static_cast<uint32_t>(rad);
     h.seqno = static_cast<unsigned>(seqno);
     source.up_body = source.body;
     auto chunks = encode_message(h, source.body, 0);

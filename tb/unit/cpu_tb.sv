@@ -227,6 +227,7 @@ module cpu_tb;
   endtask
 
   task automatic host_write(input logic [15:0] address, input logic [31:0] wdata, input logic [7:0] expect_status = 0);
+    /*verilator no_inline_task*/
     logic [7:0]  status;
     logic [31:0] rdata;
     host_access(1'b1, address, wdata, status, rdata);
@@ -237,6 +238,7 @@ module cpu_tb;
   endtask
 
   task automatic host_read(input logic [15:0] address, output logic [31:0] rdata, input logic [7:0] expect_status = 0);
+    /*verilator no_inline_task*/
     logic [7:0] status;
     host_access(1'b0, address, 32'd0, status, rdata);
     if (status !== expect_status) begin
@@ -246,6 +248,7 @@ module cpu_tb;
   endtask
 
   task automatic check(input string what, input logic [31:0] got, input logic [31:0] expected);
+    /*verilator no_inline_task*/
     if (got !== expected) begin
       $display("FAIL: %s: 0x%08h, expected 0x%08h", what, got, expected);
       failures++;
@@ -270,6 +273,7 @@ module cpu_tb;
   logic [31:0] data_image [8192];
 
   task automatic load_program(input string name);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     $readmemh({image_dir, "/", name, "_instruction.hex"}, instruction_image);
     $readmemh({image_dir, "/", name, "_data.hex"}, data_image);
@@ -307,6 +311,7 @@ module cpu_tb;
   endtask
 
   task automatic wait_firmware(input logic [31:0] mask, input logic [31:0] match, input int limit, output logic [31:0] value);
+    /*verilator no_inline_task*/
     int tries = 0;
     do begin
       host_read(CPU_FIRMWARE, value);
@@ -328,6 +333,7 @@ module cpu_tb;
   end
 
   task automatic run_selftest();
+    /*verilator no_inline_task*/
     logic [31:0] value, errors;
 
     load_program("isa_test");
@@ -442,6 +448,7 @@ module cpu_tb;
   endfunction
 
   task automatic define_topology();
+    /*verilator no_inline_task*/
     nodes[0] = '{kind: 2, ports: 4, revision: 8'h12, edid: 8'hFF, parent: 8'hFF, port: 0, plugged: 1, sdp: 8'h11, pbn: 2560};
     nodes[1] = '{kind: 3, ports: 0, revision: 8'h12, edid: 0,     parent: 0,     port: 1, plugged: 1, sdp: 8'h11, pbn: 1000};
     nodes[2] = '{kind: 2, ports: 3, revision: 8'h14, edid: 8'hFF, parent: 0,     port: 2, plugged: 1, sdp: 8'h22, pbn: 1500};
@@ -473,6 +480,7 @@ module cpu_tb;
   endtask
 
   task automatic write_description(input logic corrupt);
+    /*verilator no_inline_task*/
     host_write(CPU_MEMORY_ADDRESS, 32'h00014000);
     for (int i = 0; i < description.size(); i += 4) begin
       logic [31:0] word = {description[i + 3], description[i + 2], description[i + 1], description[i]};
@@ -514,6 +522,7 @@ module cpu_tb;
   endfunction
 
   task automatic check_topology();
+    /*verilator no_inline_task*/
     int wrong = 0;
     for (int n = 0; n < 32; n++)
       for (int i = 0; i < 64; i++)
@@ -535,6 +544,7 @@ module cpu_tb;
 
   // one posted chunk against the expected notify
   task automatic check_notify(input byte unsigned id, input int node, input byte unsigned seqno);
+    /*verilator no_inline_task*/
     byte unsigned chunk [$];
     int parent = nodes[node].parent;
     int body = (id == 8'h02) ? 19 : 20;
@@ -563,6 +573,7 @@ module cpu_tb;
   endtask
 
   task automatic mailbox(input logic [31:0] command, input logic [31:0] argument, output logic [31:0] result);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     int tries = 0;
     host_write(MAILBOX_COMMAND, command);
@@ -580,6 +591,7 @@ module cpu_tb;
   endtask
 
   task automatic run_firmware();
+    /*verilator no_inline_task*/
     logic [31:0] value, result;
     int          writes;
 

@@ -81,6 +81,7 @@
   endfunction
 
   task automatic build_topology();
+    /*verilator no_inline_task*/
     for (int i = 0; i < 8192; i++) topology[i] = 0;
     // node 0: branch with an input port, a branch below port 1 and a sink on port 2
     topology[record(0, 0)] = 2;
@@ -134,6 +135,7 @@
   endtask
 
   task automatic load_topology();
+    /*verilator no_inline_task*/
     build_topology();
     foreach (topology_regions[r]) begin
       reg_write32(16'h0634, 32'(topology_regions[r][0]));
@@ -292,6 +294,7 @@
 
   // source side: DOWN_REQ writes of up to 16 bytes
   task automatic write_box(input logic [19:0] box, input bytes_t chunk, input int first, input int count);
+    /*verilator no_inline_task*/
     for (int offset = first; offset < first + count; offset += 16) begin
       bytes_t data;
       for (int i = offset; i < first + count && i < offset + 16; i++) data.push_back(chunk[i]);
@@ -300,10 +303,12 @@
   endtask
 
   task automatic send_chunks(input bytes_t chunks [$]);
+    /*verilator no_inline_task*/
     foreach (chunks[c]) write_box(20'h01000, chunks[c], 0, chunks[c].size());
   endtask
 
   task automatic send_request(input route_t route, input bytes_t body);
+    /*verilator no_inline_task*/
     bytes_t chunks [$];
     split_message(route, route.lct - 1, body, chunks);
     send_chunks(chunks);
@@ -322,6 +327,7 @@
 
   // service vector and DOWN_REP
   task automatic wait_flag(input int bit_index, input int within_cycles, output bit seen);
+    /*verilator no_inline_task*/
     longint deadline = cycle + within_cycles;
     byte unsigned value;
     seen = 0;
@@ -332,6 +338,7 @@
   endtask
 
   task automatic read_box(input logic [19:0] box, output bytes_t data);
+    /*verilator no_inline_task*/
     bytes_t part;
     data.delete();
     for (int offset = 0; offset < 48; offset += 16) begin
@@ -341,11 +348,13 @@
   endtask
 
   task automatic clear_flag(input int bit_index);
+    /*verilator no_inline_task*/
     aux_write_byte(20'h02003, 8'(1 << bit_index));
   endtask
 
   // reads every chunk of one reply and compares each box byte for byte
   task automatic expect_reply(input route_t route, input bytes_t expected, input string what);
+    /*verilator no_inline_task*/
     bytes_t chunks [$];
     route_t reply_route = route;
     reply_route.broadcast = 0;
@@ -365,6 +374,7 @@
   endtask
 
   task automatic transaction(input route_t route, input bytes_t body, input string what);
+    /*verilator no_inline_task*/
     bytes_t expected = model_reply(route, body, 0);
     send_request(route, body);
     expect_reply(route, expected, what);
@@ -418,6 +428,7 @@
   int last_irq_seen = -1;
 
   task automatic note_irq(input int irq);
+    /*verilator no_inline_task*/
     if (last_irq_seen >= 0) begin
       int step = (irq - last_irq_seen) & 3;
       if (step > irq_step_largest) irq_step_largest = step;
@@ -428,12 +439,14 @@
   logic [31:0] counter_value;
 
   task automatic read_counter(input logic [15:0] address, output int value);
+    /*verilator no_inline_task*/
     reg_read32(address, counter_value);
     value = int'(counter_value);
   endtask
 
   // tests
   task automatic test_crc();
+    /*verilator no_inline_task*/
     bytes_t digits = ascii_digits();
     bytes_t nibbles;
     $display("test crc");
@@ -446,6 +459,7 @@
   endtask
 
   task automatic test_enumerate();
+    /*verilator no_inline_task*/
     route_t route;
     $display("test enumerate");
     route = route_to(1, 0, 0);
@@ -464,6 +478,7 @@
   endtask
 
   task automatic test_requests();
+    /*verilator no_inline_task*/
     route_t route = route_to(1, 0, 0);
     $display("test requests");
     transaction(route, '{8'h10, 8'h10}, "ENUM_PATH_RESOURCES of port 1");
@@ -487,6 +502,7 @@
   endtask
 
   task automatic test_naks();
+    /*verilator no_inline_task*/
     route_t route = route_to(1, 0, 0);
     bytes_t chunks [$];
     bytes_t long_body;
@@ -541,6 +557,7 @@
   endtask
 
   task automatic test_chunk_errors();
+    /*verilator no_inline_task*/
     route_t route = route_to(1, 0, 0);
     bytes_t chunks [$];
     bytes_t chunk;
@@ -585,6 +602,7 @@
 
   // three requests are held, a fourth is dropped
   task automatic test_room();
+    /*verilator no_inline_task*/
     route_t route, first, second, third;
     int kinds3;
     int requests_before, requests_after, held;
@@ -624,6 +642,7 @@
   bytes_t up_chunk;
 
   task automatic core_up_load(input int id);
+    /*verilator no_inline_task*/
     route_t route = route_to(1, 0, 0);
     bytes_t body;
     body.push_back(8'h02);
@@ -637,15 +656,18 @@
   endtask
 
   task automatic core_up_post();
+    /*verilator no_inline_task*/
     reg_write32(16'h0624, {18'd0, 6'(up_chunk.size()), 7'd0, 1'b1});
   endtask
 
   task automatic core_up_request(input int id);
+    /*verilator no_inline_task*/
     core_up_load(id);
     core_up_post();
   endtask
 
   task automatic test_up();
+    /*verilator no_inline_task*/
     bytes_t box, padded, reply_chunk;
     logic [31:0] status, word;
     route_t route = route_to(1, 0, 0);
@@ -739,6 +761,7 @@
   int           expected_chunk;
 
   task automatic replay_wait_pulse(input int within_cycles);
+    /*verilator no_inline_task*/
     longint deadline = cycle + within_cycles;
     while (irq_pulses == replay_pulses_start && cycle < deadline) @(posedge clk);
     check(irq_pulses > replay_pulses_start, "IRQ_HPD pulse");
@@ -747,6 +770,7 @@
   endtask
 
   task automatic replay_line(input string line, input string name);
+    /*verilator no_inline_task*/
     string w0 = word_at(line, 0), w1 = word_at(line, 1), w2 = word_at(line, 2);
     if (w0 == "source") source_interrupt = (w1 == "interrupt");
     else if (w0 == "aux" && w1 == "write" && w2 == "DOWN_REQ") begin
@@ -852,6 +876,7 @@
   endtask
 
   task automatic replay_case(input string name);
+    /*verilator no_inline_task*/
     int file;
     string line;
     string path = {case_directory, "/messages-", name, ".txt"};
@@ -911,6 +936,7 @@
   string case_directory;
 
   task automatic run_message_tests();
+    /*verilator no_inline_task*/
     string names [8] = '{"ack-after-copy", "lost-irq-frame", "repeated-clear", "repeated-request",
                          "second-reply-held", "stale-updated", "three-requests", "two-announcements"};
     if (!$value$plusargs("cases=%s", case_directory)) case_directory = "tests/cases/murphi";

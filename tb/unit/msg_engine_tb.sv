@@ -10,6 +10,7 @@ module msg_engine_tb;
   longint cycle = 0;
 
   task automatic check(input bit condition, input string message);
+    /*verilator no_inline_task*/
     checks++;
     if (!condition) begin
       failures++;
@@ -136,16 +137,41 @@ module msg_engine_tb;
   // register bus
   int reg_worst = 0;
 
+  // The tasks are kept out of line, and Verilator orders the engine's
+  // combinational register decode only after processes it knows to drive the
+  // bus, so one process of its own drives every request.
+  bit          bus_start = 1'b0;
+  bit          bus_at_once = 1'b0;
+  bit          bus_write;
+  logic [15:0] bus_address;
+  logic [31:0] bus_wdata;
+
+  initial forever begin
+    wait (bus_start);
+    if (!bus_at_once) @(negedge clk);
+    reg_req = 1'b1;
+    reg_write = bus_write;
+    reg_addr = bus_address;
+    reg_wdata = bus_wdata;
+    @(negedge clk);
+    reg_req = 1'b0;
+    bus_start = 1'b0;
+  end
+
+  task automatic bus_request(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                             input bit at_once);
+    bus_write = write;
+    bus_address = address;
+    bus_wdata = wdata;
+    bus_at_once = at_once;
+    bus_start = 1'b1;
+    wait (!bus_start);
+  endtask
+
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit err);
     int waited;
-    @(negedge clk);
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = wdata;
-    @(negedge clk);
-    reg_req = 1'b0;
+    bus_request(write, address, wdata, 1'b0);
     waited = 1;
     while (!(engine_ack || sb_ack) && waited < 40) begin
       @(negedge clk);
@@ -158,6 +184,7 @@ module msg_engine_tb;
   endtask
 
   task automatic reg_write32(input logic [15:0] address, input logic [31:0] wdata);
+    /*verilator no_inline_task*/
     logic [31:0] rdata;
     bit err;
     reg_access(1'b1, address, wdata, rdata, err);
@@ -165,6 +192,7 @@ module msg_engine_tb;
   endtask
 
   task automatic reg_read32(input logic [15:0] address, output logic [31:0] rdata);
+    /*verilator no_inline_task*/
     bit err;
     reg_access(1'b0, address, 32'd0, rdata, err);
     check(!err, $sformatf("read of 0x%04h answered with status 1", address));
@@ -216,6 +244,7 @@ module msg_engine_tb;
   endtask
 
   task automatic send_status(input logic [3:0] lanes);
+    /*verilator no_inline_task*/
     bytes_t payload;
     payload.push_back(8'(lanes));
     input_pair.get();
@@ -250,6 +279,7 @@ module msg_engine_tb;
   localparam int PULSE_CYCLES = 67500;
 
   task automatic take_output(input bytes_t frame);
+    /*verilator no_inline_task*/
     byte unsigned header;
     bytes_t body;
     if (frame.size() < 5 || frame[0] != 8'h55 || frame[1] != 8'hD5) return;
@@ -353,6 +383,7 @@ module msg_engine_tb;
 
   task automatic aux_transaction(input logic [3:0] command, input logic [19:0] address,
                                  input int length, input bytes_t data, output bytes_t reply);
+    /*verilator no_inline_task*/
     bytes_t payload;
     bit     answered = 0;
     payload.push_back({command, address[19:16]});
@@ -377,12 +408,14 @@ module msg_engine_tb;
   endtask
 
   task automatic aux_write(input logic [19:0] address, input bytes_t data);
+    /*verilator no_inline_task*/
     bytes_t reply;
     aux_transaction(4'h8, address, data.size(), data, reply);
     check(reply.size() == 1 && reply[0] == 8'h00, $sformatf("native write to 0x%05h not acknowledged", address));
   endtask
 
   task automatic aux_read(input logic [19:0] address, input int length, output bytes_t data);
+    /*verilator no_inline_task*/
     bytes_t reply, none;
     aux_transaction(4'h9, address, length, none, reply);
     check(reply.size() == length + 1 && reply[0] == 8'h00,
@@ -395,12 +428,14 @@ module msg_engine_tb;
   endfunction
 
   task automatic aux_read_byte(input logic [19:0] address, output byte unsigned value);
+    /*verilator no_inline_task*/
     bytes_t data;
     aux_read(address, 1, data);
     value = read_byte(data, 0);
   endtask
 
   task automatic aux_write_byte(input logic [19:0] address, input byte unsigned value);
+    /*verilator no_inline_task*/
     bytes_t data;
     data.push_back(value);
     aux_write(address, data);
@@ -408,11 +443,13 @@ module msg_engine_tb;
 
   // DPCD through the register bus
   task automatic dpcd_reg_write(input logic [19:0] address, input byte unsigned value);
+    /*verilator no_inline_task*/
     reg_write32(16'h063C, 32'(address));
     reg_write32(16'h0640, 32'(value));
   endtask
 
   task automatic dpcd_reg_read(input logic [19:0] address, output byte unsigned value);
+    /*verilator no_inline_task*/
     logic [31:0] rdata;
     reg_write32(16'h063C, 32'(address));
     reg_read32(16'h0640, rdata);
@@ -421,6 +458,7 @@ module msg_engine_tb;
 
   // topology memory
   task automatic topology_write_bytes(input int address, input bytes_t data);
+    /*verilator no_inline_task*/
     logic [31:0] word;
     int first = address & ~3;
     int last = (address + data.size() + 3) & ~3;

@@ -1,8 +1,10 @@
   task automatic expect_bytes(input bytes_t got, input bytes_t expected, input string what);
+    /*verilator no_inline_task*/
     check(got == expected, $sformatf("%s: got%s, expected%s", what, show(got), show(expected)));
   endtask
 
   task automatic expect_byte(input logic [19:0] address, input byte unsigned expected, input string what);
+    /*verilator no_inline_task*/
     byte unsigned value;
     aux_read_byte(address, value);
     check(value == expected, $sformatf("%s: DPCD 0x%05h reads %02h, expected %02h", what, address, value, expected));
@@ -10,6 +12,7 @@
 
   // DPCD contents of the table
   task automatic test_dpcd_constants();
+    /*verilator no_inline_task*/
     bytes_t data;
     $display("test dpcd_constants");
     aux_read(20'h00000, 8, data);
@@ -26,6 +29,7 @@
   endtask
 
   task automatic test_guid();
+    /*verilator no_inline_task*/
     bytes_t guid, data;
     logic [31:0] word;
     $display("test guid");
@@ -46,6 +50,7 @@
   endtask
 
   task automatic test_link_config();
+    /*verilator no_inline_task*/
     bytes_t config_bytes, data;
     logic [31:0] status;
     $display("test link_config");
@@ -62,6 +67,7 @@
 
   // toggle rule and stored reply
   task automatic test_toggle();
+    /*verilator no_inline_task*/
     bytes_t data, reply, none;
     byte unsigned value;
     int repeats;
@@ -92,6 +98,7 @@
   endtask
 
   task automatic test_i2c();
+    /*verilator no_inline_task*/
     bytes_t reply, none;
     $display("test i2c");
     aux_transaction(4'h0, 20'h00050, 1, '{8'h00}, reply);
@@ -105,6 +112,7 @@
   endtask
 
   task automatic test_dpcd_registers();
+    /*verilator no_inline_task*/
     byte unsigned value;
     logic [31:0] address;
     $display("test dpcd_registers");
@@ -120,10 +128,12 @@
   endtask
 
   task automatic expect_table_status(input byte unsigned expected, input string what);
+    /*verilator no_inline_task*/
     expect_byte(20'h002C0, expected, what);
   endtask
 
   task automatic test_allocation();
+    /*verilator no_inline_task*/
     bytes_t data;
     int pulses;
     logic [31:0] rdata;
@@ -173,6 +183,7 @@
   endtask
 
   task automatic test_lanes();
+    /*verilator no_inline_task*/
     $display("test lanes");
     send_status(4'b0101);
     expect_byte(20'h00202, 8'h07, "LANE0_1_STATUS");
@@ -187,6 +198,7 @@
   endtask
 
   task automatic test_sink_count();
+    /*verilator no_inline_task*/
     $display("test sink_count");
     topology_write_bytes(0, '{8'd2, 8'd3});
     topology_write_bytes(32, '{8'hC0, 8'hFF, 8'h80, 8'd1, 8'h80, 8'd2});
@@ -201,6 +213,7 @@
   endtask
 
   task automatic test_registers();
+    /*verilator no_inline_task*/
     logic [31:0] rdata;
     bit err;
     $display("test registers");
@@ -237,12 +250,7 @@
         rst = 1'b1;
         repeat (64) @(negedge clk);
         rst = 1'b0;
-        reg_req = 1'b1;
-        reg_write = 1'b1;
-        reg_addr = 16'h063C;
-        reg_wdata = 32'h00105;
-        @(negedge clk);
-        reg_req = 1'b0;
+        bus_request(1'b1, 16'h063C, 32'h00105, 1'b1);
         while (!engine_ack) @(negedge clk);
         check(!engine_err, "register access in the first cycle after reset");
       end
@@ -261,6 +269,7 @@
   endtask
 
   task automatic run_tests();
+    /*verilator no_inline_task*/
     send_status(4'b0000);
     if (only == "" || only == "dpcd_constants") test_dpcd_constants();
     if (only == "" || only == "guid") test_guid();

@@ -54,9 +54,10 @@ def compile_bench(top, sources, uses_model, build_dir, model_lib):
     obj = os.path.join(build_dir, top)
     os.makedirs(obj, exist_ok=True)
     # life analysis off, because Verilator 5.046 folds a variable that a loop
-    # with a timing control and a break changes into its value before the loop
+    # with a timing control and a break changes into its value before the loop;
+    # IMPURE only notes that a task kept out of line uses module variables
     command = ["verilator", "--binary", "--timing", "-fno-life", "-j", "0", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/1ps", "-Itb/unit", "--top-module", top, "-Mdir", obj, "-o", "sim"]
+               "-Wno-IMPURE", "--timescale", "1ns/1ps", "-Itb/unit", "--top-module", top, "-Mdir", obj, "-o", "sim"]
     if uses_model:
         command += ["-CFLAGS", f"-std=c++17 -O1 -I{os.path.join(ROOT, 'model/include')}",
                     "-LDFLAGS", os.path.abspath(model_lib)]

@@ -30,6 +30,20 @@ The full form of `capture_2gbps` reads the words written after the capture from 
 
 The stale-updated case of the message model writes ID 2 at start slot 1 while ID 1 holds slot 1. In the image that write is rejected, because a new payload must start at the first free slot, so the test writes ID 2 at slot 2.
 
+## Control tests
+
+The control tests drive the sideband input pair from the MST source model of
+`tb/tb_source.cpp` and load the topology through the control core's mailbox
+(or, with `+topology_path=register`, through the topology registers, where the
+testbench also posts the plug's up requests through UP_ADDRESS, UP_DATA and
+UP_CONTROL as the firmware would). The short forms share bring-up to save
+simulated time: `control_cases +cases=a,b,...` runs the named tests one after
+the other after one bring-up, `reply_timing +kind_mask=` takes only the
+request kinds whose bits are set, and `enumerate_topology +part=enumeration`
+or `+part=payloads` runs one half of the enumeration test. Every check of a
+test runs in at least one short entry, and the full list runs each test alone
+and at full length.
+
 ## Planted errors
 
 Each transport test run with `+inject=flip_expected` alters one expected counter (unit 3's CRC_ERRORS) and must fail. `+inject=tp_flip` alters one tag of every switch MTP before the probe's check, and the capture test with `+inject=flip_expected` alters one symbol of the fourth record.
