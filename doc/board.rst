@@ -313,6 +313,11 @@ placed at the centre, where the quadrants meet. The capture packer reads
 the capture ports of every quadrant and hands its records to the writer beside
 the SDRAM controller, so the crossing into the sdram domain stays short.
 
+The regions are a plan that the flow does not yet enforce. The static placer
+spreads every unit evenly over the die, and in the first routed image that
+spread puts 80 to 90 % of each failing path's delay in routing (run
+2026-12-21-pnr-complete-routed).
+
 Clock crossings
 ===============
 

@@ -56,6 +56,24 @@ sdram, seed 2: rst_sdram          one net of 8.14 ns from (112,4) to (42,6)
 - The sdram domain spans the whole bottom edge with its pins, and its reset
   and the logger writer's word path cross it.
 
+## Seeds 3 and 4
+
+Seeds 3 and 4 of the same netlist ran later with the same flow. Seed 3 routed
+after 195 iterations (655 s of routing): clk_core 64.70, clk_link 121.20,
+clk_sdram 94.41, clk_cpu 53.48 and clk_usb 77.51 MHz. Its worst core and
+sdram paths are the reset nets themselves:
+
+```
+core, seed 3: rst_core     0.86 ns logic, 14.60 ns routing
+sdram, seed 3: rst_sdram   0.68 ns logic, 9.91 ns routing
+link, seed 3: result FIFO  read-ready synchronizer, 0.96 ns logic, 7.29 ns routing
+```
+
+rst_core drives 12,085 cell inputs and, since the stream counters clear their
+low parts synchronously, some of them through LUTs. Seed 4 did not route:
+router2 went from 27 overused wires at iteration 64 to 1,386 at iteration 98
+and was stopped.
+
 ## Router and placer variants
 
 Two variants ran on the same netlist. Seed 2 with `--tmg-ripup` (timing-driven
@@ -69,6 +87,7 @@ with the static placer and router2 without timing-driven rip-up.
 
 ## Next
 
-RTL fixes in order: a register stage in the logger packer's request and
-entry decision, local reset copies for the sdram and core domains, and a
-shorter CRC loop. None of them is in this run.
+RTL fixes in order: local reset copies for the core and sdram domains, with
+the stream counters' synchronous clear taken from a local copy, a register
+stage in the logger packer's request and entry decision, and a shorter CRC
+loop. None of them is in these runs.
