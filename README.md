@@ -95,8 +95,8 @@ the complete image exists. Figures name the commit or run that made them.
 | a dump's padding after an sdram reset can be told from data | the dump response ends with a trailer giving the count of words read from SDRAM; `dump_sdram_reset` | CI short list (d127cf0) |
 | a source model enumerates a three-level topology from the pins and sixteen streams are then checked | `enumerate_topology` full form: 3 branches and 4 sinks by LINK_ADDRESS, REMOTE_DPCD_READ and REMOTE_I2C_READ, sixteen payloads allocated, ACT, 0 stream unit counters different from the model; the same with the topology and the plug written through registers (`enumerate_topology_register`) | full forms on the tree of d127cf0; short forms in CI (d127cf0) |
 | every sideband request's reply starts within 200 µs | `reply_timing` full form from the pins: worst reply start 49.29 µs after the request's last AUX write for every request type under the test's load, held reply within 38.30 µs of the freeing clear; engine unit testbench: worst chunk readable 257 core cycles after the completing frame (limit 3,000) | full form on the tree of d127cf0; short forms and unit bench in CI (d127cf0) |
-| a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` at all four corners, 40 of 40 each: the next frame starts at most 19.9909 µs after the lost one, within 20.0020 µs; busy form 22.34 µs against 35.65 µs | runs/2026-12-21-tb-build (RTL of 553585d); two corners in CI (d127cf0) |
-| the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep`, `lost_irq_frame`, `two_announcements` pass | CI short list (d127cf0) |
+| a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` full forms at all four corners, 40 of 40 each: the next frame starts at most 19.9909 µs after the lost one, within 20.0020 µs; busy form ends 22.79 µs after it against 35.65 µs | full forms on the tree of d127cf0; two corners in CI (d127cf0) |
+| the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep`, `lost_irq_frame`, `two_announcements` pass; all 19 control-section entries of the full list pass | CI short list (d127cf0); full list's control section on the tree of d127cf0 |
 | an RV32I control core written here, with firmware in C built in CI | 161 self-test cases from the unprivileged specification pass; the firmware fills the topology memory, posts plug and unplug up requests and takes statistics snapshots in its unit testbench | unit testbenches in CI (d127cf0) |
 | gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on the complete image (worst setup slack 5.099 ns, hold 0.036 ns); the check fails on a missing and a late path | runs/2026-12-21-pnr-complete-routed, seed 2 |
 | USB and SDRAM budgets on the routed image | USB output setup 0.763 ns, input setup 1.726 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget) | runs/2026-12-21-pnr-complete-routed, seed 2 |
