@@ -683,6 +683,7 @@ def main():
     def domain_of(name):
         groups = registers.get(name)
         return groups[0][0] if groups and len(groups) == 1 else None
+
     for crossing in crossings:
         if crossing.mechanism is not None or crossing.kind not in ("data", "memory ports"):
             continue
