@@ -1,7 +1,9 @@
-module reset_sync (
-  input  logic clk,
-  input  logic arst,
-  output logic rst
+module reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              arst,
+  output logic [COPIES-1:0] rst
 );
 
   (* async_reg = "true" *) logic [1:0] hold;
@@ -11,6 +13,18 @@ module reset_sync (
     else      hold <= {hold[0], 1'b0};
   end
 
-  assign rst = hold[1];
+  // one register for each group of loads, all released in the same cycle.
+  // keep stops synthesis from merging the copies back into one net.
+  if (COPIES == 1) begin : single
+    assign rst = hold[1];
+  end else begin : fanout
+    for (genvar i = 0; i < COPIES; i++) begin : copy
+      (* keep *)
+      always_ff @(posedge clk or posedge arst) begin
+        if (arst) rst[i] <= 1'b1;
+        else      rst[i] <= hold[1];
+      end
+    end
+  end
 
 endmodule

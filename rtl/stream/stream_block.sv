@@ -2,7 +2,7 @@ module stream_block #(
   parameter int TP_WIDTH = 208
 ) (
   input  logic                  clk_core,
-  input  logic                  rst_core,
+  input  logic [3:0]            rst_core,
 
   input  logic [4*TP_WIDTH-1:0] engine_tp,
   input  logic [111:0]          unit_payload_id,
@@ -75,7 +75,7 @@ module stream_block #(
 
     stream_engine #(.ENGINE(e)) unit_engine (
       .clk_core       (clk_core),
-      .rst_core       (rst_core),
+      .rst_core       (rst_core[e]),
       .tp_valid       (tp_valid),
       .tp_word        (tp_word),
       .tp_symbols     (tp_symbols),

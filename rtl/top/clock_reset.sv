@@ -3,7 +3,9 @@ module clock_reset #(
   parameter int SDRAM_SHIFT_FPHASE = 6,
   parameter int USB_CPHASE         = 18,
   parameter int USB_FPHASE         = 3,
-  parameter int SOFT_RESET_CYCLES  = 64
+  parameter int SOFT_RESET_CYCLES  = 64,
+  parameter int CORE_COPIES        = 1,
+  parameter int SDRAM_COPIES       = 1
 ) (
   input  logic       osc_25m,
   input  logic       usb_clk_pad,
@@ -15,9 +17,9 @@ module clock_reset #(
   output logic       clk_usb,
 
   output logic       rst_por,
-  output logic       rst_core,
+  output logic [CORE_COPIES-1:0]  rst_core,
   output logic       rst_cpu,
-  output logic       rst_sdram,
+  output logic [SDRAM_COPIES-1:0] rst_sdram,
   output logic       rst_usb,
   output logic [2:0] pll_locked,
 
@@ -151,8 +153,8 @@ module clock_reset #(
 
   // domain resets
   reset_sync u_rst_cpu   (.clk(clk_cpu),   .arst(rst_por),                  .rst(rst_cpu));
-  reset_sync u_rst_core  (.clk(clk_core),  .arst(rst_por | stretch_core),   .rst(rst_core));
-  reset_sync u_rst_sdram (.clk(clk_sdram), .arst(rst_por | stretch_sdram),  .rst(rst_sdram));
+  reset_sync #(.COPIES(CORE_COPIES))  u_rst_core  (.clk(clk_core),  .arst(rst_por | stretch_core),  .rst(rst_core));
+  reset_sync #(.COPIES(SDRAM_COPIES)) u_rst_sdram (.clk(clk_sdram), .arst(rst_por | stretch_sdram), .rst(rst_sdram));
   reset_sync u_rst_usb   (.clk(clk_usb),   .arst(usb_arst | stretch_usb),   .rst(rst_usb));
 
 endmodule

@@ -31,16 +31,23 @@ module moreen_top (
   // clocks and resets
   logic       clk_core, clk_cpu, clk_sdram, clk_sdram_shift, clk_usb, clk_link;
   logic       rst_por, rst_core, rst_cpu, rst_sdram, rst_usb, rst_link;
+  logic [10:0] rst_core_unit;
+  logic [4:0]  rst_sdram_unit;
   logic [2:0] pll_locked;
   logic [3:0] soft_reset;
   logic       link_soft_reset;
 
-  clock_reset u_clocks (
+  // each unit takes its own copy of the core and sdram resets, released in
+  // the same cycle, to keep the reset nets short
+  clock_reset #(.CORE_COPIES(11), .SDRAM_COPIES(5)) u_clocks (
     .osc_25m, .usb_clk_pad(usb_clk),
     .clk_core, .clk_cpu, .clk_sdram, .clk_sdram_shift, .clk_usb,
-    .rst_por, .rst_core, .rst_cpu, .rst_sdram, .rst_usb, .pll_locked,
+    .rst_por, .rst_core(rst_core_unit), .rst_cpu, .rst_sdram(rst_sdram_unit), .rst_usb, .pll_locked,
     .soft_reset, .link_soft_reset
   );
+
+  assign rst_core  = rst_core_unit[0];
+  assign rst_sdram = rst_sdram_unit[0];
 
   // link receiver
   logic [79:0]  link_word;
@@ -52,22 +59,46 @@ module moreen_top (
   logic [3:0]   down_cause, down_group;
   logic [31:0]  realign_time;
 
-  logic         core_reg_req, core_reg_write;
-  logic [15:0]  core_reg_addr;
-  logic [31:0]  core_reg_wdata;
+  // core register slices: 0 link, 1 sideband, 2 engine, 3 transport,
+  // 4 streams, 5 stats, 6 capture
+  localparam int CORE_SLICES = 7;
+
+  logic         bus_req, bus_write;
+  logic [15:0]  bus_addr;
+  logic [31:0]  bus_wdata;
+  logic [CORE_SLICES-1:0] core_reg_req, core_reg_write;
+  logic [15:0]  core_reg_addr  [CORE_SLICES];
+  logic [31:0]  core_reg_wdata [CORE_SLICES];
+
+  // one registered copy of the request near each slice
+  for (genvar k = 0; k < CORE_SLICES; k++) begin : request_copy
+    (* keep *)
+    always_ff @(posedge clk_core or posedge rst_core) begin
+      if (rst_core) core_reg_req[k] <= 1'b0;
+      else          core_reg_req[k] <= bus_req;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      core_reg_write[k] <= bus_write;
+      core_reg_addr[k]  <= bus_addr;
+      core_reg_wdata[k] <= bus_wdata;
+    end
+  end
+
   logic         link_reg_ack, link_reg_err, sideband_reg_ack, sideband_reg_err;
   logic [31:0]  link_reg_rdata, sideband_reg_rdata;
 
   link_rx u_link_rx (
     .fe_clk_pad(fe_clk_p), .fe_data_pad(fe_data_p),
-    .rst_por, .clk_core, .rst_core, .link_soft_reset,
+    .rst_por, .clk_core, .rst_core(rst_core_unit[1]), .link_soft_reset,
     .clk_link, .rst_link,
     .link_word, .link_valid, .link_block_start, .link_data_block,
     .core_valid, .core_symbols, .core_mtp_start, .core_loss,
     .aligned_core, .lanes_locked_core, .clock_running_core, .link_in_reset_core,
     .down_start, .down_cause, .down_group, .lock_event, .realign_time,
-    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
-    .reg_wdata(core_reg_wdata), .reg_ack(link_reg_ack), .reg_err(link_reg_err),
+    .reg_req(core_reg_req[0]), .reg_write(core_reg_write[0]), .reg_addr(core_reg_addr[0]),
+    .reg_wdata(core_reg_wdata[0]), .reg_ack(link_reg_ack), .reg_err(link_reg_err),
     .reg_rdata(link_reg_rdata)
   );
 
@@ -80,14 +111,14 @@ module moreen_top (
   logic       announce;
 
   sideband u_sideband (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core_unit[2]),
     .sb_in_pad(sb_in_p), .sb_out_pad(sb_out_p),
     .aligned_core,
     .aux_reply_valid, .aux_reply_ready, .aux_reply_data, .aux_reply_last,
     .aux_request_valid, .aux_request_data, .aux_request_end, .aux_request_good, .aux_request_toggle,
     .front_end_lanes, .announce,
-    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
-    .reg_wdata(core_reg_wdata), .reg_ack(sideband_reg_ack), .reg_err(sideband_reg_err),
+    .reg_req(core_reg_req[1]), .reg_write(core_reg_write[1]), .reg_addr(core_reg_addr[1]),
+    .reg_wdata(core_reg_wdata[1]), .reg_ack(sideband_reg_ack), .reg_err(sideband_reg_err),
     .reg_rdata(sideband_reg_rdata)
   );
 
@@ -107,7 +138,7 @@ module moreen_top (
   logic [31:0] engine_reg_rdata;
 
   msg_engine u_engine (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core_unit[3]),
     .aux_request_valid, .aux_request_data, .aux_request_end, .aux_request_good, .aux_request_toggle,
     .aux_reply_valid, .aux_reply_data, .aux_reply_last, .aux_reply_ready,
     .front_end_lanes, .announce,
@@ -119,8 +150,8 @@ module moreen_top (
     .event_up_valid(event_valid[6]), .event_up_code(event_code[8*6 +: 8]), .event_up_data(event_data[24*6 +: 24]),
     .event_error_valid(event_valid[7]), .event_error_code(event_code[8*7 +: 8]),
     .event_error_data(event_data[24*7 +: 24]),
-    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
-    .reg_wdata(core_reg_wdata), .reg_ack(engine_reg_ack), .reg_err(engine_reg_err),
+    .reg_req(core_reg_req[2]), .reg_write(core_reg_write[2]), .reg_addr(core_reg_addr[2]),
+    .reg_wdata(core_reg_wdata[2]), .reg_ack(engine_reg_ack), .reg_err(engine_reg_err),
     .reg_rdata(engine_reg_rdata)
   );
 
@@ -133,7 +164,7 @@ module moreen_top (
   logic [31:0]            transport_reg_rdata;
 
   transport #(.STAGES(2), .TP_WIDTH(TP_WIDTH), .UNITS(4)) u_transport (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_core_unit[4]),
     .core_valid, .core_symbols, .core_mtp_start, .core_loss, .lanes_locked_core,
     .down_start, .down_cause, .down_group, .lock_event, .realign_time,
     .alloc_valid, .alloc_id, .alloc_start, .alloc_count, .alloc_done, .alloc_rejected, .act_switch,
@@ -141,8 +172,8 @@ module moreen_top (
     .unit_payload_id, .unit_slot_count, .unit_tp,
     .stat_snapshot, .stat_clear,
     .event_valid(event_valid[4:0]), .event_code(event_code[39:0]), .event_data(event_data[119:0]),
-    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
-    .reg_wdata(core_reg_wdata), .reg_ack(transport_reg_ack), .reg_err(transport_reg_err),
+    .reg_req(core_reg_req[3]), .reg_write(core_reg_write[3]), .reg_addr(core_reg_addr[3]),
+    .reg_wdata(core_reg_wdata[3]), .reg_ack(transport_reg_ack), .reg_err(transport_reg_err),
     .reg_rdata(transport_reg_rdata)
   );
 
@@ -161,10 +192,10 @@ module moreen_top (
   end
 
   stream_block #(.TP_WIDTH(TP_WIDTH)) u_streams (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core_unit[8:5]),
     .engine_tp(unit_tp), .unit_payload_id(stream_payload_id), .unit_slot_count,
-    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
-    .reg_wdata(core_reg_wdata), .reg_ack(streams_reg_ack), .reg_err(streams_reg_err),
+    .reg_req(core_reg_req[4]), .reg_write(core_reg_write[4]), .reg_addr(core_reg_addr[4]),
+    .reg_wdata(core_reg_wdata[4]), .reg_ack(streams_reg_ack), .reg_err(streams_reg_err),
     .reg_rdata(streams_reg_rdata),
     .stat_snapshot, .stat_clear,
     .cap_valid, .cap_count, .cap_symbols, .frame_start,
@@ -177,9 +208,9 @@ module moreen_top (
   logic [31:0] stats_reg_rdata;
 
   stats_log #(.EVENT_PORTS(EVENT_PORTS)) u_stats (
-    .clk_core, .rst_core,
-    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
-    .reg_wdata(core_reg_wdata), .reg_ack(stats_reg_ack), .reg_err(stats_reg_err),
+    .clk_core, .rst_core(rst_core_unit[9]),
+    .reg_req(core_reg_req[5]), .reg_write(core_reg_write[5]), .reg_addr(core_reg_addr[5]),
+    .reg_wdata(core_reg_wdata[5]), .reg_ack(stats_reg_ack), .reg_err(stats_reg_err),
     .reg_rdata(stats_reg_rdata),
     .stat_snapshot, .stat_clear,
     .ev_crc, .ev_void, .ev_void_cause, .ev_framing, .ev_frame_time, .ev_line_time, .ev_line_count,
@@ -201,23 +232,42 @@ module moreen_top (
 
   // core register slices answer only their own page
   // a slice may hold read data between its answers, so data counts only with
-  // its ack, and the merged answer is registered once on its way to the crossing
+  // its ack. each answer is registered near its slice and the merged answer
+  // once more on its way to the crossing.
   logic        core_reg_ack, core_reg_err;
   logic [31:0] core_reg_rdata;
+  logic [CORE_SLICES-1:0] unit_ack, unit_err, answer_ack, answer_err;
+  logic [31:0] unit_rdata [CORE_SLICES];
+  logic [31:0] answer_rdata [CORE_SLICES];
   logic        slice_ack, slice_err;
   logic [31:0] slice_rdata;
 
+  assign unit_ack = {capture_reg_ack, stats_reg_ack, streams_reg_ack, transport_reg_ack, engine_reg_ack,
+                     sideband_reg_ack, link_reg_ack};
+  assign unit_err = {capture_reg_err, stats_reg_err, streams_reg_err, transport_reg_err, engine_reg_err,
+                     sideband_reg_err, link_reg_err};
+  assign unit_rdata = '{link_reg_rdata, sideband_reg_rdata, engine_reg_rdata, transport_reg_rdata,
+                        streams_reg_rdata, stats_reg_rdata, capture_reg_rdata};
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      answer_ack <= '0;
+      answer_err <= '0;
+    end else begin
+      answer_ack <= unit_ack;
+      answer_err <= unit_ack & unit_err;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < CORE_SLICES; k++) answer_rdata[k] <= unit_ack[k] ? unit_rdata[k] : '0;
+  end
+
   always_comb begin
-    slice_ack   = link_reg_ack | sideband_reg_ack | engine_reg_ack | transport_reg_ack | capture_reg_ack
-                | stats_reg_ack | streams_reg_ack;
-    slice_err   = (link_reg_ack & link_reg_err) | (sideband_reg_ack & sideband_reg_err)
-                | (engine_reg_ack & engine_reg_err) | (transport_reg_ack & transport_reg_err)
-                | (capture_reg_ack & capture_reg_err) | (stats_reg_ack & stats_reg_err)
-                | (streams_reg_ack & streams_reg_err);
-    slice_rdata = ({32{link_reg_ack}} & link_reg_rdata) | ({32{sideband_reg_ack}} & sideband_reg_rdata)
-                | ({32{engine_reg_ack}} & engine_reg_rdata) | ({32{transport_reg_ack}} & transport_reg_rdata)
-                | ({32{capture_reg_ack}} & capture_reg_rdata) | ({32{stats_reg_ack}} & stats_reg_rdata)
-                | ({32{streams_reg_ack}} & streams_reg_rdata);
+    slice_ack   = |answer_ack;
+    slice_err   = |answer_err;
+    slice_rdata = '0;
+    for (int k = 0; k < CORE_SLICES; k++) slice_rdata = slice_rdata | answer_rdata[k];
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -270,7 +320,7 @@ module moreen_top (
     .domain_in_reset({rst_usb, rst_sdram, rst_core, link_in_reset_core}),
     .soft_reset,
     .clk_core, .rst_core,
-    .core_reg_req, .core_reg_write, .core_reg_addr, .core_reg_wdata,
+    .core_reg_req(bus_req), .core_reg_write(bus_write), .core_reg_addr(bus_addr), .core_reg_wdata(bus_wdata),
     .core_reg_ack, .core_reg_err, .core_reg_rdata,
     .clk_sdram, .rst_sdram,
     .sdram_reg_req, .sdram_reg_write, .sdram_reg_addr, .sdram_reg_wdata,
@@ -312,13 +362,13 @@ module moreen_top (
 
   // capture
   capture u_capture (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core_unit[10]),
     .cap_valid, .cap_count, .cap_symbols, .frame_start, .ev_crc, .act_switch, .link_down_start,
-    .reg_req(core_reg_req), .reg_write(core_reg_write), .reg_addr(core_reg_addr),
-    .reg_wdata(core_reg_wdata), .reg_ack(capture_reg_ack), .reg_err(capture_reg_err),
+    .reg_req(core_reg_req[6]), .reg_write(core_reg_write[6]), .reg_addr(core_reg_addr[6]),
+    .reg_wdata(core_reg_wdata[6]), .reg_ack(capture_reg_ack), .reg_err(capture_reg_err),
     .reg_rdata(capture_reg_rdata),
     .event_valid(event_valid[9:8]), .event_code(event_code[79:64]), .event_data(event_data[239:192]),
-    .clk_sdram, .rst_sdram,
+    .clk_sdram, .rst_sdram(rst_sdram_unit[1]),
     .wr_valid(cap_wr_valid), .wr_ready(cap_wr_ready), .wr_addr(cap_wr_addr), .wr_data(cap_wr_data),
     .wr_urgent(cap_wr_urgent), .wr_done(cap_wr_done),
     .cap_busy, .cap_ring, .cap_start, .cap_words,
@@ -336,7 +386,7 @@ module moreen_top (
   raw_logger u_logger (
     .clk_link, .rst_link,
     .link_word, .link_valid, .link_block_start, .link_data_block,
-    .clk_sdram, .rst_sdram,
+    .clk_sdram, .rst_sdram(rst_sdram_unit[2]),
     .wr_valid, .wr_ready, .wr_addr, .wr_data, .wr_urgent, .wr_done,
     .log_busy, .log_ring, .log_start, .log_words,
     .reg_req(sdram_reg_req), .reg_write(sdram_reg_write), .reg_addr(sdram_reg_addr),
@@ -351,7 +401,7 @@ module moreen_top (
   logic [31:0] rd_data;
 
   readout u_readout (
-    .clk_sdram, .rst_sdram,
+    .clk_sdram, .rst_sdram(rst_sdram_unit[3]),
     .dump_valid(dump_req_valid), .dump_ready(dump_req_ready), .dump_addr(dump_req_addr),
     .dump_count(dump_req_count), .dump_tag(dump_req_tag),
     .out_valid(dump_data_valid), .out_ready(dump_data_ready), .out_data(dump_data), .out_tag(),
@@ -364,7 +414,7 @@ module moreen_top (
   logic sdram_initialized;
 
   sdram_ctrl #(.CAPTURE_FALLING(1'b0)) u_sdram (
-    .clk_sdram, .rst_sdram, .clk_sdram_shift,
+    .clk_sdram, .rst_sdram(rst_sdram_unit[4]), .clk_sdram_shift,
     .wr_valid, .wr_ready, .wr_addr, .wr_data, .wr_urgent, .wr_done,
     .cap_wr_valid, .cap_wr_ready, .cap_wr_addr, .cap_wr_data, .cap_wr_urgent, .cap_wr_done,
     .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_req_count, .rd_data_valid, .rd_data,

@@ -56,7 +56,7 @@ module stream_unit_tb;
 
   stream_block dut (
     .clk_core        (clk),
-    .rst_core        (rst),
+    .rst_core        ({4{rst}}),
     .engine_tp       ({4{tp}}),
     .unit_payload_id (payload_id),
     .unit_slot_count (slot_count),
