@@ -51,8 +51,8 @@ module capture_pack (
   end
 
   // arbiter
-  // rows land four cycles after their pop, and the credits keep the
-  // landing queue from overflowing
+  // rows land four cycles after their pop and their information a cycle
+  // later, and the credits keep the landing queue from overflowing
   logic [15:0] eligible, above, pop_q;
   logic [3:0]  grant_unit, first_above, first_any;
   logic [3:0]  outstanding;
@@ -107,15 +107,15 @@ module capture_pack (
   end
 
   // the symbol count of a row is the position of its first FILL, and a row
-  // that starts with FILL is a marker; the search runs over four groups of
-  // four symbols side by side
+  // that starts with FILL is a marker; the FILL flags are registered with the
+  // row's unit and lost count, and the search then runs over four groups of
+  // four symbols side by side, so a row's information lands a cycle after
+  // its chunks
   logic [15:0] is_fill;
   logic [3:0]  group_fill;
   logic [1:0]  group_first [4];
   logic [1:0]  group;
-
   always_comb begin
-    for (int i = 0; i < 16; i++) is_fill[i] = row_or[9*i +: 9] == FILL;
     for (int g = 0; g < 4; g++) begin
       group_fill[g]  = is_fill[4*g +: 4] != '0;
       group_first[g] = is_fill[4*g] ? 2'd0 : is_fill[4*g+1] ? 2'd1 : is_fill[4*g+2] ? 2'd2 : 2'd3;
@@ -127,14 +127,35 @@ module capture_pack (
   // landing queue in distributed ram
   // the row is kept in four chunk memories that the chunk stage reads in
   // place; unit, count and a marker's lost count go to the row stage
-  logic [3:0]  land_write, land_read;
+  logic [3:0]  land_write, land_read, land_slot;
   logic [4:0]  land_level;
-  logic        land_valid;
+  logic        land_valid, land_fill;
   logic [32:0] land_info [16];
   logic [32:0] land_head;
   logic [3:0]  lay_slot;
   logic [1:0]  lay_chunk;
   logic [35:0] chunk_out [4];
+
+  // row information, a cycle behind its chunks
+  logic        info_valid;
+  logic [3:0]  info_slot, info_unit;
+  logic [23:0] info_lost;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      info_valid <= 1'b0;
+      info_slot  <= '0;
+      info_unit  <= '0;
+      info_lost  <= '0;
+      is_fill    <= '0;
+    end else begin
+      info_valid <= flight_valid[3];
+      info_slot  <= land_write;
+      info_unit  <= flight_unit[3];
+      info_lost  <= row_or[32:9];
+      for (int i = 0; i < 16; i++) is_fill[i] <= row_or[9*i +: 9] == FILL;
+    end
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_chunk
     logic [35:0] chunks [16];
@@ -147,23 +168,32 @@ module capture_pack (
   end
 
   always_ff @(posedge clk_core) begin
-    if (flight_valid[3]) land_info[land_write] <= {flight_unit[3], row_count, row_or[32:9]};
+    if (info_valid) land_info[info_slot] <= {info_unit, row_count, info_lost};
   end
 
-  assign land_head  = land_info[land_read];
-  assign land_valid = land_level != '0;
+  // the head of the queue waits in a register, so the context read starts
+  // from a register rather than from the queue memory
+  assign land_fill = land_level != '0 && (!land_valid || land_take);
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       land_write  <= '0;
       land_read   <= '0;
       land_level  <= '0;
+      land_valid  <= 1'b0;
+      land_head   <= '0;
+      land_slot   <= '0;
       outstanding <= '0;
       credit_ok   <= 1'b1;
     end else begin
       land_write  <= land_write + 4'(flight_valid[3]);
-      land_read   <= land_read + 4'(land_take);
-      land_level  <= land_level + 5'(flight_valid[3]) - 5'(land_take);
+      land_read   <= land_read + 4'(land_fill);
+      land_level  <= land_level + 5'(info_valid) - 5'(land_fill);
+      land_valid  <= land_fill || (land_valid && !land_take);
+      if (land_fill) begin
+        land_head <= land_info[land_read];
+        land_slot <= land_read;
+      end
       outstanding <= outstanding + 4'(issue) - 4'(land_take);
       credit_ok   <= outstanding + 4'(issue) - 4'(land_take) < 4'(CREDITS);
     end
@@ -364,7 +394,7 @@ module capture_pack (
         head_count  <= land_head[28:24];
         head_marker <= land_head[28:24] == '0;
         head_lost   <= land_head[23:0];
-        head_slot   <= land_read;
+        head_slot   <= land_slot;
         source      <= (head_take && head_unit == land_unit) ? next_state : stored;
       end
       if (land_take && !clear) head_valid <= 1'b1;

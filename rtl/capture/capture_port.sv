@@ -28,7 +28,6 @@ module capture_port (
   logic [QUEUE_LOG2+1:0] write_addr, read_addr;
   logic [QUEUE_LOG2-1:0] write_ptr [4];
   logic [QUEUE_LOG2-1:0] read_ptr [4];
-  logic [QUEUE_LOG2-1:0] write_next, read_next;
   logic [PW-1:0]         level [4];
   logic [PW-1:0]         level_next [4];
   logic [3:0]            lost_any, lost_any_next, full, due, first_due, store, row_store, marker_store, lose;
@@ -68,35 +67,43 @@ module capture_port (
     for (int i = 0; i < 4; i++) if (pop[i]) pop_stream = 2'(i);
   end
 
-  // lost counts in distributed ram, updated a cycle after the loss and read
-  // as 0 at the stream's first loss because a core reset leaves the memory
-  // as it was; a marker takes the sum on its way into the block ram
+  // lost counts in distributed ram, read in the cycle of the loss and
+  // updated a cycle later, and read as 0 at the stream's first loss because
+  // a core reset leaves the memory as it was; a marker takes the sum on its
+  // way into the block ram
+  // a loss of the stream that is being written back in the cycle of its read
+  // sees the old count, so it takes the sum of that write from sum_last
+  logic [23:0] lost_read, sum_last;
+  logic        count_chain;
+
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       count_stream <= '0;
       count_add    <= '0;
       count_first  <= 1'b0;
+      count_chain  <= 1'b0;
       count_lose   <= 1'b0;
       count_marker <= 1'b0;
     end else begin
       count_stream <= stream;
       count_add    <= taken ? cap_count : 5'd0;
       count_first  <= !lost_any[stream];
+      count_chain  <= count_lose && !count_marker && count_stream == stream;
       count_lose   <= lose != '0;
       count_marker <= store_marker;
     end
   end
 
   always_ff @(posedge clk_core) begin
+    lost_read <= lost[stream];
+    sum_last  <= lost_sum;
     if (count_lose && !count_marker) lost[count_stream] <= lost_sum;
   end
 
-  assign lost_base = count_first ? 24'd0 : lost[count_stream];
+  assign lost_base = count_first ? 24'd0 : (count_chain ? sum_last : lost_read);
   assign lost_add  = {1'b0, lost_base} + 25'(count_add);
   assign lost_sum  = lost_add[24] ? LOST_MAX : lost_add[23:0];
 
-  assign write_next = write_ptr[stream] + 1'b1;
-  assign read_next  = read_ptr[pop_stream] + 1'b1;
 
   always_comb begin
     level_zero = 1'b1;
@@ -130,8 +137,8 @@ module capture_port (
       idle          <= level_zero && lost_any == '0;
       lost_any      <= lost_any_next;
       for (int i = 0; i < 4; i++) begin
-        if (store[i]) write_ptr[i] <= write_next;
-        if (pop[i]) read_ptr[i] <= read_next;
+        if (store[i]) write_ptr[i] <= write_ptr[i] + 1'b1;
+        if (pop[i]) read_ptr[i] <= read_ptr[i] + 1'b1;
         if (store[i] != pop[i]) level[i] <= level_next[i];
         // a row counts as readable once written into the block ram, a cycle
         // after it is counted in the level

@@ -57,17 +57,21 @@ module capture_writer (
   logic [4:0]  buffer;
   logic [7:0]  last;
   logic [6:0]  entry;
-  logic [5:0]  entry_q, entry_qq;
+  logic [2:0]  entry_q, entry_qq;
   logic [6:0]  words_left;
   logic        header_due;
   logic [31:0] header;
   logic        reading, arriving, read_issue;
-  logic [1:0]  held;
-  logic [35:0] held_entry [3];
-  logic [35:0] held_head, masked, read_q;
-  logic        handshake, produce, use_entry;
-  logic [67:0] gear, gear_loaded;
-  logic [5:0]  fill;
+  logic [2:0]  held, queued;
+  logic [1:0]  queue_write, queue_read;
+  logic [63:0] queue [4];
+  logic [63:0] queue_head, shifted;
+  logic [35:0] read_q;
+  logic [3:0]  keep;
+  logic        handshake, produce, produce_header, produce_data, use_entry, spare_valid;
+  logic [31:0] gear, word, spare;
+  logic [3:0]  phase;
+  logic        phase_last;
   logic [2:0]  in_flight;
 
   // the ring bit is set a core cycle before running rises and held until
@@ -77,11 +81,10 @@ module capture_writer (
   sync_bits u_ack_sync (.clk(clk_sdram), .rst(rst_sdram), .d(pointer_ack), .q(ack_seen));
 
   assign desc_pop   = state == W_IDLE && !desc_empty;
-  // the block ram output passes a fabric register before any logic, so two
-  // reads are on their way and the queue holds three entries
-  assign read_issue = state == W_RECORD && entry != 7'd64
-                      && 3'(held) + 3'(reading) + 3'(arriving) - 3'(use_entry) < 3'd3;
-  assign held_head  = held_entry[0];
+  // the block ram output passes a fabric register before any logic, so with
+  // two reads on their way the queue holds four entries, and the issue looks
+  // at registers only
+  assign read_issue = state == W_RECORD && !entry[6] && !queued[2];
   assign handshake  = wr_valid && wr_ready;
   assign wr_addr    = pointer;
 
@@ -91,7 +94,7 @@ module capture_writer (
   (* no_rw_check *) logic [35:0] staging_even [1024];
   (* no_rw_check *) logic [35:0] staging_odd [1024];
   logic [9:0]  stage_addr;
-  logic [35:0] even_data, odd_data, read_data;
+  logic [35:0] even_data, odd_data;
   logic        odd_q;
 
   always_ff @(posedge clk_core) begin
@@ -109,24 +112,36 @@ module capture_writer (
     odd_q     <= entry[0];
   end
 
-  assign read_data = odd_q ? odd_data : even_data;
-
-  always_ff @(posedge clk_sdram) read_q <= read_data;
-
-  // symbols past the record's count are sent as zeros
-  always_comb begin
-    masked = read_q;
-    for (int k = 0; k < 4; k++) begin
-      if ({entry_qq, 2'(k)} > last) masked[9*k +: 9] = '0;
-    end
+  // symbols past the record's count are sent as zeros; the compare is made
+  // a cycle ahead from the entry number, so the block ram output meets only
+  // the bank select and the mask
+  always_ff @(posedge clk_sdram) begin
+    for (int k = 0; k < 4; k++) keep[k] <= {entry[5:0], 2'(k)} <= last;
+    for (int k = 0; k < 4; k++) read_q[9*k +: 9] <= keep[k] ? (odd_q ? odd_data[9*k +: 9] : even_data[9*k +: 9]) : 9'd0;
   end
 
-  // gearbox from 36-bit entries to 32-bit words; the fill moves in steps of
-  // four, so each word needs at most one entry
-  assign produce     = state == W_RECORD && !header_due && words_left != '0 && (!wr_valid || handshake)
-                       && (fill >= 6'd32 || held != '0);
-  assign use_entry   = produce && fill < 6'd32;
-  assign gear_loaded = use_entry ? gear | ({32'd0, held_head} << {fill[4:2], 2'b00}) : gear;
+  // gearbox from 36-bit entries to 32-bit words
+  // entry n of a record is used in word phase n mod 8 of each nine words,
+  // when the gear holds 4 x (n mod 8) bits, so it enters the queue already
+  // shifted there and a word is the gear ored with the queue head
+  assign shifted = 64'(read_q) << {entry_qq[2:0], 2'b00};
+
+  always_ff @(posedge clk_sdram) begin
+    if (arriving) queue[queue_write] <= shifted;
+  end
+
+  assign queue_head     = queue[queue_read];
+  assign phase_last     = phase == 4'd8;
+  assign word           = header_due ? header : (phase_last ? gear : gear | queue_head[31:0]);
+  assign produce_header = state == W_RECORD && header_due && !spare_valid;
+  assign produce_data   = state == W_RECORD && !header_due && words_left != '0 && !spare_valid
+                          && (phase_last || held != '0);
+  assign produce        = produce_header || produce_data;
+  assign use_entry      = produce_data && !phase_last;
+
+  always_ff @(posedge clk_sdram) begin
+    if (produce) spare <= word;
+  end
 
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
     if (rst_sdram) begin
@@ -148,9 +163,12 @@ module capture_writer (
       header         <= '0;
       reading        <= 1'b0;
       held           <= '0;
-      for (int i = 0; i < 3; i++) held_entry[i] <= '0;
+      queued         <= '0;
+      queue_write    <= '0;
+      queue_read     <= '0;
       gear           <= '0;
-      fill           <= '0;
+      phase          <= '0;
+      spare_valid    <= 1'b0;
       wr_valid       <= 1'b0;
       wr_data        <= '0;
       in_flight      <= '0;
@@ -187,7 +205,7 @@ module capture_writer (
                 header_due <= 1'b1;
                 entry      <= '0;
                 words_left <= 7'd72;
-                fill       <= '0;
+                phase      <= '0;
                 gear       <= '0;
                 state      <= W_RECORD;
               end
@@ -198,8 +216,7 @@ module capture_writer (
 
         // the buffer goes back once its last entry is read
         W_RECORD:
-          if (entry == 7'd64 && !reading && !arriving && held == '0 && words_left == '0 && !free_full
-              && !header_due) begin
+          if (entry[6] && queued == '0 && words_left == '0 && !free_full && !header_due) begin
             free_push <= 1'b1;
             free_data <= buffer;
             state     <= W_IDLE;
@@ -218,32 +235,29 @@ module capture_writer (
       // staging reads
       reading  <= read_issue;
       arriving <= reading;
-      entry_q  <= entry[5:0];
+      entry_q  <= entry[2:0];
       entry_qq <= entry_q;
       if (read_issue) entry <= entry + 7'd1;
+      if (arriving) queue_write <= queue_write + 2'd1;
+      if (use_entry) queue_read <= queue_read + 2'd1;
+      held   <= held + 3'(arriving) - 3'(use_entry);
+      queued <= queued + 3'(read_issue) - 3'(use_entry);
 
-      // queue of three: the head leaves on use, a new entry joins behind
-      // the last one still held
-      for (int i = 0; i < 3; i++) begin
-        logic [1:0] after;
-        after = held - 2'(use_entry);
-        if (arriving && 2'(i) == after) held_entry[i] <= masked;
-        else if (use_entry && i < 2) held_entry[i] <= held_entry[i+1];
-      end
-      held <= held + 2'(arriving) - 2'(use_entry);
-
-      // one word offered at a time, the header first
-      if (handshake) wr_valid <= 1'b0;
-      if (state == W_RECORD && header_due && (!wr_valid || handshake)) begin
-        wr_valid   <= 1'b1;
-        wr_data    <= header;
-        header_due <= 1'b0;
-      end else if (produce) begin
-        wr_valid   <= 1'b1;
-        wr_data    <= gear_loaded[31:0];
-        gear       <= gear_loaded >> 32;
-        fill       <= use_entry ? fill + 6'd4 : fill - 6'd32;
+      // words are made while the spare register is free, so the port's
+      // ready only moves the spare word up
+      if (produce_header) header_due <= 1'b0;
+      if (produce_data) begin
+        gear       <= phase_last ? 32'd0 : queue_head[63:32];
+        phase      <= phase_last ? 4'd0 : phase + 4'd1;
         words_left <= words_left - 7'd1;
+      end
+
+      if (!wr_valid || wr_ready) begin
+        wr_valid    <= spare_valid || produce;
+        wr_data     <= spare_valid ? spare : word;
+        spare_valid <= 1'b0;
+      end else if (produce) begin
+        spare_valid <= 1'b1;
       end
 
       // an END of the ring equal to its start means the whole memory

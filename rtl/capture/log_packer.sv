@@ -44,29 +44,95 @@ module log_packer (
   logic [12:0] words_left;
   logic [1:0]  hold_count;
   logic [19:0] lane_word;
-  logic        boundary, take, entry_ready, overflow, overflow_seen, stored;
+  logic        take, entry_ready, overflow, overflow_seen, stored;
+  logic        waiting, capturing, flushing, entry_last, words_one, burst_one;
+  state_t      state_next;
+  logic [1:0]  phase_next;
+  logic        burst_next;
 
-  assign config_pop  = state == L_IDLE && request && config_valid;
+  // inputs registered
+  // the request and the configuration flag pass a register like the link
+  // word, so the capture starts and ends on the words that arrived with
+  // them; the pop also needs the flag itself, so that a record flushed by an
+  // sdram reset is never taken
+  // the two go flags are decoded here so that no input reaches a wide enable
+  logic [79:0] word_q;
+  logic        valid_q, request_q, config_seen, capture_go, wait_go;
+
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) begin
+      valid_q     <= 1'b0;
+      request_q   <= 1'b0;
+      config_seen <= 1'b0;
+      capture_go  <= 1'b0;
+      wait_go     <= 1'b0;
+    end else begin
+      valid_q     <= link_valid;
+      request_q   <= request;
+      config_seen <= config_valid;
+      capture_go  <= link_valid && request;
+      wait_go     <= link_valid && link_block_start && link_data_block && request;
+    end
+  end
+
+  always_ff @(posedge clk_link) word_q <= link_word;
+
+  assign config_pop  = state == L_IDLE && request_q && config_seen && config_valid;
   assign end_data    = {end_entries, end_overflow, end_loss, end_dropped};
-  assign lane_word   = link_word[20*lane_group +: 20];
-  assign boundary    = link_valid && link_block_start && link_data_block;
-  assign take        = (state == L_CAPTURE && link_valid && request) || (state == L_WAIT && request && boundary);
-  assign packed_next = {(state == L_FLUSH) ? 20'd0 : lane_word, packed_words};
+  assign lane_word   = word_q[20*lane_group +: 20];
+  assign take        = (capturing && capture_go) || (waiting && wait_go);
+  assign packed_next = {flushing ? 20'd0 : lane_word, packed_words};
 
   // one fifo entry is four lane words or one link word
   // the write is registered, so a full fifo is seen a cycle after the
   // decision and the state follows a cycle later, and the capture ends with
-  // the entry that found the fifo full
-  assign entry_ready = (take && (burst_mode || phase == 2'd3)) || (state == L_FLUSH && phase == 2'd3);
-  assign entry       = (take && burst_mode) ? link_word : packed_next;
+  // the entry that found the fifo full; the state flags and entry_last are
+  // registered from the next state to keep the write decision short
+  assign entry_ready = (take || flushing) && entry_last;
+  assign entry       = burst_mode ? word_q : packed_next;
   assign overflow    = fifo_wr_en && fifo_wr_full;
   assign stored      = fifo_wr_en && !fifo_wr_full;
 
-  always_ff @(posedge clk_link) if (entry_ready) fifo_wr_data <= entry;
+  always_comb begin
+    state_next = state;
+    case (state)
+      L_IDLE:
+        if (config_pop) state_next = L_WAIT;
+      L_WAIT:
+        if (!request_q) state_next = L_LAST;
+        else if (wait_go) state_next = (burst_mode && burst_one) ? L_LAST : L_CAPTURE;
+      L_CAPTURE:
+        if (overflow_seen) state_next = L_HOLD;
+        else if (!capture_go) state_next = (!burst_mode && phase != 2'd0) ? L_FLUSH : L_LAST;
+        else if (burst_mode && words_one) state_next = L_LAST;
+      L_FLUSH:
+        if (overflow_seen) state_next = L_HOLD;
+        else if (entry_last) state_next = L_LAST;
+      L_LAST:
+        state_next = L_HOLD;
+      L_HOLD:
+        if (hold_count == 2'd3 && !request_q) state_next = L_IDLE;
+      default:
+        state_next = L_IDLE;
+    endcase
+
+    phase_next = phase;
+    if (take || flushing) phase_next = phase + 2'd1;
+    if (state == L_IDLE) phase_next = '0;
+    burst_next = (state == L_IDLE) ? config_data[15] : burst_mode;
+  end
+
+  // the data register loads every cycle, because only the cycle that sets
+  // fifo_wr_en matters and a flush never happens in burst mode
+  always_ff @(posedge clk_link) fifo_wr_data <= entry;
 
   always_ff @(posedge clk_link or posedge rst_link) begin
     if (rst_link) begin
       state         <= L_IDLE;
+      waiting       <= 1'b0;
+      capturing     <= 1'b0;
+      flushing      <= 1'b0;
+      entry_last    <= 1'b0;
       fifo_wr_en    <= 1'b0;
       overflow_seen <= 1'b0;
       entry_words   <= '0;
@@ -74,6 +140,8 @@ module log_packer (
       phase         <= '0;
       flush_words   <= '0;
       words_left    <= '0;
+      words_one     <= 1'b0;
+      burst_one     <= 1'b0;
       hold_count    <= '0;
       active        <= 1'b0;
       started       <= 1'b0;
@@ -87,86 +155,77 @@ module log_packer (
       end_dropped   <= '0;
     end else begin
       end_push      <= 1'b0;
+      state         <= state_next;
+      waiting       <= state_next == L_WAIT;
+      capturing     <= state_next == L_CAPTURE;
+      flushing      <= state_next == L_FLUSH;
+      phase         <= phase_next;
+      entry_last    <= burst_next || phase_next == 2'd3;
       fifo_wr_en    <= entry_ready && !overflow && !overflow_seen;
       overflow_seen <= overflow;
-      if (entry_ready) entry_words <= (state == L_FLUSH) ? {1'b0, flush_words} : (burst_mode ? 3'd1 : 3'd4);
-      if (take || state == L_FLUSH) begin
-        packed_words <= packed_next[79:20];
-        phase        <= phase + 2'd1;
-      end
+      if (entry_ready) entry_words <= flushing ? {1'b0, flush_words} : (burst_mode ? 3'd1 : 3'd4);
+      if (take || flushing) packed_words <= packed_next[79:20];
       if (stored) end_entries <= end_entries + 16'd1;
+
+      // burst count, loaded while waiting and counted down by every word
+      // taken, with its last step flagged from the register
+      if (waiting) begin
+        words_left <= burst_length - 13'd1;
+        words_one  <= burst_length == 13'd2;
+      end else if (take) begin
+        words_left <= words_left - 13'd1;
+        words_one  <= words_left == 13'd2;
+      end
       if (overflow) begin
         end_overflow <= 1'b1;
         end_dropped  <= entry_words;
       end
 
       case (state)
+        // the configuration is loaded from the fifo head in every idle
+        // cycle, so only active waits for the pop
         L_IDLE: begin
-          hold_count <= '0;
-          phase      <= '0;
-          if (config_pop) begin
-            burst_mode   <= config_data[15];
-            lane_group   <= config_data[14:13];
-            burst_length <= config_data[12:0];
-            active       <= 1'b1;
-            end_entries  <= '0;
-            end_overflow <= 1'b0;
-            end_loss     <= 1'b0;
-            end_dropped  <= '0;
-            state        <= L_WAIT;
-          end
+          hold_count   <= '0;
+          burst_mode   <= config_data[15];
+          lane_group   <= config_data[14:13];
+          burst_length <= config_data[12:0];
+          burst_one    <= config_data[12:0] == 13'd1;
+          end_entries  <= '0;
+          end_overflow <= 1'b0;
+          end_loss     <= 1'b0;
+          end_dropped  <= '0;
+          if (config_pop) active <= 1'b1;
         end
 
         L_WAIT:
-          if (!request) begin
-            state <= L_LAST;
-          end else if (boundary) begin
-            started    <= 1'b1;
-            words_left <= burst_length - 13'd1;
-            if (burst_mode && burst_length == 13'd1) state <= L_LAST;
-            else state <= L_CAPTURE;
-          end
+          if (wait_go) started <= 1'b1;
 
         L_CAPTURE:
           if (overflow_seen) begin
-            state     <= L_HOLD;
-            end_push  <= 1'b1;
-          end else if (!link_valid || !request) begin
-            end_loss    <= !link_valid;
+            end_push <= 1'b1;
+          end else if (!capture_go) begin
+            end_loss    <= !valid_q;
             flush_words <= phase;
-            if (!burst_mode && phase != 2'd0) state <= L_FLUSH;
-            else state <= L_LAST;
-          end else if (burst_mode) begin
-            words_left <= words_left - 13'd1;
-            if (words_left == 13'd1) state <= L_LAST;
           end
 
         L_FLUSH:
-          if (overflow_seen) begin
-            state     <= L_HOLD;
-            end_push  <= 1'b1;
-          end else if (entry_ready) begin
-            state <= L_LAST;
-          end
+          if (overflow_seen) end_push <= 1'b1;
 
         // the last registered write resolves here, before the end record
-        L_LAST: begin
-          state     <= L_HOLD;
-          end_push  <= 1'b1;
-        end
+        L_LAST:
+          end_push <= 1'b1;
 
         // active stays high for four cycles after the end record, so the
         // sdram side never sees the link side idle before the end itself
         L_HOLD: begin
           if (hold_count != 2'd3) hold_count <= hold_count + 2'd1;
-          else if (!request) begin
+          else if (!request_q) begin
             active  <= 1'b0;
             started <= 1'b0;
-            state   <= L_IDLE;
           end
         end
 
-        default: state <= L_IDLE;
+        default: ;
       endcase
     end
   end

@@ -50,26 +50,59 @@ module log_writer (
   logic         next_half, next_valid;
   logic [2:0]   out_left;
   logic         out_any;
-  logic [31:0]  word_out, word_following;
+  logic [31:0]  word_out;
   logic [23:0]  offset;
   logic         offset_last, words_last;
   logic [7:0]   credit;
   logic         pacing;
   logic [2:0]   in_flight;
-  logic         all_popped, handshake, move, credit_ok;
+  logic         all_popped, handshake, move, pop_ok;
+
+  // next values of the flags that the pop and the write offer are decoded
+  // from, so both leave registers
+  logic       entry_valid_next, next_half_next, next_valid_next, credit_ok_next;
+  logic [2:0] out_next;
 
   // the link side writes exactly end_entries entries and a link reset
   // empties the fifo, so the pop needs neither the count nor the abort,
   // which are compared a cycle late
-  assign fifo_pop  = !fifo_empty && (full || (!next_valid && !(next_half && entry_valid))) && !start;
+  assign fifo_pop  = pop_ok && !fifo_empty && !start;
   // a line moves out only once the last one has gone, which gives five
   // words in six cycles and keeps the handshake off the wide registers
-  assign wr_valid  = out_any && credit_ok;
   assign wr_data   = word_out;
   assign handshake = wr_valid && wr_ready;
   assign move      = next_valid && !full && !out_any;
   assign idle      = all_popped && fifo_empty && !entry_valid && !next_half && !next_valid && !out_any
                      && in_flight == 3'd0;
+
+  // line assembly
+  always_comb begin
+    entry_valid_next = fifo_pop && !full;
+    next_half_next   = next_half;
+    next_valid_next  = next_valid;
+    if (entry_valid && !full) begin
+      next_half_next  = !next_half;
+      next_valid_next = next_half;
+    end else if (all_popped && next_half && !entry_valid) begin
+      next_half_next  = 1'b0;
+      next_valid_next = 1'b1;
+    end
+    if (move || full) next_valid_next = 1'b0;
+
+    out_next = out_left;
+    if (move) out_next = 3'd5;
+    else if (handshake) out_next = out_left - 3'd1;
+    if (full) out_next = '0;
+  end
+
+  // rate credit, each outcome compared from the register alone
+  always_comb begin
+    if (!limit_rate) credit_ok_next = 1'b1;
+    else if (!pacing) credit_ok_next = 1'b0;
+    else if (handshake) credit_ok_next = credit >= CREDIT_COST + CREDIT_COST - CREDIT_STEP;
+    else if (credit < CREDIT_MAX) credit_ok_next = credit >= CREDIT_COST - CREDIT_STEP;
+    else credit_ok_next = credit >= CREDIT_COST;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -77,8 +110,10 @@ module log_writer (
       entry_valid <= 1'b0;
       next_half   <= 1'b0;
       next_valid  <= 1'b0;
+      pop_ok      <= 1'b1;
       out_left    <= '0;
       out_any     <= 1'b0;
+      wr_valid    <= 1'b0;
       offset      <= '0;
       offset_last <= 1'b0;
       wr_addr     <= '0;
@@ -88,7 +123,6 @@ module log_writer (
       wrapped     <= 1'b0;
       full        <= 1'b0;
       credit      <= '0;
-      credit_ok   <= 1'b0;
       pacing      <= 1'b0;
       in_flight   <= '0;
     end else if (start) begin
@@ -96,8 +130,10 @@ module log_writer (
       entry_valid <= 1'b0;
       next_half   <= 1'b0;
       next_valid  <= 1'b0;
+      pop_ok      <= 1'b1;
       out_left    <= '0;
       out_any     <= 1'b0;
+      wr_valid    <= 1'b0;
       offset      <= '0;
       offset_last <= 1'b0;
       wr_addr     <= start_addr;
@@ -107,34 +143,20 @@ module log_writer (
       wrapped     <= 1'b0;
       full        <= 1'b0;
       credit      <= '0;
-      credit_ok   <= !limit_rate;
       pacing      <= 1'b0;
     end else begin
       all_popped <= abort || (end_known && popped == end_entries);
 
-      // line assembly
       if (fifo_pop) popped <= popped + 16'd1;
-      entry_valid <= fifo_pop && !full;
-      if (entry_valid && !full) begin
-        next_half  <= !next_half;
-        next_valid <= next_half;
-      end else if (all_popped && next_half && !entry_valid) begin
-        next_half  <= 1'b0;
-        next_valid <= 1'b1;
-      end
-      if (move) next_valid <= 1'b0;
-      if (full) next_valid <= 1'b0;
+      entry_valid <= entry_valid_next;
+      next_half   <= next_half_next;
+      next_valid  <= next_valid_next;
+      out_left    <= out_next;
+      out_any     <= out_next != 3'd0;
+      wr_valid    <= out_next != 3'd0 && credit_ok_next;
 
-      // words out, with the counts the handshake needs kept as flags
-      begin
-        logic [2:0] out_next;
-        out_next = out_left;
-        if (move) out_next = 3'd5;
-        else if (handshake) out_next = out_left - 3'd1;
-        if (full) out_next = '0;
-        out_left <= out_next;
-        out_any  <= out_next != 3'd0;
-      end
+      pop_ok <= full || (handshake && offset_last && !ring)
+                || (!next_valid_next && !(next_half_next && entry_valid_next));
 
       // the end of the ring is flagged a word ahead, from the registers alone
       if (handshake) begin
@@ -160,43 +182,27 @@ module log_writer (
       end
       in_flight <= in_flight + 3'(handshake) - 3'(wr_done);
 
-      // rate credit, each outcome compared from the register alone
       if (move) pacing <= 1'b1;
-      if (!limit_rate) begin
-        credit    <= '0;
-        credit_ok <= 1'b1;
-      end else if (!pacing) begin
-        credit    <= '0;
-        credit_ok <= 1'b0;
-      end else if (handshake) begin
-        credit    <= credit + CREDIT_STEP - CREDIT_COST;
-        credit_ok <= credit >= CREDIT_COST + CREDIT_COST - CREDIT_STEP;
-      end else if (credit < CREDIT_MAX) begin
-        credit    <= credit + CREDIT_STEP;
-        credit_ok <= credit >= CREDIT_COST - CREDIT_STEP;
-      end else begin
-        credit_ok <= credit >= CREDIT_COST;
-      end
+      if (!limit_rate || !pacing) credit <= '0;
+      else if (handshake) credit <= credit + CREDIT_STEP - CREDIT_COST;
+      else if (credit < CREDIT_MAX) credit <= credit + CREDIT_STEP;
     end
   end
 
-  always_comb begin
-    case (out_left)
-      3'd5:    word_following = line_out[31:0];
-      3'd4:    word_following = line_out[63:32];
-      3'd3:    word_following = line_out[95:64];
-      default: word_following = line_out[127:96];
-    endcase
-  end
-
+  // words leave from the bottom of the line, which shifts down a word at
+  // each handshake
   always_ff @(posedge clk) begin
     entry <= fifo_data;
     if (entry_valid && !next_half) line_next[79:0] <= entry;
     if (entry_valid && next_half) line_next[159:80] <= entry;
     if (!entry_valid && all_popped && next_half) line_next[159:80] <= '0;
-    if (move) line_out <= line_next[159:32];
-    if (move) word_out <= line_next[31:0];
-    else if (handshake) word_out <= word_following;
+    if (move) begin
+      line_out <= line_next[159:32];
+      word_out <= line_next[31:0];
+    end else if (handshake) begin
+      line_out <= {32'd0, line_out[127:32]};
+      word_out <= line_out[31:0];
+    end
   end
 
 endmodule

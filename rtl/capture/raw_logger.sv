@@ -217,8 +217,26 @@ module raw_logger (
   // capture control
   // the write port shows ready only once SDRAM is initialized, and the
   // writer is idle whenever a capture is armed, so wr_ready then says that
-  // the capture may start
-  assign config_push = state == C_ARMED && !request && !active_seen && !config_full && wr_ready;
+  // the capture may start; it is registered first because it comes from
+  // the controller across the die
+  logic ready_seen;
+
+  always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+    if (rst_sdram) ready_seen <= 1'b0;
+    else           ready_seen <= wr_ready;
+  end
+
+  // the writer's idle flag is taken a cycle late, which is safe because
+  // once the end is known or the capture aborted the writer never leaves idle
+  // again before the next arm
+  logic idle_seen;
+
+  always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+    if (rst_sdram) idle_seen <= 1'b0;
+    else           idle_seen <= writer_idle;
+  end
+
+  assign config_push = state == C_ARMED && !request && !active_seen && !config_full && ready_seen;
   assign end_pop     = !end_empty && (state == C_CAPTURE || state == C_STOP);
 
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
@@ -317,7 +335,7 @@ module raw_logger (
             abort   <= 1'b1;
             st_loss <= 1'b1;
           end
-          if (writer_idle) begin
+          if (idle_seen) begin
             st_done     <= 1'b1;
             st_overflow <= end_known && end_overflow;
             if (end_known && end_loss) st_loss <= 1'b1;

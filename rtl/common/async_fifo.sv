@@ -109,12 +109,16 @@ module async_fifo #(
   // read enable and the array maps to block RAM with a registered read port
   logic          empty_reg, pop;
   logic [DEPTH_LOG2-1:0] rd_addr_next;
+  (* keep *) logic [DEPTH_LOG2-1:0] read_address;
 
   sync_bits #(.WIDTH(PW)) u_wr_ptr_sync (.clk(rd_clk), .rst(rd_flush), .d(wr_gray), .q(wr_gray_at_rd));
 
   assign rd_empty    = empty_reg | ~rd_go;
   assign pop         = rd_en & ~rd_empty;
-  assign rd_addr_next = pop ? rd_bin_ahead[DEPTH_LOG2-1:0] : rd_bin[DEPTH_LOG2-1:0];
+  // the read enable arrives late, so it picks between addresses prepared
+  // from registers, and the kept net stops synthesis from moving it deeper
+  assign read_address = rd_empty ? rd_bin[DEPTH_LOG2-1:0] : rd_bin_ahead[DEPTH_LOG2-1:0];
+  assign rd_addr_next = rd_en ? read_address : rd_bin[DEPTH_LOG2-1:0];
   assign rd_level    = to_bin(wr_gray_at_rd) - rd_bin;
 
   always_ff @(posedge rd_clk or posedge rd_flush) begin

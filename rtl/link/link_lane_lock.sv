@@ -35,13 +35,21 @@ module link_lane_lock #(
   logic         locked_read;
 
   // read decision
-  // the FIFO read enable steers the block RAM read address, so it is two
-  // LUTs of registers. It ignores hold, because every hold ends in a flush
-  // that would discard the words anyway.
-  logic searching;
+  // the FIFO read enable steers the block RAM read address, so it is three
+  // LUTs of registers. The kept nets hold the synthesis to that shape,
+  // which it otherwise merges with the lock decision into five. It ignores
+  // hold, because every hold ends in a flush that would discard the words
+  // anyway.
+  (* keep *) logic [3:0] others_at_reset, search_read;
 
-  assign searching = !locked && at_reset != 4'hF;
-  assign fifo_read = ~head_valid | {4{locked_read}} | ({4{searching}} & ~(at_reset & ~waited));
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      others_at_reset[i] = 1'b1;
+      for (int j = 0; j < 4; j++) if (j != i) others_at_reset[i] = others_at_reset[i] & at_reset[j];
+      search_read[i] = !locked && (!at_reset[i] || (waited[i] && !others_at_reset[i]));
+      fifo_read[i]   = !head_valid[i] || locked_read || search_read[i];
+    end
+  end
   assign consume   = hold ? 4'd0 : fifo_read & head_valid;
 
   logic [3:0] valid_next;

@@ -95,19 +95,14 @@ module stats_queue #(
   (* ram_style = "distributed" *) logic [PAYLOAD-1:0] payload_memory [SLOTS];
   (* ram_style = "distributed" *) logic [7:0]         count_memory   [SLOTS];
 
-  always_ff @(posedge clk) begin
-    if (slot_write) begin
-      flag_memory[write_pointer[3:0]]    <= staged_flags;
-      payload_memory[write_pointer[3:0]] <= staged_payload;
-    end
-  end
-
   // event count of the cycle, in two steps
   logic [GROUPS*16-1:0] staged_groups;
   logic [4:0]           group_ones [GROUPS];
   logic                 counted_write, counted_drop;
   logic [3:0]           counted_slot;
   logic [7:0]           counted_total;
+  logic [FLAGS-1:0]     counted_flags;
+  logic [PAYLOAD-1:0]   counted_payload;
 
   assign staged_groups = grouped(staged_flags);
 
@@ -131,7 +126,19 @@ module stats_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (counted_write) count_memory[counted_slot] <= counted_total;
+    counted_flags   <= staged_flags;
+    counted_payload <= staged_payload;
+  end
+
+  // the memories are written in the counted step from registers, because
+  // their write enable reaches every slice and is too slow behind the queue
+  // decision. The slot becomes visible in the same step.
+  always_ff @(posedge clk) begin
+    if (counted_write) begin
+      flag_memory[counted_slot]    <= counted_flags;
+      payload_memory[counted_slot] <= counted_payload;
+      count_memory[counted_slot]   <= counted_total;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin

@@ -112,7 +112,18 @@ module stream_engine #(
   // word buffer, with the link events queued by the position they precede
   localparam int EVENTS = 4;
 
-  (* ram_style = "block" *) logic [155:0] buffer [512];
+  // each entry also carries the symbols that are not FILL and the streams
+  // present, so that nothing but registers follows the slow block RAM output
+  logic [15:0] in_data;
+  logic [3:0]  in_present;
+
+  always_comb begin
+    in_present = '0;
+    for (int j = 0; j < 4; j++) if (in_own[j]) in_present[in_local[2*j +: 2]] = 1'b1;
+    for (int p = 0; p < 16; p++) in_data[p] = in_word[9*p +: 9] != FILL;
+  end
+
+  (* ram_style = "block" *) logic [175:0] buffer [512];
   logic [9:0]  write_pointer, read_pointer;
   logic [9:0]  event_position [EVENTS];
   logic [5:0]  event_flags [EVENTS];
@@ -129,7 +140,7 @@ module stream_engine #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (word_written) buffer[write_pointer[8:0]] <= {in_local, in_own, in_word};
+    if (word_written) buffer[write_pointer[8:0]] <= {in_present, in_data, in_local, in_own, in_word};
     if (event_taken) begin
       event_position[event_write[1:0]] <= write_pointer;
       event_flags[event_write[1:0]]    <= {in_down, in_lock || gap, in_restart};
@@ -158,7 +169,7 @@ module stream_engine #(
   logic         advance, pull, event_due, word_due;
   logic         read_valid, read_event;
   logic [5:0]   read_flags;
-  logic [155:0] read_word;
+  logic [175:0] read_word;
 
   always_comb begin
     event_due = event_write != event_read && event_position[event_read[1:0]] == read_pointer;
@@ -200,8 +211,7 @@ module stream_engine #(
   logic         more_streams;
 
   always_comb begin
-    present = '0;
-    for (int j = 0; j < 4; j++) if (read_word[144 + j]) present[read_word[148 + 2*j +: 2]] = 1'b1;
+    present = read_word[175:172];
     token_stream = word_left[0] ? 2'd0 : word_left[1] ? 2'd1 : word_left[2] ? 2'd2 : 2'd3;
     more_streams = (word_left & (word_left - 4'd1)) != 4'd0;
     for (int p = 0; p < 16; p++)
@@ -233,7 +243,7 @@ module stream_engine #(
       word_symbols <= read_word[143:0];
       word_own     <= read_word[147:144];
       word_local   <= read_word[155:148];
-      for (int p = 0; p < 16; p++) word_data[p] <= read_word[9*p +: 9] != FILL;
+      word_data    <= read_word[171:156];
     end
   end
 
@@ -251,6 +261,7 @@ module stream_engine #(
   logic [2:0]  shape_format;
   logic [31:0] shape_size;
   logic [17:0] line_bytes;
+  logic        line_checked;
   logic        window_write;
 
   always_comb begin
@@ -265,6 +276,15 @@ module stream_engine #(
       3'd3:    line_bytes = width[1:0] != 2'd0 ? 18'd0 : 18'({quarter, 3'd0}) + 18'(quarter);
       3'd4:    line_bytes = 18'(width);
       default: line_bytes = 18'd0;
+    endcase
+
+    // none of the products above overflows, so the length is zero exactly
+    // when the width is zero or does not suit the format
+    case (shape_format)
+      3'd0, 3'd4: line_checked = width != 16'd0;
+      3'd1:       line_checked = width != 16'd0 && !width[0];
+      3'd2, 3'd3: line_checked = width != 16'd0 && width[1:0] == 2'd0;
+      default:    line_checked = 1'b0;
     endcase
     for (int i = 0; i < 4; i++) checks[i] = config_bits[i][0];
   end
@@ -281,6 +301,7 @@ module stream_engine #(
     .shape_write      (shape_write),
     .shape_stream     (shape_stream),
     .shape_line_bytes (line_bytes),
+    .shape_checked    (line_checked),
     .shape_line_count (shape_size[31:16]),
     .window_write     (window_write),
     .window_index     ({access_offset[2], access_stream}),

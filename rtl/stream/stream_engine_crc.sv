@@ -59,8 +59,11 @@ module stream_engine_crc (
     end
   end
 
-  // update columns of the 16-byte step
-  typedef logic [32*128-1:0] columns_t;
+  // update columns of the 16-byte step for the data, and the advance of the
+  // state over a pass of 1 to 16 bytes (entry n for n bytes, entry 0 for 16).
+  // Row b of an advance lists the state bits that make bit b.
+  typedef logic [32*128-1:0]   columns_t;
+  typedef logic [16*32*32-1:0] advances_t;
 
   function automatic columns_t crc_columns();
     columns_t columns;
@@ -77,78 +80,100 @@ module stream_engine_crc (
     return columns;
   endfunction
 
-  localparam columns_t COLUMNS = crc_columns();
-
-  // data bytes and placement of the pass being loaded
-  logic [127:0] data_bytes;
-  logic [3:0]   place [16];
-  logic [3:0]   tail;
-  logic         load_valid, load_done;
-  logic [1:0]   load_stream;
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 16; p++) begin
-      data_bytes[8*p +: 8] <= packed_valid[15-p] ? packed_reversed[8*(15-p) +: 8] : 8'h00;
-      for (int k = 0; k < 4; k++) place[p][k] <= packed_count == 5'(16 + k - p);
+  function automatic advances_t crc_advances();
+    advances_t advances;
+    for (int n = 0; n < 16; n++) begin
+      for (int j = 0; j < 32; j++) begin
+        logic [31:0] state;
+        state = 32'h1 << j;
+        for (int b = 0; b < 8 * (n == 0 ? 16 : n); b++) state = (state >> 1) ^ (state[0] ? POLY : 32'h0);
+        for (int b = 0; b < 32; b++) advances[1024*n + 32*b + j] = state[b];
+      end
     end
-    for (int k = 0; k < 4; k++) tail[k] <= packed_count == 5'(k);
+    return advances;
+  endfunction
+
+  localparam columns_t  COLUMNS  = crc_columns();
+  localparam advances_t ADVANCES = crc_advances();
+
+  // the data's share of the update and the state's advance are both worked
+  // out from the compacted pass, so the loop keeps only the state's share
+  logic [127:0]      data_bytes;
+  logic [31:0]       data_share;
+  logic [32*32-1:0]  advance;
+  logic              load_valid, load_done;
+  logic [1:0]        load_stream;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++)
+      data_bytes[8*p +: 8] = packed_valid[15-p] ? packed_reversed[8*(15-p) +: 8] : 8'h00;
+  end
+
+  // an empty pass leaves the state as it is
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 32; b++) data_share[b] <= ^(data_bytes & COLUMNS[128*b +: 128]);
+    if (packed_count == 5'd0)
+      for (int b = 0; b < 32; b++) advance[32*b +: 32] <= 32'h1 << b;
+    else
+      advance <= ADVANCES[1024*packed_count[3:0] +: 1024];
     load_stream <= side_stream[3];
   end
 
+  // the stream comparisons of the loop register's next load, a cycle ahead
+  logic same_stream, forward;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      load_valid <= 1'b0;
-      load_done  <= 1'b0;
+      load_valid  <= 1'b0;
+      load_done   <= 1'b0;
+      same_stream <= 1'b0;
+      forward     <= 1'b0;
     end else begin
-      load_valid <= side_valid[3];
-      load_done  <= side_done[3];
+      load_valid  <= side_valid[3];
+      load_done   <= side_done[3];
+      same_stream <= side_valid[3] && side_stream[3] == side_stream[2];
+      forward     <= load_valid && load_stream == side_stream[2];
     end
   end
 
-  // update loop, with the state placed over the data so that one tree serves both
-  logic [31:0]  crc, next_crc;
-  logic [127:0] merged;
+  // update loop
+  logic [31:0] crc, next_crc;
 
   always_comb begin
-    for (int p = 0; p < 16; p++) begin
-      logic [7:0] state_byte;
-      state_byte = 8'h00;
-      for (int k = 0; k < 4; k++) state_byte = state_byte | (place[p][k] ? crc[8*k +: 8] : 8'h00);
-      merged[8*p +: 8] = data_bytes[8*p +: 8] ^ state_byte;
-    end
-    for (int b = 0; b < 32; b++) next_crc[b] = ^(merged & COLUMNS[128*b +: 128]);
-    for (int k = 0; k < 4; k++) if (tail[k]) next_crc = next_crc ^ (crc >> (8 * k));
+    for (int b = 0; b < 32; b++) next_crc[b] = ^(advance[32*b +: 32] & crc) ^ data_share[b];
   end
 
   // the loop register holds the start value of the pass being loaded. It is
   // loaded one cycle ahead, with the initial value for a frame start, the
   // update for a pass of the same stream, or else the stream's saved value.
   // A result is saved one cycle after its update, to keep the saved copies
-  // out of the loop, and is forwarded in that cycle.
+  // out of the loop, and is forwarded in that cycle. Every frame starts with
+  // the initial value, so the register needs no reset and its set input
+  // takes the frame start.
   logic [31:0] saved [4];
   logic [31:0] checked, alternative;
   logic        update_done, write_pending;
   logic [1:0]  update_stream;
-  logic        same_stream;
 
   always_comb begin
-    same_stream = load_valid && load_stream == side_stream[3];
-    if (write_pending && update_stream == side_stream[3]) alternative = checked;
-    else                                                  alternative = saved[side_stream[3]];
+    if (forward) alternative = checked;
+    else         alternative = saved[side_stream[3]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_valid[3]) begin
+      if (side_init[3])     crc <= 32'hFFFFFFFF;
+      else if (same_stream) crc <= next_crc;
+      else                  crc <= alternative;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      crc           <= 32'hFFFFFFFF;
       update_done   <= 1'b0;
       write_pending <= 1'b0;
       result_valid  <= 1'b0;
     end else begin
-      if (side_valid[3]) begin
-        if (side_init[3])     crc <= 32'hFFFFFFFF;
-        else if (same_stream) crc <= next_crc;
-        else                  crc <= alternative;
-      end
       update_done   <= load_valid && load_done;
       write_pending <= load_valid;
       result_valid  <= update_done;

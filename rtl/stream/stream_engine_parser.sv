@@ -6,6 +6,7 @@ module stream_engine_parser (
   input  logic         shape_write,
   input  logic [1:0]   shape_stream,
   input  logic [17:0]  shape_line_bytes,
+  input  logic         shape_checked,
   input  logic [15:0]  shape_line_count,
   input  logic         window_write,
   input  logic [2:0]   window_index,
@@ -234,71 +235,103 @@ module stream_engine_parser (
     splits = (d_fs | (d_ls & seen_before)) & ~16'd1;
   end
 
-  // splitter, the pass start kept one-hot
-  logic        s_valid, s_event, s_first, s_tick;
+  // cuts at or below each position on a load, straight from the symbols:
+  // an FS above position 0, or a second LS, which is then a cut itself
+  (* keep *) logic [3:0] group_fs, group_ls, group_two;
+  logic [15:0] cut_upto;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_fs[g]  = (d_fs[4*g +: 4] & (g == 0 ? 4'b1110 : 4'b1111)) != 4'd0;
+      group_ls[g]  = d_ls[4*g +: 4] != 4'd0;
+      group_two[g] = (d_ls[4*g +: 4] & (d_ls[4*g +: 4] - 4'd1)) != 4'd0;
+    end
+    for (int p = 0; p < 16; p++) begin
+      logic below_fs, below_one, below_two, local_fs, local_one, local_two;
+      logic [3:0] upto;
+      int g;
+      g         = p / 4;
+      upto      = 4'((1 << (p % 4 + 1)) - 1);
+      below_fs  = 1'b0;
+      below_one = 1'b0;
+      below_two = 1'b0;
+      for (int h = 0; h < g; h++) begin
+        below_two = below_two || group_two[h] || (below_one && group_ls[h]);
+        below_fs  = below_fs || group_fs[h];
+        below_one = below_one || group_ls[h];
+      end
+      local_fs  = (d_fs[4*g +: 4] & upto & (g == 0 ? 4'b1110 : 4'b1111)) != 4'd0;
+      local_one = (d_ls[4*g +: 4] & upto) != 4'd0;
+      local_two = (d_ls[4*g +: 4] & upto & ((d_ls[4*g +: 4] & upto) - 4'd1)) != 4'd0;
+      cut_upto[p] = below_fs || local_fs || below_two || (below_one && local_one) || local_two;
+    end
+  end
+
+  // splitter. The pass runs from its start up to the next cut, and both
+  // bounds are kept as masks of the positions from there on, so that the
+  // range of the pass is one gate away from the registers.
+  logic        s_valid, s_event, s_first, s_tick, s_led, s_more;
   logic [5:0]  s_flags;
   logic [1:0]  s_stream;
   logic [7:0]  s_byte [16];
   logic [3:0]  s_bound [3];
+  logic [3:0]  s_cursor;
   logic [4:0]  s_count;
-  logic [15:0] s_fs, s_ls, s_fe, s_other, s_data, s_present, s_rest, s_at;
-  logic        s_more;
+  logic [15:0] s_fs, s_ls, s_fe, s_other, s_data, s_present, s_rest, s_rest_upto, s_from;
 
-  logic [15:0] next_cut, in_range, from_start, rest_upto, at_upto;
-  logic        more, led;
+  logic [15:0] next_cut, rest_after, after_upto, in_range;
+  logic [4:0]  pass_start, pass_end;
 
-  stream_prefix rest_prefix (
-    .bits     (s_rest),
-    .any_upto (rest_upto),
-    .first    (next_cut)
-  );
-
-  stream_prefix at_prefix (
-    .bits     (s_at),
-    .any_upto (at_upto),
+  stream_prefix after_prefix (
+    .bits     (rest_after),
+    .any_upto (after_upto),
     .first    ()
   );
 
-  logic [3:0]  cursor;
-  logic [4:0]  pass_start, pass_end;
-
   always_comb begin
-    more       = s_more;
-    led        = (s_fs & s_at) != 16'd0;
-    cursor     = index_of(s_at);
-    pass_start = 5'(cursor) + 5'(led);
-    pass_end   = more ? 5'(index_of(next_cut)) : s_count;
-    from_start = at_upto & ~(led ? s_at : 16'd0);
-    in_range   = from_start & (more ? ~rest_upto : s_present);
-    advance    = !s_valid || !more;
+    next_cut   = s_rest & ~(s_rest_upto << 1);
+    rest_after = s_rest & (s_rest_upto << 1);
+    pass_start = 5'(s_cursor) + 5'(s_led);
+    pass_end   = s_more ? 5'(index_of(next_cut)) : s_count;
+    in_range   = s_from & (s_more ? ~s_rest_upto : s_present);
+    advance    = !s_valid || !s_more;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      s_valid  <= 1'b0;
-      s_event  <= 1'b0;
-      s_first  <= 1'b0;
-      s_tick   <= 1'b0;
-      s_flags  <= '0;
-      s_stream <= '0;
-      s_at    <= 16'd1;
-      s_rest  <= '0;
-      s_more  <= 1'b0;
+      s_valid     <= 1'b0;
+      s_event     <= 1'b0;
+      s_first     <= 1'b0;
+      s_tick      <= 1'b0;
+      s_flags     <= '0;
+      s_stream    <= '0;
+      s_rest      <= '0;
+      s_rest_upto <= '0;
+      s_more      <= 1'b0;
+      s_from      <= '1;
+      s_cursor    <= '0;
+      s_led       <= 1'b0;
     end else if (advance) begin
-      s_valid  <= d_valid;
-      s_event  <= d_event;
-      s_tick   <= d_tick;
-      s_flags  <= d_flags;
-      s_stream <= d_stream;
-      s_first <= 1'b1;
-      s_at    <= 16'd1;
-      s_rest  <= d_event ? 16'd0 : splits;
-      s_more  <= !d_event && splits != 16'd0;
+      s_valid     <= d_valid;
+      s_event     <= d_event;
+      s_tick      <= d_tick;
+      s_flags     <= d_flags;
+      s_stream    <= d_stream;
+      s_first     <= 1'b1;
+      s_rest      <= d_event ? 16'd0 : splits;
+      s_rest_upto <= d_event ? 16'd0 : cut_upto;
+      s_more      <= !d_event && cut_upto[15];
+      s_from      <= {15'h7FFF, !d_fs[0]};
+      s_cursor    <= '0;
+      s_led       <= d_fs[0];
     end else begin
-      s_first <= 1'b0;
-      s_at    <= next_cut;
-      s_rest  <= s_rest & ~next_cut;
-      s_more  <= (s_rest & ~next_cut) != 16'd0;
+      s_first     <= 1'b0;
+      s_rest      <= rest_after;
+      s_rest_upto <= after_upto;
+      s_more      <= after_upto[15];
+      s_from      <= s_rest_upto & ~(next_cut & s_fs);
+      s_cursor    <= index_of(next_cut);
+      s_led       <= (next_cut & s_fs) != 16'd0;
     end
   end
 
@@ -339,7 +372,8 @@ module stream_engine_parser (
   logic [1:0]   p_stream;
   logic [1:0]   p_led_tag;
   logic [4:0]   p_start, p_end;
-  logic [15:0]  p_data, p_ls, p_fe, p_other;
+  logic [15:0]  p_data, p_ls, p_fe, p_other, p_head;
+  logic         p_nonempty;
   logic [3:0]   p_bound [3];
   logic [127:0] p_bytes;
 
@@ -354,20 +388,22 @@ module stream_engine_parser (
       p_valid <= s_valid;
       p_event <= s_valid && s_event;
       p_tick  <= s_valid && !s_event && s_first && s_tick;
-      p_led   <= s_valid && !s_event && led;
+      p_led   <= s_valid && !s_event && s_led;
       p_flags <= s_flags;
     end
   end
 
   always_ff @(posedge clk) begin
     p_stream  <= s_stream;
-    p_led_tag <= slot_of(cursor, s_bound);
+    p_led_tag <= slot_of(s_cursor, s_bound);
     p_start   <= pass_start;
     p_end     <= pass_end;
     p_data    <= s_data & in_range;
     p_ls      <= s_ls & in_range;
     p_fe      <= s_fe & in_range;
     p_other   <= s_other & in_range;
+    p_head     <= in_range & ~(in_range << 1);
+    p_nonempty <= in_range != 16'd0;
     p_bound   <= s_bound;
     for (int p = 0; p < 16; p++) p_bytes[8*p +: 8] <= s_byte[p];
   end
@@ -398,13 +434,39 @@ module stream_engine_parser (
     end
   end
 
-  logic [15:0] present_first, fe_upto, fe_first, other_upto;
+  // the range holds no FS and is never wider than the present symbols, so
+  // its first position is the first symbol of the pass
+  logic [15:0] fe_upto, fe_first, other_upto;
+  logic        u_nonempty, u_data_first, u_fe_present, u_other_before_fe;
+  logic [4:0]  u_has;
+  logic [4:1]  u_control_within;
+  logic [15:0] p_present, p_control;
+  logic [3:0]  control_at;
+  (* keep *) logic [3:0] group_fe, group_other_first;
+  logic        other_ahead;
 
-  stream_prefix present_prefix (
-    .bits     (p_ls | p_fe | p_other | p_data),
-    .any_upto (),
-    .first    (present_first)
-  );
+  // symbols at the first positions of the pass, for the CRC bytes due
+  always_comb begin
+    p_control = p_ls | p_fe | p_other;
+    p_present = p_control | p_data;
+    for (int j = 0; j < 4; j++) control_at[j] = (p_control & (p_head << j)) != 16'd0;
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      logic fe_seen;
+      fe_seen              = 1'b0;
+      group_other_first[g] = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        group_other_first[g] = group_other_first[g] || (p_other[4*g + r] && !fe_seen);
+        fe_seen              = fe_seen || p_fe[4*g + r];
+      end
+      group_fe[g] = fe_seen;
+    end
+    other_ahead = group_other_first[0] || (!group_fe[0] && group_other_first[1])
+                  || (!group_fe[0] && !group_fe[1] && group_other_first[2])
+                  || (!group_fe[0] && !group_fe[1] && !group_fe[2] && group_other_first[3]);
+  end
 
   stream_prefix fe_prefix (
     .bits     (p_fe),
@@ -427,9 +489,15 @@ module stream_engine_parser (
     u_bytes        <= p_bytes;
     u_data         <= p_data;
     u_ls           <= p_ls;
-    u_control      <= p_ls | p_fe | p_other;
-    u_present      <= p_ls | p_fe | p_other | p_data;
-    u_head         <= present_first;
+    u_control      <= p_control;
+    u_present      <= p_present;
+    u_head         <= p_head;
+    u_nonempty        <= p_nonempty;
+    u_data_first      <= (p_head & p_data) != 16'd0;
+    u_fe_present      <= group_fe != 4'd0;
+    u_other_before_fe <= other_ahead;
+    for (int j = 0; j < 5; j++) u_has[j] <= (p_present & (p_head << j)) != 16'd0;
+    for (int j = 1; j < 5; j++) u_control_within[j] <= (control_at & 4'((1 << j) - 1)) != 4'd0;
     u_fe_first     <= fe_first;
     u_before_fe    <= ~fe_upto;
     u_before_other <= ~other_upto;
@@ -450,10 +518,10 @@ module stream_engine_parser (
     logic [2:0]  data_next;
     logic        data_violation, data_end;
 
-    nonempty        = u_present != 16'd0;
-    data_first      = (u_head & u_data) != 16'd0;
-    fe_present      = u_fe_first != 16'd0;
-    other_before_fe = (u_control & ~u_ls & u_before_fe & ~u_fe_first) != 16'd0;
+    nonempty        = u_nonempty;
+    data_first      = u_data_first;
+    fe_present      = u_fe_present;
+    other_before_fe = u_other_before_fe;
     for (int j = 0; j < 6; j++) after_fe[j] = u_fe_first << j;
     control_in_crc  = (u_control & (after_fe[1] | after_fe[2] | after_fe[3] | after_fe[4])) != 16'd0;
 
@@ -494,13 +562,13 @@ module stream_engine_parser (
     crc_end[FL]    = data_end;
 
     // CRC bytes still due after FE
-    for (int j = 0; j < 5; j++) has[j] = (u_present & (u_head << j)) != 16'd0;
+    has = u_has;
     window[0] = 16'd0;
     for (int j = 1; j < 5; j++) window[j] = window[j-1] | (u_head << (j - 1));
     for (int k = 0; k < 4; k++) begin
       int due;
       due = 4 - k;
-      if ((u_control & window[due]) != 16'd0) begin
+      if (u_control_within[due]) begin
         next_state[4+k] = WAIT;
         violation[4+k]  = 1'b1;
         crc_end[4+k]    = 1'b0;
@@ -577,9 +645,11 @@ module stream_engine_parser (
     q_bytes      <= u_bytes;
   end
 
-  // frame state loop, one state per stream
+  // frame state loop, one state per stream. Every stream looks up its own
+  // next state, so that the pass's stream only picks the register to load.
   logic [2:0] state [4];
   logic [2:0] state_in, state_led;
+  logic [2:0] stream_next [4];
   logic [3:0] affected;
   logic       checks_now;
 
@@ -587,17 +657,22 @@ module stream_engine_parser (
     checks_now = checks[q_stream];
     state_in   = q_event ? WAIT : state[q_stream];
     state_led  = q_led ? F0 : state_in;
-    for (int i = 0; i < 4; i++) affected[i] = q_flags[DOWN] || q_flags[CLEAR] || q_flags[i];
+    for (int i = 0; i < 4; i++) begin
+      affected[i]    = q_flags[DOWN] || q_flags[CLEAR] || q_flags[i];
+      stream_next[i] = q_led ? q_next[F0] : q_next[state[i]];
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state <= '{default: WAIT};
     end else if (q_valid) begin
-      if (q_event) begin
-        for (int i = 0; i < 4; i++) if (affected[i]) state[i] <= WAIT;
-      end else if (checks_now) begin
-        state[q_stream] <= q_next[state_led];
+      for (int i = 0; i < 4; i++) begin
+        if (q_event) begin
+          if (affected[i]) state[i] <= WAIT;
+        end else if (checks_now && q_stream == 2'(i)) begin
+          state[i] <= stream_next[i];
+        end
       end
     end
   end
@@ -607,36 +682,38 @@ module stream_engine_parser (
   end
 
   // checks that follow the state
-  logic         r_valid, r_event, r_tick, r_led, r_check;
+  logic         r_valid, r_event, r_tick, r_led, r_check, r_data_phase;
   logic [5:0]   r_flags;
   logic [1:0]   r_stream;
   logic [1:0]   r_led_tag;
   logic [2:0]   r_before, r_state;
   logic [7:0]   r_violation, r_crc_end;
   logic [15:0]  r_mask [5];
-  logic         r_ls_taken, r_fe_reached, r_data_first;
+  logic         r_ls_taken, r_fe_reached;
   logic [4:0]   r_ls_offset, r_fe_offset, r_span, r_ls_rest, r_fe_line;
   logic [1:0]   r_ls_tag;
   logic [127:0] r_bytes;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      r_valid     <= 1'b0;
-      r_event     <= 1'b0;
-      r_tick      <= 1'b0;
-      r_led       <= 1'b0;
-      r_check     <= 1'b0;
-      r_flags     <= '0;
-      inc_voided  <= '0;
-      void_cause  <= '0;
-      frame_start <= '0;
+      r_valid      <= 1'b0;
+      r_event      <= 1'b0;
+      r_tick       <= 1'b0;
+      r_led        <= 1'b0;
+      r_check      <= 1'b0;
+      r_data_phase <= 1'b0;
+      r_flags      <= '0;
+      inc_voided   <= '0;
+      void_cause   <= '0;
+      frame_start  <= '0;
     end else begin
-      r_valid     <= q_valid;
-      r_event     <= q_event;
-      r_tick      <= q_tick;
-      r_led       <= q_led;
-      r_check     <= q_valid && !q_event && checks_now;
-      r_flags     <= q_flags;
+      r_valid      <= q_valid;
+      r_event      <= q_event;
+      r_tick       <= q_tick;
+      r_led        <= q_led;
+      r_check      <= q_valid && !q_event && checks_now;
+      r_data_phase <= q_valid && !q_event && checks_now && (state_led == FL || (state_led == F0 && !q_data_first));
+      r_flags      <= q_flags;
       for (int i = 0; i < 4; i++) begin
         inc_voided[i]  <= q_valid && q_event && (q_flags[DOWN] || q_flags[i]) && state[i] >= F0 && checks[i];
         void_cause[i]  <= !q_flags[DOWN];
@@ -655,7 +732,6 @@ module stream_engine_parser (
     r_mask       <= q_mask;
     r_ls_taken   <= q_ls_taken;
     r_fe_reached <= q_fe_reached;
-    r_data_first <= q_data_first;
     r_ls_offset  <= 5'(q_ls_index) - q_start;
     r_fe_offset  <= 5'(q_fe_index) - q_start;
     r_span       <= q_end - q_start;
@@ -667,24 +743,35 @@ module stream_engine_parser (
 
   // lines and byte carry of the pass's stream. The line count is set at FS
   // and the byte carry at LS before either is checked, so they need no reset.
+  // The line counts are registers with their increments ready, to keep the
+  // adder out of the path from the pass's state. Bit 16 of a count sticks
+  // once set, because a count of 65536 or more differs from every 16-bit
+  // LINE_COUNT whatever its low bits are.
   logic [16:0] lines [4];
+  logic [16:0] lines_up [4];
   logic [17:0] byte_carry [4];
-  logic        data_phase, ls_accepted, fe_hit, line_open;
-  logic [16:0] lines_base;
+  logic        ls_accepted, fe_hit, line_open;
+  logic [16:0] lines_now, lines_up_now;
   logic [17:0] carry_now;
 
   always_comb begin
-    data_phase  = r_check && (r_state == FL || (r_state == F0 && !r_data_first));
-    ls_accepted = data_phase && r_ls_taken;
-    fe_hit      = data_phase && r_fe_reached;
-    line_open   = r_state == FL;
-    lines_base  = r_led ? 17'd0 : lines[r_stream];
-    carry_now   = byte_carry[r_stream];
+    ls_accepted  = r_data_phase && r_ls_taken;
+    fe_hit       = r_data_phase && r_fe_reached;
+    line_open    = r_state == FL;
+    for (int i = 0; i < 4; i++) lines_up[i] = {lines[i][16], 16'd0} | (lines[i][15:0] + 17'd1);
+    lines_now    = lines[r_stream];
+    lines_up_now = lines_up[r_stream];
+    carry_now    = byte_carry[r_stream];
   end
 
   always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (r_valid && !r_event && r_check && r_stream == 2'(i)) begin
+        if (r_led)            lines[i] <= 17'(ls_accepted);
+        else if (ls_accepted) lines[i] <= lines_up[i];
+      end
+    end
     if (r_valid && !r_event) begin
-      if (r_check) lines[r_stream] <= lines_base == '1 ? lines_base : lines_base + 17'(ls_accepted);
       if (ls_accepted) byte_carry[r_stream] <= 18'(r_ls_rest);
       else if (carry_now < 18'h3FFE0) byte_carry[r_stream] <= carry_now + 18'(r_span);
       else byte_carry[r_stream] <= '1;
@@ -744,12 +831,12 @@ module stream_engine_parser (
   end
 
   // line shape and time windows of the four streams. An entry that has not
-  // been written since the reset reads as 0 through its flag, because the
-  // distributed RAM itself is never reset.
+  // been written since the reset is never checked through its flags, because
+  // the distributed RAM itself is never reset.
   logic [33:0] shape [4];
   logic [31:0] window_low [8];
   logic [31:0] window_high [8];
-  logic [3:0]  shape_written;
+  logic [3:0]  line_checked;
   logic [7:0]  low_written, high_written, low_set, high_set;
 
   always_ff @(posedge clk) begin
@@ -760,13 +847,13 @@ module stream_engine_parser (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      shape_written <= '0;
+      line_checked  <= '0;
       low_written   <= '0;
       high_written  <= '0;
       low_set       <= '0;
       high_set      <= '0;
     end else begin
-      if (shape_write) shape_written[shape_stream] <= 1'b1;
+      if (shape_write) line_checked[shape_stream] <= shape_checked;
       if (window_write && !window_bound) begin
         low_written[window_index] <= 1'b1;
         low_set[window_index]     <= window_value != 32'd0;
@@ -780,53 +867,62 @@ module stream_engine_parser (
 
   // results of the pass, with the stream's configuration. A pass checks
   // either the frame interval (at its FS) or the line interval, never both,
-  // so one subtraction and one window serve the two.
+  // so one subtraction and one window serve the two. Every check is enabled
+  // per stream a stage ahead, so that only the comparison itself is left
+  // in front of the event registers.
   logic [2:0]   window;
   logic [33:0]  t_interval;
-  logic         t_time_check, t_time_line, t_far, t_window_on;
+  logic         t_far;
   logic [31:0]  t_window_low, t_window_high;
   logic [18:0]  t_length_a, t_length_b;
-  logic         t_check_a, t_check_b, t_fe;
   logic [16:0]  t_lines;
   logic         t_framing_led, t_framing_pass;
-  logic [1:0]   t_stream;
+  logic [3:0]   t_here, t_length_a_on, t_length_b_on, t_count_on, t_frame_on, t_line_on;
   logic [17:0]  t_line_bytes;
   logic [15:0]  t_line_count;
+  logic         length_checked, window_on;
 
-  assign window = {!r_led, r_stream};
+  always_comb begin
+    window         = {!r_led, r_stream};
+    length_checked = line_checked[r_stream];
+    window_on      = low_set[window] || high_set[window];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      t_time_check   <= 1'b0;
-      t_check_a      <= 1'b0;
-      t_check_b      <= 1'b0;
-      t_fe           <= 1'b0;
       t_framing_led  <= 1'b0;
       t_framing_pass <= 1'b0;
+      t_length_a_on  <= '0;
+      t_length_b_on  <= '0;
+      t_count_on     <= '0;
+      t_frame_on     <= '0;
+      t_line_on      <= '0;
     end else begin
-      t_time_check   <= r_valid && (r_led ? r_check && frame_reference[r_stream]
-                                          : ls_accepted && line_reference[r_stream]);
-      t_check_a      <= r_valid && ls_accepted && line_open;
-      t_check_b      <= r_valid && fe_hit && (ls_accepted || line_open);
-      t_fe           <= r_valid && fe_hit;
       t_framing_led  <= r_valid && r_check && r_led && r_before >= F0;
       t_framing_pass <= r_valid && r_check && r_violation[r_state];
+      for (int i = 0; i < 4; i++) begin
+        logic here;
+        here = r_valid && r_stream == 2'(i) && length_checked;
+        t_length_a_on[i] <= here && ls_accepted && line_open;
+        t_length_b_on[i] <= here && fe_hit && (ls_accepted || line_open);
+        t_count_on[i]    <= here && fe_hit;
+        t_frame_on[i]    <= r_valid && r_stream == 2'(i) && window_on && r_led && r_check && frame_reference[i];
+        t_line_on[i]     <= r_valid && r_stream == 2'(i) && window_on && !r_led && ls_accepted && line_reference[i];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    t_time_line   <= !r_led;
+    for (int i = 0; i < 4; i++) t_here[i] <= r_stream == 2'(i);
     t_interval    <= {words_now, r_led ? r_led_tag : r_ls_tag} - (r_led ? frame_time[r_stream] : line_time[r_stream]);
     t_far         <= (r_led ? frame_steps[r_stream] : line_steps[r_stream]) == 2'd2;
     t_window_low  <= low_written[window] ? window_low[window] : 32'd0;
     t_window_high <= high_written[window] ? window_high[window] : 32'd0;
-    t_window_on   <= low_set[window] || high_set[window];
     t_length_a    <= 19'(carry_now) + 19'(r_ls_offset);
     t_length_b    <= ls_accepted ? 19'(r_fe_line) : 19'(carry_now) + 19'(r_fe_offset);
-    t_lines       <= lines_base + 17'(ls_accepted);
-    t_stream      <= r_stream;
-    t_line_bytes  <= shape_written[r_stream] ? shape[r_stream][17:0] : 18'd0;
-    t_line_count  <= shape_written[r_stream] ? shape[r_stream][33:18] : 16'd0;
+    t_lines       <= r_led ? 17'(ls_accepted) : ls_accepted ? lines_up_now : lines_now;
+    t_line_bytes  <= shape[r_stream][17:0];
+    t_line_count  <= shape[r_stream][33:18];
   end
 
   // CRC of the data bytes and the received CRC
@@ -863,15 +959,13 @@ module stream_engine_parser (
   );
 
   // window comparisons
-  logic length_checked, length_a_bad, length_b_bad, count_bad, late;
+  logic length_a_bad, length_b_bad, count_bad, late;
 
   always_comb begin
-    length_checked = t_line_bytes != 18'd0;
-    length_a_bad   = t_check_a && length_checked && t_length_a != 19'(t_line_bytes);
-    length_b_bad   = t_check_b && length_checked && t_length_b != 19'(t_line_bytes);
-    count_bad      = t_fe && length_checked && t_lines != 17'(t_line_count);
-    late           = t_time_check && t_window_on
-                     && (t_far || t_interval < 34'(t_window_low) || t_interval > 34'(t_window_high));
+    length_a_bad = t_length_a != 19'(t_line_bytes);
+    length_b_bad = t_length_b != 19'(t_line_bytes);
+    count_bad    = t_lines != 17'(t_line_count);
+    late         = t_far || t_interval < 34'(t_window_low) || t_interval > 34'(t_window_high);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -885,16 +979,15 @@ module stream_engine_parser (
       inc_line_time   <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        logic crc_here, pass_here;
-        crc_here  = crc_valid && crc_stream == 2'(i);
-        pass_here = t_stream == 2'(i);
-        inc_frames[i]          <= crc_here && crc_ok;
-        inc_crc_errors[i]      <= crc_here && !crc_ok;
-        inc_line_length[2*i+:2] <= pass_here ? 2'(length_a_bad) + 2'(length_b_bad) : 2'd0;
-        inc_line_count[i]      <= pass_here && count_bad;
-        inc_framing[2*i+:2]    <= pass_here ? 2'(t_framing_led) + 2'(t_framing_pass) : 2'd0;
-        inc_frame_time[i]      <= pass_here && late && !t_time_line;
-        inc_line_time[i]       <= pass_here && late && t_time_line;
+        logic crc_here;
+        crc_here = crc_valid && crc_stream == 2'(i);
+        inc_frames[i]           <= crc_here && crc_ok;
+        inc_crc_errors[i]       <= crc_here && !crc_ok;
+        inc_line_length[2*i+:2] <= 2'(t_length_a_on[i] && length_a_bad) + 2'(t_length_b_on[i] && length_b_bad);
+        inc_line_count[i]       <= t_count_on[i] && count_bad;
+        inc_framing[2*i+:2]     <= t_here[i] ? 2'(t_framing_led) + 2'(t_framing_pass) : 2'd0;
+        inc_frame_time[i]       <= t_frame_on[i] && late;
+        inc_line_time[i]        <= t_line_on[i] && late;
       end
     end
   end

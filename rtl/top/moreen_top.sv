@@ -66,9 +66,9 @@ module moreen_top (
   logic         bus_req, bus_write;
   logic [15:0]  bus_addr;
   logic [31:0]  bus_wdata;
-  logic [CORE_SLICES-1:0] core_reg_req, core_reg_write;
-  logic [15:0]  core_reg_addr  [CORE_SLICES];
-  logic [31:0]  core_reg_wdata [CORE_SLICES];
+  logic [CORE_SLICES-1:0]       core_reg_req, core_reg_write;
+  logic [CORE_SLICES-1:0][15:0] core_reg_addr;
+  logic [CORE_SLICES-1:0][31:0] core_reg_wdata;
 
   // one registered copy of the request near each slice
   for (genvar k = 0; k < CORE_SLICES; k++) begin : request_copy
