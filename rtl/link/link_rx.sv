@@ -62,7 +62,11 @@ module link_rx (
 
   assign link_reset_request = link_hold | rst_por;
 
-  reset_sync u_link_reset (.clk(clk_link), .arst(link_reset_request), .rst(rst_link));
+  // one copy of the link reset for the receiver and one for the logger,
+  // released in the same cycle
+  logic link_reset;
+
+  reset_sync #(.COPIES(2)) u_link_reset (.clk(clk_link), .arst(link_reset_request), .rst({rst_link, link_reset}));
   reset_sync u_por_reset  (.clk(clk_link), .arst(rst_por),            .rst(rst_link_por));
 
   // clock toggle
@@ -98,7 +102,7 @@ module link_rx (
 
   link_train u_train (
     .clk             (clk_link),
-    .rst             (rst_link),
+    .rst             (link_reset),
     .pair_bits       (pair_bits),
     .retry           (retry_mode),
     .keep_eye        (keep_eye_mode),
@@ -126,9 +130,21 @@ module link_rx (
     logic        fifo_write, fifo_full, overflow;
     logic [38:0] fifo_data;
 
+    // each deframer takes its reset from a copy of its own, which is kept
+    // apart from the other lanes' copies so that the link reset net loses
+    // these loads. The deframer leaves reset one cycle after the rest of the
+    // lane, while the training still holds its input inactive.
+    logic lane_reset;
+
+    (* keep *)
+    always_ff @(posedge clk_link or posedge link_reset) begin
+      if (link_reset) lane_reset <= 1'b1;
+      else            lane_reset <= 1'b0;
+    end
+
     link_deframer u_deframer (
       .clk          (clk_link),
-      .rst          (rst_link),
+      .rst          (lane_reset),
       .active       (aligned),
       .word         (train_word[20*g +: 20]),
       .word_index   (word_index),
@@ -142,8 +158,8 @@ module link_rx (
 
     // a word refused by a full FIFO is replaced by a loss marker as soon as
     // there is room, and the deframer waits for the next header
-    always_ff @(posedge clk_link or posedge rst_link) begin
-      if (rst_link)      overflow <= 1'b0;
+    always_ff @(posedge clk_link or posedge link_reset) begin
+      if (link_reset)    overflow <= 1'b0;
       else if (overflow) overflow <= fifo_full;
       else               overflow <= fifo_write && fifo_full;
     end
@@ -153,7 +169,7 @@ module link_rx (
       .DEPTH_LOG2 (9)
     ) u_fifo (
       .wr_clk   (clk_link),
-      .wr_rst   (rst_link),
+      .wr_rst   (link_reset),
       .wr_en    (fifo_write || overflow),
       .wr_data  (overflow ? {1'b1, 38'd0} : fifo_data),
       .wr_full  (fifo_full),
@@ -180,8 +196,8 @@ module link_rx (
     link_word <= word_2;
   end
 
-  always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link) begin
+  always_ff @(posedge clk_link or posedge link_reset) begin
+    if (link_reset) begin
       aligned_1        <= 1'b0;
       aligned_2        <= 1'b0;
       link_valid       <= 1'b0;
@@ -201,8 +217,8 @@ module link_rx (
   // a realignment restarts the alignment time
   logic retry_link;
 
-  always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link)          retry_link <= 1'b0;
+  always_ff @(posedge clk_link or posedge link_reset) begin
+    if (link_reset)        retry_link <= 1'b0;
     else if (train_failed) retry_link <= 1'b1;
   end
 
@@ -243,7 +259,7 @@ module link_rx (
     .DEPTH_LOG2 (5)
   ) u_result_fifo (
     .wr_clk   (clk_link),
-    .wr_rst   (rst_link),
+    .wr_rst   (link_reset),
     .wr_en    (result_write),
     .wr_data  ({result_pair, result_data}),
     .wr_full  (),

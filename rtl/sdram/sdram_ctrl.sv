@@ -397,34 +397,49 @@ module sdram_ctrl #(
 
       // timers
       // every candidate is formed from the registered count alone, so the
-      // command decision only selects one of them
+      // command decision only selects one of them. The ok flags take the
+      // same cases with the zero tests made on the registered counts, so
+      // the decision never reaches a compare.
       for (int b = 0; b < 4; b++) begin
         logic [TW-1:0] act_dec, pre_dec, rw_dec, act_next, pre_next, rw_next;
-        logic          hit;
-        act_dec  = (act_wait[b] != '0) ? act_wait[b] - 1'b1 : '0;
-        pre_dec  = (pre_wait[b] != '0) ? pre_wait[b] - 1'b1 : '0;
-        rw_dec   = (rw_wait[b]  != '0) ? rw_wait[b]  - 1'b1 : '0;
-        hit      = issue_bank == 2'(b);
-        act_next = act_dec;
-        pre_next = pre_dec;
-        rw_next  = rw_dec;
-        if (do_act && hit) begin
+        logic          hit, act_zero, pre_zero, rw_zero;
+        logic          act_case, pre_case, ref_case, write_case;
+        act_dec    = (act_wait[b] != '0) ? act_wait[b] - 1'b1 : '0;
+        pre_dec    = (pre_wait[b] != '0) ? pre_wait[b] - 1'b1 : '0;
+        rw_dec     = (rw_wait[b]  != '0) ? rw_wait[b]  - 1'b1 : '0;
+        act_zero   = act_wait[b] <= TW'(1);
+        pre_zero   = pre_wait[b] <= TW'(1);
+        rw_zero    = rw_wait[b]  <= TW'(1);
+        hit        = issue_bank == 2'(b);
+        act_case   = do_act && hit;
+        pre_case   = !act_case && ((do_pre && hit) || do_pre_all);
+        ref_case   = !act_case && !pre_case && do_ref;
+        write_case = !act_case && !pre_case && !ref_case && do_write && hit;
+        act_next   = act_dec;
+        pre_next   = pre_dec;
+        rw_next    = rw_dec;
+        if (act_case) begin
           act_next = RC_SET;
           pre_next = RAS_SET;
           rw_next  = RCD_SET;
-        end else if ((do_pre && hit) || do_pre_all) begin
+        end else if (pre_case) begin
           act_next = (act_dec < RP_SET) ? RP_SET : act_dec;
-        end else if (do_ref) begin
+        end else if (ref_case) begin
           act_next = RFC_SET;
-        end else if (do_write && hit) begin
+        end else if (write_case) begin
           pre_next = (pre_dec < WR_SET) ? WR_SET : pre_dec;
         end
         act_wait[b] <= act_next;
         pre_wait[b] <= pre_next;
         rw_wait[b]  <= rw_next;
-        act_ok[b]   <= act_next == '0;
-        pre_ok[b]   <= pre_next == '0;
-        rw_ok[b]    <= rw_next == '0;
+        if (act_case)      act_ok[b] <= RC_SET == '0;
+        else if (pre_case) act_ok[b] <= act_zero && RP_SET == '0;
+        else if (ref_case) act_ok[b] <= RFC_SET == '0;
+        else               act_ok[b] <= act_zero;
+        if (act_case)        pre_ok[b] <= RAS_SET == '0;
+        else if (write_case) pre_ok[b] <= pre_zero && WR_SET == '0;
+        else                 pre_ok[b] <= pre_zero;
+        rw_ok[b] <= act_case ? RCD_SET == '0 : rw_zero;
       end
 
       begin
@@ -435,8 +450,8 @@ module sdram_ctrl #(
         if (do_mrs) mrd_next = MRD_SET;
         rrd_wait <= rrd_next;
         mrd_wait <= mrd_next;
-        rrd_ok   <= rrd_next == '0;
-        mrd_ok   <= mrd_next == '0;
+        rrd_ok   <= do_act ? RRD_SET == '0 : rrd_wait <= TW'(1);
+        mrd_ok   <= do_mrs ? MRD_SET == '0 : mrd_wait <= TW'(1);
       end
 
       // open rows
