@@ -39,9 +39,14 @@ VERILATOR_FLAGS := --binary --timing -j 0 --top-module tb_top -Itb $(TB_DEFINES)
 
 COVERAGE_SKIP := $(abspath tb) $(abspath sim)
 
-.PHONY: tb test-ci test-ci-fast test-full selftest gate-smoke x-check coverage model-lib clean-tb
+.PHONY: tb firmware test-ci test-ci-fast test-full selftest gate-smoke x-check coverage model-lib clean-tb
 
-tb: $(SIM_DIR)/tb_sim
+tb: $(SIM_DIR)/tb_sim firmware
+
+# the control core reads its firmware image when the simulation starts, so
+# every run of the testbench needs it built first
+firmware: FORCE
+	@$(MAKE) --no-print-directory -C firmware BUILD=$(abspath build/firmware) all
 
 # a private build of the model, so that other builds of it never race this one;
 # the model's own make decides whether it is out of date
@@ -115,7 +120,7 @@ $(TB_BUILD)/gate/tb_sim: $(NETLIST) $(TB_DEPENDS) tb/gate_cells.v $(TB_BUILD)/ga
 	  $(TB_BUILD)/gate/cells_sim_nobram.v $(GATE_MODELS) tb/gate_cells.v $(NETLIST) $(TB_SOURCES) $(TB_CPP) > $(TB_BUILD)/gate/verilator.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/gate/verilator.log; exit 1; }
 
-gate-smoke: $(TB_BUILD)/gate/tb_sim
+gate-smoke: $(TB_BUILD)/gate/tb_sim firmware
 	python3 tb/run_tests.py --sim $(TB_BUILD)/gate/tb_sim --list tests/cases/tb/gate.list --logs $(TB_BUILD)/logs/gate --jobs 1
 
 # four-state run from reset through lane lock and stream frames under Icarus
@@ -128,7 +133,7 @@ $(TB_BUILD)/cov/tb_sim: $(TB_DEPENDS) $(RTL_SOURCES)
 	  $(ECP5_MODELS) $(RTL_SOURCES) $(TB_SOURCES) $(TB_CPP) > $(TB_BUILD)/cov/verilator.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/cov/verilator.log; exit 1; }
 
-coverage: $(TB_BUILD)/cov/tb_sim
+coverage: $(TB_BUILD)/cov/tb_sim firmware
 	rm -rf $(TB_BUILD)/cov/data && mkdir -p $(TB_BUILD)/cov/data
 	-python3 tb/run_tests.py --sim $(TB_BUILD)/cov/tb_sim --list tests/cases/tb/ci.list --logs $(TB_BUILD)/logs/cov \
 	  --jobs $(JOBS) --coverage $(TB_BUILD)/cov/data
