@@ -1,5 +1,6 @@
 module stream_compact #(
-  parameter int WIDTH = 9
+  parameter int WIDTH      = 9,
+  parameter bit ZERO_EMPTY = 1'b0
 ) (
   input  logic                clk,
   input  logic                enable,
@@ -132,7 +133,8 @@ module stream_compact #(
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      for (int p = 0; p < 16; p++) out_data[WIDTH*p +: WIDTH] <= data_4[p];
+      for (int p = 0; p < 16; p++)
+        out_data[WIDTH*p +: WIDTH] <= (ZERO_EMPTY && !valid_4[p]) ? '0 : data_4[p];
       out_valid <= valid_4;
       out_count <= count_a;
     end

@@ -21,7 +21,7 @@ module stream_engine_crc (
 
   // masked bytes to the top end, order kept
   logic [127:0] reversed_bytes, packed_reversed;
-  logic [15:0]  reversed_mask, packed_valid;
+  logic [15:0]  reversed_mask;
   logic [4:0]   packed_count;
 
   always_comb begin
@@ -31,13 +31,14 @@ module stream_engine_crc (
     end
   end
 
-  stream_compact #(.WIDTH(8)) compact (
+  // empty places come out as zero bytes, so the data share needs no mask
+  stream_compact #(.WIDTH(8), .ZERO_EMPTY(1'b1)) compact (
     .clk       (clk),
     .enable    (1'b1),
     .in_data   (reversed_bytes),
     .in_keep   (reversed_mask),
     .out_data  (packed_reversed),
-    .out_valid (packed_valid),
+    .out_valid (),
     .out_count (packed_count)
   );
 
@@ -105,8 +106,7 @@ module stream_engine_crc (
   logic [1:0]        load_stream;
 
   always_comb begin
-    for (int p = 0; p < 16; p++)
-      data_bytes[8*p +: 8] = packed_valid[15-p] ? packed_reversed[8*(15-p) +: 8] : 8'h00;
+    for (int p = 0; p < 16; p++) data_bytes[8*p +: 8] = packed_reversed[8*(15-p) +: 8];
   end
 
   // an empty pass leaves the state as it is
