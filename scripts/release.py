@@ -4,9 +4,11 @@ import datetime
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 import threading
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SEEDS = [1, 2, 3, 4]
@@ -78,18 +80,22 @@ def check_flow_options(record):
 
 
 def place_and_route(record, timeout):
+    # the seeds run side by side against one deadline, and a seed that runs
+    # out of time is stopped with its nextpnr, which runs in its own group
     processes = {}
+    deadline = time.monotonic() + timeout
     for seed in SEEDS:
         log = os.path.join(OUT, f"pnr-seed{seed}.log")
         os.makedirs(OUT, exist_ok=True)
         handle = open(os.path.join(ROOT, log), "w")
         processes[seed] = (subprocess.Popen(["flow/pnr.sh", str(seed)], stdout=handle, stderr=subprocess.STDOUT,
-                                            cwd=ROOT), handle, log)
+                                            cwd=ROOT, start_new_session=True), handle, log)
     for seed, (process, handle, log) in processes.items():
         try:
-            code = process.wait(timeout=timeout)
+            code = process.wait(timeout=max(deadline - time.monotonic(), 1))
         except subprocess.TimeoutExpired:
-            process.kill()
+            os.killpg(process.pid, signal.SIGTERM)
+            process.wait()
             code = "timeout"
         handle.close()
         record.add(f"place and route, seed {seed}", code == 0,
