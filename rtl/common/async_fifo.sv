@@ -58,8 +58,18 @@ module async_fifo #(
   sync_bits u_rd_ready_sync (.clk(wr_clk), .rst(wr_flush), .d(rd_ready), .q(rd_ready_at_wr));
   sync_bits u_wr_ready_sync (.clk(rd_clk), .rst(rd_flush), .d(wr_ready), .q(wr_ready_at_rd));
 
-  assign wr_go = wr_ready & rd_ready_at_wr;
-  assign rd_go = rd_ready & wr_ready_at_rd;
+  // the go flags are registered, so that a synchronizer output never
+  // reaches the block RAM address; a side resumes a cycle later, and a flush,
+  // which always reaches both sides, still clears them at once
+  always_ff @(posedge wr_clk or posedge wr_flush) begin
+    if (wr_flush) wr_go <= 1'b0;
+    else          wr_go <= wr_ready & rd_ready_at_wr;
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_flush) begin
+    if (rd_flush) rd_go <= 1'b0;
+    else          rd_go <= rd_ready & wr_ready_at_rd;
+  end
 
   // storage
   logic [WIDTH-1:0] mem [DEPTH];
