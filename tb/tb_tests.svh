@@ -577,9 +577,11 @@
   endtask
 
   // a force inside a task kept out of line does not build (BLKANDNBLK), so
-  // a process of its own holds the reset
+  // a process of its own holds the reset; the synthesized netlist has no
+  // soft_reset net to force
   bit sdram_reset_forced = 0;
 
+`ifndef GATE_LEVEL
   initial begin : sdram_reset_force
     forever begin
       wait (sdram_reset_forced);
@@ -588,6 +590,7 @@
       release dut.soft_reset;
     end
   end
+`endif
 
   // an sdram reset from the other register bus master cuts a dump after its
   // header; the host sees the words that came from SDRAM, zeros, and a
