@@ -75,65 +75,72 @@ with picolibc 1.8.10 from Debian, and rumur 2025.02.02 from Debian for
 ## Status
 
 The complete image is built and tested in simulation, and it places and
-routes at 69 % of TRELLIS_COMB on seeds 1, 2 and 3 with hold met on every clock.
-Setup is not met on the core, link and sdram clocks
-(runs/2026-12-21-pnr-complete-routed and Known issues), so no release run of
-the complete image exists. Figures name the commit or run that made them.
+routes at 73 % of TRELLIS_COMB on all four seeds with hold met on every clock
+(commit a253bdf, runs/2026-12-22-pnr-four-seeds-routed). clk_link, clk_cpu and
+clk_usb are met on every seed, clk_core on seed 4 and clk_sdram on seed 3, but
+no seed meets every clock yet (Known issues); the run of 9241750
+(runs/2026-12-22-pnr-fifo-go) moved the failing paths without closing them. The release run of 05cef0a
+passed all 72 entries of the full list and failed timing: only seed 4 routed
+within its hour (runs/release-05cef0a). No bitstream of the complete image
+has been made. Figures name the commit or run that made them.
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
 | every unit of the product in the image | link receiver, demux and slot table, sixteen streams in four checker engines, message engine, control core, capture and SDRAM controller, host bridge and register bus, statistics and event log | commit c07bff2 |
-| the complete image places and routes on the device | seeds 1, 2 and 3 route with router2 (73, 144 and 195 iterations), seed 4 does not; hold met on every clock (worst 0.317 ns on clk_core, seed 2) | runs/2026-12-21-pnr-complete-routed (tree of d02e841) |
-| 1.08 Gsymbol/s through the 16-symbol core with sixteen streams, and with one stream in all 63 slots, no lane FIFO overflow | `full_rate_16` and `full_rate_63` pass, every counter of every unit equal to the model's, with planted CRC errors; full forms over 501 µs of link time (two SR periods, 3,039 and 2,862 MTPs received, 3,508 and 3,330 probed) | short forms in CI (d127cf0); full forms at 8bf7ae1 |
-| a slot-allocation change takes effect on the marked MTP for all sixteen streams together, no mixed table | `act_switches` full form: 1,000 switches in 26.4 ms of link time (670 new, 577 resized, 303 deleted, 245 reused, 45 cleared, 188 rejected allocations), 111,494 MTPs probed at every stream engine's input with one table and one epoch each, 0 stream unit counters different from the model | short form in CI (d127cf0); full form at 8bf7ae1 |
-| directed tests of the review table | `act_unit_reuse`, `loss_marker_streams`, `late_switch`, `back_to_back_act`, `write_in_mtp`, `stale_updated` pass in their full forms | full forms at 8bf7ae1; short forms in CI (d127cf0) |
-| capture of 2 Gb/s with 30 MB/s host readout inside 70 % of the SDRAM peak, and a ring of at least 200 ms | `capture_2gbps` full form: 207.5 ms simulated, 179,550 records (13,107,150 SDRAM words, 52.4 MB) and 45,964,800 symbols bit-exact, no symbol dropped, SDRAM busy in 59.0 % of its cycles, 2.03 Gb/s of writes while the host read 29.8 MB/s; short form 336 records | full form at d02e841 (82 min of simulation); short form in CI (d127cf0) |
-| realignment within 1 ms of the clock's return, also after two failed attempts | 842.1 µs worst case by the specification's budget; `link_realign_two_failures` full form locks 701.2 µs after the clock returns with two forced verify failures | full form at 8bf7ae1; short form in CI (d127cf0) |
-| a source that stops and returns on idle blocks relocks without realignment | `link_idle_return` full form: lanes locked 127.7 to 206.0 µs after the source returns, no realignment | full form at 8bf7ae1; short form in CI (d127cf0) |
+| the complete image places and routes on the device | seeds 1 to 4 route with router2 (101, 126, 113 and 72 iterations); hold met on every clock of every seed (worst 0.317 ns) | runs/2026-12-22-pnr-four-seeds-routed (a253bdf) |
+| clk_link (125 MHz), clk_cpu (50 MHz) and clk_usb (60 MHz) in the complete image | met on all four seeds: clk_link 128.01, 125.44, 136.74 and 128.82 MHz | runs/2026-12-22-pnr-four-seeds-routed (a253bdf) |
+| 1.08 Gsymbol/s through the 16-symbol core with sixteen streams, and with one stream in all 63 slots, no lane FIFO overflow | `full_rate_16` and `full_rate_63` pass, every counter of every unit equal to the model's, with planted CRC errors; full forms over 501 µs of link time (two SR periods, 3,074 and 2,890 MTPs received, 3,547 and 3,360 probed) | full forms in the release run of 05cef0a; short forms in CI |
+| a slot-allocation change takes effect on the marked MTP for all sixteen streams together, no mixed table | `act_switches` full form: 1,000 switches in 26.8 ms of link time (670 new, 577 resized, 303 deleted, 245 reused, 45 cleared, 188 rejected allocations), 113,351 MTPs probed at every stream engine's input with one table and one epoch each, 0 stream unit counters different from the model | full form in the release run of 05cef0a; short form in CI |
+| directed tests of the review table | `act_unit_reuse`, `loss_marker_streams`, `late_switch`, `back_to_back_act`, `write_in_mtp`, `stale_updated` pass in their full forms | full forms in the release run of 05cef0a; short forms in CI |
+| capture of 2 Gb/s with 30 MB/s host readout inside 70 % of the SDRAM peak, and a ring of at least 200 ms | `capture_2gbps` full form: 207.5 ms simulated, 179,550 records (13,107,150 SDRAM words, 52.4 MB) and 45,964,800 symbols bit-exact, no symbol dropped, SDRAM busy in 59.0 % of its cycles, 2.03 Gb/s of writes while the host read 29.8 MB/s; short form 336 records | full form in the release run of 05cef0a; short form in CI |
+| realignment within 1 ms of the clock's return, also after two failed attempts | 842.1 µs worst case by the specification's budget; `link_realign_two_failures` full form locks 700.5 µs after the clock returns with two forced verify failures | full form in the release run of 05cef0a; short form in CI |
+| a source that stops and returns on idle blocks relocks without realignment | `link_idle_return` full form: lanes locked 126.4 to 205.6 µs after the source returns, no realignment | full form in the release run of 05cef0a; short form in CI |
 | a dump's padding after an sdram reset can be told from data | the dump response ends with a trailer giving the count of words read from SDRAM; `dump_sdram_reset` | CI short list (d127cf0) |
-| a source model enumerates a three-level topology from the pins and sixteen streams are then checked | `enumerate_topology` full form: 3 branches and 4 sinks by LINK_ADDRESS, REMOTE_DPCD_READ and REMOTE_I2C_READ, sixteen payloads allocated, ACT, 0 stream unit counters different from the model; the same with the topology and the plug written through registers (`enumerate_topology_register`) | full forms on the tree of d127cf0; short forms in CI (d127cf0) |
-| every sideband request's reply starts within 200 µs | `reply_timing` full form from the pins: worst reply start 49.29 µs after the request's last AUX write for every request type under the test's load, held reply within 38.30 µs of the freeing clear; engine unit testbench: worst chunk readable 257 core cycles after the completing frame (limit 3,000) | full form on the tree of d127cf0; short forms and unit bench in CI (d127cf0) |
-| a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` full forms at all four corners, 40 of 40 each: the next frame starts at most 19.9909 µs after the lost one, within 20.0020 µs; busy form ends 22.79 µs after it against 35.65 µs | full forms on the tree of d127cf0; two corners in CI (d127cf0) |
-| the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep`, `lost_irq_frame`, `two_announcements` pass; all 19 control-section entries of the full list pass | CI short list (d127cf0); full list's control section on the tree of d127cf0 |
+| a source model enumerates a three-level topology from the pins and sixteen streams are then checked | `enumerate_topology` full form: 3 branches and 4 sinks by LINK_ADDRESS, REMOTE_DPCD_READ and REMOTE_I2C_READ, sixteen payloads allocated, ACT, 0 stream unit counters different from the model; the same with the topology and the plug written through registers (`enumerate_topology_register`) | full forms in the release run of 05cef0a; short forms in CI |
+| every sideband request's reply starts within 200 µs | `reply_timing` full form from the pins: worst reply start 49.29 µs after the request's last AUX write for every request type under the test's load, held reply within 38.30 µs of the freeing clear; engine unit testbench: worst chunk readable 257 core cycles after the completing frame (limit 3,000) | full form in the release run of 05cef0a (same worst figures); short forms and unit bench in CI |
+| a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` full forms at all four corners, 40 of 40 each: the next frame starts at most 19.9909 µs after the lost one, within 20.0020 µs; busy form ends 22.82 µs after it against 35.65 µs | full forms in the release run of 05cef0a; two corners in CI |
+| the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep`, `lost_irq_frame`, `two_announcements` pass; all 19 control-section entries of the full list pass | CI short list; full list in the release run of 05cef0a |
 | an RV32I control core written here, with firmware in C built in CI | 161 self-test cases from the unprivileged specification pass; the firmware fills the topology memory, posts plug and unplug up requests and takes statistics snapshots in its unit testbench | unit testbenches in CI (d127cf0) |
-| gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on the complete image (worst setup slack 5.099 ns, hold 0.036 ns); the check fails on a missing and a late path | runs/2026-12-21-pnr-complete-routed, seed 2 |
-| USB and SDRAM budgets on the routed image | USB output setup 0.763 ns, input setup 1.726 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget) | runs/2026-12-21-pnr-complete-routed, seed 2 |
-| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on the complete image; a case with three planted faults fails on each | commit 8bf7ae1 on the netlist and seed 2 of d02e841 |
+| gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on the complete image (worst setup slack 5.149 ns, hold 0.036 ns); the check fails on a missing and a late path | release run of 05cef0a, seed 4 |
+| USB and SDRAM budgets on the routed image | USB output setup 0.763 ns, input setup 1.726 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget) | release run of 05cef0a, seed 4 |
+| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on the complete image; a case with three planted faults fails on each | release run of 05cef0a, seed 4; structural check in CI |
 | four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 98,266 samples, no unknown level; fails on three planted faults | runs/2026-12-21-x-check (4eeb901) |
-| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 18 checks pass in 11 min 22 s (the testbench builds in under a minute, 45 short-list entries, 8 unit benches, synthesis, pack, structural crossing check, planted faults), while place-and-route and simulation runs shared the machine | CI at d127cf0 |
+| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 18 checks pass in 15 min 5 s (the testbench builds in under a minute, 45 short-list entries, 8 unit benches, synthesis, pack, structural crossing check, planted faults), while four place-and-route seeds and the release run's testbench shared the machine | CI at 9241750 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
-Resources after synthesis and packing (tree of d02e841): 43,777 LUT4, 3,883
-CCU2C, 718 TRELLIS_DPR16X4, 43,044 TRELLIS_FF, 105 DP16KD, 3 PLLs; packed
-58,383 TRELLIS_COMB (69 %), 43,023 TRELLIS_FF (51 %), 105 DP16KD (50 %). At
-553585d the same figures were 70,956 TRELLIS_COMB (84 %) and 93 DP16KD. Per
-unit, out of context, as LUT4 sites in TRELLIS_COMB (runs/2026-12-21-area-round
-and, for the demux, control core and statistics, runs/2026-12-21-ooc-units):
+Resources after synthesis and packing (tree of a253bdf): 46,317 LUT4, 4,095
+CCU2C, 714 TRELLIS_DPR16X4, 46,141 TRELLIS_FF, 105 DP16KD, 3 PLLs; packed
+61,467 TRELLIS_COMB (73 %), 46,120 TRELLIS_FF (55 %), 105 DP16KD (50 %). At
+d02e841 the same figures were 58,383 TRELLIS_COMB (69 %) and 43,023
+TRELLIS_FF. Per unit, out of context, as LUT4 sites in TRELLIS_COMB (units of
+8c494a3 from runs/2026-12-22-unit-paths; message engine and control core from
+runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
 
 | Unit | LUT4 sites | Estimate | FF | DP16KD | Estimate | Fmax alone, MHz (target) |
 |---|---|---|---|---|---|---|
-| link receiver | 4,696 | 2,500 | 4,030 | 8 | 8 | 123.6 / 127.8 (120), link domain 180.3 / 196.4 (166) |
-| demux and slot table | 4,819 | 5,000 | 8,339 | 0 | 4 | 139.0 / 137.7 (120) |
-| sixteen streams (four engines) | 29,132 | 28,800 | 22,239 | 28 | 64 | 121.1 / 122.1 (120) |
+| link receiver | 4,889 | 2,500 | 4,165 | 8 | 8 | 123.9 / 134.2 (120), link domain 172.0 / 174.0 (166) |
+| demux and slot table | 4,628 | 5,000 | 8,540 | 0 | 4 | 145.1 / 156.4 (120) |
+| sixteen streams (four engines) | 29,740 (four times one engine alone) | 28,800 | 24,052 | 28 | 64 | one engine 155.2 / 158.5 (165) |
 | message engine | 4,872 | 2,500 | 2,120 | 14 | 16 | 133.6 / 133.3 (120) |
 | control core | 2,808 | 2,500 | 861 | 24 | 24 | 75.2 / 76.9 (67) |
-| capture, one port per stream engine | 5,197 | 3,500 | 3,527 | 20 | 8 | 127.1 / 125.0 (120) |
-| statistics and event log | 2,331 | 3,000 | 1,120 | 4 | 8 | 128.0 / 128.8 (120) |
+| capture, one port per stream engine | 5,556 | 3,500 | 3,705 | 20 | 8 | 130.2 / 135.6 (120) |
+| statistics and event log | 2,414 | 3,000 | 1,618 | 4 | 8 | 133.7 / 136.0 (120) |
 
 ### Known issues
 
 | Issue | Reason |
 |---|---|
-| setup is not met on three clocks of the complete image: clk_core 67.89, 82.98 and 64.70 MHz against 90, clk_link 107.84, 91.88 and 121.20 against 125, clk_sdram 113.80, 113.37 and 94.41 against 125 (seeds 1, 2 and 3); seed 4 did not route | routing makes up 80 to 95 % of each failing path, because the static placer spreads every unit evenly over the die: the stream engines' CRC update loop (eight LUT levels, 121 MHz alone) gets 10.4 to 12.7 ns of routing, rst_core (12,085 loads) and rst_sdram are the worst paths of seed 3, the raw logger's link-domain packer sits near the SDRAM banks with its entry decision on a wide clock enable, and the logger writer's word path crosses the bottom edge (runs/2026-12-21-pnr-complete-routed); the next fixes are local reset copies, a register stage in the logger packer and a shorter CRC loop |
-| no release run and no bitstream of the complete image | they need every clock met; the last release record is of the logger image (runs/release-8976f20) |
+| no seed meets every clock: clk_core 89.51, 73.95, 81.51 and 91.68 MHz against 90, clk_sdram 112.03, 99.99, 127.19 and 114.18 MHz against 125 (seeds 1 to 4 of a253bdf); best figures clk_core 91.68 MHz (seed 4) and clk_sdram 127.19 MHz (seed 3) | routing still makes up most of each failing path at 73 % of the logic cells. Failing on a253bdf: the raw logger's sdram-side state decode into its configuration and writer enables (seven LUT levels), the logger writer's line register, the SDRAM controller's calibration and read-valid paths, the stream engines' data-share tree (nets of 5 ns inside a four-level tree), an engine's u-stage FE index (ten levels), the DPCD allocation ID and the allocator; seed 4's only failing path, from the logger buffer's flush synchronizer into the block RAM address, is cut in 9241750, whose seeds 1, 2 and 4 fail elsewhere by less than 1.5 ns (clk_core 82.90, 87.50 and 82.84 MHz, clk_sdram 110.60, 123.69 and 116.13 MHz, clk_link 105.57 MHz on seed 4; seed 3 did not route, runs/2026-12-22-pnr-fifo-go). Three rounds of fixes (runs/2026-12-21-pnr-complete-routed, runs/2026-12-22-pnr-reset-copies, runs/2026-12-22-pnr-four-seeds-routed) raised the worst seed's clk_link from 91.88 to 125.44 MHz and the best seed's clk_core from 82.98 to 91.68 MHz |
+| the release run of 05cef0a fails: seeds 1 to 3 did not finish routing within the hour, no seed met every clock, and no bitstream of the complete image exists | router2 diverged on three seeds of that netlist, whose CRC compactor still fanned its valid flags into the data share's byte masks; the next netlist (a253bdf) routed all four seeds but has not had a release run; the release script also gave each seed its own hour in turn and left a timed-out nextpnr running, both fixed in 7cf2cbf; its gate-level smoke did not build because a testbench process forces a net that the netlist does not have, fixed in 61203c2 (runs/release-05cef0a) |
 | the analytic placer's placement of the complete image does not route | at 69 % router2 diverged from 1,877 to 2,283 overused wires after 34 iterations (seed 1), while the static placer's routed |
-| the stream checker takes 29,132 LUT4 sites against the estimate of 28,800 for sixteen units | four engines of four streams, each with the 16-symbol compaction and one 128-bit CRC tree |
+| the stream checker takes about 29,740 LUT4 sites (four times one engine alone) against the estimate of 28,800 for sixteen units, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths); the four-engine block was not run alone at this commit |
 | an engine falls behind when several of its streams meet in one core word with short frames | each engine's extra parsing passes must average at most 5.33 per MTP less the number of its streams whose slot runs meet in a word (up to 3 after deletions); a word that meets a full buffer sets STREAM_STATUS bit 1 and the engine drops the open frame; the stream testbench's 10-symbol-frame case fails at five times its length |
-| the capture unit takes 5,197 LUT4 sites and 20 block RAMs against 3,500 and 8 (the estimate includes the SDRAM controller) | four ports of 144-bit rows, the packer and the record buffers; the writer's gearbox and register queue were not reduced |
-| the message engine takes 4,872 LUT4 sites against 2,500, and the link receiver 4,696 against 2,500 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
+| the capture unit takes 5,556 LUT4 sites and 20 block RAMs against 3,500 and 8 (the estimate includes the SDRAM controller) | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths) |
+| the manual's bounds of 8 link cycles for an arm and 6 for a stop to reach the link domain are not measured by a test | the logger tests check the captured words against a window of 96 front-end cycles before and 16 after the arm's register write; the packer now takes the request a register later together with the link word, so the words it starts and ends on are unchanged by construction |
+| the message engine takes 4,872 LUT4 sites against 2,500, and the link receiver 4,889 against 2,500 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
 | the manual gives no bound for the control core's mailbox commands | `reply_timing` measured up to 275.5 µs for SNAPSHOT_PERIOD 0, which the firmware answers only after the snapshot in progress, and checks it against its own limit of 1,000 µs |
 | the short forms of the control tests run several tests after one bring-up, and some bench tasks drive the design's inputs from tasks kept out of line | the full list still runs each test alone from reset; in the message engine bench such a task once hid register writes from the combinational decode, which one process of its own now drives, while `host_access` of the cpu bench and three tasks of the engine bench still drive inputs that way with logs identical to the inlined build |
 | memory read-during-write is assumed, not checked, in several RAMs marked `no_rw_check` | the stream counters' frozen RAM and register image, and the message engine's boxes, return an undefined word when an address is read in the cycle it is written; the design never reads such a word by construction, which only private testbench runs with forced values on colliding reads exercised; a source that reads DOWN_REP or UP_REQ before their flag is set can get one undefined byte |
