@@ -78,11 +78,12 @@ The complete image is built and tested in simulation, and it places and
 routes at 73 % of TRELLIS_COMB on all four seeds with hold met on every clock
 (commit a253bdf, runs/2026-12-22-pnr-four-seeds-routed). clk_link, clk_cpu and
 clk_usb are met on every seed, clk_core on seed 4 and clk_sdram on seed 3, but
-no seed meets every clock yet (Known issues); the run of 9241750
-(runs/2026-12-22-pnr-fifo-go) moved the failing paths without closing them. The release run of 05cef0a
-passed all 72 entries of the full list and failed timing: only seed 4 routed
-within its hour (runs/release-05cef0a). No bitstream of the complete image
-has been made. Figures name the commit or run that made them.
+no seed meets every clock yet (Known issues). The run of 9241750
+(runs/2026-12-22-pnr-fifo-go) moved the failing paths without closing them.
+The release run of 05cef0a passed all 72 entries of the full list and failed
+timing, with only seed 4 routed within its hour (runs/release-05cef0a). No
+bitstream of the complete image has been made. Figures name the commit or run
+that made them.
 
 ### Met
 
@@ -106,7 +107,7 @@ has been made. Figures name the commit or run that made them.
 | gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on the complete image (worst setup slack 5.149 ns, hold 0.036 ns); the check fails on a missing and a late path | release run of 05cef0a, seed 4 |
 | USB and SDRAM budgets on the routed image | USB output setup 0.763 ns, input setup 1.726 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget) | release run of 05cef0a, seed 4 |
 | every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on the complete image; a case with three planted faults fails on each | release run of 05cef0a, seed 4; structural check in CI |
-| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 98,266 samples, no unknown level; fails on three planted faults | runs/2026-12-21-x-check (4eeb901) |
+| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of 05cef0a |
 | CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 18 checks pass in 15 min 5 s (the testbench builds in under a minute, 45 short-list entries, 8 unit benches, synthesis, pack, structural crossing check, planted faults), while four place-and-route seeds and the release run's testbench shared the machine | CI at 9241750 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
