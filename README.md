@@ -135,7 +135,7 @@ runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
 | Issue | Reason |
 |---|---|
 | no seed meets every clock: clk_core 89.51, 73.95, 81.51 and 91.68 MHz against 90, clk_sdram 112.03, 99.99, 127.19 and 114.18 MHz against 125 (seeds 1 to 4 of a253bdf); best figures clk_core 91.68 MHz (seed 4) and clk_sdram 127.19 MHz (seed 3) | routing still makes up most of each failing path at 73 % of the logic cells. Failing on a253bdf: the raw logger's sdram-side state decode into its configuration and writer enables (seven LUT levels), the logger writer's line register, the SDRAM controller's calibration and read-valid paths, the stream engines' data-share tree (nets of 5 ns inside a four-level tree), an engine's u-stage FE index (ten levels), the DPCD allocation ID and the allocator; seed 4's only failing path, from the logger buffer's flush synchronizer into the block RAM address, is cut in 9241750, whose seeds 1, 2 and 4 fail elsewhere by less than 1.5 ns (clk_core 82.90, 87.50 and 82.84 MHz, clk_sdram 110.60, 123.69 and 116.13 MHz, clk_link 105.57 MHz on seed 4; seed 3 did not route, runs/2026-12-22-pnr-fifo-go). Three rounds of fixes (runs/2026-12-21-pnr-complete-routed, runs/2026-12-22-pnr-reset-copies, runs/2026-12-22-pnr-four-seeds-routed) raised the worst seed's clk_link from 91.88 to 125.44 MHz and the best seed's clk_core from 82.98 to 91.68 MHz |
-| the release run of 05cef0a fails: seeds 1 to 3 did not finish routing within the hour, no seed met every clock, and no bitstream of the complete image exists | router2 diverged on three seeds of that netlist, whose CRC compactor still fanned its valid flags into the data share's byte masks; the next netlist (a253bdf) routed all four seeds but has not had a release run; the release script also gave each seed its own hour in turn and left a timed-out nextpnr running, both fixed in 7cf2cbf; its gate-level smoke did not build because a testbench process forces a net that the netlist does not have, fixed in 61203c2 (runs/release-05cef0a) |
+| the release run of 05cef0a fails: seeds 1 to 3 did not finish routing within the hour, no seed met every clock, and no bitstream of the complete image exists | router2 diverged on three seeds of that netlist, whose CRC compactor still fanned its valid flags into the data share's byte masks; the next netlist (a253bdf) routed all four seeds but has not had a release run; the release script also gave each seed its own hour in turn and left a timed-out nextpnr running, both fixed in 7cf2cbf; its gate-level smoke did not build because a testbench process forces a net that the netlist does not have, fixed in 61203c2, after which it stops on an unsupported block RAM configuration (below) (runs/release-05cef0a) |
 | the analytic placer's placement of the complete image does not route | at 69 % router2 diverged from 1,877 to 2,283 overused wires after 34 iterations (seed 1), while the static placer's routed |
 | the stream checker takes about 29,740 LUT4 sites (four times one engine alone) against the estimate of 28,800 for sixteen units, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths); the four-engine block was not run alone at this commit |
 | an engine falls behind when several of its streams meet in one core word with short frames | each engine's extra parsing passes must average at most 5.33 per MTP less the number of its streams whose slot runs meet in a word (up to 3 after deletions); a word that meets a full buffer sets STREAM_STATUS bit 1 and the engine drops the open frame; the stream testbench's 10-symbol-frame case fails at five times its length |
@@ -154,7 +154,7 @@ runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
 | write-to-read paths inside LUT RAM and block RAM of the asynchronous FIFOs are listed but not bounded | nextpnr reports no routed path through the memory |
 | the simulation model of ODDRX1F has no pipeline stage, while the vendor's library model has two | the SDRAM controller calibrates its read latency and was run with both |
 | DELAYF is modelled to move on the falling edge of MOVE, and the 25 ps tap, the ECLKSYNCB stop delay and the PLL enable behaviour are assumed | no Lattice document giving these figures was available |
-| the gate-level block RAM model covers only the DP16KD configurations the design uses | it stops the simulation on any other configuration |
+| the gate-level smoke test does not run on the complete image: at 61203c2 it builds and stops at time 0, because the netlist's block RAMs use the 9/9, 2/18 and 4/18 configurations besides the 18/18 and 36/36 that the simulation model of DP16KD covers | the model stops on any configuration it does not cover; the mixed-width modes need the bit order between a narrow and an 18-bit port, which no available document gives, so the model was not extended |
 | the Murphi message model checks liveness only in two partial configurations and is untimed | the full model reached 664.8 M states in 10 minutes and was cut down |
 | a DPCD_DATA write to 0x001C2 less than 136 core cycles after another can leave table updated clear until a core reset | the demux keeps one waiting allocation and a third replaces it, while the DPCD's count of outstanding allocations never returns to zero; the manual asks for the spacing, the RTL does not enforce it |
 | the stream checker's and the capture unit's internal assumptions are unchecked in the RTL | the capture takes each engine's row from one unit's copy and relies on at most one of an engine's four units presenting a row in a cycle, which the stream engines guarantee by construction |
