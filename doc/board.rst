@@ -271,10 +271,9 @@ report lock, and again whenever either loses lock. Each domain has its own
 reset, asserted asynchronously and released by two flip-flops clocked by the
 domain's own clock. The core, sdram and link resets then pass a third
 register that is repeated for each group of loads (eleven copies in the core
-domain, five in the sdram domain and two in the link domain). The copies of a
-domain are released in the same cycle, so no reset net has to reach every
-register of its domain. Each deframer takes one more copy of the link reset,
-released a cycle later while the training still holds its input inactive.
+domain, five in the sdram domain and six in the link domain, one of them for
+each deframer). The copies of a domain are released in the same cycle, so no
+reset net has to reach every register of its domain.
 
 ======  ======  ===============================================================
 Domain  Clock   Reset asserted while

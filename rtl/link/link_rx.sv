@@ -62,11 +62,13 @@ module link_rx (
 
   assign link_reset_request = link_hold | rst_por;
 
-  // one copy of the link reset for the receiver and one for the logger,
+  // copies of the link reset for the receiver, each deframer and the logger,
   // released in the same cycle
-  logic link_reset;
+  logic       link_reset;
+  logic [3:0] lane_reset;
 
-  reset_sync #(.COPIES(2)) u_link_reset (.clk(clk_link), .arst(link_reset_request), .rst({rst_link, link_reset}));
+  reset_sync #(.COPIES(6)) u_link_reset (.clk(clk_link), .arst(link_reset_request),
+    .rst({rst_link, link_reset, lane_reset}));
   reset_sync u_por_reset  (.clk(clk_link), .arst(rst_por),            .rst(rst_link_por));
 
   // clock toggle
@@ -130,21 +132,9 @@ module link_rx (
     logic        fifo_write, fifo_full, overflow;
     logic [38:0] fifo_data;
 
-    // each deframer takes its reset from a copy of its own, which is kept
-    // apart from the other lanes' copies so that the link reset net loses
-    // these loads. The deframer leaves reset one cycle after the rest of the
-    // lane, while the training still holds its input inactive.
-    logic lane_reset;
-
-    (* keep *)
-    always_ff @(posedge clk_link or posedge link_reset) begin
-      if (link_reset) lane_reset <= 1'b1;
-      else            lane_reset <= 1'b0;
-    end
-
     link_deframer u_deframer (
       .clk          (clk_link),
-      .rst          (lane_reset),
+      .rst          (lane_reset[g]),
       .active       (aligned),
       .word         (train_word[20*g +: 20]),
       .word_index   (word_index),
