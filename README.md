@@ -82,8 +82,9 @@ no seed meets every clock yet (Known issues). The run of 9241750
 (runs/2026-12-22-pnr-fifo-go) moved the failing paths without closing them.
 The release run of 05cef0a passed all 72 entries of the full list and failed
 timing, with only seed 4 routed within its hour (runs/release-05cef0a). No
-bitstream of the complete image has been made. Figures name the commit or run
-that made them.
+bitstream of the complete image has been made. The tree of d57c33c, whose
+deframers take their resets from the link reset synchronizer's copies, has
+not been placed and routed. Figures name the commit or run that made them.
 
 ### Met
 
