@@ -2,6 +2,7 @@
 """Turn a control core ELF into the two memory images that $readmemh loads."""
 
 import argparse
+import os
 import struct
 import sys
 
@@ -40,9 +41,12 @@ def place(memory, base, words, address, data):
 
 
 def write_hex(path, memory):
-    with open(path, "w") as handle:
+    # written under a temporary name and renamed, because builds may run side by side
+    temporary = "%s.%d" % (path, os.getpid())
+    with open(temporary, "w") as handle:
         for index in range(0, len(memory), 4):
             handle.write("%08x\n" % struct.unpack_from("<I", memory, index)[0])
+    os.replace(temporary, path)
 
 
 def main():

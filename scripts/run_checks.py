@@ -23,6 +23,7 @@ CHECKS = {
     "cdc-case": ("tests/cases/cdc/check.sh cdc_good", None),
     "cdc-planted": ("tests/cases/cdc/check.sh cdc_planted",
                     "FAIL sdram -> core: held data without a complete toggle handshake"),
+    "firmware": ("make --no-print-directory firmware", None),
     "synth": ("make --no-print-directory synth", None),
     "pack": ("make --no-print-directory pack", None),
     "cdc": ("make --no-print-directory cdc", None),
@@ -31,6 +32,12 @@ CHECKS = {
     "tb": ("make --no-print-directory tb", None),
     "tb-fast": ("make --no-print-directory tb-fast", None),
     "faults": ("make --no-print-directory faults", None),
+}
+
+# run alone before the lanes of a set: outputs that several lanes read
+FIRST = {
+    "ci": ["firmware"],
+    "fault": [],
 }
 
 # each inner list runs in order, the lists side by side
@@ -78,11 +85,14 @@ def main():
     log_dir = os.path.join("build", "checks", sys.argv[1])
     os.makedirs(log_dir, exist_ok=True)
     lanes = SETS[sys.argv[1]]
-    results = []
+    results = run_lane(FIRST[sys.argv[1]], log_dir, fail_fast)
+    if fail_fast and not all(r[1] for r in results):
+        print(f"0 passed, {len(results)} failed")
+        return 1
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(lanes)) as pool:
         for lane_results in pool.map(lambda lane: run_lane(lane, log_dir, fail_fast), lanes):
             results.extend(lane_results)
-    expected = sum(len(lane) for lane in lanes)
+    expected = len(FIRST[sys.argv[1]]) + sum(len(lane) for lane in lanes)
     passed = sum(1 for r in results if r[1])
     failed = expected - passed
     print(f"{passed} passed, {failed} failed")
