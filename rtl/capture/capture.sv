@@ -330,11 +330,11 @@ module capture (
   // records are 73 words and are placed in the order they finish, so the
   // sdram side follows the same pointer; the pointer and the words left
   // before the wrap are both kept so that no step needs more than one adder
-  logic fire, end_now, wrap_now, pointer_due, remaining_low, post_last;
+  logic fire, end_now, wrap_now, pointer_due, remaining_low, post_last, at_wrap;
 
   assign ring_size     = {cfg_end == cfg_start, cfg_end - cfg_start};
   assign remaining_low = remaining[24:7] == '0;
-  assign wrap_now      = record_written && cfg_ring && remaining_low && remaining[6:0] <= RECORD[6:0];
+  assign wrap_now      = record_written && at_wrap;
   assign fire          = state == S_RUN && armed && (force_trigger || force_pending || source_hit);
 
   // the words still due after the trigger count down a record at a time
@@ -366,6 +366,7 @@ module capture (
       wrap_step       <= '0;
       pointer_due     <= 1'b0;
       room_q          <= 1'b0;
+      at_wrap         <= 1'b0;
       discard         <= 1'b0;
       post_left       <= '0;
       trigger_pointer <= '0;
@@ -386,7 +387,7 @@ module capture (
       event_data   <= {4'd0, drop_unit, drop_sequence, ring_pointer};
 
       // the packer keeps finished records three cycles apart, so the room
-      // flag a cycle late is never stale when read
+      // and wrap flags a cycle late are never stale when read
       if (wrap_now) begin
         ring_pointer <= ring_pointer + wrap_step;
         remaining    <= remaining + ring_less;
@@ -395,7 +396,8 @@ module capture (
         ring_pointer <= ring_pointer + 24'(RECORD);
         remaining    <= remaining - RECORD;
       end
-      room_q <= cfg_ring || !remaining_low || remaining[6:0] >= RECORD[6:0];
+      room_q  <= cfg_ring || !remaining_low || remaining[6:0] >= RECORD[6:0];
+      at_wrap <= cfg_ring && remaining_low && remaining[6:0] <= RECORD[6:0];
       if (record_written && triggered) post_left <= post_left - 32'(RECORD);
 
       // the trigger pointer is taken a cycle late, once a record finished in

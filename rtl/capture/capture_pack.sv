@@ -53,43 +53,85 @@ module capture_pack (
   // arbiter
   // rows land four cycles after their pop and their information a cycle
   // later, and the credits keep the landing queue from overflowing
-  logic [15:0] eligible, above, pop_q;
-  logic [3:0]  grant_unit, first_above, first_any;
+  logic [15:0] above_mask, pop_q;
   logic [3:0]  outstanding;
   logic        issue, land_take, credit_ok;
   logic [3:0]  flight_valid;
-  logic [3:0]  flight_unit [4];
-  logic [15:0] above_mask;
+  logic [3:0]  flight_unit [1:3];
 
-  assign eligible = port_ready & ~(pop_q & ~port_ready_two);
-  assign above    = eligible & above_mask;
+  // round robin in one-hot form, the units above the last grant first and
+  // then those below it. A port popped in this cycle still shows its ready
+  // flag for that row, so it competes only as the last choice and only with a
+  // second row. The masks of the next round are the prefixes that already
+  // find the lowest request. Pairs, octets and prefixes are kept nets, because
+  // synthesis otherwise folds the prefixes into longer chains.
+  logic [15:0] low_mask, above, low, again, grant, next_mask, next_low_mask;
+  (* keep *) logic [7:0]  pair_above, pair_low;
+  (* keep *) logic [1:0]  octet_above, octet_low;
+  (* keep *) logic [16:0] below_above, below_low;
+  (* keep *) logic        any_again;
 
-  // two priority encoders side by side, the units above the last grant
-  // first; no carry chain sits in this loop
-  always_comb begin
-    first_above = '0;
-    first_any   = '0;
-    for (int u = 15; u >= 0; u--) begin
-      if (above[u]) first_above = 4'(u);
-      if (eligible[u]) first_any = 4'(u);
+  assign above = port_ready & above_mask;
+  assign low   = port_ready & low_mask;
+  assign again = pop_q & port_ready & port_ready_two;
+
+  function automatic logic [16:0] prefixes(input logic [15:0] bits, input logic [7:0] pairs,
+                                           input logic [1:0] octets);
+    logic [7:0] pair_mask;
+    logic [9:0] terms;
+    prefixes = '0;
+    for (int u = 1; u < 16; u++) begin
+      pair_mask = '0;
+      for (int j = 0; j < 8; j++) pair_mask[j] = 2 * j + 1 < u && !(u > 8 && j < 4);
+      terms       = {pairs & pair_mask, u > 8 && octets[0], u % 2 == 1 && bits[u - 1]};
+      prefixes[u] = |terms;
     end
-    grant_unit = (above != '0) ? first_above : first_any;
+    prefixes[16] = |octets;
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      pair_above[j] = above[2*j] | above[2*j+1];
+      pair_low[j]   = low[2*j] | low[2*j+1];
+    end
+    for (int k = 0; k < 2; k++) begin
+      octet_above[k] = pair_above[4*k +: 4] != '0;
+      octet_low[k]   = pair_low[4*k +: 4] != '0;
+    end
+    below_above = prefixes(above, pair_above, octet_above);
+    below_low   = prefixes(low, pair_low, octet_low);
   end
 
-  assign issue = eligible != '0 && credit_ok;
+  // below_* bit u covers the requests under unit u, and bit 16 all of them
+  assign any_again     = again != '0;
+  assign grant         = below_above[16] ? above & ~below_above[15:0]
+                                         : (below_low[16] ? low & ~below_low[15:0] : again);
+  assign next_mask     = below_above[16] ? below_above[15:0] : (below_low[16] ? below_low[15:0] : above_mask);
+  assign next_low_mask = below_above[16] ? ~below_above[16:1] : (below_low[16] ? ~below_low[16:1] : low_mask);
+  assign issue         = (below_above[16] || below_low[16] || any_again) && credit_ok;
+
+  function automatic logic [3:0] encode(input logic [15:0] one_hot);
+    encode = '0;
+    for (int u = 0; u < 16; u++) encode = encode | (one_hot[u] ? 4'(u) : 4'd0);
+  endfunction
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       pop_q        <= '0;
       above_mask   <= '0;
+      low_mask     <= '1;
       flight_valid <= '0;
-      for (int i = 0; i < 4; i++) flight_unit[i] <= '0;
+      for (int i = 1; i < 4; i++) flight_unit[i] <= '0;
     end else begin
-      pop_q <= issue ? 16'd1 << grant_unit : '0;
-      if (issue) above_mask <= 16'hFFFE << grant_unit;
+      pop_q <= credit_ok ? grant : '0;
+      if (issue) begin
+        above_mask <= next_mask;
+        low_mask   <= next_low_mask;
+      end else begin
+        low_mask   <= ~above_mask;
+      end
       flight_valid   <= {flight_valid[2:0], issue};
-      flight_unit[0] <= grant_unit;
-      flight_unit[1] <= flight_unit[0];
+      flight_unit[1] <= encode(pop_q);
       flight_unit[2] <= flight_unit[1];
       flight_unit[3] <= flight_unit[2];
     end
@@ -173,7 +215,17 @@ module capture_pack (
 
   // the head of the queue waits in a register, so the context read starts
   // from a register rather than from the queue memory
-  assign land_fill = land_level != '0 && (!land_valid || land_take);
+  // the queue level and the rows in flight take the fill and the take of a
+  // cycle one cycle late, and the true counts subtract them again, so no
+  // adder follows the take
+  logic       fill_q, take_q, land_ready;
+  logic [4:0] land_true;
+  logic [3:0] outstanding_true;
+
+  assign land_true        = land_level - 5'(fill_q);
+  assign land_ready       = land_level[4:1] != '0 || (land_level[0] && !fill_q);
+  assign land_fill        = land_ready && (!land_valid || land_take);
+  assign outstanding_true = outstanding + 4'(flight_valid[0]) - 4'(take_q);
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -183,19 +235,25 @@ module capture_pack (
       land_valid  <= 1'b0;
       land_head   <= '0;
       land_slot   <= '0;
+      fill_q      <= 1'b0;
+      take_q      <= 1'b0;
       outstanding <= '0;
       credit_ok   <= 1'b1;
     end else begin
       land_write  <= land_write + 4'(flight_valid[3]);
       land_read   <= land_read + 4'(land_fill);
-      land_level  <= land_level + 5'(info_valid) - 5'(land_fill);
+      land_level  <= land_level + 5'(info_valid) - 5'(fill_q);
+      fill_q      <= land_fill;
       land_valid  <= land_fill || (land_valid && !land_take);
       if (land_fill) begin
         land_head <= land_info[land_read];
         land_slot <= land_read;
       end
-      outstanding <= outstanding + 4'(issue) - 4'(land_take);
-      credit_ok   <= outstanding + 4'(issue) - 4'(land_take) < 4'(CREDITS);
+      take_q      <= land_take;
+      outstanding <= outstanding_true;
+      if (issue && !land_take)      credit_ok <= outstanding_true < 4'(CREDITS - 1);
+      else if (land_take && !issue) credit_ok <= outstanding_true < 4'(CREDITS + 1);
+      else                          credit_ok <= outstanding_true < 4'(CREDITS);
     end
   end
 
@@ -252,19 +310,28 @@ module capture_pack (
   logic [4:0]         pool_first;
   logic               pool_any, allocated;
 
+  // the search runs over seven quads side by side
+  logic [6:0]      quad_free, quad_first;
+  logic [1:0]      quad_index [7];
+  logic [4:0]      first_index;
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      quad_free[k]  = pool_free[4*k +: 4] != '0;
+      quad_index[k] = pool_free[4*k] ? 2'd0 : pool_free[4*k+1] ? 2'd1 : pool_free[4*k+2] ? 2'd2 : 2'd3;
+    end
+    quad_first = quad_free & (~quad_free + 7'd1);
+    first_index = '0;
+    for (int k = 0; k < 7; k++) first_index = first_index | (quad_first[k] ? {3'(k), quad_index[k]} : 5'd0);
+  end
+
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       pool_first <= '0;
       pool_any   <= 1'b0;
     end else begin
-      pool_first <= '0;
-      pool_any   <= 1'b0;
-      for (int i = BUFFERS - 1; i >= 0; i--) begin
-        if (pool_free[i]) begin
-          pool_first <= 5'(i);
-          pool_any   <= 1'b1;
-        end
-      end
+      pool_first <= first_index;
+      pool_any   <= quad_free != '0;
     end
   end
 
@@ -490,7 +557,7 @@ module capture_pack (
                         && !flush_context.dropping;
   assign flush_go     = flush_state == F_WORK && hold == '0 && (!flush_record || !room || !queue_full);
 
-  assign empty   = outstanding == '0 && land_level == '0 && !head_valid && !lay_valid;
+  assign empty   = outstanding_true == '0 && land_true == '0 && !head_valid && !lay_valid;
   assign flushed = flush_state == F_DONE;
 
   // chunk stage output

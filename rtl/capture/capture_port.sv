@@ -23,7 +23,12 @@ module capture_port (
   // number is the top of the row address
   // a marker has FILL in position 0, which no stream row has, and the lost
   // count in bits 32:9
-  (* no_rw_check *) logic [143:0] mem [4 << QUEUE_LOG2];
+  // the first 36 bits of a row, which hold a marker's lost count, are kept in
+  // a block ram of their own and written a cycle after the rest, so the count
+  // enters it from a register. A row is popped three cycles after its write
+  // at the earliest, so the later write is still in time.
+  (* no_rw_check *) logic [143:36] mem [4 << QUEUE_LOG2];
+  (* no_rw_check *) logic [35:0]   mem_head [4 << QUEUE_LOG2];
   logic [143:0]          write_row, read_row;
   logic [QUEUE_LOG2+1:0] write_addr, read_addr;
   logic [QUEUE_LOG2-1:0] write_ptr [4];
@@ -37,7 +42,7 @@ module capture_port (
   logic [1:0]            count_stream;
   logic [4:0]            count_add;
   logic                  count_first, count_lose, count_marker;
-  logic [143:0]          write_data;
+  logic [35:0]           write_data;
   logic [1:0]            stream, pop_stream;
   logic                  taken, store_marker, popped, write_pending, level_zero;
 
@@ -155,16 +160,35 @@ module capture_port (
     else              write_row <= cap_symbols;
   end
 
-  assign write_data = {write_row[143:33], count_marker ? lost_sum : write_row[32:9], write_row[8:0]};
+  always_ff @(posedge clk_core) begin
+    if (write_pending) mem[write_addr] <= write_row[143:36];
+  end
+
+  logic                  head_pending, head_marker;
+  logic [QUEUE_LOG2+1:0] head_addr;
+  logic [35:0]           head_row;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) head_pending <= 1'b0;
+    else          head_pending <= write_pending;
+  end
 
   always_ff @(posedge clk_core) begin
-    if (write_pending) mem[write_addr] <= write_data;
+    head_addr   <= write_addr;
+    head_row    <= write_row[35:0];
+    head_marker <= count_marker;
+  end
+
+  assign write_data = {head_row[35:33], head_marker ? sum_last : head_row[32:9], head_row[8:0]};
+
+  always_ff @(posedge clk_core) begin
+    if (head_pending) mem_head[head_addr] <= write_data;
   end
 
   assign read_addr = {pop_stream, read_ptr[pop_stream]};
 
   always_ff @(posedge clk_core) begin
-    read_row <= mem[read_addr];
+    read_row <= {mem[read_addr], mem_head[read_addr]};
   end
 
   // the output is zero unless this port was popped, so the packer can or

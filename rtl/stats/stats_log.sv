@@ -52,21 +52,24 @@ module stats_log #(
   // request decode
   // control writes are decoded in the request cycle so that the pulses and
   // the log flush leave straight from a register
-  logic       own_page, request_1, write_1, mapped_1;
-  logic [5:0] index_1;
-  logic       flush, pop_1;
-  logic [10:0] count_1;
-  logic [10:0] log_count;
+  // the answer is picked by a one-hot kind, decoded with the request
+  localparam int KINDS = 7;
+
+  logic             own_page, request_1, mapped_1, head_valid_1;
+  logic [KINDS-1:0] kind_1;
+  logic             flush, pop_1;
+  logic [10:0]      count_1;
+  logic [10:0]      log_count;
 
   assign own_page = reg_req && reg_addr[15:8] == PAGE;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       request_1     <= 1'b0;
-      write_1       <= 1'b0;
       mapped_1      <= 1'b0;
-      index_1       <= '0;
+      kind_1        <= '0;
       count_1       <= '0;
+      head_valid_1  <= 1'b0;
       stat_snapshot <= 1'b0;
       stat_clear    <= 1'b0;
       flush         <= 1'b0;
@@ -78,10 +81,22 @@ module stats_log #(
       flush         <= own_page && reg_write && reg_addr[7:0] == {STAT_CONTROL, 2'b00} && reg_wdata[2];
       pop_1         <= own_page && reg_write && reg_addr[7:0] == {EVENT_POP, 2'b00} && reg_wdata[0];
       if (reg_req) begin
-        write_1  <= reg_write;
-        index_1  <= reg_addr[7:2];
-        mapped_1 <= reg_addr[1:0] == 2'd0 && reg_addr[7:2] <= EVENT_POP;
-        count_1  <= log_count;
+        mapped_1     <= reg_addr[1:0] == 2'd0 && reg_addr[7:2] <= EVENT_POP;
+        count_1      <= log_count;
+        head_valid_1 <= log_count != 11'd0;
+        kind_1       <= '0;
+        if (reg_addr[1:0] == 2'd0 && !reg_write) begin
+          case (reg_addr[7:2])
+            TIME_LOW:    kind_1[0] <= 1'b1;
+            TIME_HIGH:   kind_1[1] <= 1'b1;
+            EVENT_COUNT: kind_1[2] <= 1'b1;
+            EVENT_LOST:  kind_1[3] <= 1'b1;
+            EVENT_HEAD0: kind_1[4] <= 1'b1;
+            EVENT_HEAD1: kind_1[5] <= 1'b1;
+            EVENT_HEAD2: kind_1[6] <= 1'b1;
+            default:     ;
+          endcase
+        end
       end
     end
   end
@@ -100,16 +115,19 @@ module stats_log #(
 
   // log
   (* ram_style = "block" *) logic [71:0] log_memory [1024];
+  // the fill level is a register of its own, equal to log_write - log_read,
+  // so the full flag leaves a flip-flop
   logic [10:0] log_write, log_read;
   logic [71:0] head;
-  logic        log_full, log_drop;
+  logic        log_full, log_drop, log_push, log_pop;
 
-  assign log_count = log_write - log_read;
   assign log_full  = log_count[10];
   assign log_drop  = entry_valid && log_full;
+  assign log_push  = entry_valid && !log_full;
+  assign log_pop   = pop_1 && count_1 != 11'd0;
 
   always_ff @(posedge clk_core) begin
-    if (entry_valid && !log_full && !flush) log_memory[log_write[9:0]] <= entry;
+    if (log_push && !flush) log_memory[log_write[9:0]] <= entry;
   end
 
   // the head is read every cycle. A read that meets a write of the same entry
@@ -117,31 +135,51 @@ module stats_log #(
   // which the head entry had already been written
   always_ff @(posedge clk_core) head <= log_memory[log_read[9:0]];
 
+  // the drops of a cycle are summed first and added a cycle later, and a
+  // clear of the log cancels the sum
   logic [31:0] lost;
+  logic [8:0]  lost_add;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core)   lost_add <= '0;
+    else if (flush) lost_add <= '0;
+    else            lost_add <= 9'(dropped ? dropped_count : 8'd0) + 9'(log_drop);
+  end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       log_write <= '0;
       log_read  <= '0;
+      log_count <= '0;
       lost      <= '0;
     end else if (flush) begin
       log_write <= '0;
       log_read  <= '0;
+      log_count <= '0;
       lost      <= '0;
     end else begin
-      if (entry_valid && !log_full) log_write <= log_write + 11'd1;
-      if (pop_1 && count_1 != 11'd0) log_read <= log_read + 11'd1;
-      lost <= lost + (dropped ? 32'(dropped_count) : 32'd0) + 32'(log_drop);
+      if (log_push) log_write <= log_write + 11'd1;
+      if (log_pop)  log_read <= log_read + 11'd1;
+      if (log_push != log_pop) log_count <= log_push ? log_count + 11'd1 : log_count - 11'd1;
+      lost <= lost + 32'(lost_add);
     end
   end
 
   // answer
-  logic [7:0] time_high;
-  logic       head_valid;
-  logic       unused;
+  logic [7:0]             time_high;
+  logic [KINDS-1:0][31:0] source;
+  logic [31:0]            word;
+  logic                   unused;
 
-  assign head_valid = count_1 != 11'd0;
-  assign unused     = ^reg_wdata[31:3];
+  assign unused = ^reg_wdata[31:3];
+  assign source = {{24'd0, head[71:64]}, head[63:32], head[31:0], lost, {21'd0, count_1}, {24'd0, time_high},
+                   time_now[31:0]};
+
+  always_comb begin
+    word = '0;
+    for (int k = 0; k < KINDS; k++) word = word | (kind_1[k] ? source[k] : 32'd0);
+    if (!head_valid_1 && kind_1[6:4] != '0) word = '0;
+  end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
@@ -153,20 +191,8 @@ module stats_log #(
       reg_ack <= request_1;
       reg_err <= request_1 && !mapped_1;
       if (request_1) begin
-        reg_rdata <= '0;
-        if (mapped_1 && !write_1) begin
-          case (index_1)
-            TIME_LOW:    reg_rdata <= time_now[31:0];
-            TIME_HIGH:   reg_rdata <= {24'd0, time_high};
-            EVENT_COUNT: reg_rdata <= {21'd0, count_1};
-            EVENT_LOST:  reg_rdata <= lost;
-            EVENT_HEAD0: reg_rdata <= head_valid ? head[31:0] : 32'd0;
-            EVENT_HEAD1: reg_rdata <= head_valid ? head[63:32] : 32'd0;
-            EVENT_HEAD2: reg_rdata <= head_valid ? {24'd0, head[71:64]} : 32'd0;
-            default:     ;
-          endcase
-        end
-        if (mapped_1 && !write_1 && index_1 == TIME_LOW) time_high <= time_now[39:32];
+        reg_rdata <= word;
+        if (kind_1[0]) time_high <= time_now[39:32];
       end
     end
   end

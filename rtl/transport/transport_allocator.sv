@@ -27,7 +27,7 @@ module transport_allocator (
   typedef enum logic [2:0] {IDLE, MATCH, CHECK, DECIDE, BUILD, LAND, REJECT} state_t;
 
   state_t      state;
-  logic        deciding, land;
+  logic        matching, deciding, land;
 
   // waiting request
   // one request can wait while another is computed, which the spacing of
@@ -109,7 +109,7 @@ module transport_allocator (
       known_count <= '0;
       shift       <= '0;
       grown       <= '0;
-    end else if (state == MATCH) begin
+    end else if (matching) begin
       is_clear    <= request_id == 8'd0 && request_start == 8'd0 && request_count == 8'd63;
       is_bad      <= request_id == 8'd0 || request_id > 8'd63 || request_start == 8'd0;
       new_fits    <= {1'b0, request_start} == 9'(used) + 9'd1 && 9'(used) + 9'(request_count) <= 9'd63;
@@ -126,85 +126,99 @@ module transport_allocator (
     end
   end
 
-  // sizes, moves and the unit that the request changes, one cycle ahead of
-  // the decision
-  logic             resize_fits;
-  logic [5:0]       resized_used, target_id, target_start;
-  logic [15:0]      later, target, target_restart;
-  logic [15:0][5:0] moved_start;
+  // the decision and the unit that the request changes are registered one
+  // cycle ahead of the new payloads, as one select per unit, so the payload
+  // step is a two-way choice
+  logic             fits, reject_now, accept_now;
+  logic [15:0]      target_now, later_now;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      resize_fits    <= 1'b0;
-      resized_used   <= '0;
-      later          <= '0;
-      target         <= '0;
-      target_restart <= '0;
-      target_id      <= '0;
-      target_start   <= '0;
-      moved_start    <= '0;
-    end else if (state == CHECK) begin
-      resize_fits    <= grown - 9'(known_count) <= 9'd63;
-      resized_used   <= known ? grown[5:0] - known_count : grown[5:0];
-      target         <= known ? known_unit : (deleting ? 16'd0 : free_unit);
-      target_restart <= known ? (deleting ? known_unit : 16'd0) : (deleting ? 16'd0 : free_unit);
-      target_id      <= deleting ? 6'd0 : request_id[5:0];
-      target_start   <= known ? (deleting ? 6'd0 : known_start) : request_start[5:0];
-      for (int n = 0; n < 16; n++) begin
-        later[n]       <= known && live[n] && unit_start[n] > known_start;
-        moved_start[n] <= unit_start[n] + shift;
-      end
+  assign fits       = grown - 9'(known_count) <= 9'd63;
+  assign reject_now = !is_clear && (is_bad || (!deleting && (known ? !fits : !new_fits || !any_free)));
+  assign accept_now = !is_clear && !reject_now;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      target_now[n] = known ? known_unit[n] : !deleting && free_unit[n];
+      later_now[n]  = known && live[n] && unit_start[n] > known_start;
     end
   end
 
-  // decision and new payloads
+  logic             refuse, adopt;
+  logic [5:0]       target_used, target_id, target_start, target_count;
+  logic [15:0]      take, move, target_restart;
+  logic [15:0][5:0] moved_start;
+  logic [1:0]       checking;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      refuse         <= 1'b0;
+      adopt          <= 1'b0;
+      take           <= '0;
+      move           <= '0;
+      target_used    <= '0;
+      target_restart <= '0;
+      target_id      <= '0;
+      target_start   <= '0;
+      target_count   <= '0;
+    end else if (checking[0]) begin
+      refuse         <= reject_now;
+      adopt          <= !reject_now;
+      take           <= is_clear ? 16'hFFFF : (accept_now ? target_now : 16'd0);
+      move           <= accept_now ? later_now : 16'd0;
+      target_used    <= is_clear ? 6'd0 : (known ? grown[5:0] - known_count : grown[5:0]);
+      target_restart <= is_clear ? live : known ? (deleting ? known_unit : 16'd0) : (deleting ? 16'd0 : free_unit);
+      target_id      <= is_clear || deleting ? 6'd0 : request_id[5:0];
+      target_start   <= is_clear || (known && deleting) ? 6'd0 : (known ? known_start : request_start[5:0]);
+      target_count   <= is_clear ? 6'd0 : request_count[5:0];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) moved_start <= '0;
+    else if (checking[1])
+      for (int n = 0; n < 16; n++) moved_start[n] <= unit_start[n] + shift;
+  end
+
+  // new payloads
   // the ID written to a resized unit is its own, because it matched
   logic [15:0][5:0] next_id, next_start, next_count;
-  logic [5:0]       next_used;
-  logic [15:0]      next_restart;
-  logic             next_reject, accept;
   logic [15:0][5:0] stage_id, stage_start, stage_count;
   logic [5:0]       stage_used;
   logic [15:0]      stage_restart;
   logic [15:0][5:0] stage_last;
-
-  assign next_reject = !is_clear && (is_bad || (!deleting && (known ? !resize_fits : !new_fits || !any_free)));
-  assign accept      = !is_clear && !next_reject;
+  logic [15:0]      deciding_unit;
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      if (is_clear) begin
-        next_id[n]    = '0;
-        next_start[n] = '0;
-        next_count[n] = '0;
-      end else if (accept && target[n]) begin
-        next_id[n]    = target_id;
-        next_start[n] = target_start;
-        next_count[n] = request_count[5:0];
-      end else begin
-        next_id[n]    = unit_id[n];
-        next_start[n] = (accept && later[n]) ? moved_start[n] : unit_start[n];
-        next_count[n] = unit_count[n];
-      end
+      next_id[n]    = take[n] ? target_id : unit_id[n];
+      next_start[n] = take[n] ? target_start : (move[n] ? moved_start[n] : unit_start[n]);
+      next_count[n] = take[n] ? target_count : unit_count[n];
     end
-
-    next_used    = is_clear ? 6'd0 : (accept ? resized_used : used);
-    next_restart = is_clear ? live : (accept ? target_restart : 16'd0);
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      stage_id      <= '0;
-      stage_start   <= '0;
-      stage_count   <= '0;
+      stage_id    <= '0;
+      stage_start <= '0;
+      stage_count <= '0;
+    end else begin
+      for (int n = 0; n < 16; n++) begin
+        if (deciding_unit[n]) begin
+          stage_id[n]    <= next_id[n];
+          stage_start[n] <= next_start[n];
+          stage_count[n] <= next_count[n];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       stage_used    <= '0;
       stage_restart <= '0;
     end else if (deciding) begin
-      stage_id      <= next_id;
-      stage_start   <= next_start;
-      stage_count   <= next_count;
-      stage_used    <= next_used;
-      stage_restart <= next_restart;
+      stage_used    <= adopt ? target_used : used;
+      stage_restart <= adopt ? target_restart : 16'd0;
     end
   end
 
@@ -293,23 +307,68 @@ module transport_allocator (
     end
   end
 
+  // the maps shift in every cycle without an enable, because the 62 shifts
+  // ahead of the landing replace their whole contents
   always_ff @(posedge clk) begin
-    if (shifting) begin
-      stage_owner   <= shifted_owner[63:2];
-      stage_slot_id <= shifted_slot_id[63:2];
-    end
+    stage_owner   <= shifted_owner[63:2];
+    stage_slot_id <= shifted_slot_id[63:2];
   end
 
   // sequence
-  // the decide and land steps enable wide registers, so they are flags of
-  // their own in step with the state
+  // the steps that enable wide registers are flags of their own in step with
+  // the state, with a kept copy for each group of loads
+  logic [7:0] landing_slot;
+  logic [1:0] landing_unit;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      matching <= 1'b0;
       deciding <= 1'b0;
-      land     <= 1'b0;
     end else begin
+      matching <= state == IDLE && waiting;
       deciding <= state == CHECK;
-      land     <= state == BUILD && build_slot == 6'd63;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_checking
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) copy <= 1'b0;
+      else     copy <= state == MATCH;
+    end
+
+    assign checking[k] = copy;
+  end
+
+  for (genvar k = 0; k < 16; k++) begin : g_deciding
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) copy <= 1'b0;
+      else     copy <= state == CHECK;
+    end
+
+    assign deciding_unit[k] = copy;
+  end
+
+  for (genvar k = 0; k < 11; k++) begin : g_landing
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) copy <= 1'b0;
+      else     copy <= state == BUILD && build_slot == 6'd63;
+    end
+
+    if (k < 8) begin : g_slot
+      assign landing_slot[k] = copy;
+    end else if (k < 10) begin : g_unit
+      assign landing_unit[k - 8] = copy;
+    end else begin : g_rest
+      assign land = copy;
     end
   end
 
@@ -331,7 +390,7 @@ module transport_allocator (
         MATCH:  state <= CHECK;
         CHECK:  state <= DECIDE;
         DECIDE: begin
-          state      <= next_reject ? REJECT : BUILD;
+          state      <= refuse ? REJECT : BUILD;
           build_slot <= 6'd1;
         end
         BUILD: begin
@@ -357,14 +416,20 @@ module transport_allocator (
       slot_id         <= '0;
       pending_restart <= '0;
     end else begin
-      if (land) begin
-        unit_id       <= stage_id;
-        unit_start    <= stage_start;
-        unit_count    <= stage_count;
-        used          <= stage_used;
-        pending_owner <= shifted_owner;
-        slot_id       <= shifted_slot_id;
+      for (int n = 0; n < 16; n++) begin
+        if (landing_unit[n / 8]) begin
+          unit_id[n]    <= stage_id[n];
+          unit_start[n] <= stage_start[n];
+          unit_count[n] <= stage_count[n];
+        end
       end
+      for (int k = 0; k < 64; k++) begin
+        if (landing_slot[k / 8]) begin
+          pending_owner[k] <= shifted_owner[k];
+          slot_id[k]       <= shifted_slot_id[k];
+        end
+      end
+      if (land) used <= stage_used;
       if (switch_now) pending_restart <= land ? stage_restart : '0;
       else if (land)  pending_restart <= pending_restart | stage_restart;
     end

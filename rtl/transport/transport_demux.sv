@@ -61,8 +61,11 @@ module transport_demux #(
   assign header_sr  = core_symbols[8:0] == SR;
   assign run_error  = header && !header_act && act_run != 2'd0;
 
+  logic [15:0] in_reset;
+
   always_ff @(posedge clk) begin
     in_symbols <= core_symbols;
+    for (int k = 0; k < 16; k++) in_reset[k] <= core_symbols[9*k +: 9] == SR;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -101,6 +104,7 @@ module transport_demux #(
     transport_descrambler u_descrambler (
       .state      (lane_state[lane]),
       .symbols    (in_symbols[36*lane +: 36]),
+      .reset      (in_reset[4*lane +: 4]),
       .plain      (plain[36*lane +: 36]),
       .next_state (lane_next[lane])
     );

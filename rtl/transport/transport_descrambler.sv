@@ -1,11 +1,11 @@
 module transport_descrambler (
   input  logic [15:0] state,
   input  logic [35:0] symbols,
+  input  logic [3:0]  reset,
   output logic [35:0] plain,
   output logic [15:0] next_state
 );
 
-  localparam logic [8:0]  SR   = 9'h11C;
   localparam logic [15:0] SEED = 16'hFFFF;
 
   function automatic logic [15:0] advance(input logic [15:0] s);
@@ -34,14 +34,13 @@ module transport_descrambler (
   endfunction
 
   // state before each symbol if no SR came earlier in the word, kept as pure
-  // xor networks so that the SR selection below stays one mux deep
+  // xor networks so that the SR selection below stays one mux deep. The SR
+  // flags are compared a stage earlier.
   logic [15:0] free_state [5];
-  logic [3:0]  reset;
 
   always_comb begin
     free_state[0] = state;
     for (int k = 1; k < 5; k++) free_state[k] = advance(free_state[k-1]);
-    for (int k = 0; k < 4; k++) reset[k] = symbols[9*k +: 9] == SR;
   end
 
   // keys, the last SR before the symbol wins

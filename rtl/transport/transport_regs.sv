@@ -33,13 +33,38 @@ module transport_regs (
 );
 
   // counters and their snapshot copies, in register order from 0x0504
+  // the strobes from the statistics unit are registered here, and the
+  // increments with them, so a clear still keeps the increment that met it
   localparam int COUNTERS = 7;
 
   logic [COUNTERS-1:0]       increment;
   logic [COUNTERS-1:0][31:0] live, copy;
+  logic [1:0]                snapshot, clear;
 
-  assign increment = {count_link_down, count_alloc_error, count_alloc_write, count_act_error, count_switch,
-                      count_sr, count_mtp};
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) increment <= '0;
+    else     increment <= {count_link_down, count_alloc_error, count_alloc_write, count_act_error, count_switch,
+                           count_sr, count_mtp};
+  end
+
+  // a copy of each strobe for the first four counters and one for the rest
+  for (genvar k = 0; k < 2; k++) begin : g_strobe
+    logic snapshot_copy, clear_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        snapshot_copy <= 1'b0;
+        clear_copy    <= 1'b0;
+      end else begin
+        snapshot_copy <= stat_snapshot;
+        clear_copy    <= stat_clear;
+      end
+    end
+
+    assign snapshot[k] = snapshot_copy;
+    assign clear[k]    = clear_copy;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -47,37 +72,58 @@ module transport_regs (
       copy <= '0;
     end else begin
       for (int c = 0; c < COUNTERS; c++) begin
-        if (stat_clear) live[c] <= 32'(increment[c]);
-        else            live[c] <= live[c] + 32'(increment[c]);
-        if (stat_snapshot) copy[c] <= live[c];
+        if (clear[c / 4]) live[c] <= 32'(increment[c]);
+        else              live[c] <= live[c] + 32'(increment[c]);
+        if (snapshot[c / 4]) copy[c] <= live[c];
       end
     end
   end
 
   // decode
-  logic       request_1, mapped_1;
-  logic [5:0] index_1;
+  // the source of the answer is decoded into one-hot kinds and the addressed
+  // words are picked in the request cycle, so the answer is a plain and-or
+  localparam int KINDS = 8;
+
+  logic             request_1;
+  logic [KINDS-1:0] kind_1;
+  logic [5:0]       index;
+  logic             mapped;
+
+  assign index  = reg_addr[7:2];
+  assign mapped = reg_addr[1:0] == 2'd0 && (index <= 6'h09 || index >= 6'h10 && index <= 6'h17 || index >= 6'h20);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       request_1 <= 1'b0;
-      mapped_1  <= 1'b0;
-      index_1   <= '0;
+      kind_1    <= '0;
     end else begin
       request_1 <= reg_req && reg_addr[15:8] == 8'h05;
       if (reg_req) begin
-        index_1  <= reg_addr[7:2];
-        mapped_1 <= reg_addr[1:0] == 2'd0 && (reg_addr[7:2] <= 6'h09 || reg_addr[7:2] >= 6'h10 && reg_addr[7:2] <= 6'h17
-                                              || reg_addr[7:2] >= 6'h20);
+        kind_1 <= '0;
+        if (mapped) begin
+          case (index) inside
+            6'h00:                kind_1[0] <= 1'b1;
+            [6'h01:6'h06], 6'h09: kind_1[1] <= 1'b1;
+            6'h07:                kind_1[2] <= 1'b1;
+            6'h08:                kind_1[3] <= 1'b1;
+            [6'h10:6'h13]:        kind_1[4] <= 1'b1;
+            [6'h14:6'h17]:        kind_1[5] <= 1'b1;
+            [6'h20:6'h2F]:        kind_1[6] <= 1'b1;
+            default:              kind_1[7] <= 1'b1;
+          endcase
+        end
       end
     end
   end
 
-  // read
-  // slot rows are picked in the first cycle and placed in the second
+  // words picked in the request cycle
   logic [19:0] active_row, pending_row;
   logic [23:0] pending_ids, active_ids;
-  logic [31:0] word;
+  logic [31:0] counter;
+  logic [2:0]  counter_index;
+  logic        differ;
+
+  assign counter_index = index[3] ? 3'd6 : index[2:0] - 3'd1;
 
   always_ff @(posedge clk) begin
     active_row  <= active_owner[reg_addr[5:2]];
@@ -87,6 +133,13 @@ module transport_regs (
                     pending_unit_id[4*reg_addr[3:2] + 1], pending_unit_id[4*reg_addr[3:2]]};
     active_ids  <= {active_unit_id[4*reg_addr[3:2] + 3], active_unit_id[4*reg_addr[3:2] + 2],
                     active_unit_id[4*reg_addr[3:2] + 1], active_unit_id[4*reg_addr[3:2]]};
+    counter     <= copy[counter_index];
+  end
+
+  // the table compare is registered because it spans both tables
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) differ <= 1'b0;
+    else     differ <= tables_differ;
   end
 
   function automatic logic [31:0] spread_owners(input logic [19:0] row);
@@ -97,20 +150,17 @@ module transport_regs (
     return {2'd0, ids[23:18], 2'd0, ids[17:12], 2'd0, ids[11:6], 2'd0, ids[5:0]};
   endfunction
 
+  // answer
+  logic [KINDS-1:0][31:0] source;
+  logic [31:0]            word;
+
+  assign source = {spread_owners(pending_row), spread_owners(active_row), spread_ids(active_ids),
+                   spread_ids(pending_ids), {16'd0, active_restart}, {16'd0, pending_restart}, counter,
+                   {23'd0, differ, epoch, 2'd0, act_run, lanes_locked}};
+
   always_comb begin
     word = '0;
-    case (index_1) inside
-      6'h00:         word = {23'd0, tables_differ, epoch, 2'd0, act_run, lanes_locked};
-      [6'h01:6'h06]: word = copy[index_1 - 6'h01];
-      6'h07:         word = {16'd0, pending_restart};
-      6'h08:         word = {16'd0, active_restart};
-      6'h09:         word = copy[6];
-      [6'h10:6'h13]: word = spread_ids(pending_ids);
-      [6'h14:6'h17]: word = spread_ids(active_ids);
-      [6'h20:6'h2F]: word = spread_owners(active_row);
-      [6'h30:6'h3F]: word = spread_owners(pending_row);
-      default:       word = '0;
-    endcase
+    for (int k = 0; k < KINDS; k++) word = word | (kind_1[k] ? source[k] : 32'd0);
   end
 
   logic unused;
@@ -124,8 +174,8 @@ module transport_regs (
       reg_rdata <= '0;
     end else begin
       reg_ack   <= request_1;
-      reg_err   <= request_1 && !mapped_1;
-      reg_rdata <= request_1 && mapped_1 ? word : 32'd0;
+      reg_err   <= request_1 && kind_1 == '0;
+      reg_rdata <= request_1 ? word : 32'd0;
     end
   end
 
