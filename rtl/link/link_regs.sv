@@ -37,18 +37,19 @@ module link_regs (
   localparam int ENTRIES       = 9;
 
   // the counters share one distributed RAM and one adder. An event waits as a
-  // pending flag, is picked in one cycle and added in the next, and a bus read
-  // takes the read port between updates.
+  // pending flag and is picked in one cycle. Its counter is read in the next
+  // and written back with the sum in the one after, and a bus read takes the
+  // read port between updates.
   (* ram_style = "distributed" *) logic [31:0] counters [16];
 
-  logic [ENTRIES-1:0] pending, pick, arrived;
+  logic [ENTRIES-1:0] pending, pick, lowest, arrived;
   logic [5:0]         marker_total;
   logic [3:0]         clear_index;
   logic               clearing;
   logic               reading;
-  logic               picked, updating;
-  logic [3:0]         pick_entry, update_entry, read_entry, port_address;
-  logic [31:0]        port_data, update_data;
+  logic               picked, updating, writing;
+  logic [3:0]         pick_entry, update_entry, write_entry, read_entry, port_address;
+  logic [31:0]        port_data, update_base, update_step;
 
   assign clearing = (clear_index != 4'(ENTRIES));
 
@@ -61,35 +62,20 @@ module link_regs (
     for (int g = 0; g < 4; g++) arrived[HEADER_ERRORS+g] = header_error[g];
     arrived[LOSS_MARKERS]  = markers != 3'd0;
 
-    pick       = '0;
+    // the lowest pending entry, unless the port is taken
+    lowest     = pending & (~pending + 1'b1);
     pick_entry = '0;
-    picked     = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (pending[e]) begin
-        pick       = '0;
-        pick[e]    = 1'b1;
-        pick_entry = 4'(e);
-        picked     = 1'b1;
-      end
-    end
-    if (clearing || reading || updating) begin
-      pick   = '0;
-      picked = 1'b0;
-    end
+    for (int e = 0; e < ENTRIES; e++) if (lowest[e]) pick_entry = 4'(e);
+    picked     = (pending != '0) && !(clearing || reading || updating || writing);
+    pick       = picked ? lowest : '0;
   end
 
   assign port_address = updating ? update_entry : read_entry;
   assign port_data    = counters[port_address];
 
-  always_comb begin
-    if (update_entry == 4'(REALIGN_TIME))      update_data = alignment_time;
-    else if (update_entry == 4'(LOSS_MARKERS)) update_data = port_data + 32'(marker_total);
-    else                                       update_data = port_data + 32'd1;
-  end
-
   always_ff @(posedge clk) begin
-    if (clearing)      counters[clear_index]  <= '0;
-    else if (updating) counters[update_entry] <= update_data;
+    if (clearing)     counters[clear_index] <= '0;
+    else if (writing) counters[write_entry] <= update_base + update_step;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -99,11 +85,21 @@ module link_regs (
       clear_index  <= '0;
       updating     <= 1'b0;
       update_entry <= '0;
+      writing      <= 1'b0;
+      write_entry  <= '0;
+      update_base  <= '0;
+      update_step  <= '0;
     end else begin
       if (clearing) clear_index <= clear_index + 4'd1;
       pending      <= (pending & ~pick) | arrived;
       updating     <= picked;
       update_entry <= pick_entry;
+      writing      <= updating;
+      write_entry  <= update_entry;
+      update_base  <= (update_entry == 4'(REALIGN_TIME)) ? alignment_time : port_data;
+      if (update_entry == 4'(REALIGN_TIME))      update_step <= '0;
+      else if (update_entry == 4'(LOSS_MARKERS)) update_step <= 32'(marker_total);
+      else                                       update_step <= 32'd1;
       if (updating && update_entry == 4'(LOSS_MARKERS)) marker_total <= 6'(markers);
       else                                              marker_total <= marker_total + 6'(markers);
     end
@@ -165,7 +161,7 @@ module link_regs (
   logic waiting;
   logic unused;
 
-  assign reading = waiting && counter_1 && mapped_1 && !updating;
+  assign reading = waiting && counter_1 && mapped_1 && !updating && !writing;
   assign unused  = reg_write ^ (^reg_wdata);
 
   always_ff @(posedge clk or posedge rst) begin
@@ -179,7 +175,7 @@ module link_regs (
       reg_err   <= 1'b0;
       reg_rdata <= '0;
       if (request_1) waiting <= 1'b1;
-      if (waiting && !(counter_1 && mapped_1 && (clearing || updating))) begin
+      if (waiting && !(counter_1 && mapped_1 && (clearing || updating || writing))) begin
         waiting   <= 1'b0;
         reg_ack   <= 1'b1;
         reg_err   <= !mapped_1;

@@ -316,6 +316,8 @@ module link_rx (
   );
 
   // core status
+  // the register slice reads the state and the aligned flag as registered
+  // here, a cycle after the receiver state
   logic [3:0] train_state, receiver_state, state_seen;
   logic       link_loss, alignment;
 
@@ -405,10 +407,10 @@ module link_rx (
     .reg_ack        (reg_ack),
     .reg_err        (reg_err),
     .reg_rdata      (reg_rdata),
-    .aligned        (receiver_state >= 4'd6),
+    .aligned        (aligned_core),
     .lanes_locked   (lanes_locked),
     .clock_running  (clock_running),
-    .state          (receiver_state),
+    .state          (state_seen),
     .link_loss      (link_loss),
     .alignment      (alignment),
     .alignment_done (alignment_done),

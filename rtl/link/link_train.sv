@@ -75,9 +75,20 @@ module link_train #(
   logic        tap_end;
   logic [3:0]  blocks;
 
+  // the phase one and two cycles back, for the match position without a
+  // subtractor
+  logic [5:0] phase_back_1, phase_back_2;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) cycle_phase <= '0;
-    else     cycle_phase <= cycle_phase + 6'd1;
+    if (rst) begin
+      cycle_phase  <= '0;
+      phase_back_1 <= 6'd63;
+      phase_back_2 <= 6'd62;
+    end else begin
+      cycle_phase  <= cycle_phase + 6'd1;
+      phase_back_1 <= cycle_phase;
+      phase_back_2 <= phase_back_1;
+    end
   end
 
   // per-pair state
@@ -104,9 +115,15 @@ module link_train #(
 
   logic [PAIRS-1:0] pass, pass_seen, verify_error;
   logic [79:0]      raw_words;
-  logic             check_clear, check_enable, move_all, move_one;
+  logic             move_all, move_one;
   logic [PAIRS:0]   token;
   logic [3:0]       expected;
+
+  // chain and check enables, one copy per group of five pairs
+  localparam int GROUPS = 4;
+
+  logic              wait_done, eye_start, eye_stop, check_clear_next, check_enable_next;
+  logic [GROUPS-1:0] eye_rotate_group, eye_clear_group, check_clear_group, check_enable_group;
 
   for (genvar i = 0; i < PAIRS; i++) begin : g_pair
     align_t pair_align;
@@ -118,8 +135,8 @@ module link_train #(
       .rst          (rst),
       .raw          (pair_bits[4*i +: 4]),
       .raw_word     (raw_words[4*i +: 4]),
-      .check_clear  (check_clear),
-      .check_enable (check_enable),
+      .check_clear  (check_clear_group[i / (PAIRS / GROUPS)]),
+      .check_enable (check_enable_group[i / (PAIRS / GROUPS)]),
       .pass         (pass[i]),
       .move_all     (move_all),
       .move_token   (token[i+1]),
@@ -135,16 +152,35 @@ module link_train #(
     );
   end
 
-  // the eye is cleared as the scan starts and not during the wait, because a
-  // retry that keeps it starts in the wait while its mode is still crossing
-  logic eye_clear;
+  // the enables are kept copies, because a single flip-flop would drive all
+  // 600 chain bits. The eye is cleared as the scan starts and not during the
+  // wait, because a retry that keeps it starts in the wait while its mode is
+  // still crossing.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        eye_rotate_group[g]   <= 1'b0;
+        eye_clear_group[g]    <= 1'b0;
+        check_clear_group[g]  <= 1'b0;
+        check_enable_group[g] <= 1'b0;
+      end else begin
+        if (eye_start)     eye_rotate_group[g] <= 1'b1;
+        else if (eye_stop) eye_rotate_group[g] <= 1'b0;
+        eye_clear_group[g]    <= (state == T_WAIT) && wait_done && !(retry && keep_eye);
+        check_clear_group[g]  <= check_clear_next;
+        check_enable_group[g] <= check_enable_next;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (eye_clear) begin
-      for (int i = 0; i < PAIRS; i++) eye[i] <= '0;
-    end else if (eye_rotate) begin
-      for (int i = 0; i < PAIRS - 1; i++) eye[i] <= eye[i+1];
-      eye[PAIRS-1] <= eye_next;
+    for (int i = 0; i < PAIRS; i++) begin
+      if (eye_clear_group[i / (PAIRS / GROUPS)]) begin
+        eye[i] <= '0;
+      end else if (eye_rotate_group[i / (PAIRS / GROUPS)]) begin
+        eye[i] <= (i == PAIRS - 1) ? eye_next : eye[(i + 1) % PAIRS];
+      end
     end
   end
 
@@ -228,7 +264,7 @@ module link_train #(
   // match q puts bit 13 of the block at bit q of the newest word, and word 0
   // leaves an undelayed line one cycle before the match is seen (two for q = 0)
   assign match_phase    = match[0] ? 2'd3 : (match[1] ? 2'd0 : (match[2] ? 2'd1 : 2'd2));
-  assign match_position = cycle_phase - (match[0] ? 6'd2 : 6'd1);
+  assign match_position = match[0] ? phase_back_2 : phase_back_1;
 
   // alignment unit
   logic signed [5:0] offset_now, offset_seen;
@@ -292,6 +328,16 @@ module link_train #(
   // sequence
   // the chain enables are flip-flops of their own because they reach every
   // chain flip-flop
+  assign wait_done = (count == 14'(WAIT_CYCLES - 1)) || (retry && count == 14'(RETRY_CYCLES - 1));
+  assign eye_stop  = tracking && step == 5'(PAIRS - 1);
+  assign eye_start = tap_end || (state == T_TRACK_LAST && !tracking)
+                  || (state == T_CENTRE && !tracking && tap != 7'(TAPS - 1))
+                  || (state == T_LATEST && !tracking && !offset_valid);
+
+  assign check_clear_next  = (state == T_SCAN) && (sub == 8'(SETTLE - 1));
+  assign check_enable_next = (state == T_SCAN) ? ((sub == 8'(SETTLE)) || (sub != 8'd0 && check_enable_group[0]))
+                                               : (state != T_SCAN_LAST && check_enable_group[0]);
+
   assign eye_rotate   = eye_tracking;
   assign align_rotate = align_tracking;
   assign align_push   = search_ready && match != 4'd0;
@@ -316,25 +362,22 @@ module link_train #(
       filled         <= 1'b0;
       tap_end        <= 1'b0;
       blocks         <= '0;
-      eye_clear      <= 1'b0;
       eye_found      <= 1'b0;
       delay_loadn    <= 1'b0;
       aligned        <= 1'b0;
-      check_clear    <= 1'b0;
-      check_enable   <= 1'b0;
       move_all       <= 1'b0;
     end else begin
-      check_clear  <= 1'b0;
-      move_all     <= 1'b0;
-      eye_clear    <= 1'b0;
-      count        <= count + 14'd1;
+      move_all <= 1'b0;
+      count    <= count + 14'd1;
+
+      if (eye_start)     eye_tracking <= 1'b1;
+      else if (eye_stop) eye_tracking <= 1'b0;
 
       // one pass over the pairs
       if (tracking) begin
         step <= step + 5'd1;
         if (step == 5'(PAIRS - 1)) begin
           tracking       <= 1'b0;
-          eye_tracking   <= 1'b0;
           align_tracking <= 1'b0;
         end
       end
@@ -343,10 +386,9 @@ module link_train #(
       // tracking of the tap just dwelt on
       tap_end <= (state == T_SCAN && sub == 8'd0 && tap != 7'd0) || (state == T_SCAN_LAST && count == 14'd0);
       if (tap_end) begin
-        pass_seen    <= pass;
-        tracking     <= 1'b1;
-        eye_tracking <= 1'b1;
-        step         <= '0;
+        pass_seen <= pass;
+        tracking  <= 1'b1;
+        step      <= '0;
       end
 
       case (state)
@@ -357,14 +399,13 @@ module link_train #(
           delay_loadn <= 1'b0;
           tap         <= '0;
           sub         <= '0;
-          if (count == 14'(WAIT_CYCLES - 1) || (retry && count == 14'(RETRY_CYCLES - 1))) begin
+          if (wait_done) begin
             if (retry && keep_eye) begin
               count     <= '0;
               eye_found <= 1'b1;
               state     <= T_LOAD;
             end else begin
               delay_loadn <= 1'b1;
-              eye_clear   <= 1'b1;
               state       <= T_SCAN;
             end
           end
@@ -374,9 +415,6 @@ module link_train #(
         T_SCAN: begin
           sub          <= sub + 8'd1;
           move_all     <= (sub == 8'd0 || sub == 8'd1) && (tap != 7'd0);
-          check_clear  <= (sub == 8'(SETTLE - 1));
-          if (sub == 8'(SETTLE)) check_enable <= 1'b1;
-          if (sub == 8'd0)       check_enable <= 1'b0;
           if (sub == 8'(SETTLE + DWELL - 1)) begin
             sub         <= '0;
             tracked_tap <= tap;
@@ -389,16 +427,14 @@ module link_train #(
         end
 
         T_SCAN_LAST: begin
-          check_enable <= 1'b0;
           if (tap_end) state <= T_TRACK_LAST;
         end
 
         T_TRACK_LAST: begin
           if (!tracking) begin
-            tracking     <= 1'b1;
-            eye_tracking <= 1'b1;
-            step         <= '0;
-            state        <= T_CENTRE_CALC;
+            tracking <= 1'b1;
+            step     <= '0;
+            state    <= T_CENTRE_CALC;
           end
         end
 
@@ -429,9 +465,8 @@ module link_train #(
               count <= '0;
               state <= T_SETTLE;
             end else begin
-              tracking     <= 1'b1;
-              eye_tracking <= 1'b1;
-              step         <= '0;
+              tracking <= 1'b1;
+              step     <= '0;
             end
           end
         end
@@ -470,7 +505,6 @@ module link_train #(
           if (!tracking && !offset_valid) begin
             latest         <= first_position + latest_offset;
             tracking       <= 1'b1;
-            eye_tracking   <= 1'b1;
             align_tracking <= 1'b1;
             step           <= '0;
             state          <= T_DELAY;

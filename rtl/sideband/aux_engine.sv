@@ -55,7 +55,6 @@ module aux_engine (
   logic [3:0]  command;
   logic [19:0] address;
   logic [4:0]  length, data_count, write_count;
-  logic [20:0] last_written;
 
   assign command      = request[0][7:4];
   assign address      = {request[0][3:0], request[1], request[2]};
@@ -69,14 +68,17 @@ module aux_engine (
   logic [7:0] reply [17];
   logic [4:0] reply_length, issue_index, issue_total, capture_index, send_index;
 
-  assign last_written = 21'(address) + 21'(issue_total) - 21'd1;
-  logic       issue_write, issue_phase, includes_alloc;
+  // the access address counts from the request's address, so the last one
+  // written is access_pointer - 1 when the accesses end
+  logic [20:0] access_pointer;
+  logic        starts_low;
+  logic        issue_write, issue_phase, includes_alloc;
   logic [2:0] in_flight;
   logic [2:0] settle;
 
   assign access_request = (state == AUX_ACCESS) && (issue_index != issue_total) && issue_phase;
   assign access_write   = issue_write;
-  assign access_address = address + 20'(issue_index);
+  assign access_address = access_pointer[19:0];
   assign access_wdata   = request[5'd4 + issue_index];
 
   assign aux_reply_valid = (state == AUX_SEND);
@@ -93,6 +95,8 @@ module aux_engine (
       issue_total    <= '0;
       issue_write    <= 1'b0;
       issue_phase    <= 1'b0;
+      access_pointer <= '0;
+      starts_low     <= 1'b0;
       includes_alloc <= 1'b0;
       capture_index  <= '0;
       in_flight      <= '0;
@@ -120,14 +124,16 @@ module aux_engine (
             if (executed && aux_request_toggle == last_toggle) begin
               state <= AUX_SEND;
             end else begin
-              executed      <= 1'b1;
-              last_toggle   <= aux_request_toggle;
-              reply[0]      <= 8'h00;
-              reply_length  <= 5'd1;
-              issue_index   <= '0;
-              issue_phase   <= 1'b1;
-              capture_index <= '0;
-              state         <= AUX_SEND;
+              executed       <= 1'b1;
+              last_toggle    <= aux_request_toggle;
+              reply[0]       <= 8'h00;
+              reply_length   <= 5'd1;
+              issue_index    <= '0;
+              issue_phase    <= 1'b1;
+              access_pointer <= 21'(address);
+              starts_low     <= (address <= 20'h001C2);
+              capture_index  <= '0;
+              state          <= AUX_SEND;
               if (frame_count >= 5'd4 && command == NATIVE_READ) begin
                 issue_write  <= 1'b0;
                 issue_total  <= 5'(request[3][3:0]) + 5'd1;
@@ -152,7 +158,10 @@ module aux_engine (
             issue_phase <= 1'b0;
           end else begin
             issue_phase <= !issue_phase;
-            if (access_request) issue_index <= issue_index + 5'd1;
+            if (access_request) begin
+              issue_index    <= issue_index + 5'd1;
+              access_pointer <= access_pointer + 21'd1;
+            end
             if (issue_index == issue_total && in_flight == 3'd0 && !access_request) begin
               settle <= '0;
               state  <= AUX_SETTLE;
@@ -162,8 +171,8 @@ module aux_engine (
 
         AUX_SETTLE: begin
           // a completed chunk is copied out of DOWN_REQ before the reply leaves
-          if (settle == 3'd0) includes_alloc <= issue_write && (issue_total != 5'd0) &&
-                                                (address <= 20'h001C2) && (last_written >= 21'h001C2);
+          if (settle == 3'd0) includes_alloc <= issue_write && (issue_total != 5'd0) && starts_low &&
+                                                (access_pointer >= 21'h001C3);
           if (settle == 3'd1) alloc_apply <= includes_alloc;
           if (settle != 3'd4) settle <= settle + 3'd1;
           else if (!box_busy) state <= AUX_SEND;

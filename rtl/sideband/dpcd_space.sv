@@ -88,57 +88,78 @@ module dpcd_space (
   assign box_read_offset = a[5:0];
 
   // read value and source
+  // the register values are picked by the low twelve address bits and
+  // gated by the page, which keeps the wide compares off the value path.
+  // Every value address lies outside the GUID, LINK_CONFIG, payload table
+  // and box ranges, so no priority is needed between them.
+  logic [7:0] base_value, event_value;
+  logic       base_page, event_page;
+
+  assign base_page  = (a[19:12] == 8'h00);
+  assign event_page = (a[19:12] == 8'h02);
+
   always_comb begin
-    value  = 8'h00;
+    case (a[11:0])
+      12'h000: base_value = 8'h12;
+      12'h001: base_value = 8'h0A;
+      12'h002: base_value = 8'h84;
+      12'h003: base_value = 8'h01;
+      12'h005: base_value = 8'h01;
+      12'h007: base_value = {4'd0, output_ports};
+      12'h021: base_value = 8'h01;
+      12'h111: base_value = {5'd0, mstm_ctrl};
+      12'h1C0: base_value = alloc_id;
+      12'h1C1: base_value = alloc_start;
+      12'h1C2: base_value = alloc_count;
+      12'h200: base_value = {2'd0, sink_count};
+      12'h201: base_value = {2'd0, up_req_ready, down_rep_ready, 4'd0};
+      12'h202: base_value = {(front_end_lanes[1] ? 4'h7 : 4'h0), (front_end_lanes[0] ? 4'h7 : 4'h0)};
+      12'h203: base_value = {(front_end_lanes[3] ? 4'h7 : 4'h0), (front_end_lanes[2] ? 4'h7 : 4'h0)};
+      12'h204: base_value = {7'd0, &front_end_lanes};
+      12'h205: base_value = 8'h01;
+      12'h2C0: base_value = {6'd0, handled, updated};
+      default: base_value = (a[11:3] == 9'h020) ? link_config[a[2:0]] : 8'h00;
+    endcase
+
+    case (a[11:0])
+      12'h002: event_value = {2'd0, sink_count};
+      12'h003: event_value = {2'd0, up_req_ready, down_rep_ready, 4'd0};
+      12'h00C: event_value = {(front_end_lanes[1] ? 4'h7 : 4'h0), (front_end_lanes[0] ? 4'h7 : 4'h0)};
+      12'h00D: event_value = {(front_end_lanes[3] ? 4'h7 : 4'h0), (front_end_lanes[2] ? 4'h7 : 4'h0)};
+      12'h00E: event_value = {7'd0, &front_end_lanes};
+      12'h00F: event_value = 8'h01;
+      default: event_value = 8'h00;
+    endcase
+
+    value = (base_page ? base_value : 8'h00) | (event_page ? event_value : 8'h00);
+
     source = FROM_VALUE;
     if (in_guid) source = FROM_TOPOLOGY;
-    else if (in_link_config) value = link_config[a[2:0]];
     else if (in_payload_table && a[5:0] != 6'd0) source = FROM_PENDING;
     else if (a[19:6] == 14'h0050 && in_box) source = FROM_DOWN_REP;
     else if (a[19:6] == 14'h0058 && in_box) source = FROM_UP_REQ;
-    else begin
-      case (a)
-        20'h00000: value = 8'h12;
-        20'h00001: value = 8'h0A;
-        20'h00002: value = 8'h84;
-        20'h00003: value = 8'h01;
-        20'h00005: value = 8'h01;
-        20'h00007: value = {4'd0, output_ports};
-        20'h00021: value = 8'h01;
-        20'h00111: value = {5'd0, mstm_ctrl};
-        20'h001C0: value = alloc_id;
-        20'h001C1: value = alloc_start;
-        20'h001C2: value = alloc_count;
-        20'h00200, 20'h02002: value = {2'd0, sink_count};
-        20'h00201, 20'h02003: value = {2'd0, up_req_ready, down_rep_ready, 4'd0};
-        20'h00202, 20'h0200C: value = {(front_end_lanes[1] ? 4'h7 : 4'h0), (front_end_lanes[0] ? 4'h7 : 4'h0)};
-        20'h00203, 20'h0200D: value = {(front_end_lanes[3] ? 4'h7 : 4'h0), (front_end_lanes[2] ? 4'h7 : 4'h0)};
-        20'h00204, 20'h0200E: value = {7'd0, &front_end_lanes};
-        20'h00205, 20'h0200F: value = 8'h01;
-        20'h002C0: value = {6'd0, handled, updated};
-        default:   value = 8'h00;
-      endcase
-    end
   end
 
   // read pipeline, two cycles
-  source_t    source_q;
+  // the sources are kept as one flag each, so the block RAM's late output
+  // meets a single AND-OR
   logic [7:0] value_q;
-  logic [1:0] lane_q;
+  logic [3:0] take_lane;
+  logic       take_down_rep, take_up_req, take_pending, take_value;
 
   always_ff @(posedge clk) begin
     if (read) begin
-      source_q <= source;
-      value_q  <= value;
-      lane_q   <= a[1:0];
+      value_q       <= value;
+      take_lane     <= (source == FROM_TOPOLOGY) ? 4'b0001 << a[1:0] : 4'b0000;
+      take_down_rep <= (source == FROM_DOWN_REP);
+      take_up_req   <= (source == FROM_UP_REQ);
+      take_pending  <= (source == FROM_PENDING);
+      take_value    <= (source == FROM_VALUE);
     end
-    case (source_q)
-      FROM_TOPOLOGY: access_rdata <= topology_rdata[8*lane_q +: 8];
-      FROM_DOWN_REP: access_rdata <= down_rep_rdata;
-      FROM_UP_REQ:   access_rdata <= up_req_rdata;
-      FROM_PENDING:  access_rdata <= {2'd0, pending_id};
-      default:       access_rdata <= value_q;
-    endcase
+    access_rdata <= ({8{take_lane[0]}} & topology_rdata[7:0]) | ({8{take_lane[1]}} & topology_rdata[15:8]) |
+                    ({8{take_lane[2]}} & topology_rdata[23:16]) | ({8{take_lane[3]}} & topology_rdata[31:24]) |
+                    ({8{take_down_rep}} & down_rep_rdata) | ({8{take_up_req}} & up_req_rdata) |
+                    ({8{take_pending}} & {2'd0, pending_id}) | ({8{take_value}} & value_q);
   end
 
   // writes

@@ -44,6 +44,40 @@ module msg_chunk (
   assign crc4_byte   = crc4_nibble(crc4_nibble(crc4, write_data[7:4]), write_data[3:0]);
   assign crc4_first  = crc4_nibble(crc4_nibble(4'd0, write_data[7:4]), write_data[3:0]);
 
+  // flat enables for the header fields and the body, apart from the state
+  // decisions below
+  logic start, header_byte, body_byte;
+
+  assign start       = write_valid && write_offset == 6'd0;
+  assign header_byte = write_valid && write_offset != 6'd0 && state == CHUNK_HEADER && in_sequence &&
+                       write_offset != 6'(header_last);
+  assign body_byte   = write_valid && write_offset != 6'd0 && state == CHUNK_BODY && in_sequence &&
+                       write_offset != chunk_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rad         <= '0;
+      broadcast   <= 1'b0;
+      path        <= 1'b0;
+      body_length <= '0;
+      body_valid  <= 1'b0;
+      body_index  <= '0;
+      body_data   <= '0;
+    end else begin
+      body_valid <= body_byte;
+      if (header_byte && write_offset == 6'(length_offset)) begin
+        broadcast   <= write_data[7];
+        path        <= write_data[6];
+        body_length <= write_data[5:0];
+      end
+      if (header_byte && write_offset != 6'(length_offset)) rad[8*(3'd7 - write_offset[2:0]) +: 8] <= write_data;
+      if (body_byte) begin
+        body_index <= write_offset - header_length;
+        body_data  <= write_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state         <= CHUNK_IDLE;
@@ -55,24 +89,16 @@ module msg_chunk (
       crc4          <= '0;
       crc8          <= '0;
       lct           <= '0;
-      rad           <= '0;
-      broadcast     <= 1'b0;
-      path          <= 1'b0;
-      body_length   <= '0;
       somt          <= 1'b0;
       eomt          <= 1'b0;
       seqno         <= 1'b0;
       header_valid  <= 1'b0;
-      body_valid    <= 1'b0;
-      body_index    <= '0;
-      body_data     <= '0;
       chunk_end     <= 1'b0;
       chunk_good    <= 1'b0;
       header_error  <= 1'b0;
       write_error   <= 1'b0;
     end else begin
       header_valid <= 1'b0;
-      body_valid   <= 1'b0;
       chunk_end    <= 1'b0;
       header_error <= 1'b0;
       write_error  <= 1'b0;
@@ -81,7 +107,7 @@ module msg_chunk (
         next_offset <= write_offset + 6'd1;
 
         // a write at offset 0 always starts a new chunk
-        if (write_offset == 6'd0) begin
+        if (start) begin
           state         <= CHUNK_HEADER;
           lct           <= lct_in;
           header_length <= 6'd3 + 6'(lct_in[3:1]);
@@ -112,13 +138,6 @@ module msg_chunk (
             end
           end else begin
             crc4 <= crc4_byte;
-            if (write_offset == 6'(length_offset)) begin
-              broadcast   <= write_data[7];
-              path        <= write_data[6];
-              body_length <= write_data[5:0];
-            end else begin
-              rad[8*(3'd7 - write_offset[2:0]) +: 8] <= write_data;
-            end
           end
         end else begin
           if (write_offset == chunk_last) begin
@@ -126,10 +145,7 @@ module msg_chunk (
             chunk_good <= (crc8 == write_data);
             state      <= CHUNK_IDLE;
           end else begin
-            crc8       <= crc8_byte(crc8, write_data);
-            body_valid <= 1'b1;
-            body_index <= write_offset - header_length;
-            body_data  <= write_data;
+            crc8 <= crc8_byte(crc8, write_data);
           end
         end
       end

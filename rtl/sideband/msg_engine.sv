@@ -50,17 +50,19 @@ module msg_engine (
   assign clk = clk_core;
   assign rst = rst_core;
 
-  // cycle count, stamped at the check byte of every good request frame
+  // cycle count, stamped at the check byte of every good request frame.
+  // now_next runs one count ahead as a register of its own, so the reply
+  // time below has a single subtractor.
   logic [31:0] now, now_next, request_stamp;
-
-  assign now_next = now + 32'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       now           <= '0;
+      now_next      <= 32'd1;
       request_stamp <= '0;
     end else begin
-      now <= now_next;
+      now      <= now_next;
+      now_next <= now_next + 32'd1;
       if (aux_request_end && aux_request_good) request_stamp <= now;
     end
   end

@@ -37,7 +37,7 @@ module msg_post (
   logic [7:0]  crc8;
   logic        body_valid, body_valid_2;
   logic [7:0]  body_byte;
-  logic [7:0]  header_byte, rad_byte;
+  logic [7:0]  header_byte, plain_byte, rad_byte;
   logic [2:0]  rad_next;
   logic [3:0]  flags;
 
@@ -49,12 +49,13 @@ module msg_post (
   assign first = (chunk_offset == 9'd0);
   assign flags = {first, last, 1'b0, head_seqno};
 
-  // header bytes counted down to the CRC-4 byte
+  // header bytes counted down to the CRC-4 byte. The CRC-4 takes in only the
+  // bytes before that one, so it is fed the byte without the check nibble.
   always_comb begin
-    if (index == 6'd0) header_byte = {head_lct, 4'd0};
-    else if (header_left == 3'd1) header_byte = length_byte;
-    else if (header_left == 3'd0) header_byte = {flags, crc4_nibble(crc4, flags)};
-    else header_byte = rad_byte;
+    if (index == 6'd0) plain_byte = {head_lct, 4'd0};
+    else if (header_left == 3'd1) plain_byte = length_byte;
+    else plain_byte = rad_byte;
+    header_byte = (index != 6'd0 && header_left == 3'd0) ? {flags, crc4_nibble(crc4, flags)} : plain_byte;
   end
 
   // the RAD byte of the next header step is picked a cycle early, away from
@@ -129,7 +130,7 @@ module msg_post (
           box_write   <= 1'b1;
           box_address <= index;
           box_data    <= header_byte;
-          crc4        <= crc4_nibble(crc4_nibble(crc4, header_byte[7:4]), header_byte[3:0]);
+          crc4        <= crc4_nibble(crc4_nibble(crc4, plain_byte[7:4]), plain_byte[3:0]);
           index       <= index + 6'd1;
           header_left <= header_left - 3'd1;
           body_left   <= part;

@@ -12,9 +12,13 @@ module msg_topology (
   output logic [31:0] b_rdata
 );
 
-  // one block RAM column per byte lane, so byte writes need no read-modify-write
+  // one block RAM column per byte lane, so byte writes need no read-modify-write.
+  // A port B read of the word that port A writes in the same cycle is
+  // undefined (no_rw_check), which removes the address compare and bypass in
+  // front of b_rdata. Such a read is a race between the host and a request in
+  // any case.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [7:0] memory [2048];
+    (* no_rw_check *) logic [7:0] memory [2048];
 
     always_ff @(posedge clk) begin
       if (a_valid) begin

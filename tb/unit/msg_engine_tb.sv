@@ -373,8 +373,8 @@ module msg_engine_tb;
       $display("%0d post %s set=%0d cleared=%0d offset=%0d last=%0d", cycle, u_engine.u_post.state.name(), u_engine.down_rep_set,
                u_engine.down_rep_cleared, u_engine.u_post.chunk_offset, u_engine.u_post.last);
     if (box_debug && u_engine.box_write) $display("%0d box write up=%0d offset=%0d data=%02h", cycle, u_engine.box_up, u_engine.box_offset, u_engine.box_data);
-    if (exec_debug && (u_engine.u_execute.state != u_engine.u_execute.E_IDLE || u_engine.u_execute.execute_done))
-      $display("%0d execute %s emit=%0d idx=%0d val=%02h slot=%0d", cycle, u_engine.u_execute.state.name(),
+    if (exec_debug && (!u_engine.u_execute.state[u_engine.u_execute.E_IDLE] || u_engine.u_execute.execute_done))
+      $display("%0d execute %0d emit=%0d idx=%0d val=%02h slot=%0d", cycle, $clog2(u_engine.u_execute.state),
                u_engine.u_execute.emit, u_engine.u_execute.emit_index, u_engine.u_execute.emit_value, u_engine.u_execute.reply_slot);
   end
 
