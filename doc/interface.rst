@@ -1482,13 +1482,16 @@ window applies to the words that the engine checks after it, including the
 words still in its buffer.
 
 The counters and STREAM_STATUS bit 0 follow the transport by the pipeline of
-the engine. A word that reaches an empty buffer as the engine's only pass is
-counted in FRAMES or CRC_ERRORS by a snapshot taken 23 core cycles after the
-word reaches the engine, and in the other counters after 17, and each pass
-ahead of it in the engine adds a cycle. A snapshot taken sooner does not yet
-include that word. The copy of a snapshot is complete in the cycle of the
-snapshot. A core reset empties the buffers and clears the counters, the
-registers and the frame states, so every stream then waits for FS.
+the engine. An engine registers ``stat_snapshot`` and ``stat_clear`` before
+use, so its counters are copied or cleared one core cycle after the pulse, and
+an increment of that later cycle is the one that survives a clear. A word that
+reaches an empty buffer as the engine's only pass is counted in FRAMES or
+CRC_ERRORS by a snapshot pulse 22 core cycles after the word reaches the
+engine, and in the other counters after 16, and each pass ahead of it in the
+engine adds a cycle. A snapshot taken sooner does not yet include that word.
+The copy of a snapshot is complete in the cycle after the pulse. A core reset
+empties the buffers and clears the counters, the registers and the frame
+states, so every stream then waits for FS.
 
 AUX and DPCD
 ============
@@ -2425,9 +2428,11 @@ first snapshot after a core reset. DEMUX_STATUS, RESTART_PENDING,
 RESTART_LAST, the unit and slot tables and STREAM_STATUS are read live, and so
 are the receiver counters of page ``0x01xx``.
 
-STAT_CONTROL is write-only and reads 0. The bits of one write act together in
-the core cycle after the write reaches the statistics unit, and bits 31:3 are
-ignored.
+STAT_CONTROL is write-only and reads 0, and bits 31:3 are ignored. Bit 2 acts
+in the core cycle after the write reaches the statistics unit. Bits 0 and 1
+leave the statistics unit in that cycle as the pulses ``stat_snapshot`` and
+``stat_clear``. Every unit with counters registers them at its input, so all
+counters act on them together in the second core cycle after the write.
 
 ===  ============================================================================
 Bit  Action

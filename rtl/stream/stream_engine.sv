@@ -123,28 +123,33 @@ module stream_engine #(
     for (int p = 0; p < 16; p++) in_data[p] = in_word[9*p +: 9] != FILL;
   end
 
-  (* ram_style = "block" *) logic [175:0] buffer [512];
-  logic [9:0]  write_pointer, read_pointer;
+  // The fill state is kept in flags worked out a cycle ahead, and each queued
+  // event keeps a flag for its position being the read pointer, so no pointer
+  // compare is left in front of the enables. A read never meets a write of
+  // its own entry, because a full buffer takes no word, so the collision
+  // logic is left out.
+  (* ram_style = "block", no_rw_check *) logic [175:0] buffer [512];
+  logic [9:0]  write_pointer, write_after, read_pointer, read_after;
   logic [9:0]  event_position [EVENTS];
   logic [5:0]  event_flags [EVENTS];
+  logic [EVENTS-1:0] event_here;
   logic [2:0]  event_write, event_read;
-  logic        gap, overflow;
-  logic        want_event, event_taken, blocked, buffer_full, word_written;
+  logic        gap, overflow, buffer_full, word_due;
+  logic        want_event, event_taken, blocked, word_written;
+  logic        advance, pull, event_due, read_step;
 
   always_comb begin
     want_event   = in_down || in_lock || in_restart != 4'd0 || gap;
     event_taken  = want_event && (event_write - event_read) != 3'(EVENTS);
     blocked      = want_event && !event_taken;
-    buffer_full  = write_pointer == {~read_pointer[9], read_pointer[8:0]};
     word_written = in_valid && !buffer_full && !blocked;
+    event_due    = event_write != event_read && event_here[event_read[1:0]];
+    read_step    = pull && !event_due && word_due;
   end
 
   always_ff @(posedge clk_core) begin
     if (word_written) buffer[write_pointer[8:0]] <= {in_present, in_data, in_local, in_own, in_word};
-    if (event_taken) begin
-      event_position[event_write[1:0]] <= write_pointer;
-      event_flags[event_write[1:0]]    <= {in_down, in_lock || gap, in_restart};
-    end
+    if (event_taken) event_flags[event_write[1:0]] <= {in_down, in_lock || gap, in_restart};
   end
 
   // a word that finds no room is dropped, and the gap then waits for FS like a restart
@@ -153,46 +158,75 @@ module stream_engine #(
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       write_pointer <= '0;
+      write_after   <= 10'd1;
       event_write   <= '0;
       gap           <= 1'b0;
       overflow      <= 1'b0;
     end else begin
-      if (word_written) write_pointer <= write_pointer + 10'd1;
-      if (event_taken)  event_write   <= event_write + 3'd1;
+      if (word_written) begin
+        write_pointer <= write_after;
+        write_after   <= write_after + 10'd1;
+      end
+      if (event_taken) event_write <= event_write + 3'd1;
       gap <= (gap && !event_taken) || blocked || (in_valid && !word_written);
       if (blocked || (in_valid && !word_written)) overflow <= 1'b1;
       else if (clear_overflow)                    overflow <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      buffer_full    <= 1'b0;
+      word_due       <= 1'b0;
+      event_position <= '{default: '0};
+      event_here     <= '1;
+    end else begin
+      if (word_written && !read_step) begin
+        buffer_full <= write_after == {~read_pointer[9], read_pointer[8:0]};
+        word_due    <= 1'b1;
+      end else if (!word_written && read_step) begin
+        buffer_full <= 1'b0;
+        word_due    <= read_after != write_pointer;
+      end
+      for (int k = 0; k < EVENTS; k++) begin
+        if (event_taken && event_write[1:0] == 2'(k)) begin
+          event_position[k] <= write_pointer;
+          event_here[k]     <= read_step ? write_pointer == read_after : !word_due;
+        end else if (read_step) begin
+          event_here[k]     <= event_position[k] == read_after;
+        end
+      end
+    end
+  end
+
   // buffer read, one register after the block RAM for its slow output
-  logic         advance, pull, event_due, word_due;
   logic         read_valid, read_event;
   logic [5:0]   read_flags;
   logic [175:0] read_word;
 
-  always_comb begin
-    event_due = event_write != event_read && event_position[event_read[1:0]] == read_pointer;
-    word_due  = read_pointer != write_pointer;
-  end
-
   always_ff @(posedge clk_core) begin
-    if (pull && !event_due && word_due) read_word <= buffer[read_pointer[8:0]];
+    if (read_step) read_word <= buffer[read_pointer[8:0]];
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       read_pointer <= '0;
+      read_after   <= 10'd1;
       event_read   <= '0;
       read_valid   <= 1'b0;
       read_event   <= 1'b0;
       read_flags   <= '0;
-    end else if (pull) begin
-      read_valid <= event_due || word_due;
-      read_event <= event_due;
-      read_flags <= event_flags[event_read[1:0]];
-      if (event_due)     event_read   <= event_read + 3'd1;
-      else if (word_due) read_pointer <= read_pointer + 10'd1;
+    end else begin
+      if (pull) begin
+        read_valid <= event_due || word_due;
+        read_event <= event_due;
+        read_flags <= event_flags[event_read[1:0]];
+        if (event_due) event_read <= event_read + 3'd1;
+      end
+      if (read_step) begin
+        read_pointer <= read_after;
+        read_after   <= read_after + 10'd1;
+      end
     end
   end
 
@@ -357,6 +391,20 @@ module stream_engine #(
     end
   end
 
+  // statistics strobes, one cycle late in every use. Each engine keeps its own
+  // copy, which synthesis would otherwise share between the engines.
+  logic [1:0] strobe;
+  logic       snapshot, clear;
+
+  (* keep *)
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) strobe <= '0;
+    else          strobe <= {stat_clear, stat_snapshot};
+  end
+
+  assign snapshot = strobe[0];
+  assign clear    = strobe[1];
+
   // event counters of the four streams, in register order from FRAMES
   logic [63:0] increment;
   logic        counter_read;
@@ -380,8 +428,8 @@ module stream_engine #(
     .clk           (clk_core),
     .rst           (rst_core),
     .increment     (increment),
-    .stat_snapshot (stat_snapshot),
-    .stat_clear    (stat_clear),
+    .stat_snapshot (snapshot),
+    .stat_clear    (clear),
     .read          (counter_read),
     .read_index    (counter_index),
     .read_data     (counter_data)
@@ -397,17 +445,17 @@ module stream_engine #(
     for (int i = 0; i < 4; i++) begin
       logic [31:0] sum;
       sum = slots[i] + 32'(in_slots[i]);
-      if (rst_core || stat_clear) slots[i][31:3] <= '0;
-      else                        slots[i][31:3] <= sum[31:3];
-      if (rst_core)               slots[i][2:0]  <= '0;
-      else if (stat_clear)        slots[i][2:0]  <= in_slots[i];
-      else                        slots[i][2:0]  <= sum[2:0];
-      if (rst_core)               slots_copy[i]  <= '0;
-      else if (stat_snapshot)     slots_copy[i]  <= slots[i];
+      if (rst_core || clear) slots[i][31:3] <= '0;
+      else                   slots[i][31:3] <= sum[31:3];
+      if (rst_core)          slots[i][2:0]  <= '0;
+      else if (clear)        slots[i][2:0]  <= in_slots[i];
+      else                   slots[i][2:0]  <= sum[2:0];
+      if (rst_core)          slots_copy[i]  <= '0;
+      else if (snapshot)     slots_copy[i]  <= slots[i];
     end
   end
 
-  assign clear_overflow = stat_clear;
+  assign clear_overflow = clear;
 
   // register pages of the four units, answered four cycles after the request
   logic        answer, answer_err, answer_counter;
@@ -500,6 +548,9 @@ module stream_engine #(
     end
   end
 
+  // The selects of the block RAM word are decoded together with its read,
+  // so that a single gate follows the slow output of the block RAM.
+
   // line shape from the written word and the stored other one
   logic [1:0]  load_stream;
   logic [2:0]  load_format;
@@ -510,30 +561,28 @@ module stream_engine #(
     load_stream  <= access_stream;
     load_format  <= access_offset == 4'd0 ? access_data[3:1] : config_bits[access_stream][3:1];
     load_written <= access_offset == 4'd1;
-    load_stored  <= image_written[image_index];
+    load_stored  <= access_offset != 4'd1 && image_written[image_index];
     load_data    <= access_data;
     shape_stream <= load_stream;
     shape_format <= load_format;
-    if (load_written)     shape_size <= load_data;
-    else if (load_stored) shape_size <= image_word;
-    else                  shape_size <= 32'd0;
+    shape_size   <= (load_written ? load_data : 32'd0) | (load_stored ? image_word : 32'd0);
   end
 
   // answer, with STREAM_CONFIG bits 31:4 and unwritten registers read as 0
-  logic answer_image, answer_config;
+  logic       answer_other;
+  logic [1:0] answer_stored;
 
   always_ff @(posedge clk_core) begin
-    answer_image  <= image_hit;
-    answer_config <= access_offset == 4'd0;
+    answer_other     <= !image_hit;
+    answer_stored[0] <= image_hit && image_written[image_index];
+    answer_stored[1] <= image_hit && image_written[image_index] && access_offset != 4'd0;
     if (access_offset == 4'd6)
       answer_data <= {10'd0, slot_count[6*access_stream +: 6], 1'b0, payload_id[7*access_stream +: 7], 6'd0,
                       overflow, in_frame[access_stream]};
     else
       answer_data <= slots_copy[access_stream];
-    if (!answer_image)      settled_data <= answer_data;
-    else if (!load_stored)  settled_data <= 32'd0;
-    else if (answer_config) settled_data <= {28'd0, image_word[3:0]};
-    else                    settled_data <= image_word;
+    for (int b = 0; b < 32; b++)
+      settled_data[b] <= (answer_other && answer_data[b]) || ((b < 4 ? answer_stored[0] : answer_stored[1]) && image_word[b]);
     reg_rdata <= settled_counter ? counter_data : settled_data;
   end
 

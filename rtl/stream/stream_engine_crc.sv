@@ -22,7 +22,7 @@ module stream_engine_crc (
   // masked bytes to the top end, order kept
   logic [127:0] reversed_bytes, packed_reversed;
   logic [15:0]  reversed_mask;
-  logic [4:0]   packed_count;
+  logic [39:0]  packed_count;
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
@@ -32,7 +32,7 @@ module stream_engine_crc (
   end
 
   // empty places come out as zero bytes, so the data share needs no mask
-  stream_compact #(.WIDTH(8), .ZERO_EMPTY(1'b1)) compact (
+  stream_compact #(.WIDTH(8), .ZERO_EMPTY(1'b1), .COPIES(8)) compact (
     .clk       (clk),
     .enable    (1'b1),
     .in_data   (reversed_bytes),
@@ -62,7 +62,8 @@ module stream_engine_crc (
 
   // update columns of the 16-byte step for the data, and the advance of the
   // state over a pass of 1 to 16 bytes (entry n for n bytes, entry 0 for 16).
-  // Row b of an advance lists the state bits that make bit b.
+  // Row b of an advance lists the state bits that make bit b, and the 16
+  // entries of each bit of an advance lie together.
   typedef logic [32*128-1:0]   columns_t;
   typedef logic [16*32*32-1:0] advances_t;
 
@@ -88,14 +89,42 @@ module stream_engine_crc (
         logic [31:0] state;
         state = 32'h1 << j;
         for (int b = 0; b < 8 * (n == 0 ? 16 : n); b++) state = (state >> 1) ^ (state[0] ? POLY : 32'h0);
-        for (int b = 0; b < 32; b++) advances[1024*n + 32*b + j] = state[b];
+        for (int b = 0; b < 32; b++) advances[16*(32*b + j) + n] = state[b];
       end
     end
     return advances;
   endfunction
 
-  localparam columns_t  COLUMNS  = crc_columns();
-  localparam advances_t ADVANCES = crc_advances();
+  // groups of four of the data bits that column b takes, in bit order
+  function automatic logic [32*128-1:0] crc_groups(input columns_t columns, input int b);
+    logic [32*128-1:0] groups;
+    int n;
+    groups = '0;
+    n      = 0;
+    for (int i = 0; i < 128; i++)
+      if (columns[128*b + i]) begin
+        groups[128*(n/4) + i] = 1'b1;
+        n++;
+      end
+    return groups;
+  endfunction
+
+  // copy of the count for each advance bit, taken from the bit's entries, so
+  // that bits with equal entries still share their register
+  function automatic logic [3*1024-1:0] crc_copies(input advances_t advances);
+    logic [3*1024-1:0] copies;
+    for (int i = 0; i < 1024; i++) begin
+      logic [17:0] entries;
+      entries          = {1'b0, i % 32 == i / 32, advances[16*i +: 16]};
+      copies[3*i +: 3] = entries[2:0] ^ entries[5:3] ^ entries[8:6] ^ entries[11:9] ^ entries[14:12]
+                         ^ entries[17:15];
+    end
+    return copies;
+  endfunction
+
+  localparam columns_t          COLUMNS  = crc_columns();
+  localparam advances_t         ADVANCES = crc_advances();
+  localparam logic [3*1024-1:0] COPY_OF  = crc_copies(ADVANCES);
 
   // the data's share of the update and the state's advance are both worked
   // out from the compacted pass, so the loop keeps only the state's share
@@ -109,13 +138,36 @@ module stream_engine_crc (
     for (int p = 0; p < 16; p++) data_bytes[8*p +: 8] = packed_reversed[8*(15-p) +: 8];
   end
 
-  // an empty pass leaves the state as it is
+  // the data share is a tree of kept groups of four of the bits that each
+  // column takes, because the mapper otherwise shares terms between the
+  // columns and builds the 69-input sums up to seven levels deep
+  for (genvar b = 0; b < 32; b++) begin : column
+    localparam logic [32*128-1:0] GROUPS = crc_groups(COLUMNS, b);
+
+    (* keep *) logic [31:0] first;
+    (* keep *) logic [7:0]  second;
+
+    always_comb begin
+      for (int g = 0; g < 32; g++) first[g] = ^(data_bytes & GROUPS[128*g +: 128]);
+      for (int h = 0; h < 8; h++) second[h] = ^first[4*h +: 4];
+    end
+
+    always_ff @(posedge clk) data_share[b] <= ^second;
+  end
+
+  // an empty pass leaves the state as it is, and every copy of the count
+  // loads about an eighth of the advance. The entry is picked by a shift,
+  // because a table lookup becomes a ROM whose register moves in front of
+  // the lookup and back onto the single count.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 32; b++) data_share[b] <= ^(data_bytes & COLUMNS[128*b +: 128]);
-    if (packed_count == 5'd0)
-      for (int b = 0; b < 32; b++) advance[32*b +: 32] <= 32'h1 << b;
-    else
-      advance <= ADVANCES[1024*packed_count[3:0] +: 1024];
+    for (int i = 0; i < 1024; i++) begin
+      logic [4:0]  count;
+      logic [15:0] entries;
+      count   = packed_count[5*COPY_OF[3*i +: 3] +: 5];
+      entries = ADVANCES[16*i +: 16];
+      if (count == 5'd0) advance[i] <= i % 32 == i / 32;
+      else               advance[i] <= 1'(entries >> count[3:0]);
+    end
     load_stream <= side_stream[3];
   end
 
@@ -136,11 +188,21 @@ module stream_engine_crc (
     end
   end
 
-  // update loop
+  // update loop, with its sums kept in groups of two products, then of four
+  // groups and of four of those, so that the mapper cannot deepen the loop
   logic [31:0] crc, next_crc;
+  (* keep *) logic [32*16-1:0] loop_first;
+  (* keep *) logic [32*4-1:0]  loop_second;
+  (* keep *) logic [31:0]      state_share;
 
   always_comb begin
-    for (int b = 0; b < 32; b++) next_crc[b] = ^(advance[32*b +: 32] & crc) ^ data_share[b];
+    for (int b = 0; b < 32; b++) begin
+      for (int k = 0; k < 16; k++)
+        loop_first[16*b + k] = (advance[32*b + 2*k] & crc[2*k]) ^ (advance[32*b + 2*k + 1] & crc[2*k + 1]);
+      for (int h = 0; h < 4; h++) loop_second[4*b + h] = ^loop_first[16*b + 4*h +: 4];
+      state_share[b] = ^loop_second[4*b +: 4];
+      next_crc[b]    = state_share[b] ^ data_share[b];
+    end
   end
 
   // the loop register holds the start value of the pass being loaded. It is

@@ -201,24 +201,39 @@ module stream_engine_parser (
     end
   end
 
+  // group terms of the pass cuts, registered with the symbols: per group of
+  // four, an LS still open at its end, an FS, an FS above position 0, an LS
+  // and two LS
+  logic [2:0] group_seen;
+  logic [2:1] group_cut;
+  logic [2:0] group_fs, group_ls, group_two;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int g = 0; g < 3; g++) begin
+        logic seen;
+        seen = 1'b0;
+        for (int r = 0; r < 4; r++) begin
+          if (is_fs[4*g + r]) seen = 1'b0;
+          else if (is_ls[4*g + r]) seen = 1'b1;
+        end
+        group_seen[g] <= seen;
+      end
+      for (int g = 1; g < 3; g++) group_cut[g] <= is_fs[4*g +: 4] != 4'd0;
+      for (int g = 0; g < 3; g++) begin
+        group_fs[g]  <= (is_fs[4*g +: 4] & (g == 0 ? 4'b1110 : 4'b1111)) != 4'd0;
+        group_ls[g]  <= is_ls[4*g +: 4] != 4'd0;
+        group_two[g] <= (is_ls[4*g +: 4] & (is_ls[4*g +: 4] - 4'd1)) != 4'd0;
+      end
+    end
+  end
+
   // a pass starts at every FS and at every LS that follows another LS of the
-  // same pass, found group by group with kept group terms for a shallow scan
-  (* keep *) logic [2:0] group_seen;
-  (* keep *) logic [2:1] group_cut;
-  (* keep *) logic [3:0] seen_into;
+  // same pass
+  logic [3:0]  seen_into;
   logic [15:0] seen_before;
 
   always_comb begin
-    for (int g = 0; g < 3; g++) begin
-      logic seen;
-      seen = 1'b0;
-      for (int r = 0; r < 4; r++) begin
-        if (d_fs[4*g + r]) seen = 1'b0;
-        else if (d_ls[4*g + r]) seen = 1'b1;
-      end
-      group_seen[g] = seen;
-    end
-    for (int g = 1; g < 3; g++) group_cut[g] = d_fs[4*g +: 4] != 4'd0;
     seen_into[0] = 1'b0;
     seen_into[1] = group_seen[0];
     seen_into[2] = group_seen[1] || (group_seen[0] && !group_cut[1]);
@@ -237,15 +252,9 @@ module stream_engine_parser (
 
   // cuts at or below each position on a load, straight from the symbols:
   // an FS above position 0, or a second LS, which is then a cut itself
-  (* keep *) logic [3:0] group_fs, group_ls, group_two;
   logic [15:0] cut_upto;
 
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_fs[g]  = (d_fs[4*g +: 4] & (g == 0 ? 4'b1110 : 4'b1111)) != 4'd0;
-      group_ls[g]  = d_ls[4*g +: 4] != 4'd0;
-      group_two[g] = (d_ls[4*g +: 4] & (d_ls[4*g +: 4] - 4'd1)) != 4'd0;
-    end
     for (int p = 0; p < 16; p++) begin
       logic below_fs, below_one, below_two, local_fs, local_one, local_two;
       logic [3:0] upto;
@@ -372,10 +381,29 @@ module stream_engine_parser (
   logic [1:0]   p_stream;
   logic [1:0]   p_led_tag;
   logic [4:0]   p_start, p_end;
-  logic [15:0]  p_data, p_ls, p_fe, p_other, p_head;
+  logic [15:0]  p_data, p_ls, p_fe, p_other, p_control, p_present, p_head;
+  logic [15:0]  p_fe_upto, p_other_upto;
   logic         p_nonempty;
   logic [3:0]   p_bound [3];
   logic [127:0] p_bytes;
+
+  // FE and other control symbols at or below each position of the range
+  logic [15:0] range_fe, range_other, range_fe_upto, range_other_upto;
+
+  assign range_fe    = s_fe & in_range;
+  assign range_other = s_other & in_range;
+
+  stream_prefix fe_prefix (
+    .bits     (range_fe),
+    .any_upto (range_fe_upto),
+    .first    ()
+  );
+
+  stream_prefix other_prefix (
+    .bits     (range_other),
+    .any_upto (range_other_upto),
+    .first    ()
+  );
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -394,17 +422,21 @@ module stream_engine_parser (
   end
 
   always_ff @(posedge clk) begin
-    p_stream  <= s_stream;
-    p_led_tag <= slot_of(s_cursor, s_bound);
-    p_start   <= pass_start;
-    p_end     <= pass_end;
-    p_data    <= s_data & in_range;
-    p_ls      <= s_ls & in_range;
-    p_fe      <= s_fe & in_range;
-    p_other   <= s_other & in_range;
-    p_head     <= in_range & ~(in_range << 1);
-    p_nonempty <= in_range != 16'd0;
-    p_bound   <= s_bound;
+    p_stream     <= s_stream;
+    p_led_tag    <= slot_of(s_cursor, s_bound);
+    p_start      <= pass_start;
+    p_end        <= pass_end;
+    p_data       <= s_data & in_range;
+    p_ls         <= s_ls & in_range;
+    p_fe         <= range_fe;
+    p_other      <= range_other;
+    p_fe_upto    <= range_fe_upto;
+    p_other_upto <= range_other_upto;
+    p_control    <= (s_ls | s_fe | s_other) & in_range;
+    p_present    <= (s_ls | s_fe | s_other | s_data) & in_range;
+    p_head       <= in_range & ~(in_range << 1);
+    p_nonempty   <= in_range != 16'd0;
+    p_bound      <= s_bound;
     for (int p = 0; p < 16; p++) p_bytes[8*p +: 8] <= s_byte[p];
   end
 
@@ -436,49 +468,15 @@ module stream_engine_parser (
 
   // the range holds no FS and is never wider than the present symbols, so
   // its first position is the first symbol of the pass
-  logic [15:0] fe_upto, fe_first, other_upto;
   logic        u_nonempty, u_data_first, u_fe_present, u_other_before_fe;
   logic [4:0]  u_has;
   logic [4:1]  u_control_within;
-  logic [15:0] p_present, p_control;
   logic [3:0]  control_at;
-  (* keep *) logic [3:0] group_fe, group_other_first;
-  logic        other_ahead;
 
   // symbols at the first positions of the pass, for the CRC bytes due
   always_comb begin
-    p_control = p_ls | p_fe | p_other;
-    p_present = p_control | p_data;
     for (int j = 0; j < 4; j++) control_at[j] = (p_control & (p_head << j)) != 16'd0;
   end
-
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      logic fe_seen;
-      fe_seen              = 1'b0;
-      group_other_first[g] = 1'b0;
-      for (int r = 0; r < 4; r++) begin
-        group_other_first[g] = group_other_first[g] || (p_other[4*g + r] && !fe_seen);
-        fe_seen              = fe_seen || p_fe[4*g + r];
-      end
-      group_fe[g] = fe_seen;
-    end
-    other_ahead = group_other_first[0] || (!group_fe[0] && group_other_first[1])
-                  || (!group_fe[0] && !group_fe[1] && group_other_first[2])
-                  || (!group_fe[0] && !group_fe[1] && !group_fe[2] && group_other_first[3]);
-  end
-
-  stream_prefix fe_prefix (
-    .bits     (p_fe),
-    .any_upto (fe_upto),
-    .first    (fe_first)
-  );
-
-  stream_prefix other_prefix (
-    .bits     (p_other),
-    .any_upto (other_upto),
-    .first    ()
-  );
 
   always_ff @(posedge clk) begin
     u_stream       <= p_stream;
@@ -494,13 +492,13 @@ module stream_engine_parser (
     u_head         <= p_head;
     u_nonempty        <= p_nonempty;
     u_data_first      <= (p_head & p_data) != 16'd0;
-    u_fe_present      <= group_fe != 4'd0;
-    u_other_before_fe <= other_ahead;
+    u_fe_present      <= p_fe_upto[15];
+    u_other_before_fe <= (p_other & ~p_fe_upto) != 16'd0;
     for (int j = 0; j < 5; j++) u_has[j] <= (p_present & (p_head << j)) != 16'd0;
     for (int j = 1; j < 5; j++) u_control_within[j] <= (control_at & 4'((1 << j) - 1)) != 4'd0;
-    u_fe_first     <= fe_first;
-    u_before_fe    <= ~fe_upto;
-    u_before_other <= ~other_upto;
+    u_fe_first     <= p_fe & ~(p_fe_upto << 1);
+    u_before_fe    <= ~p_fe_upto;
+    u_before_other <= ~p_other_upto;
   end
 
   // outcome of the pass for every state at its start
@@ -523,7 +521,10 @@ module stream_engine_parser (
     fe_present      = u_fe_present;
     other_before_fe = u_other_before_fe;
     for (int j = 0; j < 6; j++) after_fe[j] = u_fe_first << j;
-    control_in_crc  = (u_control & (after_fe[1] | after_fe[2] | after_fe[3] | after_fe[4])) != 16'd0;
+
+    // a control symbol among the four after the first FE, which lie past
+    // the positions before it and not past those before it plus four
+    control_in_crc = (u_control & ~{u_before_fe[14:0], 1'b1} & ~(~u_before_fe << 5)) != 16'd0;
 
     // data phase, from F0 or FL
     data_violation = 1'b0;
@@ -743,8 +744,8 @@ module stream_engine_parser (
 
   // lines and byte carry of the pass's stream. The line count is set at FS
   // and the byte carry at LS before either is checked, so they need no reset.
-  // The line counts are registers with their increments ready, to keep the
-  // adder out of the path from the pass's state. Bit 16 of a count sticks
+  // Each line count keeps its increment in a register of its own, to keep
+  // the adder out of the path from the pass's state. Bit 16 of a count sticks
   // once set, because a count of 65536 or more differs from every 16-bit
   // LINE_COUNT whatever its low bits are.
   logic [16:0] lines [4];
@@ -758,7 +759,6 @@ module stream_engine_parser (
     ls_accepted  = r_data_phase && r_ls_taken;
     fe_hit       = r_data_phase && r_fe_reached;
     line_open    = r_state == FL;
-    for (int i = 0; i < 4; i++) lines_up[i] = {lines[i][16], 16'd0} | (lines[i][15:0] + 17'd1);
     lines_now    = lines[r_stream];
     lines_up_now = lines_up[r_stream];
     carry_now    = byte_carry[r_stream];
@@ -767,8 +767,13 @@ module stream_engine_parser (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (r_valid && !r_event && r_check && r_stream == 2'(i)) begin
-        if (r_led)            lines[i] <= 17'(ls_accepted);
-        else if (ls_accepted) lines[i] <= lines_up[i];
+        if (r_led) begin
+          lines[i]    <= 17'(ls_accepted);
+          lines_up[i] <= ls_accepted ? 17'd2 : 17'd1;
+        end else if (ls_accepted) begin
+          lines[i]    <= lines_up[i];
+          lines_up[i] <= {lines_up[i][16], 16'd0} | (lines_up[i][15:0] + 17'd1);
+        end
       end
     end
     if (r_valid && !r_event) begin
@@ -782,7 +787,7 @@ module stream_engine_parser (
   // streams, and each reference keeps the word and slot of its symbol. Every
   // 2^31 words a reference ages by one step, and one that is two steps old is
   // beyond every window, so the 32-bit difference never wraps unseen.
-  logic [31:0] words, words_now;
+  logic [31:0] words, words_up, words_now;
   logic        wrapped;
   logic [3:0]  frame_reference, line_reference;
   logic [33:0] frame_time [4];
@@ -792,20 +797,22 @@ module stream_engine_parser (
   logic [3:0]  cleared;
 
   always_comb begin
-    words_now = r_tick ? words + 32'd1 : words;
-    wrapped   = r_tick && words_now[30:0] == 31'd0;
+    words_now = r_tick ? words_up : words;
+    wrapped   = r_tick && words_up[30:0] == 31'd0;
     for (int i = 0; i < 4; i++) cleared[i] = r_event && (r_flags[CLEAR] || r_flags[i]);
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       words           <= '0;
+      words_up        <= 32'd1;
       frame_reference <= '0;
       line_reference  <= '0;
       frame_steps     <= '{default: '0};
       line_steps      <= '{default: '0};
     end else if (r_valid) begin
-      words <= words_now;
+      words    <= words_now;
+      words_up <= words_now + 32'd1;
       for (int i = 0; i < 4; i++) begin
         if (wrapped && frame_steps[i] != 2'd2) frame_steps[i] <= frame_steps[i] + 2'd1;
         if (wrapped && line_steps[i] != 2'd2)  line_steps[i]  <= line_steps[i] + 2'd1;
@@ -828,6 +835,21 @@ module stream_engine_parser (
   always_ff @(posedge clk) begin
     if (r_valid && r_check && r_led) frame_time[r_stream] <= {words_now, r_led_tag};
     if (r_valid && ls_accepted)      line_time[r_stream]  <= {words_now, r_ls_tag};
+  end
+
+  // the reference of the next pass is read a stage ahead, and the time that
+  // this pass writes for the same stream is passed on in its place
+  logic        take_frame, take_line;
+  logic [33:0] r_reference;
+
+  always_comb begin
+    take_frame = r_valid && r_check && r_led && r_stream == q_stream;
+    take_line  = r_valid && ls_accepted && r_stream == q_stream;
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_led) r_reference <= take_frame ? {words_now, r_led_tag} : frame_time[q_stream];
+    else       r_reference <= take_line ? {words_now, r_ls_tag} : line_time[q_stream];
   end
 
   // line shape and time windows of the four streams. An entry that has not
@@ -880,13 +902,8 @@ module stream_engine_parser (
   logic [3:0]   t_here, t_length_a_on, t_length_b_on, t_count_on, t_frame_on, t_line_on;
   logic [17:0]  t_line_bytes;
   logic [15:0]  t_line_count;
-  logic         length_checked, window_on;
 
-  always_comb begin
-    window         = {!r_led, r_stream};
-    length_checked = line_checked[r_stream];
-    window_on      = low_set[window] || high_set[window];
-  end
+  assign window = {!r_led, r_stream};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -902,19 +919,21 @@ module stream_engine_parser (
       t_framing_pass <= r_valid && r_check && r_violation[r_state];
       for (int i = 0; i < 4; i++) begin
         logic here;
-        here = r_valid && r_stream == 2'(i) && length_checked;
+        here = r_valid && r_stream == 2'(i) && line_checked[i];
         t_length_a_on[i] <= here && ls_accepted && line_open;
         t_length_b_on[i] <= here && fe_hit && (ls_accepted || line_open);
         t_count_on[i]    <= here && fe_hit;
-        t_frame_on[i]    <= r_valid && r_stream == 2'(i) && window_on && r_led && r_check && frame_reference[i];
-        t_line_on[i]     <= r_valid && r_stream == 2'(i) && window_on && !r_led && ls_accepted && line_reference[i];
+        t_frame_on[i]    <= r_valid && r_stream == 2'(i) && (low_set[i] || high_set[i]) && r_led && r_check
+                            && frame_reference[i];
+        t_line_on[i]     <= r_valid && r_stream == 2'(i) && (low_set[4+i] || high_set[4+i]) && !r_led && ls_accepted
+                            && line_reference[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) t_here[i] <= r_stream == 2'(i);
-    t_interval    <= {words_now, r_led ? r_led_tag : r_ls_tag} - (r_led ? frame_time[r_stream] : line_time[r_stream]);
+    t_interval    <= {words_now, r_led ? r_led_tag : r_ls_tag} - r_reference;
     t_far         <= (r_led ? frame_steps[r_stream] : line_steps[r_stream]) == 2'd2;
     t_window_low  <= low_written[window] ? window_low[window] : 32'd0;
     t_window_high <= high_written[window] ? window_high[window] : 32'd0;
@@ -965,7 +984,8 @@ module stream_engine_parser (
     length_a_bad = t_length_a != 19'(t_line_bytes);
     length_b_bad = t_length_b != 19'(t_line_bytes);
     count_bad    = t_lines != 17'(t_line_count);
-    late         = t_far || t_interval < 34'(t_window_low) || t_interval > 34'(t_window_high);
+    late         = t_far || t_interval[33:32] != 2'd0 || t_interval[31:0] < t_window_low
+                   || t_interval[31:0] > t_window_high;
   end
 
   always_ff @(posedge clk or posedge rst) begin
