@@ -53,12 +53,14 @@ module capture_writer (
   state_t state;
 
   logic        running_seen, ack_seen;
-  logic [23:0] pointer, ring_left, ring_last, done_pointer, done_left;
+  logic [23:0] pointer, ring_left, ring_last, done_pointer, done_left, end_addr;
+  logic        end_due, end_flags_due, ring_end, done_end, last_zero;
   logic [4:0]  buffer;
   logic [7:0]  last;
   logic [6:0]  entry;
   logic [2:0]  entry_q, entry_qq;
   logic [6:0]  words_left;
+  logic        words_some, held_some;
   logic        header_due;
   logic [31:0] header;
   logic        reading, arriving, read_issue;
@@ -67,9 +69,15 @@ module capture_writer (
   logic [63:0] queue [4];
   logic [63:0] queue_head, shifted;
   logic [35:0] read_q;
-  logic [3:0]  keep;
-  logic        handshake, produce, produce_header, produce_data, use_entry, spare_valid;
-  logic [31:0] gear, word, spare;
+  logic [3:0]  keep, keep_q;
+  logic        handshake, produce, produce_header, produce_data, use_entry, desc_take;
+  logic [31:0] gear, word;
+
+  // port queue of two words, each with its address
+  logic [1:0]  out_count, out_count_next;
+  logic        out_full, write_slot, read_slot;
+  logic [31:0] even_word, odd_word;
+  logic [23:0] even_addr, odd_addr;
   logic [3:0]  phase;
   logic        phase_last;
   logic [2:0]  in_flight;
@@ -80,13 +88,15 @@ module capture_writer (
     .d({core_ring, core_running}), .q({ring, running_seen}));
   sync_bits u_ack_sync (.clk(clk_sdram), .rst(rst_sdram), .d(pointer_ack), .q(ack_seen));
 
-  assign desc_pop   = state == W_IDLE && !desc_empty;
+  // a record is not taken in the cycle after an END, while the ring length
+  // is still being formed
+  assign desc_take  = state == W_IDLE && !desc_empty && !end_due;
+  assign desc_pop   = desc_take;
   // the block ram output passes a fabric register before any logic, so with
   // two reads on their way the queue holds four entries, and the issue looks
   // at registers only
   assign read_issue = state == W_RECORD && !entry[6] && !queued[2];
   assign handshake  = wr_valid && wr_ready;
-  assign wr_addr    = pointer;
 
   // staging in two banks of even and odd entries
   // a buffer is read only after its record crosses the descriptor fifo,
@@ -94,8 +104,8 @@ module capture_writer (
   (* no_rw_check *) logic [35:0] staging_even [1024];
   (* no_rw_check *) logic [35:0] staging_odd [1024];
   logic [9:0]  stage_addr;
-  logic [35:0] even_data, odd_data;
-  logic        odd_q;
+  logic [35:0] even_data, odd_data, even_held, odd_held;
+  logic        odd_q, odd_qq;
 
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
@@ -112,12 +122,19 @@ module capture_writer (
     odd_q     <= entry[0];
   end
 
-  // symbols past the record's count are sent as zeros; the compare is made
-  // a cycle ahead from the entry number, so the block ram output meets only
-  // the bank select and the mask
+  // the block ram outputs go straight into fabric registers because their
+  // clock to out leaves no time for logic. symbols past the record's count
+  // are sent as zeros, with the compare made from the entry number.
   always_ff @(posedge clk_sdram) begin
     for (int k = 0; k < 4; k++) keep[k] <= {entry[5:0], 2'(k)} <= last;
-    for (int k = 0; k < 4; k++) read_q[9*k +: 9] <= keep[k] ? (odd_q ? odd_data[9*k +: 9] : even_data[9*k +: 9]) : 9'd0;
+    even_held <= even_data;
+    odd_held  <= odd_data;
+    odd_qq    <= odd_q;
+    keep_q    <= keep;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) read_q[9*k +: 9] = keep_q[k] ? (odd_qq ? odd_held[9*k +: 9] : even_held[9*k +: 9]) : 9'd0;
   end
 
   // gearbox from 36-bit entries to 32-bit words
@@ -131,16 +148,47 @@ module capture_writer (
   end
 
   assign queue_head     = queue[queue_read];
-  assign phase_last     = phase == 4'd8;
+  // phase_last, words_some and held_some are the registers of phase == 8,
+  // words_left != 0 and held != 0, so a word is decided from few flops
   assign word           = header_due ? header : (phase_last ? gear : gear | queue_head[31:0]);
-  assign produce_header = state == W_RECORD && header_due && !spare_valid;
-  assign produce_data   = state == W_RECORD && !header_due && words_left != '0 && !spare_valid
-                          && (phase_last || held != '0);
+  assign produce_header = state == W_RECORD && header_due && !out_full;
+  assign produce_data   = state == W_RECORD && !header_due && words_some && !out_full
+                          && (phase_last || held_some);
   assign produce        = produce_header || produce_data;
   assign use_entry      = produce_data && !phase_last;
 
-  always_ff @(posedge clk_sdram) begin
-    if (produce) spare <= word;
+  // each word takes its address when it is made, and the port's ready only
+  // moves the read slot and the count, so it reaches no wide enable
+  assign out_count_next = out_count + 2'(produce) - 2'(handshake);
+  assign wr_data        = read_slot ? odd_word : even_word;
+  assign wr_addr        = read_slot ? odd_addr : even_addr;
+
+  always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+    if (rst_sdram) begin
+      out_count  <= '0;
+      out_full   <= 1'b0;
+      wr_valid   <= 1'b0;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+      even_word  <= '0;
+      odd_word   <= '0;
+      even_addr  <= '0;
+      odd_addr   <= '0;
+    end else begin
+      out_count <= out_count_next;
+      out_full  <= out_count_next == 2'd2;
+      wr_valid  <= out_count_next != 2'd0;
+      if (produce) write_slot <= !write_slot;
+      if (handshake) read_slot <= !read_slot;
+      if (produce && !write_slot) begin
+        even_word <= word;
+        even_addr <= pointer;
+      end
+      if (produce && write_slot) begin
+        odd_word <= word;
+        odd_addr <= pointer;
+      end
+    end
   end
 
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
@@ -151,6 +199,12 @@ module capture_writer (
       ring_last      <= '0;
       done_pointer   <= '0;
       done_left      <= '0;
+      end_addr       <= '0;
+      end_due        <= 1'b0;
+      end_flags_due  <= 1'b0;
+      ring_end       <= 1'b1;
+      done_end       <= 1'b1;
+      last_zero      <= 1'b1;
       pointer        <= '0;
       buffer         <= '0;
       last           <= '0;
@@ -159,6 +213,9 @@ module capture_writer (
       entry_qq       <= '0;
       arriving       <= 1'b0;
       words_left     <= '0;
+      words_some     <= 1'b0;
+      held_some      <= 1'b0;
+      phase_last     <= 1'b0;
       header_due     <= 1'b0;
       header         <= '0;
       reading        <= 1'b0;
@@ -168,9 +225,6 @@ module capture_writer (
       queue_read     <= '0;
       gear           <= '0;
       phase          <= '0;
-      spare_valid    <= 1'b0;
-      wr_valid       <= 1'b0;
-      wr_data        <= '0;
       in_flight      <= '0;
       words          <= '0;
       free_push      <= 1'b0;
@@ -184,7 +238,7 @@ module capture_writer (
 
       case (state)
         W_IDLE:
-          if (!desc_empty) begin
+          if (desc_take) begin
             case (desc_data[34:33])
               KIND_START: begin
                 start        <= desc_data[23:0];
@@ -194,9 +248,8 @@ module capture_writer (
               // the end follows the start, and the ring counts down to its
               // last word so that no wide compare sits on the pointer
               KIND_END: begin
-                ring_left <= desc_data[23:0] - start - 24'd1;
-                ring_last <= desc_data[23:0] - start - 24'd1;
-                done_left <= desc_data[23:0] - start - 24'd1;
+                end_addr <= desc_data[23:0];
+                end_due  <= 1'b1;
               end
               KIND_RECORD: begin
                 buffer     <= desc_data[32:28];
@@ -205,7 +258,9 @@ module capture_writer (
                 header_due <= 1'b1;
                 entry      <= '0;
                 words_left <= 7'd72;
+                words_some <= 1'b1;
                 phase      <= '0;
+                phase_last <= 1'b0;
                 gear       <= '0;
                 state      <= W_RECORD;
               end
@@ -216,7 +271,7 @@ module capture_writer (
 
         // the buffer goes back once its last entry is read
         W_RECORD:
-          if (entry[6] && queued == '0 && words_left == '0 && !free_full && !header_due) begin
+          if (entry[6] && queued == '0 && !words_some && !free_full && !header_due) begin
             free_push <= 1'b1;
             free_data <= buffer;
             state     <= W_IDLE;
@@ -241,33 +296,45 @@ module capture_writer (
       if (arriving) queue_write <= queue_write + 2'd1;
       if (use_entry) queue_read <= queue_read + 2'd1;
       held   <= held + 3'(arriving) - 3'(use_entry);
+      if (arriving && !use_entry) held_some <= 1'b1;
+      else if (!arriving && use_entry) held_some <= held != 3'd1;
       queued <= queued + 3'(read_issue) - 3'(use_entry);
 
-      // words are made while the spare register is free, so the port's
-      // ready only moves the spare word up
       if (produce_header) header_due <= 1'b0;
       if (produce_data) begin
         gear       <= phase_last ? 32'd0 : queue_head[63:32];
         phase      <= phase_last ? 4'd0 : phase + 4'd1;
+        phase_last <= !phase_last && phase == 4'd7;
         words_left <= words_left - 7'd1;
+        words_some <= words_left != 7'd1;
       end
 
-      if (!wr_valid || wr_ready) begin
-        wr_valid    <= spare_valid || produce;
-        wr_data     <= spare_valid ? spare : word;
-        spare_valid <= 1'b0;
-      end else if (produce) begin
-        spare_valid <= 1'b1;
+      // the ring length is formed in the cycle after the END record and
+      // copied with its zero flags in the next, when the first record is
+      // taken at the earliest, so the flags are ready for its first word
+      end_flags_due <= end_due;
+      if (end_due) begin
+        end_due   <= 1'b0;
+        ring_last <= end_addr + ~start;
+      end
+      if (end_flags_due) begin
+        ring_left <= ring_last;
+        done_left <= ring_last;
+        ring_end  <= ring_last == '0;
+        done_end  <= ring_last == '0;
+        last_zero <= ring_last == '0;
       end
 
       // an END of the ring equal to its start means the whole memory
-      if (handshake) begin
-        if (ring_left == '0) begin
+      if (produce) begin
+        if (ring_end) begin
           pointer   <= start;
           ring_left <= ring_last;
+          ring_end  <= last_zero;
         end else begin
           pointer   <= pointer + 24'd1;
           ring_left <= ring_left - 24'd1;
+          ring_end  <= ring_left == 24'd1;
         end
       end
 
@@ -276,12 +343,14 @@ module capture_writer (
       // the pointer shown to the host moves with the done pulses, so every
       // word below it is committed
       if (wr_done && in_flight != '0) begin
-        if (done_left == '0) begin
+        if (done_end) begin
           done_pointer <= start;
           done_left    <= ring_last;
+          done_end     <= last_zero;
         end else begin
           done_pointer <= done_pointer + 24'd1;
           done_left    <= done_left - 24'd1;
+          done_end     <= done_left == 24'd1;
         end
       end
 

@@ -3,6 +3,7 @@ module log_writer (
   input  logic        rst,
 
   input  logic        start,
+  input  logic        start_gate,
   input  logic [23:0] start_addr,
   input  logic        ring,
   input  logic        limit_rate,
@@ -65,8 +66,9 @@ module log_writer (
 
   // the link side writes exactly end_entries entries and a link reset
   // empties the fifo, so the pop needs neither the count nor the abort,
-  // which are compared a cycle late
-  assign fifo_pop  = pop_ok && !fifo_empty && !start;
+  // which are compared a cycle late. start_gate is a copy of start with few
+  // loads, because start clears the whole writer.
+  assign fifo_pop  = pop_ok && !fifo_empty && !start_gate;
   // a line moves out only once the last one has gone, which gives five
   // words in six cycles and keeps the handshake off the wide registers
   assign wr_data   = word_out;

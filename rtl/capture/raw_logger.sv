@@ -124,12 +124,12 @@ module raw_logger (
   assign link_down = config_full;
 
   // writer
-  logic        writer_start, writer_full, writer_wrapped, writer_idle;
+  logic        writer_start, writer_start_gate, writer_full, writer_wrapped, writer_idle;
   logic [15:0] writer_popped;
 
   log_writer u_writer (
     .clk(clk_sdram), .rst(rst_sdram),
-    .start(writer_start), .start_addr(cfg_start), .ring,
+    .start(writer_start), .start_gate(writer_start_gate), .start_addr(cfg_start), .ring,
     .limit_rate(cfg_mode[0] && state != C_IDLE),
     .fifo_data(fifo_rd_data), .fifo_empty(fifo_rd_empty), .fifo_pop,
     .end_known, .end_entries, .abort,
@@ -140,8 +140,9 @@ module raw_logger (
 
   // register access, decoded in a first cycle and answered in the second
   logic        access, write_control, write_burst, write_start, arm, stop;
+  logic        burst_zero, burst_over;
   logic [7:0]  access_addr;
-  logic [31:0] access_data;
+  logic [23:0] access_data;
   logic [31:0] status_word;
 
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
@@ -152,13 +153,17 @@ module raw_logger (
       write_start   <= 1'b0;
       access_addr   <= '0;
       access_data   <= '0;
+      burst_zero    <= 1'b0;
+      burst_over    <= 1'b0;
     end else begin
       access        <= reg_req && reg_addr[15:8] == 8'h03;
       write_control <= reg_req && reg_write && reg_addr == 16'h0300;
       write_burst   <= reg_req && reg_write && reg_addr == 16'h0304;
       write_start   <= reg_req && reg_write && reg_addr == 16'h0314;
       access_addr   <= reg_addr[7:0];
-      access_data   <= reg_wdata;
+      access_data   <= reg_wdata[23:0];
+      burst_zero    <= reg_wdata == '0;
+      burst_over    <= reg_wdata > 32'(BURST_MAX);
     end
   end
 
@@ -190,8 +195,8 @@ module raw_logger (
           cfg_ring  <= access_data[6];
         end
         if (write_burst) begin
-          if (access_data == '0) cfg_burst <= 13'd1;
-          else if (access_data > 32'(BURST_MAX)) cfg_burst <= BURST_MAX;
+          if (burst_zero) cfg_burst <= 13'd1;
+          else if (burst_over) cfg_burst <= BURST_MAX;
           else cfg_burst <= access_data[12:0];
         end
         if (write_start) cfg_start <= access_data[23:0];
@@ -234,6 +239,12 @@ module raw_logger (
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
     if (rst_sdram) idle_seen <= 1'b0;
     else           idle_seen <= writer_idle;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+    if (rst_sdram) writer_start_gate <= 1'b0;
+    else           writer_start_gate <= arm;
   end
 
   assign config_push = state == C_ARMED && !request && !active_seen && !config_full && ready_seen;

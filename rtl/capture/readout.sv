@@ -47,14 +47,16 @@ module readout (
 
   // request and snapshots of the logger and the capture
   logic [23:0] count, start, words, offset;
-  logic [24:0] range_end;
+  logic [24:0] room, cap_room;
+  logic        over, cap_over;
+  logic signed [25:0] margin, cap_margin;
   logic        busy, ring, refused, live, sdram_ready;
   logic [23:0] cap_start_q, cap_words_q, cap_offset;
-  logic [24:0] cap_range_end;
   logic        cap_busy_q, cap_ring_q;
 
   // reading
   logic [23:0] req_addr, req_left, out_left;
+  logic [9:0]  reserved_request, reserved_idle;
   logic [6:0]  chunk;
   logic [9:0]  reserved, occupancy;
   logic        out_last_word, request;
@@ -71,18 +73,20 @@ module readout (
   );
 
   // output queue of two entries, so that its ready is a register and the
-  // buffer is popped from registers alone
+  // buffer is popped from registers alone. The entries are written in turn
+  // and read through a select, so the host's ready moves only the pointers
+  // and counts, never a wide enable.
   logic [1:0]  queue_count, queue_count_next;
-  logic        queue_ready, push, pop;
-  logic [33:0] push_data, tail_data;
+  logic        queue_ready, push, pop, write_slot, read_slot, count_zero;
+  logic [33:0] push_data, slot_even, slot_odd;
 
   assign push_data = (state == R_HEADER)
-                     ? {refused || count == '0, 1'b1, refused ? STATUS_REFUSED : STATUS_DONE, refused ? 24'd0 : count}
+                     ? {refused || count_zero, 1'b1, refused ? STATUS_REFUSED : STATUS_DONE, refused ? 24'd0 : count}
                      : {out_last_word, 1'b0, buffer_data};
   assign buffer_pop = state == R_STREAM && queue_ready && !buffer_empty;
   assign push       = buffer_pop || (state == R_HEADER && queue_ready);
   assign pop        = out_valid && out_ready;
-  assign out_valid  = queue_count != 2'd0;
+  assign out_data   = read_slot ? slot_odd : slot_even;
 
   always_comb begin
     queue_count_next = queue_count;
@@ -94,17 +98,30 @@ module readout (
     if (rst_sdram) begin
       queue_count <= '0;
       queue_ready <= 1'b0;
+      out_valid   <= 1'b0;
+      write_slot  <= 1'b0;
+      read_slot   <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
       queue_ready <= queue_count_next != 2'd2;
+      out_valid   <= queue_count_next != 2'd0;
+      if (push) write_slot <= !write_slot;
+      if (pop) read_slot <= !read_slot;
     end
   end
 
   always_ff @(posedge clk_sdram) begin
-    if (push && (queue_count == 2'd0 || (queue_count == 2'd1 && pop))) out_data <= push_data;
-    else if (pop) out_data <= tail_data;
-    if (push && queue_count == 2'd1 && !pop) tail_data <= push_data;
+    if (push && !write_slot) slot_even <= push_data;
+    if (push && write_slot) slot_odd <= push_data;
   end
+
+  // the range passes the pointer when the room less the offset is negative
+  assign margin     = {room[24], room} - {2'b00, offset};
+  assign cap_margin = {cap_room[24], cap_room} - {2'b00, cap_offset};
+
+  // both outcomes of the reservation are summed ahead of the request
+  assign reserved_request = reserved + 10'(chunk) - 10'(rd_data_valid);
+  assign reserved_idle    = reserved - 10'(rd_data_valid);
 
   assign dump_ready  = live && state == R_IDLE;
   assign request     = state == R_STREAM && !rd_req_valid && req_left != '0
@@ -118,17 +135,20 @@ module readout (
       start         <= '0;
       words         <= '0;
       offset        <= '0;
-      range_end     <= '0;
+      room          <= '0;
+      over          <= 1'b0;
       busy          <= 1'b0;
       ring          <= 1'b0;
       cap_start_q   <= '0;
       cap_words_q   <= '0;
       cap_offset    <= '0;
-      cap_range_end <= '0;
+      cap_room      <= '0;
+      cap_over      <= 1'b0;
       cap_busy_q    <= 1'b0;
       cap_ring_q    <= 1'b0;
       sdram_ready   <= 1'b0;
       refused       <= 1'b0;
+      count_zero    <= 1'b0;
       req_addr      <= '0;
       req_left      <= '0;
       out_left      <= '0;
@@ -166,22 +186,26 @@ module readout (
           end
 
         // a one-shot capture may be read below its committed pointer, taken
-        // as an offset from its start so that a range may wrap
+        // as an offset from its start so that a range may wrap. The words
+        // less the count form a signed room, so each step is one subtraction.
         R_OFFSET: begin
           offset     <= req_addr - start;
           cap_offset <= req_addr - cap_start_q;
+          room       <= {1'b0, words} - {1'b0, count};
+          cap_room   <= {1'b0, cap_words_q} - {1'b0, count};
+          count_zero <= count == '0;
           state      <= R_END;
         end
 
         R_END: begin
-          range_end     <= {1'b0, offset} + {1'b0, count};
-          cap_range_end <= {1'b0, cap_offset} + {1'b0, count};
-          state         <= R_RULE;
+          over     <= margin < 0;
+          cap_over <= cap_margin < 0;
+          state    <= R_RULE;
         end
 
         R_RULE: begin
-          refused <= !sdram_ready || (busy && (ring || (count != '0 && range_end > {1'b0, words})))
-                     || (cap_busy_q && (cap_ring_q || (count != '0 && cap_range_end > {1'b0, cap_words_q})));
+          refused <= !sdram_ready || (busy && (ring || (!count_zero && over)))
+                     || (cap_busy_q && (cap_ring_q || (!count_zero && cap_over)));
           state   <= R_HEADER;
         end
 
@@ -190,7 +214,7 @@ module readout (
             req_left      <= refused ? 24'd0 : count;
             out_left      <= count;
             out_last_word <= count == 24'd1;
-            if (refused || count == '0) state <= R_IDLE;
+            if (refused || count_zero) state <= R_IDLE;
             else state <= R_STREAM;
           end
 
@@ -214,7 +238,7 @@ module readout (
         req_addr     <= req_addr + 24'(chunk);
         req_left     <= req_left - 24'(chunk);
       end
-      reserved  <= reserved + (request ? 10'(chunk) : 10'd0) - 10'(rd_data_valid);
+      reserved  <= request ? reserved_request : reserved_idle;
 
       // the chunk lags its count by a cycle, never seen by a request because
       // rd_req_valid stays high for at least that cycle

@@ -24,10 +24,17 @@ module readout_buffer #(
   logic [DEPTH_LOG2-1:0] wr_ptr, fetch_ptr;
   logic [PW-1:0]         waiting;
   logic                  wrote, ram_valid, fetch, move, pop;
+  logic [PW-1:0]         waiting_held, waiting_taken, level_held, level_taken;
 
   assign pop      = rd_en && !rd_empty;
   assign move     = ram_valid && (rd_empty || pop);
   assign fetch    = waiting != '0 && (!ram_valid || move);
+
+  // both outcomes of each count are summed ahead of the pop and the fetch
+  assign waiting_held  = waiting + PW'(wrote);
+  assign waiting_taken = waiting + PW'(wrote) - 1'b1;
+  assign level_held    = level + PW'(wr_en);
+  assign level_taken   = level + PW'(wr_en) - 1'b1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -42,12 +49,12 @@ module readout_buffer #(
       if (wr_en) wr_ptr <= wr_ptr + 1'b1;
       wrote <= wr_en;
       if (fetch) fetch_ptr <= fetch_ptr + 1'b1;
-      waiting <= waiting + PW'(wrote) - PW'(fetch);
+      waiting <= fetch ? waiting_taken : waiting_held;
       if (fetch) ram_valid <= 1'b1;
       else if (move) ram_valid <= 1'b0;
       if (move) rd_empty <= 1'b0;
       else if (pop) rd_empty <= 1'b1;
-      level <= level + PW'(wr_en) - PW'(pop);
+      level <= pop ? level_taken : level_held;
     end
   end
 

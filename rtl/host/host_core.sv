@@ -44,6 +44,7 @@ module host_core (
   logic usb_running, sdram_running;
   logic sdram_running_at_usb, usb_running_at_cpu, usb_running_at_sdram;
   logic sdram_in_reset, usb_reset_at_cpu, usb_reset_at_sdram;
+  logic usb_reset_late_cpu, usb_reset_late_sdram;
 
   always_ff @(posedge clk_usb or posedge rst_usb) begin
     if (rst_usb) usb_running <= 1'b0;
@@ -62,6 +63,18 @@ module host_core (
   assign sdram_in_reset     = !sdram_running_at_usb;
   assign usb_reset_at_cpu   = !usb_running_at_cpu;
   assign usb_reset_at_sdram = !usb_running_at_sdram;
+
+  // the drains take the usb reset a cycle after its synchronizer, so that
+  // each can register its dropping flag from the flag's next value
+  always_ff @(posedge clk_cpu or posedge rst_cpu) begin
+    if (rst_cpu) usb_reset_late_cpu <= 1'b1;
+    else         usb_reset_late_cpu <= usb_reset_at_cpu;
+  end
+
+  always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+    if (rst_sdram) usb_reset_late_sdram <= 1'b1;
+    else           usb_reset_late_sdram <= usb_reset_at_sdram;
+  end
 
   // bus sequencer
   logic       tx_valid, tx_ready;
@@ -129,7 +142,7 @@ module host_core (
 
   host_drain u_reg_drain (
     .clk(clk_cpu), .rst(rst_cpu),
-    .usb_in_reset(usb_reset_at_cpu), .request_taken(reg_req_valid && reg_req_ready),
+    .usb_in_reset(usb_reset_late_cpu), .usb_in_reset_next(usb_reset_at_cpu), .request_taken(reg_req_valid && reg_req_ready),
     .in_valid(reg_rsp_valid), .in_ready(reg_rsp_ready), .in_last(1'b1),
     .out_push(reg_rsp_push), .out_full(reg_rsp_full)
   );
@@ -162,7 +175,7 @@ module host_core (
 
   host_drain u_dump_drain (
     .clk(clk_sdram), .rst(rst_sdram),
-    .usb_in_reset(usb_reset_at_sdram), .request_taken(dump_req_valid && dump_req_ready),
+    .usb_in_reset(usb_reset_late_sdram), .usb_in_reset_next(usb_reset_at_sdram), .request_taken(dump_req_valid && dump_req_ready),
     .in_valid(dump_data_valid), .in_ready(dump_data_ready), .in_last(dump_data[33]),
     .out_push(dump_data_push), .out_full(dump_data_full)
   );

@@ -88,6 +88,28 @@ module sdram_ctrl #(
   localparam logic [TW-1:0] RRD_SET = TW'(RRD - 1);
   localparam logic [TW-1:0] MRD_SET = TW'(T_MRD_CYCLES - 1);
 
+  // the bank timers count in thermometer code, a bit for each cycle still
+  // to wait, so a step is a shift and the longer of two waits is an or
+  function automatic int widest(input int a, input int b, input int c);
+    int w = (a > b) ? a : b;
+    w = (w > c) ? w : c;
+    return (w > 2) ? w : 2;
+  endfunction
+
+  function automatic logic [31:0] thermometer(input int n);
+    return (n <= 0) ? 32'd0 : 32'hFFFF_FFFF >> (32 - n);
+  endfunction
+
+  localparam int AW = widest(int'(RC_SET), int'(RP_SET), int'(RFC_SET));
+  localparam int PW = widest(int'(RAS_SET), int'(WR_SET), 0);
+  localparam int CW = widest(int'(RCD_SET), 0, 0);
+  localparam logic [AW-1:0] RC_WAIT  = AW'(thermometer(int'(RC_SET)));
+  localparam logic [AW-1:0] RP_WAIT  = AW'(thermometer(int'(RP_SET)));
+  localparam logic [AW-1:0] RFC_WAIT = AW'(thermometer(int'(RFC_SET)));
+  localparam logic [PW-1:0] RAS_WAIT = PW'(thermometer(int'(RAS_SET)));
+  localparam logic [PW-1:0] WR_WAIT  = PW'(thermometer(int'(WR_SET)));
+  localparam logic [CW-1:0] RCD_WAIT = CW'(thermometer(int'(RCD_SET)));
+
   // a write comes nine cycles after a read at the earliest and the data pins
   // are released from two to seven cycles after each read, which holds
   // whether the output cells add no latency or two cycles
@@ -99,17 +121,28 @@ module sdram_ctrl #(
   // burst length 1, sequential, CAS latency 3
   localparam logic [12:0] MODE = 13'b000_0_00_011_0_000;
 
-  typedef enum logic [3:0] {
-    S_POWER_UP, S_INIT_PRE, S_INIT_REF, S_INIT_MRS,
-    S_IDLE, S_PREPARE, S_OPEN, S_ACCESS, S_REFRESH,
-    S_CAL_ACT, S_CAL_WRITE, S_CAL_READ, S_CAL_WAIT, S_CAL_PRE
-  } state_t;
+  // one-hot states, so that every decision reads a single state flop
+  localparam int S_POWER_UP  = 0;
+  localparam int S_INIT_PRE  = 1;
+  localparam int S_INIT_REF  = 2;
+  localparam int S_INIT_MRS  = 3;
+  localparam int S_IDLE      = 4;
+  localparam int S_PREPARE   = 5;
+  localparam int S_OPEN      = 6;
+  localparam int S_ACCESS    = 7;
+  localparam int S_REFRESH   = 8;
+  localparam int S_CAL_ACT   = 9;
+  localparam int S_CAL_WRITE = 10;
+  localparam int S_CAL_READ  = 11;
+  localparam int S_CAL_WAIT  = 12;
+  localparam int S_CAL_PRE   = 13;
+  localparam int STATES      = 14;
 
-  state_t state, state_next;
+  logic [STATES-1:0] state, state_next;
 
   // write queue, closed until calibration is done
   logic        calibrated;
-  logic        q_valid, q_same_row, q_pop, q_source, q_ready;
+  logic        q_valid, q_same_row, q_row_tail, q_pop, q_source, q_ready;
   logic [23:0] q_addr;
   logic [31:0] q_data;
   logic        any_urgent;
@@ -119,10 +152,9 @@ module sdram_ctrl #(
   // source so that only its own port sees it done
   sdram_write_queue u_queue (
     .clk(clk_sdram), .rst(rst_sdram), .enable(calibrated),
-    .in_valid(wr_valid || cap_wr_valid), .in_ready(q_ready),
-    .in_addr(wr_valid ? wr_addr : cap_wr_addr), .in_data(wr_valid ? wr_data : cap_wr_data),
-    .in_source(!wr_valid),
-    .out_valid(q_valid), .out_addr(q_addr), .out_data(q_data), .out_same_row(q_same_row),
+    .in_valid(wr_valid || cap_wr_valid), .in_ready(q_ready), .in_source(!wr_valid),
+    .logger_addr(wr_addr), .logger_data(wr_data), .capture_addr(cap_wr_addr), .capture_data(cap_wr_data),
+    .out_valid(q_valid), .out_addr(q_addr), .out_data(q_data), .out_same_row(q_same_row), .out_row_tail(q_row_tail),
     .out_source(q_source), .out_pop(q_pop)
   );
 
@@ -133,7 +165,9 @@ module sdram_ctrl #(
   // bank state and timers
   logic [3:0]    bank_open;
   logic [12:0]   bank_row [4];
-  logic [TW-1:0] act_wait [4], pre_wait [4], rw_wait [4];
+  logic [AW-1:0] act_wait [4];
+  logic [PW-1:0] pre_wait [4];
+  logic [CW-1:0] rw_wait [4];
   logic [3:0]    act_ok, pre_ok, rw_ok;
   logic [TW-1:0] rrd_wait, mrd_wait;
   logic          rrd_ok, mrd_ok;
@@ -156,11 +190,13 @@ module sdram_ctrl #(
   // jobs
   logic        job_write, job_hit, job_open, first_write, last_job_write, burst_long;
   logic [1:0]  job_bank, la_bank;
+  logic [3:0]  job_is, la_is;
   logic [12:0] job_row, la_row;
-  logic        la_open, la_hit;
+  logic        la_open, la_hit, la_go;
+  logic [3:0]  la_act, la_pre;
   logic [6:0]  burst_count;
 
-  logic        rd_pending, rd_row_end;
+  logic        rd_pending, rd_row_end, rd_carry, rd_row_tail;
   logic [23:0] rd_addr;
   logic [6:0]  rd_left;
 
@@ -195,151 +231,171 @@ module sdram_ctrl #(
   assign wr2rd_ok = ~cmd_is_write;
 
   // decision
-  // the access gates are registers taken a cycle ahead, so a read or write is
-  // decided from flops alone and each gate errs late by one cycle at most
+  // a read or write in S_ACCESS needs the state, no lookahead command, the
+  // bank's rw_ok, the job's direction and the turnaround gap. These are
+  // folded into write_armed and read_armed a cycle ahead, so that an access
+  // is one LUT of flops and the row commands are decided per bank. In a
+  // write job no read is issued, so rd2wr_ok is the read tokens alone, and
+  // in a read job wr2rd_ok always holds.
   logic        do_act, do_pre, do_pre_all, do_ref, do_mrs, do_read, do_write;
   logic [1:0]  issue_bank;
   logic [12:0] issue_row;
-  logic        issue_cal;
-  logic        pick_write, pick_read, la_zone, la_wanted, la_go, job_rw_ok;
-  logic        eligible, write_yield, write_exit, read_exit;
+  logic        issue_cal, la_command;
+  logic        pick_write, pick_read, la_zone, la_wanted;
+  logic        eligible, write_yield, write_exit, read_exit, access_exit;
+  logic        write_armed, read_armed, armed_next, la_fire;
+  logic        access_write, access_read, cal_write, cal_read;
+  logic        open_gate, open_act, open_pre, act_ok_job, pre_ok_job, rw_ok_job;
+  logic        all_act_ok, any_open;
+  logic [3:0]  act_hit, pre_hit, write_hit;
 
   assign pick_write  = q_valid && (any_urgent || !rd_pending || !last_job_write);
   assign pick_read   = rd_pending && !any_urgent && !pick_write;
-  assign la_zone     = job_write ? (q_addr[8:5] == 4'hF) : (rd_addr[8:5] == 4'hF);
-  assign la_wanted   = la_zone && !la_hit && (la_open ? pre_ok[la_bank] : (act_ok[la_bank] && rrd_ok));
+  assign la_zone     = job_write ? q_row_tail : rd_row_tail;
+  assign la_wanted   = la_zone && !la_hit && (la_open ? |(pre_ok & la_is) : (|(act_ok & la_is) && rrd_ok));
   assign eligible    = q_same_row || first_write;
   assign write_yield = rd_pending && !any_urgent && (!q_valid || burst_long);
   assign write_exit  = refresh_due || (q_valid && !eligible) || write_yield;
   assign read_exit   = refresh_due || !rd_pending || rd_row_end;
+  assign access_exit = job_write ? write_exit : read_exit;
 
-  always_comb begin
-    state_next = state;
-    do_act     = 1'b0;
-    do_pre     = 1'b0;
-    do_pre_all = 1'b0;
-    do_ref     = 1'b0;
-    do_mrs     = 1'b0;
-    do_read    = 1'b0;
-    do_write   = 1'b0;
-    issue_bank = job_bank;
-    issue_row  = job_row;
-    issue_cal  = 1'b0;
+  assign act_ok_job = |(act_ok & job_is);
+  assign pre_ok_job = |(pre_ok & job_is);
+  assign rw_ok_job  = |(rw_ok & job_is);
+  assign all_act_ok = &act_ok;
+  assign any_open   = |bank_open;
 
-    case (state)
-      S_POWER_UP:
-        if (power_count == '0 || warm) state_next = S_INIT_PRE;
+  // accesses
+  assign access_write = write_armed && q_valid && eligible;
+  assign access_read  = read_armed && rd_pending && !rd_row_end;
+  assign cal_write    = state[S_CAL_WRITE] && rw_ok[0] && rd2wr_ok;
+  assign cal_read     = state[S_CAL_READ] && wr2rd_ok;
+  assign do_write     = access_write || cal_write;
+  assign do_read      = access_read || cal_read;
+  assign issue_cal    = state[S_CAL_WRITE] || state[S_CAL_READ];
 
-      S_INIT_PRE: begin
-        do_pre_all = 1'b1;
-        state_next = S_INIT_REF;
-      end
+  // row commands
+  // the lookahead bank is always the job's bank plus one, so a lookahead
+  // command never touches the job's own bank
+  assign la_command = state[S_ACCESS] && la_go;
+  assign open_gate  = state[S_OPEN] && !job_hit && !refresh_due;
+  assign open_pre   = open_gate && job_open && pre_ok_job;
+  assign open_act   = open_gate && !job_open && act_ok_job && rrd_ok;
+  assign do_pre_all = state[S_INIT_PRE] || (state[S_REFRESH] && any_open && &pre_ok);
+  assign do_ref     = ((state[S_INIT_REF] || (state[S_REFRESH] && !any_open)) && all_act_ok);
+  assign do_mrs     = state[S_INIT_MRS] && all_act_ok;
+  assign do_pre     = (la_command && la_open) || open_pre || (state[S_CAL_PRE] && pre_ok[0]);
+  assign do_act     = (la_command && !la_open) || open_act || (state[S_CAL_ACT] && act_ok[0] && rrd_ok);
 
-      S_INIT_REF:
-        if (&act_ok) begin
-          do_ref = 1'b1;
-          if (init_count == 4'(INIT_REFRESHES - 1)) state_next = S_INIT_MRS;
-        end
-
-      S_INIT_MRS:
-        if (&act_ok) begin
-          do_mrs     = 1'b1;
-          state_next = S_IDLE;
-        end
-
-      S_IDLE:
-        if (mrd_ok) begin
-          if (refresh_due) state_next = S_REFRESH;
-          else if (!calibrated) state_next = S_CAL_ACT;
-          else if (pick_write || pick_read) state_next = S_PREPARE;
-        end
-
-      S_PREPARE:
-        state_next = S_OPEN;
-
-      S_OPEN:
-        if (job_hit) state_next = S_ACCESS;
-        else if (refresh_due) state_next = S_IDLE;
-        else if (job_open) begin
-          if (pre_ok[job_bank]) do_pre = 1'b1;
-        end else if (act_ok[job_bank] && rrd_ok) begin
-          do_act     = 1'b1;
-          state_next = S_ACCESS;
-        end
-
-      // the exit and the commands are decided side by side, since a last
-      // access or lookahead command in the exit cycle breaks no timing
-      S_ACCESS: begin
-        if (job_write ? write_exit : read_exit) state_next = S_IDLE;
-        if (la_go) begin
-          issue_bank = la_bank;
-          issue_row  = la_row;
-          if (la_open) do_pre = 1'b1;
-          else do_act = 1'b1;
-        end else if (job_rw_ok) begin
-          if (job_write) do_write = q_valid && eligible && rd2wr_ok;
-          else do_read = rd_pending && !rd_row_end && wr2rd_ok;
-        end
-      end
-
-      S_REFRESH:
-        if (|bank_open) begin
-          if (&pre_ok) do_pre_all = 1'b1;
-        end else if (&act_ok) begin
-          do_ref     = 1'b1;
-          state_next = S_IDLE;
-        end
-
-      // calibration writes 0 and all ones, reads 0 0 0 0 1 0 0 0 0 0 and
-      // times the ones word, because the output cells may add two cycles
-      S_CAL_ACT: begin
-        issue_bank = 2'd0;
-        issue_row  = 13'd0;
-        if (act_ok[0] && rrd_ok) begin
-          do_act     = 1'b1;
-          state_next = S_CAL_WRITE;
-        end
-      end
-
-      S_CAL_WRITE: begin
-        issue_bank = 2'd0;
-        issue_cal  = 1'b1;
-        if (rw_ok[0] && rd2wr_ok) begin
-          do_write = 1'b1;
-          if (cal_index[0]) state_next = S_CAL_READ;
-        end
-      end
-
-      S_CAL_READ: begin
-        issue_bank = 2'd0;
-        issue_cal  = 1'b1;
-        if (wr2rd_ok) begin
-          do_read = 1'b1;
-          if (cal_index == 4'd9) state_next = S_CAL_WAIT;
-        end
-      end
-
-      S_CAL_WAIT:
-        if (cal_found || lat_count == 5'(TOKENS - 1)) state_next = S_CAL_PRE;
-
-      S_CAL_PRE: begin
-        issue_bank = 2'd0;
-        if (pre_ok[0]) begin
-          do_pre     = 1'b1;
-          state_next = S_IDLE;
-        end
-      end
-
-      default: state_next = S_IDLE;
-    endcase
+  for (genvar b = 0; b < 4; b++) begin : g_hit
+    assign act_hit[b]   = la_act[b]
+                          || (open_gate && !job_open && job_is[b] && act_ok[b] && rrd_ok)
+                          || (b == 0 && state[S_CAL_ACT] && act_ok[0] && rrd_ok);
+    assign pre_hit[b]   = la_pre[b]
+                          || (open_gate && job_open && job_is[b] && pre_ok[b])
+                          || (b == 0 && state[S_CAL_PRE] && pre_ok[0]) || do_pre_all;
+    assign write_hit[b] = (access_write && job_is[b]) || (b == 0 && cal_write);
   end
 
-  assign q_pop = do_write && !issue_cal;
+  assign issue_bank = la_command ? la_bank
+                    : (state[S_CAL_ACT] || state[S_CAL_WRITE] || state[S_CAL_READ] || state[S_CAL_PRE]) ? 2'd0
+                    : job_bank;
+  assign issue_row  = la_command ? la_row : (state[S_CAL_ACT] ? 13'd0 : job_row);
+
+  // next state, one flag per state
+  // the exit from S_ACCESS and its last commands are decided side by side,
+  // since a last access or lookahead command in the exit cycle breaks no
+  // timing
+  always_comb begin
+    state_next = '0;
+
+    if (state[S_POWER_UP]) begin
+      if (power_count == '0 || warm) state_next[S_INIT_PRE] = 1'b1;
+      else state_next[S_POWER_UP] = 1'b1;
+    end
+
+    if (state[S_INIT_PRE]) state_next[S_INIT_REF] = 1'b1;
+
+    if (state[S_INIT_REF]) begin
+      if (all_act_ok && init_count == 4'(INIT_REFRESHES - 1)) state_next[S_INIT_MRS] = 1'b1;
+      else state_next[S_INIT_REF] = 1'b1;
+    end
+
+    if (state[S_INIT_MRS]) begin
+      if (all_act_ok) state_next[S_IDLE] = 1'b1;
+      else state_next[S_INIT_MRS] = 1'b1;
+    end
+
+    if (state[S_IDLE]) begin
+      if (!mrd_ok) state_next[S_IDLE] = 1'b1;
+      else if (refresh_due) state_next[S_REFRESH] = 1'b1;
+      else if (!calibrated) state_next[S_CAL_ACT] = 1'b1;
+      else if (pick_write || pick_read) state_next[S_PREPARE] = 1'b1;
+      else state_next[S_IDLE] = 1'b1;
+    end
+
+    if (state[S_PREPARE]) state_next[S_OPEN] = 1'b1;
+
+    if (state[S_OPEN]) begin
+      if (job_hit || open_act) state_next[S_ACCESS] = 1'b1;
+      else if (refresh_due) state_next[S_IDLE] = 1'b1;
+      else state_next[S_OPEN] = 1'b1;
+    end
+
+    if (state[S_ACCESS]) begin
+      if (access_exit) state_next[S_IDLE] = 1'b1;
+      else state_next[S_ACCESS] = 1'b1;
+    end
+
+    if (state[S_REFRESH]) begin
+      if (!any_open && all_act_ok) state_next[S_IDLE] = 1'b1;
+      else state_next[S_REFRESH] = 1'b1;
+    end
+
+    // calibration writes 0 and all ones, reads 0 0 0 0 1 0 0 0 0 0 and
+    // times the ones word, because the output cells may add two cycles
+    if (state[S_CAL_ACT]) begin
+      if (act_ok[0] && rrd_ok) state_next[S_CAL_WRITE] = 1'b1;
+      else state_next[S_CAL_ACT] = 1'b1;
+    end
+
+    if (state[S_CAL_WRITE]) begin
+      if (cal_write && cal_index[0]) state_next[S_CAL_READ] = 1'b1;
+      else state_next[S_CAL_WRITE] = 1'b1;
+    end
+
+    if (state[S_CAL_READ]) begin
+      if (cal_read && cal_index == 4'd9) state_next[S_CAL_WAIT] = 1'b1;
+      else state_next[S_CAL_READ] = 1'b1;
+    end
+
+    if (state[S_CAL_WAIT]) begin
+      if (cal_found || lat_count == 5'(TOKENS - 1)) state_next[S_CAL_PRE] = 1'b1;
+      else state_next[S_CAL_WAIT] = 1'b1;
+    end
+
+    if (state[S_CAL_PRE]) begin
+      if (pre_ok[0]) state_next[S_IDLE] = 1'b1;
+      else state_next[S_CAL_PRE] = 1'b1;
+    end
+  end
+
+  // an access in the next cycle needs S_ACCESS then, no lookahead command
+  // and the bank's rw_ok. From S_OPEN only a row hit qualifies, because an
+  // activate there restarts the bank's tRCD.
+  assign armed_next = rw_ok_job && ((state[S_OPEN] && job_hit)
+                                    || (state[S_ACCESS] && !access_exit && !(la_wanted && !la_go)));
+
+  // a lookahead command goes out in the cycle after la_go is decided, and
+  // it is taken per bank ahead of time from the same terms
+  assign la_fire = state[S_ACCESS] && !access_exit && la_wanted && !la_go;
+
+  assign q_pop = access_write;
 
   // state, jobs and bank bookkeeping
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
     if (rst_sdram) begin
-      state           <= S_POWER_UP;
+      state           <= STATES'(1) << S_POWER_UP;
       power_count     <= ($clog2(INIT_CYCLES+1))'(INIT_CYCLES);
       init_count      <= '0;
       bank_open       <= '0;
@@ -361,23 +417,31 @@ module sdram_ctrl #(
       refresh_count   <= '0;
       job_write       <= 1'b0;
       job_bank        <= '0;
+      job_is          <= 4'b0001;
       job_row         <= '0;
       job_hit         <= 1'b0;
       job_open        <= 1'b0;
-      job_rw_ok       <= 1'b0;
+      write_armed     <= 1'b0;
+      read_armed      <= 1'b0;
       first_write     <= 1'b0;
       last_job_write  <= 1'b0;
       burst_count     <= '0;
       burst_long      <= 1'b0;
       la_bank         <= '0;
+      la_is           <= 4'b0001;
       la_row          <= '0;
       la_open         <= 1'b0;
       la_hit          <= 1'b0;
       la_go           <= 1'b0;
+      la_act          <= '0;
+      la_pre          <= '0;
       rd_pending      <= 1'b0;
       rd_row_end      <= 1'b0;
+      rd_carry        <= 1'b0;
+      rd_row_tail     <= 1'b0;
       rd_addr         <= '0;
       rd_left         <= '0;
+      rd_req_ready    <= 1'b0;
       calibrated      <= 1'b0;
       cal_armed       <= 1'b0;
       cal_found       <= 1'b0;
@@ -392,54 +456,49 @@ module sdram_ctrl #(
     end else begin
       state <= state_next;
 
-      if (state == S_POWER_UP && power_count != '0) power_count <= power_count - 1'b1;
-      if (do_ref && state == S_INIT_REF) init_count <= init_count + 4'd1;
+      if (state[S_POWER_UP] && power_count != '0) power_count <= power_count - 1'b1;
+      if (do_ref && state[S_INIT_REF]) init_count <= init_count + 4'd1;
 
       // timers
-      // every candidate is formed from the registered count alone, so the
-      // command decision only selects one of them. The ok flags take the
-      // same cases with the zero tests made on the registered counts, so
-      // the decision never reaches a compare.
+      // the ok flags take the same cases with the zero tests made on the
+      // registered waits, so the decision never reaches a compare. At most
+      // one command reaches a bank in a cycle.
       for (int b = 0; b < 4; b++) begin
-        logic [TW-1:0] act_dec, pre_dec, rw_dec, act_next, pre_next, rw_next;
-        logic          hit, act_zero, pre_zero, rw_zero;
-        logic          act_case, pre_case, ref_case, write_case;
-        act_dec    = (act_wait[b] != '0) ? act_wait[b] - 1'b1 : '0;
-        pre_dec    = (pre_wait[b] != '0) ? pre_wait[b] - 1'b1 : '0;
-        rw_dec     = (rw_wait[b]  != '0) ? rw_wait[b]  - 1'b1 : '0;
-        act_zero   = act_wait[b] <= TW'(1);
-        pre_zero   = pre_wait[b] <= TW'(1);
-        rw_zero    = rw_wait[b]  <= TW'(1);
-        hit        = issue_bank == 2'(b);
-        act_case   = do_act && hit;
-        pre_case   = !act_case && ((do_pre && hit) || do_pre_all);
-        ref_case   = !act_case && !pre_case && do_ref;
-        write_case = !act_case && !pre_case && !ref_case && do_write && hit;
-        act_next   = act_dec;
-        pre_next   = pre_dec;
-        rw_next    = rw_dec;
-        if (act_case) begin
-          act_next = RC_SET;
-          pre_next = RAS_SET;
-          rw_next  = RCD_SET;
-        end else if (pre_case) begin
-          act_next = (act_dec < RP_SET) ? RP_SET : act_dec;
-        end else if (ref_case) begin
-          act_next = RFC_SET;
-        end else if (write_case) begin
-          pre_next = (pre_dec < WR_SET) ? WR_SET : pre_dec;
+        logic [AW-1:0] act_dec, act_next;
+        logic [PW-1:0] pre_dec, pre_next;
+        logic [CW-1:0] rw_dec, rw_next;
+        logic          act_zero, pre_zero, rw_zero;
+        act_dec  = act_wait[b] >> 1;
+        pre_dec  = pre_wait[b] >> 1;
+        rw_dec   = rw_wait[b] >> 1;
+        act_zero = !act_wait[b][1];
+        pre_zero = !pre_wait[b][1];
+        rw_zero  = !rw_wait[b][1];
+        act_next = act_dec;
+        pre_next = pre_dec;
+        rw_next  = rw_dec;
+        if (act_hit[b]) begin
+          act_next = RC_WAIT;
+          pre_next = RAS_WAIT;
+          rw_next  = RCD_WAIT;
+        end else if (pre_hit[b]) begin
+          act_next = act_dec | RP_WAIT;
+        end else if (do_ref) begin
+          act_next = RFC_WAIT;
+        end else if (write_hit[b]) begin
+          pre_next = pre_dec | WR_WAIT;
         end
         act_wait[b] <= act_next;
         pre_wait[b] <= pre_next;
         rw_wait[b]  <= rw_next;
-        if (act_case)      act_ok[b] <= RC_SET == '0;
-        else if (pre_case) act_ok[b] <= act_zero && RP_SET == '0;
-        else if (ref_case) act_ok[b] <= RFC_SET == '0;
-        else               act_ok[b] <= act_zero;
-        if (act_case)        pre_ok[b] <= RAS_SET == '0;
-        else if (write_case) pre_ok[b] <= pre_zero && WR_SET == '0;
-        else                 pre_ok[b] <= pre_zero;
-        rw_ok[b] <= act_case ? RCD_SET == '0 : rw_zero;
+        if (act_hit[b])      act_ok[b] <= RC_SET == '0;
+        else if (pre_hit[b]) act_ok[b] <= act_zero && RP_SET == '0;
+        else if (do_ref)     act_ok[b] <= RFC_SET == '0;
+        else                 act_ok[b] <= act_zero;
+        if (act_hit[b])        pre_ok[b] <= RAS_SET == '0;
+        else if (write_hit[b]) pre_ok[b] <= pre_zero && WR_SET == '0;
+        else                   pre_ok[b] <= pre_zero;
+        rw_ok[b] <= act_hit[b] ? RCD_SET == '0 : rw_zero;
       end
 
       begin
@@ -455,12 +514,13 @@ module sdram_ctrl #(
       end
 
       // open rows
-      if (do_act) begin
-        bank_open[issue_bank] <= 1'b1;
-        bank_row[issue_bank]  <= issue_row;
+      for (int b = 0; b < 4; b++) begin
+        if (act_hit[b]) begin
+          bank_open[b] <= 1'b1;
+          bank_row[b]  <= issue_row;
+        end
+        if (pre_hit[b]) bank_open[b] <= 1'b0;
       end
-      if (do_pre) bank_open[issue_bank] <= 1'b0;
-      if (do_pre_all) bank_open <= '0;
 
       // refresh
       if (do_ref) begin
@@ -473,42 +533,44 @@ module sdram_ctrl #(
       end
 
       // job set-up, taken every idle cycle and used once the job starts
-      if (state == S_IDLE) begin
+      if (state[S_IDLE]) begin
         job_write   <= pick_write;
         job_bank    <= pick_write ? q_addr[10:9] : rd_addr[10:9];
+        job_is      <= 4'b0001 << (pick_write ? q_addr[10:9] : rd_addr[10:9]);
         job_row     <= pick_write ? q_addr[23:11] : rd_addr[23:11];
         first_write <= 1'b1;
         burst_count <= '0;
         burst_long  <= 1'b0;
       end
 
-      if (state == S_PREPARE) begin
+      if (state[S_PREPARE]) begin
         last_job_write <= job_write;
         job_hit    <= bank_open[job_bank] && bank_row[job_bank] == job_row;
         job_open   <= bank_open[job_bank];
         la_bank    <= job_bank + 2'd1;
+        la_is      <= {job_is[2:0], job_is[3]};
         la_row     <= (job_bank == 2'd3) ? job_row + 13'd1 : job_row;
         rd_row_end <= 1'b0;
       end
 
-      if (state == S_OPEN) begin
-        la_open <= bank_open[la_bank];
+      if (state[S_OPEN]) begin
+        la_open <= |(bank_open & la_is);
         la_hit  <= bank_open[la_bank] && bank_row[la_bank] == la_row;
-        if (do_pre) job_open <= 1'b0;
-        if (do_act) job_hit <= 1'b1;
+        if (open_pre) job_open <= 1'b0;
+        if (open_act) job_hit <= 1'b1;
       end
 
-      if (state == S_ACCESS) begin
-        if (do_act) begin
-          la_open <= 1'b1;
-          la_hit  <= 1'b1;
-        end
-        if (do_pre) la_open <= 1'b0;
+      if (la_command) begin
+        la_open <= !la_open;
+        if (!la_open) la_hit <= 1'b1;
       end
 
-      la_go     <= state == S_ACCESS && la_wanted && !la_go;
-      job_rw_ok <= rw_ok[job_bank] && !(do_act && issue_bank == job_bank);
-      rd2wr_ok  <= ~|{read_token[6:0], do_read};
+      la_go       <= state[S_ACCESS] && la_wanted && !la_go;
+      la_act      <= {4{la_fire && !la_open}} & la_is;
+      la_pre      <= {4{la_fire && la_open}} & la_is;
+      write_armed <= armed_next && job_write && read_token == '0;
+      read_armed  <= armed_next && !job_write;
+      rd2wr_ok    <= ~|{read_token[6:0], do_read};
 
       if (q_pop) begin
         first_write <= 1'b0;
@@ -517,24 +579,38 @@ module sdram_ctrl #(
       end
 
       // read requests
+      // the row part of the address steps a cycle after the column wraps,
+      // which is before a new job can take it, because the wrap ends the job
+      rd_carry <= 1'b0;
       if (rd_req_valid && rd_req_ready) begin
         rd_pending <= rd_req_count != '0;
-        rd_addr    <= rd_req_addr;
-        rd_left    <= rd_req_count;
-      end else if (do_read && !issue_cal) begin
-        rd_addr    <= rd_addr + 24'd1;
-        rd_left    <= rd_left - 7'd1;
-        rd_row_end <= rd_addr[8:0] == 9'h1FF;
-        if (rd_left == 7'd1) rd_pending <= 1'b0;
+        rd_addr     <= rd_req_addr;
+        rd_left     <= rd_req_count;
+        rd_row_tail <= &rd_req_addr[8:5];
+      end else begin
+        if (access_read) begin
+          rd_addr[8:0] <= rd_addr[8:0] + 9'd1;
+          rd_row_tail  <= (&rd_addr[8:5] && !(&rd_addr[4:0])) || rd_addr[8:0] == 9'h1DF;
+          rd_left      <= rd_left - 7'd1;
+          rd_row_end   <= rd_addr[8:0] == 9'h1FF;
+          rd_carry     <= rd_addr[8:0] == 9'h1FF;
+          if (rd_left == 7'd1) rd_pending <= 1'b0;
+        end
+        if (rd_carry) rd_addr[23:9] <= rd_addr[23:9] + 15'd1;
       end
 
-      // calibration
-      if (state == S_CAL_ACT) cal_index <= '0;
-      if (do_write && issue_cal) cal_index <= cal_index + 4'd1;
-      if (do_write && issue_cal && cal_index[0]) cal_index <= '0;
-      if (do_read && issue_cal) cal_index <= cal_index + 4'd1;
+      // the read port's ready is the register of calibrated && !rd_pending
+      if (rd_req_valid && rd_req_ready) rd_req_ready <= rd_req_count == '0;
+      else if (access_read && rd_left == 7'd1) rd_req_ready <= calibrated;
+      else if (state[S_CAL_PRE] && do_pre) rd_req_ready <= cal_found && !rd_pending;
 
-      if (do_read && issue_cal && cal_index == 4'd4) begin
+      // calibration
+      if (state[S_CAL_ACT]) cal_index <= '0;
+      if (cal_write) cal_index <= cal_index + 4'd1;
+      if (cal_write && cal_index[0]) cal_index <= '0;
+      if (cal_read) cal_index <= cal_index + 4'd1;
+
+      if (cal_read && cal_index == 4'd4) begin
         lat_count <= '0;
         cal_armed <= 1'b1;
         cal_found <= 1'b0;
@@ -548,19 +624,19 @@ module sdram_ctrl #(
         latency   <= lat_count;
       end
 
-      if (state == S_CAL_PRE && do_pre) begin
+      if (state[S_CAL_PRE] && do_pre) begin
         cal_armed  <= 1'b0;
         calibrated <= cal_found;
       end
 
       read_token   <= {read_token[5:0], do_read};
-      port_token   <= {port_token[TOKENS-2:0], do_read && !issue_cal};
+      port_token   <= {port_token[TOKENS-2:0], access_read};
       cmd_is_write <= do_write;
     end
   end
 
   always_ff @(posedge clk_sdram) begin
-    if (state == S_INIT_PRE) warm <= 1'b1;
+    if (state[S_INIT_PRE]) warm <= 1'b1;
     cmd_cke <= warm || power_count < ($clog2(INIT_CYCLES+1))'(INIT_CYCLES / 2);
   end
 
@@ -569,7 +645,7 @@ module sdram_ctrl #(
   // drives a clock enable
   logic [8:0] access_column;
 
-  assign access_column = issue_cal ? {8'd0, (state == S_CAL_READ) ? cal_index == 4'd4 : cal_index[0]}
+  assign access_column = issue_cal ? {8'd0, state[S_CAL_READ] ? cal_index == 4'd4 : cal_index[0]}
                                    : (job_write ? q_addr[8:0] : rd_addr[8:0]);
 
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
@@ -603,8 +679,7 @@ module sdram_ctrl #(
   end
 
   // ports
-  assign rd_req_ready = calibrated && !rd_pending;
-  assign initialized  = calibrated;
+  assign initialized = calibrated;
 
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
     if (rst_sdram) begin
