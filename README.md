@@ -74,17 +74,17 @@ with picolibc 1.8.10 from Debian, and rumur 2025.02.02 from Debian for
 
 ## Status
 
-The complete image is built and tested in simulation, and it places and
-routes at 73 % of TRELLIS_COMB on all four seeds with hold met on every clock
-(commit a253bdf, runs/2026-12-22-pnr-four-seeds-routed). clk_link, clk_cpu and
-clk_usb are met on every seed, clk_core on seed 4 and clk_sdram on seed 3, but
-no seed meets every clock yet (Known issues). The run of 9241750
-(runs/2026-12-22-pnr-fifo-go) moved the failing paths without closing them.
-The release run of 05cef0a passed all 72 entries of the full list and failed
-timing, with only seed 4 routed within its hour (runs/release-05cef0a). No
-bitstream of the complete image has been made. The tree of d57c33c, whose
-deframers take their resets from the link reset synchronizer's copies, has
-not been placed and routed. Figures name the commit or run that made them.
+The complete image is built and tested in simulation. The release run of
+b81c539 met every clock with hold on seed 3 (clk_core 91.85 MHz, clk_sdram
+125.39 MHz, clk_link 143.12 MHz) with its budgets, gearing paths and clock
+crossings, and packed a bitstream of that seed; seed 1 missed clk_sdram by
+0.010 ns and clk_link by 0.160 ns and seeds 2 and 4 did not route, so its
+criterion of seed 1 and one other seed failed (runs/release-b81c539). The
+release run of the current tree, 0ee26f9, passed the full list, 91.7 %
+coverage, the gate-level smoke test and the four-state run, and failed
+timing: clk_core 80.65 and 72.66 MHz on seeds 2 and 3, seeds 1 and 4 did not
+route (runs/release-0ee26f9). No seed of 0ee26f9 meets every clock. Figures
+name the commit or run that made them.
 
 ### Met
 
@@ -105,15 +105,21 @@ not been placed and routed. Figures name the commit or run that made them.
 | a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` full forms at all four corners, 40 of 40 each: the next frame starts at most 19.9909 µs after the lost one, within 20.0020 µs; busy form ends 22.82 µs after it against 35.65 µs | full forms in the release run of 05cef0a; two corners in CI |
 | the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep`, `lost_irq_frame`, `two_announcements` pass; all 19 control-section entries of the full list pass | CI short list; full list in the release run of 05cef0a |
 | an RV32I control core written here, with firmware in C built in CI | 161 self-test cases from the unprivileged specification pass; the firmware fills the topology memory, posts plug and unplug up requests and takes statistics snapshots in its unit testbench | unit testbenches in CI (d127cf0) |
+| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of 0ee26f9; runs/2026-12-22-bram-model |
+| every clock met with hold on one seed | seed 3 of b81c539: clk_core 91.85, clk_cpu 60.14, clk_sdram 125.39, clk_link 143.12, clk_usb 86.04 MHz, hold 0.317 ns, bitstream packed | runs/release-b81c539 |
 | gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on the complete image (worst setup slack 5.149 ns, hold 0.036 ns); the check fails on a missing and a late path | release run of 05cef0a, seed 4 |
 | USB and SDRAM budgets on the routed image | USB output setup 0.763 ns, input setup 1.726 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget) | release run of 05cef0a, seed 4 |
 | every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on the complete image; a case with three planted faults fails on each | release run of 05cef0a, seed 4; structural check in CI |
 | four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of 05cef0a |
-| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 18 checks pass in 15 min 5 s (the testbench builds in under a minute, 45 short-list entries, 8 unit benches, synthesis, pack, structural crossing check, planted faults), while four place-and-route seeds and the release run's testbench shared the machine | CI at 9241750 |
+| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME at 0ee26f9: 21 checks pass in about 15 min while a release run shared the machine; at b81c539 19 checks in 11 min 6 s alone. Earlier figure: 18 checks pass in 15 min 5 s (the testbench builds in under a minute, 45 short-list entries, 8 unit benches, synthesis, pack, structural crossing check, planted faults), while four place-and-route seeds and the release run's testbench shared the machine | CI at 9241750 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
-Resources after synthesis and packing (tree of a253bdf): 46,317 LUT4, 4,095
+Resources after synthesis and packing (release run of 0ee26f9, seed 2): 47,012 LUT4,
+4,085 CCU2C, 715 TRELLIS_DPR16X4, 48,147 TRELLIS_FF, 101 DP16KD, 3 PLLs; packed
+62,152 TRELLIS_COMB (74 %), 48,126 TRELLIS_FF (57 %), 101 DP16KD (48 %).
+Per-unit figures alone after the fifth round are in
+runs/2026-12-22-pnr-path-round5; the table below is of earlier trees. Tree of a253bdf: 46,317 LUT4, 4,095
 CCU2C, 714 TRELLIS_DPR16X4, 46,141 TRELLIS_FF, 105 DP16KD, 3 PLLs; packed
 61,467 TRELLIS_COMB (73 %), 46,120 TRELLIS_FF (55 %), 105 DP16KD (50 %). At
 d02e841 the same figures were 58,383 TRELLIS_COMB (69 %) and 43,023
@@ -135,8 +141,9 @@ runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
 
 | Issue | Reason |
 |---|---|
-| no seed meets every clock: clk_core 89.51, 73.95, 81.51 and 91.68 MHz against 90, clk_sdram 112.03, 99.99, 127.19 and 114.18 MHz against 125 (seeds 1 to 4 of a253bdf); best figures clk_core 91.68 MHz (seed 4) and clk_sdram 127.19 MHz (seed 3) | routing still makes up most of each failing path at 73 % of the logic cells. Failing on a253bdf: the raw logger's sdram-side state decode into its configuration and writer enables (seven LUT levels), the logger writer's line register, the SDRAM controller's calibration and read-valid paths, the stream engines' data-share tree (nets of 5 ns inside a four-level tree), an engine's u-stage FE index (ten levels), the DPCD allocation ID and the allocator; seed 4's only failing path, from the logger buffer's flush synchronizer into the block RAM address, is cut in 9241750, whose seeds 1, 2 and 4 fail elsewhere by less than 1.5 ns (clk_core 82.90, 87.50 and 82.84 MHz, clk_sdram 110.60, 123.69 and 116.13 MHz, clk_link 105.57 MHz on seed 4; seed 3 did not route, runs/2026-12-22-pnr-fifo-go). Three rounds of fixes (runs/2026-12-21-pnr-complete-routed, runs/2026-12-22-pnr-reset-copies, runs/2026-12-22-pnr-four-seeds-routed) raised the worst seed's clk_link from 91.88 to 125.44 MHz and the best seed's clk_core from 82.98 to 91.68 MHz |
-| the release run of 05cef0a fails: seeds 1 to 3 did not finish routing within the hour, no seed met every clock, and no bitstream of the complete image exists | router2 diverged on three seeds of that netlist, whose CRC compactor still fanned its valid flags into the data share's byte masks; the next netlist (a253bdf) routed all four seeds but has not had a release run; the release script also gave each seed its own hour in turn and left a timed-out nextpnr running, both fixed in 7cf2cbf; its gate-level smoke did not build because a testbench process forces a net that the netlist does not have, fixed in 61203c2, after which it stops on an unsupported block RAM configuration (below) (runs/release-05cef0a) |
+| no seed of the current tree (0ee26f9) meets every clock, and no release run has met its criterion of seed 1 and one other seed: b81c539 met every clock on seed 3 only; 0ee26f9 reached clk_core 80.65 and 72.66 MHz on seeds 2 and 3 | the failing paths are long routes in a congested device (74 % of TRELLIS_COMB): on 0ee26f9 a stream engine's CRC data share (13.76 ns, 11.9 ns of it routing) and capture port 0's store flag into the synchronous reset of its row register (12.40 ns). Every unit of 0ee26f9 is faster alone than in b81c539 (runs/2026-12-22-pnr-path-round5) while the complete image is slower; the placement moves with every netlist change. Seed 1 of b81c539 failed on the single link reset copy into the logger buffer's flush reset (-0.160 ns) and the SDRAM controller's write decode (-0.010 ns), neither changed since. Earlier rounds: runs/2026-12-22-pnr-fifo-go, runs/2026-12-22-pnr-four-seeds-routed, runs/2026-12-22-pnr-reset-copies, runs/2026-12-21-pnr-complete-routed |
+| router2 diverges on some seeds of every netlist: seeds 1 and 4 of 0ee26f9 (stopped at 5,400 s), seeds 2 and 4 of b81c539, three seeds of 05cef0a | overuse rises after about 90 iterations on a congested placement; timing-driven rip-up never finished (runs/2026-12-21-pnr-complete-routed) |
+| the release run fails on timing, so no bitstream of seed 1 exists | seed 3 of b81c539 packed; the release script packs the committed seed 1 only |
 | the analytic placer's placement of the complete image does not route | at 69 % router2 diverged from 1,877 to 2,283 overused wires after 34 iterations (seed 1), while the static placer's routed |
 | the stream checker takes about 29,740 LUT4 sites (four times one engine alone) against the estimate of 28,800 for sixteen units, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths); the four-engine block was not run alone at this commit |
 | an engine falls behind when several of its streams meet in one core word with short frames | each engine's extra parsing passes must average at most 5.33 per MTP less the number of its streams whose slot runs meet in a word (up to 3 after deletions); a word that meets a full buffer sets STREAM_STATUS bit 1 and the engine drops the open frame; the stream testbench's 10-symbol-frame case fails at five times its length |
@@ -145,7 +152,7 @@ runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
 | the message engine takes 4,872 LUT4 sites against 2,500, and the link receiver 4,889 against 2,500 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
 | the manual gives no bound for the control core's mailbox commands | `reply_timing` measured up to 275.5 µs for SNAPSHOT_PERIOD 0, which the firmware answers only after the snapshot in progress, and checks it against its own limit of 1,000 µs |
 | the short forms of the control tests run several tests after one bring-up, and some bench tasks drive the design's inputs from tasks kept out of line | the full list still runs each test alone from reset; in the message engine bench such a task once hid register writes from the combinational decode, which one process of its own now drives, while `host_access` of the cpu bench and three tasks of the engine bench still drive inputs that way with logs identical to the inlined build |
-| memory read-during-write is assumed, not checked, in several RAMs marked `no_rw_check` | the stream counters' frozen RAM and register image, and the message engine's boxes, return an undefined word when an address is read in the cycle it is written; the design never reads such a word by construction, which only private testbench runs with forced values on colliding reads exercised; a source that reads DOWN_REP or UP_REQ before their flag is set can get one undefined byte |
+| memory read-during-write is assumed, not checked, in several RAMs marked `no_rw_check` | the stream counters' frozen RAM and register image, the message engine's topology memory (a port-A write and a port-B read of one word in one cycle) and its boxes, return an undefined word when an address is read in the cycle it is written; the design never reads such a word by construction, which only private testbench runs with forced values on colliding reads exercised; a source that reads DOWN_REP or UP_REQ before their flag is set can get one undefined byte |
 | the stream unit testbench never sets a time window with one bound at 0 | a fault in the window-enable flag passes it |
 | the testbench is built with Verilator's life analysis off (`-fno-life`) and IMPURE warnings off | Verilator 5.046 folds a variable that a loop with a timing control and a break changes into its value before the loop; with out-of-line tasks, IMPURE only notes their use of module variables |
 | the four-state run uses one idealised front end and the design as read_slang elaborates it | Icarus cannot parse parts of the RTL; no lane skew, drift, start phase or header errors, no capture, logger, dumps, AUX or control-core commands, and FRAMES is checked for at least one frame rather than against the model |
@@ -155,7 +162,10 @@ runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
 | write-to-read paths inside LUT RAM and block RAM of the asynchronous FIFOs are listed but not bounded | nextpnr reports no routed path through the memory |
 | the simulation model of ODDRX1F has no pipeline stage, while the vendor's library model has two | the SDRAM controller calibrates its read latency and was run with both |
 | DELAYF is modelled to move on the falling edge of MOVE, and the 25 ps tap, the ECLKSYNCB stop delay and the PLL enable behaviour are assumed | no Lattice document giving these figures was available |
-| the gate-level smoke test does not run on the complete image: at 61203c2 it builds and stops at time 0, because the netlist's block RAMs use the 9/9, 2/18 and 4/18 configurations besides the 18/18 and 36/36 that the simulation model of DP16KD covers | the model stops on any configuration it does not cover; the mixed-width modes need the bit order between a narrow and an 18-bit port, which no available document gives, so the model was not extended |
 | the Murphi message model checks liveness only in two partial configurations and is untimed | the full model reached 664.8 M states in 10 minutes and was cut down |
 | a DPCD_DATA write to 0x001C2 less than 136 core cycles after another can leave table updated clear until a core reset | the demux keeps one waiting allocation and a third replaces it, while the DPCD's count of outstanding allocations never returns to zero; the manual asks for the spacing, the RTL does not enforce it |
 | the stream checker's and the capture unit's internal assumptions are unchecked in the RTL | the capture takes each engine's row from one unit's copy and relies on at most one of an engine's four units presenting a row in a cycle, which the stream engines guarantee by construction |
+| the block RAM model's bit order between a narrow port and an 18-bit port is that of synth_ecp5's arrangement | no available document gives the hardware's order; the model is checked against synthesis only (runs/2026-12-22-bram-model) |
+| the raw logger packer's link_valid path, the asynchronous FIFO's combinational read level (6 to 7.5 LUT levels) and the stream engines' counter index (156 loads) are not shortened | they were not on the failing paths of the last routed seeds; link_valid failed by 1.47 ns on seed 4 of 9241750 |
+| the capture unit still has 187 inputs more than six LUT levels deep | the packer's row selection; not cut in runs/2026-12-22-pnr-path-round5 |
+| `make tb` passes six jobs to its sub-make whatever JOBS is given | fixed value in the Makefile |
