@@ -111,7 +111,7 @@ name the commit or run that made them.
 | USB and SDRAM budgets on the routed image | USB output setup 0.763 ns, input setup 1.726 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget) | release run of 05cef0a, seed 4 |
 | every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on the complete image; a case with three planted faults fails on each | release run of 05cef0a, seed 4; structural check in CI |
 | four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of 05cef0a |
-| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME at 0ee26f9: 21 checks pass in about 15 min while a release run shared the machine; at b81c539 19 checks in 11 min 6 s alone. Earlier figure: 18 checks pass in 15 min 5 s (the testbench builds in under a minute, 45 short-list entries, 8 unit benches, synthesis, pack, structural crossing check, planted faults), while four place-and-route seeds and the release run's testbench shared the machine | CI at 9241750 |
+| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 21 checks pass in 12 min 44 s (tools, firmware, lint, pins, gearing and crossing check cases, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list, synthesis, pack, structural crossing check, planted faults) | CI at f721280 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
@@ -141,7 +141,7 @@ runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
 
 | Issue | Reason |
 |---|---|
-| no seed of the current tree (0ee26f9) meets every clock, and no release run has met its criterion of seed 1 and one other seed: b81c539 met every clock on seed 3 only; 0ee26f9 reached clk_core 80.65 and 72.66 MHz on seeds 2 and 3 | the failing paths are long routes in a congested device (74 % of TRELLIS_COMB): on 0ee26f9 a stream engine's CRC data share (13.76 ns, 11.9 ns of it routing) and capture port 0's store flag into the synchronous reset of its row register (12.40 ns). Every unit of 0ee26f9 is faster alone than in b81c539 (runs/2026-12-22-pnr-path-round5) while the complete image is slower; the placement moves with every netlist change. Seed 1 of b81c539 failed on the single link reset copy into the logger buffer's flush reset (-0.160 ns) and the SDRAM controller's write decode (-0.010 ns), neither changed since. Earlier rounds: runs/2026-12-22-pnr-fifo-go, runs/2026-12-22-pnr-four-seeds-routed, runs/2026-12-22-pnr-reset-copies, runs/2026-12-21-pnr-complete-routed |
+| no seed of the current tree (0ee26f9) meets every clock, and no release run has met its criterion of seed 1 and one other seed: b81c539 met every clock on seed 3 only; 0ee26f9 reached clk_core 80.65 and 72.66 MHz on seeds 2 and 3 | the failing paths are long routes in a congested device (74 % of TRELLIS_COMB): on 0ee26f9 a stream engine's CRC data share (13.76 ns, 12.65 ns of it routing) and capture port 0's store flag into the synchronous reset of its row register (12.40 ns, 11.0 ns routing). Every unit changed in the fifth round meets its target alone (runs/2026-12-22-pnr-path-round5) while the complete image is slower than b81c539; the placement moves with every netlist change. Seed 1 of b81c539 failed on the single link reset copy into the logger buffer's flush reset (-0.160 ns) and the SDRAM controller's write decode (-0.010 ns), neither changed since. Earlier rounds: runs/2026-12-22-pnr-fifo-go, runs/2026-12-22-pnr-four-seeds-routed, runs/2026-12-22-pnr-reset-copies, runs/2026-12-21-pnr-complete-routed |
 | router2 diverges on some seeds of every netlist: seeds 1 and 4 of 0ee26f9 (stopped at 5,400 s), seeds 2 and 4 of b81c539, three seeds of 05cef0a | overuse rises after about 90 iterations on a congested placement; timing-driven rip-up never finished (runs/2026-12-21-pnr-complete-routed) |
 | the release run fails on timing, so no bitstream of seed 1 exists | seed 3 of b81c539 packed; the release script packs the committed seed 1 only |
 | the analytic placer's placement of the complete image does not route | at 69 % router2 diverged from 1,877 to 2,283 overused wires after 34 iterations (seed 1), while the static placer's routed |
@@ -167,5 +167,5 @@ runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
 | the stream checker's and the capture unit's internal assumptions are unchecked in the RTL | the capture takes each engine's row from one unit's copy and relies on at most one of an engine's four units presenting a row in a cycle, which the stream engines guarantee by construction |
 | the block RAM model's bit order between a narrow port and an 18-bit port is that of synth_ecp5's arrangement | no available document gives the hardware's order; the model is checked against synthesis only (runs/2026-12-22-bram-model) |
 | the raw logger packer's link_valid path, the asynchronous FIFO's combinational read level (6 to 7.5 LUT levels) and the stream engines' counter index (156 loads) are not shortened | they were not on the failing paths of the last routed seeds; link_valid failed by 1.47 ns on seed 4 of 9241750 |
-| the capture unit still has 187 inputs more than six LUT levels deep | the packer's row selection; not cut in runs/2026-12-22-pnr-path-round5 |
+| the capture unit still has 187 register inputs more than six LUT levels deep | counted in the fifth round on the unit alone, which met its target; which logic they belong to was not recorded, and they were not cut (runs/2026-12-22-pnr-path-round5) |
 | `make tb` passes six jobs to its sub-make whatever JOBS is given | fixed value in the Makefile |
