@@ -1486,7 +1486,7 @@ the engine. An engine registers ``stat_snapshot`` and ``stat_clear`` before
 use, so its counters are copied or cleared one core cycle after the pulse, and
 an increment of that later cycle is the one that survives a clear. A word that
 reaches an empty buffer as the engine's only pass is counted in FRAMES or
-CRC_ERRORS by a snapshot pulse 22 core cycles after the word reaches the
+CRC_ERRORS by a snapshot pulse 23 core cycles after the word reaches the
 engine, and in the other counters after 16, and each pass ahead of it in the
 engine adds a cycle. A snapshot taken sooner does not yet include that word.
 The copy of a snapshot is complete in the cycle after the pulse. A core reset

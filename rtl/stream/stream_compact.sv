@@ -1,7 +1,6 @@
 module stream_compact #(
   parameter int WIDTH      = 9,
-  parameter bit ZERO_EMPTY = 1'b0,
-  parameter int COPIES     = 1
+  parameter bit ZERO_EMPTY = 1'b0
 ) (
   input  logic                clk,
   input  logic                enable,
@@ -9,7 +8,7 @@ module stream_compact #(
   input  logic [15:0]         in_keep,
   output logic [16*WIDTH-1:0] out_data,
   output logic [15:0]         out_valid,
-  output logic [5*COPIES-1:0] out_count
+  output logic [4:0]          out_count
 );
 
   // kept elements move towards index 0 by the number of dropped ones before
@@ -137,13 +136,8 @@ module stream_compact #(
       for (int p = 0; p < 16; p++)
         out_data[WIDTH*p +: WIDTH] <= (ZERO_EMPTY && !valid_4[p]) ? '0 : data_4[p];
       out_valid <= valid_4;
+      out_count <= count_a;
     end
-  end
-
-  // copies of the count for a wide load
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (enable) out_count <= {COPIES{count_a}};
   end
 
 endmodule
