@@ -4,6 +4,7 @@ RTL     := $(sort $(wildcard rtl/*/*.sv))
 LPF     := constraints/moreen.lpf
 SEED    ?= 1
 SEEDS   := 1 2 3 4
+JOBS    ?= 6
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 
 .PHONY: test lint model-test common-test pins firmware synth pack cdc tb tb-fast faults fault-check \
@@ -29,10 +30,10 @@ pins:
 	python3 scripts/check_pins.py $(LPF)
 
 tb: firmware
-	$(MAKE) --no-print-directory -f tb/tb.mk test-ci JOBS=6
+	$(MAKE) --no-print-directory -f tb/tb.mk test-ci JOBS=$(JOBS)
 
 tb-fast: firmware
-	$(MAKE) --no-print-directory -f tb/tb.mk test-ci-fast JOBS=6
+	$(MAKE) --no-print-directory -f tb/tb.mk test-ci-fast JOBS=$(JOBS)
 
 faults:
 	python3 scripts/faults.py run

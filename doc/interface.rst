@@ -582,11 +582,14 @@ taken as 4,096 and 0 as 1. Writes to LOG_CONTROL bits 2 to 6, LOG_BURST and
 LOG_START while the logger is armed or capturing are ignored. LOG_BURST resets
 to 1,408 and the other logger registers to 0.
 
-The arm reaches the link domain at most 8 link cycles after its register
-write reaches the logger, or once SDRAM is initialized if that is later. The
-logger takes SDRAM as initialized when the controller's write port is ready.
-The capture then starts in the first link cycle that carries word 0 of a
-data block (``link_block_start`` and ``link_data_block``). Training blocks and
+The delays of an arm and a stop are counted in rising clk_link edges after
+the clk_sdram edge at which the logger's register port takes the LOG_CONTROL
+write, up to and including the edge that samples the link word concerned.
+The first link word on which an arm can start the capture is sampled at most
+8 link cycles after the write, or once SDRAM is initialized if that is later.
+The logger takes SDRAM as initialized when the controller's write port is
+ready. The capture starts on the first word 0 of a data block
+(``link_block_start`` and ``link_data_block``) from that word on. Training blocks and
 blocks with header errors that follow are recorded as they arrive. A capture
 ends in one of these ways:
 
@@ -596,10 +599,8 @@ End                            LOG_STATUS
 burst complete (mode 1)        done
 one-shot lane capture full     done, after 3,355,443 lines (214.7 ms), the
                                last line that does not overwrite line 0
-stop (LOG_CONTROL bit 1)       done, after the link word of the cycle in
-                               which the stop reaches the link domain, at
-                               most 6 link cycles after its register write
-                               reaches the logger
+stop (LOG_CONTROL bit 1)       done, after a last link word sampled at
+                               most 6 link cycles after the stop's write
 overflow                       done and overflow
 link loss                      done and ended by link loss (bit 5)
 =============================  ===============================================
@@ -1381,7 +1382,9 @@ Checks
 Times are measured in time slots from lane lock (one slot is one symbol
 period, 3.704 ns at 270 Msymbol/s), so they depend only on the transport and
 never on core timing. A symbol in slot ``t`` of MTP ``m`` is at time
-``64m + t``. A window whose minimum and maximum are both 0 is off. The first
+``64m + t``. A window whose minimum and maximum are both 0 is off. Either
+bound alone at 0 still applies, so a window with a minimum above 0 and a
+maximum of 0 counts every timed interval as an error. The first
 FS after lane lock or a restart has no reference and is not timed.
 
 ==================  ===========================================  =================
@@ -2095,6 +2098,32 @@ not described) and the described EDIDs into the topology memory, and sets
 SB_CONTROL bit 0 (HPD). PLUG and UNPLUG rewrite the parent's port entry and
 post a CONNECTION_STATUS_NOTIFY and then a RESOURCE_STATUS_NOTIFY.
 
+Every command is done within the time below after its ring. The firmware
+takes the doorbell at once but starts the command only between snapshots, so
+a command can wait for one whole snapshot (8,000 cycles and 179 register bus
+accesses, 303.2 µs) and two timer interrupts (100 cycles) ahead of its own
+cycles and accesses in the table. The timer for the next snapshot is set when
+a snapshot starts, so a period shorter than a snapshot runs them back to back
+without delaying a command further. Cycles do not depend on register contents
+and were counted on the control-core testbench with 32 branches of 15 ports
+and 16 EDIDs. Each register bus access is allowed 40 cycles, because an access
+to a core-domain register that answers within 16 core cycles takes at most 18
+cpu cycles through the crossing and can wait for one host access of the same
+length first. The sums are rounded up to 10 µs.
+
+=====================================  =======  ============  ===========
+Command                                Cycles   Bus accesses  Done within
+=====================================  =======  ============  ===========
+PING, SET_HPD, SNAPSHOT_PERIOD, other  200      1             310 µs
+SNAPSHOT                               8,000    179           610 µs
+LOAD_TOPOLOGY                          145,000  2,053         4,850 µs
+PLUG, UNPLUG                           15,500   28            640 µs
+=====================================  =======  ============  ===========
+
+PLUG and UNPLUG also wait for the source to answer each of their two up
+requests, for at most 10 ms each (result 8), and that time is added to their
+figure.
+
 Topology description
 --------------------
 
@@ -2134,9 +2163,11 @@ Byte     Node entry field
 =======  =========================================================
 
 Node 0 must be a branch. Every other node's parent must be a branch with a
-lower node number, and no two nodes may share a parent port. The firmware
-copies bytes 0 to 22 into the node record (the PBN big-endian, as in the
-messages) and fills the port entries of each branch:
+lower node number, and no two nodes may share a parent port. A branch may be
+at most 14 links below node 0, because messages address it with an LCT of
+its depth plus one in a 4-bit field. The firmware copies bytes 0 to 22 into
+the node record (the PBN big-endian, as in the messages) and fills the port
+entries of each branch:
 
 ====================================  ============  ======  ===========
 Port of branch ``b``                  Bits 7:0      Peer    Child

@@ -90,7 +90,7 @@ Loading a topology
 The topology is written in JSON (``.json``) or YAML (any other name) as a list
 of nodes. Node 0 is the branch that the source sees. Every other node names
 its parent, which must be a branch listed before it, and the output port of
-the parent that it hangs on.
+the parent that it hangs on. A branch may be at most 14 links below node 0.
 
 =================  ===========================================================
 Field              Meaning

@@ -30,7 +30,9 @@ void __attribute__((interrupt("machine"))) trap_entry(void)
         local_write(MAILBOX_CONTROL, 1u);
         command_pending = 1;
     } else if (cause == 0x80000007u) {
-        timer_arm(snapshot_period);
+        /* the main loop arms the next period when the snapshot starts, so a
+           short period can never keep the core in this handler */
+        local_write(TIMER_COMPARE_HIGH, 0xFFFFFFFFu);
         snapshot_due = 1;
     } else {
         /* an exception is a firmware fault: report it and stop */
@@ -61,9 +63,12 @@ static uint32_t run_command(uint32_t command, uint32_t argument)
         firmware_status_set(STATUS_HPD, (int)(argument & 1u));
         return RESULT_DONE;
     case COMMAND_SNAPSHOT_PERIOD:
+        /* no timer interrupt between the clear and the new compare value */
+        CSR_CLEAR(mstatus, MIE_BIT);
         snapshot_period = argument;
-        timer_arm(argument);
         snapshot_due = 0;
+        timer_arm(argument);
+        CSR_SET(mstatus, MIE_BIT);
         return RESULT_DONE;
     default:
         return RESULT_UNKNOWN_COMMAND;
@@ -93,6 +98,7 @@ int main(void)
         }
         if (snapshot_due) {
             snapshot_due = 0;
+            timer_arm(snapshot_period);
             statistics_snapshot();
         }
     }

@@ -10,6 +10,7 @@
 #define DPCD_BYTES          64u
 #define EDID_BYTES          256u
 #define NONE                0xFFu
+#define MAX_BRANCH_DEPTH    14u
 
 #define KIND_BRANCH         2u
 #define KIND_SINK           3u
@@ -38,6 +39,7 @@ struct node {
 
 static uint8_t records[NODES][RECORD_BYTES];
 static struct node nodes[NODES];
+static uint8_t children[NODES][15];
 static unsigned node_count;
 static int loaded;
 
@@ -63,15 +65,13 @@ static uint8_t port_entry(unsigned parent, unsigned port, uint8_t *child)
         uint8_t peer = parent == 0 ? PEER_SOURCE : PEER_BRANCH;
         return PORT_PRESENT | PORT_INPUT | (peer << 3) | PORT_MCS | PORT_DDPS;
     }
-    for (unsigned n = 1; n < node_count; n++) {
-        if (nodes[n].parent != parent || nodes[n].port != port || !nodes[n].plugged)
-            continue;
-        *child = (uint8_t)n;
-        if (nodes[n].kind == KIND_BRANCH)
-            return PORT_PRESENT | (PEER_BRANCH << 3) | PORT_MCS | PORT_DDPS;
-        return PORT_PRESENT | (PEER_SINK << 3) | PORT_DDPS;
-    }
-    return PORT_PRESENT | (PEER_NONE << 3);
+    unsigned n = children[parent][port];
+    if (n == NONE || !nodes[n].plugged)
+        return PORT_PRESENT | (PEER_NONE << 3);
+    *child = (uint8_t)n;
+    if (nodes[n].kind == KIND_BRANCH)
+        return PORT_PRESENT | (PEER_BRANCH << 3) | PORT_MCS | PORT_DDPS;
+    return PORT_PRESENT | (PEER_SINK << 3) | PORT_DDPS;
 }
 
 static void build_ports(unsigned n)
@@ -104,6 +104,8 @@ static uint32_t check_description(void)
 {
     const uint8_t *d = description();
     unsigned count = d[5], edids = d[6];
+    uint16_t used[NODES] = {0};
+    uint8_t depth[NODES] = {0};
 
     if (get32(d) != DESCRIPTION_MAGIC || d[4] != DESCRIPTION_VERSION)
         return RESULT_BAD_HEADER;
@@ -136,11 +138,14 @@ static uint32_t check_description(void)
         const uint8_t *above = d + 16 + parent * ENTRY_BYTES;
         if (above[0] != KIND_BRANCH || port == 0 || port >= above[1])
             return RESULT_BAD_LINK;
-        for (unsigned m = 1; m < n; m++) {
-            const uint8_t *other = d + 16 + m * ENTRY_BYTES;
-            if (other[23] == parent && other[24] == port)
-                return RESULT_BAD_LINK;
-        }
+        if (used[parent] & (1u << port))
+            return RESULT_BAD_LINK;
+        used[parent] |= (uint16_t)(1u << port);
+
+        /* a branch is addressed with LCT = depth + 1 in a 4-bit field */
+        depth[n] = (uint8_t)(depth[parent] + 1);
+        if (kind == KIND_BRANCH && depth[n] > MAX_BRANCH_DEPTH)
+            return RESULT_BAD_LINK;
     }
     return RESULT_DONE;
 }
@@ -159,12 +164,15 @@ uint32_t topology_load(void)
 
     memset(records, 0, sizeof(records));
     memset(nodes, 0, sizeof(nodes));
+    memset(children, NONE, node_count * sizeof(children[0]));
     for (unsigned n = 0; n < node_count; n++) {
         const uint8_t *entry = d + 16 + n * ENTRY_BYTES;
         nodes[n].kind = entry[0];
         nodes[n].parent = entry[23];
         nodes[n].port = entry[24];
         nodes[n].plugged = n == 0 || (entry[25] & 1u);
+        if (n > 0)
+            children[entry[23]][entry[24]] = (uint8_t)n;
 
         /* record fields 0 to 22, PBN turned big-endian */
         memcpy(records[n], entry, 20);

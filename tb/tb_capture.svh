@@ -169,3 +169,319 @@
     clear_and_switch();
     compare_counters("capture_2gbps", 0, mismatches);
   endtask
+
+  // logger arm and stop latency
+  // a link sample is taken on the falling edge and filed under the rising
+  // edge that follows, so it holds exactly what the logger's flops take at
+  // that edge; a LOG_CONTROL write is filed under the clk_sdram edge at which
+  // the logger's register port presents it
+  int logger_arm_bound = 8, logger_stop_bound = 6;
+
+  typedef struct {
+    real         time_ps;
+    logic [79:0] word;
+    bit          block_start;
+    bit          data_block;
+    bit          valid;
+    bit          request;
+    bit          waiting;
+  } link_sample_t;
+
+  typedef struct {
+    real         time_ps;
+    int unsigned value;
+  } control_write_t;
+
+  bit             logger_probing = 0;
+  link_sample_t   link_samples [$];
+  control_write_t control_writes [$];
+
+`ifndef GATE_LEVEL
+  link_sample_t   link_next;
+  bit             control_next = 0;
+  int unsigned    control_next_value;
+
+  always @(negedge dut.u_logger.clk_link) begin
+    link_next.word        = dut.u_logger.link_word;
+    link_next.block_start = dut.u_logger.link_block_start;
+    link_next.data_block  = dut.u_logger.link_data_block;
+    link_next.valid       = dut.u_logger.link_valid;
+    link_next.request     = dut.u_logger.request_link;
+    link_next.waiting     = dut.u_logger.u_packer.waiting;
+  end
+
+  always @(posedge dut.u_logger.clk_link) begin
+    link_sample_t sample;
+    if (logger_probing) begin
+      sample = link_next;
+      sample.time_ps = $realtime;
+      link_samples.push_back(sample);
+    end
+  end
+
+  always @(negedge dut.u_logger.clk_sdram) begin
+    control_next = dut.u_logger.reg_req && dut.u_logger.reg_write && dut.u_logger.reg_addr == 16'h0300;
+    control_next_value = dut.u_logger.reg_wdata;
+  end
+
+  always @(posedge dut.u_logger.clk_sdram) begin
+    control_write_t write;
+    if (logger_probing && control_next) begin
+      write.time_ps = $realtime;
+      write.value = control_next_value;
+      control_writes.push_back(write);
+    end
+  end
+`endif
+
+  // link cycles are counted as the clk_link rising edges after the write's
+  // clk_sdram edge, up to and including the edge that samples the word
+  function automatic int first_edge_after(input real time_ps);
+    for (int i = 0; i < link_samples.size(); i++)
+      if (link_samples[i].time_ps > time_ps) return i;
+    return link_samples.size();
+  endfunction
+
+  function automatic bit capture_boundary(input int edge_index);
+    return link_samples[edge_index].valid && link_samples[edge_index].block_start && link_samples[edge_index].data_block;
+  endfunction
+
+  typedef struct {
+    int  arm_request;     // clk_link edges to the first that samples the request high
+    int  arm_ready;       // to the first word the logger can start on
+    int  arm_first;       // to the first captured word
+    int  arm_boundary;    // to the first data-block word 0 after the write
+    int  stop_request;    // to the first edge that samples the request low
+    int  stop_last;       // to the last captured word
+    int  words;
+    real arm_phase_ps;    // write's clk_sdram edge after the clk_link edge before it
+    real stop_phase_ps;
+    real send_to_write_ps;
+    bit  valid;
+  } logger_trial_t;
+
+  task automatic logger_trial(input int trial, input bit lane_mode, input int group, input real aim_ps,
+                              output logger_trial_t result);
+    /*verilator no_inline_task*/
+    longint arm_low, arm_high, located;
+    int unsigned status, sdram_words, dropped;
+    int unsigned data[$];
+    logic [79:0] captured[$];
+    logic [159:0] line_bits;
+    int dump_status, stored, first, last, arm_edge, stop_edge, expected_first;
+    int start = 32'h20000 + 32'h1000 * trial;
+    int flip = (inject == "flip_expected") ? 1 : 0;
+    real send_ps, period_ps;
+    string label = $sformatf("logger trial %0d %0s", trial, lane_mode ? $sformatf("lane %0d", group) : "burst");
+    result = '{default: 0};
+
+    link_samples.delete();
+    control_writes.delete();
+    logger_probing = 1;
+    write_reg(LOG_START, start);
+    if (!lane_mode) write_reg(LOG_BURST, 4096);
+
+    // aim the arm's write at a chosen distance before a block boundary,
+    // from the previous trial's time between the host's send and the write
+    #(1000000);
+    if (aim_ps > 0.0 && link_samples.size() > 130) begin
+      int last_boundary = -1;
+      real next_boundary, target;
+      for (int i = link_samples.size() - 1; i >= 0 && last_boundary < 0; i--)
+        if (capture_boundary(i)) last_boundary = i;
+      period_ps = (link_samples[$].time_ps - link_samples[0].time_ps) / (link_samples.size() - 1);
+      if (last_boundary >= 0) begin
+        next_boundary = link_samples[last_boundary].time_ps;
+        target = next_boundary - ((trial % 8) + 2.5) * period_ps - aim_ps;
+        while (target < $realtime + 50000.0) begin
+          next_boundary += 64.0 * period_ps;
+          target += 64.0 * period_ps;
+        end
+        #(target - $realtime);
+      end
+    end
+
+    send_ps = $realtime;
+    arm_logger(lane_mode ? (group & 3) << 4 : 32'h4, arm_low, arm_high);
+    #(1000000 + (trial % 5) * 173000);
+    write_reg(LOG_CONTROL, 32'h2);
+    wait_done(200.0, status);
+    logger_probing = 0;
+    read_reg(LOG_WORDS, sdram_words);
+    read_reg(LOG_DROPPED, dropped);
+    if (status & 32'h38) error($sformatf("%s: LOG_STATUS %02h after a stop", label, status));
+    if (control_writes.size() != 2 || !control_writes[0].value[0] || !control_writes[1].value[1]) begin
+      error($sformatf("%s: %0d LOG_CONTROL writes seen at the logger, expected the arm and the stop", label,
+                      control_writes.size()));
+      return;
+    end
+    if (sdram_words == 0 || sdram_words % 5 != 0 || sdram_words > 5000) begin
+      error($sformatf("%s: LOG_WORDS %0d", label, sdram_words));
+      return;
+    end
+    dump(start, sdram_words, dump_status, data);
+    if (dump_status != 0 || data.size() != sdram_words) begin
+      error($sformatf("%s: dump status %0d with %0d words", label, dump_status, data.size()));
+      return;
+    end
+
+    // lines into words; lane captures end on zero padding, which no real
+    // word matches except by chance
+    for (int line = 0; line < sdram_words / 5; line++) begin
+      line_bits = {data[5 * line + 4], data[5 * line + 3], data[5 * line + 2], data[5 * line + 1], data[5 * line]};
+      if (lane_mode) for (int n = 0; n < 8; n++) captured.push_back({60'd0, line_bits[20 * n +: 20]});
+      else for (int n = 0; n < 2; n++) captured.push_back(line_bits[80 * n +: 80]);
+    end
+    if (lane_mode && dropped != 0) error($sformatf("%s: lane capture dropped %0d words", label, dropped));
+    stored = lane_mode ? captured.size() : 4096 - int'(dropped);
+    if (!lane_mode && (stored <= 0 || (stored + 1) / 2 * 5 != sdram_words)) begin
+      error($sformatf("%s: LOG_DROPPED %0d does not fit LOG_WORDS %0d", label, dropped, sdram_words));
+      return;
+    end
+
+    // the captured words against the words at the logger's input
+    first = -1;
+    for (int i = 0; i < link_samples.size() && first < 0; i++) begin
+      int n = 0;
+      while (n < stored && i + n < link_samples.size() &&
+             captured[n] == (lane_mode ? {60'd0, link_samples[i + n].word[20 * group +: 20]} : link_samples[i + n].word)) n++;
+      if (n == stored || (lane_mode && n > stored - 8 && n > 0)) begin
+        first = i;
+        if (lane_mode) stored = n;
+      end
+    end
+    if (first < 0) begin
+      error($sformatf("%s: the %0d captured words are not a run of the logger's input words", label, stored));
+      return;
+    end
+    for (int n = stored; n < captured.size(); n++)
+      if (captured[n] != 0) error($sformatf("%s: lane word %0d after the last matching one is %05h, not padding", label, n, captured[n]));
+    last = first + stored - 1;
+
+    // the same words against the source model
+    tb_capture_reset();
+    foreach (data[i]) tb_capture_word(data[i]);
+    located = lane_mode ? tb_check_lane(group, arm_low, arm_high, stored, flip) : tb_check_burst(arm_low, arm_high, stored, 0, flip);
+    if (located < 0) error($sformatf("%s: %0d words differ from the front end's", label, stored));
+
+    // arm
+    arm_edge = first_edge_after(control_writes[0].time_ps);
+    if (arm_edge == 0 || arm_edge >= link_samples.size() - 1) begin
+      error($sformatf("%s: the arm's write lies outside the link samples", label));
+      return;
+    end
+    result.arm_phase_ps = control_writes[0].time_ps - link_samples[arm_edge - 1].time_ps;
+    result.send_to_write_ps = control_writes[0].time_ps - send_ps;
+    result.arm_request = -1;
+    result.arm_ready = -1;
+    result.arm_boundary = -1;
+    for (int i = arm_edge; i < link_samples.size() - 1; i++) begin
+      if (result.arm_request < 0 && link_samples[i].request) result.arm_request = i - arm_edge + 1;
+      if (result.arm_ready < 0 && link_samples[i + 1].waiting) result.arm_ready = i - arm_edge + 1;
+      if (result.arm_boundary < 0 && capture_boundary(i)) result.arm_boundary = i - arm_edge + 1;
+    end
+    result.arm_first = first - arm_edge + 1;
+    if (result.arm_request < 0 || result.arm_ready < 0) begin
+      error($sformatf("%s: the link side never took the arm", label));
+      return;
+    end
+    if (first < arm_edge) error($sformatf("%s: the capture starts %0d link cycles before the arm's write", label, arm_edge - first));
+    if (!capture_boundary(first)) error($sformatf("%s: the capture starts on a word that is not word 0 of a data block", label));
+
+    // the first word 0 the logger can start on is the one it starts on
+    expected_first = -1;
+    for (int i = arm_edge + result.arm_ready - 1; i < link_samples.size() && expected_first < 0; i++)
+      if (capture_boundary(i)) expected_first = i;
+    if (first != expected_first)
+      error($sformatf("%s: the capture starts %0d link cycles after the arm, but the first boundary the logger could start on is at %0d",
+                      label, result.arm_first, expected_first - arm_edge + 1));
+
+    // from the words alone: a boundary at or beyond the bound must not be passed over
+    for (int i = arm_edge + logger_arm_bound - 1; i < first; i++)
+      if (capture_boundary(i)) begin
+        error($sformatf("%s: word 0 of a data block %0d link cycles after the arm was not captured (bound %0d)",
+                        label, i - arm_edge + 1, logger_arm_bound));
+        break;
+      end
+    if (result.arm_ready > logger_arm_bound)
+      error($sformatf("%s: the arm reached the link domain %0d link cycles after its write (bound %0d)",
+                      label, result.arm_ready, logger_arm_bound));
+
+    // stop
+    stop_edge = first_edge_after(control_writes[1].time_ps);
+    if (stop_edge == 0 || stop_edge >= link_samples.size()) begin
+      error($sformatf("%s: the stop's write lies outside the link samples", label));
+      return;
+    end
+    result.stop_phase_ps = control_writes[1].time_ps - link_samples[stop_edge - 1].time_ps;
+    result.stop_request = -1;
+    for (int i = stop_edge; i < link_samples.size() && result.stop_request < 0; i++)
+      if (!link_samples[i].request) result.stop_request = i - stop_edge + 1;
+    result.stop_last = last - stop_edge + 1;
+    if (result.stop_last < 1) error($sformatf("%s: the capture ended %0d link cycles before the stop's write", label, 1 - result.stop_last));
+    if (result.stop_last > logger_stop_bound)
+      error($sformatf("%s: the last word was captured %0d link cycles after the stop's write (bound %0d)",
+                      label, result.stop_last, logger_stop_bound));
+    if (result.stop_request < 0 || last != stop_edge + result.stop_request - 2)
+      error($sformatf("%s: the last captured word is %0d link cycles after the stop, the request fell at %0d",
+                      label, result.stop_last, result.stop_request));
+
+    result.words = stored;
+    result.valid = 1;
+    $display("%s: arm at %0.2f ns after a link edge, request %0d, ready %0d, boundary %0d, first word %0d; stop at %0.2f ns, request low %0d, last word %0d; %0d words",
+             label, result.arm_phase_ps / 1000.0, result.arm_request, result.arm_ready, result.arm_boundary,
+             result.arm_first, result.stop_phase_ps / 1000.0, result.stop_request, result.stop_last, stored);
+  endtask
+
+  task automatic test_logger_arm_stop();
+    /*verilator no_inline_task*/
+    logger_trial_t result;
+    int trials = long_run ? 48 : 12;
+    int arm_request_min = 99, arm_request_max = -1, arm_ready_min = 99, arm_ready_max = -1;
+    int stop_request_min = 99, stop_request_max = -1, stop_last_min = 99, stop_last_max = -1;
+    int passed_over_max = -1, taken_min = 99, passed_over_count = 0, taken_count = 0, measured = 0;
+    bit octants[8];
+    int covered = 0;
+    real aim_ps = 0.0, period_ps = 8000.0;
+    void'($value$plusargs("trials=%d", trials));
+    void'($value$plusargs("logger_arm_bound=%d", logger_arm_bound));
+    void'($value$plusargs("logger_stop_bound=%d", logger_stop_bound));
+    bring_up();
+    for (int trial = 0; trial < trials; trial++) begin
+      logger_trial(trial, trial % 3 == 2, trial % 4, aim_ps, result);
+      if (!result.valid) continue;
+      measured++;
+      aim_ps = result.send_to_write_ps;
+      period_ps = (link_samples[$].time_ps - link_samples[0].time_ps) / (link_samples.size() - 1);
+      arm_request_min = result.arm_request < arm_request_min ? result.arm_request : arm_request_min;
+      arm_request_max = result.arm_request > arm_request_max ? result.arm_request : arm_request_max;
+      arm_ready_min = result.arm_ready < arm_ready_min ? result.arm_ready : arm_ready_min;
+      arm_ready_max = result.arm_ready > arm_ready_max ? result.arm_ready : arm_ready_max;
+      stop_request_min = result.stop_request < stop_request_min ? result.stop_request : stop_request_min;
+      stop_request_max = result.stop_request > stop_request_max ? result.stop_request : stop_request_max;
+      stop_last_min = result.stop_last < stop_last_min ? result.stop_last : stop_last_min;
+      stop_last_max = result.stop_last > stop_last_max ? result.stop_last : stop_last_max;
+      if (result.arm_first == result.arm_boundary) begin
+        taken_count++;
+        if (result.arm_boundary < taken_min) taken_min = result.arm_boundary;
+      end else begin
+        passed_over_count++;
+        if (result.arm_boundary > passed_over_max) passed_over_max = result.arm_boundary;
+      end
+      octants[$rtoi(result.arm_phase_ps / period_ps * 8.0) & 7] = 1;
+      octants[$rtoi(result.stop_phase_ps / period_ps * 8.0) & 7] = 1;
+    end
+    foreach (octants[i]) covered += octants[i];
+
+    $display("logger_arm_stop: %0d of %0d trials measured, writes in %0d of 8 eighths of the link cycle",
+             measured, trials, covered);
+    $display("logger_arm_stop: arm request in the link domain after %0d to %0d link cycles, first startable word %0d to %0d (bound %0d)",
+             arm_request_min, arm_request_max, arm_ready_min, arm_ready_max, logger_arm_bound);
+    $display("logger_arm_stop: from the words, a first boundary %0d or more link cycles after the arm was captured (%0d trials), one at %0d or fewer passed over (%0d trials)",
+             taken_min, taken_count, passed_over_max, passed_over_count);
+    $display("logger_arm_stop: stop request low after %0d to %0d link cycles, last captured word %0d to %0d (bound %0d)",
+             stop_request_min, stop_request_max, stop_last_min, stop_last_max, logger_stop_bound);
+    if (measured != trials) error($sformatf("%0d of %0d trials measured", measured, trials));
+    // a link clock locked to the sdram clock would repeat one phase
+    if (covered < 4) error($sformatf("the writes met only %0d of 8 phases of the link clock", covered));
+  endtask

@@ -1032,6 +1032,33 @@
     tb_src_expect_up_chunk();
   endtask
 
+  // the manual's time from the ring to done, by command
+  real mailbox_bound_us [7] = '{310.0, 4850.0, 640.0, 640.0, 610.0, 310.0, 310.0};
+  real mailbox_worst_us [7] = '{default: 0.0};
+
+  // timed from before the ring write leaves the host to the response of the
+  // poll that shows done, so both USB transfers count against the bound
+  task automatic timed_mailbox_command(input int command, input int argument, output int result);
+    /*verilator no_inline_task*/
+    int unsigned data;
+    real start, waited, done_us, bound_us = mailbox_bound_us[command];
+    if (inject == "mailbox_bound") bound_us /= 4.0;
+    result = -1;
+    write_reg(MAILBOX_COMMAND, command);
+    write_reg(MAILBOX_ARGUMENT, argument);
+    start = now_us();
+    write_reg(MAILBOX_STATUS, 32'h1);
+    wait_register(MAILBOX_STATUS, 32'h3, 32'h2, 2.0 * mailbox_bound_us[command], waited);
+    if (waited < 0.0) return;
+    done_us = now_us() - start;
+    if (done_us > mailbox_worst_us[command]) mailbox_worst_us[command] = done_us;
+    if (done_us > bound_us)
+      error($sformatf("mailbox command %0d done %0.1f us after the ring, over its bound of %0.1f us", command, done_us,
+                      bound_us));
+    read_reg(MAILBOX_RESULT, data);
+    result = data;
+  endtask
+
   task automatic test_reply_timing();
     /*verilator no_inline_task*/
     bit ok;
@@ -1044,7 +1071,7 @@
     if (!ok) return;
 
     // the control core snapshots the counters without a pause
-    mailbox_command(6, 10, 200.0, result);
+    timed_mailbox_command(6, 10, result);
     if (result != 0) error($sformatf("SNAPSHOT_PERIOD answered %0d", result));
     kinds = 12;
     rounds = long_run ? 3 : 1;
@@ -1096,19 +1123,26 @@
         end
         timing_rows[row].samples++;
       end
-    // the command waits for the snapshot in progress, whose counter reads
-    // share the register bus with the host's polls
-    begin
-      real start = now_us();
-      mailbox_command(6, 0, 1000.0, result);
-      $display("reply_timing: snapshots stopped %0.1f us after the command", now_us() - start);
+    // commands wait for the snapshot in progress, whose counter reads share
+    // the register bus with the host's polls
+    for (int i = 0; i < 3; i++) begin
+      #((i * 97 + 13) * 1000000);
+      timed_mailbox_command(0, 0, result);
+      if (result != 1) error($sformatf("PING answered %0d", result));
+      timed_mailbox_command(4, 0, result);
+      if (result != 178) error($sformatf("SNAPSHOT answered %0d", result));
     end
+    timed_mailbox_command(6, 0, result);
     if (result != 0) error($sformatf("SNAPSHOT_PERIOD 0 answered %0d", result));
     read_reg(REPLY_TIME_MAX, value);
     foreach (timing_rows[i])
       $display("reply_timing worst: %-24s reply start <= %6.2f us, held reply <= %6.2f us, %0d runs",
                timing_rows[i].name, timing_rows[i].worst_direct_us, timing_rows[i].worst_held_us, timing_rows[i].samples);
     $display("reply_timing: REPLY_TIME_MAX %0d core cycles (%0.2f us)", value, value / 90.0);
+    foreach (mailbox_worst_us[i])
+      if (mailbox_worst_us[i] > 0.0)
+        $display("reply_timing mailbox: command %0d done <= %6.1f us after the ring, bound %6.1f us", i,
+                 mailbox_worst_us[i], mailbox_bound_us[i]);
   endtask
 
   // upper bound of an announcement from the pins: the header byte of the

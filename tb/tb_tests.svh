@@ -827,6 +827,11 @@
       "logger_lane": begin bring_up(); test_logger_lane(); end
       "logger_burst": test_logger_burst();
       "logger_burst_limit": test_logger_burst_limit();
+`ifdef GATE_LEVEL
+      "logger_arm_stop": error("the logger's link-side probes are not in the netlist");
+`else
+      "logger_arm_stop": test_logger_arm_stop();
+`endif
       "usb_txe_stall_1mb": test_usb_txe_stall();
       "usb_txe_single_clock": test_usb_txe_single_clock();
       "usb_window_edges": test_usb_window_edges();

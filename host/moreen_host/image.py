@@ -19,7 +19,7 @@ MAILBOX_COMMANDS = {
 MAILBOX_RESULTS = {
     1: "description header wrong (magic, version, counts or length)",
     2: "a node entry is wrong (kind, port count or EDID index)",
-    3: "a link is wrong (parent, port, or two nodes on one port)",
+    3: "a link is wrong (parent, port, two nodes on one port, or a branch over 14 links deep)",
     4: "a register bus access failed",
     5: "no topology loaded",
     6: "node number 0 or not described",

@@ -10,6 +10,7 @@ DPCD_BYTES = 64
 EDID_BYTES = 256
 MAX_NODES = 32
 MAX_EDIDS = 16
+MAX_BRANCH_DEPTH = 14
 MAX_LENGTH = HEADER_BYTES + MAX_NODES * (ENTRY_BYTES + DPCD_BYTES) + MAX_EDIDS * EDID_BYTES
 
 KINDS = {"branch": 2, "sink": 3}
@@ -112,6 +113,7 @@ def build(description, base="."):
 
     entries, images, edids, edid_index = [], [], [], {}
     taken = {}
+    depths = [0] * len(nodes)
     for number, node in enumerate(nodes):
         where = f"node {number}" + (f" ({node['name']})" if "name" in node else "")
         kind_text = node.get("kind")
@@ -145,6 +147,12 @@ def build(description, base="."):
             if (parent, port) in taken:
                 raise TopologyError(f"{where}: port {port} of node {parent} already holds node {taken[(parent, port)]}")
             taken[(parent, port)] = number
+
+            # a branch is addressed with LCT = depth + 1 in a 4-bit field
+            depths[number] = depths[parent] + 1
+            if kind == KINDS["branch"] and depths[number] > MAX_BRANCH_DEPTH:
+                raise TopologyError(f"{where}: a branch may be at most {MAX_BRANCH_DEPTH} links below node 0, "
+                                    f"not {depths[number]}")
 
         revision = _number(node, "dpcd_revision", 0x12, 0, 255, where)
         guid = _hex_bytes(node.get("guid", f"4D4F5245454E{number:020X}"), 16, "guid", where)

@@ -25,9 +25,6 @@ module cpu_tb;
   logic [15:0] core_req_addr;
   logic [31:0] core_req_wdata, core_rsp_rdata;
   logic [7:0]  core_req_tag, core_rsp_status, core_rsp_tag;
-  logic        regbus_req_valid, regbus_req_ready, regbus_rsp_valid;
-  logic [31:0] regbus_rsp_rdata;
-  logic [7:0]  regbus_rsp_status, regbus_rsp_tag;
 
   logic        cpu_reg_req, cpu_reg_write, cpu_reg_ack, cpu_reg_err;
   logic [15:0] cpu_reg_addr;
@@ -46,10 +43,10 @@ module cpu_tb;
     .clk_cpu, .rst_cpu,
     .host_req_valid, .host_req_ready, .host_req_write, .host_req_addr, .host_req_wdata, .host_req_tag,
     .host_rsp_valid, .host_rsp_ready(1'b1), .host_rsp_status, .host_rsp_rdata, .host_rsp_tag,
-    .ctrl_req_valid(regbus_req_valid), .ctrl_req_ready(regbus_req_ready), .ctrl_req_write(core_req_write),
+    .ctrl_req_valid(core_req_valid), .ctrl_req_ready(core_req_ready), .ctrl_req_write(core_req_write),
     .ctrl_req_addr(core_req_addr), .ctrl_req_wdata(core_req_wdata), .ctrl_req_tag(core_req_tag),
-    .ctrl_rsp_valid(regbus_rsp_valid), .ctrl_rsp_ready(core_rsp_ready), .ctrl_rsp_status(regbus_rsp_status),
-    .ctrl_rsp_rdata(regbus_rsp_rdata), .ctrl_rsp_tag(regbus_rsp_tag),
+    .ctrl_rsp_valid(core_rsp_valid), .ctrl_rsp_ready(core_rsp_ready), .ctrl_rsp_status(core_rsp_status),
+    .ctrl_rsp_rdata(core_rsp_rdata), .ctrl_rsp_tag(core_rsp_tag),
     .cpu_reg_req, .cpu_reg_write, .cpu_reg_addr, .cpu_reg_wdata, .cpu_reg_ack, .cpu_reg_err, .cpu_reg_rdata,
     .clock_status(4'hF), .domain_in_reset({2'b01, rst_core, 1'b0}), .soft_reset,
     .clk_core, .rst_core,
@@ -144,7 +141,13 @@ module cpu_tb;
     endcase
   endtask
 
-  // pages 0x01 and 0x02 through the register bus
+  // core pages through the register bus
+  // every access is answered 16 core cycles after its request, the slowest
+  // that a register target may be, so the mailbox times are upper figures
+  int          target_wait = -1;
+  logic        target_err;
+  logic [31:0] target_rdata;
+
   always @(posedge clk_core) begin
     logic        err;
     logic [31:0] rdata;
@@ -161,46 +164,16 @@ module cpu_tb;
 
     if (core_reg_req) begin
       target_access(core_reg_write, core_reg_addr, core_reg_wdata, err, rdata);
+      target_err   <= err;
+      target_rdata <= rdata;
+      target_wait  <= 15;
+    end
+    if (target_wait > 0) target_wait <= target_wait - 1;
+    if (target_wait == 0) begin
+      target_wait    <= -1;
       core_reg_ack   <= 1'b1;
-      core_reg_err   <= err;
-      core_reg_rdata <= rdata;
-    end
-  end
-
-  // the register bus routes only the logger's core pages, so the full
-  // product's core pages are answered here, beside it, for the control core
-  logic        direct, direct_busy = 1'b0, direct_rsp_valid = 1'b0;
-  logic [7:0]  direct_rsp_status = '0, direct_rsp_tag = '0;
-  logic [31:0] direct_rsp_rdata = '0;
-  int          direct_delay = 0;
-
-  assign direct = core_req_addr[15:8] >= 8'h05 && core_req_addr[15:8] != 8'h09;
-
-  assign regbus_req_valid = core_req_valid && !direct;
-  assign core_req_ready   = direct ? !direct_busy : regbus_req_ready;
-  assign core_rsp_valid   = direct_rsp_valid || regbus_rsp_valid;
-  assign core_rsp_status  = direct_rsp_valid ? direct_rsp_status : regbus_rsp_status;
-  assign core_rsp_rdata   = direct_rsp_valid ? direct_rsp_rdata : regbus_rsp_rdata;
-  assign core_rsp_tag     = direct_rsp_valid ? direct_rsp_tag : regbus_rsp_tag;
-
-  always @(posedge clk_cpu) begin
-    logic        err;
-    logic [31:0] rdata;
-    direct_rsp_valid <= 1'b0;
-    if (core_req_valid && direct && !direct_busy) begin
-      target_access(core_req_write, core_req_addr, core_req_wdata, err, rdata);
-      direct_busy       <= 1'b1;
-      direct_delay      <= 6;
-      direct_rsp_status <= {7'd0, err};
-      direct_rsp_rdata  <= err ? 32'd0 : rdata;
-      direct_rsp_tag    <= core_req_tag;
-    end
-    if (direct_busy) begin
-      direct_delay <= direct_delay - 1;
-      if (direct_delay == 0) begin
-        direct_rsp_valid <= 1'b1;
-        direct_busy      <= 1'b0;
-      end
+      core_reg_err   <= target_err;
+      core_reg_rdata <= target_err ? 32'd0 : target_rdata;
     end
   end
 
@@ -572,17 +545,57 @@ module cpu_tb;
     check("body CRC-8", chunk[4 + body], crc8(chunk, 4, body));
   endtask
 
+  // mailbox latency from the ring to done, per command (7 for any other)
+  int   mailbox_cycles = 0, mailbox_accesses = 0, mailbox_bus_cycles = 0;
+  int   worst_cycles [8] = '{default: 0}, worst_accesses [8] = '{default: 0}, worst_bus_cycles [8] = '{default: 0};
+  logic mailbox_was_busy = 1'b0;
+  int   access_cycles = 0, longest_access = 0, grant_cycles = 0, longest_grant = 0;
+
+  always @(posedge clk_cpu) begin
+    if (u_control.u_page.busy) begin
+      mailbox_cycles++;
+      if (core_req_valid && core_req_ready) mailbox_accesses++;
+      if (u_control.u_bus_master.state != 2'd0) mailbox_bus_cycles++;
+    end else if (mailbox_was_busy) begin
+      int slot;
+      slot = u_control.u_page.command < 7 ? int'(u_control.u_page.command) : 7;
+      if (mailbox_cycles > worst_cycles[slot]) begin
+        worst_cycles[slot]     = mailbox_cycles;
+        worst_accesses[slot]   = mailbox_accesses;
+        worst_bus_cycles[slot] = mailbox_bus_cycles;
+      end
+      mailbox_cycles     = 0;
+      mailbox_accesses   = 0;
+      mailbox_bus_cycles = 0;
+    end
+    mailbox_was_busy = u_control.u_page.busy;
+
+    if (u_control.u_bus_master.state != 2'd0) access_cycles++;
+    else begin
+      if (access_cycles > longest_access) longest_access = access_cycles;
+      access_cycles = 0;
+    end
+    if (u_control.u_bus_master.state == 2'd1) grant_cycles++;
+    else begin
+      if (grant_cycles > longest_grant) longest_grant = grant_cycles;
+      grant_cycles = 0;
+    end
+  end
+
   task automatic mailbox(input logic [31:0] command, input logic [31:0] argument, output logic [31:0] result);
     /*verilator no_inline_task*/
     logic [31:0] value;
-    int tries = 0;
+    realtime start;
     host_write(MAILBOX_COMMAND, command);
     host_write(MAILBOX_ARGUMENT, argument);
     host_write(MAILBOX_STATUS, 32'd1);
+    start = $realtime;
+
+    // a core page read between polls, so the core's accesses wait behind the host's
     do begin
+      host_read(16'h0104, value);
       host_read(MAILBOX_STATUS, value);
-      tries++;
-    end while (value[1:0] != 2'b10 && tries < 50000);
+    end while (value[1:0] != 2'b10 && $realtime - start < 10ms);
     if (value[1:0] != 2'b10) begin
       $display("FAIL: command 0x%02h not done, MAILBOX_STATUS 0x%08h", command, value);
       failures++;
@@ -694,8 +707,134 @@ module cpu_tb;
     #500us;
     check("period stopped", snapshots, writes);
 
+    // commands that land in back-to-back snapshots
+    mailbox(32'h06, 32'd1, result);
+    for (int i = 0; i < 4; i++) begin
+      #(37us * i);
+      mailbox(32'h00, 32'd0, result);
+      check("ping during snapshots", result, 32'd1);
+      mailbox(32'h04, 32'd0, result);
+      check("snapshot during snapshots", result, 32'd178);
+      mailbox(32'h05, 32'd1, result);
+      check("HPD during snapshots", result, 32'd0);
+      mailbox(32'h06, 32'd1, result);
+      check("period during snapshots", result, 32'd0);
+    end
+    mailbox(32'h06, 32'd0, result);
+    writes = snapshots;
+    #500us;
+    check("short period stopped", snapshots, writes);
+
     mailbox(32'h05, 32'd0, result);
     check("HPD low", {31'd0, hpd}, 32'd0);
+
+    load_largest_topology();
+    report_mailbox();
+  endtask
+
+  // 32 nodes and 16 EDIDs, the most that LOAD_TOPOLOGY can be given, and
+  // every branch has 15 ports. Nodes 1 to 14 form a chain of branches on port 1
+  // down to the deepest one allowed, 14 links below node 0. Nodes 16 to 29 sit
+  // on port 2 of nodes 0 to 13, nodes 30 and 31 on port 3 of nodes 0 and 1,
+  // and node 15 where the case puts it.
+  task automatic write_largest_topology(input byte unsigned kind, input byte unsigned parent, input byte unsigned port);
+    /*verilator no_inline_task*/
+    byte unsigned bytes [$];
+    int length = 16 + 32 * 96 + 16 * 256;
+
+    bytes = '{8'h54, 8'h4F, 8'h50, 8'h4F, 8'd1, 8'd32, 8'd16, 8'd0};
+    for (int i = 0; i < 4; i++) bytes.push_back(8'(length >> (8 * i)));
+    for (int i = 0; i < 4; i++) bytes.push_back(8'd0);
+    for (int n = 0; n < 32; n++) begin
+      bytes.push_back(n == 15 ? kind : 8'd2);
+      bytes.push_back(n == 15 && kind == 8'd3 ? 8'd0 : 8'd15);
+      bytes.push_back(8'h14);
+      bytes.push_back(8'hFF);
+      for (int i = 0; i < 16; i++) bytes.push_back(guid_byte(n, i));
+      bytes.push_back(8'hE8);
+      bytes.push_back(8'h03);
+      bytes.push_back(8'h11);
+      if (n == 0) begin
+        bytes.push_back(8'hFF);
+        bytes.push_back(8'd0);
+      end else if (n == 15) begin
+        bytes.push_back(parent);
+        bytes.push_back(port);
+      end else begin
+        bytes.push_back(n < 15 ? 8'(n - 1) : n < 30 ? 8'(n - 16) : 8'(n - 30));
+        bytes.push_back(n < 15 ? 8'd1 : n < 30 ? 8'd2 : 8'd3);
+      end
+      bytes.push_back(8'd1);
+      for (int i = 26; i < 32; i++) bytes.push_back(8'd0);
+    end
+    for (int n = 0; n < 32; n++) for (int i = 0; i < 64; i++) bytes.push_back(dpcd_byte(n, i));
+    for (int e = 0; e < 16; e++) for (int i = 0; i < 256; i++) bytes.push_back(edid_byte(e, i));
+
+    host_write(CPU_MEMORY_ADDRESS, 32'h00014000);
+    for (int i = 0; i < bytes.size(); i += 4)
+      host_write(CPU_MEMORY_DATA, {bytes[i + 3], bytes[i + 2], bytes[i + 1], bytes[i]});
+  endtask
+
+  task automatic load_largest_topology();
+    /*verilator no_inline_task*/
+    logic [31:0] result;
+    int writes;
+
+    // one more branch at the bottom of the chain cannot be addressed
+    write_largest_topology(8'd2, 8'd14, 8'd1);
+    writes = topology_writes;
+    mailbox(32'h01, 32'd0, result);
+    check("branch 15 links below node 0", result, 32'd3);
+    check("no topology writes after the refusal", topology_writes, writes);
+
+    // 32 branches
+    write_largest_topology(8'd2, 8'd2, 8'd3);
+    writes = topology_writes;
+    mailbox(32'h01, 32'd0, result);
+    check("load of the largest topology", result, 32'd0);
+    check("topology words written", topology_writes - writes, 32'd2048);
+    check("port 1 of the deepest branch", {topology_byte(64 * 14 + 35), topology_byte(64 * 14 + 34)}, 16'hFF80);
+
+    // a sink below the deepest branch, whose plug sends the longest legal header (LCT 15)
+    write_largest_topology(8'd3, 8'd14, 8'd1);
+    writes = topology_writes;
+    mailbox(32'h01, 32'd0, result);
+    check("sink 15 links below node 0", result, 32'd0);
+    check("topology words written", topology_writes - writes, 32'd2048);
+    check("port 1 of the deepest branch", {topology_byte(64 * 14 + 35), topology_byte(64 * 14 + 34)}, 16'h0F9A);
+
+    mailbox(32'h03, 32'd15, result);
+    check("unplug of the deepest sink", result, 32'd0);
+    mailbox(32'h02, 32'd15, result);
+    check("plug of the deepest sink", result, 32'd0);
+    check("chunks posted", posted.size(), 4);
+    check("LCT and LCR of the deepest branch", posted[0][0], 8'hFE);
+    posted.delete();
+  endtask
+
+  // each command against the manual's time from the ring to done
+  task automatic report_mailbox();
+    /*verilator no_inline_task*/
+    string names [8] = '{"PING", "LOAD_TOPOLOGY", "PLUG", "UNPLUG", "SNAPSHOT", "SET_HPD", "SNAPSHOT_PERIOD", "other"};
+    real   bound_us [8] = '{310.0, 4850.0, 640.0, 640.0, 610.0, 310.0, 310.0, 310.0};
+
+    // the source here answers each of the two up requests 300 core cycles after its post
+    bound_us[2] += 2 * 300 / 90.0;
+    bound_us[3] += 2 * 300 / 90.0;
+    foreach (names[i]) begin
+      $display("cpu_tb mailbox: %-16s worst %8.2f us (%0d cycles, %0d bus accesses in %0d cycles), bound %0.2f us",
+               names[i], worst_cycles[i] / 50.0, worst_cycles[i], worst_accesses[i], worst_bus_cycles[i], bound_us[i]);
+      if (worst_cycles[i] == 0 || worst_cycles[i] / 50.0 > bound_us[i]) begin
+        $display("FAIL: %s done %0.2f us after the ring, bound %0.2f us", names[i], worst_cycles[i] / 50.0, bound_us[i]);
+        failures++;
+      end
+    end
+    $display("cpu_tb mailbox: longest register bus access of the core %0d cycles (%0d waiting for the grant), allowed 40",
+             longest_access, longest_grant);
+    if (longest_access > 40) begin
+      $display("FAIL: a register bus access of the core took %0d cycles, over 40", longest_access);
+      failures++;
+    end
   endtask
 
   initial begin

@@ -24,6 +24,19 @@ constexpr unsigned kUnit = 5;
 constexpr unsigned kOwner = kUnit + 1;
 constexpr unsigned kUnits = 16;
 
+// timed intervals of one window, by side
+struct Intervals {
+  uint64_t timed = 0;
+  uint64_t below = 0;
+  uint64_t above = 0;
+
+  void add(uint64_t interval, uint32_t minimum, uint32_t maximum) {
+    ++timed;
+    if (interval < minimum) ++below;
+    if (interval > maximum) ++above;
+  }
+};
+
 // one stream unit, following the rules of ReceiverModel's units symbol by symbol
 struct Reference {
   enum class Framing { waiting, between, in_frame };
@@ -44,6 +57,8 @@ struct Reference {
   uint64_t last_line_start = 0;
   StreamStats stats;
   uint64_t fill_in_crc = 0;
+  Intervals frame_intervals;
+  Intervals line_intervals;
 
   void drop() {
     framing = Framing::waiting;
@@ -76,8 +91,10 @@ struct Reference {
     if (!config.checks) return;
     if (symbol == kSymFs) {
       if (framing == Framing::in_frame) ++stats.framing_errors;
-      if (frame_reference && outside(time - last_frame_start, config.frame_time_min, config.frame_time_max))
-        ++stats.frame_time_errors;
+      if (frame_reference) {
+        if (outside(time - last_frame_start, config.frame_time_min, config.frame_time_max)) ++stats.frame_time_errors;
+        frame_intervals.add(time - last_frame_start, config.frame_time_min, config.frame_time_max);
+      }
       frame_reference = true;
       last_frame_start = time;
       line_reference = false;
@@ -113,8 +130,10 @@ struct Reference {
     }
     if (symbol == kSymLs) {
       close_line();
-      if (line_reference && outside(time - last_line_start, config.line_time_min, config.line_time_max))
-        ++stats.line_time_errors;
+      if (line_reference) {
+        if (outside(time - last_line_start, config.line_time_min, config.line_time_max)) ++stats.line_time_errors;
+        line_intervals.add(time - last_line_start, config.line_time_min, config.line_time_max);
+      }
       line_reference = true;
       last_line_start = time;
       line_open = true;
@@ -140,6 +159,9 @@ struct Reference {
   }
 };
 
+// a window on by one bound alone, the other bound written as 0
+enum class OneBound { none, minimum_zero, maximum_zero };
+
 struct Scenario {
   std::string name;
   SlotTable table;
@@ -149,6 +171,9 @@ struct Scenario {
   bool window_frames = false;
   bool window_lines = false;
   std::array<uint32_t, 4> windows{};
+  bool set_windows = false;
+  OneBound frame_bound = OneBound::none;
+  OneBound line_bound = OneBound::none;
   unsigned mtps = 200;
   unsigned sr_interval = 1024;
   unsigned busy_percent = 75;
@@ -291,6 +316,7 @@ void build_scenarios() {
   s.stream.height = 2;
   s.corrupt = {4, 9, 10, 40};
   s.windows = {2, 5, 1, 3};
+  s.set_windows = true;
   s.bursts = true;
   s.mtps = 300;
   s.compare_ideal = true;
@@ -430,6 +456,27 @@ void build_scenarios() {
     small.seed = 10;
     s.configs.push_back({9, small});
   }
+  scenarios.push_back(s);
+
+  // paced frames and lines scatter around their nominal intervals, so every
+  // window below has intervals on both sides of its bound that is not 0. A
+  // maximum of 0 still bounds its window, so that window counts every interval.
+  s = Scenario();
+  s.name = "seven slots, paced stream, frame minimum and line maximum at 0";
+  s.table = seven;
+  s.stream.width = 4;
+  s.stream.height = 3;
+  s.stream.rate_num = 20;
+  s.stream.rate_den = 1;
+  s.frame_bound = OneBound::minimum_zero;
+  s.line_bound = OneBound::maximum_zero;
+  s.mtps = 150;
+  s.compare_ideal = true;
+  scenarios.push_back(s);
+
+  s.name = "seven slots, paced stream, frame maximum and line minimum at 0";
+  s.frame_bound = OneBound::maximum_zero;
+  s.line_bound = OneBound::minimum_zero;
   scenarios.push_back(s);
 }
 
@@ -597,7 +644,21 @@ int tb_case_begin(int index) {
     s.unit.line_time_min = static_cast<uint32_t>(line_nominal > 2 ? line_nominal - 2 : 1);
     s.unit.line_time_max = static_cast<uint32_t>(line_nominal + 1);
   }
-  if (s.windows[1] != 0) {
+  if (s.frame_bound == OneBound::minimum_zero) {
+    s.unit.frame_time_min = 0;
+    s.unit.frame_time_max = static_cast<uint32_t>(frame_nominal);
+  } else if (s.frame_bound == OneBound::maximum_zero) {
+    s.unit.frame_time_min = static_cast<uint32_t>(frame_nominal);
+    s.unit.frame_time_max = 0;
+  }
+  if (s.line_bound == OneBound::minimum_zero) {
+    s.unit.line_time_min = 0;
+    s.unit.line_time_max = static_cast<uint32_t>(line_nominal);
+  } else if (s.line_bound == OneBound::maximum_zero) {
+    s.unit.line_time_min = static_cast<uint32_t>(line_nominal);
+    s.unit.line_time_max = 0;
+  }
+  if (s.set_windows) {
     s.unit.frame_time_min = s.windows[0];
     s.unit.frame_time_max = s.windows[1];
     s.unit.line_time_min = s.windows[2];
@@ -758,6 +819,18 @@ namespace {
 // the units that share an engine with the aimed unit see its overflow
 bool shares_engine(unsigned unit) { return unit % 4 == kUnit % 4; }
 
+// a window on by one bound alone must time intervals on both sides of that bound
+bool one_bound_seen(const char* name, const Intervals& intervals, uint32_t minimum, uint32_t maximum) {
+  if ((minimum == 0) == (maximum == 0)) return true;
+  std::printf("  %s window %u to %u: %llu intervals timed, %llu below, %llu above\n", name, minimum, maximum,
+              static_cast<unsigned long long>(intervals.timed), static_cast<unsigned long long>(intervals.below),
+              static_cast<unsigned long long>(intervals.above));
+  uint64_t beyond = minimum == 0 ? intervals.above : intervals.below;
+  if (beyond != 0 && beyond < intervals.timed) return true;
+  std::printf("  %s window: no intervals on one side of its bound\n", name);
+  return false;
+}
+
 }  // namespace
 
 // expected counter of a unit by register order from FRAMES
@@ -839,6 +912,11 @@ int tb_case_end() {
   std::printf("  %u units with slots, %llu frames expected in all\n", active, static_cast<unsigned long long>(frames));
   if (b.held_words) std::printf("  %llu words held\n", static_cast<unsigned long long>(b.held_words));
   if (s.mutate_ppm) std::printf("  %llu symbols damaged\n", static_cast<unsigned long long>(b.mutations));
+  const Reference& aimed = b.references[kUnit];
+  bool frame_seen = one_bound_seen("frame", aimed.frame_intervals, aimed.config.frame_time_min,
+                                   aimed.config.frame_time_max);
+  bool line_seen = one_bound_seen("line", aimed.line_intervals, aimed.config.line_time_min, aimed.config.line_time_max);
+  if (!frame_seen || !line_seen) b.case_pass = false;
   if (b.references[kUnit].fill_in_crc)
     std::printf("  %llu FILL symbols among CRC bytes\n", static_cast<unsigned long long>(b.references[kUnit].fill_in_crc));
   std::printf("  %s\n", b.case_pass ? "PASS" : "FAIL");

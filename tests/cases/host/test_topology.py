@@ -106,6 +106,19 @@ class BadDescriptions(unittest.TestCase):
             topology.build({"nodes": nodes})
         topology.build({"nodes": nodes[:32]})
 
+    def test_branch_14_links_down_and_a_sink_below_it(self):
+        chain = [{"kind": "branch", "ports": 2}]
+        chain += [{"kind": "branch", "ports": 2, "parent": n, "port": 1} for n in range(14)]
+        topology.build({"nodes": chain})
+        data = topology.build({"nodes": chain + [{"kind": "sink", "parent": 14, "port": 1}]})
+        self.assertEqual(data[5], 16)
+
+    def test_branch_15_links_down(self):
+        chain = [{"kind": "branch", "ports": 2}]
+        chain += [{"kind": "branch", "ports": 2, "parent": n, "port": 1} for n in range(15)]
+        with self.assertRaisesRegex(topology.TopologyError, "node 15: a branch may be at most 14 links below node 0"):
+            topology.build({"nodes": chain})
+
     def test_node_0_is_always_plugged(self):
         data = topology.build({"nodes": [{"kind": "branch", "ports": 2, "plugged": False}]})
         self.assertEqual(data[16 + 25], 1)
