@@ -9,7 +9,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json build/synth/moreen_top.json \
   --lpf constraints/moreen.lpf \
   --placer static --seed "$seed" \
-  --router router2 --threads 4 \
+  --router router1 --threads 4 \
   --textcfg "$out/moreen.config" \
   --report "$out/report.json" \
   --placed-svg "$out/placed.svg" \
