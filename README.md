@@ -74,25 +74,24 @@ with picolibc 1.8.10 from Debian, and rumur 2025.02.02 from Debian for
 
 ## Status
 
-The complete image is built and tested in simulation. The release run of
-b81c539 met every clock with hold on seed 3 (clk_core 91.85 MHz, clk_sdram
-125.39 MHz, clk_link 143.12 MHz) with its budgets, gearing paths and clock
-crossings, and packed a bitstream of that seed; seed 1 missed clk_sdram by
-0.010 ns and clk_link by 0.160 ns and seeds 2 and 4 did not route, so its
-criterion of seed 1 and one other seed failed (runs/release-b81c539). The
-release run of the current tree, 0ee26f9, passed the full list, 91.7 %
-coverage, the gate-level smoke test and the four-state run, and failed
-timing: clk_core 80.65 and 72.66 MHz on seeds 2 and 3, seeds 1 and 4 did not
-route (runs/release-0ee26f9). No seed of 0ee26f9 meets every clock. Figures
-name the commit or run that made them.
+The complete image is built, tested in simulation, and placed and routed at
+full size. The release run of 1170d5c met every clock with hold on seeds 1,
+3 and 4 (clk_core 100.49, 99.17 and 94.01 MHz) together with the USB and
+SDRAM budgets, the 80 gearing paths and the clock crossings, and packed the
+bitstream of seed 1. It also passed the full list (73 of 73), 91.8 % line
+coverage, the gate-level smoke test and the four-state run
+(runs/release-1170d5c). Seed 2 missed clk_link by one route into a link
+pair's clock enable. Earlier release runs routed with router2, which diverged
+on half the seeds or more, and none met its criterion (runs/release-48f796d,
+runs/2026-12-22-router-choice). Figures name the commit or run that made
+them.
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
 | every unit of the product in the image | link receiver, demux and slot table, sixteen streams in four checker engines, message engine, control core, capture and SDRAM controller, host bridge and register bus, statistics and event log | commit c07bff2 |
-| the complete image places and routes on the device | seeds 1 to 4 route with router2 (101, 126, 113 and 72 iterations); hold met on every clock of every seed (worst 0.317 ns) | runs/2026-12-22-pnr-four-seeds-routed (a253bdf) |
-| clk_link (125 MHz), clk_cpu (50 MHz) and clk_usb (60 MHz) in the complete image | met on all four seeds: clk_link 128.01, 125.44, 136.74 and 128.82 MHz | runs/2026-12-22-pnr-four-seeds-routed (a253bdf) |
+| the complete image places and routes on the device | seeds 1 to 4 of 1170d5c route with the static placer and router1 (router1 times 1,680, 1,919, 3,814 and 899 s); hold met on every clock of every seed (0.359 ns) | release run of 1170d5c |
 | 1.08 Gsymbol/s through the 16-symbol core with sixteen streams, and with one stream in all 63 slots, no lane FIFO overflow | `full_rate_16` and `full_rate_63` pass, every counter of every unit equal to the model's, with planted CRC errors; full forms over 501 µs of link time (two SR periods, 3,074 and 2,890 MTPs received, 3,547 and 3,360 probed) | full forms in the release run of 05cef0a; short forms in CI |
 | a slot-allocation change takes effect on the marked MTP for all sixteen streams together, no mixed table | `act_switches` full form: 1,000 switches in 26.8 ms of link time (670 new, 577 resized, 303 deleted, 245 reused, 45 cleared, 188 rejected allocations), 113,351 MTPs probed at every stream engine's input with one table and one epoch each, 0 stream unit counters different from the model | full form in the release run of 05cef0a; short form in CI |
 | directed tests of the review table | `act_unit_reuse`, `loss_marker_streams`, `late_switch`, `back_to_back_act`, `write_in_mtp`, `stale_updated` pass in their full forms | full forms in the release run of 05cef0a; short forms in CI |
@@ -105,19 +104,22 @@ name the commit or run that made them.
 | a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` full forms at all four corners, 40 of 40 each: the next frame starts at most 19.9909 µs after the lost one, within 20.0020 µs; busy form ends 22.82 µs after it against 35.65 µs | full forms in the release run of 05cef0a; two corners in CI |
 | the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep`, `lost_irq_frame`, `two_announcements` pass; all 19 control-section entries of the full list pass | CI short list; full list in the release run of 05cef0a |
 | an RV32I control core written here, with firmware in C built in CI | 161 self-test cases from the unprivileged specification pass; the firmware fills the topology memory, posts plug and unplug up requests and takes statistics snapshots in its unit testbench | unit testbenches in CI (d127cf0) |
-| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of 0ee26f9; runs/2026-12-22-bram-model |
-| every clock met with hold on one seed | seed 3 of b81c539: clk_core 91.85, clk_cpu 60.14, clk_sdram 125.39, clk_link 143.12, clk_usb 86.04 MHz, hold 0.317 ns, bitstream packed | runs/release-b81c539 |
-| gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on the complete image (worst setup slack 5.149 ns, hold 0.036 ns); the check fails on a missing and a late path | release run of 05cef0a, seed 4 |
-| USB and SDRAM budgets on the routed image | USB output setup 0.763 ns, input setup 1.726 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget) | release run of 05cef0a, seed 4 |
-| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on the complete image; a case with three planted faults fails on each | release run of 05cef0a, seed 4; structural check in CI |
-| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of 05cef0a |
+| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of 1170d5c (same figures as 0ee26f9); runs/2026-12-22-bram-model |
+| every clock met with hold on seed 1 and one other seed | met on seeds 1, 3 and 4 of 1170d5c: clk_core 100.49 / 99.17 / 94.01, clk_link 154.66 / 140.29 / 133.37, clk_sdram 131.54 / 155.13 / 149.84, clk_cpu 75.08 / 71.47 / 73.48, clk_usb 93.57 / 93.93 / 93.65 MHz; worst setup slack 0.398 ns (clk_sdram, seed 1), hold 0.359 ns; bitstream of seed 1 packed | release run of 1170d5c |
+| gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on all four seeds (worst setup slack 3.358 ns, seed 3; worst hold 0.058 ns, seed 1); the check fails on a missing and a late path | release run of 1170d5c |
+| USB and SDRAM budgets on the routed image | seed 1: USB output setup 0.806 ns, input setup 1.678 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget); passed on all four seeds | release run of 1170d5c |
+| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on all four seeds; a case with three planted faults fails on each | release run of 1170d5c; structural check in CI |
+| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of 1170d5c |
+| every mailbox command done within the manual's bound | `reply_timing` at the pins: PING 200.8, SNAPSHOT_PERIOD 203.4 and SNAPSHOT 403.3 µs against 310, 310 and 610 µs; control-core bench: every command within its bound with snapshots at a 1 µs period, LOAD_TOPOLOGY of 32 branches 3,894 µs against 4,850 µs; both fail with the bounds divided by four or a delay loop in the firmware | full list in the release run of 1170d5c; unit bench in CI (68629de) |
+| the logger's arm and stop reach the link domain within the manual's 8 and 6 link cycles | `logger_arm_stop`: first startable word 7 and last stored word 3 link cycles after the write, over 12 trials covering 8 of 8 eighths of the link cycle (48 in the full form); fails with a bound of 1 and with two more synchronizer stages | CI short list (68629de); full form in the release run of 1170d5c |
+| time windows with one bound at 0 | stream unit bench cases 16 and 17 (frame minimum and line maximum at 0, and the reverse) match the model; an enable written as both bounds set fails them | unit bench in CI (68629de) |
 | CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 21 checks pass in 12 min 44 s (tools, firmware, lint, pins, gearing and crossing check cases, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list, synthesis, pack, structural crossing check, planted faults) | CI at f721280 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
-Resources after synthesis and packing (release run of 0ee26f9, seed 2): 47,012 LUT4,
-4,085 CCU2C, 715 TRELLIS_DPR16X4, 48,147 TRELLIS_FF, 101 DP16KD, 3 PLLs; packed
-62,152 TRELLIS_COMB (74 %), 48,126 TRELLIS_FF (57 %), 101 DP16KD (48 %).
+Resources after synthesis and packing (release run of 1170d5c, seed 1): 46,831 LUT4,
+4,085 CCU2C, 715 TRELLIS_DPR16X4, 49,071 TRELLIS_FF, 101 DP16KD, 3 PLLs; packed
+61,971 TRELLIS_COMB (74 %), 49,050 TRELLIS_FF (58 %), 101 DP16KD (48 %).
 Per-unit figures alone after the fifth round are in
 runs/2026-12-22-pnr-path-round5; the table below is of earlier trees. Tree of a253bdf: 46,317 LUT4, 4,095
 CCU2C, 714 TRELLIS_DPR16X4, 46,141 TRELLIS_FF, 105 DP16KD, 3 PLLs; packed
@@ -141,19 +143,15 @@ runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
 
 | Issue | Reason |
 |---|---|
-| no seed of the current tree (0ee26f9) meets every clock, and no release run has met its criterion of seed 1 and one other seed: b81c539 met every clock on seed 3 only; 0ee26f9 reached clk_core 80.65 and 72.66 MHz on seeds 2 and 3 | the failing paths are long routes in a congested device (74 % of TRELLIS_COMB): on 0ee26f9 a stream engine's CRC data share (13.76 ns, 12.65 ns of it routing) and capture port 0's store flag into the synchronous reset of its row register (12.40 ns, 11.0 ns routing). Every unit changed in the fifth round meets its target alone (runs/2026-12-22-pnr-path-round5) while the complete image is slower than b81c539; the placement moves with every netlist change. Seed 1 of b81c539 failed on the single link reset copy into the logger buffer's flush reset (-0.160 ns) and the SDRAM controller's write decode (-0.010 ns), neither changed since. Earlier rounds: runs/2026-12-22-pnr-fifo-go, runs/2026-12-22-pnr-four-seeds-routed, runs/2026-12-22-pnr-reset-copies, runs/2026-12-21-pnr-complete-routed |
-| router2 diverges on some seeds of every netlist: seeds 1 and 4 of 0ee26f9 (stopped at 5,400 s), seeds 2 and 4 of b81c539, three seeds of 05cef0a | overuse rises after about 90 iterations on a congested placement; timing-driven rip-up never finished (runs/2026-12-21-pnr-complete-routed) |
-| the release run fails on timing, so no bitstream of seed 1 exists | seed 3 of b81c539 packed; the release script packs the committed seed 1 only |
-| the analytic placer's placement of the complete image does not route | at 69 % router2 diverged from 1,877 to 2,283 overused wires after 34 iterations (seed 1), while the static placer's routed |
+| seed 2 of 1170d5c misses clk_link: 102.08 MHz (-1.796 ns) | one route of 7.20 ns from the training logic of link pair 13 (`words` through three LUT levels) into the clock enable of its `pass` register; 0.94 ns of the 9.80 ns is logic. The path is not changed yet; seeds 1, 3 and 4 meet every clock, so the release criterion holds (runs/release-1170d5c) |
+| router2 does not route the complete image reliably, and the flow uses router1, which takes 900 to 3,800 s a seed | router2 diverged on every seed of 48f796d, with its alternative weights and with the heap placer too (runs/2026-12-22-router-choice), and on half the seeds of earlier netlists; router1 routed all four seeds of 1170d5c, seed 3 in 3,814 s |
+| the analytic placer's placement of the complete image does not route | with its defaults it found no legal place for a capture port flip-flop (seed 1 of 48f796d); at density 0.8 without its cell timeout router2 reached 735 and 458 overused wires on seeds 1 and 2 and then diverged (runs/2026-12-22-router-choice); not tried with router1 |
 | the stream checker takes about 29,740 LUT4 sites (four times one engine alone) against the estimate of 28,800 for sixteen units, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths); the four-engine block was not run alone at this commit |
 | an engine falls behind when several of its streams meet in one core word with short frames | each engine's extra parsing passes must average at most 5.33 per MTP less the number of its streams whose slot runs meet in a word (up to 3 after deletions); a word that meets a full buffer sets STREAM_STATUS bit 1 and the engine drops the open frame; the stream testbench's 10-symbol-frame case fails at five times its length |
 | the capture unit takes 5,556 LUT4 sites and 20 block RAMs against 3,500 and 8 (the estimate includes the SDRAM controller) | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths) |
-| the manual's bounds of 8 link cycles for an arm and 6 for a stop to reach the link domain are not measured by a test | the logger tests check the captured words against a window of 96 front-end cycles before and 16 after the arm's register write; the packer now takes the request a register later together with the link word, so the words it starts and ends on are unchanged by construction |
 | the message engine takes 4,872 LUT4 sites against 2,500, and the link receiver 4,889 against 2,500 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
-| the manual gives no bound for the control core's mailbox commands | `reply_timing` measured up to 275.5 µs for SNAPSHOT_PERIOD 0, which the firmware answers only after the snapshot in progress, and checks it against its own limit of 1,000 µs |
 | the short forms of the control tests run several tests after one bring-up, and some bench tasks drive the design's inputs from tasks kept out of line | the full list still runs each test alone from reset; in the message engine bench such a task once hid register writes from the combinational decode, which one process of its own now drives, while `host_access` of the cpu bench and three tasks of the engine bench still drive inputs that way with logs identical to the inlined build |
 | memory read-during-write is assumed, not checked, in several RAMs marked `no_rw_check` | the stream counters' frozen RAM and register image, the message engine's topology memory (a port-A write and a port-B read of one word in one cycle) and its boxes, return an undefined word when an address is read in the cycle it is written; the design never reads such a word by construction, which only private testbench runs with forced values on colliding reads exercised; a source that reads DOWN_REP or UP_REQ before their flag is set can get one undefined byte |
-| the stream unit testbench never sets a time window with one bound at 0 | a fault in the window-enable flag passes it |
 | the testbench is built with Verilator's life analysis off (`-fno-life`) and IMPURE warnings off | Verilator 5.046 folds a variable that a loop with a timing control and a break changes into its value before the loop; with out-of-line tasks, IMPURE only notes their use of module variables |
 | the four-state run uses one idealised front end and the design as read_slang elaborates it | Icarus cannot parse parts of the RTL; no lane skew, drift, start phase or header errors, no capture, logger, dumps, AUX or control-core commands, and FRAMES is checked for at least one frame rather than against the model |
 | several synchronizers have no row of their own in the crossing table, and the training progress crossing is bounded at 11.1 ns by the check against 8.0 ns in the table | `u_mode_sync`, `u_state_sync`, `u_request_sync`, the running flags and the link receiver's realign, eye, retry and header-error synchronizers are checked as two flip-flops under their group's row; the Gray coding of the progress count is not proved over one cycle (routed 1.73 ns) |
@@ -168,4 +166,4 @@ runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
 | the block RAM model's bit order between a narrow port and an 18-bit port is that of synth_ecp5's arrangement | no available document gives the hardware's order; the model is checked against synthesis only (runs/2026-12-22-bram-model) |
 | the raw logger packer's link_valid path, the asynchronous FIFO's combinational read level (6 to 7.5 LUT levels) and the stream engines' counter index (156 loads) are not shortened | they were not on the failing paths of the last routed seeds; link_valid failed by 1.47 ns on seed 4 of 9241750 |
 | the capture unit still has 187 register inputs more than six LUT levels deep | counted in the fifth round on the unit alone, which met its target; which logic they belong to was not recorded, and they were not cut (runs/2026-12-22-pnr-path-round5) |
-| `make tb` passes six jobs to its sub-make whatever JOBS is given | fixed value in the Makefile |
+| the arm bound of 8 link cycles has no margin left, and `logger_arm_stop` does not catch one added register on the request path | simulation gives 7, with the request seen at 5 and the configuration record's FIFO the slower path; a two-flop synchronizer that resolves a cycle late in hardware makes it 8, and one added stage leaves the arm at 7 and the stop at 4, inside both bounds |
