@@ -442,16 +442,23 @@
   // straight into the topology memory; returns the path taken
   string topology_path = "mailbox";
 
+  // time of the last command from before its ring write leaves the host to
+  // the response of the poll that shows done, -1 if it never finished
+  real mailbox_done_us = -1.0;
+
   task automatic mailbox_command(input int command, input int argument, input real limit_us, output int result);
     /*verilator no_inline_task*/
     int unsigned data;
-    real waited;
+    real waited, start;
     result = -1;
+    mailbox_done_us = -1.0;
     write_reg(MAILBOX_COMMAND, command);
     write_reg(MAILBOX_ARGUMENT, argument);
+    start = now_us();
     write_reg(MAILBOX_STATUS, 32'h1);
     wait_register(MAILBOX_STATUS, 32'h3, 32'h2, limit_us, waited);
     if (waited < 0.0) return;
+    mailbox_done_us = now_us() - start;
     read_reg(MAILBOX_RESULT, data);
     result = data;
   endtask
@@ -1036,27 +1043,17 @@
   real mailbox_bound_us [7] = '{310.0, 4850.0, 640.0, 640.0, 610.0, 310.0, 310.0};
   real mailbox_worst_us [7] = '{default: 0.0};
 
-  // timed from before the ring write leaves the host to the response of the
-  // poll that shows done, so both USB transfers count against the bound
+  // both USB transfers of the ring and the last poll count against the bound
   task automatic timed_mailbox_command(input int command, input int argument, output int result);
     /*verilator no_inline_task*/
-    int unsigned data;
-    real start, waited, done_us, bound_us = mailbox_bound_us[command];
+    real bound_us = mailbox_bound_us[command];
     if (inject == "mailbox_bound") bound_us /= 4.0;
-    result = -1;
-    write_reg(MAILBOX_COMMAND, command);
-    write_reg(MAILBOX_ARGUMENT, argument);
-    start = now_us();
-    write_reg(MAILBOX_STATUS, 32'h1);
-    wait_register(MAILBOX_STATUS, 32'h3, 32'h2, 2.0 * mailbox_bound_us[command], waited);
-    if (waited < 0.0) return;
-    done_us = now_us() - start;
-    if (done_us > mailbox_worst_us[command]) mailbox_worst_us[command] = done_us;
-    if (done_us > bound_us)
-      error($sformatf("mailbox command %0d done %0.1f us after the ring, over its bound of %0.1f us", command, done_us,
-                      bound_us));
-    read_reg(MAILBOX_RESULT, data);
-    result = data;
+    mailbox_command(command, argument, 2.0 * mailbox_bound_us[command], result);
+    if (mailbox_done_us < 0.0) return;
+    if (mailbox_done_us > mailbox_worst_us[command]) mailbox_worst_us[command] = mailbox_done_us;
+    if (mailbox_done_us > bound_us)
+      error($sformatf("mailbox command %0d done %0.1f us after the ring, over its bound of %0.1f us", command,
+                      mailbox_done_us, bound_us));
   endtask
 
   task automatic test_reply_timing();

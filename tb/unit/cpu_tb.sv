@@ -420,6 +420,30 @@ module cpu_tb;
     return crc;
   endfunction
 
+  // description bytes of a node list and its EDIDs, in the manual's layout
+  function automatic void encode_nodes(input node_t list [$], input int edids, output byte unsigned bytes [$]);
+    int length = 16 + list.size() * 96 + edids * 256;
+    bytes = '{8'h54, 8'h4F, 8'h50, 8'h4F, 8'd1, 8'(list.size()), 8'(edids), 8'd0};
+    for (int i = 0; i < 4; i++) bytes.push_back(8'(length >> (8 * i)));
+    for (int i = 0; i < 4; i++) bytes.push_back(8'd0);
+    foreach (list[n]) begin
+      bytes.push_back(list[n].kind);
+      bytes.push_back(list[n].ports);
+      bytes.push_back(list[n].revision);
+      bytes.push_back(list[n].edid);
+      for (int i = 0; i < 16; i++) bytes.push_back(guid_byte(n, i));
+      bytes.push_back(8'(list[n].pbn));
+      bytes.push_back(8'(list[n].pbn >> 8));
+      bytes.push_back(list[n].sdp);
+      bytes.push_back(list[n].parent);
+      bytes.push_back(list[n].port);
+      bytes.push_back(list[n].plugged);
+      for (int i = 26; i < 32; i++) bytes.push_back(8'd0);
+    end
+    foreach (list[n]) for (int i = 0; i < 64; i++) bytes.push_back(dpcd_byte(n, i));
+    for (int e = 0; e < edids; e++) for (int i = 0; i < 256; i++) bytes.push_back(edid_byte(e, i));
+  endfunction
+
   task automatic define_topology();
     /*verilator no_inline_task*/
     nodes[0] = '{kind: 2, ports: 4, revision: 8'h12, edid: 8'hFF, parent: 8'hFF, port: 0, plugged: 1, sdp: 8'h11, pbn: 2560};
@@ -428,28 +452,11 @@ module cpu_tb;
     nodes[3] = '{kind: 3, ports: 0, revision: 8'h12, edid: 1,     parent: 2,     port: 1, plugged: 0, sdp: 8'h11, pbn: 800};
     nodes[4] = '{kind: 3, ports: 0, revision: 8'h12, edid: 8'hFF, parent: 2,     port: 2, plugged: 1, sdp: 8'h11, pbn: 700};
 
-    description = '{8'h54, 8'h4F, 8'h50, 8'h4F, 8'd1, 8'(NODE_COUNT), 8'(EDID_COUNT), 8'd0};
     begin
-      int length = 16 + NODE_COUNT * 96 + EDID_COUNT * 256;
-      for (int i = 0; i < 4; i++) description.push_back(8'(length >> (8 * i)));
-      for (int i = 0; i < 4; i++) description.push_back(8'd0);
+      node_t list [$];
+      foreach (nodes[n]) list.push_back(nodes[n]);
+      encode_nodes(list, EDID_COUNT, description);
     end
-    for (int n = 0; n < NODE_COUNT; n++) begin
-      description.push_back(nodes[n].kind);
-      description.push_back(nodes[n].ports);
-      description.push_back(nodes[n].revision);
-      description.push_back(nodes[n].edid);
-      for (int i = 0; i < 16; i++) description.push_back(guid_byte(n, i));
-      description.push_back(8'(nodes[n].pbn));
-      description.push_back(8'(nodes[n].pbn >> 8));
-      description.push_back(nodes[n].sdp);
-      description.push_back(nodes[n].parent);
-      description.push_back(nodes[n].port);
-      description.push_back(nodes[n].plugged);
-      for (int i = 26; i < 32; i++) description.push_back(8'd0);
-    end
-    for (int n = 0; n < NODE_COUNT; n++) for (int i = 0; i < 64; i++) description.push_back(dpcd_byte(n, i));
-    for (int e = 0; e < EDID_COUNT; e++) for (int i = 0; i < 256; i++) description.push_back(edid_byte(e, i));
   endtask
 
   task automatic write_description(input logic corrupt);
@@ -739,40 +746,23 @@ module cpu_tb;
   // and node 15 where the case puts it.
   task automatic write_largest_topology(input byte unsigned kind, input byte unsigned parent, input byte unsigned port);
     /*verilator no_inline_task*/
-    byte unsigned bytes [$];
-    int length = 16 + 32 * 96 + 16 * 256;
-
-    bytes = '{8'h54, 8'h4F, 8'h50, 8'h4F, 8'd1, 8'd32, 8'd16, 8'd0};
-    for (int i = 0; i < 4; i++) bytes.push_back(8'(length >> (8 * i)));
-    for (int i = 0; i < 4; i++) bytes.push_back(8'd0);
+    node_t list [$];
     for (int n = 0; n < 32; n++) begin
-      bytes.push_back(n == 15 ? kind : 8'd2);
-      bytes.push_back(n == 15 && kind == 8'd3 ? 8'd0 : 8'd15);
-      bytes.push_back(8'h14);
-      bytes.push_back(8'hFF);
-      for (int i = 0; i < 16; i++) bytes.push_back(guid_byte(n, i));
-      bytes.push_back(8'hE8);
-      bytes.push_back(8'h03);
-      bytes.push_back(8'h11);
-      if (n == 0) begin
-        bytes.push_back(8'hFF);
-        bytes.push_back(8'd0);
-      end else if (n == 15) begin
-        bytes.push_back(parent);
-        bytes.push_back(port);
-      end else begin
-        bytes.push_back(n < 15 ? 8'(n - 1) : n < 30 ? 8'(n - 16) : 8'(n - 30));
-        bytes.push_back(n < 15 ? 8'd1 : n < 30 ? 8'd2 : 8'd3);
+      node_t node = '{kind: 2, ports: 15, revision: 8'h14, edid: 8'hFF, parent: 8'hFF, port: 0, plugged: 1, sdp: 8'h11,
+                      pbn: 1000};
+      if (n == 15) begin
+        node.kind   = kind;
+        node.ports  = kind == 8'd3 ? 8'd0 : 8'd15;
+        node.parent = parent;
+        node.port   = port;
+      end else if (n > 0) begin
+        node.parent = n < 15 ? 8'(n - 1) : n < 30 ? 8'(n - 16) : 8'(n - 30);
+        node.port   = n < 15 ? 8'd1 : n < 30 ? 8'd2 : 8'd3;
       end
-      bytes.push_back(8'd1);
-      for (int i = 26; i < 32; i++) bytes.push_back(8'd0);
+      list.push_back(node);
     end
-    for (int n = 0; n < 32; n++) for (int i = 0; i < 64; i++) bytes.push_back(dpcd_byte(n, i));
-    for (int e = 0; e < 16; e++) for (int i = 0; i < 256; i++) bytes.push_back(edid_byte(e, i));
-
-    host_write(CPU_MEMORY_ADDRESS, 32'h00014000);
-    for (int i = 0; i < bytes.size(); i += 4)
-      host_write(CPU_MEMORY_DATA, {bytes[i + 3], bytes[i + 2], bytes[i + 1], bytes[i]});
+    encode_nodes(list, 16, description);
+    write_description(1'b0);
   endtask
 
   task automatic load_largest_topology();

@@ -162,6 +162,13 @@ struct Reference {
 // a window on by one bound alone, the other bound written as 0
 enum class OneBound { none, minimum_zero, maximum_zero };
 
+// the bound that is not 0 is the nominal interval
+void set_one_bound(OneBound bound, uint64_t nominal, uint32_t& minimum, uint32_t& maximum) {
+  if (bound == OneBound::none) return;
+  minimum = bound == OneBound::minimum_zero ? 0 : static_cast<uint32_t>(nominal);
+  maximum = bound == OneBound::maximum_zero ? 0 : static_cast<uint32_t>(nominal);
+}
+
 struct Scenario {
   std::string name;
   SlotTable table;
@@ -644,20 +651,8 @@ int tb_case_begin(int index) {
     s.unit.line_time_min = static_cast<uint32_t>(line_nominal > 2 ? line_nominal - 2 : 1);
     s.unit.line_time_max = static_cast<uint32_t>(line_nominal + 1);
   }
-  if (s.frame_bound == OneBound::minimum_zero) {
-    s.unit.frame_time_min = 0;
-    s.unit.frame_time_max = static_cast<uint32_t>(frame_nominal);
-  } else if (s.frame_bound == OneBound::maximum_zero) {
-    s.unit.frame_time_min = static_cast<uint32_t>(frame_nominal);
-    s.unit.frame_time_max = 0;
-  }
-  if (s.line_bound == OneBound::minimum_zero) {
-    s.unit.line_time_min = 0;
-    s.unit.line_time_max = static_cast<uint32_t>(line_nominal);
-  } else if (s.line_bound == OneBound::maximum_zero) {
-    s.unit.line_time_min = static_cast<uint32_t>(line_nominal);
-    s.unit.line_time_max = 0;
-  }
+  set_one_bound(s.frame_bound, frame_nominal, s.unit.frame_time_min, s.unit.frame_time_max);
+  set_one_bound(s.line_bound, line_nominal, s.unit.line_time_min, s.unit.line_time_max);
   if (s.set_windows) {
     s.unit.frame_time_min = s.windows[0];
     s.unit.frame_time_max = s.windows[1];
