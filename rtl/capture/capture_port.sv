@@ -153,15 +153,26 @@ module capture_port (
     end
   end
 
-  // marker fields are loaded through the register reset, and only the lost
-  // count passes a multiplexer in front of the block ram
-  always_ff @(posedge clk_core) begin
-    if (store_marker) write_row <= {135'd0, FILL};
-    else              write_row <= cap_symbols;
+  // the row is registered as it comes and the marker decision in a flag of
+  // its own, four copies of 36 loads each; a marker row is zeroed behind the
+  // register, so the decision drives no wide reset, and only the lost count
+  // passes a multiplexer in front of the block ram
+  logic [3:0]   row_marker;
+  logic [143:0] store_row;
+
+  always_ff @(posedge clk_core) write_row <= cap_symbols;
+
+  for (genvar c = 0; c < 4; c++) begin : g_marker
+    (* keep *)
+    always_ff @(posedge clk_core) row_marker[c] <= store_marker;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_store_row
+    assign store_row[36*c +: 36] = row_marker[c] ? (c == 0 ? {27'd0, FILL} : 36'd0) : write_row[36*c +: 36];
   end
 
   always_ff @(posedge clk_core) begin
-    if (write_pending) mem[write_addr] <= write_row[143:36];
+    if (write_pending) mem[write_addr] <= store_row[143:36];
   end
 
   logic                  head_pending, head_marker;
@@ -175,7 +186,7 @@ module capture_port (
 
   always_ff @(posedge clk_core) begin
     head_addr   <= write_addr;
-    head_row    <= write_row[35:0];
+    head_row    <= store_row[35:0];
     head_marker <= count_marker;
   end
 

@@ -69,7 +69,7 @@ module link_pair (
   logic [5:0] words;
   logic [1:0] tail, trailing;
   logic [2:0] leading;
-  logic       reached, broken;
+  logic       reached, broken, passed;
 
   always_comb begin
     leading = 3'd0;
@@ -84,13 +84,17 @@ module link_pair (
     broken  = (correct != 4'hF);
   end
 
+  // the result leaves through a register of its own, so that the enable
+  // logic of passed stays beside the pair while the training logic that
+  // collects all 20 results may be placed anywhere; the training logic reads
+  // it two cycles after the last check
   always_ff @(posedge clk) begin
     if (check_clear) begin
-      words <= WORDS_0;
-      tail  <= '0;
-      pass  <= 1'b0;
+      words  <= WORDS_0;
+      tail   <= '0;
+      passed <= 1'b0;
     end else if (check_enable) begin
-      if (reached) pass <= 1'b1;
+      if (reached) passed <= 1'b1;
       if (broken) begin
         words <= WORDS_0;
         tail  <= trailing;
@@ -99,6 +103,8 @@ module link_pair (
       end
     end
   end
+
+  always_ff @(posedge clk) pass <= passed;
 
   // delay steps
   always_ff @(posedge clk or posedge rst) begin

@@ -384,7 +384,9 @@ module link_train #(
       if (eye_rotate) pass_seen <= {1'b0, pass_seen[PAIRS-1:1]};
 
       // tracking of the tap just dwelt on
-      tap_end <= (state == T_SCAN && sub == 8'd0 && tap != 7'd0) || (state == T_SCAN_LAST && count == 14'd0);
+      // the pairs' results are final a cycle after the dwell and reach
+      // pass through one more register, so the tap ends a cycle later
+      tap_end <= (state == T_SCAN && sub == 8'd1 && tap != 7'd0) || (state == T_SCAN_LAST && count == 14'd1);
       if (tap_end) begin
         pass_seen <= pass;
         tracking  <= 1'b1;
