@@ -11,6 +11,7 @@
 #define EDID_BYTES          256u
 #define NONE                0xFFu
 #define MAX_BRANCH_DEPTH    14u
+#define PORTS               15u
 
 #define KIND_BRANCH         2u
 #define KIND_SINK           3u
@@ -39,7 +40,7 @@ struct node {
 
 static uint8_t records[NODES][RECORD_BYTES];
 static struct node nodes[NODES];
-static uint8_t children[NODES][15];
+static uint8_t children[NODES][PORTS];
 static unsigned node_count;
 static int loaded;
 
@@ -76,7 +77,7 @@ static uint8_t port_entry(unsigned parent, unsigned port, uint8_t *child)
 
 static void build_ports(unsigned n)
 {
-    for (unsigned p = 0; p < 15; p++) {
+    for (unsigned p = 0; p < PORTS; p++) {
         uint8_t child = NONE;
         uint8_t flags = 0;
         if (nodes[n].kind == KIND_BRANCH && p < records[n][1])
@@ -119,7 +120,7 @@ static uint32_t check_description(void)
         uint8_t kind = entry[0], ports = entry[1], edid = entry[3];
         if (kind != KIND_BRANCH && kind != KIND_SINK)
             return RESULT_BAD_NODE;
-        if (kind == KIND_BRANCH && (ports < 2 || ports > 15))
+        if (kind == KIND_BRANCH && (ports < 2 || ports > PORTS))
             return RESULT_BAD_NODE;
         if (kind == KIND_SINK && ports != 0)
             return RESULT_BAD_NODE;

@@ -153,7 +153,7 @@ def number(value, digits=3):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
-def write_record(record, commit, timing, budgets, crossings, tests, elapsed):
+def write_record(record, commit, timing, budgets, crossings, units, tests, elapsed):
     folder = os.path.join(ROOT, "runs", f"release-{commit}")
     os.makedirs(folder, exist_ok=True)
     lines = [f"# Release run {commit}", ""]
@@ -186,6 +186,16 @@ def write_record(record, commit, timing, budgets, crossings, tests, elapsed):
         rows = [[kind, f"{v['used']:,}", f"{v['available']:,}", f"{100.0 * v['used'] / v['available']:.1f} %"]
                 for kind, v in sorted(data["utilization"].items()) if v["used"] and v["available"]]
         lines += [table(["Cell", "Used", "Available", "Share"], rows), ""]
+
+    if units:
+        lines += ["## Units", "", "Cells of the synthesized image by the top-level instance in their names, "
+                  "beside the requirements' estimates. LUT4 equivalent is LUT4 plus two per CCU2C and per "
+                  "DPR16X4.", ""]
+        rows = [[row["unit"], f"{row['lut_equivalent']:,}", "-" if row["lut_estimate"] is None
+                 else f"{row['lut_estimate']:,}", f"{row['ff']:,}", row["dp16kd"],
+                 "-" if row["ram_estimate"] is None else row["ram_estimate"]]
+                for row in units["rows"] + [dict(units["total"], unit="total")]]
+        lines += [table(["Unit", "LUT4 equivalent", "Estimate", "FF", "DP16KD", "Estimate"], rows), ""]
 
     lines += ["## Interface budgets", ""]
     rows = []
@@ -284,6 +294,10 @@ def main():
 
     code = run("make --no-print-directory synth", os.path.join(OUT, "synth.log"), 3600)
     synthesized = record.add("synthesis", code == 0, "" if code == 0 else f"exit {code}, see {OUT}/synth.log")
+    units = None
+    if synthesized:
+        units, _ = script_check(record, "utilisation per unit",
+                                "python3 scripts/unit_utilisation.py build/synth/moreen_top.json", "units")
 
     tests = {}
     bench = threading.Thread(target=testbench, args=(record, tests, args.tb_timeout))
@@ -319,7 +333,7 @@ def main():
         record.add("place and route", False, "not run, synthesis failed")
 
     bench.join()
-    commit_folder = write_record(record, commit, timing, budgets, crossings, tests,
+    commit_folder = write_record(record, commit, timing, budgets, crossings, units, tests,
                                  (datetime.datetime.now() - start).total_seconds())
     png = os.path.join(commit_folder, "placement.png")
     code = run(f"python3 scripts/placement_png.py build/pnr/seed{COMMITTED_SEED}/placed.svg {png}",

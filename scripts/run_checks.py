@@ -29,6 +29,9 @@ CHECKS = {
     "synth": ("make --no-print-directory synth", None),
     "pack": ("make --no-print-directory pack", None),
     "cdc": ("make --no-print-directory cdc", None),
+    "utilisation": ("python3 scripts/unit_utilisation.py build/synth/moreen_top.json", None),
+    "utilisation-unknown": ("python3 scripts/unit_utilisation.py tests/cases/units/unknown_instance.json",
+                            "FAIL u_mystery: instance of no unit"),
     "units": ("python3 tb/unit/run_units.py", None),
     "host": ("python3 -m unittest discover -s tests/cases/host", None),
     "tb": ("make --no-print-directory tb", None),
@@ -45,7 +48,7 @@ FIRST = {
 # each inner list runs in order, the lists side by side
 SETS = {
     "ci": [["tools", "lint", "pins", "pins-bad", "gearing", "gearing-missing", "gearing-late",
-            "cdc-case", "cdc-planted", "model", "common", "host", "units", "bram", "bram-planted"], ["synth", "pack", "cdc"], ["tb"], ["faults"]],
+            "cdc-case", "cdc-planted", "model", "common", "host", "units", "bram", "bram-planted"], ["synth", "pack", "cdc", "utilisation", "utilisation-unknown"], ["tb"], ["faults"]],
     # cheap checks first, so that a fault they catch never builds the testbench
     "fault": [["pins", "lint", "common", "tb-fast"]],
 }
