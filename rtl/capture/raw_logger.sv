@@ -140,6 +140,7 @@ module raw_logger (
 
   // register access, decoded in a first cycle and answered in the second
   logic        access, write_control, write_burst, write_start, arm, stop;
+  logic        arm_request, stop_request;
   logic        burst_zero, burst_over;
   logic [7:0]  access_addr;
   logic [23:0] access_data;
@@ -149,6 +150,8 @@ module raw_logger (
     if (rst_sdram) begin
       access        <= 1'b0;
       write_control <= 1'b0;
+      arm_request   <= 1'b0;
+      stop_request  <= 1'b0;
       write_burst   <= 1'b0;
       write_start   <= 1'b0;
       access_addr   <= '0;
@@ -158,6 +161,8 @@ module raw_logger (
     end else begin
       access        <= reg_req && reg_addr[15:8] == 8'h03;
       write_control <= reg_req && reg_write && reg_addr == 16'h0300;
+      arm_request   <= reg_req && reg_write && reg_addr == 16'h0300 && reg_wdata[0] && !reg_wdata[3];
+      stop_request  <= reg_req && reg_write && reg_addr == 16'h0300 && reg_wdata[1];
       write_burst   <= reg_req && reg_write && reg_addr == 16'h0304;
       write_start   <= reg_req && reg_write && reg_addr == 16'h0314;
       access_addr   <= reg_addr[7:0];
@@ -167,10 +172,18 @@ module raw_logger (
     end
   end
 
-  assign arm  = write_control && access_data[0] && !access_data[3] && state == C_IDLE;
-  assign stop = write_control && access_data[1] && state != C_IDLE;
+  // arm and stop are decoded a cycle ahead, so they are one LUT from the
+  // state. log_busy is registered because its loads are across the die and
+  // would draw the state decode away from the control logic; a later dump
+  // command follows the write's acknowledge, which leaves several cycles
+  // after log_busy has followed the state
+  assign arm  = arm_request && state == C_IDLE;
+  assign stop = stop_request && state != C_IDLE;
 
-  assign log_busy  = state != C_IDLE;
+  always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+    if (rst_sdram) log_busy <= 1'b0;
+    else           log_busy <= state != C_IDLE;
+  end
   assign log_ring  = ring;
   assign log_start = cfg_start;
 

@@ -87,11 +87,24 @@ module link_rx (
 
   // retry mode, stable from before the link reset is asserted until the next
   // attempt ends, so its synchronizer is reset at power-on only
-  logic retry_core, keep_eye_core, retry_mode, keep_eye_mode;
+  logic retry_core, keep_eye_core, retry_seen, keep_eye_seen, retry_mode, keep_eye_mode;
 
   sync_bits #(.WIDTH(2)) u_mode_sync (
-    .clk(clk_link), .rst(rst_link_por), .d({retry_core, keep_eye_core}), .q({retry_mode, keep_eye_mode})
+    .clk(clk_link), .rst(rst_link_por), .d({retry_core, keep_eye_core}), .q({retry_seen, keep_eye_seen})
   );
+
+  // the synchronizer is drawn towards its source in the core domain, so the
+  // mode is registered again beside the training logic; the extra cycle
+  // falls inside the link reset that follows every mode change
+  always_ff @(posedge clk_link or posedge rst_link_por) begin
+    if (rst_link_por) begin
+      retry_mode    <= 1'b0;
+      keep_eye_mode <= 1'b0;
+    end else begin
+      retry_mode    <= retry_seen;
+      keep_eye_mode <= keep_eye_seen;
+    end
+  end
 
   // training and alignment
   logic [79:0]  train_word;
