@@ -355,7 +355,7 @@ def main():
         ("Bitstream", f"{OUT}/ecppack.log", None, 6),
     ])
     # the summary is rewritten so that it also lists the placement picture check
-    write_record(record, commit, timing, budgets, crossings, tests,
+    write_record(record, commit, timing, budgets, crossings, units, tests,
                  (datetime.datetime.now() - start).total_seconds())
     failed = [name for name, passed, _ in record.checks if not passed]
     print(f"record written to {os.path.relpath(commit_folder, ROOT)}; {len(record.checks) - len(failed)} passed, "

@@ -52,7 +52,8 @@ testbenches (demux, stream engines, statistics, capture, message engine,
 host dump, control core self-test and firmware), runs the top-level
 testbench on its short list, synthesizes the whole design with the firmware
 loaded, packs it for the LFE5U-85F-8BG554, checks every clock crossing of
-the synthesized netlist, and applies each planted fault of
+the synthesized netlist, tabulates its cells per unit beside the estimates
+(and checks that a cell of no unit fails the table), and applies each planted fault of
 `faults/table.csv` to a copy, which the checks must catch. It ends with one
 line `N passed, M failed`.
 
@@ -75,23 +76,23 @@ with picolibc 1.8.10 from Debian, and rumur 2025.02.02 from Debian for
 ## Status
 
 The complete image is built, tested in simulation, and placed and routed at
-full size. The release run of 1170d5c met every clock with hold on seeds 1,
-3 and 4 (clk_core 100.49, 99.17 and 94.01 MHz) together with the USB and
-SDRAM budgets, the 80 gearing paths and the clock crossings, and packed the
-bitstream of seed 1. It also passed the full list (73 of 73), 91.8 % line
-coverage, the gate-level smoke test and the four-state run
-(runs/release-1170d5c). Seed 2 missed clk_link by one route into a link
-pair's clock enable. Earlier release runs routed with router2, which diverged
-on half the seeds or more, and none met its criterion (runs/release-48f796d,
-runs/2026-12-22-router-choice). Figures name the commit or run that made
-them.
+full size. The release run of fd79f32 met every clock with hold on all four
+seeds (clk_core 102.82, 94.80, 104.95 and 109.83 MHz against 90 MHz)
+together with the USB and SDRAM budgets, the 80 gearing paths and the clock
+crossings, packed the bitstream of seed 1, and passed the full list (73 of
+73), 91.8 % line coverage, the gate-level smoke test and the four-state run
+(runs/release-fd79f32). The script itself stopped with an error after its
+last check, in a second rewrite of the summary, which is mended since. The
+paths that failed on three seeds of the release run of b3e6460 were cut in
+fd79f32 (runs/release-b3e6460). Two further seeds of fd79f32 miss clk_link
+(known issues). Figures name the commit or run that made them.
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
 | every unit of the product in the image | link receiver, demux and slot table, sixteen streams in four checker engines, message engine, control core, capture and SDRAM controller, host bridge and register bus, statistics and event log | commit c07bff2 |
-| the complete image places and routes on the device | seeds 1 to 4 of 1170d5c route with the static placer and router1 (router1 times 1,680, 1,919, 3,814 and 899 s); hold met on every clock of every seed (0.359 ns) | release run of 1170d5c |
+| the complete image places and routes on the device | seeds 1 to 4 of fd79f32 route with the static placer and router1 (router1 times 616, 498, 496 and 436 s); hold met on every clock of every seed (0.317 ns at least) | release run of fd79f32 |
 | 1.08 Gsymbol/s through the 16-symbol core with sixteen streams, and with one stream in all 63 slots, no lane FIFO overflow | `full_rate_16` and `full_rate_63` pass, every counter of every unit equal to the model's, with planted CRC errors; full forms over 501 µs of link time (two SR periods, 3,074 and 2,890 MTPs received, 3,547 and 3,360 probed) | full forms in the release run of 05cef0a; short forms in CI |
 | a slot-allocation change takes effect on the marked MTP for all sixteen streams together, no mixed table | `act_switches` full form: 1,000 switches in 26.8 ms of link time (670 new, 577 resized, 303 deleted, 245 reused, 45 cleared, 188 rejected allocations), 113,351 MTPs probed at every stream engine's input with one table and one epoch each, 0 stream unit counters different from the model | full form in the release run of 05cef0a; short form in CI |
 | directed tests of the review table | `act_unit_reuse`, `loss_marker_streams`, `late_switch`, `back_to_back_act`, `write_in_mtp`, `stale_updated` pass in their full forms | full forms in the release run of 05cef0a; short forms in CI |
@@ -104,52 +105,59 @@ them.
 | a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` full forms at all four corners, 40 of 40 each: the next frame starts at most 19.9909 µs after the lost one, within 20.0020 µs; busy form ends 22.82 µs after it against 35.65 µs | full forms in the release run of 05cef0a; two corners in CI |
 | the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep`, `lost_irq_frame`, `two_announcements` pass; all 19 control-section entries of the full list pass | CI short list; full list in the release run of 05cef0a |
 | an RV32I control core written here, with firmware in C built in CI | 161 self-test cases from the unprivileged specification pass; the firmware fills the topology memory, posts plug and unplug up requests and takes statistics snapshots in its unit testbench | unit testbenches in CI (d127cf0) |
-| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of 1170d5c (same figures as 0ee26f9); runs/2026-12-22-bram-model |
-| every clock met with hold on seed 1 and one other seed | met on seeds 1, 3 and 4 of 1170d5c: clk_core 100.49 / 99.17 / 94.01, clk_link 154.66 / 140.29 / 133.37, clk_sdram 131.54 / 155.13 / 149.84, clk_cpu 75.08 / 71.47 / 73.48, clk_usb 93.57 / 93.93 / 93.65 MHz; worst setup slack 0.398 ns (clk_sdram, seed 1), hold 0.359 ns; bitstream of seed 1 packed | release run of 1170d5c |
-| gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on all four seeds (worst setup slack 3.358 ns, seed 3; worst hold 0.058 ns, seed 1); the check fails on a missing and a late path | release run of 1170d5c |
-| USB and SDRAM budgets on the routed image | seed 1: USB output setup 0.806 ns, input setup 1.678 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget); passed on all four seeds | release run of 1170d5c |
-| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on all four seeds; a case with three planted faults fails on each | release run of 1170d5c; structural check in CI |
-| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of 1170d5c |
-| every mailbox command done within the manual's bound | `reply_timing` at the pins: PING 200.8, SNAPSHOT_PERIOD 203.4 and SNAPSHOT 403.3 µs against 310, 310 and 610 µs; control-core bench: every command within its bound with snapshots at a 1 µs period, LOAD_TOPOLOGY of 32 branches 3,894 µs against 4,850 µs; both fail with the bounds divided by four or a delay loop in the firmware | full list in the release run of 1170d5c; unit bench in CI (68629de) |
-| the logger's arm and stop reach the link domain within the manual's 8 and 6 link cycles | `logger_arm_stop`: first startable word 7 and last stored word 3 link cycles after the write, over 12 trials covering 8 of 8 eighths of the link cycle (48 in the full form); fails with a bound of 1 and with two more synchronizer stages | CI short list (68629de); full form in the release run of 1170d5c |
+| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of fd79f32 (same figures as 0ee26f9); runs/2026-12-22-bram-model |
+| every clock met with hold on seed 1 and one other seed | met on all four seeds of fd79f32: clk_core 102.82 / 94.80 / 104.95 / 109.83, clk_link 152.46 / 152.11 / 147.73 / 137.16, clk_sdram 151.29 / 144.18 / 136.41 / 140.25, clk_cpu 73.02 / 74.12 / 70.64 / 69.83, clk_usb 91.71 / 91.93 / 88.75 / 80.52 MHz; worst setup slack 0.563 ns (clk_core, seed 2), hold 0.317 ns; bitstream of seed 1 packed | release run of fd79f32 |
+| gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on all four seeds (worst setup slack 3.924 ns, seed 3; worst hold 0.036 ns, seed 4); the check fails on a missing and a late path | release run of fd79f32 |
+| USB and SDRAM budgets on the routed image | seed 1: USB output setup 0.758 ns, input setup 1.770 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget); passed on all four seeds | release run of fd79f32 |
+| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on all four seeds; a case with three planted faults fails on each | release run of fd79f32; structural check in CI |
+| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of fd79f32 |
+| every mailbox command done within the manual's bound | `reply_timing` at the pins: PING 200.5, SNAPSHOT_PERIOD 203.3 and SNAPSHOT 403.3 µs against 310, 310 and 610 µs; control-core bench: every command within its bound with snapshots at a 1 µs period, LOAD_TOPOLOGY of 32 branches 3,894 µs against 4,850 µs; both fail with the bounds divided by four or a delay loop in the firmware | full list in the release run of fd79f32; unit bench in CI (68629de) |
+| the logger's arm and stop reach the link domain within the manual's 8 and 6 link cycles | `logger_arm_stop`: first startable word 7 and last stored word 3 link cycles after the write, over 12 trials covering 8 of 8 eighths of the link cycle (48 in the full form); fails with a bound of 1 and with two more synchronizer stages | CI short list (68629de); full form in the release run of fd79f32 |
 | time windows with one bound at 0 | stream unit bench cases 16 and 17 (frame minimum and line maximum at 0, and the reverse) match the model; an enable written as both bounds set fails them | unit bench in CI (68629de) |
 | CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 21 checks pass in 7 min 11 s (tools, firmware, lint, pins, gearing and crossing check cases, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list, synthesis, pack, structural crossing check, planted faults) | CI at a182e8f |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
-Resources after synthesis and packing (release run of 1170d5c, seed 1): 46,831 LUT4,
-4,085 CCU2C, 715 TRELLIS_DPR16X4, 49,071 TRELLIS_FF, 101 DP16KD, 3 PLLs; packed
-61,971 TRELLIS_COMB (74 %), 49,050 TRELLIS_FF (58 %), 101 DP16KD (48 %).
-Per-unit figures alone after the fifth round are in
-runs/2026-12-22-pnr-path-round5; the table below is of earlier trees. Tree of a253bdf: 46,317 LUT4, 4,095
-CCU2C, 714 TRELLIS_DPR16X4, 46,141 TRELLIS_FF, 105 DP16KD, 3 PLLs; packed
-61,467 TRELLIS_COMB (73 %), 46,120 TRELLIS_FF (55 %), 105 DP16KD (50 %). At
-d02e841 the same figures were 58,383 TRELLIS_COMB (69 %) and 43,023
-TRELLIS_FF. Per unit, out of context, as LUT4 sites in TRELLIS_COMB (units of
-8c494a3 from runs/2026-12-22-unit-paths; message engine and control core from
-runs/2026-12-21-area-round and runs/2026-12-21-ooc-units):
+Resources of the complete image at fd79f32, from its release run: 47,319
+LUT4, 4,087 CCU2C, 715 TRELLIS_DPR16X4, 49,112 TRELLIS_FF, 101 DP16KD, 3
+PLLs and no multipliers after synthesis; packed on seed 1, 62,463
+TRELLIS_COMB (74 %) and 49,091 TRELLIS_FF (58 %) of 83,640, and 101 of 208
+DP16KD (48 %). Per unit, `scripts/unit_utilisation.py` counts the
+synthesized cells by the top-level instance in their names (LUT4 equivalent
+is LUT4 plus two per CCU2C and per DPR16X4, so the total is 68.1 % of the
+device's LUT4 sites):
 
-| Unit | LUT4 sites | Estimate | FF | DP16KD | Estimate | Fmax alone, MHz (target) |
-|---|---|---|---|---|---|---|
-| link receiver | 4,889 | 2,500 | 4,165 | 8 | 8 | 123.9 / 134.2 (120), link domain 172.0 / 174.0 (166) |
-| demux and slot table | 4,628 | 5,000 | 8,540 | 0 | 4 | 145.1 / 156.4 (120) |
-| sixteen streams (four engines) | 29,740 (four times one engine alone) | 28,800 | 24,052 | 28 | 64 | one engine 155.2 / 158.5 (165) |
-| message engine | 4,872 | 2,500 | 2,120 | 14 | 16 | 133.6 / 133.3 (120) |
-| control core | 2,808 | 2,500 | 861 | 24 | 24 | 75.2 / 76.9 (67) |
-| capture, one port per stream engine | 5,556 | 3,500 | 3,705 | 20 | 8 | 130.2 / 135.6 (120) |
-| statistics and event log | 2,414 | 3,000 | 1,618 | 4 | 8 | 133.7 / 136.0 (120) |
+| Unit | LUT4 equivalent | Estimate | FF | DP16KD | Estimate |
+|---|---|---|---|---|---|
+| link receiver, deskew | 4,307 | 2,500 | 4,106 | 8 | 8 |
+| transport demux, slot table | 3,820 | 5,000 | 5,030 | 0 | 4 |
+| sixteen stream units (four engines) | 30,009 | 28,800 | 26,482 | 28 | 64 |
+| sideband message engine | 4,931 | 2,500 | 2,893 | 10 | 16 |
+| RISC-V control core | 2,627 | 2,500 | 763 | 24 | 24 |
+| capture, SDRAM controller and readout | 6,862 | 3,500 | 5,276 | 21 | 8 |
+| host bridge, register bus and top level | 1,550 | 2,500 | 1,940 | 1 | 4 |
+| statistics, event log | 1,734 | 3,000 | 1,402 | 4 | 8 |
+| raw link logger | 996 | - | 1,158 | 5 | - |
+| clocks and resets | 87 | - | 62 | 0 | - |
+| total | 56,923 | 50,300 | 49,112 | 101 | 136 |
+
+Each unit alone, placed and routed out of context, is in
+runs/2026-12-22-unit-paths (units of 8c494a3, Fmax against a third above
+each clock), runs/2026-12-22-pnr-path-round5, runs/2026-12-21-area-round and
+runs/2026-12-21-ooc-units.
 
 ### Known issues
 
 | Issue | Reason |
 |---|---|
-| seed 2 of 1170d5c misses clk_link: 102.08 MHz (-1.796 ns) | one route of 7.20 ns from the training logic of link pair 13 (`words` through three LUT levels) into the clock enable of its `pass` register; 0.94 ns of the 9.80 ns is logic. The path is not changed yet; seeds 1, 3 and 4 meet every clock, so the release criterion holds (runs/release-1170d5c) |
-| router2 does not route the complete image reliably, and the flow uses router1, which takes 900 to 3,800 s a seed | router2 diverged on every seed of 48f796d, with its alternative weights and with the heap placer too (runs/2026-12-22-router-choice), and on half the seeds of earlier netlists; router1 routed all four seeds of 1170d5c, seed 3 in 3,814 s |
+| seeds 5 and 6 of fd79f32, run beside its release, miss clk_link at 113.38 and 113.93 MHz | the head `eye[0]` of the training logic's ring of eye records is placed 4.6 and 5.1 ns of routing away from the tracking logic that computes the next record from it; why the placer draws it away was not traced, and hold, budgets and crossings were not checked on these seeds (runs/2026-12-23-seeds-5-6) |
+| the gearing outputs' hold margin is 0.036 to 0.242 ns on the four seeds of fd79f32, and seed 2 of b3e6460 missed it by 0.084 ns | the first fabric register is placed next to its gearing cell, 0.7 to 1.0 ns of routing, against the assumed 0.5 ns of clock skew that the check adds because nextpnr gives the global clock network no delay; nothing in the flow keeps a minimum delay on these paths (runs/release-b3e6460) |
+| router2 does not route the complete image reliably, and the flow uses router1, which took 900 to 3,800 s a seed on 1170d5c | router2 diverged on every seed of 48f796d, with its alternative weights and with the heap placer too (runs/2026-12-22-router-choice), and on half the seeds of earlier netlists; router1 routed all four seeds of 1170d5c (seed 3 in 3,814 s) and of fd79f32 (436 to 616 s) |
 | the analytic placer's placement of the complete image does not route | with its defaults it found no legal place for a capture port flip-flop (seed 1 of 48f796d); at density 0.8 without its cell timeout router2 reached 735 and 458 overused wires on seeds 1 and 2 and then diverged (runs/2026-12-22-router-choice); not tried with router1 |
-| the stream checker takes about 29,740 LUT4 sites (four times one engine alone) against the estimate of 28,800 for sixteen units, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths); the four-engine block was not run alone at this commit |
+| the sixteen stream units take 30,009 LUT4 equivalents in the image of fd79f32 against the estimate of 28,800, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths) |
 | an engine falls behind when several of its streams meet in one core word with short frames | each engine's extra parsing passes must average at most 5.33 per MTP less the number of its streams whose slot runs meet in a word (up to 3 after deletions); a word that meets a full buffer sets STREAM_STATUS bit 1 and the engine drops the open frame; the stream testbench's 10-symbol-frame case fails at five times its length |
-| the capture unit takes 5,556 LUT4 sites and 20 block RAMs against 3,500 and 8 (the estimate includes the SDRAM controller) | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths) |
-| the message engine takes 4,872 LUT4 sites against 2,500, and the link receiver 4,889 against 2,500 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
+| the capture with the SDRAM controller and readout takes 6,862 LUT4 equivalents and 21 block RAMs in the image of fd79f32, against 3,500 and 8 | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths), and zeroing a marker row behind the row register rather than through its reset added 526 LUT4 in b3e6460 (runs/release-b3e6460) |
+| the message engine takes 4,931 LUT4 equivalents against 2,500, and the link receiver 4,307 against 2,500, in the image of fd79f32 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
 | the short forms of the control tests run several tests after one bring-up, and some bench tasks drive the design's inputs from tasks kept out of line | the full list still runs each test alone from reset; in the message engine bench such a task once hid register writes from the combinational decode, which one process of its own now drives, while `host_access` of the cpu bench and three tasks of the engine bench still drive inputs that way with logs identical to the inlined build |
 | memory read-during-write is assumed, not checked, in several RAMs marked `no_rw_check` | the stream counters' frozen RAM and register image, the message engine's topology memory (a port-A write and a port-B read of one word in one cycle) and its boxes, return an undefined word when an address is read in the cycle it is written; the design never reads such a word by construction, which only private testbench runs with forced values on colliding reads exercised; a source that reads DOWN_REP or UP_REQ before their flag is set can get one undefined byte |
 | the testbench is built with Verilator's life analysis off (`-fno-life`) and IMPURE warnings off | Verilator 5.046 folds a variable that a loop with a timing control and a break changes into its value before the loop; with out-of-line tasks, IMPURE only notes their use of module variables |
