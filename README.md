@@ -114,7 +114,7 @@ fd79f32 (runs/release-b3e6460). Two further seeds of fd79f32 miss clk_link
 | every mailbox command done within the manual's bound | `reply_timing` at the pins: PING 200.5, SNAPSHOT_PERIOD 203.3 and SNAPSHOT 403.3 µs against 310, 310 and 610 µs; control-core bench: every command within its bound with snapshots at a 1 µs period, LOAD_TOPOLOGY of 32 branches 3,894 µs against 4,850 µs; both fail with the bounds divided by four or a delay loop in the firmware | full list in the release run of fd79f32; unit bench in CI (68629de) |
 | the logger's arm and stop reach the link domain within the manual's 8 and 6 link cycles | `logger_arm_stop`: first startable word 7 and last stored word 3 link cycles after the write, over 12 trials covering 8 of 8 eighths of the link cycle (48 in the full form); fails with a bound of 1 and with two more synchronizer stages | CI short list (68629de); full form in the release run of fd79f32 |
 | time windows with one bound at 0 | stream unit bench cases 16 and 17 (frame minimum and line maximum at 0, and the reverse) match the model; an enable written as both bounds set fails them | unit bench in CI (68629de) |
-| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 21 checks pass in 7 min 11 s (tools, firmware, lint, pins, gearing and crossing check cases, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list, synthesis, pack, structural crossing check, planted faults) | CI at a182e8f |
+| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 23 checks pass in 9 min 1 s (tools, firmware, lint, pins, gearing and crossing check cases, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list, synthesis, pack, structural crossing check, per-unit table and its failing case, planted faults) | CI at 9bb2ca5 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
