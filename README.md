@@ -64,7 +64,7 @@ Full-size runs are outside CI:
 | `make pnr SEED=n` | place and route one seed into `build/pnr/seedn/` |
 | `make pnr-check SEED=n` | per-clock setup and hold, USB and SDRAM budgets and clock crossings from that seed's routed delays |
 | `make bit` | bitstream of the committed seed (seed 1) |
-| `make release` | from a clean checkout: four seeds, budgets, gearing paths, crossings, the testbench's full list, coverage, gate-level smoke, four-state run, bitstream; writes `runs/release-<commit>/` |
+| `make release` | from a clean checkout: the per-unit table, four seeds, budgets, gearing paths, crossings, the testbench's full list, coverage, gate-level smoke, four-state run, bitstream; writes `runs/release-<commit>/` |
 | `make model` | the Murphi protocol models (Debian package rumur) |
 | `flow/ooc.sh top mhz dir seed files` | one unit placed and routed alone |
 
@@ -82,7 +82,9 @@ together with the USB and SDRAM budgets, the 80 gearing paths and the clock
 crossings, packed the bitstream of seed 1, and passed the full list (73 of
 73), 91.8 % line coverage, the gate-level smoke test and the four-state run
 (runs/release-fd79f32). The script itself stopped with an error after its
-last check, in a second rewrite of the summary, which is mended since. The
+last check, in a second rewrite of the summary. The release run of 7edf99c,
+with the same RTL and the mended script, repeated every figure and passed all
+34 checks (runs/release-7edf99c). The
 paths that failed on three seeds of the release run of b3e6460 were cut in
 fd79f32 (runs/release-b3e6460). Two further seeds of fd79f32 miss clk_link
 (known issues). Figures name the commit or run that made them.
