@@ -333,8 +333,12 @@ def main():
         record.add("place and route", False, "not run, synthesis failed")
 
     bench.join()
-    commit_folder = write_record(record, commit, timing, budgets, crossings, units, tests,
-                                 (datetime.datetime.now() - start).total_seconds())
+
+    def summary():
+        return write_record(record, commit, timing, budgets, crossings, units, tests,
+                            (datetime.datetime.now() - start).total_seconds())
+
+    commit_folder = summary()
     png = os.path.join(commit_folder, "placement.png")
     code = run(f"python3 scripts/placement_png.py build/pnr/seed{COMMITTED_SEED}/placed.svg {png}",
                os.path.join(OUT, "placement.log"), 600)
@@ -355,8 +359,7 @@ def main():
         ("Bitstream", f"{OUT}/ecppack.log", None, 6),
     ])
     # the summary is rewritten so that it also lists the placement picture check
-    write_record(record, commit, timing, budgets, crossings, units, tests,
-                 (datetime.datetime.now() - start).total_seconds())
+    summary()
     failed = [name for name, passed, _ in record.checks if not passed]
     print(f"record written to {os.path.relpath(commit_folder, ROOT)}; {len(record.checks) - len(failed)} passed, "
           f"{len(failed)} failed")

@@ -53,9 +53,9 @@ host dump, control core self-test and firmware), runs the top-level
 testbench on its short list, synthesizes the whole design with the firmware
 loaded, packs it for the LFE5U-85F-8BG554, checks every clock crossing of
 the synthesized netlist, tabulates its cells per unit beside the estimates
-(and checks that a cell of no unit fails the table), and applies each planted fault of
-`faults/table.csv` to a copy, which the checks must catch. It ends with one
-line `N passed, M failed`.
+(and checks that a cell of no unit fails the table), and applies each
+planted fault of `faults/table.csv` to a copy, which the checks must catch.
+It ends with one line `N passed, M failed`.
 
 Full-size runs are outside CI:
 
@@ -84,10 +84,10 @@ crossings, packed the bitstream of seed 1, and passed the full list (73 of
 (runs/release-fd79f32). The script itself stopped with an error after its
 last check, in a second rewrite of the summary. The release run of 7edf99c,
 with the same RTL and the mended script, repeated every figure and passed all
-34 checks (runs/release-7edf99c). The
-paths that failed on three seeds of the release run of b3e6460 were cut in
-fd79f32 (runs/release-b3e6460). Two further seeds of fd79f32 miss clk_link
-(known issues). Figures name the commit or run that made them.
+34 checks (runs/release-7edf99c). The paths that failed on three seeds of
+the release run of b3e6460 were cut in fd79f32 (runs/release-b3e6460). Two
+further seeds of fd79f32 miss clk_link (known issues). Figures name the
+commit or run that made them.
 
 ### Met
 
