@@ -130,10 +130,9 @@ def draw(args):
     write_table(rows)
 
 
-def locate(root, row):
-    """Find the row's line in the tree at root; the fault follows a moved, renamed or rewritten line."""
-    paths = [row["path"]] + sorted(p for p in subprocess.run(["git", "ls-files"], cwd=root, capture_output=True,
-                                                             text=True, check=True).stdout.split()
+def locate(root, files, row):
+    """Find the row's line among the files copied to root; the fault follows a moved, renamed or rewritten line."""
+    paths = [row["path"]] + sorted(p for p in files
                                    if os.path.splitext(p)[1] == os.path.splitext(row["path"])[1]
                                    and p != row["path"])
     best = None
@@ -166,8 +165,8 @@ def locate(root, row):
     return best
 
 
-def apply(root, row):
-    found = locate(root, row)
+def apply(root, files, row):
+    found = locate(root, files, row)
     if found is None:
         return None, "line not found"
     ratio, path, index, _ = found
@@ -200,7 +199,7 @@ def run(args):
             os.makedirs(os.path.join(root, os.path.dirname(path)), exist_ok=True)
             shutil.copy2(path, os.path.join(root, path))
         os.makedirs(os.path.join(root, "build"), exist_ok=True)
-        where, error = ("unmodified copy", None) if row is baseline else apply(root, row)
+        where, error = ("unmodified copy", None) if row is baseline else apply(root, files, row)
         if error:
             print(f"{row['id']}: FAIL cannot apply: {error}")
             jobs.append((row, None, None, error))
