@@ -1244,12 +1244,13 @@ The demux computes one allocation at a time. It reports an accepted
 allocation (``alloc_done``) 69 core cycles after the engine applies it
 (``alloc_valid``) and a rejected one after 6, and one further allocation waits
 meanwhile, so every report comes at most 136 core cycles after its
-``alloc_valid``. A third allocation that arrives while one waits replaces the
-waiting one, which then neither lands nor is reported, and table updated
-stays clear until a core reset. An AUX write
-lasts far longer than 136 core cycles, so only DPCD_DATA writes can do this,
-and writes of ``0x001C2`` through DPCD_DATA must be at least 136 core cycles
-apart.
+``alloc_valid``. A third allocation that arrived while one waits would replace
+the waiting one, which would then neither land nor be reported. To avoid this,
+a DPCD_DATA write to ``0x001C2`` waits until every allocation applied before it
+has been reported, and is answered within 7 core cycles of the last report.
+An AUX write lasts
+far longer than 136 core cycles, so AUX allocations alone never meet a waiting
+one, and DPCD_DATA writes may come at any spacing.
 
 Demux timing
 ------------
@@ -1577,7 +1578,8 @@ The AUX request and the register bus (DPCD_ADDRESS and DPCD_DATA) share one
 DPCD port. A DPCD_DATA access has exactly the effect of a one-byte AUX access
 to the same address, boxes and flags included, and is answered within 7 core
 cycles, because the AUX request has priority and issues at most one byte
-access every second cycle.
+access every second cycle. A write to ``0x001C2`` can wait longer for earlier
+allocations (Payload allocation).
 
 Message boxes
 -------------
@@ -2795,8 +2797,9 @@ SDRAM cycles        capture or logger writes,     as in SDRAM, Bandwidth
                     dump
 SDRAM ring          capture, raw logger           one at a time, an arm of the
                                                   second is ignored
-allocation          allocation writes less than   the third replaces the waiting
-requests            136 core cycles apart         one, which never lands
+allocation          AUX and DPCD_DATA writes      a DPCD_DATA write waits until
+requests            of ``0x001C2``                every earlier allocation is
+                                                  reported
 table status        clear by a write, set by the  a set in the same cycle wins,
 (DPCD 0x002C0)      demux                         except that an allocation in the
                                                   cycle of ``act_switch`` leaves ACT

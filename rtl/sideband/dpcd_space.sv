@@ -44,6 +44,7 @@ module dpcd_space (
   output logic [7:0]  alloc_start,
   output logic [7:0]  alloc_count,
   input  logic        alloc_done,
+  output logic        alloc_busy,
   input  logic        act_switch,
   output logic [5:0]  pending_id_slot,
   input  logic [5:0]  pending_id
@@ -191,6 +192,8 @@ module dpcd_space (
       end
     end
   end
+
+  assign alloc_busy = (alloc_outstanding != 2'd0);
 
   // payload table status
   // updated waits for the last allocation received, so one that lands while a

@@ -97,7 +97,12 @@ module msg_engine (
   logic [7:0]  access_wdata;
   logic        alloc_apply;
 
-  assign register_access_grant = register_access_request && !aux_access_request;
+  // a register write of 0x001C2 waits until every earlier allocation is
+  // reported, because the demux replaces a second waiting allocation
+  logic alloc_busy;
+
+  assign register_access_grant = register_access_request && !aux_access_request &&
+                                 !(register_alloc_apply && (alloc_busy || alloc_apply || aux_alloc_apply));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -107,7 +112,7 @@ module msg_engine (
       access_wdata   <= '0;
       alloc_apply    <= 1'b0;
     end else begin
-      access_valid <= aux_access_request || register_access_request;
+      access_valid <= aux_access_request || register_access_grant;
       alloc_apply  <= aux_alloc_apply || (register_access_grant && register_alloc_apply);
       if (aux_access_request) begin
         access_write   <= aux_access_write;
@@ -150,7 +155,7 @@ module msg_engine (
     .down_rep_set, .up_req_set, .down_rep_ready, .up_req_ready,
     .down_rep_cleared, .up_req_cleared, .announce,
     .mst_enable, .up_request_enable,
-    .alloc_valid, .alloc_id, .alloc_start, .alloc_count, .alloc_done, .act_switch,
+    .alloc_valid, .alloc_id, .alloc_start, .alloc_count, .alloc_done, .alloc_busy, .act_switch,
     .pending_id_slot, .pending_id
   );
 
