@@ -75,11 +75,12 @@ R9    A second request sent before the    medium    The engine holds a second re
       first reply is read cannot be                 and posts it within 200 µs of     ``room`` and the replayed
       answered within 200 µs, because               the box being freed (64.9 µs      message model cases
       the source decides when it frees              worst case).                      ``second-reply-held`` and
-      the box.                                                                        ``three-requests``. The
-                                                                                      64.9 µs at the pins is not
-                                                                                      covered yet: tb test
-                                                                                      ``sb_unread_down_rep`` has no
-                                                                                      recorded run.
+      the box.                                                                        ``three-requests``. At the
+                                                                                      pins, tb tests
+                                                                                      ``sb_unread_down_rep`` (held
+                                                                                      reply start 38.29 µs after
+                                                                                      the freeing clear) and
+                                                                                      ``reply_timing`` (38.30 µs).
 R10   The all-lane logger burst is about  low       No requirement fails. The limit   tb test ``logger_burst_limit``
       11 µs, shorter than one                       is derived (22 blocks fit, 23
       realignment.                                  overflow) and the logger counts
@@ -121,13 +122,13 @@ S5    An IRQ_HPD command frame lost to a  medium    An IRQ_HPD sequence count is
                                                                                       ``two-announcements``. The
                                                                                       bound of Lost announcement:
                                                                                       tb test
-                                                                                      ``irq_recovery_bound`` (idle
-                                                                                      form, two of four corners)
-                                                                                      passes since the framer waits
-                                                                                      1,799 cycles; it failed at
-                                                                                      1,800 (1,801 measured). Its
-                                                                                      busy form and the other
-                                                                                      corners were not run.
+                                                                                      ``irq_recovery_bound`` at all
+                                                                                      four oscillator corners, 40
+                                                                                      lost frames each, and its
+                                                                                      busy form. It passes since
+                                                                                      the framer waits 1,799
+                                                                                      cycles and failed at 1,800
+                                                                                      (1,801 measured).
 S6    Lane group 1 arrives one bit after  high      Training blocks start together    tb test ``group_skew``
       group 0 and with one divider phase            on all lane groups, and cycle
       falls a link cycle later, so the              skew is measured across all 20
@@ -169,6 +170,4 @@ The tb tests ``ack_after_copy``, ``repeated_request``, ``repeated_clear``,
 ``second_reply_held``, ``three_requests``, ``lost_irq_frame`` and
 ``two_announcements`` repeat the message cases at the pins, and
 ``link_events`` checks the receiver's link-down and lock events. All are in
-the release list. In the recorded run all pass except ``lost_irq_frame`` and
-``two_announcements``, whose LINK_ADDRESS replies differ from the test's
-topology.
+the release list and passed in the release run of 7edf99c.

@@ -52,7 +52,7 @@ def tail(path, count=12):
 
 def git(*args):
     result = subprocess.run(["git", *args], capture_output=True, text=True, cwd=ROOT)
-    return result.stdout.strip()
+    return result.stdout.rstrip()
 
 
 def check_checkout(record):
