@@ -76,7 +76,12 @@ module msg_engine_tb;
     .reg_ack(engine_ack), .reg_err(engine_err), .reg_rdata(engine_rdata)
   );
 
-  // demux stand-in: allocations land in order, alloc_latency cycles after their pulse
+  // demux stand-in: allocations land in order, alloc_latency cycles after
+  // their pulse, or with demux_rule set as the demux computes them. It sets
+  // alloc_done 68 cycles after alloc_valid, 5 for a rejected write, so the
+  // engine sees the report one cycle later, and keeps one more allocation
+  // waiting. A third that arrives meanwhile replaces the waiting one, which is
+  // never reported.
   byte unsigned pending_table [64];
   byte unsigned active_table [64];
   int           alloc_pulses = 0;
@@ -87,12 +92,35 @@ module msg_engine_tb;
   longint       alloc_due [$];
   byte unsigned alloc_values [$];
 
+  bit           demux_rule = 0;
+  bit           computing = 0, waiting = 0;
+  byte unsigned computed [3], waiting_values [3];
+  longint       computed_due = 0;
+  int           alloc_replaced = 0;
+  bit           busy_at_pulse = 0;
+  longint       last_report = -1;
+
   initial for (int s = 0; s < 64; s++) begin
     pending_table[s] = 0;
     active_table[s] = 0;
   end
 
+  function automatic bit stand_in_rejects(input byte unsigned id, input byte unsigned start, input byte unsigned count);
+    return (id == 0 && !(start == 0 && count == 63)) || id > 63;
+  endfunction
+
+  task automatic stand_in_apply(inout byte unsigned slots [64], input byte unsigned id, input byte unsigned start,
+                                input byte unsigned count);
+    if (id == 0 && start == 0 && count == 63) begin
+      for (int s = 0; s < 64; s++) slots[s] = 0;
+    end else if (id != 0 && id < 64) begin
+      for (int s = 1; s < 64; s++) if (slots[s] == id) slots[s] = 0;
+      for (int s = 0; s < count; s++) if (start + s < 64) slots[start + s] = id;
+    end
+  endtask
+
   always @(posedge clk) pending_id <= 6'(pending_table[pending_id_slot]);
+  always @(posedge clk) if (alloc_done) last_report = cycle;
 
   always @(posedge clk) begin
     alloc_done <= 1'b0;
@@ -102,10 +130,21 @@ module msg_engine_tb;
       alloc_last[0] = alloc_id;
       alloc_last[1] = alloc_start;
       alloc_last[2] = alloc_count;
-      alloc_due.push_back(cycle + alloc_latency);
-      alloc_values.push_back(alloc_id);
-      alloc_values.push_back(alloc_start);
-      alloc_values.push_back(alloc_count);
+      busy_at_pulse = computing || waiting;
+      if (!demux_rule) begin
+        alloc_due.push_back(cycle + alloc_latency);
+        alloc_values.push_back(alloc_id);
+        alloc_values.push_back(alloc_start);
+        alloc_values.push_back(alloc_count);
+      end else if (!computing) begin
+        computing = 1;
+        computed = alloc_last;
+        computed_due = cycle + (stand_in_rejects(alloc_id, alloc_start, alloc_count) ? 5 : 68);
+      end else begin
+        if (waiting) alloc_replaced++;
+        waiting = 1;
+        waiting_values = alloc_last;
+      end
     end
     if (alloc_due.size() != 0 && cycle >= alloc_due[0]) begin
       byte unsigned id, start, count;
@@ -113,15 +152,20 @@ module msg_engine_tb;
       id = alloc_values.pop_front();
       start = alloc_values.pop_front();
       count = alloc_values.pop_front();
-      if (id == 0 && start == 0 && count == 63) begin
-        for (int s = 0; s < 64; s++) pending_table[s] = 0;
-      end else if (id != 0 && id < 64) begin
-        for (int s = 1; s < 64; s++) if (pending_table[s] == id) pending_table[s] = 0;
-        for (int s = 0; s < count; s++) if (start + s < 64) pending_table[start + s] = id;
-      end
-      alloc_rejected <= (id == 0 && !(start == 0 && count == 63)) || id > 63;
+      stand_in_apply(pending_table, id, start, count);
+      alloc_rejected <= stand_in_rejects(id, start, count);
       alloc_done <= 1'b1;
       alloc_landed++;
+    end
+    if (computing && cycle == computed_due) begin
+      stand_in_apply(pending_table, computed[0], computed[1], computed[2]);
+      alloc_rejected <= stand_in_rejects(computed[0], computed[1], computed[2]);
+      alloc_done <= 1'b1;
+      alloc_landed++;
+      computing = waiting;
+      waiting = 0;
+      computed = waiting_values;
+      computed_due = cycle + (stand_in_rejects(computed[0], computed[1], computed[2]) ? 5 : 68);
     end
   end
 

@@ -182,6 +182,97 @@
     reg_read32(16'h0600, rdata);
   endtask
 
+  // a register write requested at once; the cycles are those of the edges
+  // that sample the request and the answer
+  task automatic burst_register_write(input logic [15:0] address, input logic [31:0] wdata, output longint requested,
+                                      output longint answered);
+    /*verilator no_inline_task*/
+    requested = cycle;
+    bus_request(1'b1, address, wdata, 1'b1);
+    while (!engine_ack && cycle - requested < 400) @(negedge clk);
+    answered = engine_ack ? cycle : -1;
+    check(engine_ack && !engine_err, $sformatf("burst write of 0x%04h answered with status 0", address));
+  endtask
+
+  // DPCD_DATA writes of 0x001C2 back to back, against the demux's own rule
+  task automatic test_allocation_burst();
+    /*verilator no_inline_task*/
+    int ids[15]    = '{1, 2, 2, 2, 3, 70, 1, 4, 4, 3, 3, 3, 5, 5, 6};
+    int starts[15] = '{1, 4, 4, 4, 6, 1, 1, 1, 1, 6, 6, 6, 12, 12, 20};
+    int counts[15] = '{3, 2, 5, 1, 4, 1, 0, 2, 3, 2, 6, 1, 3, 5, 2};
+    byte unsigned expected [64];
+    bytes_t data;
+    longint requested, answered, from, last_answer = -1, issued;
+    int pulses, landed, replaced, worst_answer = 0, worst_after_report = 0, updated_after = -1;
+    byte unsigned value;
+    $display("test allocation_burst");
+    while (alloc_due.size() != 0) @(negedge clk);
+    demux_rule = 1;
+    aux_write(20'h001C0, '{8'd0, 8'd0, 8'd63});
+    repeat (100) @(negedge clk);
+    expected = pending_table;
+    pulses = alloc_pulses;
+    landed = alloc_landed;
+    replaced = alloc_replaced;
+
+    foreach (ids[k]) begin
+      logic [19:0] addresses[$];
+      int values[$];
+      if (k > 0 && ids[k] == ids[k - 1] && starts[k] == starts[k - 1]) begin
+        addresses = '{20'h001C2};
+        values = '{counts[k]};
+      end else begin
+        addresses = '{20'h001C0, 20'h001C1, 20'h001C2};
+        values = '{ids[k], starts[k], counts[k]};
+      end
+      stand_in_apply(expected, 8'(ids[k]), 8'(starts[k]), 8'(counts[k]));
+      burst_register_write(16'h063C, 32'(addresses[0]), requested, answered);
+      foreach (values[i]) begin
+        burst_register_write(16'h0640, 32'(values[i]), requested, answered);
+        from = requested;
+        if (addresses[i] == 20'h001C2) begin
+          if (last_report > from) from = last_report;
+          check(!busy_at_pulse, $sformatf("allocation %0d applied while an earlier one was still computed or waiting", k));
+          if (answered - requested > worst_answer) worst_answer = int'(answered - requested);
+          if (answered - from > worst_after_report) worst_after_report = int'(answered - from);
+          last_answer = answered;
+        end
+        check(answered >= 0 && answered - from <= 7,
+              $sformatf("DPCD_DATA write of 0x%05h answered %0d cycles after its request and %0d after the last report",
+                        addresses[i], answered - requested, answered - from));
+      end
+    end
+
+    // table updated once the last allocation has landed
+    while (updated_after < 0 && cycle - last_answer < 400) begin
+      issued = cycle;
+      dpcd_reg_read(20'h002C0, value);
+      check(!value[0] || alloc_landed == alloc_pulses, "table updated before the last allocation landed");
+      if (value[0]) updated_after = int'(cycle - last_answer);
+      else if (issued - last_answer >= 70) begin
+        check(0, $sformatf("table updated reads 0 %0d cycles after the last DPCD_DATA write was answered",
+                           issued - last_answer));
+        break;
+      end
+    end
+
+    // no allocation lost
+    check(alloc_pulses - pulses == $size(ids), $sformatf("%0d allocations applied for %0d writes", alloc_pulses - pulses, $size(ids)));
+    check(alloc_landed - landed == alloc_pulses - pulses, $sformatf("%0d of %0d allocations reported", alloc_landed - landed,
+                                                                    alloc_pulses - pulses));
+    check(alloc_replaced == replaced, $sformatf("%0d allocations replaced at the stand-in demux", alloc_replaced - replaced));
+    for (int first = 1; first <= 24; first += 12) begin
+      aux_read(20'h002C0 + first, 12, data);
+      for (int s = first; s < first + 12; s++)
+        check(read_byte(data, s - first) == expected[s], $sformatf("VC payload ID of slot %0d reads %0d, the writes give %0d",
+                                                                   s, read_byte(data, s - first), expected[s]));
+    end
+    $display("allocation_burst: %0d writes of 0x001C2 answered at most %0d cycles after their request and %0d after the last report, table updated read 1 %0d cycles after the last answer",
+             $size(ids), worst_answer, worst_after_report, updated_after);
+    while (computing || waiting) @(negedge clk);
+    demux_rule = 0;
+  endtask
+
   task automatic test_lanes();
     /*verilator no_inline_task*/
     $display("test lanes");
@@ -278,6 +369,7 @@
     if (only == "" || only == "i2c") test_i2c();
     if (only == "" || only == "dpcd_registers") test_dpcd_registers();
     if (only == "" || only == "allocation") test_allocation();
+    if (only == "" || only == "allocation_burst") test_allocation_burst();
     if (only == "" || only == "lanes") test_lanes();
     if (only == "" || only == "sink_count") test_sink_count();
     if (only == "" || only == "registers") test_registers();
