@@ -75,7 +75,8 @@
   localparam int REPLY_TIME = 16'h061C, REPLY_TIME_MAX = 16'h0620, UP_CONTROL = 16'h0624, UP_STATUS = 16'h0628;
   localparam int UP_ADDRESS = 16'h062C, UP_DATA = 16'h0630, TOPOLOGY_ADDRESS = 16'h0634, TOPOLOGY_DATA = 16'h0638;
   localparam int AUX_REQUESTS = 16'h0644;
-  localparam int CPU_CONTROL = 16'h0900, CPU_STATUS = 16'h0904, CPU_FIRMWARE = 16'h090C, MAILBOX_COMMAND = 16'h0910;
+  localparam int CPU_CONTROL = 16'h0900, CPU_STATUS = 16'h0904, CPU_PC = 16'h0908, CPU_FIRMWARE = 16'h090C;
+  localparam int MAILBOX_COMMAND = 16'h0910;
   localparam int MAILBOX_ARGUMENT = 16'h0914, MAILBOX_RESULT = 16'h0918, MAILBOX_STATUS = 16'h091C;
   localparam int CPU_MEMORY_ADDRESS = 16'h0920, CPU_MEMORY_DATA = 16'h0924, CPU_BUS_ERRORS = 16'h0928;
 
@@ -461,6 +462,45 @@
     mailbox_done_us = now_us() - start;
     read_reg(MAILBOX_RESULT, data);
     result = data;
+  endtask
+
+  // a program of the test's own in place of the firmware, until it reaches
+  // its last word, which must jump to itself; the firmware is then put back
+  // and started again
+  task automatic core_program_run(input int unsigned code[$], input real limit_us, output bit ok);
+    /*verilator no_inline_task*/
+    access_t list[$];
+    int unsigned saved[$];
+    int unsigned pc;
+    real start;
+    ok = 0;
+    write_reg(CPU_CONTROL, 0);
+    list = '{wr(CPU_MEMORY_ADDRESS, 0)};
+    foreach (code[i]) list.push_back(rd(CPU_MEMORY_DATA));
+    batch(list, saved);
+    if (saved.size() != code.size() + 1) return;
+    void'(saved.pop_front());
+    list = '{wr(CPU_MEMORY_ADDRESS, 0)};
+    foreach (code[i]) list.push_back(wr(CPU_MEMORY_DATA, code[i]));
+    batch_writes(list);
+
+    // the host keeps off the register bus while the program runs
+    start = now_us();
+    write_reg(CPU_CONTROL, 1);
+    pc = 0;
+    while (pc != 4 * (code.size() - 1) && now_us() - start < limit_us) begin
+      #(5000000);
+      read_reg(CPU_PC, pc);
+    end
+    if (pc != 4 * (code.size() - 1))
+      error($sformatf("the control core's program did not reach its end within %0.0f us (CPU_PC %05h)", limit_us, pc));
+    else ok = 1;
+
+    write_reg(CPU_CONTROL, 0);
+    list = '{wr(CPU_MEMORY_ADDRESS, 0)};
+    foreach (saved[i]) list.push_back(wr(CPU_MEMORY_DATA, saved[i]));
+    list.push_back(wr(CPU_CONTROL, 1));
+    batch_writes(list);
   endtask
 
   task automatic load_topology(output bit ok);

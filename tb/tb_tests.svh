@@ -815,7 +815,8 @@
   // image's table is after reset
   function automatic int transport_test(input string name);
     string names[$] = '{"full_rate_16", "full_rate_63", "act_switches", "act_unit_reuse", "loss_marker_streams",
-                        "late_switch", "back_to_back_act", "write_in_mtp", "stale_updated", "capture_2gbps", "enumerate_topology"};
+                        "late_switch", "back_to_back_act", "write_in_mtp", "stale_updated", "dpcd_data_alloc_burst", "capture_2gbps",
+                        "enumerate_topology"};
     foreach (names[i]) if (names[i] == name) return 1;
     return 0;
   endfunction
@@ -857,6 +858,7 @@
       "back_to_back_act": test_back_to_back_act();
       "write_in_mtp": test_write_in_mtp();
       "stale_updated": test_stale_updated();
+      "dpcd_data_alloc_burst": test_dpcd_data_alloc_burst();
       "capture_2gbps": test_capture_2gbps();
 `ifdef TB_LINK_TESTS
       "link_realign_two_failures": test_link_realign_two_failures();

@@ -1023,6 +1023,49 @@
   end
 `endif
 
+  // allocation monitor, in every test
+  // an allocation that reaches the allocator while one waits and another is
+  // computed replaces the waiting one, which then never lands or reports
+  longint alloc_valid_cycle [$];
+  longint alloc_replaced = 0;
+
+`ifdef TB_DEMUX_PROBES
+`ifndef TB_ALLOCATOR
+  `define TB_ALLOCATOR dut.u_transport.u_demux.u_allocator
+`endif
+  always @(posedge dut.clk_core) begin
+    if (`TB_ALLOCATOR.alloc_valid) begin
+      alloc_valid_cycle.push_back(core_cycle);
+
+      // state 0 is IDLE
+      if (`TB_ALLOCATOR.waiting && `TB_ALLOCATOR.state != 0) begin
+        alloc_replaced++;
+        error($sformatf("allocation (ID %0d, start %0d, count %0d) replaced the waiting one (ID %0d, start %0d, count %0d) at the demux",
+                        `TB_ALLOCATOR.alloc_id, `TB_ALLOCATOR.alloc_start, `TB_ALLOCATOR.alloc_count,
+                        `TB_ALLOCATOR.wait_id, `TB_ALLOCATOR.wait_start, `TB_ALLOCATOR.wait_count));
+      end
+    end
+  end
+`endif
+
+  // DPCD_DATA writes of 0x001C2 at the message engine, from their arrival to
+  // their answer
+  longint alloc_write_arrival [$];
+  longint alloc_write_answer [$];
+
+`ifdef TB_DEMUX_PROBES
+  initial begin : alloc_write_probe
+    wait (fe_started);
+    forever begin
+      @(posedge dut.clk_core);
+      if (!(dut.u_engine.register_access_request && dut.u_engine.register_alloc_apply)) continue;
+      alloc_write_arrival.push_back(core_cycle);
+      do @(posedge dut.clk_core); while (!dut.u_engine.reg_ack && !dut.u_engine.rst_core);
+      alloc_write_answer.push_back(dut.u_engine.rst_core ? -1 : core_cycle);
+    end
+  end
+`endif
+
   // time at which the front end drives the word of link cycle `cycle`
   function automatic real link_cycle_time(input longint cycle);
     return $realtime + real'(4 * cycle + 3 - fe_edge) * fe_half_ps();
@@ -1170,4 +1213,187 @@
     // unit 2 carries W in the image only, the source never sends it a stream
     compare_counters("late_switch", 32'h4, mismatches);
 `endif
+  endtask
+
+  // allocations written through DPCD_DATA as close together as the host
+  // bridge sends them, or as the control core stores them; the model takes
+  // each write when it is queued, in order
+  access_t     burst_list [$];
+  int unsigned burst_program [$];
+  int          burst_allocations = 0;
+
+  // lui x10, 0x30 ahead of the first store, then addi x5, x0, value and
+  // sw x5, address(x10) into the register bus window
+  task automatic burst_store(input int address, input int unsigned value);
+    /*verilator no_inline_task*/
+    bit [11:0] offset = 12'(address);
+    if (burst_program.size() == 0) burst_program.push_back({20'h00030, 5'd10, 7'h37});
+    burst_program.push_back({12'(value), 5'd0, 3'b000, 5'd5, 7'h13});
+    burst_program.push_back({offset[11:5], 5'd5, 5'd10, 3'b010, offset[4:0], 7'h23});
+  endtask
+
+  task automatic burst_write(input int id, input int start, input int count, input bit count_only);
+    /*verilator no_inline_task*/
+    if (count_only) begin
+      burst_list = {burst_list, wr(DPCD_ADDRESS, PAYLOAD_ALLOCATE_SET + 2), wr(DPCD_DATA, count)};
+      burst_store(DPCD_ADDRESS, PAYLOAD_ALLOCATE_SET + 2);
+    end else begin
+      burst_list = {burst_list, wr(DPCD_ADDRESS, PAYLOAD_ALLOCATE_SET), wr(DPCD_DATA, id), wr(DPCD_DATA, start),
+                    wr(DPCD_DATA, count)};
+      burst_store(DPCD_ADDRESS, PAYLOAD_ALLOCATE_SET);
+      burst_store(DPCD_DATA, id);
+      burst_store(DPCD_DATA, start);
+    end
+    burst_store(DPCD_DATA, count);
+    void'(tb_alloc_write(id, start, count));
+    burst_allocations++;
+  endtask
+
+  longint burst_worst_answer = 0, burst_worst_wait = 0, burst_worst_report = 0, burst_worst_last = 0;
+  longint burst_closest [2] = '{-1, -1};
+  real    burst_worst_updated = 0.0;
+
+  task automatic send_burst(input string label, input bit by_core);
+    /*verilator no_inline_task*/
+    int valids = alloc_valid_cycle.size(), dones = alloc_done_cycle.size(), arrivals = alloc_write_arrival.size();
+    int allocations = burst_allocations;
+    real ended, issued, updated_us = -1.0;
+    int unsigned data[$], bytes[$];
+    longint writes, rejected;
+
+    // 70 core cycles: the last write waited for every earlier report, so its
+    // own is computed at once, reported 69 cycles after alloc_valid and shown
+    // in table updated in the next cycle
+    real updated_bound_us = 70.0 / 90.0;
+
+    if (by_core) begin
+`ifdef TB_CONTROL_TESTS
+      bit ran;
+
+      // jal x0, 0
+      burst_program.push_back(32'h0000006F);
+      core_program_run(burst_program, 200.0, ran);
+`else
+      error("the control core tests were not built, so the control core cannot write DPCD_DATA");
+`endif
+    end else batch_writes(burst_list);
+    ended = now_us();
+    burst_list.delete();
+    burst_program.delete();
+    burst_allocations = 0;
+
+    // table updated
+    while (updated_us < 0.0 && now_us() - ended < 100.0) begin
+      issued = now_us();
+      dpcd_read(PAYLOAD_TABLE_UPDATE_STATUS, 1, bytes);
+      if (bytes.size() == 1 && bytes[0][0]) updated_us = now_us() - ended;
+      else if (issued - ended >= updated_bound_us) begin
+        error($sformatf("%0s: table updated reads 0 %0.2f us after the last DPCD_DATA write was answered", label,
+                        issued - ended));
+        break;
+      end
+    end
+    if (updated_us > burst_worst_updated) burst_worst_updated = updated_us;
+
+    // every allocation landed, in order
+    check_pending_table(label);
+    batch('{wr(STAT_CONTROL, 1), rd(ALLOC_WRITES), rd(ALLOC_ERRORS)}, data);
+    tb_alloc_counts(writes, rejected);
+    if (data.size() == 3 && (data[1] != writes || data[2] != rejected))
+      error($sformatf("%0s: ALLOC_WRITES %0d and ALLOC_ERRORS %0d, the model gives %0d and %0d", label, data[1], data[2],
+                      writes, rejected));
+
+`ifdef TB_DEMUX_PROBES
+    // each write of 0x001C2 is answered within 7 core cycles of its arrival
+    // or of the last report before its answer
+    if (alloc_write_arrival.size() - arrivals != allocations || alloc_write_answer.size() != alloc_write_arrival.size())
+      error($sformatf("%0s: %0d DPCD_DATA writes of 0x001C2 seen at the message engine, %0d answered, %0d sent", label,
+                      alloc_write_arrival.size() - arrivals, alloc_write_answer.size() - arrivals, allocations));
+    else
+      for (int k = arrivals; k < alloc_write_arrival.size(); k++) begin
+        longint from = alloc_write_arrival[k];
+        foreach (alloc_done_cycle[i])
+          if (alloc_done_cycle[i] >= from && alloc_done_cycle[i] < alloc_write_answer[k]) from = alloc_done_cycle[i];
+        if (alloc_write_answer[k] - from > 7)
+          error($sformatf("%0s: DPCD_DATA write %0d of 0x001C2 answered %0d core cycles after the last report", label,
+                          k - arrivals, alloc_write_answer[k] - from));
+        if (alloc_write_answer[k] - from > burst_worst_wait) burst_worst_wait = alloc_write_answer[k] - from;
+        if (alloc_write_answer[k] - alloc_write_arrival[k] > burst_worst_answer)
+          burst_worst_answer = alloc_write_answer[k] - alloc_write_arrival[k];
+        if (k > arrivals && (burst_closest[by_core] < 0 || alloc_write_arrival[k] - alloc_write_arrival[k - 1] < burst_closest[by_core]))
+          burst_closest[by_core] = alloc_write_arrival[k] - alloc_write_arrival[k - 1];
+      end
+
+    // and every allocation reported, in order
+    if (alloc_valid_cycle.size() - valids != allocations || alloc_done_cycle.size() - dones != allocations)
+      error($sformatf("%0s: %0d allocations sent, %0d applied and %0d reported at the demux", label, allocations,
+                      alloc_valid_cycle.size() - valids, alloc_done_cycle.size() - dones));
+    else
+      for (int k = 0; k < allocations; k++)
+        if (alloc_done_cycle[dones + k] - alloc_valid_cycle[valids + k] > burst_worst_report)
+          burst_worst_report = alloc_done_cycle[dones + k] - alloc_valid_cycle[valids + k];
+    if (alloc_done_cycle.size() > dones && alloc_write_answer.size() > arrivals &&
+        alloc_done_cycle[$] - alloc_write_answer[$] > burst_worst_last)
+      burst_worst_last = alloc_done_cycle[$] - alloc_write_answer[$];
+`endif
+    if (updated_us >= 0.0)
+      $display("%0s: %0d allocations, table updated read 1 %0.2f us after the last answer", label, allocations, updated_us);
+  endtask
+
+  task automatic test_dpcd_data_alloc_burst();
+    /*verilator no_inline_task*/
+    int counts[16] = '{default: 0};
+    bit accepted;
+    longint first;
+    int mismatches;
+    int rounds = long_run ? 12 : 4;
+    int sizes[15] = '{5, 1, 4, 3, 6, 2, 7, 1, 5, 3, 4, 6, 2, 5, 3};
+    real waited;
+    for (int n = 0; n < 16; n++) unit_plan[n] = small_plan(n);
+    counts[0] = 3; counts[1] = 4;
+    transport_bring_up();
+    configure_units();
+    allocate_units(counts, 20);
+    act_and_wait(first);
+    run_for(10.0);
+
+    for (int r = 0; r < rounds; r++) begin
+      bit by_core = r % 2;
+      string master = by_core ? "control core" : "host";
+      int base = 24 + 8 * (r % 4);
+      int resized = tb_alloc_unit_id(1);
+
+      // one ID resized by its count alone, then new, resized, deleted and
+      // refused IDs, each write's start from the one before
+      burst_write(resized, 1, 2, 0);
+      foreach (sizes[i]) burst_write(resized, 1, sizes[i], 1);
+      burst_write(base, tb_alloc_used() + 1, 2, 0);
+      burst_write(base + 1, tb_alloc_used() + 1, 3, 0);
+      burst_write(resized, 1, 1, 0);
+      burst_write(tb_alloc_unit_id(0), 1, 0, 0);
+      burst_write(base + 2, tb_alloc_used() + 1, 2, 0);
+      burst_write(base + 3, tb_alloc_used() + 2, 1, 0);
+      burst_write(base, 1, 4, 0);
+      burst_write(base, 1, 2, 1);
+      burst_write(base + 4, tb_alloc_used() + 1, 1, 0);
+      send_burst($sformatf("round %0d, %0s", r, master), by_core);
+
+      act_and_wait(first);
+      check_active_table($sformatf("after round %0d", r));
+      run_for(8.0);
+
+      // one payload on each of units 0 and 1 again
+      allocate(0, 0, 63, accepted);
+      allocate(60 + 2 * (r % 2), 1, 3, accepted);
+      allocate(61 + 2 * (r % 2), 4, 4, accepted);
+      wait_update_status(0, 50.0, waited);
+    end
+    $display("dpcd_data_alloc_burst: writes of 0x001C2 reached the message engine %0d core cycles apart from the host and %0d from the control core at the closest",
+             burst_closest[0], burst_closest[1]);
+    $display("dpcd_data_alloc_burst: longest answer %0d core cycles, at most %0d after the last report, reports at most %0d cycles after alloc_valid",
+             burst_worst_answer, burst_worst_wait, burst_worst_report);
+    $display("dpcd_data_alloc_burst: last report at most %0d core cycles after the last answer, table updated read 1 at most %0.2f us after it, %0d allocations replaced at the demux",
+             burst_worst_last, burst_worst_updated, alloc_replaced);
+    clear_and_switch();
+    compare_counters("dpcd_data_alloc_burst", 0, mismatches);
   endtask

@@ -8,7 +8,7 @@ The transport tests start the reference model's source with no stream and an emp
 
 Every test ends by clearing the table with an ACT, so that no unit has slots, and then takes a STAT_CONTROL snapshot. Every counter of every stream unit (FRAMES, CRC_ERRORS, VOIDED, the length, framing and interval errors, and SLOTS) must then equal the reference model's `ReceiverModel` for the same front-end traffic. MTP_COUNT, SR_COUNT and ACT_SWITCHES must agree with the model's list of received MTPs, and ACT_ERRORS, LINK_DOWNS, RESTART_LAST, the epoch, ALLOC_WRITES, ALLOC_ERRORS, LOSS_MARKERS and LANE_MISMATCH with its totals.
 
-A probe on the transport inputs of all sixteen stream units checks every core word while the lanes are locked. All sixteen units must see the same word in the same cycle. Each MTP must be tagged from one table only, with one epoch, and its tags must equal the table in force. A switch must be marked on word 0 of exactly the MTP that follows the fourth ACT in the model, with the epoch advanced by one and the restart mask of the allocations written since the last switch. After a link-down the hold mask must name the units whose slots differ between the pending and active tables. A test whose units are not in the image fails; it is never skipped.
+A probe on the transport inputs of all sixteen stream units checks every core word while the lanes are locked. All sixteen units must see the same word in the same cycle. Each MTP must be tagged from one table only, with one epoch, and its tags must equal the table in force. A switch must be marked on word 0 of exactly the MTP that follows the fourth ACT in the model, with the epoch advanced by one and the restart mask of the allocations written since the last switch. After a link-down the hold mask must name the units whose slots differ between the pending and active tables. A test whose units are not in the image fails; it is never skipped. In every test, an allocation that reaches the demux while one waits and another is computed, and so would replace the waiting one, is an error.
 
 | Test | Shows |
 |---|---|
@@ -21,6 +21,7 @@ A probe on the transport inputs of all sixteen stream units checks every core wo
 | `back_to_back_act` | An ACT sequence that starts in the switch MTP of the previous one makes a second switch, with no ACT error. |
 | `write_in_mtp` | An allocation without ACT stays in the pending table for at least 80 MTPs. The epoch, ACT_SWITCHES and the tags do not move. |
 | `stale_updated` | Table updated reads 1 only once the pending table holds the last write, and ACT handled reads 0 from an allocation write to the next switch. The clear bits of PAYLOAD_TABLE_UPDATE_STATUS are checked as well. |
+| `dpcd_data_alloc_burst` | Runs of allocations written through DPCD_DATA, a count alone or a whole write each, from the host and from a short program that the host loads into the control core. The host's writes of 0x001C2 reach the message engine about 127 core cycles apart, which the demux keeps up with, and the core's about 61 apart, which it does not. Every allocation must land and be counted in ALLOC_WRITES or ALLOC_ERRORS, the pending table must match the model, table updated must read 1 within 70 core cycles of the last write's answer, and each write of 0x001C2 must be answered within 7 core cycles of the last report before its answer. |
 | `capture_2gbps` | Units 0 to 4 deliver 2.005 Gb/s of 9-bit symbols into a one-shot capture while the host reads the committed words at 30 MB/s on average. The records must match a packing of the model's stream symbols bit for bit, with no record dropped. The SDRAM must be busy in at most 70 % of its cycles, counted at the parts' pins from the first capture write to the last. A busy cycle carries a command, lies in its tRCD, tRP, tRFC or burst, or carries read data. The short form fills 24,576 words and the full form 13,107,200 words (50 MB, about 206 ms). |
 | `link_realign_two_failures`, `link_idle_return` | Tests of the link receiver's retries and of idle blocks, hooked in when the receiver has its event outputs. |
 
