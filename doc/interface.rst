@@ -1056,7 +1056,8 @@ Order and timing
 Responses leave in the order of the commands. A dump streams its words at the
 rate that the bridge accepts, and later responses follow it. The host has at
 most one register access outstanding on the register bus. A register target
-answers within 16 of its own cycles. An access that gets no answer within
+answers within 16 of its own cycles, except a DPCD_DATA write of ``0x001C2``,
+which waits for earlier allocations (Payload allocation). An access that gets no answer within
 4,096 cpu cycles (81.9 µs) is answered with status 1. The crossing then holds
 its request low for at least 8 cpu cycles, so the target drops a late answer
 instead of giving it to the next access. A dump with a count of 0 that is not
@@ -2111,7 +2112,9 @@ and were counted on the control-core testbench with 32 branches of 15 ports
 and 16 EDIDs. Each register bus access is allowed 40 cycles, because an access
 to a core-domain register that answers within 16 core cycles takes at most 18
 cpu cycles through the crossing and can wait for one host access of the same
-length first. The sums are rounded up to 10 µs.
+length first. A host DPCD_DATA write of ``0x001C2`` that waits for earlier
+allocations holds the bus longer and is not allowed for. The sums are rounded
+up to 10 µs.
 
 =====================================  =======  ============  ===========
 Command                                Cycles   Bus accesses  Done within
