@@ -115,8 +115,7 @@ def main():
         failures.append(f"{len(rows)} of {expected} gearing paths found")
 
     print(f"gearing outputs: {len(rows)} of {expected} paths through {len(HOLD_BUFFERS)} hold buffers, "
-          f"period {PERIOD_NS:g} ns, "
-          f"clock skew {ASSUMED_SKEW_NS:g} ns (assumed)")
+          f"period {PERIOD_NS:g} ns, clock skew {ASSUMED_SKEW_NS:g} ns (assumed)")
     if rows:
         worst_setup = min(rows, key=lambda row: row["setup_slack"])
         worst_hold = min(rows, key=lambda row: row["hold_slack"])
