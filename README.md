@@ -87,8 +87,8 @@ with the same RTL and the mended script, repeated every figure and passed all
 34 checks (runs/release-7edf99c). The paths that failed on three seeds of
 the release run of b3e6460 were cut in fd79f32 (runs/release-b3e6460). Two
 further seeds of fd79f32 missed clk_link. With the training logic's head
-terms registered (c57e040) and two kept LUTs on every gearing output
-(670b6f9), seeds 1 to 6 meet every clock with hold, and the gearing hold
+terms registered (019ff67) and two kept LUTs on every gearing output
+(386dfe1), seeds 1 to 6 meet every clock with hold, and the gearing hold
 margin is at least 0.403 ns (runs/2026-12-23-link-head-gearing). Figures
 name the commit or run that made them.
 
@@ -112,7 +112,7 @@ name the commit or run that made them.
 | an RV32I control core written here, with firmware in C built in CI | 161 self-test cases from the unprivileged specification pass; the firmware fills the topology memory, posts plug and unplug up requests and takes statistics snapshots in its unit testbench | unit testbenches in CI (d127cf0) |
 | gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of fd79f32 (same figures as 0ee26f9); runs/2026-12-22-bram-model |
 | every clock met with hold on seed 1 and one other seed | met on all four seeds of fd79f32: clk_core 102.82 / 94.80 / 104.95 / 109.83, clk_link 152.46 / 152.11 / 147.73 / 137.16, clk_sdram 151.29 / 144.18 / 136.41 / 140.25, clk_cpu 73.02 / 74.12 / 70.64 / 69.83, clk_usb 91.71 / 91.93 / 88.75 / 80.52 MHz; worst setup slack 0.563 ns (clk_core, seed 2), hold 0.317 ns; bitstream of seed 1 packed | release run of fd79f32 |
-| gearing outputs bounded from the routed delays | 80 of 80 paths through both hold LUTs within bounds on seeds 1 to 6 of 670b6f9 (worst setup slack 2.999 ns, worst hold 0.403 ns); the check fails on a missing, late, early and bypassing path | runs/2026-12-23-link-head-gearing |
+| gearing outputs bounded from the routed delays | 80 of 80 paths through both hold LUTs within bounds on seeds 1 to 6 of 386dfe1 (worst setup slack 2.999 ns, worst hold 0.403 ns); the check fails on a missing, late, early and bypassing path | runs/2026-12-23-link-head-gearing |
 | USB and SDRAM budgets on the routed image | seed 1: USB output setup 0.758 ns, input setup 1.770 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget); passed on all four seeds | release run of fd79f32 |
 | every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on all four seeds; a case with three planted faults fails on each | release run of fd79f32; structural check in CI |
 | four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of fd79f32 |
@@ -155,7 +155,7 @@ runs/2026-12-21-ooc-units.
 
 | Issue | Reason |
 |---|---|
-| the training logic's ring of eye records is still placed wherever there is room, and on seed 2 of c57e040 the hop from the record behind the head into the head's registered terms takes 7.30 ns of the 8 ns clk_link period | one route of 5.20 ns from (62,18) to the tracking unit is followed by a carry chain and one LUT; the head itself reaches the ring through at most two LUT levels, and every seed from 1 to 6 meets clk_link (runs/2026-12-23-link-head-gearing) |
+| the training logic's ring of eye records is still placed wherever there is room, and on seed 2 of 019ff67 the hop from the record behind the head into the head's registered terms takes 7.30 ns of the 8 ns clk_link period | one route of 5.20 ns from (62,18) to the tracking unit is followed by a carry chain and one LUT; the head itself reaches the ring through at most two LUT levels, and every seed from 1 to 6 meets clk_link (runs/2026-12-23-link-head-gearing) |
 | router2 does not route the complete image reliably, and the flow uses router1, which took 900 to 3,800 s a seed on 1170d5c | router2 diverged on every seed of 48f796d, with its alternative weights and with the heap placer too (runs/2026-12-22-router-choice), and on half the seeds of earlier netlists; router1 routed all four seeds of 1170d5c (seed 3 in 3,814 s) and of fd79f32 (436 to 616 s) |
 | the analytic placer's placement of the complete image does not route | with its defaults it found no legal place for a capture port flip-flop (seed 1 of 48f796d); at density 0.8 without its cell timeout router2 reached 735 and 458 overused wires on seeds 1 and 2 and then diverged (runs/2026-12-22-router-choice); not tried with router1 |
 | the sixteen stream units take 30,009 LUT4 equivalents in the image of fd79f32 against the estimate of 28,800, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths) |

@@ -25,7 +25,7 @@ CE of group 0 driven from (34,27), 150 loads
 ## Fix
 
 Since the ring can go anywhere, the logic between the head and the ring's
-tail was cut instead (c57e040). The head's run-length compare, centre sum,
+tail was cut instead (019ff67). The head's run-length compare, centre sum,
 run increment and empty test are registered from `eye[1]` whenever the ring
 moves or is cleared, so they always describe the head, and `eye_next` takes
 them from registers. In the synthesized link receiver every head bit now
@@ -39,7 +39,7 @@ The result and centre step logic read a kept copy of `run_start` and
 `best_span`.
 
 Each of the 80 gearing outputs now passes two kept LUT4 buffers before its
-first register (670b6f9). `scripts/gearing_check.py` follows each output
+first register (386dfe1). `scripts/gearing_check.py` follows each output
 through both buffers, adds the three routed wires and the two LUT arcs, and
 fails on a path that skips a buffer; the SDF of seed 5 of fd79f32 fails it on
 all 80 paths. Its cases pass (`pair_good`) or fail as intended
@@ -47,8 +47,9 @@ all 80 paths. Its cases pass (`pair_good`) or fail as intended
 
 ## Results
 
-The complete image of c57e040 and 670b6f9 (47,392 LUT4, 4,087 CCU2C, 49,143
-TRELLIS_FF, 101 DP16KD; 47,319 LUT4 and 49,112 FF at fd79f32) was placed and
+The complete image of 319dad5 with 019ff67 and 386dfe1 applied, without the
+message engine change of 38c16cc (47,392 LUT4, 4,087 CCU2C, 49,143
+TRELLIS_FF, 101 DP16KD; 47,319 LUT4 and 49,112 FF at fd79f32), was placed and
 routed on seeds 1 to 6 with `flow/pnr.sh`'s options and two threads each, in
 three runs side by side (router1 525, 1,171, 506, 576, 787 and 550 s). A
 synthesis of the committed tree gives the same cells and connections.
@@ -106,7 +107,7 @@ prints only a count: a copy that rounds the centre up left the logs of
 unchanged, and only a copy that counts two per passing tap failed
 `fe_reconnect_live_data`.
 
-`link_train` of 319dad5 and of c57e040 were therefore run side by side in a
+`link_train` of 319dad5 and of 019ff67 were therefore run side by side in a
 bench of their own (not committed), each with its own front end of 20 pairs
 that sends the training blocks inside random eye windows of 10 to 99 taps
 (one pair in five from tap 0, one in three with a second window) and noise
