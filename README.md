@@ -29,7 +29,7 @@ and records raw link words on the same pins.
 | firmware/ | C firmware of the control core, its linker script and the ELF to memory-image converter |
 | host/ | host program (`python3 host/moreen.py --help`) |
 | constraints/ | pin constraints and the port list |
-| sim/ecp5/ | behavioural models of the ECP5 primitives for simulation, and the LUT4 that synthesis reads as a black box |
+| sim/ecp5/ | behavioural models of the ECP5 primitives for simulation |
 | tb/ | top-level testbench, SDRAM and USB bridge models, the MST source model, unit testbenches in tb/unit |
 | model/ | bit-exact C++ reference model and its unit tests, Murphi protocol models |
 | tests/cases/ | test inputs written by the project, and the host program's unit tests |
@@ -45,7 +45,7 @@ The test command, which CI runs through `.ci/run`, is
 It checks that the tools are present (including Debian's
 riscv64-unknown-elf gcc with picolibc, which `.ci/run` installs), lints the
 RTL, checks every port's pin, bank and I/O standard, runs the gearing-path
-check on a good and four bad delay files and the clock-crossing check on a
+check on a good and two bad delay files and the clock-crossing check on a
 good and a faulty small design, runs the reference model's, the
 crossing modules' and the host program's unit tests, runs the eight unit
 testbenches (demux, stream engines, statistics, capture, message engine,
@@ -76,28 +76,27 @@ with picolibc 1.8.10 from Debian, and rumur 2025.02.02 from Debian for
 ## Status
 
 The complete image is built, tested in simulation, and placed and routed at
-full size. The release run of fd79f32 met every clock with hold on all four
-seeds (clk_core 102.82, 94.80, 104.95 and 109.83 MHz against 90 MHz)
-together with the USB and SDRAM budgets, the 80 gearing paths and the clock
-crossings, packed the bitstream of seed 1, and passed the full list (73 of
-73), 91.8 % line coverage, the gate-level smoke test and the four-state run
-(runs/release-fd79f32). The script itself stopped with an error after its
-last check, in a second rewrite of the summary. The release run of 7edf99c,
-with the same RTL and the mended script, repeated every figure and passed all
-34 checks (runs/release-7edf99c). The paths that failed on three seeds of
-the release run of b3e6460 were cut in fd79f32 (runs/release-b3e6460). Two
-further seeds of fd79f32 missed clk_link. With the training logic's head
-terms registered (019ff67) and two kept LUTs on every gearing output
-(386dfe1), seeds 1 to 6 meet every clock with hold, and the gearing hold
-margin is at least 0.403 ns (runs/2026-12-23-link-head-gearing). Figures
-name the commit or run that made them.
+full size. The release run of ffd3f72, the RTL of this tree, met every clock
+with hold on all four seeds (clk_core 107.81, 114.23, 110.90 and 98.58 MHz
+against 90 MHz) together with the USB and SDRAM budgets, the 80 gearing
+paths and the clock crossings, packed the bitstream of seed 1, and passed the
+full list (73 of 73), 91.8 % line coverage, the gate-level smoke test and the
+four-state run, 34 of 34 checks (runs/release-ffd3f72). It differs from
+fd79f32, whose release run passed the same checks (runs/release-fd79f32,
+runs/release-7edf99c), only in the message engine's handling of DPCD_DATA
+allocation writes. Registered head terms in the training logic and two kept
+LUTs on every gearing output met every clock on seeds 1 to 6 of their own
+tree (runs/2026-12-23-link-head-gearing), but the release run of 55aa61e,
+which added them to ffd3f72, missed clk_link on seeds 1 and 4 and clk_sdram
+on seed 3 by 0.01 to 0.15 ns on three other paths, so they were taken out
+again (runs/release-55aa61e). Figures name the commit or run that made them.
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
 | every unit of the product in the image | link receiver, demux and slot table, sixteen streams in four checker engines, message engine, control core, capture and SDRAM controller, host bridge and register bus, statistics and event log | commit c07bff2 |
-| the complete image places and routes on the device | seeds 1 to 4 of fd79f32 route with the static placer and router1 (router1 times 616, 498, 496 and 436 s); hold met on every clock of every seed (0.317 ns at least) | release run of fd79f32 |
+| the complete image places and routes on the device | seeds 1 to 4 of ffd3f72 route with the static placer and router1 (router1 times 527, 711, 772 and 624 s); hold met on every clock of every seed (0.263 ns at least) | release run of ffd3f72 |
 | 1.08 Gsymbol/s through the 16-symbol core with sixteen streams, and with one stream in all 63 slots, no lane FIFO overflow | `full_rate_16` and `full_rate_63` pass, every counter of every unit equal to the model's, with planted CRC errors; full forms over 501 µs of link time (two SR periods, 3,074 and 2,890 MTPs received, 3,547 and 3,360 probed) | full forms in the release run of 05cef0a; short forms in CI |
 | a slot-allocation change takes effect on the marked MTP for all sixteen streams together, no mixed table | `act_switches` full form: 1,000 switches in 26.8 ms of link time (670 new, 577 resized, 303 deleted, 245 reused, 45 cleared, 188 rejected allocations), 113,351 MTPs probed at every stream engine's input with one table and one epoch each, 0 stream unit counters different from the model | full form in the release run of 05cef0a; short form in CI |
 | directed tests of the review table | `act_unit_reuse`, `loss_marker_streams`, `late_switch`, `back_to_back_act`, `write_in_mtp`, `stale_updated` pass in their full forms | full forms in the release run of 05cef0a; short forms in CI |
@@ -110,42 +109,44 @@ name the commit or run that made them.
 | a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` full forms at all four corners, 40 of 40 each: the next frame starts at most 19.9909 µs after the lost one, within 20.0020 µs; busy form ends 22.82 µs after it against 35.65 µs | full forms in the release run of 05cef0a; two corners in CI |
 | the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep`, `lost_irq_frame`, `two_announcements` pass; all 19 control-section entries of the full list pass | CI short list; full list in the release run of 05cef0a |
 | an RV32I control core written here, with firmware in C built in CI | 161 self-test cases from the unprivileged specification pass; the firmware fills the topology memory, posts plug and unplug up requests and takes statistics snapshots in its unit testbench | unit testbenches in CI (d127cf0) |
-| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of fd79f32 (same figures as 0ee26f9); runs/2026-12-22-bram-model |
-| every clock met with hold on seed 1 and one other seed | met on all four seeds of fd79f32: clk_core 102.82 / 94.80 / 104.95 / 109.83, clk_link 152.46 / 152.11 / 147.73 / 137.16, clk_sdram 151.29 / 144.18 / 136.41 / 140.25, clk_cpu 73.02 / 74.12 / 70.64 / 69.83, clk_usb 91.71 / 91.93 / 88.75 / 80.52 MHz; worst setup slack 0.563 ns (clk_core, seed 2), hold 0.317 ns; bitstream of seed 1 packed | release run of fd79f32 |
-| gearing outputs bounded from the routed delays | 80 of 80 paths through both hold LUTs within bounds on seeds 1 to 6 of 386dfe1 (worst setup slack 2.999 ns, worst hold 0.403 ns); the check fails on a missing, late, early and bypassing path | runs/2026-12-23-link-head-gearing |
-| USB and SDRAM budgets on the routed image | seed 1: USB output setup 0.758 ns, input setup 1.770 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget); passed on all four seeds | release run of fd79f32 |
-| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on all four seeds; a case with three planted faults fails on each | release run of fd79f32; structural check in CI |
-| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of fd79f32 |
-| every mailbox command done within the manual's bound | `reply_timing` at the pins: PING 200.5, SNAPSHOT_PERIOD 203.3 and SNAPSHOT 403.3 µs against 310, 310 and 610 µs; control-core bench: every command within its bound with snapshots at a 1 µs period, LOAD_TOPOLOGY of 32 branches 3,894 µs against 4,850 µs; both fail with the bounds divided by four or a delay loop in the firmware | full list in the release run of fd79f32; unit bench in CI (68629de) |
-| the logger's arm and stop reach the link domain within the manual's 8 and 6 link cycles | `logger_arm_stop`: first startable word 7 and last stored word 3 link cycles after the write, over 12 trials covering 8 of 8 eighths of the link cycle (48 in the full form); fails with a bound of 1 and with two more synchronizer stages | CI short list (68629de); full form in the release run of fd79f32 |
+| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of ffd3f72 (same figures as 0ee26f9); runs/2026-12-22-bram-model |
+| every clock met with hold on seed 1 and one other seed | met on all four seeds of ffd3f72: clk_core 107.81 / 114.23 / 110.90 / 98.58, clk_link 140.35 / 143.97 / 127.73 / 136.93, clk_sdram 154.25 / 134.08 / 133.35 / 150.97, clk_cpu 68.21 / 70.24 / 73.82 / 66.78, clk_usb 93.76 / 95.37 / 94.87 / 89.86 MHz; worst setup slack 0.171 ns (clk_link, seed 3), hold 0.263 ns; bitstream of seed 1 packed | release run of ffd3f72 |
+| gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on all four seeds (worst setup slack 3.571 ns, seed 4; worst hold 0.036 ns, seed 3); the check fails on a missing and a late path | release run of ffd3f72 |
+| USB and SDRAM budgets on the routed image | seed 1: USB output setup 0.806 ns, input setup 1.678 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget); passed on all four seeds | release run of ffd3f72 |
+| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on all four seeds; a case with three planted faults fails on each | release run of ffd3f72; structural check in CI |
+| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of ffd3f72 |
+| every mailbox command done within the manual's bound | `reply_timing` at the pins: PING 200.5, SNAPSHOT_PERIOD 203.3 and SNAPSHOT 403.3 µs against 310, 310 and 610 µs; control-core bench: every command within its bound with snapshots at a 1 µs period, LOAD_TOPOLOGY of 32 branches 3,894 µs against 4,850 µs; both fail with the bounds divided by four or a delay loop in the firmware | full list in the release runs of fd79f32 and ffd3f72 (same figures); unit bench in CI (68629de) |
+| the logger's arm and stop reach the link domain within the manual's 8 and 6 link cycles | `logger_arm_stop`: first startable word 7 and last stored word 3 link cycles after the write, over 12 trials covering 8 of 8 eighths of the link cycle (48 in the full form); fails with a bound of 1 and with two more synchronizer stages | CI short list (68629de); full form in the release runs of fd79f32 and ffd3f72 (same figures) |
 | payload allocations through DPCD_DATA at any spacing, table updated set when the last has landed | `dpcd_data_alloc_burst`: 4 bursts of 25 allocations from the host (writes of 0x001C2 128 core cycles apart) and from a program in the control core (61 cycles apart), pending table, ALLOC_WRITES and ALLOC_ERRORS equal to the model's, 0 allocations replaced at the demux (a monitor in every test), each write answered at most 5 core cycles after the last report, table updated read 1 at most 1.45 µs after the last answer; the message engine bench's `allocation_burst` sends 15 back to back against a stand-in with the demux's rule; both fail on the RTL before 38c16cc | CI short list and unit bench (55aa61e) |
 | time windows with one bound at 0 | stream unit bench cases 16 and 17 (frame minimum and line maximum at 0, and the reverse) match the model; an enable written as both bounds set fails them | unit bench in CI (68629de) |
 | CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 23 checks pass in 9 min 1 s (tools, firmware, lint, pins, gearing and crossing check cases, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list, synthesis, pack, structural crossing check, per-unit table and its failing case, planted faults) | CI at 9bb2ca5 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
-Resources of the complete image at fd79f32, from its release run: 47,319
-LUT4, 4,087 CCU2C, 715 TRELLIS_DPR16X4, 49,112 TRELLIS_FF, 101 DP16KD, 3
-PLLs and no multipliers after synthesis; packed on seed 1, 62,463
-TRELLIS_COMB (74 %) and 49,091 TRELLIS_FF (58 %) of 83,640, and 101 of 208
-DP16KD (48 %). Per unit, `scripts/unit_utilisation.py` counts the
+Resources of the complete image at ffd3f72, from its release run: 47,276
+LUT4, 4,085 CCU2C, 715 TRELLIS_DPR16X4, 49,112 TRELLIS_FF, 101 DP16KD, 3
+PLLs and no multipliers after synthesis; packed on seed 1, 62,416
+TRELLIS_COMB (75 %) and 49,091 TRELLIS_FF (59 %) of 83,640, and 101 of 208
+DP16KD (49 %). Per unit, `scripts/unit_utilisation.py` counts the
 synthesized cells by the top-level instance in their names (LUT4 equivalent
-is LUT4 plus two per CCU2C and per DPR16X4, so the total is 68.1 % of the
-device's LUT4 sites):
+is LUT4 plus two per CCU2C and per DPR16X4, so the total is 68.0 % of the
+device's LUT4 sites). A cell that synthesis merges across units is counted
+under the name it keeps, so the control core and the host bridge moved by
+about 450 LUT4 between fd79f32 and ffd3f72 although neither changed:
 
 | Unit | LUT4 equivalent | Estimate | FF | DP16KD | Estimate |
 |---|---|---|---|---|---|
-| link receiver, deskew | 4,307 | 2,500 | 4,106 | 8 | 8 |
-| transport demux, slot table | 3,820 | 5,000 | 5,030 | 0 | 4 |
-| sixteen stream units (four engines) | 30,009 | 28,800 | 26,482 | 28 | 64 |
-| sideband message engine | 4,931 | 2,500 | 2,893 | 10 | 16 |
-| RISC-V control core | 2,627 | 2,500 | 763 | 24 | 24 |
-| capture, SDRAM controller and readout | 6,862 | 3,500 | 5,276 | 21 | 8 |
-| host bridge, register bus and top level | 1,550 | 2,500 | 1,940 | 1 | 4 |
-| statistics, event log | 1,734 | 3,000 | 1,402 | 4 | 8 |
-| raw link logger | 996 | - | 1,158 | 5 | - |
-| clocks and resets | 87 | - | 62 | 0 | - |
-| total | 56,923 | 50,300 | 49,112 | 101 | 136 |
+| link receiver, deskew | 4,302 | 2,500 | 4,107 | 8 | 8 |
+| transport demux, slot table | 3,793 | 5,000 | 5,029 | 0 | 4 |
+| sixteen stream units (four engines) | 29,956 | 28,800 | 26,470 | 28 | 64 |
+| sideband message engine | 4,930 | 2,500 | 2,885 | 10 | 16 |
+| RISC-V control core | 2,174 | 2,500 | 599 | 24 | 24 |
+| capture, SDRAM controller and readout | 6,834 | 3,500 | 5,268 | 21 | 8 |
+| host bridge, register bus and top level | 1,972 | 2,500 | 2,086 | 1 | 4 |
+| statistics, event log | 1,772 | 3,000 | 1,417 | 4 | 8 |
+| raw link logger | 1,055 | - | 1,189 | 5 | - |
+| clocks and resets | 88 | - | 62 | 0 | - |
+| total | 56,876 | 50,300 | 49,112 | 101 | 136 |
 
 Each unit alone, placed and routed out of context, is in
 runs/2026-12-22-unit-paths (units of 8c494a3, Fmax against a third above
@@ -156,13 +157,15 @@ runs/2026-12-21-ooc-units.
 
 | Issue | Reason |
 |---|---|
-| the training logic's ring of eye records is still placed wherever there is room, and on seed 2 of 019ff67 the hop from the record behind the head into the head's registered terms takes 7.30 ns of the 8 ns clk_link period | one route of 5.20 ns from (62,18) to the tracking unit is followed by a carry chain and one LUT; the head itself reaches the ring through at most two LUT levels, and every seed from 1 to 6 meets clk_link (runs/2026-12-23-link-head-gearing) |
+| seeds 5 and 6 of fd79f32, run beside its release, miss clk_link at 113.38 and 113.93 MHz | the ring of eye records in the training logic is placed wherever there is room, and its head `eye[0]` landed 4.6 and 5.1 ns of routing from the tracking logic, ahead of five LUT levels (runs/2026-12-23-seeds-5-6). Head terms registered from the record behind the head (019ff67) met clk_link on seeds 1 to 6 of their own tree, with a new 7.30 ns hop into those terms on seed 2 (runs/2026-12-23-link-head-gearing), but were taken out with the gearing LUTs after the release run of 55aa61e missed on three other paths (runs/release-55aa61e). Seeds 5 and 6 of ffd3f72 were not run |
+| the gearing outputs' hold margin is 0.036 to 0.233 ns on the four seeds of ffd3f72, and seed 2 of b3e6460 missed it by 0.084 ns | the first fabric register is placed next to its gearing cell, 0.7 to 1.0 ns of routing, against the assumed 0.5 ns of clock skew that the check adds because nextpnr gives the global clock network no delay. Two kept LUT4 buffers on each output (386dfe1) raised the margin to 0.403 ns at least on six seeds of their own tree (runs/2026-12-23-link-head-gearing) and were taken out with the head terms (runs/release-55aa61e) |
+| the release run of 55aa61e missed clk_link on seeds 1 (122.70 MHz) and 4 (124.86 MHz) and clk_sdram on seed 3 (124.84 MHz) | three paths with no margin left when the placement moves: the link reset through the raw logger buffer's flush combination to a flush register 7.29 ns of routing away, the logger packer's `link_valid` (also 1.47 ns short on seed 4 of 9241750), and the capture writer's `produce` decode spread over 40 columns; none is cut in ffd3f72, which met every clock on its four seeds, and clk_link on seed 3 of ffd3f72 has 0.171 ns of slack through the training sequencer's nine-level decode (runs/release-ffd3f72) |
 | router2 does not route the complete image reliably, and the flow uses router1, which took 900 to 3,800 s a seed on 1170d5c | router2 diverged on every seed of 48f796d, with its alternative weights and with the heap placer too (runs/2026-12-22-router-choice), and on half the seeds of earlier netlists; router1 routed all four seeds of 1170d5c (seed 3 in 3,814 s) and of fd79f32 (436 to 616 s) |
 | the analytic placer's placement of the complete image does not route | with its defaults it found no legal place for a capture port flip-flop (seed 1 of 48f796d); at density 0.8 without its cell timeout router2 reached 735 and 458 overused wires on seeds 1 and 2 and then diverged (runs/2026-12-22-router-choice); not tried with router1 |
-| the sixteen stream units take 30,009 LUT4 equivalents in the image of fd79f32 against the estimate of 28,800, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths) |
+| the sixteen stream units take 29,956 LUT4 equivalents in the image of ffd3f72 against the estimate of 28,800, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths) |
 | an engine falls behind when several of its streams meet in one core word with short frames | each engine's extra parsing passes must average at most 5.33 per MTP less the number of its streams whose slot runs meet in a word (up to 3 after deletions); a word that meets a full buffer sets STREAM_STATUS bit 1 and the engine drops the open frame; the stream testbench's 10-symbol-frame case fails at five times its length |
-| the capture with the SDRAM controller and readout takes 6,862 LUT4 equivalents and 21 block RAMs in the image of fd79f32, against 3,500 and 8 | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths), and zeroing a marker row behind the row register rather than through its reset added 526 LUT4 in b3e6460 (runs/release-b3e6460) |
-| the message engine takes 4,931 LUT4 equivalents against 2,500, and the link receiver 4,307 against 2,500, in the image of fd79f32 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
+| the capture with the SDRAM controller and readout takes 6,834 LUT4 equivalents and 21 block RAMs in the image of ffd3f72, against 3,500 and 8 | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths), and zeroing a marker row behind the row register rather than through its reset added 526 LUT4 in b3e6460 (runs/release-b3e6460) |
+| the message engine takes 4,930 LUT4 equivalents against 2,500, and the link receiver 4,302 against 2,500, in the image of ffd3f72 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
 | the short forms of the control tests run several tests after one bring-up, and some bench tasks drive the design's inputs from tasks kept out of line | the full list still runs each test alone from reset; in the message engine bench such a task once hid register writes from the combinational decode, which one process of its own now drives, while `host_access` of the cpu bench and three tasks of the engine bench still drive inputs that way with logs identical to the inlined build |
 | memory read-during-write is assumed, not checked, in several RAMs marked `no_rw_check` | the stream counters' frozen RAM and register image, the message engine's topology memory (a port-A write and a port-B read of one word in one cycle) and its boxes, return an undefined word when an address is read in the cycle it is written; the design never reads such a word by construction, which only private testbench runs with forced values on colliding reads exercised; a source that reads DOWN_REP or UP_REQ before their flag is set can get one undefined byte |
 | the testbench is built with Verilator's life analysis off (`-fno-life`) and IMPURE warnings off | Verilator 5.046 folds a variable that a loop with a timing control and a break changes into its value before the loop; with out-of-line tasks, IMPURE only notes their use of module variables |
@@ -176,6 +179,6 @@ runs/2026-12-21-ooc-units.
 | the Murphi message model checks liveness only in two partial configurations and is untimed | the full model reached 664.8 M states in 10 minutes and was cut down |
 | the stream checker's and the capture unit's internal assumptions are unchecked in the RTL | the capture takes each engine's row from one unit's copy and relies on at most one of an engine's four units presenting a row in a cycle, which the stream engines guarantee by construction |
 | the block RAM model's bit order between a narrow port and an 18-bit port is that of synth_ecp5's arrangement | no available document gives the hardware's order; the model is checked against synthesis only (runs/2026-12-22-bram-model) |
-| the raw logger packer's link_valid path, the asynchronous FIFO's combinational read level (6 to 7.5 LUT levels) and the stream engines' counter index (156 loads) are not shortened | they were not on the failing paths of the last routed seeds; link_valid failed by 1.47 ns on seed 4 of 9241750 |
+| the asynchronous FIFO's combinational read level (6 to 7.5 LUT levels) and the stream engines' counter index (156 loads) are not shortened | they were not on the failing paths of the last routed seeds |
 | the capture unit still has 187 register inputs more than six LUT levels deep | counted in the fifth round on the unit alone, which met its target; which logic they belong to was not recorded, and they were not cut (runs/2026-12-22-pnr-path-round5) |
 | the arm bound of 8 link cycles has no margin left, and `logger_arm_stop` does not catch one added register on the request path | simulation gives 7, with the request seen at 5 and the configuration record's FIFO the slower path; a two-flop synchronizer that resolves a cycle late in hardware makes it 8, and one added stage leaves the arm at 7 and the stop at 4, inside both bounds |

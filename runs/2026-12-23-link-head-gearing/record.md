@@ -130,3 +130,13 @@ routed position was read only from the critical path of seed 2. Keeping the
 ring beside the tracking unit, which would take the remaining risk off the
 hop into the head terms, was not tried. The 0.5 ns clock skew in the gearing
 check stays an assumed figure.
+
+## Release run
+
+The release run of 55aa61e, which holds both changes over ffd3f72, met every
+clock only on seed 2. It missed clk_link on seeds 1 and 4 and clk_sdram on
+seed 3 by 0.01 to 0.15 ns, on three paths that neither change touches (the
+link reset into the raw logger buffer's flush, the logger packer's
+`link_valid` and the capture writer's `produce` decode). Both changes were
+taken out again, so the tree's RTL is that of ffd3f72, whose release run met
+every clock on its four seeds (runs/release-55aa61e, runs/release-ffd3f72).
