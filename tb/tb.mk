@@ -14,6 +14,7 @@ TB_DEPENDS  := $(TB_SOURCES) $(wildcard tb/*.svh) $(TB_CPP) $(ECP5_MODELS) $(MOD
 TOP_TEXT    := $(shell cat rtl/top/moreen_top.sv)
 TB_DEFINES  := $(if $(findstring stream_block,$(TOP_TEXT)),-DTB_STREAM_PROBES) \
                $(if $(findstring alloc_done,$(TOP_TEXT)),-DTB_DEMUX_PROBES) \
+               $(if $(and $(findstring stream_block,$(TOP_TEXT)),$(findstring capture u_capture,$(TOP_TEXT)),$(findstring msg_engine u_engine,$(TOP_TEXT))),-DTB_MEMORY_PROBES) \
                $(if $(and $(wildcard tb/tb_tests_link.svh),$(findstring lock_event,$(shell cat rtl/link/link_rx.sv))),-DTB_LINK_TESTS) \
                $(if $(and $(wildcard tb/tb_control.svh),$(wildcard tb/tb_source.cpp)),-DTB_CONTROL_TESTS)
 SIM_DIR     := $(TB_BUILD)/obj

@@ -715,12 +715,15 @@ module tb_top;
     end
   endtask
 
-  // tests; the link tests probe the receiver, which a netlist does not have
+  // tests; the link tests and memory monitors probe the RTL's hierarchy,
+  // which a netlist does not have
 `ifdef GATE_LEVEL
 `undef TB_LINK_TESTS
+`undef TB_MEMORY_PROBES
 `endif
   `include "tb_tests.svh"
   `include "tb_transport.svh"
+  `include "tb_memory.svh"
   `include "tb_capture.svh"
 `ifdef TB_LINK_TESTS
   `include "tb_tests_link.svh"
@@ -781,6 +784,9 @@ module tb_top;
   task automatic finish_test();
     /*verilator no_inline_task*/
     int total;
+`ifdef TB_MEMORY_PROBES
+    memory_report();
+`endif
     u_sdram_low.final_checks();
     u_sdram_high.final_checks();
     total = errors + u_sdram_low.errors + u_sdram_high.errors + u_bridge.errors + tb_model_failed();
