@@ -167,7 +167,7 @@ runs/2026-12-21-ooc-units.
 | the capture with the SDRAM controller and readout takes 6,834 LUT4 equivalents and 21 block RAMs in the image of ffd3f72, against 3,500 and 8 | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths), and zeroing a marker row behind the row register rather than through its reset added 526 LUT4 in b3e6460 (runs/release-b3e6460) |
 | the message engine takes 4,930 LUT4 equivalents against 2,500, and the link receiver 4,302 against 2,500, in the image of ffd3f72 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
 | the short forms of the control tests run several tests after one bring-up, and some bench tasks drive the design's inputs from tasks kept out of line | the full list still runs each test alone from reset; in the message engine bench such a task once hid register writes from the combinational decode, which one process of its own now drives, while `host_access` of the cpu bench and three tasks of the engine bench still drive inputs that way with logs identical to the inlined build |
-| memory read-during-write is assumed, not checked, in several RAMs marked `no_rw_check` | the stream counters' frozen RAM and register image, the message engine's topology memory (a port-A write and a port-B read of one word in one cycle) and its boxes, return an undefined word when an address is read in the cycle it is written; the design never reads such a word by construction, which only private testbench runs with forced values on colliding reads exercised; a source that reads DOWN_REP or UP_REQ before their flag is set can get one undefined byte |
+| a word read from a RAM marked `no_rw_check` in the cycle its address is written is caught only by testbench monitors, and the short list never reads the stream register image or UP_REP | the RTL has no bypass, so such a word is undefined. The monitors in `tb/tb_memory.svh` follow it through its reader in every RTL test (not on the netlist) and fail the test where it is taken, and for the dual-clock capture staging they fail a taken read within one core cycle of a write of its entry. Collisions whose word is dropped are counted only: in the short list of 76ab67e there were 16,258 of them (image words of odd offsets read as they are written, frozen words of due counters, capture rows not popped, and box, slot and topology reads that no state takes) and no taken one, against 23,758,060 buffer, 12,672 frozen, 12,855 capture row, 21,504 staging, 294 request, 4,243 reply, 5,382 DOWN_REP, 394 UP_REQ, 394 up buffer and 4,440 topology reads taken, and the staging write nearest a taken read was 592.9 ns away. Each monitor failed on a collision planted in a scratch copy, and a probe that sees no write or no taken read while its unit is busy fails the test. The image is read only by a STREAM_CONFIG write after STREAM_SIZE or by a register read, and UP_REP only through UP_DATA, and no test of the short list does either. Port A of the topology memory reads the word it writes, which no reader takes. A source that reads DOWN_REP or UP_REQ before their flag is set can still get one undefined byte, and the test then fails |
 | the testbench is built with Verilator's life analysis off (`-fno-life`) and IMPURE warnings off | Verilator 5.046 folds a variable that a loop with a timing control and a break changes into its value before the loop; with out-of-line tasks, IMPURE only notes their use of module variables |
 | the four-state run uses one idealised front end and the design as read_slang elaborates it | Icarus cannot parse parts of the RTL; no lane skew, drift, start phase or header errors, no capture, logger, dumps, AUX or control-core commands, and FRAMES is checked for at least one frame rather than against the model |
 | several synchronizers have no row of their own in the crossing table, and the training progress crossing is bounded at 11.1 ns by the check against 8.0 ns in the table | `u_mode_sync`, `u_state_sync`, `u_request_sync`, the running flags and the link receiver's realign, eye, retry and header-error synchronizers are checked as two flip-flops under their group's row; the Gray coding of the progress count is not proved over one cycle (routed 1.73 ns) |
@@ -177,7 +177,7 @@ runs/2026-12-21-ooc-units.
 | the simulation model of ODDRX1F has no pipeline stage, while the vendor's library model has two | the SDRAM controller calibrates its read latency and was run with both |
 | DELAYF is modelled to move on the falling edge of MOVE, and the 25 ps tap, the ECLKSYNCB stop delay and the PLL enable behaviour are assumed | no Lattice document giving these figures was available |
 | the Murphi message model checks liveness only in two partial configurations and is untimed | the full model reached 664.8 M states in 10 minutes and was cut down |
-| the stream checker's and the capture unit's internal assumptions are unchecked in the RTL | the capture takes each engine's row from one unit's copy and relies on at most one of an engine's four units presenting a row in a cycle, which the stream engines guarantee by construction |
+| the capture unit's reliance on at most one of an engine's four units presenting a row in a cycle is checked by a testbench monitor, not in the RTL, and the stream checker's other internal assumptions are unchecked | the capture takes each engine's row from one unit's copy, and the stream engines guarantee a single row by construction; the monitor in `tb/tb_memory.svh` fails a test on two rows of one engine in a cycle, saw 436,123 cycles with a row and none with two in the short list of 76ab67e, and failed when every unit of an engine was made to present each row |
 | the block RAM model's bit order between a narrow port and an 18-bit port is that of synth_ecp5's arrangement | no available document gives the hardware's order; the model is checked against synthesis only (runs/2026-12-22-bram-model) |
 | the asynchronous FIFO's combinational read level (6 to 7.5 LUT levels) and the stream engines' counter index (156 loads) are not shortened | they were not on the failing paths of the last routed seeds |
 | the capture unit still has 187 register inputs more than six LUT levels deep | counted in the fifth round on the unit alone, which met its target; which logic they belong to was not recorded, and they were not cut (runs/2026-12-22-pnr-path-round5) |
