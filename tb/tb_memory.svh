@@ -268,6 +268,12 @@
            (state[E_LA_CHILD] && !`TB_EXECUTE.port_info[6]) || (`TB_EXECUTE.copy_valid_3 && !`TB_EXECUTE.copy_mask_3);
   endfunction
 
+  // bytes past the post's length go as 0
+  function automatic bit up_buffer_taken();
+    return `TB_UP.copy_valid &&
+           (`TB_UP.copy_written < `TB_UP.length || `TB_UP.copy_written == 6'd0 || `TB_UP.copy_written == `TB_UP.header_length);
+  endfunction
+
   function automatic bit up_rep_taken();
     return `TB_UP.reading && `TB_UP.step != 3'd0 && !`TB_UP.data_write && !`TB_UP.data_read;
   endfunction
@@ -345,13 +351,9 @@
     if (box_read && address[19:6] == 14'h0050) memory_read_uses[DOWN_REP]++;
     if (box_read && address[19:6] == 14'h0058) memory_read_uses[UP_REQ]++;
 
-    // up buffer, copied into UP_REQ; bytes past the post's length go as 0
-    if (up_buffer_marked && `TB_UP.copy_valid &&
-        (`TB_UP.copy_written < `TB_UP.length || `TB_UP.copy_written == 6'd0 || `TB_UP.copy_written == `TB_UP.header_length))
-      memory_error(UP_BUFFER, "up buffer byte read in its write cycle");
-    if (`TB_UP.copy_valid &&
-        (`TB_UP.copy_written < `TB_UP.length || `TB_UP.copy_written == 6'd0 || `TB_UP.copy_written == `TB_UP.header_length))
-      memory_reads[UP_BUFFER]++;
+    // up buffer, copied into UP_REQ
+    if (up_buffer_marked && up_buffer_taken()) memory_error(UP_BUFFER, "up buffer byte read in its write cycle");
+    if (up_buffer_taken()) memory_reads[UP_BUFFER]++;
     up_buffer_marked = `TB_UP.u_buffer.write && `TB_UP.u_buffer.write_address == `TB_UP.u_buffer.read_address;
     if (up_buffer_marked) memory_collisions[UP_BUFFER]++;
     if (`TB_UP.u_buffer.write) memory_writes[UP_BUFFER]++;
