@@ -230,18 +230,27 @@
   end
 
   // message engine
-  // request_byte and topology_byte are taken in the executor states below,
-  // numbered as in execute_state_t
-  localparam int EXECUTE_STATES = 57;
+  // request_byte and topology_byte are taken in the executor states below
+  localparam int EXECUTE_STATES = int'(msg_pkg::E_DONE) + 1;
+
+  function automatic bit [EXECUTE_STATES-1:0] state_bit(input msg_pkg::execute_state_t state);
+    return EXECUTE_STATES'(1) << state;
+  endfunction
+
   localparam bit [EXECUTE_STATES-1:0] REQUEST_STATES =
-    (57'(1) << 5) | (57'(1) << 12) | (57'(1) << 20) | (57'(1) << 21) | (57'(1) << 22) | (57'(1) << 26) |
-    (57'(1) << 28) | (57'(1) << 29) | (57'(1) << 30) | (57'(1) << 33) | (57'(1) << 34) | (57'(1) << 36) |
-    (57'(1) << 37);
+    state_bit(msg_pkg::E_ID) | state_bit(msg_pkg::E_PORT_A) | state_bit(msg_pkg::E_ALLOC_A) |
+    state_bit(msg_pkg::E_ALLOC_B) | state_bit(msg_pkg::E_ALLOC_C) | state_bit(msg_pkg::E_QUERY) |
+    state_bit(msg_pkg::E_DPCD_A) | state_bit(msg_pkg::E_DPCD_B) | state_bit(msg_pkg::E_DPCD_C) |
+    state_bit(msg_pkg::E_I2C_W1) | state_bit(msg_pkg::E_I2C_W2) | state_bit(msg_pkg::E_I2C_R0) |
+    state_bit(msg_pkg::E_I2C_R1);
   localparam bit [EXECUTE_STATES-1:0] TOPOLOGY_STATES =
-    (57'(1) << 6) | (57'(1) << 7) | (57'(1) << 8) | (57'(1) << 9) | (57'(1) << 10) | (57'(1) << 12) |
-    (57'(1) << 13) | (57'(1) << 14) | (57'(1) << 17) | (57'(1) << 18) | (57'(1) << 23) | (57'(1) << 24) |
-    (57'(1) << 38) | (57'(1) << 43) | (57'(1) << 45);
-  localparam int E_ENUM_A = 15, E_ENUM_B = 16, E_I2C_W3 = 35, E_LA_CHILD = 46;
+    state_bit(msg_pkg::E_HOP_KIND) | state_bit(msg_pkg::E_HOP_PORTS) | state_bit(msg_pkg::E_HOP_PORT) |
+    state_bit(msg_pkg::E_HOP_CHILD) | state_bit(msg_pkg::E_END_KIND) | state_bit(msg_pkg::E_PORT_A) |
+    state_bit(msg_pkg::E_PORT_B) | state_bit(msg_pkg::E_PORT_C) | state_bit(msg_pkg::E_ENUM_C) |
+    state_bit(msg_pkg::E_ENUM_D) | state_bit(msg_pkg::E_ALLOC_D) | state_bit(msg_pkg::E_ALLOC_E) |
+    state_bit(msg_pkg::E_I2C_R2) | state_bit(msg_pkg::E_LA_PORTS) | state_bit(msg_pkg::E_LA_INFO);
+  localparam int E_ENUM_A = int'(msg_pkg::E_ENUM_A), E_ENUM_B = int'(msg_pkg::E_ENUM_B);
+  localparam int E_I2C_W3 = int'(msg_pkg::E_I2C_W3), E_LA_CHILD = int'(msg_pkg::E_LA_CHILD);
 
   bit       request_marked = 0, request_byte_marked = 0, request_byte_stored = 0;
   bit [3:0] lane_marked = '0;

@@ -81,7 +81,10 @@ with hold on all four seeds (clk_core 107.81, 114.23, 110.90 and 98.58 MHz
 against 90 MHz) together with the USB and SDRAM budgets, the 80 gearing
 paths and the clock crossings, packed the bitstream of seed 1, and passed the
 full list (73 of 73), 91.8 % line coverage, the gate-level smoke test and the
-four-state run, 34 of 34 checks (runs/release-ffd3f72). It differs from
+four-state run, 34 of 34 checks (runs/release-ffd3f72). Since then the
+message executor's state type has moved into `msg_pkg`, and synthesis of
+this tree writes a netlist identical to that of 4cff19d, whose RTL is that
+of ffd3f72. ffd3f72 differs from
 fd79f32, whose release run passed the same checks (runs/release-fd79f32,
 runs/release-7edf99c), only in the message engine's handling of DPCD_DATA
 allocation writes. Registered head terms in the training logic and two kept
@@ -177,7 +180,6 @@ runs/2026-12-21-ooc-units.
 | the simulation model of ODDRX1F has no pipeline stage, while the vendor's library model has two | the SDRAM controller calibrates its read latency and was run with both |
 | DELAYF is modelled to move on the falling edge of MOVE, and the 25 ps tap, the ECLKSYNCB stop delay and the PLL enable behaviour are assumed | no Lattice document giving these figures was available |
 | the Murphi message model checks liveness only in two partial configurations and is untimed | the full model reached 664.8 M states in 10 minutes and was cut down |
-| the memory monitors name the message executor's states by their position in `execute_state_t` | the type is local to `msg_execute`, so the testbench cannot name its states; a check fails the run if the number of states changes, but a reordering of the list would leave the request and topology monitors watching the wrong states without failing |
 | the capture unit's reliance on at most one of an engine's four units presenting a row in a cycle is checked by a testbench monitor, not in the RTL, and the stream checker's other internal assumptions are unchecked | the capture takes each engine's row from one unit's copy, and the stream engines guarantee a single row by construction; the monitor in `tb/tb_memory.svh` fails a test on two rows of one engine in a cycle, saw 436,123 cycles with a row and none with two in the short list of 76ab67e, and failed when every unit of an engine was made to present each row |
 | the block RAM model's bit order between a narrow port and an 18-bit port is that of synth_ecp5's arrangement | no available document gives the hardware's order; the model is checked against synthesis only (runs/2026-12-22-bram-model) |
 | the asynchronous FIFO's combinational read level (6 to 7.5 LUT levels) and the stream engines' counter index (156 loads) are not shortened | they were not on the failing paths of the last routed seeds |
