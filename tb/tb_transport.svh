@@ -59,6 +59,9 @@
   localparam int PAYLOAD_ALLOCATE_SET = 'h001C0, PAYLOAD_TABLE_UPDATE_STATUS = 'h002C0, VC_PAYLOAD_ID_TABLE = 'h002C1;
 
 
+  string unit_register_names[6] = '{"STREAM_CONFIG", "STREAM_SIZE", "FRAME_TIME_MIN", "FRAME_TIME_MAX", "LINE_TIME_MIN",
+                                    "LINE_TIME_MAX"};
+
   // the order of the stream unit counters from FRAMES on, as the model reports them
   string counter_names[9] = '{"FRAMES", "CRC_ERRORS", "VOIDED", "LINE_LENGTH_ERRORS", "LINE_COUNT_ERRORS",
                               "FRAMING_ERRORS", "FRAME_TIME_ERRORS", "LINE_TIME_ERRORS", "SLOTS"};
@@ -284,11 +287,15 @@
   task automatic configure_units();
     /*verilator no_inline_task*/
     access_t list[$];
+    int unsigned written[$], data[$];
+    int bad = 0;
     for (int n = 0; n < 16; n++) begin
       unit_plan_t plan = unit_plan[n];
       int base = UNIT_PAGE + 64 * n;
-      list.push_back(wr(base + STREAM_CONFIG, {28'd0, plan.format[2:0], plan.checks}));
+      // STREAM_SIZE goes first so that the STREAM_CONFIG write loads the line
+      // shape from the register image, as a later change of format does
       list.push_back(wr(base + STREAM_SIZE, {plan.register_height[15:0], plan.register_width[15:0]}));
+      list.push_back(wr(base + STREAM_CONFIG, {28'd0, plan.format[2:0], plan.checks}));
       list.push_back(wr(base + FRAME_TIME_MIN, plan.frame_min));
       list.push_back(wr(base + FRAME_TIME_MAX, plan.frame_max));
       list.push_back(wr(base + LINE_TIME_MIN, plan.line_min));
@@ -298,6 +305,21 @@
       tb_stream_geometry(n + 1, plan.format, plan.width, plan.height, plan.rate_num, plan.rate_den);
     end
     batch_writes(list);
+
+    // read back
+    foreach (list[i]) begin
+      written.push_back(list[i].value);
+      list[i] = rd(list[i].address);
+    end
+    batch(list, data);
+    foreach (list[i])
+      if (data[i] != written[i]) begin
+        bad++;
+        if (bad <= 4)
+          error($sformatf("unit %0d %0s reads %08h, written %08h", (list[i].address - UNIT_PAGE) / 64,
+                          unit_register_names[(list[i].address % 64) / 4], data[i], written[i]));
+      end
+    if (bad > 4) error($sformatf("%0d of %0d stream unit registers read back wrong", bad, list.size()));
   endtask
 
   // the model's pending table against PENDING_SLOTS, PENDING_UNITS and the

@@ -4,7 +4,7 @@ The lists name the runs of the top-level testbench (`tb/tb_top.sv`), one run a l
 
 ## Transport tests
 
-The transport tests start the reference model's source with no stream and an empty table, as the image's tables are after reset. After lane lock the testbench configures the sixteen stream units, drives the payload allocation registers and sends ACT sequences from the source with the same table. The allocation registers are driven through the register bus (DPCD_ADDRESS, then DPCD_DATA writes of 0x001C0 to 0x001C2) until the sideband engine's AUX path is used for them. Table updated and ACT handled are read back through DPCD_DATA.
+The transport tests start the reference model's source with no stream and an empty table, as the image's tables are after reset. After lane lock the testbench configures the sixteen stream units, reads their six writable registers back, drives the payload allocation registers and sends ACT sequences from the source with the same table. The allocation registers are driven through the register bus (DPCD_ADDRESS, then DPCD_DATA writes of 0x001C0 to 0x001C2) until the sideband engine's AUX path is used for them. Table updated and ACT handled are read back through DPCD_DATA. Each unit's STREAM_SIZE is written ahead of its STREAM_CONFIG, so that the STREAM_CONFIG write loads the line shape from the register image.
 
 Every test ends by clearing the table with an ACT, so that no unit has slots, and then takes a STAT_CONTROL snapshot. Every counter of every stream unit (FRAMES, CRC_ERRORS, VOIDED, the length, framing and interval errors, and SLOTS) must then equal the reference model's `ReceiverModel` for the same front-end traffic. MTP_COUNT, SR_COUNT and ACT_SWITCHES must agree with the model's list of received MTPs, and ACT_ERRORS, LINK_DOWNS, RESTART_LAST, the epoch, ALLOC_WRITES, ALLOC_ERRORS, LOSS_MARKERS and LANE_MISMATCH with its totals.
 
