@@ -63,6 +63,8 @@
   import "DPI-C" function void tb_expect_byte(input int value);
   import "DPI-C" function void tb_expect_guid(input int n);
   import "DPI-C" function int  tb_src_up_reply(input int id, input int seqno, input longint now_ps);
+  import "DPI-C" function int  tb_src_up_reply_size();
+  import "DPI-C" function int  tb_src_up_reply_byte(input int index);
   import "DPI-C" function int  tb_src_self_check();
   import "DPI-C" function int  tb_src_up_chunk(input int from, input int seqno);
   import "DPI-C" function int  tb_src_up_chunk_byte(input int index);
@@ -851,6 +853,36 @@
     end
     read_reg(UP_STATUS, status);
     result = status[2] ? 9 : 0;
+    check_up_reply($sformatf("UP_REP of up request %02h", body[0]));
+  endtask
+
+  // the UP_REP copy through UP_DATA against the chunk that the source wrote
+  task automatic check_up_reply(input string what);
+    /*verilator no_inline_task*/
+    access_t list[$];
+    int unsigned data[$];
+    int length = tb_src_up_reply_size();
+    int got, bad = 0;
+    real waited;
+    if (length == 0) begin
+      error($sformatf("%0s: the source has sent no up reply", what));
+      return;
+    end
+    wait_register(UP_STATUS, 32'h2, 32'h2, 200.0, waited);
+    if (waited < 0.0) return;
+
+    list.push_back(wr(UP_ADDRESS, 0));
+    for (int i = 0; i < length; i += 4) list.push_back(rd(UP_DATA));
+    batch(list, data);
+    if (data.size() != list.size()) return;
+    for (int i = 0; i < length; i++) begin
+      got = (data[1 + i / 4] >> (8 * (i % 4))) & 255;
+      if (got != tb_src_up_reply_byte(i)) begin
+        bad++;
+        if (bad <= 3) error($sformatf("%0s: UP_DATA byte %0d reads %02h, the source wrote %02h", what, i, got,
+                                      tb_src_up_reply_byte(i)));
+      end
+    end
   endtask
 
   // the firmware's PLUG without the control core: the parent's port entry
@@ -1141,6 +1173,7 @@
         if (direct_us > timing_rows[row].worst_direct_us) timing_rows[row].worst_direct_us = direct_us;
         tb_src_expect_up_chunk();
         serve_up_request("up request in flight", 1, 0, ok);
+        check_up_reply($sformatf("UP_REP after %0s", name));
 
         // the same request held behind an unread LINK_ADDRESS reply
         first_body = '{8'(LINK_ADDRESS)};

@@ -177,6 +177,7 @@ struct Source {
   std::vector<uint8_t> expected;
   std::vector<uint8_t> up_chunk;
   std::vector<uint8_t> up_body;
+  std::vector<uint8_t> up_reply;
   MessageHeader last_header;
 
   // topology
@@ -896,11 +897,18 @@ int tb_src_up_reply(int id, int seqno, long long now_ps) {
     h.seqno = static_cast<unsigned>(seqno);
     auto chunks = encode_message(h, {static_cast<uint8_t>(id)}, 0);
     source.body = chunks[0];
+    source.up_reply = chunks[0];
     return tb_src_aux(kAuxNativeWrite, 0x01200, static_cast<int>(chunks[0].size()), 1, 0, now_ps);
   } catch (const std::exception& error) {
     fail(error, "tb_src_up_reply");
     return -1;
   }
+}
+
+int tb_src_up_reply_size() { return static_cast<int>(source.up_reply.size()); }
+
+int tb_src_up_reply_byte(int index) {
+  return index >= 0 && index < static_cast<int>(source.up_reply.size()) ? source.up_reply[static_cast<size_t>(index)] : -1;
 }
 
 // an up request chunk from node `from` with the body pushed before

@@ -37,8 +37,10 @@ The control tests drive the sideband input pair from the MST source model of
 `tb/tb_source.cpp` and load the topology through the control core's mailbox
 (or, with `+topology_path=register`, through the topology registers, where the
 testbench also posts the plug's up requests through UP_ADDRESS, UP_DATA and
-UP_CONTROL as the firmware would). The short forms share bring-up to save
-simulated time: `control_cases +cases=a,b,...` runs the named tests one after
+UP_CONTROL as the firmware would). In `reply_timing` and on the register path,
+the UP_REP copy is read through UP_DATA once UP_STATUS bit 1 is set, and it
+must equal the chunk that the source wrote. The short forms share bring-up to
+save simulated time: `control_cases +cases=a,b,...` runs the named tests one after
 the other after one bring-up, `reply_timing +kind_mask=` takes only the
 request kinds whose bits are set, and `enumerate_topology +part=enumeration`
 or `+part=payloads` runs one half of the enumeration test. Every check of a
