@@ -122,7 +122,7 @@ again (runs/release-55aa61e). Figures name the commit or run that made them.
 | the logger's arm and stop reach the link domain within the manual's 8 and 6 link cycles | `logger_arm_stop`: first startable word 7 and last stored word 3 link cycles after the write, over 12 trials covering 8 of 8 eighths of the link cycle (48 in the full form); fails with a bound of 1 and with two more synchronizer stages | CI short list (68629de); full form in the release runs of fd79f32 and ffd3f72 (same figures) |
 | payload allocations through DPCD_DATA at any spacing, table updated set when the last has landed | `dpcd_data_alloc_burst`: 4 bursts of 25 allocations from the host (writes of 0x001C2 128 core cycles apart) and from a program in the control core (61 cycles apart), pending table, ALLOC_WRITES and ALLOC_ERRORS equal to the model's, 0 allocations replaced at the demux (a monitor in every test), each write answered at most 5 core cycles after the last report, table updated read 1 at most 1.45 µs after the last answer; the message engine bench's `allocation_burst` sends 15 back to back against a stand-in with the demux's rule; both fail on the RTL before 38c16cc | CI short list and unit bench (55aa61e) |
 | time windows with one bound at 0 | stream unit bench cases 16 and 17 (frame minimum and line maximum at 0, and the reverse) match the model; an enable written as both bounds set fails them | unit bench in CI (68629de) |
-| no word of a RAM marked `no_rw_check` taken in its write cycle | the monitors in `tb/tb_memory.svh` follow a word read as it is written through its reader in every RTL test and fail the test where it is taken, and for the dual-clock capture staging they fail a taken read within one core cycle of a write of its entry. The short list took reads of every such RAM and had 16,256 collisions whose word was dropped (image words of odd offsets read as they are written, frozen words of due counters, capture rows not popped, and box, slot and topology reads that no state takes) and no taken one, against 23,973,484 buffer, 1,344 register image, 12,672 frozen, 12,857 capture row, 21,504 staging, 294 request, 4,243 reply, 5,382 DOWN_REP, 394 UP_REQ, 394 up buffer, 96 UP_REP and 4,440 topology reads taken, and the staging write nearest a taken read was 592.4 ns away. Every transport test reads the image by STREAM_CONFIG writes after STREAM_SIZE and by reading the unit registers back, and both forms of `reply_timing` read UP_REP through UP_DATA after each up reply and compare it with the source's chunk. Each monitor failed on a collision planted in a scratch copy, and a probe that sees no write or no taken read while its unit is busy fails the test. Both read-backs failed on a wrong expected byte and on an engine or UP_DATA read that takes no word of its RAM. The full forms of `reply_timing` (288 UP_REP reads taken), `enumerate_topology_register` and nine transport tests also pass with the read-backs | CI short list (58cf505); those full forms outside CI (58cf505) |
+| no word of a RAM marked `no_rw_check` taken in its write cycle | the monitors in `tb/tb_memory.svh` follow a word read as it is written through its reader in every RTL test and fail the test where it is taken, and for the dual-clock capture staging they fail a taken read within one core cycle of a write of its entry. The short list took reads of every such RAM and had 16,256 collisions whose word was dropped (image words of odd offsets read as they are written, frozen words of due counters, capture rows not popped, and box, slot and topology reads that no state takes) and no taken one, against 23,973,484 buffer, 1,344 register image, 12,672 frozen, 12,857 capture row, 21,504 staging, 294 request, 4,243 reply, 5,382 DOWN_REP, 394 UP_REQ, 394 up buffer, 96 UP_REP and 4,440 topology reads taken, and the staging write nearest a taken read was 592.4 ns away. Every transport test reads the image by STREAM_CONFIG writes after STREAM_SIZE and by reading the unit registers back, and both forms of `reply_timing` read UP_REP through UP_DATA after each up reply and compare it with the source's chunk. Each monitor failed on a collision planted in a scratch copy, and a probe that sees no write or no taken read while its unit is busy fails the test. Both read-backs failed on a wrong expected byte and on an engine or UP_DATA read that takes no word of its RAM. The full forms of `reply_timing` (288 UP_REP reads taken), `enumerate_topology_register` and nine transport tests also pass with the read-backs | CI short list (3c195ff); those full forms outside CI (3c195ff) |
 | CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 23 checks pass in 7 min 9 s (tools, firmware, lint, pins, gearing and crossing check cases, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list of 47 tests, synthesis, pack, structural crossing check, per-unit table and its failing case, planted faults) | CI at 60707a3 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
@@ -171,7 +171,7 @@ runs/2026-12-21-ooc-units.
 | the capture with the SDRAM controller and readout takes 6,834 LUT4 equivalents and 21 block RAMs in the image of ffd3f72, against 3,500 and 8 | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths), and zeroing a marker row behind the row register rather than through its reset added 526 LUT4 in b3e6460 (runs/release-b3e6460) |
 | the message engine takes 4,930 LUT4 equivalents against 2,500, and the link receiver 4,302 against 2,500, in the image of ffd3f72 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
 | the short forms of the control tests run several tests after one bring-up, and some bench tasks drive the design's inputs from tasks kept out of line | the full list still runs each test alone from reset; in the message engine bench such a task once hid register writes from the combinational decode, which one process of its own now drives, while `host_access` of the cpu bench and three tasks of the engine bench still drive inputs that way with logs identical to the inlined build |
-| a word read from a RAM marked `no_rw_check` in the cycle its address is written is caught only by testbench monitors | the RTL has no bypass, so such a word is undefined, and the monitors do not run on the netlist. Port A of the topology memory reads the word it writes, which no reader takes. A source that reads DOWN_REP or UP_REQ before their flag is set can still get one undefined byte, and the test then fails |
+| a word read from a RAM marked `no_rw_check` in the cycle its address is written is caught only by testbench monitors | the RTL has no bypass, so such a word is undefined, and the monitors do not run on the netlist. Port A of the topology memory reads the word it writes, which no reader takes. A source that reads DOWN_REP or UP_REQ before their flag is set can still get one undefined byte, and the test then fails. A test that no longer calls the stream register or UP_DATA read-backs would leave those two readers unchecked without failing, because a monitor fails only a memory that has read events and no taken read |
 | the testbench is built with Verilator's life analysis off (`-fno-life`) and IMPURE warnings off | Verilator 5.046 folds a variable that a loop with a timing control and a break changes into its value before the loop; with out-of-line tasks, IMPURE only notes their use of module variables |
 | the four-state run uses one idealised front end and the design as read_slang elaborates it | Icarus cannot parse parts of the RTL; no lane skew, drift, start phase or header errors, no capture, logger, dumps, AUX or control-core commands, and FRAMES is checked for at least one frame rather than against the model |
 | several synchronizers have no row of their own in the crossing table, and the training progress crossing is bounded at 11.1 ns by the check against 8.0 ns in the table | `u_mode_sync`, `u_state_sync`, `u_request_sync`, the running flags and the link receiver's realign, eye, retry and header-error synchronizers are checked as two flip-flops under their group's row; the Gray coding of the progress count is not proved over one cycle (routed 1.73 ns) |
