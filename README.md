@@ -81,10 +81,12 @@ with hold on all four seeds (clk_core 107.81, 114.23, 110.90 and 98.58 MHz
 against 90 MHz) together with the USB and SDRAM budgets, the 80 gearing
 paths and the clock crossings, packed the bitstream of seed 1, and passed the
 full list (73 of 73), 91.8 % line coverage, the gate-level smoke test and the
-four-state run, 34 of 34 checks (runs/release-ffd3f72). Since then the
+four-state run, 34 of 34 checks (runs/release-ffd3f72). The release run of
+4cff19d, the same RTL with the memory monitors in the testbench, repeated
+every place-and-route figure and passed the full list (74 of 74) with no
+taken collision, 34 of 34 checks (runs/release-4cff19d). Since then the
 message executor's state type has moved into `msg_pkg`, and synthesis of
-this tree writes a netlist identical to that of 4cff19d, whose RTL is that
-of ffd3f72. ffd3f72 differs from
+this tree writes a netlist identical to that of 4cff19d. ffd3f72 differs from
 fd79f32, whose release run passed the same checks (runs/release-fd79f32,
 runs/release-7edf99c), only in the message engine's handling of DPCD_DATA
 allocation writes. Registered head terms in the training logic and two kept
