@@ -163,9 +163,9 @@ runs/2026-12-21-ooc-units.
 
 | Issue | Reason |
 |---|---|
-| seeds 5 and 6 of fd79f32, run beside its release, miss clk_link at 113.38 and 113.93 MHz | the ring of eye records in the training logic is placed wherever there is room, and its head `eye[0]` landed 4.6 and 5.1 ns of routing from the tracking logic, ahead of five LUT levels (runs/2026-12-23-seeds-5-6). Head terms registered from the record behind the head (019ff67) met clk_link on seeds 1 to 6 of their own tree, with a new 7.30 ns hop into those terms on seed 2 (runs/2026-12-23-link-head-gearing), but were taken out with the gearing LUTs after the release run of 55aa61e missed on three other paths (runs/release-55aa61e). Seeds 5 and 6 of ffd3f72 were not run |
-| the gearing outputs' hold margin is 0.036 to 0.233 ns on the four seeds of ffd3f72, and seed 2 of b3e6460 missed it by 0.084 ns | the first fabric register is placed next to its gearing cell, 0.7 to 1.0 ns of routing, against the assumed 0.5 ns of clock skew that the check adds because nextpnr gives the global clock network no delay. Two kept LUT4 buffers on each output (386dfe1) raised the margin to 0.403 ns at least on six seeds of their own tree (runs/2026-12-23-link-head-gearing) and were taken out with the head terms (runs/release-55aa61e) |
-| the release run of 55aa61e missed clk_link on seeds 1 (122.70 MHz) and 4 (124.86 MHz) and clk_sdram on seed 3 (124.84 MHz) | three paths with no margin left when the placement moves: the link reset through the raw logger buffer's flush combination to a flush register 7.29 ns of routing away, the logger packer's `link_valid` (also 1.47 ns short on seed 4 of 9241750), and the capture writer's `produce` decode spread over 40 columns; none is cut in ffd3f72, which met every clock on its four seeds, and clk_link on seed 3 of ffd3f72 has 0.171 ns of slack through the training sequencer's nine-level decode (runs/release-ffd3f72) |
+| seeds 5 and 6 of fd79f32, run beside its release, miss clk_link at 113.38 and 113.93 MHz | the ring of eye records in the training logic is placed wherever there is room, and its head `eye[0]` landed 4.6 and 5.1 ns of routing from the tracking logic, ahead of five LUT levels (runs/2026-12-23-seeds-5-6). Head terms registered from the record behind the head (019ff67) met clk_link on seeds 1 to 6 of their own tree, with a new 7.30 ns hop into those terms on seed 2 (runs/2026-12-23-link-head-gearing), but were taken out with the gearing LUTs after the release run of 55aa61e missed on three other paths (runs/release-55aa61e). Seeds 5 and 6 of ffd3f72 were not run. With the head terms again and the logger fixes, seeds 5 and 6 of 5525815 met clk_link at 124.70 (a logger path) and 143.84 MHz; dc16cac was run on seeds 1 to 4 only (runs/2026-12-23-logger-paths) |
+| the gearing outputs' hold margin is 0.036 to 0.233 ns on the four seeds of ffd3f72, and seed 2 of b3e6460 missed it by 0.084 ns | the first fabric register is placed next to its gearing cell, 0.7 to 1.0 ns of routing, against the assumed 0.5 ns of clock skew that the check adds because nextpnr gives the global clock network no delay. Two kept LUT4 buffers on each output (386dfe1) raised the margin to 0.403 ns at least on six seeds of their own tree (runs/2026-12-23-link-head-gearing) and were taken out with the head terms (runs/release-55aa61e). With the same buffers, 5525815 and dc16cac kept 0.435 ns at least on every seed run (runs/2026-12-23-logger-paths) |
+| the release run of 55aa61e missed clk_link on seeds 1 (122.70 MHz) and 4 (124.86 MHz) and clk_sdram on seed 3 (124.84 MHz) | three paths with no margin left when the placement moves: the link reset through the raw logger buffer's flush combination to a flush register 7.29 ns of routing away, the logger packer's `link_valid` (also 1.47 ns short on seed 4 of 9241750), and the capture writer's `produce` decode spread over 40 columns; none is cut in ffd3f72, which met every clock on its four seeds, and clk_link on seed 3 of ffd3f72 has 0.171 ns of slack through the training sequencer's nine-level decode (runs/release-ffd3f72). Fixes of all three on the branch `margin` (dc16cac: a reset copy for the logger buffer, the packer's link flags registered apart from the request and its count and write decision on kept flag copies, a kept `produce`) met every clock on seeds 1 to 4 in runs of their own, clk_link 140.29 MHz at the lowest; the release run of the previous step, 5525815, timed seed 3 out while routing and passed its other checks (runs/release-5525815) |
 | router2 does not route the complete image reliably, and the flow uses router1, which took 900 to 3,800 s a seed on 1170d5c | router2 diverged on every seed of 48f796d, with its alternative weights and with the heap placer too (runs/2026-12-22-router-choice), and on half the seeds of earlier netlists; router1 routed all four seeds of 1170d5c (seed 3 in 3,814 s) and of fd79f32 (436 to 616 s) |
 | the analytic placer's placement of the complete image does not route | with its defaults it found no legal place for a capture port flip-flop (seed 1 of 48f796d); at density 0.8 without its cell timeout router2 reached 735 and 458 overused wires on seeds 1 and 2 and then diverged (runs/2026-12-22-router-choice); not tried with router1 |
 | the sixteen stream units take 29,956 LUT4 equivalents in the image of ffd3f72 against the estimate of 28,800, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths) |
