@@ -1,5 +1,6 @@
 SHELL   := /bin/bash
 ECP5_BB := /usr/local/share/yosys/ecp5/cells_bb.v
+ECP5_LIB := sim/ecp5/LUT4.v
 RTL     := $(sort $(wildcard rtl/*/*.sv))
 LPF     := constraints/moreen.lpf
 SEED    ?= 1
@@ -18,7 +19,7 @@ fault-check:
 	python3 scripts/run_checks.py fault --fail-fast
 
 lint:
-	verilator --lint-only -Wall $(wildcard rtl/*.vlt rtl/*/*.vlt) -v $(ECP5_BB) $(RTL) --top-module moreen_top
+	verilator --lint-only -Wall $(wildcard rtl/*.vlt rtl/*/*.vlt) -v $(ECP5_BB) -v $(ECP5_LIB) $(RTL) --top-module moreen_top
 
 model-test:
 	$(MAKE) --no-print-directory -f model/model.mk test

@@ -427,12 +427,19 @@ IDDRX2F to link fabric        ``8 ns - S_link - t_su - (t_co + t_route)``     ro
 nextpnr does not time the 80 paths from the IDDRX2F outputs (RXDATA0 to
 RXDATA3) to their first fabric registers, so the release run bounds them from
 the routed delay file. Each path takes the larger of the database's 0.353 ns
-and the routed file's clock-to-output figure, its routed wire delay and the
+and the routed file's clock-to-output figure, its routed delay and the
 register's setup, against the 8 ns link period less an assumed clock skew
 ``S_link`` of 0.5 ns between the I/O cells' SCLK and the fabric registers,
 because nextpnr gives the global clock nets no delay. Hold is checked the
-same way against the shortest delays. A missing path, a path with more than
-one load and a negative slack all fail the check.
+same way against the shortest delays.
+
+The placer puts the first register beside its gearing cell, where 0.7 to
+1.0 ns of routing left as little as 0.036 ns of hold margin. Each output
+therefore passes two kept LUT4 buffers (``g_hold`` in ``link_pair``) on its
+way to the register, and ``t_route`` is the sum of the three routed wires
+and the two LUTs' own routed delays (at least 0.153 ns each). A missing
+path, a path with more than one load, a path that does not pass both
+buffers and a negative slack all fail the check.
 
 No Lattice document found for this plan gives the DELAYF step, and the
 Project Trellis timing database has no DELAYF entry. 25 ps is the figure that

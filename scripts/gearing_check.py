@@ -11,9 +11,33 @@ PERIOD_NS = 8.0
 OUTPUTS = ["RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3"]
 CELL_PATTERN = re.compile(r"^fe_data_p\[(\d+)\]\$tr_io\$IOL$")
 
+# kept LUTs of link_pair between each output and its first register, in order
+HOLD_BUFFERS = ["u_first", "u_second"]
+BUFFER_PATTERN = r"(^|\.)g_pair\[{pair}\]\.u_pair\.g_hold\[{bit}\]\.{name}$"
+
 # nextpnr gives every global clock net zero delay, so the skew between the
 # gearing cells' SCLK and the first fabric registers is an assumed figure
 ASSUMED_SKEW_NS = 0.5
+
+
+def through_buffers(design, pair, bit, sink):
+    """the last load and the summed delay of a path that passes every hold buffer in turn"""
+    (load, pin), low, high = sink
+    for stage in HOLD_BUFFERS:
+        pattern = BUFFER_PATTERN.format(pair=pair, bit=bit, name=stage)
+        if design.cell_type.get(load) != "TRELLIS_COMB" or not re.search(pattern, load):
+            return None, f"load {load}/{pin} is not the hold buffer g_hold[{bit}].{stage}"
+        arcs = [arc for arc in design.comb.get((load, pin), []) if arc[0] == (load, "F")]
+        if not arcs:
+            return None, f"no routed arc {pin} -> F through {load}"
+        _, arc_low, arc_high = arcs[0]
+        loads = design.fanout.get((load, "F"), [])
+        if len(loads) != 1:
+            return None, f"{load} drives {len(loads)} loads, expected one"
+        (load, pin), wire_low, wire_high = loads[0]
+        low += arc_low + wire_low
+        high += arc_high + wire_high
+    return ((load, pin), low, high), None
 
 
 def gearing_paths(design, database, pairs):
@@ -32,13 +56,17 @@ def gearing_paths(design, database, pairs):
             failures.append(f"pair {pair}: no gearing cell fe_data_p[{pair}]$tr_io$IOL in the routed design")
             continue
         routed_arcs = {sink: (low, high) for _, sink, low, high in design.clock_to_q.get(cell, [])}
-        for out_pin in OUTPUTS:
+        for bit, out_pin in enumerate(OUTPUTS):
             name = f"pair {pair} {out_pin}"
             sinks = design.fanout.get((cell, out_pin), [])
             if len(sinks) != 1:
-                failures.append(f"{name}: {len(sinks)} loads, expected one fabric register")
+                failures.append(f"{name}: {len(sinks)} loads, expected the hold buffer {HOLD_BUFFERS[0]}")
                 continue
-            (register, data_pin), wire_low, wire_high = sinks[0]
+            route, error = through_buffers(design, pair, bit, sinks[0])
+            if error:
+                failures.append(f"{name}: {error}")
+                continue
+            (register, data_pin), path_low, path_high = route
             if design.cell_type.get(register) != "TRELLIS_FF":
                 failures.append(f"{name}: load {register} is a {design.cell_type.get(register)}, not a register")
                 continue
@@ -52,8 +80,8 @@ def gearing_paths(design, database, pairs):
             setup, hold = checks[0]
             arc_low = min(routed_arcs[out_pin][0], cell_figure.low)
             arc_high = max(routed_arcs[out_pin][1], cell_figure.high)
-            late = arc_high + wire_high
-            early = arc_low + wire_low
+            late = arc_high + path_high
+            early = arc_low + path_low
             setup_slack = PERIOD_NS - ASSUMED_SKEW_NS - setup[1] - late
             hold_slack = early - ASSUMED_SKEW_NS - hold[1]
             rows.append({"pair": pair, "output": out_pin, "register": register, "late": late, "early": early,
@@ -86,8 +114,8 @@ def main():
     if len(rows) != expected:
         failures.append(f"{len(rows)} of {expected} gearing paths found")
 
-    print(f"gearing outputs: {len(rows)} of {expected} paths, period {PERIOD_NS:g} ns, "
-          f"clock skew {ASSUMED_SKEW_NS:g} ns (assumed)")
+    print(f"gearing outputs: {len(rows)} of {expected} paths through {len(HOLD_BUFFERS)} hold buffers, "
+          f"period {PERIOD_NS:g} ns, clock skew {ASSUMED_SKEW_NS:g} ns (assumed)")
     if rows:
         worst_setup = min(rows, key=lambda row: row["setup_slack"])
         worst_hold = min(rows, key=lambda row: row["hold_slack"])

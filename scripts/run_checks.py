@@ -20,6 +20,11 @@ CHECKS = {
                         "FAIL pair 0 RXDATA2: 0 loads"),
     "gearing-late": ("python3 scripts/gearing_check.py --pairs 1 --sdf tests/cases/gearing/pair_late.sdf",
                      "FAIL pair 0 RXDATA1: setup slack"),
+    "gearing-early": ("python3 scripts/gearing_check.py --pairs 1 --sdf tests/cases/gearing/pair_early.sdf",
+                      "FAIL pair 0 RXDATA0: hold slack"),
+    "gearing-bypass": ("python3 scripts/gearing_check.py --pairs 1 --sdf tests/cases/gearing/pair_bypass.sdf",
+                       "FAIL pair 0 RXDATA3: load u_link_rx.u_train.g_pair[0].u_pair.raw_word_TRELLIS_FF_Q_3/M "
+                       "is not the hold buffer"),
     "cdc-case": ("tests/cases/cdc/check.sh cdc_good", None),
     "cdc-planted": ("tests/cases/cdc/check.sh cdc_planted",
                     "FAIL sdram -> core: held data without a complete toggle handshake"),
@@ -48,7 +53,7 @@ FIRST = {
 # each inner list runs in order, the lists side by side
 SETS = {
     "ci": [["tools", "lint", "pins", "pins-bad", "gearing", "gearing-missing", "gearing-late",
-            "cdc-case", "cdc-planted", "model", "common", "host", "units", "bram", "bram-planted"], ["synth", "pack", "cdc", "utilisation", "utilisation-unknown"], ["tb"], ["faults"]],
+            "gearing-early", "gearing-bypass", "cdc-case", "cdc-planted", "model", "common", "host", "units", "bram", "bram-planted"], ["synth", "pack", "cdc", "utilisation", "utilisation-unknown"], ["tb"], ["faults"]],
     # cheap checks first, so that a fault they catch never builds the testbench
     "fault": [["pins", "lint", "common", "tb-fast"]],
 }

@@ -27,11 +27,25 @@ module link_pair (
   output logic       verify_error
 );
 
+  // hold delay
+  // each gearing output passes two kept LUTs on its way to the first
+  // register, because the placer puts that register beside the gearing cell
+  // with less routing delay than the assumed skew of the global clock
+  logic [3:0] raw_through, raw_delayed;
+
+  for (genvar k = 0; k < 4; k++) begin : g_hold
+    (* keep *)
+    LUT4 #(.INIT(16'hAAAA)) u_first (.A(raw[k]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(raw_through[k]));
+
+    (* keep *)
+    LUT4 #(.INIT(16'hAAAA)) u_second (.A(raw_through[k]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(raw_delayed[k]));
+  end
+
   logic [3:0] raw_1;
   logic [3:1] raw_2;
 
   always_ff @(posedge clk) begin
-    raw_word <= raw;
+    raw_word <= raw_delayed;
     raw_1    <= raw_word;
     raw_2    <= raw_1[3:1];
   end

@@ -202,50 +202,82 @@ module link_train #(
   assign eye_head   = eye[0];
   assign align_head = align[0];
 
+  // head terms
+  // the ring goes wherever the placer finds room, so the head can sit far
+  // from the tracking unit. Its sums and compares are registered from the
+  // record behind it as the ring moves, which leaves at most two LUT levels
+  // from the head back into the ring. None of these registers has a reset,
+  // like the ring, because a retry keeps the eye.
+  eye_t       eye_behind;
+  logic [8:0] span_less_taps;
+  logic       head_longer, head_empty;
+  logic [6:0] head_centre;
+  logic [7:0] head_taps;
+
+  // the result and centre step logic read a copy of their own
+  (* keep *) logic [6:0] head_start_copy, head_span_copy;
+
+  // the run is longer when this difference borrows, and the subtraction
+  // keeps the compare in the carry chain
+  assign eye_behind     = eye[1];
+  assign span_less_taps = {2'b00, eye_behind.best_span} - {1'b0, eye_behind.run_taps};
+
+  // a cleared record has no run and no best run
+  always_ff @(posedge clk) begin
+    if (eye_clear_group[0]) begin
+      head_longer <= 1'b1;
+      head_empty  <= 1'b1;
+      head_centre <= '0;
+      head_taps   <= 8'd1;
+    end else if (eye_rotate_group[0]) begin
+      head_longer <= !eye_behind.best_found || span_less_taps[8];
+      head_empty  <= (eye_behind.run_taps == 8'd0);
+      head_centre <= eye_behind.best_start + (eye_behind.best_span >> 1);
+      head_taps   <= eye_behind.run_taps + 8'd1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (eye_clear_group[0]) begin
+      head_start_copy <= '0;
+      head_span_copy  <= '0;
+    end else if (eye_rotate_group[0]) begin
+      head_start_copy <= eye_behind.run_start;
+      head_span_copy  <= eye_behind.best_span;
+    end
+  end
+
   // eye tracking unit
   logic [6:0] tracked_tap;
-  logic       head_pass;
+  logic       head_pass, scan_step, take_tap, take_best;
   logic [6:0] start_now;
-  logic [7:0] taps_now;
 
   assign head_pass = pass_seen[0];
-  assign start_now = (eye_head.run_taps == 8'd0) ? tracked_tap : eye_head.run_start;
-  assign taps_now  = eye_head.run_taps + 8'd1;
+  assign scan_step = (state == T_SCAN || state == T_TRACK_LAST);
+  assign take_tap  = scan_step && head_pass && head_empty;
+  assign take_best = scan_step && head_pass && head_longer;
+  assign start_now = head_empty ? tracked_tap : eye_head.run_start;
 
   // centre steps
   // after the scan run_start holds the centre, and pass n over the pairs
   // moves every pair whose centre is at least n
-  logic [6:0] centre_now;
-
-  assign centre_now = eye_head.best_start + (eye_head.best_span >> 1);
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) move_one <= 1'b0;
-    else     move_one <= (state == T_CENTRE) && tracking && tap <= eye_head.run_start;
+    else     move_one <= (state == T_CENTRE) && tracking && tap <= head_start_copy;
   end
 
-  logic       longer;
-  logic [6:0] run_span;
-
-  assign longer   = !eye_head.best_found || eye_head.run_taps > {1'b0, eye_head.best_span};
-  assign run_span = eye_head.run_taps[6:0];
-
+  // take_tap is never set in T_CENTRE_CALC, so the two run_start sources
+  // can come in either order
   always_comb begin
     eye_next = eye_head;
-    if (state == T_CENTRE_CALC) begin
-      eye_next.run_start = centre_now;
-    end else if (state == T_SCAN || state == T_TRACK_LAST) begin
-      if (head_pass) begin
-        eye_next.run_start = start_now;
-        eye_next.run_taps  = taps_now;
-        if (longer) begin
-          eye_next.best_start = start_now;
-          eye_next.best_span  = run_span;
-          eye_next.best_found = 1'b1;
-        end
-      end else begin
-        eye_next.run_taps = '0;
-      end
+    if (take_tap)                     eye_next.run_start = tracked_tap;
+    else if (state == T_CENTRE_CALC)  eye_next.run_start = head_centre;
+    if (scan_step) eye_next.run_taps = head_pass ? head_taps : 8'd0;
+    if (take_best) begin
+      eye_next.best_start = start_now;
+      eye_next.best_span  = eye_head.run_taps[6:0];
+      eye_next.best_found = 1'b1;
     end
   end
 
@@ -300,8 +332,8 @@ module link_train #(
   always_ff @(posedge clk) begin
     result_pair <= step;
     result_data <= {delay_now[4:0], align_head.phase,
-                    (eye_head.best_span == 7'd127) ? 7'd127 : eye_head.best_span + 7'd1,
-                    eye_head.run_start};
+                    (head_span_copy == 7'd127) ? 7'd127 : head_span_copy + 7'd1,
+                    head_start_copy};
   end
 
   // verify

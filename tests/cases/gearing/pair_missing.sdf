@@ -10,9 +10,17 @@
     (INSTANCE )
     (DELAY
       (ABSOLUTE
-        (INTERCONNECT fe_data_p\[0\]\$tr_io\$IOL/RXDATA0 u_pair.raw_word_TRELLIS_FF_Q_0/M (1375:1463:1551) (1375:1463:1551))
-        (INTERCONNECT fe_data_p\[0\]\$tr_io\$IOL/RXDATA1 u_pair.raw_word_TRELLIS_FF_Q_1/M (1336:1414:1492) (1336:1414:1492))
-        (INTERCONNECT fe_data_p\[0\]\$tr_io\$IOL/RXDATA3 u_pair.raw_word_TRELLIS_FF_Q_3/M (1474:1563:1653) (1474:1563:1653))
+        (INTERCONNECT fe_data_p\[0\]\$tr_io\$IOL/RXDATA0 u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[0\].u_first/A (812:869:926) (812:869:926))
+        (INTERCONNECT u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[0\].u_first/F u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[0\].u_second/A (236:254:272) (236:254:272))
+        (INTERCONNECT u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[0\].u_second/F u_link_rx.u_train.g_pair\[0\].u_pair.raw_word_TRELLIS_FF_Q/DI (98:108:118) (98:108:118))
+        (INTERCONNECT fe_data_p\[0\]\$tr_io\$IOL/RXDATA1 u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[1\].u_first/A (774:826:878) (774:826:878))
+        (INTERCONNECT u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[1\].u_first/F u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[1\].u_second/A (301:322:343) (301:322:343))
+        (INTERCONNECT u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[1\].u_second/F u_link_rx.u_train.g_pair\[0\].u_pair.raw_word_TRELLIS_FF_Q_1/DI (98:108:118) (98:108:118))
+        (INTERCONNECT u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[2\].u_first/F u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[2\].u_second/A (236:254:272) (236:254:272))
+        (INTERCONNECT u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[2\].u_second/F u_link_rx.u_train.g_pair\[0\].u_pair.raw_word_TRELLIS_FF_Q_2/DI (98:108:118) (98:108:118))
+        (INTERCONNECT fe_data_p\[0\]\$tr_io\$IOL/RXDATA3 u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[3\].u_first/A (743:795:847) (743:795:847))
+        (INTERCONNECT u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[3\].u_first/F u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[3\].u_second/A (262:281:300) (262:281:300))
+        (INTERCONNECT u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[3\].u_second/F u_link_rx.u_train.g_pair\[0\].u_pair.raw_word_TRELLIS_FF_Q_3/DI (98:108:118) (98:108:118))
       )
     )
   )
@@ -32,51 +40,123 @@
     )
   )
   (CELL
-    (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_pair.raw_word_TRELLIS_FF_Q_0)
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[0\].u_first)
     (DELAY
       (ABSOLUTE
-        (IOPATH CLK Q (329:362:395) (329:362:395))
+        (IOPATH A F (153:166:180) (153:166:180))
       )
     )
-    (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[0\].u_second)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (153:166:180) (153:166:180))
+      )
     )
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_pair.raw_word_TRELLIS_FF_Q_1)
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.raw_word_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[1\].u_first)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (153:166:180) (153:166:180))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[1\].u_second)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (153:166:180) (153:166:180))
+      )
     )
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_pair.raw_word_TRELLIS_FF_Q_2)
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.raw_word_TRELLIS_FF_Q_1)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[2\].u_first)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (153:166:180) (153:166:180))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[2\].u_second)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (153:166:180) (153:166:180))
+      )
     )
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_pair.raw_word_TRELLIS_FF_Q_3)
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.raw_word_TRELLIS_FF_Q_2)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[3\].u_first)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (153:166:180) (153:166:180))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.g_hold\[3\].u_second)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (153:166:180) (153:166:180))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_link_rx.u_train.g_pair\[0\].u_pair.raw_word_TRELLIS_FF_Q_3)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))
     )
   )
 )
