@@ -55,27 +55,58 @@ module log_packer (
   // word, so the capture starts and ends on the words that arrived with
   // them; the pop also needs the flag itself, so that a record flushed by an
   // sdram reset is never taken
-  // the two go flags are decoded here so that no input reaches a wide enable
+  // the link flags and the request meet only after their registers, because
+  // the link receiver and the request synchronizer are placed far apart
   logic [79:0] word_q;
-  logic        valid_q, request_q, config_seen, capture_go, wait_go;
+  logic        valid_q, start_q, request_q, config_seen, capture_go, wait_go;
 
+  (* keep *)
   always_ff @(posedge clk_link or posedge rst_link) begin
     if (rst_link) begin
       valid_q     <= 1'b0;
+      start_q     <= 1'b0;
       request_q   <= 1'b0;
       config_seen <= 1'b0;
-      capture_go  <= 1'b0;
-      wait_go     <= 1'b0;
     end else begin
       valid_q     <= link_valid;
+      start_q     <= link_valid && link_block_start && link_data_block;
       request_q   <= request;
       config_seen <= config_valid;
-      capture_go  <= link_valid && request;
-      wait_go     <= link_valid && link_block_start && link_data_block && request;
     end
   end
 
   always_ff @(posedge clk_link) word_q <= link_word;
+
+  assign capture_go = valid_q && request_q;
+  assign wait_go    = start_q && request_q;
+
+  // entry count flags
+  // the phase and entry_last read their own copies of the input and state
+  // flags, because the originals enable the 60-bit packed word and the
+  // count would otherwise be placed among its loads
+  logic phase_valid, phase_start, phase_capture_request, phase_wait_request;
+  logic phase_flushing, phase_idle, phase_take;
+
+  (* keep *)
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) begin
+      phase_valid           <= 1'b0;
+      phase_start           <= 1'b0;
+      phase_capture_request <= 1'b0;
+      phase_wait_request    <= 1'b0;
+      phase_flushing        <= 1'b0;
+      phase_idle            <= 1'b1;
+    end else begin
+      phase_valid           <= link_valid;
+      phase_start           <= link_valid && link_block_start && link_data_block;
+      phase_capture_request <= request && state_next == L_CAPTURE;
+      phase_wait_request    <= request && state_next == L_WAIT;
+      phase_flushing        <= state_next == L_FLUSH;
+      phase_idle            <= state_next == L_IDLE;
+    end
+  end
+
+  assign phase_take = (phase_capture_request && phase_valid) || (phase_wait_request && phase_start);
 
   assign config_pop  = state == L_IDLE && request_q && config_seen && config_valid;
   assign end_data    = {end_entries, end_overflow, end_loss, end_dropped};
@@ -117,9 +148,23 @@ module log_packer (
     endcase
 
     phase_next = phase;
-    if (take || flushing) phase_next = phase + 2'd1;
-    if (state == L_IDLE) phase_next = '0;
-    burst_next = (state == L_IDLE) ? config_data[15] : burst_mode;
+    if (phase_take || phase_flushing) phase_next = phase + 2'd1;
+    if (phase_idle) phase_next = '0;
+    burst_next = phase_idle ? config_data[15] : burst_mode;
+  end
+
+  // state flags, kept apart from their copies above
+  (* keep *)
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) begin
+      waiting   <= 1'b0;
+      capturing <= 1'b0;
+      flushing  <= 1'b0;
+    end else begin
+      waiting   <= state_next == L_WAIT;
+      capturing <= state_next == L_CAPTURE;
+      flushing  <= state_next == L_FLUSH;
+    end
   end
 
   // the data register loads every cycle, because only the cycle that sets
@@ -129,9 +174,6 @@ module log_packer (
   always_ff @(posedge clk_link or posedge rst_link) begin
     if (rst_link) begin
       state         <= L_IDLE;
-      waiting       <= 1'b0;
-      capturing     <= 1'b0;
-      flushing      <= 1'b0;
       entry_last    <= 1'b0;
       fifo_wr_en    <= 1'b0;
       overflow_seen <= 1'b0;
@@ -156,9 +198,6 @@ module log_packer (
     end else begin
       end_push      <= 1'b0;
       state         <= state_next;
-      waiting       <= state_next == L_WAIT;
-      capturing     <= state_next == L_CAPTURE;
-      flushing      <= state_next == L_FLUSH;
       phase         <= phase_next;
       entry_last    <= burst_next || phase_next == 2'd3;
       fifo_wr_en    <= entry_ready && !overflow && !overflow_seen;

@@ -105,8 +105,20 @@ module raw_logger (
   logic        fifo_rd_empty, fifo_pop;
   logic [10:0] fifo_rd_level, fifo_level;
 
+  // the buffer's flush takes its own copy of the link reset, because the
+  // logger's reset net spans the die while the flush registers sit beside the
+  // block RAMs. the copy is released a cycle later, while the buffer still
+  // reports full.
+  logic buffer_reset;
+
+  (* keep *)
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) buffer_reset <= 1'b1;
+    else          buffer_reset <= 1'b0;
+  end
+
   async_fifo #(.WIDTH(80), .DEPTH_LOG2(10)) u_buffer (
-    .wr_clk(clk_link), .wr_rst(rst_link), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
+    .wr_clk(clk_link), .wr_rst(buffer_reset), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
     .wr_full(fifo_wr_full), .wr_level(),
     .rd_clk(clk_sdram), .rd_rst(rst_sdram), .rd_en(fifo_pop), .rd_data(fifo_rd_data),
     .rd_empty(fifo_rd_empty), .rd_level(fifo_rd_level)
