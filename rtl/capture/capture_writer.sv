@@ -70,7 +70,10 @@ module capture_writer (
   logic [63:0] queue_head, shifted;
   logic [35:0] read_q;
   logic [3:0]  keep, keep_q;
-  logic        handshake, produce, produce_header, produce_data, use_entry, desc_take;
+  logic        handshake, produce_header, produce_data, use_entry, desc_take;
+  // kept, so that synthesis builds it from its registers alone and does not
+  // fold the queue's handshake logic into it
+  (* keep *) logic produce;
   logic [31:0] gear, word;
 
   // port queue of two words, each with its address
