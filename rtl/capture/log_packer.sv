@@ -81,9 +81,9 @@ module log_packer (
   assign wait_go    = start_q && request_q;
 
   // entry count flags
-  // the phase and entry_last read their own copies of the input and state
-  // flags, because the originals enable the 60-bit packed word and the
-  // count would otherwise be placed among its loads
+  // the phase, entry_last and the write decision read their own copies of
+  // the input and state flags, because the originals enable the 60-bit
+  // packed word and this logic would otherwise be placed among its loads
   logic phase_valid, phase_start, phase_capture_request, phase_wait_request;
   logic phase_flushing, phase_idle, phase_take;
 
@@ -119,7 +119,7 @@ module log_packer (
   // decision and the state follows a cycle later, and the capture ends with
   // the entry that found the fifo full; the state flags and entry_last are
   // registered from the next state to keep the write decision short
-  assign entry_ready = (take || flushing) && entry_last;
+  assign entry_ready = (phase_take || phase_flushing) && entry_last;
   assign entry       = burst_mode ? word_q : packed_next;
   assign overflow    = fifo_wr_en && fifo_wr_full;
   assign stored      = fifo_wr_en && !fifo_wr_full;
