@@ -76,32 +76,31 @@ with picolibc 1.8.10 from Debian, and rumur 2025.02.02 from Debian for
 ## Status
 
 The complete image is built, tested in simulation, and placed and routed at
-full size. The release run of ffd3f72, the RTL of this tree, met every clock
-with hold on all four seeds (clk_core 107.81, 114.23, 110.90 and 98.58 MHz
-against 90 MHz) together with the USB and SDRAM budgets, the 80 gearing
-paths and the clock crossings, packed the bitstream of seed 1, and passed the
-full list (73 of 73), 91.8 % line coverage, the gate-level smoke test and the
-four-state run, 34 of 34 checks (runs/release-ffd3f72). The release run of
-4cff19d, the same RTL with the memory monitors in the testbench, repeated
-every place-and-route figure and passed the full list (74 of 74) with no
-taken collision, 34 of 34 checks (runs/release-4cff19d). Since then the
-message executor's state type has moved into `msg_pkg`, and synthesis of
-this tree writes a netlist identical to that of 4cff19d. ffd3f72 differs from
-fd79f32, whose release run passed the same checks (runs/release-fd79f32,
-runs/release-7edf99c), only in the message engine's handling of DPCD_DATA
-allocation writes. Registered head terms in the training logic and two kept
-LUTs on every gearing output met every clock on seeds 1 to 6 of their own
-tree (runs/2026-12-23-link-head-gearing), but the release run of 55aa61e,
-which added them to ffd3f72, missed clk_link on seeds 1 and 4 and clk_sdram
-on seed 3 by 0.01 to 0.15 ns on three other paths, so they were taken out
-again (runs/release-55aa61e). Figures name the commit or run that made them.
+full size. The release run of dc16cac, the RTL of this tree, met every clock
+with hold on all four seeds (clk_core 104.20, 99.62, 106.12 and 102.86 MHz
+against 90 MHz, clk_link 140.29 MHz at the lowest against 125 MHz) together
+with the USB and SDRAM budgets, the 80 gearing paths (hold 0.435 ns at
+least) and the clock crossings, packed the bitstream of seed 1, and passed
+the full list (74 of 74), 91.9 % line coverage, the gate-level smoke test
+and the four-state run, 34 of 34 checks (runs/release-dc16cac). dc16cac
+adds to ffd3f72 registered head terms in the training logic, two kept LUTs
+on every gearing output and fixes of three logger and capture writer paths
+that had lost their margin in the release run of 55aa61e
+(runs/release-55aa61e, runs/2026-12-23-logger-paths,
+runs/release-5525815). Since dc16cac the
+testbench reads the stream register image and UP_REP back in the short
+list, and the message executor's state type has moved into `msg_pkg`.
+Synthesis of this tree writes the same netlist as that of dc16cac. The release runs of ffd3f72 and
+4cff19d, the RTL before these changes, passed 34 of 34 checks each
+(runs/release-ffd3f72, runs/release-4cff19d). Figures name the commit or run
+that made them.
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
 | every unit of the product in the image | link receiver, demux and slot table, sixteen streams in four checker engines, message engine, control core, capture and SDRAM controller, host bridge and register bus, statistics and event log | commit c07bff2 |
-| the complete image places and routes on the device | seeds 1 to 4 of ffd3f72 route with the static placer and router1 (router1 times 527, 711, 772 and 624 s); hold met on every clock of every seed (0.263 ns at least) | release run of ffd3f72 |
+| the complete image places and routes on the device | seeds 1 to 4 of dc16cac route with the static placer and router1 (router1 times 570, 535, 643 and 756 s); hold met on every clock of every seed (0.317 ns at least) | release run of dc16cac |
 | 1.08 Gsymbol/s through the 16-symbol core with sixteen streams, and with one stream in all 63 slots, no lane FIFO overflow | `full_rate_16` and `full_rate_63` pass, every counter of every unit equal to the model's, with planted CRC errors; full forms over 501 µs of link time (two SR periods, 3,074 and 2,890 MTPs received, 3,547 and 3,360 probed) | full forms in the release run of 05cef0a; short forms in CI |
 | a slot-allocation change takes effect on the marked MTP for all sixteen streams together, no mixed table | `act_switches` full form: 1,000 switches in 26.8 ms of link time (670 new, 577 resized, 303 deleted, 245 reused, 45 cleared, 188 rejected allocations), 113,351 MTPs probed at every stream engine's input with one table and one epoch each, 0 stream unit counters different from the model | full form in the release run of 05cef0a; short form in CI |
 | directed tests of the review table | `act_unit_reuse`, `loss_marker_streams`, `late_switch`, `back_to_back_act`, `write_in_mtp`, `stale_updated` pass in their full forms | full forms in the release run of 05cef0a; short forms in CI |
@@ -114,12 +113,12 @@ again (runs/release-55aa61e). Figures name the commit or run that made them.
 | a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` full forms at all four corners, 40 of 40 each: the next frame starts at most 19.9909 µs after the lost one, within 20.0020 µs; busy form ends 22.82 µs after it against 35.65 µs | full forms in the release run of 05cef0a; two corners in CI |
 | the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep`, `lost_irq_frame`, `two_announcements` pass; all 19 control-section entries of the full list pass | CI short list; full list in the release run of 05cef0a |
 | an RV32I control core written here, with firmware in C built in CI | 161 self-test cases from the unprivileged specification pass; the firmware fills the topology memory, posts plug and unplug up requests and takes statistics snapshots in its unit testbench | unit testbenches in CI (d127cf0) |
-| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of ffd3f72 (same figures as 0ee26f9); runs/2026-12-22-bram-model |
-| every clock met with hold on seed 1 and one other seed | met on all four seeds of ffd3f72: clk_core 107.81 / 114.23 / 110.90 / 98.58, clk_link 140.35 / 143.97 / 127.73 / 136.93, clk_sdram 154.25 / 134.08 / 133.35 / 150.97, clk_cpu 68.21 / 70.24 / 73.82 / 66.78, clk_usb 93.76 / 95.37 / 94.87 / 89.86 MHz; worst setup slack 0.171 ns (clk_link, seed 3), hold 0.263 ns; bitstream of seed 1 packed | release run of ffd3f72 |
-| gearing outputs bounded from the routed delays | 80 of 80 paths found and within bounds on all four seeds (worst setup slack 3.571 ns, seed 4; worst hold 0.036 ns, seed 3); the check fails on a missing and a late path | release run of ffd3f72 |
-| USB and SDRAM budgets on the routed image | seed 1: USB output setup 0.806 ns, input setup 1.678 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget); passed on all four seeds | release run of ffd3f72 |
-| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on all four seeds; a case with three planted faults fails on each | release run of ffd3f72; structural check in CI |
-| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of ffd3f72 |
+| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of dc16cac (same figures as 0ee26f9); runs/2026-12-22-bram-model |
+| every clock met with hold on seed 1 and one other seed | met on all four seeds of dc16cac: clk_core 104.20 / 99.62 / 106.12 / 102.86, clk_link 147.43 / 143.64 / 140.29 / 143.78, clk_sdram 145.56 / 145.69 / 152.70 / 141.62, clk_cpu 75.09 / 70.51 / 70.55 / 74.07, clk_usb 91.78 / 89.98 / 98.17 / 95.11 MHz; worst setup slack 0.872 ns (clk_link, seed 3), hold 0.317 ns; bitstream of seed 1 packed | release run of dc16cac |
+| gearing outputs bounded from the routed delays | 80 of 80 paths found through both kept LUT4 buffers and within bounds on all four seeds (worst setup slack 4.285 ns, seed 4; worst hold 0.435 ns, seed 1, against 0.036 ns at ffd3f72 without the buffers); the check fails on a missing, a late and an early path and on one that skips a buffer | release run of dc16cac; cases in CI |
+| USB and SDRAM budgets on the routed image | seed 1: USB output setup 0.806 ns, input setup 1.678 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget); passed on all four seeds | release run of dc16cac |
+| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on all four seeds; a case with three planted faults fails on each | release run of dc16cac; structural check in CI |
+| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of dc16cac (same figures as ffd3f72) |
 | every mailbox command done within the manual's bound | `reply_timing` at the pins: PING 200.5, SNAPSHOT_PERIOD 203.3 and SNAPSHOT 403.3 µs against 310, 310 and 610 µs; control-core bench: every command within its bound with snapshots at a 1 µs period, LOAD_TOPOLOGY of 32 branches 3,894 µs against 4,850 µs; both fail with the bounds divided by four or a delay loop in the firmware | full list in the release runs of fd79f32 and ffd3f72 (same figures); unit bench in CI (68629de) |
 | the logger's arm and stop reach the link domain within the manual's 8 and 6 link cycles | `logger_arm_stop`: first startable word 7 and last stored word 3 link cycles after the write, over 12 trials covering 8 of 8 eighths of the link cycle (48 in the full form); fails with a bound of 1 and with two more synchronizer stages | CI short list (68629de); full form in the release runs of fd79f32 and ffd3f72 (same figures) |
 | payload allocations through DPCD_DATA at any spacing, table updated set when the last has landed | `dpcd_data_alloc_burst`: 4 bursts of 25 allocations from the host (writes of 0x001C2 128 core cycles apart) and from a program in the control core (61 cycles apart), pending table, ALLOC_WRITES and ALLOC_ERRORS equal to the model's, 0 allocations replaced at the demux (a monitor in every test), each write answered at most 5 core cycles after the last report, table updated read 1 at most 1.45 µs after the last answer; the message engine bench's `allocation_burst` sends 15 back to back against a stand-in with the demux's rule; both fail on the RTL before 38c16cc | CI short list and unit bench (55aa61e) |
@@ -129,30 +128,30 @@ again (runs/release-55aa61e). Figures name the commit or run that made them.
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
-Resources of the complete image at ffd3f72, from its release run: 47,276
-LUT4, 4,085 CCU2C, 715 TRELLIS_DPR16X4, 49,112 TRELLIS_FF, 101 DP16KD, 3
-PLLs and no multipliers after synthesis; packed on seed 1, 62,416
-TRELLIS_COMB (75 %) and 49,091 TRELLIS_FF (59 %) of 83,640, and 101 of 208
-DP16KD (49 %). Per unit, `scripts/unit_utilisation.py` counts the
+Resources of the complete image at dc16cac, from its release run: 47,501
+LUT4, 4,086 CCU2C, 715 TRELLIS_DPR16X4, 49,161 TRELLIS_FF, 101 DP16KD, 3
+PLLs and no multipliers after synthesis; packed on seed 1, 62,643
+TRELLIS_COMB (74 %) and 49,140 TRELLIS_FF (58 %) of 83,640, and 101 of 208
+DP16KD (48 %). Per unit, `scripts/unit_utilisation.py` counts the
 synthesized cells by the top-level instance in their names (LUT4 equivalent
-is LUT4 plus two per CCU2C and per DPR16X4, so the total is 68.0 % of the
+is LUT4 plus two per CCU2C and per DPR16X4, so the total is 68.3 % of the
 device's LUT4 sites). A cell that synthesis merges across units is counted
-under the name it keeps, so the control core and the host bridge moved by
-about 450 LUT4 between fd79f32 and ffd3f72 although neither changed:
+under the name it keeps, so units that did not change can move by a few
+hundred LUT4 between netlists:
 
 | Unit | LUT4 equivalent | Estimate | FF | DP16KD | Estimate |
 |---|---|---|---|---|---|
-| link receiver, deskew | 4,302 | 2,500 | 4,107 | 8 | 8 |
-| transport demux, slot table | 3,793 | 5,000 | 5,029 | 0 | 4 |
-| sixteen stream units (four engines) | 29,956 | 28,800 | 26,470 | 28 | 64 |
-| sideband message engine | 4,930 | 2,500 | 2,885 | 10 | 16 |
-| RISC-V control core | 2,174 | 2,500 | 599 | 24 | 24 |
-| capture, SDRAM controller and readout | 6,834 | 3,500 | 5,268 | 21 | 8 |
-| host bridge, register bus and top level | 1,972 | 2,500 | 2,086 | 1 | 4 |
-| statistics, event log | 1,772 | 3,000 | 1,417 | 4 | 8 |
-| raw link logger | 1,055 | - | 1,189 | 5 | - |
-| clocks and resets | 88 | - | 62 | 0 | - |
-| total | 56,876 | 50,300 | 49,112 | 101 | 136 |
+| link receiver, deskew | 4,524 | 2,500 | 4,170 | 8 | 8 |
+| transport demux, slot table | 3,821 | 5,000 | 5,028 | 0 | 4 |
+| sixteen stream units (four engines) | 30,029 | 28,800 | 26,474 | 28 | 64 |
+| sideband message engine | 4,824 | 2,500 | 2,880 | 10 | 16 |
+| RISC-V control core | 2,656 | 2,500 | 767 | 24 | 24 |
+| capture, SDRAM controller and readout | 6,865 | 3,500 | 5,288 | 21 | 8 |
+| host bridge, register bus and top level | 1,483 | 2,500 | 1,918 | 1 | 4 |
+| statistics, event log | 1,869 | 3,000 | 1,432 | 4 | 8 |
+| raw link logger | 947 | - | 1,143 | 5 | - |
+| clocks and resets | 85 | - | 61 | 0 | - |
+| total | 57,103 | 50,300 | 49,161 | 101 | 136 |
 
 Each unit alone, placed and routed out of context, is in
 runs/2026-12-22-unit-paths (units of 8c494a3, Fmax against a third above
@@ -163,15 +162,13 @@ runs/2026-12-21-ooc-units.
 
 | Issue | Reason |
 |---|---|
-| seeds 5 and 6 of fd79f32, run beside its release, miss clk_link at 113.38 and 113.93 MHz | the ring of eye records in the training logic is placed wherever there is room, and its head `eye[0]` landed 4.6 and 5.1 ns of routing from the tracking logic, ahead of five LUT levels (runs/2026-12-23-seeds-5-6). Head terms registered from the record behind the head (019ff67) met clk_link on seeds 1 to 6 of their own tree, with a new 7.30 ns hop into those terms on seed 2 (runs/2026-12-23-link-head-gearing), but were taken out with the gearing LUTs after the release run of 55aa61e missed on three other paths (runs/release-55aa61e). Seeds 5 and 6 of ffd3f72 were not run. With the head terms again and the logger fixes, seeds 5 and 6 of 5525815 met clk_link at 124.70 (a logger path) and 143.84 MHz; dc16cac was run on seeds 1 to 4 only (runs/2026-12-23-logger-paths) |
-| the gearing outputs' hold margin is 0.036 to 0.233 ns on the four seeds of ffd3f72, and seed 2 of b3e6460 missed it by 0.084 ns | the first fabric register is placed next to its gearing cell, 0.7 to 1.0 ns of routing, against the assumed 0.5 ns of clock skew that the check adds because nextpnr gives the global clock network no delay. Two kept LUT4 buffers on each output (386dfe1) raised the margin to 0.403 ns at least on six seeds of their own tree (runs/2026-12-23-link-head-gearing) and were taken out with the head terms (runs/release-55aa61e). With the same buffers, 5525815 and dc16cac kept 0.435 ns at least on every seed run (runs/2026-12-23-logger-paths) |
-| the release run of 55aa61e missed clk_link on seeds 1 (122.70 MHz) and 4 (124.86 MHz) and clk_sdram on seed 3 (124.84 MHz) | three paths with no margin left when the placement moves: the link reset through the raw logger buffer's flush combination to a flush register 7.29 ns of routing away, the logger packer's `link_valid` (also 1.47 ns short on seed 4 of 9241750), and the capture writer's `produce` decode spread over 40 columns; none is cut in ffd3f72, which met every clock on its four seeds, and clk_link on seed 3 of ffd3f72 has 0.171 ns of slack through the training sequencer's nine-level decode (runs/release-ffd3f72). Fixes of all three on the branch `margin` (dc16cac: a reset copy for the logger buffer, the packer's link flags registered apart from the request and its count and write decision on kept flag copies, a kept `produce`) met every clock on seeds 1 to 4 in runs of their own, clk_link 140.29 MHz at the lowest; the release run of the previous step, 5525815, timed seed 3 out while routing and passed its other checks (runs/release-5525815) |
+| seeds 5 and 6 of dc16cac have not been run, and clk_link on seed 3 of dc16cac has 0.872 ns of slack through the logger's reset | seeds 5 and 6 of fd79f32 missed clk_link at 113.38 and 113.93 MHz where the eye ring's head was placed far from the tracking logic, which the registered head terms of dc16cac remove; seeds 5 and 6 of 5525815 met clk_link at 124.70 MHz (the packer path that dc16cac moves onto flag copies) and 143.84 MHz (runs/2026-12-23-logger-paths). On seed 3 of dc16cac the logger's copy of the link reset runs 5.82 ns to the flush combination of its configuration and end FIFOs, whose flush registers sit beside them, as the burst buffer's did before it took its own copy (runs/release-dc16cac) |
 | router2 does not route the complete image reliably, and the flow uses router1, which took 900 to 3,800 s a seed on 1170d5c | router2 diverged on every seed of 48f796d, with its alternative weights and with the heap placer too (runs/2026-12-22-router-choice), and on half the seeds of earlier netlists; router1 routed all four seeds of 1170d5c (seed 3 in 3,814 s) and of fd79f32 (436 to 616 s) |
 | the analytic placer's placement of the complete image does not route | with its defaults it found no legal place for a capture port flip-flop (seed 1 of 48f796d); at density 0.8 without its cell timeout router2 reached 735 and 458 overused wires on seeds 1 and 2 and then diverged (runs/2026-12-22-router-choice); not tried with router1 |
-| the sixteen stream units take 29,956 LUT4 equivalents in the image of ffd3f72 against the estimate of 28,800, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths) |
+| the sixteen stream units take 30,029 LUT4 equivalents in the image of dc16cac against the estimate of 28,800, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths) |
 | an engine falls behind when several of its streams meet in one core word with short frames | each engine's extra parsing passes must average at most 5.33 per MTP less the number of its streams whose slot runs meet in a word (up to 3 after deletions); a word that meets a full buffer sets STREAM_STATUS bit 1 and the engine drops the open frame; the stream testbench's 10-symbol-frame case fails at five times its length |
-| the capture with the SDRAM controller and readout takes 6,834 LUT4 equivalents and 21 block RAMs in the image of ffd3f72, against 3,500 and 8 | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths), and zeroing a marker row behind the row register rather than through its reset added 526 LUT4 in b3e6460 (runs/release-b3e6460) |
-| the message engine takes 4,930 LUT4 equivalents against 2,500, and the link receiver 4,302 against 2,500, in the image of ffd3f72 | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver |
+| the capture with the SDRAM controller and readout takes 6,865 LUT4 equivalents and 21 block RAMs in the image of dc16cac, against 3,500 and 8 | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths), and zeroing a marker row behind the row register rather than through its reset added 526 LUT4 in b3e6460 (runs/release-b3e6460) |
+| the message engine takes 4,824 LUT4 equivalents against 2,500, and the link receiver 4,524 against 2,500, in the image of dc16cac | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver, which since dc16cac also holds the 160 kept LUT4 buffers of the gearing outputs and the eye head terms |
 | the short forms of the control tests run several tests after one bring-up, and some bench tasks drive the design's inputs from tasks kept out of line | the full list still runs each test alone from reset; in the message engine bench such a task once hid register writes from the combinational decode, which one process of its own now drives, while `host_access` of the cpu bench and three tasks of the engine bench still drive inputs that way with logs identical to the inlined build |
 | a word read from a RAM marked `no_rw_check` in the cycle its address is written is caught only by testbench monitors | the RTL has no bypass, so such a word is undefined, and the monitors do not run on the netlist. Port A of the topology memory reads the word it writes, which no reader takes. A source that reads DOWN_REP or UP_REQ before their flag is set can still get one undefined byte, and the test then fails. A test that no longer calls the stream register or UP_DATA read-backs would leave those two readers unchecked without failing, because a monitor fails only a memory that has read events and no taken read |
 | the testbench is built with Verilator's life analysis off (`-fno-life`) and IMPURE warnings off | Verilator 5.046 folds a variable that a loop with a timing control and a break changes into its value before the loop; with out-of-line tasks, IMPURE only notes their use of module variables |

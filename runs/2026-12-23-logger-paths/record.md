@@ -66,3 +66,6 @@ The release run of
 5525815 (runs/release-5525815) timed seed 3 out at 7,200 s while router1
 was still at 20,202 overused wires, and passed its other checks. Seeds 5
 and 6 of dc16cac were not run.
+
+The release run of dc16cac passed all 34 checks with the same figures on
+seeds 1 to 4 (runs/release-dc16cac).
