@@ -124,7 +124,7 @@ that made them.
 | payload allocations through DPCD_DATA at any spacing, table updated set when the last has landed | `dpcd_data_alloc_burst`: 4 bursts of 25 allocations from the host (writes of 0x001C2 128 core cycles apart) and from a program in the control core (61 cycles apart), pending table, ALLOC_WRITES and ALLOC_ERRORS equal to the model's, 0 allocations replaced at the demux (a monitor in every test), each write answered at most 5 core cycles after the last report, table updated read 1 at most 1.45 µs after the last answer; the message engine bench's `allocation_burst` sends 15 back to back against a stand-in with the demux's rule; both fail on the RTL before 38c16cc | CI short list and unit bench (55aa61e) |
 | time windows with one bound at 0 | stream unit bench cases 16 and 17 (frame minimum and line maximum at 0, and the reverse) match the model; an enable written as both bounds set fails them | unit bench in CI (68629de) |
 | no word of a RAM marked `no_rw_check` taken in its write cycle | the monitors in `tb/tb_memory.svh` follow a word read as it is written through its reader in every RTL test and fail the test where it is taken, and for the dual-clock capture staging they fail a taken read within one core cycle of a write of its entry. The short list took reads of every such RAM and had 16,256 collisions whose word was dropped (image words of odd offsets read as they are written, frozen words of due counters, capture rows not popped, and box, slot and topology reads that no state takes) and no taken one, against 23,973,484 buffer, 1,344 register image, 12,672 frozen, 12,857 capture row, 21,504 staging, 294 request, 4,243 reply, 5,382 DOWN_REP, 394 UP_REQ, 394 up buffer, 96 UP_REP and 4,440 topology reads taken, and the staging write nearest a taken read was 592.4 ns away. Every transport test reads the image by STREAM_CONFIG writes after STREAM_SIZE and by reading the unit registers back, and both forms of `reply_timing` read UP_REP through UP_DATA after each up reply and compare it with the source's chunk. Each monitor failed on a collision planted in a scratch copy, and a probe that sees no write or no taken read while its unit is busy fails the test. Both read-backs failed on a wrong expected byte and on an engine or UP_DATA read that takes no word of its RAM. The full forms of `reply_timing` (288 UP_REP reads taken), `enumerate_topology_register` and nine transport tests also pass with the read-backs | CI short list (3c195ff); those full forms outside CI (3c195ff) |
-| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 23 checks pass in 7 min 9 s (tools, firmware, lint, pins, gearing and crossing check cases, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list of 47 tests, synthesis, pack, structural crossing check, per-unit table and its failing case, planted faults) | CI at 60707a3 |
+| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 25 checks pass in 8 min 50 s (tools, firmware, lint, pins, gearing and crossing check cases, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list of 47 tests, synthesis, pack, structural crossing check, per-unit table and its failing case, planted faults) | CI at 56d3e13 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
