@@ -1,6 +1,4 @@
 SHELL   := /bin/bash
-ECP5_BB := /usr/local/share/yosys/ecp5/cells_bb.v
-ECP5_LIB := sim/ecp5/LUT4.v
 RTL     := $(sort $(wildcard rtl/*/*.sv))
 LPF     := constraints/moreen.lpf
 SEED    ?= 1
@@ -19,7 +17,7 @@ fault-check:
 	python3 scripts/run_checks.py fault --fail-fast
 
 lint:
-	verilator --lint-only -Wall $(wildcard rtl/*.vlt rtl/*/*.vlt) -v $(ECP5_BB) -v $(ECP5_LIB) $(RTL) --top-module moreen_top
+	verilator --lint-only -Wall $(wildcard rtl/*.vlt rtl/*/*.vlt) -F flow/cells.f $(RTL) --top-module moreen_top
 
 model-test:
 	$(MAKE) --no-print-directory -f model/model.mk test
@@ -48,7 +46,7 @@ firmware:
 # implementation
 synth: firmware
 	@mkdir -p build/synth
-	scripts/stage.py synth --in $(RTL) $(FIRMWARE) flow/synth.tcl --out build/synth/moreen_top.json -- \
+	scripts/stage.py synth --in $(RTL) $(FIRMWARE) flow/synth.tcl flow/cells.f --out build/synth/moreen_top.json -- \
 	  yosys -q -l build/synth/yosys.log -c flow/synth.tcl
 	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D|EHXPLLL)$$" build/synth/stat.txt
 

@@ -10,7 +10,7 @@ shift 4
 mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "
-  read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -v sim/ecp5/LUT4.v $* --top $top
+  read_slang -F flow/cells.f $* --top $top
   hierarchy -check -top $top
   synth_ecp5 -top $top -nowidelut -json $out/$top.json
   tee -q -o $out/stat.txt stat"

@@ -5,7 +5,7 @@ set out build/synth
 set rtl [lsort [glob rtl/*/*.sv]]
 
 file mkdir $out
-yosys read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -v sim/ecp5/LUT4.v {*}$rtl --top $top
+yosys read_slang -F flow/cells.f {*}$rtl --top $top
 yosys hierarchy -check -top $top
 yosys synth_ecp5 -top $top -nowidelut -json $out/$top.json
 yosys tee -o $out/stat.txt stat

@@ -5,7 +5,6 @@ import subprocess
 import sys
 import time
 
-ECP5_BB = "/usr/local/share/yosys/ecp5/cells_bb.v"
 
 # name: (command, text that a failing run must print, or None for a check that must pass)
 CHECKS = {

@@ -6,8 +6,7 @@ import tempfile
 
 import routed_timing
 
-ECP5_BB = "/usr/local/share/yosys/ecp5/cells_bb.v"
-ECP5_LIB = "sim/ecp5/LUT4.v"
+CELLS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "cells.f")
 
 # clock input, data inputs and outputs of every clocked cell, with the edge taken from the cell
 # (for the block RAM each port has its own clock)
@@ -180,7 +179,7 @@ class Hierarchy:
     def __init__(self, top, sources):
         with tempfile.TemporaryDirectory() as folder:
             out = os.path.join(folder, "hierarchy.json")
-            script = (f"read_slang --keep-hierarchy -v {ECP5_BB} -v {ECP5_LIB} {' '.join(sources)} --top {top}; "
+            script = (f"read_slang --keep-hierarchy -F {CELLS} {' '.join(sources)} --top {top}; "
                       f"hierarchy -top {top}; write_json {out}")
             result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
             if result.returncode != 0:

@@ -102,7 +102,7 @@ GATE_MODELS := $(filter-out sim/ecp5/LUT4.v,$(ECP5_MODELS))
 # synthesis reads the control core's images, so they come first
 $(TB_BUILD)/gate/moreen_top_syn.v: $(sort $(wildcard rtl/*/*.sv)) | firmware
 	@mkdir -p $(TB_BUILD)/gate
-	yosys -q -l $(TB_BUILD)/gate/yosys.log -p "read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -v sim/ecp5/LUT4.v $^ --top moreen_top; \
+	yosys -q -l $(TB_BUILD)/gate/yosys.log -p "read_slang -F flow/cells.f $^ --top moreen_top; \
 	  hierarchy -check -top moreen_top; synth_ecp5 -top moreen_top -nowidelut; write_verilog -noattr $@"
 
 $(TB_BUILD)/gate/gate_taps.svh: $(NETLIST) tb/gate_taps.py

@@ -16,7 +16,7 @@ $(XCHECK_HEX):
 # optimized; the firmware images are read at elaboration
 $(XCHECK_DIR)/moreen_top_elab.v: $(XCHECK_RTL) $(XCHECK_HEX)
 	@mkdir -p $(XCHECK_DIR)
-	yosys -q -l $(XCHECK_DIR)/yosys.log -p "read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -v sim/ecp5/LUT4.v $(XCHECK_RTL) \
+	yosys -q -l $(XCHECK_DIR)/yosys.log -p "read_slang -F flow/cells.f $(XCHECK_RTL) \
 	  --top moreen_top; hierarchy -check -top moreen_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $@"
 
 $(XCHECK_DIR)/x_check: $(XCHECK_TB) $(ECP5_MODELS) $(XCHECK_DIR)/moreen_top_elab.v

@@ -55,7 +55,7 @@ def main():
 
     netlist = os.path.join(build, "bram_cases_gate.v")
     netlist_json = os.path.join(build, "bram_cases_gate.json")
-    script = (f"read_slang -v {ECP5}/cells_bb.v {' '.join(SOURCES)} --top bram_cases "
+    script = (f"read_slang -F {ROOT}/flow/cells.f {' '.join(SOURCES)} --top bram_cases "
               f"-G INSTRUCTION_INIT=\"{images['instruction']}\" -G DATA_INIT=\"{images['data']}\"; "
               f"synth_ecp5 -nowidelut -top bram_cases; rename bram_cases bram_cases_gate; "
               f"write_json {netlist_json}; write_verilog -noattr {netlist}")
