@@ -67,17 +67,34 @@ module raw_logger (
   logic        end_push, end_full, end_empty, end_pop;
   logic [20:0] end_record, end_data;
 
+  // each fifo's flush takes its own copy of the link reset, because the
+  // logger's reset net spans the die while the flush registers sit beside
+  // their fifo. the copies are released a cycle later, while every fifo
+  // still reports full and empty.
+  logic [2:0] fifo_reset;
+  logic       config_reset, end_reset, buffer_reset;
+
+  for (genvar i = 0; i < 3; i++) begin : reset_copy
+    (* keep *)
+    always_ff @(posedge clk_link or posedge rst_link) begin
+      if (rst_link) fifo_reset[i] <= 1'b1;
+      else          fifo_reset[i] <= 1'b0;
+    end
+  end
+
+  assign {config_reset, end_reset, buffer_reset} = fifo_reset;
+
   async_fifo #(.WIDTH(16), .DEPTH_LOG2(2)) u_config (
     .wr_clk(clk_sdram), .wr_rst(rst_sdram), .wr_en(config_push), .wr_data({cfg_mode[0], cfg_group, cfg_burst}),
     .wr_full(config_full), .wr_level(),
-    .rd_clk(clk_link), .rd_rst(rst_link), .rd_en(config_pop), .rd_data(config_data),
+    .rd_clk(clk_link), .rd_rst(config_reset), .rd_en(config_pop), .rd_data(config_data),
     .rd_empty(config_empty), .rd_level()
   );
 
   assign config_valid = !config_empty;
 
   async_fifo #(.WIDTH(21), .DEPTH_LOG2(2)) u_end (
-    .wr_clk(clk_link), .wr_rst(rst_link), .wr_en(end_push), .wr_data(end_record),
+    .wr_clk(clk_link), .wr_rst(end_reset), .wr_en(end_push), .wr_data(end_record),
     .wr_full(end_full), .wr_level(),
     .rd_clk(clk_sdram), .rd_rst(rst_sdram), .rd_en(end_pop), .rd_data(end_data),
     .rd_empty(end_empty), .rd_level()
@@ -104,18 +121,6 @@ module raw_logger (
   logic [79:0] fifo_rd_data;
   logic        fifo_rd_empty, fifo_pop;
   logic [10:0] fifo_rd_level, fifo_level;
-
-  // the buffer's flush takes its own copy of the link reset, because the
-  // logger's reset net spans the die while the flush registers sit beside the
-  // block RAMs. the copy is released a cycle later, while the buffer still
-  // reports full.
-  logic buffer_reset;
-
-  (* keep *)
-  always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link) buffer_reset <= 1'b1;
-    else          buffer_reset <= 1'b0;
-  end
 
   async_fifo #(.WIDTH(80), .DEPTH_LOG2(10)) u_buffer (
     .wr_clk(clk_link), .wr_rst(buffer_reset), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
