@@ -7,7 +7,7 @@ JOBS    ?= 6
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 
 .PHONY: test lint model-test common-test pins firmware synth pack cdc tb tb-fast faults fault-check \
-        pnr pnr-check pnr-seeds bit release model clean
+        pnr pnr-check pnr-seeds bit release model formal clean
 
 # checks
 test:
@@ -27,6 +27,9 @@ common-test:
 
 pins:
 	python3 scripts/check_pins.py $(LPF)
+
+formal:
+	formal/prove.sh good
 
 tb: firmware
 	$(MAKE) --no-print-directory -f tb/tb.mk test-ci JOBS=$(JOBS)

@@ -340,9 +340,15 @@ link    core     lane words, four FIFOs           asynchronous FIFO, Gray pointe
 link    core     per-pair training results        asynchronous FIFO, Gray pointers  8.0 ns      -
 link    core     training progress                Gray code, two flip-flops         8.0 ns      -
 link    core     alignment status, clock toggle   two flip-flops                    11.1 ns     -
+link    core     retry request, eye found and     two flip-flops                    11.1 ns     -
+                 each group's realign flag
+link    core     each group's header error        toggle, two flip-flops            11.1 ns     -
+core    link     retry and keep-eye mode          two flip-flops                    8.0 ns      -
 link    sdram    raw logger words                 asynchronous FIFO, Gray pointers  8.0 ns      -
 link    sdram    logger end record                asynchronous FIFO, Gray pointers  8.0 ns      -
 sdram   link     logger configuration record      asynchronous FIFO, Gray pointers  8.0 ns      -
+sdram   link     logger request                   two flip-flops                    8.0 ns      -
+link    sdram    logger active and started        two flip-flops                    8.0 ns      -
 usb     sdram    dump requests                    asynchronous FIFO, Gray pointers  8.0 ns      -
 cpu     core     soft reset requests              toggle, two flip-flops            11.1 ns     -
 cpu     sdram    soft reset requests              toggle, two flip-flops            8.0 ns      -
@@ -364,6 +370,13 @@ core    sdram    core reset to the capture        reset synchronizer            
                  writer
 sdram   usb      readout data                     asynchronous FIFO, Gray pointers  8.0 ns      -
 usb     cpu      host commands                    asynchronous FIFO, Gray pointers  16.7 ns     -
+sdram   usb      sdram running                    two flip-flops                    16.7 ns     -
+usb     cpu      usb running                      two flip-flops                    20.0 ns     -
+usb     sdram    usb running                      two flip-flops                    8.0 ns      -
+any     cpu      domain resets, link clock        two flip-flops                    20.0 ns     -
+                 running
+PLL     cpu      PLL lock                         two flip-flops                    none        -
+pad     core     sideband input line              two flip-flops                    none        -
 cpu     usb      responses                        asynchronous FIFO, Gray pointers  16.7 ns     -
 cpu     core     register bus request, data       request and acknowledge           11.1 ns     -
 core    cpu      register bus response            request and acknowledge           20.0 ns     -
@@ -373,7 +386,11 @@ any     any      FIFO flush request, acknowledge  two flip-flops                
 lock    all      power-on reset release           reset synchronizer                none        -
 ======  =======  ===============================  ================================  ==========  ======
 
-The flush handshake of every asynchronous FIFO is bounded by the period of the
+The training progress code changes at most one bit a link cycle out of
+reset, which `make formal` proves on the training logic by induction. A
+link reset may clear two bits at once, but the core masks the code while the
+sequencer reports restarting, which covers every link reset. The flush
+handshake of every asynchronous FIFO is bounded by the period of the
 side that receives it. The staging block RAM needs no bound, because a record
 buffer is read only after its FIFO entry has crossed, at least two sdram
 cycles after its last write, and is written again only after it has come back

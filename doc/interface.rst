@@ -139,7 +139,8 @@ Code  State                     Left when
 0     no clock                  the clock has been present for 10 µs
 1     restart                   the edge-clock restart is done
 2     wait                      8,000 link cycles have passed, or 16 in a
-                                retry (to 4 in a retry that keeps the eye)
+                                retry (to 4 in a retry that keeps the eye,
+                                through 3 for at most one core cycle)
 3     tap scan                  every tap is scanned
 4     word and block alignment  every pair is centred and delayed (to 1 if a
                                 pair fails)

@@ -537,7 +537,8 @@ def classify(crossing, netlist, hierarchy):
                                 "u_rd_ready_sync": "async_fifo flush handshake"},
                  "reg_cdc": {"u_req_sync": "reg_cdc request", "u_ack_sync": "reg_cdc acknowledge",
                              "u_rst_sync": "reg_cdc target reset"},
-                 "pulse_sync": {"u_sync": "pulse_sync toggle"}}.get(parent, {}).get(leaf, "sync_bits")
+                 "pulse_sync": {"u_sync": "pulse_sync toggle"},
+                 "link_rx": {"u_progress_sync": "sync_bits Gray count"}}.get(parent, {}).get(leaf, "sync_bits")
         crossing.mechanism = mechanism
         return
     if module == "reset_sync":
@@ -623,7 +624,7 @@ def bound_for(crossing):
         return None
     if "block RAM" in mechanism or mechanism == "async_fifo memory read":
         return None
-    if mechanism == "async_fifo Gray pointer" and source and dest:
+    if mechanism in ("async_fifo Gray pointer", "sync_bits Gray count") and source and dest:
         return min(source, dest)
     return dest
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 status=0
-for tool in yosys nextpnr-ecp5 ecppack verilator iverilog g++ make python3 riscv64-unknown-elf-gcc; do
+for tool in yosys nextpnr-ecp5 ecppack verilator iverilog sby yosys-smtbmc yices-smt2 g++ make python3 riscv64-unknown-elf-gcc; do
   if ! command -v "$tool" >/dev/null 2>&1; then
     echo "missing tool: $tool"
     status=1

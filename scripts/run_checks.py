@@ -27,6 +27,8 @@ CHECKS = {
     "cdc-case": ("tests/cases/cdc/check.sh cdc_good", None),
     "cdc-planted": ("tests/cases/cdc/check.sh cdc_planted",
                     "FAIL sdram -> core: held data without a complete toggle handshake"),
+    "formal": ("make --no-print-directory formal", None),
+    "formal-planted": ("formal/prove.sh planted", "DONE (FAIL"),
     "bram": ("python3 tb/bram/run_bram_check.py --build build/bram/model", None),
     "bram-planted": ("python3 tb/bram/run_bram_check.py --build build/bram/planted --mutant", "FAIL bram_check"),
     "firmware": ("make --no-print-directory firmware", None),
@@ -52,7 +54,7 @@ FIRST = {
 # each inner list runs in order, the lists side by side
 SETS = {
     "ci": [["tools", "lint", "pins", "pins-bad", "gearing", "gearing-missing", "gearing-late",
-            "gearing-early", "gearing-bypass", "cdc-case", "cdc-planted", "model", "common", "host", "units", "bram", "bram-planted"], ["synth", "pack", "cdc", "utilisation", "utilisation-unknown"], ["tb"], ["faults"]],
+            "gearing-early", "gearing-bypass", "cdc-case", "cdc-planted", "formal", "formal-planted", "model", "common", "host", "units", "bram", "bram-planted"], ["synth", "pack", "cdc", "utilisation", "utilisation-unknown"], ["tb"], ["faults"]],
     # cheap checks first, so that a fault they catch never builds the testbench
     "fault": [["pins", "lint", "common", "tb-fast"]],
 }

@@ -591,7 +591,9 @@ module link_train #(
   assign failed          = (state == T_FAILED);
 
   // progress in Gray code, one bit per step, for the core domain. A failure
-  // keeps the last code because the restart request crosses on its own.
+  // keeps the last code because the restart request crosses on its own. A
+  // retry that keeps the eye goes from the wait straight to the load, so it
+  // shows the scan code for one cycle on its way.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       progress <= 3'b000;
@@ -602,7 +604,7 @@ module link_train #(
         T_VERIFY, T_DECIDE:                progress <= 3'b010;
         T_ALIGNED:                         progress <= 3'b110;
         T_FAILED:                          progress <= progress;
-        default:                           progress <= 3'b011;
+        default:                           progress <= (progress == 3'b000) ? 3'b001 : 3'b011;
       endcase
     end
   end
