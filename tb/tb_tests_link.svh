@@ -14,7 +14,7 @@
   real         idle_us_list [$] = '{30.0, 300.0};
 
   initial begin : link_event_monitor
-    bit failed_seen = 0, scanning_seen = 0;
+    bit failed_seen = 0, scanning_seen = 0, scan_code_seen = 0, scanning;
     wait (fe_started);
     forever begin
       @(posedge dut.u_link_rx.clk_core);
@@ -22,9 +22,14 @@
         link_downs.push_back('{int'(dut.u_link_rx.down_cause), int'(dut.u_link_rx.down_group), now_us()});
       if (dut.u_link_rx.lock_event) link_lock_times.push_back(dut.u_link_rx.realign_time);
       if (dut.u_link_rx.u_train.failed && !failed_seen) link_failures++;
-      if (dut.u_link_rx.u_train.progress == 3'b001 && !scanning_seen) link_scans++;
       failed_seen = dut.u_link_rx.u_train.failed;
-      scanning_seen = (dut.u_link_rx.u_train.progress == 3'b001);
+
+      // a retry that keeps the eye shows the scan code for one link cycle on
+      // its way to the load, so a scan is the code held over two core cycles
+      scanning = scan_code_seen && dut.u_link_rx.u_train.progress == 3'b001;
+      if (scanning && !scanning_seen) link_scans++;
+      scanning_seen = scanning;
+      scan_code_seen = (dut.u_link_rx.u_train.progress == 3'b001);
     end
   end
 
