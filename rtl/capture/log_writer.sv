@@ -97,6 +97,24 @@ module log_writer (
     if (full) out_next = '0;
   end
 
+  // the upper half's clear takes its own copy of the three flags it is
+  // decoded from, because its 80 loads otherwise draw the shared decode
+  // away from the flag logic
+  logic [2:0] flags [2];
+  logic       clear_popped, clear_entry, clear_half;
+
+  for (genvar i = 0; i < 2; i++) begin : flag_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)        flags[i] <= '0;
+      else if (start) flags[i] <= '0;
+      else            flags[i] <= {abort || (end_known && popped == end_entries), entry_valid_next, next_half_next};
+    end
+  end
+
+  assign {all_popped, entry_valid, next_half}    = flags[0];
+  assign {clear_popped, clear_entry, clear_half} = flags[1];
+
   // rate credit, each outcome compared from the register alone
   always_comb begin
     if (!limit_rate) credit_ok_next = 1'b1;
@@ -108,9 +126,6 @@ module log_writer (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      all_popped  <= 1'b0;
-      entry_valid <= 1'b0;
-      next_half   <= 1'b0;
       next_valid  <= 1'b0;
       pop_ok      <= 1'b1;
       out_left    <= '0;
@@ -128,9 +143,6 @@ module log_writer (
       pacing      <= 1'b0;
       in_flight   <= '0;
     end else if (start) begin
-      all_popped  <= 1'b0;
-      entry_valid <= 1'b0;
-      next_half   <= 1'b0;
       next_valid  <= 1'b0;
       pop_ok      <= 1'b1;
       out_left    <= '0;
@@ -147,11 +159,7 @@ module log_writer (
       credit      <= '0;
       pacing      <= 1'b0;
     end else begin
-      all_popped <= abort || (end_known && popped == end_entries);
-
       if (fifo_pop) popped <= popped + 16'd1;
-      entry_valid <= entry_valid_next;
-      next_half   <= next_half_next;
       next_valid  <= next_valid_next;
       out_left    <= out_next;
       out_any     <= out_next != 3'd0;
@@ -197,7 +205,7 @@ module log_writer (
     entry <= fifo_data;
     if (entry_valid && !next_half) line_next[79:0] <= entry;
     if (entry_valid && next_half) line_next[159:80] <= entry;
-    if (!entry_valid && all_popped && next_half) line_next[159:80] <= '0;
+    if (!clear_entry && clear_popped && clear_half) line_next[159:80] <= '0;
     if (move) begin
       line_out <= line_next[159:32];
       word_out <= line_next[31:0];
