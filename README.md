@@ -34,6 +34,7 @@ and records raw link words on the same pins.
 | model/ | bit-exact C++ reference model and its unit tests, Murphi protocol models |
 | tests/cases/ | test inputs written by the project, and the host program's unit tests |
 | flow/, scripts/ | synthesis, place and route, checks, planted faults, release |
+| formal/ | the training progress proof (SymbiYosys) |
 | faults/table.csv | planted-fault table |
 
 ## Build and test
@@ -46,7 +47,9 @@ It checks that the tools are present (including Debian's
 riscv64-unknown-elf gcc with picolibc, which `.ci/run` installs), lints the
 RTL, checks every port's pin, bank and I/O standard, runs the gearing-path
 check on a good and two bad delay files and the clock-crossing check on a
-good and a faulty small design, runs the reference model's, the
+good and a faulty small design, proves that the training progress code
+changes one bit at a time (`make formal`) and fails the bounded run on a
+planted two-bit step, runs the reference model's, the
 crossing modules' and the host program's unit tests, runs the eight unit
 testbenches (demux, stream engines, statistics, capture, message engine,
 host dump, control core self-test and firmware), runs the top-level
@@ -69,38 +72,38 @@ Full-size runs are outside CI:
 | `flow/ooc.sh top mhz dir seed files` | one unit placed and routed alone |
 
 Tools: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator
-5.046, Icarus Verilog 13, g++ 12, Python 3.11, riscv64-unknown-elf gcc 14.2
+5.046, Icarus Verilog 13, SymbiYosys 0.68 with Yices, g++ 12, Python 3.11, riscv64-unknown-elf gcc 14.2
 with picolibc 1.8.10 from Debian, and rumur 2025.02.02 from Debian for
 `make model`.
 
 ## Status
 
 The complete image is built, tested in simulation, and placed and routed at
-full size. The release run of dc16cac, the RTL of this tree, met every clock
-with hold on all four seeds (clk_core 104.20, 99.62, 106.12 and 102.86 MHz
-against 90 MHz, clk_link 140.29 MHz at the lowest against 125 MHz) together
-with the USB and SDRAM budgets, the 80 gearing paths (hold 0.435 ns at
-least) and the clock crossings, packed the bitstream of seed 1, and passed
-the full list (74 of 74), 91.9 % line coverage, the gate-level smoke test
-and the four-state run, 34 of 34 checks (runs/release-dc16cac). dc16cac
-adds to ffd3f72 registered head terms in the training logic, two kept LUTs
-on every gearing output and fixes of three logger and capture writer paths
-that had lost their margin in the release run of 55aa61e
-(runs/release-55aa61e, runs/2026-12-23-logger-paths,
-runs/release-5525815). Since dc16cac the
-testbench reads the stream register image and UP_REP back in the short
-list, and the message executor's state type has moved into `msg_pkg`.
-Synthesis of this tree writes the same netlist as that of dc16cac. The release runs of ffd3f72 and
-4cff19d, the RTL before these changes, passed 34 of 34 checks each
-(runs/release-ffd3f72, runs/release-4cff19d). Figures name the commit or run
-that made them.
+full size. The release run of 0cbff1d, the RTL of this tree, met every clock
+with hold on all four seeds (clk_core 106.09, 98.05, 93.08 and 107.01 MHz
+against 90 MHz, clk_link 143.29 MHz and clk_sdram 126.81 MHz at the lowest
+against 125 MHz) together with the USB and SDRAM budgets, the 80 gearing
+paths (hold 0.496 ns at least) and the clock crossings, packed the bitstream
+of seed 1, and passed the full list (74 of 74), 92 % line coverage, the
+gate-level smoke test and the four-state run, 34 of 34 checks
+(runs/release-0cbff1d). Seeds 5 and 6 of the same netlist met every clock
+too (runs/2026-12-23-0cbff1d-seeds-5-6). 0cbff1d adds to dc16cac a training
+progress code that steps one bit at a time on a retry that keeps the eye,
+which the new proof of `make formal` found stepping two
+(runs/2026-12-23-progress-gray). The release runs of dc16cac and of
+60e1b91, the same netlist on a new machine with every figure the same,
+passed 34 of 34 checks each (runs/release-dc16cac, runs/release-60e1b91).
+The release run of d54b547, which added reset copies to the logger's small
+FIFOs and flag copies to its writer, missed clk_sdram on seed 1, and those
+copies are not in the image (runs/release-d54b547). Figures name the commit
+or run that made them.
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
 | every unit of the product in the image | link receiver, demux and slot table, sixteen streams in four checker engines, message engine, control core, capture and SDRAM controller, host bridge and register bus, statistics and event log | commit c07bff2 |
-| the complete image places and routes on the device | seeds 1 to 4 of dc16cac route with the static placer and router1 (router1 times 570, 535, 643 and 756 s); hold met on every clock of every seed (0.317 ns at least) | release run of dc16cac |
+| the complete image places and routes on the device | seeds 1 to 4 of 0cbff1d route with the static placer and router1 (router1 times 585, 1,242, 543 and 877 s), and seeds 5 and 6 of the same netlist (753 and 642 s); hold met on every clock of every seed (0.317 ns at least) | release run of 0cbff1d; runs/2026-12-23-0cbff1d-seeds-5-6 |
 | 1.08 Gsymbol/s through the 16-symbol core with sixteen streams, and with one stream in all 63 slots, no lane FIFO overflow | `full_rate_16` and `full_rate_63` pass, every counter of every unit equal to the model's, with planted CRC errors; full forms over 501 µs of link time (two SR periods, 3,074 and 2,890 MTPs received, 3,547 and 3,360 probed) | full forms in the release run of 05cef0a; short forms in CI |
 | a slot-allocation change takes effect on the marked MTP for all sixteen streams together, no mixed table | `act_switches` full form: 1,000 switches in 26.8 ms of link time (670 new, 577 resized, 303 deleted, 245 reused, 45 cleared, 188 rejected allocations), 113,351 MTPs probed at every stream engine's input with one table and one epoch each, 0 stream unit counters different from the model | full form in the release run of 05cef0a; short form in CI |
 | directed tests of the review table | `act_unit_reuse`, `loss_marker_streams`, `late_switch`, `back_to_back_act`, `write_in_mtp`, `stale_updated` pass in their full forms | full forms in the release run of 05cef0a; short forms in CI |
@@ -113,12 +116,13 @@ that made them.
 | a lost output frame is recovered within the stated bound, with the oscillator tolerance | `irq_recovery_bound` full forms at all four corners, 40 of 40 each: the next frame starts at most 19.9909 µs after the lost one, within 20.0020 µs; busy form ends 22.82 µs after it against 35.65 µs | full forms in the release run of 05cef0a; two corners in CI |
 | the message model's cases at the pins | `ack_after_copy`, `repeated_request`, `repeated_clear`, `second_reply_held`, `three_requests`, `sb_unread_down_rep`, `lost_irq_frame`, `two_announcements` pass; all 19 control-section entries of the full list pass | CI short list; full list in the release run of 05cef0a |
 | an RV32I control core written here, with firmware in C built in CI | 161 self-test cases from the unprivileged specification pass; the firmware fills the topology memory, posts plug and unplug up requests and takes statistics snapshots in its unit testbench | unit testbenches in CI (d127cf0) |
-| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of dc16cac (same figures as 0ee26f9); runs/2026-12-22-bram-model |
-| every clock met with hold on seed 1 and one other seed | met on all four seeds of dc16cac: clk_core 104.20 / 99.62 / 106.12 / 102.86, clk_link 147.43 / 143.64 / 140.29 / 143.78, clk_sdram 145.56 / 145.69 / 152.70 / 141.62, clk_cpu 75.09 / 70.51 / 70.55 / 74.07, clk_usb 91.78 / 89.98 / 98.17 / 95.11 MHz; worst setup slack 0.872 ns (clk_link, seed 3), hold 0.317 ns; bitstream of seed 1 packed | release run of dc16cac |
-| gearing outputs bounded from the routed delays | 80 of 80 paths found through both kept LUT4 buffers and within bounds on all four seeds (worst setup slack 4.285 ns, seed 4; worst hold 0.435 ns, seed 1, against 0.036 ns at ffd3f72 without the buffers); the check fails on a missing, a late and an early path and on one that skips a buffer | release run of dc16cac; cases in CI |
-| USB and SDRAM budgets on the routed image | seed 1: USB output setup 0.806 ns, input setup 1.678 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget); passed on all four seeds | release run of dc16cac |
-| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on all four seeds; a case with three planted faults fails on each | release run of dc16cac; structural check in CI |
-| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of dc16cac (same figures as ffd3f72) |
+| gate-level smoke test on the complete synthesized netlist | link aligned and lanes locked at 487.8 µs, lane 0 capture 355 SDRAM words bit-exact; the block RAM model checked against synthesis in all five configurations of the image (256,230 reads, two planted faults caught) | release run of 0cbff1d (same figures as 0ee26f9); runs/2026-12-22-bram-model |
+| every clock met with hold on seed 1 and one other seed | met on all four seeds of 0cbff1d: clk_core 106.09 / 98.05 / 93.08 / 107.01, clk_link 143.88 / 148.35 / 146.52 / 143.29, clk_sdram 147.93 / 157.70 / 143.04 / 126.81, clk_cpu 69.38 / 69.83 / 73.72 / 67.59, clk_usb 82.87 / 95.00 / 88.53 / 82.87 MHz; worst setup slack 0.114 ns (clk_sdram, seed 4), hold 0.358 ns; bitstream of seed 1 packed; seeds 5 and 6 met as well (clk_core 91.79 and 96.96 MHz) | release run of 0cbff1d; runs/2026-12-23-0cbff1d-seeds-5-6 |
+| gearing outputs bounded from the routed delays | 80 of 80 paths found through both kept LUT4 buffers and within bounds on all four seeds (worst setup slack 3.920 ns, seed 2; worst hold 0.496 ns, seed 1, against 0.036 ns at ffd3f72 without the buffers); the check fails on a missing, a late and an early path and on one that skips a buffer | release run of 0cbff1d; cases in CI |
+| USB and SDRAM budgets on the routed image | seed 1: USB output setup 0.806 ns, input setup 1.678 ns; SDRAM command setup 1.696 ns, read setup 1.489 ns, read hold 1.882 ns of margin (assumed figures marked in the budget); passed on all four seeds | release run of 0cbff1d |
+| every clock crossing listed, synchronized and bounded in the routed delays | structural check and routed check pass on all four seeds, the training progress synchronizer within 8.0 ns as a Gray code; a case with three planted faults fails on each | release run of 0cbff1d; structural check in CI |
+| the training progress code crosses to the core as a Gray code | `make formal` proves by 6-step induction that the code of `link_train` changes at most one bit a link cycle out of reset; on the line before fdccd48 the bounded run from reset fails at step 18 (a retry that keeps the eye stepped 000 to 011), which CI checks as a planted fault; the crossing check bounds the synchronizer at 8.0 ns, as the crossing table does (runs/2026-12-23-progress-gray) | CI (fdccd48) |
+| four-state run without unknown control outputs | Icarus from reset through training, lane lock, an ACT switch of sixteen payloads and frames on every stream: 101,657 checks from 30 to 406 µs, no unknown output; fails on three planted faults (runs/2026-12-21-x-check) | release run of 0cbff1d (same figures as ffd3f72) |
 | every mailbox command done within the manual's bound | `reply_timing` at the pins: PING 200.5, SNAPSHOT_PERIOD 203.3 and SNAPSHOT 403.3 µs against 310, 310 and 610 µs; control-core bench: every command within its bound with snapshots at a 1 µs period, LOAD_TOPOLOGY of 32 branches 3,894 µs against 4,850 µs; both fail with the bounds divided by four or a delay loop in the firmware | full list in the release runs of fd79f32 and ffd3f72 (same figures); unit bench in CI (68629de) |
 | the logger's arm and stop reach the link domain within the manual's 8 and 6 link cycles | `logger_arm_stop`: first startable word 7 and last stored word 3 link cycles after the write, over 12 trials covering 8 of 8 eighths of the link cycle (48 in the full form); fails with a bound of 1 and with two more synchronizer stages | CI short list (68629de); full form in the release runs of fd79f32 and ffd3f72 (same figures) |
 | payload allocations through DPCD_DATA at any spacing, table updated set when the last has landed | `dpcd_data_alloc_burst`: 4 bursts of 25 allocations from the host (writes of 0x001C2 128 core cycles apart) and from a program in the control core (61 cycles apart), pending table, ALLOC_WRITES and ALLOC_ERRORS equal to the model's, 0 allocations replaced at the demux (a monitor in every test), each write answered at most 5 core cycles after the last report, table updated read 1 at most 1.45 µs after the last answer; the message engine bench's `allocation_burst` sends 15 back to back against a stand-in with the demux's rule; both fail on the RTL before 38c16cc | CI short list and unit bench (55aa61e) |
@@ -128,9 +132,9 @@ that made them.
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
-Resources of the complete image at dc16cac, from its release run: 47,501
-LUT4, 4,086 CCU2C, 715 TRELLIS_DPR16X4, 49,161 TRELLIS_FF, 101 DP16KD, 3
-PLLs and no multipliers after synthesis; packed on seed 1, 62,643
+Resources of the complete image at 0cbff1d, from its release run: 47,483
+LUT4, 4,088 CCU2C, 715 TRELLIS_DPR16X4, 49,161 TRELLIS_FF, 101 DP16KD, 3
+PLLs and no multipliers after synthesis; packed on seed 1, 62,633
 TRELLIS_COMB (74 %) and 49,140 TRELLIS_FF (58 %) of 83,640, and 101 of 208
 DP16KD (48 %). Per unit, `scripts/unit_utilisation.py` counts the
 synthesized cells by the top-level instance in their names (LUT4 equivalent
@@ -141,17 +145,17 @@ hundred LUT4 between netlists:
 
 | Unit | LUT4 equivalent | Estimate | FF | DP16KD | Estimate |
 |---|---|---|---|---|---|
-| link receiver, deskew | 4,524 | 2,500 | 4,170 | 8 | 8 |
-| transport demux, slot table | 3,821 | 5,000 | 5,028 | 0 | 4 |
-| sixteen stream units (four engines) | 30,029 | 28,800 | 26,474 | 28 | 64 |
-| sideband message engine | 4,824 | 2,500 | 2,880 | 10 | 16 |
-| RISC-V control core | 2,656 | 2,500 | 767 | 24 | 24 |
-| capture, SDRAM controller and readout | 6,865 | 3,500 | 5,288 | 21 | 8 |
-| host bridge, register bus and top level | 1,483 | 2,500 | 1,918 | 1 | 4 |
-| statistics, event log | 1,869 | 3,000 | 1,432 | 4 | 8 |
-| raw link logger | 947 | - | 1,143 | 5 | - |
-| clocks and resets | 85 | - | 61 | 0 | - |
-| total | 57,103 | 50,300 | 49,161 | 101 | 136 |
+| link receiver, deskew | 4,468 | 2,500 | 4,148 | 8 | 8 |
+| transport demux, slot table | 3,823 | 5,000 | 5,028 | 0 | 4 |
+| sixteen stream units (four engines) | 30,005 | 28,800 | 26,486 | 28 | 64 |
+| sideband message engine | 4,908 | 2,500 | 2,881 | 10 | 16 |
+| RISC-V control core | 2,663 | 2,500 | 769 | 24 | 24 |
+| capture, SDRAM controller and readout | 6,874 | 3,500 | 5,290 | 21 | 8 |
+| host bridge, register bus and top level | 1,491 | 2,500 | 1,921 | 1 | 4 |
+| statistics, event log | 1,765 | 3,000 | 1,411 | 4 | 8 |
+| raw link logger | 1,008 | - | 1,166 | 5 | - |
+| clocks and resets | 84 | - | 61 | 0 | - |
+| total | 57,089 | 50,300 | 49,161 | 101 | 136 |
 
 Each unit alone, placed and routed out of context, is in
 runs/2026-12-22-unit-paths (units of 8c494a3, Fmax against a third above
@@ -162,7 +166,7 @@ runs/2026-12-21-ooc-units.
 
 | Issue | Reason |
 |---|---|
-| seeds 5 and 6 of dc16cac have not been run, and clk_link on seed 3 of dc16cac has 0.872 ns of slack through the logger's reset | seeds 5 and 6 of fd79f32 missed clk_link at 113.38 and 113.93 MHz where the eye ring's head was placed far from the tracking logic, which the registered head terms of dc16cac remove; seeds 5 and 6 of 5525815 met clk_link at 124.70 MHz (the packer path that dc16cac moves onto flag copies) and 143.84 MHz (runs/2026-12-23-logger-paths). On seed 3 of dc16cac the logger's copy of the link reset runs 5.82 ns to the flush combination of its configuration and end FIFOs, whose flush registers sit beside them, as the burst buffer's did before it took its own copy (runs/release-dc16cac) |
+| clk_sdram on seed 4 of 0cbff1d keeps 0.114 ns and clk_core on seeds 3 and 5 0.367 and 0.217 ns, and the logger paths found on d54b547 and dc16cac are not fixed | seed 4: the SDRAM controller's state register feeds its write pick 3.22 ns away along the top edge; seeds 3 and 5: the link soft reset pulse leaves its synchronizer in the clock and reset block at the right of the die and runs 4.5 to 4.9 ns to the link sequencer at the left, with no register between (runs/release-0cbff1d, runs/2026-12-23-0cbff1d-seeds-5-6). The logger buffer's block RAM output is unregistered (4.26 ns) and reaches the writer's entry register in one route, which missed clk_sdram on seed 1 of d54b547 at 114.90 MHz; seed 6 of dc16cac missed clk_sdram at 119.35 MHz through the writer's clear decode, shared with its flag logic; the copies of d54b547 that took that path away are kept out (runs/release-d54b547, runs/2026-12-23-dc16cac-seeds-5-6). Seed 6 of ba61270 missed clk_core at 82.85 MHz where stream engine 2's next-state register was placed across the die, not traced (runs/2026-12-23-ba61270-seeds-5-6) |
 | router2 does not route the complete image reliably, and the flow uses router1, which took 900 to 3,800 s a seed on 1170d5c | router2 diverged on every seed of 48f796d, with its alternative weights and with the heap placer too (runs/2026-12-22-router-choice), and on half the seeds of earlier netlists; router1 routed all four seeds of 1170d5c (seed 3 in 3,814 s) and of fd79f32 (436 to 616 s) |
 | the analytic placer's placement of the complete image does not route | with its defaults it found no legal place for a capture port flip-flop (seed 1 of 48f796d); at density 0.8 without its cell timeout router2 reached 735 and 458 overused wires on seeds 1 and 2 and then diverged (runs/2026-12-22-router-choice); not tried with router1 |
 | the sixteen stream units take 30,029 LUT4 equivalents in the image of dc16cac against the estimate of 28,800, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths) |
@@ -173,7 +177,6 @@ runs/2026-12-21-ooc-units.
 | a word read from a RAM marked `no_rw_check` in the cycle its address is written is caught only by testbench monitors | the RTL has no bypass, so such a word is undefined, and the monitors do not run on the netlist. Port A of the topology memory reads the word it writes, which no reader takes. A source that reads DOWN_REP or UP_REQ before their flag is set can still get one undefined byte, and the test then fails. A test that no longer calls the stream register or UP_DATA read-backs would leave those two readers unchecked without failing, because a monitor fails only a memory that has read events and no taken read |
 | the testbench is built with Verilator's life analysis off (`-fno-life`) and IMPURE warnings off | Verilator 5.046 folds a variable that a loop with a timing control and a break changes into its value before the loop; with out-of-line tasks, IMPURE only notes their use of module variables |
 | the four-state run uses one idealised front end and the design as read_slang elaborates it | Icarus cannot parse parts of the RTL; no lane skew, drift, start phase or header errors, no capture, logger, dumps, AUX or control-core commands, and FRAMES is checked for at least one frame rather than against the model |
-| several synchronizers have no row of their own in the crossing table, and the training progress crossing is bounded at 11.1 ns by the check against 8.0 ns in the table | `u_mode_sync`, `u_state_sync`, `u_request_sync`, the running flags and the link receiver's realign, eye, retry and header-error synchronizers are checked as two flip-flops under their group's row; the Gray coding of the progress count is not proved over one cycle (routed 1.73 ns) |
 | nextpnr gives the global clock network no delay and does not time paths between I/O cells and the fabric | clock-tree delay and skew in the USB, SDRAM and gearing budgets stay assumed |
 | the SDRAM and USB output-enable paths are in no budget | the drive registers sit in the fabric because the ECP5 has no single-data-rate tristate register in the I/O cell |
 | write-to-read paths inside LUT RAM and block RAM of the asynchronous FIFOs are listed but not bounded | nextpnr reports no routed path through the memory |
