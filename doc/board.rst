@@ -455,7 +455,7 @@ The placer puts the first register beside its gearing cell, where 0.7 to
 therefore passes two kept LUT4 buffers (``g_hold`` in ``link_pair``) on its
 way to the register, and ``t_route`` is the sum of the three routed wires
 and the two LUTs' own routed delays (at least 0.153 ns each), which left
-0.435 ns of hold margin at least in the release run of dc16cac. A missing
+0.496 ns of hold margin at least in the release run of 0cbff1d. A missing
 path, a path with more than one load, a path that does not pass both
 buffers and a negative slack all fail the check.
 

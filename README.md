@@ -128,7 +128,7 @@ or run that made them.
 | payload allocations through DPCD_DATA at any spacing, table updated set when the last has landed | `dpcd_data_alloc_burst`: 4 bursts of 25 allocations from the host (writes of 0x001C2 128 core cycles apart) and from a program in the control core (61 cycles apart), pending table, ALLOC_WRITES and ALLOC_ERRORS equal to the model's, 0 allocations replaced at the demux (a monitor in every test), each write answered at most 5 core cycles after the last report, table updated read 1 at most 1.45 µs after the last answer; the message engine bench's `allocation_burst` sends 15 back to back against a stand-in with the demux's rule; both fail on the RTL before 38c16cc | CI short list and unit bench (55aa61e) |
 | time windows with one bound at 0 | stream unit bench cases 16 and 17 (frame minimum and line maximum at 0, and the reverse) match the model; an enable written as both bounds set fails them | unit bench in CI (68629de) |
 | no word of a RAM marked `no_rw_check` taken in its write cycle | the monitors in `tb/tb_memory.svh` follow a word read as it is written through its reader in every RTL test and fail the test where it is taken, and for the dual-clock capture staging they fail a taken read within one core cycle of a write of its entry. The short list took reads of every such RAM and had 16,256 collisions whose word was dropped (image words of odd offsets read as they are written, frozen words of due counters, capture rows not popped, and box, slot and topology reads that no state takes) and no taken one, against 23,973,484 buffer, 1,344 register image, 12,672 frozen, 12,857 capture row, 21,504 staging, 294 request, 4,243 reply, 5,382 DOWN_REP, 394 UP_REQ, 394 up buffer, 96 UP_REP and 4,440 topology reads taken, and the staging write nearest a taken read was 592.4 ns away. Every transport test reads the image by STREAM_CONFIG writes after STREAM_SIZE and by reading the unit registers back, and both forms of `reply_timing` read UP_REP through UP_DATA after each up reply and compare it with the source's chunk. Each monitor failed on a collision planted in a scratch copy, and a probe that sees no write or no taken read while its unit is busy fails the test. Both read-backs failed on a wrong expected byte and on an engine or UP_DATA read that takes no word of its RAM. The full forms of `reply_timing` (288 UP_REP reads taken), `enumerate_topology_register` and nine transport tests also pass with the read-backs | CI short list (3c195ff); those full forms outside CI (3c195ff) |
-| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 25 checks pass in 8 min 50 s (tools, firmware, lint, pins, gearing and crossing check cases, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list of 47 tests, synthesis, pack, structural crossing check, per-unit table and its failing case, planted faults) | CI at 56d3e13 |
+| CI within about 20 minutes | `make test` from a clean checkout with an empty HOME: 27 checks pass in 9 min 11 s (tools, firmware, lint, pins, gearing and crossing check cases, the training progress proof and its planted fault, block RAM check and its planted fault, model, crossing-module and host unit tests, 8 unit benches, the testbench's short list of 47 tests, synthesis, pack, structural crossing check, per-unit table and its failing case, planted faults) | CI at a3a5805 |
 | every port has its pin and I/O standard | 98 of 98 port bits checked | CI `pins` (d127cf0) |
 | planted faults | the 4 rows of `faults/table.csv` are caught and the unmodified copy passes | CI (d127cf0) |
 
@@ -169,10 +169,10 @@ runs/2026-12-21-ooc-units.
 | clk_sdram on seed 4 of 0cbff1d keeps 0.114 ns and clk_core on seeds 3 and 5 0.367 and 0.217 ns, and the logger paths found on d54b547 and dc16cac are not fixed | seed 4: the SDRAM controller's state register feeds its write pick 3.22 ns away along the top edge; seeds 3 and 5: the link soft reset pulse leaves its synchronizer in the clock and reset block at the right of the die and runs 4.5 to 4.9 ns to the link sequencer at the left, with no register between (runs/release-0cbff1d, runs/2026-12-23-0cbff1d-seeds-5-6). The logger buffer's block RAM output is unregistered (4.26 ns) and reaches the writer's entry register in one route, which missed clk_sdram on seed 1 of d54b547 at 114.90 MHz; seed 6 of dc16cac missed clk_sdram at 119.35 MHz through the writer's clear decode, shared with its flag logic; the copies of d54b547 that took that path away are kept out (runs/release-d54b547, runs/2026-12-23-dc16cac-seeds-5-6). Seed 6 of ba61270 missed clk_core at 82.85 MHz where stream engine 2's next-state register was placed across the die, not traced (runs/2026-12-23-ba61270-seeds-5-6) |
 | router2 does not route the complete image reliably, and the flow uses router1, which took 900 to 3,800 s a seed on 1170d5c | router2 diverged on every seed of 48f796d, with its alternative weights and with the heap placer too (runs/2026-12-22-router-choice), and on half the seeds of earlier netlists; router1 routed all four seeds of 1170d5c (seed 3 in 3,814 s) and of fd79f32 (436 to 616 s) |
 | the analytic placer's placement of the complete image does not route | with its defaults it found no legal place for a capture port flip-flop (seed 1 of 48f796d); at density 0.8 without its cell timeout router2 reached 735 and 458 overused wires on seeds 1 and 2 and then diverged (runs/2026-12-22-router-choice); not tried with router1 |
-| the sixteen stream units take 30,029 LUT4 equivalents in the image of dc16cac against the estimate of 28,800, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths) |
+| the sixteen stream units take 30,005 LUT4 equivalents in the image of 0cbff1d against the estimate of 28,800, and the shortened engine grew by 742 LUT4 against the 600 allowed for the change | four engines of four streams, each with two 16-symbol compactions, the 128-bit data-share tree and the 32 x 32 state advance of the CRC loop (runs/2026-12-22-unit-paths) |
 | an engine falls behind when several of its streams meet in one core word with short frames | each engine's extra parsing passes must average at most 5.33 per MTP less the number of its streams whose slot runs meet in a word (up to 3 after deletions); a word that meets a full buffer sets STREAM_STATUS bit 1 and the engine drops the open frame; the stream testbench's 10-symbol-frame case fails at five times its length |
-| the capture with the SDRAM controller and readout takes 6,865 LUT4 equivalents and 21 block RAMs in the image of dc16cac, against 3,500 and 8 | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths), and zeroing a marker row behind the row register rather than through its reset added 526 LUT4 in b3e6460 (runs/release-b3e6460) |
-| the message engine takes 4,824 LUT4 equivalents against 2,500, and the link receiver 4,524 against 2,500, in the image of dc16cac | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver, which since dc16cac also holds the 160 kept LUT4 buffers of the gearing outputs and the eye head terms |
+| the capture with the SDRAM controller and readout takes 6,874 LUT4 equivalents and 21 block RAMs in the image of 0cbff1d, against 3,500 and 8 | four ports of 144-bit rows, the packer and the record buffers; the shortened writer and ports added 359 sites (runs/2026-12-22-unit-paths), and zeroing a marker row behind the row register rather than through its reset added 526 LUT4 in b3e6460 (runs/release-b3e6460) |
+| the message engine takes 4,908 LUT4 equivalents against 2,500, and the link receiver 4,468 against 2,500, in the image of 0cbff1d | the request executor (1,406), AUX engine (593) and seven 32-bit counters in the engine; the four deframers (about 1,600) and twenty pairs (about 1,000) in the receiver, which since dc16cac also holds the 160 kept LUT4 buffers of the gearing outputs and the eye head terms |
 | the short forms of the control tests run several tests after one bring-up, and some bench tasks drive the design's inputs from tasks kept out of line | the full list still runs each test alone from reset; in the message engine bench such a task once hid register writes from the combinational decode, which one process of its own now drives, while `host_access` of the cpu bench and three tasks of the engine bench still drive inputs that way with logs identical to the inlined build |
 | a word read from a RAM marked `no_rw_check` in the cycle its address is written is caught only by testbench monitors | the RTL has no bypass, so such a word is undefined, and the monitors do not run on the netlist. Port A of the topology memory reads the word it writes, which no reader takes. A source that reads DOWN_REP or UP_REQ before their flag is set can still get one undefined byte, and the test then fails. A test that no longer calls the stream register or UP_DATA read-backs would leave those two readers unchecked without failing, because a monitor fails only a memory that has read events and no taken read |
 | the testbench is built with Verilator's life analysis off (`-fno-life`) and IMPURE warnings off | Verilator 5.046 folds a variable that a loop with a timing control and a break changes into its value before the loop; with out-of-line tasks, IMPURE only notes their use of module variables |
