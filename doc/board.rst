@@ -370,6 +370,7 @@ core    sdram    core reset to the capture        reset synchronizer            
                  writer
 sdram   usb      readout data                     asynchronous FIFO, Gray pointers  8.0 ns      -
 usb     cpu      host commands                    asynchronous FIFO, Gray pointers  16.7 ns     -
+cpu     usb      responses                        asynchronous FIFO, Gray pointers  16.7 ns     -
 sdram   usb      sdram running                    two flip-flops                    16.7 ns     -
 usb     cpu      usb running                      two flip-flops                    20.0 ns     -
 usb     sdram    usb running                      two flip-flops                    8.0 ns      -
@@ -377,7 +378,6 @@ any     cpu      domain resets, link clock        two flip-flops                
                  running
 PLL     cpu      PLL lock                         two flip-flops                    none        -
 pad     core     sideband input line              two flip-flops                    none        -
-cpu     usb      responses                        asynchronous FIFO, Gray pointers  16.7 ns     -
 cpu     core     register bus request, data       request and acknowledge           11.1 ns     -
 core    cpu      register bus response            request and acknowledge           20.0 ns     -
 cpu     sdram    register bus request, data       request and acknowledge           8.0 ns      -
