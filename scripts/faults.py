@@ -21,7 +21,14 @@ RTL_OPERATORS = {
     "const-off-by-one": [(r"(?<![\w'.])(\d+)(?![\w'.])", None)],
     "stuck-zero": [(r"(<=\s*)([^;<=][^;]*);", r"\1'0;")],
     "drop-negation": [(r"~(?=[\w(])", ""), (r"!(?=[\w(])", "")],
+    # one top-level element of a {a, b, c} concatenation, found by concat_fields
+    "zero-field": [],
 }
+
+# A named fault that no operator of the list can make is written by hand: its
+# row's original is a block of consecutive lines and its mutated text replaces
+# that block. Such a row is never drawn.
+PATCH = "patch"
 
 LPF_OPERATORS = {
     "pin-move": [(r'SITE "([A-Z]+)(\d+)"', None)],
@@ -34,12 +41,71 @@ def operators_for(path):
     return LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
 
 
+class Span:
+    """A found element, with the start, end and group of a regular expression match."""
+
+    def __init__(self, text, start, end):
+        self.text, self._start, self._end = text, start, end
+
+    def start(self):
+        return self._start
+
+    def end(self):
+        return self._end
+
+    def group(self, index=0):
+        return self.text[self._start:self._end]
+
+
+def concat_fields(text):
+    """Top-level elements of every concatenation that opens and closes on the
+    line; replications ({n{x}}) and assignment patterns ('{...}) are skipped."""
+    found = []
+    index = 0
+    while True:
+        start = text.find("{", index)
+        if start < 0:
+            return found
+        index = start + 1
+        if start > 0 and text[start - 1] == "'":
+            continue
+        depth, parts, element = 0, [], start + 1
+        for position in range(start + 1, len(text)):
+            ch = text[position]
+            if ch in "{([":
+                if ch == "{" and depth == 0 and text[element:position].strip():
+                    parts = None  # a replication: {n{...}}
+                    break
+                depth += 1
+            elif ch in "})]":
+                if depth == 0:
+                    parts.append((element, position))
+                    break
+                depth -= 1
+            elif ch == "," and depth == 0:
+                parts.append((element, position))
+                element = position + 1
+        else:
+            parts = None  # not closed on this line
+        if not parts or len(parts) < 2:
+            continue
+        for first, last in parts:
+            while first < last and text[first].isspace():
+                first += 1
+            while last > first and text[last - 1].isspace():
+                last -= 1
+            if first < last:
+                found.append(Span(text, first, last))
+
+
 def code_part(line):
     return line.split("//", 1)[0]
 
 
 def matches(line, operator, path):
     text = code_part(line)
+    if operator == "zero-field":
+        return concat_fields(text)
     found = []
     for pattern, _ in operators_for(path)[operator]:
         found.extend(m for m in re.finditer(pattern, text))
@@ -70,6 +136,9 @@ def mutate(line, operator, occurrence, path):
         replacement = f'SITE "{m.group(1)}{int(m.group(2)) + 1}"'
     elif operator == "freq-change":
         replacement = f"FREQUENCY PORT {m.group(1)} {float(m.group(2)) * 0.5:g} MHZ"
+    elif operator == "zero-field":
+        # the element keeps its self-determined width, with every bit zero
+        replacement = f"(({m.group()}) & '0)"
     else:
         # matched again in place, so that a pattern's lookahead still sees the rest of the line
         for pattern, repl in operators_for(path)[operator]:
@@ -166,6 +235,7 @@ def locate(root, files, row):
     paths = [row["path"]] + sorted(p for p in files
                                    if os.path.splitext(p)[1] == os.path.splitext(row["path"])[1]
                                    and p != row["path"])
+    block = [line.strip() for line in row["original"].split("\n")]
     best = None
     for path in paths:
         full = os.path.join(root, path)
@@ -174,13 +244,13 @@ def locate(root, files, row):
         with open(full) as f:
             lines = f.read().split("\n")
         for index, line in enumerate(lines):
-            if line.strip() == row["original"]:
+            if [l.strip() for l in lines[index:index + len(block)]] == block:
                 distance = abs(index + 1 - int(row["line"])) + (0 if path == row["path"] else 100000)
                 if best is None or best[0] != 1.0 or distance < best[3]:
                     best = (1.0, path, index, distance)
         if best and best[0] == 1.0 and best[1] == row["path"]:
             break
-    if best is None:
+    if best is None and row["operator"] != PATCH:
         for path in paths:
             full = os.path.join(root, path)
             if not os.path.isfile(full):
@@ -204,10 +274,14 @@ def apply(root, files, row):
     full = os.path.join(root, path)
     with open(full) as f:
         lines = f.read().split("\n")
-    mutated = mutate(lines[index], row["operator"], int(row["occurrence"]), path)
-    if mutated is None or mutated == lines[index]:
-        return None, f"operator does not apply at {path}:{index + 1}"
-    lines[index] = mutated
+    if row["operator"] == PATCH:
+        count = len(row["original"].split("\n"))
+        lines[index:index + count] = row["mutated"].split("\n")
+    else:
+        mutated = mutate(lines[index], row["operator"], int(row["occurrence"]), path)
+        if mutated is None or mutated == lines[index]:
+            return None, f"operator does not apply at {path}:{index + 1}"
+        lines[index] = mutated
     with open(full, "w") as f:
         f.write("\n".join(lines))
     return f"{path}:{index + 1} (match {ratio:.2f})", None
