@@ -2,7 +2,7 @@ SHELL   := /bin/bash
 RTL     := $(sort $(wildcard rtl/*/*.sv))
 LPF     := constraints/moreen.lpf
 SEED    ?= 1
-REGIONS ?=
+REGIONS ?= constraints/host_region.txt
 SEEDS   := 1 2 3 4 5 6 7 8
 JOBS    ?= 6
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8
@@ -64,7 +64,7 @@ pack: synth
 
 pnr: synth
 	scripts/stage.py pnr-seed$(SEED) --in build/synth/moreen_top.json $(LPF) flow/pnr.sh flow/cell_bels.py \
-	  flow/regions.py $(REGIONS) --out build/pnr/seed$(SEED)/report.json -- flow/pnr.sh $(SEED) build/pnr/seed$(SEED) $(REGIONS)
+	  flow/regions.py $(REGIONS) --out build/pnr/seed$(SEED)/report.json -- flow/pnr.sh $(SEED) build/pnr/seed$(SEED) "$(REGIONS)"
 
 pnr-check: pnr
 	python3 scripts/timing_summary.py --dir build/pnr/seed$(SEED)

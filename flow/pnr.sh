@@ -3,13 +3,13 @@ set -euo pipefail
 
 seed=${1:?seed}
 out=${2:-build/pnr/seed$seed}
-regions=${3:-}
+# the host bridge region by default; an empty third argument places without regions
+regions=${3-constraints/host_region.txt}
 mkdir -p "$out"
 
 # cell to bel list for the floorplan drawing, written after routing
 export CELL_BELS=$out/cell_bels.tsv.gz
 
-# region constraints only when a region list is given
 export REGION_FILE=$regions
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json build/synth/moreen_top.json \
@@ -20,6 +20,5 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --post-route flow/cell_bels.py \
   --textcfg "$out/moreen.config" \
   --report "$out/report.json" \
-  --placed-svg "$out/placed.svg" \
   --sdf "$out/moreen.sdf" \
   --log "$out/nextpnr.log"

@@ -25,6 +25,10 @@ TB_TARGETS = [target for lane in TB_LANES for target in lane]
 TB_FLAGS = {"x-check-faults": "-j5", "gate-smoke": "JOBS=3"}
 FORBIDDEN_OPTIONS = r"--timing-allow-fail|--lpf-allow-unconstrained|--ignore-rel-clk|--force|\s-f(\s|$)"
 COVERAGE_TARGET = 90.0
+# flow/pnr.sh places with this region list unless told otherwise; a cell may lie
+# this many tiles over its region's edge, where the legaliser leaves a few
+REGION_FILE = "constraints/host_region.txt"
+REGION_TOLERANCE = 4
 OUT = os.path.join("build", "release")
 
 
@@ -86,6 +90,9 @@ def check_flow_options(record):
         text = f.read()
     record.add("flow/pnr.sh writes the delay file", "--sdf" in text,
                "" if "--sdf" in text else "no --sdf option, so hold, budgets and crossings cannot be checked")
+    default = f"regions=${{3-{REGION_FILE}}}" in text
+    record.add(f"flow/pnr.sh places with {REGION_FILE}", default and os.path.isfile(os.path.join(ROOT, REGION_FILE)),
+               "" if default else "its default region list is another, so the region check would check the wrong one")
 
 
 def place_and_route(record, timeout, jobs):
@@ -221,7 +228,8 @@ def short(name, limit=64):
     return name if len(name) <= limit else name[:limit - 20] + "..." + name[-17:]
 
 
-def write_record(folder, record, commit, timing, budgets, crossings, fifos, units, tests, flash, elapsed, routed):
+def write_record(folder, record, commit, timing, budgets, crossings, fifos, units, tests, flash, elapsed, routed,
+                 regions):
     os.makedirs(folder, exist_ok=True)
     lines = [f"# Release run {commit}", ""]
     source = f"The routed seeds were taken from {routed} (dry mode), so nothing was synthesized, placed, " \
@@ -271,6 +279,21 @@ def write_record(folder, record, commit, timing, budgets, crossings, fifos, unit
     lines += ["", f"Every register-to-register path of one clock with less than {NEAR_SLACK} ns of setup slack in "
               "the routed delay file, one row per sink with its latest source. Long cell names are shortened in "
               "the middle; timing-seedN.json has them whole.", ""]
+
+    lines += ["## Region constraints", "", f"`{REGION_FILE}`, checked by `scripts/region_check.py` against the "
+              f"cell to bel list of each seed; a cell more than {REGION_TOLERANCE} tiles outside its region fails.",
+              ""]
+    rows = []
+    for seed in SEEDS:
+        data = regions.get(seed)
+        if not data:
+            rows.append([seed, "not checked", "", "", "", ""])
+            continue
+        for name, figure in data["regions"].items():
+            x0, y0, x1, y1 = figure["bounds"]
+            rows.append([seed, name, f"X{x0}-X{x1}, Y{y0}-Y{y1}", f"{figure['inside']:,}", figure["outside"],
+                         figure["farthest"]])
+    lines += [table(["Seed", "Region", "Bounds", "Cells inside", "Cells outside", "Farthest (tiles)"], rows), ""]
 
     data = timing.get(COMMITTED_SEED)
     if data and data.get("utilization"):
@@ -466,7 +489,7 @@ def main():
         bench = threading.Thread(target=testbench, args=(record, tests, args.tb_timeout))
         bench.start()
 
-    timing, budgets, crossings, fifos, flash = {}, {}, {}, {}, None
+    timing, budgets, crossings, fifos, regions, flash = {}, {}, {}, {}, {}, None
     folders = {seed: f"build/pnr/seed{seed}" for seed in SEEDS}
     images = f"{OUT}/dry" if args.routed else folders[COMMITTED_SEED]
     if args.routed:
@@ -489,6 +512,10 @@ def main():
                                               f"cdc-seed{seed}")
             fifos[seed], _ = script_check(record, f"FIFO write-to-read paths, seed {seed}",
                                           f"python3 scripts/fifo_paths.py --dir {folder}", f"fifo-seed{seed}")
+            regions[seed], _ = script_check(record, f"region constraints, seed {seed}",
+                                            f"python3 scripts/region_check.py {REGION_FILE} "
+                                            f"{folder}/cell_bels.tsv.gz --tolerance {REGION_TOLERANCE}",
+                                            f"region-seed{seed}")
         met = [seed for seed in SEEDS if timing.get(seed) and all(
             row["status"] in ("PASS", "no paths") for row in timing[seed]["rows"]) and not timing[seed]["failures"]]
         record.add(f"every clock met on seed {COMMITTED_SEED} and one other of seeds 2 to 4",
@@ -512,7 +539,7 @@ def main():
 
     def summary():
         write_record(folder, record, commit, timing, budgets, crossings, fifos, units, tests, flash,
-                     (datetime.datetime.now() - start).total_seconds(), args.routed)
+                     (datetime.datetime.now() - start).total_seconds(), args.routed, regions)
 
     summary()
     png = os.path.join(folder, "placement.png")
@@ -533,6 +560,7 @@ def main():
         ("Clock crossings, seed 1", f"{OUT}/cdc-seed{COMMITTED_SEED}.log", None, 40),
         ("Gearing outputs, seed 1", f"{OUT}/gearing-seed{COMMITTED_SEED}.log", None, 6),
         ("FIFO write-to-read paths, seed 1", f"{OUT}/fifo-seed{COMMITTED_SEED}.log", None, 16),
+        ("Region constraints, seed 1", f"{OUT}/region-seed{COMMITTED_SEED}.log", None, 8),
         ("Bitstream", f"{OUT}/ecppack.log", None, 6),
         ("Flash image", f"{OUT}/flash.log", None, 6),
     ])

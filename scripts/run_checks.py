@@ -61,6 +61,10 @@ CHECKS = {
                   None),
     "placement-unknown": ("python3 scripts/placement_png.py tests/cases/placement/cells_unknown.tsv "
                           "build/checks/placement_unknown.png", "cells of no unit (1 in u_mystery)"),
+    "region-case": ("python3 scripts/region_check.py tests/cases/regions/host.txt tests/cases/regions/cells_near.tsv "
+                    "--tolerance 4", None),
+    "region-far": ("python3 scripts/region_check.py tests/cases/regions/host.txt tests/cases/regions/cells_far.tsv "
+                   "--tolerance 4", "FAIL host: u_clocks.u_rst_usb.q_TRELLIS_FF_Q at X110/Y66/SLICEC.FF1, 6 tiles outside"),
     "tb": ("make --no-print-directory tb", None),
     "tb-fast": ("make --no-print-directory tb-fast", None),
     "units-fast": ("python3 tb/unit/run_units.py --fail-fast", None),
@@ -78,7 +82,7 @@ SETS = {
     "ci": [["tools", "lint", "pins", "pins-bad", "pinlist", "pinlist-planted", "gearing", "gearing-missing", "gearing-late",
             "gearing-early", "gearing-bypass", "turnaround", "turnaround-late", "turnaround-missing", "fifo-case", "fifo-late",
             "fifo-missing", "cdc-case", "cdc-planted", "coverage-case", "coverage-low", "coverage-shared", "formal",
-            "formal-planted", "model", "common", "host", "timing-near", "placement", "placement-unknown", "units", "bram",
+            "formal-planted", "model", "common", "host", "timing-near", "placement", "placement-unknown", "region-case", "region-far", "units", "bram",
             "bram-planted"],
            ["synth", "pack", "cdc", "utilisation", "utilisation-unknown"], ["tb"], ["faults"]],
     # cheap checks first, so that a fault they catch never builds the testbench

@@ -140,13 +140,18 @@ $(TB_BUILD)/cov/tb_sim: $(TB_DEPENDS) $(RTL_SOURCES)
 	  $(ECP5_MODELS) $(RTL_SOURCES) $(TB_SOURCES) $(TB_CPP) > $(TB_BUILD)/cov/verilator.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/cov/verilator.log; exit 1; }
 
+# The report is written also when a test fails, and the target then fails,
+# because the figures are not those of the whole list.
+COV_LIST ?= tests/cases/tb/ci.list
+
 coverage: $(TB_BUILD)/cov/tb_sim firmware
 	rm -rf $(TB_BUILD)/cov/data && mkdir -p $(TB_BUILD)/cov/data
-	-python3 tb/run_tests.py --sim $(TB_BUILD)/cov/tb_sim --list tests/cases/tb/ci.list --logs $(TB_BUILD)/logs/cov \
-	  --jobs $(JOBS) --coverage $(TB_BUILD)/cov/data
-	verilator_coverage --write $(TB_BUILD)/cov/total.dat $(TB_BUILD)/cov/data/*.dat
-	verilator_coverage --annotate $(TB_BUILD)/cov/annotated --annotate-all --annotate-min 1 $(TB_BUILD)/cov/total.dat > /dev/null
-	python3 tb/coverage_report.py $(TB_BUILD)/cov/total.dat rtl
+	tests=0; python3 tb/run_tests.py --sim $(TB_BUILD)/cov/tb_sim --list $(COV_LIST) --logs $(TB_BUILD)/logs/cov \
+	  --jobs $(JOBS) --coverage $(TB_BUILD)/cov/data || tests=$$?; \
+	verilator_coverage --write $(TB_BUILD)/cov/total.dat $(TB_BUILD)/cov/data/*.dat && \
+	verilator_coverage --annotate $(TB_BUILD)/cov/annotated --annotate-all --annotate-min 1 $(TB_BUILD)/cov/total.dat > /dev/null && \
+	python3 tb/coverage_report.py $(TB_BUILD)/cov/total.dat rtl || exit 1; \
+	if [ $$tests -ne 0 ]; then echo "coverage: FAIL a test of $(COV_LIST) failed (exit $$tests), so the figures are not the list's"; exit 1; fi
 
 clean-tb:
 	rm -rf $(TB_BUILD)/obj $(TB_BUILD)/gate $(TB_BUILD)/xcheck $(TB_BUILD)/cov $(TB_BUILD)/unit $(TB_BUILD)/logs

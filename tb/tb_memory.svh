@@ -454,11 +454,30 @@
     end
   end
 
+  // The training wait's end (link_train.wait_done) is made from compares
+  // registered a cycle ahead on the count; in the wait it must equal the
+  // compares of the count itself.
+  longint train_wait_checks = 0;
+
+  always @(posedge dut.u_link_rx.u_train.clk) begin
+    if (!dut.u_link_rx.u_train.rst && dut.u_link_rx.u_train.state == dut.u_link_rx.u_train.T_WAIT) begin
+      train_wait_checks++;
+      if (dut.u_link_rx.u_train.wait_done !=
+          ((dut.u_link_rx.u_train.count == 14'(dut.u_link_rx.u_train.WAIT_CYCLES - 1)) ||
+           (dut.u_link_rx.u_train.retry && dut.u_link_rx.u_train.count == 14'(dut.u_link_rx.u_train.RETRY_CYCLES - 1))))
+        error($sformatf("training wait: wait_done %0b at count %0d (retry %0b)", dut.u_link_rx.u_train.wait_done,
+                        dut.u_link_rx.u_train.count, dut.u_link_rx.u_train.retry));
+    end
+  end
+
   task automatic memory_report();
     /*verilator no_inline_task*/
     bit cut_short;
     if (memory_reported) return;
     memory_reported = 1;
+
+    $display("training wait: wait_done checked in %0d link cycles", train_wait_checks);
+    if (train_wait_checks == 0) error("training wait: no link cycle in the wait was checked");
 
     // a run stopped at its first error ends with rows and requests still
     // on their way, so the counts are shown but not checked

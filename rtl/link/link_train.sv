@@ -397,7 +397,25 @@ module link_train #(
   // sequence
   // the chain enables are flip-flops of their own because they reach every
   // chain flip-flop
-  assign wait_done = (count == 14'(WAIT_CYCLES - 1)) || (retry && count == 14'(RETRY_CYCLES - 1));
+  // The wait is the only state entered with the count at 0, from reset, and
+  // the count runs up by one every cycle in it, so the two end compares are
+  // made a cycle ahead on the count and registered; only the retry mode,
+  // which can still change during the wait, is applied after the register.
+  // wait_done is looked at in the wait only, and the testbench checks it
+  // there against the compares of the count itself.
+  logic wait_end, retry_end;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wait_end  <= 1'b0;
+      retry_end <= 1'b0;
+    end else begin
+      wait_end  <= count == 14'(WAIT_CYCLES - 2);
+      retry_end <= count == 14'(RETRY_CYCLES - 2);
+    end
+  end
+
+  assign wait_done = wait_end || (retry && retry_end);
   assign eye_stop  = tracking && step == 5'(PAIRS - 1);
   assign eye_start = tap_end || (state == T_TRACK_LAST && !tracking)
                   || (state == T_CENTRE && !tracking && tap != 7'(TAPS - 1))

@@ -201,9 +201,11 @@ module sdram_ctrl #(
   logic [6:0]  rd_left;
 
   // calibration
-  logic        cal_armed, cal_found, cal_zero_before;
+  // the read word's compares are registered, and the found test a cycle
+  // later uses the count, the armed flag and the zero flag of that word
+  logic        cal_armed, cal_found, cal_one, cal_zero, cal_zero_before, cal_armed_before;
   logic [3:0]  cal_index;
-  logic [4:0]  lat_count, latency;
+  logic [4:0]  lat_count, lat_before, latency;
 
   logic [6:0]        read_token;
   logic              read_token_tail;
@@ -371,7 +373,7 @@ module sdram_ctrl #(
     end
 
     if (state[S_CAL_WAIT]) begin
-      if (cal_found || lat_count == 5'(TOKENS - 1)) state_next[S_CAL_PRE] = 1'b1;
+      if (cal_found || lat_before == 5'(TOKENS - 1)) state_next[S_CAL_PRE] = 1'b1;
       else state_next[S_CAL_WAIT] = 1'b1;
     end
 
@@ -447,9 +449,13 @@ module sdram_ctrl #(
       calibrated      <= 1'b0;
       cal_armed       <= 1'b0;
       cal_found       <= 1'b0;
+      cal_one         <= 1'b0;
+      cal_zero        <= 1'b0;
       cal_zero_before <= 1'b0;
+      cal_armed_before <= 1'b0;
       cal_index       <= '0;
       lat_count       <= '0;
+      lat_before      <= '0;
       latency         <= 5'(LATENCY_MIN);
       read_token      <= '0;
       read_token_tail <= 1'b0;
@@ -626,10 +632,14 @@ module sdram_ctrl #(
         lat_count <= lat_count + 5'd1;
       end
 
-      cal_zero_before <= dq_in == '0;
-      if (cal_armed && !cal_found && dq_in == '1 && cal_zero_before && lat_count >= 5'(LATENCY_MIN)) begin
+      cal_one          <= dq_in == '1;
+      cal_zero         <= dq_in == '0;
+      cal_zero_before  <= cal_zero;
+      cal_armed_before <= cal_armed;
+      lat_before       <= lat_count;
+      if (cal_armed_before && !cal_found && cal_one && cal_zero_before && lat_before >= 5'(LATENCY_MIN)) begin
         cal_found <= 1'b1;
-        latency   <= lat_count;
+        latency   <= lat_before;
       end
 
       if (state[S_CAL_PRE] && do_pre) begin
