@@ -40,7 +40,7 @@ class Program(unittest.TestCase):
     def test_info_decodes_version(self):
         code, text = self.run_line("info")
         self.assertEqual(code, 0)
-        self.assertIn("VERSION        0x01000001  (release 1.0, build 1)", text)
+        self.assertIn("VERSION        0x01000002  (release 1.0, build 2)", text)
         self.fake.registers[registers.address("VERSION")] = 0x03140123
         self.assertIn("VERSION        0x03140123  (release 3.20, build 291)", self.run_line("info")[1])
 

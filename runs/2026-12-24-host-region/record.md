@@ -102,3 +102,23 @@ figures; the release run of that commit is.
 
 Seeds 5 to 8 of C2 were started on this netlist and stopped before routing
 when the netlist changed; they gave no figures.
+
+## The calibration compare, registered
+
+In 2de31e3 the calibration's all-ones and all-zeros compares of the read
+word are registered (`cal_one`, `cal_zero`), and the found test a cycle
+later uses the count, the armed flag and the zero flag of the same word
+(`lat_before`, `cal_armed_before`, `cal_zero_before`); the wait for the
+word ends on `lat_before` reaching the last count, so a word found at the
+last count is still taken. The latency found is the same.
+
+Six cases of the top-level testbench were run on the RTL before the change
+(183fb85) and after it: `dump_sdram_reset` with the board plan's SDRAM
+input delay (1.4 ns) and with 5.4, 9.4 and 17.4 ns, and `smoke` with 9.4
+and 17.4 ns. Both gave the same logs apart from the VERSION line: the plan's
+delay passes, and the five longer delays fail (a dump with words 0, 64,
+128, ... read as 0, or a capture that is not the front end's words). Why
+the longer delays fail was not traced; they lie outside the board plan's
+SDRAM budget, whose read setup and hold and bus turnaround the routed
+check bounds with the plan's delays. The short list (50 of 50) passed on
+the changed RTL.
