@@ -70,10 +70,13 @@ module capture_writer (
   logic [63:0] queue_head, shifted;
   logic [35:0] read_q;
   logic [3:0]  keep, keep_q;
-  logic        handshake, produce_header, produce_data, use_entry, desc_take;
-  // kept, so that synthesis builds it from its registers alone and does not
-  // fold the queue's handshake logic into it
+  logic        produce_header, produce_data, use_entry, desc_take;
+  // kept, so that synthesis builds them from registers alone and does not
+  // fold the write queue's push and enable logic into them: on seed 3 of
+  // 2de31e3 the port count's next value ran through such shared LUTs placed
+  // 30 columns away among the queue's data registers
   (* keep *) logic produce;
+  (* keep *) logic handshake;
   logic [31:0] gear, word;
 
   // port queue of two words, each with its address
@@ -91,10 +94,23 @@ module capture_writer (
     .d({core_ring, core_running}), .q({ring, running_seen}));
   sync_bits u_ack_sync (.clk(clk_sdram), .rst(rst_sdram), .d(pointer_ack), .q(ack_seen));
 
-  // a record is not taken in the cycle after an END, while the ring length
-  // is still being formed
-  assign desc_take  = state == W_IDLE && !desc_empty && !end_due;
-  assign desc_pop   = desc_take;
+  // The descriptor FIFO's head is popped in the cycle after it is taken,
+  // from a register, so the FIFO's read side shares no logic with the
+  // writer's state and port queue (the clk_sdram miss of seed 3 of 2de31e3
+  // ran through a LUT fed by the pop decode). The head and the empty flag
+  // follow the pop a cycle later, so no descriptor is taken while a pop is
+  // pending. A record is not taken in the cycle after an END, while the ring
+  // length is still being formed.
+  logic desc_pending;
+
+  assign desc_take  = state == W_IDLE && !desc_empty && !end_due && !desc_pending;
+  assign desc_pop   = desc_pending;
+
+  always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+    if (rst_sdram) desc_pending <= 1'b0;
+    else           desc_pending <= desc_take;
+  end
+
   // the block ram output passes a fabric register before any logic, so with
   // two reads on their way the queue holds four entries, and the issue looks
   // at registers only
