@@ -396,64 +396,77 @@ controller, so the crossing into the sdram domain stays short.
 Placement of the released image
 -------------------------------
 
-The flow does not enforce the plan. The static placer places by wire length
-and timing alone, and the release record draws the result of seed 1 by unit
+The flow holds only the USB side of the host bridge in a region (Region
+constraints, below). Otherwise the static placer places by wire length and
+timing alone, and the release record draws the result of seed 1 by unit
 (placement.png, from the cell list that ``flow/cell_bels.py`` writes after
-routing). Seed 1 of 0cbff1d puts 80 % of the cells of each unit in these
-ranges (10th to 90th percentile of the cells' tiles):
+routing). Seed 1 of release 1.0 build 2 (6539d7a) puts 80 % of the cells of
+each unit in these ranges (10th to 90th percentile of the cells' tiles):
 
 ==========================  ==========  ==========
 Unit                        Columns     Rows
 ==========================  ==========  ==========
-link receiver               X5-X35      Y49-Y73
-transport demux             X31-X92     Y13-Y59
-stream engine 0             X10-X112    Y7-Y74
-stream engine 1             X4-X81      Y28-Y85
-stream engine 2             X48-X102    Y51-Y79
-stream engine 3             X20-X103    Y73-Y92
-message engine, sideband    X82-X122    Y31-Y76
-control core                X105-X122   Y13-Y29
-capture, SDRAM, readout     X30-X82     Y3-Y47
-host bridge, register bus   X93-X120    Y5-Y41
-statistics, event log       X63-X76     Y36-Y74
-raw logger                  X17-X88     Y3-Y25
-clocks and resets           X89-X102    Y2-Y33
+link receiver               X4-X30      Y54-Y81
+transport demux             X42-X72     Y49-Y91
+stream engine 0             X5-X89      Y23-Y45
+stream engine 1             X9-X48      Y8-Y65
+stream engine 2             X79-X121    Y4-Y52
+stream engine 3             X34-X73     Y4-Y54
+message engine, sideband    X14-X90     Y81-Y92
+control core                X101-X122   Y79-Y91
+capture, SDRAM, readout     X37-X113    Y18-Y59
+host bridge, register bus   X91-X119    Y61-Y83
+statistics, event log       X78-X96     Y59-Y75
+raw logger                  X48-X122    Y61-Y69
+clocks and resets           X96-X106    Y63-Y92
 ==========================  ==========  ==========
 
-The link receiver and the SDRAM side land near their banks without help. The
-host bridge does not: it sits at the top right beside the control core and the
-clocks and resets block, about 85 rows from bank 4, so the paths to its USB
-pins cross the die (the clk_usb paths keep 4.6 ns of setup slack on seed 1).
-The engines are not one per quadrant, and engine 0 spans almost the whole
-width. Two of the longest routes of the released seeds come from this spread.
-The link soft reset pulse leaves the clocks and resets block at the top right
-and crosses the die to the link sequencer (4.2 to 4.9 ns, clk_core on seeds 2
-to 5), and the SDRAM controller's pick logic spreads along the top edge (3.2
-ns, clk_sdram on seed 4).
+The link receiver lands at the left edge and the SDRAM side under the top
+banks without help. The host bridge's pads, bus and command decoder sit in
+the region beside bank 4 (bus X109-X124, Y72-Y93), and its dump FIFOs reach
+up the right edge toward the readout (X106-X120, Y38-Y74). The register
+bus, which serves every unit, spreads over the lower half. The engines are
+not one per quadrant: engine 2 takes the top right, engines 1 and 3 the top
+left and centre, and engine 0 a band across the upper middle. Before the
+region, seed 1 of 0cbff1d and of d6b35ea put the host bridge at the top
+right, about 85 rows from bank 4, beside the control core and the clocks
+and resets block, from where the link soft reset pulse crossed the die to
+the link sequencer (fixed in the sequencer, design review P1).
 
 Region constraints
 ------------------
 
 nextpnr-ecp5 reads no region syntax from the LPF, so ``flow/pnr.sh`` takes
-an optional region list (``make pnr REGIONS=constraints/regions.txt``). Its
+a region list as its third argument, ``constraints/host_region.txt`` unless
+an empty one is given (``make pnr REGIONS=`` places without regions). Its
 pre-placement script ``flow/regions.py`` creates one rectangle per line,
 constrains every logic cell, LUT RAM and block RAM of the listed instances to
 it, and stops when a rectangle has fewer sites of a kind than cells.
-``scripts/region_check.py`` lists the constrained cells that were placed
-outside. The list is not used by default:
+``scripts/region_check.py`` counts the constrained cells placed outside
+their rectangle and how far; the release run fails a cell more than four
+tiles outside.
 
-The list holds three rectangles: the link receiver with the link soft reset
+The list holds one rectangle, X96-X125, Y72-Y94 beside bank 4 and PLL C,
+for the USB side of the host bridge (its pads, bus and command decoder) and
+the usb reset synchronizer, stretcher and power-on copy. The bridge's four
+FIFOs and two drains are left to the placer, because their other sides
+serve the register bus in clk_cpu and the readout in clk_sdram. On the
+netlist of d6b35ea this list met every clock with hold on seeds 1 to 4 and
+the placer kept 0 or 1 of 373 constrained cells outside, at most 3 tiles
+over the edge, while a rectangle holding the whole bridge missed clk_sdram
+on seed 1 (runs/2026-12-24-host-region). The release run checks the region
+on every seed.
+
+An earlier list, still in ``constraints/regions.txt`` and not used by
+default, held three rectangles: the link receiver with the link soft reset
 synchronizer in X1-X24, Y36-Y94, the SDRAM controller, the capture writer
 and the sdram reset synchronizer in X36-X96, Y1-Y22, and the host bridge in
-X96-X125, Y72-Y94. The static placer honours the rectangles for all but
-about 0.2 % of the constrained cells, LUTs and flip-flops that end up a few
-tiles, and once 27 tiles, outside. On seed 1 the placer did not finish its
-final legalisation with regions. On seeds 2 to 4 the regions raised
-clk_link, clk_cpu and clk_usb on every seed, but the sdram clock, the one
-with the least margin, lost 25 and 17 MHz on seeds 2 and 3, because the raw
-logger's sdram side, which no rectangle holds, was pushed away from the
-controller. Without the reset synchronizer, the same rectangles failed
-clk_sdram on seed 2. The regions therefore stay off
+X96-X125, Y72-Y94. The static placer honoured them for all but about 0.2 %
+of the constrained cells, but on seed 1 it did not finish its final
+legalisation, and on seeds 2 to 4 the sdram clock, the one with the least
+margin, lost 25 and 17 MHz on seeds 2 and 3, because the raw logger's sdram
+side, which no rectangle holds, was pushed away from the controller. The
+link receiver and the SDRAM side land near their banks without a region
 (runs/2026-12-24-floorplan).
 
 Clock crossings

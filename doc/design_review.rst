@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it. Rows R1 to R10 are the findings of the review of the architecture, and
-rows S1 to S6 the cases of a second reading of the plan. Rows P1 to P9 are
+rows S1 to S6 the cases of a second reading of the plan. Rows P1 to P12 are
 faults that the place-and-route runs and the routed budgets of the complete
 image showed, and rows T1 to T3 gaps in the tests that planted faults of the
 fault table showed, each of which passed every check before. The interface manual
@@ -197,6 +197,27 @@ P9    The eye ring's clear, written       high      The ring and head terms take
       bypass input: clk_link 115.07 and             packed with a LUT of its own.
       124.78 MHz on seeds 1 and 6 of
       3ec6688.
+P10   The training wait's end, two        high      The two compares are made a       tb monitor in every RTL test
+      14-bit compares of the count,                 cycle ahead on the count and      (wait_done against the count's
+      fed the eye ring enables and the              registered, and the retry mode    compares in the wait; fails
+      count's next value through eight              is applied after the register,    with the compare one count
+      LUT levels, all within four                   so wait_done is one LUT. The      early), ``make formal``,
+      tiles: clk_link 122.40 MHz on                 wait is the only state entered    release run of 6539d7a
+      seed 8 and the critical path of               with the count at 0, and the
+      seeds 1 and 3 of the first                    count runs up by one every
+      netlist of 2de31e3.                           cycle in it.
+P11   The SDRAM calibration's 32-bit      medium    The all-ones and all-zeros        release run of 6539d7a, six
+      compare of the read word drove the            compares are registered, and the  delay cases with logs equal to
+      found flag and the latency                    found test uses the count, armed  the RTL before (runs
+      register's enable: clk_sdram                  flag and zero flag of the same    2026-12-24-host-region)
+      -0.118 ns on seed 7 of d64f6f8 and            word a cycle later, so the
+      -0.005 ns with the whole host                 latency found is unchanged.
+      bridge in a region.
+P12   The host bridge was placed at the   medium    The USB side of the bridge and    run 2026-12-24-host-region,
+      top right, about 85 rows from its             the usb reset blocks are held in  region check of every seed in
+      USB pins in bank 4, and the region            a rectangle beside bank 4; its    the release run
+      sets that held it with the SDRAM              FIFOs and crossings are left to
+      side cost clk_sdram.                          the placer.
 T1    A changed alignment, HPD or         medium    A monitor in every RTL test       planted fault F010;
       irq_count field that waits for the            fails a changed header field      tb monitor in every test,
       idle status frame, up to 20 µs,               that is still waiting once the    first failing in
