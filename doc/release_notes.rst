@@ -52,7 +52,7 @@ image, about 50,300 LUTs               stream engines of four streams, message
                                        controller, host bridge, statistics and
                                        raw logger: 57,769 LUT4 equivalents,
                                        101 DP16KD, no multipliers
-every clock met with hold on the       seeds 1 to 8, no path under 0.3 ns of      release run of 6539d7a
+every clock met with hold on the       seeds 1 to 8, no path under 0.3 ns of       release run of 6539d7a
 committed seed and others              setup slack; lowest clk_core 100.85,
                                        clk_link 133.67, clk_sdram 133.83,
                                        clk_cpu 72.84 and clk_usb 88.99 MHz, hold
@@ -75,14 +75,14 @@ within 1 ms of the clock's return      700.5 µs after the clock returns,
 the logger's captured words bit-exact  ``smoke``, ``logger_burst`` and             release run of 6539d7a
                                        ``logger_lane`` at the pins, and the
                                        gate-level smoke test on the netlist
-every port with its pin and I/O        98 of 98 port bits, pin list generated     CI
+every port with its pin and I/O        98 of 98 port bits, pin list generated      CI
 standard                               from the constraints
 every clock crossing listed,           structural check and routed check on        release run of 6539d7a
 synchronized and bounded               every seed, LUT RAM FIFOs bounded from
                                        the routed delays
 each external interface with a         USB and SDRAM setup, hold and bus           release run of 6539d7a
 timing budget                          turnaround on every seed
-90 % line coverage                     every unit 91.6 % or more,            release run of 6539d7a
+90 % line coverage                     every unit 91.6 % or more,                  release run of 6539d7a
                                        93.9 % over the RTL
 gate-level smoke test                  training, lane lock, a logger capture, a    release run of 6539d7a
                                        LINK_ADDRESS reply at the pins and

@@ -106,8 +106,8 @@ runs/release-d6b35ea, 79 of 79) by the host bridge region, the training
 wait and SDRAM calibration compares registered, the capture writer's kept
 handshake and registered descriptor pop (design review P10 to P12), and
 VERSION. doc/release_notes.rst gives what the release does, its figures and
-its limits; where a figure below names d6b35ea only, it was not re-measured
-differently by the run of 6539d7a, whose simulation figures are the same.
+its limits. A figure below that names d6b35ea alone is that run's; the
+run of 6539d7a gave the same simulation figures.
 
 The release run of 2de31e3 missed clk_sdram on seed 3 (119.88 MHz) through
 writer logic shared with the SDRAM write queue and was stopped
@@ -215,6 +215,5 @@ runs/2026-12-21-ooc-units.
 | only the host bridge's USB side is held by a region | `constraints/host_region.txt` holds the bridge's pads, bus and command decoder and the usb reset blocks beside bank 4 (since 2de31e3); the bridge's FIFOs and drains are left to the placer, and a rectangle for the whole bridge missed clk_sdram on seed 1 (runs/2026-12-24-host-region). The legaliser leaves a few constrained cells up to 4 tiles over the edge, which the release check allows. The earlier set B of `constraints/regions.txt` (link receiver, SDRAM side and host bridge) stays off: it cost clk_sdram 25 and 17 MHz on seeds 2 and 3 of 0cbff1d and the static placer did not finish legalising seed 1 with it (runs/2026-12-24-floorplan); the link receiver and the SDRAM side land near their banks without it |
 | the static placer leaves flip-flops that no LUT feeds far from their connections | such flops (23,513 of 49,339 in the netlist of 3ec6688, counted from the synthesized netlist) are packed on their own, and the legaliser puts some of them wherever there is room: the parser's q_next bit on seed 6 of ba61270 (fixed), the training eye ring on seed 8 of 0cbff1d and on seeds 1 and 6 of 3ec6688, and `head_start_copy` and the ring record `eye[0]` on seeds 4 and 5 of d64f6f8 (runs/2026-12-24-timing-paths, runs/2026-12-24-release-3ec6688); the ring and head terms are fed by LUTs since d6b35ea. No flow setting that keeps them near their loads has been found, and each case is fixed in the RTL as it appears |
 | three planted faults change no function, and two named faults are also kept in a nearest form | F006, F013 and F015 widen a slice or an assignment, leave the function unchanged and are caught only by lint's width check; F017 and F018 are marked equivalent and redrawn. F005 (the switch's restart bits) and F011 (the whole partial capture record) were planted before the list had a way to delay a table or zero one field; the named forms are F027 (a hand-written patch: engine 0 takes a new table one MTP late) and F028 (the zero-field operator: the stream unit of every full record), both caught (runs/2026-12-24-named-faults, runs/2026-12-24-faults) |
-| the release notes' table of requirements is malformed reStructuredText | some rows are not aligned to the table's columns (docutils reports a malformed table); the text is readable as plain text and was not realigned |
 | the board plan's external timing budgets and flash image size still give the figures of d6b35ea | they name that run and are true of it; the figures of 6539d7a are in its release record and in the table above |
 | the crossing modules' testbenches have a 90 s wall-clock limit per test | on a heavily loaded machine `reg_cdc.random.sdram` timed out once on the unmodified fault copy (runs/2026-12-24-faults) |
