@@ -2372,12 +2372,43 @@ Code    Trigger source (CAP_TRIGGER bits 3:0)
 2       CRC error on the unit in bits 11:8
 3       start of a link-down period
 4       ACT switch
-5-15    reserved, only the forced trigger (5 is kept for a CRC
-        mismatch across a set of streams)
+5       CRC error on any unit of CAP_TRIGGER_SET
+6-15    reserved, only the forced trigger
 ======  ============================================================
 
 A capture continues through link-down, during which the streams carry no
 symbols. The trigger sends event ``0x30`` three core cycles after it.
+
+Sources 1, 2 and 5 take the stream units' strobes (frame start and CRC
+mismatch) and sources 3 and 4 the demux strobes ``link_down_start`` and
+``act_switch``. The capture registers every strobe once, so a strobe in core
+cycle ``t`` fires the trigger in cycle ``t + 1``. A stream unit's CRC strobe
+is the cycle whose CRC-error entry (event ``0x10``) has time ``t``, so the
+trigger is one cycle after the event 0x10 that causes it and two cycles before
+its own event ``0x30``. The strobe comes @@D@@ core cycles after the core word
+that holds the frame's last CRC byte reaches the engine's transport input
+while the engine's buffer is empty, and later by the words that wait in the
+buffer (see Throughput). A strobe counts from the third core cycle after the
+arm's register request reaches the unit, so a strobe in the arm cycle or in
+the two cycles after it never triggers.
+
+Source 5 triggers on the first cycle in which any unit whose bit is set in
+CAP_TRIGGER_SET reports a CRC mismatch. The four stream engines finish frames
+in different cycles, so several units of the set can report in one cycle or
+in cycles close together. CAP_TRIGGER_UNITS holds every unit of the set that
+reported in the cycle of the trigger, and units of the set that report in
+later cycles are not added. Units outside the set never trigger and never
+appear in CAP_TRIGGER_UNITS. An empty set never triggers, so only the forced
+trigger ends such an arm. A voided frame (link-down, restart bit, hold mask)
+never gives a CRC mismatch (see Streams, Checks), so it never triggers. Source
+5 keeps the ring and one-shot rules above: in ring mode the records placed
+before the trigger are kept and CAP_POST counts from it, and a one-shot
+capture starts taking rows at it.
+
+CAP_TRIGGER_UNITS is cleared by an arm and set only by a trigger of source 5.
+A forced trigger with source 5 stores the units of the set that report in its
+cycle, normally none, and a trigger of any other source leaves it at 0. It
+keeps its value after the capture ends, until the next arm or a core reset.
 
 Drops
 -----
@@ -2447,10 +2478,10 @@ request can follow it.
 Control and status
 ------------------
 
-Writes to CAP_CONTROL bit 3, CAP_SELECT, CAP_TRIGGER, CAP_POST, CAP_START and
-CAP_END while a capture runs are ignored, and these registers reset to 0. An
-arm clears CAP_STATUS bits 2 to 5, CAP_RECORDS, CAP_DROPPED and
-CAP_TRIGGER_POINTER.
+Writes to CAP_CONTROL bit 3, CAP_SELECT, CAP_TRIGGER, CAP_TRIGGER_SET,
+CAP_POST, CAP_START and CAP_END while a capture runs are ignored, and these
+registers reset to 0. An arm clears CAP_STATUS bits 2 to 5, CAP_RECORDS,
+CAP_DROPPED, CAP_TRIGGER_POINTER and CAP_TRIGGER_UNITS.
 
 ===  ============  ========================================================
 Bit  CAP_STATUS    Set while
@@ -2479,8 +2510,8 @@ Statistics
 ==========
 
 Every counter is 32 bits wide and wraps. The per-stream counters are in the
-stream unit pages (see Streams, Checks) and the transport counters in the
-demux page. Reads of these counters return the copy taken by the last
+stream unit pages (see Streams, Checks), the transport counters in the demux
+page and AUDIT_ERRORS in the statistics page. Reads of these counters return the copy taken by the last
 snapshot, so counters read together are consistent, and they read 0 before the
 first snapshot after a core reset. DEMUX_STATUS, RESTART_PENDING,
 RESTART_LAST, the unit and slot tables and STREAM_STATUS are read live, and so
@@ -2495,7 +2526,8 @@ counters act on them together in the second core cycle after the write.
 ===  ============================================================================
 Bit  Action
 ===  ============================================================================
-0    snapshot: every counter of the demux and stream unit pages is copied
+0    snapshot: every counter of the demux and stream unit pages and
+     AUDIT_ERRORS is copied
 1    clear: those counters are set to 0, and an increment of the same cycle
      survives (the counter becomes the increment)
 2    clear log: the log and its queue are emptied and EVENT_LOST is set to 0.
@@ -2535,6 +2567,9 @@ Code    Event                   Data
 0x12    framing error           3:0 unit
 0x13    timing error            3:0 unit, 4 line (0 frame)
 0x14    length error            3:0 unit, 4 line count (0 line length)
+0x15    audit entry changed     3:0 unit, 6:4 verdict, 13:8 allocated
+                                slots, 22:16 required slots (see Slot-count
+                                audit)
 0x20    down reply started      6:0 request ID, 7 NAK, 23:8 reply time in
                                 core cycles, saturated
 0x21    up request posted       6:0 request ID
@@ -2586,8 +2621,8 @@ Burst limit
 -----------
 
 Each core cycle that carries at least one event takes one of 16 places in a
-queue, whatever its number of events, which can be 1 to 122 (seven flags of
-each of the 16 units and ten other events). The log is written at one event
+queue, whatever its number of events, which can be 1 to 123 (seven flags of
+each of the 16 units and eleven other events). The log is written at one event
 per core cycle, starting 4 core cycles after the first event cycle of a busy
 stretch, and a place is given back when the last event of its cycle has been
 written. An event is in the log, and counted in EVENT_COUNT, at the earliest
@@ -2608,8 +2643,8 @@ Burst in one core cycle                        Events  Written in   Within 1 µs
 =============================================  ======  ===========  ============================
 link-down with 16 voids, the link-down event,  24      24 cycles,   62 events in 15 further
 capture trigger and six other events                   267 ns       cycles still fit
-every flag of every unit and every other       122     122 cycles,  above the limit, kept when
-event                                                  1.36 µs      it finds a free place
+every flag of every unit and every other       123     123 cycles,  above the limit, kept when
+event                                                  1.37 µs      it finds a free place
 =============================================  ======  ===========  ============================
 
 A link-down therefore loses nothing even when it repeats every microsecond.
@@ -2637,6 +2672,145 @@ at a time. Otherwise one can pop an entry that the other has read in part.
 A core reset empties the log and the queue, sets EVENT_LOST and TIME_HIGH to
 0 and restarts the time at 0. Events signalled while the core domain is in
 reset are ignored.
+
+Slot-count audit
+================
+
+The audit compares the time slots that each stream unit has in the active
+table with the bandwidth that the source claimed for the unit's payload. The
+source claims a bandwidth with ALLOCATE_PAYLOAD, which gives a VC payload ID
+its PBN, and allocates slots through the DPCD allocation registers, so it can
+allocate a slot count that does not match its own PBN. A stream on too few
+slots overflows the source's buffers, and one on slots with no PBN takes
+bandwidth that the topology never granted, so both are reported to the source
+vendor as audit errors.
+
+Required slots
+--------------
+
+At four HBR lanes a time slot carries 1.08 Gsymbol/s / 64 = 16.875 MB/s, and
+one PBN is 54/64 MB/s, so a slot carries exactly 20 PBN. A payload of PBN
+``p`` therefore needs ``ceil(p / 20)`` slots. The required count ``r(p)`` of
+an ID is
+
+=====================  =================================================
+PBN ``p`` of the ID    Required count ``r(p)``
+=====================  =================================================
+0 (no PBN)             0
+1 to 1,260             ``ceil(p / 20)``, 1 to 63
+above 1,260            64
+=====================  =================================================
+
+Node 0's full PBN is set by the host (see Topology description), so an
+ALLOCATE_PAYLOAD with a PBN above 1,260, which no table of 63 slots can carry,
+can be accepted. The count then saturates at 64 rather than wrapping in its
+seven bits, and such a payload is always under-allocated.
+
+The message engine keeps ``r(p)`` of every ID in a store of 64 entries beside
+its PBN table. An accepted ALLOCATE_PAYLOAD writes the entry of its ID within
+10 core cycles of changing the ID's PBN, and writes 0 for PBN 0. A refused one
+writes nothing. The store is in LUT RAM, which keeps its contents through a
+reset, so a sweep writes 0 to all 64 entries in the 64 core cycles after
+every core reset and after every CLEAR_PAYLOAD_ID_TABLE. A write that meets a
+sweep waits until the sweep ends.
+
+Verdicts
+--------
+
+The audit gives each stream unit ``n`` a verdict from the active table entry
+of the unit (its VC payload ID ``i`` and slot count ``c``, as in STREAM_STATUS
+bits 14:8 and 21:16), the demux hold mask (see Slot table and the switch) and
+the required count ``r`` of ``i``:
+
+=====  ===============  ==============================================  ==========
+Code   Verdict          Condition, taken in this order                   Error
+=====  ===============  ==============================================  ==========
+0      none             the unit has no payload (``i`` = 0). Also the    no
+                        value after a core reset
+1      held             the unit is in the hold mask                     no
+2      match            ``c = r``                                        no
+3      under-allocated  ``r > 0`` and ``c < r``                          yes
+4      over-allocated   ``r > 0`` and ``c > r``                          no
+5      no PBN           ``r = 0``, slots but no accepted                 yes
+                        ALLOCATE_PAYLOAD
+=====  ===============  ==============================================  ==========
+
+Codes 6 and 7 are never given. Each unit keeps an entry of its verdict, its
+allocated count ``c`` and the required count ``r``, which AUDIT_STATE shows.
+The entry of a unit with no payload holds 0 for both counts, and a held unit
+keeps the counts that it was judged with. An ID with a PBN but no slots has no
+stream unit, so it is not audited. The source may still be between its
+allocation steps, and a later walk judges the ID once it has slots.
+
+Settle and walk
+---------------
+
+A source sends its DPCD allocation, its ACT sequence and its ALLOCATE_PAYLOAD
+in an order of its own, with gaps of its own between them. A common source
+sends ALLOCATE_PAYLOAD after it sees ACT handled, and deletes a PBN a frame or
+more (16.7 ms at 60 Hz, 41.7 ms at 24 Hz) before its ACT, so the state between
+the steps is not an error of the source. The audit therefore judges only a
+state that has stood for AUDIT_SETTLE milliseconds. The default of 100 ms
+covers two frames at 24 Hz and five gaps of 20 ms, and the 12-bit field
+reaches 4,095 ms for sources that pace their steps by slower timers. A
+millisecond is 90,000 core cycles of the event time.
+
+Each of these changes restarts the settle, within 3 core cycles of it:
+
+- an ACT switch (``act_switch``), which changes the active table,
+- a change of the hold mask, in a link-down period or at a switch,
+- a write of the required-count store, and the end of a sweep,
+- a write of AUDIT_SETTLE.
+
+The walk starts ``90,000 x AUDIT_SETTLE`` core cycles after the restart, in
+the cycle ``w`` that reaches unit 0, and reaches unit ``k`` (0 to 15) in cycle
+``w + 256k``. A unit is judged on the active table, the hold mask and the
+store as they stand within 3 cycles after it is reached. Its entry is
+committed 6 cycles after it is reached and is read in AUDIT_STATE from the
+cycle after that. The settle restarts in the cycle after unit 15 is reached,
+so while nothing changes a walk starts every ``90,000 x AUDIT_SETTLE + 3,841``
+core cycles. With AUDIT_SETTLE 0 no walk starts and every entry keeps its
+value. A walk that has started never waits for a register access.
+
+A change during a walk abandons it. The units reached before the change keep
+their committed entries and the others keep their last ones, and the restart
+gives the next walk over all sixteen units once the new state has stood for
+the settle. A change within 3 cycles of a unit's reach may or may not be seen
+by that unit's verdict, and the next walk sees it either way.
+
+Counting and logging
+--------------------
+
+A committed entry that differs from the unit's last entry, in its verdict or
+in either count, is logged as event ``0x15``. If its verdict is under-allocated
+or no PBN, it also adds 1 to AUDIT_ERRORS. An entry equal to the last one is
+neither logged nor counted, so a standing error is counted once, and counted
+again only if it goes away and comes back or its counts change. The event
+carries the unit, the verdict and both counts, and its time is the commit
+cycle. The walk gives at most one event in 256 core cycles, so in any 1 µs it
+uses at most one event and one of the 16 places of the burst limit (see Event
+log, Burst limit). Sixteen units turning under-allocated at once, right after
+a link-down that logs 24 events in one cycle, therefore lose nothing.
+
+AUDIT_ERRORS is a counter like those of the demux and stream unit pages:
+STAT_CONTROL bit 0 copies it into the snapshot that reads return, and bit 1
+sets it to 0, keeping an increment of the same cycle. A statistics clear
+leaves the entries and the settle as they are, so the next change of an entry
+is counted from 0.
+
+Resets
+------
+
+A core reset sets every entry to none with both counts 0, AUDIT_ERRORS and its
+snapshot to 0 and AUDIT_SETTLE to 100, and starts the sweep of the store. The
+settle restarts at the end of the sweep, so the first walk after a reset
+starts ``64 + 90,000 x AUDIT_SETTLE`` core cycles after it at the earliest,
+and finds every ID without PBN until the source allocates again. A source that
+puts a payload on slots after the reset without a new ALLOCATE_PAYLOAD
+therefore gets no PBN, which agrees with QUERY_PAYLOAD. CLEAR_PAYLOAD_ID_TABLE
+sweeps the store in the same way, and the walk waits for the sweep. The audit
+sees a reset of another domain only through the link, as a link-down with its
+hold mask and a later switch.
 
 Resets
 ======
@@ -2686,8 +2860,8 @@ core     receiver control and counters, lane   link: held in reset and realigned
          slot tables, stream units, DPCD,      running logger capture ends with
          message engine (the topology memory   LOG_STATUS bit 5, and the capture
          keeps its contents), statistics,      writer is held in reset (see Capture,
-         event log, capture control and        Control and status). Front end: the
-         packing                               output is idle during the reset and
+         event log, slot-count audit,          Control and status). Front end: the
+         capture control and packing           output is idle during the reset and
                                                then carries aligned 0 and hpd 0, so
                                                the source sees an unplug. Input
                                                frames in progress are lost and the
@@ -2723,8 +2897,9 @@ usb      host bridge                           cpu: both command FIFOs are flush
 
 The message engine's core reset empties the request queue, the boxes and the
 assembly, clears the flags, the allocation registers, MSTM_CTRL, the link
-configuration and the PBN of every ID, and forgets the stored reply, so the
-first request after the reset is executed whatever its toggle. The control
+configuration and the PBN of every ID, sweeps the required-count store of the
+audit, and forgets the stored reply, so the first request after the reset is
+executed whatever its toggle. The control
 core can also be held or restarted alone through CPU_CONTROL (see Control
 core, Reset and halt), which is not a reset of the cpu domain.
 
@@ -2856,6 +3031,16 @@ data memory         core load or store, host      the core first. The core never
 instruction         core fetch, host              the host only while the core is
 memory              CPU_MEMORY_DATA               halted, else status 1
 mailbox doorbell    host ring, core clear         the ring wins
+required-count      ALLOCATE_PAYLOAD write,       the write waits until the sweep
+store               sweep                         ends
+audit entry         commit, AUDIT_STATE read      the read returns the entry before
+                                                  or after the commit, whole, and
+                                                  the order is free
+audit settle        a change, a unit's reach in   the unit may or may not see the
+                    the same 3 cycles             change, the next walk sees it
+CAP_TRIGGER_SET     write, running capture        the write is ignored
+CAP_TRIGGER_UNITS   CRC mismatches of several     every unit of the set in the
+                    units in one cycle            trigger cycle is stored
 ==================  ============================  ==================================
 
 Register map
@@ -2869,8 +3054,8 @@ leaves unused (``0x0018`` to ``0x00FF``, for example), has no register. A
 write to a read-only register is answered with status 0 and has no effect. A
 read returns 0 in every write-only register or bit (RESET_CONTROL, SB_CONTROL
 bit 1, STAT_CONTROL, EVENT_POP, UP_CONTROL). Counters are 32 bits wide and
-wrap, and those of the demux and stream unit pages read the snapshot copy
-(see Statistics).
+wrap, and those of the demux and stream unit pages and AUDIT_ERRORS read the
+snapshot copy (see Statistics).
 
 System (cpu domain)
 -------------------
@@ -2906,7 +3091,7 @@ Bits   Field           Meaning
 =====  ==============  ======================================================
 
 The value is the ``VERSION`` parameter of the register bus in the RTL, its
-only source, and reads ``32'h0100_0001`` (release 1.0, build 1). It does not
+only source, and reads ``32'h0101_0001`` (release 1.1, build 1). It does not
 follow the commit, because a constant that changed with every commit would
 change the netlist and its placement each time. The commit of a bitstream is
 carried in its JTAG USERCODE instead (see the board plan, Configuration).
@@ -3036,6 +3221,9 @@ Address  Name                  Type  Contents
 0x0640   DPCD_DATA             RW    7:0 the DPCD byte at DPCD_ADDRESS, which then
                                      advances by 1
 0x0644   AUX_REQUESTS          R     AUX requests answered
+0x0648   AUDIT_SETTLE          RW    11:0 settle time of the slot-count audit in
+                                     ms, 100 after a core reset, 0 stops the
+                                     walks (see Slot-count audit)
 =======  ====================  ====  =============================================
 
 Capture (core domain)
@@ -3061,6 +3249,9 @@ Address  Name                  Type  Contents
                                      trigger (ring mode)
 0x0724   CAP_RECORDS           R     records placed in the ring
 0x0728   CAP_DROPPED           R     symbols in dropped records
+0x072C   CAP_TRIGGER_SET       RW    15:0 stream units of trigger source 5
+0x0730   CAP_TRIGGER_UNITS     R     15:0 units of CAP_TRIGGER_SET that reported
+                                     a CRC mismatch in the trigger cycle
 =======  ====================  ====  =============================================
 
 Statistics and event log (core domain)
@@ -3084,6 +3275,10 @@ Address  Name                  Type  Contents
 0x081C   EVENT_HEAD2           R     7:0 bits 71:64 of the oldest entry (time
                                      39:32), 0 when empty
 0x0820   EVENT_POP             W     bit 0 write 1 to remove the oldest entry
+0x0824   AUDIT_ERRORS          R     audit errors counted (see Slot-count audit)
+0x0840   AUDIT_STATE0          R     audit entry of stream unit 0: 2:0 verdict,
+                                     13:8 allocated slots, 22:16 required slots,
+                                     with unit ``n`` at ``0x0840 + 4n``
 =======  ====================  ====  =============================================
 
 Control core (cpu domain)
