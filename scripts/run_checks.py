@@ -18,6 +18,9 @@ CHECKS = {
     "pinlist": ("python3 scripts/pin_list.py --check", None),
     "pinlist-planted": ("python3 scripts/pin_list.py --check --lpf tests/cases/pins_bad.lpf",
                         "FAIL pinlist.csv: sb_out_p: ball J6 in the committed list, H5 from the constraints"),
+    "freeze": ("python3 scripts/release_freeze.py", None),
+    "freeze-planted": ("python3 scripts/release_freeze.py --lpf tests/cases/pins/clock_changed.lpf",
+                       "FAIL constraint clock lines: differs from commit 6539d7a"),
     "gearing": ("python3 scripts/gearing_check.py --pairs 1 --sdf tests/cases/gearing/pair_good.sdf", None),
     "gearing-missing": ("python3 scripts/gearing_check.py --pairs 1 --sdf tests/cases/gearing/pair_missing.sdf",
                         "FAIL pair 0 RXDATA2: 0 loads"),
@@ -79,8 +82,8 @@ FIRST = {
 
 # each inner list runs in order, the lists side by side
 SETS = {
-    "ci": [["tools", "lint", "pins", "pins-bad", "pinlist", "pinlist-planted", "gearing", "gearing-missing", "gearing-late",
-            "gearing-early", "gearing-bypass", "turnaround", "turnaround-late", "turnaround-missing", "fifo-case", "fifo-late",
+    "ci": [["tools", "lint", "pins", "pins-bad", "pinlist", "pinlist-planted", "freeze", "freeze-planted", "gearing",
+            "gearing-missing", "gearing-late", "gearing-early", "gearing-bypass", "turnaround", "turnaround-late", "turnaround-missing", "fifo-case", "fifo-late",
             "fifo-missing", "cdc-case", "cdc-planted", "coverage-case", "coverage-low", "coverage-shared", "formal",
             "formal-planted", "model", "common", "host", "timing-near", "placement", "placement-unknown", "region-case", "region-far", "units", "bram",
             "bram-planted"],
