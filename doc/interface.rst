@@ -2393,11 +2393,12 @@ arm's register request reaches the unit, so a strobe in the arm cycle or in
 the two cycles after it never triggers.
 
 Source 5 triggers on the first cycle in which any unit whose bit is set in
-CAP_TRIGGER_SET reports a CRC mismatch. The four stream engines finish frames
-in different cycles, so several units of the set can report in one cycle or
-in cycles close together. CAP_TRIGGER_UNITS holds every unit of the set that
-reported in the cycle of the trigger, and units of the set that report in
-later cycles are not added. Units outside the set never trigger and never
+CAP_TRIGGER_SET reports a CRC mismatch, and CAP_TRIGGER bits 11:8 are ignored
+for it. The four stream engines finish frames in different cycles, so several
+units of the set can report in one cycle or in cycles close together.
+CAP_TRIGGER_UNITS holds every unit of the set whose strobe fired the trigger,
+which is every unit of the set with an event 0x10 at the time of the first
+such event, and units of the set that report in later cycles are not added. Units outside the set never trigger and never
 appear in CAP_TRIGGER_UNITS. An empty set never triggers, so only the forced
 trigger ends such an arm. A voided frame (link-down, restart bit, hold mask)
 never gives a CRC mismatch (see Streams, Checks), so it never triggers. Source
@@ -2406,8 +2407,9 @@ before the trigger are kept and CAP_POST counts from it, and a one-shot
 capture starts taking rows at it.
 
 CAP_TRIGGER_UNITS is cleared by an arm and set only by a trigger of source 5.
-A forced trigger with source 5 stores the units of the set that report in its
-cycle, normally none, and a trigger of any other source leaves it at 0. It
+A forced trigger with source 5 stores the units of the set whose strobes came
+in the cycle before it, normally none, and a trigger of any other source
+leaves it at 0. It
 keeps its value after the capture ends, until the next arm or a core reset.
 
 Drops
@@ -2511,9 +2513,9 @@ Statistics
 
 Every counter is 32 bits wide and wraps. The per-stream counters are in the
 stream unit pages (see Streams, Checks), the transport counters in the demux
-page and AUDIT_ERRORS in the statistics page. Reads of these counters return the copy taken by the last
-snapshot, so counters read together are consistent, and they read 0 before the
-first snapshot after a core reset. DEMUX_STATUS, RESTART_PENDING,
+page, and AUDIT_ERRORS in the statistics page. Reads of these counters return
+the copy taken by the last snapshot, so counters read together are
+consistent, and they read 0 before the first snapshot after a core reset. DEMUX_STATUS, RESTART_PENDING,
 RESTART_LAST, the unit and slot tables and STREAM_STATUS are read live, and so
 are the receiver counters of page ``0x01xx``.
 
@@ -2737,8 +2739,9 @@ Code   Verdict          Condition, taken in this order                   Error
 
 Codes 6 and 7 are never given. Each unit keeps an entry of its verdict, its
 allocated count ``c`` and the required count ``r``, which AUDIT_STATE shows.
-The entry of a unit with no payload holds 0 for both counts, and a held unit
-keeps the counts that it was judged with. An ID with a PBN but no slots has no
+The entry of a unit with no payload holds 0 for both counts, and that of a
+held unit the slot count and required count seen by the walk that found it
+held. An ID with a PBN but no slots has no
 stream unit, so it is not audited. The source may still be between its
 allocation steps, and a later walk judges the ID once it has slots.
 
@@ -2785,7 +2788,10 @@ A committed entry that differs from the unit's last entry, in its verdict or
 in either count, is logged as event ``0x15``. If its verdict is under-allocated
 or no PBN, it also adds 1 to AUDIT_ERRORS. An entry equal to the last one is
 neither logged nor counted, so a standing error is counted once, and counted
-again only if it goes away and comes back or its counts change. The event
+again only if it goes away and comes back or its counts change. A unit that
+is held over a link-down and judged again afterwards has changed twice, so a
+standing error is counted again after each such hold. AUDIT_ERRORS therefore
+counts the times an error was found, not the payloads in error. The event
 carries the unit, the verdict and both counts, and its time is the commit
 cycle. The walk gives at most one event in 256 core cycles, so in any 1 µs it
 uses at most one event and one of the 16 places of the burst limit (see Event
@@ -3223,7 +3229,8 @@ Address  Name                  Type  Contents
 0x0644   AUX_REQUESTS          R     AUX requests answered
 0x0648   AUDIT_SETTLE          RW    11:0 settle time of the slot-count audit in
                                      ms, 100 after a core reset, 0 stops the
-                                     walks (see Slot-count audit)
+                                     walks (see Slot-count audit). Bits 31:12
+                                     are ignored and read 0
 =======  ====================  ====  =============================================
 
 Capture (core domain)
