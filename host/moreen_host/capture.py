@@ -15,7 +15,8 @@ CONTROL_SYMBOLS = {
     0x1FE: "FILL",
 }
 
-TRIGGER_SOURCES = {"none": 0, "fs": 1, "crc": 2, "link-down": 3, "act": 4}
+TRIGGER_SOURCES = {"none": 0, "fs": 1, "crc": 2, "link-down": 3, "act": 4, "crc-set": 5}
+SOURCE_CRC_SET = 5
 
 CAP_ARM = 1 << 0
 CAP_STOP = 1 << 1
@@ -23,6 +24,30 @@ CAP_FORCE = 1 << 2
 CAP_RING = 1 << 3
 
 CAP_STATUS_BITS = ["armed", "capturing", "triggered", "done", "wrapped", "records dropped"]
+
+
+def unit_list(mask):
+    return ",".join(str(unit) for unit in range(16) if mask >> unit & 1) or "none"
+
+
+def trigger_text(value, trigger_set=0):
+    """CAP_TRIGGER in words, with CAP_TRIGGER_SET for source 5."""
+    source, unit = value & 0xF, value >> 8 & 0xF
+    if source == 1:
+        return f"FS on unit {unit}"
+    if source == 2:
+        return f"CRC error on unit {unit}"
+    if source == 3:
+        return "start of a link-down period"
+    if source == 4:
+        return "ACT switch"
+    if source == SOURCE_CRC_SET:
+        if not trigger_set & 0xFFFF:
+            return "CRC error on any unit of an empty CAP_TRIGGER_SET, so forced only"
+        return f"CRC error on any of units {unit_list(trigger_set)}"
+    if source:
+        return f"reserved source {source}, forced only"
+    return "none, forced only"
 
 
 class RecordError(Exception):

@@ -210,16 +210,29 @@ def print_capture_state(session, state):
                   f"records {state['CAP_RECORDS']}, dropped symbols {state['CAP_DROPPED']}")
     session.print(f"ring 0x{state['CAP_START']:06X} to 0x{state['CAP_END']:06X}, "
                   f"write pointer 0x{state['CAP_WRITE_POINTER']:06X}, trigger pointer 0x{state['CAP_TRIGGER_POINTER']:06X}")
+    text = f"trigger: {capture.trigger_text(state['CAP_TRIGGER'], state.get('CAP_TRIGGER_SET', 0))}"
+    if "CAP_TRIGGER_UNITS" in state:
+        reported = state["CAP_TRIGGER_UNITS"] & 0xFFFF
+        if not state["CAP_STATUS"] & 4:
+            text += "; not triggered yet"
+        elif reported:
+            noun = "unit" if reported & (reported - 1) == 0 else "units"
+            text += f"; CAP_TRIGGER_UNITS 0x{reported:04X}, {noun} {capture.unit_list(reported)} reported in the trigger cycle"
+        else:
+            text += "; CAP_TRIGGER_UNITS 0x0000, no unit of the set reported in the trigger cycle (a forced trigger)"
+    session.print(text)
 
 
 def cmd_capture(session, args):
     device = session.connect()
     if args.action == "arm":
         mask = sum(1 << unit for unit in args.units)
+        trigger_set = None if args.trigger_set is None else sum(1 << unit for unit in args.trigger_set)
         status = device.arm_capture(mask, args.trigger, args.trigger_unit, args.ring, args.post,
-                                    args.start, args.end, args.force)
+                                    args.start, args.end, args.force, trigger_set)
         session.print(f"capture armed on units {','.join(map(str, args.units))}, trigger {args.trigger}"
-                      f"{' unit ' + str(args.trigger_unit) if args.trigger in ('fs', 'crc') else ''}, "
+                      f"{' unit ' + str(args.trigger_unit) if args.trigger in ('fs', 'crc') else ''}"
+                      f"{' on units ' + capture.unit_list(trigger_set) if args.trigger == 'crc-set' else ''}, "
                       f"{'ring with ' + str(args.post) + ' words after the trigger' if args.ring else 'one-shot'}; "
                       f"CAP_STATUS 0x{status:02X} ({image.flags(status, capture.CAP_STATUS_BITS)})")
     elif args.action == "trigger":
@@ -288,6 +301,28 @@ def cmd_counters(session, args):
                       + ("  overflow" if status & image.STREAM_OVERFLOW else ""))
     session.print(image.link_health(table["link"]))
     for line in image.overflow_warnings(table["units"]):
+        session.print(line)
+
+
+def cmd_audit(session, args):
+    device = session.connect()
+    if args.settle is not None:
+        device.set_audit_settle(args.settle)
+        session.print(f"AUDIT_SETTLE <- {args.settle} ms, "
+                      + ("which restarts the settle" if args.settle else "so no walk starts"))
+    settle, errors, entries = device.audit(args.units)
+    session.print(f"AUDIT_SETTLE {settle} ms" + ("  (stopped, every entry keeps its value)" if not settle else ""))
+    session.print(f"snapshot taken, AUDIT_ERRORS {errors}")
+    session.print("unit  verdict          allocated  required")
+    notes = []
+    for unit, entry in entries.items():
+        if args.payloads and entry.verdict == 0:
+            continue
+        session.print(f"{unit:4}  {entry.text:15}  {entry.allocated:9}  {entry.required:8}"
+                      + ("  audit error" if entry.error else ""))
+        if entry.note():
+            notes.append(f"unit {unit}: {entry.text}, {entry.note()}")
+    for line in notes:
         session.print(line)
 
 
@@ -374,8 +409,8 @@ def cmd_shell(session, args):
 COMMANDS = {
     "info": cmd_info, "registers": cmd_registers, "read": cmd_read, "write": cmd_write, "dump": cmd_dump,
     "topology": cmd_topology, "plug": cmd_plug, "unplug": cmd_plug, "hpd": cmd_hpd, "mailbox": cmd_mailbox,
-    "capture": cmd_capture, "counters": cmd_counters, "events": cmd_events, "logger": cmd_logger,
-    "shell": cmd_shell,
+    "capture": cmd_capture, "counters": cmd_counters, "audit": cmd_audit, "events": cmd_events,
+    "logger": cmd_logger, "shell": cmd_shell,
 }
 
 
@@ -449,8 +484,10 @@ def build_parser(for_shell=False):
                           "dump: read the ring, decode the records and check their sequence numbers")
     sub.add_argument("--units", type=unit_set, default=[0], help="stream units to capture: 0,3 or 0-7 or all (0)")
     sub.add_argument("--trigger", choices=list(capture.TRIGGER_SOURCES), default="none",
-                     help="none (forced only), fs, crc, link-down or act (none)")
+                     help="none (forced only), fs, crc, link-down, act or crc-set (none)")
     sub.add_argument("--trigger-unit", type=number, default=0, help="unit whose FS or CRC error triggers (0)")
+    sub.add_argument("--trigger-set", type=unit_set,
+                     help="with crc-set: units whose CRC errors trigger (CAP_TRIGGER_SET), such as 0,4,9")
     sub.add_argument("--ring", action="store_true", help="ring mode: record from the arm, stop CAP_POST words after the trigger")
     sub.add_argument("--post", type=number, default=0, help="ring mode: SDRAM words written after the trigger (0)")
     sub.add_argument("--start", type=number, default=0, help="first word of the ring (0)")
@@ -464,6 +501,16 @@ def build_parser(for_shell=False):
     sub.add_argument("--units", type=unit_set, default=list(range(registers.STREAM_UNITS)), help="units (all)")
     sub.add_argument("--clear", action="store_true", help="clear the counters in the same cycle as the snapshot")
     sub.add_argument("--nonzero", action="store_true", help="leave out units whose counters are all 0")
+
+    sub = commands.add_parser(
+        "audit", help="snapshot and read the slot-count audit, or set its settle time",
+        description="Read AUDIT_SETTLE, take a snapshot, and read AUDIT_ERRORS and each unit's AUDIT_STATE: "
+                    "its verdict, the slots allocated in the active table and the slots that the PBN of "
+                    "its payload needs.")
+    sub.add_argument("--units", type=unit_set, default=list(range(registers.STREAM_UNITS)), help="units (all)")
+    sub.add_argument("--payloads", action="store_true", help="leave out units whose verdict is none")
+    sub.add_argument("--settle", type=number, metavar="MS",
+                     help="first write AUDIT_SETTLE, 1 to 4095 ms, or 0 to stop the audit (100 after a reset)")
 
     sub = commands.add_parser("events", help="read, decode and remove event log entries")
     sub.add_argument("--max", type=number, help="at most this many entries")

@@ -1,5 +1,7 @@
 from dataclasses import dataclass
 
+from . import audit
+
 CORE_HZ = 90_000_000
 
 DOWN_CAUSES = ["clock loss", "link reset", "header errors", "loss marker", "lane mismatch", "core reset"]
@@ -16,6 +18,7 @@ EVENT_NAMES = {
     0x12: "framing error",
     0x13: "timing error",
     0x14: "length error",
+    0x15: "audit entry changed",
     0x20: "down reply started",
     0x21: "up request posted",
     0x22: "sideband protocol error",
@@ -78,6 +81,10 @@ def describe(code, data):
         return f"unit {data & 0xF}, " + ("line" if data & 0x10 else "frame")
     if code == 0x14:
         return f"unit {data & 0xF}, " + ("line count" if data & 0x10 else "line length")
+    if code == 0x15:
+        unit, entry = audit.from_event(data)
+        return (f"unit {unit}, {entry.text}, allocated {entry.allocated}, required {entry.required}"
+                + (", audit error" if entry.error else ""))
     if code == 0x20:
         return f"request 0x{data & 0x7F:02X}{', NAK' if data & 0x80 else ''}, reply time {(data >> 8) & 0xFFFF} cycles"
     if code == 0x21:

@@ -1,6 +1,6 @@
 import struct
 
-from . import capture, events, topology
+from . import audit, capture, events, topology
 from .registers import BY_ADDRESS, DEMUX_COUNTERS, REGISTERS, STREAM_COUNTERS, STREAM_UNITS, stream_address
 from .transport import Transport, TransportError
 
@@ -11,9 +11,21 @@ INSTRUCTION_END = 0x04000
 DATA_START = 0x10000
 DATA_END = 0x18000
 
+# registers that release 1.1 added
+RELEASE_1_1 = ["AUDIT_SETTLE", "CAP_TRIGGER_SET", "CAP_TRIGGER_UNITS", "AUDIT_ERRORS"] + [
+    f"AUDIT_STATE{unit}" for unit in range(STREAM_UNITS)]
+
 
 def _address(name):
     return REGISTERS[name].address
+
+
+def required_slots(pbn):
+    if not pbn:
+        return 0
+    if pbn > 63 * 20:
+        return audit.REQUIRED_SATURATED
+    return -(-pbn // 20)
 
 
 class FakeDevice(Transport):
@@ -28,10 +40,11 @@ class FakeDevice(Transport):
         self.output = bytearray()
         self.sdram = {}
         self.registers = {register.address: 0 for register in REGISTERS.values()}
-        for name, value in [("ID", 0x4D535442), ("VERSION", 0x01000002), ("CLOCK_STATUS", 0xF),
+        for name, value in [("ID", 0x4D535442), ("VERSION", 0x01010001), ("CLOCK_STATUS", 0xF),
                             ("LINK_STATUS", 0x77), ("SB_STATUS", 0xF2), ("SDRAM_STATUS", 0x00A50001),
                             ("LOG_BURST", 1408), ("CPU_CONTROL", 1), ("CPU_STATUS", 1),
-                            ("CPU_FIRMWARE", 0x101), ("DEMUX_STATUS", 0x1)]:
+                            ("CPU_FIRMWARE", 0x101), ("DEMUX_STATUS", 0x1),
+                            ("AUDIT_SETTLE", audit.SETTLE_DEFAULT)]:
             self.registers[_address(name)] = value
         self.cpu_memory = {}
         self.cpu_address = 0
@@ -43,7 +56,7 @@ class FakeDevice(Transport):
         # counters: live values and the snapshot copy that reads return
         self.live = {}
         self.snapshot = {}
-        for name in DEMUX_COUNTERS:
+        for name in DEMUX_COUNTERS + ["AUDIT_ERRORS"]:
             self.live[_address(name)] = 0
         for unit in range(STREAM_UNITS):
             for name in STREAM_COUNTERS:
@@ -52,12 +65,20 @@ class FakeDevice(Transport):
         self.event_lost = 0
         self.time = 0
 
+        # audit model: PBN by VC payload ID, demux hold mask
+        self.pbn = {}
+        self.hold_mask = 0
+
+        # addresses that answer status 1, as on an older image
+        self.absent = set()
+
         self._populate()
 
         # capture and logger model
         self.capture_running = False
         self.capture_records = 6
         self.capture_drop = set()
+        self.crc_mismatch = 1 << 3
         self.logger_running = False
         self.logger_lines = 12
 
@@ -67,7 +88,7 @@ class FakeDevice(Transport):
         self.closed = False
 
     def _populate(self):
-        """Two streams after a relock, one CRC error on unit 3."""
+        """Two streams after a relock, one CRC error on unit 3, which is also under-allocated."""
         for unit, vcid, slots, frames in [(0, 1, 12, 240), (3, 2, 20, 239)]:
             self.registers[stream_address(unit, "STREAM_STATUS")] = slots << 16 | vcid << 8 | 1
             self.live[stream_address(unit, "FRAMES")] = frames
@@ -83,12 +104,51 @@ class FakeDevice(Transport):
             events.Event(1_250_000, 0x05, 12 << 14 | 1 << 8 | 1),
             events.Event(1_400_000, 0x05, 20 << 14 | 13 << 8 | 2),
             events.Event(1_612_345, 0x03, 1 << 16 | 0x0009),
+        ]
+        self.pbn = {1: 240, 2: 520}
+        self.audit_walk(11_250_000)
+        self.events += [
             events.Event(90_000_000, 0x01, 3 | 1 << 4),
             events.Event(90_000_000, 0x11, 0x000000),
             events.Event(90_050_301, 0x02, 50_301),
             events.Event(301_777_215, 0x10, 3),
         ]
         self.time = 310_000_000
+
+    def older_image(self):
+        """Release 1.0 build 2, without the registers of release 1.1."""
+        self.registers[_address("VERSION")] = 0x01000002
+        self.absent = {_address(name) for name in RELEASE_1_1}
+
+    # slot-count audit model
+    def audit_walk(self, start=None):
+        """One whole walk, committing, logging and counting entries as the image does."""
+        if not self.registers[_address("AUDIT_SETTLE")] & 0xFFF:
+            return
+        start = self.time if start is None else start
+        for unit in range(STREAM_UNITS):
+            status = self.registers[stream_address(unit, "STREAM_STATUS")]
+            vcid, slots = status >> 8 & 0x7F, status >> 16 & 0x3F
+            required = required_slots(self.pbn.get(vcid, 0))
+            address = _address(f"AUDIT_STATE{unit}")
+            last = self.registers[address]
+            if not vcid:
+                entry = 0
+            elif self.hold_mask >> unit & 1:
+                entry = last & ~0x7 | 1
+            elif slots == required:
+                entry = required << 16 | slots << 8 | 2
+            elif required:
+                entry = required << 16 | slots << 8 | (3 if slots < required else 4)
+            else:
+                entry = slots << 8 | 5
+            if entry == last:
+                continue
+            self.registers[address] = entry
+            data = entry & 0x7F3F00 | (entry & 0x7) << 4 | unit
+            self.events.append(events.Event(start + 256 * unit + 6, 0x15, data))
+            if entry & 0x7 in audit.ERRORS:
+                self.live[_address("AUDIT_ERRORS")] += 1
 
     # transport
     def send(self, data):
@@ -153,6 +213,8 @@ class FakeDevice(Transport):
 
     # registers
     def read_register(self, address):
+        if address in self.absent:
+            return 1, 0
         register = BY_ADDRESS.get(address)
         if register is None:
             return 1, 0
@@ -195,7 +257,7 @@ class FakeDevice(Transport):
 
     def write_register(self, address, value):
         register = BY_ADDRESS.get(address)
-        if register is None:
+        if register is None or address in self.absent:
             return 1
         name = register.name
         if register.access == "R":
@@ -312,7 +374,7 @@ class FakeDevice(Transport):
             self.registers[address] = value & capture.CAP_RING
         if value & capture.CAP_ARM and not self.capture_running and not self.logger_running:
             self.capture_running = True
-            for name in ("CAP_RECORDS", "CAP_DROPPED", "CAP_TRIGGER_POINTER"):
+            for name in ("CAP_RECORDS", "CAP_DROPPED", "CAP_TRIGGER_POINTER", "CAP_TRIGGER_UNITS"):
                 self.registers[_address(name)] = 0
             self.registers[_address("CAP_WRITE_POINTER")] = self.registers[_address("CAP_START")]
             ring = self.registers[address] & capture.CAP_RING
@@ -320,11 +382,25 @@ class FakeDevice(Transport):
             source = self.registers[_address("CAP_TRIGGER")] & 0xF
             if value & capture.CAP_FORCE or source in (1, 2, 3, 4):
                 self._capture_run()
+            elif source == capture.SOURCE_CRC_SET:
+                self._crc_set_trigger()
         elif self.capture_running and value & capture.CAP_FORCE:
             self._capture_run()
         elif self.capture_running and value & capture.CAP_STOP:
             self.capture_running = False
             self.registers[status_address] = (self.registers[status_address] & 0b110100) | 0b1000
+
+    def _crc_set_trigger(self):
+        """The units of the set with a CRC mismatch in the fake report in one cycle, three before event 0x30."""
+        reported = self.registers[_address("CAP_TRIGGER_SET")] & self.crc_mismatch & 0xFFFF
+        if not reported:
+            return
+        for unit in range(STREAM_UNITS):
+            if reported >> unit & 1:
+                self.live[stream_address(unit, "CRC_ERRORS")] += 1
+                self.events.append(events.Event(self.time - 3, 0x10, unit))
+        self.registers[_address("CAP_TRIGGER_UNITS")] = reported
+        self._capture_run()
 
     def stream_symbols(self, unit, count):
         """A frame-like stream: FS, then lines of LS and bytes, unit number in the data."""

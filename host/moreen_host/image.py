@@ -1,6 +1,6 @@
 import time
 
-from . import capture, events, topology
+from . import audit, capture, events, topology
 from .protocol import Bridge
 from .registers import DEMUX_COUNTERS, REGISTERS, STREAM_COUNTERS, STREAM_UNITS, stream_address
 
@@ -156,11 +156,18 @@ class Image:
         self.write("SB_CONTROL", (self.read("SB_CONTROL") & 1) | 2)
 
     # capture
-    def arm_capture(self, units, trigger="none", trigger_unit=0, ring=False, post=0, start=0, end=0, force=False):
+    def arm_capture(self, units, trigger="none", trigger_unit=0, ring=False, post=0, start=0, end=0, force=False,
+                    trigger_set=None):
+        if trigger == "crc-set" and not trigger_set:
+            raise ImageError("trigger crc-set needs a set of units (CAP_TRIGGER_SET); an empty set never triggers")
+        if trigger != "crc-set" and trigger_set is not None:
+            raise ImageError("a set of trigger units applies to trigger crc-set only")
         if self.read("LOG_STATUS") & 0b11:
             raise ImageError("the raw logger is running; only one of the logger and the capture runs at a time")
         self.write("CAP_SELECT", units & 0xFFFF)
         self.write("CAP_TRIGGER", capture.TRIGGER_SOURCES[trigger] | (trigger_unit & 0xF) << 8)
+        if trigger == "crc-set":
+            self.write("CAP_TRIGGER_SET", trigger_set & 0xFFFF)
         self.write("CAP_POST", post)
         self.write("CAP_START", start & 0xFFFFFF)
         self.write("CAP_END", end & 0xFFFFFF)
@@ -177,8 +184,14 @@ class Image:
 
     def capture_state(self):
         names = ["CAP_STATUS", "CAP_START", "CAP_END", "CAP_WRITE_POINTER", "CAP_TRIGGER_POINTER",
-                 "CAP_RECORDS", "CAP_DROPPED", "CAP_CONTROL"]
-        return {name: self.read(name) for name in names}
+                 "CAP_RECORDS", "CAP_DROPPED", "CAP_CONTROL", "CAP_TRIGGER"]
+        state = {name: self.read(name) for name in names}
+
+        # a release 1.0 image has neither register, and only source 5 uses them
+        if state["CAP_TRIGGER"] & 0xF == capture.SOURCE_CRC_SET:
+            state["CAP_TRIGGER_SET"] = self.read("CAP_TRIGGER_SET")
+            state["CAP_TRIGGER_UNITS"] = self.read("CAP_TRIGGER_UNITS")
+        return state
 
     def dump_capture(self):
         state = self.capture_state()
@@ -204,6 +217,25 @@ class Image:
                 row[name] = self.bridge.read(stream_address(unit, name))
             table["units"][unit] = row
         return table
+
+    # slot-count audit
+    def set_audit_settle(self, milliseconds):
+        # only bits 11:0 hold the field, so 4096 could land as 0 and stop
+        # the audit
+        if not 0 <= milliseconds <= audit.SETTLE_MAX:
+            raise ImageError(f"AUDIT_SETTLE is 1 to {audit.SETTLE_MAX:,} ms, or 0 to stop the audit, "
+                             f"not {milliseconds}")
+        self.write("AUDIT_SETTLE", milliseconds)
+
+    def audit(self, units=range(STREAM_UNITS)):
+        status, settle = self.bridge.read_status(REGISTERS["AUDIT_SETTLE"].address)
+        if status:
+            raise ImageError(f"AUDIT_SETTLE reads with status {status}, so this image has no slot-count audit "
+                             "(release 1.1 or later has it)")
+        self.write("STAT_CONTROL", STAT_SNAPSHOT)
+        errors = self.read("AUDIT_ERRORS")
+        entries = {unit: audit.from_state(self.read(f"AUDIT_STATE{unit}")) for unit in units}
+        return settle & 0xFFF, errors, entries
 
     # event log
     def events(self, limit=None, pop=True):

@@ -107,6 +107,7 @@ _PAGES = {
         (0x063C, "DPCD_ADDRESS", "RW"),
         (0x0640, "DPCD_DATA", "RW"),
         (0x0644, "AUX_REQUESTS", "R"),
+        (0x0648, "AUDIT_SETTLE", "RW"),
     ],
     "capture": [
         (0x0700, "CAP_CONTROL", "RW"),
@@ -120,6 +121,8 @@ _PAGES = {
         (0x0720, "CAP_TRIGGER_POINTER", "R"),
         (0x0724, "CAP_RECORDS", "R"),
         (0x0728, "CAP_DROPPED", "R"),
+        (0x072C, "CAP_TRIGGER_SET", "RW"),
+        (0x0730, "CAP_TRIGGER_UNITS", "R"),
     ],
     "statistics": [
         (0x0800, "STAT_CONTROL", "W"),
@@ -131,7 +134,9 @@ _PAGES = {
         (0x0818, "EVENT_HEAD1", "R"),
         (0x081C, "EVENT_HEAD2", "R"),
         (0x0820, "EVENT_POP", "W"),
-    ],
+        (0x0824, "AUDIT_ERRORS", "R"),
+    ]
+    + [(0x0840 + 4 * n, f"AUDIT_STATE{n}", "R") for n in range(16)],
     "control core": [
         (0x0900, "CPU_CONTROL", "RW"),
         (0x0904, "CPU_STATUS", "R"),

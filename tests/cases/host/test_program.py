@@ -15,8 +15,8 @@ from moreen_host.registers import stream_address  # noqa: E402
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-class Program(unittest.TestCase):
-    """The program's commands against the fake device, one connection per test."""
+class Connected(unittest.TestCase):
+    """One connection to a new fake device per test."""
 
     def setUp(self):
         self.fake = FakeDevice()
@@ -31,6 +31,10 @@ class Program(unittest.TestCase):
         code = cli.run_command(self.session, self.parser.parse_args(line.split()))
         return code, self.out.getvalue()[start:]
 
+
+class Program(Connected):
+    """The program's commands against the fake device."""
+
     def test_read_by_name_and_stream_unit(self):
         code, text = self.run_line("read LINK_STATUS STREAM_STATUS.3")
         self.assertEqual(code, 0)
@@ -40,7 +44,7 @@ class Program(unittest.TestCase):
     def test_info_decodes_version(self):
         code, text = self.run_line("info")
         self.assertEqual(code, 0)
-        self.assertIn("VERSION        0x01000002  (release 1.0, build 2)", text)
+        self.assertIn("VERSION        0x01010001  (release 1.1, build 1)", text)
         self.fake.registers[registers.address("VERSION")] = 0x03140123
         self.assertIn("VERSION        0x03140123  (release 3.20, build 291)", self.run_line("info")[1])
 
@@ -171,11 +175,13 @@ class Program(unittest.TestCase):
     def test_events_are_decoded_and_popped(self):
         code, text = self.run_line("events --max 4")
         self.assertIn("0x05  allocation               ID 1, start 1, count 12", text)
-        self.assertIn("0x01  link-down                loss marker, lane group 1", text)
-        self.assertIn("4 events read, 3 left in the log, 0 lost", text)
+        self.assertIn("0x15  audit entry changed      unit 0, match, allocated 12, required 12\n", text)
+        self.assertIn("4 events read, 5 left in the log, 0 lost", text)
         code, text = self.run_line("events")
+        self.assertIn("0x15  audit entry changed      unit 3, under-allocated, allocated 20, required 26, audit error", text)
+        self.assertIn("0x01  link-down                loss marker, lane group 1", text)
         self.assertIn("0x10  CRC error                unit 3", text)
-        self.assertIn("3 events read, 0 left in the log", text)
+        self.assertIn("5 events read, 0 left in the log", text)
 
     def test_logger_burst_run(self):
         code, text = self.run_line("logger run --mode burst --burst 3 --start 0x500")
@@ -199,7 +205,7 @@ class Program(unittest.TestCase):
         import argparse
         commands = next(a for a in self.parser._actions if isinstance(a, argparse._SubParsersAction)).choices
         for command in ("info", "registers", "read", "write", "dump", "topology", "plug", "unplug", "hpd",
-                        "mailbox", "capture", "counters", "events", "logger", "shell"):
+                        "mailbox", "capture", "counters", "audit", "events", "logger", "shell"):
             self.assertIn(command, commands)
             self.assertIn(command, self.parser.format_help())
 
