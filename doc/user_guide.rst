@@ -6,9 +6,9 @@ The host program ``host/moreen.py`` drives the image over the USB FIFO bridge.
 It sends the read, write and dump commands of the interface manual (Host
 interface, Commands) and builds every operation from them: registers by name,
 the topology that the control core loads, HPD, stream captures, counters, the
-event log and the raw logger. It needs Python 3.11 and its standard library.
-PyYAML is used only for topology files in YAML, and pyftdi only for an
-``ftdi://`` device.
+slot-count audit, the event log and the raw logger. It needs Python 3.11 and
+its standard library. PyYAML is used only for topology files in YAML, and
+pyftdi only for an ``ftdi://`` device.
 
 The program sends one command at a time and checks the tag, the response code
 and, for a dump, the trailer of every response. A dump whose trailer reports
@@ -60,7 +60,7 @@ domain is in reset, reads with status 1.
 
    $ host/moreen.py --device fake info
    ID             0x4D535442
-   VERSION        0x01000002  (release 1.0, build 2)
+   VERSION        0x01010001  (release 1.1, build 1)
    CLOCK_STATUS   0xF  (PLL A, PLL B, PLL C, forwarded clock)
    LINK_STATUS    0x77  (state 7; pairs aligned, lanes locked, clock running)
    SDRAM_STATUS   0x00A50001  (initialized, 165 refreshes)
@@ -182,8 +182,8 @@ Arming and reading a capture
 ============================
 
 ``capture arm`` writes CAP_SELECT, CAP_TRIGGER, CAP_POST, CAP_START and
-CAP_END and then arms the capture. It refuses to arm while the raw logger
-runs.
+CAP_END, and CAP_TRIGGER_SET for the ``crc-set`` trigger, and then arms the
+capture. It refuses to arm while the raw logger runs.
 
 ====================  ========================================================
 Option                Register and meaning
@@ -191,8 +191,10 @@ Option                Register and meaning
 ``--units 0,3``       CAP_SELECT, units as a list, a range (``0-7``) or
                       ``all``
 ``--trigger crc``     CAP_TRIGGER bits 3:0, one of ``none`` (forced only),
-                      ``fs``, ``crc``, ``link-down`` and ``act``
+                      ``fs``, ``crc``, ``link-down``, ``act`` and ``crc-set``
 ``--trigger-unit 3``  CAP_TRIGGER bits 11:8, the unit for ``fs`` and ``crc``
+``--trigger-set 9``   CAP_TRIGGER_SET, the units for ``crc-set``, written
+                      like ``--units``
 ``--ring``            CAP_CONTROL bit 3, record from the arm and stop
                       CAP_POST words after the trigger
 ``--post``            CAP_POST, in SDRAM words (73 words a record)
@@ -201,7 +203,9 @@ Option                Register and meaning
 ``--force``           trigger at once
 ====================  ========================================================
 
-``capture wait`` polls CAP_STATUS until the capture is done. ``capture dump``
+``capture wait`` polls CAP_STATUS until the capture is done, and ``capture
+status`` shows the state at once. Both print the trigger source from
+CAP_TRIGGER in words. ``capture dump``
 takes a finished capture only, because the image refuses dumps of a running
 ring and limits those of a running one-shot capture to its committed words.
 It reads the whole records that the ring holds, oldest first. In a ring that
@@ -221,9 +225,11 @@ them to a file. The record at CAP_TRIGGER_POINTER is marked as the trigger.
    moreen> capture wait
    CAP_STATUS 0x1C (triggered, done, wrapped), records 12, dropped symbols 0
    ring 0x100000 to 0x100200, write pointer 0x10016C, trigger pointer 0x1001B6
+   trigger: CRC error on unit 3
    moreen> capture dump --output capture.txt
    CAP_STATUS 0x1C (triggered, done, wrapped), records 12, dropped symbols 0
    ring 0x100000 to 0x100200, write pointer 0x10016C, trigger pointer 0x1001B6
+   trigger: CRC error on unit 3
    7 records decoded
    unit  records  symbols  sequences      missing
       0        3      612      3 to     5        0
@@ -240,14 +246,52 @@ file starts like this:
        30   31   32   33   34   35   36   37   38   LS   3A   3B   3C   3D   3E   3F
        40   41   42   43   44   45   46   47   48   49   4A   4B   4C   LS   4E   4F
 
+CRC error on a set of units
+---------------------------
+
+The ``crc-set`` trigger (source 5, image release 1.1 and later) fires on the
+first core cycle in which any unit of CAP_TRIGGER_SET reports a CRC mismatch.
+The set is given with ``--trigger-set`` and need not match the captured units
+of ``--units``. The program refuses ``crc-set`` without a set, because an
+empty set never triggers, and refuses ``--trigger-set`` with any other
+trigger. The ring and one-shot rules are those of the other sources.
+
+The four stream engines finish frames in different cycles, but two units of
+the set can still report in one cycle. CAP_TRIGGER_UNITS holds every unit of
+the set that reported in the cycle that fired the trigger, and a unit that
+reports a cycle later is not added. ``capture wait`` and ``capture status``
+print it after the trigger source. A value of 0 after the trigger means that
+the trigger was forced. The register is cleared by the next arm. This session
+on the fake device, whose unit 3 has a CRC mismatch and whose earlier log
+entries had been read, triggers on unit 3:
+
+.. code-block:: text
+
+   moreen> capture arm --units 0,3 --trigger crc-set --trigger-set 0,3,9 --ring --post 146 --start 0x100000 --end 0x100200
+   capture armed on units 0,3, trigger crc-set on units 0,3,9, ring with 146 words after the trigger; CAP_STATUS 0x1C (triggered, done, wrapped)
+   moreen> capture wait
+   CAP_STATUS 0x1C (triggered, done, wrapped), records 12, dropped symbols 0
+   ring 0x100000 to 0x100200, write pointer 0x10016C, trigger pointer 0x1001B6
+   trigger: CRC error on any of units 0,3,9; CAP_TRIGGER_UNITS 0x0008, unit 3 fired the trigger
+   moreen> events
+      core cycles            time  code  event                    data
+        310431997      3.449244 s  0x10  CRC error                unit 3
+        310432000      3.449244 s  0x30  capture triggered        trigger pointer 0x1001B6
+   2 events read, 0 left in the log, 0 lost
+
+Every unit of CAP_TRIGGER_UNITS also logs its CRC error (event ``0x10``),
+and these entries carry one time, three core cycles before the trigger's
+event ``0x30``. Event ``0x30`` gives the trigger pointer only, so the source
+and the units are read from the capture registers.
+
 Reading counters and events
 ===========================
 
 ``counters`` writes STAT_CONTROL bit 0, so that every demux and stream unit
 counter is copied in one core cycle, and then reads the copies. With
-``--clear`` the same write also clears the counters, and no event is missed
-between two such reads. STREAM_STATUS is read live and gives the unit's VC
-payload ID and slot count. ``--units`` picks units and ``--nonzero`` leaves out
+``--clear`` the same write also clears the counters, AUDIT_ERRORS among them,
+and no event is missed between two such reads. STREAM_STATUS is read live and
+gives the unit's VC payload ID and slot count. ``--units`` picks units and ``--nonzero`` leaves out
 units whose counters are all 0.
 
 .. code-block:: text
@@ -293,11 +337,151 @@ one of them should read the log at a time.
           1250000      0.013889 s  0x05  allocation               ID 1, start 1, count 12
           1400000      0.015556 s  0x05  allocation               ID 2, start 13, count 20
           1612345      0.017915 s  0x03  ACT switch               restart mask 0x0009, epoch 1
+         11250006      0.125000 s  0x15  audit entry changed      unit 0, match, allocated 12, required 12
+         11250774      0.125009 s  0x15  audit entry changed      unit 3, under-allocated, allocated 20, required 26, audit error
          90000000      1.000000 s  0x01  link-down                loss marker, lane group 1
          90000000      1.000000 s  0x11  frame voided             unit 0, link-down
          90050301      1.000559 s  0x02  lanes locked             REALIGN_TIME 50301 cycles (558.9 us)
         301777215      3.353080 s  0x10  CRC error                unit 3
-   7 events read, 0 left in the log, 0 lost
+   9 events read, 0 left in the log, 0 lost
+
+Slot-count audit
+================
+
+The image audits the time slots of every stream unit against the bandwidth
+that the source claimed for its payload (image release 1.1 and later). The
+source claims a PBN for a VC payload ID with ALLOCATE_PAYLOAD and gives the ID
+its slots through the DPCD allocation registers, so the two can disagree. At
+four HBR lanes a time slot carries 20 PBN, so a payload of PBN ``p`` needs
+``ceil(p / 20)`` slots. A PBN above 1,260 needs more than the 63 slots of a
+table and is given a required count of 64.
+
+The audit judges only a state that has stood for AUDIT_SETTLE milliseconds
+(100 after a core reset). An ACT switch, a change of the demux hold mask, an
+accepted ALLOCATE_PAYLOAD, a CLEAR_PAYLOAD_ID_TABLE, a core reset and a write
+of AUDIT_SETTLE each restart the settle. Once the state has stood, a walk
+visits the sixteen units 256 core cycles apart, about 43 µs for all of them,
+and commits a verdict for each, with the slots allocated in the active table
+and the slots required by the PBN of its ID. While nothing changes, a walk
+starts again about every AUDIT_SETTLE milliseconds. A change during a walk
+abandons it, and the next walk covers every unit.
+
+=====  ===============  ===========================================  ===========
+Code   Verdict          The unit                                     Audit error
+=====  ===============  ===========================================  ===========
+0      none             has no payload (also after a core reset)     no
+1      held             is in the demux hold mask after a link-down  no
+2      match            has exactly the slots that its PBN needs     no
+3      under-allocated  has fewer slots than its PBN needs           yes
+4      over-allocated   has more slots than its PBN needs            no
+5      no PBN           has slots, but its ID has no accepted        yes
+                        ALLOCATE_PAYLOAD
+=====  ===============  ===========================================  ===========
+
+A unit with no payload shows 0 for both counts, and a held unit keeps the
+counts of its last verdict. An ID that has a PBN but no slots has no stream
+unit and is not audited. The image never gives codes 6 and 7, and the program
+shows such a code as ``unknown code 6`` with a note that the read is suspect.
+
+Reading the audit
+-----------------
+
+``audit`` reads AUDIT_SETTLE, writes STAT_CONTROL bit 0 as ``counters``
+does, and then reads AUDIT_ERRORS from the snapshot and AUDIT_STATE0 to
+AUDIT_STATE15, which are read live. Each unit gets one row, and a line for
+each audit error follows the table. ``--units`` picks units and
+``--payloads`` leaves out units whose verdict is none. On an image of release
+1.0, whose AUDIT_SETTLE reads with status 1, ``audit`` ends with an error.
+This is the fake device's audit, in which unit 3 carries ID 2 with a PBN of
+520 on 20 slots:
+
+.. code-block:: text
+
+   moreen> audit --payloads
+   AUDIT_SETTLE 100 ms
+   snapshot taken, AUDIT_ERRORS 1
+   unit  verdict          allocated  required
+      0  match                   12        12
+      3  under-allocated         20        26  audit error
+   unit 3: under-allocated, 20 slots allocated for a PBN that needs 26
+
+A verdict whose code or counts differ from the unit's last ones is logged as
+event ``0x15`` (``audit entry changed``), which ``events`` decodes into the
+unit, the verdict and both counts. A change to
+under-allocated or no PBN also adds 1 to AUDIT_ERRORS. A verdict that stays
+the same is neither logged nor counted again, so a standing error counts once.
+``counters --clear`` sets AUDIT_ERRORS to 0 and leaves the verdicts as they
+are. A core reset sets every verdict to none, AUDIT_ERRORS to 0 and
+AUDIT_SETTLE to 100.
+
+Settle time
+-----------
+
+``audit --settle MS`` writes AUDIT_SETTLE before it reads the audit. The value
+is 1 to 4,095 ms, and 0 stops the walks, after which every verdict keeps its
+value. The program refuses any other value without writing it, because the
+register holds only 12 bits.
+
+.. code-block:: text
+
+   moreen> audit --settle 250 --units 0-3
+   AUDIT_SETTLE <- 250 ms, which restarts the settle
+   AUDIT_SETTLE 250 ms
+   snapshot taken, AUDIT_ERRORS 1
+   unit  verdict          allocated  required
+      0  match                   12        12
+      1  none                     0         0
+      2  none                     0         0
+      3  under-allocated         20        26  audit error
+   unit 3: under-allocated, 20 slots allocated for a PBN that needs 26
+   moreen> audit --settle 4096
+   error: AUDIT_SETTLE is 1 to 4,095 ms, or 0 to stop the audit, not 4096
+
+The write restarts the settle, so the verdicts printed with it are still
+those of the walks before it. A verdict reflects a change once the new state
+has stood for AUDIT_SETTLE and the walk has reached the unit, at most about
+43 µs later.
+
+A source sends its DPCD allocation, its ACT sequence and its ALLOCATE_PAYLOAD
+in an order and with gaps of its own. A common source sends ALLOCATE_PAYLOAD
+only after it sees ACT handled, and deletes a PBN a frame or more before its
+ACT, so its table is briefly under-allocated or without a PBN between the
+steps. The settle keeps such a state from being judged, and the default of
+100 ms covers two frames at 24 Hz. A source whose steps are further apart
+needs a longer settle. A unit held after a link-down is given the verdict
+held, not one on its slots, until the switch that ends its hold, because its
+slots may not be those that the source uses.
+
+Audit errors and the source
+---------------------------
+
+An audit error is a fault of the source under test, found from its own
+messages and DPCD writes.
+
+===============  ==============================================================
+Verdict          Meaning to the source vendor
+===============  ==============================================================
+under-allocated  The source allocated fewer time slots than the PBN that it
+                 claimed with ALLOCATE_PAYLOAD needs, at 20 PBN a slot on four
+                 HBR lanes. Its stream cannot carry the claimed bandwidth, so
+                 the source must fall behind or drop data, and the CRC and
+                 timing errors that the unit then reports follow from its own
+                 allocation. A required count of 64 means a PBN that no table
+                 of 63 slots can carry
+no PBN           The source puts a payload on slots without an accepted
+                 ALLOCATE_PAYLOAD for its ID, which takes bandwidth that the
+                 topology never granted. It is typical of a source that keeps
+                 its slots after a reset of the branch, which clears every
+                 PBN, or after a CLEAR_PAYLOAD_ID_TABLE, and does not allocate
+                 again. QUERY_PAYLOAD then reports no bandwidth for the ID
+===============  ==============================================================
+
+Over-allocated is not an error, because the stream has room to spare and only
+link bandwidth is lost. A state in the middle of a source's allocation steps
+is never blamed, because every step restarts the settle and a unit held after
+a link-down is not judged. An audit error is therefore given only to a state
+that has stood for AUDIT_SETTLE without a further step of the source, which is
+the state in which the source left the link.
 
 Short frames
 ============
@@ -416,7 +600,7 @@ interface manual, Image version):
 
    $ host/moreen.py --device fake info
    ID             0x4D535442
-   VERSION        0x01000002  (release 1.0, build 2)
+   VERSION        0x01010001  (release 1.1, build 1)
 
 The build number changes only by hand, so two images of one build can come
 from different commits. The commit is in the bitstream's USERCODE, the first
@@ -435,7 +619,8 @@ The unit tests need no hardware and run from the repository root with
 
 They check the fake device against the byte layout of the Commands table,
 the bridge's checks of tags, response codes and dump trailers, the decoding of
-hand-made capture records and event entries, the topology description and the
-program's commands against the fake. ``python3 tests/cases/host/mutants.py``
+hand-made capture records, event entries and audit entries, the topology
+description and the program's commands against the fake, the audit and the
+``crc-set`` trigger among them. ``python3 tests/cases/host/mutants.py``
 plants one fault at a time in a copy of the program and checks that every
 fault makes a test fail and that every test fails under some fault.

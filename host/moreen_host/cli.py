@@ -217,9 +217,9 @@ def print_capture_state(session, state):
             text += "; not triggered yet"
         elif reported:
             noun = "unit" if reported & (reported - 1) == 0 else "units"
-            text += f"; CAP_TRIGGER_UNITS 0x{reported:04X}, {noun} {capture.unit_list(reported)} reported in the trigger cycle"
+            text += f"; CAP_TRIGGER_UNITS 0x{reported:04X}, {noun} {capture.unit_list(reported)} fired the trigger"
         else:
-            text += "; CAP_TRIGGER_UNITS 0x0000, no unit of the set reported in the trigger cycle (a forced trigger)"
+            text += "; CAP_TRIGGER_UNITS 0x0000, no unit of the set fired the trigger, so it was forced"
     session.print(text)
 
 

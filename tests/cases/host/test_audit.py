@@ -178,16 +178,16 @@ class CrcSetTrigger(Connected):
         self.assertEqual(self.fake.registers[registers.address("CAP_TRIGGER_SET")], 0x0211)
         code, text = self.run_line("capture status")
         self.assertIn("trigger: CRC error on any of units 0,4,9; CAP_TRIGGER_UNITS 0x0210, "
-                      "units 4,9 reported in the trigger cycle", text)
+                      "units 4,9 fired the trigger", text)
         self.fake.crc_mismatch = 1 << 9
         self.run_line("capture arm --units 0 --trigger crc-set --trigger-set 9")
-        self.assertIn("CAP_TRIGGER_UNITS 0x0200, unit 9 reported", self.run_line("capture status")[1])
+        self.assertIn("CAP_TRIGGER_UNITS 0x0200, unit 9 fired the trigger", self.run_line("capture status")[1])
 
     def test_no_report_waits_for_the_forced_trigger(self):
         self.run_line("capture arm --units 0 --trigger crc-set --trigger-set 4,9")
         self.assertIn("trigger: CRC error on any of units 4,9; not triggered yet", self.run_line("capture status")[1])
         self.run_line("capture trigger")
-        self.assertIn("CAP_TRIGGER_UNITS 0x0000, no unit of the set reported in the trigger cycle (a forced trigger)",
+        self.assertIn("CAP_TRIGGER_UNITS 0x0000, no unit of the set fired the trigger, so it was forced",
                       self.run_line("capture status")[1])
 
     def test_an_arm_clears_the_units(self):
