@@ -354,7 +354,9 @@ source claims a PBN for a VC payload ID with ALLOCATE_PAYLOAD and gives the ID
 its slots through the DPCD allocation registers, so the two can disagree. At
 four HBR lanes a time slot carries 20 PBN, so a payload of PBN ``p`` needs
 ``ceil(p / 20)`` slots. A PBN above 1,260 needs more than the 63 slots of a
-table and is given a required count of 64.
+table and is given a required count of 64. No register gives the PBN itself,
+so a required count ``r`` from 1 to 63 places it between ``20r - 19`` and
+``20r``.
 
 The audit judges only a state that has stood for AUDIT_SETTLE milliseconds
 (100 after a core reset). An ACT switch, a change of the demux hold mask, an
