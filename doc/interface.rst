@@ -2710,7 +2710,7 @@ seven bits, and such a payload is always under-allocated.
 
 The message engine keeps ``r(p)`` of every ID in a store of 64 entries beside
 its PBN table. An accepted ALLOCATE_PAYLOAD writes the entry of its ID within
-10 core cycles of changing the ID's PBN, and writes 0 for PBN 0. A refused one
+10 core cycles of setting the ID's PBN, and writes 0 for PBN 0. A refused one
 writes nothing. The store is in LUT RAM, which keeps its contents through a
 reset, so a sweep writes 0 to all 64 entries in the 64 core cycles after
 every core reset and after every CLEAR_PAYLOAD_ID_TABLE. A write that meets a
@@ -2762,7 +2762,9 @@ Each of these changes restarts the settle, within 3 core cycles of it:
 
 - an ACT switch (``act_switch``), which changes the active table,
 - a change of the hold mask, in a link-down period or at a switch,
-- a write of the required-count store, and the end of a sweep,
+- an accepted ALLOCATE_PAYLOAD that changes its ID's PBN, at the write of
+  the store, and the end of a sweep. One that gives the ID the PBN it
+  already has writes the same count and restarts nothing,
 - a write of AUDIT_SETTLE.
 
 The walk starts ``90,000 x AUDIT_SETTLE`` core cycles after the restart, in
