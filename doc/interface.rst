@@ -2377,7 +2377,10 @@ Code    Trigger source (CAP_TRIGGER bits 3:0)
 ======  ============================================================
 
 A capture continues through link-down, during which the streams carry no
-symbols. The trigger sends event ``0x30`` three core cycles after it.
+symbols. The trigger sends event ``0x30``, which carries the time of the
+second core cycle after the trigger. A forced trigger is the cycle after its
+register request reaches the unit, so its event comes three cycles after that
+request.
 
 Sources 1, 2 and 5 take the stream units' strobes (frame start and CRC
 mismatch) and sources 3 and 4 the demux strobes ``link_down_start`` and
