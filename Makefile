@@ -7,7 +7,7 @@ SEEDS   := 1 2 3 4 5 6 7 8
 JOBS    ?= 6
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 
-.PHONY: test lint model-test common-test pins pinlist firmware synth pack cdc tb tb-fast faults fault-check \
+.PHONY: test lint model-test common-test pins pinlist firmware synth pack cdc tb tb-fast faults fault-check fault-equivalence \
         pnr pnr-check pnr-seeds bit flash release model formal clean
 
 # checks
@@ -43,6 +43,10 @@ tb-fast: firmware
 
 faults:
 	python3 scripts/faults.py run
+
+# a row's planted copy of its module proved equal to the original
+fault-equivalence:
+	python3 scripts/faults.py equivalence $(FAULT)
 
 # control core program, loaded into its block rams by synthesis and simulation
 FIRMWARE := build/firmware/firmware_instruction.hex build/firmware/firmware_data.hex

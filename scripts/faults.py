@@ -401,6 +401,108 @@ def run(args):
     return 1 if missed else 0
 
 
+# Both copies of the module are flattened and their asynchronous resets made
+# synchronous, then compared register for register: equiv_induct assumes the
+# two start in the same state. A proof that leaves any $equiv cell open is
+# retried as a bounded search for a difference from a common start with the
+# reset asserted, which names a counterexample or leaves the row undecided.
+EQUIVALENCE_PREP = "prep -flatten -top {top}\nmemory_map\nasync2sync\nopt_clean\nrename {top} {name}\ndesign -stash {name}\n"
+
+
+def enclosing_module(path, index):
+    with open(path) as f:
+        lines = f.read().split("\n")
+    for line in reversed(lines[:index + 1]):
+        found = re.match(r"\s*module\s+(\w+)", code_part(line))
+        if found:
+            return found.group(1)
+    return None
+
+
+def equivalence(args):
+    rows = {r["id"]: r for r in read_table()}
+    row = rows.get(args.id)
+    if row is None:
+        print(f"{args.id}: FAIL no such row in {TABLE}")
+        return 1
+    if not row["path"].endswith(".sv"):
+        print(f"{row['id']}: FAIL {row['path']} holds no module to compare")
+        return 1
+    rtl = sorted(p for p in subprocess.run(["git", "ls-files", "rtl/*/*.sv"], capture_output=True, text=True,
+                                           check=True).stdout.split())
+    root = os.path.join("build", "faults", "equivalence", row["id"])
+    copy_tree(root, rtl)
+    where, error = apply(root, rtl, row)
+    if error:
+        print(f"{row['id']}: FAIL {error}")
+        return 1
+    path, _, line = where.split(" ")[0].rpartition(":")
+    top = enclosing_module(os.path.join(root, path), int(line) - 1)
+    if top is None:
+        print(f"{row['id']}: FAIL no module around {where}")
+        return 1
+
+    # the proof holds for the module's default parameters only
+    overrides = [p for p in rtl if re.search(rf"^\s*{top}\s*#", open(p).read(), re.M)]
+    if overrides:
+        print(f"{row['id']}: FAIL {top} is instantiated with parameters in {', '.join(overrides)}")
+        return 1
+
+    gate_rtl = [os.path.join(root, p) if p == path else p for p in rtl]
+    both = "".join(f"read_slang -F flow/cells.f {' '.join(files)} --top {top}\n" + EQUIVALENCE_PREP.format(top=top, name=name)
+                   for name, files in (("gold", rtl), ("gate", gate_rtl)))
+    both += "design -copy-from gold -as gold gold\ndesign -copy-from gate -as gate gate\n"
+    script = os.path.join(root, "equivalence.ys")
+    with open(script, "w") as f:
+        f.write(both)
+        f.write(f"equiv_make gold gate equiv\nhierarchy -top equiv\nequiv_struct\n"
+                f"equiv_simple -seq {args.depth}\nequiv_induct -seq {args.depth}\nequiv_status -assert\n")
+    log = os.path.join(root, "equivalence.log")
+    start = time.time()
+    try:
+        proof = subprocess.run(["yosys", "-q", "-l", log, "-s", script], capture_output=True, text=True,
+                               timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        print(f"{row['id']}: FAIL undecided, the proof of {top} ran past {args.timeout} s, see {log}")
+        return 1
+    with open(log, errors="replace") as f:
+        text = f.read()
+    status = re.findall(r"Found (\d+) \$equiv cells in equiv:.*?Of those cells (\d+) are proven and (\d+) are unproven",
+                        text, re.S)
+    if proof.returncode == 0 and status and status[-1][2] == "0" and int(status[-1][1]) > 0:
+        print(f"{row['id']}: equivalent, {top} at {where}, {status[-1][1]} of {status[-1][0]} $equiv cells proven "
+              f"by induction over {args.depth} cycles ({time.time() - start:.0f} s)")
+        return 0
+    if not status:
+        print(f"{row['id']}: FAIL the proof of {top} did not finish (exit {proof.returncode}), see {log}")
+        return 1
+
+    # open cells: look for a difference at the outputs
+    search = os.path.join(root, "search.ys")
+    reset = "-set-at 1 in_rst 1 " if re.search(r"input\s+logic\s+rst\b", open(os.path.join(root, path)).read()) else ""
+    with open(search, "w") as f:
+        f.write(both)
+        f.write(f"miter -equiv -flatten -make_outputs gold gate miter\nhierarchy -top miter\n"
+                f"sat -verify -set-init-zero {reset}-prove trigger 0 -seq {args.search_depth} -show-outputs miter\n")
+    search_log = os.path.join(root, "search.log")
+    try:
+        subprocess.run(["yosys", "-q", "-l", search_log, "-s", search], capture_output=True, text=True,
+                       timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        pass
+    with open(search_log, errors="replace") as f:
+        text = f.read()
+    if "SAT proof finished - model found: FAIL!" in text:
+        steps = [int(n) for n in re.findall(r"^\s+\\trigger\s+(\d+)\s+\S+\s+1\s*$", text, re.M)]
+        when = f" in cycle {steps[0]}" if steps else ""
+        print(f"{row['id']}: FAIL not equivalent, {top} at {where}: the outputs differ{when} from a common start "
+              f"with the reset asserted, {status[-1][2]} of {status[-1][0]} $equiv cells unproven, see {search_log}")
+    else:
+        print(f"{row['id']}: FAIL undecided, {top} at {where}: {status[-1][2]} of {status[-1][0]} $equiv cells "
+              f"unproven and no difference found in {args.search_depth} cycles after reset, see {log}")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
@@ -422,8 +524,13 @@ def main():
     r.add_argument("--jobs", type=int, default=2, help="tests at once in a fault copy")
     r.add_argument("--build-jobs", type=int, default=4, help="Verilator threads and compile jobs of a copy")
     r.add_argument("--record", action="store_true", help="write the check that caught each row into the table")
+    e = sub.add_parser("equivalence", help="prove a row's planted copy of its module equal to the original")
+    e.add_argument("id")
+    e.add_argument("--depth", type=int, default=4, help="cycles of the induction")
+    e.add_argument("--search-depth", type=int, default=12, help="cycles searched for a difference")
+    e.add_argument("--timeout", type=int, default=600, help="seconds for the proof and again for the search")
     args = parser.parse_args()
-    return {"draw": draw, "place": place, "run": run}[args.command](args)
+    return {"draw": draw, "place": place, "run": run, "equivalence": equivalence}[args.command](args)
 
 
 if __name__ == "__main__":

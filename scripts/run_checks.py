@@ -43,6 +43,8 @@ CHECKS = {
     "coverage-low": ("tests/cases/coverage/check.sh unit_low", "FAIL statistics, event log: 80.0 % of its lines, under 90 %"),
     "coverage-shared": ("tests/cases/coverage/check.sh shared",
                         "FAIL rtl/common/pulse_sync.sv in tb_top.dut.u_*: coverage points shared by instances of several units"),
+    "fault-equivalent": ("python3 scripts/faults.py equivalence F013", None),
+    "fault-not-equivalent": ("python3 scripts/faults.py equivalence F016", "F016: FAIL undecided, link_sequencer"),
     "formal": ("make --no-print-directory formal", None),
     "formal-planted": ("formal/prove.sh planted", "DONE (FAIL"),
     "bram": ("python3 tb/bram/run_bram_check.py --build build/bram/model", None),
@@ -81,7 +83,7 @@ FIRST = {
 SETS = {
     "ci": [["tools", "lint", "pins", "pins-bad", "pinlist", "pinlist-planted", "gearing", "gearing-missing", "gearing-late",
             "gearing-early", "gearing-bypass", "turnaround", "turnaround-late", "turnaround-missing", "fifo-case", "fifo-late",
-            "fifo-missing", "cdc-case", "cdc-planted", "coverage-case", "coverage-low", "coverage-shared", "formal",
+            "fifo-missing", "cdc-case", "cdc-planted", "coverage-case", "coverage-low", "coverage-shared", "fault-equivalent", "fault-not-equivalent", "formal",
             "formal-planted", "model", "common", "host", "timing-near", "placement", "placement-unknown", "region-case", "region-far", "units", "bram",
             "bram-planted"],
            ["synth", "pack", "cdc", "utilisation", "utilisation-unknown"], ["tb"], ["faults"]],
