@@ -217,6 +217,9 @@ module link_deframer (
   logic [1:0]  offset;
   logic [2:0]  total;
   logic        complete, partial, restart, missing;
+  logic [1:0]  fill_next;
+  logic [2:0]  valid_next;
+  logic        in_mtp_next, restart_next;
 
   always_comb begin
     for (int k = 0; k < 3; k++) symbol[k] = symbols_4[9*k +: 9];
@@ -224,7 +227,6 @@ module link_deframer (
     total       = {1'b0, fill} + joining;
     complete    = in_mtp && total >= 3'd4;
     partial     = in_mtp && any_header && total != 3'd0 && total != 3'd4;
-    restart     = any_header || complete;
 
     // a header due in this cycle that did not come always falls at the
     // start of a word, because words restart at every header
@@ -245,6 +247,27 @@ module link_deframer (
     end
   end
 
+  // restart has 32 loads, so it is registered from next-cycle values rather
+  // than decoded from the fill and header registers, which also feed the lane
+  // FIFO's write data and pulled the decode there. Without a header in the
+  // next cycle, joining is the count of valid symbols.
+  always_comb begin
+    fill_next   = fill;
+    in_mtp_next = in_mtp;
+    if (marker_4 || drop) begin
+      fill_next   = '0;
+      in_mtp_next = 1'b0;
+    end else if (any_header) begin
+      fill_next   = 2'(count - last_header);
+      in_mtp_next = 1'b1;
+    end else if (in_mtp) begin
+      fill_next   = total[1:0];
+    end
+
+    valid_next   = valid_3[2] ? 3'd3 : (valid_3[1] ? 3'd2 : (valid_3[0] ? 3'd1 : 3'd0));
+    restart_next = header_3 != 3'd0 || (in_mtp_next && {1'b0, fill_next} + valid_next >= 3'd4);
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) slot[s] <= restart ? restarted[s] : joined[s];
     slot[3] <= joined[3];
@@ -259,23 +282,22 @@ module link_deframer (
       word_error <= 1'b0;
       fifo_write <= 1'b0;
       fifo_data  <= '0;
+      restart    <= 1'b0;
     end else begin
+      restart    <= restart_next;
       fifo_write <= marker_4 || (!drop && (complete || (partial && total < 3'd4)));
       fifo_data  <= {marker_4, !marker_4 && (!complete || word_error), !marker_4 && word_start,
                      joined[3], joined[2], joined[1], joined[0]};
 
-      if (marker_4 || drop) begin
-        in_mtp <= 1'b0;
-        fill   <= '0;
-      end else if (any_header) begin
-        in_mtp     <= 1'b1;
-        fill       <= 2'(count - last_header);
+      in_mtp     <= in_mtp_next;
+      fill       <= fill_next;
+
+      if (!marker_4 && !drop && any_header) begin
         word_start <= 1'b1;
         word_error <= (in_mtp && mtp_slot + 6'(last_header) != 6'd0) || (partial && total > 3'd4)
                    || several;
         mtp_slot   <= 6'(count - last_header);
-      end else if (in_mtp) begin
-        fill     <= total[1:0];
+      end else if (!marker_4 && !drop && in_mtp) begin
         mtp_slot <= mtp_slot + 6'(count);
         if (complete) begin
           word_start <= 1'b0;
