@@ -739,6 +739,30 @@ still follows a read by at least nine cycles, so its data is driven before
 its command reaches the pins. The values are the worst of seeds 1 to 8 of
 the release run of d6b35ea, from its routed drive paths.
 
+After reset the controller calibrates its read latency. It writes 0 and all
+ones, reads them back in the pattern 0 0 0 0 1 0 0 0 0 0 and sets the
+latency, 4 to 23 cycles after READ, to the cycle in which the ones word
+reaches the fabric. The calibration moves the capture by whole cycles only,
+and the capture edge stays fixed. A round trip (clock pin to SDRAM and data
+back to the input register) that is longer than the plan's worst figures by
+``x`` is therefore read correctly for ``-H_r <= x - n*T <= S_r``, where
+``n`` cycles of latency are added, so the range is -1.821 to +1.477 ns with
+the latency of the plan (n = 0). For ``x`` from 1.477 to 6.179 ns no edge
+falls inside the data window, and reads fail at every latency. The next band
+(n = 1, from 6.179 to 9.477 ns) can only be used while the bus take-over
+holds, which needs ``x <= R_t`` (6.492 ns) when ``L_o`` is 3 and
+``x <= R_t + 2*T`` when ``L_o`` is 1, and the latency range allows n up to
+14. A longer clock-tree delay than assumed (nextpnr gives the global clock
+network none) therefore has 1.477 ns of room, not a whole cycle.
+
+The testbench uses mid figures (``sdram_input_delay`` 1.4 ns, ``t_OH``
+3.0 ns, no flight spread, ``L_o`` of 1), with which the capture edge falls
+2.5 ns after the data window opens and 3.1 ns before it closes. Its reads
+pass for an input delay of 0 to 3.9 ns at the plan's latency (7 cycles),
+and again one and two cycles later from 6.3 ns. The short list runs
+``dump_sdram_reset`` at 0 and 3.8 ns, and the run at 4.1 ns fails
+(runs/2026-12-24-sdram-delay).
+
 USB bus
 -------
 

@@ -5,7 +5,7 @@ JOBS        ?= 4
 NETLIST     ?= $(TB_BUILD)/gate/moreen_top_syn.v
 
 ECP5_MODELS := $(sort $(wildcard sim/ecp5/*.v))
-TB_SOURCES  := tb/sdram_x16.sv tb/usb_bridge.sv tb/tb_top.sv
+TB_SOURCES  := tb/delay_line.sv tb/sdram_x16.sv tb/usb_bridge.sv tb/tb_top.sv
 TB_CPP      := tb/tb_model.cpp tb/tb_transport.cpp $(wildcard tb/tb_source.cpp)
 TB_DEPENDS  := $(TB_SOURCES) $(wildcard tb/*.svh) $(TB_CPP) $(ECP5_MODELS) $(MODEL_LIB)
 

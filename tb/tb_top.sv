@@ -123,8 +123,8 @@ module tb_top;
   logic [12:0] part_a = '0;
   logic [3:0]  part_dqm = '1;
   wire  [31:0] part_dq;
-  logic [31:0] dq_to_parts = '0, dq_to_image = '0;
-  logic [3:0]  parts_drive_at_image = '0;
+  logic [31:0] dq_to_parts = '0, dq_to_image;
+  logic [3:0]  parts_drive_at_image;
   wire  [3:0]  parts_drive = {u_sdram_high.drive_hi, u_sdram_high.drive_lo, u_sdram_low.drive_hi, u_sdram_low.drive_lo};
 
   always @(sdram_clk) part_clk <= #(sdram_clock_delay) sdram_clk;
@@ -132,8 +132,11 @@ module tb_top;
     {part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_ba, part_a, part_dqm} <=
       #(sdram_output_delay) {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
   always @(sdram_dq) dq_to_parts <= #(sdram_output_delay) sdram_dq;
-  always @(part_dq) dq_to_image <= #(sdram_input_delay) part_dq;
-  always @(parts_drive) parts_drive_at_image <= #(sdram_input_delay) parts_drive;
+  delay_line #(.WIDTH(36)) u_sdram_input (
+    .delay (sdram_input_delay),
+    .in    ({parts_drive, part_dq}),
+    .out   ({parts_drive_at_image, dq_to_image})
+  );
 
   for (genvar b = 0; b < 4; b++) begin : g_dq_lane
     assign part_dq[8*b +: 8] = parts_drive[b] ? 8'hzz : dq_to_parts[8*b +: 8];
@@ -149,6 +152,14 @@ module tb_top;
     .clk(part_clk[1]), .cke(part_cke), .cs_n(part_cs_n), .ras_n(part_ras_n), .cas_n(part_cas_n),
     .we_n(part_we_n), .ba(part_ba), .a(part_a), .dqm(part_dqm[3:2]), .dq(part_dq[31:16])
   );
+
+`ifndef GATE_LEVEL
+  // read latency that the calibration found
+  initial begin
+    @(posedge dut.u_sdram.calibrated);
+    $display("sdram read latency %0d cycles (input delay %0d ps)", dut.u_sdram.latency, sdram_input_delay);
+  end
+`endif
 
   // word address bits 8:0 column, 10:9 bank, 23:11 row
   function automatic int sdram_index(int word_address);
