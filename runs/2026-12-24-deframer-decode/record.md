@@ -76,7 +76,10 @@ The link entries of the CI short list passed on the new RTL, 16 of 16:
 `domain_reset_link`, `drift_limits_fast`, `drift_limits_slow`,
 `group_skew_bit`, `group_skew_cycle` and `link_events` (lock at 487.8 µs,
 realignment 700.5 µs after the clock's return, captures bit-exact, as
-before). `make lint` is clean.
+before). `make lint` is clean. The whole short list passed on 57ab136,
+which adds the testbench's SDRAM delay line (52 of 52), and the eight unit
+testbenches (`tb/unit/run_units.py`, 8 of 8) passed on it, none of which holds
+the deframer.
 
 ## Not run
 

@@ -85,8 +85,10 @@ FAIL dump_sdram_reset
 
 The testbench prints the latency that the calibration found in every RTL
 run. The short list and the full list run `dump_sdram_reset` at 0 and
-3.8 ns (`dump_sdram_delay_low`, `dump_sdram_delay_high`), about 30 s of
-simulation each.
+3.8 ns (`dump_sdram_delay_low`, `dump_sdram_delay_high`), 24 and 26 s each
+beside 24 s for `dump_sdram_reset`, so the short list grows by about 50 s of
+simulation, shared between its jobs. The whole short list passed on 57ab136,
+52 of 52 with three jobs.
 
 ## Not run
 
