@@ -157,7 +157,64 @@ module capture_tb;
   localparam logic [15:0] CAP_CONTROL = 16'h0700, CAP_SELECT = 16'h0704, CAP_TRIGGER = 16'h0708,
                           CAP_POST = 16'h070C, CAP_START = 16'h0710, CAP_END = 16'h0714,
                           CAP_STATUS = 16'h0718, CAP_WRITE_POINTER = 16'h071C,
-                          CAP_TRIGGER_POINTER = 16'h0720, CAP_RECORDS = 16'h0724, CAP_DROPPED = 16'h0728;
+                          CAP_TRIGGER_POINTER = 16'h0720, CAP_RECORDS = 16'h0724, CAP_DROPPED = 16'h0728,
+                          CAP_TRIGGER_SET = 16'h072C, CAP_TRIGGER_UNITS = 16'h0730;
+
+  // core cycles, counted at the negedge where a cycle's inputs are set
+  int core_cycle = 0;
+  int trigger_events [$];
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  always @(negedge clk_core) begin
+    if (event_valid[0]) begin
+      trigger_events.push_back(core_cycle);
+      if (event_code[7:0] != 8'h30) begin
+        $display("FAIL trigger event code %h", event_code[7:0]);
+        failures++;
+      end
+    end
+  end
+
+  // a CAP_CONTROL write in cycle request, with CRC strobes in the cycles
+  // request + offsets[i]
+  task automatic control_with_strobes(input logic [31:0] control, input int offsets [$], input logic [15:0] masks [$],
+                                      output int request);
+    int last;
+    bit acked;
+    last = 6;
+    foreach (offsets[i]) if (offsets[i] + 2 > last) last = offsets[i] + 2;
+    acked = 1'b0;
+    @(negedge clk_core);
+    request   = core_cycle;
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = CAP_CONTROL;
+    reg_wdata = control;
+    for (int k = 0; k <= last; k++) begin
+      ev_crc = '0;
+      foreach (offsets[i]) if (offsets[i] == k) ev_crc = ev_crc | masks[i];
+      @(negedge clk_core);
+      reg_req = 1'b0;
+      if (reg_ack) begin
+        acked = 1'b1;
+        check(!reg_err, "CAP_CONTROL write with strobes answered with status 1");
+      end
+    end
+    ev_crc = '0;
+    check(acked, "CAP_CONTROL write with strobes not answered");
+  endtask
+
+  // CRC strobes of masks[i] in the cycles first + i, first the next cycle
+  task automatic strobes(input logic [15:0] masks [$], output int first);
+    @(negedge clk_core);
+    first = core_cycle;
+    foreach (masks[i]) begin
+      ev_crc = masks[i];
+      @(negedge clk_core);
+    end
+    ev_crc = '0;
+  endtask
 
   // stream model
   // every unit sends its own numbered symbols; slot owners give 4 symbols
@@ -333,6 +390,47 @@ module capture_tb;
           $sformatf("accounting: taken %0d written %0d dropped %0d", total_taken, total_written, dropped));
   endtask
 
+  // a ring capture after its end: the post-trigger depth, then the newest
+  // records that fit the ring word for word
+  logic [31:0] ring_records, ring_pointer, ring_trigger;
+
+  task automatic check_ring(input logic [23:0] first, input int size, input int post, input string name);
+    logic [31:0] dropped;
+    int after;
+    bit ok;
+    reg_get(CAP_RECORDS, ring_records);
+    reg_get(CAP_DROPPED, dropped);
+    reg_get(CAP_WRITE_POINTER, ring_pointer);
+    reg_get(CAP_TRIGGER_POINTER, ring_trigger);
+    check(dropped == 0, $sformatf("%s dropped %0d", name, dropped));
+    after = int'(ring_pointer[23:0]) - int'(ring_trigger[23:0]);
+    if (after < 0) after += size;
+    check(after >= post && after % 73 == 0, $sformatf("%s words after trigger %0d", name, after));
+    for (int r = 1; r <= size / 73 && r <= int'(ring_records); r++) begin
+      logic [24:0] o;
+      o = 25'(ring_pointer[23:0] - first);
+      o = (o + 25'(size) * 30 - 25'(73 * r)) % 25'(size);
+      check_record(first + o[23:0], first, 25'(size), ok);
+      if (!ok) break;
+    end
+  endtask
+
+  // trigger state of a source 5 capture
+  task automatic expect_trigger(input bit fired, input logic [15:0] units, input string what);
+    logic [31:0] status, value;
+    reg_get(CAP_STATUS, status);
+    reg_get(CAP_TRIGGER_UNITS, value);
+    if (fired) check(status[2], $sformatf("%s: no trigger, status %h", what, status));
+    else       check(status[2:0] == 3'b001, $sformatf("%s: status %h, expected armed", what, status));
+    check(value == 32'(units), $sformatf("%s: CAP_TRIGGER_UNITS %h, expected %h", what, value, units));
+  endtask
+
+  task automatic end_capture();
+    logic [31:0] status;
+    reg_set(CAP_CONTROL, 32'h2);
+    wait_done(100, status);
+  endtask
+
   task automatic streams_off();
     foreach (owner[i]) owner[i] = -1;
   endtask
@@ -407,27 +505,8 @@ module capture_tb;
       frame_start[5] = 1'b0;
       wait_done(200, status);
       check(status[5:0] == 6'b011100, $sformatf("t2 end status %h", status));
-      reg_get(CAP_RECORDS, records);
-      reg_get(CAP_DROPPED, dropped);
-      reg_get(CAP_WRITE_POINTER, write_pointer);
-      reg_get(CAP_TRIGGER_POINTER, trigger_pointer);
-      check(dropped == 0, $sformatf("t2 dropped %0d", dropped));
-      begin
-        int after;
-        bit ok;
-        after = int'(write_pointer[23:0]) - int'(trigger_pointer[23:0]);
-        if (after < 0) after += 2000;
-        check(after >= 1500 && after % 73 == 0, $sformatf("t2 words after trigger %0d", after));
-        // the newest 27 records fit the ring and are intact
-        for (int r = 1; r <= 27 && r <= int'(records); r++) begin
-          logic [24:0] o;
-          o = 25'(write_pointer[23:0] - 24'hFF_F000);
-          o = (o + 25'd2000 * 30 - 25'(73 * r)) % 25'd2000;
-          check_record(24'hFF_F000 + o[23:0], 24'hFF_F000, 25'd2000, ok);
-          if (!ok) break;
-        end
-      end
-      $display("t2 ring: %0d records, pointer %h, trigger %h", records, write_pointer, trigger_pointer);
+      check_ring(24'hFF_F000, 2000, 1500, "t2");
+      $display("t2 ring: %0d records, pointer %h, trigger %h", ring_records, ring_pointer, ring_trigger);
     end
 
     // test 3: overload, one stream on 40 slots, records dropped whole
@@ -605,6 +684,242 @@ module capture_tb;
       check_one_shot(24'h0, 25'h10_0000, int'(records));
       check_accounting(dropped);
       $display("t6 resets done");
+    end
+
+    // test 7: source 5, the trigger set and the units of the trigger cycle
+    begin
+      int request, first;
+      reset_model();
+      streams_off();
+      reg_get(CAP_TRIGGER_SET, value);
+      check(value == 0, $sformatf("t7 CAP_TRIGGER_SET after reset %h", value));
+      reg_get(CAP_TRIGGER_UNITS, value);
+      check(value == 0, $sformatf("t7 CAP_TRIGGER_UNITS after reset %h", value));
+      reg_set(CAP_TRIGGER_SET, 32'hFFFF_A5C3);
+      reg_get(CAP_TRIGGER_SET, value);
+      check(value == 32'h0000_A5C3, $sformatf("t7 CAP_TRIGGER_SET keeps bits 15:0, reads %h", value));
+      reg_set(CAP_TRIGGER_UNITS, 32'hFFFF_FFFF);
+      reg_get(CAP_TRIGGER_UNITS, value);
+      check(value == 0, $sformatf("t7 CAP_TRIGGER_UNITS written to %h", value));
+      reg_set(CAP_SELECT, 32'h0);
+      reg_set(CAP_TRIGGER, 32'h0000_0F05);
+      reg_get(CAP_TRIGGER, value);
+      check(value == 32'h0000_0F05, $sformatf("t7 CAP_TRIGGER reads %h", value));
+      reg_set(CAP_START, 32'h20_0000);
+      reg_set(CAP_END, 32'h21_0000);
+
+      // outside the set, then several units in one cycle and more in the next
+      reg_set(CAP_TRIGGER_SET, 32'h0000_1026);
+      reg_set(CAP_CONTROL, 32'h1);
+      trigger_events.delete();
+      strobes('{16'h0200, 16'h0200, 16'h0008, 16'h0000, 16'hEDD9}, first);
+      repeat (10) @(negedge clk_core);
+      expect_trigger(1'b0, 16'h0000, "t7 units outside the set");
+      check(trigger_events.size() == 0, "t7 trigger event from units outside the set");
+      strobes('{16'h0224, 16'h1002, 16'h1026}, first);
+      repeat (10) @(negedge clk_core);
+      expect_trigger(1'b1, 16'h0024, "t7 units of the trigger cycle");
+      check(trigger_events.size() == 1 && trigger_events[0] == first + 3,
+            $sformatf("t7 trigger event %0d cycles after the strobe, expected 3",
+                      trigger_events.size() ? trigger_events[0] - first : -1));
+      end_capture();
+      reg_get(CAP_TRIGGER_UNITS, value);
+      check(value == 32'h0000_0024, $sformatf("t7 units after the end %h", value));
+
+      // a strobe counts from the third cycle after the arm request
+      for (int k = 0; k <= 3; k++) begin
+        int offsets [$];
+        logic [15:0] masks [$];
+        trigger_events.delete();
+        offsets = '{k};
+        masks = '{16'h1204};
+        control_with_strobes(32'h1, offsets, masks, request);
+        repeat (10) @(negedge clk_core);
+        expect_trigger(k == 3, k == 3 ? 16'h1004 : 16'h0000, $sformatf("t7 strobe %0d cycles after the arm", k));
+        if (k == 3)
+          check(trigger_events.size() == 1 && trigger_events[0] == request + 6,
+                $sformatf("t7 trigger event %0d cycles after the arm, expected 6",
+                          trigger_events.size() ? trigger_events[0] - request : -1));
+        end_capture();
+      end
+
+      // an empty set never triggers, the forced trigger does
+      reg_set(CAP_TRIGGER_SET, 32'h0);
+      reg_set(CAP_CONTROL, 32'h1);
+      strobes('{16'hFFFF, 16'hFFFF, 16'h0001, 16'h8000, 16'hFFFF}, first);
+      repeat (10) @(negedge clk_core);
+      expect_trigger(1'b0, 16'h0000, "t7 empty set");
+      reg_set(CAP_CONTROL, 32'h4);
+      expect_trigger(1'b1, 16'h0000, "t7 forced trigger with an empty set");
+      end_capture();
+
+      // a forced trigger stores only units of the set, here none
+      reg_set(CAP_TRIGGER_SET, 32'h0004);
+      reg_set(CAP_CONTROL, 32'h1);
+      fork
+        begin
+          logic [15:0] masks [$];
+          repeat (40) masks.push_back(16'hFDFB);
+          strobes(masks, first);
+        end
+        begin
+          repeat (12) @(negedge clk_core);
+          reg_set(CAP_CONTROL, 32'h4);
+        end
+      join
+      expect_trigger(1'b1, 16'h0000, "t7 forced trigger beside units outside the set");
+      end_capture();
+
+      // another source leaves the units at 0
+      reg_set(CAP_TRIGGER, 32'h0000_0202);
+      reg_set(CAP_CONTROL, 32'h1);
+      strobes('{16'h0004}, first);
+      repeat (10) @(negedge clk_core);
+      expect_trigger(1'b1, 16'h0000, "t7 source 2");
+      end_capture();
+
+      // a write of the set while a capture runs is ignored
+      reg_set(CAP_TRIGGER, 32'h0000_0005);
+      reg_set(CAP_CONTROL, 32'h1);
+      reg_set(CAP_TRIGGER_SET, 32'h0000_0200);
+      reg_get(CAP_TRIGGER_SET, value);
+      check(value == 32'h0000_0004, $sformatf("t7 set written while armed, reads %h", value));
+      strobes('{16'h0200}, first);
+      repeat (10) @(negedge clk_core);
+      expect_trigger(1'b0, 16'h0000, "t7 the ignored set");
+      strobes('{16'h0004}, first);
+      repeat (10) @(negedge clk_core);
+      expect_trigger(1'b1, 16'h0004, "t7 the kept set");
+      reg_set(CAP_TRIGGER_SET, 32'h0000_0200);
+      reg_get(CAP_TRIGGER_SET, value);
+      check(value == 32'h0000_0004, $sformatf("t7 set written after the trigger, reads %h", value));
+      end_capture();
+      $display("t7 source 5 registers and trigger cycles done");
+    end
+
+    // test 8: source 5 in ring mode with a post-trigger depth
+    begin
+      int first;
+      reset_model();
+      streams_off();
+      set_slots(2, 1, 3);
+      set_slots(5, 20, 3);
+      set_slots(9, 33, 3);
+      set_slots(14, 50, 4);
+      fill_percent = 10;
+      reg_set(CAP_SELECT, 32'h0000_4224);
+      reg_set(CAP_TRIGGER, 32'h0000_0005);
+      reg_set(CAP_TRIGGER_SET, 32'h0000_0220);
+      reg_set(CAP_POST, 32'd1500);
+      reg_set(CAP_START, 32'h30_0000);
+      reg_set(CAP_END, 32'h30_0000 + 2000);
+      reg_set(CAP_CONTROL, 32'h9);
+      #40000000;
+      reg_get(CAP_STATUS, status);
+      check(status[5:0] == 6'b010011, $sformatf("t8 ring status %h", status));
+      strobes('{16'h0010, 16'h4004}, first);
+      #1000000;
+      reg_get(CAP_STATUS, status);
+      check(!status[2], "t8 units outside the set triggered");
+      strobes('{16'h0200, 16'h0020}, first);
+      wait_done(200, status);
+      check(status[5:0] == 6'b011100, $sformatf("t8 end status %h", status));
+      check_ring(24'h30_0000, 2000, 1500, "t8");
+      reg_get(CAP_TRIGGER_UNITS, value);
+      check(value == 32'h0000_0200, $sformatf("t8 units %h", value));
+      $display("t8 ring on source 5: %0d records, pointer %h, trigger %h", ring_records, ring_pointer, ring_trigger);
+    end
+
+    // test 9: source 5 one-shot, rows taken from the trigger
+    begin
+      int first;
+      reset_model();
+      streams_off();
+      set_slots(1, 1, 12);
+      fill_percent = 0;
+      reg_set(CAP_SELECT, 32'h0000_0002);
+      reg_set(CAP_TRIGGER_SET, 32'h0000_4002);
+      reg_set(CAP_START, 32'h50_0000);
+      reg_set(CAP_END, 32'h51_0000);
+      reg_set(CAP_CONTROL, 32'h1);
+      #5000000;
+      reg_get(CAP_STATUS, status);
+      check(status[5:0] == 6'b000001, $sformatf("t9 armed status %h", status));
+      check(taken[1].size() == 0, "t9 rows taken before the trigger");
+      strobes('{16'h4000}, first);
+      #10000000;
+      reg_set(CAP_CONTROL, 32'h2);
+      wait_done(100, status);
+      check(status[5:0] == 6'b001100, $sformatf("t9 end status %h", status));
+      reg_get(CAP_RECORDS, records);
+      reg_get(CAP_DROPPED, dropped);
+      reg_get(CAP_TRIGGER_POINTER, trigger_pointer);
+      reg_get(CAP_TRIGGER_UNITS, value);
+      check(value == 32'h0000_4000, $sformatf("t9 units %h", value));
+      check(records > 5 && dropped == 0, $sformatf("t9 records %0d dropped %0d", records, dropped));
+      check(trigger_pointer == 32'h50_0000, $sformatf("t9 trigger pointer %h", trigger_pointer));
+      check_one_shot(24'h50_0000, 25'h1_0000, int'(records));
+      check_accounting(dropped);
+      $display("t9 one-shot on source 5: %0d records", records);
+    end
+
+    // test 10: core reset in a source 5 capture, accesses in the first cycle after it
+    begin
+      bit acked;
+      int first;
+      reset_model();
+      reg_set(CAP_TRIGGER_SET, 32'h0000_0002);
+      reg_set(CAP_CONTROL, 32'h9);
+      #3000000;
+      @(negedge clk_core);
+      rst_core = 1'b1;
+      ev_crc = 16'h0002;
+      repeat (40) @(negedge clk_core);
+      ev_crc = '0;
+      repeat (24) @(negedge clk_core);
+      rst_core  = 1'b0;
+      reg_req   = 1'b1;
+      reg_write = 1'b0;
+      reg_addr  = CAP_TRIGGER_SET;
+      @(negedge clk_core);
+      reg_req = 1'b0;
+      acked = 1'b0;
+      for (int i = 0; i < 16 && !acked; i++) begin
+        if (reg_ack) begin
+          acked = 1'b1;
+          check(!reg_err && reg_rdata == 0, $sformatf("t10 CAP_TRIGGER_SET in the first cycle: err %b, %h", reg_err,
+                                                      reg_rdata));
+        end else @(negedge clk_core);
+      end
+      check(acked, "t10 no answer in the first cycle after the reset");
+      reg_get(CAP_TRIGGER_UNITS, value);
+      check(value == 0, $sformatf("t10 units after the reset %h", value));
+      reg_get(CAP_STATUS, status);
+      check(status == 0, $sformatf("t10 status after the reset %h", status));
+
+      @(negedge clk_core);
+      rst_core = 1'b1;
+      repeat (64) @(negedge clk_core);
+      rst_core  = 1'b0;
+      reg_req   = 1'b1;
+      reg_write = 1'b1;
+      reg_addr  = CAP_TRIGGER_SET;
+      reg_wdata = 32'h0000_0010;
+      @(negedge clk_core);
+      reg_req = 1'b0;
+      repeat (16) @(negedge clk_core);
+      reg_get(CAP_TRIGGER_SET, value);
+      check(value == 32'h0000_0010, $sformatf("t10 set written in the first cycle reads %h", value));
+      reg_get(CAP_TRIGGER_UNITS, value);
+      check(value == 0, $sformatf("t10 units after the second reset %h", value));
+
+      reg_set(CAP_TRIGGER, 32'h0000_0005);
+      reg_set(CAP_CONTROL, 32'h1);
+      strobes('{16'h0012}, first);
+      repeat (10) @(negedge clk_core);
+      expect_trigger(1'b1, 16'h0010, "t10 trigger after the resets");
+      end_capture();
+      $display("t10 source 5 resets done");
     end
 
     $display("%0d records checked word for word", checked_records);
