@@ -4,6 +4,8 @@ module stats_log_tb;
 
   localparam int PORTS = 10;
   localparam int FLAGS = PORTS + 112;
+  // the audit entry is a source of its own, after the flags
+  localparam int AUDIT = FLAGS;
   localparam longint unsigned TIME_MASK = 64'hFF_FFFF_FFFF;
 
   localparam logic [15:0] STAT_CONTROL = 16'h0800;
@@ -15,6 +17,8 @@ module stats_log_tb;
   localparam logic [15:0] EVENT_HEAD1  = 16'h0818;
   localparam logic [15:0] EVENT_HEAD2  = 16'h081C;
   localparam logic [15:0] EVENT_POP    = 16'h0820;
+  localparam logic [15:0] AUDIT_ERRORS = 16'h0824;
+  localparam logic [15:0] AUDIT_STATE0 = 16'h0840;
 
   // burst limit of the specification
   localparam int WINDOW        = 90;
@@ -46,13 +50,19 @@ module stats_log_tb;
   logic [PORTS-1:0]    event_valid = '0;
   logic [8*PORTS-1:0]  event_code = '0;
   logic [24*PORTS-1:0] event_data = '0;
+  logic        verdict_valid = 1'b0;
+  logic [3:0]  verdict_unit = '0;
+  logic [2:0]  verdict_code = '0;
+  logic [5:0]  verdict_allocated = '0;
+  logic [6:0]  verdict_required = '0;
 
   stats_log #(.EVENT_PORTS(PORTS)) dut (
     .clk_core(clk), .rst_core(rst),
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_err, .reg_rdata,
     .stat_snapshot, .stat_clear,
     .ev_crc, .ev_void, .ev_void_cause, .ev_framing, .ev_frame_time, .ev_line_time,
-    .ev_line_count, .ev_line_length, .event_valid, .event_code, .event_data
+    .ev_line_count, .ev_line_length, .event_valid, .event_code, .event_data,
+    .verdict_valid, .verdict_unit, .verdict_code, .verdict_allocated, .verdict_required
   );
 
   always #5.5 clk = ~clk;
@@ -183,6 +193,8 @@ module stats_log_tb;
     return $sformatf("time %010h code %02h data %06h", e.stamp, e.code, e.data);
   endfunction
 
+  int audit_logged = 0;
+
   task automatic compare_strict(input entry_t seen);
     entry_t want;
     if (expected.size() == 0) begin
@@ -191,6 +203,7 @@ module stats_log_tb;
     end
     want = expected.pop_front();
     void'(expected_tick.pop_front());
+    if (seen.code == 8'h15) audit_logged++;
     check(seen == want, $sformatf("entry %s, expected %s", show(seen), show(want)));
   endtask
 
@@ -246,14 +259,42 @@ module stats_log_tb;
     check(value == 32'(lost), $sformatf("%s: EVENT_LOST %0d, expected %0d", what, value, lost));
   endtask
 
+  // audit entries as the statistics unit should hold them, and AUDIT_ERRORS
+  typedef struct packed {
+    logic [2:0] code;
+    logic [5:0] allocated;
+    logic [6:0] required;
+  } audit_entry_t;
+
+  typedef struct {
+    longint       at;
+    int           unit;
+    audit_entry_t entry;
+  } verdict_t;
+
+  audit_entry_t audit_entries [16];
+  verdict_t     verdict_plan [$];
+  bit           audit_due = 1'b0, audit_error = 1'b0;
+  logic [23:0]  audit_data;
+  longint       audit_last_drive = -1000;
+  bit           audit_paced = 1'b0;
+  int           audit_events = 0, audit_unchanged = 0;
+  longint       audit_count_model = 0, audit_copy_model = 0;
+  bit           snapshot_late = 1'b0, clear_late = 1'b0;
+
+  longint       burst_watch = -1;
+  bit           burst_seen = 1'b0;
+
   // event driver
-  typedef enum int {IDLE, LIMIT, LINK_DOWN, FLOOD, EVERY, PATTERN} mode_t;
+  typedef enum int {IDLE, LIMIT, LINK_DOWN, FLOOD, EVERY, EVERY_NOW, PATTERN, DIRECTED} mode_t;
   mode_t mode = IDLE;
   bit    throttle = 1'b1;
   bit    limit_waived = 1'b0;
   int    run_cycles = 0;
   int    flood_budget = 0;
   int    pattern [$];
+  longint directed_tick = -1;
+  int    directed_sources [$];
 
   int window_events [WINDOW];
   int window_cycles [WINDOW];
@@ -268,6 +309,11 @@ module stats_log_tb;
     entry_t e;
     int y, u;
     e.stamp = stamp[39:0];
+    if (source == AUDIT) begin
+      e.code = 8'h15;
+      e.data = audit_data;
+      return e;
+    end
     if (source < PORTS) begin
       e.code = PORT_CODES[source];
       e.data = port_data;
@@ -290,7 +336,7 @@ module stats_log_tb;
 
   function automatic logic [16:0] order_key(input entry_t e, input int source);
     int index;
-    index = source < PORTS ? source : (source - PORTS) % 16;
+    index = source == AUDIT ? 0 : source < PORTS ? source : (source - PORTS) % 16;
     return {e.code, 4'(index), 4'd0, e.data[4]};
   endfunction
 
@@ -298,6 +344,8 @@ module stats_log_tb;
     ev_crc = '0; ev_void = '0; ev_framing = '0; ev_frame_time = '0;
     ev_line_time = '0; ev_line_count = '0; ev_line_length = '0;
     event_valid = '0;
+    verdict_valid = 1'b0;
+    {verdict_unit, verdict_code, verdict_allocated, verdict_required} = 20'($urandom);
     // the causes, codes and data of idle inputs are noise
     ev_void_cause = 16'($urandom);
     for (int p = 0; p < PORTS; p++) begin
@@ -308,6 +356,7 @@ module stats_log_tb;
 
   task automatic raise(input int source);
     int y, u;
+    if (source == AUDIT) return;
     if (source < PORTS) begin
       event_valid[source] = 1'b1;
       event_code[8*source +: 8] = PORT_CODES[source];
@@ -370,12 +419,13 @@ module stats_log_tb;
     end
   endfunction
 
-  function automatic int choose_count();
+  // an audit commit of the cycle has its place already
+  function automatic int choose_count(input bit audit_now);
     int slot, room_events, room_cycles, draw;
     slot = int'(tick % WINDOW);
-    room_events = WINDOW_EVENTS - (window_event_sum - window_events[slot]);
+    room_events = WINDOW_EVENTS - (window_event_sum - window_events[slot]) - int'(audit_now);
     room_cycles = WINDOW_CYCLES - (window_cycle_sum - window_cycles[slot]);
-    if (room_cycles <= 0 || room_events <= 0) return 0;
+    if ((room_cycles <= 0 && !audit_now) || room_events <= 0) return 0;
     draw = int'($urandom_range(999));
     if (draw < 25) return room_events > FLAGS ? FLAGS : room_events;
     if (draw < 45) return 1 + int'($urandom_range((room_events > FLAGS ? FLAGS : room_events) - 1));
@@ -393,6 +443,79 @@ module stats_log_tb;
     if (limited && count > 0 && (window_event_sum > WINDOW_EVENTS || window_cycle_sum > WINDOW_CYCLES)) window_violations++;
   endtask
 
+  function automatic logic [31:0] state_word(input audit_entry_t e);
+    return {9'd0, e.required, 2'd0, e.allocated, 5'd0, e.code};
+  endfunction
+
+  // at < 0: as soon as the pacing and the burst limit allow
+  task automatic plan_verdict(input longint at, input int unit, input logic [2:0] code, input logic [5:0] allocated,
+                              input logic [6:0] required);
+    verdict_t v;
+    v.at = at;
+    v.unit = unit;
+    v.entry = '{code, allocated, required};
+    verdict_plan.push_back(v);
+  endtask
+
+  task automatic audit_reset();
+    foreach (audit_entries[u]) audit_entries[u] = '0;
+    audit_due = 1'b0;
+    audit_count_model = 0;
+    audit_copy_model = 0;
+    snapshot_late = 1'b0;
+    clear_late = 1'b0;
+  endtask
+
+  // the counter acts on the pulses in the cycle after they leave the unit
+  task automatic audit_count(input bit increment);
+    if (snapshot_late) audit_copy_model = audit_count_model;
+    if (clear_late) audit_count_model = increment;
+    else            audit_count_model += increment;
+    snapshot_late = stat_snapshot;
+    clear_late = stat_clear;
+  endtask
+
+  function automatic bit audit_room();
+    int slot;
+    slot = int'((tick + 1) % WINDOW);
+    return WINDOW_EVENTS - (window_event_sum - window_events[slot]) >= 1
+           && WINDOW_CYCLES - (window_cycle_sum - window_cycles[slot]) >= 1;
+  endfunction
+
+  // a verdict driven in this cycle is committed in the next one
+  task automatic drive_verdict(input bit limited);
+    verdict_t v;
+    bit go;
+    go = 1'b0;
+    if (audit_paced && verdict_plan.size() == 0 && tick - audit_last_drive >= 256 + int'($urandom_range(40))) begin
+      int unit;
+      audit_entry_t e;
+      unit = int'($urandom_range(15));
+      e = audit_entries[unit];
+      if ($urandom_range(9) < 7) e = '{3'($urandom_range(5)), 6'($urandom), 7'($urandom_range(64))};
+      plan_verdict(-1, unit, e.code, e.allocated, e.required);
+    end
+    if (verdict_plan.size() == 0) return;
+    v = verdict_plan[0];
+    if (v.at >= 0) go = tick == v.at;
+    else go = tick - audit_last_drive >= (audit_paced ? 256 : 20) && (!limited || audit_room())
+              && !(throttle && mode != IDLE && expected.size() > 850);
+    if (v.at >= 0 && tick > v.at) check(1'b0, $sformatf("verdict planned for cycle %0d missed", v.at));
+    if (!go) return;
+    void'(verdict_plan.pop_front());
+    audit_last_drive = tick;
+    verdict_valid = 1'b1;
+    verdict_unit = 4'(v.unit);
+    {verdict_code, verdict_allocated, verdict_required} = v.entry;
+    if (v.entry != audit_entries[v.unit]) begin
+      audit_entries[v.unit] = v.entry;
+      audit_due = 1'b1;
+      audit_error = v.entry.code == 3'd3 || v.entry.code == 3'd5;
+      audit_data = {1'b0, v.entry.required, 2'd0, v.entry.allocated, 1'b0, v.entry.code, 4'(v.unit)};
+      audit_events++;
+    end else audit_unchanged++;
+  endtask
+
   always @(negedge clk) begin
     int sources [$];
     int count;
@@ -404,13 +527,14 @@ module stats_log_tb;
     if (!rst) begin
       case (mode)
         LIMIT: begin
-          count = choose_count();
+          count = choose_count(audit_due);
           if (throttle && expected.size() > 850) count = 0;
           random_sources(count, sources);
         end
         LINK_DOWN: begin
           if (tick % WINDOW == 0 && !(throttle && expected.size() > 850)) begin
             int others [$];
+            if (tick == burst_watch) burst_seen = 1'b1;
             others.delete();
             sources.push_back(0);
             for (int u = 0; u < 16; u++) sources.push_back(PORTS + 16 + u);
@@ -431,9 +555,19 @@ module stats_log_tb;
           end
         end
         EVERY: begin
+          plan_verdict(-1, 0, 3'd3, audit_entries[0].allocated + 6'd1, 7'd18);
+          mode = EVERY_NOW;
+        end
+        EVERY_NOW: begin
           for (int i = 0; i < FLAGS; i++) sources.push_back(i);
           count = FLAGS;
           mode = IDLE;
+        end
+        DIRECTED: begin
+          if (tick == directed_tick) begin
+            sources = directed_sources;
+            count = sources.size();
+          end
         end
         PATTERN: begin
           if (pattern.size() > 0) begin
@@ -443,11 +577,20 @@ module stats_log_tb;
         end
         default: ;
       endcase
+      if (audit_due) begin
+        sources.push_back(AUDIT);
+        count++;
+      end
       emit_cycle(sources);
+      audit_count(audit_due && audit_error);
+      audit_due = 1'b0;
+      drive_verdict(limited);
     end else begin
-      // events offered during the reset must be ignored
+      // events and verdicts offered during the reset must be ignored
       random_sources(int'($urandom_range(FLAGS)), sources);
       foreach (sources[i]) raise(sources[i]);
+      verdict_valid = 1'($urandom);
+      audit_reset();
     end
     account(count, limited);
     if (run_cycles > 0) begin
@@ -505,7 +648,8 @@ module stats_log_tb;
     expect_count_lost(0, 0, "after pops of an empty log");
 
     // holes, misaligned addresses and other pages
-    for (int offset = 'h24; offset < 'h100; offset += 4) begin
+    for (int offset = 'h28; offset < 'h100; offset += 4) begin
+      if (offset >= 'h40 && offset < 'h80) continue;
       access(1'($urandom), {8'h08, 8'(offset)}, $urandom, value, err, answered, request_tick, request_time);
       check(err, $sformatf("offset %02h has no register", offset));
     end
@@ -598,12 +742,13 @@ module stats_log_tb;
     end
   endtask
 
-  task automatic test_link_down(input int windows);
+  task automatic run_link_down(input int cycles_run, input bit paced);
     logic [31:0] count;
     entry_t seen;
     throttle = 1'b1;
-    run_cycles = windows * WINDOW;
+    run_cycles = cycles_run;
     mode = LINK_DOWN;
+    audit_paced = paced;
     while (mode != IDLE) begin
       read_reg(EVENT_COUNT, count);
       if (count != 0) begin
@@ -611,10 +756,15 @@ module stats_log_tb;
         compare_strict(seen);
       end
     end
+    audit_quiet();
     idle(300);
     drain(1'b0);
     check(expected.size() == 0, $sformatf("%0d link-down events not in the log", expected.size()));
     expect_count_lost(0, 0, "after the link-down bursts");
+  endtask
+
+  task automatic test_link_down(input int windows);
+    run_link_down(windows * WINDOW, 1'b1);
   endtask
 
   task automatic test_limit(input int cycles_run);
@@ -623,6 +773,7 @@ module stats_log_tb;
     throttle = 1'b1;
     run_cycles = cycles_run;
     mode = LIMIT;
+    audit_paced = 1'b1;
     while (mode != IDLE) begin
       read_reg(EVENT_COUNT, count);
       if (count != 0) begin
@@ -631,6 +782,7 @@ module stats_log_tb;
       end
       if ($urandom_range(15) == 0) check_time_read();
     end
+    audit_quiet();
     idle(300);
     drain(1'b0);
     check(expected.size() == 0, $sformatf("%0d events not in the log", expected.size()));
@@ -802,7 +954,7 @@ module stats_log_tb;
     mode = EVERY;
     wait (mode == IDLE);
     idle(300);
-    expect_count_lost(FLAGS, 0, "after a cycle with every event");
+    expect_count_lost(FLAGS + 1, 0, "after a cycle with every event");
     drain(1'b0);
   endtask
 
@@ -839,6 +991,26 @@ module stats_log_tb;
     expect_count_lost(0, 0, "after a clear of a flood");
   endtask
 
+  // a core reset of five cycles at a random point of traffic, released just
+  // before the first cycle after it
+  task automatic reset_in_traffic(input mode_t traffic, input int shortest, input int longest);
+    throttle = 1'b1;
+    mode = traffic;
+    idle(int'($urandom_range(shortest, longest)));
+    #(1.0 + $urandom_range(8));
+    rst = 1'b1;
+    mode = IDLE;
+    audit_paced = 1'b0;
+    verdict_plan.delete();
+    restart_reference();
+    offset = 0;
+    idle(5);
+    restart_reference();
+    #0.5;
+    rst = 1'b0;
+    clear_inputs();
+  endtask
+
   // core reset in mid-traffic, then an access and events in the first cycle
   task automatic test_reset();
     entry_t reset_entry;
@@ -847,21 +1019,9 @@ module stats_log_tb;
     longint request_tick;
     longint unsigned request_time;
     repeat (3) begin
-      throttle = 1'b1;
-      mode = int'($urandom_range(1)) ? LIMIT : FLOOD;
       flood_budget = 500;
-      idle(int'($urandom_range(20, 300)));
-      #(1.0 + $urandom_range(8));
-      rst = 1'b1;
-      mode = IDLE;
-      restart_reference();
-      offset = 0;
-      idle(5);
-      restart_reference();
-      #0.5;
-      rst = 1'b0;
+      reset_in_traffic(int'($urandom_range(1)) ? LIMIT : FLOOD, 20, 300);
       // the first cycle after the reset: cycle 0
-      clear_inputs();
       ev_crc[3] = 1'b1;
       reset_entry.stamp = 40'd0;
       reset_entry.code  = 8'h10;
@@ -884,6 +1044,227 @@ module stats_log_tb;
     end
   endtask
 
+  // audit entries
+  task automatic audit_quiet();
+    audit_paced = 1'b0;
+    wait (verdict_plan.size() == 0);
+    idle(2);
+  endtask
+
+  function automatic logic [15:0] state_address(input int unit);
+    return AUDIT_STATE0 + 16'(4 * unit);
+  endfunction
+
+  task automatic expect_states(input string what);
+    logic [31:0] value;
+    for (int u = 0; u < 16; u++) begin
+      read_reg(state_address(u), value);
+      check(value == state_word(audit_entries[u]),
+            $sformatf("%s: AUDIT_STATE%0d %06h, expected %06h", what, u, value, state_word(audit_entries[u])));
+    end
+  endtask
+
+  task automatic expect_audit_errors(input longint count, input string what);
+    logic [31:0] value;
+    longint request_tick;
+    write_reg(STAT_CONTROL, 32'h1, request_tick);
+    idle(4);
+    read_reg(AUDIT_ERRORS, value);
+    check(value == 32'(count), $sformatf("%s: AUDIT_ERRORS %0d, expected %0d", what, value, count));
+    check(audit_copy_model == count, $sformatf("%s: the model counts %0d", what, audit_copy_model));
+  endtask
+
+  // waits at a negedge until tick is one before at, so that an access starts at at
+  task automatic wait_before(input longint at);
+    check(tick < at, $sformatf("cycle %0d already passed", at));
+    while (tick < at - 1) @(negedge clk);
+  endtask
+
+  task automatic test_audit_registers();
+    logic [31:0] value;
+    longint request_tick;
+    expect_states("after the reset");
+    read_reg(AUDIT_ERRORS, value);
+    check(value == 0, $sformatf("AUDIT_ERRORS %0d after the reset", value));
+    write_reg(AUDIT_ERRORS, 32'hFFFF_FFFF, request_tick);
+    write_reg(state_address(3), 32'hFFFF_FFFF, request_tick);
+    write_reg(state_address(15), 32'h0015_0305, request_tick);
+    read_reg(AUDIT_ERRORS, value);
+    check(value == 0, "AUDIT_ERRORS written");
+    expect_states("after writes");
+  endtask
+
+  // every verdict, the counts, and an unchanged entry neither logged nor counted
+  task automatic test_audit_changes();
+    int plan [22][4];
+    longint request_tick;
+    int logged;
+    write_reg(STAT_CONTROL, 32'h7, request_tick);
+    restart_reference();
+    plan = '{'{3, 0, 0, 0}, '{7, 0, 0, 0}, '{15, 0, 0, 0}, '{0, 0, 0, 0},
+             '{3, 3, 2, 5}, '{3, 3, 2, 5}, '{3, 3, 3, 5}, '{3, 2, 5, 5}, '{3, 4, 9, 5}, '{3, 5, 9, 0},
+             '{3, 1, 9, 0}, '{3, 0, 0, 0}, '{3, 0, 0, 0}, '{3, 5, 4, 0}, '{3, 5, 4, 0}, '{7, 0, 0, 0},
+             '{15, 3, 63, 64}, '{0, 4, 63, 1}, '{0, 5, 63, 0}, '{0, 5, 63, 0}, '{9, 2, 1, 1}, '{9, 2, 1, 2}};
+    logged = audit_logged;
+    foreach (plan[i]) plan_verdict(-1, plan[i][0], 3'(plan[i][1]), 6'(plan[i][2]), 7'(plan[i][3]));
+    audit_quiet();
+    idle(20);
+    drain(1'b0);
+    check(expected.size() == 0, "audit events missing");
+    check(audit_logged - logged >= 14, $sformatf("%0d audit events logged", audit_logged - logged));
+    expect_states("after every verdict");
+    expect_audit_errors(6, "after every verdict");
+    expect_count_lost(0, 0, "after every verdict");
+  endtask
+
+  // commit cycle, event time and order in the cycle, and AUDIT_STATE from the cycle after the commit
+  task automatic test_audit_timing();
+    logic [31:0] value;
+    bit err, answered;
+    longint request_tick, at;
+    longint unsigned request_time;
+    audit_entry_t old_entry, new_entry;
+    entry_t seen;
+    logic [7:0] codes [$];
+    logic [7:0] order [9] = '{8'h05, 8'h10, 8'h11, 8'h13, 8'h14, 8'h14, 8'h15, 8'h20, 8'h30};
+    for (int d = -1; d <= 2; d++) begin
+      @(negedge clk);
+      old_entry = audit_entries[9];
+      new_entry = '{3'(d + 2), old_entry.allocated + 6'd1, 7'(d + 40)};
+      at = tick + 8;
+      plan_verdict(at, 9, new_entry.code, new_entry.allocated, new_entry.required);
+      wait_before(at + d);
+      access(1'b0, state_address(9), 32'd0, value, err, answered, request_tick, request_time);
+      check(request_tick == at + d, "AUDIT_STATE read timing");
+      if (d < 0) check(value == state_word(old_entry), $sformatf("AUDIT_STATE9 read %0d cycles after the verdict: %06h", d, value));
+      else if (d == 2) check(value == state_word(new_entry), $sformatf("AUDIT_STATE9 read 2 cycles after the verdict: %06h", value));
+      else check(value == state_word(old_entry) || value == state_word(new_entry),
+                 $sformatf("AUDIT_STATE9 read %0d cycles after the verdict: %06h, neither entry", d, value));
+      idle(20);
+      drain(1'b0);
+    end
+
+    // one cycle with flags, ports and the audit entry
+    @(negedge clk);
+    at = tick + 8;
+    old_entry = audit_entries[12];
+    plan_verdict(at, 12, 3'd4, old_entry.allocated + 6'd1, 7'd7);
+    directed_sources = '{4, PORTS + 2, PORTS + 96 + 2, PORTS + 80 + 2, 5, 8, PORTS + 16 + 3, PORTS + 48 + 1};
+    directed_tick = at + 1;
+    mode = DIRECTED;
+    idle(12);
+    mode = IDLE;
+    idle(20);
+    read_reg(EVENT_COUNT, value);
+    while (value != 0) begin
+      take_entry(seen);
+      codes.push_back(seen.code);
+      compare_strict(seen);
+      read_reg(EVENT_COUNT, value);
+    end
+    check(codes.size() == 9, $sformatf("%0d entries of one cycle, expected 9", codes.size()));
+    foreach (codes[i]) check(i < 9 && codes[i] == order[i], $sformatf("entry %0d of one cycle has code %02h", i, codes[i]));
+  endtask
+
+  // clear against a commit from one cycle before to four after the write
+  task automatic test_audit_clear();
+    logic [31:0] value;
+    longint request_tick, at;
+    audit_entry_t e;
+    for (int d = -1; d <= 4; d++) begin
+      write_reg(STAT_CONTROL, 32'h3, request_tick);
+      idle(10);
+      at = tick + 10;
+      e = audit_entries[5];
+      plan_verdict(at + d - 1, 5, 3'd3, e.allocated + 6'd1, 7'(d + 20));
+      wait_before(at);
+      write_reg(STAT_CONTROL, 32'h2, request_tick);
+      check(request_tick == at, "clear timing");
+      idle(10);
+      expect_audit_errors(d >= 2 ? 1 : 0, $sformatf("commit %0d cycles after the clear", d));
+    end
+
+    // snapshot and clear in one write, a commit in the cycle they act
+    write_reg(STAT_CONTROL, 32'h3, request_tick);
+    e = audit_entries[6];
+    plan_verdict(-1, 6, 3'd5, e.allocated + 6'd1, 7'd0);
+    plan_verdict(-1, 6, 3'd3, e.allocated + 6'd2, 7'd9);
+    audit_quiet();
+    idle(10);
+    at = tick + 10;
+    plan_verdict(at + 1, 6, 3'd5, e.allocated + 6'd3, 7'd0);
+    wait_before(at);
+    write_reg(STAT_CONTROL, 32'h3, request_tick);
+    idle(4);
+    read_reg(AUDIT_ERRORS, value);
+    check(value == 2, $sformatf("snapshot with a clear: AUDIT_ERRORS %0d, expected 2", value));
+    expect_audit_errors(1, "after a snapshot with a clear");
+
+    // a clear leaves the entries, so an unchanged one is not counted again
+    write_reg(STAT_CONTROL, 32'h2, request_tick);
+    e = audit_entries[6];
+    plan_verdict(-1, 6, e.code, e.allocated, e.required);
+    audit_quiet();
+    idle(10);
+    expect_states("after the clears");
+    expect_audit_errors(0, "an unchanged entry after a clear");
+    drain(1'b0);
+  endtask
+
+  // sixteen units under-allocated 256 cycles apart, the first right after a link-down burst
+  task automatic test_audit_burst();
+    longint request_tick, first;
+    int logged;
+    write_reg(STAT_CONTROL, 32'h7, request_tick);
+    restart_reference();
+    idle(2);
+    first = tick + 200 + (WINDOW - (tick + 200) % WINDOW);
+    for (int u = 0; u < 16; u++)
+      plan_verdict(first + 256 * u, u, 3'd3, audit_entries[u].allocated + 6'd1, 7'(u + 40));
+    burst_watch = first;
+    burst_seen = 1'b0;
+    logged = audit_logged;
+    run_link_down(int'(first - tick) + 16 * 256 + WINDOW, 1'b0);
+    check(burst_seen, "no link-down burst in the cycle before the first commit");
+    check(audit_logged - logged == 16, $sformatf("%0d of 16 audit events logged", audit_logged - logged));
+    expect_audit_errors(16, "after sixteen audit errors behind link-down bursts");
+  endtask
+
+  // core reset: every entry none at once, the counter and its copy 0
+  task automatic test_audit_reset();
+    logic [31:0] value;
+    longint request_tick;
+    for (int u = 0; u < 16; u++) plan_verdict(-1, u, 3'd5, 6'(u + 1), 7'd0);
+    audit_quiet();
+    expect_audit_errors(audit_count_model, "before the reset");
+    audit_paced = 1'b1;
+    reset_in_traffic(LIMIT, 300, 900);
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = state_address(5);
+    outstanding = 1'b1;
+    @(negedge clk);
+    reg_req = 1'b0;
+    for (int n = 2; n <= 16 && !reg_ack; n++) @(negedge clk);
+    check(reg_ack && !reg_err && reg_rdata == 0,
+          $sformatf("AUDIT_STATE5 in the first cycle after the reset: err %b, %06h", reg_err, reg_rdata));
+    idle(20);
+    expect_states("after the reset");
+    read_reg(AUDIT_ERRORS, value);
+    check(value == 0, $sformatf("AUDIT_ERRORS %0d after the reset", value));
+    plan_verdict(-1, 2, 3'd0, 6'd0, 7'd0);
+    plan_verdict(-1, 2, 3'd3, 6'd1, 7'd2);
+    plan_verdict(-1, 4, 3'd5, 6'd8, 7'd0);
+    audit_quiet();
+    idle(10);
+    read_reg(AUDIT_ERRORS, value);
+    check(value == 0, $sformatf("AUDIT_ERRORS %0d before the first snapshot after the reset", value));
+    expect_audit_errors(2, "after the reset");
+    expect_states("after the reset and two errors");
+    drain(1'b0);
+    check(expected.size() == 0, "audit events after the reset missing");
+  endtask
+
   task automatic phase(input string what);
     if (tick > 10) $display("  at most %0d cycles waiting in the queue", most_waiting);
     most_waiting = 0;
@@ -901,6 +1282,7 @@ module stats_log_tb;
     idle(2);
 
     phase("register map");     test_register_map();
+    phase("audit registers");  test_audit_registers();
     phase("pulses");           test_pulses();
     phase("time");             test_time();
     phase("link-down bursts"); test_link_down(60);
@@ -913,11 +1295,17 @@ module stats_log_tb;
     phase("full log");         test_full();
     phase("flood");            test_flood();
     phase("clear");            test_clear();
+    phase("audit changes");    test_audit_changes();
+    phase("audit timing");     test_audit_timing();
+    phase("audit clear");      test_audit_clear();
+    phase("audit burst");      test_audit_burst();
+    phase("audit reset");      test_audit_reset();
     phase("reset");            test_reset();
     phase("limit, random");    test_limit(8000);
 
     check(window_violations == 0, $sformatf("the driver broke the burst limit %0d times", window_violations));
-    $display("stats_log: %0d events driven, at most %0d cycles waiting in the queue", generated, most_waiting);
+    $display("stats_log: %0d events driven, at most %0d cycles waiting in the queue, %0d audit commits logged, %0d unchanged",
+             generated, most_waiting, audit_events, audit_unchanged);
     if (failures == 0) $display("PASS stats_log");
     else               $display("FAIL stats_log, %0d failed checks", failures);
     $finish;
