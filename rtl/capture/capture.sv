@@ -57,7 +57,7 @@ module capture (
   localparam logic [24:0] RECORD  = 25'd73;
 
   // settings
-  logic [15:0] cfg_select;
+  logic [15:0] cfg_select, cfg_set;
   logic [3:0]  cfg_source, cfg_unit;
   logic [31:0] cfg_post;
   logic [23:0] cfg_start, cfg_end;
@@ -216,22 +216,29 @@ module capture (
   end
 
   // triggers
-  logic [15:0] fs_q, crc_q;
+  // the set is applied as the strobes are registered. It changes only while
+  // idle and S_RUN comes two cycles after an arm, so it is in place by then.
+  logic [15:0] fs_q, crc_q, crc_set, trigger_units;
   logic        act_q, down_q, source_hit;
+  (* keep *) logic set_hit;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      fs_q   <= '0;
-      crc_q  <= '0;
-      act_q  <= 1'b0;
-      down_q <= 1'b0;
+      fs_q    <= '0;
+      crc_q   <= '0;
+      crc_set <= '0;
+      act_q   <= 1'b0;
+      down_q  <= 1'b0;
     end else begin
-      fs_q   <= frame_start;
-      crc_q  <= ev_crc;
-      act_q  <= act_switch;
-      down_q <= link_down_start;
+      fs_q    <= frame_start;
+      crc_q   <= ev_crc;
+      crc_set <= ev_crc & cfg_set;
+      act_q   <= act_switch;
+      down_q  <= link_down_start;
     end
   end
+
+  assign set_hit = crc_set != '0;
 
   always_comb begin
     case (cfg_source)
@@ -239,12 +246,13 @@ module capture (
       4'd2:    source_hit = crc_q[cfg_unit];
       4'd3:    source_hit = down_q;
       4'd4:    source_hit = act_q;
+      4'd5:    source_hit = set_hit;
       default: source_hit = 1'b0;
     endcase
   end
 
   // register access, decoded in a first cycle and answered in the second
-  logic        access, write_control, write_select, write_trigger, write_post, write_start, write_end;
+  logic        access, write_control, write_select, write_trigger, write_set, write_post, write_start, write_end;
   logic [7:0]  access_addr;
   logic [31:0] access_data;
   logic        arm, stop, force_trigger;
@@ -255,6 +263,7 @@ module capture (
       write_control <= 1'b0;
       write_select  <= 1'b0;
       write_trigger <= 1'b0;
+      write_set     <= 1'b0;
       write_post    <= 1'b0;
       write_start   <= 1'b0;
       write_end     <= 1'b0;
@@ -265,6 +274,7 @@ module capture (
       write_control <= reg_req && reg_write && reg_addr == 16'h0700;
       write_select  <= reg_req && reg_write && reg_addr == 16'h0704;
       write_trigger <= reg_req && reg_write && reg_addr == 16'h0708;
+      write_set     <= reg_req && reg_write && reg_addr == 16'h072C;
       write_post    <= reg_req && reg_write && reg_addr == 16'h070C;
       write_start   <= reg_req && reg_write && reg_addr == 16'h0710;
       write_end     <= reg_req && reg_write && reg_addr == 16'h0714;
@@ -281,6 +291,7 @@ module capture (
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       cfg_select <= '0;
+      cfg_set    <= '0;
       cfg_source <= '0;
       cfg_unit   <= '0;
       cfg_post   <= '0;
@@ -298,6 +309,7 @@ module capture (
           cfg_source <= access_data[3:0];
           cfg_unit   <= access_data[11:8];
         end
+        if (write_set)   cfg_set <= access_data[15:0];
         if (write_post)  cfg_post <= access_data;
         if (write_start) cfg_start <= access_data[23:0];
         if (write_end)   cfg_end <= access_data[23:0];
@@ -320,6 +332,8 @@ module capture (
           8'h20: reg_rdata <= {8'd0, trigger_pointer};
           8'h24: reg_rdata <= records;
           8'h28: reg_rdata <= dropped;
+          8'h2C: reg_rdata <= {16'd0, cfg_set};
+          8'h30: reg_rdata <= {16'd0, trigger_units};
           default: reg_err <= 1'b1;
         endcase
       end
@@ -370,6 +384,7 @@ module capture (
       discard         <= 1'b0;
       post_left       <= '0;
       trigger_pointer <= '0;
+      trigger_units   <= '0;
       records         <= '0;
       dropped         <= '0;
       settle          <= '0;
@@ -423,6 +438,7 @@ module capture (
             discard         <= 1'b0;
             ring_pointer    <= cfg_start;
             trigger_pointer <= '0;
+            trigger_units   <= '0;
             records         <= '0;
             dropped         <= '0;
             remaining       <= ring_size;
@@ -453,6 +469,7 @@ module capture (
             armed           <= 1'b0;
             triggered       <= 1'b1;
             post_left       <= cfg_post;
+            if (cfg_source == 4'd5) trigger_units <= crc_set;
             if (!cfg_ring) taking <= 1'b1;
           end
           if (end_now || ring_full) begin
