@@ -45,6 +45,15 @@ module msg_engine_tb;
   logic [7:0]  event_reply_code, event_up_code, event_error_code;
   logic [23:0] event_reply_data, event_up_data, event_error_data;
 
+  logic [3:0]  audit_unit;
+  logic        audit_reach, audit_held, hold_changed = 1'b0;
+  logic [5:0]  audit_payload_id, audit_slot_count;
+  logic        verdict_valid;
+  logic [3:0]  verdict_unit;
+  logic [2:0]  verdict_code;
+  logic [5:0]  verdict_allocated;
+  logic [6:0]  verdict_required;
+
   logic        reg_req = 1'b0, reg_write = 1'b0;
   logic [15:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
@@ -69,6 +78,8 @@ module msg_engine_tb;
     .front_end_lanes, .announce,
     .alloc_valid, .alloc_id, .alloc_start, .alloc_count, .alloc_done, .alloc_rejected, .act_switch,
     .pending_id_slot, .pending_id,
+    .audit_unit, .audit_reach, .audit_payload_id, .audit_slot_count, .audit_held, .hold_changed,
+    .verdict_valid, .verdict_unit, .verdict_code, .verdict_allocated, .verdict_required,
     .event_reply_valid, .event_reply_code, .event_reply_data,
     .event_up_valid, .event_up_code, .event_up_data,
     .event_error_valid, .event_error_code, .event_error_data,
@@ -167,6 +178,26 @@ module msg_engine_tb;
       computed = waiting_values;
       computed_due = cycle + (stand_in_rejects(computed[0], computed[1], computed[2]) ? 5 : 68);
     end
+  end
+
+  // transport stand-in of the audit: the walked unit is registered, then its
+  // active table entry and hold bit
+  byte unsigned unit_id [16];
+  byte unsigned unit_count [16];
+  bit           unit_hold [16];
+  logic [3:0]   audit_unit_q = '0;
+
+  initial for (int u = 0; u < 16; u++) begin
+    unit_id[u] = 0;
+    unit_count[u] = 0;
+    unit_hold[u] = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    audit_unit_q <= audit_unit;
+    audit_payload_id <= 6'(unit_id[audit_unit_q]);
+    audit_slot_count <= 6'(unit_count[audit_unit_q]);
+    audit_held <= unit_hold[audit_unit_q];
   end
 
   task automatic link_act();
@@ -528,6 +559,7 @@ module msg_engine_tb;
 
   `include "msg_engine_tests.svh"
   `include "msg_engine_messages.svh"
+  `include "msg_engine_audit.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", only)) only = "";
@@ -536,6 +568,7 @@ module msg_engine_tb;
     repeat (50) @(negedge clk);
     run_tests();
     run_message_tests();
+    run_audit_tests();
     check(reply_latency_count > 0, "AUX reply start measured");
     $display("msg_engine_tb: %0d checks, %0d failures, worst AUX reply start %0d cycles over %0d replies, worst register answer %0d cycles",
              checks, failures, reply_latency_worst, reply_latency_count, reg_worst);

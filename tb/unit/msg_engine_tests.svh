@@ -308,8 +308,8 @@
     logic [31:0] rdata;
     bit err;
     $display("test registers");
-    reg_access(1'b0, 16'h0648, 32'd0, rdata, err);
-    check(err, "unused address 0x0648 answers status 1");
+    reg_access(1'b0, 16'h064C, 32'd0, rdata, err);
+    check(err, "unused address 0x064C answers status 1");
     reg_access(1'b0, 16'h0602, 32'd0, rdata, err);
     check(err, "unaligned address answers status 1");
     reg_access(1'b1, 16'h0644, 32'd5, rdata, err);
