@@ -32,6 +32,10 @@ module transport_demux_tb;
   logic [4:0]   event_valid;
   logic [39:0]  event_code;
   logic [119:0] event_data;
+  logic [95:0]  unit_payload_id, unit_slot_count;
+  logic [3:0]   audit_unit = '0;
+  logic [5:0]   audit_payload_id, audit_slot_count;
+  logic         audit_held, hold_changed;
   logic         reg_req, reg_write, reg_ack, reg_err;
   logic [15:0]  reg_addr;
   logic [31:0]  reg_wdata, reg_rdata;
@@ -59,6 +63,13 @@ module transport_demux_tb;
     .pending_id_slot   (pending_id_slot),
     .pending_id        (pending_id),
     .link_down_start   (link_down_start),
+    .unit_payload_id   (unit_payload_id),
+    .unit_slot_count   (unit_slot_count),
+    .audit_unit        (audit_unit),
+    .audit_payload_id  (audit_payload_id),
+    .audit_slot_count  (audit_slot_count),
+    .audit_held        (audit_held),
+    .hold_changed      (hold_changed),
     .unit_tp           (unit_tp),
     .stat_snapshot     (stat_snapshot),
     .stat_clear        (stat_clear),
@@ -86,10 +97,61 @@ module transport_demux_tb;
     loss_seen <= core_loss;
   end
 
+  int cycle;
+
+  // audit selection: the unit of cycle r picks the active table entry and
+  // hold bit of cycle r + 1, shown in cycle r + 2; hold_changed follows every
+  // change of the hold mask within two cycles
+  logic [3:0]  audit_unit_q;
+  logic [12:0] selection_expected;
+  int          selection_primed = 0;
+  int          selection_errors = 0, selection_checks = 0;
+  logic [15:0] hold_before;
+  int          hold_changes [$];
+  int          hold_pulses = 0, hold_changes_seen = 0, hold_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      selection_primed <= 0;
+      hold_changes.delete();
+    end else begin
+      if (selection_primed >= 2) begin
+        selection_checks++;
+        if ({audit_payload_id, audit_slot_count, audit_held} !== selection_expected) begin
+          if (selection_errors < 10)
+            $display("ERROR cycle %0d: audit selection %h, expected %h", cycle, {audit_payload_id, audit_slot_count, audit_held},
+                     selection_expected);
+          selection_errors++;
+        end
+      end else selection_primed <= selection_primed + 1;
+      selection_expected <= {unit_payload_id[6*audit_unit_q +: 6], unit_slot_count[6*audit_unit_q +: 6],
+                             dut.u_demux.hold[audit_unit_q]};
+      if (selection_primed >= 1 && dut.u_demux.hold != hold_before) begin
+        hold_changes.push_back(cycle);
+        hold_changes_seen++;
+      end
+      if (hold_changed) begin
+        hold_pulses++;
+        if (hold_changes.size() == 0) begin
+          if (hold_errors < 10) $display("ERROR cycle %0d: hold_changed without a change of the hold mask", cycle);
+          hold_errors++;
+        end else void'(hold_changes.pop_front());
+      end
+      if (hold_changes.size() != 0 && cycle - hold_changes[0] > 2) begin
+        if (hold_errors < 10) $display("ERROR cycle %0d: no hold_changed for the change in cycle %0d", cycle, hold_changes[0]);
+        hold_errors++;
+        void'(hold_changes.pop_front());
+      end
+    end
+    hold_before <= dut.u_demux.hold;
+    audit_unit_q <= audit_unit;
+  end
+
+  always @(negedge clk) audit_unit = ($urandom_range(3) == 0) ? audit_unit : 4'($urandom);
+
   int cycles;
   int seed;
   int errors;
-  int cycle;
 
   initial begin
     int ctl, time_value, alloc, address, wdata;
@@ -152,7 +214,10 @@ module transport_demux_tb;
     errors = h_finish();
     if (fanout_errors != 0) $display("ERROR fan-out outputs differ from the delayed bundle in %0d unit cycles", fanout_errors);
     if (link_down_errors != 0) $display("ERROR link_down_start differs from core_loss in %0d cycles", link_down_errors);
-    errors += fanout_errors + link_down_errors;
+    if (hold_changes_seen == 0 || hold_pulses == 0) $display("ERROR no change of the hold mask in the run");
+    $display("audit selection: %0d checks, %0d errors; hold mask: %0d changes, %0d hold_changed pulses, %0d errors",
+             selection_checks, selection_errors, hold_changes_seen, hold_pulses, hold_errors);
+    errors += fanout_errors + link_down_errors + selection_errors + hold_errors + (hold_changes_seen == 0 || hold_pulses == 0);
     if (errors == 0) $display("PASS transport_demux_tb seed %0d, %0d cycles", seed, cycles);
     else             $display("FAIL transport_demux_tb seed %0d: %0d errors", seed, errors);
     $finish;
