@@ -36,6 +36,18 @@ module msg_engine (
   output logic [7:0]  event_error_code,
   output logic [23:0] event_error_data,
 
+  output logic [3:0]  audit_unit,
+  output logic        audit_reach,
+  input  logic [5:0]  audit_payload_id,
+  input  logic [5:0]  audit_slot_count,
+  input  logic        audit_held,
+  input  logic        hold_changed,
+  output logic        verdict_valid,
+  output logic [3:0]  verdict_unit,
+  output logic [2:0]  verdict_code,
+  output logic [5:0]  verdict_allocated,
+  output logic [6:0]  verdict_required,
+
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
@@ -318,6 +330,9 @@ module msg_engine (
 
   logic [9:0] reply_read_address;
   logic [7:0] reply_read_data;
+  logic        pbn_write, pbn_clear;
+  logic [5:0]  pbn_write_id;
+  logic [15:0] pbn_write_value;
 
   msg_execute u_execute (
     .clk, .rst,
@@ -326,7 +341,20 @@ module msg_engine (
     .execute_done, .execute_reply_length, .execute_id, .execute_nak, .body_error,
     .request_address, .request_data,
     .topology_word(topology_b_word), .topology_rdata(topology_b_rdata),
-    .reply_read_address, .reply_read_data
+    .reply_read_address, .reply_read_data,
+    .pbn_write, .pbn_write_id, .pbn_write_value, .pbn_clear
+  );
+
+  // slot-count audit
+  logic        settle_write;
+  logic [11:0] audit_settle;
+
+  msg_audit u_audit (
+    .clk, .rst,
+    .pbn_write, .pbn_write_id, .pbn_write_value, .pbn_clear, .act_switch,
+    .settle_write, .settle_data(wdata_q[11:0]), .settle(audit_settle),
+    .audit_unit, .audit_reach, .audit_payload_id, .audit_slot_count, .audit_held, .hold_changed,
+    .verdict_valid, .verdict_unit, .verdict_code, .verdict_allocated, .verdict_required
   );
 
   logic reply_started;
@@ -477,9 +505,11 @@ module msg_engine (
       up_address       <= '0;
       aux_requests     <= '0;
       wait_count       <= '0;
+      settle_write     <= 1'b0;
     end else begin
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
+      settle_write <= 1'b0;
       if (reply_sent) aux_requests <= aux_requests + 32'd1;
 
       case (reg_state)
@@ -518,6 +548,10 @@ module msg_engine (
               end
               8'h40: reg_state <= REG_DPCD;
               8'h44: reg_rdata <= aux_requests;
+              8'h48: begin
+                reg_rdata    <= {20'd0, audit_settle};
+                settle_write <= reg_write;
+              end
               default: error_q <= 1'b1;
             endcase
           end

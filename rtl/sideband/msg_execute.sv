@@ -24,7 +24,12 @@ module msg_execute (
   input  logic [31:0] topology_rdata,
 
   input  logic [9:0]  reply_read_address,
-  output logic [7:0]  reply_read_data
+  output logic [7:0]  reply_read_data,
+
+  output logic        pbn_write,
+  output logic [5:0]  pbn_write_id,
+  output logic [15:0] pbn_write_value,
+  output logic        pbn_clear
 );
 
   import msg_pkg::*;
@@ -188,9 +193,7 @@ module msg_execute (
   assign pbn_held = pbn_read_valid ? pbn_read : 16'd0;
 
   // an accepted allocation is stored a cycle after its decision
-  logic        pbn_write, pbn_write_used;
-  logic [5:0]  pbn_write_id;
-  logic [15:0] pbn_write_value;
+  logic pbn_write_used;
 
   always_ff @(posedge clk) begin
     if (pbn_write) pbn_table[pbn_write_id] <= pbn_write_value;
@@ -251,6 +254,7 @@ module msg_execute (
       pbn_write_used       <= 1'b0;
       pbn_write_id         <= '0;
       pbn_write_value      <= '0;
+      pbn_clear            <= 1'b0;
       vcid                 <= '0;
       vcid_bad             <= 1'b0;
       pbn_new              <= '0;
@@ -273,6 +277,7 @@ module msg_execute (
       execute_done <= 1'b0;
       body_error   <= 1'b0;
       pbn_write    <= 1'b0;
+      pbn_clear    <= 1'b0;
 
       if (pbn_write) pbn_valid[pbn_write_id] <= pbn_write_used;
 
@@ -433,6 +438,7 @@ module msg_execute (
             return_state   <= enter(E_LA_GUID);
             state          <= enter(E_SHORT);
           end else if (kind.clear) begin
+            pbn_clear      <= 1'b1;
             pbn_valid      <= '0;
             pbn_sum        <= '0;
             short_bytes[0] <= CLEAR_PAYLOAD_ID_TABLE;

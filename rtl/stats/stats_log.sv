@@ -26,7 +26,13 @@ module stats_log #(
   input  logic [15:0]               ev_line_length,
   input  logic [EVENT_PORTS-1:0]    event_valid,
   input  logic [8*EVENT_PORTS-1:0]  event_code,
-  input  logic [24*EVENT_PORTS-1:0] event_data
+  input  logic [24*EVENT_PORTS-1:0] event_data,
+
+  input  logic                      verdict_valid,
+  input  logic [3:0]                verdict_unit,
+  input  logic [2:0]                verdict_code,
+  input  logic [5:0]                verdict_allocated,
+  input  logic [6:0]                verdict_required
 );
 
   localparam logic [7:0] PAGE = 8'h08;
@@ -40,6 +46,7 @@ module stats_log #(
   localparam logic [5:0] EVENT_HEAD1  = 6'd6;
   localparam logic [5:0] EVENT_HEAD2  = 6'd7;
   localparam logic [5:0] EVENT_POP    = 6'd8;
+  localparam logic [5:0] AUDIT_ERRORS = 6'd9;
 
   // time since the core reset
   logic [39:0] time_now;
@@ -53,9 +60,10 @@ module stats_log #(
   // control writes are decoded in the request cycle so that the pulses and
   // the log flush leave straight from a register
   // the answer is picked by a one-hot kind, decoded with the request
-  localparam int KINDS = 7;
+  localparam int KINDS = 9;
 
   logic             own_page, request_1, mapped_1, head_valid_1;
+  logic [3:0]       state_unit_1;
   logic [KINDS-1:0] kind_1;
   logic             flush, pop_1;
   logic [10:0]      count_1;
@@ -70,6 +78,7 @@ module stats_log #(
       kind_1        <= '0;
       count_1       <= '0;
       head_valid_1  <= 1'b0;
+      state_unit_1  <= '0;
       stat_snapshot <= 1'b0;
       stat_clear    <= 1'b0;
       flush         <= 1'b0;
@@ -81,35 +90,61 @@ module stats_log #(
       flush         <= own_page && reg_write && reg_addr[7:0] == {STAT_CONTROL, 2'b00} && reg_wdata[2];
       pop_1         <= own_page && reg_write && reg_addr[7:0] == {EVENT_POP, 2'b00} && reg_wdata[0];
       if (reg_req) begin
-        mapped_1     <= reg_addr[1:0] == 2'd0 && reg_addr[7:2] <= EVENT_POP;
+        mapped_1     <= reg_addr[1:0] == 2'd0 && (reg_addr[7:2] <= AUDIT_ERRORS || reg_addr[7:6] == 2'b01);
         count_1      <= log_count;
         head_valid_1 <= log_count != 11'd0;
+        state_unit_1 <= reg_addr[5:2];
         kind_1       <= '0;
         if (reg_addr[1:0] == 2'd0 && !reg_write) begin
           case (reg_addr[7:2])
-            TIME_LOW:    kind_1[0] <= 1'b1;
-            TIME_HIGH:   kind_1[1] <= 1'b1;
-            EVENT_COUNT: kind_1[2] <= 1'b1;
-            EVENT_LOST:  kind_1[3] <= 1'b1;
-            EVENT_HEAD0: kind_1[4] <= 1'b1;
-            EVENT_HEAD1: kind_1[5] <= 1'b1;
-            EVENT_HEAD2: kind_1[6] <= 1'b1;
-            default:     ;
+            TIME_LOW:     kind_1[0] <= 1'b1;
+            TIME_HIGH:    kind_1[1] <= 1'b1;
+            EVENT_COUNT:  kind_1[2] <= 1'b1;
+            EVENT_LOST:   kind_1[3] <= 1'b1;
+            EVENT_HEAD0:  kind_1[4] <= 1'b1;
+            EVENT_HEAD1:  kind_1[5] <= 1'b1;
+            EVENT_HEAD2:  kind_1[6] <= 1'b1;
+            AUDIT_ERRORS: kind_1[7] <= 1'b1;
+            default:      kind_1[8] <= reg_addr[7:6] == 2'b01;
           endcase
         end
       end
     end
   end
 
-  // event queue
-  logic        entry_valid, dropped;
-  logic [71:0] entry;
-  logic [7:0]  dropped_count;
+  // slot-count audit entries and error count
+  logic        audit_valid;
+  logic [23:0] audit_data;
+  logic [22:0] audit_state;
+  logic [31:0] audit_errors;
 
-  stats_queue #(.EVENT_PORTS(EVENT_PORTS), .EARLY_PORTS(EARLY_PORTS)) u_queue (
+  stats_audit u_audit (
+    .clk(clk_core), .rst(rst_core),
+    .verdict_valid, .verdict_unit, .verdict_code, .verdict_allocated, .verdict_required,
+    .stat_snapshot, .stat_clear,
+    .event_valid(audit_valid), .event_data(audit_data),
+    .read_unit(state_unit_1), .read_state(audit_state), .errors(audit_errors)
+  );
+
+  // event queue, with the audit event as the first late port
+  localparam int QUEUE_PORTS = EVENT_PORTS + 1;
+
+  logic [QUEUE_PORTS-1:0]    queue_valid;
+  logic [8*QUEUE_PORTS-1:0]  queue_code;
+  logic [24*QUEUE_PORTS-1:0] queue_data;
+  logic                      entry_valid, dropped;
+  logic [71:0]               entry;
+  logic [7:0]                dropped_count;
+
+  assign queue_valid = {event_valid[EVENT_PORTS-1:EARLY_PORTS], audit_valid, event_valid[EARLY_PORTS-1:0]};
+  assign queue_code  = {event_code[8*EVENT_PORTS-1:8*EARLY_PORTS], 8'h15, event_code[8*EARLY_PORTS-1:0]};
+  assign queue_data  = {event_data[24*EVENT_PORTS-1:24*EARLY_PORTS], audit_data, event_data[24*EARLY_PORTS-1:0]};
+
+  stats_queue #(.EVENT_PORTS(QUEUE_PORTS), .EARLY_PORTS(EARLY_PORTS)) u_queue (
     .clk(clk_core), .rst(rst_core), .flush(flush), .time_now(time_now),
     .ev_crc, .ev_void, .ev_void_cause, .ev_framing, .ev_frame_time, .ev_line_time,
-    .ev_line_count, .ev_line_length, .event_valid, .event_code, .event_data,
+    .ev_line_count, .ev_line_length, .event_valid(queue_valid), .event_code(queue_code),
+    .event_data(queue_data),
     .entry_valid, .entry, .dropped, .dropped_count
   );
 
@@ -172,8 +207,8 @@ module stats_log #(
   logic                   unused;
 
   assign unused = ^reg_wdata[31:3];
-  assign source = {{24'd0, head[71:64]}, head[63:32], head[31:0], lost, {21'd0, count_1}, {24'd0, time_high},
-                   time_now[31:0]};
+  assign source = {{9'd0, audit_state}, audit_errors, {24'd0, head[71:64]}, head[63:32], head[31:0], lost,
+                   {21'd0, count_1}, {24'd0, time_high}, time_now[31:0]};
 
   always_comb begin
     word = '0;

@@ -30,6 +30,12 @@ module transport #(
   output logic [95:0]            unit_payload_id,
   output logic [95:0]            unit_slot_count,
 
+  input  logic [3:0]             audit_unit,
+  output logic [5:0]             audit_payload_id,
+  output logic [5:0]             audit_slot_count,
+  output logic                   audit_held,
+  output logic                   hold_changed,
+
   output logic [UNITS*TP_WIDTH-1:0] unit_tp,
 
   input  logic                   stat_snapshot,
@@ -74,6 +80,11 @@ module transport #(
     .link_down_start   (link_down_start),
     .unit_payload_id   (unit_payload_id),
     .unit_slot_count   (unit_slot_count),
+    .audit_unit        (audit_unit),
+    .audit_payload_id  (audit_payload_id),
+    .audit_slot_count  (audit_slot_count),
+    .audit_held        (audit_held),
+    .hold_changed      (hold_changed),
     .tp                (tp),
     .stat_snapshot     (stat_snapshot),
     .stat_clear        (stat_clear),

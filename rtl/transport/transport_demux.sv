@@ -28,6 +28,12 @@ module transport_demux #(
   output logic [95:0]         unit_payload_id,
   output logic [95:0]         unit_slot_count,
 
+  input  logic [3:0]          audit_unit,
+  output logic [5:0]          audit_payload_id,
+  output logic [5:0]          audit_slot_count,
+  output logic                audit_held,
+  output logic                hold_changed,
+
   output logic [TP_WIDTH-1:0] tp,
 
   input  logic                stat_snapshot,
@@ -227,6 +233,12 @@ module transport_demux #(
       if (in_loss || down_window)     hold <= hold | changed;
     end
   end
+
+  // unit picked for the slot-count audit
+  transport_audit u_audit (
+    .clk, .rst, .audit_unit, .unit_id(active_unit_id), .unit_count(active_unit_count), .hold,
+    .audit_payload_id, .audit_slot_count, .audit_held, .hold_changed
+  );
 
   // broadcast register
   logic         tp_valid, tp_switch, tp_locked, tp_down;
