@@ -182,10 +182,10 @@
     repeat (100) @(negedge clk);
     for (int v = 0; v < 64; v++) model_pbn_valid[v] = 0;
     for (int u = 0; u < 16; u++) set_unit(u, 0, 0, 1'b0);
-    build_topology();
+    load_topology();
     topology[record(0, 20)] = 8'hFF;
     topology[record(0, 21)] = 8'hFF;
-    load_topology();
+    topology_write_bytes(record(0, 20), '{8'hFF, 8'hFF});
     aux_write_byte(20'h00111, 8'h01);
   endtask
 
@@ -207,6 +207,7 @@
     repeat (50000) @(negedge clk);
     write_settle(1);
     expect_walk_after(settle_write_cycle, "walk after a rewrite of AUDIT_SETTLE", at);
+    wait_cycle(at + 6);
     check_walk(at, 1, "walk after a rewrite of AUDIT_SETTLE");
     write_settle(0);
     reg_read32(16'h0648, value);
@@ -289,10 +290,12 @@
     next_walk(100000, at);
     check(at >= request_end + 90000 && at <= down_rep_set_cycle + 90013,
           $sformatf("walk %0d cycles after the ALLOCATE_PAYLOAD reply was posted", at - down_rep_set_cycle));
+    wait_cycle(at + 16 * 256);
     expect_verdict(13, 4, 5, 4, "after a PBN change");
 
     // a change in mid-walk abandons it, the unit reached before still gets its verdict
-    wait_cycle(at + 5 * 256);
+    next_walk(100000, at);
+    wait_cycle(at + 5 * 256 + 1);
     reached = reach_cycles.size();
     pulse_hold_changed(change);
     repeat (11 * 256) @(negedge clk);
