@@ -293,6 +293,14 @@
     wait_cycle(at + 16 * 256);
     expect_verdict(13, 4, 5, 4, "after a PBN change");
 
+    // an accepted ALLOCATE_PAYLOAD that keeps the PBN changes nothing, so the
+    // walks keep their period
+    allocate_pbn(14, 80);
+    next_walk(100000, next);
+    check(next == at + 90000 + 3841, $sformatf("walk %0d cycles after the last, expected 93,841, after an ALLOCATE_PAYLOAD that keeps the PBN",
+                                               next - at));
+    at = next;
+
     // a change in mid-walk abandons it, the unit reached before still gets its verdict
     next_walk(100000, at);
     wait_cycle(at + 5 * 256 + 1);
