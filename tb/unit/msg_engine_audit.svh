@@ -209,6 +209,10 @@
     expect_walk_after(settle_write_cycle, "walk after a rewrite of AUDIT_SETTLE", at);
     wait_cycle(at + 6);
     check_walk(at, 1, "walk after a rewrite of AUDIT_SETTLE");
+    write_settle(2);
+    next_walk(190000, at);
+    check(at >= settle_write_cycle + 180000 && at <= settle_write_cycle + 180003,
+          $sformatf("walk %0d cycles after AUDIT_SETTLE was written to 2, expected 180,000 to 180,003", at - settle_write_cycle));
     write_settle(0);
     reg_read32(16'h0648, value);
     check(value == 0, "AUDIT_SETTLE 0");
@@ -273,7 +277,12 @@
     next_walk(100000, at);
     next_walk(100000, next);
     check(next == at + 90000 + 3841, $sformatf("walks %0d cycles apart, expected 93,841", next - at));
-    wait_cycle(next + 16 * 256);
+    // register accesses never hold a walk up
+    while (cycle < next + 16 * 256) begin
+      logic [31:0] value;
+      reg_read32(16'h0648, value);
+      reg_write32(16'h0634, 32'h0100);
+    end
     check_walk(next, 16, "periodic walk");
 
     pulse_hold_changed(change);
@@ -293,6 +302,14 @@
     wait_cycle(at + 16 * 256);
     expect_verdict(13, 4, 5, 4, "after a PBN change");
 
+    // a refused ALLOCATE_PAYLOAD writes nothing, so the walks keep their period
+    allocate_pbn(20, 65535);
+    allocate_pbn(64, 10);
+    next_walk(100000, next);
+    check(next == at + 90000 + 3841, $sformatf("walk %0d cycles after the last, expected 93,841, after refused ALLOCATE_PAYLOADs",
+                                               next - at));
+    at = next;
+
     // an accepted ALLOCATE_PAYLOAD that keeps the PBN changes nothing, so the
     // walks keep their period
     allocate_pbn(14, 80);
@@ -300,6 +317,16 @@
     check(next == at + 90000 + 3841, $sformatf("walk %0d cycles after the last, expected 93,841, after an ALLOCATE_PAYLOAD that keeps the PBN",
                                                next - at));
     at = next;
+
+    // a clear sweeps the store and restarts at the end of the sweep
+    wait_cycle(at + 16 * 256);
+    request_end = cycle;
+    transaction(route_to(1, 0, 0), '{8'h14}, "CLEAR_PAYLOAD_ID_TABLE alone");
+    next_walk(100000, at);
+    check(at >= request_end + 90064 && at <= down_rep_set_cycle + 90000 + 64 + 13,
+          $sformatf("walk %0d cycles after the CLEAR_PAYLOAD_ID_TABLE reply was posted", at - down_rep_set_cycle));
+    wait_cycle(at + 16 * 256);
+    expect_verdict(13, 5, 5, 0, "ID 14 after CLEAR_PAYLOAD_ID_TABLE");
 
     // a change in mid-walk abandons it, the unit reached before still gets its verdict
     next_walk(100000, at);
