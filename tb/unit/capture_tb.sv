@@ -109,10 +109,9 @@ module capture_tb;
         && u_dut.g_port[3].u_port.row_store != '0) markers_waited++;
   end
 
-  // register access
-  task automatic reg_access(input logic write, input logic [15:0] addr, input logic [31:0] data,
-                            output logic [31:0] rdata, output logic err);
-    @(negedge clk_core);
+  // register access; a request driven at once starts in the current cycle
+  task automatic reg_request(input logic write, input logic [15:0] addr, input logic [31:0] data,
+                             output logic [31:0] rdata, output logic err);
     reg_req   = 1'b1;
     reg_write = write;
     reg_addr  = addr;
@@ -129,6 +128,12 @@ module capture_tb;
     end
     rdata = reg_rdata;
     err   = reg_err;
+  endtask
+
+  task automatic reg_access(input logic write, input logic [15:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, output logic err);
+    @(negedge clk_core);
+    reg_request(write, addr, data, rdata, err);
   endtask
 
   task automatic reg_set(input logic [15:0] addr, input logic [31:0] data);
@@ -429,6 +434,22 @@ module capture_tb;
     logic [31:0] status;
     reg_set(CAP_CONTROL, 32'h2);
     wait_done(100, status);
+  endtask
+
+  // a core reset of 64 cycles with CRC strobes of crc in it, then an access
+  // in the first cycle after it
+  task automatic reset_then_access(input logic write, input logic [15:0] addr, input logic [31:0] data,
+                                   input logic [15:0] crc, output logic [31:0] rdata);
+    logic err;
+    @(negedge clk_core);
+    rst_core = 1'b1;
+    ev_crc = crc;
+    repeat (40) @(negedge clk_core);
+    ev_crc = '0;
+    repeat (24) @(negedge clk_core);
+    rst_core = 1'b0;
+    reg_request(write, addr, data, rdata, err);
+    check(!err, $sformatf("access to %h in the first cycle after a reset answered with status 1", addr));
   endtask
 
   task automatic streams_off();
@@ -865,49 +886,19 @@ module capture_tb;
 
     // test 10: core reset in a source 5 capture, accesses in the first cycle after it
     begin
-      bit acked;
       int first;
       reset_model();
       reg_set(CAP_TRIGGER_SET, 32'h0000_0002);
       reg_set(CAP_CONTROL, 32'h9);
       #3000000;
-      @(negedge clk_core);
-      rst_core = 1'b1;
-      ev_crc = 16'h0002;
-      repeat (40) @(negedge clk_core);
-      ev_crc = '0;
-      repeat (24) @(negedge clk_core);
-      rst_core  = 1'b0;
-      reg_req   = 1'b1;
-      reg_write = 1'b0;
-      reg_addr  = CAP_TRIGGER_SET;
-      @(negedge clk_core);
-      reg_req = 1'b0;
-      acked = 1'b0;
-      for (int i = 0; i < 16 && !acked; i++) begin
-        if (reg_ack) begin
-          acked = 1'b1;
-          check(!reg_err && reg_rdata == 0, $sformatf("t10 CAP_TRIGGER_SET in the first cycle: err %b, %h", reg_err,
-                                                      reg_rdata));
-        end else @(negedge clk_core);
-      end
-      check(acked, "t10 no answer in the first cycle after the reset");
+      reset_then_access(1'b0, CAP_TRIGGER_SET, 32'h0, 16'h0002, value);
+      check(value == 0, $sformatf("t10 CAP_TRIGGER_SET in the first cycle after the reset %h", value));
       reg_get(CAP_TRIGGER_UNITS, value);
       check(value == 0, $sformatf("t10 units after the reset %h", value));
       reg_get(CAP_STATUS, status);
       check(status == 0, $sformatf("t10 status after the reset %h", status));
 
-      @(negedge clk_core);
-      rst_core = 1'b1;
-      repeat (64) @(negedge clk_core);
-      rst_core  = 1'b0;
-      reg_req   = 1'b1;
-      reg_write = 1'b1;
-      reg_addr  = CAP_TRIGGER_SET;
-      reg_wdata = 32'h0000_0010;
-      @(negedge clk_core);
-      reg_req = 1'b0;
-      repeat (16) @(negedge clk_core);
+      reset_then_access(1'b1, CAP_TRIGGER_SET, 32'h0000_0010, 16'h0000, value);
       reg_get(CAP_TRIGGER_SET, value);
       check(value == 32'h0000_0010, $sformatf("t10 set written in the first cycle reads %h", value));
       reg_get(CAP_TRIGGER_UNITS, value);
@@ -919,6 +910,8 @@ module capture_tb;
       repeat (10) @(negedge clk_core);
       expect_trigger(1'b1, 16'h0010, "t10 trigger after the resets");
       end_capture();
+      reset_then_access(1'b0, CAP_TRIGGER_UNITS, 32'h0, 16'h0010, value);
+      check(value == 0, $sformatf("t10 CAP_TRIGGER_UNITS in the first cycle after a reset %h", value));
       $display("t10 source 5 resets done");
     end
 
