@@ -154,9 +154,8 @@ module msg_audit (
   end
 
   // restart, a cycle after any change
-  // the prescaler starts at 1 in the cycle after the restart, so that with
-  // the registered terminal flags unit 0 is reached exactly
-  // 90,000 x AUDIT_SETTLE cycles after the restart cycle
+  // a clear restarts as its sweep begins too, so that no unit is judged on a
+  // half-swept store
   logic        restart, prescale_end, ms_one, walking, step_last, walk_start;
   logic [16:0] prescale;
   logic [11:0] ms_left;
@@ -164,10 +163,13 @@ module msg_audit (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) restart <= 1'b0;
-    else     restart <= act_seen || hold_seen || store_update || sweep_last || settle_write ||
+    else     restart <= act_seen || hold_seen || store_update || pbn_clear || sweep_last || settle_write ||
                         (audit_reach && audit_unit == 4'd15);
   end
 
+  // the prescaler is 1 in the cycle after the restart, so that with the
+  // registered terminal flags unit 0 is reached exactly 90,000 x AUDIT_SETTLE
+  // cycles after the restart cycle
   assign walk_start = prescale_end && ms_one && settle_on && !restart;
 
   always_ff @(posedge clk or posedge rst) begin
