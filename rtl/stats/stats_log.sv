@@ -210,10 +210,17 @@ module stats_log #(
   assign source = {{9'd0, audit_state}, audit_errors, {24'd0, head[71:64]}, head[63:32], head[31:0], lost,
                    {21'd0, count_1}, {24'd0, time_high}, time_now[31:0]};
 
+  // the log head leaves its block RAM late, so every other source is ored
+  // into a kept word first and the head meets it in the last LUTs
+  (* keep *) logic [31:0] word_other;
+
   always_comb begin
-    word = '0;
-    for (int k = 0; k < KINDS; k++) word = word | (kind_1[k] ? source[k] : 32'd0);
-    if (!head_valid_1 && kind_1[6:4] != '0) word = '0;
+    word_other = '0;
+    for (int k = 0; k < KINDS; k++)
+      if (k < 4 || k > 6) word_other = word_other | (kind_1[k] ? source[k] : 32'd0);
+    word = word_other;
+    if (head_valid_1)
+      for (int k = 4; k <= 6; k++) word = word | (kind_1[k] ? source[k] : 32'd0);
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
