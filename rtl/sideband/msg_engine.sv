@@ -342,7 +342,7 @@ module msg_engine (
     .request_address, .request_data,
     .topology_word(topology_b_word), .topology_rdata(topology_b_rdata),
     .reply_read_address, .reply_read_data,
-    .pbn_write, .pbn_write_id, .pbn_write_value, .pbn_clear
+    .pbn_change(pbn_write), .pbn_write_id, .pbn_write_value, .pbn_clear
   );
 
   // slot-count audit

@@ -26,7 +26,7 @@ module msg_execute (
   input  logic [9:0]  reply_read_address,
   output logic [7:0]  reply_read_data,
 
-  output logic        pbn_write,
+  output logic        pbn_change,
   output logic [5:0]  pbn_write_id,
   output logic [15:0] pbn_write_value,
   output logic        pbn_clear
@@ -192,8 +192,9 @@ module msg_execute (
 
   assign pbn_held = pbn_read_valid ? pbn_read : 16'd0;
 
-  // an accepted allocation is stored a cycle after its decision
-  logic pbn_write_used;
+  // an accepted allocation is stored a cycle after its decision, and flagged
+  // to the audit when it changes the PBN
+  logic pbn_write, pbn_write_used;
 
   always_ff @(posedge clk) begin
     if (pbn_write) pbn_table[pbn_write_id] <= pbn_write_value;
@@ -255,6 +256,7 @@ module msg_execute (
       pbn_write_id         <= '0;
       pbn_write_value      <= '0;
       pbn_clear            <= 1'b0;
+      pbn_change           <= 1'b0;
       vcid                 <= '0;
       vcid_bad             <= 1'b0;
       pbn_new              <= '0;
@@ -278,6 +280,7 @@ module msg_execute (
       body_error   <= 1'b0;
       pbn_write    <= 1'b0;
       pbn_clear    <= 1'b0;
+      pbn_change   <= 1'b0;
 
       if (pbn_write) pbn_valid[pbn_write_id] <= pbn_write_used;
 
@@ -599,6 +602,7 @@ module msg_execute (
             state  <= enter(E_NAK);
           end else begin
             pbn_write       <= 1'b1;
+            pbn_change      <= increase != '0;
             pbn_write_used  <= (pbn_new != 16'd0);
             pbn_write_id    <= vcid;
             pbn_write_value <= pbn_new;
