@@ -1096,7 +1096,7 @@ module stats_log_tb;
 
   // every verdict, the counts, and an unchanged entry neither logged nor counted
   task automatic test_audit_changes();
-    int plan [22][4];
+    int plan [25][4];
     longint request_tick;
     int logged;
     write_reg(STAT_CONTROL, 32'h7, request_tick);
@@ -1104,16 +1104,18 @@ module stats_log_tb;
     plan = '{'{3, 0, 0, 0}, '{7, 0, 0, 0}, '{15, 0, 0, 0}, '{0, 0, 0, 0},
              '{3, 3, 2, 5}, '{3, 3, 2, 5}, '{3, 3, 3, 5}, '{3, 2, 5, 5}, '{3, 4, 9, 5}, '{3, 5, 9, 0},
              '{3, 1, 9, 0}, '{3, 0, 0, 0}, '{3, 0, 0, 0}, '{3, 5, 4, 0}, '{3, 5, 4, 0}, '{7, 0, 0, 0},
-             '{15, 3, 63, 64}, '{0, 4, 63, 1}, '{0, 5, 63, 0}, '{0, 5, 63, 0}, '{9, 2, 1, 1}, '{9, 2, 1, 2}};
+             '{15, 3, 63, 64}, '{0, 4, 63, 1}, '{0, 5, 63, 0}, '{0, 5, 63, 0}, '{9, 2, 1, 1}, '{9, 2, 1, 2},
+             '{9, 5, 4, 0}, '{9, 1, 4, 0}, '{9, 5, 4, 0}};
     logged = audit_logged;
     foreach (plan[i]) plan_verdict(-1, plan[i][0], 3'(plan[i][1]), 6'(plan[i][2]), 7'(plan[i][3]));
     audit_quiet();
     idle(20);
     drain(1'b0);
     check(expected.size() == 0, "audit events missing");
-    check(audit_logged - logged >= 14, $sformatf("%0d audit events logged", audit_logged - logged));
+    check(audit_logged - logged >= 17, $sformatf("%0d audit events logged", audit_logged - logged));
     expect_states("after every verdict");
-    expect_audit_errors(6, "after every verdict");
+    // a standing error is counted again after a hold
+    expect_audit_errors(8, "after every verdict");
     expect_count_lost(0, 0, "after every verdict");
   endtask
 
