@@ -2388,7 +2388,7 @@ mismatch) and sources 3 and 4 the demux strobes ``link_down_start`` and
 cycle ``t`` fires the trigger in cycle ``t + 1``. A stream unit's CRC strobe
 is the cycle whose CRC-error entry (event ``0x10``) has time ``t``, so the
 trigger is one cycle after the event 0x10 that causes it and two cycles before
-its own event ``0x30``. The strobe comes @@D@@ core cycles after the core word
+its own event ``0x30``. The strobe comes 24 core cycles after the core word
 that holds the frame's last CRC byte reaches the engine's transport input
 while the engine's buffer is empty, and later by the words that wait in the
 buffer (see Throughput). A strobe counts from the third core cycle after the

@@ -141,7 +141,7 @@ module moreen_top (
   // the statistics unit
   logic [3:0] audit_unit, verdict_unit;
   logic [5:0] audit_payload_id, audit_slot_count, verdict_allocated;
-  logic       audit_held, hold_changed, verdict_valid;
+  logic       audit_reach, audit_held, hold_changed, verdict_valid;
   logic [2:0] verdict_code;
   logic [6:0] verdict_required;
 
@@ -158,7 +158,7 @@ module moreen_top (
     .event_up_valid(event_valid[6]), .event_up_code(event_code[8*6 +: 8]), .event_up_data(event_data[24*6 +: 24]),
     .event_error_valid(event_valid[7]), .event_error_code(event_code[8*7 +: 8]),
     .event_error_data(event_data[24*7 +: 24]),
-    .audit_unit, .audit_reach(), .audit_payload_id, .audit_slot_count, .audit_held, .hold_changed,
+    .audit_unit, .audit_reach, .audit_payload_id, .audit_slot_count, .audit_held, .hold_changed,
     .verdict_valid, .verdict_unit, .verdict_code, .verdict_allocated, .verdict_required,
     .reg_req(core_reg_req[2]), .reg_write(core_reg_write[2]), .reg_addr(core_reg_addr[2]),
     .reg_wdata(core_reg_wdata[2]), .reg_ack(engine_reg_ack), .reg_err(engine_reg_err),
@@ -180,7 +180,7 @@ module moreen_top (
     .alloc_valid, .alloc_id, .alloc_start, .alloc_count, .alloc_done, .alloc_rejected, .act_switch,
     .pending_id_slot, .pending_id, .link_down_start,
     .unit_payload_id, .unit_slot_count, .unit_tp,
-    .audit_unit, .audit_payload_id, .audit_slot_count, .audit_held, .hold_changed,
+    .audit_unit, .audit_reach, .audit_payload_id, .audit_slot_count, .audit_held, .hold_changed,
     .stat_snapshot, .stat_clear,
     .event_valid(event_valid[4:0]), .event_code(event_code[39:0]), .event_data(event_data[119:0]),
     .reg_req(core_reg_req[3]), .reg_write(core_reg_write[3]), .reg_addr(core_reg_addr[3]),

@@ -31,6 +31,7 @@ module transport #(
   output logic [95:0]            unit_slot_count,
 
   input  logic [3:0]             audit_unit,
+  input  logic                   audit_reach,
   output logic [5:0]             audit_payload_id,
   output logic [5:0]             audit_slot_count,
   output logic                   audit_held,
@@ -81,6 +82,7 @@ module transport #(
     .unit_payload_id   (unit_payload_id),
     .unit_slot_count   (unit_slot_count),
     .audit_unit        (audit_unit),
+    .audit_reach       (audit_reach),
     .audit_payload_id  (audit_payload_id),
     .audit_slot_count  (audit_slot_count),
     .audit_held        (audit_held),

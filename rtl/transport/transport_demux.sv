@@ -29,6 +29,7 @@ module transport_demux #(
   output logic [95:0]         unit_slot_count,
 
   input  logic [3:0]          audit_unit,
+  input  logic                audit_reach,
   output logic [5:0]          audit_payload_id,
   output logic [5:0]          audit_slot_count,
   output logic                audit_held,
@@ -218,26 +219,36 @@ module transport_demux #(
   // the hold collects the changed units from the start of a link-down period
   // until the first word after the relock enters the lookup, because the
   // source may have switched tables unseen at any point in between
+  // the audit is told of a change of the mask in the cycle that shows it,
+  // from the next value, so that no copy of the mask is kept
   logic        down_window;
-  logic [15:0] hold;
+  logic [15:0] hold, hold_next;
+
+  always_comb begin
+    hold_next = hold;
+    if (switch_now)                   hold_next = '0;
+    else if (in_loss || down_window)  hold_next = hold | changed;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      down_window <= 1'b0;
-      hold        <= '0;
-    end else if (switch_now) begin
-      hold <= '0;
+      down_window  <= 1'b0;
+      hold         <= '0;
+      hold_changed <= 1'b0;
     end else begin
-      if (in_loss)                    down_window <= 1'b1;
-      else if (in_valid)              down_window <= 1'b0;
-      if (in_loss || down_window)     hold <= hold | changed;
+      hold         <= hold_next;
+      hold_changed <= hold_next != hold;
+      if (!switch_now) begin
+        if (in_loss)         down_window <= 1'b1;
+        else if (in_valid)   down_window <= 1'b0;
+      end
     end
   end
 
   // unit picked for the slot-count audit
   transport_audit u_audit (
-    .clk, .rst, .audit_unit, .unit_id(active_unit_id), .unit_count(active_unit_count), .hold,
-    .audit_payload_id, .audit_slot_count, .audit_held, .hold_changed
+    .clk, .rst, .audit_unit, .audit_reach, .unit_id(active_unit_id), .unit_count(active_unit_count), .hold,
+    .audit_payload_id, .audit_slot_count, .audit_held
   );
 
   // broadcast register

@@ -66,6 +66,7 @@ module transport_demux_tb;
     .unit_payload_id   (unit_payload_id),
     .unit_slot_count   (unit_slot_count),
     .audit_unit        (audit_unit),
+    .audit_reach       (1'b1),
     .audit_payload_id  (audit_payload_id),
     .audit_slot_count  (audit_slot_count),
     .audit_held        (audit_held),
@@ -99,9 +100,9 @@ module transport_demux_tb;
 
   int cycle;
 
-  // audit selection: the unit of cycle r picks the active table entry and
-  // hold bit of cycle r + 1, shown in cycle r + 2; hold_changed follows every
-  // change of the hold mask within two cycles
+  // audit selection: the unit of cycle r, with the reach strobe held high,
+  // picks the active table entry and hold bit of cycle r + 1, shown in cycle
+  // r + 2; hold_changed follows every change of the hold mask within two cycles
   logic [3:0]  audit_unit_q;
   logic [12:0] selection_expected;
   int          selection_primed = 0;
