@@ -7,7 +7,9 @@ it. Rows R1 to R10 are the findings of the review of the architecture, and
 rows S1 to S6 the cases of a second reading of the plan. Rows P1 to P12 are
 faults that the place-and-route runs and the routed budgets of the complete
 image showed, and rows T1 to T3 gaps in the tests that planted faults of the
-fault table showed, each of which passed every check before. The interface manual
+fault table showed, each of which passed every check before. Rows L1 to L5
+are the findings of the review of the later change, the CRC-set trigger and
+the slot-count audit. The interface manual
 gives the rules and derivations behind each fix. A tb test belongs to the
 top-level testbench and is run from its CI or release list, a unit testbench
 is run by the unit runner, and their results are kept with the run records.
@@ -235,6 +237,40 @@ T3    A QUERY_PAYLOAD reply that kept     medium    The engine testbench sends  
       short reply passed, because every             after ENUM_PATH_RESOURCES of      ``requests``
       query followed a reply for the                port 2.
       same port.
+L1    A source deletes ID 1 by            high      The audit judges only a state     tb tests
+      ALLOCATE_PAYLOAD PBN 0, turns its             that has stood for AUDIT_SETTLE   ``audit_source_orders_gaps``
+      pipe off and sends ACT about 18 ms            ms of event time, 100 ms by       (no error) and
+      later. A walk 1 ms after the PBN              default and up to 4,095 ms.       ``audit_source_orders_errors``
+      change finds unit 0 on 20 slots                                                 (the predicted errors), both
+      with PBN 0 and counts an error                                                  message orders; engine unit
+      that the source did not make.                                                   testbench (settle and walk
+                                                                                      timing)
+L2    The audit as planned needs about    high      The store, divider, timer and     per-unit table of the release
+      300 LUT4, against the statistics              walk sit beside the PBN table in  run beside the release 1.0
+      unit's bar of 194.                            the message engine and the        figures
+                                                    selection beside the demux, so
+                                                    the statistics unit keeps only
+                                                    the entries, the count and the
+                                                    event.
+L3    Unit 0 is deleted and a link-down   medium    The demux presents its hold       tb test ``audit_link_down_act``
+      cuts the ACT run, so unit 0 enters            mask, a held unit gets the
+      the hold mask with no switch, and             verdict held and no error, and a
+      the walk reports no PBN for a                 change of the mask restarts the
+      state that the image made.                    settle.
+L4    A core reset clears the engine's    medium    A sweep clears the store after    tb test ``audit_core_reset``
+      PBNs, but the required-count store            every core reset and on           (core reset in mid-traffic and
+      in LUT RAM keeps 20 for ID 1, so a            CLEAR_PAYLOAD_ID_TABLE, and the   CLEAR_PAYLOAD_ID_TABLE, each
+      re-plugged source on 30 slots is              walk waits for it.                followed by slots with no PBN,
+      called over-allocated while                                                     AUDIT_STATE of every unit
+      QUERY_PAYLOAD answers PBN 0.                                                    after the reset); engine unit
+                                                                                      testbench
+L5    Verdicts of an abandoned walk are   medium    Each verdict is committed as the  tb test ``audit_walk_events``
+      already logged, two bits code no              walk reaches it and a change      (a PBN change in mid-walk,
+      state for a unit with no payload              restarts the settle, the verdict  sixteen under-allocated units
+      or a held unit, and sixteen error             has three bits, an entry is       right after a link-down with
+      events in a row after a burst of              counted and logged only when it   EVENT_LOST 0); statistics unit
+      link-down events overflow the log             changes, and the walk reaches     testbench
+      queue.                                        one unit in 256 core cycles.
 ====  ==================================  ========  ================================  ==============================
 
 Model-derived tests
