@@ -1,5 +1,6 @@
 #pragma once
 
+#include "moreen/audit.hpp"
 #include "moreen/crc.hpp"
 #include "moreen/link.hpp"
 #include "moreen/mst.hpp"
