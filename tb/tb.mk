@@ -6,7 +6,7 @@ NETLIST     ?= $(TB_BUILD)/gate/moreen_top_syn.v
 
 ECP5_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 TB_SOURCES  := tb/sdram_x16.sv tb/usb_bridge.sv tb/tb_top.sv
-TB_CPP      := tb/tb_model.cpp tb/tb_transport.cpp $(wildcard tb/tb_source.cpp)
+TB_CPP      := tb/tb_model.cpp tb/tb_transport.cpp $(wildcard tb/tb_source.cpp) $(wildcard tb/tb_audit.cpp)
 TB_DEPENDS  := $(TB_SOURCES) $(wildcard tb/*.svh) $(TB_CPP) $(ECP5_MODELS) $(MODEL_LIB)
 
 # probes into units that the top level instantiates; a test that needs a
@@ -16,7 +16,8 @@ TB_DEFINES  := $(if $(findstring stream_block,$(TOP_TEXT)),-DTB_STREAM_PROBES) \
                $(if $(findstring alloc_done,$(TOP_TEXT)),-DTB_DEMUX_PROBES) \
                $(if $(and $(findstring stream_block,$(TOP_TEXT)),$(findstring capture u_capture,$(TOP_TEXT)),$(findstring msg_engine u_engine,$(TOP_TEXT))),-DTB_MEMORY_PROBES) \
                $(if $(and $(wildcard tb/tb_tests_link.svh),$(findstring lock_event,$(shell cat rtl/link/link_rx.sv))),-DTB_LINK_TESTS) \
-               $(if $(and $(wildcard tb/tb_control.svh),$(wildcard tb/tb_source.cpp)),-DTB_CONTROL_TESTS)
+               $(if $(and $(wildcard tb/tb_control.svh),$(wildcard tb/tb_source.cpp)),-DTB_CONTROL_TESTS) \
+               $(if $(wildcard rtl/sideband/msg_audit.sv),-DTB_AUDIT_PROBES)
 SIM_DIR     := $(TB_BUILD)/obj
 
 # the placeholder top stands in while the real top is being written

@@ -513,8 +513,8 @@
     #(20000000);
     wait_register(CLOCK_STATUS, 32'h7, 32'h7, 200.0, waited);
     wait_register(SDRAM_STATUS, 32'h1, 32'h1, 600.0, waited);
-    reg_read(16'h072C, value, access_status);
-    if (access_status != 1) error($sformatf("register 072C of no register answered status %0d", access_status));
+    reg_read(16'h0734, value, access_status);
+    if (access_status != 1) error($sformatf("register 0734 of no register answered status %0d", access_status));
 
     // one-shot, no trigger comes before the stop
     batch_writes('{wr(CAP_START, 32'h1000), wr(CAP_END, 32'h2000), wr(CAP_SELECT, 32'h0001)});

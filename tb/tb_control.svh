@@ -681,8 +681,8 @@
     batch('{rd(UP_ADDRESS), rd(TOPOLOGY_ADDRESS), rd(REPLY_TIME_MAX)}, words);
     if (words.size() != 3 || words[0] != 'h24 || words[1] != 'h0ABC || words[2] != 0)
       error($sformatf("UP_ADDRESS, TOPOLOGY_ADDRESS and REPLY_TIME_MAX read %p", words));
-    reg_read(16'h0648, value, status);
-    if (status != 1) error($sformatf("register 0648 of no register answered status %0d", status));
+    reg_read(16'h064C, value, status);
+    if (status != 1) error($sformatf("register 064C of no register answered status %0d", status));
     reg_read(16'h0214, value, status);
     if (status != 1) error($sformatf("register 0214 of no register answered status %0d", status));
 

@@ -826,7 +826,11 @@
                         "late_switch", "back_to_back_act", "write_in_mtp", "stale_updated", "dpcd_data_alloc_burst", "capture_2gbps",
                         "enumerate_topology"};
     foreach (names[i]) if (names[i] == name) return 1;
+`ifdef TB_CONTROL_TESTS
+    return audit_test(name);
+`else
     return 0;
+`endif
   endfunction
 
   task automatic run_test();
@@ -884,11 +888,15 @@
       "dpcd_registers":
         run_control_test(test_name);
       "control_cases": run_control_cases();
+      "audit_source_orders", "audit_link_down_act", "audit_core_reset", "audit_walk_events", "audit_counting",
+      "audit_register_resets", "crc_trigger", "crc_trigger_resets":
+        run_audit_test(test_name);
 `else
       "enumerate_topology", "reply_timing", "sb_reply_poll_and_irq", "sb_unread_down_rep", "ack_after_copy",
       "repeated_request", "repeated_clear", "second_reply_held", "three_requests", "lost_irq_frame",
       "two_announcements", "irq_recovery_bound", "link_address_reply", "control_source_check", "control_core_isa",
-      "dpcd_registers", "control_cases":
+      "dpcd_registers", "control_cases", "audit_source_orders", "audit_link_down_act", "audit_core_reset",
+      "audit_walk_events", "audit_counting", "audit_register_resets", "crc_trigger", "crc_trigger_resets":
         error("the control tests were not built");
 `endif
       default: error($sformatf("unknown test %s", test_name));

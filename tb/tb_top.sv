@@ -721,6 +721,7 @@ module tb_top;
 `ifdef GATE_LEVEL
 `undef TB_LINK_TESTS
 `undef TB_MEMORY_PROBES
+`undef TB_AUDIT_PROBES
 `endif
   `include "tb_tests.svh"
   `include "tb_transport.svh"
@@ -731,6 +732,7 @@ module tb_top;
 `endif
 `ifdef TB_CONTROL_TESTS
   `include "tb_control.svh"
+  `include "tb_audit.svh"
 `endif
 
   // run

@@ -74,9 +74,21 @@ void SlotAudit::sweep_end(uint64_t restart) { push({restart, Kind::restart, 0, 0
 
 void SlotAudit::clear_store(uint64_t cycle) { push({cycle, Kind::clear_store, 0, 0, 0}); }
 
-void SlotAudit::store_write(uint64_t cycle, unsigned id, uint32_t pbn, uint64_t restart) {
+void SlotAudit::restart(uint64_t cycle) { push({cycle, Kind::restart, 0, 0, 0}); }
+
+void SlotAudit::store_value(uint64_t cycle, unsigned id, uint32_t pbn) {
   if (id == 0 || id >= kAuditIds) throw std::invalid_argument("store write of an ID outside 1 to 63");
   push({cycle, Kind::store, id, required_slots(pbn), 0});
+}
+
+void SlotAudit::hold_value(uint64_t cycle, uint16_t mask) { push({cycle, Kind::hold, 0, mask, 0}); }
+
+void SlotAudit::settle_value(uint64_t cycle, unsigned milliseconds) {
+  push({cycle, Kind::settle, milliseconds & 0xFFFu, 0, 0});
+}
+
+void SlotAudit::store_write(uint64_t cycle, unsigned id, uint32_t pbn, uint64_t restart) {
+  store_value(cycle, id, pbn);
   push({restart, Kind::restart, 0, 0, 0});
 }
 
@@ -88,12 +100,12 @@ void SlotAudit::unit_state(uint64_t cycle, unsigned unit, unsigned id, unsigned 
 void SlotAudit::table_switch(uint64_t restart) { push({restart, Kind::restart, 0, 0, 0}); }
 
 void SlotAudit::hold_mask(uint64_t cycle, uint16_t mask, uint64_t restart) {
-  push({cycle, Kind::hold, 0, mask, 0});
+  hold_value(cycle, mask);
   push({restart, Kind::restart, 0, 0, 0});
 }
 
 void SlotAudit::settle(uint64_t cycle, unsigned milliseconds, uint64_t restart) {
-  push({cycle, Kind::settle, milliseconds & 0xFFFu, 0, 0});
+  settle_value(cycle, milliseconds);
   push({restart, Kind::restart, 0, 0, 0});
 }
 
@@ -145,6 +157,11 @@ AuditEntry SlotAudit::judge_unit(const State& state, unsigned unit) const {
 
 uint64_t SlotAudit::next_reach() const {
   return walk_due_ ? walk_start_ + kAuditUnitPace * next_unit_ : std::numeric_limits<uint64_t>::max();
+}
+
+uint64_t SlotAudit::walk_end() const {
+  return walk_due_ ? walk_start_ + kAuditUnitPace * (kAuditUnits - 1) + kAuditCommitDelay
+                   : std::numeric_limits<uint64_t>::max();
 }
 
 bool SlotAudit::next_commit(uint64_t until, AuditCommit& commit) {

@@ -73,6 +73,12 @@ class SlotAudit {
   void snapshot(uint64_t cycle);
   void clear_counters(uint64_t cycle);
 
+  // the same changes with their restarts given apart, as a testbench taps them
+  void restart(uint64_t cycle);
+  void store_value(uint64_t cycle, unsigned id, uint32_t pbn);
+  void hold_value(uint64_t cycle, uint16_t mask);
+  void settle_value(uint64_t cycle, unsigned milliseconds);
+
   // the next commit at or before `until`, evaluated but not yet applied
   bool next_commit(uint64_t until, AuditCommit& commit);
   // apply the commit with the entry that the image chose (entry or alternative)
@@ -80,6 +86,8 @@ class SlotAudit {
 
   // next reach after the inputs so far, or UINT64_MAX when no walk is due
   uint64_t next_reach() const;
+  // commit of unit 15 in the walk that is due, or UINT64_MAX
+  uint64_t walk_end() const;
 
   const AuditEntry& entry(unsigned unit) const { return entries_.at(unit); }
   uint64_t errors() const { return errors_; }

@@ -23,7 +23,7 @@ A probe on the transport inputs of all sixteen stream units checks every core wo
 | `stale_updated` | Table updated reads 1 only once the pending table holds the last write, and ACT handled reads 0 from an allocation write to the next switch. The clear bits of PAYLOAD_TABLE_UPDATE_STATUS are checked as well. |
 | `dpcd_data_alloc_burst` | Runs of allocations written through DPCD_DATA, a count alone or a whole write each, from the host and from a short program that the host loads into the control core. The host's writes of 0x001C2 reach the message engine about 127 core cycles apart, which the demux keeps up with, and the core's about 61 apart, which it does not. Every allocation must land and be counted in ALLOC_WRITES or ALLOC_ERRORS, the pending table must match the model, table updated must read 1 within 70 core cycles of the last write's answer, and each write of 0x001C2 must be answered within 7 core cycles of the last report before its answer. |
 | `capture_2gbps` | Units 0 to 4 deliver 2.005 Gb/s of 9-bit symbols into a one-shot capture while the host reads the committed words at 30 MB/s on average. The records must match a packing of the model's stream symbols bit for bit, with no record dropped. The SDRAM must be busy in at most 70 % of its cycles, counted at the parts' pins from the first capture write to the last. A busy cycle carries a command, lies in its tRCD, tRP, tRFC or burst, or carries read data. The short form fills 24,576 words and the full form 13,107,200 words (50 MB, about 206 ms). |
-| `capture_controls` | The capture's controls with no stream running. A one-shot armed on each event source (FS, CRC error, link-down, ACT) must show armed and end done on a stop, with no trigger, record or dropped symbol. A ring must end done on a stop, and on a forced trigger with CAP_POST 0 must show triggered with CAP_TRIGGER_POINTER at CAP_START. An sdram reset must end an armed one-shot as done, and an arm with a forced trigger must run again once SDRAM is initialized. A read of 0x072C must answer status 1. |
+| `capture_controls` | The capture's controls with no stream running. A one-shot armed on each event source (FS, CRC error, link-down, ACT) must show armed and end done on a stop, with no trigger, record or dropped symbol. A ring must end done on a stop, and on a forced trigger with CAP_POST 0 must show triggered with CAP_TRIGGER_POINTER at CAP_START. An sdram reset must end an armed one-shot as done, and an arm with a forced trigger must run again once SDRAM is initialized. A read of 0x0734, the first address after CAP_TRIGGER_UNITS, must answer status 1. |
 | `link_realign_two_failures`, `link_idle_return` | Tests of the link receiver's retries and of idle blocks, hooked in when the receiver has its event outputs. |
 
 The model gives a unit the geometry of each stream that replaces its own at a switch, with checks on and no interval windows. The streams of `full_rate_16` and `full_rate_63` therefore start at once on the source (they have no slots until the first switch), so the units keep their windows, wrong sizes and disabled checks. The other tests program each unit with its streams' own geometry.
@@ -67,7 +67,7 @@ SINK_STATUS must read their values, the GUID bytes must show node 0's record
 as written through TOPOLOGY_DATA and a DPCD write of them must reach the
 record, and the link configuration bytes must read back as written. Writes of
 0 and 2 to PAYLOAD_TABLE_UPDATE_STATUS, the read-back of UP_ADDRESS and
-TOPOLOGY_ADDRESS, a clear of REPLY_TIME_MAX, reads of 0x0648 and 0x0214
+TOPOLOGY_ADDRESS, a clear of REPLY_TIME_MAX, reads of 0x064C and 0x0214
 (status 1) and a post of no bytes through UP_CONTROL, which UP_STATUS must show
 refused, complete it.
 
