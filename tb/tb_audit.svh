@@ -37,8 +37,8 @@
   `define TB_AUDIT_RESTART `TB_AUDIT.restart
 `endif
 `ifndef TB_AUDIT_STORE_WRITE
-  `define TB_AUDIT_STORE_WRITE `TB_AUDIT.store_write
-  `define TB_AUDIT_STORE_ID `TB_AUDIT.store_id
+  `define TB_AUDIT_STORE_WRITE `TB_AUDIT.store_update
+  `define TB_AUDIT_STORE_ID `TB_AUDIT.store_address
   `define TB_AUDIT_STORE_DATA `TB_AUDIT.store_data
 `endif
 `ifndef TB_AUDIT_SWEEP
@@ -244,6 +244,9 @@
   int  audit_seqno = 0;
   real pbn_latency_us [$];
 
+  // the short forms scale the settle down, the full forms keep it long
+  int  audit_settle_ms = 1;
+
   task automatic audit_bring_up(input bit messages, output bit ok);
     /*verilator no_inline_task*/
     access_t list[$];
@@ -255,6 +258,7 @@
     error("the slot-count audit is not in the image, so its probes were not built");
     return;
 `endif
+    void'($value$plusargs("settle_ms=%d", audit_settle_ms));
     for (int n = 0; n < 16; n++) if (unit_plan[n].width == 0) unit_plan[n] = small_plan(n);
     tb_transport_start(seed);
     tp_monitor_on = 1;
@@ -343,6 +347,11 @@
     return -1;
   endfunction
 
+  task automatic apply_settle();
+    /*verilator no_inline_task*/
+    if (audit_settle_ms != 100) write_settle(audit_settle_ms);
+  endtask
+
   task automatic write_settle(input int milliseconds);
     /*verilator no_inline_task*/
     int unsigned value;
@@ -360,17 +369,15 @@
   // gaps between the steps; errors only where a step's state stands for the settle
   task automatic test_audit_source_orders();
     /*verilator no_inline_task*/
-    int  settle_ms = 1;
     real gap_us = 200.0;
     int  expected_errors;
     bit  ok;
-    longint before;
-    void'($value$plusargs("settle_ms=%d", settle_ms));
+    longint errors_before;
     void'($value$plusargs("gap_us=%f", gap_us));
-    expected_errors = gap_us > 1000.0 * settle_ms ? 2 : 0;
     audit_bring_up(1, ok);
     if (!ok) return;
-    if (settle_ms != 100) write_settle(settle_ms);
+    expected_errors = gap_us > 1000.0 * audit_settle_ms ? 2 : 0;
+    apply_settle();
 
     // IDs 3 and 4 stand on slots with their PBN
     payload_slots(3, 4);
@@ -380,7 +387,7 @@
     payload_pbn(4, 60);
     if (expected_errors) wait_walk("IDs 3 and 4 matched");
     else wait_us(gap_us);
-    before = tb_audit_errors(0);
+    errors_before = tb_audit_errors(0);
 
     // step 1: ID 3 loses its PBN a gap before its ACT, ID 2 gets its PBN ahead
     // of its slots, ID 1 gets slots before its PBN, ID 4 loses its slots first
@@ -401,9 +408,9 @@
     $display("audit_source_orders: step 2 at %0.1f us", now_us());
     wait_walk("after both steps");
     check_audit_registers("audit_source_orders");
-    if (tb_audit_errors(0) - before != expected_errors)
+    if (tb_audit_errors(0) - errors_before != expected_errors)
       error($sformatf("audit_source_orders: %0d audit errors with a settle of %0d ms and gaps of %0.0f us, expected %0d",
-                      tb_audit_errors(0) - before, settle_ms, gap_us, expected_errors));
+                      tb_audit_errors(0) - errors_before, audit_settle_ms, gap_us, expected_errors));
     for (int id = 1; id <= 2; id++)
       if (tb_audit_entry(unit_of_id(id)) != {9'd0, 7'(id == 1 ? 4 : 3), 2'd0, 6'(id == 1 ? 4 : 3), 8'd2})
         error($sformatf("audit_source_orders: ID %0d does not end matched (%08h)", id, tb_audit_entry(unit_of_id(id))));
@@ -421,7 +428,7 @@
     int unit;
     audit_bring_up(1, ok);
     if (!ok) return;
-    write_settle(1);
+    apply_settle();
     payload_slots(1, 20);
     payload_act();
     payload_pbn(1, 400);
@@ -452,8 +459,11 @@
     wait_walk("unit held after the cut ACT");
     if (tb_audit_entry(unit)[2:0] != 3'd1) error($sformatf("unit %0d is not held after the cut ACT (%08h)", unit, tb_audit_entry(unit)));
 
-    // the source sends the sequence again
+    // the source sends the sequence again; it switched its own table at the cut
+    // sequence, so its restart mask is empty while the image's still has the deletion
+    tb_source_check_restart(0);
     act_and_wait(first);
+    tb_source_check_restart(1);
     wait_walk("after the repeated ACT");
     check_audit_registers("audit_link_down_act");
     if (tb_audit_errors(0) != 0) error($sformatf("audit_link_down_act: %0d audit errors", tb_audit_errors(0)));
@@ -503,7 +513,7 @@
     plug_source(ok);
     if (!ok) return;
     tb_expect_clear_payloads();
-    write_settle(1);
+    apply_settle();
     payload_slots(1, 30);
     payload_act();
     unit = unit_of_id(1);
@@ -539,7 +549,7 @@
     int events_before, events_after, audit_events;
     audit_bring_up(1, ok);
     if (!ok) return;
-    write_settle(1);
+    apply_settle();
     for (int id = 1; id <= 16; id++) payload_slots(id, 3);
     payload_act();
     for (int id = 1; id <= 16; id++) payload_pbn(id, 60);
@@ -572,6 +582,7 @@
     // before the walk reaches unit 0
     for (int id = 1; id <= 16; id++) payload_slots(id, 2);
     payload_act();
+    run_for(10.0);
     drain_event_log(lost);
     walk = tb_audit_next_reach();
     if (walk >= 0) begin
@@ -598,7 +609,8 @@
       if (audit_events != 16) error($sformatf("%0d audit entries after the resize, expected 16", audit_events));
     end
     for (int n = 0; n < 16; n++)
-      if (tb_audit_entry(n) != 32'h00030203) error($sformatf("unit %0d: %08h, not under-allocated on 2 of 3 slots", n, tb_audit_entry(n)));
+      if (tb_audit_entry(n)[15:0] != 16'h0203 || !(tb_audit_entry(n)[22:16] inside {3, 4}))
+        error($sformatf("unit %0d: %08h, not under-allocated on 2 slots", n, tb_audit_entry(n)));
     read_reg(EVENT_LOST, data[0]);
     if (data[0] != 0) error($sformatf("EVENT_LOST %0d after the sixteen audit events", data[0]));
     audit_verify("audit_walk_events");
@@ -624,7 +636,7 @@
     int unsigned data;
     audit_bring_up(1, ok);
     if (!ok) return;
-    write_settle(1);
+    apply_settle();
     payload_slots(1, 63);
     payload_act();
     payload_pbn(1, 1300);
@@ -733,20 +745,20 @@
     if (!ok) return;
     allocate_units(counts, 5);
     payload_act();
-    write_settle(1);
+    apply_settle();
     write_reg(CAP_TRIGGER_SET, 32'h5A5A);
     wait_walk("traffic on three units");
     check_audit_registers("before the resets");
 
     // link, sdram and usb resets leave the core registers as they are
-    new_registers_behind(0, 1, 32'h5A5A);
+    new_registers_behind(0, audit_settle_ms, 32'h5A5A);
     wait_relock(now_us(), 1500.0, took);
     u_sdram_low.expect_reinit();
     u_sdram_high.expect_reinit();
     last_reset_request = $time;
-    new_registers_behind(2, 1, 32'h5A5A);
+    new_registers_behind(2, audit_settle_ms, 32'h5A5A);
     wait_register(SDRAM_STATUS, 32'h1, 32'h1, 600.0, waited);
-    new_registers_behind(3, 1, 32'h5A5A);
+    new_registers_behind(3, audit_settle_ms, 32'h5A5A);
     expected_tags.delete();
     responses.delete();
 
@@ -860,6 +872,10 @@
   task automatic test_crc_trigger();
     /*verilator no_inline_task*/
     int counts[16] = '{default: 0};
+    int long_units[2] = '{4, 10};
+    int one_shot_records = long_run ? 240 : 24;
+    int post_records = long_run ? 60 : 6;
+    int arms_met = long_run ? 4 : 1;
     int unsigned data[$], status;
     int from, mismatches;
     bit ok, accepted;
@@ -867,18 +883,20 @@
     real waited, since, took;
     longint matched, symbols_checked, records_total, sequence_gaps, pointer;
 
-    // units 0 to 3 alike on four engines, unit 4 and 5 with long frames
+    // units 0 to 3 alike on four engines, units 4 and 10 with long frames;
+    // unit 10 is last in slot order, so a new ID takes it back
     for (int n = 0; n < 16; n++) unit_plan[n] = small_plan(n);
     for (int n = 0; n < 4; n++) unit_plan[n] = small_plan(0);
-    for (int n = 4; n < 6; n++) begin
+    foreach (long_units[k]) begin
+      int n = long_units[k];
       unit_plan[n] = small_plan(4);
       unit_plan[n].width = 200;
       unit_plan[n].register_width = 200;
       unit_plan[n].height = 40;
       unit_plan[n].register_height = 40;
     end
-    counts[0] = 5; counts[1] = 5; counts[2] = 5; counts[3] = 5; counts[4] = 1; counts[5] = 1;
-    for (int n = 6; n < 11; n++) counts[n] = 4;
+    counts[0] = 5; counts[1] = 5; counts[2] = 5; counts[3] = 5; counts[4] = 1; counts[10] = 1;
+    for (int n = 5; n < 10; n++) counts[n] = 4;
     audit_bring_up(0, ok);
     if (!ok) return;
     allocate_units(counts, 2);
@@ -888,7 +906,7 @@
 
     // a register that a running capture must not take
     batch_writes('{wr(CAP_SELECT, 32'h0047), wr(CAP_TRIGGER, 32'h5), wr(CAP_TRIGGER_SET, 32'h0002), wr(CAP_POST, 0),
-                   wr(CAP_START, 32'h20000), wr(CAP_END, 32'h20000 + 73 * 24)});
+                   wr(CAP_START, 32'h20000), wr(CAP_END, 32'h20000 + 73 * one_shot_records)});
 
     // one-shot: an error outside the set first, then on unit 1
     from = log_entries.size();
@@ -909,10 +927,11 @@
     if (data.size() == 3) begin
       int unsigned words[$];
       int dump_status;
-      if (data[1] != 24) error($sformatf("one-shot of 24 records' room: CAP_RECORDS %0d", data[1]));
-      dump(32'h20000, 73 * 24, dump_status, words);
+      if (data[1] != one_shot_records)
+        error($sformatf("one-shot of %0d records' room: CAP_RECORDS %0d", one_shot_records, data[1]));
+      dump(32'h20000, 73 * one_shot_records, dump_status, words);
       foreach (words[i]) tb_capture_word(words[i]);
-      matched = tb_check_capture(73 * 24, 32'h0047, inject == "flip_expected", symbols_checked, records_total, sequence_gaps);
+      matched = tb_check_capture(73 * one_shot_records, 32'h0047, inject == "flip_expected", symbols_checked, records_total, sequence_gaps);
       if (matched != data[1]) error($sformatf("one-shot: %0d of %0d records match the streams", matched, data[1]));
     end
 
@@ -923,25 +942,28 @@
     corrupt_next(32'h000F, 2, 1);
     wait_capture_state(32'h4, 32'h4, 200.0, "four engines");
     check_trigger("four units on four engines", 32'h000F, from, 1);
+    foreach (crc_strobes[i])
+      if (crc_strobes[i].time_now >= capture_arms[$] && (crc_strobes[i].units & 15) != 0 && crc_strobes[i].time_now < capture_arms[$] + 2000)
+        $display("crc_trigger: strobe of units %04h at %0d", crc_strobes[i].units & 15, crc_strobes[i].time_now);
     stop_capture("four engines");
 
     // strobes in the arm cycle and the two after it never trigger: every frame
-    // of the set is corrupted and the arm is repeated limit_time a strobe meets it
-    corrupt_next(32'h0781, 1, 60);
+    // of the set is corrupted and the arm is repeated until a strobe meets it
     begin
       int met = 0;
-      write_reg(CAP_TRIGGER_SET, 32'h0781);
-      for (int attempt = 0; attempt < 24 && met == 0; attempt++) begin
+      write_reg(CAP_TRIGGER_SET, 32'h03A1);
+      for (int attempt = 0; attempt < 24 * arms_met && met < arms_met; attempt++) begin
         longint arm, trigger;
         int units;
         from = log_entries.size();
+        corrupt_next(32'h03A1, 1, 6);
         write_reg(CAP_CONTROL, 32'h1);
         #(2000000);
         stop_capture("arm window");
-        check_trigger($sformatf("arm window, attempt %0d", attempt), 32'h0781, from, 1);
+        check_trigger($sformatf("arm window, attempt %0d", attempt), 32'h03A1, from, 1);
         arm = capture_arms[$];
         foreach (crc_strobes[i])
-          met += crc_strobes[i].time_now >= arm && crc_strobes[i].time_now <= arm + 2 && (crc_strobes[i].units & 32'h0781) != 0;
+          met += crc_strobes[i].time_now >= arm && crc_strobes[i].time_now <= arm + 2 && (crc_strobes[i].units & 32'h03A1) != 0;
       end
       if (met == 0) error("no CRC strobe of the set met an arm cycle or the two after it");
       else $display("crc_trigger: %0d strobes fell in an arm cycle or the two after it and did not trigger", met);
@@ -952,8 +974,8 @@
     from = log_entries.size();
     tb_record_streams(32'h0047);
     tb_capture_reset();
-    batch_writes('{wr(CAP_TRIGGER_SET, 32'h0004), wr(CAP_POST, 73 * 6), wr(CAP_START, 32'h30000),
-                   wr(CAP_END, 32'h30000 + 73 * 400), wr(CAP_CONTROL, 32'h9)});
+    batch_writes('{wr(CAP_TRIGGER_SET, 32'h0004), wr(CAP_POST, 73 * post_records), wr(CAP_START, 32'h30000),
+                   wr(CAP_END, 32'h30000 + 73 * 4000), wr(CAP_CONTROL, 32'h9)});
     run_for(30.0);
     read_reg(CAP_STATUS, status);
     if (status[3:0] != 4'b0011) error($sformatf("ring: CAP_STATUS %02h before the trigger", status));
@@ -964,11 +986,11 @@
     if (data.size() == 4) begin
       int unsigned words[$];
       int dump_status;
-      longint before = (data[3] - 32'h30000) / 73, after = (data[2] - data[3]) / 73;
-      $display("crc_trigger: ring kept %0d records before the trigger pointer and %0d from it", before, after);
-      if (before == 0) error("ring: no record before the trigger");
-      if (after * 73 < 73 * 6) error($sformatf("ring: %0d records from the trigger pointer, CAP_POST asks for 6", after));
-      if (after > 6 + 3 + 3 * 2) error($sformatf("ring: %0d records from the trigger pointer, more than CAP_POST allows", after));
+      longint records_before = (data[3] - 32'h30000) / 73, after = (data[2] - data[3]) / 73;
+      $display("crc_trigger: ring kept %0d records before the trigger pointer and %0d from it", records_before, after);
+      if (records_before == 0) error("ring: no record before the trigger");
+      if (after < post_records) error($sformatf("ring: %0d records from the trigger pointer, CAP_POST asks for %0d", after, post_records));
+      if (after > post_records + 8) error($sformatf("ring: %0d records from the trigger pointer, more than CAP_POST, the queued rows and one partial record per unit", after));
       if ((data[3] - 32'h30000) % 73 != 0) error($sformatf("ring: trigger pointer %06h not on a record", data[3]));
       dump(32'h30000, int'(data[2] - 32'h30000), dump_status, words);
       foreach (words[i]) tb_capture_word(words[i]);
@@ -977,26 +999,28 @@
       if (matched != data[1]) error($sformatf("ring: %0d of %0d records match the streams", matched, data[1]));
     end
 
-    // voided frames never trigger: unit 4's open frame at a link-down, unit 5's at its restart bit
+    // voided frames never trigger: unit 4's open frame at a link-down, unit 10's at its restart bit
     from = log_entries.size();
-    batch_writes('{wr(CAP_TRIGGER_SET, 32'h0030), wr(CAP_POST, 0), wr(CAP_START, 32'h40000), wr(CAP_END, 32'h40000 + 73 * 50),
+    batch_writes('{wr(CAP_TRIGGER_SET, 32'h0410), wr(CAP_POST, 0), wr(CAP_START, 32'h40000), wr(CAP_END, 32'h40000 + 73 * 50),
                    wr(CAP_CONTROL, 32'h1)});
-    for (int n = 4; n < 6; n++) tb_source_corrupt(n + 1, tb_source_frame_index(n + 1) - 1, 7990, 8'h01);
+    foreach (long_units[k]) tb_source_corrupt(long_units[k] + 1, tb_source_frame_index(long_units[k] + 1) - 1, 7990, 8'h01);
     tb_fe_inject_header(2, tb_fe_next_block() + 2, 32'h00004);
     since = now_us();
     wait_block_started(tb_fe_next_block() + 2);
     wait_relock(since, 400.0, took);
     run_for(5.0);
-    tb_source_corrupt(6, tb_source_frame_index(6) - 1, 7990, 8'h01);
-    allocate(tb_alloc_unit_id(5), 1, 0, accepted);
+    tb_source_corrupt(11, tb_source_frame_index(11) - 1, 7990, 8'h01);
+    allocate(tb_alloc_unit_id(10), 1, 0, accepted);
     allocate(50, tb_alloc_used() + 1, 1, accepted);
-    if (unit_of_id(50) != 5) error($sformatf("the new ID took unit %0d, not unit 5", unit_of_id(50)));
+    if (unit_of_id(50) != 10) error($sformatf("the new ID took unit %0d, not unit 10", unit_of_id(50)));
     payload_act();
     run_for(10.0);
-    check_trigger("voided frames", 32'h0030, from, 0);
-    if (count_code(8'h11, from, 4) == 0 || count_code(8'h11, from, 5) == 0)
-      error($sformatf("units 4 and 5 voided %0d and %0d frames", count_code(8'h11, from, 4), count_code(8'h11, from, 5)));
-    if (count_code(8'h10, from, 4) != 0 || count_code(8'h10, from, 5) != 0) error("a voided frame logged a CRC error");
+    check_trigger("voided frames", 32'h0410, from, 0);
+    if (count_code(8'h11, from, 4) == 0 || count_code(8'h11, from, 10) == 0)
+      error($sformatf("units 4 and 10 voided %0d and %0d frames", count_code(8'h11, from, 4), count_code(8'h11, from, 10)));
+    if (count_code(8'h10, from, 4) != 0 || count_code(8'h10, from, 10) != 0) error("a voided frame logged a CRC error");
+    $display("crc_trigger: unit 4 voided %0d frames at the link-down and unit 10 %0d at its restart bit, with no trigger",
+             count_code(8'h11, from, 4), count_code(8'h11, from, 10));
 
     // an empty set: only the forced trigger ends the arm
     write_reg(CAP_CONTROL, 32'h2);

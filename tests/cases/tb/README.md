@@ -71,6 +71,21 @@ TOPOLOGY_ADDRESS, a clear of REPLY_TIME_MAX, reads of 0x064C and 0x0214
 (status 1) and a post of no bytes through UP_CONTROL, which UP_STATUS must show
 refused, complete it.
 
+## Audit and trigger tests
+
+The audit tests run the transport bring-up with the streams of the transport tests, and those that send ALLOCATE_PAYLOAD also drive the sideband pairs from the source model with a topology of node 0 and one sink on its port 1 (node 0's full PBN 2,560), written through TOPOLOGY_ADDRESS and TOPOLOGY_DATA. Slot counts go through the DPCD allocation registers and ACT sequences from the source as in the transport tests. A checker predicts every walk from the reference model's `SlotAudit`. It takes each change from the image in the cycle in which it happens (the active table at `act_switch` from the testbench's own allocations, the demux hold mask, a write of the required-count store with the PBN that the testbench sent, the end of a sweep, a write of AUDIT_SETTLE, `stat_snapshot` and `stat_clear`) and each settle restart from the engine, which must follow a change within 3 core cycles and never come without one. Every reach of a unit (`audit_reach`) must come in the cycle that the model gives, every entry of code 0x15 must carry the commit time, unit, verdict and counts that it gives, and no commit that changes an entry may be missing from the log. Where a change falls in the 3 cycles after a reach, either entry is accepted and the model follows the image. The log is read through EVENT_COUNT, EVENT_HEAD0 to EVENT_HEAD2 and EVENT_POP. At the checkpoints AUDIT_STATE of every unit, AUDIT_ERRORS after a snapshot and AUDIT_SETTLE must equal the model's, and EVENT_LOST must be 0. `+settle_ms=` sets AUDIT_SETTLE (1 ms in the short forms; 100, the value after reset, is not written).
+
+| Test | Shows |
+|---|---|
+| `audit_source_orders` | IDs 1 and 2 are added and IDs 3 and 4 deleted in both orders of a source's steps: ID 3 loses its PBN a gap before its ACT and ID 1 gets slots a gap before its ALLOCATE_PAYLOAD, as a common source does, and IDs 2 and 4 take the other order. With gaps shorter than the settle (`+gap_us=200` for 1 ms, 20 ms for 100 ms) no audit error is counted. With gaps longer than the settle (2 ms for 1 ms, 20 ms for 10 ms) the two states with slots and no PBN each count one error, and IDs 1 and 2 end matched. |
+| `audit_link_down_act` | ID 1 on 20 slots with PBN 400 matches. Its deletion (slot count 0, PBN 0) is followed by an ACT that a header error's link-down cuts, so ACT handled stays clear, unit 0 is held and the walk gives it held with no error. The source sends the ACT again after the relock, and the unit's entry becomes none. AUDIT_ERRORS stays 0. |
+| `audit_core_reset` | ID 1 has PBN 400, so the store holds 20. A core reset with the streams running sets AUDIT_STATE of every unit to none with both counts 0, AUDIT_ERRORS to 0 and AUDIT_SETTLE to 100. After the relock the source plugs again and puts ID 1 on 30 slots without ALLOCATE_PAYLOAD: QUERY_PAYLOAD answers PBN 0 and the walk gives no PBN, not over-allocated. PBN 600 gives a match, and CLEAR_PAYLOAD_ID_TABLE gives no PBN again, 2 errors in all. |
+| `audit_walk_events` | Sixteen IDs on 3 slots with PBN 60. Two units become under-allocated, and while the walk is in its middle one of them gets its match back, timed from the measured latency of the earlier ALLOCATE_PAYLOADs and tried again if it lands outside the walk: the units reached keep their entries and the next walk covers all sixteen. A resize of every payload to 2 slots in one switch then turns sixteen matches into under-allocated at once, and a header error puts a link-down (voids of the open frames) just before the walk reaches unit 0. The sixteen entries of code 0x15 must follow the link-down, 256 cycles apart, with EVENT_LOST 0. |
+| `audit_counting` | PBN 1,300 on 63 slots gives a required count of 64 and under-allocated. A snapshot and clear in one write leaves the entries, the next walk counts nothing, and a change to over-allocated (PBN 1,240) and back to under-allocated (PBN 1,261) counts 1 from 0. |
+| `audit_register_resets` | With three streams running, AUDIT_SETTLE and CAP_TRIGGER_SET are written and the audit has entries. Reads of 0x0648, 0x072C, 0x0730, 0x0824 and 0x0840 to 0x087C sent right behind a link, an sdram and a usb reset (four of each, at different delays) must all answer status 0 with their values. Writes of AUDIT_SETTLE and CAP_TRIGGER_SET and reads of CAP_TRIGGER_UNITS, AUDIT_ERRORS and AUDIT_STATE2 swept across the end of a core reset must answer status 1 with no effect or status 0 with the written or reset value, and the sweep must find both. |
+| `crc_trigger` | CAP_TRIGGER source 5 on running streams, checked against the CRC strobes tapped at the capture unit, the arm requests and the log: the trigger is the first strobe of a unit of the set from the third cycle after the arm, CAP_TRIGGER_UNITS holds the set's units of that cycle, the entry 0x30 follows two cycles after the trigger with CAP_TRIGGER_POINTER, and every entry 0x10 has its strobe. A one-shot ignores a CRC error outside the set and a write of CAP_TRIGGER_SET while armed, triggers on unit 1 and fills its 24 records with the model's stream symbols. Units 0 to 3 (four engines, frames ending in the same MTPs) report together and CAP_TRIGGER_UNITS holds those of the first cycle. Arms are repeated with every frame of five units corrupted until a strobe falls in an arm cycle or the two after it, which must not trigger. A ring keeps records before the trigger and at least CAP_POST words after it, all bit-exact. Frames voided by a link-down (unit 4) and by a restart bit (unit 10) never trigger, an empty set only ends by the forced trigger, which stores no unit, and the stream unit counters match the model at the end. |
+| `crc_trigger_resets` | A ring capture of source 5 that has triggered ends done at an sdram reset, keeping CAP_TRIGGER_UNITS and CAP_TRIGGER_SET. An arm clears CAP_TRIGGER_UNITS, and a core reset in mid-capture clears CAP_STATUS, CAP_TRIGGER, CAP_TRIGGER_SET and CAP_TRIGGER_UNITS; a forced capture runs again after the relock. |
+
 ## Coverage
 
 `make -f tb/tb.mk coverage` builds the testbench with Verilator's line
