@@ -33,6 +33,7 @@ struct Checker {
   uint64_t reaches_checked = 0;
   uint64_t restarts_checked = 0;
   uint64_t ambiguous_taken = 0;
+  bool flip = false;
 };
 
 Checker checker;
@@ -87,6 +88,8 @@ void tb_audit_core_reset() {
 }
 
 // the PBN that the next store write of the ID carries
+void tb_audit_plant_error() { checker.flip = true; }
+
 void tb_audit_expect_pbn(int id, int pbn) { checker.pbn.at(static_cast<size_t>(id & 63)) = static_cast<uint32_t>(pbn); }
 
 void tb_audit_store(long long time, int id, int required) {
@@ -170,6 +173,12 @@ int tb_audit_check(long long until_signed) {
 
       // the log entry of the commit, if the entry changed
       const AuditEntry last = checker.model.entry(commit.unit);
+      if (checker.flip && commit.entry != last) {
+        // planted error: the first change that the model predicts is altered
+        commit.entry.allocated ^= 1;
+        commit.ambiguous = false;
+        checker.flip = false;
+      }
       AuditEntry chosen = commit.entry;
       bool seen = !checker.events.empty() && checker.events.front().time == commit.time &&
                   (checker.events.front().value & 15u) == commit.unit;

@@ -1,5 +1,6 @@
   import "DPI-C" function void tb_audit_core_reset();
   import "DPI-C" function void tb_audit_expect_pbn(input int id, input int pbn);
+  import "DPI-C" function void tb_audit_plant_error();
   import "DPI-C" function void tb_audit_store(input longint time_now, input int id, input int required);
   import "DPI-C" function void tb_audit_clear_store(input longint time_now);
   import "DPI-C" function void tb_audit_sweep_end(input longint time_now);
@@ -183,6 +184,9 @@
     /*verilator no_inline_task*/
     int unsigned lost;
     longint last_end;
+    // the drain checks up to 300 cycles back, so a restart of the last few
+    // microseconds must be older than that before the walk end is taken
+    run_for(5.0);
     drain_event_log(lost);
     for (int attempt = 0; attempt < 4; attempt++) begin
       last_end = tb_audit_walk_end();
@@ -259,6 +263,7 @@
     return;
 `endif
     void'($value$plusargs("settle_ms=%d", audit_settle_ms));
+    if (inject == "audit_flip") tb_audit_plant_error();
     for (int n = 0; n < 16; n++) if (unit_plan[n].width == 0) unit_plan[n] = small_plan(n);
     tb_transport_start(seed);
     tp_monitor_on = 1;
@@ -632,30 +637,32 @@
   task automatic test_audit_counting();
     /*verilator no_inline_task*/
     bit ok;
-    int unit;
+    int unit, other;
     int unsigned data;
     audit_bring_up(1, ok);
     if (!ok) return;
     apply_settle();
-    payload_slots(1, 63);
+    payload_slots(1, 62);
+    payload_slots(2, 1);
     payload_act();
     payload_pbn(1, 1300);
     unit = unit_of_id(1);
-    wait_walk("PBN 1300 on 63 slots");
-    if (tb_audit_entry(unit) != 32'h00403F03) error($sformatf("PBN 1300 on 63 slots: %08h, not under-allocated of 64", tb_audit_entry(unit)));
+    other = unit_of_id(2);
+    wait_walk("PBN 1300 on 62 slots");
+    if (tb_audit_entry(unit) != 32'h00403E03) error($sformatf("PBN 1300 on 62 slots: %08h, not under-allocated of 64", tb_audit_entry(unit)));
+    if (tb_audit_entry(other) != 32'h00000105) error($sformatf("ID 2 on one slot: %08h, not no PBN", tb_audit_entry(other)));
     check_audit_registers("PBN above 1,260");
 
-    // the clear leaves the entries, the next walk counts nothing, a change counts from 0
+    // snapshot and clear in one write: the copy keeps the count, the entries stay,
+    // and only the entry that changes afterwards is counted
     write_reg(STAT_CONTROL, 32'h3);
-    wait_walk("after a statistics clear");
-    check_audit_registers("after a statistics clear");
-    if (tb_audit_errors(1) != 0) error($sformatf("AUDIT_ERRORS %0d after a clear and a walk with no change", tb_audit_errors(1)));
-    payload_pbn(1, 1240);
-    wait_walk("PBN 1240");
-    payload_pbn(1, 1261);
-    wait_walk("PBN 1261");
+    read_reg(AUDIT_ERRORS, data);
+    if (data != 2) error($sformatf("AUDIT_ERRORS %0d in the snapshot taken with the clear, expected 2", data));
+    payload_slots(1, 61);
+    payload_act();
+    wait_walk("after a statistics clear and a resize");
     check_audit_registers("audit_counting");
-    if (tb_audit_errors(1) != 1) error($sformatf("AUDIT_ERRORS %0d after the error came back, expected 1", tb_audit_errors(1)));
+    if (tb_audit_errors(1) != 1) error($sformatf("AUDIT_ERRORS %0d after the clear, expected 1 for the changed entry alone", tb_audit_errors(1)));
     audit_verify("audit_counting");
   endtask
 
@@ -705,6 +712,11 @@
     want = '{settle, set, 0, tb_audit_errors(1)};
     for (int n = 0; n < 16; n++) want.push_back(tb_audit_entry(n));
     for (int step = 0; step < 4; step++) begin
+      if (domain_bit == 2) begin
+        u_sdram_low.expect_reinit();
+        u_sdram_high.expect_reinit();
+        last_reset_request = $time;
+      end
       tag_reset = new_tag();
       expected_tags.push_back(tag_reset);
       send('{8'h02, tag_reset, RESET_CONTROL[7:0], RESET_CONTROL[15:8], 8'(1 << domain_bit), 8'h00, 8'h00, 8'h00});
@@ -821,6 +833,7 @@
     end
     arm = capture_arms[$];
     expected_trigger(arm, set, trigger, units);
+    if (inject == "trigger_flip") units ^= 1;
     if (!want_trigger) begin
       if (data[0][2] || data[1] != 0 || trigger >= 0)
         error($sformatf("%0s: CAP_STATUS %02h, CAP_TRIGGER_UNITS %04h, strobe trigger %0d, expected no trigger", what,
@@ -956,7 +969,9 @@
         longint arm, trigger;
         int units;
         from = log_entries.size();
-        corrupt_next(32'h03A1, 1, 6);
+        // the corrupted frames reach the units a few microseconds after the source starts them
+        corrupt_next(32'h03A1, 1, 12);
+        #(3000000);
         write_reg(CAP_CONTROL, 32'h1);
         #(2000000);
         stop_capture("arm window");

@@ -81,7 +81,7 @@ The audit tests run the transport bring-up with the streams of the transport tes
 | `audit_link_down_act` | ID 1 on 20 slots with PBN 400 matches. Its deletion (slot count 0, PBN 0) is followed by an ACT that a header error's link-down cuts, so ACT handled stays clear, unit 0 is held and the walk gives it held with no error. The source sends the ACT again after the relock, and the unit's entry becomes none. AUDIT_ERRORS stays 0. |
 | `audit_core_reset` | ID 1 has PBN 400, so the store holds 20. A core reset with the streams running sets AUDIT_STATE of every unit to none with both counts 0, AUDIT_ERRORS to 0 and AUDIT_SETTLE to 100. After the relock the source plugs again and puts ID 1 on 30 slots without ALLOCATE_PAYLOAD: QUERY_PAYLOAD answers PBN 0 and the walk gives no PBN, not over-allocated. PBN 600 gives a match, and CLEAR_PAYLOAD_ID_TABLE gives no PBN again, 2 errors in all. |
 | `audit_walk_events` | Sixteen IDs on 3 slots with PBN 60. Two units become under-allocated, and while the walk is in its middle one of them gets its match back, timed from the measured latency of the earlier ALLOCATE_PAYLOADs and tried again if it lands outside the walk: the units reached keep their entries and the next walk covers all sixteen. A resize of every payload to 2 slots in one switch then turns sixteen matches into under-allocated at once, and a header error puts a link-down (voids of the open frames) just before the walk reaches unit 0. The sixteen entries of code 0x15 must follow the link-down, 256 cycles apart, with EVENT_LOST 0. |
-| `audit_counting` | PBN 1,300 on 63 slots gives a required count of 64 and under-allocated. A snapshot and clear in one write leaves the entries, the next walk counts nothing, and a change to over-allocated (PBN 1,240) and back to under-allocated (PBN 1,261) counts 1 from 0. |
+| `audit_counting` | PBN 1,300 on 62 slots gives a required count of 64 and under-allocated, and ID 2 on one slot without PBN gives no PBN, 2 errors. A snapshot and clear in one write keeps 2 in the copy and leaves the entries, and after a resize of ID 1 to 61 slots the next walk counts the changed entry alone, 1 from 0, while ID 2's standing error is not counted again. |
 | `audit_register_resets` | With three streams running, AUDIT_SETTLE and CAP_TRIGGER_SET are written and the audit has entries. Reads of 0x0648, 0x072C, 0x0730, 0x0824 and 0x0840 to 0x087C sent right behind a link, an sdram and a usb reset (four of each, at different delays) must all answer status 0 with their values. Writes of AUDIT_SETTLE and CAP_TRIGGER_SET and reads of CAP_TRIGGER_UNITS, AUDIT_ERRORS and AUDIT_STATE2 swept across the end of a core reset must answer status 1 with no effect or status 0 with the written or reset value, and the sweep must find both. |
 | `crc_trigger` | CAP_TRIGGER source 5 on running streams, checked against the CRC strobes tapped at the capture unit, the arm requests and the log: the trigger is the first strobe of a unit of the set from the third cycle after the arm, CAP_TRIGGER_UNITS holds the set's units of that cycle, the entry 0x30 follows two cycles after the trigger with CAP_TRIGGER_POINTER, and every entry 0x10 has its strobe. A one-shot ignores a CRC error outside the set and a write of CAP_TRIGGER_SET while armed, triggers on unit 1 and fills its 24 records with the model's stream symbols. Units 0 to 3 (four engines, frames ending in the same MTPs) report together and CAP_TRIGGER_UNITS holds those of the first cycle. Arms are repeated with every frame of five units corrupted until a strobe falls in an arm cycle or the two after it, which must not trigger. A ring keeps records before the trigger and at least CAP_POST words after it, all bit-exact. Frames voided by a link-down (unit 4) and by a restart bit (unit 10) never trigger, an empty set only ends by the forced trigger, which stores no unit, and the stream unit counters match the model at the end. |
 | `crc_trigger_resets` | A ring capture of source 5 that has triggered ends done at an sdram reset, keeping CAP_TRIGGER_UNITS and CAP_TRIGGER_SET. An arm clears CAP_TRIGGER_UNITS, and a core reset in mid-capture clears CAP_STATUS, CAP_TRIGGER, CAP_TRIGGER_SET and CAP_TRIGGER_UNITS; a forced capture runs again after the relock. |
@@ -118,4 +118,4 @@ point that two units share, and the last two must fail.
 
 ## Planted errors
 
-Each transport test run with `+inject=flip_expected` alters one expected counter (unit 3's CRC_ERRORS) and must fail. `+inject=tp_flip` alters one tag of every switch MTP before the probe's check, and the capture test with `+inject=flip_expected` alters one symbol of the fourth record.
+Each transport test run with `+inject=flip_expected` alters one expected counter (unit 3's CRC_ERRORS) and must fail. `+inject=tp_flip` alters one tag of every switch MTP before the probe's check, and the capture test with `+inject=flip_expected` alters one symbol of the fourth record. `+inject=audit_flip` alters the allocated count of the first entry change that the audit model predicts, and `+inject=trigger_flip` the expected CAP_TRIGGER_UNITS of every source 5 trigger.
