@@ -762,7 +762,9 @@
     wait_walk("traffic on three units");
     check_audit_registers("before the resets");
 
-    // link, sdram and usb resets leave the core registers as they are
+    // link, sdram and usb resets leave the core registers as they are; the
+    // receiver model follows no link reset, so the probe stops here
+    tp_monitor_on = 0;
     new_registers_behind(0, audit_settle_ms, 32'h5A5A);
     wait_relock(now_us(), 1500.0, took);
     u_sdram_low.expect_reinit();
@@ -775,7 +777,6 @@
     responses.delete();
 
     // core resets: the writable ones swept with writes, the others with reads
-    tp_monitor_on = 0;
     since = now_us();
     sweep_first_cycle(1, AUDIT_SETTLE, 100, 32'hFFF, 16);
     sweep_first_cycle(1, CAP_TRIGGER_SET, 0, 32'hFFFF, 16);
