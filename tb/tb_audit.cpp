@@ -105,7 +105,11 @@ void tb_audit_store(long long time, int id, int required) {
   }
 }
 
-void tb_audit_clear_store(long long time) { checker.model.clear_store(static_cast<uint64_t>(time)); }
+// the first write of a sweep after CLEAR_PAYLOAD_ID_TABLE, itself a store write
+void tb_audit_clear_store(long long time) {
+  checker.model.clear_store(static_cast<uint64_t>(time));
+  checker.causes.push_back(static_cast<uint64_t>(time));
+}
 
 // the last write of a sweep
 void tb_audit_sweep_end(long long time) { checker.causes.push_back(static_cast<uint64_t>(time)); }
