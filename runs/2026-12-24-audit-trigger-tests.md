@@ -27,6 +27,11 @@ In `audit_walk_events` the PBN change landed at unit 8.3 of the walk on the firs
 | audit_source_orders_errors (10 ms settle, 20 ms gaps) | 66d3cda | 807 s | 41.4 ms | pass, 2 errors counted |
 | audit_link_down_act (10 ms settle) | 66d3cda | 615 s | 31.1 ms | pass |
 | audit_core_reset (10 ms settle) | 66d3cda | 636 s | 31.5 ms | pass |
+| audit_walk_events (10 ms settle) | 0c080cd | 685 s | 33.2 ms | pass, 18 errors counted |
+| audit_counting (10 ms settle) | 0c080cd | 432 s | 20.9 ms | pass |
+| audit_register_resets (10 ms settle) | 0c080cd | 281 s | 12.9 ms | pass |
+| crc_trigger (240-record one-shot, CAP_POST of 60 records, four arms met) | 0c080cd | 181 s | 9.0 ms | pass |
+| crc_trigger_resets | 0c080cd | 22 s | 0.98 ms | pass, the same run as the short form |
 
 The full form of `audit_source_orders_gaps` (100 ms settle, 20 ms gaps) needs about 143 ms of simulated time, near an hour of wall time, and was not run.
 
