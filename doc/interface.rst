@@ -2766,8 +2766,9 @@ Each of these changes restarts the settle, within 3 core cycles of it:
 - an ACT switch (``act_switch``), which changes the active table,
 - a change of the hold mask, in a link-down period or at a switch,
 - an accepted ALLOCATE_PAYLOAD that changes its ID's PBN, at the write of
-  the store, and the end of a sweep. One that gives the ID the PBN it
-  already has writes the same count and restarts nothing,
+  the store. One that gives the ID the PBN it already has restarts nothing,
+- the start and the end of a sweep, so that a walk in progress reaches no
+  unit while the store is half swept,
 - a write of AUDIT_SETTLE.
 
 The walk starts ``90,000 x AUDIT_SETTLE`` core cycles after the restart, in

@@ -219,36 +219,26 @@ module transport_demux #(
   // the hold collects the changed units from the start of a link-down period
   // until the first word after the relock enters the lookup, because the
   // source may have switched tables unseen at any point in between
-  // the audit is told of a change of the mask in the cycle that shows it,
-  // from the next value, so that no copy of the mask is kept
   logic        down_window;
-  logic [15:0] hold, hold_next;
-
-  always_comb begin
-    hold_next = hold;
-    if (switch_now)                   hold_next = '0;
-    else if (in_loss || down_window)  hold_next = hold | changed;
-  end
+  logic [15:0] hold;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      down_window  <= 1'b0;
-      hold         <= '0;
-      hold_changed <= 1'b0;
+      down_window <= 1'b0;
+      hold        <= '0;
+    end else if (switch_now) begin
+      hold <= '0;
     end else begin
-      hold         <= hold_next;
-      hold_changed <= hold_next != hold;
-      if (!switch_now) begin
-        if (in_loss)         down_window <= 1'b1;
-        else if (in_valid)   down_window <= 1'b0;
-      end
+      if (in_loss)                    down_window <= 1'b1;
+      else if (in_valid)              down_window <= 1'b0;
+      if (in_loss || down_window)     hold <= hold | changed;
     end
   end
 
   // unit picked for the slot-count audit
   transport_audit u_audit (
     .clk, .rst, .audit_unit, .audit_reach, .unit_id(active_unit_id), .unit_count(active_unit_count), .hold,
-    .audit_payload_id, .audit_slot_count, .audit_held
+    .audit_payload_id, .audit_slot_count, .audit_held, .hold_changed
   );
 
   // broadcast register
