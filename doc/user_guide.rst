@@ -360,8 +360,8 @@ so a required count ``r`` from 1 to 63 places it between ``20r - 19`` and
 
 The audit judges only a state that has stood for AUDIT_SETTLE milliseconds
 (100 after a core reset). An ACT switch, a change of the demux hold mask, an
-accepted ALLOCATE_PAYLOAD, a CLEAR_PAYLOAD_ID_TABLE, a core reset and a write
-of AUDIT_SETTLE each restart the settle. Once the state has stood, a walk
+accepted ALLOCATE_PAYLOAD that changes its ID's PBN, a CLEAR_PAYLOAD_ID_TABLE,
+a core reset and a write of AUDIT_SETTLE each restart the settle. Once the state has stood, a walk
 visits the sixteen units 256 core cycles apart, about 43 µs for all of them,
 and commits a verdict for each, with the slots allocated in the active table
 and the slots required by the PBN of its ID. While nothing changes, a walk
@@ -380,8 +380,8 @@ Code   Verdict          The unit                                     Audit error
                         ALLOCATE_PAYLOAD
 =====  ===============  ===========================================  ===========
 
-A unit with no payload shows 0 for both counts, and a held unit keeps the
-counts of its last verdict. An ID that has a PBN but no slots has no stream
+A unit with no payload shows 0 for both counts, and a held unit the counts
+that the walk found when it judged the unit held. An ID that has a PBN but no slots has no stream
 unit and is not audited. The image never gives codes 6 and 7, and the program
 shows such a code as ``unknown code 6`` with a note that the read is suspect.
 

@@ -135,7 +135,7 @@ class FakeDevice(Transport):
             if not vcid:
                 entry = 0
             elif self.hold_mask >> unit & 1:
-                entry = last & ~0x7 | 1
+                entry = required << 16 | slots << 8 | 1
             elif slots == required:
                 entry = required << 16 | slots << 8 | 2
             elif required:
