@@ -207,7 +207,17 @@ module log_writer (
   end
 
   // words leave from the bottom of the line, which shifts down a word at
-  // each handshake
+  // each handshake. The top word of the line takes the next line through
+  // kept LUTs, because its shift is a synchronous clear and would otherwise
+  // leave those registers fed only through their bypass input, which the
+  // static placer scattered across the die.
+  logic [31:0] top_through;
+
+  for (genvar i = 0; i < 32; i++) begin : g_top
+    (* keep *)
+    LUT4 #(.INIT(16'hAAAA)) u_through (.A(line_next[128 + i]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(top_through[i]));
+  end
+
   always_ff @(posedge clk) begin
     fetched <= fifo_data;
     entry   <= fetched;
@@ -215,7 +225,7 @@ module log_writer (
     if (entry_valid && next_half) line_next[159:80] <= entry;
     if (!clear_entry && !clear_fetched && clear_popped && clear_half) line_next[159:80] <= '0;
     if (move) begin
-      line_out <= line_next[159:32];
+      line_out <= {top_through, line_next[127:32]};
       word_out <= line_next[31:0];
     end else if (handshake) begin
       line_out <= {32'd0, line_out[127:32]};

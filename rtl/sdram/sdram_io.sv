@@ -56,6 +56,18 @@ module sdram_io #(
     assign sdram_dq[i] = dq_drive ? dq_pad_out[i] : 1'bz;
   end
 
-  always_ff @(posedge clk_sdram) dq_in <= CAPTURE_FALLING ? fall_sample : rise_sample;
+  // each sample passes a kept LUT on its way to the fabric register, so that
+  // the register is packed with a LUT and placed by its connections; fed only
+  // through its bypass input, the static placer left one across the die
+  logic [31:0] sample, sample_through;
+
+  assign sample = CAPTURE_FALLING ? fall_sample : rise_sample;
+
+  for (genvar i = 0; i < 32; i++) begin : g_sample
+    (* keep *)
+    LUT4 #(.INIT(16'hAAAA)) u_through (.A(sample[i]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(sample_through[i]));
+  end
+
+  always_ff @(posedge clk_sdram) dq_in <= sample_through;
 
 endmodule
