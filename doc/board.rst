@@ -342,9 +342,9 @@ once the image has loaded.
 
 The LFE5U-85F has 13,294 configuration frames of 1,136 bits (Bitstream format,
 Device-Specific Information), 1,887,748 bytes before block RAM contents and
-compression. The compressed flash image of seed 1 of d6b35ea is 1,540,531
-bytes, so at four bits per 38.8 MHz clock it loads in 79.4 ms, and in 99.3 ms
-if the oscillator runs 20 % slow. The VERSION register and USERCODE tell the
+compression. The compressed flash image of seed 1 of 13f550e (release 1.1)
+is 1,560,854 bytes, so at four bits per 38.8 MHz clock it loads in 80.5 ms,
+and in 100.6 ms if the oscillator runs 20 % slow. The VERSION register and USERCODE tell the
 release and the commit of a running image (see the interface manual, Image
 version).
 
@@ -455,7 +455,9 @@ netlist of d6b35ea this list met every clock with hold on seeds 1 to 4 and
 the placer kept 0 or 1 of 373 constrained cells outside, at most 3 tiles
 over the edge, while a rectangle holding the whole bridge missed clk_sdram
 on seed 1 (runs/2026-12-24-host-region). The release run checks the region
-on every seed.
+on every seed. On seed 1 of 13f550e the legaliser put one LUT of the command
+decoder at X86/Y69, 10 tiles outside, and that check failed, although every
+clock was met on the seed.
 
 An earlier list, still in ``constraints/regions.txt`` and not used by
 default, held three rectangles: the link receiver with the link soft reset
@@ -573,7 +575,7 @@ the routed delay and the register's setup. The bound is two read periods plus
 the earliest routed arrival of the pointer at the first stage less its hold,
 less 0.2 ns of assumed clock skew on each side, since nextpnr gives the global
 clock network no delay. The LUT RAM rows give the two read periods and the
-longest path of seeds 1 to 4 of 0cbff1d. On seeds 1 to 8 of d6b35ea the
+longest path of seeds 1 to 4 of 0cbff1d. On seeds 1 to 8 of 13f550e the
 smallest margin was 14.935 ns (the logger configuration record on seed 1). The script also checks
 each RAM's write address, data and enable against the write period, and it
 fails on a FIFO whose RAM, pointer synchronizer or read register has no routed
@@ -648,7 +650,7 @@ The placer puts the first register beside its gearing cell, where 0.7 to
 therefore passes two kept LUT4 buffers (``g_hold`` in ``link_pair``) on its
 way to the register, and ``t_route`` is the sum of the three routed wires
 and the two LUTs' own routed delays (at least 0.153 ns each), which left
-0.403 ns of hold margin at least in the release run of d6b35ea. A missing
+0.435 ns of hold margin at least in the release run of 13f550e. A missing
 path, a path with more than one load, a path that does not pass both
 buffers and a negative slack all fail the check.
 
@@ -684,7 +686,7 @@ t_LZ            SDRAM output on, after edge CL - 1 of a READ    1.0 ns          
 t_HZ            SDRAM output off, after edge CL + 1 of a READ   5.4 ns           assumed
 L_o             command register to I/O cell output, cycles     1 to 3           assumed
 k_off, k_on     drive register off and on after READ, cycles    2, 9             design
-d_drv           drive register to the tristate input            1.215 to 5.326   routed
+d_drv           drive register to the tristate input            1.630 to 7.348   routed
 d_oe            pad output enable and disable (PADDT to PAD)    2.113 to 2.542   database
 s_oe            drive register clock against the clock pins     +-0.4 ns         assumed
 ==============  ==============================================  ===============  ==========
@@ -724,9 +726,9 @@ clock, since nextpnr gives the global clock network no delay.
 =============  ===================================================================  =========
 Path           Formula                                                              Value
 =============  ===================================================================  =========
-bus release    ``R_o = (L_o_min + CL - 1 - k_off)*T + phi + d_ck_min + t_fck_min``  7.090 ns
+bus release    ``R_o = (L_o_min + CL - 1 - k_off)*T + phi + d_ck_min + t_fck_min``  5.068 ns
                ``+ t_LZ - s_oe_max - d_drv_max - d_oe_max``
-bus take-over  ``R_t = (k_on - L_o_max - CL - 1)*T - phi - d_ck_max - t_fck_max``   6.492 ns
+bus take-over  ``R_t = (k_on - L_o_max - CL - 1)*T - phi - d_ck_max - t_fck_max``   6.907 ns
                ``- t_HZ + s_oe_min + d_drv_min + d_oe_min``
 =============  ===================================================================  =========
 
@@ -737,7 +739,7 @@ drive register on 8 cycles after READ, the image of 0cbff1d failed it by
 low one cycle longer, from a tail register behind the read tokens. A write
 still follows a read by at least nine cycles, so its data is driven before
 its command reaches the pins. The values are the worst of seeds 1 to 8 of
-the release run of d6b35ea, from its routed drive paths.
+the release run of 13f550e, from its routed drive paths.
 
 After reset the controller calibrates its read latency. It writes 0 and all
 ones, reads them back in the pattern 0 0 0 0 1 0 0 0 0 0 and sets the
@@ -750,7 +752,7 @@ back to the input register) that is longer than the plan's worst figures by
 the latency of the plan (n = 0). For ``x`` from 1.477 to 6.179 ns no edge
 falls inside the data window, and reads fail at every latency. The next band
 (n = 1, from 6.179 to 9.477 ns) can only be used while the bus take-over
-holds, which needs ``x <= R_t`` (6.492 ns) when ``L_o`` is 3 and
+holds, which needs ``x <= R_t`` (6.907 ns) when ``L_o`` is 3 and
 ``x <= R_t + 2*T`` when ``L_o`` is 1, and the latency range allows n up to
 14. A longer clock-tree delay than assumed (nextpnr gives the global clock
 network none) therefore has 1.477 ns of room, not a whole cycle.
@@ -785,7 +787,7 @@ d_out           output register to pad                          2.837 to 3.211  
 d_in            pad to input register                           0.921 to 0.970   database
 t_su, t_h       input register setup, hold                      0.317, 0.258 ns  database
 n_rel, n_take   edges from OE# low to release, high to drive    0, 2             design
-d_drv           drive register to the tristate input            1.408 to 3.152   routed
+d_drv           drive register to the tristate input            1.124 to 2.987   routed
 d_oe            pad output enable and disable (PADDT to PAD)    2.113 to 2.542   database
 s_oe            drive register clock against the I/O cells      +-0.2 ns         assumed
 ==============  ==============================================  ===============  ==========
@@ -814,13 +816,13 @@ other outputs (assumed).
 =============  =====================================================================  =========
 Path           Formula                                                                Value
 =============  =====================================================================  =========
-bus release    ``U_r = (1 - n_rel)*T + t_CO_min - t_ck_max - s_oe_max - d_drv_max``   7.623 ns
+bus release    ``U_r = (1 - n_rel)*T + t_CO_min - t_ck_max - s_oe_max - d_drv_max``   7.788 ns
                ``- d_oe_max``
-bus take-over  ``U_t = (n_take - 1)*T + t_ck_min + s_oe_min + d_drv_min + d_oe_min``  15.264 ns
+bus take-over  ``U_t = (n_take - 1)*T + t_ck_min + s_oe_min + d_drv_min + d_oe_min``  14.835 ns
                ``- t_CO_max``
 =============  =====================================================================  =========
 
-The values are the worst of seeds 1 to 8 of the release run of d6b35ea. A
+The values are the worst of seeds 1 to 8 of the release run of 13f550e. A
 bridge that enabled its drivers as soon as OE# fell, without waiting for an
 edge, would overlap the image's drivers by up to 1.726 ns on the seeds of
 0cbff1d.

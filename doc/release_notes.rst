@@ -1,6 +1,128 @@
-=================
-Release 1.0 notes
-=================
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 adds two functions to release 1.0 on the same pins, clocks and
+I/O cells: a capture trigger on a CRC mismatch of any stream unit in a
+chosen set, and an audit of each stream unit's time slots against the PBN
+that the source claimed for its payload. It is built from commit 13f550e.
+Nothing of release 1.0 is removed.
+
+Identification
+--------------
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+VERSION register    ``0x01010001`` (release 1.1, build 1)
+USERCODE            ``0x13f550ed``, the first 32 bits of the commit
+Flash image         ``make flash`` from the release commit, quad SPI at
+                    38.8 MHz, 1,560,854 bytes
+SHA-256             ``3050a0a6ae9befb70ad4c23b76981df26275f241a5d54406bab03f8f0b3dcdd7``
+Release run         runs/release-13f550e
+==================  ==========================================================
+
+Changes from release 1.0
+------------------------
+
+CAP_TRIGGER source 5 triggers the capture on the first CRC mismatch of any
+unit set in CAP_TRIGGER_SET, and CAP_TRIGGER_UNITS names the units of the
+set whose mismatch fired it. The audit walks the sixteen units once the
+allocation state has stood for AUDIT_SETTLE milliseconds (100 by default),
+gives each a verdict (none, held, match, under-allocated, over-allocated or
+no PBN) with its allocated and required slot counts, logs every changed
+entry as event ``0x15`` and counts the under-allocated and no-PBN findings
+in AUDIT_ERRORS. A slot carries 20 PBN at four HBR lanes, so a payload of
+PBN ``p`` needs ``ceil(p / 20)`` slots. The interface manual (Capture,
+Trigger and ring, and Slot-count audit) gives the rules, and the user guide
+the host program's commands.
+
+Also changed: the lane deframer's restart is taken from a register, the
+testbench's SDRAM input path models delays over a cycle correctly, and the
+board plan states the range of board delay that the read calibration
+covers.
+
+New registers
+-------------
+
+=======  ====================  ====  =============================================
+Address  Name                  Type  Contents
+=======  ====================  ====  =============================================
+0x0648   AUDIT_SETTLE          RW    11:0 settle time in ms, 100 after a core
+                                     reset, 0 stops the audit
+0x072C   CAP_TRIGGER_SET       RW    15:0 stream units of trigger source 5
+0x0730   CAP_TRIGGER_UNITS     R     15:0 units of the set whose CRC mismatch
+                                     fired the trigger
+0x0824   AUDIT_ERRORS          R     audit errors counted (snapshot copy)
+0x0840   AUDIT_STATE0 to 15    R     2:0 verdict, 13:8 allocated slots, 22:16
+                                     required slots, unit ``n`` at
+                                     ``0x0840 + 4n``
+=======  ====================  ====  =============================================
+
+Results
+-------
+
+=====================================  ==========================================  ==========================
+Requirement                            Result                                      Run
+=====================================  ==========================================  ==========================
+capture trigger on a CRC mismatch      ``crc_trigger`` and                         release run of 13f550e
+across a set of streams                ``crc_trigger_resets`` full forms against
+                                       the reference model
+per-stream slot-count audit            seven audit tests, one or more per          release run of 13f550e
+                                       review finding L1 to L5, against the
+                                       reference model (one full form not
+                                       finished)
+capture and statistics grow by a       capture +86 LUT4 equivalents and no block   release run of 13f550e
+tenth at most, the change by 878       RAM, statistics -1, touched units +694
+LUT4 equivalents at most
+same pins and clocks                   pin list, clock lines and PLL settings      CI
+                                       equal to release 1.0
+every clock met with hold on seeds 1   lowest clk_core 99.39, clk_link 144.36,     release run of 13f550e
+to 8, no path under 0.3 ns             clk_sdram 136.39, clk_cpu 67.39 and
+                                       clk_usb 87.78 MHz, setup slack 0.668 ns
+                                       and hold 0.317 ns at least
+every test of release 1.0              full list 88 of 89, the 100 ms-settle form  release run of 13f550e
+                                       of ``audit_source_orders_gaps`` stopped
+                                       before its end
+90 % line coverage in every unit       every unit 91.6 % or more, 94.5 % over      release run of 13f550e
+                                       the RTL
+gate-level smoke test and four-state   smoke 3 of 3 on the netlist, four-state     release run of 13f550e
+run                                    run 111,446 checks with no unknown output
+=====================================  ==========================================  ==========================
+
+The README gives each figure with its run, and runs/release-13f550e the
+release run's summary.
+
+Known issues
+------------
+
+The README lists every known issue with its reason. Besides those of release
+1.0 below, these concern release 1.1:
+
+- The host bridge region check of the release run failed on seed 1, where
+  the legaliser put one LUT of the USB command decoder 10 tiles outside its
+  rectangle. Every clock was met on that seed.
+- SDRAM reads fail with 4.1 to 6.2 ns of delay added to the testbench's
+  input path, because the calibration moves the capture in whole cycles
+  from a fixed edge. The board plan gives the covered range, −1.821 to
+  +1.477 ns beyond its worst figures.
+- The statistics unit synthesized alone grows by 201 LUT4 against its bar of
+  194, while the image's per-unit table, which the bar names, gives −1.
+- A change within 3 core cycles of a unit's reach, AUDIT_SETTLE 0 and a
+  CLEAR_PAYLOAD_ID_TABLE during a walk are checked only by the model's and
+  the unit benches' tests, and a store write that meets a sweep by none.
+- The audit and the trigger are not part of the gate-level smoke test or the
+  four-state run.
+- Flip-flops fed only through their bypass input can still be placed far
+  from their connections. The two met in the first release run of the change
+  now take their data through kept LUTs, and a lane FIFO's synchronizer
+  stage, met on the same seed, is unchanged.
+
+Release 1.0
+===========
 
 Release 1.0 is the complete MST branch-emulator image for the LFE5U-85F,
 speed grade 8, CABGA554, built from commit 6539d7a (build 2; build 1 was
@@ -14,7 +136,7 @@ counters and events return to the host over the 60 MHz USB FIFO bridge. The
 raw link logger of the first image records raw link words on the same pins.
 
 Identification
-==============
+--------------
 
 ==================  ==========================================================
 Item                Value
@@ -31,7 +153,7 @@ The user guide (Programming the flash) gives the steps to program the flash
 and to read VERSION and USERCODE.
 
 Build 2 against build 1
-=======================
+-----------------------
 
 Build 2 holds the USB side of the host bridge in a region beside its bank,
 registers the training wait's end compares and the SDRAM calibration's read
@@ -41,7 +163,7 @@ to P12). Its simulation figures are those of build 1; its timing figures
 are its own.
 
 Requirements and results
-========================
+------------------------
 
 =====================================  ==========================================  ==========================
 Requirement                            Result                                      Run
@@ -96,7 +218,7 @@ The README's table of met requirements gives every figure in full with the
 run that made it.
 
 Operating limits
-================
+----------------
 
 =====================================  ====================================================================
 Limit                                  Value
@@ -117,7 +239,7 @@ irq_count recovery                     next output frame within 20.0020 µs of a
 =====================================  ====================================================================
 
 Known issues
-============
+------------
 
 The README lists every known issue with its reason. Those that a user of the
 image meets are these:
