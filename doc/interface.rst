@@ -1886,9 +1886,10 @@ Byte       Node record field
 4-19       GUID
 20-21      full PBN of the link into the node
 22         {SDP streams 7:4, SDP sinks 3:0}
-32 + 2p    port p: bit 7 present, 6 input port, 5:3 peer device type, 2
-           MCS, 1 DDPS, 0 legacy plug status
-33 + 2p    port p: child node, 0xFF for none
+32 + 2p    port p (0 to 14): bit 7 present, 6 input port, 5:3 peer device
+           type, 2 MCS, 1 DDPS, 0 legacy plug status
+33 + 2p    port p (0 to 14): child node, 0xFF for none
+62-63      0
 =========  ==============================================================
 
 Protocol model results
