@@ -2334,9 +2334,9 @@ them. Rows enter the unit's queue while the unit is set in CAP_SELECT and the
 capture takes rows, which it does from the third core cycle after the event
 that starts it (the register request of an arm in ring mode or of a forced
 trigger, or the cycle of the trigger) until the second core cycle after the
-event that ends it. A row is recorded whole or dropped with its record, never
-split. The packer serves the sixteen queues in round-robin order and packs
-up to four symbols per core cycle, 3.24 Gb/s at 90 MHz.
+event that ends it. Records are filled to 256 symbols, so a row can continue
+in the unit's next record. The packer serves the sixteen queues in round-robin
+order and packs up to four symbols per core cycle, 3.24 Gb/s at 90 MHz.
 
 Trigger and ring
 ----------------
