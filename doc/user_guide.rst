@@ -537,13 +537,13 @@ For example, unit 1 carries a stream on slots 1 and 2 with two lines of 18
 bytes (``F = 44``) and unit 5 one on slots 3 to 9 with two lines of 1 byte
 (``F = 10``, ``G = 5``). Both units belong to engine 1, and their runs meet in
 word 0 (slots 0 to 3), so ``s = 1`` and the engine has 13 / 3 = 4.33 passes.
-The streams need 8 / 44 + 28 / 5 = 5.78, so the rule does not hold, and in
-simulation this layout drops frames. With one 1-byte line per frame
-(``F = G = 8``) unit 5 needs 3.5 and the pair 3.68, and with lines of 6 bytes
-(``G`` at least 7) it needs 4 and the pair 4.18, so either keeps up. With the
-stream of unit 1 on another engine, ``s = 0`` leaves 5.33 passes. The rule's
-5.6 for unit 5 still exceeds that, yet this layout keeps up in simulation,
-because many of its frame starts fall first in a word.
+The streams need 8 / 44 + 28 / 5 = 5.78, so the rule does not hold, and this
+layout can drop frames. With one 1-byte line per frame (``F = G = 8``) unit 5
+needs 3.5 and the pair 3.68, and with lines of 6 bytes (``G`` at least 7) it
+needs 4 and the pair 4.18, so either keeps up. With the stream of unit 1 on
+another engine, ``s = 0`` leaves 5.33 passes. The rule's 5.6 for unit 5 still
+exceeds that, yet this layout keeps up in simulation, because many of its
+frame starts fall first in a word.
 
 Raw logger
 ==========
