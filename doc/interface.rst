@@ -885,7 +885,8 @@ Byte       AUX request payload
 0          bits 7:4 AUX command, bits 3:0 address bits 19:16
 1          address bits 15:8
 2          address bits 7:0
-3          length minus 1 (absent in an address-only transaction)
+3          bits 3:0 length minus 1, bits 7:4 ignored (absent in an address-only
+           transaction)
 4 ..       write data, length bytes
 =========  ====================================================================
 
