@@ -811,6 +811,9 @@ frame that:
   its direction (0 on the output, 1 on the input),
 - is cut short by the line going idle (no transition for 1.5 bit cells).
 
+A frame starts once the last four bits of its preamble and its start byte have
+been received, and a line that goes idle before then is not counted.
+
 Output frame header
 -------------------
 
