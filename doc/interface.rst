@@ -2226,8 +2226,8 @@ layout below is the image's own, following the DisplayPort MST message model.
 A plug or unplug of node ``c`` with parent ``p`` on port ``q`` sends two
 messages of one chunk each. Their header has LCT = 1 + the hops from node 0
 to ``p``, LCR = LCT - 1, the RAD of ``p`` as in Routing, broadcast and path 0,
-SOMT and EOMT set, and a seqno that alternates from message to message,
-starting at 0 when the firmware starts.
+SOMT and EOMT set, and a seqno that alternates from message to message, a
+refused message included, starting at 0 when the firmware starts.
 
 =======  ===========================================================
 Byte     CONNECTION_STATUS_NOTIFY body
