@@ -1746,8 +1746,8 @@ of the body read as 0.
 A reply chunk carries at most ``48 - H - 1`` reply bytes, where ``H`` is its
 header length, so every chunk but the last is exactly 48 bytes long, and the
 box bytes after the chunk are written with 0. The longest reply, a
-LINK_ADDRESS of a branch with 15 output ports, has 1 + 16 + 1 + 15 x 20 =
-318 bytes.
+LINK_ADDRESS of a branch with 15 ports, has 1 + 16 + 1 + 2 + 14 x 20 = 300
+bytes.
 
 Chunk errors
 ------------
