@@ -578,10 +578,10 @@ Arming and ending
 A write of 1 to LOG_CONTROL bit 0 arms the logger. It clears LOG_STATUS bits
 2 to 5, LOG_WORDS and LOG_DROPPED, and takes the mode, lane group, ring bit,
 LOG_BURST and LOG_START as they are at that moment. An arm with a reserved
-mode, or while a capture runs, is ignored. LOG_BURST values above 4,096 are
-taken as 4,096 and 0 as 1. Writes to LOG_CONTROL bits 2 to 6, LOG_BURST and
-LOG_START while the logger is armed or capturing are ignored. LOG_BURST resets
-to 1,408 and the other logger registers to 0.
+mode, or while a capture runs, is ignored. A write of LOG_BURST above 4,096
+stores 4,096, and a write of 0 stores 1. Writes to LOG_CONTROL bits 2 to 6,
+LOG_BURST and LOG_START while the logger is armed or capturing are ignored.
+LOG_BURST resets to 1,408 and the other logger registers to 0.
 
 The delays of an arm and a stop are counted in rising clk_link edges after
 the clk_sdram edge at which the logger's register port takes the LOG_CONTROL
