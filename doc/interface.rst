@@ -578,10 +578,10 @@ Arming and ending
 A write of 1 to LOG_CONTROL bit 0 arms the logger. It clears LOG_STATUS bits
 2 to 5, LOG_WORDS and LOG_DROPPED, and takes the mode, lane group, ring bit,
 LOG_BURST and LOG_START as they are at that moment. An arm with a reserved
-mode, or while a capture runs, is ignored. LOG_BURST values above 4,096 are
-taken as 4,096 and 0 as 1. Writes to LOG_CONTROL bits 2 to 6, LOG_BURST and
-LOG_START while the logger is armed or capturing are ignored. LOG_BURST resets
-to 1,408 and the other logger registers to 0.
+mode, or while a capture runs, is ignored. A write of LOG_BURST above 4,096
+stores 4,096, and a write of 0 stores 1. Writes to LOG_CONTROL bits 2 to 6,
+LOG_BURST and LOG_START while the logger is armed or capturing are ignored.
+LOG_BURST resets to 1,408 and the other logger registers to 0.
 
 The delays of an arm and a stop are counted in rising clk_link edges after
 the clk_sdram edge at which the logger's register port takes the LOG_CONTROL
@@ -811,6 +811,9 @@ frame that:
   its direction (0 on the output, 1 on the input),
 - is cut short by the line going idle (no transition for 1.5 bit cells).
 
+A frame starts once the last four bits of its preamble and its start byte have
+been received, and a line that goes idle before then is not counted.
+
 Output frame header
 -------------------
 
@@ -885,7 +888,8 @@ Byte       AUX request payload
 0          bits 7:4 AUX command, bits 3:0 address bits 19:16
 1          address bits 15:8
 2          address bits 7:0
-3          length minus 1 (absent in an address-only transaction)
+3          bits 3:0 length minus 1, bits 7:4 ignored (absent in an address-only
+           transaction)
 4 ..       write data, length bytes
 =========  ====================================================================
 
@@ -1742,8 +1746,8 @@ of the body read as 0.
 A reply chunk carries at most ``48 - H - 1`` reply bytes, where ``H`` is its
 header length, so every chunk but the last is exactly 48 bytes long, and the
 box bytes after the chunk are written with 0. The longest reply, a
-LINK_ADDRESS of a branch with 15 output ports, has 1 + 16 + 1 + 15 x 20 =
-318 bytes.
+LINK_ADDRESS of a branch with 15 ports, has 1 + 16 + 1 + 2 + 14 x 20 = 300
+bytes.
 
 Chunk errors
 ------------
@@ -1886,9 +1890,10 @@ Byte       Node record field
 4-19       GUID
 20-21      full PBN of the link into the node
 22         {SDP streams 7:4, SDP sinks 3:0}
-32 + 2p    port p: bit 7 present, 6 input port, 5:3 peer device type, 2
-           MCS, 1 DDPS, 0 legacy plug status
-33 + 2p    port p: child node, 0xFF for none
+32 + 2p    port p (0 to 14): bit 7 present, 6 input port, 5:3 peer device
+           type, 2 MCS, 1 DDPS, 0 legacy plug status
+33 + 2p    port p (0 to 14): child node, 0xFF for none
+62-63      0
 =========  ==============================================================
 
 Protocol model results
@@ -2221,8 +2226,8 @@ layout below is the image's own, following the DisplayPort MST message model.
 A plug or unplug of node ``c`` with parent ``p`` on port ``q`` sends two
 messages of one chunk each. Their header has LCT = 1 + the hops from node 0
 to ``p``, LCR = LCT - 1, the RAD of ``p`` as in Routing, broadcast and path 0,
-SOMT and EOMT set, and a seqno that alternates from message to message,
-starting at 0 when the firmware starts.
+SOMT and EOMT set, and a seqno that alternates from message to message, a
+refused message included, starting at 0 when the firmware starts.
 
 =======  ===========================================================
 Byte     CONNECTION_STATUS_NOTIFY body
@@ -2333,9 +2338,9 @@ them. Rows enter the unit's queue while the unit is set in CAP_SELECT and the
 capture takes rows, which it does from the third core cycle after the event
 that starts it (the register request of an arm in ring mode or of a forced
 trigger, or the cycle of the trigger) until the second core cycle after the
-event that ends it. A row is recorded whole or dropped with its record, never
-split. The packer serves the sixteen queues in round-robin order and packs
-up to four symbols per core cycle, 3.24 Gb/s at 90 MHz.
+event that ends it. Records are filled to 256 symbols, so a row can continue
+in the unit's next record. The packer serves the sixteen queues in round-robin
+order and packs up to four symbols per core cycle, 3.24 Gb/s at 90 MHz.
 
 Trigger and ring
 ----------------
