@@ -316,6 +316,8 @@ class FakeDevice(Transport):
             return 0
         if register.page == "logger" and self.logger_running:
             return 0
+        if name == "LOG_BURST":
+            value = min(max(value, 1), 4096)
         self.registers[address] = value
         return 0
 

@@ -94,6 +94,12 @@ class BridgeOnFake(unittest.TestCase):
         self.bridge.write(REGISTERS["SCRATCH"].address, 0xDEADBEEF)
         self.assertEqual(self.bridge.read(REGISTERS["SCRATCH"].address), 0xDEADBEEF)
 
+    def test_log_burst_clamped_at_write(self):
+        address = REGISTERS["LOG_BURST"].address
+        for value, stored in ((0, 1), (4096, 4096), (4097, 4096), (0x2000, 4096), (37, 37)):
+            self.bridge.write(address, value)
+            self.assertEqual(self.bridge.read(address), stored)
+
     def test_bus_error_raises(self):
         with self.assertRaises(StatusError) as caught:
             self.bridge.read(0x0018)
