@@ -31,7 +31,7 @@ module msg_post (
   logic [8:0]  chunk_offset, source, remaining;
   logic [5:0]  per_chunk, part, body_left, index;
   logic [7:0]  length_byte;
-  logic [2:0]  header_left;
+  logic [3:0]  header_left;
   logic        first, last;
   logic [3:0]  crc4;
   logic [7:0]  crc8;
@@ -53,9 +53,9 @@ module msg_post (
   // bytes before that one, so it is fed the byte without the check nibble.
   always_comb begin
     if (index == 6'd0) plain_byte = {head_lct, 4'd0};
-    else if (header_left == 3'd1) plain_byte = length_byte;
+    else if (header_left == 4'd1) plain_byte = length_byte;
     else plain_byte = rad_byte;
-    header_byte = (index != 6'd0 && header_left == 3'd0) ? {flags, crc4_nibble(crc4, flags)} : plain_byte;
+    header_byte = (index != 6'd0 && header_left == 4'd0) ? {flags, crc4_nibble(crc4, flags)} : plain_byte;
   end
 
   // the RAD byte of the next header step is picked a cycle early, away from
@@ -122,7 +122,7 @@ module msg_post (
         P_SIZE: begin
           last        <= (remaining <= 9'(per_chunk));
           part        <= (remaining <= 9'(per_chunk)) ? remaining[5:0] : per_chunk;
-          header_left <= 3'd2 + head_lct[3:1];
+          header_left <= 4'd2 + 4'(head_lct[3:1]);
           state       <= P_HEADER;
         end
 
@@ -132,10 +132,10 @@ module msg_post (
           box_data    <= header_byte;
           crc4        <= crc4_nibble(crc4_nibble(crc4, plain_byte[7:4]), plain_byte[3:0]);
           index       <= index + 6'd1;
-          header_left <= header_left - 3'd1;
+          header_left <= header_left - 4'd1;
           body_left   <= part;
           length_byte <= {1'b0, head_path, part + 6'd1};
-          if (header_left == 3'd0) state <= P_BODY;
+          if (header_left == 4'd0) state <= P_BODY;
         end
 
         P_BODY: begin

@@ -55,26 +55,32 @@ module msg_queue (
 );
 
   // message assembly, one per sequence number
-  logic [1:0]  active, crc_bad, too_long;
+  logic [1:0]  active, crc_bad;
   logic [2:0]  slot [2];
   logic [7:0]  length [2];
   logic [7:0]  slot_busy;
   logic [2:0]  free_slot;
-  logic        chunk_taken, chunk_seqno, chunk_eomt;
   logic [8:0]  write_index, total;
+
+  // chunk in progress. Its slot and start offset are fixed at the header, and
+  // the assembly takes the chunk only when its last byte arrives, because a
+  // chunk can still be dropped or restarted after its header.
+  logic        chunk_taken, chunk_seqno, chunk_somt, chunk_eomt;
+  logic [2:0]  chunk_slot;
+  logic [7:0]  chunk_base;
 
   always_comb begin
     free_slot = '0;
     for (int i = 7; i >= 0; i--) if (!slot_busy[i]) free_slot = 3'(i);
   end
 
-  assign write_index = 9'(length[chunk_seqno]) + 9'(body_index);
-  assign total       = 9'(length[chunk_seqno]) + 9'(body_length) - 9'd1;
+  assign write_index = 9'(chunk_base) + 9'(body_index);
+  assign total       = 9'(chunk_base) + 9'(body_length) - 9'd1;
 
   msg_ram #(.DEPTH(1024), .WIDTH(8)) u_requests (
     .clk,
     .write(body_valid && chunk_taken && write_index < 9'd128),
-    .write_address({slot[chunk_seqno], write_index[6:0]}),
+    .write_address({chunk_slot, write_index[6:0]}),
     .write_data(body_data),
     .read_address(request_address),
     .read_data(request_data)
@@ -94,12 +100,14 @@ module msg_queue (
   assign held          = (answered == 2'd2);
 
   assign push          = chunk_end && chunk_taken && chunk_eomt && (count != 2'd3);
-  assign push_crc_bad  = crc_bad[chunk_seqno] || !chunk_good;
-  assign push_too_long = too_long[chunk_seqno] || total > 9'd128;
+  assign push_crc_bad  = (crc_bad[chunk_seqno] && !chunk_somt) || !chunk_good;
+  assign push_too_long = total > 9'd128;
   assign push_length   = (total > 9'd128) ? 8'd128 : total[7:0];
 
   // a request keeps its slot, and so its route, until its last reply chunk
-  // is freed, so at most five of the eight slots are ever busy
+  // is freed, so at most five of the eight slots are ever busy. The route is
+  // written at the header into the slot that the chunk will take, which stays
+  // free until then.
   logic [61:0] route [8];
 
   always_ff @(posedge clk) begin
@@ -117,8 +125,8 @@ module msg_queue (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_request[tail] <= {slot[chunk_seqno], push_crc_bad, push_too_long, push_length};
-      entry_post[tail]    <= {slot[chunk_seqno], chunk_seqno, stamp};
+      entry_request[tail] <= {chunk_slot, push_crc_bad, push_too_long, push_length};
+      entry_post[tail]    <= {chunk_slot, chunk_seqno, stamp};
     end
     if (execute_done) entry_reply[execute_index] <= {execute_reply_length, execute_id, execute_nak};
   end
@@ -134,7 +142,6 @@ module msg_queue (
     if (rst) begin
       active      <= '0;
       crc_bad     <= '0;
-      too_long    <= '0;
       for (int i = 0; i < 2; i++) begin
         slot[i]   <= '0;
         length[i] <= '0;
@@ -142,7 +149,10 @@ module msg_queue (
       slot_busy   <= '0;
       chunk_taken <= 1'b0;
       chunk_seqno <= 1'b0;
+      chunk_somt  <= 1'b0;
       chunk_eomt  <= 1'b0;
+      chunk_slot  <= '0;
+      chunk_base  <= '0;
       order_error <= 1'b0;
       room_error  <= 1'b0;
       accepted    <= 1'b0;
@@ -155,36 +165,34 @@ module msg_queue (
       room_error  <= 1'b0;
       accepted    <= 1'b0;
 
-      // a new message replaces one of the same seqno, which counts as an error
+      // a chunk without SOMT and no message of its seqno is dropped here
       if (header_valid) begin
         chunk_seqno <= seqno;
+        chunk_somt  <= somt;
         chunk_eomt  <= eomt;
         chunk_taken <= somt || active[seqno];
-        if (somt) begin
-          order_error <= active[seqno];
-          if (active[seqno]) slot_busy[slot[seqno]] <= 1'b0;
-          slot_busy[free_slot] <= 1'b1;
-          active[seqno]        <= 1'b1;
-          slot[seqno]          <= free_slot;
-          length[seqno]        <= '0;
-          crc_bad[seqno]       <= 1'b0;
-          too_long[seqno]      <= 1'b0;
-        end else if (!active[seqno]) begin
-          order_error <= 1'b1;
-        end
+        chunk_slot  <= somt ? free_slot : slot[seqno];
+        chunk_base  <= somt ? 8'd0 : length[seqno];
+        order_error <= !somt && !active[seqno];
       end
 
-      if (body_valid && chunk_taken && write_index >= 9'd128) too_long[chunk_seqno] <= 1'b1;
-
+      // a whole SOMT chunk starts its message and replaces one of the same
+      // seqno, which counts as an error
       if (chunk_end && chunk_taken) begin
         chunk_taken <= 1'b0;
-        length[chunk_seqno] <= (total > 9'd255) ? 8'd255 : total[7:0];
-        if (!chunk_good) crc_bad[chunk_seqno] <= 1'b1;
+        if (chunk_somt) begin
+          order_error <= active[chunk_seqno];
+          if (active[chunk_seqno]) slot_busy[slot[chunk_seqno]] <= 1'b0;
+          slot_busy[chunk_slot] <= 1'b1;
+          slot[chunk_seqno]     <= chunk_slot;
+        end
+        active[chunk_seqno]  <= !chunk_eomt;
+        length[chunk_seqno]  <= (total > 9'd255) ? 8'd255 : total[7:0];
+        crc_bad[chunk_seqno] <= push_crc_bad;
         if (chunk_eomt) begin
-          active[chunk_seqno] <= 1'b0;
           if (count == 2'd3) begin
             room_error <= 1'b1;
-            slot_busy[slot[chunk_seqno]] <= 1'b0;
+            slot_busy[chunk_slot] <= 1'b0;
           end else begin
             accepted <= 1'b1;
           end

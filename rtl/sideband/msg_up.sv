@@ -159,8 +159,11 @@ module msg_up (
         posted     <= 1'b1;
       end
 
-      // UP_REP checked like a request, then readable through UP_DATA
-      if (body_valid && body_index == 6'd0) nak_incoming <= body_nak;
+      // UP_REP checked like a request, then readable through UP_DATA. The NAK
+      // bit is cleared by every chunk start, so a chunk without body bytes
+      // never takes it from a dropped chunk.
+      if (box_write && box_offset == 6'd0) nak_incoming <= 1'b0;
+      else if (body_valid && body_index == 6'd0) nak_incoming <= body_nak;
       if (chunk_end && chunk_good) begin
         current  <= incoming;
         incoming <= current;

@@ -134,14 +134,17 @@
       for (int i = 0; i < 256; i++) topology[4096 + 256 * e + i] = 8'(i * 7 + e * 3 + 2);
   endtask
 
+  task automatic store_topology(input int first, input int last);
+    /*verilator no_inline_task*/
+    reg_write32(16'h0634, 32'(first));
+    for (int a = first; a < last; a += 4)
+      reg_write32(16'h0638, {topology[a + 3], topology[a + 2], topology[a + 1], topology[a]});
+  endtask
+
   task automatic load_topology();
     /*verilator no_inline_task*/
     build_topology();
-    foreach (topology_regions[r]) begin
-      reg_write32(16'h0634, 32'(topology_regions[r][0]));
-      for (int a = topology_regions[r][0]; a < topology_regions[r][1]; a += 4)
-        reg_write32(16'h0638, {topology[a + 3], topology[a + 2], topology[a + 1], topology[a]});
-    end
+    foreach (topology_regions[r]) store_topology(topology_regions[r][0], topology_regions[r][1]);
   endtask
 
   int topology_regions [3][2] = '{'{0, 256}, '{2048, 2304}, '{4096, 4608}};
@@ -602,6 +605,147 @@
                     events_error[2] - kinds[2], events_error[3] - kinds[3], events_error[4] - kinds[4]));
   endtask
 
+  // event and MSG_PROTOCOL_ERRORS counts since a start
+  task automatic expect_errors(input int kinds [5], input int protocol_before, input int expected [5],
+                               input string what);
+    /*verilator no_inline_task*/
+    int protocol_after, protocol_expected = 0;
+    int seen [5];
+    bit same = 1;
+    repeat (20) @(posedge clk);
+    read_counter(16'h0618, protocol_after);
+    foreach (seen[k]) begin
+      seen[k] = events_error[k] - kinds[k];
+      if (seen[k] != expected[k]) same = 0;
+      if (k > 0) protocol_expected += expected[k];
+    end
+    check(same, $sformatf("%s: error events of kinds 0 to 4 %0d %0d %0d %0d %0d", what,
+                                      seen[0], seen[1], seen[2], seen[3], seen[4]));
+    check(protocol_after - protocol_before == protocol_expected,
+          $sformatf("%s: MSG_PROTOCOL_ERRORS counted %0d", what, protocol_after - protocol_before));
+  endtask
+
+  // a chunk dropped after its header starts, extends and replaces nothing
+  task automatic test_dropped_chunks();
+    /*verilator no_inline_task*/
+    route_t route = route_to(1, 0, 0);
+    bytes_t chunk, body, first, second;
+    int protocol_before;
+    int kinds [5];
+    bit seen;
+    $display("test dropped_chunks");
+
+    // one chunk written with a gap after its header, then a request of its seqno
+    kinds = events_error;
+    read_counter(16'h0618, protocol_before);
+    body = '{8'h01};
+    repeat (29) body.push_back(8'h00);
+    chunk = chunk_bytes(route, 0, 1, 1, body, 0, 0);
+    write_box(20'h01000, chunk, 0, 16);
+    write_box(20'h01000, chunk, 20, chunk.size() - 20);
+    transaction(route, '{8'h10, 8'h10}, "request after a chunk with a gap");
+    expect_errors(kinds, protocol_before, '{0, 0, 0, 0, 1}, "chunk with a gap");
+
+    // first chunk with a gap, then the last chunk whole
+    kinds = events_error;
+    read_counter(16'h0618, protocol_before);
+    body = '{8'h01};
+    repeat (43) body.push_back(8'h00);
+    chunk = chunk_bytes(route, 0, 1, 0, body, 0, 0);
+    write_box(20'h01000, chunk, 0, 16);
+    write_box(20'h01000, chunk, 20, chunk.size() - 20);
+    body.delete();
+    repeat (16) body.push_back(8'h00);
+    chunk = chunk_bytes(route, 0, 0, 1, body, 0, 0);
+    write_box(20'h01000, chunk, 0, chunk.size());
+    wait_flag(4, 5000, seen);
+    check(!seen, "no reply to a last chunk after a dropped first chunk");
+    expect_errors(kinds, protocol_before, '{0, 0, 1, 0, 1}, "last chunk after a dropped first chunk");
+
+    // a first chunk restarted at offset 0 by a last chunk of its seqno
+    kinds = events_error;
+    read_counter(16'h0618, protocol_before);
+    route = route_to(1, 0, 1);
+    chunk = chunk_bytes(route, 0, 1, 0, '{8'h01, 8'h00, 8'h00, 8'h00}, 0, 0);
+    write_box(20'h01000, chunk, 0, 5);
+    chunk = chunk_bytes(route, 0, 0, 1, '{8'h00}, 0, 0);
+    write_box(20'h01000, chunk, 0, chunk.size());
+    wait_flag(4, 5000, seen);
+    check(!seen, "no reply to a last chunk after a restarted first chunk");
+    expect_errors(kinds, protocol_before, '{0, 0, 1, 0, 0}, "last chunk after a restarted first chunk");
+
+    // a dropped SOMT chunk between the two chunks of a message
+    kinds = events_error;
+    read_counter(16'h0618, protocol_before);
+    route = route_to(1, 0, 0);
+    first = '{8'h20, 8'h20, 8'h00};
+    second = '{8'h00, 8'd4};
+    chunk = chunk_bytes(route, 0, 1, 0, first, 0, 0);
+    write_box(20'h01000, chunk, 0, chunk.size());
+    chunk = chunk_bytes(route, 0, 1, 1, '{8'h01, 8'h00}, 0, 0);
+    write_box(20'h01000, chunk, 0, 4);
+    write_box(20'h01000, chunk, 5, chunk.size() - 5);
+    chunk = chunk_bytes(route, 0, 0, 1, second, 0, 0);
+    write_box(20'h01000, chunk, 0, chunk.size());
+    expect_reply(route, model_reply(route, {first, second}, 0), "message kept across a dropped SOMT chunk");
+    expect_errors(kinds, protocol_before, '{0, 0, 0, 0, 1}, "dropped SOMT chunk");
+    wait_flag(4, 5000, seen);
+    check(!seen, "no further reply after the dropped chunks");
+  endtask
+
+  // requests with LCT 12 to 15 down a chain of branches: node 0 port 1, node 1
+  // port 2, then port 1 of nodes 4 to 15, so LCT l reaches node l + 1
+  function automatic route_t chain_route(input int lct, input int last_port);
+    route_t route = route_to(lct, 0, lct[0]);
+    for (int h = 0; h < lct - 1; h++) begin
+      int port = (h == 0) ? 1 : (h == 1) ? 2 : (h == lct - 2) ? last_port : 1;
+      route.rad[h / 2] |= (h % 2 == 0) ? 8'(port << 4) : 8'(port);
+    end
+    return route;
+  endfunction
+
+  task automatic test_deep_routes();
+    /*verilator no_inline_task*/
+    route_t route;
+    $display("test deep_routes");
+    topology[record(1, 37)] = 4;
+    for (int n = 4; n <= 16; n++) begin
+      topology[record(n, 0)] = 2;
+      topology[record(n, 1)] = 2;
+      topology[record(n, 2)] = 8'h12;
+      topology[record(n, 3)] = 8'hFF;
+      for (int i = 0; i < 16; i++) topology[record(n, 4 + i)] = 8'(16 * n + i + 8'h40);
+      topology[record(n, 20)] = 8'h01;
+      topology[record(n, 21)] = 8'(n);
+      topology[record(n, 22)] = 8'h11;
+      topology[record(n, 32)] = 8'hC8;
+      topology[record(n, 34)] = 8'h9A;
+      topology[record(n, 35)] = (n == 16) ? 8'hFF : 8'(n + 1);
+    end
+    store_topology(record(1, 0), record(17, 0));
+
+    for (int lct = 12; lct <= 15; lct++) begin
+      route = chain_route(lct, 1);
+      transaction(route, '{8'h01}, $sformatf("LINK_ADDRESS of node %0d at LCT %0d", lct + 1, lct));
+      transaction(route, '{8'h10, 8'h10}, $sformatf("ENUM_PATH_RESOURCES at LCT %0d", lct));
+    end
+    route = chain_route(15, 3);
+    transaction(route, '{8'h01}, "LCT 15 with a missing port at the last hop, reason 4");
+    route = route_to(12, 8'h73, 0);
+    route.rad[1] = 8'hC9;
+    route.rad[2] = 8'hF8;
+    route.rad[3] = 8'h23;
+    route.rad[4] = 8'h59;
+    transaction(route, '{8'h10, 8'h10}, "LCT 12 with a missing port at the first hop, reason 4");
+    route = route_to(15, 8'h12, 1);
+    route.broadcast = 1;
+    transaction(route, '{8'h01}, "broadcast LINK_ADDRESS at LCT 15");
+
+    topology[record(1, 37)] = 8'hFF;
+    for (int a = record(4, 0); a < record(17, 0); a++) topology[a] = 0;
+    store_topology(record(1, 0), record(17, 0));
+  endtask
+
   // three requests are held, a fourth is dropped
   task automatic test_room();
     /*verilator no_inline_task*/
@@ -715,6 +859,26 @@
     end
     reg_read32(16'h062C, word);
     check(word == 8, "UP_ADDRESS advanced by 4 per UP_DATA access");
+  endtask
+
+  // a dropped UP_REP chunk leaves no NAK bit for a later chunk without body bytes
+  task automatic test_up_dropped();
+    /*verilator no_inline_task*/
+    bytes_t reply_chunk, empty;
+    logic [31:0] status;
+    route_t route = route_to(1, 0, 0);
+    $display("test up_dropped");
+    reply_chunk = chunk_bytes(route, 0, 1, 1, '{8'h02}, 0, 0);
+    write_box(20'h01200, reply_chunk, 0, reply_chunk.size());
+    reg_read32(16'h0628, status);
+    check(status[1] && !status[2], "UP_REP received, an ACK");
+    reply_chunk = chunk_bytes(route, 0, 1, 1, '{8'h82, 8'h11, 8'h22}, 0, 0);
+    write_box(20'h01200, reply_chunk, 0, 4);
+    write_box(20'h01200, reply_chunk, 5, reply_chunk.size() - 5);
+    reply_chunk = chunk_bytes(route, 0, 1, 1, empty, 0, 0);
+    write_box(20'h01200, reply_chunk, 0, reply_chunk.size());
+    reg_read32(16'h0628, status);
+    check(status[1] && !status[2], "UP_REP without body bytes after a dropped NAK chunk is no NAK");
   endtask
 
   // Murphi counterexamples, replayed from their files
@@ -951,6 +1115,9 @@
     if (only == "" || only == "chunk_errors") test_chunk_errors();
     if (only == "" || only == "room") test_room();
     if (only == "" || only == "up") test_up();
+    if (only == "" || only == "up_dropped") test_up_dropped();
+    if (only == "" || only == "dropped_chunks") test_dropped_chunks();
+    if (only == "" || only == "deep_routes") test_deep_routes();
     foreach (names[i]) if (only == "" || only == "murphi" || only == names[i]) replay_case(names[i]);
     $display("worst chunk readable %0d cycles after the last request frame over %0d chunks", post_latency_worst, post_count);
     check(post_count > 0, "chunk timing measured");
