@@ -901,12 +901,15 @@ Byte       AUX reply payload
 1 ..       read data, 0 to 16 bytes
 =========  ====================================================================
 
-The image answers every AUX request with one reply frame, in order, and
-starts it within 180 core cycles (2 µs) of the request frame's check byte or
-as soon as the output frame in progress ends. A reply has therefore ended
-within 15.82 + 15.64 = 31.46 µs of the request's check byte (an output frame
-in progress with its gap, then a reply with 16 data bytes). The framer sends
-at most 20 payload bytes and cuts a longer reply.
+The image answers every AUX request with one reply frame, in order, and starts
+it within 180 core cycles (2 µs) of the request frame's check byte or as soon
+as the output frame in progress ends. Until then a changed header field waits
+for the reply, and only the end of the idle interval (see Output frame header)
+starts a status frame. The reply then starts as soon as that status frame and
+its gap end, within 2.00 + 3.56 + 0.18 = 5.74 µs of the check byte. A reply
+has therefore ended within 15.82 + 15.64 = 31.46 µs of the request's check
+byte (an output frame in progress with its gap, then a reply with 16 data
+bytes). The framer sends at most 20 payload bytes and cuts a longer reply.
 
 The front end marks each AUX request with the toggle of header bit 5, so that
 a request repeated after a lost reply is not executed twice. It inverts the
@@ -1537,9 +1540,7 @@ Addresses not listed read as 0 and ignore writes.
 The stored reply of the toggle rule (see AUX frames) is the last reply frame
 sent, and a repeated request gets it byte for byte. The repeat of a write that completed a
 DOWN_REQ chunk therefore adds nothing to the box, and a repeated clear of
-DOWN_REP_MSG_RDY frees no second chunk. While a good request frame waits for
-its reply the framer starts no status frame, so the reply never waits behind
-one.
+DOWN_REP_MSG_RDY frees no second chunk.
 
 ==========  ================================  ====  ==============================
 Address     Name                              Type  Contents

@@ -39,9 +39,9 @@ module sideband #(
   logic [1:0] irq_count, sent_irq_count;
 
   // output link
-  // status frames wait from the check byte of a good request until its reply
-  // is queued, for at most 180 cycles, so an image without an engine still
-  // sends them
+  // a changed header field waits from the check byte of a good request until
+  // its reply is queued, for at most 180 cycles, so an image without an engine
+  // still sends it
   logic       frame_sent;
   logic       reply_coming;
   logic [7:0] reply_wait;

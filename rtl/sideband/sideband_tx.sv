@@ -92,9 +92,10 @@ module sideband_tx #(
 
   // a changed header field goes out in a status frame as soon as the gap
   // allows, so a new irq_count or alignment state never waits for the idle timer
-  // no status frame starts while a reply is being prepared, so the reply never
-  // waits behind one
-  assign start_status = (state == TX_IDLE) && (gap >= GW'(GAP_CYCLES)) && !reply_coming &&
+  // while a reply is being prepared only the idle interval starts a status
+  // frame, so the reply follows its request at once and the interval holds
+  assign start_status = (state == TX_IDLE) && (gap >= GW'(GAP_CYCLES)) &&
+                        ((gap == GW'(IDLE_CYCLES)) || !reply_coming) &&
                         ((gap == GW'(IDLE_CYCLES)) || fresh || (fields != sent_fields));
 
   // next byte, chosen at the end of the current one

@@ -433,6 +433,30 @@ module msg_engine_tb;
     end
   end
 
+  // output idle interval, and the frame starts of the status interval test
+  localparam int IDLE_LIMIT = 1799;
+
+  int     idle_cycles = 0;
+  int     idle_worst = 0;
+  longint frame_end_cycle = -1;
+  longint status_start_cycle = -1;
+  longint reply_start_cycle = -1;
+  longint reply_after_end = -1;
+
+  always @(posedge clk) begin
+    if (rst || u_sideband.u_tx.state != 3'd0) idle_cycles = 0;
+    else begin
+      idle_cycles++;
+      if (idle_cycles > idle_worst) idle_worst = idle_cycles;
+      if (idle_cycles == IDLE_LIMIT + 1) check(0, $sformatf("output idle for more than %0d cycles", IDLE_LIMIT));
+    end
+    if (u_sideband.frame_sent) frame_end_cycle <= cycle;
+    if (u_sideband.u_tx.start_reply) begin
+      reply_start_cycle <= cycle;
+      reply_after_end <= frame_end_cycle;
+    end else if (u_sideband.u_tx.start_status) status_start_cycle <= cycle;
+  end
+
   always @(posedge clk) if (debug) begin
     if (aux_request_end) $display("%0d request end good=%0d toggle=%0d", cycle, aux_request_good, aux_request_toggle);
     if (aux_reply_valid && aux_reply_ready) $display("%0d reply byte %02h last=%0d", cycle, aux_reply_data, aux_reply_last);
@@ -570,8 +594,8 @@ module msg_engine_tb;
     run_message_tests();
     run_audit_tests();
     check(reply_latency_count > 0, "AUX reply start measured");
-    $display("msg_engine_tb: %0d checks, %0d failures, worst AUX reply start %0d cycles over %0d replies, worst register answer %0d cycles",
-             checks, failures, reply_latency_worst, reply_latency_count, reg_worst);
+    $display("msg_engine_tb: %0d checks, %0d failures, worst AUX reply start %0d cycles over %0d replies, worst register answer %0d cycles, longest idle output %0d cycles",
+             checks, failures, reply_latency_worst, reply_latency_count, reg_worst, idle_worst);
     if (failures == 0) $display("PASS");
     else $display("FAIL");
     $finish;

@@ -359,6 +359,75 @@
     check(!err && rdata[0] == 1'b0, "MST_EN clear after reset");
   endtask
 
+  // status interval against a reply being prepared
+  task automatic wait_frame_end();
+    longint previous = frame_end_cycle;
+    while (frame_end_cycle == previous) @(negedge clk);
+  endtask
+
+  task automatic test_status_interval();
+    /*verilator no_inline_task*/
+    bytes_t data;
+    longint sent, latency, interval_end, request_end;
+    int offsets[6] = '{1, 5, 20, 40, 55, 600};
+    int behind = 0;
+    longint worst = 0;
+    $display("test status_interval");
+
+    // cycles from the start of a transaction to the request's check byte
+    wait_frame_end();
+    sent = frame_end_cycle + 100;
+    wait_cycle(sent);
+    aux_read(20'h00000, 16, data);
+    latency = last_request_end - sent;
+
+    // the request's check byte a few cycles before the interval ends
+    foreach (offsets[i]) begin
+      wait_frame_end();
+      interval_end = frame_end_cycle + IDLE_LIMIT - 1;
+      wait_cycle(interval_end - offsets[i] - latency);
+      aux_read(20'h00000, 16, data);
+      request_end = last_request_end;
+      check(request_end == interval_end - offsets[i],
+            $sformatf("request ended at cycle %0d, placed for %0d", request_end, interval_end - offsets[i]));
+      if (status_start_cycle > request_end && status_start_cycle < reply_start_cycle) begin
+        behind++;
+        check(status_start_cycle == interval_end,
+              $sformatf("status frame started %0d cycles after the interval", status_start_cycle - interval_end));
+        check(reply_start_cycle == reply_after_end + 16,
+              $sformatf("reply started %0d cycles after the status frame", reply_start_cycle - reply_after_end));
+      end else begin
+        check(reply_start_cycle <= interval_end,
+              $sformatf("reply started %0d cycles after the interval and no status frame before it",
+                        reply_start_cycle - interval_end));
+      end
+      if (reply_start_cycle - request_end > worst) worst = reply_start_cycle - request_end;
+      // 180 cycles, a status frame and the gap
+      check(reply_start_cycle - request_end <= 180 + 320 + 17,
+            $sformatf("reply started %0d cycles after its request", reply_start_cycle - request_end));
+    end
+    $display("status_interval: %0d of %0d replies followed a status frame, reply start at most %0d cycles after its request",
+             behind, $size(offsets), worst);
+    check(behind >= 4, $sformatf("%0d replies followed a status frame, expected at least 4", behind));
+
+    // a changed header field rides the reply being prepared
+    wait_frame_end();
+    fork
+      aux_read(20'h00000, 16, data);
+      begin
+        request_end = last_request_end;
+        while (last_request_end == request_end) @(negedge clk);
+        aligned = 1'b0;
+      end
+    join
+    check(status_start_cycle < last_request_end, "status frame between a request and its reply");
+    check(!latched[0], "reply does not carry the changed alignment state");
+    aligned = 1'b1;
+    wait_frame_end();
+    repeat (20) @(negedge clk);
+    check(latched[0], "status frame does not carry the alignment state");
+  endtask
+
   task automatic run_tests();
     /*verilator no_inline_task*/
     send_status(4'b0000);
@@ -374,4 +443,5 @@
     if (only == "" || only == "sink_count") test_sink_count();
     if (only == "" || only == "registers") test_registers();
     if (only == "" || only == "reset") test_reset();
+    if (only == "" || only == "status_interval") test_status_interval();
   endtask
