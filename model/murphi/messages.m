@@ -627,9 +627,10 @@ begin
   reply_due := false;
 end;
 
--- a status frame that carries no new count changes nothing, so only the others are sent
+-- a status frame that carries no new count changes nothing, so only the others are sent;
+-- the idle interval can end while a reply is due, so one may go ahead of the reply
 rule "engine sends a status frame"
-  !reply_due & !output_valid & (BUG_IRQ_COMMAND ? irq_command : irq_ahead != 0)
+  !output_valid & (BUG_IRQ_COMMAND ? irq_command : irq_ahead != 0)
 ==>
 begin
   output_valid := true;

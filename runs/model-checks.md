@@ -1,6 +1,6 @@
 # Protocol model checks
 
-The sideband message protocol and the slot-table switch are model-checked in Murphi before their RTL is written. Both models are run by `make -f model/murphi/model.mk model`, which the top Makefile provides as `make model`. The tool is Rumur v2025.02.02-1 from the Debian package `rumur`. Every generated verifier is compiled with `cc -O2 -mcx16` and runs on 15 threads, or on one thread for the planted faults so that each counterexample is the shortest. A run past five minutes fails. The figures below are from one complete `make model`, which took 7 min 8 s.
+The sideband message protocol and the slot-table switch are model-checked in Murphi before their RTL is written. Both models are run by `make -f model/murphi/model.mk model`, which the top Makefile provides as `make model`. The tool is Rumur v2025.02.02-1 from the Debian package `rumur`. Every generated verifier is compiled with `cc -O2 -mcx16` and runs on 15 threads, or on one thread for the planted faults so that each counterexample is the shortest. A run past five minutes fails. The figures below are from one complete `make model`, which took 7 min 8 s, except the three message runs. Those were repeated on three threads after the engine's status frame lost its wait for a due reply (a status frame at the end of the idle interval may now go ahead of the reply). They reached the same states with more rules fired, and every message fault was caught again with the same trace.
 
 The message model (`model/murphi/messages.m`) holds the source, the front end and the two sideband pairs, the sideband message engine with DOWN_REQ, DOWN_REP, UP_REQ, UP_REP, the service vector and the payload allocation registers, the transport demux at MTP granularity, and the control core. The source writes each down request as two AUX writes to DOWN_REQ, keeps at most two requests outstanding, reads each reply chunk after it sees DOWN_REP_MSG_RDY and then clears the flag, answers up requests, and writes payload allocations, waits for PAYLOAD_TABLE_UPDATED, sends the ACT sequence and waits for ACT_HANDLED. LINK_ADDRESS replies have two chunks and ALLOCATE_PAYLOAD replies one. The source either polls the service vector or reads it only after an IRQ_HPD pulse. Any output frame can be lost, after which the front end repeats its AUX request. A message that the receiving state does not expect fails an assertion.
 
@@ -10,9 +10,9 @@ The slot-table model (`model/murphi/slot_table.m`) runs cycle by cycle. A parse 
 
 | Run | Configuration | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
-| messages | all agents, 1 slot, 2 VC ids, safety and deadlock | 94,944,592 | 358,076,552 | 95 s | no error |
-| messages-replies | no allocations, with liveness | 575,236 | 1,706,172 | 3 s | no error |
-| messages-allocation | no up requests, with liveness | 2,663,032 | 8,418,648 | 21 s | no error |
+| messages | all agents, 1 slot, 2 VC ids, safety and deadlock | 94,944,592 | 362,589,216 | 260 s | no error |
+| messages-replies | no allocations, with liveness | 575,236 | 1,736,224 | 3 s | no error |
+| messages-allocation | no up requests, with liveness | 2,663,032 | 8,492,988 | 22 s | no error |
 | slot-table | 4 slots, 2 words per MTP, 2 units | 3,122,000 | 68,291,496 | 45 s | no error |
 
 Ownership is checked by an assertion on every write to a box, a register set or a table copy. Data is checked by comparing each reply with its request, the active table at the switch with the table the source wrote, and each word's tags and restart bits with the reference. Order is checked on reply chunks, on sequence numbers and on the MTP at which the table switches. The message model also checks for deadlock and that a state with every request answered and every ACT handled can always be reached. The slot-table pipeline has no back-pressure, so its deadlock check is off. Cover properties show that a held second reply, three requests in the engine, a reply lost after its request was executed, two announcements between two frames, a switch to a changed table, a restart at the far unit and two tables in the tree at once are all reached.
