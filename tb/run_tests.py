@@ -106,7 +106,8 @@ def run_one(args, label, fields):
                if re.match(r"^(lane|burst|dump|clock|link|count|reconnected|realignment|forwarded|writes|usb|core|after|bridge|\d+ (of|start)|"
                            r"full|all|capture|trial|late_switch|act_|loss_marker|write_in_mtp|back_to_back|stale_updated|dpcd_data_alloc|header error|"
                            r"enumerate_topology|reply_timing|sb_reply|sb_unread|irq_recovery|control_source|control_core|dpcd_registers|ack_after|"
-                           r"repeated_|second_reply|three_requests|lost_irq|two_announcements|topology|control_cases|logger_arm_stop)", line.strip())]
+                           r"repeated_|second_reply|three_requests|lost_irq|two_announcements|topology|control_cases|logger_arm_stop|"
+                           r"sideband_reply_header_lct: LCT \d+ to|msg_chunk_dropped|sideband_status_interval_reply: (\d+ requests|front end))", line.strip())]
     return label, outcome, reason, wall, sim_us, figures, log_path
 
 

@@ -668,7 +668,7 @@
     $display("realignment: %0d output frames, longest idle %0.3f us, %0d over the limit, %0d bad frames, %0d line violations",
              frames, max_gap / 1.0e6, gaps_over, bad_frames, violations);
     if (inject == "flip_expected") gaps_over++;
-    if (gaps_over != 0) error($sformatf("output idle for %0.3f us, over 20 us plus one bit cell", max_gap / 1.0e6));
+    if (gaps_over != 0) error($sformatf("output idle for %0.3f us, over the front end's check of 19.993 us", max_gap / 1.0e6));
     if (bad_frames != 0 || violations != 0) error("the front end discarded output frames");
     if (frames < 10) error($sformatf("only %0d output frames in %0.0f us", frames, now_us() - since));
     if (fe_training_since < since || fe_data_since < fe_training_since) error("the front end did not train and resume after the link reset");
@@ -888,6 +888,8 @@
       "dpcd_registers":
         run_control_test(test_name);
       "control_cases": run_control_cases();
+      "sideband_reply_header_lct", "msg_chunk_dropped", "sideband_status_interval_reply":
+        run_sideband_test(test_name);
       "audit_source_orders", "audit_link_down_act", "audit_core_reset", "audit_walk_events", "audit_counting",
       "audit_register_resets", "crc_trigger", "crc_trigger_resets":
         run_audit_test(test_name);
@@ -896,7 +898,8 @@
       "repeated_request", "repeated_clear", "second_reply_held", "three_requests", "lost_irq_frame",
       "two_announcements", "irq_recovery_bound", "link_address_reply", "control_source_check", "control_core_isa",
       "dpcd_registers", "control_cases", "audit_source_orders", "audit_link_down_act", "audit_core_reset",
-      "audit_walk_events", "audit_counting", "audit_register_resets", "crc_trigger", "crc_trigger_resets":
+      "audit_walk_events", "audit_counting", "audit_register_resets", "crc_trigger", "crc_trigger_resets",
+      "sideband_reply_header_lct", "msg_chunk_dropped", "sideband_status_interval_reply":
         error("the control tests were not built");
 `endif
       default: error($sformatf("unknown test %s", test_name));

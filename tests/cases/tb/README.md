@@ -71,6 +71,18 @@ TOPOLOGY_ADDRESS, a clear of REPLY_TIME_MAX, reads of 0x064C and 0x0214
 (status 1) and a post of no bytes through UP_CONTROL, which UP_STATUS must show
 refused, complete it.
 
+## Sideband message and status tests
+
+The message tests load a chain of fifteen branches of 15 ports, node k + 1 on port (5k mod 14) + 1 of node k, so that node 14 lies 14 links below node 0 and is addressed with LCT 15. Node 0's GUID is `10` to `1F`. The node records are written through TOPOLOGY_ADDRESS and TOPOLOGY_DATA, or with `+topology_path=mailbox` the description goes through LOAD_TOPOLOGY, and either way the records are read back and compared. The testbench composes the request chunks and the expected replies itself from the interface manual, because the source model's RAD field holds eight hops at most.
+
+The front end model checks the idle interval of the output pair in every test. A gap longer than 19.993 µs of its own clock and one sample of its edges is reported, which is what the manual allows a front end to report. `sb_frame_interval` and `sideband_status_interval_reply` fail on such a gap.
+
+| Test | Shows |
+|---|---|
+| `sideband_reply_header_lct` | For each LCT from `+lct_first` to `+lct_last` (1 to 15 unless given) an ENUM_PATH_RESOURCES request is written into DOWN_REQ through DPCD_DATA, once to the branch of that depth (path bit set, seqno alternating) and once along the RAD `73 C9 F8 23 59 04 B6` cut to the LCT, whose first hop is an empty port of node 0. Once DOWN_REP_MSG_RDY is set the whole DOWN_REP box is read, and it must hold the reply chunk byte for byte with zeros after it: LCT, LCR 0, the request's RAD, the length byte with the request's path bit, SOMT, EOMT, the seqno and CRC-4, then the port's PBNs or a NAK with reason 4 and node 0's GUID, and the body CRC-8. The LCT 12 NAK must be `C0 73 C9 F8 23 59 00 14 C4 90 10 11 ... 1F 04 00 F8`. MSG_DOWN_REQUESTS and MSG_DOWN_REPLIES advance once per request and MSG_NAKS once per NAK, and the three error counters stay. |
+| `msg_chunk_dropped` | Five cases of AUX native writes from the source model into DOWN_REQ, all with LCT 1 and seqno 0. Each is judged 60 µs after its last write by the events of code 0x22, MSG_PROTOCOL_ERRORS, MSG_DOWN_REQUESTS and DOWN_REP_MSG_RDY. A: a whole chunk with a 30-byte body written as bytes 0 to 15 and 20 to 33, then ENUM_PATH_RESOURCES of port 1, gives kind 4 alone and the right reply. B: the first of two chunks (44 body bytes) with the same skip, then the last chunk whole, gives kinds 4 and 2 and no reply. C: that first chunk left after byte 15 for the last chunk at offset 0 gives kind 2 and no reply. D: a first chunk whose length byte takes it past 48 bytes, then the last chunk, gives kinds 4 and 2 and no reply. E: the skipped chunk of case A between the two chunks of a padded ENUM_PATH_RESOURCES gives kind 4, and the message is answered once its last chunk arrives. |
+| `sideband_status_interval_reply` | Native AUX reads of 16 bytes whose check byte ends 50 to 610 ns before the end of the 1,799-core-cycle idle interval after an output status frame, at eight offsets (sixteen with `+long=1`). Times are taken from the edges at the pins. The next output frame must start by the end of the interval, to within half a core cycle. The reply must start within 180 core cycles of the check byte, or 17 core cycles after the end of a frame that started by then, and end within 31.46 µs of the check byte with the data of a plain read. A request that the front end's own frame kept from leaving at its planned time is placed again after a later status frame. |
+
 ## Audit and trigger tests
 
 The audit tests run the transport bring-up with the streams of the transport tests, and those that send ALLOCATE_PAYLOAD also drive the sideband pairs from the source model with a topology of node 0 and one sink on its port 1 (node 0's full PBN 2,560), written through TOPOLOGY_ADDRESS and TOPOLOGY_DATA. Slot counts go through the DPCD allocation registers and ACT sequences from the source as in the transport tests. A checker predicts every walk from the reference model's `SlotAudit`. It takes each change from the image in the cycle in which it happens (the active table at `act_switch` from the testbench's own allocations, the demux hold mask, a write of the required-count store with the PBN that the testbench sent, the end of a sweep, a write of AUDIT_SETTLE, `stat_snapshot` and `stat_clear`) and each settle restart from the engine, which must follow a change within 3 core cycles and never come without one. Every reach of a unit (`audit_reach`) must come in the cycle that the model gives, every entry of code 0x15 must carry the commit time, unit, verdict and counts that it gives, and no commit that changes an entry may be missing from the log. Where a change falls in the 3 cycles after a reach, either entry is accepted and the model follows the image. The log is read through EVENT_COUNT, EVENT_HEAD0 to EVENT_HEAD2 and EVENT_POP. At the checkpoints AUDIT_STATE of every unit, AUDIT_ERRORS after a snapshot and AUDIT_SETTLE must equal the model's, and EVENT_LOST must be 0. `+settle_ms=` sets AUDIT_SETTLE (1 ms in the short forms; 100, the value after reset, is not written).
