@@ -410,7 +410,7 @@
     if (requests - requests_before != (c.reply.size() > 0 ? 1 : 0))
       error($sformatf("case %0s: MSG_DOWN_REQUESTS advanced by %0d, expected %0d", c.name, requests - requests_before,
                       c.reply.size() > 0 ? 1 : 0));
-    $display("msg_chunk_dropped: case %0s: events 0x22 of kinds %0s, MSG_PROTOCOL_ERRORS +%0d, %0s", c.name, kind_list(kinds),
+    $display("msg_chunk_dropped: case %0s: events 0x22 of kinds %0s, protocol error count +%0d, %0s", c.name, kind_list(kinds),
              protocol - protocol_before, c.reply.size() > 0 ? "answered" : "nothing answered");
   endtask
 
