@@ -777,8 +777,8 @@ module tb_top;
     tb_fe_create(seed, symbol_ppm, downspread, phases, skew_symbols[0], skew_symbols[1], skew_symbols[2],
                  skew_symbols[3], jitter_ps, sr_interval, transport_test(test_name));
     // the front end's own check of the status interval: 19.993 us of its
-    // clock, and one sample for its edges
-    tb_sb_configure(sb_half_ps, (19.993e6 + sb_half_ps / 4.0) / (1.0 + fe_ppm * 1.0e-6));
+    // clock, and one sample for each of the two edges that it times
+    tb_sb_configure(sb_half_ps, (19.993e6 + sb_half_ps / 2.0) / (1.0 + fe_ppm * 1.0e-6));
     configure_test();
     fe_started = 1;
 

@@ -75,7 +75,7 @@ refused, complete it.
 
 The message tests load a chain of fifteen branches of 15 ports, node k + 1 on port (5k mod 14) + 1 of node k, so that node 14 lies 14 links below node 0 and is addressed with LCT 15. Node 0's GUID is `10` to `1F`. The node records are written through TOPOLOGY_ADDRESS and TOPOLOGY_DATA, or with `+topology_path=mailbox` the description goes through LOAD_TOPOLOGY, and either way the records are read back and compared. The testbench composes the request chunks and the expected replies itself from the interface manual, because the source model's RAD field holds eight hops at most.
 
-The front end model checks the idle interval of the output pair in every test. A gap longer than 19.993 µs of its own clock and one sample of its edges is reported, which is what the manual allows a front end to report. `sb_frame_interval` and `sideband_status_interval_reply` fail on such a gap.
+The front end model checks the idle interval of the output pair in every test. A gap longer than 19.993 µs of its own clock, plus one sample for each of the two edges that it times, is reported, as the manual allows a front end to report any gap over 19.993 µs. `sb_frame_interval` and `sideband_status_interval_reply` fail on such a gap.
 
 | Test | Shows |
 |---|---|
