@@ -910,8 +910,8 @@ it within 180 core cycles (2 µs) of the request frame's check byte or as soon
 as the output frame in progress ends. Until then a changed header field waits
 for the reply, and only the end of the idle interval (see Output frame header)
 starts a status frame. The reply then starts as soon as that status frame and
-its gap end, within 2.00 + 3.56 + 0.18 = 5.74 µs of the check byte. A reply
-has therefore ended within 15.82 + 15.64 = 31.46 µs of the request's check
+its gap end, within 2.00 + 3.56 + 0.19 = 5.75 µs of the check byte. A reply
+has therefore ended within 15.83 + 15.64 = 31.47 µs of the request's check
 byte (an output frame in progress with its gap, then a reply with 16 data
 bytes). The framer sends at most 20 payload bytes and cuts a longer reply.
 
@@ -919,7 +919,7 @@ The front end marks each AUX request with the toggle of header bit 5, so that
 a request repeated after a lost reply is not executed twice. It inverts the
 toggle after each good AUX reply frame. It repeats a request, with the same
 toggle, only when no good reply has arrived within a time-out longer than
-31.46 µs. The engine executes a request whose toggle differs from that of the
+31.47 µs. The engine executes a request whose toggle differs from that of the
 request it executed last, and answers any other request with its stored reply
 again. The first request after a core reset is executed whatever its toggle.
 
@@ -938,11 +938,12 @@ AUX write request with 1 data byte     10       7.11 µs
 AUX reply with 16 data bytes           22       15.64 µs
 AUX write request with 16 data bytes   25       17.78 µs
 gap of two idle bit cells                       0.18 µs
+output gap, 17 core cycles                      0.19 µs
 =====================================  =======  =========
 
 The longest output frame is therefore 15.64 µs. An AUX transaction crosses the
 sideband within 20 µs (front end, assumed) + 4.45 µs (input frame in progress
-and gap) + 17.78 µs + 2 µs (image) + 15.82 µs (output frame in progress and
+and gap) + 17.78 µs + 2 µs (image) + 15.83 µs (output frame in progress and
 gap) + 15.64 µs + 20 µs (front end, assumed) = 95.7 µs, well inside the 400 µs
 reply timeout of a DisplayPort source. The receiver accepts bit rates within
 2 % of 11.25 Mb/s.
@@ -1776,8 +1777,11 @@ request finds three held (see          dropped          3     MSG_PROTOCOL_ERROR
 Protocol model results)
 =====================================  ===============  ====  ==============================
 
-The kind is that of event ``0x22``. Only the first bad write of a chunk raises
-an event.
+A message is started, or the one of its seqno replaced, only when its SOMT
+chunk is complete, so a dropped chunk starts and replaces nothing. The kind is
+that of event ``0x22``. Only the first bad write of a chunk raises an event.
+A chunk without SOMT and no message in assembly raises its kind 2 event at its
+header, and a bad write later in that chunk raises one more.
 
 Reply timing
 ------------
@@ -1802,10 +1806,10 @@ input status frame in progress and gap                      4.45
 request frame with 16 data bytes                            17.78
 engine, 3,000 core cycles                                   33.33
 reply start                                                 75.56
-output frame in progress and gap                            15.82
+output frame in progress and gap                            15.83
 status frame carrying the new irq_count                     3.56
 front end starts IRQ_HPD (assumed)                          1.00
-IRQ_HPD starts                                              95.94
+IRQ_HPD starts                                              95.95
 ==========================================================  ==========
 
 AUX is half duplex, so at most one of the frame in progress and the frame
@@ -1816,7 +1820,7 @@ The reply starts within 75.56 µs, 124 µs inside the required 200 µs. A source
 that waits for the interrupt sees it only when HPD rises again at the end of
 the pulse. The VESA DisplayPort Standard sets that pulse at 0.5 to 1 ms, and
 the front end drives 0.75 ms, so such a source sees the reply between
-95.94 + 500 = 595.94 µs and 95.94 + 1,000 = 1,095.94 µs after its request.
+95.95 + 500 = 595.95 µs and 95.95 + 1,000 = 1,095.95 µs after its request.
 The pulse is an external figure and is kept. The 200 µs requirement is
 therefore met at the reply start as defined here, and the later figure is
 recorded for interrupt-driven sources. A lost output frame adds 23.56 µs to
@@ -1857,10 +1861,10 @@ in five core cycles.
 The source's reply chunk written to UP_REP is checked like a request. UP_REP
 is written into one half of a copy while the control core reads the other
 through UP_DATA. A chunk with good CRCs swaps the halves and sets UP_STATUS
-bit 1, and bit 2 is bit 7 of its first body byte. SOMT, EOMT and seqno of
-UP_REP are not checked. The control core composes CONNECTION_STATUS_NOTIFY
-(0x02) and RESOURCE_STATUS_NOTIFY (0x13), with the bodies given in Control
-core.
+bit 1, and bit 2 is bit 7 of its first body byte, or 0 for a chunk without
+body bytes. SOMT, EOMT and seqno of UP_REP are not checked. The control core
+composes CONNECTION_STATUS_NOTIFY (0x02) and RESOURCE_STATUS_NOTIFY (0x13),
+with the bodies given in Control core.
 
 Output link order
 -----------------

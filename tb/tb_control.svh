@@ -95,7 +95,7 @@
 
   // the manual's figures in us
   localparam real REPLY_REQUIRED_US = 200.0;
-  localparam real IRQ_WORST_US = 95.94;
+  localparam real IRQ_WORST_US = 95.95;
   localparam real ENGINE_WORST_US = 3000.0 / 90.0;
   localparam real IRQ_PULSE_US = 750.0;
 

@@ -509,7 +509,7 @@
   localparam int IDLE_INTERVAL_CYCLES = 1799;
   localparam int FRAME_GAP_CYCLES = 16;
   localparam int REPLY_START_CYCLES = 180;
-  localparam real REPLY_END_US = 31.46;
+  localparam real REPLY_END_US = 31.47;
   localparam real FRONT_END_INTERVAL_US = 19.993;
 
   task automatic test_sideband_status_interval_reply();

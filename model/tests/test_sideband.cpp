@@ -192,7 +192,7 @@ TEST_CASE(front_end_aux_toggle_and_repeat) {
   if (requests.size() >= 2) {
     uint64_t wait = requests[1]->first_sample - requests[0]->last_sample - 2;
     CHECK(wait >= kAuxReplyTimeoutHalfCells && wait < kAuxReplyTimeoutHalfCells + 4);
-    CHECK(wait * 1e6 / 22.5e6 > 31.46);
+    CHECK(wait * 1e6 / 22.5e6 > 31.47);
   }
 
   // a good reply inverts the toggle and lets the next request go

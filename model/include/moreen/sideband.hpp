@@ -15,7 +15,7 @@ constexpr uint8_t kSidebandPreamble = 0x55;
 constexpr uint8_t kSidebandStart = 0xD5;
 constexpr unsigned kSidebandGapHalfCells = 4;
 constexpr unsigned kStatusIdleHalfCells = 450;
-// 40 us, longer than the 31.46 us in which the image's reply has ended
+// 40 us, longer than the 31.47 us in which the image's reply has ended
 constexpr unsigned kAuxReplyTimeoutHalfCells = 900;
 
 constexpr double kIrqHpdPulseUs = 750.0;

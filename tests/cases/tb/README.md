@@ -81,7 +81,7 @@ The front end model checks the idle interval of the output pair in every test. A
 |---|---|
 | `sideband_reply_header_lct` | For each LCT from `+lct_first` to `+lct_last` (1 to 15 unless given) an ENUM_PATH_RESOURCES request is written into DOWN_REQ through DPCD_DATA, once to the branch of that depth (path bit set, seqno alternating) and once along the RAD `73 C9 F8 23 59 04 B6` cut to the LCT, whose first hop is an empty port of node 0. Once DOWN_REP_MSG_RDY is set the whole DOWN_REP box is read, and it must hold the reply chunk byte for byte with zeros after it: LCT, LCR 0, the request's RAD, the length byte with the request's path bit, SOMT, EOMT, the seqno and CRC-4, then the port's PBNs or a NAK with reason 4 and node 0's GUID, and the body CRC-8. The LCT 12 NAK must be `C0 73 C9 F8 23 59 00 14 C4 90 10 11 ... 1F 04 00 F8`. MSG_DOWN_REQUESTS and MSG_DOWN_REPLIES advance once per request and MSG_NAKS once per NAK, and the three error counters stay. |
 | `msg_chunk_dropped` | Five cases of AUX native writes from the source model into DOWN_REQ, all with LCT 1 and seqno 0. Each is judged 60 µs after its last write by the events of code 0x22, MSG_PROTOCOL_ERRORS, MSG_DOWN_REQUESTS and DOWN_REP_MSG_RDY. A: a whole chunk with a 30-byte body written as bytes 0 to 15 and 20 to 33, then ENUM_PATH_RESOURCES of port 1, gives kind 4 alone and the right reply. B: the first of two chunks (44 body bytes) with the same skip, then the last chunk whole, gives kinds 4 and 2 and no reply. C: that first chunk left after byte 15 for the last chunk at offset 0 gives kind 2 and no reply. D: a first chunk whose length byte takes it past 48 bytes, then the last chunk, gives kinds 4 and 2 and no reply. E: the skipped chunk of case A between the two chunks of a padded ENUM_PATH_RESOURCES gives kind 4, and the message is answered once its last chunk arrives. |
-| `sideband_status_interval_reply` | Native AUX reads of 16 bytes whose check byte ends 50 to 610 ns before the end of the 1,799-core-cycle idle interval after an output status frame, at eight offsets (sixteen with `+long=1`). Times are taken from the edges at the pins. The next output frame must start by the end of the interval, to within half a core cycle. The reply must start within 180 core cycles of the check byte, or 17 core cycles after the end of a frame that started by then, and end within 31.46 µs of the check byte with the data of a plain read. A request that the front end's own frame kept from leaving at its planned time is placed again after a later status frame. |
+| `sideband_status_interval_reply` | Native AUX reads of 16 bytes whose check byte ends 50 to 610 ns before the end of the 1,799-core-cycle idle interval after an output status frame, at eight offsets (sixteen with `+long=1`). Times are taken from the edges at the pins. The next output frame must start by the end of the interval, to within half a core cycle. The reply must start within 180 core cycles of the check byte, or 17 core cycles after the end of a frame that started by then, and end within 31.47 µs of the check byte with the data of a plain read. A request that the front end's own frame kept from leaving at its planned time is placed again after a later status frame. |
 
 ## Audit and trigger tests
 
