@@ -2958,25 +2958,44 @@ Flush handshake
 Every asynchronous FIFO carries a reset of either side to the other side, so
 that no side reads a lap of stale entries:
 
-1. Each side sends its reset to the other side through a two-flop
+1. Each side holds its reset from its assertion until the side has seen the
+   far side flushed, and sends it to the other side through a two-flop
    synchronizer.
-2. A side is flushed while its own reset or the synchronized far reset is
-   asserted. It then clears its pointer and its synchronized copy of the far
-   pointer, holds its full (write side) or empty (read side) flag high and
-   shows itself not ready.
-3. A side that is no longer flushed resumes once it sees, through a second
-   two-flop synchronizer, that the far side is ready too.
+2. A side is flushed at once by its own reset, and by the far reset from the
+   third edge of its own clock after it, because the synchronized far reset
+   passes a register of that clock. A flushed side clears its pointer, holds
+   its full (write side) or empty (read side) flag high, shows itself not
+   ready and holds its copy of the far pointer at 0.
+3. A flushed side stays flushed until the far reset has ended and it has
+   seen, through a second two-flop synchronizer, that the far side is not
+   ready. Only then does it clear the pointer that the far side reads.
+4. A side that is no longer flushed resumes once it sees that the far side is
+   ready too, and then follows the far pointer again.
 
-A write while full and a read while empty are ignored. Both sides restart from
-empty, so no entry from before the reset is ever read. Readiness depends only
-on the two resets, so the handshake cannot lock up, and after the last reset
-is released it takes at most 6 cycles of the slower clock. Every reset lasts
-at least 64 cycles of its own clock, which is more than 3 cycles of any far
-clock, so the far side always sees it.
+A write while full and a read while empty are ignored. Every change that a
+far reset makes to a side's flags comes on an edge of that side's own clock.
+Until a side has seen a far reset it goes on as before, so a read side still
+takes the entries written before a write reset, and the entries that a write
+side writes after a read reset are dropped with the others. Both sides restart
+from empty, so no entry from before a reset is read after the handshake. The
+far pointer that a side follows never jumps, because it is cleared only while
+that side is flushed.
+
+A reset is held until the far side has acted on it, so the far side sees every
+reset however short, and the handshake cannot lock up. When the far side has
+been flushed for 2 cycles of the near clock before the reset ends, which holds
+for every reset of at least 3 far and 2 own cycles, the handshake ends at most
+4 cycles of each clock, 8 cycles of the slower clock, after the last reset is
+released. Every soft reset and the power-on reset are that long. The shortest,
+the 64-cycle sdram soft reset, lasts 512 ns or 30 cycles of the usb clock.
+Only a short loss of the PLL C lock gives a shorter usb reset, down to 2 usb
+cycles, and the handshake then ends at most 13 cycles of the slower clock
+after it is released.
 
 A usb reset with the usb-to-cpu FIFO at write pointer 21 and read pointer 19
-therefore leaves the cpu side empty, and the two unread commands are lost
-instead of eleven stale commands being executed.
+therefore lets the cpu side take at most the two commands written before the
+reset, in the 3 cpu cycles before it sees the reset, and never one of the stale
+entries behind them.
 
 First cycle after a reset
 -------------------------

@@ -6,6 +6,9 @@ lint_off -rule PINCONNECTEMPTY
 // the target reset is sampled as data to answer accesses to a domain in reset
 lint_off -rule SYNCASYNCNET -file "*rtl/common/reg_cdc.sv"
 
+// the flush also steps the handshake and clears the pointer that the far side takes
+lint_off -rule SYNCASYNCNET -file "*rtl/common/async_fifo.sv" -match "*_flush*"
+
 // vendor primitive declarations are ports only
 lint_off -file "/usr/local/share/yosys/ecp5/*"
 

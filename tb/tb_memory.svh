@@ -386,15 +386,16 @@
   // The read port loads the head entry on every read cycle, also the entry
   // being written while the FIFO is empty, and that word is taken when the
   // FIFO is not empty in the cycle after the load. A taken word must be an
-  // entry written since the last flush and more than a write period before
-  // the load, and no write of its address may follow the load, since the
-  // DP16KD returns an undefined word for a read of the address the other
-  // port writes.
+  // entry written since the read side's last flush, and not one written while
+  // the read side was flushed, more than a write period before the load, and
+  // no write of its address may follow the load, since the DP16KD returns an
+  // undefined word for a read of the address the other port writes. The read
+  // side still takes words written before a write reset until it has seen it.
   localparam int  FIFOS = 6;
   localparam real FIFO_WINDOW_PS = 8000.0;
 
   wire       fifo_wr_clk [FIFOS], fifo_rd_clk [FIFOS], fifo_push [FIFOS], fifo_pop [FIFOS];
-  wire       fifo_empty [FIFOS], fifo_flush [FIFOS];
+  wire       fifo_empty [FIFOS], fifo_wr_flush [FIFOS], fifo_rd_flush [FIFOS];
   wire [9:0] fifo_wr_addr [FIFOS], fifo_rd_addr [FIFOS];
 
 `define TB_FIFO_PROBE(n, path, bits) \
@@ -403,7 +404,8 @@
   assign fifo_push[n]    = path.push; \
   assign fifo_pop[n]     = path.pop; \
   assign fifo_empty[n]   = path.rd_empty; \
-  assign fifo_flush[n]   = path.wr_flush | path.rd_flush; \
+  assign fifo_wr_flush[n] = path.wr_flush & path.rd_flush; \
+  assign fifo_rd_flush[n] = path.rd_flush; \
   assign fifo_wr_addr[n] = 10'(path.wr_bin[bits-1:0]); \
   assign fifo_rd_addr[n] = 10'(path.rd_addr_next);
 
@@ -424,7 +426,7 @@
     initial foreach (written[a]) written[a] = -1.0e12;
 
     always @(posedge fifo_wr_clk[n]) begin
-      if (fifo_flush[n]) begin
+      if (fifo_wr_flush[n]) begin
         foreach (written[a]) written[a] = -1.0e12;
       end else if (fifo_push[n]) begin
         written[fifo_wr_addr[n]] = $realtime;
@@ -436,7 +438,7 @@
     always @(posedge fifo_rd_clk[n]) begin
       real gap;
 
-      if (fifo_flush[n]) foreach (written[a]) written[a] = -1.0e12;
+      if (fifo_rd_flush[n]) foreach (written[a]) written[a] = -1.0e12;
       if (fifo_pop[n]) memory_read_uses[FIFO_MEMORY + n]++;
       gap = load_time - written[load_address];
       if (load_pending && !fifo_empty[n]) begin
@@ -448,7 +450,7 @@
       end else if (load_pending && gap < FIFO_WINDOW_PS && gap > -FIFO_WINDOW_PS) begin
         memory_collisions[FIFO_MEMORY + n]++;
       end
-      load_pending = !fifo_flush[n];
+      load_pending = !fifo_rd_flush[n];
       load_time    = $realtime;
       load_address = fifo_rd_addr[n];
     end

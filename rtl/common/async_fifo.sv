@@ -32,18 +32,54 @@ module async_fifo #(
   endfunction
 
   // flush handshake
-  // a reset of either side clears both pointer sets and their synchronized
-  // copies; neither side resumes until it has seen the other side ready
-  logic any_rst;
+  // Each side holds its reset until it has seen the far side flushed and
+  // sends it through a synchronizer, so the far side sees every reset however
+  // short and changes its flags only on its own clock edges. A side is flushed
+  // by its own reset at once and by the far reset from its synchronizer, and
+  // stays flushed until it has seen the far side flushed as well. It clears
+  // the pointer that the far side reads only then, so a far side that has not
+  // yet seen the reset never sees that pointer jump.
+  logic wr_hold, rd_hold;
+  logic rd_hold_at_wr, wr_hold_at_rd;
   logic wr_flush, rd_flush;
+  logic wr_seen, rd_seen, wr_clear, rd_clear;
   logic wr_ready, rd_ready;
   logic rd_ready_at_wr, wr_ready_at_rd;
   logic wr_go, rd_go;
 
-  assign any_rst = wr_rst | rd_rst;
+  sync_bits #(.RESET_VALUE(1'b1)) u_rd_hold_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_hold), .q(rd_hold_at_wr));
+  sync_bits #(.RESET_VALUE(1'b1)) u_wr_hold_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_hold), .q(wr_hold_at_rd));
 
-  reset_sync u_wr_flush (.clk(wr_clk), .arst(any_rst), .rst(wr_flush));
-  reset_sync u_rd_flush (.clk(rd_clk), .arst(any_rst), .rst(rd_flush));
+  // the far ready flag is also taken while the side's own reset holds it
+  sync_bits u_rd_ready_sync (.clk(wr_clk), .rst(1'b0), .d(rd_ready), .q(rd_ready_at_wr));
+  sync_bits u_wr_ready_sync (.clk(rd_clk), .rst(1'b0), .d(wr_ready), .q(wr_ready_at_rd));
+
+  assign wr_clear = wr_flush && (wr_seen || !rd_ready_at_wr);
+  assign rd_clear = rd_flush && (rd_seen || !wr_ready_at_rd);
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
+      wr_hold  <= 1'b1;
+      wr_flush <= 1'b1;
+      wr_seen  <= 1'b0;
+    end else begin
+      wr_hold  <= wr_hold && !wr_clear;
+      wr_flush <= rd_hold_at_wr || (wr_flush && !wr_clear);
+      wr_seen  <= wr_clear;
+    end
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) begin
+      rd_hold  <= 1'b1;
+      rd_flush <= 1'b1;
+      rd_seen  <= 1'b0;
+    end else begin
+      rd_hold  <= rd_hold && !rd_clear;
+      rd_flush <= wr_hold_at_rd || (rd_flush && !rd_clear);
+      rd_seen  <= rd_clear;
+    end
+  end
 
   always_ff @(posedge wr_clk or posedge wr_flush) begin
     if (wr_flush) wr_ready <= 1'b0;
@@ -55,12 +91,8 @@ module async_fifo #(
     else          rd_ready <= 1'b1;
   end
 
-  sync_bits u_rd_ready_sync (.clk(wr_clk), .rst(wr_flush), .d(rd_ready), .q(rd_ready_at_wr));
-  sync_bits u_wr_ready_sync (.clk(rd_clk), .rst(rd_flush), .d(wr_ready), .q(wr_ready_at_rd));
-
   // the go flags are registered, so that a synchronizer output never
-  // reaches the block RAM address; a side resumes a cycle later, and a flush,
-  // which always reaches both sides, still clears them at once
+  // reaches the block RAM address; a side resumes a cycle later
   always_ff @(posedge wr_clk or posedge wr_flush) begin
     if (wr_flush) wr_go <= 1'b0;
     else          wr_go <= wr_ready & rd_ready_at_wr;
@@ -85,7 +117,7 @@ module async_fifo #(
   // write side
   logic full_reg, push;
 
-  sync_bits #(.WIDTH(PW)) u_rd_ptr_sync (.clk(wr_clk), .rst(wr_flush), .d(rd_gray), .q(rd_gray_at_wr));
+  sync_bits #(.WIDTH(PW)) u_rd_ptr_sync (.clk(wr_clk), .rst(!wr_go), .d(rd_gray), .q(rd_gray_at_wr));
 
   assign rd_gray_far = {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
   assign wr_full     = full_reg | ~wr_go;
@@ -95,18 +127,27 @@ module async_fifo #(
   always_ff @(posedge wr_clk or posedge wr_flush) begin
     if (wr_flush) begin
       wr_bin        <= '0;
-      wr_gray       <= '0;
       wr_bin_ahead  <= PW'(1);
       wr_gray_ahead <= to_gray(PW'(1));
       full_reg      <= 1'b0;
     end else begin
       if (push) begin
         wr_bin        <= wr_bin_ahead;
-        wr_gray       <= wr_gray_ahead;
         wr_bin_ahead  <= wr_bin_ahead + 1'b1;
         wr_gray_ahead <= to_gray(wr_bin_ahead + 1'b1);
       end
       full_reg <= push ? (wr_gray_ahead == rd_gray_far) : (wr_gray == rd_gray_far);
+    end
+  end
+
+  // the pointer that the read side takes is cleared only once the read side
+  // is seen flushed, so a read side that has not yet seen the write reset
+  // never sees it jump
+  always_ff @(posedge wr_clk) begin
+    if (wr_flush) begin
+      if (!rd_ready_at_wr) wr_gray <= '0;
+    end else if (push) begin
+      wr_gray <= wr_gray_ahead;
     end
   end
 
@@ -121,7 +162,7 @@ module async_fifo #(
   logic [DEPTH_LOG2-1:0] rd_addr_next;
   (* keep *) logic [DEPTH_LOG2-1:0] read_address;
 
-  sync_bits #(.WIDTH(PW)) u_wr_ptr_sync (.clk(rd_clk), .rst(rd_flush), .d(wr_gray), .q(wr_gray_at_rd));
+  sync_bits #(.WIDTH(PW)) u_wr_ptr_sync (.clk(rd_clk), .rst(!rd_go), .d(wr_gray), .q(wr_gray_at_rd));
 
   assign rd_empty    = empty_reg | ~rd_go;
   assign pop         = rd_en & ~rd_empty;
@@ -134,18 +175,24 @@ module async_fifo #(
   always_ff @(posedge rd_clk or posedge rd_flush) begin
     if (rd_flush) begin
       rd_bin        <= '0;
-      rd_gray       <= '0;
       rd_bin_ahead  <= PW'(1);
       rd_gray_ahead <= to_gray(PW'(1));
       empty_reg     <= 1'b1;
     end else begin
       if (pop) begin
         rd_bin        <= rd_bin_ahead;
-        rd_gray       <= rd_gray_ahead;
         rd_bin_ahead  <= rd_bin_ahead + 1'b1;
         rd_gray_ahead <= to_gray(rd_bin_ahead + 1'b1);
       end
       empty_reg <= pop ? (rd_gray_ahead == wr_gray_at_rd) : (rd_gray == wr_gray_at_rd);
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_flush) begin
+      if (!wr_ready_at_rd) rd_gray <= '0;
+    end else if (pop) begin
+      rd_gray <= rd_gray_ahead;
     end
   end
 

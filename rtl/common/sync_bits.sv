@@ -1,6 +1,7 @@
 module sync_bits #(
-  parameter int WIDTH  = 1,
-  parameter int STAGES = 2
+  parameter int               WIDTH       = 1,
+  parameter int               STAGES      = 2,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -12,7 +13,7 @@ module sync_bits #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int i = 0; i < STAGES; i++) stage[i] <= '0;
+      for (int i = 0; i < STAGES; i++) stage[i] <= RESET_VALUE;
     end else begin
       stage[0] <= d;
       for (int i = 1; i < STAGES; i++) stage[i] <= stage[i-1];

@@ -80,9 +80,25 @@ module async_fifo_tb;
   int unsigned first_writes = 0, first_reads = 0;
   logic        handshake_pending = 1'b1;
   real         release_time = 0.0;
-  real         handshake_worst = 0.0;
+  real         handshake_worst = 0.0, late_handshake_worst = 0.0;
+  logic        late_release = 1'b0;
+  real         far_flush_time = -1.0e9;
   int unsigned handshake_count = 0;
   logic        check_handshake_bound = 1'b1;
+
+  // A side takes a far reset through a two-flop synchronizer and a flush
+  // register, so it is flushed after its third edge after the far reset and
+  // may move words up to then: a read side still reads the words written
+  // before a write reset, and a write side still writes words that the read
+  // reset then drops. Each count is the edges of its side still to come.
+  localparam int FAR_EDGES = 3;
+  int unsigned wr_far_edges = 0, rd_far_edges = 0;
+  int unsigned window_reads = 0, window_writes = 0;
+
+  // a far reset may move a side's flags only on its own edges
+  real  wr_edge_time = -1.0, rd_edge_time = -1.0;
+  logic watch_edges = 1'b0;
+  int unsigned off_edge_changes = 0;
 
   // traffic control
   int  wr_percent = 50, rd_percent = 50;
@@ -100,15 +116,33 @@ module async_fifo_tb;
     handshake_pending = 1'b1;
   endtask
 
+  always @(wr_full, wr_level) begin
+    if (watch_edges && !wr_rst && $realtime != wr_edge_time) begin
+      off_edge_changes++;
+      `CHECK(0, ("write side flags changed %0.3f ns after a write edge, wr_full=%0d wr_level=%0d",
+                 $realtime - wr_edge_time, wr_full, wr_level))
+    end
+  end
+
+  always @(rd_empty, rd_level) begin
+    if (watch_edges && !rd_rst && $realtime != rd_edge_time) begin
+      off_edge_changes++;
+      `CHECK(0, ("read side flags changed %0.3f ns after a read edge, rd_empty=%0d rd_level=%0d",
+                 $realtime - rd_edge_time, rd_empty, rd_level))
+    end
+  end
+
   // write side: checks on the values before the edge, then the next drive
   always @(posedge wr_clk) begin
+    wr_edge_time = $realtime;
     wr_edges_since++;
 
     `CHECK(wr_level <= DEPTH, ("wr_level %0d exceeds the depth %0d", wr_level, DEPTH))
-    `CHECK(wr_level >= live.size(), ("wr_level %0d below the %0d words held", wr_level, live.size()))
-    if (wr_rst || rd_rst)
+    if (rd_far_edges == 0)
+      `CHECK(wr_level >= live.size(), ("wr_level %0d below the %0d words held", wr_level, live.size()))
+    if (wr_rst || (rd_rst && wr_far_edges == 0))
       `CHECK(wr_full, ("wr_full low while wr_rst=%0d rd_rst=%0d", wr_rst, rd_rst))
-    if (rd_edges_since < 2 || wr_edges_since <= 2)
+    if ((rd_edges_since < 2 || wr_edges_since <= 2) && wr_far_edges == 0)
       `CHECK(wr_full, ("wr_full low %0d write and %0d read cycles after the last reset ended",
                        wr_edges_since - 1, rd_edges_since))
     if (wr_edges_since == 1 && wr_en) first_writes++;
@@ -120,10 +154,14 @@ module async_fifo_tb;
       if (!wr_full) begin
         handshake_pending = 1'b0;
         handshake_count++;
-        if (($realtime - release_time) / slow_period() > handshake_worst)
+        if (late_release) begin
+          if (($realtime - release_time) / slow_period() > late_handshake_worst)
+            late_handshake_worst = ($realtime - release_time) / slow_period();
+        end else if (($realtime - release_time) / slow_period() > handshake_worst) begin
           handshake_worst = ($realtime - release_time) / slow_period();
+        end
       end else if (check_handshake_bound && wr_edges_since >= 7 && rd_edges_since >= 7 &&
-                   $realtime - release_time > 6.2 * slow_period()) begin
+                   $realtime - release_time > (late_release ? 13.2 : 8.2) * slow_period()) begin
         `CHECK(0, ("wr_full still high %0.1f ns after the last reset ended", $realtime - release_time))
         handshake_pending = 1'b0;
       end
@@ -133,6 +171,15 @@ module async_fifo_tb;
       live.push_back(wr_data);
       serial++;
       if (wr_quota > 0) wr_quota--;
+      if (wr_far_edges != 0) window_writes++;
+    end
+
+    if (wr_far_edges != 0) begin
+      wr_far_edges--;
+      if (wr_far_edges == 0) begin
+        flush_model();
+        far_flush_time = $realtime;
+      end
     end
 
     wr_data <= word_of(serial);
@@ -144,13 +191,14 @@ module async_fifo_tb;
   // read side
   always @(posedge rd_clk) begin : read_side
     int unsigned got, want;
+    rd_edge_time = $realtime;
     rd_edges_since++;
 
     `CHECK(rd_level <= DEPTH, ("rd_level %0d exceeds the depth %0d", rd_level, DEPTH))
     `CHECK(rd_level <= live.size(), ("rd_level %0d above the %0d words held", rd_level, live.size()))
-    if (wr_rst || rd_rst)
+    if (rd_rst || (wr_rst && rd_far_edges == 0))
       `CHECK(rd_empty, ("rd_empty low while wr_rst=%0d rd_rst=%0d", wr_rst, rd_rst))
-    if (wr_edges_since < 2 || rd_edges_since <= 2)
+    if ((wr_edges_since < 2 || rd_edges_since <= 2) && rd_far_edges == 0)
       `CHECK(rd_empty, ("rd_empty low %0d read and %0d write cycles after the last reset ended",
                         rd_edges_since - 1, wr_edges_since))
     if (rd_edges_since == 1 && rd_en) first_reads++;
@@ -178,7 +226,16 @@ module async_fifo_tb;
           void'(live.pop_front());
           words_read++;
           if (rd_quota > 0) rd_quota--;
+          if (rd_far_edges != 0) window_reads++;
         end
+      end
+    end
+
+    if (rd_far_edges != 0) begin
+      rd_far_edges--;
+      if (rd_far_edges == 0) begin
+        flush_model();
+        far_flush_time = $realtime;
       end
     end
 
@@ -194,24 +251,35 @@ module async_fifo_tb;
     #(target - $realtime);
   endtask
 
+  // the shorter bound holds when the far side was flushed two of the near
+  // side's cycles before the release
   task automatic note_release();
     if (!wr_rst && !rd_rst) begin
+      late_release = wr_far_edges != 0 || rd_far_edges != 0 || $realtime - far_flush_time < 2.0 * slow_period();
       release_time = $realtime;
       wr_edges_since = 0;
       rd_edges_since = 0;
     end
   endtask
 
+  // the words written before a write reset stay readable until the read
+  // side has seen it
   task automatic assert_wr_reset();
     wr_rst = 1'b1;
     wr_resets++;
-    flush_model();
+    if (wr_far_edges != 0) begin
+      wr_far_edges = 0;
+      flush_model();
+    end
+    if (rd_far_edges == 0 && !rd_rst) rd_far_edges = FAR_EDGES;
   endtask
 
   task automatic assert_rd_reset();
     rd_rst = 1'b1;
     rd_resets++;
+    rd_far_edges = 0;
     flush_model();
+    if (wr_far_edges == 0 && !wr_rst) wr_far_edges = FAR_EDGES;
   endtask
 
   task automatic release_wr_reset(input int cycles);
@@ -368,6 +436,55 @@ module async_fifo_tb;
     end
   endtask
 
+  // one side reset alone in mid-traffic: the far side goes on for exactly its
+  // three edges after the reset, and after the handshake both sides are empty
+  // and the first word read is the first written after the reset
+  task automatic run_far_reset();
+    int unsigned moved, hold;
+    bit write_side;
+    for (int k = 0; k < episodes; k++) begin
+      write_side = ctl_rand(2);
+      hold = (ctl_rand(3) == 0) ? 1 + ctl_rand(3) : 64 + ctl_rand(64);
+      rd_quota = -1;
+      wr_quota = -1;
+      if (write_side) begin
+        rd_quota = 0;
+        wr_percent = 100;
+        repeat (2) @(posedge rd_clk);
+        while (live.size() < FAR_EDGES) @(posedge wr_clk);
+        wr_quota = 0;
+        repeat (2) @(posedge wr_clk);
+        while (rd_level != live.size()) @(posedge rd_clk);
+        #0.001;
+        rd_quota = -1;
+        rd_percent = 100;
+        @(posedge rd_clk);
+        moved = window_reads;
+        wr_reset_pulse(ctl_rand(int'(rd_period * 90.0)) / 100.0, hold);
+      end else begin
+        drain();
+        rd_percent = 0;
+        wr_percent = 100;
+        @(posedge wr_clk);
+        moved = window_writes;
+        rd_reset_pulse(ctl_rand(int'(wr_period * 90.0)) / 100.0, hold);
+      end
+      wait (wr_far_edges == 0 && rd_far_edges == 0);
+      wr_percent = 0;
+      rd_percent = 0;
+      `CHECK((write_side ? window_reads : window_writes) - moved == FAR_EDGES,
+             ("%0d words %0s after the %0s reset, %0d expected", (write_side ? window_reads : window_writes) - moved,
+              write_side ? "read" : "written", write_side ? "write" : "read", FAR_EDGES))
+      wait (!wr_full);
+      repeat (4) @(posedge rd_clk);
+      `CHECK(rd_empty && rd_level == 0 && wr_level == 0,
+             ("after the handshake rd_empty=%0d rd_level=%0d wr_level=%0d", rd_empty, rd_level, wr_level))
+      new_traffic();
+      wr_cycles(50 + ctl_rand(200));
+    end
+    drain();
+  endtask
+
   // one clock stopped for a long time while the other side is reset
   task automatic run_clockstop();
     int hold;
@@ -481,10 +598,12 @@ module async_fifo_tb;
     rd_rst <= 1'b0;
     #0.0001 note_release();
     settle();
+    watch_edges = 1'b1;
 
     if (test == "random")         run_random();
     else if (test == "r3")        run_r3();
     else if (test == "clockstop") run_clockstop();
+    else if (test == "far_reset") run_far_reset();
     else `CHECK(0, ("unknown test %0s", test))
 
     if (handshake_count == 0 && test != "clockstop")
@@ -492,7 +611,10 @@ module async_fifo_tb;
     $display("written %0d, read %0d, dropped by resets %0d, write resets %0d, read resets %0d, first-cycle writes %0d, reads %0d",
              serial, words_read, words_flushed, wr_resets, rd_resets, first_writes, first_reads);
     if (check_handshake_bound)
-      $display("handshake %0d times, worst %0.2f cycles of the slower clock", handshake_count, handshake_worst);
+      $display("handshake %0d times, worst %0.2f cycles of the slower clock, %0.2f after a reset that ended before the far side saw it",
+               handshake_count, handshake_worst, late_handshake_worst);
+    $display("far resets: %0d words read and %0d written before the far side saw the reset, %0d flag changes off an edge",
+             window_reads, window_writes, off_edge_changes);
     if (errors == 0) $display("PASS");
     else $display("FAIL %0d errors", errors);
     $finish;

@@ -26,12 +26,14 @@ module sync_bits_tb;
   logic [5:0] d_six = '0;
   logic       q_one;
   logic [5:0] q_six;
+  logic [2:0] q_preset;
 
   tb_clock u_src_clock (.enable(1'b1), .clk(src_clk));
   tb_clock u_dst_clock (.enable(dst_clk_on), .clk(dst_clk));
 
   sync_bits dut_one (.clk(dst_clk), .rst, .d(d_one), .q(q_one));
   sync_bits #(.WIDTH(6), .STAGES(3)) dut_six (.clk(dst_clk), .rst, .d(d_six), .q(q_six));
+  sync_bits #(.WIDTH(3), .RESET_VALUE(3'b101)) dut_preset (.clk(dst_clk), .rst, .d(d_six[2:0]), .q(q_preset));
 
   logic [31:0] src_rng, ctl_rng;
 
@@ -54,11 +56,13 @@ module sync_bits_tb;
   // reference: the input seen at each destination edge, delayed by the stage count
   logic       model_one [2];
   logic [5:0] model_six [3];
+  logic [2:0] model_preset [2];
   int         edges = 0, resets = 0;
 
   task automatic clear_model();
     for (int i = 0; i < 2; i++) model_one[i] = 1'b0;
     for (int i = 0; i < 3; i++) model_six[i] = '0;
+    for (int i = 0; i < 2; i++) model_preset[i] = 3'b101;
   endtask
 
   initial clear_model();
@@ -67,6 +71,7 @@ module sync_bits_tb;
     edges++;
     `CHECK(q_one === model_one[1], ("1-bit q %b, %b expected", q_one, model_one[1]))
     `CHECK(q_six === model_six[2], ("6-bit q %h, %h expected", q_six, model_six[2]))
+    `CHECK(q_preset === model_preset[1], ("preset q %b, %b expected", q_preset, model_preset[1]))
     if (rst) begin
       clear_model();
     end else begin
@@ -75,6 +80,8 @@ module sync_bits_tb;
       model_six[2] = model_six[1];
       model_six[1] = model_six[0];
       model_six[0] = d_six;
+      model_preset[1] = model_preset[0];
+      model_preset[0] = d_six[2:0];
     end
   end
 
@@ -95,9 +102,10 @@ module sync_bits_tb;
     clear_model();
     #0.0001;
     `CHECK(q_one === 1'b0 && q_six === '0, ("q not cleared at once by rst (%b %h)", q_one, q_six))
+    `CHECK(q_preset === 3'b101, ("preset q %b at once after rst, 101 expected", q_preset))
     if (stop_clock) begin
       #500;
-      `CHECK(q_one === 1'b0 && q_six === '0, ("q not held clear with the clock stopped"))
+      `CHECK(q_one === 1'b0 && q_six === '0 && q_preset === 3'b101, ("q not held at its reset value with the clock stopped"))
       dst_clk_on = 1'b1;
     end
     repeat (1 + ctl_rand(20)) @(posedge dst_clk);
