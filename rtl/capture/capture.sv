@@ -79,8 +79,10 @@ module capture (
   // other domains
   logic log_busy_seen, sdram_down;
 
+  // the sdram reset is read as a level like any other, and reads as down
+  // while the core reset holds its synchronizer
   sync_bits u_log_sync (.clk(clk_core), .rst(rst_core), .d(log_busy), .q(log_busy_seen));
-  reset_sync u_sdram_down (.clk(clk_core), .arst(rst_sdram), .rst(sdram_down));
+  sync_bits #(.RESET_VALUE(1'b1)) u_sdram_down (.clk(clk_core), .rst(rst_core), .d(rst_sdram), .q(sdram_down));
 
   // ports, one for each stream engine
   // unit n is stream n / 4 of engine n mod 4, and an engine drives the same
@@ -172,11 +174,19 @@ module capture (
   assign end_written = !free_empty && free_read == 5'd31;
 
   // sdram side, also held in reset by a core reset so that it never reads a
-  // buffer that the core side may fill again
-  logic        writer_rst;
+  // buffer that the core side may fill again. The controller reads the
+  // writer's port and is reset only with the sdram domain, so the core reset
+  // reaches the writer through a synchronizer and a register, on an edge.
+  logic        writer_rst, core_down;
   logic [23:0] pointer_hold;
 
-  reset_sync u_writer_reset (.clk(clk_sdram), .arst(rst_sdram | rst_core), .rst(writer_rst));
+  sync_bits #(.RESET_VALUE(1'b1)) u_core_down (.clk(clk_sdram), .rst(rst_sdram), .d(rst_core), .q(core_down));
+
+  always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+    if (rst_sdram) writer_rst <= 1'b1;
+    else           writer_rst <= core_down;
+  end
+
   logic        pointer_toggle, pointer_toggle_seen, pointer_ack;
 
   capture_writer u_writer (

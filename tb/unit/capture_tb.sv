@@ -99,6 +99,21 @@ module capture_tb;
     end
   end
 
+  // after an sdram reset the control clears its ports in S_CLEAN, where
+  // nothing may take rows or wait for a trigger
+  int clean_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (u_dut.state == u_dut.S_CLEAN) begin
+      clean_cycles <= clean_cycles + 1;
+      if (u_dut.taking || u_dut.armed || u_dut.pack_flush) begin
+        $display("FAIL S_CLEAN with taking %b, armed %b, pack_flush %b", u_dut.taking, u_dut.armed,
+                 u_dut.pack_flush);
+        failures++;
+      end
+    end
+  end
+
   // port coverage: markers, and markers that wait while another stream of
   // the same port stores a row
   int markers_stored = 0, markers_waited = 0;
@@ -687,11 +702,14 @@ module capture_tb;
       reg_set(CAP_END, 32'h10_0000);
       reg_set(CAP_CONTROL, 32'h5);
       #5000000;
+      check(u_dut.state == u_dut.S_RUN && u_dut.taking, "t6 one-shot taking rows before the sdram reset");
       rst_sdram = 1'b1;
       #1000000;
+      check(u_dut.port_enable == '0 && !u_dut.taking, "t6 ports still enabled in the sdram reset");
       rst_sdram = 1'b0;
       wait_done(100, status);
       check(status[1:0] == 2'b00, $sformatf("t6 status after sdram reset %h", status));
+      check(clean_cycles > 0, "t6 sdram reset never reached S_CLEAN");
 
       // a capture right after works
       reset_model();
