@@ -65,18 +65,22 @@ module link_sequencer #(
   assign quiet    = (gap >= 7'(STEADY_GAP));
 
   // restart sequence
+  // clock_running is CLOCK_STATUS bit 3 and crosses to the cpu domain, so it
+  // is a register set with every step into and out of S_NO_CLOCK rather than
+  // a decode of the state bits, which can pulse as several of them change
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state      <= S_NO_CLOCK;
-      count      <= '0;
-      steady     <= '0;
-      link_hold  <= 1'b1;
-      eclk_stop  <= 1'b0;
-      io_reset   <= 1'b0;
-      retry      <= 1'b0;
-      keep_eye   <= 1'b0;
-      down_start <= 1'b0;
-      down_cause <= '0;
+      state         <= S_NO_CLOCK;
+      clock_running <= 1'b0;
+      count         <= '0;
+      steady        <= '0;
+      link_hold     <= 1'b1;
+      eclk_stop     <= 1'b0;
+      io_reset      <= 1'b0;
+      retry         <= 1'b0;
+      keep_eye      <= 1'b0;
+      down_start    <= 1'b0;
+      down_cause    <= '0;
     end else begin
       count      <= count + 7'd1;
       down_start <= 1'b0;
@@ -89,17 +93,19 @@ module link_sequencer #(
           if (quiet) steady <= '0;
           else       steady <= steady + 10'd1;
           if (steady == 10'(STEADY_CYCLES - 1)) begin
-            count <= '0;
-            state <= S_ENTER;
+            count         <= '0;
+            clock_running <= 1'b1;
+            state         <= S_ENTER;
           end
         end
 
         S_ENTER: begin
           if (lost_now) begin
-            steady     <= '0;
-            down_start <= 1'b1;
-            down_cause <= 3'd0;
-            state      <= S_NO_CLOCK;
+            steady        <= '0;
+            down_start    <= 1'b1;
+            down_cause    <= 3'd0;
+            clock_running <= 1'b0;
+            state         <= S_NO_CLOCK;
           end else if (count == 7'd7) begin
             eclk_stop <= 1'b1;
             count     <= '0;
@@ -134,10 +140,11 @@ module link_sequencer #(
         // release once the divided clock runs
         S_HOLD: begin
           if (count >= 7'd16 && lost_now) begin
-            steady     <= '0;
-            down_start <= 1'b1;
-            down_cause <= 3'd0;
-            state      <= S_NO_CLOCK;
+            steady        <= '0;
+            down_start    <= 1'b1;
+            down_cause    <= 3'd0;
+            clock_running <= 1'b0;
+            state         <= S_NO_CLOCK;
           end else if (count >= 7'd63 && !quiet) begin
             link_hold <= 1'b0;
             state     <= S_RUN;
@@ -148,11 +155,12 @@ module link_sequencer #(
         // keep it itself, so every second attempt at least scans afresh
         S_RUN: begin
           if (lost_now) begin
-            link_hold  <= 1'b1;
-            steady     <= '0;
-            down_start <= 1'b1;
-            down_cause <= 3'd0;
-            state      <= S_NO_CLOCK;
+            link_hold     <= 1'b1;
+            steady        <= '0;
+            down_start    <= 1'b1;
+            down_cause    <= 3'd0;
+            clock_running <= 1'b0;
+            state         <= S_NO_CLOCK;
           end else if (realign_request || lane_mismatch || soft_request) begin
             link_hold  <= 1'b1;
             count      <= '0;
@@ -170,12 +178,14 @@ module link_sequencer #(
           end
         end
 
-        default: state <= S_NO_CLOCK;
+        default: begin
+          clock_running <= 1'b0;
+          state         <= S_NO_CLOCK;
+        end
       endcase
     end
   end
 
-  assign clock_running = (state != S_NO_CLOCK);
   assign restarting    = (state != S_NO_CLOCK) && (state != S_RUN);
 
   // alignment time

@@ -17,12 +17,19 @@ module soft_reset_stretch #(
     .dst_clk(clk), .dst_rst(por), .dst_pulse(start)
   );
 
+  // active drives the asynchronous input of the domain's reset synchronizer,
+  // so it is a register that follows the count, not a decode of it
   always_ff @(posedge clk or posedge por) begin
-    if (por)                  remaining <= '0;
-    else if (start)           remaining <= CYCLES[$bits(remaining)-1:0];
-    else if (remaining != 0)  remaining <= remaining - 1'b1;
+    if (por) begin
+      remaining <= '0;
+      active    <= 1'b0;
+    end else if (start) begin
+      remaining <= CYCLES[$bits(remaining)-1:0];
+      active    <= CYCLES != 0;
+    end else if (remaining != 0) begin
+      remaining <= remaining - 1'b1;
+      active    <= remaining != 1;
+    end
   end
-
-  assign active = (remaining != 0);
 
 endmodule
