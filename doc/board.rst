@@ -293,7 +293,36 @@ link    link    power-on reset, forwarded clock lost, RESET_CONTROL bit 0, edge
 ======  ======  ===============================================================
 
 The toggle divider on the CLKDIVF output, which the core domain watches for a
-running forwarded clock, is cleared only by the power-on reset.
+running forwarded clock, is cleared only by the power-on reset. Each soft
+reset stretcher drives its reset synchronizer from a register, and the
+sequencer's hold request, which asserts the link reset, is a core register.
+
+A reset never reaches an asynchronous input in a domain that keeps running.
+Where logic of another domain reads a reset, it takes it through two
+flip-flops of its own clock, whose first stage the reset register drives
+directly:
+
+==========================  =====  =====  =============================================
+Reset                       From   To     Path
+==========================  =====  =====  =============================================
+sdram reset, read by the    sdram  core   two flip-flops, held at 1 by the core reset,
+capture control                           so an arm is refused and a running capture
+                                          ends on a core edge
+core reset of the capture   core   sdram  two flip-flops, held at 1 by the sdram reset,
+writer                                    then a register whose output is the writer's
+                                          reset, set at once only by the sdram reset
+either side of every        any    any    the side's reset, held until it has seen the
+asynchronous FIFO                         far side flushed, through two flip-flops and
+                                          the far side's flush register
+core, sdram and usb resets  any    cpu    two flip-flops (RESET_STATUS, register bus)
+sdram and usb resets in     any    any    a register that each reset clears, through
+the host bridge                           two flip-flops
+==========================  =====  =====  =============================================
+
+The capture writer's port therefore changes between sdram edges only under
+the sdram reset, which holds the SDRAM controller that reads it as well, and a
+core reset reaches the writer on the third sdram edge after it. The FIFO
+handshake is given in the interface manual (Resets, Flush handshake).
 
 Configuration
 =============
@@ -514,8 +543,8 @@ sdram   core     capture write pointer            toggle handshake, held data   
 core    sdram    capture write pointer            two flip-flops                    8.0 ns      -
                  acknowledge
 sdram   core     logger running                   two flip-flops                    11.1 ns     -
-sdram   core     sdram reset to the capture       reset synchronizer                none        -
-core    sdram    core reset to the capture        reset synchronizer                none        -
+sdram   core     sdram reset to the capture       two flip-flops                    11.1 ns     -
+core    sdram    core reset to the capture        two flip-flops, then a register   8.0 ns      -
                  writer
 sdram   usb      readout data                     asynchronous FIFO, Gray pointers  8.0 ns      -
 usb     cpu      host commands                    asynchronous FIFO, Gray pointers  16.7 ns     -
@@ -531,7 +560,7 @@ cpu     core     register bus request, data       request and acknowledge       
 core    cpu      register bus response            request and acknowledge           20.0 ns     -
 cpu     sdram    register bus request, data       request and acknowledge           8.0 ns      -
 sdram   cpu      register bus response            request and acknowledge           20.0 ns     -
-any     any      FIFO flush request, acknowledge  two flip-flops                    one period  -
+any     any      FIFO held reset, ready           two flip-flops                    one period  -
 lock    all      power-on reset release           reset synchronizer                none        -
 link    core     training results, LUT RAM        pointer after data                22.2 ns     2.560
 sdram   link     logger configuration, LUT RAM    pointer after data                16.0 ns     1.067

@@ -2509,7 +2509,11 @@ and holds the writer in reset, which drops the record it is copying. The
 committed count and the running flag seen by the readout return to 0. An
 sdram reset ends a running capture as well. Records not yet written are lost
 without a count, the rows still queued in the ports are discarded, and
-CAP_STATUS bit 3 is set. While the sdram domain is in reset an arm is ignored.
+CAP_STATUS bit 3 is set. The capture control sees the sdram reset through its
+synchronizer (see Resets, Domains) and ignores an arm while it sees it, so an
+arm in the first 2 core cycles of an sdram reset starts a capture that the
+reset then ends. The core reset reaches the writer on the third sdram edge
+after it, and the writer copies records until then.
 
 Statistics
 ==========
@@ -2842,9 +2846,11 @@ usb      60 MHz, PLL C               power-on, PLL C unlocked, usb soft reset
 =======  ==========================  ==========================================
 
 Every reset is asserted asynchronously and released synchronously to its own
-clock. The power-on reset is asserted while PLL A or PLL B is unlocked and
-holds every domain. A soft reset from RESET_CONTROL lasts 64 cycles of its
-domain. RESET_STATUS shows the link, core, sdram and usb resets through
+clock. Logic of another domain that reads a reset takes it through a two-flop
+synchronizer of its own clock, so it sees the reset assert and end 2 to 3 of
+its own cycles late and never between its clock edges. The power-on reset is
+asserted while PLL A or PLL B is unlocked and holds every domain. A soft reset
+from RESET_CONTROL lasts 64 cycles of its domain. RESET_STATUS shows the link, core, sdram and usb resets through
 synchronizers in the cpu domain. The cpu domain has no reset of its own, so it
 is reset only together with every other domain.
 
