@@ -180,8 +180,7 @@ mismatch. It runs these steps:
    cycles later and STOP another 16 core cycles later. The link reset is
    released when at least 64 more core cycles have passed and the clock watch
    sees toggles again. With the clock running the restart takes 120 core
-   cycles (1.3 µs), and the link reset lasts more than 64 link cycles, as the
-   flush handshake requires.
+   cycles (1.3 µs), and the link reset lasts more than 64 link cycles.
 2. Wait. For 8,000 link cycles (64 µs) the receiver reports unaligned and does
    nothing else, so that the front end has switched to training blocks before
    the scan (see Realignment time).
@@ -2901,16 +2900,17 @@ sdram    controller, logger registers and      link: the logger buffer is full, 
                                                the reset.
 usb      host bridge                           cpu: both command FIFOs are flushed,
                                                and the response to a command taken
-                                               before the reset is discarded when it
-                                               arrives. sdram: the dump request FIFO
-                                               is flushed, and a dump in progress is
-                                               read to its end and its words are
-                                               discarded. Host: responses not yet
-                                               sent are lost, trailers included, so
-                                               a host that has seen no trailer for a
-                                               dump takes the whole response as
-                                               lost. The image reads the next byte
-                                               from the bridge as an opcode.
+                                               before the cpu domain sees the reset
+                                               is discarded when it arrives. sdram:
+                                               the dump request FIFO is flushed, and
+                                               a dump in progress is read to its end
+                                               and its words are discarded. Host:
+                                               responses not yet sent are lost,
+                                               trailers included, so a host that
+                                               has seen no trailer for a dump takes
+                                               the whole response as lost. The image
+                                               reads the next byte from the bridge
+                                               as an opcode.
 =======  ====================================  ======================================
 
 The message engine's core reset empties the request queue, the boxes and the

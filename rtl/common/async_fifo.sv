@@ -32,13 +32,11 @@ module async_fifo #(
   endfunction
 
   // flush handshake
-  // Each side holds its reset until it has seen the far side flushed and
-  // sends it through a synchronizer, so the far side sees every reset however
-  // short and changes its flags only on its own clock edges. A side is flushed
-  // by its own reset at once and by the far reset from its synchronizer, and
-  // stays flushed until it has seen the far side flushed as well. It clears
-  // the pointer that the far side reads only then, so a far side that has not
-  // yet seen the reset never sees that pointer jump.
+  // Each side holds its reset until it has seen the far side flushed, so the
+  // far side sees a reset however short. A side takes the far reset only
+  // through a synchronizer and its flush register, so a far reset moves its
+  // flags on its own edges, and it stays flushed until it has seen the far
+  // side flushed too.
   logic wr_hold, rd_hold;
   logic rd_hold_at_wr, wr_hold_at_rd;
   logic wr_flush, rd_flush;
