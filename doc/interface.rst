@@ -180,8 +180,7 @@ mismatch. It runs these steps:
    cycles later and STOP another 16 core cycles later. The link reset is
    released when at least 64 more core cycles have passed and the clock watch
    sees toggles again. With the clock running the restart takes 120 core
-   cycles (1.3 µs), and the link reset lasts more than 64 link cycles, as the
-   flush handshake requires.
+   cycles (1.3 µs), and the link reset lasts more than 64 link cycles.
 2. Wait. For 8,000 link cycles (64 µs) the receiver reports unaligned and does
    nothing else, so that the front end has switched to training blocks before
    the scan (see Realignment time).
@@ -2519,7 +2518,11 @@ and holds the writer in reset, which drops the record it is copying. The
 committed count and the running flag seen by the readout return to 0. An
 sdram reset ends a running capture as well. Records not yet written are lost
 without a count, the rows still queued in the ports are discarded, and
-CAP_STATUS bit 3 is set. While the sdram domain is in reset an arm is ignored.
+CAP_STATUS bit 3 is set. The capture control sees the sdram reset through its
+synchronizer (see Resets, Domains) and ignores an arm while it sees it, so an
+arm in the first 2 core cycles of an sdram reset starts a capture that the
+reset then ends. The core reset reaches the writer on the third sdram edge
+after it, and the writer copies records until then.
 
 Statistics
 ==========
@@ -2852,9 +2855,11 @@ usb      60 MHz, PLL C               power-on, PLL C unlocked, usb soft reset
 =======  ==========================  ==========================================
 
 Every reset is asserted asynchronously and released synchronously to its own
-clock. The power-on reset is asserted while PLL A or PLL B is unlocked and
-holds every domain. A soft reset from RESET_CONTROL lasts 64 cycles of its
-domain. RESET_STATUS shows the link, core, sdram and usb resets through
+clock. Logic of another domain that reads a reset takes it through a two-flop
+synchronizer of its own clock, so it sees the reset assert and end 2 to 3 of
+its own cycles late and never between its clock edges. The power-on reset is
+asserted while PLL A or PLL B is unlocked and holds every domain. A soft reset
+from RESET_CONTROL lasts 64 cycles of its domain. RESET_STATUS shows the link, core, sdram and usb resets through
 synchronizers in the cpu domain. The cpu domain has no reset of its own, so it
 is reset only together with every other domain.
 
@@ -2905,16 +2910,17 @@ sdram    controller, logger registers and      link: the logger buffer is full, 
                                                the reset.
 usb      host bridge                           cpu: both command FIFOs are flushed,
                                                and the response to a command taken
-                                               before the reset is discarded when it
-                                               arrives. sdram: the dump request FIFO
-                                               is flushed, and a dump in progress is
-                                               read to its end and its words are
-                                               discarded. Host: responses not yet
-                                               sent are lost, trailers included, so
-                                               a host that has seen no trailer for a
-                                               dump takes the whole response as
-                                               lost. The image reads the next byte
-                                               from the bridge as an opcode.
+                                               before the cpu domain sees the reset
+                                               is discarded when it arrives. sdram:
+                                               the dump request FIFO is flushed, and
+                                               a dump in progress is read to its end
+                                               and its words are discarded. Host:
+                                               responses not yet sent are lost,
+                                               trailers included, so a host that
+                                               has seen no trailer for a dump takes
+                                               the whole response as lost. The image
+                                               reads the next byte from the bridge
+                                               as an opcode.
 =======  ====================================  ======================================
 
 The message engine's core reset empties the request queue, the boxes and the
@@ -2968,25 +2974,44 @@ Flush handshake
 Every asynchronous FIFO carries a reset of either side to the other side, so
 that no side reads a lap of stale entries:
 
-1. Each side sends its reset to the other side through a two-flop
+1. Each side holds its reset from its assertion until the side has seen the
+   far side flushed, and sends it to the other side through a two-flop
    synchronizer.
-2. A side is flushed while its own reset or the synchronized far reset is
-   asserted. It then clears its pointer and its synchronized copy of the far
-   pointer, holds its full (write side) or empty (read side) flag high and
-   shows itself not ready.
-3. A side that is no longer flushed resumes once it sees, through a second
-   two-flop synchronizer, that the far side is ready too.
+2. A side is flushed at once by its own reset, and by the far reset from the
+   third edge of its own clock after it, because the synchronized far reset
+   passes a register of that clock. A flushed side clears its pointer, holds
+   its full (write side) or empty (read side) flag high, shows itself not
+   ready and holds its copy of the far pointer at 0.
+3. A flushed side stays flushed until the far reset has ended and it has
+   seen, through a second two-flop synchronizer, that the far side is not
+   ready. Only then does it clear the pointer that the far side reads.
+4. A side that is no longer flushed resumes once it sees that the far side is
+   ready too, and then follows the far pointer again.
 
-A write while full and a read while empty are ignored. Both sides restart from
-empty, so no entry from before the reset is ever read. Readiness depends only
-on the two resets, so the handshake cannot lock up, and after the last reset
-is released it takes at most 6 cycles of the slower clock. Every reset lasts
-at least 64 cycles of its own clock, which is more than 3 cycles of any far
-clock, so the far side always sees it.
+A write while full and a read while empty are ignored. Every change that a
+far reset makes to a side's flags comes on an edge of that side's own clock.
+Until a side has seen a far reset it goes on as before, so a read side still
+takes the entries written before a write reset, and the entries that a write
+side writes after a read reset are dropped with the others. Both sides restart
+from empty, so no entry from before a reset is read after the handshake. The
+far pointer that a side follows never jumps, because it is cleared only while
+that side is flushed.
+
+A reset is held until the far side has acted on it, so the far side sees every
+reset however short, and the handshake cannot lock up. When the far side has
+been flushed for 2 cycles of the near clock before the reset ends, which holds
+for every reset of at least 3 far and 2 own cycles, the handshake ends at most
+4 cycles of each clock, 8 cycles of the slower clock, after the last reset is
+released. Every soft reset and the power-on reset are that long. The shortest,
+the 64-cycle sdram soft reset, lasts 512 ns or 30 cycles of the usb clock.
+Only a short loss of the PLL C lock gives a shorter usb reset, down to 2 usb
+cycles, and the handshake then ends at most 13 cycles of the slower clock
+after it is released.
 
 A usb reset with the usb-to-cpu FIFO at write pointer 21 and read pointer 19
-therefore leaves the cpu side empty, and the two unread commands are lost
-instead of eleven stale commands being executed.
+therefore lets the cpu side take at most the two commands written before the
+reset, in the 3 cpu cycles before it sees the reset, and never one of the stale
+entries behind them.
 
 First cycle after a reset
 -------------------------
