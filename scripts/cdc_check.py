@@ -369,6 +369,7 @@ class Crossing:
         self.bound = None
         self.routed = None
         self.group_key = None
+        self.gates = None
 
 
 def build_sources(netlist):
@@ -595,6 +596,347 @@ def find_crossings(netlist, registers, cones):
     return crossings
 
 
+def async_clear(netlist, name):
+    """net on the asynchronous clear or preset pin of a flip-flop, or None"""
+    cell = netlist.cells[name]
+    if cell["type"] != "TRELLIS_FF" or str(cell["parameters"].get("SRMODE", "")).strip() != "ASYNC":
+        return None
+    bit = cell["connections"].get("LSR", ["0"])[0]
+    return None if isinstance(bit, str) else bit
+
+
+def fanout_bits(netlist, bit):
+    """bit and every bit that it reaches through combinational cells"""
+    seen, stack = {bit}, [bit]
+    while stack:
+        current = stack.pop()
+        for cell, _, _ in netlist.sinks.get(current, []):
+            if netlist.cells[cell]["type"] in COMBINATIONAL:
+                for out in output_bits(netlist, cell):
+                    if out not in seen:
+                        seen.add(out)
+                        stack.append(out)
+    return seen
+
+
+def logic_cells(netlist, bit):
+    """combinational cells in the fan-in of bit up to the first register or input"""
+    seen, stack, count = set(), [bit], 0
+    while stack:
+        current = stack.pop()
+        if isinstance(current, str) or current in seen:
+            continue
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if driver is None or netlist.cells[driver[0]]["type"] not in COMBINATIONAL:
+            continue
+        count += 1
+        cell = netlist.cells[driver[0]]
+        stack.extend(b for p, bits in cell["connections"].items()
+                     if cell["port_directions"].get(p) == "input" for b in bits)
+    return count
+
+
+class ResetSyncs:
+    """flip-flops of reset_sync instances, grouped by clock and asynchronous input; synthesis
+    merges instances with the same clock and input into one register chain"""
+
+    def __init__(self, netlist, hierarchy):
+        self.netlist = netlist
+        self.members = {}
+        self.group_of = {}
+        for name, cell in netlist.cells.items():
+            if cell["type"] == "TRELLIS_FF" and netlist.source_module(name) == "reset_sync":
+                key = (cell["connections"]["CLK"][0], async_clear(netlist, name))
+                self.members.setdefault(key, []).append(name)
+                self.group_of[name] = key
+        self.names = {}
+        for key, members in self.members.items():
+            found = set()
+            for name in members:
+                for path, _ in netlist.names.get(netlist.cells[name]["connections"]["Q"][0], []):
+                    if path[-1] in ("hold", "rst") and hierarchy.module(path[:-1]) == "reset_sync":
+                        found.add(".".join(path[:-1]))
+            self.names[key] = " and ".join(sorted(found)) if found else label(netlist, hierarchy, members[0])
+
+    def domain(self, key):
+        return self.netlist.domain(key[0])
+
+
+def first_stages(netlist):
+    """first flip-flops of the sync_bits synchronizers"""
+    stages = {name for name, cell in netlist.cells.items()
+              if cell["type"] == "TRELLIS_FF" and netlist.source_module(name) == "sync_bits"}
+    result = set()
+    for name in stages:
+        cell = netlist.cells[name]
+        before = register_driving(netlist, cell["connections"]["DI"][0])
+        if before in stages and netlist.cells[before]["connections"]["CLK"] == cell["connections"]["CLK"]:
+            continue
+        result.add(name)
+    return result
+
+
+class Triggers:
+    """what can assert a net without an edge of the clock of the registers it clears: the
+    registers whose outputs reach it through logic, and through their own asynchronous
+    clears the sources of those, down to the inputs of no clock"""
+
+    def __init__(self, netlist, registers):
+        self.netlist = netlist
+        self.registers = registers
+        self.memo = {}
+
+    def of(self, bit):
+        if isinstance(bit, str):
+            return frozenset()
+        if bit in self.memo:
+            return self.memo[bit]
+        self.memo[bit] = frozenset()
+        driver = self.netlist.driver.get(bit)
+        if driver is None:
+            port = self.netlist.port_of_bit.get(bit)
+            result = frozenset([("input", port[0])]) if port else frozenset()
+        else:
+            name = driver[0]
+            cell = self.netlist.cells[name]
+            if cell["type"] in COMBINATIONAL:
+                result = frozenset().union(*(self.of(b) for p, bits in cell["connections"].items()
+                                             if cell["port_directions"].get(p) == "input" for b in bits))
+            elif name in self.registers:
+                result = frozenset([("register", name)]) | self.of(async_clear(self.netlist, name) or "0")
+            else:
+                result = frozenset([("input", name)])
+        self.memo[bit] = result
+        return result
+
+
+def sync_readers(registers):
+    """bit -> (register, pin, domain) for every synchronous input pin of a clocked cell"""
+    readers = {}
+    for name, groups in registers.items():
+        for domain, _, data, _ in groups:
+            for port, bit in data:
+                readers.setdefault(bit, []).append((name, port, domain))
+    return readers
+
+
+def settled(netlist, bit, fixed, memo):
+    """value of bit with the bits in fixed set and every other register output unknown (None)"""
+    if isinstance(bit, str):
+        return {"0": 0, "1": 1}.get(bit)
+    if bit in fixed:
+        return fixed[bit]
+    if bit in memo:
+        return memo[bit]
+    memo[bit] = None
+    driver = netlist.driver.get(bit)
+    result = None
+    if driver is not None and netlist.cells[driver[0]]["type"] in ("LUT4", "PFUMX", "L6MUX21"):
+        cell = netlist.cells[driver[0]]
+        names = {"LUT4": "ABCD", "PFUMX": ("ALUT", "BLUT", "C0"), "L6MUX21": ("D0", "D1", "SD")}[cell["type"]]
+        inputs = [settled(netlist, cell["connections"][p][0], fixed, memo) if p in cell["connections"] else 0
+                  for p in names]
+        outcomes = set()
+        for choice in range(1 << inputs.count(None)):
+            known, spare = [], choice
+            for value in inputs:
+                if value is None:
+                    value, spare = spare & 1, spare >> 1
+                known.append(value)
+            if cell["type"] == "LUT4":
+                index = known[0] | known[1] << 1 | known[2] << 2 | known[3] << 3
+                outcomes.add((truth_table(cell["parameters"]["INIT"]) >> index) & 1)
+            elif cell["type"] == "PFUMX":
+                outcomes.add(known[0] if known[2] else known[1])
+            else:
+                outcomes.add(known[1] if known[2] else known[0])
+        result = outcomes.pop() if len(outcomes) == 1 else None
+    memo[bit] = result
+    return result
+
+
+def held_by(netlist, name, bit, value=1):
+    """how a register behaves while bit has value: 'constant', 'hold' or None for neither"""
+    cell = netlist.cells[name]
+    if cell["type"] != "TRELLIS_FF":
+        return None
+    parameters = {key: str(v).strip() for key, v in cell["parameters"].items()}
+    connections = cell["connections"]
+    fixed, memo = {bit: value}, {}
+
+    def pin(label, default):
+        return settled(netlist, connections[label][0], fixed, memo) if label in connections else default
+
+    if parameters.get("SRMODE") == "LSR_OVER_CE":
+        reset = pin("LSR", 0)
+        if reset is None:
+            return None
+        if reset == (0 if parameters.get("LSRMUX") == "INV" else 1):
+            return "constant"
+    enable = 1 if parameters.get("CEMUX") == "1" else pin("CE", 1)
+    if enable is not None and parameters.get("CEMUX") == "INV":
+        enable = 1 - enable
+    if enable == 0:
+        return "hold"
+    if enable == 1 and pin("DI", None) is not None:
+        return "constant"
+    return None
+
+
+def lut_text(count):
+    return "logic cell" if count == 1 else "logic cells"
+
+
+def registers_text(count):
+    return f"{count} register" + ("" if count == 1 else "s")
+
+
+def variable_widths(netlist):
+    widths = {}
+    for entries in netlist.names.values():
+        for path, index in entries:
+            key = tuple(path)
+            widths[key] = max(widths.get(key, 0), index + 1)
+    return widths
+
+
+def reset_reads(netlist, hierarchy, resets, readers, stages, triggers, domain_of):
+    """reset_sync outputs read other than on asynchronous clear and preset pins, by the next register
+    of the chain, or by the first stage of a synchronizer into another domain; also the registers
+    that read their own domain's reset synchronously"""
+    failures, synchronous, widths = [], {}, None
+    for key, members in sorted(resets.members.items(), key=lambda item: resets.names[item[0]]):
+        domain = resets.domain(key)
+        inside = set(members)
+        roots = triggers.of(key[1]) if key[1] is not None else frozenset()
+        foreign = sorted({domain_of(n) for kind, n in roots if kind == "register"} - {domain, None})
+        reads = {}
+        for name in members:
+            output = netlist.cells[name]["connections"]["Q"][0]
+            for bit in fanout_bits(netlist, output):
+                for reader, port, reader_domain in readers.get(bit, []):
+                    if reader in inside or (reader in stages and reader_domain != domain):
+                        continue
+                    reads.setdefault(reader, (port, output, reader_domain))
+                port = netlist.port_of_bit.get(bit)
+                if port and port[2] == "output":
+                    reads.setdefault(f"output port {port[0]}", (port[0], output, None))
+        bad = []
+        for reader, (port, output, reader_domain) in sorted(reads.items()):
+            if reader not in netlist.cells:
+                bad.append((reader, port))
+                continue
+            if reader_domain != domain:
+                # a read in another domain is a crossing, judged with the others
+                continue
+            synchronous.setdefault(reader, []).append(output)
+            if foreign:
+                bad.append((reader, port))
+                continue
+            # the domain's own reset: a register that it clears, forces to a constant, or holds
+            # (one bit only, so that no register of several bits can split) is in reset with it
+            own = async_clear(netlist, reader)
+            if own is not None and roots <= triggers.of(own):
+                continue
+            behaviour = held_by(netlist, reader, output)
+            if behaviour == "constant":
+                continue
+            if behaviour == "hold":
+                if widths is None:
+                    widths = variable_widths(netlist)
+                instance, variable_name, _ = describe(netlist, hierarchy, reader)
+                if instance is not None and variable_name and widths.get(instance + (variable_name,)) == 1:
+                    continue
+            bad.append((reader, port))
+        if not bad:
+            continue
+        reader, port = min(bad, key=lambda item: (item[0] not in netlist.cells
+                                                   or not named(netlist, hierarchy, item[0]), item))
+        where = f"{label(netlist, hierarchy, reader)} ({port})" if reader in netlist.cells else reader
+        if foreign:
+            failures.append(f"{', '.join(foreign)} -> {domain}: reset_sync {resets.names[key]}, whose asynchronous "
+                            f"input comes from {', '.join(foreign)}, is read as data by {registers_text(len(bad))}, e.g. "
+                            f"{where}, instead of only by asynchronous clear and preset pins")
+        else:
+            failures.append(f"{domain}: reset_sync {resets.names[key]} is read as data by {registers_text(len(bad))} "
+                            f"that it neither clears nor sets to a constant (a register that it only holds must be "
+                            f"one bit), e.g. {where}")
+    return failures, synchronous
+
+
+def reset_closure(netlist, hierarchy, resets, readers, triggers, domain_of, synchronous, cones):
+    """a reset that a register of another domain can assert, clearing registers that a register
+    of the clearing domain reads while that reset does not hold it
+
+    Only readers with a reset of their own count, asynchronous or synchronous. A register without
+    one holds nothing that the design relies on across a reset, as after power-on."""
+    clears = {}
+    for name in netlist.cells:
+        bit = async_clear(netlist, name)
+        if bit is not None:
+            clears.setdefault(bit, []).append(name)
+    failures = []
+    for net, cleared in clears.items():
+        roots = triggers.of(net)
+        by_domain = {}
+        for name in cleared:
+            by_domain.setdefault(domain_of(name), []).append(name)
+        for domain, members in by_domain.items():
+            foreign = {name for kind, name in roots if kind == "register" and domain_of(name) not in (domain, None)}
+            if domain is None or not foreign:
+                continue
+            held = set(members)
+            found = []
+            for name in members:
+                # reads of a reset_sync output are the other rule's
+                if name in resets.group_of:
+                    continue
+                for bit in fanout_bits(netlist, netlist.cells[name]["connections"]["Q"][0]):
+                    for reader, port, reader_domain in readers.get(bit, []):
+                        if reader_domain != domain or reader in held:
+                            continue
+                        own = async_clear(netlist, reader)
+                        if own is None and reader not in synchronous:
+                            continue
+                        if own is not None and foreign <= {n for _, n in triggers.of(own)}:
+                            continue
+                        if any(foreign <= {n for _, n in triggers.of(output)}
+                               and held_by(netlist, reader, output) == "constant"
+                               for output in synchronous.get(reader, [])):
+                            continue
+                        found.append((name, reader, port))
+            if not found:
+                continue
+            driver = netlist.driver.get(net)
+            owner = driver[0] if driver else None
+            if owner in resets.group_of:
+                what = "reset_sync " + resets.names[resets.group_of[owner]]
+            elif owner is not None:
+                what = "reset " + label(netlist, hierarchy, owner)
+            else:
+                what = f"reset net {net}"
+            # name the register of another domain nearest to the reset, not a root behind it
+            entry = net
+            if owner in resets.group_of:
+                entry = resets.group_of[owner][1]
+            near = [n for cells in cones.of(entry).values() for n in cells if n in foreign] or sorted(foreign)
+            source_domains = sorted({domain_of(name) for name in near})
+            example = min(near, key=lambda n: (not named(netlist, hierarchy, n), n not in resets.group_of, n))
+            name, reader, port = min(found, key=lambda item: (not named(netlist, hierarchy, item[1]),
+                                                              not named(netlist, hierarchy, item[0]), item))
+            failures.append(f"{', '.join(source_domains)} -> {domain}: {what} is asserted asynchronously by "
+                            f"{label(netlist, hierarchy, example)} and clears {label(netlist, hierarchy, name)}, "
+                            f"which {label(netlist, hierarchy, reader)} ({port}) reads without being held by that "
+                            f"reset ({registers_text(len({r for _, r, _ in found}))} of {domain} read what it clears)")
+    return sorted(failures)
+
+
+def named(netlist, hierarchy, cell):
+    instance, name, _ = describe(netlist, hierarchy, cell)
+    return instance is not None and bool(name)
+
+
 def sdf_name(netlist, cell):
     """nextpnr merges the I/O cell primitives into one cell named after the pad"""
     info = netlist.cells.get(cell)
@@ -618,7 +960,7 @@ def bound_for(crossing):
     source = routed_timing.period_ns(crossing.source_domain)
     dest = routed_timing.period_ns(crossing.dest_domain)
     mechanism = crossing.mechanism or ""
-    if mechanism == "reset_sync" or mechanism.startswith("gearing") or "fixed phase" in mechanism:
+    if mechanism.startswith("gearing") or "fixed phase" in mechanism:
         return None
     if crossing.source_domain.startswith("async"):
         return None
@@ -644,6 +986,52 @@ def routed_delays(crossings, design, netlist):
             crossing.routed = (min(v[0] for v in found), max(v[1] for v in found))
 
 
+def routed_logic(design, netlist, crossing):
+    """what stands between the source and a synchronizer input in the routed design, or None
+    when only single-input route-throughs do"""
+    cell = sdf_name(netlist, crossing.dest_cell)
+    ports = [crossing.dest_port] + (["M"] if crossing.dest_port == "DI" else [])
+    pins = [(cell, port) for port in ports if (cell, port) in design.driver]
+    if not pins:
+        return "no routed connection"
+    names = {sdf_name(netlist, source) for source in crossing.sources}
+    pin = pins[0]
+    for _ in range(64):
+        (source, out_pin), _, _ = design.driver[pin]
+        if source in names:
+            return None
+        inputs = design.comb_into.get((source, out_pin))
+        if not inputs:
+            if crossing.source_domain.startswith("async"):
+                return None
+            return f"driven by {source}/{out_pin}, which is not the source register"
+        if len(inputs) > 1:
+            return f"logic cell {source} with {len(inputs)} inputs"
+        pin = (source, inputs[0][0])
+        if pin not in design.driver:
+            return f"no routed connection into {source}/{pin[1]}"
+    return "a chain of more than 64 cells"
+
+
+def routed_reset_loads(design, netlist, members, allowed):
+    """routed load pins of reset_sync flip-flops other than clear and preset pins and allowed cells"""
+    found = []
+    for member in members:
+        seen, stack = set(), [(sdf_name(netlist, member), "Q")]
+        while stack:
+            pin = stack.pop()
+            for sink, _, _ in design.fanout.get(pin, ()):
+                if sink in seen:
+                    continue
+                seen.add(sink)
+                outputs = design.comb.get(sink)
+                if outputs:
+                    stack.extend(out for out, _, _ in outputs)
+                elif sink[1] != "LSR" and sink[0] not in allowed:
+                    found.append(sink)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="clock crossings of the synthesized netlist and their routed delays")
     parser.add_argument("--netlist", default="build/synth/moreen_top.json")
@@ -654,6 +1042,8 @@ def main():
                         help="check the synthesized netlist only and leave the routed bounds out (for CI)")
     parser.add_argument("--port-clock", action="append", default=[], metavar="PORT=CLOCK",
                         help="clock domain of a clock input port, for a netlist of one unit")
+    parser.add_argument("--parameter", action="append", default=[], metavar="NAME=VALUE",
+                        help="top-level parameter of the netlist, for the instance map")
     parser.add_argument("--json", help="write the results to this file")
     args = parser.parse_args()
     synth_netlist.Netlist.port_clocks = dict(item.split("=", 1) for item in args.port_clock)
@@ -663,7 +1053,7 @@ def main():
         print(f"FAIL missing netlist {args.netlist}")
         return 1
     netlist = synth_netlist.Netlist(args.netlist)
-    hierarchy = synth_netlist.Hierarchy(netlist.top, args.sources or synth_netlist.default_sources())
+    hierarchy = synth_netlist.Hierarchy(netlist.top, args.sources or synth_netlist.default_sources(), args.parameter)
     sources, registers = build_sources(netlist)
     for name, groups in registers.items():
         for domain, _, _, _ in groups:
@@ -701,6 +1091,33 @@ def main():
             crossing.mechanism, crossing.reason = mechanism, ""
         elif reason != "no synchronizer":
             crossing.reason = f"{reason}, at {crossing.dest_name}"
+    # what feeds the synchronizers, and where the reset synchronizers go
+    resets = ResetSyncs(netlist, hierarchy)
+    stages = first_stages(netlist)
+    for crossing in crossings:
+        if crossing.dest_cell not in stages and crossing.dest_cell not in resets.group_of:
+            continue
+        gates = logic_cells(netlist, netlist.cells[crossing.dest_cell]["connections"][crossing.dest_port][0])
+        crossing.gates = gates
+        if crossing.dest_cell in stages and crossing.kind == "data" and gates:
+            instance = describe(netlist, hierarchy, crossing.dest_cell)[0] or ()
+            crossing.mechanism = None
+            crossing.reason = (f"logic between the register and the first stage of synchronizer "
+                               f"{'.'.join(instance) or crossing.dest_name}: {gates} {lut_text(gates)}")
+        elif crossing.dest_cell in resets.group_of and crossing.kind == "async reset" and gates \
+                and not crossing.source_domain.startswith("async"):
+            crossing.mechanism = None
+            crossing.reason = (f"logic between another domain's register and the asynchronous input of "
+                               f"reset_sync {resets.names[resets.group_of[crossing.dest_cell]]}: {gates} "
+                               f"{lut_text(gates)}")
+    readers = sync_readers(registers)
+    triggers = Triggers(netlist, registers)
+    reads, synchronous = reset_reads(netlist, hierarchy, resets, readers, stages, triggers, domain_of)
+    remote = [key for key in resets.members if key[1] is not None and
+              {domain_of(n) for kind, n in triggers.of(key[1]) if kind == "register"} - {resets.domain(key), None}]
+    failures.extend(reads)
+    failures.extend(reset_closure(netlist, hierarchy, resets, readers, triggers, domain_of, synchronous, cones))
+
     for crossing in crossings:
         crossing.bound = bound_for(crossing)
 
@@ -719,6 +1136,30 @@ def main():
                 failures.append(f"{len(absent)} crossing cells of the netlist are not in {sdf}, so the two are not "
                                 f"from one run (e.g. {absent[0]})")
             routed_delays(crossings, design, netlist)
+
+            # the synchronizer inputs and the reset synchronizers of other domains' resets, again on the
+            # routed design, where packing may have placed cells between them and their sources
+            for crossing in crossings:
+                if crossing.gates == 0 and crossing.mechanism is not None:
+                    found = routed_logic(design, netlist, crossing)
+                    if found:
+                        failures.append(f"{crossing.source_domain} -> {crossing.dest_domain}: routed input "
+                                        f"{crossing.dest_port} of {crossing.dest_name} ({crossing.mechanism}): {found}")
+            other_stages = {}
+            for key in remote:
+                domain = resets.domain(key)
+                if domain not in other_stages:
+                    other_stages[domain] = {sdf_name(netlist, n) for n in stages if domain_of(n) != domain}
+                allowed = other_stages[domain] | {sdf_name(netlist, n) for n in resets.members[key]}
+                loads = routed_reset_loads(design, netlist, resets.members[key], allowed)
+                if loads:
+                    failures.append(f"reset_sync {resets.names[key]} ({domain}): routed output reaches "
+                                    f"{len(loads)} {'pin' if len(loads) == 1 else 'pins'} other than clear and "
+                                    f"preset pins, e.g. {loads[0][0]}/{loads[0][1]}")
+            print("Routed design: delays of every bounded crossing, logic in front of every synchronizer and "
+                  "reset synchronizer input, and the loads of reset synchronizers of other domains' resets. "
+                  "Not checked on it: which registers each reset clears and which registers read them, taken "
+                  "from the synthesized netlist.")
     elif not args.structural:
         failures.append("no routed design given, so the routed delays of the crossings are not bounded")
 
@@ -786,7 +1227,7 @@ def main():
         failures.append("no clock crossing found at all, which the image cannot have")
     if not sdf:
         print("Routed delays not checked: no routed design given.")
-    for line in failures:
+    for line in dict.fromkeys(failures):
         print("FAIL " + line)
     if args.json:
         with open(args.json, "w") as f:

@@ -42,6 +42,29 @@ CHECKS = {
     "cdc-case": ("tests/cases/cdc/check.sh cdc_good", None),
     "cdc-planted": ("tests/cases/cdc/check.sh cdc_planted",
                     "FAIL sdram -> core: held data without a complete toggle handshake"),
+    "cdc-resets-case": ("tests/cases/cdc/check.sh cdc_resets structural 0", None),
+    "cdc-reset-data": ("tests/cases/cdc/check.sh cdc_resets structural 1",
+                       "FAIL sdram -> core: reset_sync g_down_reset.u_sdram_down, whose asynchronous input comes "
+                       "from sdram, is read as data"),
+    "cdc-reset-clear": ("tests/cases/cdc/check.sh cdc_resets structural 2",
+                        "FAIL core -> sdram: reset_sync g_writer_direct.u_writer_reset is asserted asynchronously by "
+                        "u_rst_core"),
+    "cdc-sync-logic": ("tests/cases/cdc/check.sh cdc_resets structural 3",
+                       "FAIL core -> sdram: logic between the register and the first stage of synchronizer "
+                       "u_running_sync"),
+    "cdc-reset-logic": ("tests/cases/cdc/check.sh cdc_resets structural 4",
+                        "FAIL core -> sdram: logic between another domain's register and the asynchronous input of "
+                        "reset_sync g_remote_logic.u_remote_reset"),
+    "cdc-reset-freeze": ("tests/cases/cdc/check.sh cdc_resets structural 5",
+                         "FAIL core: reset_sync u_rst_core is read as data by 8 registers that it neither clears nor "
+                         "sets to a constant"),
+    "cdc-routed-case": ("tests/cases/cdc/check.sh cdc_resets routed 0", None),
+    "cdc-routed-logic": ("tests/cases/cdc/check.sh cdc_resets routed-logic 0",
+                         "FAIL core -> sdram: routed input DI of u_running_sync.stage (sync_bits): logic cell"),
+    "cdc-routed-load": ("tests/cases/cdc/check.sh cdc_resets routed-load 0",
+                        "FAIL reset_sync g_remote_direct.u_remote_reset (sdram): routed output reaches 1 pin other "
+                        "than clear and preset pins"),
+    "cdc-routed-late": ("tests/cases/cdc/check.sh cdc_resets routed-late 0", "FAIL core -> sdram reset_sync: routed delay"),
     "coverage-case": ("tests/cases/coverage/check.sh units_met", None),
     "coverage-low": ("tests/cases/coverage/check.sh unit_low", "FAIL statistics, event log: 80.0 % of its lines, under 90 %"),
     "coverage-shared": ("tests/cases/coverage/check.sh shared",
@@ -86,8 +109,10 @@ FIRST = {
 SETS = {
     "ci": [["tools", "lint", "pins", "pins-bad", "pinlist", "pinlist-planted", "freeze", "freeze-planted", "gearing",
             "gearing-missing", "gearing-late", "gearing-early", "gearing-bypass", "turnaround", "turnaround-late",
-            "turnaround-missing", "fifo-case", "fifo-late", "fifo-missing", "cdc-case", "cdc-planted", "coverage-case",
-            "coverage-low", "coverage-shared", "fault-equivalent", "fault-not-equivalent", "formal",
+            "turnaround-missing", "fifo-case", "fifo-late", "fifo-missing", "cdc-case", "cdc-planted",
+            "cdc-resets-case", "cdc-reset-data", "cdc-reset-clear", "cdc-sync-logic", "cdc-reset-logic",
+            "cdc-reset-freeze", "cdc-routed-case", "cdc-routed-logic", "cdc-routed-load", "cdc-routed-late",
+            "coverage-case", "coverage-low", "coverage-shared", "fault-equivalent", "fault-not-equivalent", "formal",
             "formal-planted", "model", "common", "host", "timing-near", "placement", "placement-unknown", "region-case", "region-far", "units", "bram",
             "bram-planted"],
            ["synth", "pack", "cdc", "utilisation", "utilisation-unknown"], ["tb"], ["faults"]],

@@ -176,10 +176,11 @@ class Netlist:
 class Hierarchy:
     """instance path -> module name, from an elaboration of the same sources without synthesis"""
 
-    def __init__(self, top, sources):
+    def __init__(self, top, sources, parameters=()):
         with tempfile.TemporaryDirectory() as folder:
             out = os.path.join(folder, "hierarchy.json")
-            script = (f"read_slang --keep-hierarchy -F {CELLS} {' '.join(sources)} --top {top}; "
+            overrides = "".join(f" -G {item}" for item in parameters)
+            script = (f"read_slang --keep-hierarchy -F {CELLS} {' '.join(sources)} --top {top}{overrides}; "
                       f"hierarchy -top {top}; write_json {out}")
             result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
             if result.returncode != 0:
