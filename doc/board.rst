@@ -480,7 +480,12 @@ no two bits of one pointer are in flight together. Data held under a request
 and acknowledge handshake must settle within one destination period, because
 the request takes at least two to cross. A single status bit is bounded by one
 destination period to bound its latency. Every synchronizer has two
-flip-flops. The routed column is filled from the place-and-route run.
+flip-flops, and its first flip-flop takes the source register's output with no
+logic between them, so that it never samples a decode that can glitch. An
+input with no source clock (unclocked in the table) has no routed bound,
+because its delay only moves the edge at which it is taken. The block RAM rows
+are bounded by the order of write and read, since their path lies inside the
+block RAM. The routed column is filled from the place-and-route run.
 
 ======  =======  ===============================  ================================  ==========  ======
 From    To       Signal                           Synchronizer                      Bound       Routed
@@ -499,14 +504,11 @@ sdram   link     logger configuration record      asynchronous FIFO, Gray pointe
 sdram   link     logger request                   two flip-flops                    8.0 ns      -
 link    sdram    logger active and started        two flip-flops                    8.0 ns      -
 usb     sdram    dump requests                    asynchronous FIFO, Gray pointers  8.0 ns      -
-cpu     core     soft reset requests              toggle, two flip-flops            11.1 ns     -
-cpu     sdram    soft reset requests              toggle, two flip-flops            8.0 ns      -
-cpu     usb      soft reset requests              toggle, two flip-flops            16.7 ns     -
 core    sdram    capture records, ring start and  asynchronous FIFO, Gray pointers  8.0 ns      -
                  end
 sdram   core     capture buffers returned, end    asynchronous FIFO, Gray pointers  8.0 ns      -
                  written
-core    sdram    capture staging words            dual-clock block RAM, read only   none        -
+core    sdram    capture staging words            dual-clock block RAM, read only   16.0 ns     -
                                                   after the record's FIFO entry
 core    sdram    capture running, ring bit        two flip-flops, ring set a core   8.0 ns      -
                                                   cycle before running rises
@@ -514,25 +516,19 @@ sdram   core     capture write pointer            toggle handshake, held data   
 core    sdram    capture write pointer            two flip-flops                    8.0 ns      -
                  acknowledge
 sdram   core     logger running                   two flip-flops                    11.1 ns     -
-sdram   core     sdram reset to the capture       reset synchronizer                none        -
-core    sdram    core reset to the capture        reset synchronizer                none        -
-                 writer
 sdram   usb      readout data                     asynchronous FIFO, Gray pointers  8.0 ns      -
 usb     cpu      host commands                    asynchronous FIFO, Gray pointers  16.7 ns     -
 cpu     usb      responses                        asynchronous FIFO, Gray pointers  16.7 ns     -
 sdram   usb      sdram running                    two flip-flops                    16.7 ns     -
 usb     cpu      usb running                      two flip-flops                    20.0 ns     -
 usb     sdram    usb running                      two flip-flops                    8.0 ns      -
-any     cpu      domain resets, link clock        two flip-flops                    20.0 ns     -
-                 running
-PLL     cpu      PLL lock                         two flip-flops                    none        -
-pad     core     sideband input line              two flip-flops                    none        -
+core    cpu      link clock running               two flip-flops                    20.0 ns     -
+PLL     cpu      PLL lock                         two flip-flops                    unclocked   -
+pad     core     sideband input line              two flip-flops                    unclocked   -
 cpu     core     register bus request, data       request and acknowledge           11.1 ns     -
 core    cpu      register bus response            request and acknowledge           20.0 ns     -
 cpu     sdram    register bus request, data       request and acknowledge           8.0 ns      -
 sdram   cpu      register bus response            request and acknowledge           20.0 ns     -
-any     any      FIFO flush request, acknowledge  two flip-flops                    one period  -
-lock    all      power-on reset release           reset synchronizer                none        -
 link    core     training results, LUT RAM        pointer after data                22.2 ns     2.560
 sdram   link     logger configuration, LUT RAM    pointer after data                16.0 ns     1.067
 link    sdram    logger end record, LUT RAM       pointer after data                16.0 ns     1.067
@@ -541,27 +537,91 @@ core    sdram    capture records, LUT RAM         pointer after data            
 sdram   core     returned buffers, LUT RAM        pointer after data                22.2 ns     1.067
 usb     cpu      host commands, LUT RAM           pointer after data                40.0 ns     1.067
 cpu     usb      responses, LUT RAM               pointer after data                33.3 ns     1.067
-link    core     lane words, block RAM            read of another address,          none        -
+link    core     lane words, block RAM            read of another address,          22.2 ns     -
                                                   pointer after data
-link    sdram    raw logger words, block RAM      read of another address,          none        -
+link    sdram    raw logger words, block RAM      read of another address,          16.0 ns     -
                                                   pointer after data
-sdram   usb      readout data, block RAM          read of another address,          none        -
+sdram   usb      readout data, block RAM          read of another address,          33.3 ns     -
                                                   pointer after data
 ======  =======  ===============================  ================================  ==========  ======
 
 The training progress code changes at most one bit a link cycle out of
 reset, which `make formal` proves on the training logic by induction. A
 link reset may clear two bits at once, but the core masks the code while the
-sequencer reports restarting, which covers every link reset. The flush
-handshake of every asynchronous FIFO is bounded by the period of the
-side that receives it. The staging block RAM needs no bound, because a record
-buffer is read only after its FIFO entry has crossed, at least two sdram
-cycles after its last write, and is written again only after it has come back
-through the returned-buffer FIFO. The demux, the stream units, the message
-engine, the statistics unit and the capture's control and packer run in the
-core domain, and the control core runs in the cpu domain with the register
-bus, its timer and its mailbox, so none of them adds a crossing beyond those
-of the capture.
+sequencer reports restarting, which covers every link reset. The staging
+block RAM is read only after a record's FIFO entry has crossed, at least two
+sdram cycles after its last write, and is written again only after the buffer
+has come back through the returned-buffer FIFO. The demux, the stream units,
+the message engine, the statistics unit and the capture's control and packer
+run in the core domain, and the control core runs in the cpu domain with the
+register bus, its timer and its mailbox, so none of them adds a crossing
+beyond those of the capture.
+
+Reset crossings
+---------------
+
+A reset synchronizer (``reset_sync``) asserts its output as soon as its input
+rises and releases it on the second edge of its own clock after the input
+falls. Its input is the power-on reset, a PLL lock or a reset of its own
+domain, or an OR of these. A reset of another domain reaches it through a
+two-flop synchronizer, so that the reset is asserted on an edge of the clock
+it resets. A request taken directly from a register of another domain is
+allowed only where the reset it makes holds every register of its domain that
+reads what it clears. The output drives asynchronous clear and preset pins,
+the next register of the synchronizer and the first flip-flop of another
+domain's synchronizer. A register of the same domain may read a domain's own
+reset as data only where the reset clears it, sets it to a constant, or holds
+it and it is a single flip-flop, because the whole domain is then in reset
+for at least one full cycle before the release. A reset input from a register
+of another domain is bounded by one destination period, like a status bit.
+The release inside each domain is timed by nextpnr as a path of that domain.
+
+======  =======  ================================  ================================  ==========  ======
+From    To       Reset                             Synchronizer                      Bound       Routed
+======  =======  ================================  ================================  ==========  ======
+lock    core     power-on reset                    reset synchronizer, 11 copies     unclocked   -
+lock    cpu      power-on reset                    reset synchronizer                unclocked   -
+lock    sdram    power-on reset                    reset synchronizer, 5 copies      unclocked   -
+lock    usb      power-on reset, PLL C lock        reset synchronizer                unclocked   -
+lock    link     power-on reset                    reset synchronizer, 6 copies,     unclocked   -
+                                                   and one for the clock toggle
+cpu     core     soft reset request                toggle, two flip-flops, then the  11.1 ns     -
+                                                   stretcher into the core reset
+                                                   synchronizer
+cpu     sdram    soft reset request                toggle, two flip-flops, then the  8.0 ns      -
+                                                   stretcher into the sdram reset
+                                                   synchronizer
+cpu     usb      soft reset request                toggle, two flip-flops, then the  16.7 ns     -
+                                                   stretcher into the usb reset
+                                                   synchronizer
+cpu     core     link soft reset request           toggle, two flip-flops            11.1 ns     -
+core    link     link reset request, ORed with     link reset synchronizer           8.0 ns      -
+                 the power-on reset
+core    edge     ECLKSYNCB stop, CLKDIVF reset     start sequence, 16 core cycles    177.8 ns    -
+                                                   a step
+core    link     IDDRX2F reset                     start sequence, 16 core cycles    177.8 ns    -
+                                                   a step
+sdram   core     sdram reset to the capture        two flip-flops                    11.1 ns     -
+                 control
+core    sdram    core reset to the capture writer  two flip-flops, then the          8.0 ns      -
+                                                   writer's reset synchronizer
+any     any      FIFO reset to the far side        two flip-flops, then the far      one period  -
+                                                   side's flush reset synchronizer
+any     any      FIFO side ready                   two flip-flops                    one period  -
+core    cpu      core reset to its register bus    two flip-flops                    20.0 ns     -
+                 bridge
+sdram   cpu      sdram reset to its register bus   two flip-flops                    20.0 ns     -
+                 bridge
+any     cpu      link, core, sdram and usb resets  two flip-flops                    20.0 ns     -
+                 (RESET_STATUS)
+======  =======  ================================  ================================  ==========  ======
+
+A FIFO row's period is that of the side that receives the crossing. The
+stretcher of each domain is cleared only by that domain's power-on reset
+synchronizer. The link reset is asserted asynchronously to the link clock by
+the core sequencer's hold, which a core reset also sets. The start sequence
+changes the edge clock stop, the divider reset and the IDDRX2F reset 16 core
+cycles apart, so each of them may take up to 177.8 ns.
 
 Every asynchronous FIFO writes a word and advances its Gray write pointer at
 the same write edge. The read side takes the word two read edges after the
