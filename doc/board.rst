@@ -563,18 +563,20 @@ Reset crossings
 A reset synchronizer (``reset_sync``) asserts its output as soon as its input
 rises and releases it on the second edge of its own clock after the input
 falls. Its input is the power-on reset, a PLL lock or a reset of its own
-domain, or an OR of these. A reset of another domain reaches it through a
-two-flop synchronizer, so that the reset is asserted on an edge of the clock
-it resets. A request taken directly from a register of another domain is
-allowed only where the reset it makes holds every register of its domain that
-reads what it clears. The output drives asynchronous clear and preset pins,
-the next register of the synchronizer and the first flip-flop of another
-domain's synchronizer. A register of the same domain may read a domain's own
-reset as data only where the reset clears it, sets it to a constant, or holds
-it and it is a single flip-flop, because the whole domain is then in reset
-for at least one full cycle before the release. A reset input from a register
-of another domain is bounded by one destination period, like a status bit.
-The release inside each domain is timed by nextpnr as a path of that domain.
+domain, or an OR of these. A reset of another domain reaches a running domain
+through a two-flop synchronizer, whose first stage the reset register drives
+directly, so that it takes effect on an edge of the clock it resets. A reset
+request taken directly from a register of another domain is allowed only
+where the reset it makes holds every register of its domain that reads what
+it clears. A reset synchronizer's output drives asynchronous clear and preset
+pins, the next register of the synchronizer and the first flip-flop of
+another domain's synchronizer. A register of the same domain may read a
+domain's own reset as data only where the reset clears it, sets it to a
+constant, or holds it and it is a single flip-flop, because the whole domain
+is then in reset for at least one full cycle before the release. A reset
+input from a register of another domain is bounded by one destination period,
+like a status bit. The release inside each domain is timed by nextpnr as a
+path of that domain.
 
 ======  =======  ================================  ================================  ==========  ======
 From    To       Reset                             Synchronizer                      Bound       Routed
@@ -604,9 +606,9 @@ core    link     IDDRX2F reset                     start sequence, 16 core cycle
 sdram   core     sdram reset to the capture        two flip-flops                    11.1 ns     -
                  control
 core    sdram    core reset to the capture writer  two flip-flops, then the          8.0 ns      -
-                                                   writer's reset synchronizer
-any     any      FIFO reset to the far side        two flip-flops, then the far      one period  -
-                                                   side's flush reset synchronizer
+                                                   writer's reset register
+any     any      FIFO side's held reset to the     two flip-flops, then the far      one period  -
+                 far side                          side's flush register
 any     any      FIFO side ready                   two flip-flops                    one period  -
 core    cpu      core reset to its register bus    two flip-flops                    20.0 ns     -
                  bridge

@@ -1158,8 +1158,8 @@ def main():
                                     f"preset pins, e.g. {loads[0][0]}/{loads[0][1]}")
             print("Routed design: delays of every bounded crossing, logic in front of every synchronizer and "
                   "reset synchronizer input, and the loads of reset synchronizers of other domains' resets. "
-                  "Not checked on it: which registers each reset clears and which registers read them, taken "
-                  "from the synthesized netlist.")
+                  "Not checked on it, only on the synthesized netlist: which registers each reset clears and "
+                  "which registers read them, and the reads of each domain's own reset.")
     elif not args.structural:
         failures.append("no routed design given, so the routed delays of the crossings are not bounded")
 

@@ -104,7 +104,6 @@ with their evidence in full are in runs/release-6539d7a/met-and-open.md.
 | the release 1.0 review findings | the lane deframer's restart is registered (proved equal to the old deframer); SDRAM read delay range stated (−1.821 to +1.477 ns beyond the plan) and tested at both ends, 4.1 ns failing; F006, F013 and F015 proved equal to their originals | runs/2026-12-24-deframer-decode, runs/2026-12-24-sdram-delay, runs/2026-12-24-fault-equivalence |
 | gearing outputs bounded from the routed delays | 80 of 80 paths through both kept LUT4 buffers on all eight seeds, worst setup slack 3.763 ns, hold 0.435 ns | release run of 13f550e |
 | USB and SDRAM budgets, bus turnaround included | worst of seeds 1 to 8: USB output setup 0.758, input setup 1.678; SDRAM command setup 1.696, read setup 1.489, read hold 1.882; bus release USB 7.788 and SDRAM 5.068, take-over USB 14.835 and SDRAM 6.907 ns; assumed figures marked in the board plan | release run of 13f550e |
-| every clock crossing listed, synchronized and bounded | structural and routed checks pass on all eight seeds; the eight LUT RAM FIFOs have 14.935 ns of write-to-read margin and 2.811 ns of write setup at least | release run of 13f550e |
 | 90 % line coverage in every unit | 94.5 % over the RTL; link receiver 95.5, demux 95.4, stream units 96.0, message engine 93.6, control core 93.8, capture with SDRAM controller 95.3, host bridge 93.9, statistics 96.6, raw logger 91.6, clocks and resets 100 % | release run of 13f550e |
 | gate-level smoke test on the netlist | 3 of 3: lane 0 capture 355 SDRAM words bit-exact, LINK_ADDRESS reply start 41.21 µs after the last AUX write (REPLY_TIME 246 core cycles), `full_rate_16` with 0 stream unit counters different from the model | release run of 13f550e |
 | four-state run with no unknown control output | 111,446 checks from 30 to 432 µs, no unknown output; its five planted faults each fail it | release run of 13f550e |
@@ -118,6 +117,7 @@ with their evidence in full are in runs/release-6539d7a/met-and-open.md.
 
 | Issue | Best figure and what limits it | Run |
 |---|---|---|
+| every clock crossing listed, synchronized and bounded is not met | the crossing check, which now follows resets, fails at 7bf85ff on the capture's sdram reset synchronizer read as data, the core reset that clears the capture writer asynchronously, the flush of all 13 asynchronous FIFOs and the decoded clock running bit; with the capture, FIFO and sequencer mends it still fails on the link reset: the sequencer's hold is ORed with the power-on reset in front of its reset synchronizer, and the link reset clears the eye ring's enables asynchronously while the eye records, reset only at power-on, read them. The eight LUT RAM FIFOs had 14.935 ns of write-to-read margin and 2.811 ns of write setup at least on the seeds of 13f550e | runs/2026-12-25-reset-crossings |
 | the host bridge region check fails on seed 1 of 13f550e | one LUT of the USB command decoder was legalised at X86/Y69, 10 tiles outside its rectangle against the check's tolerance of 4 (692 cells inside, 5 outside); every clock met on that seed, and the cause, the legaliser moving a cell out of its rectangle, is not fixed | release run of 13f550e |
 | the full form of `audit_source_orders_gaps` (100 ms settle, 20 ms gaps, 143 ms simulated) has not run to its end | on the loaded machine of the release run it simulated about 22 µs a second and would have passed its 6,000 s limit, so it was stopped at about 25 ms to end the run; its short form passes in CI and the 10 ms-settle form with the same gaps passes in the full list | release run of 13f550e |
 | SDRAM reads fail with 4.1 to 6.2 ns of input delay added to the testbench's 1.4 ns | the read calibration moves the capture in whole cycles with a fixed capture edge, so it covers −1.821 to +1.477 ns beyond the board plan's worst figures, and a further whole cycle only while the bus take-over margin holds (board plan, SDRAM); both ends are CI tests | runs/2026-12-24-sdram-delay |

@@ -1,0 +1,88 @@
+# Reset crossings in the crossing check
+
+`scripts/cdc_check.py` accepted every asynchronous reset that landed on a
+`reset_sync` and every `sync_bits` stage, without looking at what fed them
+or where a `reset_sync` output went. The structural check and the routed
+check of all eight seeds of 13f550e therefore passed a capture control that
+reads the sdram reset synchronizer as data, a core reset that clears the
+capture writer under the running SDRAM controller, FIFO flushes fed by an OR
+of both sides' resets and a CLOCK_STATUS bit decoded ahead of its
+synchronizer.
+
+The check now follows what can assert each reset without an edge of the
+clock it resets, and fails on a `reset_sync` output of another domain's reset
+read as data, on a reset that a register of another domain asserts while a
+register of the cleared domain with a reset of its own reads what it clears
+and is not held by it, on logic between a register and a synchronizer's first
+stage, and on logic with another domain's register in front of a
+`reset_sync` input. Registers without any reset are left out of the second
+rule, as after power-on. The routed mode checks the synchronizer inputs and
+the loads of such reset synchronizers again on the delay file.
+
+## What was run
+
+- `make synth` at 7bf85ff (49,742 TRELLIS_FF), then
+  `python3 scripts/cdc_check.py --structural` before and after the change.
+- `make pnr SEED=1` of the same netlist (clk_core 102.66, clk_sdram 146.05,
+  clk_link 144.36 MHz, as in the release run), then
+  `python3 scripts/cdc_check.py --dir build/pnr/seed1`.
+- The netlist with the RTL mends of the capture, the FIFO flush and the
+  sequencer (e14e87d to 5cb116f) merged, `make synth` (49,935 TRELLIS_FF)
+  and the structural check.
+- The planted cases of `tests/cases/cdc/resets.sv` and the routed forms of
+  its good case, through `scripts/run_checks.py`.
+
+## Results
+
+| Netlist | Check | Failures | Time |
+|---|---|---|---|
+| 7bf85ff | structural, before | 0 | 10 s |
+| 7bf85ff | structural, after | 27 lines | 19 s |
+| 7bf85ff seed 1 | routed, after | 28 lines (the 27 and the routed loads of the sdram reset synchronizer) | 31 s |
+| with the mends | structural, after | 2 lines, both the link reset | 12 s |
+
+On 7bf85ff every fault that the change was written for is reported:
+
+```
+FAIL sdram -> core: reset_sync u_capture.u_sdram_down, whose asynchronous input comes from sdram, is read as data by 219 registers, e.g. u_capture.pack_clear (DI), ...
+FAIL core -> sdram: reset_sync u_capture.u_desc.u_rd_flush and u_capture.u_free.u_wr_flush and u_capture.u_writer_reset is asserted asynchronously by u_clocks.u_rst_core.rst and clears u_capture.u_writer.busy, ... (107 registers of sdram read what it clears)
+FAIL core -> cpu: logic between the register and the first stage of synchronizer u_regbus.u_clock_sync: 1 logic cell, input DI, from the register of link_sequencer.sv:68 ...
+FAIL usb -> cpu: logic between another domain's register and the asynchronous input of reset_sync u_host.u_core.u_reg_request.u_rd_flush and u_host.u_core.u_reg_response.u_wr_flush: 1 logic cell, ...
+```
+
+Both flush reset synchronizers of all 13 asynchronous FIFOs are named by the
+logic rule, and all but the write sides of the lane and training result
+FIFOs by the clearing rule as well. Those write sides are in the link domain,
+which every core reset holds anyway through the sequencer's hold, so nothing
+there reads them unheld. Synthesis merges reset synchronizers with one clock
+and one input, so the capture writer reset and the sdram-side flushes of the
+two capture FIFOs are a single register chain.
+
+With the mends merged, two findings remain, both at the link reset, whose
+RTL the mends do not touch:
+
+```
+FAIL core -> link: reset_sync u_link_rx.u_link_reset is asserted asynchronously by u_link_rx.u_sequencer.link_hold and clears the register of link_train.sv:196 (cell u_link_rx.u_train.eye_clear_next_TRELLIS_FF_DI_19), which u_link_rx.u_train.head_span_copy (CE) reads without being held by that reset (631 registers of link read what it clears)
+FAIL core -> link: logic between another domain's register and the asynchronous input of reset_sync u_link_rx.u_link_reset: 2 logic cells, input LSR, from u_link_rx.u_sequencer.link_hold
+```
+
+The first is the training's eye ring: `eye`, `head_*` and their copies are
+reset only at power-on, so that a retry can keep the eye, and take their
+enables and clears from registers that the link reset clears at an arbitrary
+point of the link clock. A hold that rises while the ring rotates can split a
+record. No simulation has shown it. The second is `link_hold | rst_por` in
+front of `u_link_reset`. A single input change of a LUT does not glitch in
+practice, but the rule admits no logic with another domain's register there.
+Both leave the requirement open.
+
+Of the domains' own resets, 3,352 core registers read the core reset as a
+synchronous clear and four pulse sources hold their one-bit toggle while the
+cpu reset is asserted, which the rule allows. The routed check found no cell
+between any synchronizer and its source on seed 1.
+
+## Not checked
+
+The clearing rule and the reads of a domain's own reset are checked on the
+synthesized netlist only. A register whose reset synthesis folded into its
+data logic counts as a register without a reset for the clearing rule. Seeds
+2 to 8 and the netlist with the mends were not placed and routed.
