@@ -18,6 +18,8 @@ COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
 # register outputs that one proof may range over; a larger cone is undecided and fails
 LEAF_LIMIT = 16
 HANDSHAKE = "toggle handshake, held data"
+# core cycles between the steps of the link start sequence, which changes one gearing control a step
+GEARING_STEP = 16
 STAGING = "dual-clock block RAM, FIFO-passed buffers"
 
 
@@ -960,7 +962,9 @@ def bound_for(crossing):
     source = routed_timing.period_ns(crossing.source_domain)
     dest = routed_timing.period_ns(crossing.dest_domain)
     mechanism = crossing.mechanism or ""
-    if mechanism.startswith("gearing") or "fixed phase" in mechanism:
+    if mechanism.startswith("gearing") and source:
+        return GEARING_STEP * source
+    if "fixed phase" in mechanism:
         return None
     if crossing.source_domain.startswith("async"):
         return None
@@ -978,8 +982,11 @@ def routed_delays(crossings, design, netlist):
     arrival = design.propagate(sources=wanted)
     for crossing in crossings:
         cell = sdf_name(netlist, crossing.dest_cell)
-        # nextpnr feeds a register without logic in front through M instead of DI
+        # nextpnr feeds a register without logic in front through M instead of DI, and names the
+        # reset of an I/O cell LSR
         ports = [crossing.dest_port] + (["M"] if crossing.dest_port == "DI" else [])
+        if crossing.dest_port == "RST" and netlist.cells[crossing.dest_cell]["type"] in IOLOGIC_TYPES:
+            ports.append("LSR")
         names = {sdf_name(netlist, source) for source in crossing.sources}
         found = [value for port in ports for key, value in arrival.get((cell, port), {}).items() if key[2] in names]
         if found:

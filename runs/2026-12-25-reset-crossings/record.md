@@ -75,6 +75,12 @@ front of `u_link_reset`. A single input change of a LUT does not glitch in
 practice, but the rule admits no logic with another domain's register there.
 Both leave the requirement open.
 
+The gearing controls of the start sequence (ECLKSYNCB stop, CLKDIVF and
+IDDRX2F resets) are now bounded by the sequence's 16 core cycles a step
+(177.8 ns). The delay file names the IDDRX2F reset LSR, and with that name
+all 20 were found on seed 1, the longest at 2.734 ns (CLKDIVF 2.679,
+ECLKSYNCB 2.994 ns).
+
 Of the domains' own resets, 3,352 core registers read the core reset as a
 synchronous clear and four pulse sources hold their one-bit toggle while the
 cpu reset is asserted, which the rule allows. The routed check found no cell
