@@ -2958,6 +2958,12 @@ response FIFO (cpu to usb)              usb      full, responses are dropped
 register bus to core or sdram           target   status 1 at once, no effect
 ======================================  =======  ==============================
 
+A FIFO side whose far domain is reset shows itself full or empty from the
+third edge of its own clock after the reset, because it takes the far reset
+through a synchronizer. A word that it takes before then is dropped with the
+others, and a word that it gives before then was written before the reset
+(see Flush handshake).
+
 Flush handshake
 ---------------
 
