@@ -472,6 +472,24 @@
     end
   end
 
+  // The eye ring and its head terms are reset at power-on only, and a retry
+  // that keeps the eye reads them again. Their enables are cleared by the
+  // link reset at any point of the link clock, so at every assertion of that
+  // reset with keep_eye set they must all be 0. This block runs ahead of the
+  // clear, so it reads the values from the link clock edge before.
+  longint eye_hold_checks = 0;
+
+  always @(posedge dut.u_link_rx.u_train.rst) begin
+    if (dut.u_link_rx.u_sequencer.keep_eye) begin
+      eye_hold_checks++;
+      if (dut.u_link_rx.u_train.eye_enable_pair != '0 || dut.u_link_rx.u_train.eye_clear_pair != '0 ||
+          dut.u_link_rx.u_train.eye_rotate_head || dut.u_link_rx.u_train.eye_clear_head)
+        error($sformatf("eye ring moving at a link reset that keeps the eye: enable %05h, clear %05h, rotate %0b, head clear %0b",
+                        dut.u_link_rx.u_train.eye_enable_pair, dut.u_link_rx.u_train.eye_clear_pair,
+                        dut.u_link_rx.u_train.eye_rotate_head, dut.u_link_rx.u_train.eye_clear_head));
+    end
+  end
+
   task automatic memory_report();
     /*verilator no_inline_task*/
     bit cut_short;
@@ -480,6 +498,7 @@
 
     $display("training wait: wait_done checked in %0d link cycles", train_wait_checks);
     if (train_wait_checks == 0) error("training wait: no link cycle in the wait was checked");
+    $display("eye ring: checked at %0d link resets that keep the eye", eye_hold_checks);
 
     // a run stopped at its first error ends with rows and requests still
     // on their way, so the counts are shown but not checked

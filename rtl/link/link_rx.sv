@@ -38,7 +38,14 @@ module link_rx (
   output logic [31:0]  reg_rdata
 );
 
-  logic        link_hold, eclk_stop, io_reset;
+  logic        eclk_stop, io_reset;
+
+  // the hold is a core register that asserts the link reset and is read in
+  // the core domain
+  /* verilator lint_off SYNCASYNCNET */
+  logic        link_hold;
+  /* verilator lint_on SYNCASYNCNET */
+
   logic        delay_loadn, delay_direction;
   logic [19:0] delay_move;
   logic [79:0] pair_bits;
@@ -57,17 +64,16 @@ module link_rx (
 
   // link domain resets
   // the clock toggle is reset at power-on only, because the link reset waits
-  // for it
-  logic link_reset_request, rst_link_por;
-
-  assign link_reset_request = link_hold | rst_por;
+  // for it. The hold alone asserts the link reset, because the core reset
+  // sets it and the power-on reset asserts the core reset.
+  logic rst_link_por;
 
   // copies of the link reset for the receiver, each deframer and the logger,
   // released in the same cycle
   logic       link_reset;
   logic [3:0] lane_reset;
 
-  reset_sync #(.COPIES(6)) u_link_reset (.clk(clk_link), .arst(link_reset_request),
+  reset_sync #(.COPIES(6)) u_link_reset (.clk(clk_link), .arst(link_hold),
     .rst({rst_link, link_reset, lane_reset}));
   reset_sync u_por_reset  (.clk(clk_link), .arst(rst_por),            .rst(rst_link_por));
 

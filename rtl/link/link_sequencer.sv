@@ -156,6 +156,8 @@ module link_sequencer #(
         S_RUN: begin
           if (lost_now) begin
             link_hold     <= 1'b1;
+            retry         <= 1'b0;
+            keep_eye      <= 1'b0;
             steady        <= '0;
             down_start    <= 1'b1;
             down_cause    <= 3'd0;

@@ -643,7 +643,11 @@ module link_train #(
   end
 
   assign delay_direction = 1'b0;
-  assign failed          = (state == T_FAILED);
+
+  // a failure is reported only once the eye ring and the head terms stand
+  // still, because the retry that follows can keep the eye, and a link reset
+  // that meets a moving ring can split a record
+  assign failed = (state == T_FAILED) && !tracking && !eye_rotate_head && !eye_clear_head;
 
   // progress in Gray code, one bit per step, for the core domain. A failure
   // keeps the last code because the restart request crosses on its own. A
