@@ -608,8 +608,8 @@ cpu     usb      soft reset request                toggle, two flip-flops, then 
                                                    stretcher into the usb reset
                                                    synchronizer
 cpu     core     link soft reset request           toggle, two flip-flops            11.1 ns     -
-core    link     link reset request, ORed with     link reset synchronizer           8.0 ns      -
-                 the power-on reset
+core    link     link reset request, the           link reset synchronizer           8.0 ns      -
+                 sequencer's hold alone
 core    edge     ECLKSYNCB stop, CLKDIVF reset     start sequence, 16 core cycles    177.8 ns    -
                                                    a step
 core    link     IDDRX2F reset                     start sequence, 16 core cycles    177.8 ns    -
@@ -632,9 +632,15 @@ any     cpu      link, core, sdram and usb resets  two flip-flops               
 A FIFO row's period is that of the side that receives the crossing. The
 stretcher of each domain is cleared only by that domain's power-on reset
 synchronizer. The link reset is asserted asynchronously to the link clock by
-the core sequencer's hold, which a core reset also sets. The start sequence
-changes the edge clock stop, the divider reset and the IDDRX2F reset 16 core
-cycles apart, so each of them may take up to 177.8 ns.
+the core sequencer's hold, which a core reset, and so the power-on reset,
+also sets. The link reset does not hold the training's eye ring and head
+terms, which only the power-on reset clears so that a retry can keep the eye,
+and a record that it splits is never read, because the training requests a
+retry only once the ring has stopped (a testbench assertion checks this at
+every link reset that keeps the eye) and every other restart clears the ring
+first. The start sequence changes the edge clock stop, the divider reset and
+the IDDRX2F reset 16 core cycles apart, so each of them may take up to
+177.8 ns.
 
 Every asynchronous FIFO writes a word and advances its Gray write pointer at
 the same write edge. The read side takes the word two read edges after the

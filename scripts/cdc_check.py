@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import json
 import os
+import re
 import sys
 
 sys.dont_write_bytecode = True
@@ -21,6 +23,22 @@ HANDSHAKE = "toggle handshake, held data"
 # core cycles between the steps of the link start sequence, which changes one gearing control a step
 GEARING_STEP = 16
 STAGING = "dual-clock block RAM, FIFO-passed buffers"
+# a reset of another domain's register that clears registers read by registers of power-on state, accepted
+# for exactly these readers while the testbench holds the assertion that shows the reason; any other
+# unheld reader still fails
+RESET_EXCEPTIONS = [
+    {
+        "reset": "u_link_rx.u_link_reset",
+        "power_on": "u_link_rx.u_por_reset",
+        "readers": ("u_link_rx", "u_train"),
+        "variables": {"eye", "head_longer", "head_empty", "head_centre", "head_taps", "head_start_copy",
+                      "head_span_copy"},
+        "reason": "the eye ring and head terms are reset at power-on only, and a record split by the link reset "
+                  "is never read, because a retry keeps the eye only after the ring has stopped and every other "
+                  "restart clears the ring first",
+        "assertion": "eye ring moving at a link reset that keeps the eye",
+    },
+]
 
 
 class Undecided(Exception):
@@ -867,7 +885,68 @@ def reset_reads(netlist, hierarchy, resets, readers, stages, triggers, domain_of
     return failures, synchronous
 
 
-def reset_closure(netlist, hierarchy, resets, readers, triggers, domain_of, synchronous, cones):
+def assertion_in(files, text):
+    """the file that raises a testbench error with text, or None"""
+    for path in files:
+        if not os.path.isfile(path):
+            continue
+        with open(path) as f:
+            if any("error(" in line and text in line for line in f):
+                return path
+    return None
+
+
+def source_block(netlist, cell):
+    """(module, variables assigned) of the always block at the source line of a register, or None"""
+    for entry in netlist.cells[cell].get("attributes", {}).get("src", "").split("|"):
+        path, _, where = entry.rpartition(":")
+        if not path.endswith(".sv") or not os.path.isfile(path):
+            continue
+        with open(path) as f:
+            lines = f.read().split("\n")
+        first = int(where.split(".")[0]) - 1
+        if not 0 <= first < len(lines) or "always_ff" not in lines[first]:
+            return None
+        module = next((m.group(1) for line in reversed(lines[:first])
+                       for m in [re.match(r"\s*module\s+(\w+)", line)] if m), None)
+        depth, names = 0, set()
+        for line in lines[first:]:
+            code = line.split("//")[0]
+            names.update(re.findall(r"(\w+)\s*(?:\[[^\]]*\]\s*)*(?:\.\w+\s*)?<=", code))
+            depth += len(re.findall(r"\bbegin\b", code)) - len(re.findall(r"\bend\b", code))
+            if depth <= 0 and (depth < 0 or ";" in code or re.search(r"\bend\b", code)):
+                break
+        return module, names
+    return None
+
+
+def reset_exception(netlist, hierarchy, resets, reset_name, reader):
+    """the exception that accepts reader's read of what reset_name clears, or None: the reader must
+    be one of the exception's variables and have the named power-on reset as its own"""
+    for exception in RESET_EXCEPTIONS:
+        if reset_name != exception["reset"]:
+            continue
+        own = async_clear(netlist, reader)
+        driver = netlist.driver.get(own) if own is not None else None
+        if not driver or driver[0] not in resets.group_of or \
+                resets.names[resets.group_of[driver[0]]] != exception["power_on"]:
+            continue
+        instance, name, _ = describe(netlist, hierarchy, reader)
+        if instance is not None and name:
+            if instance == exception["readers"] and name.split("[")[0] in exception["variables"]:
+                return exception
+            continue
+        # synthesis leaves no name on most records of an unpacked array, so those are taken by the
+        # always block that their source line opens
+        block = source_block(netlist, reader)
+        if block and block[0] == hierarchy.module(exception["readers"]) and block[1] \
+                and block[1] <= exception["variables"]:
+            return exception
+    return None
+
+
+def reset_closure(netlist, hierarchy, resets, readers, triggers, domain_of, synchronous, cones, testbench,
+                  accepted):
     """a reset that a register of another domain can assert, clearing registers that a register
     of the clearing domain reads while that reset does not hold it
 
@@ -908,10 +987,31 @@ def reset_closure(netlist, hierarchy, resets, readers, triggers, domain_of, sync
                                for output in synchronous.get(reader, [])):
                             continue
                         found.append((name, reader, port))
-            if not found:
-                continue
             driver = netlist.driver.get(net)
             owner = driver[0] if driver else None
+            if found and owner in resets.group_of:
+                reset_name = resets.names[resets.group_of[owner]]
+                taken = {}
+                for item in found:
+                    exception = reset_exception(netlist, hierarchy, resets, reset_name, item[1])
+                    if exception is not None:
+                        taken.setdefault(id(exception), (exception, set()))[1].add(item[1])
+                found = [item for item in found if reset_exception(netlist, hierarchy, resets, reset_name, item[1]) is None]
+                for exception, taken_readers in taken.values():
+                    where = assertion_in(testbench, exception["assertion"])
+                    if where is None:
+                        failures.append(f"{domain}: reset_sync {reset_name} clears registers that "
+                                        f"{registers_text(len(taken_readers))} of {'.'.join(exception['readers'])} "
+                                        f"read, and the testbench assertion \"{exception['assertion']}\" that its "
+                                        f"exception rests on is not in {', '.join(testbench)}")
+                    else:
+                        accepted.append(f"{domain}: reset_sync {reset_name} clears registers that "
+                                        f"{registers_text(len(taken_readers))} of {'.'.join(exception['readers'])} "
+                                        f"({', '.join(sorted(exception['variables']))}) read without being held by "
+                                        f"it: {exception['reason']} (testbench assertion \"{exception['assertion']}\" "
+                                        f"in {where})")
+            if not found:
+                continue
             if owner in resets.group_of:
                 what = "reset_sync " + resets.names[resets.group_of[owner]]
             elif owner is not None:
@@ -1052,6 +1152,8 @@ def main():
     parser.add_argument("--parameter", action="append", default=[], metavar="NAME=VALUE",
                         help="top-level parameter of the netlist, for the instance map")
     parser.add_argument("--json", help="write the results to this file")
+    parser.add_argument("--testbench", nargs="*", default=sorted(glob.glob("tb/*.sv") + glob.glob("tb/*.svh")),
+                        help="testbench files that hold the assertions named by reset exceptions")
     args = parser.parse_args()
     synth_netlist.Netlist.port_clocks = dict(item.split("=", 1) for item in args.port_clock)
 
@@ -1123,7 +1225,9 @@ def main():
     remote = [key for key in resets.members if key[1] is not None and
               {domain_of(n) for kind, n in triggers.of(key[1]) if kind == "register"} - {resets.domain(key), None}]
     failures.extend(reads)
-    failures.extend(reset_closure(netlist, hierarchy, resets, readers, triggers, domain_of, synchronous, cones))
+    accepted = []
+    failures.extend(reset_closure(netlist, hierarchy, resets, readers, triggers, domain_of, synchronous, cones,
+                                  args.testbench, accepted))
 
     for crossing in crossings:
         crossing.bound = bound_for(crossing)
@@ -1234,11 +1338,13 @@ def main():
         failures.append("no clock crossing found at all, which the image cannot have")
     if not sdf:
         print("Routed delays not checked: no routed design given.")
+    for line in dict.fromkeys(accepted):
+        print("accepted " + line)
     for line in dict.fromkeys(failures):
         print("FAIL " + line)
     if args.json:
         with open(args.json, "w") as f:
-            json.dump({"groups": rows, "failures": failures}, f, indent=1)
+            json.dump({"groups": rows, "accepted": accepted, "failures": failures}, f, indent=1)
     return 1 if failures else 0
 
 

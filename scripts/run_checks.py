@@ -58,6 +58,13 @@ CHECKS = {
     "cdc-reset-freeze": ("tests/cases/cdc/check.sh cdc_resets structural 5",
                          "FAIL core: reset_sync u_rst_core is read as data by 8 registers that it neither clears nor "
                          "sets to a constant"),
+    "cdc-eye-case": ("tests/cases/cdc/check.sh cdc_eye structural 0", None),
+    "cdc-eye-reader": ("tests/cases/cdc/check.sh cdc_eye structural 6",
+                       "FAIL core -> sdram: reset_sync u_link_rx.u_link_reset is asserted asynchronously by "
+                       "u_link_rx.hold and clears u_link_rx.u_train.enable, which u_link_rx.u_train.other (CE)"),
+    "cdc-eye-assertion": ("tests/cases/cdc/check.sh cdc_eye structural 0 tests/cases/cdc/eye_ring.sv",
+                          "FAIL sdram: reset_sync u_link_rx.u_link_reset clears registers that 40 registers of "
+                          "u_link_rx.u_train read, and the testbench assertion"),
     "cdc-routed-case": ("tests/cases/cdc/check.sh cdc_resets routed 0", None),
     "cdc-routed-logic": ("tests/cases/cdc/check.sh cdc_resets routed-logic 0",
                          "FAIL core -> sdram: routed input DI of u_running_sync.stage (sync_bits): logic cell"),
@@ -111,7 +118,7 @@ SETS = {
             "gearing-missing", "gearing-late", "gearing-early", "gearing-bypass", "turnaround", "turnaround-late",
             "turnaround-missing", "fifo-case", "fifo-late", "fifo-missing", "cdc-case", "cdc-planted",
             "cdc-resets-case", "cdc-reset-data", "cdc-reset-clear", "cdc-sync-logic", "cdc-reset-logic",
-            "cdc-reset-freeze", "cdc-routed-case", "cdc-routed-logic", "cdc-routed-load", "cdc-routed-late",
+            "cdc-reset-freeze", "cdc-eye-case", "cdc-eye-reader", "cdc-eye-assertion", "cdc-routed-case", "cdc-routed-logic", "cdc-routed-load", "cdc-routed-late",
             "coverage-case", "coverage-low", "coverage-shared", "fault-equivalent", "fault-not-equivalent", "formal",
             "formal-planted", "model", "common", "host", "timing-near", "placement", "placement-unknown", "region-case", "region-far", "units", "bram",
             "bram-planted"],
