@@ -117,7 +117,7 @@ with their evidence in full are in runs/release-6539d7a/met-and-open.md.
 
 | Issue | Best figure and what limits it | Run |
 |---|---|---|
-| every clock crossing listed, synchronized and bounded is not met | the crossing check, which now follows resets, fails at 7bf85ff on the capture's sdram reset synchronizer read as data, the core reset that clears the capture writer asynchronously, the flush of all 13 asynchronous FIFOs and the decoded clock running bit; with the capture, FIFO and sequencer mends it still fails on the link reset: the sequencer's hold is ORed with the power-on reset in front of its reset synchronizer, and the link reset clears the eye ring's enables asynchronously while the eye records, reset only at power-on, read them. The eight LUT RAM FIFOs had 14.935 ns of write-to-read margin and 2.811 ns of write setup at least on the seeds of 13f550e | runs/2026-12-25-reset-crossings |
+| every clock crossing listed, synchronized and bounded is not met | the crossing check, which now follows resets, fails at 7bf85ff on the capture's sdram reset synchronizer read as data, the core reset that clears the capture writer asynchronously, the flush of all 13 asynchronous FIFOs and the decoded clock running bit; with the capture, FIFO, sequencer and link reset mends the structural check passes, with the link reset's clearing of what the power-on eye ring and head terms read accepted by name, and the routed check has not been run on that netlist. The eight LUT RAM FIFOs had 14.935 ns of write-to-read margin and 2.811 ns of write setup at least on the seeds of 13f550e | runs/2026-12-25-reset-crossings |
 | the host bridge region check fails on seed 1 of 13f550e | one LUT of the USB command decoder was legalised at X86/Y69, 10 tiles outside its rectangle against the check's tolerance of 4 (692 cells inside, 5 outside); every clock met on that seed, and the cause, the legaliser moving a cell out of its rectangle, is not fixed | release run of 13f550e |
 | the full form of `audit_source_orders_gaps` (100 ms settle, 20 ms gaps, 143 ms simulated) has not run to its end | on the loaded machine of the release run it simulated about 22 µs a second and would have passed its 6,000 s limit, so it was stopped at about 25 ms to end the run; its short form passes in CI and the 10 ms-settle form with the same gaps passes in the full list | release run of 13f550e |
 | SDRAM reads fail with 4.1 to 6.2 ns of input delay added to the testbench's 1.4 ns | the read calibration moves the capture in whole cycles with a fixed capture edge, so it covers −1.821 to +1.477 ns beyond the board plan's worst figures, and a further whole cycle only while the bus take-over margin holds (board plan, SDRAM); both ends are CI tests | runs/2026-12-24-sdram-delay |
