@@ -2859,9 +2859,10 @@ clock. Logic of another domain that reads a reset takes it through a two-flop
 synchronizer of its own clock, so it sees the reset assert and end 2 to 3 of
 its own cycles late and never between its clock edges. The power-on reset is
 asserted while PLL A or PLL B is unlocked and holds every domain. A soft reset
-from RESET_CONTROL lasts 64 cycles of its domain. RESET_STATUS shows the link, core, sdram and usb resets through
-synchronizers in the cpu domain. The cpu domain has no reset of its own, so it
-is reset only together with every other domain.
+from RESET_CONTROL lasts 64 cycles of its domain. RESET_STATUS shows the
+link, core, sdram and usb resets through synchronizers in the cpu domain. The
+cpu domain has no reset of its own, so it is reset only together with every
+other domain.
 
 The link soft reset is carried out by the receiver as step 1 of Start of
 alignment, so the link reset lasts at least 120 core cycles rather than 64
