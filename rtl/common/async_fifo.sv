@@ -101,6 +101,33 @@ module async_fifo #(
     else          rd_go <= rd_ready & wr_ready_at_rd;
   end
 
+  // stop flags, the inverse of the go flags, hold the far pointer copies at
+  // 0, and the pointer clears act only once the far side is seen flushed.
+  // Each is a register of its own, because an inverter or a clear term on
+  // these reset and clock enable pins moved the pointer registers across the
+  // die in placement.
+  logic wr_stop, rd_stop, wr_gray_clear, rd_gray_clear;
+
+  always_ff @(posedge wr_clk or posedge wr_flush) begin
+    if (wr_flush) wr_stop <= 1'b1;
+    else          wr_stop <= !(wr_ready & rd_ready_at_wr);
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_flush) begin
+    if (rd_flush) rd_stop <= 1'b1;
+    else          rd_stop <= !(rd_ready & wr_ready_at_rd);
+  end
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) wr_gray_clear <= 1'b0;
+    else        wr_gray_clear <= wr_flush && !rd_ready_at_wr;
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) rd_gray_clear <= 1'b0;
+    else        rd_gray_clear <= rd_flush && !wr_ready_at_rd;
+  end
+
   // storage
   logic [WIDTH-1:0] mem [DEPTH];
 
@@ -115,7 +142,7 @@ module async_fifo #(
   // write side
   logic full_reg, push;
 
-  sync_bits #(.WIDTH(PW)) u_rd_ptr_sync (.clk(wr_clk), .rst(!wr_go), .d(rd_gray), .q(rd_gray_at_wr));
+  sync_bits #(.WIDTH(PW)) u_rd_ptr_sync (.clk(wr_clk), .rst(wr_stop), .d(rd_gray), .q(rd_gray_at_wr));
 
   assign rd_gray_far = {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
   assign wr_full     = full_reg | ~wr_go;
@@ -141,12 +168,9 @@ module async_fifo #(
   // the pointer that the read side takes is cleared only once the read side
   // is seen flushed, so a read side that has not yet seen the write reset
   // never sees it jump
-  always_ff @(posedge wr_clk) begin
-    if (wr_flush) begin
-      if (!rd_ready_at_wr) wr_gray <= '0;
-    end else if (push) begin
-      wr_gray <= wr_gray_ahead;
-    end
+  always_ff @(posedge wr_clk or posedge wr_gray_clear) begin
+    if (wr_gray_clear) wr_gray <= '0;
+    else if (push)     wr_gray <= wr_gray_ahead;
   end
 
   always_ff @(posedge wr_clk) begin
@@ -160,7 +184,7 @@ module async_fifo #(
   logic [DEPTH_LOG2-1:0] rd_addr_next;
   (* keep *) logic [DEPTH_LOG2-1:0] read_address;
 
-  sync_bits #(.WIDTH(PW)) u_wr_ptr_sync (.clk(rd_clk), .rst(!rd_go), .d(wr_gray), .q(wr_gray_at_rd));
+  sync_bits #(.WIDTH(PW)) u_wr_ptr_sync (.clk(rd_clk), .rst(rd_stop), .d(wr_gray), .q(wr_gray_at_rd));
 
   assign rd_empty    = empty_reg | ~rd_go;
   assign pop         = rd_en & ~rd_empty;
@@ -186,12 +210,9 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_flush) begin
-      if (!wr_ready_at_rd) rd_gray <= '0;
-    end else if (pop) begin
-      rd_gray <= rd_gray_ahead;
-    end
+  always_ff @(posedge rd_clk or posedge rd_gray_clear) begin
+    if (rd_gray_clear) rd_gray <= '0;
+    else if (pop)      rd_gray <= rd_gray_ahead;
   end
 
   always_ff @(posedge rd_clk) begin
