@@ -301,7 +301,7 @@ A reset never reaches an asynchronous input in a domain that keeps running.
 Where logic of another domain reads a reset, it takes it through two
 flip-flops of its own clock, whose first stage the reset register drives
 directly (Clock crossings, Reset crossings). A core reset therefore reaches
-the capture writer on the third sdram edge after it, and the SDRAM
+the capture writer on the third or fourth sdram edge after it, and the SDRAM
 controller, which reads the writer's port, sees it change between sdram
 edges only under the sdram reset, which holds the controller as well. The
 FIFO handshake is given in the interface manual (Resets, Flush handshake).

@@ -9,7 +9,8 @@ faults that the place-and-route runs and the routed budgets of the complete
 image showed, and rows T1 to T3 gaps in the tests that planted faults of the
 fault table showed, each of which passed every check before. Rows L1 to L5
 are the findings of the review of the later change, the CRC-set trigger and
-the slot-count audit. The interface manual
+the slot-count audit, and rows M1 and M2 those of the review of the reset
+crossings of release 1.1, build 2. The interface manual
 gives the rules and derivations behind each fix. A tb test belongs to the
 top-level testbench and is run from its CI or release list, a unit testbench
 is run by the unit runner, and their results are kept with the run records.
@@ -271,6 +272,19 @@ L5    Verdicts of an abandoned walk are   medium    Each verdict is committed as
       events in a row after a burst of              counted and logged only when it   EVENT_LOST 0); statistics unit
       link-down events overflow the log             changes, and the walk reaches     testbench
       queue.                                        one unit in 256 core cycles.
+M1    A read reset of the usb-to-cpu      medium    The manual gives the third or     review simulation of 60 runs
+      FIFO lands 45 ps before a usb                 fourth edge for a FIFO side, the  with a metastable synchronizer
+      edge, so the first synchronizer               third or fourth sdram edge for    model (runs/2026-12-25-reset-
+      flop misses it and the write side             the capture writer and 3 or 4     review); no test counts the
+      stops on its fourth edge, not the             cpu cycles in the usb example.    edges
+      third that the manual states. The             The words are dropped as stated.
+      words taken on edges 2 to 4 are
+      dropped.
+M2    A PLL C lock dropout between two    low       The manual gives a usb reset of   recomputed (11.2 cpu cycles
+      usb edges gives a usb reset of                just over 1 cycle. The 13-cycle   against 13) and simulated in
+      just over 1 cycle, not the 2                  handshake figure still holds.     the same runs
+      cycles that the manual states as
+      the shortest.
 ====  ==================================  ========  ================================  ==============================
 
 Model-derived tests

@@ -2520,9 +2520,9 @@ sdram reset ends a running capture as well. Records not yet written are lost
 without a count, the rows still queued in the ports are discarded, and
 CAP_STATUS bit 3 is set. The capture control sees the sdram reset through its
 synchronizer (see Resets, Domains) and ignores an arm while it sees it, so an
-arm in the first 2 core cycles of an sdram reset starts a capture that the
-reset then ends. The core reset reaches the writer on the third sdram edge
-after it, and the writer copies records until then.
+arm in the first 2 to 3 core cycles of an sdram reset starts a capture that
+the reset then ends. The core reset reaches the writer on the third or fourth
+sdram edge after it, and the writer copies records until then.
 
 Statistics
 ==========
@@ -2970,8 +2970,8 @@ register bus to core or sdram           target   status 1 at once, no effect
 ======================================  =======  ==============================
 
 A FIFO side whose far domain is reset shows itself full or empty from the
-third edge of its own clock after the reset, because it takes the far reset
-through a synchronizer. A word that it takes before then is dropped with the
+third or fourth edge of its own clock after the reset, because it takes the
+far reset through a synchronizer and a register. A word that it takes before then is dropped with the
 others, and a word that it gives before then was written before the reset
 (see Flush handshake).
 
@@ -2985,8 +2985,8 @@ that no side reads a lap of stale entries:
    far side flushed, and sends it to the other side through a two-flop
    synchronizer.
 2. A side is flushed at once by its own reset, and by the far reset from the
-   third edge of its own clock after it, because the synchronized far reset
-   passes a register of that clock. A flushed side clears its pointer, holds
+   third or fourth edge of its own clock after it, because the synchronized
+   far reset passes a register of that clock. A flushed side clears its pointer, holds
    its full (write side) or empty (read side) flag high, shows itself not
    ready and holds its copy of the far pointer at 0.
 3. A flushed side stays flushed until the far reset has ended and it has
@@ -3011,14 +3011,14 @@ for every reset of at least 3 far and 2 own cycles, the handshake ends at most
 4 cycles of each clock, 8 cycles of the slower clock, after the last reset is
 released. Every soft reset and the power-on reset are that long. The shortest,
 the 64-cycle sdram soft reset, lasts 512 ns or 30 cycles of the usb clock.
-Only a short loss of the PLL C lock gives a shorter usb reset, down to 2 usb
-cycles, and the handshake then ends at most 13 cycles of the slower clock
-after it is released.
+Only a short loss of the PLL C lock gives a shorter usb reset, down to just
+over 1 usb cycle, and the handshake then ends at most 13 cycles of the slower
+clock after it is released.
 
 A usb reset with the usb-to-cpu FIFO at write pointer 21 and read pointer 19
 therefore lets the cpu side take at most the two commands written before the
-reset, in the 3 cpu cycles before it sees the reset, and never one of the stale
-entries behind them.
+reset, in the 3 or 4 cpu cycles before it sees the reset, and never one of the
+stale entries behind them.
 
 First cycle after a reset
 -------------------------
