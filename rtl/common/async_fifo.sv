@@ -137,7 +137,7 @@ module async_fifo #(
   // so the flag feeds the enable with no compare or increment in between
   logic [PW-1:0] wr_bin, wr_gray, wr_bin_ahead, wr_gray_ahead, rd_gray_at_wr;
   logic [PW-1:0] rd_bin, rd_gray, rd_bin_ahead, rd_gray_ahead, wr_gray_at_rd;
-  logic [PW-1:0] rd_gray_far;
+  logic [PW-1:0] rd_gray_far, rd_bin_at_wr, wr_bin_at_rd;
 
   // write side
   logic full_reg, push;
@@ -147,7 +147,16 @@ module async_fifo #(
   assign rd_gray_far = {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
   assign wr_full     = full_reg | ~wr_go;
   assign push        = wr_en & ~wr_full;
-  assign wr_level    = wr_bin - to_bin(rd_gray_at_wr);
+  assign wr_level    = wr_bin - rd_bin_at_wr;
+
+  // the levels take the far pointer in binary a cycle after its synchronizer,
+  // so the Gray decode and the subtraction are two short paths. A level is
+  // therefore a cycle old in the far pointer, which errs towards full on the
+  // write side and towards empty on the read side.
+  always_ff @(posedge wr_clk or posedge wr_stop) begin
+    if (wr_stop) rd_bin_at_wr <= '0;
+    else         rd_bin_at_wr <= to_bin(rd_gray_at_wr);
+  end
 
   always_ff @(posedge wr_clk or posedge wr_flush) begin
     if (wr_flush) begin
@@ -192,7 +201,12 @@ module async_fifo #(
   // from registers, and the kept net stops synthesis from moving it deeper
   assign read_address = rd_empty ? rd_bin[DEPTH_LOG2-1:0] : rd_bin_ahead[DEPTH_LOG2-1:0];
   assign rd_addr_next = rd_en ? read_address : rd_bin[DEPTH_LOG2-1:0];
-  assign rd_level    = to_bin(wr_gray_at_rd) - rd_bin;
+  assign rd_level    = wr_bin_at_rd - rd_bin;
+
+  always_ff @(posedge rd_clk or posedge rd_stop) begin
+    if (rd_stop) wr_bin_at_rd <= '0;
+    else         wr_bin_at_rd <= to_bin(wr_gray_at_rd);
+  end
 
   always_ff @(posedge rd_clk or posedge rd_flush) begin
     if (rd_flush) begin
