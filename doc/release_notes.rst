@@ -2,6 +2,97 @@
 Release notes
 =============
 
+Release 1.1, build 2
+====================
+
+Build 2 of release 1.1 corrects faults of build 1 in the sideband engine, the
+sideband framer and the reset crossings, on the same pins, clocks and I/O
+cells. It adds no function. It is built from commit 2fde428.
+
+Identification
+--------------
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+VERSION register    ``0x01010002`` (release 1.1, build 2)
+USERCODE            ``0x2fde4287``, the first 32 bits of the commit
+Flash image         ``make flash`` from the release commit, quad SPI at
+                    38.8 MHz, 1,560,376 bytes
+SHA-256             ``e5127b109f00c311cccbb7f9d94b4e81d872c8d35645a682cc202e18c348229f``
+Release run         runs/release-2fde428
+==================  ==========================================================
+
+Changes from build 1
+--------------------
+
+- A reply to a request with LCT 12 to 15 carries the request's RAD, length
+  byte and flags byte. Build 1 sent a header of ``(3 + LCT / 2) mod 8``
+  bytes for them.
+- A chunk that is dropped after its header starts and replaces no message.
+  In build 1 it started the message of its seqno, so a later chunk could
+  complete it and the source could receive a reply to a request it never
+  sent. UP_STATUS bit 2 is 0 for an UP_REP chunk without body bytes.
+- The output sends its status frame at the end of the 1,799-cycle idle
+  interval even while an AUX reply is being prepared, and the reply follows
+  it. In build 1 a request that ended just before the interval held the
+  status frame up to 0.6 µs past it.
+- The capture control takes the sdram reset, and the capture writer the core
+  reset, through two-flop synchronizers. Every asynchronous FIFO takes the
+  far side's reset through a synchronizer and holds its own reset until the
+  far side has seen it (interface manual, Resets, Flush handshake).
+  CLOCK_STATUS bit 3 and the soft reset stretchers are registers, and the
+  link reset is asserted by the sequencer's hold alone.
+- The crossing check follows resets and fails on a reset synchronizer read as
+  data, on a reset of another domain that clears registers a running domain
+  reads, and on logic in front of a synchronizer. The board plan lists the
+  reset crossings with their bounds.
+- The interface manual states the image's output gap as 17 core cycles, so
+  the worst AUX reply end is 31.47 µs and the worst IRQ_HPD start 95.95 µs.
+
+Results
+-------
+
+=====================================  ==========================================  ==========================
+Requirement                            Result                                      Run
+=====================================  ==========================================  ==========================
+replies to LCT 12 to 15, dropped       ``sideband_reply_header_lct``,              release run of 2fde428
+chunks, the status interval            ``msg_chunk_dropped`` and
+                                       ``sideband_status_interval_reply``, each
+                                       failing on build 1
+every clock crossing listed,           the crossing check with its reset rules     release run of 2fde428
+synchronized and bounded               fails on build 1 and passes on the netlist
+                                       and the eight routed seeds, with one
+                                       accepted exception
+every clock met with hold on seeds 1   lowest clk_core 94.33, clk_link 129.77,     release run of 2fde428
+to 8                                   clk_sdram 129.32, clk_cpu 67.61 and
+                                       clk_usb 91.72 MHz, setup slack 0.267 ns
+                                       and hold 0.263 ns at least
+every test of release 1.1              full list 93 of 93, the 100 ms-settle       release run of 2fde428
+                                       form of ``audit_source_orders_gaps``
+                                       included
+90 % line coverage in every unit       every unit 92.5 % or more, 94.8 % over      release run of 2fde428
+                                       the RTL
+gate-level smoke test and four-state   smoke 3 of 3 on the netlist, four-state     release run of 2fde428
+run                                    run 111,446 checks with no unknown output
+=====================================  ==========================================  ==========================
+
+Known issues
+------------
+
+The README lists every known issue with its reason. These are new in build 2:
+
+- Two paths of seed 6 have under 0.3 ns of setup slack, a FIFO level and a
+  FIFO Gray pointer placed far from its logic.
+- A FIFO side takes words for up to 4 of its own cycles after the far
+  domain's reset, because the far reset passes a synchronizer. The words are
+  dropped, as the interface manual states.
+- The crossing check accepts the link reset's clear of the eye ring's
+  controls by a named exception, which rests on a testbench assertion.
+- The routed crossing check applies the reset rules in part, and it does not
+  bound the route between a synchronizer's two flip-flops.
+
+
 Release 1.1
 ===========
 
