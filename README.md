@@ -121,7 +121,7 @@ evidence in runs/release-6539d7a/met-and-open.md.
 |---|---|---|
 | two paths of seed 6 have under 0.3 ns of setup slack | clk_sdram 0.267 ns on the raw logger buffer's read level, now a subtraction of two registers placed 23 columns apart, and clk_link 0.294 ns from lane 2's Gray write pointer, a flip-flop fed only through its bypass input and placed 87 columns from the lane, beside the read side; build 1 had no such path | release run of 2fde428, runs/2026-12-25-fifo-placement |
 | a FIFO side takes words for up to 4 of its own cycles after the far domain's reset | the far reset reaches it through a synchronizer and a register, as the interface manual requires, so a write side still takes words that are then dropped and a read side still gives words written before the reset; the manual states both; the requirement that no port accepts a transfer while the logic behind it is in reset holds only from then on | runs/2026-12-25-reset-crossings |
-| the link reset clears registers that the power-on-only eye ring reads | the crossing check accepts it by a named exception: the training raises a retry only once the ring stands still, and every other restart clears the ring before reading it; the testbench assertion behind it ran at one kept-eye reset in one test, a moving ring was shown only with a planted bad build, and 617 of the 631 registers are matched by their source line | runs/2026-12-25-reset-crossings |
+| the link reset clears registers that the power-on-only eye ring reads | the crossing check accepts it by a named exception: the training raises a retry only once the ring stands still, and every other restart clears the ring before reading it; the testbench assertion behind it ran at one kept-eye reset in one test, a moving ring was shown only with a planted bad build, the assertion reads the enables in the same time step as the reset that clears them and so depends on Verilator running it first, and 617 of the 631 registers are matched by their source line | runs/2026-12-25-reset-crossings |
 | the routed crossing check applies the reset rules in part | on the delay file it checks the cells in front of synchronizer inputs and the loads of reset synchronizers of other domains' resets; the clearing rule and a domain's own reset read as data are checked on the synthesized netlist only; the route between a synchronizer's two flip-flops is not bounded (up to 7.18 ns on seed 1, which leaves little settling time) | runs/2026-12-25-reset-crossings, release run of 2fde428 |
 | no test counts the edges after which a far reset stops a FIFO side | the manual's third or fourth edge rests on the review's simulation (design review M1) | runs/2026-12-25-reset-review |
 | a chunk without SOMT and no message in assembly can raise two events | it raises kind 2 at its header and one more at a later bad write, as in build 1; the manual states it | runs/2026-12-25-sideband-faults |
