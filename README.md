@@ -111,7 +111,7 @@ evidence in runs/release-6539d7a/met-and-open.md.
 | four-state run with no unknown control output | 111,446 checks from 30 to 432 µs, no unknown output; its planted faults each fail it | release run of 2fde428 |
 | a flash image with the release and commit readable | quad SPI at 38.8 MHz, 1,560,376 bytes, USERCODE 0x2fde4287, SHA-256 `e5127b109f00c311cccbb7f9d94b4e81d872c8d35645a682cc202e18c348229f`; VERSION 0x01010002 (release 1.1, build 2) | release run of 2fde428 |
 | planted faults in every unit | 29 active rows, each caught by the check in `caught_by` (lint 3, pins 1, crossing modules 1, short list 9, unit benches 15); F006, F013 and F015 proved equivalent; the crossing modules' own planted faults 20 of 20, two of them new in the far flush and the synchronizer's reset value | CI (2fde428) |
-| CI within about 20 minutes | `make test` from a clean clone with an empty HOME: 60 of 60 in 20 min 5 s with the release run beside it (2fde428) | CI (2fde428) |
+| CI within about 20 minutes | `make test` from a clean clone with an empty HOME: 60 of 60 in 20 min 5 s with the release run beside it (2fde428), and in 9 min 37 s alone (b8c35d0) | CI (2fde428, b8c35d0) |
 | every port has its pin and I/O standard, and the board's pin list | 98 of 98 port bits, `doc/pinlist.csv` generated from the constraints and checked | CI (2fde428) |
 | training progress proof, crossing modules, control core, mailbox bounds, DPCD_DATA allocation bursts, RAM collision monitors | as at release 1.0 (runs/release-6539d7a/met-and-open.md); their tests pass in CI and in the full list of 2fde428 | CI and release run of 2fde428 |
 
