@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import glob
 import json
 import os
@@ -896,14 +897,19 @@ def assertion_in(files, text):
     return None
 
 
+@functools.lru_cache(maxsize=None)
+def source_lines(path):
+    with open(path) as f:
+        return f.read().split("\n")
+
+
 def source_block(netlist, cell):
     """(module, variables assigned) of the always block at the source line of a register, or None"""
     for entry in netlist.cells[cell].get("attributes", {}).get("src", "").split("|"):
         path, _, where = entry.rpartition(":")
         if not path.endswith(".sv") or not os.path.isfile(path):
             continue
-        with open(path) as f:
-            lines = f.read().split("\n")
+        lines = source_lines(path)
         first = int(where.split(".")[0]) - 1
         if not 0 <= first < len(lines) or "always_ff" not in lines[first]:
             return None
@@ -991,12 +997,12 @@ def reset_closure(netlist, hierarchy, resets, readers, triggers, domain_of, sync
             owner = driver[0] if driver else None
             if found and owner in resets.group_of:
                 reset_name = resets.names[resets.group_of[owner]]
+                matched = [(item, reset_exception(netlist, hierarchy, resets, reset_name, item[1])) for item in found]
                 taken = {}
-                for item in found:
-                    exception = reset_exception(netlist, hierarchy, resets, reset_name, item[1])
+                for item, exception in matched:
                     if exception is not None:
                         taken.setdefault(id(exception), (exception, set()))[1].add(item[1])
-                found = [item for item in found if reset_exception(netlist, hierarchy, resets, reset_name, item[1]) is None]
+                found = [item for item, exception in matched if exception is None]
                 for exception, taken_readers in taken.values():
                     where = assertion_in(testbench, exception["assertion"])
                     if where is None:
