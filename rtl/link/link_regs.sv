@@ -11,8 +11,6 @@ module link_regs (
   output logic [31:0] reg_rdata,
 
   input  logic        aligned,
-  input  logic        lanes_locked,
-  input  logic        clock_running,
   input  logic [3:0]  state,
   input  logic        link_loss,
   input  logic        alignment,
@@ -157,7 +155,9 @@ module link_regs (
 
   // read
   // counters answer once the clearing after reset is over. Pair results read
-  // as 0 while the pairs are not aligned.
+  // as 0 while the pairs are not aligned. The status flags are decoded from
+  // the registered state, and the aligned flag is registered with it, so one
+  // read never mixes two cycles.
   logic waiting;
   logic unused;
 
@@ -183,7 +183,7 @@ module link_regs (
           if (counter_1)    reg_rdata <= port_data;
           else if (pair_1)  reg_rdata <= aligned ? {4'd0, 3'd0, result[20:16], 2'd0, result[15:14],
                                                     1'b0, result[13:7], 1'b0, result[6:0]} : 32'd0;
-          else              reg_rdata <= {24'd0, state, 1'b0, clock_running, lanes_locked, aligned};
+          else              reg_rdata <= {24'd0, state, 1'b0, state != 4'd0, state == 4'd7, aligned};
         end
       end
     end

@@ -336,8 +336,6 @@ module link_rx (
   );
 
   // core status
-  // the register slice reads the state and the aligned flag as registered
-  // here, a cycle after the receiver state
   logic [3:0] train_state, receiver_state, state_seen;
   logic       link_loss, alignment;
 
@@ -428,8 +426,6 @@ module link_rx (
     .reg_err        (reg_err),
     .reg_rdata      (reg_rdata),
     .aligned        (aligned_core),
-    .lanes_locked   (lanes_locked),
-    .clock_running  (clock_running),
     .state          (state_seen),
     .link_loss      (link_loss),
     .alignment      (alignment),
