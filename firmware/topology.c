@@ -195,8 +195,7 @@ uint32_t topology_load(void)
     bus_write(SB_CONTROL, 1);
     if (bus_failed())
         return RESULT_BUS_ERROR;
-    firmware_status_set(STATUS_HPD, 1);
-    firmware_status_set(STATUS_TOPOLOGY, 1);
+    firmware_status_set(STATUS_HPD | STATUS_TOPOLOGY, 1);
     loaded = 1;
     return RESULT_DONE;
 }

@@ -199,7 +199,8 @@ module raw_logger (
   assign log_ring  = ring;
   assign log_start = cfg_start;
 
-  assign status_word = {26'd0, st_loss, writer_wrapped, st_overflow, st_done,
+  // the writer clears its wrap flag a cycle after the arm, so the arm masks it
+  assign status_word = {26'd0, st_loss, writer_wrapped && !writer_start, st_overflow, st_done,
                         started_ever && state != C_IDLE, !started_ever && state != C_IDLE};
 
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin

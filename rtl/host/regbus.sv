@@ -74,6 +74,9 @@ module regbus #(
   localparam int SDRAM = 2;
 
   // status inputs
+  // the link is held in reset by the core reset, but the two bits cross in
+  // synchronizers of their own, so the core bit is ored into the link bit to
+  // keep a read from showing the core in reset and the link not
   logic [3:0] clocks_seen, resets_seen;
 
   sync_bits #(.WIDTH(4)) u_clock_sync (.clk(clk_cpu), .rst(rst_cpu), .d(clock_status),    .q(clocks_seen));
@@ -116,7 +119,7 @@ module regbus #(
       8'h04:   local_rdata = VERSION;
       8'h08:   local_rdata = {28'd0, clocks_seen};
       8'h0C:   local_rdata = '0;
-      8'h10:   local_rdata = {28'd0, resets_seen};
+      8'h10:   local_rdata = {28'd0, resets_seen[3:1], resets_seen[1] || resets_seen[0]};
       8'h14:   local_rdata = scratch;
       default: local_hit   = 1'b0;
     endcase

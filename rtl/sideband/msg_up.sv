@@ -101,7 +101,7 @@ module msg_up (
     .read_address(box_read_offset), .read_data(box_read_data)
   );
 
-  assign status = {refused, nak, received, pending || up_req_ready};
+  assign status = {refused, nak, received, pending || up_req_set || up_req_ready};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

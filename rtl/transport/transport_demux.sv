@@ -329,7 +329,7 @@ module transport_demux #(
     .count_alloc_error (alloc_done && alloc_rejected),
     .count_link_down   (link_down_start),
     .lanes_locked      (in_locked),
-    .act_run           (act_run != 2'd0 || act_armed),
+    .act_run           (act_run != 2'd0 || act_armed || in_switch),
     .epoch             (epoch),
     .tables_differ     (changed != 16'd0),
     .pending_restart   (pending_restart),

@@ -136,10 +136,23 @@ module transport_regs (
     counter     <= copy[counter_index];
   end
 
-  // the table compare is registered because it spans both tables
+  // the table compare is registered because it spans both tables, and the
+  // other status fields are registered with it, so one read shows one cycle
+  logic       locked_seen, act_seen;
+  logic [3:0] epoch_seen;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) differ <= 1'b0;
-    else     differ <= tables_differ;
+    if (rst) begin
+      differ      <= 1'b0;
+      locked_seen <= 1'b0;
+      act_seen    <= 1'b0;
+      epoch_seen  <= '0;
+    end else begin
+      differ      <= tables_differ;
+      locked_seen <= lanes_locked;
+      act_seen    <= act_run;
+      epoch_seen  <= epoch;
+    end
   end
 
   function automatic logic [31:0] spread_owners(input logic [19:0] row);
@@ -156,7 +169,7 @@ module transport_regs (
 
   assign source = {spread_owners(pending_row), spread_owners(active_row), spread_ids(active_ids),
                    spread_ids(pending_ids), {16'd0, active_restart}, {16'd0, pending_restart}, counter,
-                   {23'd0, differ, epoch, 2'd0, act_run, lanes_locked}};
+                   {23'd0, differ, epoch_seen, 2'd0, act_seen, locked_seen}};
 
   always_comb begin
     word = '0;
