@@ -153,6 +153,10 @@ Clock loss and a core reset take every state to 0. A link soft reset takes
 states 2 to 7 to 1, and so do four consecutive header errors on one lane group
 and a lane mismatch in state 7. Codes 8 to 15 are not used.
 
+LINK_STATUS bits 0 to 2 follow from the state of the same read. Bit 0 (pairs
+aligned) is set in states 6 and 7, bit 1 (lanes locked) in state 7 and bit 2
+(clock running) in every state but 0.
+
 Clock watch
 -----------
 
@@ -1516,8 +1520,11 @@ window applies to the words that the engine checks after it, including the
 words still in its buffer.
 
 The counters and STREAM_STATUS bit 0 follow the transport by the pipeline of
-the engine. An engine registers ``stat_snapshot`` and ``stat_clear`` before
-use, so its counters are copied or cleared one core cycle after the pulse, and
+the engine, while bits 14:8 and 21:16 show the active table at the read. After
+a table switch, and for as long as that pipeline lasts, a read shows the
+unit's new payload ID and slot count with bit 0 of the stream that the unit
+carried before. An engine registers ``stat_snapshot`` and ``stat_clear``
+before use, so its counters are copied or cleared one core cycle after the pulse, and
 an increment of that later cycle is the one that survives a clear. A word that
 reaches an empty buffer as the engine's only pass is counted in FRAMES or
 CRC_ERRORS by a snapshot pulse 23 core cycles after the word reaches the
@@ -2262,7 +2269,9 @@ SNAPSHOT, and each period of SNAPSHOT_PERIOD, writes STAT_CONTROL bit 0 and
 then reads the counters below into the data memory at ``0x16000`` (186 words,
 744 bytes). The sequence word is 0 while a copy is being written and takes
 its new value last, so a host that reads the same non-zero sequence word
-before and after the other words has read one whole copy.
+before and after the other words has read one whole copy. The words read live
+are read in the order of the table after the snapshot, each at its own time,
+and not at TIME.
 
 =============  ==============================================================
 Word           Contents
@@ -2275,12 +2284,13 @@ Word           Contents
 8 to 11        LINK_LOSS, REALIGN_COUNT, REALIGN_TIME, LANE_MISMATCH
                (read live)
 12 to 16       HEADER_ERRORS0 to 3, LOSS_MARKERS (read live)
-17 to 19       SB_TX_FRAMES, SB_RX_FRAMES, SB_RX_ERRORS
+17 to 19       SB_TX_FRAMES, SB_RX_FRAMES, SB_RX_ERRORS (read live)
 20 to 28       MTP_COUNT to LINK_DOWNS (``0x0504`` to ``0x0524``)
-29 to 36       MSG_DOWN_REQUESTS to REPLY_TIME_MAX (``0x0604`` to ``0x0620``)
-37             AUX_REQUESTS
-38, 39         CAP_RECORDS, CAP_DROPPED
-40, 41         EVENT_COUNT, EVENT_LOST
+29 to 36       MSG_DOWN_REQUESTS to REPLY_TIME_MAX (``0x0604`` to ``0x0620``,
+               read live)
+37             AUX_REQUESTS (read live)
+38, 39         CAP_RECORDS, CAP_DROPPED (read live)
+40, 41         EVENT_COUNT, EVENT_LOST (read live)
 42 + 9u to     stream unit ``u``: FRAMES to SLOTS (offsets ``0x1C`` to
 50 + 9u        ``0x3C``)
 =============  ==============================================================
@@ -3145,7 +3155,7 @@ Bits   Field           Meaning
 =====  ==============  ======================================================
 
 The value is the ``VERSION`` parameter of the register bus in the RTL, its
-only source, and reads ``32'h0101_0001`` (release 1.1, build 1). It does not
+only source, and reads ``32'h0101_0003`` (release 1.1, build 3). It does not
 follow the commit, because a constant that changed with every commit would
 change the netlist and its placement each time. The commit of a bitstream is
 carried in its JTAG USERCODE instead (see the board plan, Configuration).
@@ -3217,10 +3227,12 @@ Demux and slot table (core domain)
 =======  ====================  ====  =============================================
 Address  Name                  Type  Contents
 =======  ====================  ====  =============================================
-0x0500   DEMUX_STATUS          R     bit 0 lanes locked (one core cycle late),
-                                     1 ACT run in progress or switch armed, 7:4
-                                     epoch, 8 a unit's first slot or count
-                                     differs between pending and active
+0x0500   DEMUX_STATUS          R     bit 0 lanes locked, 1 ACT run in progress
+                                     or switch armed, 7:4 epoch, 8 a unit's
+                                     first slot or count differs between
+                                     pending and active; every field is taken
+                                     in one core cycle, two after the lane lock
+                                     and one after the table switch
 0x0504   MTP_COUNT             R     MTPs received while locked
 0x0508   SR_COUNT              R     SR MTPs received while locked
 0x050C   ACT_SWITCHES          R     switches made
