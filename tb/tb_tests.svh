@@ -877,8 +877,9 @@
       "link_realign_two_failures": test_link_realign_two_failures();
       "link_idle_return": test_link_idle_return();
       "link_events": test_link_events();
+      "link_status_offsets": test_link_status_offsets();
 `else
-      "link_realign_two_failures", "link_idle_return", "link_events":
+      "link_realign_two_failures", "link_idle_return", "link_events", "link_status_offsets":
         error("the receiver's event outputs are not in the image, so the link tests were not built");
 `endif
 `ifdef TB_CONTROL_TESTS

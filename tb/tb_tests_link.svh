@@ -195,6 +195,233 @@
     expect_downs("count 140 on lane group 1", downs, '{4}, '{0});
     if (link_lock_times.size() - locks != 1) error($sformatf("%0d lock events after the mismatch, expected 1", link_lock_times.size() - locks));
   endtask
+
+  // LINK_STATUS at chosen core cycles
+  // a host read takes about 0.6 us and cannot be placed at a core cycle, so
+  // the test drives the link slice's own request port while the register bus
+  // is idle. The slice answers a held request every second core cycle.
+  typedef struct {
+    longint      cycle;
+    int unsigned word;
+  } status_read_t;
+
+  typedef struct {
+    longint cycle;
+    int     from;
+    int     to;
+  } state_change_t;
+
+  bit            status_port_forced = 0;
+  bit            status_recording = 0;
+  longint        core_cycles = 0;
+  status_read_t  status_reads [$];
+  state_change_t state_changes [$];
+
+  // force, release and every sample happen at the falling edge of the core
+  // clock, half a cycle away from the edge at which the slice registers them.
+  // A force inside a task kept out of line does not build, so this process
+  // holds it.
+  initial begin : link_status_port
+    bit forcing = 0, bus_busy_seen = 0;
+    int state, last_state = -1;
+    wait (fe_started);
+    forever begin
+      @(negedge dut.u_link_rx.clk_core);
+      core_cycles++;
+      state = int'(dut.u_link_rx.receiver_state);
+      if (status_recording) begin
+        // the word was taken at the edge that ended the cycle before
+        if (dut.u_link_rx.reg_ack) status_reads.push_back('{core_cycles - 1, dut.u_link_rx.reg_rdata});
+        if (last_state >= 0 && state != last_state) state_changes.push_back('{core_cycles, last_state, state});
+        if (forcing && int'(dut.u_regbus.state) != 0 && !bus_busy_seen)
+          error("a register bus transfer started while the link slice's port was forced");
+        bus_busy_seen = forcing && int'(dut.u_regbus.state) != 0;
+      end
+      last_state = state;
+
+      if (status_port_forced && !forcing) begin
+        force dut.u_link_rx.reg_req = 1'b1;
+        force dut.u_link_rx.reg_write = 1'b0;
+        force dut.u_link_rx.reg_addr = 16'(LINK_STATUS);
+        force dut.u_link_rx.reg_wdata = '0;
+        forcing = 1;
+      end else if (!status_port_forced && forcing) begin
+        release dut.u_link_rx.reg_req;
+        release dut.u_link_rx.reg_write;
+        release dut.u_link_rx.reg_addr;
+        release dut.u_link_rx.reg_wdata;
+        forcing = 0;
+      end
+    end
+  end
+
+  task automatic status_window_start();
+    /*verilator no_inline_task*/
+    if (expected_tags.size() != 0) error("forced reads of LINK_STATUS started with a host request outstanding");
+    status_reads.delete();
+    state_changes.delete();
+    @(negedge dut.u_link_rx.clk_core);
+    status_recording = 1;
+    status_port_forced = 1;
+    repeat (2) @(negedge dut.u_link_rx.clk_core);
+  endtask
+
+  // the last request is answered up to four cycles after the release
+  task automatic status_window_end(input int cycles);
+    /*verilator no_inline_task*/
+    repeat (cycles) @(negedge dut.u_link_rx.clk_core);
+    status_port_forced = 0;
+    repeat (6) @(negedge dut.u_link_rx.clk_core);
+    status_recording = 0;
+  endtask
+
+  // first change of the receiver state from one state to another; -1 is any
+  task automatic wait_state_change(input int from, input int to, input real limit_us, output longint cycle);
+    /*verilator no_inline_task*/
+    real start = now_us();
+    cycle = -1;
+    while (cycle < 0) begin
+      foreach (state_changes[i])
+        if (cycle < 0 && (from < 0 || state_changes[i].from == from) && (to < 0 || state_changes[i].to == to))
+          cycle = state_changes[i].cycle;
+      if (cycle < 0 && now_us() - start > limit_us) return;
+      @(negedge dut.u_link_rx.clk_core);
+    end
+  endtask
+
+  function automatic logic [2:0] status_flags(input int state);
+    return {state != 0, state == 7, state == 6 || state == 7};
+  endfunction
+
+  task automatic compare_status_quiet(input string when);
+    /*verilator no_inline_task*/
+    int unsigned host_word;
+    status_window_start();
+    repeat (10) @(negedge dut.u_link_rx.clk_core);
+    status_window_end(0);
+    read_reg(LINK_STATUS, host_word);
+    if (status_reads.size() == 0) error($sformatf("no forced read of LINK_STATUS was answered %s", when));
+    foreach (status_reads[i])
+      if (status_reads[i].word != host_word) begin
+        error($sformatf("LINK_STATUS %02h through the link slice's port and %02h from the host %s",
+                        status_reads[i].word, host_word, when));
+        break;
+      end
+    if (host_word[2:0] != status_flags(host_word[7:4]))
+      error($sformatf("LINK_STATUS %02h from the host %s", host_word, when));
+  endtask
+
+  // events: lock, unlock by a loss marker, clock loss, clock return
+  string  status_event_names [4] = '{"a lock (state 6 to 7)", "an unlock by a loss marker (state 7 to 6)",
+                                     "a clock loss (to state 0)", "a clock return (state 0 to non-zero)"};
+  bit     status_offsets [4][9];
+  int     status_events [4];
+  longint status_read_count [4];
+
+  function automatic bit status_covered(input int kind);
+    foreach (status_offsets[kind][i]) if (!status_offsets[kind][i]) return 0;
+    return 1;
+  endfunction
+
+  task automatic check_status_window(input int kind, input longint event_cycle);
+    /*verilator no_inline_task*/
+    longint offset;
+    int state, from, to;
+    bit from_seen = 0, to_seen = 0;
+    logic [2:0] want;
+    if (event_cycle < 0) begin
+      error($sformatf("%s did not come in the time allowed", status_event_names[kind]));
+      return;
+    end
+    foreach (state_changes[i])
+      if (state_changes[i].cycle == event_cycle) begin
+        from = state_changes[i].from;
+        to = state_changes[i].to;
+      end
+    foreach (status_reads[i]) begin
+      state = int'(status_reads[i].word[7:4]);
+      offset = status_reads[i].cycle - event_cycle;
+      want = status_flags(state);
+      if (inject == "flip_expected" && i == 0) want[1] = !want[1];
+      if (status_reads[i].word[2:0] != want)
+        error($sformatf("LINK_STATUS %02h at offset %0d of %s (core cycle %0d): bits 2:0 %03b, state %0d needs %03b",
+                        status_reads[i].word, offset, status_event_names[kind], event_cycle, status_reads[i].word[2:0],
+                        state, want));
+      if (offset >= -4 && offset <= 4) status_offsets[kind][offset + 4] = 1;
+      from_seen |= (state == from);
+      to_seen |= (state == to);
+    end
+    if (!from_seen || !to_seen)
+      error($sformatf("the %0d reads around %s at core cycle %0d never showed state %0d", status_reads.size(),
+                      status_event_names[kind], event_cycle, from_seen ? to : from));
+    status_events[kind]++;
+    status_read_count[kind] += status_reads.size();
+  endtask
+
+  task automatic test_link_status_offsets();
+    /*verilator no_inline_task*/
+    int rounds = 12;
+    longint cycle;
+    real took;
+    string offsets, missing;
+    void'($value$plusargs("status_rounds=%d", rounds));
+    bring_up();
+
+    // unlock on idle blocks, lock when the source returns
+    for (int round = 0; round < rounds && !(status_covered(0) && status_covered(1)); round++) begin
+      compare_status_quiet("with the lanes locked");
+      status_window_start();
+      tb_fe_source_active(0);
+      wait_state_change(7, 6, 100.0, cycle);
+      status_window_end(16);
+      check_status_window(1, cycle);
+      if (cycle < 0) return;
+      #(20000000);
+
+      compare_status_quiet("on idle blocks");
+      status_window_start();
+      tb_fe_source_active(1);
+      wait_state_change(6, 7, 400.0, cycle);
+      status_window_end(16);
+      check_status_window(0, cycle);
+      if (cycle < 0) return;
+    end
+
+    // clock stop and return, then a full realignment
+    for (int round = 0; round < rounds && !(status_covered(2) && status_covered(3)); round++) begin
+      compare_status_quiet("with the lanes locked");
+      status_window_start();
+      fe_stop_request = 1;
+      wait_state_change(-1, 0, 50.0, cycle);
+      status_window_end(16);
+      check_status_window(2, cycle);
+      if (cycle < 0) return;
+      wait (fe_stopped);
+      #(5000000);
+
+      compare_status_quiet("with the clock stopped");
+      status_window_start();
+      fe_stop_request = 0;
+      wait_state_change(0, -1, 50.0, cycle);
+      status_window_end(16);
+      check_status_window(3, cycle);
+      if (cycle < 0) return;
+      wait_relock(now_us(), 1200.0, took);
+    end
+
+    foreach (status_events[kind]) begin
+      offsets = "";
+      missing = "";
+      for (int offset = -4; offset <= 4; offset++)
+        if (status_offsets[kind][offset + 4]) offsets = {offsets, $sformatf(" %0d", offset)};
+        else missing = {missing, $sformatf(" %0d", offset)};
+      $display("link status around %s: offsets%s read, %0d events, %0d reads", status_event_names[kind],
+               offsets == "" ? " none" : offsets, status_events[kind], status_read_count[kind]);
+      if (missing != "")
+        error($sformatf("LINK_STATUS never read at offsets%s of %s after %0d events", missing, status_event_names[kind],
+                        status_events[kind]));
+    end
+  endtask
 `else
   task automatic test_link_realign_two_failures();
     /*verilator no_inline_task*/
@@ -207,6 +434,11 @@
   endtask
 
   task automatic test_link_events();
+    /*verilator no_inline_task*/
+    error("the link tests look into the receiver, so they run on the RTL build only");
+  endtask
+
+  task automatic test_link_status_offsets();
     /*verilator no_inline_task*/
     error("the link tests look into the receiver, so they run on the RTL build only");
   endtask
