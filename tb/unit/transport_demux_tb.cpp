@@ -162,6 +162,20 @@ struct Bench {
   uint64_t downs = 0;
   uint64_t resets = 0;
   uint64_t reg_reads = 0;
+
+  // DEMUX_STATUS of every cycle, from the inputs driven and the switch and
+  // landing strobes seen, against reads issued between the planned accesses
+  uint64_t status_random = 1;
+  unsigned status_run = 0;
+  bool status_armed = false;
+  bool status_committed = false;
+  bool status_locked = false;
+  std::array<std::pair<int64_t, uint32_t>, 16> status_words{};
+  bool status_read = false;
+  uint64_t status_reads = 0;
+  std::array<uint64_t, 4> status_faults{};
+  std::vector<uint8_t> status_read_at;
+  std::vector<int64_t> switch_headers, landings, locks, unlocks;
 };
 
 Bench bench;
@@ -344,6 +358,98 @@ void plan_registers() {
   bench.reg_next = 0;
 }
 
+// status word of the current cycle: the run stays set from the switch MTP's
+// header until act_switch, so that it clears together with the epoch step
+uint32_t status_word() {
+  Bench& b = bench;
+  bool run = b.status_run != 0 || b.status_armed || b.status_committed;
+  return (b.status_locked ? 1u : 0u) | (run ? 2u : 0u) | (b.ct_epoch << 4) |
+         (changed(b.allocator.pending(), b.active.table) ? 0x100u : 0u);
+}
+
+// inputs of this cycle, seen by the status from the next
+void note_drive(uint32_t control, const svBitVecVal* symbols) {
+  Bench& b = bench;
+  if (control & (1u << 22)) {
+    b.status_run = 0;
+    b.status_armed = b.status_committed = b.status_locked = false;
+    return;
+  }
+
+  bool header = (control & 3u) == 3u;
+  bool locked = (control & 8u) != 0;
+  if (locked && !b.status_locked) b.locks.push_back(b.cycle);
+  if (!locked && b.status_locked) b.unlocks.push_back(b.cycle);
+  b.status_locked = locked;
+
+  if (header && b.status_armed) {
+    b.status_committed = true;
+    b.switch_headers.push_back(b.cycle);
+  }
+  if ((control & 4u) || !locked) {
+    b.status_run = 0;
+    b.status_armed = false;
+  } else if (header) {
+    bool act = bits(symbols, 0, 9) == kSymAct;
+    b.status_armed = act && b.status_run == kActMtps - 1;
+    b.status_run = act ? (b.status_run + 1) % kActMtps : 0;
+  }
+}
+
+// a read must show the word of one cycle from the one before its request to
+// its answer, whichever cycle the register takes
+void check_status(uint32_t value) {
+  Bench& b = bench;
+  ++b.status_reads;
+  if (static_cast<size_t>(b.reg_issued) < b.status_read_at.size()) b.status_read_at[b.reg_issued] = 1;
+  std::string window;
+  for (int64_t c = b.reg_issued - 1; c <= b.cycle; ++c) {
+    const auto& entry = b.status_words[c % 16];
+    if (entry.first != c) continue;
+    if (entry.second == value) return;
+    char text[16];
+    std::snprintf(text, sizeof text, " %03X", entry.second);
+    window += text;
+  }
+
+  uint32_t first = b.status_words[(b.reg_issued - 1) % 16].second;
+  uint32_t last = b.status_words[b.cycle % 16].second;
+  uint32_t epoch = (value >> 4) & 15u;
+  size_t kind = 3;
+  const char* names[] = {"epoch advanced with bit 8 of the old tables", "switch neither armed nor made",
+                         "lock and ACT run of different cycles", "fields of different cycles"};
+  if (epoch == ((last >> 4) & 15u) && epoch != ((first >> 4) & 15u) && (value & 0x100u) && !(last & 0x100u))
+    kind = 0;
+  else if (!(value & 2u) && (first & 2u) && epoch == ((first >> 4) & 15u) && epoch != ((last >> 4) & 15u))
+    kind = 1;
+  else if ((value & 1u) != (first & 1u) || (value & 1u) != (last & 1u))
+    kind = 2;
+  ++b.status_faults[kind];
+  char text[160];
+  std::snprintf(text, sizeof text, "DEMUX_STATUS read %03X requested in cycle %lld, %s; the cycles give", value,
+                static_cast<long long>(b.reg_issued), names[kind]);
+  fail(text + window);
+}
+
+// every offset of the window around each event must have been read
+int status_coverage(const std::vector<int64_t>& events, const char* name, int from, int to) {
+  Bench& b = bench;
+  int missing = 0;
+  std::printf("DEMUX_STATUS reads at offsets %d..%d of %zu %s:", from, to, events.size(), name);
+  for (int offset = from; offset <= to; ++offset) {
+    unsigned hits = 0;
+    for (int64_t at : events) {
+      int64_t c = at + offset;
+      if (c >= 0 && static_cast<size_t>(c) < b.status_read_at.size() && b.status_read_at[c]) ++hits;
+    }
+    std::printf(" %u", hits);
+    missing += hits == 0;
+  }
+  std::printf("\n");
+  if (missing) std::printf("ERROR DEMUX_STATUS not read at %d offsets of the %s\n", missing, name);
+  return missing;
+}
+
 // stream-order checks of one broadcast word
 void check_word(const svBitVecVal* tp) {
   uint32_t valid = bits(tp, 0, 1);
@@ -499,6 +605,8 @@ extern "C" {
 void h_init(int seed, int cycles) {
   bench.random = static_cast<uint64_t>(seed) * 7919u + 17u;
   bench.cycles = cycles;
+  bench.status_random = static_cast<uint64_t>(seed) * 104729u + 3u;
+  bench.status_read_at.assign(static_cast<size_t>(cycles) + 64, 0);
   new_source(static_cast<uint64_t>(seed));
 }
 
@@ -559,6 +667,10 @@ void h_observe(int in_reset, const svBitVecVal* tp, int alloc_done, int alloc_re
       }
     }
   }
+  if (alloc_done) bench.landings.push_back(bench.cycle);
+  if (act_switch) bench.status_committed = false;
+  bench.status_words[bench.cycle % 16] = {bench.cycle, status_word()};
+
   if (bench.directed_at >= 0 && bench.switch_observed > bench.directed_setup && bench.landing_observed >= bench.directed_at) {
     int offset = static_cast<int>(bench.landing_observed - bench.switch_observed);
     if (offset >= -3 && offset <= 3) ++bench.directed_hits[offset + 3];
@@ -614,15 +726,18 @@ void h_observe(int in_reset, const svBitVecVal* tp, int alloc_done, int alloc_re
       fail("answer for another page");
     } else {
       if (reg_err != (bench.reg_expect_err ? 1 : 0)) fail("register status at " + std::to_string(bench.reg_address));
+      else if (bench.status_read) check_status(static_cast<uint32_t>(reg_rdata));
       else if (!reg_err && !bench.reg_write && static_cast<uint32_t>(reg_rdata) != static_cast<uint32_t>(bench.reg_expect))
         fail("register " + std::to_string(bench.reg_address) + " reads " + std::to_string(static_cast<uint32_t>(reg_rdata)) +
              " expected " + std::to_string(static_cast<uint32_t>(bench.reg_expect)));
       ++bench.reg_reads;
       bench.reg_state = 0;
+      bench.status_read = false;
     }
   } else if (bench.reg_state && bench.cycle - bench.reg_issued > 16) {
     if (bench.reg_expect_ack) fail("no register answer within 16 cycles at " + std::to_string(bench.reg_address));
     bench.reg_state = 0;
+    bench.status_read = false;
   }
 
   check_word(tp);
@@ -631,7 +746,7 @@ void h_observe(int in_reset, const svBitVecVal* tp, int alloc_done, int alloc_re
 // ctl: 0 core_valid, 1 mtp_start, 2 core_loss, 3 lanes_locked, 4 down_start, 11:8 cause, 15:12 group,
 // 16 lock_event, 17 alloc_valid, 18 stat_snapshot, 19 stat_clear, 20 reg_req, 21 reg_write, 22 rst,
 // 29:24 pending_id_slot
-void h_drive(int* ctl, svBitVecVal* symbols, int* realign_time, int* alloc, int* reg_address, int* reg_wdata) {
+void drive_cycle(int* ctl, svBitVecVal* symbols, int* realign_time, int* alloc, int* reg_address, int* reg_wdata) {
   Bench& b = bench;
   uint32_t control = 0;
   for (int i = 0; i < 5; ++i) symbols[i] = 0;
@@ -678,6 +793,7 @@ void h_drive(int* ctl, svBitVecVal* symbols, int* realign_time, int* alloc, int*
     b.directed_at = -1;
     b.no_stall = false;
     b.reg_state = 0;
+    b.status_read = false;
     b.reg_plan.clear();
     b.quiescing = false;
     b.clear_stage = 0;
@@ -976,7 +1092,26 @@ void h_drive(int* ctl, svBitVecVal* symbols, int* realign_time, int* alloc, int*
     if (b.reg_write) control |= 1u << 21;
   }
 
+  // DEMUX_STATUS between the planned accesses, back to back or a cycle or two apart
+  if (!b.reg_state && !b.quiescing && b.reg_next >= b.reg_plan.size() && !(control & (1u << 20)) &&
+      next_random(b.status_random) % 3 != 0) {
+    b.reg_state = 1;
+    b.status_read = true;
+    b.reg_issued = b.cycle;
+    b.reg_write = false;
+    b.reg_address = 0x0500;
+    b.reg_expect_err = false;
+    b.reg_expect_ack = true;
+    *reg_address = 0x0500;
+    control |= 1u << 20;
+  }
+
   *ctl = static_cast<int>(control);
+}
+
+void h_drive(int* ctl, svBitVecVal* symbols, int* realign_time, int* alloc, int* reg_address, int* reg_wdata) {
+  drive_cycle(ctl, symbols, realign_time, alloc, reg_address, reg_wdata);
+  note_drive(static_cast<uint32_t>(*ctl), symbols);
 }
 
 int h_finish() {
@@ -999,6 +1134,15 @@ int h_finish() {
               static_cast<unsigned long long>(b.held_words), static_cast<unsigned long long>(b.relock_only),
               static_cast<unsigned long long>(b.model_misses));
   std::printf("scripted allocation sequences completed %u\n", b.script_passes);
+  std::printf("DEMUX_STATUS reads %llu, faults: %llu epoch with old bit 8, %llu neither armed nor switched, %llu lock "
+              "and run apart, %llu other\n",
+              static_cast<unsigned long long>(b.status_reads), static_cast<unsigned long long>(b.status_faults[0]),
+              static_cast<unsigned long long>(b.status_faults[1]), static_cast<unsigned long long>(b.status_faults[2]),
+              static_cast<unsigned long long>(b.status_faults[3]));
+  b.errors += status_coverage(b.switch_headers, "switch MTP headers", -4, 6);
+  b.errors += status_coverage(b.landings, "landings", -4, 4);
+  b.errors += status_coverage(b.locks, "lane locks", -4, 4);
+  b.errors += status_coverage(b.unlocks, "lock losses", -4, 4);
   if (b.script_passes == 0) ++b.errors;
   if (b.unheld_wrong) std::printf("ERROR %llu slot tags of units that were not held differ from the source\n",
                                   static_cast<unsigned long long>(b.unheld_wrong));
