@@ -881,6 +881,94 @@
     check(status[1] && !status[2], "UP_REP without body bytes after a dropped NAK chunk is no NAK");
   endtask
 
+  // UP_STATUS bit 0 from the post until the source's clear of UP_REQ_MSG_RDY
+  // has been sent. One read is two or three cycles long, so each post starts
+  // its reads a cycle later than the one before, and together they read
+  // every cycle offset from the post's answer.
+  localparam int UP_WATCH_POSTS = 8;
+
+  longint up_clear_end;
+  bit     up_watch_done;
+  int     up_offset_reads [4096];
+
+  task automatic up_clear_by_source();
+    /*verilator no_inline_task*/
+    bit seen;
+    wait_flag(5, 10000, seen);
+    check(seen, "UP_REQ_MSG_RDY set after a post");
+    fork
+      clear_flag(5);
+      begin
+        do @(posedge clk); while (!(aux_request_end && aux_request_good));
+        up_clear_end = cycle;
+      end
+    join
+    up_watch_done = 1;
+  endtask
+
+  task automatic up_watch_reads(input longint answered, input int delay, output int first_read, output int reads);
+    /*verilator no_inline_task*/
+    logic [31:0] status;
+    reads = 0;
+    first_read = -1;
+    repeat (delay) @(negedge clk);
+    while (!up_watch_done) begin
+      reg_read32(16'h0628, status);
+      if (up_clear_end < 0 || bus_cycle <= up_clear_end) begin
+        int offset = int'(bus_cycle - answered);
+        check(status[0], $sformatf("UP_STATUS %01h read %0d cycles after the post was answered, before the source cleared UP_REQ_MSG_RDY",
+                                   status[3:0], offset));
+        if (first_read < 0) first_read = offset;
+        if (offset < $size(up_offset_reads)) up_offset_reads[offset]++;
+        reads++;
+      end
+    end
+  endtask
+
+  task automatic test_up_status();
+    /*verilator no_inline_task*/
+    int last_offset = $size(up_offset_reads) - 1;
+    int first_offset = 0;
+    int total = 0;
+    int missing = 0;
+    logic [31:0] status;
+    $display("test up_status");
+    aux_write_byte(20'h00111, 8'h03);
+    foreach (up_offset_reads[i]) up_offset_reads[i] = 0;
+
+    // an up request of the tests before may still wait for the source
+    reg_read32(16'h0628, status);
+    for (int i = 0; i < 4 && status[0]; i++) begin
+      clear_flag(5);
+      repeat (200) @(negedge clk);
+      reg_read32(16'h0628, status);
+    end
+
+    for (int delay = 0; delay < UP_WATCH_POSTS; delay++) begin
+      longint answered;
+      int first_read, reads;
+      reg_read32(16'h0628, status);
+      check(!status[0], "UP_REQ free and no up request waiting before the post");
+      core_up_load(delay);
+      up_clear_end = -1;
+      up_watch_done = 0;
+      core_up_post();
+      answered = cycle;
+      fork
+        up_watch_reads(answered, delay, first_read, reads);
+        up_clear_by_source();
+      join
+      check(up_clear_end > answered, "the source's clear of UP_REQ_MSG_RDY ends after the post");
+      if (int'(up_clear_end - answered) < last_offset) last_offset = int'(up_clear_end - answered);
+      if (delay == 0) first_offset = first_read;
+      total += reads;
+    end
+    for (int offset = first_offset; offset <= last_offset; offset++) missing += (up_offset_reads[offset] == 0);
+    $display("UP_STATUS read %0d times over %0d posts, offsets %0d to %0d of the post's answer, %0d offsets not read",
+             total, UP_WATCH_POSTS, first_offset, last_offset, missing);
+    check(first_offset > 0 && last_offset > first_offset + 50 && missing == 0, "UP_STATUS read at every offset");
+  endtask
+
   // Murphi counterexamples, replayed from their files
   bit source_interrupt = 0;
   int replay_pulses_start = 0;
@@ -1119,6 +1207,7 @@
     if (only == "" || only == "dropped_chunks") test_dropped_chunks();
     if (only == "" || only == "deep_routes") test_deep_routes();
     foreach (names[i]) if (only == "" || only == "murphi" || only == names[i]) replay_case(names[i]);
+    if (only == "" || only == "up_status") test_up_status();
     $display("worst chunk readable %0d cycles after the last request frame over %0d chunks", post_latency_worst, post_count);
     check(post_count > 0, "chunk timing measured");
   endtask

@@ -220,10 +220,12 @@ module msg_engine_tb;
   bit          bus_write;
   logic [15:0] bus_address;
   logic [31:0] bus_wdata;
+  longint      bus_cycle = -1;
 
   initial forever begin
     wait (bus_start);
     if (!bus_at_once) @(negedge clk);
+    bus_cycle = cycle;
     reg_req = 1'b1;
     reg_write = bus_write;
     reg_addr = bus_address;
