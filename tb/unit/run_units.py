@@ -29,6 +29,8 @@ UNITS = {
                + [f for f in rtl("sideband") if not f.endswith("msg_pkg.sv")] + ["tb/unit/msg_engine_tb.sv"],
                [], False, "PASS"),
     "host-dump": ("host_dump_tb", ["rtl/host/host_command.sv", "tb/unit/host_dump_tb.sv"], [], False, "PASS host_dump"),
+    "regbus": ("regbus_tb", ["rtl/host/regbus.sv"] + rtl("common") + ["tb/unit/regbus_tb.sv"], [], False,
+               "PASS regbus_tb"),
     "cpu-selftest": ("cpu_tb", ["rtl/host/regbus.sv"] + rtl("common", "cpu") + ["tb/unit/cpu_tb.sv"],
                      ["+program=selftest", "+images={firmware}"], False, "cpu_tb: 1 passed, 0 failed"),
     "cpu-firmware": ("cpu_tb", ["rtl/host/regbus.sv"] + rtl("common", "cpu") + ["tb/unit/cpu_tb.sv"],
