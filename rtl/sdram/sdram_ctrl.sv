@@ -160,7 +160,13 @@ module sdram_ctrl #(
 
   assign wr_ready     = q_ready;
   assign cap_wr_ready = q_ready && !wr_valid;
-  assign any_urgent   = wr_urgent || cap_wr_urgent;
+
+  // the urgency flags come from the logger and the capture writer, which can
+  // be placed far from the command logic, so they are registered here first
+  always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+    if (rst_sdram) any_urgent <= 1'b0;
+    else           any_urgent <= wr_urgent || cap_wr_urgent;
+  end
 
   // bank state and timers
   logic [3:0]    bank_open;
