@@ -213,6 +213,7 @@
 
   bit            status_port_forced = 0;
   bit            status_recording = 0;
+  bit            status_restart_request = 0;
   longint        core_cycles = 0;
   status_read_t  status_reads [$];
   state_change_t state_changes [$];
@@ -220,37 +221,56 @@
   // force, release and every sample happen at the falling edge of the core
   // clock, half a cycle away from the edge at which the slice registers them.
   // A force inside a task kept out of line does not build, so this process
-  // holds it.
+  // holds it. It sleeps outside the windows, so that it costs other tests
+  // nothing, and core_cycles counts only the cycles of the windows.
   initial begin : link_status_port
-    bit forcing = 0, bus_busy_seen = 0;
-    int state, last_state = -1;
-    wait (fe_started);
+    bit forcing, pulsing, bus_busy_seen;
+    int state, last_state;
     forever begin
-      @(negedge dut.u_link_rx.clk_core);
-      core_cycles++;
-      state = int'(dut.u_link_rx.receiver_state);
-      if (status_recording) begin
-        // the word was taken at the edge that ended the cycle before
-        if (dut.u_link_rx.reg_ack) status_reads.push_back('{core_cycles - 1, dut.u_link_rx.reg_rdata});
-        if (last_state >= 0 && state != last_state) state_changes.push_back('{core_cycles, last_state, state});
-        if (forcing && int'(dut.u_regbus.state) != 0 && !bus_busy_seen)
-          error("a register bus transfer started while the link slice's port was forced");
-        bus_busy_seen = forcing && int'(dut.u_regbus.state) != 0;
-      end
-      last_state = state;
+      wait (status_recording || status_port_forced);
+      forcing = 0;
+      pulsing = 0;
+      bus_busy_seen = 0;
+      last_state = -1;
 
-      if (status_port_forced && !forcing) begin
-        force dut.u_link_rx.reg_req = 1'b1;
-        force dut.u_link_rx.reg_write = 1'b0;
-        force dut.u_link_rx.reg_addr = 16'(LINK_STATUS);
-        force dut.u_link_rx.reg_wdata = '0;
-        forcing = 1;
-      end else if (!status_port_forced && forcing) begin
-        release dut.u_link_rx.reg_req;
-        release dut.u_link_rx.reg_write;
-        release dut.u_link_rx.reg_addr;
-        release dut.u_link_rx.reg_wdata;
-        forcing = 0;
+      while (status_recording || status_port_forced || forcing || pulsing) begin
+        @(negedge dut.u_link_rx.clk_core);
+        core_cycles++;
+        state = int'(dut.u_link_rx.receiver_state);
+        if (status_recording) begin
+          // the word was taken at the edge that ended the cycle before
+          if (dut.u_link_rx.reg_ack) status_reads.push_back('{core_cycles - 1, dut.u_link_rx.reg_rdata});
+          if (last_state >= 0 && state != last_state) state_changes.push_back('{core_cycles, last_state, state});
+          if (forcing && int'(dut.u_regbus.state) != 0 && !bus_busy_seen)
+            error("a register bus transfer started while the link slice's port was forced");
+          bus_busy_seen = forcing && int'(dut.u_regbus.state) != 0;
+        end
+        last_state = state;
+
+        if (status_port_forced && !forcing) begin
+          force dut.u_link_rx.reg_req = 1'b1;
+          force dut.u_link_rx.reg_write = 1'b0;
+          force dut.u_link_rx.reg_addr = 16'(LINK_STATUS);
+          force dut.u_link_rx.reg_wdata = '0;
+          forcing = 1;
+        end else if (!status_port_forced && forcing) begin
+          release dut.u_link_rx.reg_req;
+          release dut.u_link_rx.reg_write;
+          release dut.u_link_rx.reg_addr;
+          release dut.u_link_rx.reg_wdata;
+          forcing = 0;
+        end
+
+        // a link soft reset pulse of one core cycle, as the clock and reset
+        // block gives it, without a RESET_CONTROL write on the register bus
+        if (status_restart_request && !pulsing) begin
+          force dut.u_link_rx.link_soft_reset = 1'b1;
+          pulsing = 1;
+          status_restart_request = 0;
+        end else if (pulsing) begin
+          release dut.u_link_rx.link_soft_reset;
+          pulsing = 0;
+        end
       end
     end
   end
@@ -311,12 +331,13 @@
       error($sformatf("LINK_STATUS %02h from the host %s", host_word, when));
   endtask
 
-  // events: lock, unlock by a loss marker, clock loss, clock return
-  string  status_event_names [4] = '{"a lock (state 6 to 7)", "an unlock by a loss marker (state 7 to 6)",
-                                     "a clock loss (to state 0)", "a clock return (state 0 to non-zero)"};
-  bit     status_offsets [4][9];
-  int     status_events [4];
-  longint status_read_count [4];
+  // events: lock, unlock by a loss marker, clock loss, clock return, restart
+  string  status_event_names [5] = '{"a lock (state 6 to 7)", "an unlock by a loss marker (state 7 to 6)",
+                                     "a clock loss (to state 0)", "a clock return (state 0 to non-zero)",
+                                     "a restart from the locked state (state 7 to 1)"};
+  bit     status_offsets [5][9];
+  int     status_events [5];
+  longint status_read_count [5];
 
   function automatic bit status_covered(input int kind);
     foreach (status_offsets[kind][i]) if (!status_offsets[kind][i]) return 0;
@@ -405,6 +426,24 @@
       wait_state_change(0, -1, 50.0, cycle);
       status_window_end(16);
       check_status_window(3, cycle);
+      if (cycle < 0) return;
+      wait_relock(now_us(), 1200.0, took);
+    end
+
+    // restart with the lanes still locked, then a full realignment
+    // four header errors unlock the lanes at the first marker and a lane
+    // mismatch unlocks them a cycle before its restart, so neither leaves
+    // state 7 for 1 and the link soft reset is pulsed at the receiver instead.
+    // The pulse moves by one core cycle from round to round, so two rounds
+    // read every offset.
+    for (int round = 0; round < rounds && !status_covered(4); round++) begin
+      compare_status_quiet("with the lanes locked");
+      status_window_start();
+      repeat (4 + round % 2) @(negedge dut.u_link_rx.clk_core);
+      status_restart_request = 1;
+      wait_state_change(7, 1, 5.0, cycle);
+      status_window_end(16);
+      check_status_window(4, cycle);
       if (cycle < 0) return;
       wait_relock(now_us(), 1200.0, took);
     end
