@@ -151,7 +151,9 @@ Code  State                     Left when
 
 Clock loss and a core reset take every state to 0. A link soft reset takes
 states 2 to 7 to 1, and so do four consecutive header errors on one lane group
-and a lane mismatch in state 7. Codes 8 to 15 are not used.
+and a lane mismatch in state 7. The mismatch unlocks the lanes a core cycle
+before the restart, so the state passes through 6 for that cycle. Codes 8 to
+15 are not used.
 
 LINK_STATUS bits 0 to 2 follow from the state of the same read. Bit 0 (pairs
 aligned) is set in states 6 and 7, bit 1 (lanes locked) in state 7 and bit 2
@@ -435,7 +437,8 @@ Cause  Asserted when
 1      a link soft reset takes states 2 to 7 to 1
 2      four consecutive header errors take state 6 or 7 to 1
 3      a loss marker is read while the lanes are locked (7 to 6)
-4      the lane alignment monitor finds a mismatch (7 to 1)
+4      the lane alignment monitor finds a mismatch (7 to 1, through 6 for
+       one core cycle)
 5      the core reset ends, because the receiver starts again from state 0
 =====  ======================================================================
 
