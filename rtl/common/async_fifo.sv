@@ -137,14 +137,14 @@ module async_fifo #(
   // so the flag feeds the enable with no compare or increment in between
   logic [PW-1:0] wr_bin, wr_gray, wr_bin_ahead, wr_gray_ahead, rd_gray_at_wr;
   logic [PW-1:0] rd_bin, rd_gray, rd_bin_ahead, rd_gray_ahead, wr_gray_at_rd;
-  logic [PW-1:0] rd_gray_far, rd_bin_at_wr, wr_bin_at_rd;
+  logic [PW-1:0] rd_bin_far, rd_bin_at_wr, wr_bin_at_rd;
 
   // write side
   logic full_reg, push;
 
   sync_bits #(.WIDTH(PW)) u_rd_ptr_sync (.clk(wr_clk), .rst(wr_stop), .d(rd_gray), .q(rd_gray_at_wr));
 
-  assign rd_gray_far = {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
+  assign rd_bin_far  = {~rd_bin_at_wr[PW-1], rd_bin_at_wr[PW-2:0]};
   assign wr_full     = full_reg | ~wr_go;
   assign push        = wr_en & ~wr_full;
   assign wr_level    = wr_bin - rd_bin_at_wr;
@@ -152,7 +152,9 @@ module async_fifo #(
   // the levels take the far pointer in binary a cycle after its synchronizer,
   // so the Gray decode and the subtraction are two short paths. A level is
   // therefore a cycle old in the far pointer, which errs towards full on the
-  // write side and towards empty on the read side.
+  // write side and towards empty on the read side. The full flag takes the
+  // same copy, because the placer can put the synchronizer's last stage far
+  // from the write side, and then agrees with the write level.
   always_ff @(posedge wr_clk or posedge wr_stop) begin
     if (wr_stop) rd_bin_at_wr <= '0;
     else         rd_bin_at_wr <= to_bin(rd_gray_at_wr);
@@ -170,7 +172,7 @@ module async_fifo #(
         wr_bin_ahead  <= wr_bin_ahead + 1'b1;
         wr_gray_ahead <= to_gray(wr_bin_ahead + 1'b1);
       end
-      full_reg <= push ? (wr_gray_ahead == rd_gray_far) : (wr_gray == rd_gray_far);
+      full_reg <= push ? (wr_bin_ahead == rd_bin_far) : (wr_bin == rd_bin_far);
     end
   end
 
