@@ -4,13 +4,15 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it. Rows R1 to R10 are the findings of the review of the architecture, and
-rows S1 to S6 the cases of a second reading of the plan. Rows P1 to P12 are
+rows S1 to S6 the cases of a second reading of the plan. Rows P1 to P14 are
 faults that the place-and-route runs and the routed budgets of the complete
 image showed, and rows T1 to T3 gaps in the tests that planted faults of the
 fault table showed, each of which passed every check before. Rows L1 to L5
 are the findings of the review of the later change, the CRC-set trigger and
 the slot-count audit, and rows M1 and M2 those of the review of the reset
-crossings of release 1.1, build 2. The interface manual
+crossings of release 1.1, build 2. Rows N1 to N4 are the status registers
+whose fields were taken in different cycles, found by tracing every status
+register of build 2 field by field (run 2026-12-25-status-registers). The interface manual
 gives the rules and derivations behind each fix. A tb test belongs to the
 top-level testbench and is run from its CI or release list, a unit testbench
 is run by the unit runner, and their results are kept with the run records.
@@ -221,6 +223,23 @@ P12   The host bridge was placed at the   medium    The USB side of the bridge a
       USB pins in bank 4, and the region            a rectangle beside bank 4; its    the release run
       sets that held it with the SDRAM              FIFOs and crossings are left to
       side cost clk_sdram.                          the placer.
+P13   The logger's write urgency flag, a  medium    The logger's and the capture      release run of 8a0823d, run
+      register of the raw logger, fed               writer's urgency flags are        2026-12-25-build3-probes,
+      seven LUT levels of the SDRAM                 registered at the controller, so  capture_2gbps full form
+      controller's write pick: clk_sdram            urgency acts one sdram cycle
+      120.79 MHz on seed 2 of the first             later.
+      netlist of build 3, with the flag
+      placed 51 rows from the command
+      logic.
+P14   A FIFO's full flag compared the     medium    The full flag compares with the   release run of 8a0823d, run
+      write pointer with the read                   registered binary copy of the     2026-12-25-build3-probes, make
+      pointer's synchronizer output,                read pointer that the write       common-test
+      whose last stage is fed only                  level uses, so it agrees with
+      through its bypass input: clk_link            the level and frees a full FIFO
+      114.18 MHz on seed 2 of the second            one write cycle later.
+      netlist of build 3, with lane 0's
+      stage 110 columns from the write
+      side.
 T1    A changed alignment, HPD or         medium    A monitor in every RTL test       planted fault F010;
       irq_count field that waits for the            fails a changed header field      tb monitor in every test,
       idle status frame, up to 20 µs,               that is still waiting once the    first failing in
@@ -285,6 +304,27 @@ M2    A PLL C lock dropout between two    low       The manual gives a usb reset
       just over 1 cycle, not the 2                  handshake figure still holds.     the same runs
       cycles that the manual states as
       the shortest.
+N1    LINK_STATUS took bits 1 and 2 a     medium    Bits 1 and 2 are decoded from     tb test link_status_offsets
+      core cycle ahead of the state and             the registered state, beside      (five events, offsets -4 to
+      bit 0, so a read at a lock gave               which the aligned flag is         +4)
+      0x67, and others 0x75, 0x73 and               registered.
+      0x04. A registered copy of the
+      lane lock would read 0x16 at a
+      link soft reset, since the lock
+      falls a cycle after the restart.
+N2    DEMUX_STATUS showed the new epoch   medium    The lock, the ACT flag and the    demux unit testbench,
+      with bit 8 still set at a table               epoch are registered beside the   DEMUX_STATUS read back to back
+      switch, and for one cycle neither             table compare, and bit 1 holds
+      the switch armed nor made.                    through the switch cycle.
+N3    UP_STATUS bit 0 read 0 for one      low       Bit 0 includes the cycle in       engine unit testbench, test
+      cycle between the end of the copy             which UP_REQ_MSG_RDY is set.      up_status
+      into the up box and
+      UP_REQ_MSG_RDY.
+N4    RESET_STATUS took the link and      low       Bit 0 is the link bit or the      register bus unit testbench
+      core bits through synchronizer                core bit.
+      bits of their own, so one read
+      could show the core in reset and
+      the link not.
 ====  ==================================  ========  ================================  ==============================
 
 Model-derived tests
