@@ -353,9 +353,9 @@ once the image has loaded.
 
 The LFE5U-85F has 13,294 configuration frames of 1,136 bits (Bitstream format,
 Device-Specific Information), 1,887,748 bytes before block RAM contents and
-compression. The compressed flash image of seed 1 of 2fde428 (release 1.1,
-build 2) is 1,560,376 bytes, so at four bits per 38.8 MHz clock it loads in
-80.4 ms, and in 100.5 ms if the oscillator runs 20 % slow. The VERSION
+compression. The compressed flash image of seed 1 of 8a0823d (release 1.1,
+build 3) is 1,565,500 bytes, so at four bits per 38.8 MHz clock it loads in
+80.7 ms, and in 100.9 ms if the oscillator runs 20 % slow. The VERSION
 register and USERCODE tell the release and the commit of a running image
 (see the interface manual, Image version).
 
@@ -469,7 +469,9 @@ on seed 1 (runs/2026-12-24-host-region). The release run checks the region
 on every seed. On seed 1 of 13f550e the legaliser put one LUT of the command
 decoder at X86/Y69, 10 tiles outside, between the dump FIFO's block RAM and
 its load in the rectangle, and that check failed (runs/2026-12-25-region-probe).
-On seeds 1 to 8 of 2fde428 no cell was more than 3 tiles outside.
+On seeds 1 to 8 of 2fde428 no cell was more than 3 tiles outside. On seed
+3 of 8a0823d two LUTs that decode the dump FIFO's block RAM words were 5
+tiles outside, and that check failed.
 
 An earlier list, still in ``constraints/regions.txt`` and not used by
 default, held three rectangles: the link receiver with the link soft reset
@@ -655,8 +657,8 @@ the routed delay and the register's setup. The bound is two read periods plus
 the earliest routed arrival of the pointer at the first stage less its hold,
 less 0.2 ns of assumed clock skew on each side, since nextpnr gives the global
 clock network no delay. The LUT RAM rows give the two read periods and the
-longest path of seeds 1 to 4 of 0cbff1d. On seeds 1 to 8 of 2fde428 the
-smallest margin was 14.935 ns (the dump request FIFO on seed 3). The script also checks
+longest path of seeds 1 to 4 of 0cbff1d. On seeds 1 to 8 of 8a0823d the
+smallest margin was 14.935 ns (the logger configuration FIFO on seed 2). The script also checks
 each RAM's write address, data and enable against the write period, and it
 fails on a FIFO whose RAM, pointer synchronizer or read register has no routed
 path.
@@ -730,7 +732,7 @@ The placer puts the first register beside its gearing cell, where 0.7 to
 therefore passes two kept LUT4 buffers (``g_hold`` in ``link_pair``) on its
 way to the register, and ``t_route`` is the sum of the three routed wires
 and the two LUTs' own routed delays (at least 0.153 ns each), which left
-0.433 ns of hold margin at least in the release run of 2fde428. A missing
+0.400 ns of hold margin at least in the release run of 8a0823d. A missing
 path, a path with more than one load, a path that does not pass both
 buffers and a negative slack all fail the check.
 
@@ -806,9 +808,9 @@ clock, since nextpnr gives the global clock network no delay.
 =============  ===================================================================  =========
 Path           Formula                                                              Value
 =============  ===================================================================  =========
-bus release    ``R_o = (L_o_min + CL - 1 - k_off)*T + phi + d_ck_min + t_fck_min``  4.989 ns
+bus release    ``R_o = (L_o_min + CL - 1 - k_off)*T + phi + d_ck_min + t_fck_min``  5.104 ns
                ``+ t_LZ - s_oe_max - d_drv_max - d_oe_max``
-bus take-over  ``R_t = (k_on - L_o_max - CL - 1)*T - phi - d_ck_max - t_fck_max``   6.783 ns
+bus take-over  ``R_t = (k_on - L_o_max - CL - 1)*T - phi - d_ck_max - t_fck_max``   7.004 ns
                ``- t_HZ + s_oe_min + d_drv_min + d_oe_min``
 =============  ===================================================================  =========
 
@@ -819,7 +821,7 @@ drive register on 8 cycles after READ, the image of 0cbff1d failed it by
 low one cycle longer, from a tail register behind the read tokens. A write
 still follows a read by at least nine cycles, so its data is driven before
 its command reaches the pins. The values are the worst of seeds 1 to 8 of
-the release run of 2fde428, from its routed drive paths.
+the release run of 8a0823d, from its routed drive paths.
 
 After reset the controller calibrates its read latency. It writes 0 and all
 ones, reads them back in the pattern 0 0 0 0 1 0 0 0 0 0 and sets the
@@ -832,7 +834,7 @@ back to the input register) that is longer than the plan's worst figures by
 the latency of the plan (n = 0). For ``x`` from 1.477 to 6.179 ns no edge
 falls inside the data window, and reads fail at every latency. The next band
 (n = 1, from 6.179 to 9.477 ns) can only be used while the bus take-over
-holds, which needs ``x <= R_t`` (6.783 ns) when ``L_o`` is 3 and
+holds, which needs ``x <= R_t`` (7.004 ns) when ``L_o`` is 3 and
 ``x <= R_t + 2*T`` when ``L_o`` is 1, and the latency range allows n up to
 14. A longer clock-tree delay than assumed (nextpnr gives the global clock
 network none) therefore has 1.477 ns of room, not a whole cycle.
@@ -896,13 +898,13 @@ other outputs (assumed).
 =============  =====================================================================  =========
 Path           Formula                                                                Value
 =============  =====================================================================  =========
-bus release    ``U_r = (1 - n_rel)*T + t_CO_min - t_ck_max - s_oe_max - d_drv_max``   7.987 ns
+bus release    ``U_r = (1 - n_rel)*T + t_CO_min - t_ck_max - s_oe_max - d_drv_max``   7.420 ns
                ``- d_oe_max``
-bus take-over  ``U_t = (n_take - 1)*T + t_ck_min + s_oe_min + d_drv_min + d_oe_min``  15.012 ns
+bus take-over  ``U_t = (n_take - 1)*T + t_ck_min + s_oe_min + d_drv_min + d_oe_min``  15.014 ns
                ``- t_CO_max``
 =============  =====================================================================  =========
 
-The values are the worst of seeds 1 to 8 of the release run of 2fde428. A
+The values are the worst of seeds 1 to 8 of the release run of 8a0823d. A
 bridge that enabled its drivers as soon as OE# fell, without waiting for an
 edge, would overlap the image's drivers by up to 1.726 ns on the seeds of
 0cbff1d.

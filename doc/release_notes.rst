@@ -2,6 +2,94 @@
 Release notes
 =============
 
+Release 1.1, build 3
+====================
+
+Build 3 of release 1.1 corrects status registers of build 2 whose fields
+were taken in different cycles, on the same pins, clocks and I/O cells. It
+adds no function. It is built from commit 8a0823d.
+
+Identification
+--------------
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+VERSION register    ``0x01010003`` (release 1.1, build 3)
+USERCODE            ``0x8a0823d4``, the first 32 bits of the commit
+Flash image         ``make flash`` from the release commit, quad SPI at
+                    38.8 MHz, 1,565,500 bytes
+SHA-256             ``b39720d3471eb4abe1f71381c6a394aeeefd821696d567a3fd1f06e66e7ceb47``
+Release run         runs/release-8a0823d
+==================  ==========================================================
+
+Changes from build 2
+--------------------
+
+- LINK_STATUS bits 0 to 2 follow from the state of the same read: bit 1 is
+  set exactly in state 7, bit 0 in states 6 and 7, and bit 2 in every state
+  but 0. Build 2 took bits 1 and 2 a core cycle ahead of the state, so a read
+  at a change could give, for example, state 6 with the lanes locked.
+- Every field of DEMUX_STATUS is taken in one core cycle, two after the lane
+  lock and one after the table switch, and bit 1 stays set until the epoch
+  advances. UP_STATUS bit 0 stays set from the post until the source clears
+  UP_REQ_MSG_RDY; build 2 cleared it for one cycle. RESET_STATUS shows the
+  link in reset whenever it shows the core in reset. LOG_STATUS bit 4 is
+  clear from the arm on, and the firmware sets HPD and the topology flag of
+  CPU_FIRMWARE in one store.
+- The SDRAM controller registers the logger's and the capture writer's
+  urgency flags, so urgency acts one sdram cycle later, and an asynchronous
+  FIFO's full flag uses the registered copy of the read pointer that its
+  write level uses, so a full FIFO takes a word one write cycle later. Both
+  close placements of build 3 that missed clk_sdram and clk_link.
+- The interface manual states which words of the statistics copy are read
+  live, that STREAM_STATUS shows the active table with the frame flag of the
+  engine's pipeline, and that a lane mismatch passes through state 6 for one
+  core cycle.
+
+Results
+-------
+
+=====================================  ==========================================  ==========================
+Requirement                            Result                                      Run
+=====================================  ==========================================  ==========================
+every field of a status register       ``link_status_offsets`` at every core       release run of 8a0823d
+read from one cycle                    cycle offset from -4 to +4 of five
+                                       events, and unit testbench checks of
+                                       DEMUX_STATUS, UP_STATUS and RESET_STATUS,
+                                       each failing on build 2
+every clock met with hold on seeds 1   lowest clk_core 92.09, clk_link 130.72,     release run of 8a0823d
+to 8                                   clk_sdram 126.31, clk_cpu 74.42 and
+                                       clk_usb 95.20 MHz, setup slack 0.083 ns
+                                       and hold 0.317 ns at least
+every test of release 1.1              full list 94 of 94, self-test list 64 of    release run of 8a0823d
+                                       64
+90 % line coverage in every unit       every unit 92.5 % or more, 94.8 % over      release run of 8a0823d
+                                       the RTL
+gate-level smoke test and four-state   smoke 3 of 3 on the netlist, four-state     release run of 8a0823d
+run                                    run 111,446 checks with no unknown output
+release checks                         87 of 88; the region check of seed 3        release run of 8a0823d
+                                       failed
+=====================================  ==========================================  ==========================
+
+Known issues
+------------
+
+The README lists every known issue with its reason. These are new in build 3:
+
+- The region check failed on seed 3: two LUTs named after a net of the
+  command decoder, which decode words of the dump FIFO's block RAM, lie 5
+  tiles outside the host bridge's region against a tolerance of 4.
+- Two paths have under 0.3 ns of setup slack, the raw logger buffer's read
+  level on seed 5 (0.083 ns) and a capture port's level into the packer on
+  seed 1 (0.252 ns).
+- STREAM_STATUS shows the active table with the frame flag of the engine's
+  pipeline, and MSG_STATUS bit 3 clears two core cycles after bit 1, as the
+  interface manual states.
+- The LOG_STATUS mask and the firmware's single status store have no test
+  that fails on build 2.
+
+
 Release 1.1, build 2
 ====================
 

@@ -74,4 +74,7 @@ and with an unregistered compare put back.
 The LOG_STATUS mask and the firmware's single store have no test that fails
 before the mend. The forced-port reads rely on Verilator 5.046's force timing,
 which was checked against the slice's inputs in 32,448 reads. Metastability in
-the register bus bench is modelled as whole-cycle skew only.
+the register bus bench is modelled as whole-cycle skew only. In a scratch run
+of `link_events` a lane mismatch advanced LINK_LOSS by one, although the
+state steps down twice a core cycle apart and the manual counts each step
+down; this was not traced.
