@@ -52,7 +52,7 @@ committed pin list and that pins, constraint clocks and PLL settings are
 those of release 1.0, runs every routed-delay check, the coverage report,
 the training progress proof and the fault equivalence proof on small cases
 that must pass and cases that must fail, runs the unit tests of the
-reference model, the crossing modules and the host program, the eight unit
+reference model, the crossing modules and the host program, the nine unit
 testbenches and the top-level testbench's short list, synthesizes and packs
 the whole design with its firmware, checks its clock crossings and per-unit
 table, and applies every planted fault of `faults/table.csv` to a copy that
@@ -79,16 +79,15 @@ riscv64-unknown-elf gcc 14.2 with picolibc 1.8.10 from Debian, and rumur
 
 Release 1.1, build 3 is commit 8a0823d (VERSION 0x01010003). It corrects
 status registers of build 2 (2fde428) whose fields were taken in different
-cycles, on the same pins and clocks, and adds no function. It was
-synthesized, placed and routed again from its RTL; no ECO or patch of an
-earlier layout was used, so none is kept. Its release run
-(runs/release-8a0823d) from a clean checkout met every clock with hold on
-seeds 1 to 8 and passed 87 of its 88 checks in 110 minutes; the region
-check of seed 3 failed (see Open). doc/release_notes.rst gives what each release
-and build does, its figures and its limits, and the run records in `runs/`
-give the evidence of each figure below. The figures of build 2 are in
-runs/release-2fde428, those of build 1 in runs/release-13f550e, and the
-tables of release 1.0 with their evidence in
+cycles, on the same pins and clocks, and adds no function. It was synthesized,
+placed and routed again from its RTL; no ECO or patch of an earlier layout was
+used, so none is kept. Its release run (runs/release-8a0823d) from a clean
+checkout met every clock with hold on seeds 1 to 8 and passed 87 of its 88
+checks in 110 minutes; the region check of seed 3 failed (see Open).
+doc/release_notes.rst gives what each release and build does, its figures and
+its limits, and the run records in `runs/` give the evidence of each figure
+below. The figures of build 2 are in runs/release-2fde428, those of build 1 in
+runs/release-13f550e, and the tables of release 1.0 with their evidence in
 runs/release-6539d7a/met-and-open.md.
 
 ### Met
@@ -116,7 +115,7 @@ runs/release-6539d7a/met-and-open.md.
 | four-state run with no unknown control output | 111,446 checks from 30 to 432 µs, no unknown output; its planted faults each fail it | release run of 8a0823d |
 | a flash image with the release and commit readable | quad SPI at 38.8 MHz, 1,565,500 bytes, USERCODE 0x8a0823d4, SHA-256 `b39720d3471eb4abe1f71381c6a394aeeefd821696d567a3fd1f06e66e7ceb47`; VERSION 0x01010003 (release 1.1, build 3) | release run of 8a0823d |
 | planted faults in every unit | 29 active rows, each caught by the check in `caught_by` (lint 3, pins 1, crossing modules 1, short list 9, unit benches 15); F006, F013 and F015 proved equivalent; the crossing modules' own planted faults 20 of 20, two of them new in the far flush and the synchronizer's reset value | CI (8a0823d) |
-| CI within about 20 minutes | `make test` from a clean clone with an empty HOME: 60 of 60 in 20 min 5 s with the release run beside it (2fde428), and in 9 min 37 s alone (b8c35d0) | CI (2fde428, b8c35d0) |
+| CI within about 20 minutes | `make test` from a clean clone with an empty HOME: 60 of 60 in 11 min 4 s alone (cf3f944), and in 12 min 28 s with four place-and-route runs beside it (8a0823d) | CI (8a0823d, cf3f944) |
 | every port has its pin and I/O standard, and the board's pin list | 98 of 98 port bits, `doc/pinlist.csv` generated from the constraints and checked | CI (8a0823d) |
 | training progress proof, crossing modules, control core, mailbox bounds, DPCD_DATA allocation bursts, RAM collision monitors | as at release 1.0 (runs/release-6539d7a/met-and-open.md); their tests pass in CI and in the full list of 8a0823d | CI and release run of 8a0823d |
 
