@@ -878,8 +878,9 @@
       "link_idle_return": test_link_idle_return();
       "link_events": test_link_events();
       "link_status_offsets": test_link_status_offsets();
+      "link_loss_mismatch_reads": test_link_loss_mismatch_reads();
 `else
-      "link_realign_two_failures", "link_idle_return", "link_events", "link_status_offsets":
+      "link_realign_two_failures", "link_idle_return", "link_events", "link_status_offsets", "link_loss_mismatch_reads":
         error("the receiver's event outputs are not in the image, so the link tests were not built");
 `endif
 `ifdef TB_CONTROL_TESTS

@@ -196,12 +196,13 @@
     if (link_lock_times.size() - locks != 1) error($sformatf("%0d lock events after the mismatch, expected 1", link_lock_times.size() - locks));
   endtask
 
-  // LINK_STATUS at chosen core cycles
+  // reads of the link page at chosen core cycles
   // a host read takes about 0.6 us and cannot be placed at a core cycle, so
   // the test drives the link slice's own request port while the register bus
   // is idle. The slice answers a held request every second core cycle.
   typedef struct {
     longint      cycle;
+    int          address;
     int unsigned word;
   } status_read_t;
 
@@ -218,6 +219,10 @@
   status_read_t  status_reads [$];
   state_change_t state_changes [$];
 
+  // the port steps through these addresses, one for each answer
+  int            status_port_addresses [$] = '{LINK_STATUS};
+  int            status_port_address;
+
   // force, release and every sample happen at the falling edge of the core
   // clock, half a cycle away from the edge at which the slice registers them.
   // A force inside a task kept out of line does not build, so this process
@@ -225,7 +230,7 @@
   // nothing, and core_cycles counts only the cycles of the windows.
   initial begin : link_status_port
     bit forcing, pulsing, bus_busy_seen;
-    int state, last_state;
+    int state, last_state, address_index;
     forever begin
       wait (status_recording || status_port_forced);
       forcing = 0;
@@ -239,7 +244,7 @@
         state = int'(dut.u_link_rx.receiver_state);
         if (status_recording) begin
           // the word was taken at the edge that ended the cycle before
-          if (dut.u_link_rx.reg_ack) status_reads.push_back('{core_cycles - 1, dut.u_link_rx.reg_rdata});
+          if (dut.u_link_rx.reg_ack) status_reads.push_back('{core_cycles - 1, status_port_address, dut.u_link_rx.reg_rdata});
           if (last_state >= 0 && state != last_state) state_changes.push_back('{core_cycles, last_state, state});
           if (forcing && int'(dut.u_regbus.state) != 0 && !bus_busy_seen)
             error("a register bus transfer started while the link slice's port was forced");
@@ -248,11 +253,17 @@
         last_state = state;
 
         if (status_port_forced && !forcing) begin
+          address_index = 0;
+          status_port_address = status_port_addresses[0];
           force dut.u_link_rx.reg_req = 1'b1;
           force dut.u_link_rx.reg_write = 1'b0;
-          force dut.u_link_rx.reg_addr = 16'(LINK_STATUS);
+          force dut.u_link_rx.reg_addr = 16'(status_port_address);
           force dut.u_link_rx.reg_wdata = '0;
           forcing = 1;
+        end else if (status_port_forced && dut.u_link_rx.reg_ack && status_port_addresses.size() > 1) begin
+          address_index = (address_index + 1) % status_port_addresses.size();
+          status_port_address = status_port_addresses[address_index];
+          force dut.u_link_rx.reg_addr = 16'(status_port_address);
         end else if (!status_port_forced && forcing) begin
           release dut.u_link_rx.reg_req;
           release dut.u_link_rx.reg_write;
@@ -277,7 +288,7 @@
 
   task automatic status_window_start();
     /*verilator no_inline_task*/
-    if (expected_tags.size() != 0) error("forced reads of LINK_STATUS started with a host request outstanding");
+    if (expected_tags.size() != 0) error("forced reads of the link page started with a host request outstanding");
     status_reads.delete();
     state_changes.delete();
     @(negedge dut.u_link_rx.clk_core);
@@ -461,6 +472,140 @@
                         status_events[kind]));
     end
   endtask
+
+  // counter reads around a lane mismatch
+  // the counter updates of a mismatch take the slice's counter port for a
+  // few cycles, and a read then waits until the port is free. An offset
+  // counts as met when a read was answered in it or waited through it,
+  // because no counter read can be answered there.
+  int     mismatch_counters [5] = '{LINK_LOSS, LANE_MISMATCH, REALIGN_COUNT, LOSS_MARKERS, HEADER_ERRORS0 + 4};
+  string  mismatch_names [5] = '{"LINK_LOSS", "LANE_MISMATCH", "REALIGN_COUNT", "LOSS_MARKERS", "HEADER_ERRORS1"};
+
+  function automatic string offset_list(input bit flags[9]);
+    string text = "";
+    foreach (flags[i]) if (flags[i]) text = {text, $sformatf(" %0d", i - 4)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic string offsets_missing(input bit answered[9], input bit waited[9]);
+    string text = "";
+    foreach (answered[i]) if (!answered[i] && !waited[i]) text = {text, $sformatf(" %0d", i - 4)};
+    return text;
+  endfunction
+
+  // a held request waits in every cycle that lies at least the shortest
+  // spacing of the window after the previous answer and has no answer
+  task automatic window_offsets(input longint event_cycle, output bit answered[9], output bit waited[9]);
+    /*verilator no_inline_task*/
+    longint offset, previous;
+    int spacing = 0;
+    answered = '{default: 0};
+    waited = '{default: 0};
+    foreach (status_reads[i]) begin
+      offset = status_reads[i].cycle - event_cycle;
+      if (offset >= -4 && offset <= 4) answered[offset + 4] = 1;
+      if (i > 0 && (spacing == 0 || status_reads[i].cycle - status_reads[i - 1].cycle < spacing))
+        spacing = int'(status_reads[i].cycle - status_reads[i - 1].cycle);
+    end
+    if (spacing == 0) return;
+    for (int k = -4; k <= 4; k++) begin
+      previous = -1;
+      foreach (status_reads[i]) if (status_reads[i].cycle < event_cycle + k) previous = status_reads[i].cycle;
+      waited[k + 4] = !answered[k + 4] && previous >= 0 && event_cycle + k - previous >= spacing;
+    end
+  endtask
+
+  task automatic test_link_loss_mismatch_reads();
+    /*verilator no_inline_task*/
+    int rounds = 6, downs, locks, step, to, mismatches = 0, reads = 0, losses = 0, lane_mismatches = 0;
+    int unsigned old_counts[5], new_counts[5], last;
+    longint block, cycle;
+    bit answered[9], waited[9], round_answered[9], round_waited[9];
+    real since, took;
+    string missing;
+    void'($value$plusargs("mismatch_rounds=%d", rounds));
+    bring_up();
+    status_port_addresses = '{LINK_LOSS, LANE_MISMATCH, LINK_LOSS, REALIGN_COUNT, LINK_LOSS, LOSS_MARKERS,
+                              LINK_LOSS, HEADER_ERRORS0 + 4};
+    answered = '{default: 0};
+    waited = '{default: 0};
+
+    // count 140 on lane group 1, with the reads starting one core cycle later
+    // in the block from each round to the next. The mismatch comes 60 to 80
+    // core cycles into the block, where the lane's next MTP header is due, so
+    // the start does not set the read phase at the mismatch and the rounds go
+    // on until every offset is met. The full form runs every round.
+    for (int round = 0; round < rounds; round++) begin
+      foreach (mismatch_counters[c]) read_reg(mismatch_counters[c], old_counts[c]);
+      downs = link_downs.size();
+      locks = link_lock_times.size();
+      block = tb_fe_next_block() + 2;
+      tb_fe_force_count(1, block, 140);
+      since = now_us();
+      while (tb_fe_block_cycle(block) < 0) #(50000);
+      while (fe_now_cycle() < tb_fe_block_cycle(block)) @(negedge dut.u_link_rx.clk_core);
+      repeat (round) @(negedge dut.u_link_rx.clk_core);
+
+      status_window_start();
+      wait_state_change(7, -1, 20.0, cycle);
+      status_window_end(16);
+      if (cycle < 0) begin
+        error($sformatf("mismatch %0d: the receiver state did not leave 7", round));
+        break;
+      end
+      mismatches++;
+      reads += status_reads.size();
+      window_offsets(cycle, round_answered, round_waited);
+      foreach (answered[i]) begin
+        answered[i] |= round_answered[i];
+        waited[i] |= round_waited[i];
+      end
+      to = -1;
+      foreach (state_changes[i]) if (state_changes[i].cycle == cycle) to = state_changes[i].to;
+      if (to != 1) error($sformatf("mismatch %0d: the receiver state went from 7 to %0d, expected 7 to 1", round, to));
+
+      // host reads after the relock
+      wait_relock(since, 1500.0, took);
+      foreach (mismatch_counters[c]) read_reg(mismatch_counters[c], new_counts[c]);
+      losses += new_counts[0] - old_counts[0];
+      lane_mismatches += new_counts[1] - old_counts[1];
+      step = (inject == "flip_expected") ? 2 : 1;
+      if (new_counts[0] - old_counts[0] != step)
+        error($sformatf("mismatch %0d: LINK_LOSS advanced by %0d, expected %0d (counter reads answered at offsets%s)",
+                        round, new_counts[0] - old_counts[0], step, offset_list(round_answered)));
+      if (new_counts[1] - old_counts[1] != 1)
+        error($sformatf("mismatch %0d: LANE_MISMATCH advanced by %0d, expected 1 (counter reads answered at offsets%s)",
+                        round, new_counts[1] - old_counts[1], offset_list(round_answered)));
+      if (new_counts[2] - old_counts[2] != 1)
+        error($sformatf("mismatch %0d: REALIGN_COUNT advanced by %0d, expected 1", round, new_counts[2] - old_counts[2]));
+
+      // forced reads between the host's reads before and after
+      foreach (mismatch_counters[c]) begin
+        last = old_counts[c];
+        foreach (status_reads[i])
+          if (status_reads[i].address == mismatch_counters[c]) begin
+            if (status_reads[i].word < last)
+              error($sformatf("mismatch %0d: %s read %0d at offset %0d, after %0d", round, mismatch_names[c],
+                              status_reads[i].word, status_reads[i].cycle - cycle, last));
+            if (status_reads[i].word > new_counts[c])
+              error($sformatf("mismatch %0d: %s read %0d at offset %0d, over the %0d read after the relock", round,
+                              mismatch_names[c], status_reads[i].word, status_reads[i].cycle - cycle, new_counts[c]));
+            last = status_reads[i].word;
+          end
+      end
+      expect_downs($sformatf("lane mismatch %0d", round), downs, '{4}, '{0});
+      if (link_lock_times.size() - locks != 1)
+        error($sformatf("mismatch %0d: %0d lock events, expected 1", round, link_lock_times.size() - locks));
+      if (!long_run && offsets_missing(answered, waited) == "") break;
+    end
+
+    missing = offsets_missing(answered, waited);
+    $display("link loss around lane mismatches: counter reads answered at offsets%s, waiting at offsets%s, %0d reads, %0d mismatches, LINK_LOSS +%0d, LANE_MISMATCH +%0d",
+             offset_list(answered), offset_list(waited), reads, mismatches, losses, lane_mismatches);
+    if (missing != "")
+      error($sformatf("counter reads never answered or waiting at offsets%s of a lane mismatch after %0d mismatches",
+                      missing, mismatches));
+  endtask
 `else
   task automatic test_link_realign_two_failures();
     /*verilator no_inline_task*/
@@ -478,6 +623,11 @@
   endtask
 
   task automatic test_link_status_offsets();
+    /*verilator no_inline_task*/
+    error("the link tests look into the receiver, so they run on the RTL build only");
+  endtask
+
+  task automatic test_link_loss_mismatch_reads();
     /*verilator no_inline_task*/
     error("the link tests look into the receiver, so they run on the RTL build only");
   endtask
