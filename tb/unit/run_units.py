@@ -31,6 +31,8 @@ UNITS = {
     "host-dump": ("host_dump_tb", ["rtl/host/host_command.sv", "tb/unit/host_dump_tb.sv"], [], False, "PASS host_dump"),
     "regbus": ("regbus_tb", ["rtl/host/regbus.sv"] + rtl("common") + ["tb/unit/regbus_tb.sv"], [], False,
                "PASS regbus_tb"),
+    "link-regs": ("link_regs_tb", ["rtl/link/link_regs.sv", "tb/unit/link_regs_tb.sv"], ["+seed=1"], False,
+                  "PASS link_regs_tb"),
     "cpu-selftest": ("cpu_tb", ["rtl/host/regbus.sv"] + rtl("common", "cpu") + ["tb/unit/cpu_tb.sv"],
                      ["+program=selftest", "+images={firmware}"], False, "cpu_tb: 1 passed, 0 failed"),
     "cpu-firmware": ("cpu_tb", ["rtl/host/regbus.sv"] + rtl("common", "cpu") + ["tb/unit/cpu_tb.sv"],

@@ -52,7 +52,7 @@ committed pin list and that pins, constraint clocks and PLL settings are
 those of release 1.0, runs every routed-delay check, the coverage report,
 the training progress proof and the fault equivalence proof on small cases
 that must pass and cases that must fail, runs the unit tests of the
-reference model, the crossing modules and the host program, the nine unit
+reference model, the crossing modules and the host program, the ten unit
 testbenches and the top-level testbench's short list, synthesizes and packs
 the whole design with its firmware, checks its clock crossings and per-unit
 table, and applies every planted fault of `faults/table.csv` to a copy that
