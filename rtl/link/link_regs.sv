@@ -34,36 +34,47 @@ module link_regs (
   localparam int LOSS_MARKERS  = 8;
   localparam int ENTRIES       = 9;
 
-  // the counters share one distributed RAM and one adder. An event waits as a
-  // pending flag and is picked in one cycle. Its counter is read in the next
+  // the counters share one distributed RAM and one adder. Each entry keeps
+  // the events it still owes in a small count, and the entry picked next
+  // goes round the pending ones. The picked count is read in the next cycle
   // and written back with the sum in the one after, and a bus read takes the
-  // read port between updates.
+  // read port between updates. An update takes 4 cycles at most with a read,
+  // so an entry waits under 50 cycles, also behind the clearing after reset,
+  // and 8 bits hold its events of that time (up to 4 markers a cycle). No
+  // event is lost or merged, whatever the reads.
   (* ram_style = "distributed" *) logic [31:0] counters [16];
 
-  logic [ENTRIES-1:0] pending, pick, lowest, arrived;
-  logic [5:0]         marker_total;
-  logic [3:0]         clear_index;
-  logic               clearing;
-  logic               reading;
-  logic               picked, updating, writing;
-  logic [3:0]         pick_entry, update_entry, write_entry, read_entry, port_address;
-  logic [31:0]        port_data, update_base, update_step;
+  logic [ENTRIES-1:0]      pending, pick, lowest, arrived, after, ahead;
+  logic [ENTRIES-1:0][7:0] owed, amount;
+  logic [7:0]              pick_owed, pick_amount;
+  logic [3:0]              clear_index;
+  logic                    clearing;
+  logic                    reading;
+  logic                    picked, updating, writing;
+  logic [3:0]              pick_entry, update_entry, write_entry, read_entry, port_address;
+  logic [31:0]             port_data, update_base, update_step;
 
   assign clearing = (clear_index != 4'(ENTRIES));
 
   always_comb begin
-    arrived                = '0;
-    arrived[LINK_LOSS]     = link_loss;
-    arrived[REALIGN_COUNT] = alignment;
-    arrived[REALIGN_TIME]  = alignment_done;
-    arrived[LANE_MISMATCH] = lane_mismatch;
-    for (int g = 0; g < 4; g++) arrived[HEADER_ERRORS+g] = header_error[g];
-    arrived[LOSS_MARKERS]  = markers != 3'd0;
+    amount                = '0;
+    amount[LINK_LOSS]     = 8'(link_loss);
+    amount[REALIGN_COUNT] = 8'(alignment);
+    amount[REALIGN_TIME]  = 8'(alignment_done);
+    amount[LANE_MISMATCH] = 8'(lane_mismatch);
+    for (int g = 0; g < 4; g++) amount[HEADER_ERRORS+g] = 8'(header_error[g]);
+    amount[LOSS_MARKERS]  = 8'(markers);
+    for (int e = 0; e < ENTRIES; e++) arrived[e] = amount[e] != 8'd0;
 
-    // the lowest pending entry, unless the port is taken
-    lowest     = pending & (~pending + 1'b1);
+    // the first pending entry after the last one picked, else the first
+    ahead      = pending & after;
+    lowest     = (ahead != '0) ? (ahead & (~ahead + 1'b1)) : (pending & (~pending + 1'b1));
     pick_entry = '0;
-    for (int e = 0; e < ENTRIES; e++) if (lowest[e]) pick_entry = 4'(e);
+    pick_owed  = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (lowest[e]) pick_entry = 4'(e);
+      if (lowest[e]) pick_owed = pick_owed | owed[e];
+    end
     picked     = (pending != '0) && !(clearing || reading || updating || writing);
     pick       = picked ? lowest : '0;
   end
@@ -79,7 +90,9 @@ module link_regs (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pending      <= '0;
-      marker_total <= '0;
+      owed         <= '0;
+      after        <= '0;
+      pick_amount  <= '0;
       clear_index  <= '0;
       updating     <= 1'b0;
       update_entry <= '0;
@@ -89,17 +102,16 @@ module link_regs (
       update_step  <= '0;
     end else begin
       if (clearing) clear_index <= clear_index + 4'd1;
-      pending      <= (pending & ~pick) | arrived;
+      pending <= (pending & ~pick) | arrived;
+      for (int e = 0; e < ENTRIES; e++) owed[e] <= (pick[e] ? 8'd0 : owed[e]) + amount[e];
+      if (picked) after <= ~(lowest | (lowest - 1'b1));
+      pick_amount  <= pick_owed;
       updating     <= picked;
       update_entry <= pick_entry;
       writing      <= updating;
       write_entry  <= update_entry;
       update_base  <= (update_entry == 4'(REALIGN_TIME)) ? alignment_time : port_data;
-      if (update_entry == 4'(REALIGN_TIME))      update_step <= '0;
-      else if (update_entry == 4'(LOSS_MARKERS)) update_step <= 32'(marker_total);
-      else                                       update_step <= 32'd1;
-      if (updating && update_entry == 4'(LOSS_MARKERS)) marker_total <= 6'(markers);
-      else                                              marker_total <= marker_total + 6'(markers);
+      update_step  <= (update_entry == 4'(REALIGN_TIME)) ? 32'd0 : 32'(pick_amount);
     end
   end
 

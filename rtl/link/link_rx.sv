@@ -348,10 +348,12 @@ module link_rx (
       default: train_state = 4'd2;
     endcase
 
-    if (!clock_running)    receiver_state = 4'd0;
-    else if (restarting)   receiver_state = 4'd1;
-    else if (lanes_locked) receiver_state = 4'd7;
-    else                   receiver_state = train_state;
+    // the lane lock falls with the mismatch pulse, a cycle before the
+    // restart, so the pulse itself takes the state to 1
+    if (!clock_running)                  receiver_state = 4'd0;
+    else if (restarting || lane_mismatch) receiver_state = 4'd1;
+    else if (lanes_locked)               receiver_state = 4'd7;
+    else                                 receiver_state = train_state;
   end
 
   // a link loss is every step down from 6 or 7, and 7 to 6
