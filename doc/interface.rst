@@ -151,9 +151,7 @@ Code  State                     Left when
 
 Clock loss and a core reset take every state to 0. A link soft reset takes
 states 2 to 7 to 1, and so do four consecutive header errors on one lane group
-and a lane mismatch in state 7. The mismatch unlocks the lanes a core cycle
-before the restart, so the state passes through 6 for that cycle. Codes 8 to
-15 are not used.
+and a lane mismatch in state 7. Codes 8 to 15 are not used.
 
 LINK_STATUS bits 0 to 2 follow from the state of the same read. Bit 0 (pairs
 aligned) is set in states 6 and 7, bit 1 (lanes locked) in state 7 and bit 2
@@ -391,11 +389,11 @@ Link-down
 
 A link-down period starts at clock loss, a link reset, a restart of alignment,
 a loss marker read while the lanes are locked or a lane mismatch, and ends
-when the lanes lock. LINK_LOSS
-advances whenever the receiver leaves state 6 or 7 for a lower state and when a
-loss marker takes it from 7 to 6. Each step down counts, so four header
-errors while the lanes are locked count twice (7 to 6 at the loss marker, then
-6 to 1 at the realignment). A period that starts while the lanes are locked asserts
+when the lanes lock. LINK_LOSS advances whenever the receiver leaves state 6
+or 7 for a lower state and when a loss marker takes it from 7 to 6. Each step
+down counts, so four header errors while the lanes are locked count twice (7
+to 6 at the loss marker, then 6 to 1 at the realignment). A lane mismatch
+counts once. A period that starts while the lanes are locked asserts
 ``core_loss`` for one core cycle, and no core word is delivered until the
 lanes lock again. The demux then sends link-down to all sixteen stream units,
 which void their open frames (VOIDED, never CRC_ERRORS). A period that starts
@@ -437,8 +435,7 @@ Cause  Asserted when
 1      a link soft reset takes states 2 to 7 to 1
 2      four consecutive header errors take state 6 or 7 to 1
 3      a loss marker is read while the lanes are locked (7 to 6)
-4      the lane alignment monitor finds a mismatch (7 to 1, through 6 for
-       one core cycle)
+4      the lane alignment monitor finds a mismatch (7 to 1)
 5      the core reset ends, because the receiver starts again from state 0
 =====  ======================================================================
 
@@ -3187,7 +3184,9 @@ Address  Name             Type  Contents
                                 pair ``i`` at ``0x0140 + 4i``
 =======  ===============  ====  ===============================================
 
-Every PAIR_TAP register reads 0 while LINK_STATUS bit 0 is clear.
+Every PAIR_TAP register reads 0 while LINK_STATUS bit 0 is clear. The
+counters share one adder, so an event shows in a counter read within 50 core
+cycles. Every event counts exactly once, whatever the reads.
 
 Sideband (core domain)
 ----------------------
