@@ -3155,7 +3155,7 @@ Bits   Field           Meaning
 =====  ==============  ======================================================
 
 The value is the ``VERSION`` parameter of the register bus in the RTL, its
-only source, and reads ``32'h0101_0003`` (release 1.1, build 3). It does not
+only source, and reads ``32'h0101_0004`` (release 1.1, build 4). It does not
 follow the commit, because a constant that changed with every commit would
 change the netlist and its placement each time. The commit of a bitstream is
 carried in its JTAG USERCODE instead (see the board plan, Configuration).

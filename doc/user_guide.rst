@@ -60,7 +60,7 @@ domain is in reset, reads with status 1.
 
    $ host/moreen.py --device fake info
    ID             0x4D535442
-   VERSION        0x01010003  (release 1.1, build 3)
+   VERSION        0x01010004  (release 1.1, build 4)
    CLOCK_STATUS   0xF  (PLL A, PLL B, PLL C, forwarded clock)
    LINK_STATUS    0x77  (state 7; pairs aligned, lanes locked, clock running)
    SDRAM_STATUS   0x00A50001  (initialized, 165 refreshes)
@@ -602,7 +602,7 @@ interface manual, Image version):
 
    $ host/moreen.py --device fake info
    ID             0x4D535442
-   VERSION        0x01010003  (release 1.1, build 3)
+   VERSION        0x01010004  (release 1.1, build 4)
 
 The build number changes only by hand, so two images of one build can come
 from different commits. The commit is in the bitstream's USERCODE, the first

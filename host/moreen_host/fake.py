@@ -40,7 +40,7 @@ class FakeDevice(Transport):
         self.output = bytearray()
         self.sdram = {}
         self.registers = {register.address: 0 for register in REGISTERS.values()}
-        for name, value in [("ID", 0x4D535442), ("VERSION", 0x01010003), ("CLOCK_STATUS", 0xF),
+        for name, value in [("ID", 0x4D535442), ("VERSION", 0x01010004), ("CLOCK_STATUS", 0xF),
                             ("LINK_STATUS", 0x77), ("SB_STATUS", 0xF2), ("SDRAM_STATUS", 0x00A50001),
                             ("LOG_BURST", 1408), ("CPU_CONTROL", 1), ("CPU_STATUS", 1),
                             ("CPU_FIRMWARE", 0x101), ("DEMUX_STATUS", 0x1),

@@ -1,6 +1,6 @@
 module regbus #(
-  // release 1.1, build 3; raised by hand for each image handed out
-  parameter logic [31:0] VERSION = {8'd1, 8'd1, 16'd3}
+  // release 1.1, build 4; raised by hand for each image handed out
+  parameter logic [31:0] VERSION = {8'd1, 8'd1, 16'd4}
 ) (
   input  logic        clk_cpu,
   input  logic        rst_cpu,

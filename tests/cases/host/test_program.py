@@ -44,7 +44,7 @@ class Program(Connected):
     def test_info_decodes_version(self):
         code, text = self.run_line("info")
         self.assertEqual(code, 0)
-        self.assertIn("VERSION        0x01010003  (release 1.1, build 3)", text)
+        self.assertIn("VERSION        0x01010004  (release 1.1, build 4)", text)
         self.fake.registers[registers.address("VERSION")] = 0x03140123
         self.assertIn("VERSION        0x03140123  (release 3.20, build 291)", self.run_line("info")[1])
 
