@@ -19,10 +19,18 @@ module link_regs_tb;
   localparam int READ_LIMIT  = 64;
   localparam int QUIET       = 96;
 
+  // an event shows in a read requested this many cycles later
+  localparam int SHOW_CYCLES = 50;
+  localparam int HISTORY     = 128;
+
   // dense streams
   localparam int BURST_LONGEST = 4;
   localparam int GAP_SHORTEST  = 48;
   localparam int GAP_LONGEST   = 208;
+
+  localparam int REALISTIC = 0;
+  localparam int DENSE     = 1;
+  localparam int SATURATED = 2;
 
   int failures = 0;
   int checks = 0;
@@ -106,6 +114,8 @@ module link_regs_tb;
   longint      read_cycle;
   logic [31:0] read_value;
   int          reads = 0;
+  longint      history [HISTORY][ENTRIES];
+  longint      reset_cycle = 0;
 
   function automatic void clear_model();
     for (int e = 0; e < ENTRIES; e++) begin
@@ -117,21 +127,24 @@ module link_regs_tb;
   endfunction
 
   function automatic void take_answer();
-    longint shown;
+    longint shown, floor;
+    floor = (read_cycle - SHOW_CYCLES > reset_cycle) ? history[(read_cycle - SHOW_CYCLES) % HISTORY][read_entry] : 0;
     check(outstanding, $sformatf("answer without a request at cycle %0d in %s", cycle, context_text));
     check(!reg_err, $sformatf("%s read at cycle %0d answered with an error in %s", name(read_entry), cycle,
                               context_text));
     if (read_entry == REALIGN_TIME) begin
       shown = -1;
       for (int j = int'(expected[REALIGN_TIME]); j >= 0 && shown < 0; j--) if (loads[j] == reg_rdata) shown = j;
-      check(shown >= highest_read[REALIGN_TIME],
-            $sformatf("REALIGN_TIME read %08h at cycle %0d in %s: last load %08h, earlier read %08h", reg_rdata,
-                      cycle, context_text, loads[expected[REALIGN_TIME]], loads[highest_read[REALIGN_TIME]]));
+      check(shown >= highest_read[REALIGN_TIME] && shown >= floor,
+            $sformatf("REALIGN_TIME read %08h at cycle %0d in %s: last load %08h, earlier read %08h, load %0d cycles before the request %08h",
+                      reg_rdata, cycle, context_text, loads[expected[REALIGN_TIME]],
+                      loads[highest_read[REALIGN_TIME]], SHOW_CYCLES, loads[floor]));
     end else begin
       shown = longint'(reg_rdata);
-      check(shown <= expected[read_entry] && shown >= highest_read[read_entry],
-            $sformatf("%s read %0d at cycle %0d in %s: model %0d, earlier read %0d", name(read_entry), shown,
-                      cycle, context_text, expected[read_entry], highest_read[read_entry]));
+      check(shown <= expected[read_entry] && shown >= highest_read[read_entry] && shown >= floor,
+            $sformatf("%s read %0d at cycle %0d in %s: model %0d, earlier read %0d, model %0d cycles before the request %0d",
+                      name(read_entry), shown, cycle, context_text, expected[read_entry], highest_read[read_entry],
+                      SHOW_CYCLES, floor));
       if (shown > expected[read_entry]) shown = -1;
     end
     if (shown > highest_read[read_entry]) highest_read[read_entry] = shown;
@@ -144,6 +157,7 @@ module link_regs_tb;
     cycle <= cycle + 1;
     if (rst) begin
       clear_model();
+      reset_cycle = cycle;
     end else begin
       if (reg_ack) take_answer();
       else if (outstanding && cycle - read_cycle > READ_LIMIT) begin
@@ -160,6 +174,7 @@ module link_regs_tb;
           expected[e] += (e == LOSS_MARKERS) ? longint'(marker_count) : 1;
         end
       end
+      for (int e = 0; e < ENTRIES; e++) history[cycle % HISTORY][e] = expected[e];
     end
   end
 
@@ -277,7 +292,9 @@ module link_regs_tb;
   // random streams
   // realistic rates are one event in some hundred cycles per counter, with a
   // lane mismatch followed by its two steps down. Dense streams give each
-  // counter bursts of events in consecutive cycles and then a gap.
+  // counter bursts of events in consecutive cycles and then a gap. Saturated
+  // streams raise every event in every cycle, with 4 markers, which is the
+  // most that an entry can owe.
   int  burst_left [ENTRIES];
   int  gap_left [ENTRIES];
   bit  streams_done;
@@ -309,7 +326,7 @@ module link_regs_tb;
     end
   endfunction
 
-  task automatic stream_events(input bit dense, input int cycles);
+  task automatic stream_events(input int rate, input int cycles);
     int follow = 0;
     for (int e = 0; e < ENTRIES; e++) begin
       burst_left[e] = 0;
@@ -317,8 +334,12 @@ module link_regs_tb;
     end
     for (int k = 0; k < cycles; k++) begin
       fire = '0;
-      if (dense) dense_cycle();
-      else       realistic_cycle(follow);
+      if (rate == REALISTIC) realistic_cycle(follow);
+      if (rate == DENSE)     dense_cycle();
+      if (rate == SATURATED) begin
+        for (int e = 0; e < ENTRIES; e++) pulse(e);
+        marker_count = 3'd4;
+      end
       @(negedge clk);
     end
     fire = '0;
@@ -346,14 +367,20 @@ module link_regs_tb;
     end
   endtask
 
-  task automatic random_phase(input string label, input bit dense, input int cycles, input int reset_after);
+  localparam string STREAM_NAME [4] = '{"realistic streams", "dense streams", "dense streams with a reset",
+                                         "saturated streams"};
+  localparam int STREAM_RATE [4]     = '{REALISTIC, DENSE, DENSE, SATURATED};
+  localparam int STREAM_CYCLES [4]   = '{6000, 6000, 6000, 600};
+  localparam int STREAM_RESET [4]    = '{-1, -1, 3000, 300};
+
+  task automatic random_phase(input string label, input int rate, input int cycles, input int reset_after);
     context_text = label;
     lines_shown  = 0;
     reset_block();
     streams_done = 1'b0;
     reset_at     = reset_after < 0 ? -1 : int'(cycle) + reset_after;
     fork
-      stream_events(dense, cycles);
+      stream_events(rate, cycles);
       stream_reads();
     join
     check(reset_at < 0, $sformatf("%s: the reset was not applied", label));
@@ -375,15 +402,11 @@ module link_regs_tb;
     $display("link_regs_tb: directed lane mismatch then LINK_LOSS twice, %0d of %0d runs wrong, LINK_LOSS%s",
              mismatch_wrong, 2 * OFFSET_LAST + 1, mismatch_counts);
 
-    earlier_failures = failures;
-    random_phase("realistic streams", 1'b0, 6000, -1);
-    $display("link_regs_tb: realistic streams, %0d failed checks", failures - earlier_failures);
-    earlier_failures = failures;
-    random_phase("dense streams", 1'b1, 6000, -1);
-    $display("link_regs_tb: dense streams, %0d failed checks", failures - earlier_failures);
-    earlier_failures = failures;
-    random_phase("dense streams with a reset", 1'b1, 6000, 3000);
-    $display("link_regs_tb: dense streams with a reset, %0d failed checks", failures - earlier_failures);
+    for (int stream = 0; stream < 4; stream++) begin
+      earlier_failures = failures;
+      random_phase(STREAM_NAME[stream], STREAM_RATE[stream], STREAM_CYCLES[stream], STREAM_RESET[stream]);
+      $display("link_regs_tb: %s, %0d failed checks", STREAM_NAME[stream], failures - earlier_failures);
+    end
 
     $display("link_regs_tb: seed %0d, %0d reads, %0d checks, %0d failures", seed, reads, checks, failures);
     if (failures == 0) $display("PASS link_regs_tb");
