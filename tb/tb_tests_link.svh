@@ -593,7 +593,8 @@
             last = status_reads[i].word;
           end
       end
-      expect_downs($sformatf("lane mismatch %0d", round), downs, '{4}, '{0});
+      if (link_downs.size() - downs != 1 || link_downs[downs].cause != 4 || link_downs[downs].group != 0)
+        error($sformatf("mismatch %0d: link-down events%s, expected one with cause 4", round, link_down_list(downs)));
       if (link_lock_times.size() - locks != 1)
         error($sformatf("mismatch %0d: %0d lock events, expected 1", round, link_lock_times.size() - locks));
       if (!long_run && offsets_missing(answered, waited) == "") break;
