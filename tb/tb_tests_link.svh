@@ -442,9 +442,9 @@
     end
 
     // restart with the lanes still locked, then a full realignment
-    // four header errors unlock the lanes at the first marker and a lane
-    // mismatch unlocks them a cycle before its restart, so neither leaves
-    // state 7 for 1 and the link soft reset is pulsed at the receiver instead.
+    // four header errors unlock the lanes at the first marker (7 to 6), and a
+    // lane mismatch falls where the lane's next MTP header is due, a cycle the
+    // test does not choose, so the link soft reset is pulsed at the receiver.
     // The pulse moves by one core cycle from round to round, so two rounds
     // read every offset.
     for (int round = 0; round < rounds && !status_covered(4); round++) begin

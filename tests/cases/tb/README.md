@@ -25,7 +25,7 @@ A probe on the transport inputs of all sixteen stream units checks every core wo
 | `capture_2gbps` | Units 0 to 4 deliver 2.005 Gb/s of 9-bit symbols into a one-shot capture while the host reads the committed words at 30 MB/s on average. The records must match a packing of the model's stream symbols bit for bit, with no record dropped. The SDRAM must be busy in at most 70 % of its cycles, counted at the parts' pins from the first capture write to the last. A busy cycle carries a command, lies in its tRCD, tRP, tRFC or burst, or carries read data. The short form fills 24,576 words and the full form 13,107,200 words (50 MB, about 206 ms). |
 | `capture_controls` | The capture's controls with no stream running. A one-shot armed on each event source (FS, CRC error, link-down, ACT) must show armed and end done on a stop, with no trigger, record or dropped symbol. A ring must end done on a stop, and on a forced trigger with CAP_POST 0 must show triggered with CAP_TRIGGER_POINTER at CAP_START. An sdram reset must end an armed one-shot as done, and an arm with a forced trigger must run again once SDRAM is initialized. A read of 0x0734, the first address after CAP_TRIGGER_UNITS, must answer status 1. |
 | `link_realign_two_failures`, `link_idle_return` | Tests of the link receiver's retries and of idle blocks, hooked in when the receiver has its event outputs. |
-| `link_status_offsets` | LINK_STATUS is read around five events: the lock when the source returns from idle blocks, the unlock at the loss marker of idle blocks, a stop of the forwarded clock, its return and a restart with the lanes locked (7 to 1). In every read bit 1 must be set exactly when bits 7:4 are 7, bit 0 when they are 6 or 7, and bit 2 clear when they are 0. A host read cannot be placed at a core cycle, so the testbench forces the link slice's own request port while the register bus is idle, which gives a read every second core cycle. The restart is a one-cycle force of the receiver's link soft reset input, because four header errors unlock the lanes at the first one's loss marker (7 to 6) and a lane mismatch unlocks them a core cycle before its restart. The lane lock falls a cycle after that restart, so a flag registered from the lane lock would read 0x16. A read is timed by the core cycle in which the slice takes its word and an event by the cycle in which the receiver state changes. Each event is repeated, at most 12 times (`+status_rounds=`), until every offset from -4 to +4 cycles has been read, and the restart moves by one core cycle from each round to the next. Before each event the port's word must equal a host read. |
+| `link_status_offsets` | LINK_STATUS is read around five events: the lock when the source returns from idle blocks, the unlock at the loss marker of idle blocks, a stop of the forwarded clock, its return and a restart with the lanes locked (7 to 1). In every read bit 1 must be set exactly when bits 7:4 are 7, bit 0 when they are 6 or 7, and bit 2 clear when they are 0. A host read cannot be placed at a core cycle, so the testbench forces the link slice's own request port while the register bus is idle, which gives a read every second core cycle. The restart is a one-cycle force of the receiver's link soft reset input, because four header errors unlock the lanes at the first one's loss marker (7 to 6) and the cycle of a lane mismatch is set by where the lane's next MTP header is due, not by the test. The lane lock falls a cycle after that restart, so a flag registered from the lane lock would read 0x16. A read is timed by the core cycle in which the slice takes its word and an event by the cycle in which the receiver state changes. Each event is repeated, at most 12 times (`+status_rounds=`), until every offset from -4 to +4 cycles has been read, and the restart moves by one core cycle from each round to the next. Before each event the port's word must equal a host read. |
 | `link_loss_mismatch_reads` | Lane mismatches made as in `link_events` (count 140 on lane group 1), with counter reads of the link page around each unlock. Each mismatch must take the receiver state from 7 to 1 directly, give one link-down event of cause 4 and one lock, and advance LINK_LOSS, LANE_MISMATCH and REALIGN_COUNT by exactly 1 between host reads before the mismatch and after the relock. The reads go through the forced request port of `link_status_offsets` and step through LINK_LOSS, LANE_MISMATCH, REALIGN_COUNT, LOSS_MARKERS and HEADER_ERRORS1, one address for each answer. Every forced read of a counter must lie between the host's reads before and after, and never below an earlier read of the same counter. A read is timed as in `link_status_offsets`, and the mismatch by the first core cycle out of state 7. The counter updates of a mismatch take the slice's counter port for a few cycles, in which a read waits, so an offset is met by a read answered in it or waiting through it. The reads start one core cycle later in the block from each round to the next, but the mismatch falls 60 to 80 core cycles into the block, so the read phase at the mismatch is not chosen. Mismatches are repeated, at most 6 times (`+mismatch_rounds=`), until every offset from -4 to +4 has been met. The full form runs all 16 of its rounds. |
 
 The model gives a unit the geometry of each stream that replaces its own at a switch, with checks on and no interval windows. The streams of `full_rate_16` and `full_rate_63` therefore start at once on the source (they have no slots until the first switch), so the units keep their windows, wrong sizes and disabled checks. The other tests program each unit with its streams' own geometry.
