@@ -1787,7 +1787,9 @@ A message is started, or the one of its seqno replaced, only when its SOMT
 chunk is complete, so a dropped chunk starts and replaces nothing. The kind is
 that of event ``0x22``. Only the first bad write of a chunk raises an event.
 A chunk without SOMT and no message in assembly raises its kind 2 event at its
-header, and a bad write later in that chunk raises one more.
+header, and a bad write later in that chunk raises one more. Errors that meet
+are counted and logged one per core cycle, kinds 0, 1 and 4 first, so none is
+lost.
 
 Reply timing
 ------------
@@ -3268,7 +3270,8 @@ Address  Name                  Type  Contents
 0x0604   MSG_DOWN_REQUESTS     R     down requests accepted
 0x0608   MSG_DOWN_REPLIES      R     down replies started
 0x060C   MSG_NAKS              R     NAK replies
-0x0610   MSG_HEADER_ERRORS     R     chunks dropped for their CRC-4
+0x0610   MSG_HEADER_ERRORS     R     chunks dropped for their header (CRC-4,
+                                     LCT 0 or body length 0)
 0x0614   MSG_BODY_ERRORS       R     requests answered with reason 3
 0x0618   MSG_PROTOCOL_ERRORS   R     protocol errors
 0x061C   REPLY_TIME            R     core cycles from the frame completing the

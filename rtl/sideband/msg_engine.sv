@@ -390,14 +390,19 @@ module msg_engine (
 
   assign up_rep_received = up_status[1];
 
-  // protocol errors, one event per cycle, lowest kind first
-  logic [4:0] error_pending, error_new, error_pick;
+  // protocol errors, one event per cycle
+  // the chunk checkers' kinds (0, 1 and 4) go first, because a DPCD_DATA
+  // write between two AUX accesses gives box writes in consecutive cycles and
+  // a second one of a kind still waiting would merge with it. The queue's
+  // kinds (2 and 3) wait at most 3 cycles and come at least 6 apart.
+  logic [4:0] error_pending, error_new, error_chunk, error_pick;
 
-  assign error_new = error_pending |
-                     {down_write_error || up_write_error, room_error, order_error,
-                      (down_chunk_end && !down_chunk_good) || (up_chunk_end && !up_chunk_good),
-                      down_header_error || up_header_error};
-  assign error_pick = error_new & -error_new;
+  assign error_new   = error_pending |
+                       {down_write_error || up_write_error, room_error, order_error,
+                        (down_chunk_end && !down_chunk_good) || (up_chunk_end && !up_chunk_good),
+                        down_header_error || up_header_error};
+  assign error_chunk = error_new & 5'b10011;
+  assign error_pick  = (error_chunk != '0) ? (error_chunk & -error_chunk) : (error_new & -error_new);
 
   // counters and events
   logic [31:0] down_requests, down_replies, naks, header_errors, body_errors, protocol_errors;
