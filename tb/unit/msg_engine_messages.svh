@@ -693,6 +693,100 @@
     check(!seen, "no further reply after the dropped chunks");
   endtask
 
+  // cycles of the chunk end in DOWN_REQ and of a write to UP_REP
+  int     meeting_chunk_last = -1;
+  longint down_chunk_end_cycle = -1;
+  longint up_box_write_cycle = -1;
+
+  always @(posedge clk) if (u_engine.box_write) begin
+    if (u_engine.box_up) up_box_write_cycle <= cycle;
+    else if (int'(u_engine.box_offset) == meeting_chunk_last) down_chunk_end_cycle <= cycle;
+  end
+
+  // An AUX write ends an SOMT chunk that replaces the message of its seqno
+  // (kind 2) and goes a byte past it (kind 4), while a DPCD_DATA write skips
+  // bytes of UP_REP (kind 4). The DPCD_DATA write is placed at every core cycle
+  // from 15 before to 15 after the chunk's last byte and takes the next cycle
+  // free of AUX accesses, so the two kind 4 errors can come one cycle apart.
+  task automatic test_meeting_errors();
+    /*verilator no_inline_task*/
+    route_t route = route_to(1, 0, 0);
+    bytes_t chunk, extended;
+    longint start, requested, answered, chunk_end_after, landing_latency, landed;
+    int header_before, header_after, protocol_before, failed;
+    int kinds [5];
+    int landed_first = 1000, landed_last = -1000, moved = 0, wrong = 0;
+    string wrong_offsets = "";
+    $display("test meeting_errors");
+
+    chunk = chunk_bytes(route, 0, 1, 0, '{8'h24}, 0, 0);
+    extended = chunk;
+    repeat (3) extended.push_back(8'hA5);
+    meeting_chunk_last = chunk.size() - 1;
+
+    // first chunk alone, which starts the message and times the chunk end
+    kinds = events_error;
+    read_counter(16'h0618, protocol_before);
+    @(negedge clk);
+    start = cycle;
+    aux_write(20'h01000, extended);
+    chunk_end_after = down_chunk_end_cycle - start;
+    expect_errors(kinds, protocol_before, '{0, 0, 0, 0, 1}, "SOMT chunk with a byte past it");
+
+    for (int offset = -15; offset <= 15; offset++) begin
+      // UP_REP at a chunk start, timing the register path with no AUX access
+      reg_write32(16'h063C, 32'h01200);
+      @(negedge clk);
+      burst_register_write(16'h0640, 32'h10, requested, answered);
+      landing_latency = up_box_write_cycle - requested;
+      reg_write32(16'h063C, 32'h01205);
+      kinds = events_error;
+      read_counter(16'h0610, header_before);
+      read_counter(16'h0618, protocol_before);
+
+      @(negedge clk);
+      start = cycle;
+      fork
+        aux_write(20'h01000, extended);
+        begin
+          wait_cycle(start + chunk_end_after + offset - landing_latency);
+          burst_register_write(16'h0640, 32'h5A, requested, answered);
+        end
+      join
+      landed = up_box_write_cycle - down_chunk_end_cycle;
+      check(down_chunk_end_cycle - start == chunk_end_after,
+            $sformatf("chunk end %0d cycles after the AUX write started, %0d in the first write", down_chunk_end_cycle - start,
+                      chunk_end_after));
+      check(landed == offset || landed == offset + 1,
+            $sformatf("DPCD_DATA write placed %0d cycles from the chunk end landed at %0d", offset, landed));
+      if (landed == offset + 1) moved++;
+      if (landed < landed_first) landed_first = int'(landed);
+      if (landed > landed_last) landed_last = int'(landed);
+
+      failed = failures;
+      expect_errors(kinds, protocol_before, '{0, 0, 1, 0, 2},
+                    $sformatf("DPCD_DATA write placed %0d and landed %0d cycles from the chunk end", offset, landed));
+      read_counter(16'h0610, header_after);
+      check(header_after == header_before, $sformatf("DPCD_DATA write %0d cycles from the chunk end: MSG_HEADER_ERRORS counted %0d",
+                                                     offset, header_after - header_before));
+      if (failures != failed) begin
+        wrong++;
+        wrong_offsets = {wrong_offsets, $sformatf(" %0d", offset)};
+      end
+    end
+
+    // the last replacing chunk's message completes and is answered
+    kinds = events_error;
+    read_counter(16'h0618, protocol_before);
+    chunk = chunk_bytes(route, 0, 0, 1, '{8'h10}, 0, 0);
+    write_box(20'h01000, chunk, 0, chunk.size());
+    expect_reply(route, model_reply(route, '{8'h24, 8'h10}, 0), "message of the last replacing chunk");
+    expect_errors(kinds, protocol_before, '{0, 0, 0, 0, 0}, "EOMT chunk after the sweep");
+    meeting_chunk_last = -1;
+    $display("meeting_errors: 31 DPCD_DATA writes of UP_REP placed -15 to 15 cycles from the DOWN_REQ chunk end landed %0d to %0d, %0d a cycle late behind an AUX access, %0d counted or logged wrong%s",
+             landed_first, landed_last, moved, wrong, wrong_offsets);
+  endtask
+
   // requests with LCT 12 to 15 down a chain of branches: node 0 port 1, node 1
   // port 2, then port 1 of nodes 4 to 15, so LCT l reaches node l + 1
   function automatic route_t chain_route(input int lct, input int last_port);
@@ -1205,6 +1299,7 @@
     if (only == "" || only == "up") test_up();
     if (only == "" || only == "up_dropped") test_up_dropped();
     if (only == "" || only == "dropped_chunks") test_dropped_chunks();
+    if (only == "" || only == "meeting_errors") test_meeting_errors();
     if (only == "" || only == "deep_routes") test_deep_routes();
     foreach (names[i]) if (only == "" || only == "murphi" || only == names[i]) replay_case(names[i]);
     if (only == "" || only == "up_status") test_up_status();
