@@ -151,9 +151,7 @@ Code  State                     Left when
 
 Clock loss and a core reset take every state to 0. A link soft reset takes
 states 2 to 7 to 1, and so do four consecutive header errors on one lane group
-and a lane mismatch in state 7. The mismatch unlocks the lanes a core cycle
-before the restart, so the state passes through 6 for that cycle. Codes 8 to
-15 are not used.
+and a lane mismatch in state 7. Codes 8 to 15 are not used.
 
 LINK_STATUS bits 0 to 2 follow from the state of the same read. Bit 0 (pairs
 aligned) is set in states 6 and 7, bit 1 (lanes locked) in state 7 and bit 2
@@ -391,11 +389,11 @@ Link-down
 
 A link-down period starts at clock loss, a link reset, a restart of alignment,
 a loss marker read while the lanes are locked or a lane mismatch, and ends
-when the lanes lock. LINK_LOSS
-advances whenever the receiver leaves state 6 or 7 for a lower state and when a
-loss marker takes it from 7 to 6. Each step down counts, so four header
-errors while the lanes are locked count twice (7 to 6 at the loss marker, then
-6 to 1 at the realignment). A period that starts while the lanes are locked asserts
+when the lanes lock. LINK_LOSS advances whenever the receiver leaves state 6
+or 7 for a lower state and when a loss marker takes it from 7 to 6. Each step
+down counts, so four header errors while the lanes are locked count twice (7
+to 6 at the loss marker, then 6 to 1 at the realignment). A lane mismatch
+counts once. A period that starts while the lanes are locked asserts
 ``core_loss`` for one core cycle, and no core word is delivered until the
 lanes lock again. The demux then sends link-down to all sixteen stream units,
 which void their open frames (VOIDED, never CRC_ERRORS). A period that starts
@@ -437,8 +435,7 @@ Cause  Asserted when
 1      a link soft reset takes states 2 to 7 to 1
 2      four consecutive header errors take state 6 or 7 to 1
 3      a loss marker is read while the lanes are locked (7 to 6)
-4      the lane alignment monitor finds a mismatch (7 to 1, through 6 for
-       one core cycle)
+4      the lane alignment monitor finds a mismatch (7 to 1)
 5      the core reset ends, because the receiver starts again from state 0
 =====  ======================================================================
 
@@ -1790,7 +1787,9 @@ A message is started, or the one of its seqno replaced, only when its SOMT
 chunk is complete, so a dropped chunk starts and replaces nothing. The kind is
 that of event ``0x22``. Only the first bad write of a chunk raises an event.
 A chunk without SOMT and no message in assembly raises its kind 2 event at its
-header, and a bad write later in that chunk raises one more.
+header, and a bad write later in that chunk raises one more. Errors that meet
+are counted and logged one per core cycle, kinds 0, 1 and 4 first, so none is
+lost.
 
 Reply timing
 ------------
@@ -3158,7 +3157,7 @@ Bits   Field           Meaning
 =====  ==============  ======================================================
 
 The value is the ``VERSION`` parameter of the register bus in the RTL, its
-only source, and reads ``32'h0101_0003`` (release 1.1, build 3). It does not
+only source, and reads ``32'h0101_0004`` (release 1.1, build 4). It does not
 follow the commit, because a constant that changed with every commit would
 change the netlist and its placement each time. The commit of a bitstream is
 carried in its JTAG USERCODE instead (see the board plan, Configuration).
@@ -3187,7 +3186,9 @@ Address  Name             Type  Contents
                                 pair ``i`` at ``0x0140 + 4i``
 =======  ===============  ====  ===============================================
 
-Every PAIR_TAP register reads 0 while LINK_STATUS bit 0 is clear.
+Every PAIR_TAP register reads 0 while LINK_STATUS bit 0 is clear. The
+counters share one adder, so an event shows in a counter read within 50 core
+cycles. Every event counts exactly once, whatever the reads.
 
 Sideband (core domain)
 ----------------------
@@ -3269,7 +3270,8 @@ Address  Name                  Type  Contents
 0x0604   MSG_DOWN_REQUESTS     R     down requests accepted
 0x0608   MSG_DOWN_REPLIES      R     down replies started
 0x060C   MSG_NAKS              R     NAK replies
-0x0610   MSG_HEADER_ERRORS     R     chunks dropped for their CRC-4
+0x0610   MSG_HEADER_ERRORS     R     chunks dropped for their header (CRC-4,
+                                     LCT 0 or body length 0)
 0x0614   MSG_BODY_ERRORS       R     requests answered with reason 3
 0x0618   MSG_PROTOCOL_ERRORS   R     protocol errors
 0x061C   REPLY_TIME            R     core cycles from the frame completing the
