@@ -126,9 +126,9 @@ runs/release-6539d7a/met-and-open.md.
 | STREAM_STATUS shows the active table with the frame flag of the engine's pipeline | after a table switch, and until the engine's pipeline has passed it, a read gives the unit's new payload ID and slot count with bit 0 of the stream the unit carried before; the manual states it; an engine-side copy of the table taken at the switch word would cost about 200 flip-flops and was not made in this build | runs/2026-12-25-status-registers |
 | MSG_STATUS bit 3 clears two core cycles after bit 1 at the last chunk's clear | both fields are read live from their own units; the combination also occurs between the chunks of a reply, so no read contradicts the manual, but for those two cycles a reader cannot tell the end of a reply from a chunk in preparation | runs/2026-12-25-status-registers |
 | the LOG_STATUS arm mask and the firmware's single status store have no test that fails before the mend | no bus read can reach the arm cycle, and the firmware's two-store state also occurs during a topology reload | runs/2026-12-25-status-registers |
-| `link_status_offsets` reads through a forced register port and covers offsets by chance | the forced reads rely on Verilator 5.046's force timing, checked against the slice's inputs in 32,448 reads; a read lands every second core cycle, so the lock and unlock offsets come from repeated events whose cycle parity is not chosen (at most 12 rounds, then the test fails and names the missing offsets); the link soft reset is forced at the receiver's input, not written through the register bus | runs/2026-12-25-status-registers |
+| `link_status_offsets` and `link_loss_mismatch_reads` read through a forced register port and cover offsets by chance | the forced reads rely on Verilator 5.046's force timing, checked against the slice's inputs in 32,448 reads; a read lands every second core cycle, so the lock and unlock offsets come from repeated events whose cycle parity is not chosen (at most 12 rounds, or 6 lane mismatches in CI and 16 in the full list, then the test fails and names the missing offsets); a lane mismatch lands 60 to 80 core cycles into its block and no earlier sign of it was found to set the read phase; counter reads cannot be answered 2 and 3 cycles after the unlock, where the mismatch's own updates hold the port, so a read waiting there counts; the link soft reset is forced at the receiver's input, not written through the register bus | runs/2026-12-25-status-registers, runs/2026-12-26-event-counts |
 | the unit bench checks of DEMUX_STATUS, UP_STATUS and RESET_STATUS have limits | a DEMUX_STATUS mix that equals the word of a single cycle cannot be seen; UP_STATUS is checked only for a post into a free UP_REQ; RESET_STATUS metastability is modelled as whole-cycle skew of the core and link bits; the control core's bench still ties the link bit to 0 while the core bit follows its reset, and never reads RESET_STATUS | runs/2026-12-25-status-registers |
-| a lane mismatch advanced LINK_LOSS by one in a testbench run | the state steps down twice, 7 to 6 and 6 to 1 a core cycle apart, and the manual says that each step down counts; not traced | runs/2026-12-25-status-registers |
+| the tests of meeting protocol errors and of the link counter block have limits | the engine bench places a DPCD_DATA write that skips bytes of UP_REP at every cycle from -15 to +15 of the end of a DOWN_REQ chunk; kinds 0, 1 and 3 meeting other errors and an AUX write to UP_REP against a DPCD_DATA write to DOWN_REQ are not exercised, and the queue kinds' wait of at most 3 cycles against 6 between two of a kind is argued, not simulated; the link counter bench keeps one read outstanding and never writes | runs/2026-12-26-event-counts |
 | the region check failed on seed 3 | 17 of the 724 cells of the host bridge's region lie outside it on seed 3, two LUT4 of them 5 tiles out against a tolerance of 4 (seeds 5 and 8 have 2 and 7 cells outside by 1 tile, the others none); they are named after a net of the command decoder, so the region's instance list takes them in, but they decode words of the dump-data block RAM, which the region leaves to the placer, and the static placer honours a region only in part; every clock, budget and crossing check of seed 3 passed; assigning region cells by the source file in their attributes instead of their names is the next step, and it moves every seed | release run of 8a0823d |
 | two paths have under 0.3 ns of setup slack | clk_sdram 0.083 ns on seed 5, the raw logger buffer's read level into the logger's level register, the path of build 2's seed 6 (0.267 ns); clk_core 0.252 ns on seed 1, a capture port's level into the packer's fill count after a 3.2 ns route | release run of 8a0823d |
 | a FIFO side takes words for up to 4 of its own cycles after the far domain's reset | the far reset reaches it through a synchronizer and a register, as the interface manual requires, so a write side still takes words that are then dropped and a read side still gives words written before the reset; the manual states both; the requirement that no port accepts a transfer while the logic behind it is in reset holds only from then on | runs/2026-12-25-reset-crossings |
@@ -141,7 +141,7 @@ runs/release-6539d7a/met-and-open.md.
 | the statistics unit synthesized alone grows by 201 LUT4 against the bar of 194 | the bar is met in the image's per-unit table of build 1 (−1), which assigns cells by ABC's net names with a noise of 100 to 190 LUT4 a unit between netlists; storing the constant event code in the queue's payload RAM is the largest saving left | runs/2026-12-24-audit-precheck |
 | unit sizes above the estimates | stream units 29,850, message engine 5,517, link receiver 5,236 and capture 6,965 LUT4 equivalents against 28,800, 2,500, 2,500 and 3,500 at 8a0823d; the reasons are given in runs/release-6539d7a/met-and-open.md | release run of 8a0823d |
 | an engine falls behind when several of its streams meet in one core word with short frames | the 10-symbol-frame case of the stream testbench at 1,500 MTPs is a listed miss; the user guide (Short frames) gives the rule | runs/2026-12-24-short-frames |
-| parts of the audit are checked only in the model's and the unit benches' tests | a change within 3 cycles of a unit's reach, AUDIT_SETTLE 0 and a CLEAR_PAYLOAD_ID_TABLE during a walk are not exercised at the top level; a store write that meets a sweep is reached by no test (at message rates it cannot happen), and a second one during a sweep would replace the first, unchecked; the top-level checker takes the walk's restart cycle from the RTL and checks it only against the 3-cycle windows | runs/2026-12-24-audit-trigger-tests |
+| parts of the audit are checked only in the model's and the unit benches' tests | a change within 3 cycles of a unit's reach, AUDIT_SETTLE 0 and a CLEAR_PAYLOAD_ID_TABLE during a walk are not exercised at the top level; a store write that meets a sweep is reached by no test, and a second one during a sweep would replace the first; from the source it cannot happen, but a host that clears DOWN_REP_MSG_RDY through DPCD_DATA within about 70 core cycles of a CLEAR_PAYLOAD_ID_TABLE and two allocations might reach it (not simulated); the top-level checker takes the walk's restart cycle from the RTL and checks it only against the 3-cycle windows | runs/2026-12-24-audit-trigger-tests, runs/2026-12-26-event-counts |
 | the trigger's arm-window case depends on timing chance | one strobe fell in the arm window in the short form and four in the full form; the capture bench places them exactly | runs/2026-12-24-audit-trigger-tests |
 | the audit and the trigger are not in the gate-level smoke test or the four-state run | both were written before the change and were run unchanged on the new netlist | release run of c077de2 |
 | the hold mask copy beside the demux is 16 flip-flops fed only through their bypass input | registering the change strobe from the mask's next value instead moved 738 LUT4 of naming into the demux in the per-unit table; the static placer can scatter such flip-flops, and each case met is fixed in the RTL as it appears | runs/2026-12-24-audit-precheck |
