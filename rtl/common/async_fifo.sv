@@ -24,13 +24,6 @@ module async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  function automatic logic [PW-1:0] to_bin(input logic [PW-1:0] g);
-    logic [PW-1:0] b;
-    b[PW-1] = g[PW-1];
-    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
-
   // flush handshake
   // Each side holds its reset until it has seen the far side flushed, so the
   // far side sees a reset however short. A side takes the far reset only
@@ -155,9 +148,13 @@ module async_fifo #(
   // write side and towards empty on the read side. The full flag takes the
   // same copy, because the placer can put the synchronizer's last stage far
   // from the write side, and then agrees with the write level.
+  logic [PW-1:0] rd_bin_decoded;
+
+  gray_decode #(.WIDTH(PW)) u_rd_decode (.gray(rd_gray_at_wr), .binary(rd_bin_decoded));
+
   always_ff @(posedge wr_clk or posedge wr_stop) begin
     if (wr_stop) rd_bin_at_wr <= '0;
-    else         rd_bin_at_wr <= to_bin(rd_gray_at_wr);
+    else         rd_bin_at_wr <= rd_bin_decoded;
   end
 
   always_ff @(posedge wr_clk or posedge wr_flush) begin
@@ -205,9 +202,13 @@ module async_fifo #(
   assign rd_addr_next = rd_en ? read_address : rd_bin[DEPTH_LOG2-1:0];
   assign rd_level    = wr_bin_at_rd - rd_bin;
 
+  logic [PW-1:0] wr_bin_decoded;
+
+  gray_decode #(.WIDTH(PW)) u_wr_decode (.gray(wr_gray_at_rd), .binary(wr_bin_decoded));
+
   always_ff @(posedge rd_clk or posedge rd_stop) begin
     if (rd_stop) wr_bin_at_rd <= '0;
-    else         wr_bin_at_rd <= to_bin(wr_gray_at_rd);
+    else         wr_bin_at_rd <= wr_bin_decoded;
   end
 
   always_ff @(posedge rd_clk or posedge rd_flush) begin

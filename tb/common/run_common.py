@@ -8,8 +8,8 @@ import subprocess
 import sys
 import time
 
-RTL = ["sync_bits.sv", "reset_sync.sv", "pulse_sync.sv", "async_fifo.sv", "reg_cdc.sv"]
-SUPPORT = ["tb/common/tb_common_pkg.sv", "tb/common/tb_clock.sv"]
+RTL = ["sync_bits.sv", "reset_sync.sv", "pulse_sync.sv", "async_fifo.sv", "gray_decode.sv", "reg_cdc.sv"]
+SUPPORT = ["tb/common/tb_common_pkg.sv", "tb/common/tb_clock.sv", "sim/ecp5/LUT4.v"]
 
 # bench name: (testbench file, iverilog parameter overrides)
 BENCHES = {
@@ -84,13 +84,13 @@ MUTANTS = [
      [("sync_bits u_rd_ready_sync (", "sync_bits #(.STAGES(8)) u_rd_ready_sync (")],
      ["async_fifo.random.link_core"]),
     ("fifo_full_compare", "async_fifo.sv",
-     [("{~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]}", "{~rd_gray_at_wr[PW-1], rd_gray_at_wr[PW-2:0]}")],
+     [("{~rd_bin_at_wr[PW-1], rd_bin_at_wr[PW-2:0]}", "{rd_bin_at_wr[PW-1], rd_bin_at_wr[PW-2:0]}")],
      ["async_fifo.random.link_core"]),
     ("fifo_read_data_lags", "async_fifo.sv",
      [("rd_data <= mem[rd_addr_next];", "rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];")],
      ["async_fifo.random.link_core"]),
     ("fifo_level_in_gray", "async_fifo.sv",
-     [("assign wr_level    = wr_bin - to_bin(rd_gray_at_wr);", "assign wr_level    = wr_bin - rd_gray_at_wr;")],
+     [("else         rd_bin_at_wr <= rd_bin_decoded;", "else         rd_bin_at_wr <= rd_gray_at_wr;")],
      ["async_fifo.random.link_core"]),
     ("reg_cdc_ignores_rst_t", "reg_cdc.sv",
      [(".d(rst_t),     .q(rst_t_at_m)", ".d(1'b0),      .q(rst_t_at_m)")],

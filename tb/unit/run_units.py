@@ -12,7 +12,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 
 
 def rtl(*folders):
-    return sorted(f for folder in folders for f in glob.glob(os.path.join("rtl", folder, "*.sv")))
+    files = sorted(f for folder in folders for f in glob.glob(os.path.join("rtl", folder, "*.sv")))
+    # the common folder instantiates the device's LUT4
+    return files + (["sim/ecp5/LUT4.v"] if "common" in folders else [])
 
 
 # name: top module, sources, run arguments, whether it links the model library, text of a pass
