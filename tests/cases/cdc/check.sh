@@ -5,7 +5,7 @@ form=${2:-structural}
 plant=${3:-}
 testbench=${4:-}
 out=build/cdc_case/$top$plant
-sources="tests/cases/cdc/staging.sv tests/cases/cdc/resets.sv tests/cases/cdc/eye_ring.sv rtl/common/async_fifo.sv rtl/common/reset_sync.sv rtl/common/sync_bits.sv"
+sources="tests/cases/cdc/staging.sv tests/cases/cdc/resets.sv tests/cases/cdc/eye_ring.sv rtl/common/async_fifo.sv rtl/common/gray_decode.sv rtl/common/reset_sync.sv rtl/common/sync_bits.sv"
 options="--sources $sources --port-clock clk_core=core --port-clock clk_sdram=sdram ${plant:+--parameter PLANT=$plant} \
   ${testbench:+--testbench $testbench}"
 

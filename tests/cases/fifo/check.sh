@@ -2,7 +2,7 @@
 set -e
 name=$1
 out=build/fifo_case/$name
-sources="tests/cases/fifo/fifo_case.sv rtl/common/async_fifo.sv rtl/common/reset_sync.sv rtl/common/sync_bits.sv"
+sources="tests/cases/fifo/fifo_case.sv rtl/common/async_fifo.sv rtl/common/gray_decode.sv rtl/common/reset_sync.sv rtl/common/sync_bits.sv"
 
 mkdir -p $out
 yosys -q -l $out/yosys.log -p "read_slang -F flow/cells.f $sources --top fifo_case; synth_ecp5 -top fifo_case -json $out/netlist.json"
