@@ -240,6 +240,15 @@ P14   A FIFO's full flag compared the     medium    The full flag compares with 
       netlist of build 3, with lane 0's
       stage 110 columns from the write
       side.
+P15   The Gray decode of every FIFO's     medium    The decode is a module of device  release run of 7fd11e5, runs
+      far pointer was mapped as a chain             LUT4 cells, two deep for up to    2026-12-26-build4-probes; make
+      of eight to ten LUTs behind the               16 bits.                          common-test
+      synchronizer, whose last stage is
+      fed only through its bypass input:
+      clk_link 123.05 MHz on seed 2 of
+      the first netlist of build 4, with
+      the raw logger buffer's stage 2.19
+      ns of route from the decode.
 T1    A changed alignment, HPD or         medium    A monitor in every RTL test       planted fault F010;
       irq_count field that waits for the            fails a changed header field      tb monitor in every test,
       idle status frame, up to 20 µs,               that is still waiting once the    first failing in
@@ -325,6 +334,25 @@ N4    RESET_STATUS took the link and      low       Bit 0 is the link bit or the
       bits of their own, so one read
       could show the core in reset and
       the link not.
+N5    A lane mismatch took the receiver   medium    The mismatch pulse itself takes   tb test
+      state from 7 to 6 and then to 1 a             the state to 1, so one mismatch   link_loss_mismatch_reads
+      core cycle later, and LINK_LOSS               is one step down and one count.   (reads at offsets -4 to +4)
+      counted it once or twice, twice
+      when a counter read of the link
+      page was served in the cycle of
+      the first step down.
+N6    The link page's counters kept one   medium    Each counter keeps an 8-bit       link counter unit testbench
+      pending flag each in front of the             count of the events it owes and
+      shared adder, so an event that                the counters take the adder in
+      arrived while its counter still               turn, so one waits under 50
+      waited for the port was lost, and             cycles and none is lost.
+      bus reads made it wait.
+N7    The message engine picked protocol  low       The chunk checkers' kinds (0, 1   engine unit testbench, test
+      errors lowest kind first, so a                and 4) are picked first. They     meeting_errors
+      DPCD_DATA write between two AUX               come at most one a cycle, and
+      accesses could let an order error             the queue's kinds wait at most 3
+      hold back a box write error and               cycles against 6 between two of
+      merge the next one into it.                   a kind.
 ====  ==================================  ========  ================================  ==============================
 
 Model-derived tests
