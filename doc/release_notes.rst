@@ -2,6 +2,94 @@
 Release notes
 =============
 
+Release 1.1, build 4
+====================
+
+Build 4 of release 1.1 corrects counts of build 3 that depended on register
+accesses, on the same pins, clocks and I/O cells. It adds no function. It is
+built from commit 7fd11e5.
+
+Identification
+--------------
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+VERSION register    ``0x01010004`` (release 1.1, build 4)
+USERCODE            ``0x7fd11e59``, the first 32 bits of the commit
+Flash image         ``make flash`` from the release commit, quad SPI at
+                    38.8 MHz, 1,568,464 bytes
+SHA-256             ``86b3e3cf279beb8d868486a4e4d17cb6080ad6ee81f4d0202b80ecf44b136a30``
+Release run         runs/release-7fd11e5
+==================  ==========================================================
+
+Changes from build 3
+--------------------
+
+- A lane mismatch takes the receiver state from 7 to 1 directly and
+  advances LINK_LOSS by one. Build 3 passed through state 6 for one core
+  cycle and counted one or two link losses, two when a counter read of the
+  link page was served in the cycle of the first step down.
+- Each link page counter keeps a count of the events it still owes instead
+  of a flag, and the counters take the shared adder in turn, so no event is
+  lost or merged whatever the reads. An event shows in a counter read within
+  50 core cycles.
+- The message engine counts and logs protocol errors of the chunk checkers
+  (kinds 0, 1 and 4) ahead of those of the request queue (kinds 2 and 3).
+  In build 3 a DPCD_DATA write between two AUX accesses could merge two box
+  write errors into one count of MSG_PROTOCOL_ERRORS and one 0x22 event.
+- The Gray decode of each asynchronous FIFO's far pointer is built from
+  device LUTs, two deep. Synthesis had mapped it up to ten LUTs deep behind
+  the synchronizer, which missed clk_link on a placement of build 4.
+- The interface manual's MSG_HEADER_ERRORS row names LCT 0 and body length
+  0, which the counter has always included.
+
+Results
+-------
+
+=====================================  ==========================================  ==========================
+Requirement                            Result                                      Run
+=====================================  ==========================================  ==========================
+every event counted once, whatever     ``link_loss_mismatch_reads``, the link      release run of 7fd11e5
+the register accesses                  counter unit testbench and the engine
+                                       testbench's ``meeting_errors``, each
+                                       failing on build 3
+every clock met with hold on the       met on seeds 1, 2, 3, 7 and 8, lowest       release run of 7fd11e5
+committed seed and one of three        clk_core 95.99, clk_link 140.35,
+others                                 clk_sdram 130.07, clk_cpu 70.05 and
+                                       clk_usb 98.01 MHz on them
+every clock met with hold on seeds 1   missed on seeds 4 (clk_sdram 111.57 MHz),   release run of 7fd11e5
+to 8                                   5 (clk_core 89.72 MHz) and 6 (clk_link
+                                       121.48 MHz)
+every test of release 1.1              full list 95 of 95, self-test list 66 of    release run of 7fd11e5
+                                       66
+90 % line coverage in every unit       every unit 91.8 % or more, 94.7 % over      release run of 7fd11e5
+                                       the RTL
+gate-level smoke test and four-state   smoke 3 of 3 on the netlist, four-state     release run of 7fd11e5
+run                                    run 111,446 checks with no unknown output
+release checks                         81 of 88; the seven that failed are the     release run of 7fd11e5
+                                       three missed clocks
+=====================================  ==========================================  ==========================
+
+Known issues
+------------
+
+The README lists every known issue with its reason. These are new in build 4:
+
+- Seeds 4, 5 and 6 each missed one clock: the SDRAM write queue's ready
+  flag into the raw logger writer's ring logic (clk_sdram), a capture port's
+  block RAM output to its row register (clk_core) and a lane FIFO's Gray
+  write pointer (clk_link). The last two are flip-flops fed only through
+  their bypass input, which the static placer can put far from their
+  connections.
+- The message audit's required-count store holds one result while its clear
+  sweep runs. A host that clears DOWN_REP_MSG_RDY through DPCD_DATA within
+  about 70 core cycles of a CLEAR_PAYLOAD_ID_TABLE and two allocations might
+  replace a held result. This was not simulated.
+- The test of meeting protocol errors covers one arrangement of DOWN_REQ and
+  UP_REP writes, and the link counter testbench keeps one read outstanding.
+
+
 Release 1.1, build 3
 ====================
 

@@ -54,3 +54,11 @@ they gave no figures. The release run of 7fd11e5 places the same netlist
 that start at a synchronizer output, the empty flag's Gray compare (up to
 seven LUT levels) and the full flag's compare (up to six, from a registered
 pointer), were not changed.
+
+## Planted faults of the crossing modules
+
+`make -f tb/common/common.mk selftest` gave 18 of 20 at 0980b90 before its
+edits were mended: `fifo_full_compare` and `fifo_level_in_gray` no longer
+matched the FIFO's source, which had changed at build 2 and build 3. They
+now remove the full compare's inverted top bit and take the Gray pointer as
+the binary one, and the run gives 20 of 20. The run is not part of CI.
