@@ -118,7 +118,7 @@ release 1.0 with their evidence in runs/release-6539d7a/met-and-open.md.
 | four-state run with no unknown control output | 111,446 checks from 30 to 432 µs, no unknown output; its planted faults each fail it | release run of 7fd11e5 |
 | a flash image with the release and commit readable | quad SPI at 38.8 MHz, 1,568,464 bytes, USERCODE 0x7fd11e59, SHA-256 `86b3e3cf279beb8d868486a4e4d17cb6080ad6ee81f4d0202b80ecf44b136a30`; VERSION 0x01010004 (release 1.1, build 4) | release run of 7fd11e5 |
 | planted faults in every unit | 29 active rows, each caught by the check in `caught_by` (lint 3, pins 1, crossing modules 1, short list 9, unit benches 15); F006, F013 and F015 proved equivalent; the crossing modules' own planted faults 20 of 20 with `make -f tb/common/common.mk selftest`, which is not part of CI (at 8a0823d two of them no longer matched the FIFO's source and were mended at 0980b90) | CI (7fd11e5), selftest run of 0980b90 |
-| CI within about 20 minutes | `make test` from a clean clone with an empty HOME: 60 of 60 in 11 min 4 s alone (cf3f944), and in 12 min 28 s with four place-and-route runs beside it (8a0823d) | CI (8a0823d, cf3f944) |
+| CI within about 20 minutes | `make test` from a clean clone with an empty HOME: 60 of 60 in 14 min 1 s alone (f7619d8), and in 26 min 0 s beside the release run (7fd11e5) | CI (f7619d8, 7fd11e5) |
 | every port has its pin and I/O standard, and the board's pin list | 98 of 98 port bits, `doc/pinlist.csv` generated from the constraints and checked | CI (7fd11e5) |
 | training progress proof, crossing modules, control core, mailbox bounds, DPCD_DATA allocation bursts, RAM collision monitors | as at release 1.0 (runs/release-6539d7a/met-and-open.md); their tests pass in CI and in the full list of 7fd11e5 | CI and release run of 7fd11e5 |
 
