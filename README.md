@@ -151,7 +151,7 @@ release 1.0 with their evidence in runs/release-6539d7a/met-and-open.md.
 | the crossing modules' own planted faults are not run in CI | `make -f tb/common/common.mk selftest` runs them (about 3 minutes); two of the twenty stopped matching the FIFO's source at builds 2 and 3 and failed unseen until 0980b90 | runs/2026-12-26-build4-probes |
 | the fault equivalence proof reports a fault that is not equivalent as undecided | F016 differs only after about 900 cycles and F014's search is too large, so both fail as undecided rather than with a counterexample; F006, F013 and F015 are proved equal and stay caught by lint's width check | runs/2026-12-24-fault-equivalence |
 | router2 and the analytic placer do not give a routed complete image | router1 and the static placer are used (runs/2026-12-22-router-choice) | runs/2026-12-22-router-choice |
-| the static placer leaves flip-flops that no LUT feeds far from their connections | no flow setting that keeps them near their loads has been found; each case is fixed in the RTL as it appears; the asynchronous FIFOs' Gray pointers and synchronizer stages are such flip-flops; they limited clk_link on seeds 1 and 6 of 2fde428, and a read-pointer synchronizer stage 110 columns from its write side missed clk_link on seed 2 of a build 3 netlist until the full flag took the registered copy of the pointer (design review P14); the Gray decode behind every FIFO's synchronizer is now two LUTs deep (design review P15), and on 7fd11e5 a Gray write pointer (seed 6) and a block RAM row register (seed 5) still missed; a kept LUT in front of each Gray pointer is the next step | runs/2026-12-24-timing-paths, runs/2026-12-25-fifo-placement, runs/2026-12-25-build3-probes, runs/2026-12-26-build4-probes, release run of 7fd11e5 |
+| the static placer leaves flip-flops that no LUT feeds far from their connections | no flow setting that keeps them near their loads has been found; each case is fixed in the RTL as it appears; the asynchronous FIFOs' Gray pointers and synchronizer stages are such flip-flops; they limited clk_link on seeds 1 and 6 of 2fde428, and a read-pointer synchronizer stage 110 columns from its write side missed clk_link on seed 2 of a build 3 netlist until the full flag took the registered copy of the pointer (design review P14); the Gray decode behind every FIFO's synchronizer is now two LUTs deep (design review P15), and on 7fd11e5 a Gray write pointer (seed 6) and a block RAM row register (seed 5) still missed; the empty flag's Gray compare, up to seven LUT levels behind its synchronizer, and the full flag's compare, up to six, were not changed; a kept LUT in front of each Gray pointer is the next step | runs/2026-12-24-timing-paths, runs/2026-12-25-fifo-placement, runs/2026-12-25-build3-probes, runs/2026-12-26-build4-probes, release run of 7fd11e5 |
 | only the host bridge's USB side is held by a region | the link receiver, SDRAM side and host bridge set cost clk_sdram 25 and 17 MHz and seed 1 did not legalise with it | runs/2026-12-24-floorplan, runs/2026-12-24-host-region |
 | clock-tree delay, the DELAYF tap, the ECLKSYNCB stop delay and the PLL enable are assumed | nextpnr gives the global clock network no delay, and no Lattice document with these figures was available | board plan, budgets |
 | the USB bridge is assumed to switch its data drivers only at a rising edge after OE# changes | a bridge that enabled them as OE# fell would overlap the image's drivers by up to 1.726 ns | runs/2026-12-24-budgets |
